@@ -1,0 +1,369 @@
+Lachute-T1D interface
+=====================
+
+Lachute-T1D (``t1d_array``) decodes JPEG 2000 code-blocks (ITU-T T.800, Annex D, with the MQ decoder of Annex C) in four lanes. Code-blocks arrive from the tier-2 parser as AXI4-Stream packets on ``cs_*``, and the decoded coefficients leave towards the wavelet stage on ``coef_*``. Software controls the array over an AHB-Lite slave port. This document specifies what is seen at those ports and in the registers. Internal structure is in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``
+     - in
+     - 135 MHz core clock (lanes, feeder, gather, memory BIST)
+   * - ``rst_core_n``
+     - in
+     - active-low reset of the core domain, asserted asynchronously
+   * - ``clk_ahb``
+     - in
+     - 100 MHz AHB-Lite clock, asynchronous to ``clk_core``
+   * - ``rst_ahb_n``
+     - in
+     - active-low reset of the AHB domain, asserted asynchronously
+
+Each reset is released inside its domain through a two-stage reset synchronizer, so the logic of a domain leaves reset on the second rising clock edge after its reset input rises.
+
+Codestream input
+----------------
+
+The codestream port is an AXI4-Stream slave with a 64-bit data path. A transfer takes place on a rising edge of ``clk_core`` where ``cs_tvalid`` and ``cs_tready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``cs_tdata[63:0]``
+     - in
+     - header or segment bytes
+   * - ``cs_tkeep[7:0]``
+     - in
+     - valid bytes of the last beat
+   * - ``cs_tlast``
+     - in
+     - last beat of a packet
+   * - ``cs_tvalid``
+     - in
+     - beat valid
+   * - ``cs_tready``
+     - out
+     - beat accepted
+
+One packet carries one code-block. Its first beat is the header below. The following beats carry the codeword segment, eight bytes a beat, with the first byte of the segment in ``cs_tdata[7:0]`` of the second beat and byte ``i`` of a beat in ``cs_tdata[8i+7:8i]``. On the last beat ``cs_tkeep`` marks the valid bytes, which must start at bit 0 and be contiguous. ``cs_tkeep`` is ignored on every other beat, and every other segment beat counts as eight bytes. A packet of one beat carries a header and no segment.
+
+Code-block header
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - legal values
+   * - 15:0
+     - tag, copied to every coefficient beat of the block
+     - any
+   * - 17:16
+     - subband: 0 LL, 1 HL, 2 LH, 3 HH
+     - any
+   * - 23:18
+     - width ``W`` in samples
+     - 1 to 32
+   * - 29:24
+     - height ``H`` in samples
+     - 1 to 32
+   * - 33:30
+     - zero bit-planes ``P`` (missing most significant planes)
+     - 0 to ``Mb``
+   * - 37:34
+     - magnitude bit-planes ``Mb``
+     - 1 to 12
+   * - 43:38
+     - coding passes ``N``
+     - 0 to ``3(Mb - P) - 2``, and 0 when ``P`` = ``Mb``
+   * - 54:44
+     - segment length ``L`` in bytes
+     - 0 to 1,024
+   * - 63:55
+     - reserved
+     - 0
+
+The block is coded with the default code-block style of ITU-T T.800: one codeword segment for all passes, no arithmetic-coder bypass, no context reset, no termination on each pass, no vertically causal context and no segmentation symbols. The first pass is a cleanup pass on bit-plane ``Mb - P - 1``, where plane 0 is the least significant, and passes then follow in the order significance propagation, magnitude refinement, cleanup, one bit-plane lower each time. The zero-coding context table follows the subband (LL and LH share one, HL has horizontal and vertical swapped, HH has its own).
+
+Segment bytes are read as T.800 C.3.4 describes. After a 0xFF byte, a byte of 0x90 or more is a marker: the decoder then feeds 1 bits and reads no further byte. A byte from 0x80 to 0x8F after 0xFF is data, and its most significant bit is added at the weight of the least significant bit of the 0xFF, as the carry that the encoder left there. Bytes beyond the segment length read as 0xFF.
+
+Errors and limits
+~~~~~~~~~~~~~~~~~
+
+A header is malformed when a field lies outside its legal values above, with the segment length excepted. A malformed packet is consumed up to its ``cs_tlast`` beat and dropped, and ``ERR.HDR_ERR`` is set. A well-formed header with ``L`` over 1,024 is dropped the same way and sets ``ERR.SEG_ERR``. A dropped packet gives no coefficients and is not counted in ``BLOCK_COUNT``.
+
+The segment of a packet has ``R`` bytes: 0 for a packet of one beat, else eight times its segment beats less one, plus the ones in the last beat's ``cs_tkeep``. When ``R`` differs from ``L``, ``ERR.PKT_ERR`` is set and the block is still decoded, from its first ``min(R, L)`` bytes. Bytes past ``L`` are discarded.
+
+A block with ``N`` = 0 is decoded as all zero and gives its full set of coefficient beats.
+
+Coefficient output
+------------------
+
+The coefficient port is a valid/ready master. A beat is taken on a rising edge of ``clk_core`` where ``coef_valid`` and ``coef_ready`` are both high. Once ``coef_valid`` is high it stays high, with every ``coef_*`` output stable, until the beat is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``coef_data[79:0]``
+     - out
+     - four coefficients of one stripe column
+   * - ``coef_tag[15:0]``
+     - out
+     - the block's header tag
+   * - ``coef_last``
+     - out
+     - last beat of the block
+   * - ``coef_valid``
+     - out
+     - beat valid
+   * - ``coef_ready``
+     - in
+     - beat accepted
+
+A block leaves as ``W`` times ``ceil(H/4)`` beats without interleaving, stripe by stripe from the top and column by column from the left within each stripe. For stripe ``s`` and column ``x``, ``coef_data[20k+19:20k]`` holds the sample at row ``4s+k`` and column ``x``, for ``k`` from 0 to 3. Rows at or below ``H`` read as zero. A 32x32 block gives 256 beats.
+
+Blocks leave in an order that may differ from their arrival order, and the tag identifies each. The beats of one block are contiguous. Blocks that one lane decoded leave in the order in which that lane took them. When several lanes have a finished block in the same cycle, the gather serves them in round-robin order from the lane after the one it served last. The lane that takes a given block is not specified.
+
+Coefficient value
+~~~~~~~~~~~~~~~~~
+
+Each coefficient is a 20-bit two's-complement integer in units of half the step of magnitude plane 0. Let ``m`` be the sample's decoded magnitude, with bit ``p`` from bit-plane ``p``, and let ``K`` be the bit-plane of the block's last coding pass. Planes below ``K`` are cleared, giving ``m'``. A sample that is not significant after the last pass reads 0. A significant sample reads ``2m' + 2^K``, negated when its sign bit is 1. The largest magnitude is 8,191.
+
+Throughput
+~~~~~~~~~~
+
+A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. The readout is bounded by the coefficient port, at one beat a cycle. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, with all four lanes busy on cleanup-heavy 32x32 blocks.
+
+AHB-Lite slave
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ahb_hsel``
+     - in
+     - slave select
+   * - ``ahb_haddr[11:0]``
+     - in
+     - byte address
+   * - ``ahb_htrans[1:0]``
+     - in
+     - transfer type, NONSEQ (2) and SEQ (3) are transfers
+   * - ``ahb_hwrite``
+     - in
+     - write when 1
+   * - ``ahb_hsize[2:0]``
+     - in
+     - ignored, every access is a 32-bit word access
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - write data, in the data phase
+   * - ``ahb_hready``
+     - in
+     - the bus's ready, qualifies the address phase
+   * - ``ahb_hreadyout``
+     - out
+     - 1 except while the AHB domain is in reset
+   * - ``ahb_hrdata[31:0]``
+     - out
+     - read data, in the data phase
+   * - ``ahb_hresp``
+     - out
+     - always 0 (OKAY)
+   * - ``ahb_irq``
+     - out
+     - interrupt, active high, level
+
+An address phase is taken on a rising edge of ``clk_ahb`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The slave adds no wait state: write data is taken and read data is driven in the following cycle. The register is selected by ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to them and to read-only registers are ignored. While the AHB domain is in reset, including the two cycles of its synchronizer, ``ahb_hreadyout`` is 0, so no address phase is taken and the master waits.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54314400
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000000F
+     - [3:0] ``LANE_EN``, one bit a lane
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - [3:0] ``LANE_BUSY``, [4] ``FEEDER_BUSY``, [5] ``BIST_BUSY``
+   * - 0x00C
+     - ``ERR``
+     - W1C
+     - 0
+     - [0] ``HDR_ERR``, [1] ``SEG_ERR``, [2] ``PKT_ERR``, [3] ``BIST_DONE``
+   * - 0x010
+     - ``IRQ_EN``
+     - RW
+     - 0
+     - [3:0], one enable for each ``ERR`` bit
+   * - 0x014
+     - ``BLOCK_COUNT``
+     - RO
+     - 0
+     - blocks whose last coefficient beat has been taken, modulo 2^32
+   * - 0x018
+     - ``BIST_CTRL``
+     - WO
+     - 0
+     - [0] ``START``, write 1 to request memory BIST
+   * - 0x01C
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - [15:0] ``FAIL``, bit ``4n+k`` for lane ``n`` and memory ``k``
+
+``ahb_irq`` is the OR of ``ERR`` and ``IRQ_EN``, bit by bit, registered in the AHB domain.
+
+``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder takes one header beat and then holds ``cs_tready`` low.
+
+``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends.
+
+The ``ERR`` bits are set by events in the core domain and cleared by writing 1. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once.
+
+In ``BIST_RESULT``, memory ``k`` is ``u_cw0`` (0), ``u_cw1`` (1), ``u_state`` (2) and ``u_mag`` (3). A bit is 1 when a read of that memory returned a value other than the one expected. The register is cleared when a run starts and holds its result until the next run. A ``START`` write while ``BIST_BUSY`` is 1 is ignored.
+
+Memory BIST
+-----------
+
+A write of 1 to ``BIST_CTRL.START`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all sixteen SRAMs at the core clock, lanes in parallel, with all data bits of a word equal. The two-port ``u_state`` is written through port A and read through both ports. The sequence is:
+
+1. The feeder accepts the rest of a packet in progress, up to its ``cs_tlast`` beat, and then holds ``cs_tready`` low.
+2. The array waits until every lane has decoded and sent every block it holds, and the gather is empty.
+3. Every SRAM's ``MEN`` is held low for a cycle on each side of each ``BIST_EN`` change, and the march runs.
+4. ``BIST_RESULT`` is written and ``ERR.BIST_DONE`` is set. Both codeword buffers of every lane are then empty, and ``cs_tready`` rises again.
+
+The march leaves the SRAMs' contents undefined for decoding. The next block is decoded correctly, because no memory is read before it is written in a block.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``scan_en``
+     - in
+     - scan shift enable, 0 in functional and BIST modes
+   * - ``test_mode``
+     - in
+     - clock-gate bypass and test control, 0 in functional and BIST modes
+   * - ``scan_in[20:0]``
+     - in
+     - scan chain inputs
+   * - ``scan_out[20:0]``
+     - out
+     - scan chain outputs
+
+Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c`` of lane ``n``). Chains 16 to 19 hold the top's ``clk_core`` registers and chain 20 its ``clk_ahb`` registers. Scan shift runs at 25 MHz on both clocks.
+
+Resets of one domain
+--------------------
+
+``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. ``BLOCK_COUNT`` reads 0 afterwards. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
+
+``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
+
+Lane ports
+----------
+
+The lane (``t1d_lane``) is hardened once and placed four times. Its ports are for integration only. Every lane port is registered inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - clock and the core reset, released by the lane's own synchronizer
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``
+     - in
+     - test controls
+   * - ``scan_out[3:0]``
+     - out
+     - scan outputs, tied low until the chains are stitched
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - block words from the feeder
+   * - ``in_data[31:0]``
+     - in
+     - header word or four segment bytes, first byte in bits 7:0
+   * - ``in_hdr``
+     - in
+     - 1 on the two header words, bits 31:0 and then 63:32
+   * - ``in_last``
+     - in
+     - last word of the block
+   * - ``in_len[10:0]``
+     - in
+     - bytes of the segment, valid with ``in_last``
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - coefficient beats to the gather
+   * - ``out_data[79:0]``, ``out_tag[15:0]``, ``out_last``
+     - out
+     - as on ``coef_*``
+   * - ``bist_en``
+     - in
+     - the SRAMs' BIST ports are in use
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - in
+     - one operation a cycle on every SRAM of the lane
+   * - ``bist_addr[7:0]``, ``bist_wbit``, ``bist_ebit``
+     - in
+     - address, write bit and expected read bit, each bit repeated over the word
+   * - ``bist_clear``
+     - in
+     - clears ``bist_fail``
+   * - ``bist_fail[3:0]``
+     - out
+     - sticky miscompare flag for each SRAM, in ``BIST_RESULT`` order
+   * - ``ctl_enable``
+     - in
+     - lane enable from ``LANE_EN``
+   * - ``ctl_free``
+     - out
+     - a codeword buffer is free for a new block
+   * - ``ctl_busy``
+     - out
+     - the lane holds a block or reads one out
+   * - ``ctl_idle``
+     - out
+     - no block held, readout done, no BIST operation in flight
+
+A block goes to a lane as the two header words, then the segment words, with ``in_last`` on the final word. The feeder raises ``in_valid`` only towards a lane whose ``ctl_free`` is 1. ``in_valid`` also wakes a lane whose clock is gated, and ``in_ready`` stays 0 until the lane's clock runs.
