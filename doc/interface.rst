@@ -145,7 +145,7 @@ Each coefficient is a 20-bit two's-complement integer in units of half the step 
 Throughput
 ~~~~~~~~~~
 
-A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. The readout is bounded by the coefficient port, at one beat a cycle. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, with all four lanes busy on cleanup-heavy 32x32 blocks.
+A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. The readout is bounded by the coefficient port, at one beat a cycle. A block's first coefficient beat leaves no earlier than the end of its last pass, so the time from a block's last codestream beat to its first coefficient beat, on an otherwise idle array with ``coef_ready`` high, bounds its decode time from above. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, with all four lanes busy on cleanup-heavy 32x32 blocks.
 
 AHB-Lite slave
 --------------
