@@ -1,0 +1,243 @@
+Lachute-T1D plan
+================
+
+Lachute-T1D is the tier-1 (EBCOT) code-block decoder array of a cinema media-block decoder. It takes JPEG 2000 code-blocks from the tier-2 parser, decodes them in four identical lanes and hands four coefficients a cycle to the wavelet stage. It is built on IHP SG13G2 and runs at 135 MHz, five times the 27 MHz video reference. The decoder chip carries two such arrays, each for a 2K stream at the DCI maximum of 250 Mbit/s. What is seen at the ports and in the registers is specified in the interface document. This document is the specification of the structure, the floorplan and the clocking.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+   * - top
+     - ``t1d_array``
+     - 1
+     - 12,000 of its own
+   * - lane partition
+     - ``t1d_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 16,000 each
+
+The lane is hardened once and placed four times as a macro, with no parameter override. Its size parameter ``WINDOW_COLS`` (stripe columns in the context window, 4 to 8) is set in the package ``t1d_pkg``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 7.407 ns
+     - lanes, feeder, gather, memory BIST
+   * - ``clk_ahb``
+     - 10.0 ns
+     - AHB-Lite registers, asynchronous to ``clk_core``
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks in every mode. Timing holds at ``slow_1p08V_125C`` with 5% OCV, and at ``fast_1p32V_m40C``. The SRAMs have no Liberty at -40 C, so the fast corner pairs the cells' ``fast_1p32V_m40C`` with the SRAMs' ``fast_1p32V_m55C``.
+
+Each domain has its own active-low reset, asserted asynchronously and released by a two-stage synchronizer in the domain. Each lane synchronizes ``rst_core_n`` itself. In test mode the synchronizers are bypassed, so that scan controls the reset from the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraints
+     - held by case analysis
+   * - ``func``
+     - ``constraints/<level>_func.sdc``
+     - ``scan_en`` 0, ``test_mode`` 0, every SRAM ``*_BIST_EN`` 0
+   * - ``shift``
+     - ``constraints/<level>_shift.sdc``
+     - ``scan_en`` 1, ``test_mode`` 1, both clocks at 40 ns
+   * - ``bist``
+     - ``constraints/<level>_bist.sdc``
+     - ``scan_en`` 0, ``test_mode`` 0, every SRAM ``*_BIST_EN`` 1
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers. Every input is driven by ``sg13g2_buf_4``, every output drives 20 fF, and inputs may change 0.1 ns after the clock at the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside delay
+     - left inside at the slow corner
+   * - codestream (``cs_*``), west
+     - 3.0 ns each way
+     - 7.407 - 3.0 - 0.22 = 4.19 ns
+   * - coefficients (``coef_*``), east
+     - 3.7 ns each way
+     - 7.407 - 3.7 - 0.22 = 3.49 ns
+   * - AHB-Lite (``ahb_*``), west
+     - 5.5 ns each way
+     - 10.0 - 5.5 - 0.22 = 4.28 ns
+
+The requirements give one direction for the codestream and coefficients. The handshake in the other direction (``cs_tready``, ``coef_ready``) takes the same budget, because it goes to the same neighbour. Every top port meets a register within one or two gates, so these budgets leave most of the inside time to the wire across the west or east column.
+
+Lane
+----
+
+Each lane holds one code-block in decode while the feeder loads the next into its other codeword buffer. A block is decoded pass by pass, bit-plane by bit-plane, stripe by stripe and column by column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``lane_ingest``
+     - keeps each codeword buffer's header in flip-flops and writes the segment words into the free buffer
+   * - ``lane_bytes``
+     - reads the current buffer and hands bytes to the MQ decoder with the rules of T.800 C.3.4 (the bit after 0xFF carries, markers and the segment end feed ones)
+   * - ``lane_mq``
+     - resolves two decisions a cycle, speculating on the second context and on the first MPS/LPS outcome
+   * - ``lane_ctx``
+     - holds the stripe window, forms ZC, SC, MR, RL and UNI contexts, applies the cleanup pass's run-length and sign shortcuts, and picks the next one or two decisions
+   * - ``lane_seq``
+     - sequences blocks, bit-planes, passes, stripes and columns, and skips columns with no work
+   * - ``lane_update``
+     - updates state and magnitudes with forwarding, and writes them back
+   * - ``lane_readout``
+     - reads magnitudes, significance and signs, reconstructs four coefficients a cycle and sends them to the gather
+   * - ``lane_bist``
+     - retimes the BIST bus beside the SRAMs and compares read data
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_cw0``, ``u_cw1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - codeword ping-pong, 1,024 segment bytes each
+   * - ``u_state``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - significance, visit, refinement and sign of the four samples of each stripe column
+   * - ``u_mag``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - twelve magnitude planes of the four samples of each stripe column
+
+The SRAMs, the clock gates and the synchronizers sit behind the wrappers ``sram_1p_256x32``, ``sram_2p_256x16``, ``sram_1p_256x48``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``test_mode``), ``sync_2ff`` and ``reset_sync``. The SRAMs' ``A_DLY`` and ``B_DLY`` are tied to 1, as their datasheet requires.
+
+Decode loop
+~~~~~~~~~~~
+
+The decode loop has five stages:
+
+1. S0: the scan issues a state read through port A of ``u_state`` for a column ahead of the decode point.
+2. S1: the word returns 5.1 to 5.6 ns after the SRAM clock at the slow corner, into a register at the SRAM pins.
+3. S2: the word is merged with updates still in flight and enters the window.
+4. S3: neighbour sums that the pair in flight cannot change are formed from the window.
+5. S4: a single-cycle loop from the window registers back to them selects the contexts of the next one or two decisions with the outcomes of the pair just resolved, resolves them in the MQ decoder, updates the interval and code register, and writes significance, sign and visit bits into the window, the row maps and the column summaries.
+
+The loop of S4 is placed between the window and the state SRAM pins. State reaches context formation at most four cycles after its read, because the scan can't run ahead on stale significance. A column leaves the window through port B of ``u_state``, and a read of a column whose write-back is pending takes the forwarded copy.
+
+The neighbours in the stripes above and below come from row maps in flip-flops, which hold the significance and sign of the first and last row of every stripe. Per-column summary bits in flip-flops let ``lane_seq`` skip decode cycles for columns with no work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - summary bit
+     - cleared
+     - meaning
+   * - written
+     - at block start
+     - the column has been written in this block; if clear, the column reads as zero
+   * - visited
+     - at each bit-plane start
+     - the column was visited in this plane; if clear, its stored visit bits read as zero
+   * - any significant
+     - at block start
+     - some sample of the column is significant
+   * - all significant
+     - at block start
+     - every sample of the column is significant
+   * - cleanup work
+     - at each plane start
+     - a sample is left for the cleanup pass
+
+Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle.
+
+Memory use
+~~~~~~~~~~
+
+Neither memory is cleared between blocks. A column not yet written in this block reads as zero whatever ``u_state`` holds, and a pass writes only the columns that it changes. ``u_mag`` is written when a sample becomes significant (all twelve planes through the bit mask, zeros above the current plane) and at refinement (one plane). ``u_mag`` has a single port, so a pass write takes it and the readout waits that cycle.
+
+Readout
+~~~~~~~
+
+``lane_readout`` starts a block once the block's last pass has drained. It needs no following block to finish. It reads significance and sign through port A of ``u_state`` and the magnitudes from ``u_mag``, and keeps its own copy of the block's written bits, so that a column that the block never wrote reads as zero. It outputs zero for a sample that is not significant, clears the planes below the last decoded one, and adds the reconstruction offset. The next block's passes may start at once, but a pass never writes a column that the readout has not read, and at most one block per lane waits for its readout.
+
+Throughput
+~~~~~~~~~~
+
+A block of ``D`` decisions must finish within ``D/1.5 + 64`` cycles for each coding pass. The 64 cycles of a pass cover its pipeline fill and drain. The testbench measures a block from its last codestream beat to its first coefficient beat on an otherwise idle array, which bounds this time from above, and reports the worst ratio as ``block_budget_pct``. The stream must reach 250 Mbit/s, 1.85 bits a cycle, which the sustained workload reports as ``stream_mbit_s``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``top_feeder``
+     - takes packets from ``cs_*``, checks the header and writes header and segment into an enabled lane with a free codeword buffer, 32 bits a cycle
+   * - ``top_gather``
+     - takes finished blocks from the four lanes, whole blocks in round-robin order, onto ``coef_*`` through a registered slice
+   * - ``top_regs``
+     - AHB-Lite registers and the crossings to ``clk_core``
+   * - ``top_mbist``
+     - March C- on all sixteen SRAMs through their BIST ports at the core clock, lanes in parallel
+
+Crossings
+~~~~~~~~~
+
+Every signal between the domains passes a two-stage synchronizer. Levels that change rarely (``LANE_EN``) cross as they are. Events (each error kind, the BIST start and the BIST end) cross as toggles. ``BLOCK_COUNT`` crosses Gray-coded. The BIST result is held in a core-domain register that is stable before the BIST end toggle crosses, and is sampled on the AHB side when that toggle arrives.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a clock gate at the root of its tree, enabled while the lane holds a block, reads out, runs BIST or sees a request. The feeder and the gather share a gate at the root of the top datapath. The enables and the wake requests are formed on the free-running clock, and a port's ready stays low while the logic behind it is gated, so no transfer is taken by a stopped register. The AHB domain is never gated. Idle power, with the lanes waiting and the AHB port alive, must stay under 15% of full-load standard-cell power.
+
+Test
+~~~~
+
+Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location after the first global placement. Each lane has four chains, and the top has four ``clk_core`` chains and one ``clk_ahb`` chain, 21 at the array's ports. A chain never mixes clocks and never ends on the first stage of a synchronizer. Memory BIST runs in the ``bist`` mode.
+
+Floorplan
+---------
+
+The die is a 3:2 landscape rectangle, about 2,800 by 1,830 um, sized from synthesis for 53% utilization of cells and macros over the core. The four lanes are stacked north to south as strips about 2,380 by 430 um, with plain channels of 20 um between them, all placed R0 at one x. A west column about 236 um wide holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. An east column about 100 um wide holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it.
+
+Inside a lane the four SRAMs stand in a row along the north edge, pins facing south towards the logic, in data-flow order from west to east: ``u_cw0``, ``u_cw1``, ``u_state``, ``u_mag``. Their widths add up to about 1,850 um. The MQ decoder, the window, the update logic and the row maps sit below ``u_state``, ingest and byte fetch at the west end, and the readout at the east end. The lane's block input, BIST, control, clock, reset and test pins are on its west edge and its coefficient output on the east edge.
+
+Clock tree
+----------
+
+The ``clk_core`` pin is at the middle of the west edge. The trunks of both levels, from the root to the last buffer level above the leaves, are routed at twice minimum width. The SRAM clock pins hang on an early branch at least 0.8 ns ahead of the flip-flops at the slow corner. The read path is up to 5.6 ns, the address hold time 0.85 ns and the ``u_mag`` data and mask hold time 1.08 ns. With a clock-to-output of 0.35 ns, 5% OCV and 0.05 ns of hold uncertainty, an early branch of 0.5 ns leaves -0.18 ns of hold slack and breaks even at 0.68 ns. Hold buffers on the SRAM inputs, which have ample setup slack, make up any shortfall.
+
+The SRAM read path then has 7.407 - 0.22 - 5.6 x 1.05 = 1.31 ns for wire and setup, plus the early branch.
+
+Power grid and IR drop
+----------------------
+
+There is one supply, VDD and VSS at 1.2 V. In the kit's LEF, Metal4 and TopMetal1 are vertical, Metal5 and TopMetal2 horizontal.
+
+The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that form its supply pins. Over the lanes the top owns only TopMetal2. Its straps run north to south, against that layer's preferred direction, each exactly over a lane TopMetal1 strap of the same net and joined to it by vias along the whole overlap. Because all lanes are placed R0 at one x, each top strap serves all four. Supply bars in the north and south core margins join the straps to the taps. Each rail has six taps on TopMetal2, three on the north edge and three on the south edge, at one sixth, one half and five sixths of the width.
+
+The requirements allow 2% of static drop per rail at 1.25 times peak power. Drop is linear in current, so that is 1.6% at the sustained workload's power, which sign-off uses. It is shared as 1.0% within the lane and 0.6% at the top. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way it is fed in the array. Electromigration on every power wire and via is held to 0.336 of the technology LEF's DC figure at the workload's current, which is 70% of 60% at 1.25 times the current.
+
+Layers
+------
+
+Lanes route on Metal1 to TopMetal1. The top routes on Metal1 to TopMetal2.
