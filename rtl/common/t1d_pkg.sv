@@ -30,4 +30,24 @@ package t1d_pkg;
   // coefficient beat
   localparam int COEF_W = 20;
 
+  // lane code-bit buffer between byte fetch and the MQ decoder
+  localparam int CODE_BUF_W = 32;
+
+  // state word of one stripe column
+  localparam int ST_SIG = 0;
+  localparam int ST_VISIT = 4;
+  localparam int ST_REFINE = 8;
+  localparam int ST_SIGN = 12;
+
+  // decoding passes
+  localparam logic [1:0] PASS_CLEANUP = 2'd0;
+  localparam logic [1:0] PASS_SIGNIFICANCE = 2'd1;
+  localparam logic [1:0] PASS_REFINEMENT = 2'd2;
+
+  // context labels
+  localparam logic [4:0] CTX_SIGN = 5'd9;
+  localparam logic [4:0] CTX_REFINE = 5'd14;
+  localparam logic [4:0] CTX_RUN = 5'd17;
+  localparam logic [4:0] CTX_UNIFORM = 5'd18;
+
 endpackage

@@ -1,0 +1,61 @@
+module sram_1p_256x32 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        men,
+  input  logic        wen,
+  input  logic        ren,
+  input  logic [7:0]  addr,
+  input  logic [31:0] din,
+  input  logic [31:0] bm,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_din,
+  input  logic [31:0] bist_bm,
+  output logic [31:0] rdata,
+  output logic        rvalid
+);
+
+  logic [31:0] dout;
+  logic        read_sampled;
+
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_sram (
+    .A_CLK(clk),
+    .A_MEN(men),
+    .A_WEN(wen),
+    .A_REN(ren),
+    .A_ADDR(addr),
+    .A_DIN(din),
+    .A_DLY(1'b1),
+    .A_DOUT(dout),
+    .A_BM(bm),
+    .A_BIST_CLK(clk),
+    .A_BIST_EN(bist_en),
+    .A_BIST_MEN(bist_men),
+    .A_BIST_WEN(bist_wen),
+    .A_BIST_REN(bist_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN(bist_din),
+    .A_BIST_BM(bist_bm)
+  );
+
+  // read data goes straight into the pin register, the macro is too slow for more
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_sampled <= 1'b0;
+      rvalid <= 1'b0;
+    end else begin
+      read_sampled <= bist_en ? (bist_men & bist_ren) : (men & ren);
+      rvalid <= read_sampled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_sampled) begin
+      rdata <= dout;
+    end
+  end
+
+endmodule
