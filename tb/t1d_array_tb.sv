@@ -1,0 +1,1511 @@
+`timescale 1ns/1ps
+
+module t1d_array_tb;
+
+  localparam int IN_DEPTH = 32768;
+  localparam int OUT_DEPTH = 65536;
+  localparam int PACKET_DEPTH = 1024;
+  localparam int MESSAGE_LIMIT = 40;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERR = 12'h00C;
+  localparam logic [11:0] REG_IRQ_EN = 12'h010;
+  localparam logic [11:0] REG_BLOCK_COUNT = 12'h014;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h018;
+  localparam logic [11:0] REG_BIST_RESULT = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE = 32'h5431_4400;
+  localparam logic [31:0] ERR_HDR = 32'h1;
+  localparam logic [31:0] ERR_SEG = 32'h2;
+  localparam logic [31:0] ERR_PKT = 32'h4;
+  localparam logic [31:0] ERR_BIST_DONE = 32'h8;
+  localparam logic [31:0] STATUS_FEEDER_BUSY = 32'h10;
+  localparam logic [31:0] STATUS_BIST_BUSY = 32'h20;
+
+  // March C- on 256 words, one operation a cycle
+  localparam int MARCH_CYCLES = 2560;
+
+  // clocks and resets
+  real period_ns = 7.407;
+  logic clk_core = 1'b0;
+  logic clk_ahb = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ahb_n = 1'b1;
+
+  // codestream
+  logic [63:0] cs_tdata = '0;
+  logic [7:0] cs_tkeep = '0;
+  logic cs_tlast = 1'b0;
+  logic cs_tvalid = 1'b0;
+  wire cs_tready;
+
+  // coefficients
+  wire [79:0] coef_data;
+  wire [15:0] coef_tag;
+  wire coef_last;
+  wire coef_valid;
+  logic coef_ready = 1'b0;
+
+  // ahb
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hresp;
+  wire ahb_irq;
+  logic other_slave_wait = 1'b0;
+
+  // test ports
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [20:0] scan_in = '0;
+  wire [20:0] scan_out;
+
+  // the bus's ready is this slave's own, unless another slave stretches its data phase
+  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
+
+  t1d_array dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .clk_ahb(clk_ahb),
+    .rst_ahb_n(rst_ahb_n),
+    .cs_tdata(cs_tdata),
+    .cs_tkeep(cs_tkeep),
+    .cs_tlast(cs_tlast),
+    .cs_tvalid(cs_tvalid),
+    .cs_tready(cs_tready),
+    .coef_data(coef_data),
+    .coef_tag(coef_tag),
+    .coef_last(coef_last),
+    .coef_valid(coef_valid),
+    .coef_ready(coef_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    .ahb_irq(ahb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_dir = "tests/cases";
+  string case_name = "";
+  int unsigned seed = 1;
+  int unsigned rng_state = 32'h1234_5678;
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case_dir=%s", case_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    rng_state = seed * 32'h9E37_79B9 + 32'h6A09_E667;
+    if (rng_state == 0)
+      rng_state = 1;
+  end
+
+  // clocks
+  initial begin
+    real high_ns;
+    #0;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_ns) clk_core = 1'b1;
+      #(period_ns - high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // the offset keeps the two clocks' edges apart and drifting
+  initial begin
+    #1.3;
+    forever begin
+      clk_ahb = 1'b1;
+      #5.0;
+      clk_ahb = 1'b0;
+      #5.0;
+    end
+  end
+
+  longint cycle = 0;
+  longint ahb_cycle = 0;
+
+  always @(posedge clk_core)
+    cycle <= cycle + 1;
+
+  always @(posedge clk_ahb)
+    ahb_cycle <= ahb_cycle + 1;
+
+  // random numbers, the same in every simulator
+  function automatic int unsigned rand_next();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand_next() % (high - low + 1));
+  endfunction
+
+  function automatic int rand_pct();
+    return int'(rand_next() % 100);
+  endfunction
+
+  // error reporting
+  int error_count = 0;
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MESSAGE_LIMIT)
+      $display("ERROR [%0d] cycle %0d: %s", error_count, cycle, message);
+    else if (error_count == MESSAGE_LIMIT + 1)
+      $display("ERROR further messages suppressed");
+  endtask
+
+  task automatic note(input string message);
+    $display("[%s] cycle %0d: %s", test_name, cycle, message);
+  endtask
+
+  // case files
+  logic [79:0] in_mem [0:IN_DEPTH];
+  logic [99:0] out_mem [0:OUT_DEPTH];
+  logic [63:0] block_mem [0:PACKET_DEPTH];
+  int in_count = 0;
+  int out_count = 0;
+  int packet_count = 0;
+
+  int pkt_first [PACKET_DEPTH];
+  int pkt_beats [PACKET_DEPTH];
+  int pkt_bytes [PACKET_DEPTH];
+  int pkt_tag [PACKET_DEPTH];
+  int pkt_passes [PACKET_DEPTH];
+  int pkt_decisions [PACKET_DEPTH];
+  int pkt_width [PACKET_DEPTH];
+  logic [31:0] pkt_err [PACKET_DEPTH];
+  bit pkt_dropped [PACKET_DEPTH];
+  int pkt_out_first [PACKET_DEPTH];
+  int pkt_out_beats [PACKET_DEPTH];
+
+  // per-packet progress
+  bit pkt_done [PACKET_DEPTH];
+  longint pkt_header_cycle [PACKET_DEPTH];
+  longint pkt_tlast_cycle [PACKET_DEPTH];
+  longint pkt_first_out_cycle [PACKET_DEPTH];
+
+  task automatic load_case(input string name);
+    string path;
+    int out_next;
+    int beat;
+    logic [63:0] header;
+
+    case_name = name;
+    for (int i = 0; i <= IN_DEPTH; i++)
+      in_mem[i] = 'x;
+    for (int i = 0; i <= PACKET_DEPTH; i++)
+      block_mem[i] = 'x;
+    path = {case_dir, "/", name, "_in.hex"};
+    $readmemh(path, in_mem);
+    path = {case_dir, "/", name, "_out.hex"};
+    $readmemh(path, out_mem);
+    path = {case_dir, "/", name, "_blocks.hex"};
+    $readmemh(path, block_mem);
+
+    if ($isunknown(in_mem[0]) || $isunknown(out_mem[0]) || $isunknown(block_mem[0])) begin
+      fail($sformatf("case %s: a file is missing or has no count line", name));
+      finish_run();
+    end
+    in_count = int'(in_mem[0]);
+    out_count = int'(out_mem[0]);
+    packet_count = int'(block_mem[0]);
+    if (in_count > IN_DEPTH || out_count > OUT_DEPTH || packet_count >= PACKET_DEPTH || packet_count == 0) begin
+      fail($sformatf("case %s: counts out of range (%0d beats in, %0d out, %0d packets)", name, in_count, out_count, packet_count));
+      finish_run();
+    end
+
+    // split the input into packets and place each block's expected beats
+    beat = 1;
+    out_next = 1;
+    for (int p = 0; p < packet_count; p++) begin
+      logic [63:0] info;
+      info = block_mem[p + 1];
+      pkt_first[p] = beat;
+      if (beat > in_count) begin
+        fail($sformatf("case %s: input ends before packet %0d", name, p));
+        finish_run();
+      end
+      header = in_mem[beat][63:0];
+      while (beat <= in_count && in_mem[beat][72] !== 1'b1)
+        beat++;
+      if (beat > in_count) begin
+        fail($sformatf("case %s: packet %0d has no tlast", name, p));
+        finish_run();
+      end
+      beat++;
+      pkt_beats[p] = beat - pkt_first[p];
+      if (pkt_beats[p] == 1)
+        pkt_bytes[p] = 0;
+      else
+        pkt_bytes[p] = 8 * (pkt_beats[p] - 2) + $countones(in_mem[beat - 1][71:64]);
+      pkt_tag[p] = int'(info[15:0]);
+      pkt_passes[p] = int'(info[21:16]);
+      pkt_err[p] = {29'b0, info[24], info[23], info[22]};
+      pkt_dropped[p] = info[22] | info[23];
+      pkt_decisions[p] = int'(info[47:32]);
+      pkt_out_beats[p] = pkt_dropped[p] ? 0 : int'(info[63:48]);
+      pkt_width[p] = int'(header[23:18]);
+      pkt_out_first[p] = out_next;
+      if (header[15:0] != info[15:0])
+        fail($sformatf("case %s: packet %0d header tag %04h, blocks file %04h", name, p, header[15:0], info[15:0]));
+      if (!pkt_dropped[p]) begin
+        int height;
+        int expected_beats;
+        height = int'(header[29:24]);
+        expected_beats = pkt_width[p] * ((height + 3) / 4);
+        if (expected_beats != pkt_out_beats[p])
+          fail($sformatf("case %s: packet %0d has %0d beats in the blocks file, its header gives %0d", name, p, pkt_out_beats[p], expected_beats));
+        for (int i = 0; i < pkt_out_beats[p]; i++) begin
+          logic [99:0] entry;
+          entry = out_mem[out_next + i];
+          if (entry[95:80] != info[15:0] || entry[96] != (i == pkt_out_beats[p] - 1))
+            fail($sformatf("case %s: output beat %0d of packet %0d disagrees with the blocks file", name, i, p));
+        end
+      end
+      out_next += pkt_out_beats[p];
+      pkt_done[p] = 1'b0;
+    end
+    if (beat != in_count + 1)
+      fail($sformatf("case %s: %0d input beats left after the last packet", name, in_count + 1 - beat));
+    if (out_next != out_count + 1)
+      fail($sformatf("case %s: blocks file gives %0d output beats, output file has %0d", name, out_next - 1, out_count));
+    if (error_count != 0)
+      finish_run();
+    note($sformatf("case %s: %0d packets, %0d input beats, %0d output beats", name, packet_count, in_count, out_count));
+  endtask
+
+  // expected blocks, by tag
+  int expect_tag [int];
+  int sent_order [$];
+  bit order_check = 1'b0;
+  longint blocks_checked = 0;
+  longint blocks_since_reset = 0;
+  longint beats_checked = 0;
+  longint packets_sent = 0;
+  longint packets_dropped = 0;
+  longint data_mismatches = 0;
+  longint first_header_cycle = -1;
+  longint last_out_cycle = -1;
+  longint stream_bytes = 0;
+
+  // codestream driver
+  bit drv_abort = 1'b0;
+  bit drv_in_packet = 1'b0;
+  int drv_packet = -1;
+  int drv_beat = 0;
+  int drv_hold_packet = -1;
+  int drv_hold_beat = -1;
+  bit drv_holding = 1'b0;
+  bit drv_release = 1'b0;
+  longint header_taken_count = 0;
+
+  task automatic header_taken(input int p, input bit corrupt);
+    packets_sent++;
+    header_taken_count++;
+    pkt_header_cycle[p] = cycle;
+    pkt_done[p] = 1'b0;
+    if (first_header_cycle < 0)
+      first_header_cycle = cycle;
+    if (pkt_dropped[p] || corrupt) begin
+      packets_dropped++;
+    end else begin
+      if (expect_tag.exists(pkt_tag[p]))
+        fail($sformatf("bench: tag %04h sent again while outstanding", pkt_tag[p]));
+      expect_tag[pkt_tag[p]] = p;
+      sent_order.push_back(p);
+    end
+  endtask
+
+  // inputs change on the falling edge and outputs are sampled on the rising edge, so no
+  // drive can race the design's flops whatever order the simulator runs processes in
+  real core_drive_time = -1.0;
+  real ahb_drive_time = -1.0;
+
+  task automatic core_drive_point();
+    if ($realtime != core_drive_time)
+      @(negedge clk_core);
+    core_drive_time = $realtime;
+  endtask
+
+  task automatic ahb_drive_point();
+    if ($realtime != ahb_drive_time)
+      @(negedge clk_ahb);
+    ahb_drive_time = $realtime;
+  endtask
+
+  // offers one packet; returns early with aborted set when the core reset cuts it off
+  task automatic send_packet(input int p, input int gap_pct, input bit corrupt, output bit aborted);
+    aborted = 1'b0;
+    drv_packet = p;
+    drv_beat = 0;
+    for (int b = 0; b < pkt_beats[p]; b++) begin
+      logic [79:0] entry;
+      entry = in_mem[pkt_first[p] + b];
+      while (gap_pct > 0 && rand_pct() < gap_pct) begin
+        core_drive_point();
+        cs_tvalid = 1'b0;
+        @(posedge clk_core);
+        if (drv_abort) begin
+          aborted = 1'b1;
+          drv_in_packet = 1'b0;
+          return;
+        end
+      end
+      core_drive_point();
+      cs_tdata = entry[63:0];
+      if (b == 0 && corrupt)
+        cs_tdata[63] = 1'b1;
+      cs_tkeep = entry[71:64];
+      cs_tlast = entry[72];
+      cs_tvalid = 1'b1;
+      do begin
+        @(posedge clk_core);
+        if (drv_abort) begin
+          core_drive_point();
+          cs_tvalid = 1'b0;
+          aborted = 1'b1;
+          drv_in_packet = 1'b0;
+          return;
+        end
+      end while (cs_tready !== 1'b1);
+
+      // beat taken
+      drv_beat = b + 1;
+      if (b == 0) begin
+        header_taken(p, corrupt);
+        drv_in_packet = 1'b1;
+      end
+      if (entry[72] === 1'b1) begin
+        pkt_tlast_cycle[p] = cycle;
+        drv_in_packet = 1'b0;
+        if (!corrupt)
+          stream_bytes += pkt_bytes[p];
+      end
+      if (p == drv_hold_packet && b == drv_hold_beat) begin
+        core_drive_point();
+        cs_tvalid = 1'b0;
+        drv_holding = 1'b1;
+        wait (drv_release);
+        drv_holding = 1'b0;
+        drv_release = 1'b0;
+        drv_hold_packet = -1;
+      end
+    end
+
+    // the next packet, if sent at once, drives over this in the same time step
+    core_drive_point();
+    cs_tvalid = 1'b0;
+    drv_packet = -1;
+  endtask
+
+  // codestream rule: the bench holds a beat until it is taken
+  logic [72:0] cs_previous = '0;
+  bit cs_previous_waiting = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (cs_previous_waiting && rst_core_n === 1'b1 && !drv_abort)
+      assert (cs_tvalid === 1'b1 && {cs_tlast, cs_tkeep, cs_tdata} === cs_previous)
+      else fail("bench changed a codestream beat before it was taken");
+    cs_previous_waiting = cs_tvalid === 1'b1 && cs_tready !== 1'b1 && rst_core_n === 1'b1;
+    cs_previous = {cs_tlast, cs_tkeep, cs_tdata};
+  end
+
+  // coefficient ready
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STRETCHES = 3;
+  int ready_mode = READY_HIGH;
+  int ready_pct = 70;
+  int stretch_left = 0;
+  int stretch_kind = 0;
+
+  always @(posedge clk_core) begin
+    case (ready_mode)
+      READY_LOW: coef_ready <= 1'b0;
+      READY_HIGH: coef_ready <= 1'b1;
+      READY_RANDOM: coef_ready <= rand_pct() < ready_pct;
+      default: begin
+        if (stretch_left == 0) begin
+          stretch_kind = rand_range(0, 3);
+          stretch_left = rand_range(100, 600);
+        end
+        stretch_left--;
+        case (stretch_kind)
+          0: coef_ready <= 1'b0;
+          1: coef_ready <= ~coef_ready;
+          2: coef_ready <= 1'b1;
+          default: coef_ready <= rand_pct() < 50;
+        endcase
+      end
+    endcase
+  end
+
+  // coefficient monitor
+  int mon_packet = -1;
+  int mon_beat = 0;
+  int mon_block_errors = 0;
+  longint unexpected_beats = 0;
+
+  function automatic string coef_text(input logic [79:0] data);
+    string text;
+    text = "";
+    for (int k = 0; k < 4; k++) begin
+      logic signed [19:0] value;
+      value = data[20 * k +: 20];
+      text = {text, $sformatf(" %0d", value)};
+    end
+    return text;
+  endfunction
+
+  task automatic take_coef_beat();
+    logic [99:0] expected;
+    int p;
+    if (mon_packet < 0) begin
+      if (!expect_tag.exists(int'(coef_tag))) begin
+        unexpected_beats++;
+        fail($sformatf("unexpected coefficient beat, tag %04h last %0b", coef_tag, coef_last));
+        return;
+      end
+      p = expect_tag[int'(coef_tag)];
+      expect_tag.delete(int'(coef_tag));
+      if (order_check && sent_order.size() != 0 && sent_order[0] != p)
+        fail($sformatf("block %04h left before block %04h, which one lane took first", coef_tag, pkt_tag[sent_order[0]]));
+      for (int i = 0; i < sent_order.size(); i++)
+        if (sent_order[i] == p) begin
+          sent_order.delete(i);
+          break;
+        end
+      mon_packet = p;
+      mon_beat = 0;
+      mon_block_errors = 0;
+      pkt_first_out_cycle[p] = cycle;
+    end
+    p = mon_packet;
+    expected = out_mem[pkt_out_first[p] + mon_beat];
+    if (coef_tag !== expected[95:80])
+      fail($sformatf("block %04h beat %0d: tag %04h inside the block", pkt_tag[p], mon_beat, coef_tag));
+    if (coef_data !== expected[79:0]) begin
+      data_mismatches++;
+      mon_block_errors++;
+      if (mon_block_errors <= 3)
+        fail($sformatf("block %04h (packet %0d) beat %0d (stripe %0d column %0d): expected%s seen%s",
+                       pkt_tag[p], p, mon_beat, mon_beat / pkt_width[p], mon_beat % pkt_width[p],
+                       coef_text(expected[79:0]), coef_text(coef_data)));
+    end
+    if (coef_last !== expected[96])
+      fail($sformatf("block %04h beat %0d of %0d: coef_last %b", pkt_tag[p], mon_beat, pkt_out_beats[p], coef_last));
+    mon_beat++;
+    beats_checked++;
+    if (mon_beat == pkt_out_beats[p] || coef_last === 1'b1) begin
+      if (mon_beat != pkt_out_beats[p])
+        fail($sformatf("block %04h ended after %0d of %0d beats", pkt_tag[p], mon_beat, pkt_out_beats[p]));
+      if (mon_block_errors > 3)
+        fail($sformatf("block %04h: %0d beats differ in all", pkt_tag[p], mon_block_errors));
+      pkt_done[p] = 1'b1;
+      blocks_checked++;
+      blocks_since_reset++;
+      last_out_cycle = cycle;
+      mon_packet = -1;
+    end
+  endtask
+
+  logic [96:0] coef_previous = '0;
+  bit coef_previous_waiting = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      mon_packet = -1;
+      coef_previous_waiting = 1'b0;
+    end else begin
+      // a beat once offered stays until taken
+      if (coef_previous_waiting)
+        assert (coef_valid === 1'b1 && {coef_last, coef_tag, coef_data} === coef_previous)
+        else fail($sformatf("coefficient beat changed or withdrawn before it was taken (tag %04h)", coef_previous[95:80]));
+      if (coef_valid === 1'b1 && coef_ready === 1'b1)
+        take_coef_beat();
+      coef_previous_waiting = coef_valid === 1'b1 && coef_ready !== 1'b1;
+      coef_previous = {coef_last, coef_tag, coef_data};
+    end
+  end
+
+  // outputs in and after reset
+  int core_edges_in_reset = 0;
+  int core_edges_after_reset = 0;
+  int ahb_edges_in_reset = 0;
+  int ahb_edges_after_reset = 0;
+  bit core_reset_seen = 1'b0;
+  bit ahb_reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      core_edges_in_reset++;
+      core_edges_after_reset = 0;
+      core_reset_seen = 1'b1;
+      if (core_edges_in_reset >= 2)
+        assert (cs_tready === 1'b0 && coef_valid === 1'b0)
+        else fail($sformatf("core reset: cs_tready %b coef_valid %b", cs_tready, coef_valid));
+    end else if (core_reset_seen) begin
+      core_edges_in_reset = 0;
+      core_edges_after_reset++;
+      if (core_edges_after_reset <= 2)
+        assert (cs_tready === 1'b0 && coef_valid === 1'b0)
+        else fail($sformatf("core reset release edge %0d: cs_tready %b coef_valid %b", core_edges_after_reset, cs_tready, coef_valid));
+      assert (!$isunknown({cs_tready, coef_valid}))
+      else fail($sformatf("unknown control output: cs_tready %b coef_valid %b", cs_tready, coef_valid));
+      if (coef_valid === 1'b1)
+        assert (!$isunknown({coef_data, coef_tag, coef_last}))
+        else fail("unknown coefficient output while coef_valid is high");
+    end
+  end
+
+  always @(posedge clk_ahb) begin
+    if (rst_ahb_n !== 1'b1) begin
+      ahb_edges_in_reset++;
+      ahb_edges_after_reset = 0;
+      ahb_reset_seen = 1'b1;
+      if (ahb_edges_in_reset >= 2)
+        assert (ahb_hreadyout === 1'b0 && ahb_irq === 1'b0)
+        else fail($sformatf("ahb reset: hreadyout %b irq %b", ahb_hreadyout, ahb_irq));
+    end else if (ahb_reset_seen) begin
+      ahb_edges_in_reset = 0;
+      ahb_edges_after_reset++;
+      if (ahb_edges_after_reset <= 2)
+        assert (ahb_hreadyout === 1'b0)
+        else fail($sformatf("ahb reset release edge %0d: hreadyout %b", ahb_edges_after_reset, ahb_hreadyout));
+      if (ahb_edges_after_reset >= 4)
+        assert (ahb_hreadyout === 1'b1)
+        else fail($sformatf("hreadyout %b out of reset", ahb_hreadyout));
+      assert (!$isunknown({ahb_hreadyout, ahb_hresp, ahb_irq}))
+      else fail($sformatf("unknown control output: hreadyout %b hresp %b irq %b", ahb_hreadyout, ahb_hresp, ahb_irq));
+      assert (ahb_hresp !== 1'b1)
+      else fail("hresp is not OKAY");
+    end
+  end
+
+  // watchdog
+  always @(posedge clk_core)
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %0d cycles of clk_core (packet %0d beat %0d offered, %0d blocks outstanding)",
+                     watchdog_cycles, drv_packet, drv_beat, expect_tag.num()));
+      finish_run();
+    end
+
+  // ahb master
+  longint ahb_reset_count = 0;
+  bit irq_watch = 1'b0;
+  bit irq_seen = 1'b0;
+
+  always @(posedge clk_ahb)
+    if (irq_watch && ahb_irq === 1'b1)
+      irq_seen = 1'b1;
+
+  bit ahb_aborted = 1'b0;
+  int ahb_wait_edges = 0;
+
+  always @(negedge rst_ahb_n)
+    ahb_reset_count++;
+
+  // single transfer: address phase, then data phase, each waiting while hready is low
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata, output logic [31:0] rdata);
+    longint resets;
+    resets = ahb_reset_count;
+    ahb_aborted = 1'b0;
+    ahb_wait_edges = 0;
+    rdata = 'x;
+    ahb_drive_point();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    do begin
+      @(posedge clk_ahb);
+      ahb_wait_edges++;
+      if (ahb_reset_count != resets) begin
+        ahb_drive_point();
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_aborted = 1'b1;
+        return;
+      end
+    end while (ahb_hready !== 1'b1);
+    ahb_drive_point();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? wdata : 32'h0;
+    do begin
+      @(posedge clk_ahb);
+      if (ahb_reset_count != resets) begin
+        ahb_aborted = 1'b1;
+        return;
+      end
+    end while (ahb_hready !== 1'b1);
+    rdata = ahb_hrdata;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'h0, data);
+    if ($isunknown(data))
+      fail($sformatf("read of %03h returned %h", address, data));
+  endtask
+
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read %03h gave %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
+  endtask
+
+  // back-to-back transfers, each address phase overlapping the previous data phase
+  logic seq_write [16];
+  logic [11:0] seq_address [16];
+  logic [1:0] seq_trans [16];
+  logic [31:0] seq_wdata [16];
+  logic [31:0] seq_rdata [16];
+
+  task automatic ahb_sequence(input int count);
+    for (int k = 0; k <= count; k++) begin
+      ahb_drive_point();
+      if (k < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = seq_trans[k];
+        ahb_haddr = seq_address[k];
+        ahb_hwrite = seq_write[k];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      if (k > 0)
+        ahb_hwdata = seq_write[k - 1] ? seq_wdata[k - 1] : 32'h0;
+      do
+        @(posedge clk_ahb);
+      while (ahb_hready !== 1'b1);
+      if (k > 0)
+        seq_rdata[k - 1] = ahb_hrdata;
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic ahb_cycles(input int count);
+    repeat (count) @(posedge clk_ahb);
+  endtask
+
+  task automatic check_irq(input logic expected, input string what);
+    ahb_cycles(3);
+    if (ahb_irq !== expected)
+      fail($sformatf("%s: ahb_irq %b, expected %b", what, ahb_irq, expected));
+  endtask
+
+  // waits
+  task automatic wait_all_done(input int max_cycles, input string what);
+    longint start;
+    start = cycle;
+    while (expect_tag.num() != 0 || mon_packet >= 0) begin
+      @(posedge clk_core);
+      if (cycle - start > max_cycles) begin
+        fail($sformatf("%s: %0d blocks still outstanding after %0d cycles", what, expect_tag.num() + (mon_packet >= 0 ? 1 : 0), max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_packet_done(input int p, input int max_cycles);
+    longint start;
+    start = cycle;
+    while (!pkt_done[p]) begin
+      @(posedge clk_core);
+      if (cycle - start > max_cycles) begin
+        fail($sformatf("block %04h (packet %0d) not out after %0d cycles", pkt_tag[p], p, max_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic forget_outstanding();
+    expect_tag.delete();
+    sent_order.delete();
+    mon_packet = -1;
+  endtask
+
+  // resets
+  task automatic reset_both(input int cycles);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_ahb_n = 1'b0;
+    core_cycles(cycles);
+    #1.1;
+    rst_core_n = 1'b1;
+    rst_ahb_n = 1'b1;
+    core_cycles(4);
+    ahb_cycles(4);
+  endtask
+
+  // packet streams
+  task automatic send_all(input int first, input int last, input int gap_pct);
+    bit aborted;
+    for (int p = first; p <= last; p++) begin
+      send_packet(p, gap_pct, 1'b0, aborted);
+      if (aborted)
+        return;
+    end
+  endtask
+
+  task automatic send_one_at_a_time(input int first, input int last);
+    bit aborted;
+    for (int p = first; p <= last; p++) begin
+      send_packet(p, 0, 1'b0, aborted);
+      if (!pkt_dropped[p])
+        wait_packet_done(p, 200000);
+      core_cycles(4);
+    end
+  endtask
+
+  // decode time against D/1.5 + 64 a pass, from the port-side bound
+  real budget_worst = 0.0;
+  int budget_blocks = 0;
+
+  task automatic report_budget();
+    for (int p = 0; p < packet_count; p++) begin
+      longint cycles;
+      real budget;
+      real pct;
+      if (pkt_dropped[p] || pkt_passes[p] < 1 || !pkt_done[p])
+        continue;
+      cycles = pkt_first_out_cycle[p] - pkt_tlast_cycle[p];
+      budget = pkt_passes[p] * 64.0 + pkt_decisions[p] / 1.5;
+      pct = 100.0 * cycles / budget;
+      budget_blocks++;
+      if (pct > budget_worst)
+        budget_worst = pct;
+      $display("BUDGET block %04h passes %0d decisions %0d bytes %0d cycles %0d budget %0.1f pct %0.1f",
+               pkt_tag[p], pkt_passes[p], pkt_decisions[p], pkt_bytes[p], cycles, budget, pct);
+    end
+    if (budget_blocks == 0)
+      fail("no block with a coding pass for the budget figure");
+    $display("FIGURE block_budget_pct %0.2f", budget_worst);
+  endtask
+
+  bit finished = 1'b0;
+
+  // nothing of the run may follow the verdict line
+  task automatic finish_run();
+    if (finished)
+      forever @(posedge clk_core);
+    finished = 1'b1;
+    $display("SUMMARY test %s case %s seed %0d period_ns %0.3f", test_name, case_name, seed, period_ns);
+    $display("SUMMARY packets sent %0d (dropped %0d), blocks checked %0d, beats checked %0d",
+             packets_sent, packets_dropped, blocks_checked, beats_checked);
+    $display("SUMMARY data mismatches %0d, unexpected beats %0d, outstanding blocks %0d, errors %0d, cycles %0d",
+             data_mismatches, unexpected_beats, expect_tag.num(), error_count, cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+    forever @(posedge clk_core);
+  endtask
+
+  task automatic finish_checks(input string what);
+    wait_all_done(400000, what);
+    core_cycles(50);
+    if (expect_tag.num() != 0 || mon_packet >= 0)
+      fail($sformatf("%s: %0d blocks never arrived", what, expect_tag.num()));
+    for (int p = 0; p < packet_count; p++)
+      if (!pkt_dropped[p] && !pkt_done[p])
+        fail($sformatf("%s: block %04h (packet %0d) never checked", what, pkt_tag[p], p));
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    real mbit_s;
+    longint cycles;
+    watchdog_cycles = 300000;
+    load_case("workload");
+    ready_mode = READY_HIGH;
+    send_all(0, packet_count - 1, 0);
+    finish_checks("workload");
+    cycles = last_out_cycle - first_header_cycle + 1;
+    mbit_s = 8.0 * stream_bytes * (1000.0 / period_ns) / cycles;
+    note($sformatf("%0d segment bytes in %0d cycles, %0.3f bits a cycle", stream_bytes, cycles, 8.0 * stream_bytes / cycles));
+    $display("FIGURE stream_mbit_s %0.1f", mbit_s);
+    $display("FIGURE stream_start_ns %0.1f", first_header_cycle * period_ns);
+    $display("FIGURE stream_end_ns %0.1f", last_out_cycle * period_ns);
+  endtask
+
+  task automatic test_budget(input string name);
+    watchdog_cycles = 600000;
+    load_case(name);
+    ready_mode = READY_HIGH;
+    send_one_at_a_time(0, packet_count - 1);
+    finish_checks(name);
+    report_budget();
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 400000;
+    load_case("random");
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    send_all(0, packet_count - 1, 30);
+    finish_checks("random");
+  endtask
+
+  task automatic test_limits();
+    watchdog_cycles = 600000;
+    load_case("limits");
+    ready_mode = READY_HIGH;
+    send_all(0, packet_count - 1, 0);
+    finish_checks("limits");
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] all_flags;
+    int bad_seen;
+    bit aborted;
+    watchdog_cycles = 400000;
+    load_case("errors");
+    ready_mode = READY_HIGH;
+    ahb_write(REG_IRQ_EN, 32'h0);
+
+    // one packet at a time, the flags read after each
+    bad_seen = 0;
+    all_flags = 0;
+    for (int p = 0; p < packet_count; p++) begin
+      logic [31:0] flags;
+      bit with_irq;
+      flags = pkt_err[p];
+      all_flags |= flags;
+      with_irq = flags != 0 && bad_seen % 2 == 1;
+      if (with_irq)
+        ahb_write(REG_IRQ_EN, flags);
+      send_packet(p, 0, 1'b0, aborted);
+      if (pkt_dropped[p])
+        core_cycles(40);
+      else
+        wait_packet_done(p, 200000);
+      ahb_cycles(6);
+      ahb_expect(REG_ERR, flags, 32'hF, $sformatf("ERR after packet %0d (tag %04h)", p, pkt_tag[p]));
+      check_irq(with_irq, $sformatf("irq after packet %0d", p));
+      if (flags != 0) begin
+        bad_seen++;
+        if (with_irq) begin
+          ahb_write(REG_IRQ_EN, 32'h0);
+          check_irq(1'b0, "irq with IRQ_EN cleared");
+          ahb_write(REG_IRQ_EN, flags);
+          check_irq(1'b1, "irq with IRQ_EN set again");
+        end
+
+        // ones clear, zeros keep
+        ahb_write(REG_ERR, ~flags & 32'hF);
+        ahb_expect(REG_ERR, flags, 32'hF, "ERR after writing its zero bits");
+        ahb_write(REG_ERR, flags);
+        ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR after clearing");
+        check_irq(1'b0, "irq after clearing ERR");
+        ahb_write(REG_IRQ_EN, 32'h0);
+      end
+    end
+    finish_checks("errors one at a time");
+
+    // the whole case back to back, with ready gaps
+    for (int p = 0; p < packet_count; p++)
+      pkt_done[p] = 1'b0;
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    send_all(0, packet_count - 1, 10);
+    finish_checks("errors back to back");
+    ahb_cycles(6);
+    ahb_expect(REG_ERR, all_flags, 32'hF, "ERR after the whole case");
+    ahb_write(REG_IRQ_EN, 32'hF);
+    check_irq(all_flags != 0, "irq after the whole case");
+    ahb_write(REG_ERR, 32'hF);
+    ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR after clearing all");
+    check_irq(1'b0, "irq after clearing all");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after errors");
+  endtask
+
+  task automatic test_directed();
+    logic [3:0] lane_sets [3];
+    watchdog_cycles = 600000;
+    load_case("directed");
+    ready_mode = READY_HIGH;
+    lane_sets[0] = 4'h1;
+    lane_sets[1] = 4'h8;
+    lane_sets[2] = 4'hF;
+    for (int round = 0; round < 3; round++) begin
+      ahb_write(REG_CTRL, {28'h0, lane_sets[round]});
+      ahb_expect(REG_CTRL, {28'h0, lane_sets[round]}, 32'hFFFF_FFFF, "CTRL");
+      ahb_cycles(4);
+      for (int p = 0; p < packet_count; p++)
+        pkt_done[p] = 1'b0;
+      order_check = lane_sets[round] != 4'hF;
+      note($sformatf("LANE_EN %h", lane_sets[round]));
+      send_all(0, packet_count - 1, 0);
+      finish_checks($sformatf("directed with LANE_EN %h", lane_sets[round]));
+    end
+    order_check = 1'b0;
+  endtask
+
+  task automatic test_backpressure();
+    bit aborted;
+    watchdog_cycles = 600000;
+    load_case("random");
+    ready_mode = READY_STRETCHES;
+    for (int p = 0; p < packet_count; p++) begin
+      send_packet(p, 25, 1'b0, aborted);
+      if (p % 4 == 3) begin
+        // let every lane run dry and gate its clock
+        wait_all_done(200000, "backpressure group");
+        core_cycles(rand_range(300, 700));
+      end else begin
+        core_cycles(rand_range(0, 60));
+      end
+    end
+    finish_checks("backpressure");
+  endtask
+
+  // core reset in mid-traffic, with the AHB port in use throughout
+  bit ahb_loop_stop = 1'b0;
+  int ahb_loop_rounds = 0;
+
+  task automatic ahb_loop(input logic [31:0] irq_enable);
+    while (!ahb_loop_stop) begin
+      ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during core reset traffic");
+      ahb_expect(REG_IRQ_EN, irq_enable, 32'hFFFF_FFFF, "IRQ_EN during core reset traffic");
+      ahb_write(REG_CTRL, 32'hF);
+      ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL during core reset traffic");
+      ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR during core reset traffic");
+      ahb_loop_rounds++;
+    end
+  endtask
+
+  task automatic test_reset_core();
+    bit resend [PACKET_DEPTH];
+    longint start;
+    longint headers_before;
+    int lost;
+    watchdog_cycles = 500000;
+    load_case("random");
+    ahb_write(REG_IRQ_EN, 32'h5);
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+    ahb_loop_stop = 1'b0;
+
+    fork
+      send_all(0, packet_count - 1, 10);
+
+      begin
+        ahb_loop(32'h5);
+
+        // no block can finish while coef_ready is held low after the reset
+        ahb_cycles(4);
+        ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after core reset");
+        ahb_expect(REG_IRQ_EN, 32'h5, 32'hFFFF_FFFF, "IRQ_EN kept over core reset");
+        ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL kept over core reset");
+        ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR kept over core reset");
+        if (header_taken_count == headers_before)
+          fail("no header taken after the core reset");
+        ready_mode = READY_RANDOM;
+      end
+
+      begin
+        // wait for a packet and a block both half through
+        start = cycle;
+        do
+          @(posedge clk_core);
+        while (!(blocks_checked >= 3 && drv_in_packet && drv_beat >= 2 && mon_packet >= 0 && mon_beat >= 2 &&
+                 expect_tag.num() >= 2) && cycle - start < 200000);
+        if (cycle - start >= 200000)
+          fail("core reset: never saw a packet and a block both in progress");
+        note($sformatf("core reset with packet %0d at beat %0d and block %04h at beat %0d, %0d blocks outstanding",
+                       drv_packet, drv_beat, pkt_tag[mon_packet], mon_beat, expect_tag.num()));
+        #2.1;
+        rst_core_n = 1'b0;
+        drv_abort = 1'b1;
+        core_cycles(12);
+
+        // blocks in flight are lost, so send again every block not seen whole
+        lost = 0;
+        for (int p = 0; p < packet_count; p++) begin
+          resend[p] = !pkt_done[p];
+          if (resend[p] && pkt_header_cycle[p] > 0 && !pkt_dropped[p])
+            lost++;
+        end
+        note($sformatf("%0d blocks lost to the reset, %0d checked before it", lost, blocks_checked));
+        forget_outstanding();
+        drv_abort = 1'b0;
+        blocks_since_reset = 0;
+        headers_before = header_taken_count;
+        ready_mode = READY_LOW;
+        #3.3;
+        rst_core_n = 1'b1;
+        ahb_loop_stop = 1'b1;
+
+        // the first header is offered at once and must wait for cs_tready
+        for (int p = 0; p < packet_count; p++)
+          if (resend[p]) begin
+            bit aborted;
+            send_packet(p, 10, 1'b0, aborted);
+          end
+      end
+    join
+
+    finish_checks("after core reset");
+    ahb_cycles(6);
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
+    note($sformatf("%0d AHB rounds during traffic and reset", ahb_loop_rounds));
+  endtask
+
+  task automatic test_reset_ahb();
+    logic [31:0] data;
+    bit aborted;
+    watchdog_cycles = 500000;
+    load_case("random");
+    ready_mode = READY_RANDOM;
+    ready_pct = 70;
+
+    // a malformed copy of the first packet raises HDR_ERR, with its interrupt enabled
+    ahb_write(REG_IRQ_EN, 32'h1);
+    ahb_write(REG_CTRL, 32'h3);
+    send_packet(0, 0, 1'b1, aborted);
+    core_cycles(40);
+    check_irq(1'b1, "irq from HDR_ERR before the AHB reset");
+
+    fork
+      send_all(0, packet_count - 1, 10);
+      begin
+        wait (blocks_checked >= 4);
+        @(posedge clk_ahb);
+
+        // reset in the data phase of a write
+        fork
+          ahb_write(REG_IRQ_EN, 32'hF);
+          begin
+            do
+              @(posedge clk_ahb);
+            while (!(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1));
+            #2.7;
+            rst_ahb_n = 1'b0;
+          end
+        join
+        if (!ahb_aborted)
+          fail("bench: the write was not cut by the AHB reset");
+        note($sformatf("AHB reset with %0d blocks checked, %0d outstanding", blocks_checked, expect_tag.num()));
+        ahb_cycles(1);
+        if (ahb_irq !== 1'b0)
+          fail($sformatf("ahb_irq %b in AHB reset", ahb_irq));
+        ahb_cycles(4);
+        #3.1;
+        rst_ahb_n = 1'b1;
+
+        // an access offered at once must wait out the synchronizer
+        ahb_read(REG_ID, data);
+        if (data !== ID_VALUE)
+          fail($sformatf("first read after AHB reset gave %08h", data));
+        if (ahb_wait_edges < 3)
+          fail($sformatf("first access after AHB reset taken at edge %0d", ahb_wait_edges));
+        note($sformatf("first access after AHB reset taken at edge %0d", ahb_wait_edges));
+        ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after AHB reset");
+        ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after AHB reset");
+        ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after AHB reset");
+        ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after AHB reset");
+        if (ahb_irq !== 1'b0)
+          fail("ahb_irq high after AHB reset");
+        ahb_write(REG_IRQ_EN, 32'h6);
+        ahb_expect(REG_IRQ_EN, 32'h6, 32'hFFFF_FFFF, "IRQ_EN written after AHB reset");
+        check_irq(1'b0, "irq with ERR clear after AHB reset");
+      end
+    join
+    finish_checks("AHB reset");
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] data;
+    int hold_packet;
+    longint request_cycle;
+    longint resume_cycle;
+    longint irq_cycle;
+    longint next_header_cycle;
+    bit done_before_next;
+    watchdog_cycles = 500000;
+    load_case("random");
+    ready_mode = READY_HIGH;
+    ahb_write(REG_IRQ_EN, 32'h8);
+
+    // hold a packet of at least three beats, a few packets in
+    hold_packet = -1;
+    for (int p = 4; p < packet_count && hold_packet < 0; p++)
+      if (pkt_beats[p] >= 3 && !pkt_dropped[p])
+        hold_packet = p;
+    if (hold_packet < 0 || hold_packet + 1 >= packet_count) begin
+      fail("bist: no packet of three beats to hold");
+      return;
+    end
+    drv_hold_packet = hold_packet;
+    drv_hold_beat = 1;
+    next_header_cycle = -1;
+
+    fork
+      send_all(0, packet_count - 1, 0);
+      begin
+        wait (drv_holding);
+        note($sformatf("holding packet %0d after beat 2 of %0d, %0d blocks outstanding", hold_packet, pkt_beats[hold_packet], expect_tag.num()));
+        if (expect_tag.num() < 2)
+          fail("bist: fewer than two blocks in flight at the request");
+        request_cycle = cycle;
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        data = 0;
+        for (int i = 0; i < 20 && (data & STATUS_BIST_BUSY) == 0; i++)
+          ahb_read(REG_STATUS, data);
+        if ((data & STATUS_BIST_BUSY) == 0)
+          fail("BIST_BUSY never read 1 after START");
+        core_cycles(20);
+
+        // the packet in progress must still be taken whole
+        resume_cycle = cycle;
+        drv_release = 1'b1;
+        wait (pkt_tlast_cycle[hold_packet] >= resume_cycle);
+        note($sformatf("held packet finished at cycle %0d", pkt_tlast_cycle[hold_packet]));
+
+        // a second START during the run is ignored
+        ahb_read(REG_STATUS, data);
+        if ((data & STATUS_BIST_BUSY) == 0)
+          fail("BIST_BUSY low right after the held packet");
+        ahb_write(REG_BIST_CTRL, 32'h1);
+
+        irq_cycle = -1;
+        for (int i = 0; i < 40000 && ahb_irq !== 1'b1; i++)
+          ahb_cycles(1);
+        irq_cycle = cycle;
+        if (ahb_irq !== 1'b1)
+          fail("no BIST_DONE interrupt");
+        note($sformatf("BIST done interrupt at cycle %0d, %0d cycles after the held packet", irq_cycle, irq_cycle - pkt_tlast_cycle[hold_packet]));
+        ahb_expect(REG_ERR, ERR_BIST_DONE, 32'hF, "ERR after BIST");
+        ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT");
+        ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY, "STATUS.BIST_BUSY after BIST");
+        ahb_write(REG_ERR, ERR_BIST_DONE);
+        check_irq(1'b0, "irq after clearing BIST_DONE");
+        ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR after clearing BIST_DONE");
+
+        // the ignored START must not run later
+        core_cycles(MARCH_CYCLES + 1500);
+        ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY, "STATUS.BIST_BUSY after the ignored START");
+        ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR after the ignored START");
+      end
+    join
+    finish_checks("bist");
+
+    // nothing taken from the held packet's end until the run was over
+    next_header_cycle = pkt_header_cycle[hold_packet + 1];
+    note($sformatf("next header taken %0d cycles after the held packet", next_header_cycle - pkt_tlast_cycle[hold_packet]));
+    if (next_header_cycle - pkt_tlast_cycle[hold_packet] < MARCH_CYCLES)
+      fail($sformatf("header taken %0d cycles after the held packet, before a March C- run could end",
+                     next_header_cycle - pkt_tlast_cycle[hold_packet]));
+    if (next_header_cycle + 40 < irq_cycle)
+      fail($sformatf("header taken at cycle %0d, BIST done seen at %0d", next_header_cycle, irq_cycle));
+    for (int p = 0; p <= hold_packet; p++)
+      if (pkt_first_out_cycle[p] > next_header_cycle || !pkt_done[p])
+        fail($sformatf("block %04h sent before BIST left after it", pkt_tag[p]));
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [11:0] unmapped [7];
+    bit aborted;
+    int good [$];
+    int hdr_packet;
+    int seg_packet;
+    int pkt_packet;
+    watchdog_cycles = 400000;
+    load_case("errors");
+    ready_mode = READY_HIGH;
+
+    // reset values
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID reset");
+    ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL reset");
+    ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
+    ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR reset");
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN reset");
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT reset");
+    ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT reset");
+
+    // unmapped and read-only
+    unmapped[0] = 12'h020;
+    unmapped[1] = 12'h024;
+    unmapped[2] = 12'h0FC;
+    unmapped[3] = 12'h100;
+    unmapped[4] = 12'h404;
+    unmapped[5] = 12'h810;
+    unmapped[6] = 12'hFFC;
+    for (int i = 0; i < 7; i++) begin
+      ahb_write(unmapped[i], 32'hFFFF_FFFF);
+      ahb_expect(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address");
+    end
+    ahb_write(REG_ID, 32'h0);
+    ahb_write(REG_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_BLOCK_COUNT, 32'h1234_5678);
+    ahb_write(REG_BIST_RESULT, 32'hFFFF);
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after write");
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after write");
+    ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after write");
+    ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after unmapped writes");
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after unmapped writes");
+    ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after unmapped writes");
+
+    // address bits 1:0 do not select
+    ahb_expect(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at byte offset 3");
+    ahb_write(12'h012, 32'h9);
+    ahb_expect(REG_IRQ_EN, 32'h9, 32'hFFFF_FFFF, "IRQ_EN written at byte offset 2");
+
+    // read-write registers
+    for (int value = 0; value < 16; value += 5) begin
+      ahb_write(REG_CTRL, value);
+      ahb_write(REG_IRQ_EN, 15 - value);
+      ahb_expect(REG_CTRL, value, 32'hFFFF_FFFF, "CTRL read back");
+      ahb_expect(REG_IRQ_EN, 15 - value, 32'hFFFF_FFFF, "IRQ_EN read back");
+    end
+    ahb_write(REG_CTRL, 32'hF);
+    ahb_write(REG_IRQ_EN, 32'h0);
+
+    // back to back, NONSEQ then SEQ, reads and writes mixed
+    for (int k = 0; k < 8; k++)
+      seq_trans[k] = k == 0 ? 2'b10 : 2'b11;
+    seq_write[0] = 1'b1; seq_address[0] = REG_IRQ_EN; seq_wdata[0] = 32'h3;
+    seq_write[1] = 1'b0; seq_address[1] = REG_IRQ_EN; seq_wdata[1] = 32'h0;
+    seq_write[2] = 1'b1; seq_address[2] = REG_CTRL; seq_wdata[2] = 32'h6;
+    seq_write[3] = 1'b0; seq_address[3] = REG_CTRL; seq_wdata[3] = 32'h0;
+    seq_write[4] = 1'b0; seq_address[4] = REG_ID; seq_wdata[4] = 32'h0;
+    seq_write[5] = 1'b1; seq_address[5] = REG_CTRL; seq_wdata[5] = 32'hF;
+    seq_write[6] = 1'b1; seq_address[6] = REG_IRQ_EN; seq_wdata[6] = 32'hC;
+    seq_write[7] = 1'b0; seq_address[7] = REG_IRQ_EN; seq_wdata[7] = 32'h0;
+    ahb_sequence(8);
+    if (seq_rdata[1] !== 32'h3 || seq_rdata[3] !== 32'h6 || seq_rdata[4] !== ID_VALUE || seq_rdata[7] !== 32'hC)
+      fail($sformatf("back-to-back transfers read %08h %08h %08h %08h, expected 00000003 00000006 %08h 0000000c",
+                     seq_rdata[1], seq_rdata[3], seq_rdata[4], seq_rdata[7], ID_VALUE));
+    ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after back-to-back writes");
+
+    // IDLE with hsel high, and NONSEQ without hsel, are no transfers
+    ahb_write(REG_IRQ_EN, 32'h0);
+    seq_trans[0] = 2'b00; seq_write[0] = 1'b1; seq_address[0] = REG_IRQ_EN; seq_wdata[0] = 32'h5;
+    seq_trans[1] = 2'b10; seq_write[1] = 1'b0; seq_address[1] = REG_IRQ_EN; seq_wdata[1] = 32'h0;
+    ahb_sequence(2);
+    if (seq_rdata[1] !== 32'h0)
+      fail($sformatf("IDLE transfer wrote IRQ_EN (%08h)", seq_rdata[1]));
+    ahb_drive_point();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1'b1;
+    ahb_haddr = REG_IRQ_EN;
+    @(posedge clk_ahb);
+    ahb_drive_point();
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h7;
+    @(posedge clk_ahb);
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after an unselected write");
+
+    // pick good and bad packets from the errors case
+    hdr_packet = -1;
+    seg_packet = -1;
+    pkt_packet = -1;
+    for (int p = 0; p < packet_count; p++) begin
+      if (pkt_err[p] == ERR_HDR && hdr_packet < 0)
+        hdr_packet = p;
+      else if (pkt_err[p] == ERR_SEG && seg_packet < 0)
+        seg_packet = p;
+      else if (pkt_err[p] == ERR_PKT && pkt_packet < 0)
+        pkt_packet = p;
+      else if (pkt_err[p] == 0 && pkt_beats[p] >= 3)
+        good.push_back(p);
+    end
+    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0 || good.size() < 4) begin
+      fail("regs: the errors case lacks a packet of each kind");
+      return;
+    end
+
+    // STATUS: a block held in lane 0 and then lane 1, and the feeder inside a packet
+    for (int lane = 0; lane < 2; lane++) begin
+      int p;
+      p = good[lane];
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      ready_mode = READY_LOW;
+      drv_hold_packet = p;
+      drv_hold_beat = 0;
+      fork
+        send_packet(p, 0, 1'b0, aborted);
+        begin
+          wait (drv_holding);
+          ahb_cycles(5);
+          // whether the lane counts as busy before the packet's end is not stated
+          ahb_expect(REG_STATUS, STATUS_FEEDER_BUSY, 32'h3F & ~(32'h1 << lane), "STATUS inside a packet");
+          drv_release = 1'b1;
+        end
+      join
+      core_cycles(400);
+      ahb_cycles(4);
+      ahb_expect(REG_STATUS, 32'h1 << lane, 32'hFFFF_FFFF, "STATUS with a block held");
+      ready_mode = READY_HIGH;
+      wait_packet_done(p, 200000);
+      ahb_cycles(5);
+      ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after idle");
+    end
+
+    // no lane enabled: one header taken, then nothing until a lane is enabled
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_cycles(4);
+    fork
+      send_packet(good[2], 0, 1'b0, aborted);
+      begin
+        core_cycles(300);
+        if (pkt_header_cycle[good[2]] < 0 || drv_packet != good[2] || drv_beat != 1)
+          fail($sformatf("with no lane enabled, %0d beats of a packet were taken", drv_beat));
+        ahb_write(REG_CTRL, 32'h4);
+      end
+    join
+    wait_packet_done(good[2], 200000);
+    ahb_write(REG_CTRL, 32'hF);
+
+    // BLOCK_COUNT after a few blocks
+    send_packet(good[3], 0, 1'b0, aborted);
+    wait_packet_done(good[3], 200000);
+    ahb_cycles(5);
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after blocks");
+    if (blocks_since_reset != 4)
+      fail($sformatf("regs: %0d blocks checked, expected 4", blocks_since_reset));
+
+    // W1C and the interrupt, one enable at a time
+    send_packet(hdr_packet, 0, 1'b0, aborted);
+    send_packet(seg_packet, 0, 1'b0, aborted);
+    send_packet(pkt_packet, 0, 1'b0, aborted);
+    wait_packet_done(pkt_packet, 200000);
+    ahb_cycles(6);
+    ahb_expect(REG_ERR, 32'h7, 32'hFFFF_FFFF, "ERR after one bad packet of each kind");
+    check_irq(1'b0, "irq with IRQ_EN 0");
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      ahb_write(REG_IRQ_EN, 32'h1 << bit_index);
+      check_irq(bit_index < 3, $sformatf("irq with IRQ_EN bit %0d", bit_index));
+    end
+
+    // another slave stretches its data phase while this one is addressed; the junk on hwdata
+    // in those cycles would enable the interrupt if the address phase were taken early
+    ahb_write(REG_IRQ_EN, 32'h0);
+    check_irq(1'b0, "irq before the stretched write");
+    irq_watch = 1'b1;
+    irq_seen = 1'b0;
+    fork
+      ahb_write(REG_IRQ_EN, 32'h0);
+      begin
+        ahb_drive_point();
+        other_slave_wait = 1'b1;
+        ahb_hwdata = 32'hF;
+        ahb_cycles(4);
+        ahb_drive_point();
+        other_slave_wait = 1'b0;
+      end
+    join
+    ahb_cycles(4);
+    irq_watch = 1'b0;
+    if (ahb_wait_edges < 4)
+      fail($sformatf("address phase taken at edge %0d while hready was low", ahb_wait_edges));
+    if (irq_seen)
+      fail("ahb_irq rose during a write held by another slave's hready");
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after a write held by hready");
+    fork
+      ahb_write(REG_IRQ_EN, 32'hB);
+      begin
+        ahb_drive_point();
+        other_slave_wait = 1'b1;
+        ahb_cycles(3);
+        ahb_drive_point();
+        other_slave_wait = 1'b0;
+      end
+    join
+    ahb_expect(REG_IRQ_EN, 32'hB, 32'hFFFF_FFFF, "IRQ_EN after a second write held by hready");
+
+    ahb_write(REG_IRQ_EN, 32'hF);
+    ahb_write(REG_ERR, 32'h2);
+    ahb_expect(REG_ERR, 32'h5, 32'hFFFF_FFFF, "ERR after clearing SEG_ERR");
+    check_irq(1'b1, "irq with two bits left");
+    ahb_write(REG_ERR, 32'h0);
+    ahb_expect(REG_ERR, 32'h5, 32'hFFFF_FFFF, "ERR after writing 0");
+    ahb_write(REG_ERR, 32'h1);
+    ahb_expect(REG_ERR, 32'h4, 32'hFFFF_FFFF, "ERR after clearing HDR_ERR");
+    ahb_write(REG_ERR, 32'hF);
+    ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after clearing all");
+    check_irq(1'b0, "irq with ERR clear");
+    ahb_write(REG_IRQ_EN, 32'h0);
+    ahb_cycles(5);
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
+    ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS at the end");
+  endtask
+
+  // main
+  initial begin
+    for (int p = 0; p < PACKET_DEPTH; p++) begin
+      pkt_header_cycle[p] = -1;
+      pkt_tlast_cycle[p] = -1;
+      pkt_first_out_cycle[p] = -1;
+    end
+    #0;
+    $display("[%s] seed %0d, clk_core %0.3f ns, clk_ahb 10.000 ns", test_name, seed, period_ns);
+    reset_both(10);
+
+    case (test_name)
+      "workload": test_workload();
+      "budget": test_budget("budget");
+      "sparse": test_budget("sparse");
+      "random": test_random();
+      "limits": test_limits();
+      "errors": test_errors();
+      "directed": test_directed();
+      "reset_core": test_reset_core();
+      "reset_ahb": test_reset_ahb();
+      "bist": test_bist();
+      "backpressure": test_backpressure();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
