@@ -1,0 +1,16 @@
+# the tools that run each step
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+THREADS := 8
+
+# synthesis of one level: $(call run_synth,LEVEL)
+run_synth = SYNTH_OUT=$(BUILD)/$(1)/synth $(SYNTH) tools/synth.tcl > $(BUILD)/$(1)/synth.log 2>&1
+
+# one Tcl stage of the layout: $(call run_stage,LEVEL,SCRIPT,LOGNAME)
+run_stage = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(BUILD)/$(1)/$(3).log $(2) > /dev/null
+
+# the layout tool writes databases that only it reads
+PNR_DB_EXT := odb
