@@ -1,0 +1,72 @@
+BUILD := build
+include tools/tools.mk
+include flow/settings.mk
+
+export TECH_LEF CELL_LEF RC_SCRIPT RCX_RULES THREADS DONT_USE
+
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
+LANE_RTL ?= $(call design_files,designs/t1d_lane.json)
+ARRAY_RTL ?= $(call design_files,designs/t1d_array.json)
+
+LANE := $(BUILD)/t1d_lane
+ARRAY := $(BUILD)/t1d_array
+
+# A stage runs again only when the content of its inputs or its command changed:
+# $(call stage,STAMP,INPUTS,COMMAND). The command holds no single quote.
+define stage
+@mkdir -p $(dir $(1))
+@sum=$$( (cat $(2); echo '$(3)') | sha256sum | cut -c1-16); \
+if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then echo "$(notdir $(1)): inputs unchanged"; \
+else rm -f $(1); echo "$(notdir $(1)): running"; ( $(3) ) && echo $$sum > $(1); fi
+endef
+
+SDC_PIECES := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/load.tcl flow/tracks.tcl
+
+# lane
+LANE_VARS = LEVEL=t1d_lane RESULTS=$(LANE) SDC=$(LANE_SDC) \
+  MACRO_LEF="$(SRAM_LEF)" LIB_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIB_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
+  UTILIZATION=$(LANE_UTILIZATION) CORE_ROWS=$(LANE_CORE_ROWS) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(LANE_MACRO_HALO) \
+  ROUTING=$(LANE_ROUTING) STRAP_PITCH=$(LANE_STRAP_PITCH) STRAP_OFFSET=$(LANE_STRAP_OFFSET) CELL_LIB_slow=$(CELL_LIB_slow) \
+  PLACE_DENSITY=$(LANE_PLACE_DENSITY) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
+LANE_SYNTH_VARS = SYNTH_TOP=t1d_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOX="" \
+  SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(LANE_SDC)
+
+.PHONY: synth-lane floorplan-lane place-lane equiv-lane check-floorplan-lane early-lane picture-lane
+synth-lane:
+	$(call stage,$(LANE)/synth.stamp,$(LANE_RTL) $(SDC_PIECES) tools/synth.tcl,$(LANE_SYNTH_VARS) $(call run_synth,t1d_lane))
+	@python3 flow/unit_cells.py $(LANE)/synth/synth.v t1d_lane $(CELL_LIB_slow) > $(LANE)/synth/units.txt; cat $(LANE)/synth/units.txt
+
+floorplan-lane: synth-lane
+	$(call stage,$(LANE)/floorplan.stamp,$(LANE)/synth/synth.v $(SDC_PIECES) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/t1d_lane_macros.tcl flow/t1d_lane_pins.tcl flow/scan_swap.tcl flow/supply_nets.tcl flow/t1d_lane_grid.tcl,\
+	$(LANE_VARS) python3 flow/floorplan.py t1d_lane $(LANE) && $(LANE_VARS) $(call run_stage,t1d_lane,flow/floorplan.tcl,2_floorplan))
+
+place-lane: floorplan-lane
+	$(call stage,$(LANE)/place.stamp,$(LANE)/2_floorplan.odb $(SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl,\
+	$(LANE_VARS) STAGE=3_place $(call run_stage,t1d_lane,flow/place.tcl,3_place))
+
+equiv-lane: place-lane
+	$(call run_equiv,t1d_lane,$(LANE)/3_place.v,$(LANE_RTL),$(CELL_LIB_slow) $(SRAM_LIB_slow),,clk_core)
+
+check-floorplan-lane: place-lane
+	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def
+	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def --bad-pin out_valid
+
+early-lane: place-lane
+	signoff run signoff/t1d_lane.toml --early $(LANE)/3_place.def
+
+picture-lane: place-lane
+	MACRO_LEF="$(SRAM_LEF)" PICTURE_DEF=$(LANE)/3_place.def PICTURE_RESOLUTION=1 PICTURE_PNG=$(LANE)/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LANE)/picture.log 2>&1
+
+# constraints that match nothing leave a warning in the stage's log
+STA_MISSES := STA-036[0-9]
+
+.PHONY: ci ci-flow
+ci-flow: place-lane
+	@! grep -E "$(STA_MISSES)" $(LANE)/3_place.log || (echo "ci-flow: a constraint matches nothing"; false)
+	$(MAKE) --no-print-directory check-floorplan-lane equiv-lane early-lane early-array
+
+ci: ci-flow
+	signoff run signoff/t1d_lane.toml --only lock,design,bench
+	signoff run signoff/t1d_array.toml --only lock,design,bench

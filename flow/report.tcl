@@ -1,0 +1,13 @@
+# timing of a stage at both corners, into the level's reports
+set file $results/$::env(STAGE)_timing.txt
+set out [open $file w]
+foreach corner {slow fast} {
+    puts $out [format "%-5s setup wns %7.3f tns %9.3f   hold wns %7.3f tns %9.3f" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+        [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $out
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $file
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+report_design_area >> $file

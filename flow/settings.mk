@@ -1,0 +1,47 @@
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+RC_SCRIPT := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# the SRAMs have no -40 C view, so the fast corner takes their -55 C one
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+
+# a view from the platform where it has one, else the kit's, in the order that sign-off looks
+sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3) $(SRAM_DIR)/$(2)/$(1)$(3)))
+SRAM_LEF := $(foreach m,$(SRAMS),$(call sram_view,$(m),lef,.lef))
+SRAM_LIB_slow := $(foreach m,$(SRAMS),$(call sram_view,$(m),lib,_$(SRAM_CORNER_slow).lib))
+SRAM_LIB_typ := $(foreach m,$(SRAMS),$(call sram_view,$(m),lib,_$(SRAM_CORNER_typ).lib))
+SRAM_LIB_fast := $(foreach m,$(SRAMS),$(call sram_view,$(m),lib,_$(SRAM_CORNER_fast).lib))
+
+# scan twins are swapped in after the floorplan, and the clock gates are instantiated
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+
+# lane
+LANE_SDC := constraints/t1d_lane_flow.sdc
+LANE_UTILIZATION := 0.53
+LANE_CORE_ROWS := 112
+LANE_MACRO_HALO := 10
+LANE_ROUTING := Metal2-TopMetal1
+
+# array
+ARRAY_SDC := constraints/t1d_array_flow.sdc
+ARRAY_UTILIZATION := 0.53
+ARRAY_ROUTING := Metal2-TopMetal2
+LANE_STRAP_PITCH := 50.4
+LANE_STRAP_OFFSET := 12.0
+CORE_MARGIN := 3.78
+LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+LANE_PLACE_DENSITY := 0.62
+LANE_SCAN_CHAINS := clk_core {0 1 2 3}
+ARRAY_MACRO_HALO := 0
+ARRAY_CHANNEL_MAX := 25

@@ -1,0 +1,62 @@
+include = "signoff/t1d_lane.limits.toml"
+design = "designs/t1d_lane.json"
+
+[files]
+synth = "build/t1d_lane/synth/synth.v"
+def = "build/t1d_lane/6_final.def"
+gds = "build/t1d_lane/6_final.gds"
+
+# Lane port budgets, derived from the top: the top keeps 4.4 ns of each lane port
+# path for its own register and the wire down the lane stack.
+[timing]
+max_delay_ns = 7.407
+
+[[timing.port]]
+name = "*"
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[mode]]
+name = "func"
+sdc = ["constraints/t1d_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/t1d_lane_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/t1d_lane_bist.sdc"]
+
+# the SRAMs have no -40 C view: the fast corner takes their -55 C one
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+lib = { slow = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib", typical = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib", fast = "$FLOW_HOME/platforms/ihp-sg13g2/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func", "bist"]
+reason = "the core reset is asserted asynchronously and released through the lane's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes the reset straight from its port, past the synchronizer"
