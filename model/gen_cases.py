@@ -108,7 +108,7 @@ def workload_packet(rng, tags, note):
     values = subband_block(rng, 32, 32, subband, scale, (1 << magnitude_planes) - 1)
     zero_planes = magnitude_planes - max(1, planes_needed(values))
     encoding = t1.encode_block(values, subband, magnitude_planes, zero_planes)
-    target = rng.uniform(130, 270)
+    target = rng.uniform(140, 280)
     passes = min(range(encoding.passes + 1),
                  key=lambda k: abs(len(encoding.segments[k]) - target))
     passes = max(1, passes)
@@ -173,19 +173,32 @@ def case_random():
     return packets
 
 
-def carry_blocks(rng, tags, count):
-    """Blocks whose encoder output holds 0xFF then 0x80 to 0x8F within 1,024 bytes."""
+def carry_positions(segment):
+    return [i for i in range(len(segment) - 1)
+            if segment[i] == 0xFF and 0x80 <= segment[i + 1] <= 0x8F]
+
+
+def carry_blocks(rng, tags, attempts=400):
+    """Encoder blocks with 0xFF then 0x80 to 0x8F, until the 0xFF has sat in every byte
+    lane of a beat."""
     found = []
-    while len(found) < count:
+    lanes = set()
+    for _ in range(attempts):
+        if len(lanes) == 8:
+            break
         subband = rng.randrange(4)
         values = dense_values(rng, 32, 32, 12, rng.uniform(40, 400))
         encoding = t1.encode_block(values, subband, 12, 0)
         for passes in range(encoding.passes, 0, -1):
             segment = encoding.segments[passes]
-            if len(segment) <= 1024 and stuffing_pairs(segment)[0]:
+            new = {i % 8 for i in carry_positions(segment)} - lanes
+            if len(segment) <= 1024 and new:
+                lanes |= new
                 found.append(encoded(tags, values, subband, 12, 0, passes,
                                      "carry after 0xFF"))
                 break
+    if len(lanes) < 8:
+        raise RuntimeError("carry pairs found in byte lanes %s only" % sorted(lanes))
     return found
 
 
@@ -255,8 +268,15 @@ def case_limits():
     packets.append(packet)
     packets.append(Packet(tags.take(), LL, 4, 4, 0, 4, 4, b"\xff", note="one byte 0xFF"))
 
-    # carry after 0xFF
-    packets.extend(carry_blocks(rng, tags, 3))
+    # carry after 0xFF, and cuts on either side of the carry byte
+    carried = carry_blocks(rng, tags)
+    packets.extend(carried)
+    source = carried[0]
+    position = carry_positions(source.segment)[0]
+    for size in (position + 1, position + 2):
+        packets.append(Packet(tags.take(), source.subband, source.width, source.height,
+                              source.zero_planes, source.magnitude_planes, source.passes,
+                              source.segment[:size], note="cut at carry pair"))
 
     # markers inside the segment
     for marker in (0x90, 0xFF, 0xAC):
@@ -267,6 +287,10 @@ def case_limits():
             packet.segment[position + 2:]
         packet.length = len(packet.segment)
         packets.append(packet)
+    packet = encoded(tags, random_values(rng, 16, 16, 7, 0.5), HL, 8, 1, note="ends in 0xFF90")
+    packet.segment = packet.segment[:-2] + b"\xff\x90"
+    packet.length = len(packet.segment)
+    packets.append(packet)
     return packets
 
 
@@ -369,6 +393,32 @@ def case_directed():
     for subband in (LL, HL, LH, HH):
         packets.append(encoded(tags, values, subband, 4, 0, passes=2, note="chain in SP"))
     packets.append(encoded(tags, values, HH, 4, 0, note="chain, all passes"))
+
+    # neighbours in skipped columns, and propagation past them
+    values = [[0] * 32 for _ in range(8)]
+    for x in (5, 12, 13, 20):
+        for y in range(8):
+            values[y][x] = rng.randint(32, 63) * rng.choice((-1, 1))
+    values[6][0] = 32
+    path = [(1, 4), (0, 6), (0, 7), (1, 8), (0, 9), (1, 10), (2, 11), (3, 14), (4, 15),
+            (5, 16), (6, 17), (7, 18), (4, 19), (7, 21)] + [(7, x) for x in range(22, 32)]
+    for y, x in path:
+        values[y][x] = rng.randint(16, 31) * rng.choice((-1, 1))
+    packets.append(encoded(tags, values, LH, 6, 0, passes=2, note="skipped neighbours in SP"))
+    packets.append(encoded(tags, values, HL, 6, 0, note="skipped neighbours, all passes"))
+
+    # columns made all significant in a significance pass, then refined
+    values = [[0] * 32 for _ in range(8)]
+    for y in range(8):
+        values[y][0] = rng.randint(128, 255) * rng.choice((-1, 1))
+        for x in range(1, 16):
+            values[y][x] = rng.randint(64, 127) * rng.choice((-1, 1))
+        for x in range(16, 32):
+            if rng.random() < 0.1:
+                values[y][x] = rng.randint(1, 40) * rng.choice((-1, 1))
+    for subband in (LL, HH):
+        packets.append(encoded(tags, values, subband, 8, 0, note="all significant in SP"))
+    packets.append(encoded(tags, values, HL, 9, 1, passes=6, note="all significant in SP, 6"))
 
     # early dense columns, then later planes
     values = [[0] * 32 for _ in range(16)]
@@ -496,24 +546,34 @@ def write_case(directory, name, packets):
 def report(name, packets, results):
     decoded = [(packet, result) for packet, result in zip(packets, results)
                if not result.dropped()]
-    count = len(decoded)
+    count = max(1, len(decoded))
     sent = sum(len(packet.segment) for packet, _ in decoded)
     decisions = sum(result.decisions for _, result in decoded)
     passes = sum(packet.passes for packet, _ in decoded)
-    carry = [stuffing_pairs(packet.segment)[0] for packet in packets]
+    carry = [carry_positions(packet.segment) for packet in packets]
+    carry_bytes = sorted({packet.segment[i + 1] for packet, positions in zip(packets, carry)
+                          for i in positions})
     marker = sum(stuffing_pairs(packet.segment)[1] for packet in packets)
-    print("%-9s packets %3d decoded %3d  bytes/block %7.1f  decisions/block %7.1f  "
-          "passes/block %5.2f  carry pairs %d in %d blocks  marker pairs %d" % (
-              name, len(packets), count, sent / max(1, count), decisions / max(1, count),
-              passes / max(1, count), sum(carry), sum(1 for c in carry if c), marker))
-    if name == "workload":
+    outside = sum(1 for _, result in decoded if result.decoding.code_outside)
+    print("%s: %d packets, %d decoded (%d with PKT_ERR), %d dropped" % (
+        name, len(packets), len(decoded), sum(result.packet_error for _, result in decoded),
+        len(packets) - len(decoded)))
+    print("  per decoded block: %.1f bytes, %.1f decisions, %.2f passes" % (
+        sent / count, decisions / count, passes / count))
+    print("  0xFF then 0x80-0x8F: %d pairs in %d packets (second bytes %s), "
+          "0xFF then 0x90 or more: %d" % (
+              sum(len(positions) for positions in carry), sum(1 for p in carry if p),
+              " ".join("%02X" % value for value in carry_bytes) or "none", marker))
+    if outside:
+        print("  C left the interval in %d blocks" % outside)
+    if name in ("workload", "budget"):
         kinds = {t1.CLEANUP: 0, t1.SIGNIFICANCE: 0, t1.REFINEMENT: 0}
         for _, result in decoded:
             for kind, value in result.decoding.decisions_by_kind.items():
                 kinds[kind] += value
         samples = sum(packet.width * packet.height for packet, _ in decoded)
-        print("%-9s decisions/bit %.3f  bits/sample %.3f  decisions CU %.1f%% SP %.1f%% "
-              "MR %.1f%%" % (name, decisions / (8.0 * sent), 8.0 * sent / samples,
+        print("  %.3f decisions a bit, %.3f bits a sample, decisions in CU %.1f%%, SP %.1f%%, "
+              "MR %.1f%%" % (decisions / (8.0 * sent), 8.0 * sent / samples,
                              *(100.0 * kinds[kind] / decisions for kind in
                                (t1.CLEANUP, t1.SIGNIFICANCE, t1.REFINEMENT))))
 

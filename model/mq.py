@@ -137,11 +137,15 @@ class Decoder:
         self.contexts = contexts
         self.position = 0
         self.count = 0
+        # set when a corrupted segment drives C past A or out of 32 bits
+        self.outside = False
+        self.overflow = False
         self.c = self._byte(0) << 16
         self._byte_in()
         self.c = (self.c << 7) & 0xFFFFFFFF
         self.ct -= 7
         self.a = 0x8000
+        self.outside = self.c >> 16 >= self.a
 
     def _byte(self, position):
         if position < self.length:
@@ -162,6 +166,8 @@ class Decoder:
             self.position += 1
             self.c += self._byte(self.position) << 8
             self.ct = 8
+        if self.c >> 32:
+            self.overflow = True
         self.c &= 0xFFFFFFFF
 
     def _renorm(self):
@@ -169,6 +175,8 @@ class Decoder:
             if self.ct == 0:
                 self._byte_in()
             self.a <<= 1
+            if self.c >> 31:
+                self.overflow = True
             self.c = (self.c << 1) & 0xFFFFFFFF
             self.ct -= 1
             if self.a & 0x8000:
@@ -206,4 +214,6 @@ class Decoder:
                 self._renorm()
             else:
                 bit = mps
+        if self.c >> 16 >= self.a:
+            self.outside = True
         return bit

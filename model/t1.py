@@ -293,11 +293,13 @@ class Decoding:
         self.coefficients = None
         self.decisions = 0
         self.decisions_by_kind = {CLEANUP: 0, SIGNIFICANCE: 0, REFINEMENT: 0}
+        self.code_outside = False
+        self.code_overflow = False
         self.trace = None
 
 
 def decode_block(segment, width, height, subband, magnitude_planes, zero_planes, passes,
-                 trace=False):
+                 trace=False, decoder_class=mq.Decoder):
     coder = Coder(width, height, subband)
     result = Decoding()
     if passes == 0:
@@ -308,7 +310,7 @@ def decode_block(segment, width, height, subband, magnitude_planes, zero_planes,
         result.trace = []
         return result
 
-    decoder = mq.Decoder(bytes(segment), new_contexts())
+    decoder = decoder_class(bytes(segment), new_contexts())
     current = [0, CLEANUP, 0]
     records = []
 
@@ -340,6 +342,8 @@ def decode_block(segment, width, height, subband, magnitude_planes, zero_planes,
     result.negative = coder.samples(coder.neg)
     result.coefficients = coder.coefficients(last_plane)
     result.decisions = decoder.count
+    result.code_outside = decoder.outside
+    result.code_overflow = decoder.overflow
     result.trace = records
     return result
 

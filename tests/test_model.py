@@ -263,6 +263,16 @@ class Packets(unittest.TestCase):
         self.assertEqual(set(result.beats), {0})
 
 
+class DropsCarry(mq.Decoder):
+    def _byte_in(self):
+        if self._byte(self.position) == 0xFF and self._byte(self.position + 1) <= 0x8F:
+            self.position += 1
+            self.c += (self._byte(self.position) & 0x7F) << 9
+            self.ct = 7
+        else:
+            super()._byte_in()
+
+
 class CaseFiles(unittest.TestCase):
     def check_case(self, name, directory):
         packets, output, blocks = read_case(name, directory)
@@ -288,6 +298,19 @@ class CaseFiles(unittest.TestCase):
         for name in CASE_NAMES:
             with self.subTest(case=name):
                 self.check_case(name, CASES_DIR)
+
+    def test_limits_catch_a_dropped_carry(self):
+        packets, _, _ = read_case("limits")
+        caught = 0
+        for packet in packets:
+            if not stuffing_pairs(packet.segment)[0]:
+                continue
+            wanted = expected_result(packet).decoding.coefficients
+            wrong = t1.decode_block(packet.segment, packet.width, packet.height, packet.subband,
+                                    packet.magnitude_planes, packet.zero_planes, packet.passes,
+                                    decoder_class=DropsCarry)
+            caught += wrong.coefficients != wanted
+        self.assertGreaterEqual(caught, 2)
 
     def test_tampered_case_is_detected(self):
         with tempfile.TemporaryDirectory() as directory:
