@@ -14,8 +14,7 @@ module sram_1p_256x32 (
   input  logic [7:0]  bist_addr,
   input  logic [31:0] bist_din,
   input  logic [31:0] bist_bm,
-  output logic [31:0] rdata,
-  output logic        rvalid
+  output logic [31:0] rdata
 );
 
   logic [31:0] dout;
@@ -45,10 +44,8 @@ module sram_1p_256x32 (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
-      rvalid <= 1'b0;
     end else begin
       read_sampled <= bist_en ? (bist_men & bist_ren) : (men & ren);
-      rvalid <= read_sampled;
     end
   end
 

@@ -27,9 +27,7 @@ module sram_2p_256x16 (
   input  logic [15:0] b_bist_din,
   input  logic [15:0] b_bist_bm,
   output logic [15:0] a_rdata,
-  output logic        a_rvalid,
-  output logic [15:0] b_rdata,
-  output logic        b_rvalid
+  output logic [15:0] b_rdata
 );
 
   logic [15:0] a_dout;
@@ -79,13 +77,9 @@ module sram_2p_256x16 (
     if (!rst_n) begin
       a_read_sampled <= 1'b0;
       b_read_sampled <= 1'b0;
-      a_rvalid <= 1'b0;
-      b_rvalid <= 1'b0;
     end else begin
       a_read_sampled <= bist_en ? (a_bist_men & a_bist_ren) : (a_men & a_ren);
       b_read_sampled <= bist_en ? (b_bist_men & b_bist_ren) : (b_men & b_ren);
-      a_rvalid <= a_read_sampled;
-      b_rvalid <= b_read_sampled;
     end
   end
 

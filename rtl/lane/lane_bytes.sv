@@ -4,6 +4,7 @@ module lane_bytes
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  start,
+  input  logic                  run,
   input  logic [10:0]           seg_len,
   output logic                  rd_en,
   output logic [7:0]            rd_addr,
@@ -41,7 +42,7 @@ module lane_bytes
   logic [3:0]  count_left;
 
   assign words_total = 9'((12'(seg_len) + 12'd3) >> 2);
-  assign issue = (fetch_word < words_total) & (5'(queue_count) + 5'(in_flight) * 5'd4 <= 5'd4);
+  assign issue = run & (fetch_word < words_total) & (5'(queue_count) + 5'(in_flight) * 5'd4 <= 5'd4);
 
   // segment bytes, then 0xFF past the end
   assign past_end = position >= seg_len;

@@ -12,6 +12,7 @@ module lane_mq
   input  logic                  req0,
   input  logic [4:0]            ctx0,
   input  logic                  spec0,
+  input  logic                  spec_any,
   input  logic                  req1,
   input  logic [4:0]            ctx1,
   output logic                  bit0,
@@ -78,7 +79,7 @@ module lane_mq
   );
 
   assign bit0 = first_decided;
-  assign took1 = req1 & first_fast & (mps[ctx0] == spec0);
+  assign took1 = req1 & first_fast & (spec_any | (mps[ctx0] == spec0));
 
   always_comb begin
     if (!init_done) begin

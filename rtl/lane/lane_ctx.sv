@@ -1,0 +1,529 @@
+module lane_ctx
+  import t1d_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        block_start,
+  input  logic        pass_start,
+  input  logic [1:0]  pass_kind,
+  input  logic [1:0]  band,
+
+  input  logic        push_valid,
+  input  logic        push_read,
+  input  logic        push_pad,
+  input  logic        push_last,
+  input  logic [2:0]  push_stripe,
+  input  logic [4:0]  push_column,
+  input  logic [3:0]  push_rows,
+  input  logic        push_visited,
+  output logic        push_ready,
+  input  logic [15:0] state_rdata,
+
+  input  logic        mq_ready,
+  output logic        req0,
+  output logic [4:0]  ctx0,
+  output logic        spec0,
+  output logic        spec_any,
+  output logic        req1,
+  output logic [4:0]  ctx1,
+  input  logic        bit0,
+  input  logic        bit1,
+  input  logic        took1,
+
+  output logic [2:0]  cur_stripe,
+  output logic [4:0]  cur_column,
+  input  logic        wb_block,
+  output logic        wb_valid,
+  output logic [2:0]  wb_stripe,
+  output logic [4:0]  wb_column,
+  output logic [15:0] wb_state,
+  output logic [3:0]  wb_new,
+  output logic [3:0]  wb_refined,
+  output logic [3:0]  wb_refbit,
+  output logic        pass_done
+);
+
+  localparam int QUEUE = WINDOW_COLS - 3;
+
+  typedef struct packed {
+    logic       full;
+    logic       pad;
+    logic       last;
+    logic [2:0] stripe;
+    logic [4:0] column;
+    logic [3:0] rows;
+    logic [3:0] sig;
+    logic [3:0] visit;
+    logic [3:0] refine;
+    logic [3:0] neg;
+    logic [3:0] orig;
+    logic [3:0] refined;
+    logic [3:0] refbit;
+    logic       up_sig;
+    logic       up_neg;
+    logic       down_sig;
+    logic       down_neg;
+    logic       dirty;
+  } column_t;
+
+  typedef struct packed {
+    logic       used;
+    logic       pending;
+    logic       visited;
+    column_t    col;
+  } slot_t;
+
+  localparam logic [1:0] PH_NORMAL = 2'd0;
+  localparam logic [1:0] PH_SIGN = 2'd1;
+  localparam logic [1:0] PH_UNI_HIGH = 2'd2;
+  localparam logic [1:0] PH_UNI_LOW = 2'd3;
+
+  // window and prefetch queue
+  column_t win_l;
+  column_t win_c;
+  column_t win_r;
+  slot_t   queue [QUEUE];
+  logic [2:0] returned;
+
+  // row maps: last row of the stripe above, first row of every stripe
+  logic [31:0] line_sig;
+  logic [31:0] line_neg;
+  logic [255:0] first_sig;
+  logic [255:0] first_neg;
+
+  // column progress
+  logic [2:0] row_ptr;
+  logic [1:0] phase;
+  logic [1:0] sign_row;
+  logic       uni_high;
+
+  function automatic logic [3:0] zc_label(input logic [1:0] sb, input logic [1:0] h_in,
+                                          input logic [1:0] v_in, input logic [2:0] d);
+    logic [1:0] h;
+    logic [1:0] v;
+    logic [2:0] hv;
+    h = (sb == 2'd1) ? v_in : h_in;
+    v = (sb == 2'd1) ? h_in : v_in;
+    hv = 3'(h) + 3'(v);
+    if (sb == 2'd3) begin
+      if (d >= 3'd3) return 4'd8;
+      if (d == 3'd2) return (hv >= 3'd1) ? 4'd7 : 4'd6;
+      if (d == 3'd1) return (hv >= 3'd2) ? 4'd5 : ((hv == 3'd1) ? 4'd4 : 4'd3);
+      return (hv >= 3'd2) ? 4'd2 : 4'(hv);
+    end
+    if (h == 2'd2) return 4'd8;
+    if (h == 2'd1) return (v != 2'd0) ? 4'd7 : ((d != 3'd0) ? 4'd6 : 4'd5);
+    if (v == 2'd2) return 4'd4;
+    if (v == 2'd1) return 4'd3;
+    return (d >= 3'd2) ? 4'd2 : 4'(d);
+  endfunction
+
+  // sign coding context and xor bit, ITU-T T.800 Table D.3
+  function automatic logic [5:0] sc_label(input logic [1:0] hs, input logic [1:0] hn,
+                                          input logic [1:0] vs, input logic [1:0] vn);
+    logic [3:0] plus;
+    logic [3:0] minus;
+    logic signed [2:0] hc;
+    logic signed [2:0] vc;
+    plus = {vs & ~vn, hs & ~hn};
+    minus = {vs & vn, hs & hn};
+    hc = signed'(3'(plus[0]) + 3'(plus[1])) - signed'(3'(minus[0]) + 3'(minus[1]));
+    vc = signed'(3'(plus[2]) + 3'(plus[3])) - signed'(3'(minus[2]) + 3'(minus[3]));
+    if (hc > 0) hc = 3'sd1;
+    if (hc < 0) hc = -3'sd1;
+    if (vc > 0) vc = 3'sd1;
+    if (vc < 0) vc = -3'sd1;
+    if (hc == 3'sd1) return (vc == 3'sd1) ? {5'd13, 1'b0} : ((vc == 3'sd0) ? {5'd12, 1'b0} : {5'd11, 1'b0});
+    if (hc == -3'sd1) return (vc == 3'sd1) ? {5'd11, 1'b1} : ((vc == 3'sd0) ? {5'd12, 1'b1} : {5'd13, 1'b1});
+    return (vc == 3'sd1) ? {5'd10, 1'b0} : ((vc == 3'sd0) ? {5'd9, 1'b0} : {5'd10, 1'b1});
+  endfunction
+
+  // neighbourhood of the column being decoded
+  logic [5:0] l_sig;
+  logic [5:0] l_neg;
+  logic [5:0] c_sig;
+  logic [5:0] c_neg;
+  logic [5:0] r_sig;
+  logic [5:0] r_neg;
+  logic [3:0] nonzero;
+  logic [3:0] zc [4];
+  logic [5:0] sc [4];
+  logic [4:0] mr [4];
+
+  assign l_sig = {win_l.down_sig, win_l.sig, win_l.up_sig};
+  assign l_neg = {win_l.down_neg, win_l.neg, win_l.up_neg};
+  assign c_sig = {win_c.down_sig, win_c.sig, win_c.up_sig};
+  assign c_neg = {win_c.down_neg, win_c.neg, win_c.up_neg};
+  assign r_sig = {win_r.down_sig, win_r.sig, win_r.up_sig};
+  assign r_neg = {win_r.down_neg, win_r.neg, win_r.up_neg};
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      logic [1:0] h;
+      logic [1:0] v;
+      logic [2:0] d;
+      h = 2'(l_sig[r+1]) + 2'(r_sig[r+1]);
+      v = 2'(c_sig[r]) + 2'(c_sig[r+2]);
+      d = 3'(l_sig[r]) + 3'(l_sig[r+2]) + 3'(r_sig[r]) + 3'(r_sig[r+2]);
+      nonzero[r] = (h != 2'd0) | (v != 2'd0) | (d != 3'd0);
+      zc[r] = zc_label(band, h, v, d);
+      sc[r] = sc_label({r_sig[r+1], l_sig[r+1]}, {r_neg[r+1], l_neg[r+1]},
+                       {c_sig[r+2], c_sig[r]}, {c_neg[r+2], c_neg[r]});
+      mr[r] = win_c.refine[r] ? 5'd16 : (nonzero[r] ? 5'd15 : 5'd14);
+    end
+  end
+
+  // rows with work in this pass
+  logic [3:0] work;
+  logic [3:0] ahead;
+  logic [3:0] pending;
+  logic       run_mode;
+  logic [1:0] first_row;
+  logic       any_pending;
+  logic       more_after_first;
+  logic [3:0] sign_work;
+  logic       more_after_sign;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      case (pass_kind)
+        PASS_SIGNIFICANCE: work[r] = ~win_c.sig[r] & nonzero[r];
+        PASS_REFINEMENT: work[r] = win_c.sig[r] & ~win_c.visit[r];
+        default: work[r] = ~win_c.sig[r] & ~win_c.visit[r];
+      endcase
+      ahead[r] = 3'(r) >= row_ptr;
+    end
+    work = work & win_c.rows;
+    pending = work & ahead;
+    run_mode = (pass_kind == PASS_CLEANUP) & (row_ptr == 3'd0) & (win_c.rows == 4'hF) &
+               (win_c.sig == 4'd0) & (win_c.visit == 4'd0) & (nonzero == 4'd0);
+    any_pending = pending != 4'd0;
+    first_row = 2'd0;
+    for (int r = 3; r >= 0; r--) begin
+      if (pending[r]) first_row = 2'(r);
+    end
+    more_after_first = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (pending[r] && 2'(r) > first_row) more_after_first = 1'b1;
+    end
+    // after a sign the next row may gain a significant neighbour
+    for (int r = 0; r < 4; r++) begin
+      if (pass_kind == PASS_SIGNIFICANCE) begin
+        sign_work[r] = ~win_c.sig[r] & (nonzero[r] | (3'(r) == 3'(sign_row) + 3'd1));
+      end else begin
+        sign_work[r] = ~win_c.sig[r] & ~win_c.visit[r];
+      end
+    end
+    sign_work = sign_work & win_c.rows;
+    more_after_sign = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      if (sign_work[r] && 2'(r) > sign_row) more_after_sign = 1'b1;
+    end
+  end
+
+  // decision request
+  logic c_real;
+  logic can_decode;
+  logic decide;
+
+  assign c_real = win_c.full & ~win_c.pad;
+  assign can_decode = c_real & win_r.full & ~wb_block;
+
+  always_comb begin
+    req0 = 1'b0;
+    ctx0 = 5'd0;
+    spec0 = 1'b0;
+    spec_any = 1'b0;
+    req1 = 1'b0;
+    ctx1 = 5'd0;
+    if (can_decode) begin
+      case (phase)
+        PH_SIGN: begin
+          req0 = 1'b1;
+          ctx0 = sc[sign_row][5:1];
+        end
+        PH_UNI_HIGH,
+        PH_UNI_LOW: begin
+          req0 = 1'b1;
+          ctx0 = CTX_UNIFORM;
+        end
+        default: begin
+          if (run_mode) begin
+            req0 = 1'b1;
+            ctx0 = CTX_RUN;
+          end else if (any_pending) begin
+            req0 = 1'b1;
+            ctx0 = (pass_kind == PASS_REFINEMENT) ? mr[first_row] : {1'b0, zc[first_row]};
+          end
+        end
+      endcase
+    end
+  end
+
+  assign decide = req0 & mq_ready;
+
+  // column update and completion
+  column_t c_next;
+  logic    col_done;
+
+  always_comb begin
+    c_next = win_c;
+    col_done = 1'b0;
+    if (decide) begin
+      case (phase)
+        PH_SIGN: begin
+          c_next.sig[sign_row] = 1'b1;
+          c_next.neg[sign_row] = bit0 ^ sc[sign_row][0];
+          c_next.dirty = 1'b1;
+          col_done = ~more_after_sign;
+        end
+        PH_UNI_HIGH,
+        PH_UNI_LOW: begin
+        end
+        default: begin
+          if (run_mode) begin
+            col_done = ~bit0;
+          end else begin
+            case (pass_kind)
+              PASS_SIGNIFICANCE: begin
+                c_next.visit[first_row] = 1'b1;
+                c_next.dirty = 1'b1;
+                col_done = ~bit0 & ~more_after_first;
+              end
+              PASS_REFINEMENT: begin
+                c_next.refine[first_row] = 1'b1;
+                c_next.refined[first_row] = 1'b1;
+                c_next.refbit[first_row] = bit0;
+                c_next.dirty = 1'b1;
+                col_done = ~more_after_first;
+              end
+              default: begin
+                col_done = ~bit0 & ~more_after_first;
+              end
+            endcase
+          end
+        end
+      endcase
+    end else if (win_c.full && (win_c.pad || (win_r.full && !wb_block && !run_mode && !any_pending && phase == PH_NORMAL))) begin
+      col_done = ~win_c.last;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_ptr <= 3'd0;
+      phase <= PH_NORMAL;
+      sign_row <= 2'd0;
+      uni_high <= 1'b0;
+    end else if (pass_start || col_done || !win_c.full) begin
+      row_ptr <= 3'd0;
+      phase <= PH_NORMAL;
+    end else if (decide) begin
+      case (phase)
+        PH_SIGN: begin
+          row_ptr <= 3'(sign_row) + 3'd1;
+          phase <= PH_NORMAL;
+        end
+        PH_UNI_HIGH: begin
+          uni_high <= bit0;
+          phase <= PH_UNI_LOW;
+        end
+        PH_UNI_LOW: begin
+          sign_row <= {uni_high, bit0};
+          phase <= PH_SIGN;
+        end
+        default: begin
+          if (run_mode) begin
+            phase <= PH_UNI_HIGH;
+          end else if (bit0 && pass_kind != PASS_REFINEMENT) begin
+            sign_row <= first_row;
+            phase <= PH_SIGN;
+          end else begin
+            row_ptr <= 3'(first_row) + 3'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // queue head, with the state word merged as it returns
+  logic [QUEUE-1:0] fill_hit;
+  column_t merged;
+  column_t head;
+  logic    head_ready;
+  logic    take_head;
+  logic    shift;
+  logic    fill_c;
+  logic [2:0] queue_used;
+
+  always_comb begin
+    fill_hit = '0;
+    for (int q = QUEUE - 1; q >= 0; q--) begin
+      if (queue[q].used && queue[q].pending) begin
+        fill_hit = '0;
+        fill_hit[q] = returned[2];
+      end
+    end
+  end
+
+  always_comb begin
+    merged = queue[0].col;
+    merged.sig = state_rdata[ST_SIG +: 4];
+    merged.visit = queue[0].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
+    merged.refine = state_rdata[ST_REFINE +: 4];
+    merged.neg = state_rdata[ST_SIGN +: 4];
+    merged.orig = state_rdata[ST_SIG +: 4];
+    head = queue[0].pending ? merged : queue[0].col;
+    head.full = 1'b1;
+    if (!head.pad) begin
+      head.up_sig = (head.stripe == 3'd0) ? 1'b0 : line_sig[head.column];
+      head.up_neg = (head.stripe == 3'd0) ? 1'b0 : line_neg[head.column];
+      if (shift && win_c.column == head.column && !win_c.pad && head.stripe != 3'd0) begin
+        head.up_sig = c_next.sig[3];
+        head.up_neg = c_next.neg[3];
+      end
+      head.down_sig = (head.stripe == 3'd7) ? 1'b0 : first_sig[{head.stripe + 3'd1, head.column}];
+      head.down_neg = (head.stripe == 3'd7) ? 1'b0 : first_neg[{head.stripe + 3'd1, head.column}];
+    end
+    head_ready = queue[0].used & (~queue[0].pending | fill_hit[0]);
+  end
+
+  assign shift = col_done;
+  assign fill_c = ~win_c.full & win_r.full;
+  assign take_head = head_ready & (shift | fill_c | ~win_r.full);
+
+  always_comb begin
+    queue_used = 3'd0;
+    for (int q = 0; q < QUEUE; q++) begin
+      queue_used = queue_used + 3'(queue[q].used);
+    end
+  end
+
+  assign push_ready = queue_used < 3'(QUEUE);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned <= 3'd0;
+    end else begin
+      returned <= {returned[1:0], push_valid & push_ready & push_read};
+    end
+  end
+
+  // queue shift, fill and push
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUE; q++) begin
+        queue[q] <= '0;
+      end
+    end else if (pass_start) begin
+      for (int q = 0; q < QUEUE; q++) begin
+        queue[q] <= '0;
+      end
+    end else begin
+      slot_t next [QUEUE];
+      slot_t incoming;
+      int    tail;
+      for (int q = 0; q < QUEUE; q++) begin
+        next[q] = queue[q];
+        if (fill_hit[q]) begin
+          next[q].pending = 1'b0;
+          next[q].col.sig = state_rdata[ST_SIG +: 4];
+          next[q].col.visit = queue[q].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
+          next[q].col.refine = state_rdata[ST_REFINE +: 4];
+          next[q].col.neg = state_rdata[ST_SIGN +: 4];
+          next[q].col.orig = state_rdata[ST_SIG +: 4];
+        end
+      end
+      if (take_head) begin
+        for (int q = 0; q < QUEUE - 1; q++) begin
+          next[q] = next[q+1];
+        end
+        next[QUEUE-1] = '0;
+      end
+      incoming = '0;
+      incoming.used = 1'b1;
+      incoming.pending = push_read;
+      incoming.visited = push_visited;
+      incoming.col.pad = push_pad;
+      incoming.col.last = push_last;
+      incoming.col.stripe = push_stripe;
+      incoming.col.column = push_column;
+      incoming.col.rows = push_pad ? 4'd0 : push_rows;
+      tail = 0;
+      for (int q = 0; q < QUEUE; q++) begin
+        tail = tail + int'(next[q].used);
+      end
+      if (push_valid && push_ready) begin
+        next[tail] = incoming;
+      end
+      for (int q = 0; q < QUEUE; q++) begin
+        queue[q] <= next[q];
+      end
+    end
+  end
+
+  // window
+  column_t pad_column;
+
+  always_comb begin
+    pad_column = '0;
+    pad_column.full = 1'b1;
+    pad_column.pad = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_l <= '0;
+      win_c <= '0;
+      win_r <= '0;
+    end else if (pass_start) begin
+      win_l <= pad_column;
+      win_c <= '0;
+      win_r <= '0;
+    end else begin
+      if (shift) begin
+        win_l <= c_next;
+        win_c <= win_r;
+        win_r <= take_head ? head : '0;
+      end else begin
+        win_c <= c_next;
+        if (fill_c) begin
+          win_c <= win_r;
+          win_r <= take_head ? head : '0;
+        end else if (!win_r.full && take_head) begin
+          win_r <= head;
+        end
+      end
+    end
+  end
+
+  // row maps follow each column as it leaves
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_sig <= '0;
+      line_neg <= '0;
+      first_sig <= '0;
+      first_neg <= '0;
+    end else if (block_start) begin
+      first_sig <= '0;
+      first_neg <= '0;
+    end else if (shift && !win_c.pad) begin
+      line_sig[win_c.column] <= c_next.sig[3];
+      line_neg[win_c.column] <= c_next.neg[3];
+      first_sig[{win_c.stripe, win_c.column}] <= c_next.sig[0];
+      first_neg[{win_c.stripe, win_c.column}] <= c_next.neg[0];
+    end
+  end
+
+  assign cur_stripe = win_c.stripe;
+  assign cur_column = win_c.column;
+  assign wb_valid = shift & ~win_c.pad & c_next.dirty;
+  assign wb_stripe = win_c.stripe;
+  assign wb_column = win_c.column;
+  assign wb_state = {c_next.neg, c_next.refine, c_next.visit, c_next.sig};
+  assign wb_new = c_next.sig & ~c_next.orig;
+  assign wb_refined = c_next.refined;
+  assign wb_refbit = c_next.refbit;
+  assign pass_done = win_c.full & win_c.last;
+
+endmodule

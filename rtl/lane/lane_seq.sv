@@ -1,0 +1,250 @@
+module lane_seq
+  import t1d_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [1:0]   buf_loaded,
+  output logic         dec_sel,
+  output logic         dec_release,
+  input  logic [15:0]  hdr_tag,
+  input  logic [1:0]   hdr_band,
+  input  logic [5:0]   hdr_width,
+  input  logic [5:0]   hdr_height,
+  input  logic [3:0]   hdr_zero,
+  input  logic [3:0]   hdr_planes,
+  input  logic [5:0]   hdr_passes,
+  input  logic [10:0]  hdr_length,
+
+  output logic         block_start,
+  output logic [10:0]  seg_len,
+  output logic         pass_start,
+  output logic [1:0]   pass_kind,
+  output logic [3:0]   plane,
+  output logic [1:0]   band,
+
+  output logic         push_valid,
+  output logic         push_read,
+  output logic         push_pad,
+  output logic         push_last,
+  output logic [2:0]   push_stripe,
+  output logic [4:0]   push_column,
+  output logic [3:0]   push_rows,
+  output logic         push_visited,
+  input  logic         push_ready,
+  input  logic         pass_done,
+
+  output logic         rd_en,
+  output logic [7:0]   rd_addr,
+
+  input  logic         wb_idle,
+  input  logic         mark_valid,
+  input  logic [7:0]   mark_addr,
+
+  input  logic         readout_accept,
+  output logic         readout_start,
+  output logic [15:0]  readout_tag,
+  output logic [5:0]   readout_width,
+  output logic [5:0]   readout_height,
+  output logic [3:0]   readout_plane,
+  output logic [255:0] readout_written,
+
+  output logic         decoding,
+  output logic         busy
+);
+
+  localparam logic [2:0] S_IDLE = 3'd0;
+  localparam logic [2:0] S_START = 3'd1;
+  localparam logic [2:0] S_SETTLE = 3'd2;
+  localparam logic [2:0] S_RUN = 3'd3;
+  localparam logic [2:0] S_FINISH = 3'd4;
+  localparam logic [2:0] S_HANDOVER = 3'd5;
+
+  logic [2:0]   state;
+  logic [255:0] written;
+  logic [255:0] visited;
+  logic [15:0]  tag;
+  logic [5:0]   width;
+  logic [5:0]   height;
+  logic [5:0]   passes_left;
+  logic [2:0]   last_stripe;
+  logic [3:0]   last_rows;
+  logic [2:0]   fetch_stripe;
+  logic [5:0]   fetch_column;
+  logic         fetch_end;
+  logic         settle_wait;
+
+  logic [7:0]   fetch_addr;
+  logic         fetch_pad;
+  logic         fetch_last;
+
+  assign fetch_addr = {fetch_stripe, fetch_column[4:0]};
+  assign fetch_pad = fetch_column == width;
+  assign fetch_last = fetch_pad & (fetch_stripe == last_stripe);
+
+  // column fetch, a pad column after each stripe
+  always_comb begin
+    push_valid = (state == S_RUN) & ~fetch_end & ~pass_start;
+    push_pad = fetch_pad;
+    push_last = fetch_last;
+    push_read = ~fetch_pad & written[fetch_addr];
+    push_stripe = fetch_stripe;
+    push_column = fetch_column[4:0];
+    push_rows = (fetch_stripe == last_stripe) ? last_rows : 4'hF;
+    push_visited = visited[fetch_addr];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_en <= 1'b0;
+      rd_addr <= 8'd0;
+    end else begin
+      rd_en <= push_valid & push_ready & push_read;
+      if (push_valid && push_ready && push_read) begin
+        rd_addr <= fetch_addr;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      dec_sel <= 1'b0;
+      dec_release <= 1'b0;
+      block_start <= 1'b0;
+      pass_start <= 1'b0;
+      readout_start <= 1'b0;
+      pass_kind <= PASS_CLEANUP;
+      plane <= 4'd0;
+      band <= 2'd0;
+      tag <= 16'd0;
+      width <= 6'd0;
+      height <= 6'd0;
+      passes_left <= 6'd0;
+      last_stripe <= 3'd0;
+      last_rows <= 4'd0;
+      fetch_stripe <= 3'd0;
+      fetch_column <= 6'd0;
+      fetch_end <= 1'b0;
+      settle_wait <= 1'b0;
+    end else begin
+      block_start <= 1'b0;
+      pass_start <= 1'b0;
+      dec_release <= 1'b0;
+      readout_start <= 1'b0;
+      case (state)
+        S_IDLE: begin
+          if (buf_loaded[dec_sel]) begin
+            block_start <= 1'b1;
+            state <= S_START;
+          end
+        end
+        S_START: begin
+          tag <= hdr_tag;
+          band <= hdr_band;
+          width <= hdr_width;
+          height <= hdr_height;
+          passes_left <= hdr_passes;
+          plane <= hdr_planes - hdr_zero - 4'd1;
+          pass_kind <= PASS_CLEANUP;
+          last_stripe <= 3'((hdr_height - 6'd1) >> 2);
+          case (hdr_height[1:0])
+            2'd1: last_rows <= 4'b0001;
+            2'd2: last_rows <= 4'b0011;
+            2'd3: last_rows <= 4'b0111;
+            default: last_rows <= 4'b1111;
+          endcase
+          settle_wait <= 1'b1;
+          state <= (hdr_passes == 6'd0) ? S_FINISH : S_SETTLE;
+        end
+        S_SETTLE: begin
+          // the last write-back of the previous pass lands before the first read
+          settle_wait <= 1'b0;
+          if (wb_idle && !settle_wait) begin
+            pass_start <= 1'b1;
+            fetch_stripe <= 3'd0;
+            fetch_column <= 6'd0;
+            fetch_end <= 1'b0;
+            state <= S_RUN;
+          end
+        end
+        S_RUN: begin
+          if (push_valid && push_ready) begin
+            if (fetch_last) begin
+              fetch_end <= 1'b1;
+            end else if (fetch_pad) begin
+              fetch_column <= 6'd0;
+              fetch_stripe <= fetch_stripe + 3'd1;
+            end else begin
+              fetch_column <= fetch_column + 6'd1;
+            end
+          end
+          if (pass_done && wb_idle && !pass_start) begin
+            passes_left <= passes_left - 6'd1;
+            settle_wait <= 1'b1;
+            case (pass_kind)
+              PASS_CLEANUP: begin
+                pass_kind <= PASS_SIGNIFICANCE;
+                plane <= plane - 4'd1;
+              end
+              PASS_SIGNIFICANCE: pass_kind <= PASS_REFINEMENT;
+              default: pass_kind <= PASS_CLEANUP;
+            endcase
+            state <= (passes_left == 6'd1) ? S_FINISH : S_SETTLE;
+          end
+        end
+        S_FINISH: begin
+          dec_release <= 1'b1;
+          state <= S_HANDOVER;
+        end
+        default: begin
+          if (readout_accept) begin
+            readout_start <= 1'b1;
+            dec_sel <= ~dec_sel;
+            state <= S_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // the plane of the last pass stays for the readout, so K is the plane before the pass step
+  logic [3:0] last_plane;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_plane <= 4'd0;
+    end else if (state == S_RUN && pass_done && wb_idle && !pass_start) begin
+      last_plane <= plane;
+    end
+  end
+
+  // column summaries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= '0;
+      visited <= '0;
+    end else if (block_start) begin
+      written <= '0;
+      visited <= '0;
+    end else begin
+      if (pass_start && pass_kind == PASS_SIGNIFICANCE) begin
+        visited <= '0;
+      end
+      if (mark_valid) begin
+        written[mark_addr] <= 1'b1;
+        visited[mark_addr] <= 1'b1;
+      end
+    end
+  end
+
+  assign seg_len = hdr_length;
+  assign readout_tag = tag;
+  assign readout_width = width;
+  assign readout_height = height;
+  assign readout_plane = last_plane;
+  assign readout_written = written;
+  assign decoding = (state == S_START) | (state == S_SETTLE) | (state == S_RUN);
+  assign busy = state != S_IDLE;
+
+endmodule
