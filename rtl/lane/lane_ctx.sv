@@ -85,9 +85,9 @@ module lane_ctx
   slot_t   queue [QUEUE];
   logic [2:0] returned;
 
-  // row maps: last row of the stripe above, first row of every stripe
-  logic [31:0] line_sig;
-  logic [31:0] line_neg;
+  // row maps: last and first row of every stripe
+  logic [255:0] last_sig;
+  logic [255:0] last_neg;
   logic [255:0] first_sig;
   logic [255:0] first_neg;
 
@@ -180,9 +180,16 @@ module lane_ctx
   logic       run_mode;
   logic [1:0] first_row;
   logic       any_pending;
+  logic [1:0] second_row;
+  logic       has_second;
   logic       more_after_first;
+  logic       more_after_second;
   logic [3:0] sign_work;
+  logic [1:0] after_sign_row;
+  logic       has_after_sign;
   logic       more_after_sign;
+  logic       more_after_next;
+  logic [3:0] zc_raised [4];
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -202,9 +209,18 @@ module lane_ctx
     for (int r = 3; r >= 0; r--) begin
       if (pending[r]) first_row = 2'(r);
     end
-    more_after_first = 1'b0;
+    second_row = 2'd0;
+    has_second = 1'b0;
+    for (int r = 3; r >= 0; r--) begin
+      if (pending[r] && 2'(r) > first_row) begin
+        second_row = 2'(r);
+        has_second = 1'b1;
+      end
+    end
+    more_after_first = has_second;
+    more_after_second = 1'b0;
     for (int r = 0; r < 4; r++) begin
-      if (pending[r] && 2'(r) > first_row) more_after_first = 1'b1;
+      if (pending[r] && 2'(r) > second_row) more_after_second = 1'b1;
     end
     // after a sign the next row may gain a significant neighbour
     for (int r = 0; r < 4; r++) begin
@@ -215,13 +231,36 @@ module lane_ctx
       end
     end
     sign_work = sign_work & win_c.rows;
-    more_after_sign = 1'b0;
+    after_sign_row = 2'd0;
+    has_after_sign = 1'b0;
+    for (int r = 3; r >= 0; r--) begin
+      if (sign_work[r] && 2'(r) > sign_row) begin
+        after_sign_row = 2'(r);
+        has_after_sign = 1'b1;
+      end
+    end
+    more_after_sign = has_after_sign;
+    more_after_next = 1'b0;
     for (int r = 0; r < 4; r++) begin
-      if (sign_work[r] && 2'(r) > sign_row) more_after_sign = 1'b1;
+      if (sign_work[r] && 2'(r) > after_sign_row) more_after_next = 1'b1;
     end
   end
 
-  // decision request
+  // zero coding of a row whose upper neighbour has just become significant
+  always_comb begin
+    zc_raised[0] = zc[0];
+    for (int r = 1; r < 4; r++) begin
+      logic [1:0] h;
+      logic [1:0] v;
+      logic [2:0] d;
+      h = 2'(l_sig[r+1]) + 2'(r_sig[r+1]);
+      v = 2'd1 + 2'(c_sig[r+2]);
+      d = 3'(l_sig[r]) + 3'(l_sig[r+2]) + 3'(r_sig[r]) + 3'(r_sig[r+2]);
+      zc_raised[r] = zc_label(band, h, v, d);
+    end
+  end
+
+  // decision request, with a second decision where its context follows from the first
   logic c_real;
   logic can_decode;
   logic decide;
@@ -241,8 +280,17 @@ module lane_ctx
         PH_SIGN: begin
           req0 = 1'b1;
           ctx0 = sc[sign_row][5:1];
+          spec_any = 1'b1;
+          req1 = has_after_sign;
+          ctx1 = {1'b0, (3'(after_sign_row) == 3'(sign_row) + 3'd1) ? zc_raised[after_sign_row] : zc[after_sign_row]};
         end
-        PH_UNI_HIGH,
+        PH_UNI_HIGH: begin
+          req0 = 1'b1;
+          ctx0 = CTX_UNIFORM;
+          spec_any = 1'b1;
+          req1 = 1'b1;
+          ctx1 = CTX_UNIFORM;
+        end
         PH_UNI_LOW: begin
           req0 = 1'b1;
           ctx0 = CTX_UNIFORM;
@@ -254,6 +302,9 @@ module lane_ctx
           end else if (any_pending) begin
             req0 = 1'b1;
             ctx0 = (pass_kind == PASS_REFINEMENT) ? mr[first_row] : {1'b0, zc[first_row]};
+            spec_any = pass_kind == PASS_REFINEMENT;
+            req1 = has_second;
+            ctx1 = (pass_kind == PASS_REFINEMENT) ? mr[second_row] : {1'b0, zc[second_row]};
           end
         end
       endcase
@@ -263,44 +314,103 @@ module lane_ctx
   assign decide = req0 & mq_ready;
 
   // column update and completion
-  column_t c_next;
-  logic    col_done;
+  column_t    c_next;
+  logic       col_done;
+  logic [2:0] row_ptr_next;
+  logic [1:0] phase_next;
+  logic [1:0] sign_row_next;
+  logic       uni_high_next;
 
   always_comb begin
     c_next = win_c;
     col_done = 1'b0;
+    row_ptr_next = row_ptr;
+    phase_next = phase;
+    sign_row_next = sign_row;
+    uni_high_next = uni_high;
     if (decide) begin
       case (phase)
         PH_SIGN: begin
           c_next.sig[sign_row] = 1'b1;
           c_next.neg[sign_row] = bit0 ^ sc[sign_row][0];
           c_next.dirty = 1'b1;
+          row_ptr_next = 3'(sign_row) + 3'd1;
+          phase_next = PH_NORMAL;
           col_done = ~more_after_sign;
+          if (took1) begin
+            if (pass_kind == PASS_SIGNIFICANCE) begin
+              c_next.visit[after_sign_row] = 1'b1;
+            end
+            if (bit1) begin
+              sign_row_next = after_sign_row;
+              phase_next = PH_SIGN;
+              col_done = 1'b0;
+            end else begin
+              row_ptr_next = 3'(after_sign_row) + 3'd1;
+              col_done = ~more_after_next;
+            end
+          end
         end
-        PH_UNI_HIGH,
+        PH_UNI_HIGH: begin
+          uni_high_next = bit0;
+          phase_next = PH_UNI_LOW;
+          if (took1) begin
+            sign_row_next = {bit0, bit1};
+            phase_next = PH_SIGN;
+          end
+        end
         PH_UNI_LOW: begin
+          sign_row_next = {uni_high, bit0};
+          phase_next = PH_SIGN;
         end
         default: begin
           if (run_mode) begin
             col_done = ~bit0;
+            phase_next = PH_UNI_HIGH;
           end else begin
             case (pass_kind)
               PASS_SIGNIFICANCE: begin
                 c_next.visit[first_row] = 1'b1;
                 c_next.dirty = 1'b1;
-                col_done = ~bit0 & ~more_after_first;
               end
               PASS_REFINEMENT: begin
                 c_next.refine[first_row] = 1'b1;
                 c_next.refined[first_row] = 1'b1;
                 c_next.refbit[first_row] = bit0;
                 c_next.dirty = 1'b1;
-                col_done = ~more_after_first;
               end
               default: begin
-                col_done = ~bit0 & ~more_after_first;
               end
             endcase
+            if (bit0 && pass_kind != PASS_REFINEMENT) begin
+              sign_row_next = first_row;
+              phase_next = PH_SIGN;
+            end else begin
+              row_ptr_next = 3'(first_row) + 3'd1;
+              col_done = ~more_after_first;
+            end
+            if (took1) begin
+              case (pass_kind)
+                PASS_SIGNIFICANCE: begin
+                  c_next.visit[second_row] = 1'b1;
+                end
+                PASS_REFINEMENT: begin
+                  c_next.refine[second_row] = 1'b1;
+                  c_next.refined[second_row] = 1'b1;
+                  c_next.refbit[second_row] = bit1;
+                end
+                default: begin
+                end
+              endcase
+              if (bit1 && pass_kind != PASS_REFINEMENT) begin
+                sign_row_next = second_row;
+                phase_next = PH_SIGN;
+                col_done = 1'b0;
+              end else begin
+                row_ptr_next = 3'(second_row) + 3'd1;
+                col_done = ~more_after_second;
+              end
+            end
           end
         end
       endcase
@@ -318,31 +428,11 @@ module lane_ctx
     end else if (pass_start || col_done || !win_c.full) begin
       row_ptr <= 3'd0;
       phase <= PH_NORMAL;
-    end else if (decide) begin
-      case (phase)
-        PH_SIGN: begin
-          row_ptr <= 3'(sign_row) + 3'd1;
-          phase <= PH_NORMAL;
-        end
-        PH_UNI_HIGH: begin
-          uni_high <= bit0;
-          phase <= PH_UNI_LOW;
-        end
-        PH_UNI_LOW: begin
-          sign_row <= {uni_high, bit0};
-          phase <= PH_SIGN;
-        end
-        default: begin
-          if (run_mode) begin
-            phase <= PH_UNI_HIGH;
-          end else if (bit0 && pass_kind != PASS_REFINEMENT) begin
-            sign_row <= first_row;
-            phase <= PH_SIGN;
-          end else begin
-            row_ptr <= 3'(first_row) + 3'd1;
-          end
-        end
-      endcase
+    end else begin
+      row_ptr <= row_ptr_next;
+      phase <= phase_next;
+      sign_row <= sign_row_next;
+      uni_high <= uni_high_next;
     end
   end
 
@@ -376,9 +466,9 @@ module lane_ctx
     head = queue[0].pending ? merged : queue[0].col;
     head.full = 1'b1;
     if (!head.pad) begin
-      head.up_sig = (head.stripe == 3'd0) ? 1'b0 : line_sig[head.column];
-      head.up_neg = (head.stripe == 3'd0) ? 1'b0 : line_neg[head.column];
-      if (shift && win_c.column == head.column && !win_c.pad && head.stripe != 3'd0) begin
+      head.up_sig = (head.stripe == 3'd0) ? 1'b0 : last_sig[{head.stripe - 3'd1, head.column}];
+      head.up_neg = (head.stripe == 3'd0) ? 1'b0 : last_neg[{head.stripe - 3'd1, head.column}];
+      if (shift && !win_c.pad && win_c.column == head.column && win_c.stripe + 3'd1 == head.stripe && head.stripe != 3'd0) begin
         head.up_sig = c_next.sig[3];
         head.up_neg = c_next.neg[3];
       end
@@ -500,16 +590,18 @@ module lane_ctx
   // row maps follow each column as it leaves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_sig <= '0;
-      line_neg <= '0;
+      last_sig <= '0;
+      last_neg <= '0;
       first_sig <= '0;
       first_neg <= '0;
     end else if (block_start) begin
+      last_sig <= '0;
+      last_neg <= '0;
       first_sig <= '0;
       first_neg <= '0;
     end else if (shift && !win_c.pad) begin
-      line_sig[win_c.column] <= c_next.sig[3];
-      line_neg[win_c.column] <= c_next.neg[3];
+      last_sig[{win_c.stripe, win_c.column}] <= c_next.sig[3];
+      last_neg[{win_c.stripe, win_c.column}] <= c_next.neg[3];
       first_sig[{win_c.stripe, win_c.column}] <= c_next.sig[0];
       first_neg[{win_c.stripe, win_c.column}] <= c_next.neg[0];
     end

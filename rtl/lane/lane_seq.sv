@@ -40,6 +40,7 @@ module lane_seq
   input  logic         wb_idle,
   input  logic         mark_valid,
   input  logic [7:0]   mark_addr,
+  input  logic [15:0]  mark_state,
 
   input  logic         readout_accept,
   output logic         readout_start,
@@ -63,6 +64,9 @@ module lane_seq
   logic [2:0]   state;
   logic [255:0] written;
   logic [255:0] visited;
+  logic [255:0] any_sig;
+  logic [255:0] all_sig;
+  logic [255:0] closed;
   logic [15:0]  tag;
   logic [5:0]   width;
   logic [5:0]   height;
@@ -77,9 +81,30 @@ module lane_seq
   logic [7:0]   fetch_addr;
   logic         fetch_pad;
   logic         fetch_last;
+  logic [31:0]  width_mask;
+  logic [31:0]  base;
+  logic [31:0]  needed;
+  logic [4:0]   next_column;
 
-  assign fetch_addr = {fetch_stripe, fetch_column[4:0]};
-  assign fetch_pad = fetch_column == width;
+  // columns with work in this pass and their neighbours; the rest are never read
+  always_comb begin
+    width_mask = (width == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
+    case (pass_kind)
+      PASS_REFINEMENT: base = any_sig[{fetch_stripe, 5'd0} +: 32];
+      PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
+      default: base = 32'hFFFF_FFFF;
+    endcase
+    base = base & width_mask;
+    needed = (base | (base << 1) | (base >> 1)) & width_mask;
+    needed = (fetch_column[5]) ? 32'd0 : (needed & (32'hFFFF_FFFF << fetch_column[4:0]));
+    next_column = 5'd0;
+    for (int x = 31; x >= 0; x--) begin
+      if (needed[x]) next_column = 5'(x);
+    end
+  end
+
+  assign fetch_pad = needed == 32'd0;
+  assign fetch_addr = {fetch_stripe, next_column};
   assign fetch_last = fetch_pad & (fetch_stripe == last_stripe);
 
   // column fetch, a pad column after each stripe
@@ -89,7 +114,7 @@ module lane_seq
     push_last = fetch_last;
     push_read = ~fetch_pad & written[fetch_addr];
     push_stripe = fetch_stripe;
-    push_column = fetch_column[4:0];
+    push_column = next_column;
     push_rows = (fetch_stripe == last_stripe) ? last_rows : 4'hF;
     push_visited = visited[fetch_addr];
   end
@@ -176,7 +201,7 @@ module lane_seq
               fetch_column <= 6'd0;
               fetch_stripe <= fetch_stripe + 3'd1;
             end else begin
-              fetch_column <= fetch_column + 6'd1;
+              fetch_column <= {1'b0, next_column} + 6'd1;
             end
           end
           if (pass_done && wb_idle && !pass_start) begin
@@ -220,20 +245,38 @@ module lane_seq
   end
 
   // column summaries
+  logic [3:0] mark_rows;
+  logic [3:0] mark_sig;
+  logic [3:0] mark_visit;
+
+  assign mark_rows = (mark_addr[7:5] == last_stripe) ? last_rows : 4'hF;
+  assign mark_sig = mark_state[ST_SIG +: 4];
+  assign mark_visit = mark_state[ST_VISIT +: 4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       written <= '0;
       visited <= '0;
+      any_sig <= '0;
+      all_sig <= '0;
+      closed <= '0;
     end else if (block_start) begin
       written <= '0;
       visited <= '0;
+      any_sig <= '0;
+      all_sig <= '0;
+      closed <= '0;
     end else begin
       if (pass_start && pass_kind == PASS_SIGNIFICANCE) begin
         visited <= '0;
+        closed <= all_sig;
       end
       if (mark_valid) begin
         written[mark_addr] <= 1'b1;
         visited[mark_addr] <= 1'b1;
+        any_sig[mark_addr] <= mark_sig != 4'd0;
+        all_sig[mark_addr] <= (mark_sig | ~mark_rows) == 4'hF;
+        closed[mark_addr] <= (mark_sig | mark_visit | ~mark_rows) == 4'hF;
       end
     end
   end

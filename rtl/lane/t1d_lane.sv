@@ -185,6 +185,7 @@ module t1d_lane
     .wb_idle(wb_idle),
     .mark_valid(state_wen),
     .mark_addr(state_waddr),
+    .mark_state(state_wdata),
     .readout_accept(readout_accept),
     .readout_start(readout_start),
     .readout_tag(readout_tag),
