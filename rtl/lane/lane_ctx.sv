@@ -40,6 +40,12 @@ module lane_ctx
   output logic [3:0]  wb_new,
   output logic [3:0]  wb_refined,
   output logic [3:0]  wb_refbit,
+  input  logic [2:0]  fetch_stripe,
+  input  logic [5:0]  fetch_column,
+  input  logic        fetch_done,
+  input  logic [5:0]  width,
+  output logic        sig_event,
+  output logic        refetch,
   output logic        pass_done
 );
 
@@ -436,6 +442,28 @@ module lane_ctx
     end
   end
 
+  // a new significance in the significance pass can make columns busy that the fetch
+  // has already passed over, so the fetch restarts behind this column when it has
+  logic [6:0] next_column;
+  logic [6:0] after_column;
+  logic       right_ok;
+  logic       after_ok;
+  logic       below_ok;
+
+  assign sig_event = decide & (phase == PH_SIGN) & (pass_kind == PASS_SIGNIFICANCE);
+  assign next_column = {2'd0, win_c.column} + 7'd1;
+  assign after_column = {2'd0, win_c.column} + 7'd2;
+  assign right_ok = (next_column >= {1'b0, width}) |
+                    (win_r.full & ~win_r.pad & (win_r.stripe == win_c.stripe) & ({2'd0, win_r.column} == next_column));
+  assign after_ok = (after_column >= {1'b0, width}) |
+                    (~fetch_done & (fetch_stripe == win_c.stripe) & ({1'b0, fetch_column} <= after_column)) |
+                    (queue[0].used & ~queue[0].col.pad & (queue[0].col.stripe == win_c.stripe) &
+                     ({2'd0, queue[0].col.column} == after_column));
+  assign below_ok = (sign_row != 2'd3) | (win_c.stripe == 3'd7) |
+                    (~fetch_done & (fetch_stripe == win_c.stripe)) |
+                    (~fetch_done & (fetch_stripe == win_c.stripe + 3'd1) & ({1'b0, fetch_column} + 7'd2 <= {2'd0, win_c.column}));
+  assign refetch = sig_event & ~(right_ok & after_ok & below_ok);
+
   // queue head, with the state word merged as it returns
   logic [QUEUE-1:0] fill_hit;
   column_t merged;
@@ -495,7 +523,7 @@ module lane_ctx
     if (!rst_n) begin
       returned <= 3'd0;
     end else begin
-      returned <= {returned[1:0], push_valid & push_ready & push_read};
+      returned <= refetch ? 3'd0 : {returned[1:0], push_valid & push_ready & push_read};
     end
   end
 
@@ -505,7 +533,7 @@ module lane_ctx
       for (int q = 0; q < QUEUE; q++) begin
         queue[q] <= '0;
       end
-    end else if (pass_start) begin
+    end else if (pass_start || refetch) begin
       for (int q = 0; q < QUEUE; q++) begin
         queue[q] <= '0;
       end
@@ -569,6 +597,14 @@ module lane_ctx
     end else if (pass_start) begin
       win_l <= pad_column;
       win_c <= '0;
+      win_r <= '0;
+    end else if (refetch) begin
+      if (shift) begin
+        win_l <= c_next;
+        win_c <= '0;
+      end else begin
+        win_c <= c_next;
+      end
       win_r <= '0;
     end else begin
       if (shift) begin

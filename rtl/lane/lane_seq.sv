@@ -33,6 +33,14 @@ module lane_seq
   output logic         push_visited,
   input  logic         push_ready,
   input  logic         pass_done,
+  input  logic         sig_event,
+  input  logic         refetch,
+  input  logic [2:0]   event_stripe,
+  input  logic [4:0]   event_column,
+  output logic [2:0]   fetch_position_stripe,
+  output logic [5:0]   fetch_position_column,
+  output logic         fetch_done,
+  output logic [5:0]   block_width,
 
   output logic         rd_en,
   output logic [7:0]   rd_addr,
@@ -83,16 +91,28 @@ module lane_seq
   logic         fetch_last;
   logic [31:0]  width_mask;
   logic [31:0]  base;
+  logic [31:0]  neighbourhood;
   logic [31:0]  needed;
   logic [4:0]   next_column;
 
   // columns with work in this pass and their neighbours; the rest are never read
   always_comb begin
+    neighbourhood = 32'd0;
     width_mask = (width == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
     case (pass_kind)
       PASS_REFINEMENT: base = any_sig[{fetch_stripe, 5'd0} +: 32];
       PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
-      default: base = 32'hFFFF_FFFF;
+      default: begin
+        neighbourhood = any_sig[{fetch_stripe, 5'd0} +: 32];
+        if (fetch_stripe != 3'd0) begin
+          neighbourhood = neighbourhood | any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
+        end
+        if (fetch_stripe != 3'd7) begin
+          neighbourhood = neighbourhood | any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
+        end
+        base = ~all_sig[{fetch_stripe, 5'd0} +: 32] &
+               (neighbourhood | (neighbourhood << 1) | (neighbourhood >> 1));
+      end
     endcase
     base = base & width_mask;
     needed = (base | (base << 1) | (base >> 1)) & width_mask;
@@ -194,7 +214,11 @@ module lane_seq
           end
         end
         S_RUN: begin
-          if (push_valid && push_ready) begin
+          if (refetch) begin
+            fetch_stripe <= event_stripe;
+            fetch_column <= {1'b0, event_column} + 6'd1;
+            fetch_end <= 1'b0;
+          end else if (push_valid && push_ready) begin
             if (fetch_last) begin
               fetch_end <= 1'b1;
             end else if (fetch_pad) begin
@@ -271,6 +295,9 @@ module lane_seq
         visited <= '0;
         closed <= all_sig;
       end
+      if (sig_event) begin
+        any_sig[{event_stripe, event_column}] <= 1'b1;
+      end
       if (mark_valid) begin
         written[mark_addr] <= 1'b1;
         visited[mark_addr] <= 1'b1;
@@ -281,6 +308,10 @@ module lane_seq
     end
   end
 
+  assign fetch_position_stripe = fetch_stripe;
+  assign fetch_position_column = fetch_column;
+  assign fetch_done = fetch_end;
+  assign block_width = width;
   assign seg_len = hdr_length;
   assign readout_tag = tag;
   assign readout_width = width;

@@ -149,6 +149,14 @@ module t1d_lane
   logic [255:0] readout_written;
   logic         decoding;
   logic         seq_busy;
+  logic         sig_event;
+  logic         refetch;
+  logic [2:0]   fetch_position_stripe;
+  logic [5:0]   fetch_position_column;
+  logic         fetch_done;
+  logic [5:0]   block_width;
+  logic [2:0]   cur_stripe;
+  logic [4:0]   cur_column;
 
   lane_seq u_seq (
     .clk(gclk),
@@ -180,6 +188,14 @@ module t1d_lane
     .push_visited(push_visited),
     .push_ready(push_ready),
     .pass_done(pass_done),
+    .sig_event(sig_event),
+    .refetch(refetch),
+    .event_stripe(cur_stripe),
+    .event_column(cur_column),
+    .fetch_position_stripe(fetch_position_stripe),
+    .fetch_position_column(fetch_position_column),
+    .fetch_done(fetch_done),
+    .block_width(block_width),
     .rd_en(state_rd_en),
     .rd_addr(state_rd_addr),
     .wb_idle(wb_idle),
@@ -259,8 +275,6 @@ module t1d_lane
   logic [15:0] state_a_rdata;
   logic [15:0] state_b_rdata;
   logic [47:0] mag_rdata;
-  logic [2:0]  cur_stripe;
-  logic [4:0]  cur_column;
   logic        wb_block;
   logic        wb_valid;
   logic [2:0]  wb_stripe;
@@ -309,6 +323,12 @@ module t1d_lane
     .wb_new(wb_new),
     .wb_refined(wb_refined),
     .wb_refbit(wb_refbit),
+    .fetch_stripe(fetch_position_stripe),
+    .fetch_column(fetch_position_column),
+    .fetch_done(fetch_done),
+    .width(block_width),
+    .sig_event(sig_event),
+    .refetch(refetch),
     .pass_done(pass_done)
   );
 
