@@ -48,6 +48,14 @@ module lane_tb;
   logic [15:0] out_tag;
   logic        out_last;
   logic [3:0]  bist_fail;
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [7:0]  bist_addr;
+  logic        bist_wbit;
+  logic        bist_ebit;
+  logic        bist_clear;
   logic        ctl_free;
   logic        ctl_busy;
   logic        ctl_idle;
@@ -71,14 +79,14 @@ module lane_tb;
     .out_data(out_data),
     .out_tag(out_tag),
     .out_last(out_last),
-    .bist_en(1'b0),
-    .bist_men(1'b0),
-    .bist_wen(1'b0),
-    .bist_ren(1'b0),
-    .bist_addr(8'd0),
-    .bist_wbit(1'b0),
-    .bist_ebit(1'b0),
-    .bist_clear(1'b0),
+    .bist_en(bist_en),
+    .bist_men(bist_men),
+    .bist_wen(bist_wen),
+    .bist_ren(bist_ren),
+    .bist_addr(bist_addr),
+    .bist_wbit(bist_wbit),
+    .bist_ebit(bist_ebit),
+    .bist_clear(bist_clear),
     .bist_fail(bist_fail),
     .ctl_enable(1'b1),
     .ctl_free(ctl_free),
@@ -250,6 +258,58 @@ module lane_tb;
     end
   end
 
+  // one BIST operation a cycle, driven after the clock edge
+  task automatic bist_op(input logic write, input logic read, input int addr, input logic value);
+    @(posedge clk);
+    #0.5;
+    bist_men = write | read;
+    bist_wen = write;
+    bist_ren = read;
+    bist_addr = 8'(addr);
+    bist_wbit = value;
+    bist_ebit = value;
+  endtask
+
+  // march on every memory, then a wrong expectation that every flag must catch
+  task automatic run_bist();
+    @(posedge clk);
+    #0.5;
+    bist_en = 1'b1;
+    bist_op(1'b0, 1'b0, 0, 1'b0);
+    for (int v = 0; v < 2; v++) begin
+      for (int a = 0; a < 256; a++) bist_op(1'b1, 1'b0, a, v[0]);
+      for (int a = 255; a >= 0; a--) bist_op(1'b0, 1'b1, a, v[0]);
+    end
+    bist_op(1'b0, 1'b0, 0, 1'b0);
+    repeat (4) bist_op(1'b0, 1'b0, 0, 1'b0);
+    if (bist_fail !== 4'd0) begin
+      $display("BIST flags %b after a clean march", bist_fail);
+      errors++;
+    end
+    bist_op(1'b0, 1'b1, 17, 1'b1);
+    bist_ebit = 1'b0;
+    repeat (5) bist_op(1'b0, 1'b0, 0, 1'b0);
+    if (bist_fail !== 4'hF) begin
+      $display("BIST flags %b after a wrong expectation, want 1111", bist_fail);
+      errors++;
+    end
+    @(posedge clk);
+    #0.5;
+    bist_clear = 1'b1;
+    @(posedge clk);
+    #0.5;
+    bist_clear = 1'b0;
+    repeat (4) @(posedge clk);
+    if (bist_fail !== 4'd0) begin
+      $display("BIST flags %b after clear", bist_fail);
+      errors++;
+    end
+    #0.5;
+    bist_en = 1'b0;
+    repeat (4) @(posedge clk);
+    $display("BIST march done, flags checked");
+  endtask
+
   longint last_progress;
   int     last_out_count;
 
@@ -271,6 +331,14 @@ module lane_tb;
     in_last = 1'b0;
     in_len = 11'd0;
     out_ready = 1'b0;
+    bist_en = 1'b0;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    bist_addr = 8'd0;
+    bist_wbit = 1'b0;
+    bist_ebit = 1'b0;
+    bist_clear = 1'b0;
     word_index = 0;
     out_count = 0;
     out_block = 0;
@@ -298,6 +366,9 @@ module lane_tb;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
+    if ($test$plusargs("bist")) begin
+      run_bist();
+    end
     started = 1'b1;
 
     last_progress = cycle;
