@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import t1  # noqa: E402
+from model import t1
 
 LL, HL, LH, HH = 0, 1, 2, 3
 

@@ -115,7 +115,7 @@ class Encoder:
             self._renorm()
 
     def flush(self):
-        # T.800 C.2.9 FLUSH with SETBITS; a final 0xFF is dropped
+        # FLUSH with SETBITS, and a final 0xFF is dropped
         temp = self.c + self.a
         self.c |= 0xFFFF
         if self.c >= temp:

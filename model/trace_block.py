@@ -4,9 +4,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import t1  # noqa: E402
-from model.casefile import CASES_DIR, read_case  # noqa: E402
-from model.packet import expected_result  # noqa: E402
+from model import t1
+from model.casefile import CASES_DIR, read_case
+from model.packet import expected_result
 
 
 def main():

@@ -8,9 +8,9 @@ import unittest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
-from model import mq, t1  # noqa: E402
-from model.casefile import CASES_DIR, read_case, read_entries  # noqa: E402
-from model.packet import (Packet, expected_result, header_malformed, input_beats,  # noqa: E402
+from model import mq, t1
+from model.casefile import CASES_DIR, read_case, read_entries
+from model.packet import (Packet, expected_result, header_malformed, input_beats,
                           stuffing_pairs, unpack_header)
 
 CASE_NAMES = ("workload", "random", "limits", "errors", "directed", "sparse", "budget")
