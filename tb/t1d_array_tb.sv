@@ -619,6 +619,7 @@ module t1d_array_tb;
 
   // ahb master
   longint ahb_reset_count = 0;
+  logic [2:0] ahb_size = 3'b010;
   bit irq_watch = 1'b0;
   bit irq_seen = 1'b0;
 
@@ -644,7 +645,7 @@ module t1d_array_tb;
     ahb_htrans = 2'b10;
     ahb_haddr = address;
     ahb_hwrite = write;
-    ahb_hsize = 3'b010;
+    ahb_hsize = ahb_size;
     do begin
       @(posedge clk_ahb);
       ahb_wait_edges++;
@@ -1163,7 +1164,6 @@ module t1d_array_tb;
     longint resume_cycle;
     longint irq_cycle;
     longint next_header_cycle;
-    bit done_before_next;
     watchdog_cycles = 500000;
     load_case("random");
     ready_mode = READY_HIGH;
@@ -1246,6 +1246,29 @@ module t1d_array_tb;
     for (int p = 0; p <= hold_packet; p++)
       if (pkt_first_out_cycle[p] > next_header_cycle || !pkt_done[p])
         fail($sformatf("block %04h sent before BIST left after it", pkt_tag[p]));
+
+    // a core reset abandons a run without BIST_DONE, and traffic resumes
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    data = 0;
+    for (int i = 0; i < 20 && (data & STATUS_BIST_BUSY) == 0; i++)
+      ahb_read(REG_STATUS, data);
+    if ((data & STATUS_BIST_BUSY) == 0)
+      fail("BIST_BUSY never read 1 after the second START");
+    core_cycles(600);
+    #1.7;
+    rst_core_n = 1'b0;
+    core_cycles(5);
+    #2.2;
+    rst_core_n = 1'b1;
+    core_cycles(MARCH_CYCLES + 1000);
+    ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR after a core reset abandoned BIST");
+    ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY, "STATUS.BIST_BUSY after a core reset abandoned BIST");
+    if (ahb_irq !== 1'b0)
+      fail("BIST_DONE interrupt after a core reset abandoned BIST");
+    for (int p = 0; p < 8; p++)
+      pkt_done[p] = 1'b0;
+    send_all(0, 7, 0);
+    finish_checks("after BIST abandoned");
   endtask
 
   task automatic test_regs();
@@ -1292,6 +1315,14 @@ module t1d_array_tb;
     ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after unmapped writes");
     ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after unmapped writes");
     ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after unmapped writes");
+
+    // hsize is ignored, every access is a word
+    ahb_size = 3'b000;
+    ahb_write(REG_IRQ_EN, 32'h5);
+    ahb_size = 3'b001;
+    ahb_expect(REG_IRQ_EN, 32'h5, 32'hFFFF_FFFF, "IRQ_EN written and read with byte and halfword hsize");
+    ahb_size = 3'b010;
+    ahb_write(REG_IRQ_EN, 32'h0);
 
     // address bits 1:0 do not select
     ahb_expect(12'h003, ID_VALUE, 32'hFFFF_FFFF, "ID at byte offset 3");
