@@ -66,11 +66,7 @@ module lane_ingest
   end
 
   assign can_take_after = (state_after[fill_sel_after] == B_FREE) |
-                          ((state_after[fill_sel_after] == B_FILL) & ~(take & in_last) & ~closing_open());
-
-  function automatic logic closing_open();
-    return (closing | write_pending) & (closing_sel == fill_sel);
-  endfunction
+                          ((state_after[fill_sel_after] == B_FILL) & ~(take & in_last));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
