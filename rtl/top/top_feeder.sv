@@ -76,6 +76,7 @@ module top_feeder
   logic [7:0]  beat_count_q;
   logic        high_half_q;
   logic        ended_q;
+  logic [3:0]  keep_count;
   logic [3:0]  beat_bytes;
   logic [11:0] bytes_total;
   logic [11:0] bytes_low;
@@ -158,7 +159,14 @@ module top_feeder
                     | (hdr_reserved != 9'd0);
 
   // segment beat
-  assign beat_bytes = beat_last ? 4'($countones(beat_keep)) : 4'd8;
+  always_comb begin
+    keep_count = 4'd0;
+    for (int byte_index = 0; byte_index < 8; byte_index++) begin
+      keep_count = keep_count + {3'd0, beat_keep[byte_index]};
+    end
+  end
+
+  assign beat_bytes = beat_last ? keep_count : 4'd8;
   assign bytes_total = {1'b0, beat_count_q, 3'b000} + {8'd0, beat_bytes};
   assign bytes_low = {1'b0, beat_count_q, 3'b000} + ((beat_bytes > 4'd4) ? 12'd4 : {8'd0, beat_bytes});
   assign low_ends = bytes_low >= {1'b0, length_q};
