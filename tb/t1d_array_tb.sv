@@ -359,7 +359,7 @@ module t1d_array_tb;
     ahb_drive_time = $realtime;
   endtask
 
-  // offers one packet; returns early with aborted set when the core reset cuts it off
+  // offers one packet, and returns early with aborted set when the core reset cuts it off
   task automatic send_packet(input int p, input int gap_pct, input bit corrupt, output bit aborted);
     aborted = 1'b0;
     drv_packet = p;
@@ -906,7 +906,7 @@ module t1d_array_tb;
     ready_mode = READY_HIGH;
     ahb_write(REG_IRQ_EN, 32'h0);
 
-    // good blocks decode in the background; the flags are read after each bad packet
+    // good blocks decode in the background while the flags are read after each bad packet
     bad_seen = 0;
     all_flags = 0;
     for (int p = 0; p < packet_count; p++) begin
@@ -1395,7 +1395,7 @@ module t1d_array_tb;
       return;
     end
 
-    // STATUS: a block held in lane 0 and then lane 1, and the feeder inside a packet
+    // STATUS with a block held in lane 0, then lane 1, and inside a packet
     for (int lane = 0; lane < 2; lane++) begin
       int p;
       p = good[lane];
@@ -1409,7 +1409,7 @@ module t1d_array_tb;
         begin
           wait (drv_holding);
           ahb_cycles(5);
-          // whether the lane counts as busy before the packet's end is not stated
+          // the receiving lane's busy bit is left unchecked until the packet ends
           ahb_expect(REG_STATUS, STATUS_FEEDER_BUSY, 32'h3F & ~(32'h1 << lane), "STATUS inside a packet");
           drv_release = 1'b1;
         end
@@ -1423,7 +1423,7 @@ module t1d_array_tb;
       ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after idle");
     end
 
-    // no lane enabled: one header taken, then nothing until a lane is enabled
+    // with no lane enabled one header is taken, then nothing until a lane is enabled
     ahb_write(REG_CTRL, 32'h0);
     ahb_cycles(4);
     fork
@@ -1459,8 +1459,8 @@ module t1d_array_tb;
       check_irq(bit_index < 3, $sformatf("irq with IRQ_EN bit %0d", bit_index));
     end
 
-    // another slave stretches its data phase while this one is addressed; the junk on hwdata
-    // in those cycles would enable the interrupt if the address phase were taken early
+    // another slave stretches its data phase while this one is addressed. The junk on hwdata
+    // in those cycles would enable the interrupt if the address phase were taken early.
     ahb_write(REG_IRQ_EN, 32'h0);
     check_irq(1'b0, "irq before the stretched write");
     irq_watch = 1'b1;
