@@ -1,4 +1,7 @@
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the lane's timing views are written without drivers, which would count into every arc
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -7,7 +10,7 @@ set outside [at_mean_arrival clk_core]
 # The top's share of a lane port path is its own register, up to 1,800 um of
 # buffered wire down the lane stack and a little logic: 4.4 ns of the period.
 # The lane keeps 7.407 - 0.22 - 4.4 = 2.8 ns between its port and its register.
-set lane_inputs [get_ports -filter "direction == input" {in_* out_* bist_* ctl_* scan_in* scan_en}]
+set lane_inputs [get_ports -filter "direction == input" {in_* out_* bist_* ctl_* scan_in* scan_en rst_core_n}]
 set lane_outputs [get_ports -filter "direction == output" {in_* out_* bist_* ctl_* scan_out*}]
 set_input_delay {*}$outside -max 4.4 $lane_inputs
 set_input_delay {*}$outside -min 0.1 $lane_inputs
