@@ -20,30 +20,38 @@ if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ]; then echo "$(notdir $(1)): input
 else rm -f $(1); echo "$(notdir $(1)): running"; ( $(3) ) && echo $$sum > $(1); fi
 endef
 
-SDC_PIECES := $(wildcard constraints/*.sdc)
+LANE_SDC_PIECES := constraints/margins.sdc $(wildcard constraints/t1d_lane_*.sdc)
+ARRAY_SDC_PIECES := constraints/margins.sdc $(wildcard constraints/t1d_array_*.sdc)
 FLOW_COMMON := flow/load.tcl flow/tracks.tcl
 
 # lane
 LANE_VARS = LEVEL=t1d_lane RESULTS=$(LANE) SDC=$(LANE_SDC) \
   MACRO_LEF="$(SRAM_LEF)" LIB_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIB_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
-  UTILIZATION=$(LANE_UTILIZATION) CORE_ROWS=$(LANE_CORE_ROWS) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(LANE_MACRO_HALO) \
+  LIB_typ="$(CELL_LIB_typ) $(SRAM_LIB_typ)" UTILIZATION=$(LANE_UTILIZATION) CORE_ROWS=$(LANE_CORE_ROWS) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(LANE_MACRO_HALO) \
   ROUTING=$(LANE_ROUTING) STRAP_PITCH=$(LANE_STRAP_PITCH) STRAP_OFFSET=$(LANE_STRAP_OFFSET) CELL_LIB_slow=$(CELL_LIB_slow) \
   PLACE_DENSITY=$(LANE_PLACE_DENSITY) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)"
 LANE_SYNTH_VARS = SYNTH_TOP=t1d_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOX="" \
   SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(LANE_SDC)
 
-.PHONY: synth-lane floorplan-lane place-lane equiv-lane check-floorplan-lane early-lane picture-lane
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane equiv-lane check-floorplan-lane early-lane picture-lane
 synth-lane:
-	$(call stage,$(LANE)/synth.stamp,$(LANE_RTL) $(SDC_PIECES) tools/synth.tcl,$(LANE_SYNTH_VARS) $(call run_synth,t1d_lane))
+	$(call stage,$(LANE)/synth.stamp,$(LANE_RTL) $(LANE_SDC_PIECES) tools/synth.tcl,$(LANE_SYNTH_VARS) $(call run_synth,t1d_lane))
 	@python3 flow/unit_cells.py $(LANE)/synth/synth.v t1d_lane $(CELL_LIB_slow) > $(LANE)/synth/units.txt; cat $(LANE)/synth/units.txt
 
 floorplan-lane: synth-lane
-	$(call stage,$(LANE)/floorplan.stamp,$(LANE)/synth/synth.v $(SDC_PIECES) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/t1d_lane_macros.tcl flow/t1d_lane_pins.tcl flow/scan_swap.tcl flow/supply_nets.tcl flow/t1d_lane_grid.tcl,\
+	$(call stage,$(LANE)/floorplan.stamp,$(LANE)/synth/synth.v $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/t1d_lane_macros.tcl flow/t1d_lane_pins.tcl flow/scan_swap.tcl flow/supply_nets.tcl flow/t1d_lane_grid.tcl,\
 	$(LANE_VARS) python3 flow/floorplan.py t1d_lane $(LANE) && $(LANE_VARS) $(call run_stage,t1d_lane,flow/floorplan.tcl,2_floorplan))
 
 place-lane: floorplan-lane
-	$(call stage,$(LANE)/place.stamp,$(LANE)/2_floorplan.odb $(SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl,\
+	$(call stage,$(LANE)/place.stamp,$(LANE)/2_floorplan.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl,\
 	$(LANE_VARS) STAGE=3_place $(call run_stage,t1d_lane,flow/place.tcl,3_place))
+
+# the lane's abstract and a timing view for each corner, each corner in a session of its own
+LANE_ABSTRACT_SOURCE ?= 3_place
+abstract-lane: place-lane
+	$(call stage,$(LANE)/abstract.stamp,$(LANE)/$(LANE_ABSTRACT_SOURCE).odb flow/abstract.tcl flow/abstract_lef.py $(LANE_SDC_PIECES),\
+	for corner in slow typ fast; do $(LANE_VARS) CORNER=$$corner ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) ABSTRACT_SDC=constraints/t1d_lane_func.sdc \
+	$(call run_stage,t1d_lane,flow/abstract.tcl,abstract_$$corner) || exit 1; done && python3 flow/abstract_lef.py $(LANE)/views/t1d_lane.lef)
 
 equiv-lane: place-lane
 	$(call run_equiv,t1d_lane,$(LANE)/3_place.v,$(LANE_RTL),$(CELL_LIB_slow) $(SRAM_LIB_slow),,clk_core)
@@ -58,6 +66,41 @@ early-lane: place-lane
 picture-lane: place-lane
 	MACRO_LEF="$(SRAM_LEF)" PICTURE_DEF=$(LANE)/3_place.def PICTURE_RESOLUTION=1 PICTURE_PNG=$(LANE)/3_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LANE)/picture.log 2>&1
+
+# array, with the lane's abstract and timing views
+LANE_VIEWS := $(LANE)/views
+ARRAY_VARS = LEVEL=t1d_array RESULTS=$(ARRAY) SDC=$(ARRAY_SDC) \
+  MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" LIB_slow="$(CELL_LIB_slow) $(LANE_VIEWS)/t1d_lane_slow.lib" \
+  LIB_fast="$(CELL_LIB_fast) $(LANE_VIEWS)/t1d_lane_fast.lib" LIB_typ="$(CELL_LIB_typ) $(LANE_VIEWS)/t1d_lane_typ.lib" \
+  UTILIZATION=$(ARRAY_UTILIZATION) CORE_MARGIN=$(ARRAY_CORE_MARGIN) MACRO_HALO=$(ARRAY_MACRO_HALO) \
+  CHANNEL=$(ARRAY_CHANNEL) EAST_COLUMN_MIN=$(ARRAY_EAST_COLUMN_MIN) CELL_LIB_slow=$(CELL_LIB_slow) \
+  ROUTING=$(ARRAY_ROUTING) PLACE_DENSITY=$(ARRAY_PLACE_DENSITY) SCAN_CHAINS="$(ARRAY_SCAN_CHAINS)" \
+  LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" STRAP_PITCH=$(LANE_STRAP_PITCH) CELL_AREA_LEVELS="$(LANE)/3_place.def"
+ARRAY_SYNTH_VARS = SYNTH_TOP=t1d_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_BLACKBOX="t1d_lane" \
+  SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(ARRAY_SDC)
+
+.PHONY: synth-array floorplan-array place-array early-array check-floorplan-array picture-array
+synth-array:
+	$(call stage,$(ARRAY)/synth.stamp,$(ARRAY_RTL) $(ARRAY_SDC_PIECES) tools/synth.tcl,$(ARRAY_SYNTH_VARS) $(call run_synth,t1d_array))
+	@python3 flow/unit_cells.py $(ARRAY)/synth/synth.v t1d_array $(CELL_LIB_slow) > $(ARRAY)/synth/units.txt; cat $(ARRAY)/synth/units.txt
+
+floorplan-array: synth-array abstract-lane
+	$(call stage,$(ARRAY)/floorplan.stamp,$(ARRAY)/synth/synth.v $(LANE_VIEWS)/t1d_lane.lef $(LANE_VIEWS)/t1d_lane_slow.lib $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/t1d_array_macros.tcl flow/t1d_array_pins.tcl flow/scan_swap.tcl flow/supply_nets.tcl flow/t1d_array_grid.tcl,\
+	$(ARRAY_VARS) python3 flow/floorplan.py t1d_array $(ARRAY) && $(ARRAY_VARS) $(call run_stage,t1d_array,flow/floorplan.tcl,2_floorplan))
+
+place-array: floorplan-array
+	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl,\
+	$(ARRAY_VARS) STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
+
+early-array: synth-array
+	signoff run signoff/t1d_array.toml --early $(ARRAY)/synth/synth.v
+
+check-floorplan-array: place-array
+	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/3_place.def
+
+picture-array: place-array
+	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" PICTURE_DEF=$(ARRAY)/3_place.def PICTURE_RESOLUTION=2 PICTURE_PNG=$(ARRAY)/3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(ARRAY)/picture.log 2>&1
 
 # constraints that match nothing leave a warning in the stage's log
 STA_MISSES := STA-036[0-9]

@@ -3,6 +3,7 @@
 Usage: floorplan.py LEVEL RESULTS. Reads the settings from the environment that
 make exports, and writes RESULTS/outline.tcl for the floorplan stage.
 """
+import math
 import os
 import re
 import sys
@@ -42,6 +43,15 @@ def leaf_masters(module, modules, found):
     return found
 
 
+def cell_area_under(top, unit, modules, areas):
+    area = 0.0
+    for master, name in modules[top]:
+        if name == unit and master in modules:
+            for leaf, count in leaf_masters(master, modules, {}).items():
+                area += count * areas.get(SCAN_TWINS.get(leaf, leaf), 0.0)
+    return area
+
+
 def snap(value, step):
     return round(round(value / step) * step, 4)
 
@@ -66,20 +76,38 @@ def main():
     core_area = (cell_area + macro_area) / utilization
 
     margin = float(os.environ["CORE_MARGIN"])
+    margin_x = snap(margin, SITE_WIDTH)
+    margin_y = snap(margin, ROW_HEIGHT)
+    extra = []
     if level == "t1d_lane":
         rows = int(os.environ["CORE_ROWS"])
         core_height = rows * ROW_HEIGHT
         core_width = snap(core_area / core_height, SITE_WIDTH)
     else:
-        # a 3:2 die, with the lanes stacked in it at one x
-        ratio = 1.5
-        die_width = ((core_area + 2 * margin * (core_area / 1.5) ** 0.5) * ratio) ** 0.5
-        core_width = snap(die_width - 2 * margin, SITE_WIDTH)
-        rows = int((die_width / ratio - 2 * margin) / ROW_HEIGHT)
+        # four lanes stacked at one x between a west and an east column, in a 3:2 die
+        lane_width, lane_height = sizes["t1d_lane"]
+        channel = float(os.environ["CHANNEL"])
+        halo = float(os.environ["MACRO_HALO"])
+        rows = math.ceil((4 * lane_height + 3 * channel) / ROW_HEIGHT)
         core_height = rows * ROW_HEIGHT
-    # rows start on the vertical tracks and on a whole row from the die's edge
-    margin_x = snap(margin, SITE_WIDTH)
-    margin_y = snap(margin, ROW_HEIGHT)
+        east_area = cell_area_under(level, "u_gather", modules, areas)
+        west_area = cell_area - east_area
+        east_width = max(float(os.environ["EAST_COLUMN_MIN"]), east_area / utilization / core_height) + halo
+        west_least = west_area / utilization / core_height + halo
+        die_width = max(1.5 * (core_height + 2 * margin_y), 2 * margin_x + west_least + lane_width + east_width)
+        core_width = snap(die_width - 2 * margin_x, SITE_WIDTH)
+        west_width = snap(core_width - lane_width - east_width, SITE_WIDTH)
+        lane_x = round(margin_x + west_width, 3)
+        lane_top = margin_y + core_height - (core_height - 4 * lane_height - 3 * channel) / 2
+        # lane pins on Metal3 stay on the top's Metal3 tracks
+        lane_ys = [snap(lane_top - (i + 1) * lane_height - i * channel, 0.42) for i in range(4)]
+        extra.append(f"set lane_x {lane_x}")
+        extra.append(f"set lane_ys {{{' '.join(str(y) for y in lane_ys)}}}")
+        extra.append(f"set west_column {west_width}")
+        extra.append(f"set east_column {round(core_width - west_width - lane_width, 3)}")
+        flat = (cell_area + macro_area) / (core_width * core_height)
+        print(f"{level}: west column {west_width:.1f} um, east column {core_width - west_width - lane_width:.1f} um, "
+              f"top cells and lane outlines over the core {flat:.1%}")
     die = (0.0, 0.0, round(core_width + 2 * margin_x, 3), round(core_height + 2 * margin_y, 3))
     core = (margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3))
 
@@ -89,6 +117,8 @@ def main():
                   f"utilization {utilization}\n")
         out.write(f"set die_area {{{' '.join(str(v) for v in die)}}}\n")
         out.write(f"set core_area {{{' '.join(str(v) for v in core)}}}\n")
+        for line in extra:
+            out.write(line + "\n")
     print(f"{level}: cells {cell_area:.0f} um2 (scan twins), macros {macro_area:.0f} um2, "
           f"core {core_width:.2f} x {core_height:.2f} um, die {die[2]} x {die[3]} um")
 

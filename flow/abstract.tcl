@@ -1,0 +1,31 @@
+# the lane's abstract and one corner's timing view, in a session of that corner alone
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEF) {
+    read_lef $lef
+}
+foreach lib $::env(LIB_$corner) {
+    read_liberty $lib
+}
+read_db $results/$::env(ABSTRACT_SOURCE).odb
+
+# without the port drivers, which would count into every arc of the view
+set ::abstract_view 1
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(RC_SCRIPT)
+if {$::env(ABSTRACT_SOURCE) eq "5_route"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    estimate_parasitics -placement
+}
+
+file mkdir $results/views
+write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
+}

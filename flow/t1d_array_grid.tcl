@@ -1,0 +1,143 @@
+source flow/supply_nets.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+proc dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# columns: Metal1 rails and TopMetal1 straps, run out over the supply bars
+set pitch $::env(STRAP_PITCH)
+set halo $::env(MACRO_HALO)
+set lane [$block findInst u_lane0]
+set lane_left [um [[$lane getBBox] xMin]]
+set lane_right [um [[$lane getBBox] xMax]]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+foreach {left right} [list [um [$core xMin]] [expr {$lane_left - $halo}] [expr {$lane_right + $halo}] [um [$core xMax]]] {
+    set sets [expr {max(1, int(($right - $left) / $pitch))}]
+    set offset [expr {$left - [um [$core xMin]] + ($right - $left - ($sets - 1) * $pitch - $pitch / 2) / 2}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $pitch -offset $offset -number_of_straps $sets -extend_to_boundary
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+pdngen
+
+# Supply bars in the north and south margins: VSS outside, VDD inside. Wide
+# TopMetal2 keeps 5 um apart, so the bars are 8 um wide at 1 and 14 um from the edge.
+set bar_width 8.0
+set bars [dict create \
+    VSS [list [expr {[um [$die yMin]] + 1}] [expr {[um [$die yMax]] - 1 - $bar_width}]] \
+    VDD [list [expr {[um [$die yMin]] + 14}] [expr {[um [$die yMax]] - 14 - $bar_width}]]]
+set top2 [$tech findLayer TopMetal2]
+set top1 [$tech findLayer TopMetal1]
+set via [$tech findVia TopVia2EWNS]
+set wires [dict create]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    $net setSpecial
+    dict set wires $name [odb::dbSWire_create $net ROUTED]
+}
+set bar_left [expr {[um [$die xMin]] + 1}]
+set bar_right [expr {[um [$die xMax]] - 1}]
+dict for {name ys} $bars {
+    foreach y $ys {
+        odb::dbSBox_create [dict get $wires $name] $top2 [dbu $bar_left] [dbu $y] [dbu $bar_right] [dbu [expr {$y + $bar_width}]] STRIPE
+    }
+}
+
+# a column of vias between TopMetal1 and TopMetal2 over a stretch of a strap
+proc via_column {wire x bottom top} {
+    for {set y [expr {$bottom + 1.5}]} {$y <= $top - 1.5} {set y [expr {$y + 3.0}]} {
+        odb::dbSBox_create $wire $::via [dbu $x] [dbu $y] STRIPE
+    }
+}
+
+# Over the lanes the top owns only TopMetal2: a north-south strap exactly over
+# each lane TopMetal1 strap, joined to it along every lane. VSS straps pass
+# under the inner VDD bar on TopMetal1 to reach their own.
+set south_inner [lindex [dict get $bars VDD] 0]
+set north_inner [lindex [dict get $bars VDD] 1]
+set south_outer [lindex [dict get $bars VSS] 0]
+set north_outer [lindex [dict get $bars VSS] 1]
+set lanes [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [lmap index {0 1 2 3} { $block findInst u_lane$index }]]
+set straps 0
+foreach name {VDD VSS} {
+    set wire [dict get $wires $name]
+    set mterm [[$lane getMaster] findMTerm $name]
+    set xs {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] - [$box yMin] > [[$lane getMaster] getHeight] / 2} {
+                lappend xs [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach span [lsort -unique $xs] {
+        lassign $span x1 x2
+        set left [expr {$lane_left + [um $x1]}]
+        set right [expr {$lane_left + [um $x2]}]
+        set middle [expr {($left + $right) / 2}]
+        if {$name eq "VDD"} {
+            odb::dbSBox_create $wire $top2 [dbu $left] [dbu $south_inner] [dbu $right] [dbu [expr {$north_inner + $bar_width}]] STRIPE
+        } else {
+            set bottom [expr {$south_inner + $bar_width + 2.5}]
+            set top [expr {$north_inner - 2.5}]
+            odb::dbSBox_create $wire $top2 [dbu $left] [dbu $bottom] [dbu $right] [dbu $top] STRIPE
+            foreach {from to end} [list $south_outer [expr {$bottom + 3.0}] $bottom $top [expr {$north_outer + $bar_width}] $top] {
+                odb::dbSBox_create $wire $top1 [dbu $left] [dbu $from] [dbu $right] [dbu $to] STRIPE
+            }
+            via_column $wire $middle $bottom [expr {$bottom + 3.0}]
+            via_column $wire $middle [expr {$top - 3.0}] $top
+            via_column $wire $middle $south_outer [expr {$south_outer + $bar_width}]
+            via_column $wire $middle $north_outer [expr {$north_outer + $bar_width}]
+        }
+        foreach inst $lanes {
+            via_column $wire $middle [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]
+        }
+        incr straps
+    }
+}
+
+# the column straps meet their own bar
+foreach name {VDD VSS} {
+    set wire [dict get $wires $name]
+    foreach other [[$block findNet $name] getSWires] {
+        foreach box [$other getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box yMax] != [$die yMax]} {
+                continue
+            }
+            set middle [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            foreach y [dict get $bars $name] {
+                via_column $wire $middle $y [expr {$y + $bar_width}]
+            }
+        }
+    }
+}
+
+# six taps a rail on TopMetal2, three north and three south, at 1/6, 1/2 and 5/6 of the width
+set width [um [$die dx]]
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+    foreach share {0.16667 0.5 0.83333} {
+        foreach y [dict get $bars $name] {
+            set x [expr {round($width * $share / 4.0) * 4.0}]
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $top2 [dbu [expr {$x - 4}]] [dbu $y] [dbu [expr {$x + 4}]] [dbu [expr {$y + $bar_width}]]
+            $pin setPlacementStatus FIRM
+        }
+    }
+}
+puts "grid: $straps TopMetal2 straps over the lanes"
