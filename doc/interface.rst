@@ -246,11 +246,11 @@ Registers
 
 ``ahb_irq`` is the OR of ``ERR`` and ``IRQ_EN``, bit by bit, registered in the AHB domain.
 
-``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder takes one header beat and then holds ``cs_tready`` low.
+``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder still drops malformed packets, and holds ``cs_tready`` low after the first well-formed header beat until a lane is enabled.
 
-``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends.
+``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for a few ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
 
-The ``ERR`` bits are set by events in the core domain and cleared by writing 1. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once.
+The ``ERR`` bits are set by events in the core domain and cleared by writing 1. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
 
 In ``BIST_RESULT``, memory ``k`` is ``u_cw0`` (0), ``u_cw1`` (1), ``u_state`` (2) and ``u_mag`` (3). A bit is 1 when a read of that memory returned a value other than the one expected. The register is cleared when a run starts and holds its result until the next run. A ``START`` write while ``BIST_BUSY`` is 1 is ignored.
 
@@ -295,7 +295,7 @@ Resets of one domain
 
 ``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. ``BLOCK_COUNT`` reads 0 afterwards. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
 
-``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
+``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``BLOCK_COUNT`` mirrors a core-domain counter and keeps its count, although its first read after the reset may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
 
 Lane ports
 ----------
