@@ -12,7 +12,12 @@ module lane_bytes
   output logic [CODE_BUF_W-1:0] code_bits,
   output logic [CODE_BUF_W-1:0] code_marks,
   output logic [5:0]            code_count,
-  input  logic [4:0]            code_used
+  input  logic [3:0]            used_a,
+  input  logic [3:0]            used_b,
+  input  logic                  take_a,
+  input  logic                  take_b,
+  input  logic                  take_one,
+  input  logic                  take_two
 );
 
   logic [8:0]  fetch_word;
@@ -40,6 +45,9 @@ module lane_bytes
   logic [5:0]  count_in;
   logic [63:0] queue_left;
   logic [3:0]  count_left;
+  logic [CODE_BUF_W-1:0] bits_kept;
+  logic [CODE_BUF_W-1:0] marks_kept;
+  logic [5:0]  count_kept;
 
   assign words_total = 9'((12'(seg_len) + 12'd3) >> 2);
   assign issue = run & (fetch_word < words_total) & (5'(queue_count) + 5'(in_flight) * 5'd4 <= 5'd4);
@@ -81,6 +89,33 @@ module lane_bytes
     end
   end
 
+  // the decoder's take is known late, so every amount is shifted ahead and picked at the end
+  always_comb begin
+    bits_kept = bits_in;
+    marks_kept = marks_in;
+    count_kept = count_in;
+    if (take_a) begin
+      bits_kept = bits_in << used_a;
+      marks_kept = marks_in << used_a;
+      count_kept = count_in - 6'(used_a);
+    end
+    if (take_b) begin
+      bits_kept = bits_in << used_b;
+      marks_kept = marks_in << used_b;
+      count_kept = count_in - 6'(used_b);
+    end
+    if (take_one) begin
+      bits_kept = bits_in << 1;
+      marks_kept = marks_in << 1;
+      count_kept = count_in - 6'd1;
+    end
+    if (take_two) begin
+      bits_kept = bits_in << 2;
+      marks_kept = marks_in << 2;
+      count_kept = count_in - 6'd2;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       code_bits <= '0;
@@ -112,9 +147,9 @@ module lane_bytes
       ones <= 1'b0;
       rd_en <= 1'b0;
     end else begin
-      code_bits <= bits_in << code_used;
-      code_marks <= marks_in << code_used;
-      code_count <= count_in - 6'(code_used);
+      code_bits <= bits_kept;
+      code_marks <= marks_kept;
+      code_count <= count_kept;
 
       rd_en <= issue;
       if (issue) begin

@@ -1,357 +1,84 @@
 module lane_mq_step (
-  input  logic [15:0] a,
-  input  logic [15:0] chigh,
   input  logic [5:0]  index,
-  input  logic        mps,
-  output logic        decided,
-  output logic        fast,
-  output logic [15:0] a_exchanged,
-  output logic [15:0] c_exchanged,
-  output logic [5:0]  new_index,
-  output logic        new_mps
+  output logic [15:0] qe,
+  output logic [15:0] qe_norm,
+  output logic [3:0]  qe_shift,
+  output logic [5:0]  next_mps,
+  output logic [5:0]  next_lps,
+  output logic        switch_mps
 );
 
-  logic [15:0] qe;
-  logic [5:0]  next_mps;
-  logic [5:0]  next_lps;
-  logic        switch_mps;
-  logic [15:0] a_less;
-  logic        lps_region;
-  logic        below_qe;
+  logic [28:0] entry;
 
   // probability estimation, ITU-T T.800 Table C.2
   always_comb begin
-    qe = 16'h5601;
-    next_mps = 6'd46;
-    next_lps = 6'd46;
-    switch_mps = 1'b0;
     case (index)
-      6'd0: begin
-        qe = 16'h5601;
-        next_mps = 6'd1;
-        next_lps = 6'd1;
-        switch_mps = 1'b1;
-      end
-      6'd1: begin
-        qe = 16'h3401;
-        next_mps = 6'd2;
-        next_lps = 6'd6;
-        switch_mps = 1'b0;
-      end
-      6'd2: begin
-        qe = 16'h1801;
-        next_mps = 6'd3;
-        next_lps = 6'd9;
-        switch_mps = 1'b0;
-      end
-      6'd3: begin
-        qe = 16'h0AC1;
-        next_mps = 6'd4;
-        next_lps = 6'd12;
-        switch_mps = 1'b0;
-      end
-      6'd4: begin
-        qe = 16'h0521;
-        next_mps = 6'd5;
-        next_lps = 6'd29;
-        switch_mps = 1'b0;
-      end
-      6'd5: begin
-        qe = 16'h0221;
-        next_mps = 6'd38;
-        next_lps = 6'd33;
-        switch_mps = 1'b0;
-      end
-      6'd6: begin
-        qe = 16'h5601;
-        next_mps = 6'd7;
-        next_lps = 6'd6;
-        switch_mps = 1'b1;
-      end
-      6'd7: begin
-        qe = 16'h5401;
-        next_mps = 6'd8;
-        next_lps = 6'd14;
-        switch_mps = 1'b0;
-      end
-      6'd8: begin
-        qe = 16'h4801;
-        next_mps = 6'd9;
-        next_lps = 6'd14;
-        switch_mps = 1'b0;
-      end
-      6'd9: begin
-        qe = 16'h3801;
-        next_mps = 6'd10;
-        next_lps = 6'd14;
-        switch_mps = 1'b0;
-      end
-      6'd10: begin
-        qe = 16'h3001;
-        next_mps = 6'd11;
-        next_lps = 6'd17;
-        switch_mps = 1'b0;
-      end
-      6'd11: begin
-        qe = 16'h2401;
-        next_mps = 6'd12;
-        next_lps = 6'd18;
-        switch_mps = 1'b0;
-      end
-      6'd12: begin
-        qe = 16'h1C01;
-        next_mps = 6'd13;
-        next_lps = 6'd20;
-        switch_mps = 1'b0;
-      end
-      6'd13: begin
-        qe = 16'h1601;
-        next_mps = 6'd29;
-        next_lps = 6'd21;
-        switch_mps = 1'b0;
-      end
-      6'd14: begin
-        qe = 16'h5601;
-        next_mps = 6'd15;
-        next_lps = 6'd14;
-        switch_mps = 1'b1;
-      end
-      6'd15: begin
-        qe = 16'h5401;
-        next_mps = 6'd16;
-        next_lps = 6'd14;
-        switch_mps = 1'b0;
-      end
-      6'd16: begin
-        qe = 16'h5101;
-        next_mps = 6'd17;
-        next_lps = 6'd15;
-        switch_mps = 1'b0;
-      end
-      6'd17: begin
-        qe = 16'h4801;
-        next_mps = 6'd18;
-        next_lps = 6'd16;
-        switch_mps = 1'b0;
-      end
-      6'd18: begin
-        qe = 16'h3801;
-        next_mps = 6'd19;
-        next_lps = 6'd17;
-        switch_mps = 1'b0;
-      end
-      6'd19: begin
-        qe = 16'h3401;
-        next_mps = 6'd20;
-        next_lps = 6'd18;
-        switch_mps = 1'b0;
-      end
-      6'd20: begin
-        qe = 16'h3001;
-        next_mps = 6'd21;
-        next_lps = 6'd19;
-        switch_mps = 1'b0;
-      end
-      6'd21: begin
-        qe = 16'h2801;
-        next_mps = 6'd22;
-        next_lps = 6'd19;
-        switch_mps = 1'b0;
-      end
-      6'd22: begin
-        qe = 16'h2401;
-        next_mps = 6'd23;
-        next_lps = 6'd20;
-        switch_mps = 1'b0;
-      end
-      6'd23: begin
-        qe = 16'h2201;
-        next_mps = 6'd24;
-        next_lps = 6'd21;
-        switch_mps = 1'b0;
-      end
-      6'd24: begin
-        qe = 16'h1C01;
-        next_mps = 6'd25;
-        next_lps = 6'd22;
-        switch_mps = 1'b0;
-      end
-      6'd25: begin
-        qe = 16'h1801;
-        next_mps = 6'd26;
-        next_lps = 6'd23;
-        switch_mps = 1'b0;
-      end
-      6'd26: begin
-        qe = 16'h1601;
-        next_mps = 6'd27;
-        next_lps = 6'd24;
-        switch_mps = 1'b0;
-      end
-      6'd27: begin
-        qe = 16'h1401;
-        next_mps = 6'd28;
-        next_lps = 6'd25;
-        switch_mps = 1'b0;
-      end
-      6'd28: begin
-        qe = 16'h1201;
-        next_mps = 6'd29;
-        next_lps = 6'd26;
-        switch_mps = 1'b0;
-      end
-      6'd29: begin
-        qe = 16'h1101;
-        next_mps = 6'd30;
-        next_lps = 6'd27;
-        switch_mps = 1'b0;
-      end
-      6'd30: begin
-        qe = 16'h0AC1;
-        next_mps = 6'd31;
-        next_lps = 6'd28;
-        switch_mps = 1'b0;
-      end
-      6'd31: begin
-        qe = 16'h09C1;
-        next_mps = 6'd32;
-        next_lps = 6'd29;
-        switch_mps = 1'b0;
-      end
-      6'd32: begin
-        qe = 16'h08A1;
-        next_mps = 6'd33;
-        next_lps = 6'd30;
-        switch_mps = 1'b0;
-      end
-      6'd33: begin
-        qe = 16'h0521;
-        next_mps = 6'd34;
-        next_lps = 6'd31;
-        switch_mps = 1'b0;
-      end
-      6'd34: begin
-        qe = 16'h0441;
-        next_mps = 6'd35;
-        next_lps = 6'd32;
-        switch_mps = 1'b0;
-      end
-      6'd35: begin
-        qe = 16'h02A1;
-        next_mps = 6'd36;
-        next_lps = 6'd33;
-        switch_mps = 1'b0;
-      end
-      6'd36: begin
-        qe = 16'h0221;
-        next_mps = 6'd37;
-        next_lps = 6'd34;
-        switch_mps = 1'b0;
-      end
-      6'd37: begin
-        qe = 16'h0141;
-        next_mps = 6'd38;
-        next_lps = 6'd35;
-        switch_mps = 1'b0;
-      end
-      6'd38: begin
-        qe = 16'h0111;
-        next_mps = 6'd39;
-        next_lps = 6'd36;
-        switch_mps = 1'b0;
-      end
-      6'd39: begin
-        qe = 16'h0085;
-        next_mps = 6'd40;
-        next_lps = 6'd37;
-        switch_mps = 1'b0;
-      end
-      6'd40: begin
-        qe = 16'h0049;
-        next_mps = 6'd41;
-        next_lps = 6'd38;
-        switch_mps = 1'b0;
-      end
-      6'd41: begin
-        qe = 16'h0025;
-        next_mps = 6'd42;
-        next_lps = 6'd39;
-        switch_mps = 1'b0;
-      end
-      6'd42: begin
-        qe = 16'h0015;
-        next_mps = 6'd43;
-        next_lps = 6'd40;
-        switch_mps = 1'b0;
-      end
-      6'd43: begin
-        qe = 16'h0009;
-        next_mps = 6'd44;
-        next_lps = 6'd41;
-        switch_mps = 1'b0;
-      end
-      6'd44: begin
-        qe = 16'h0005;
-        next_mps = 6'd45;
-        next_lps = 6'd42;
-        switch_mps = 1'b0;
-      end
-      6'd45: begin
-        qe = 16'h0001;
-        next_mps = 6'd45;
-        next_lps = 6'd43;
-        switch_mps = 1'b0;
-      end
-      6'd46: begin
-        qe = 16'h5601;
-        next_mps = 6'd46;
-        next_lps = 6'd46;
-        switch_mps = 1'b0;
-      end
-      default: begin
-        qe = 16'h5601;
-        next_mps = 6'd46;
-        next_lps = 6'd46;
-        switch_mps = 1'b0;
-      end
+      6'd0: entry = {16'h5601, 6'd1, 6'd1, 1'b1};
+      6'd1: entry = {16'h3401, 6'd2, 6'd6, 1'b0};
+      6'd2: entry = {16'h1801, 6'd3, 6'd9, 1'b0};
+      6'd3: entry = {16'h0AC1, 6'd4, 6'd12, 1'b0};
+      6'd4: entry = {16'h0521, 6'd5, 6'd29, 1'b0};
+      6'd5: entry = {16'h0221, 6'd38, 6'd33, 1'b0};
+      6'd6: entry = {16'h5601, 6'd7, 6'd6, 1'b1};
+      6'd7: entry = {16'h5401, 6'd8, 6'd14, 1'b0};
+      6'd8: entry = {16'h4801, 6'd9, 6'd14, 1'b0};
+      6'd9: entry = {16'h3801, 6'd10, 6'd14, 1'b0};
+      6'd10: entry = {16'h3001, 6'd11, 6'd17, 1'b0};
+      6'd11: entry = {16'h2401, 6'd12, 6'd18, 1'b0};
+      6'd12: entry = {16'h1C01, 6'd13, 6'd20, 1'b0};
+      6'd13: entry = {16'h1601, 6'd29, 6'd21, 1'b0};
+      6'd14: entry = {16'h5601, 6'd15, 6'd14, 1'b1};
+      6'd15: entry = {16'h5401, 6'd16, 6'd14, 1'b0};
+      6'd16: entry = {16'h5101, 6'd17, 6'd15, 1'b0};
+      6'd17: entry = {16'h4801, 6'd18, 6'd16, 1'b0};
+      6'd18: entry = {16'h3801, 6'd19, 6'd17, 1'b0};
+      6'd19: entry = {16'h3401, 6'd20, 6'd18, 1'b0};
+      6'd20: entry = {16'h3001, 6'd21, 6'd19, 1'b0};
+      6'd21: entry = {16'h2801, 6'd22, 6'd19, 1'b0};
+      6'd22: entry = {16'h2401, 6'd23, 6'd20, 1'b0};
+      6'd23: entry = {16'h2201, 6'd24, 6'd21, 1'b0};
+      6'd24: entry = {16'h1C01, 6'd25, 6'd22, 1'b0};
+      6'd25: entry = {16'h1801, 6'd26, 6'd23, 1'b0};
+      6'd26: entry = {16'h1601, 6'd27, 6'd24, 1'b0};
+      6'd27: entry = {16'h1401, 6'd28, 6'd25, 1'b0};
+      6'd28: entry = {16'h1201, 6'd29, 6'd26, 1'b0};
+      6'd29: entry = {16'h1101, 6'd30, 6'd27, 1'b0};
+      6'd30: entry = {16'h0AC1, 6'd31, 6'd28, 1'b0};
+      6'd31: entry = {16'h09C1, 6'd32, 6'd29, 1'b0};
+      6'd32: entry = {16'h08A1, 6'd33, 6'd30, 1'b0};
+      6'd33: entry = {16'h0521, 6'd34, 6'd31, 1'b0};
+      6'd34: entry = {16'h0441, 6'd35, 6'd32, 1'b0};
+      6'd35: entry = {16'h02A1, 6'd36, 6'd33, 1'b0};
+      6'd36: entry = {16'h0221, 6'd37, 6'd34, 1'b0};
+      6'd37: entry = {16'h0141, 6'd38, 6'd35, 1'b0};
+      6'd38: entry = {16'h0111, 6'd39, 6'd36, 1'b0};
+      6'd39: entry = {16'h0085, 6'd40, 6'd37, 1'b0};
+      6'd40: entry = {16'h0049, 6'd41, 6'd38, 1'b0};
+      6'd41: entry = {16'h0025, 6'd42, 6'd39, 1'b0};
+      6'd42: entry = {16'h0015, 6'd43, 6'd40, 1'b0};
+      6'd43: entry = {16'h0009, 6'd44, 6'd41, 1'b0};
+      6'd44: entry = {16'h0005, 6'd45, 6'd42, 1'b0};
+      6'd45: entry = {16'h0001, 6'd45, 6'd43, 1'b0};
+      6'd46: entry = {16'h5601, 6'd46, 6'd46, 1'b0};
+      default: entry = {16'h5601, 6'd46, 6'd46, 1'b0};
     endcase
   end
 
-  assign a_less = a - qe;
-  assign lps_region = chigh < qe;
-  assign below_qe = a_less < qe;
+  assign qe = entry[28:13];
+  assign next_mps = entry[12:7];
+  assign next_lps = entry[6:1];
+  assign switch_mps = entry[0];
 
-  // decision, ITU-T T.800 C.3.2
+  // renormalization of an interval set to Qe
   always_comb begin
-    fast = 1'b0;
-    new_index = index;
-    new_mps = mps;
-    if (lps_region) begin
-      a_exchanged = qe;
-      c_exchanged = chigh;
-      if (below_qe) begin
-        decided = mps;
-        new_index = next_mps;
-      end else begin
-        decided = ~mps;
-        new_index = next_lps;
-        new_mps = mps ^ switch_mps;
-      end
-    end else begin
-      a_exchanged = a_less;
-      c_exchanged = chigh - qe;
-      if (a_less[15]) begin
-        decided = mps;
-        fast = 1'b1;
-      end else if (below_qe) begin
-        decided = ~mps;
-        new_index = next_lps;
-        new_mps = mps ^ switch_mps;
-      end else begin
-        decided = mps;
-        new_index = next_mps;
+    qe_shift = 4'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (qe[i]) begin
+        qe_shift = 4'(15 - i);
       end
     end
   end
+
+  assign qe_norm = qe << qe_shift;
 
 endmodule

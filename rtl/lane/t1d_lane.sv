@@ -220,7 +220,12 @@ module t1d_lane
   logic [CODE_BUF_W-1:0] code_bits;
   logic [CODE_BUF_W-1:0] code_marks;
   logic [5:0]            code_count;
-  logic [4:0]            code_used;
+  logic [3:0]            used_a;
+  logic [3:0]            used_b;
+  logic                  take_a;
+  logic                  take_b;
+  logic                  take_one;
+  logic                  take_two;
   logic                  mq_ready;
   logic                  req0;
   logic [4:0]            ctx0;
@@ -248,7 +253,12 @@ module t1d_lane
     .code_bits(code_bits),
     .code_marks(code_marks),
     .code_count(code_count),
-    .code_used(code_used)
+    .used_a(used_a),
+    .used_b(used_b),
+    .take_a(take_a),
+    .take_b(take_b),
+    .take_one(take_one),
+    .take_two(take_two)
   );
 
   lane_mq u_mq (
@@ -258,7 +268,12 @@ module t1d_lane
     .code_bits(code_bits),
     .code_marks(code_marks),
     .code_count(code_count),
-    .code_used(code_used),
+    .used_a(used_a),
+    .used_b(used_b),
+    .take_a(take_a),
+    .take_b(take_b),
+    .take_one(take_one),
+    .take_two(take_two),
     .ready(mq_ready),
     .req0(req0),
     .ctx0(ctx0),
