@@ -90,30 +90,26 @@ module lane_bytes
   end
 
   // the decoder's take is known late, so every amount is shifted ahead and picked at the end
+  logic take_none;
+
+  assign take_none = ~take_a & ~take_b & ~take_one & ~take_two;
+
   always_comb begin
-    bits_kept = bits_in;
-    marks_kept = marks_in;
-    count_kept = count_in;
-    if (take_a) begin
-      bits_kept = bits_in << used_a;
-      marks_kept = marks_in << used_a;
-      count_kept = count_in - 6'(used_a);
-    end
-    if (take_b) begin
-      bits_kept = bits_in << used_b;
-      marks_kept = marks_in << used_b;
-      count_kept = count_in - 6'(used_b);
-    end
-    if (take_one) begin
-      bits_kept = bits_in << 1;
-      marks_kept = marks_in << 1;
-      count_kept = count_in - 6'd1;
-    end
-    if (take_two) begin
-      bits_kept = bits_in << 2;
-      marks_kept = marks_in << 2;
-      count_kept = count_in - 6'd2;
-    end
+    bits_kept = ({CODE_BUF_W{take_none}} & bits_in) |
+                ({CODE_BUF_W{take_a}} & (bits_in << used_a)) |
+                ({CODE_BUF_W{take_b}} & (bits_in << used_b)) |
+                ({CODE_BUF_W{take_one}} & (bits_in << 1)) |
+                ({CODE_BUF_W{take_two}} & (bits_in << 2));
+    marks_kept = ({CODE_BUF_W{take_none}} & marks_in) |
+                 ({CODE_BUF_W{take_a}} & (marks_in << used_a)) |
+                 ({CODE_BUF_W{take_b}} & (marks_in << used_b)) |
+                 ({CODE_BUF_W{take_one}} & (marks_in << 1)) |
+                 ({CODE_BUF_W{take_two}} & (marks_in << 2));
+    count_kept = ({6{take_none}} & count_in) |
+                 ({6{take_a}} & (count_in - 6'(used_a))) |
+                 ({6{take_b}} & (count_in - 6'(used_b))) |
+                 ({6{take_one}} & (count_in - 6'd1)) |
+                 ({6{take_two}} & (count_in - 6'd2));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

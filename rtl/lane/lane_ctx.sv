@@ -21,11 +21,11 @@ module lane_ctx
 
   input  logic        mq_ready,
   output logic        req0,
-  output logic [4:0]  ctx0,
+  output logic [18:0] ctx0,
   output logic        spec0,
   output logic        spec_any,
   output logic        req1,
-  output logic [4:0]  ctx1,
+  output logic [18:0] ctx1,
   input  logic        bit0,
   input  logic        bit1,
   input  logic        took1,
@@ -97,21 +97,44 @@ module lane_ctx
   logic [255:0] first_sig;
   logic [255:0] first_neg;
 
+  // pass kind and subband, decoded once for the block
+  logic kind_sig;
+  logic kind_ref;
+  logic kind_clean;
+  logic band_hl;
+  logic band_hh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kind_sig <= 1'b0;
+      kind_ref <= 1'b0;
+      kind_clean <= 1'b1;
+      band_hl <= 1'b0;
+      band_hh <= 1'b0;
+    end else begin
+      kind_sig <= pass_kind == PASS_SIGNIFICANCE;
+      kind_ref <= pass_kind == PASS_REFINEMENT;
+      kind_clean <= pass_kind == PASS_CLEANUP;
+      band_hl <= band == 2'd1;
+      band_hh <= band == 2'd3;
+    end
+  end
+
   // column progress
   logic [2:0] row_ptr;
   logic [1:0] phase;
   logic [1:0] sign_row;
   logic       uni_high;
 
-  function automatic logic [3:0] zc_label(input logic [1:0] sb, input logic [1:0] h_in,
+  function automatic logic [3:0] zc_label(input logic hl, input logic hh, input logic [1:0] h_in,
                                           input logic [1:0] v_in, input logic [2:0] d);
     logic [1:0] h;
     logic [1:0] v;
     logic [2:0] hv;
-    h = (sb == 2'd1) ? v_in : h_in;
-    v = (sb == 2'd1) ? h_in : v_in;
+    h = hl ? v_in : h_in;
+    v = hl ? h_in : v_in;
     hv = 3'(h) + 3'(v);
-    if (sb == 2'd3) begin
+    if (hh) begin
       if (d >= 3'd3) return 4'd8;
       if (d == 3'd2) return (hv >= 3'd1) ? 4'd7 : 4'd6;
       if (d == 3'd1) return (hv >= 3'd2) ? 4'd5 : ((hv == 3'd1) ? 4'd4 : 4'd3);
@@ -172,7 +195,7 @@ module lane_ctx
       v = 2'(c_sig[r]) + 2'(c_sig[r+2]);
       d = 3'(l_sig[r]) + 3'(l_sig[r+2]) + 3'(r_sig[r]) + 3'(r_sig[r+2]);
       nonzero[r] = (h != 2'd0) | (v != 2'd0) | (d != 3'd0);
-      zc[r] = zc_label(band, h, v, d);
+      zc[r] = zc_label(band_hl, band_hh, h, v, d);
       sc[r] = sc_label({r_sig[r+1], l_sig[r+1]}, {r_neg[r+1], l_neg[r+1]},
                        {c_sig[r+2], c_sig[r]}, {c_neg[r+2], c_neg[r]});
       mr[r] = win_c.refine[r] ? 5'd16 : (nonzero[r] ? 5'd15 : 5'd14);
@@ -199,16 +222,14 @@ module lane_ctx
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      case (pass_kind)
-        PASS_SIGNIFICANCE: work[r] = ~win_c.sig[r] & nonzero[r];
-        PASS_REFINEMENT: work[r] = win_c.sig[r] & ~win_c.visit[r];
-        default: work[r] = ~win_c.sig[r] & ~win_c.visit[r];
-      endcase
+      work[r] = (kind_sig & ~win_c.sig[r] & nonzero[r]) |
+                (kind_ref & win_c.sig[r] & ~win_c.visit[r]) |
+                (kind_clean & ~win_c.sig[r] & ~win_c.visit[r]);
       ahead[r] = 3'(r) >= row_ptr;
     end
     work = work & win_c.rows;
     pending = work & ahead;
-    run_mode = (pass_kind == PASS_CLEANUP) & (row_ptr == 3'd0) & (win_c.rows == 4'hF) &
+    run_mode = kind_clean & (row_ptr == 3'd0) & (win_c.rows == 4'hF) &
                (win_c.sig == 4'd0) & (win_c.visit == 4'd0) & (nonzero == 4'd0);
     any_pending = pending != 4'd0;
     first_row = 2'd0;
@@ -230,7 +251,7 @@ module lane_ctx
     end
     // after a sign the next row may gain a significant neighbour
     for (int r = 0; r < 4; r++) begin
-      if (pass_kind == PASS_SIGNIFICANCE) begin
+      if (kind_sig) begin
         sign_work[r] = ~win_c.sig[r] & (nonzero[r] | (3'(r) == 3'(sign_row) + 3'd1));
       end else begin
         sign_work[r] = ~win_c.sig[r] & ~win_c.visit[r];
@@ -262,7 +283,7 @@ module lane_ctx
       h = 2'(l_sig[r+1]) + 2'(r_sig[r+1]);
       v = 2'd1 + 2'(c_sig[r+2]);
       d = 3'(l_sig[r]) + 3'(l_sig[r+2]) + 3'(r_sig[r]) + 3'(r_sig[r+2]);
-      zc_raised[r] = zc_label(band, h, v, d);
+      zc_raised[r] = zc_label(band_hl, band_hh, h, v, d);
     end
   end
 
@@ -274,43 +295,80 @@ module lane_ctx
   assign c_real = win_c.full & ~win_c.pad;
   assign can_decode = c_real & win_r.full & ~wb_block;
 
+  // contexts go to the decoder one-hot, so that each row's label is decoded beside the row choice
+  logic [18:0] zc_hot [4];
+  logic [18:0] raised_hot [4];
+  logic [18:0] sc_hot [4];
+  logic [18:0] mr_hot [4];
+  logic [3:0]  first_hot;
+  logic [3:0]  second_hot;
+  logic [3:0]  sign_hot;
+  logic [3:0]  after_hot;
+  logic [18:0] normal0;
+  logic [18:0] normal1;
+  logic [18:0] sign0;
+  logic [18:0] sign1;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      zc_hot[r] = 19'd1 << zc[r];
+      raised_hot[r] = 19'd1 << ((r == int'(sign_row) + 1) ? zc_raised[r] : zc[r]);
+      sc_hot[r] = 19'd1 << sc[r][5:1];
+      mr_hot[r] = 19'd1 << mr[r];
+      first_hot[r] = 2'(r) == first_row;
+      second_hot[r] = 2'(r) == second_row;
+      sign_hot[r] = 2'(r) == sign_row;
+      after_hot[r] = 2'(r) == after_sign_row;
+    end
+    normal0 = '0;
+    normal1 = '0;
+    sign0 = '0;
+    sign1 = '0;
+    for (int r = 0; r < 4; r++) begin
+      normal0 = normal0 | ({19{first_hot[r]}} & (kind_ref ? mr_hot[r] : zc_hot[r]));
+      normal1 = normal1 | ({19{second_hot[r]}} & (kind_ref ? mr_hot[r] : zc_hot[r]));
+      sign0 = sign0 | ({19{sign_hot[r]}} & sc_hot[r]);
+      sign1 = sign1 | ({19{after_hot[r]}} & raised_hot[r]);
+    end
+  end
+
   always_comb begin
     req0 = 1'b0;
-    ctx0 = 5'd0;
+    ctx0 = '0;
     spec0 = 1'b0;
     spec_any = 1'b0;
     req1 = 1'b0;
-    ctx1 = 5'd0;
+    ctx1 = '0;
     if (can_decode) begin
       case (phase)
         PH_SIGN: begin
           req0 = 1'b1;
-          ctx0 = sc[sign_row][5:1];
+          ctx0 = sign0;
           spec_any = 1'b1;
           req1 = has_after_sign;
-          ctx1 = {1'b0, (3'(after_sign_row) == 3'(sign_row) + 3'd1) ? zc_raised[after_sign_row] : zc[after_sign_row]};
+          ctx1 = sign1;
         end
         PH_UNI_HIGH: begin
           req0 = 1'b1;
-          ctx0 = CTX_UNIFORM;
+          ctx0 = 19'd1 << CTX_UNIFORM;
           spec_any = 1'b1;
           req1 = 1'b1;
-          ctx1 = CTX_UNIFORM;
+          ctx1 = 19'd1 << CTX_UNIFORM;
         end
         PH_UNI_LOW: begin
           req0 = 1'b1;
-          ctx0 = CTX_UNIFORM;
+          ctx0 = 19'd1 << CTX_UNIFORM;
         end
         default: begin
           if (run_mode) begin
             req0 = 1'b1;
-            ctx0 = CTX_RUN;
+            ctx0 = 19'd1 << CTX_RUN;
           end else if (any_pending) begin
             req0 = 1'b1;
-            ctx0 = (pass_kind == PASS_REFINEMENT) ? mr[first_row] : {1'b0, zc[first_row]};
-            spec_any = pass_kind == PASS_REFINEMENT;
+            ctx0 = normal0;
+            spec_any = kind_ref;
             req1 = has_second;
-            ctx1 = (pass_kind == PASS_REFINEMENT) ? mr[second_row] : {1'b0, zc[second_row]};
+            ctx1 = normal1;
           end
         end
       endcase
@@ -344,7 +402,7 @@ module lane_ctx
           phase_next = PH_NORMAL;
           col_done = ~more_after_sign;
           if (took1) begin
-            if (pass_kind == PASS_SIGNIFICANCE) begin
+            if (kind_sig) begin
               c_next.visit[after_sign_row] = 1'b1;
             end
             if (bit1) begin
@@ -374,21 +432,17 @@ module lane_ctx
             col_done = ~bit0;
             phase_next = PH_UNI_HIGH;
           end else begin
-            case (pass_kind)
-              PASS_SIGNIFICANCE: begin
-                c_next.visit[first_row] = 1'b1;
-                c_next.dirty = 1'b1;
-              end
-              PASS_REFINEMENT: begin
-                c_next.refine[first_row] = 1'b1;
-                c_next.refined[first_row] = 1'b1;
-                c_next.refbit[first_row] = bit0;
-                c_next.dirty = 1'b1;
-              end
-              default: begin
-              end
-            endcase
-            if (bit0 && pass_kind != PASS_REFINEMENT) begin
+            if (kind_sig) begin
+              c_next.visit[first_row] = 1'b1;
+              c_next.dirty = 1'b1;
+            end
+            if (kind_ref) begin
+              c_next.refine[first_row] = 1'b1;
+              c_next.refined[first_row] = 1'b1;
+              c_next.refbit[first_row] = bit0;
+              c_next.dirty = 1'b1;
+            end
+            if (bit0 && !kind_ref) begin
               sign_row_next = first_row;
               phase_next = PH_SIGN;
             end else begin
@@ -396,19 +450,15 @@ module lane_ctx
               col_done = ~more_after_first;
             end
             if (took1) begin
-              case (pass_kind)
-                PASS_SIGNIFICANCE: begin
-                  c_next.visit[second_row] = 1'b1;
-                end
-                PASS_REFINEMENT: begin
-                  c_next.refine[second_row] = 1'b1;
-                  c_next.refined[second_row] = 1'b1;
-                  c_next.refbit[second_row] = bit1;
-                end
-                default: begin
-                end
-              endcase
-              if (bit1 && pass_kind != PASS_REFINEMENT) begin
+              if (kind_sig) begin
+                c_next.visit[second_row] = 1'b1;
+              end
+              if (kind_ref) begin
+                c_next.refine[second_row] = 1'b1;
+                c_next.refined[second_row] = 1'b1;
+                c_next.refbit[second_row] = bit1;
+              end
+              if (bit1 && !kind_ref) begin
                 sign_row_next = second_row;
                 phase_next = PH_SIGN;
                 col_done = 1'b0;
@@ -450,7 +500,7 @@ module lane_ctx
   logic       after_ok;
   logic       below_ok;
 
-  assign sig_event = decide & (phase == PH_SIGN) & (pass_kind == PASS_SIGNIFICANCE);
+  assign sig_event = decide & (phase == PH_SIGN) & kind_sig;
   assign next_column = {2'd0, win_c.column} + 7'd1;
   assign after_column = {2'd0, win_c.column} + 7'd2;
   assign right_ok = (next_column >= {1'b0, width}) |
@@ -496,6 +546,10 @@ module lane_ctx
     if (!head.pad) begin
       head.up_sig = (head.stripe == 3'd0) ? 1'b0 : last_sig[{head.stripe - 3'd1, head.column}];
       head.up_neg = (head.stripe == 3'd0) ? 1'b0 : last_neg[{head.stripe - 3'd1, head.column}];
+      if (left_real && win_l.column == head.column && win_l.stripe + 3'd1 == head.stripe && head.stripe != 3'd0) begin
+        head.up_sig = win_l.sig[3];
+        head.up_neg = win_l.neg[3];
+      end
       if (shift && !win_c.pad && win_c.column == head.column && win_c.stripe + 3'd1 == head.stripe && head.stripe != 3'd0) begin
         head.up_sig = c_next.sig[3];
         head.up_neg = c_next.neg[3];
@@ -623,6 +677,21 @@ module lane_ctx
     end
   end
 
+  // The write-back and the row maps take a column from win_l in the cycle after it left,
+  // to keep them off the decision path. A row map read in that cycle is forwarded.
+  logic left_real;
+  logic left_dirty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_real <= 1'b0;
+      left_dirty <= 1'b0;
+    end else begin
+      left_real <= shift & ~win_c.pad & ~pass_start;
+      left_dirty <= shift & ~win_c.pad & ~pass_start & c_next.dirty;
+    end
+  end
+
   // row maps follow each column as it leaves
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -635,23 +704,23 @@ module lane_ctx
       last_neg <= '0;
       first_sig <= '0;
       first_neg <= '0;
-    end else if (shift && !win_c.pad) begin
-      last_sig[{win_c.stripe, win_c.column}] <= c_next.sig[3];
-      last_neg[{win_c.stripe, win_c.column}] <= c_next.neg[3];
-      first_sig[{win_c.stripe, win_c.column}] <= c_next.sig[0];
-      first_neg[{win_c.stripe, win_c.column}] <= c_next.neg[0];
+    end else if (left_real) begin
+      last_sig[{win_l.stripe, win_l.column}] <= win_l.sig[3];
+      last_neg[{win_l.stripe, win_l.column}] <= win_l.neg[3];
+      first_sig[{win_l.stripe, win_l.column}] <= win_l.sig[0];
+      first_neg[{win_l.stripe, win_l.column}] <= win_l.neg[0];
     end
   end
 
   assign cur_stripe = win_c.stripe;
   assign cur_column = win_c.column;
-  assign wb_valid = shift & ~win_c.pad & c_next.dirty;
-  assign wb_stripe = win_c.stripe;
-  assign wb_column = win_c.column;
-  assign wb_state = {c_next.neg, c_next.refine, c_next.visit, c_next.sig};
-  assign wb_new = c_next.sig & ~c_next.orig;
-  assign wb_refined = c_next.refined;
-  assign wb_refbit = c_next.refbit;
+  assign wb_valid = left_dirty;
+  assign wb_stripe = win_l.stripe;
+  assign wb_column = win_l.column;
+  assign wb_state = {win_l.neg, win_l.refine, win_l.visit, win_l.sig};
+  assign wb_new = win_l.sig & ~win_l.orig;
+  assign wb_refined = win_l.refined;
+  assign wb_refbit = win_l.refbit;
   assign pass_done = win_c.full & win_c.last;
 
 endmodule

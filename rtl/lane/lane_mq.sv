@@ -15,11 +15,11 @@ module lane_mq
   output logic                  take_two,
   output logic                  ready,
   input  logic                  req0,
-  input  logic [4:0]            ctx0,
+  input  logic [18:0]           ctx0,
   input  logic                  spec0,
   input  logic                  spec_any,
   input  logic                  req1,
-  input  logic [4:0]            ctx1,
+  input  logic [18:0]           ctx1,
   output logic                  bit0,
   output logic                  bit1,
   output logic                  took1
@@ -47,14 +47,10 @@ module lane_mq
     mps0 = 1'b0;
     mps1 = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      if (ctx0 == 5'(k)) begin
-        index0 = index[k];
-        mps0 = mps[k];
-      end
-      if (ctx1 == 5'(k)) begin
-        index1 = index[k];
-        mps1 = mps[k];
-      end
+      index0 = index0 | ({6{ctx0[k]}} & index[k]);
+      mps0 = mps0 | (ctx0[k] & mps[k]);
+      index1 = index1 | ({6{ctx1[k]}} & index[k]);
+      mps1 = mps1 | (ctx1[k] & mps[k]);
     end
   end
 
@@ -193,7 +189,7 @@ module lane_mq
   end
 
   // code bits taken by the byte fetch
-  assign ready = init_done & (code_count >= 6'd15) & ~carry_now;
+  assign ready = init_done & (code_count >= 6'd15) & ~carry_now & ~carry_pending;
   assign go = ready & req0;
   assign init_go = ~init_done & (code_count >= 6'd15);
   assign used_a = init_done ? qshift0 : 4'd15;
@@ -204,17 +200,23 @@ module lane_mq
   assign take_two = go & (took1 ? (~lps1 & ~fast1 & ~up_one1) : (~lps0 & ~fast0 & ~up_one0));
 
   // The bit after a 0xFF carries into the code register once the 0xFF is all in. The carry
-  // is added in a cycle of its own after the shift, which holds the next decision back.
+  // is found in the cycle after the shift and added in the one after that, and both cycles
+  // hold the next decision back.
+  logic        carry_pending;
+  logic [15:0] carry_add;
+  logic [14:0] entered;
+
   always_comb begin
     carry = 16'd0;
     for (int j = 0; j < 15; j++) begin
+      entered[14-j] = j < int'(last_shift);
       if (last_marks[14-j] && j < int'(last_shift)) begin
         carry = carry | (16'd1 << (int'(last_shift) - j));
       end
     end
   end
 
-  assign carry_now = carry != 16'd0;
+  assign carry_now = (last_marks & entered) != 15'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,17 +225,23 @@ module lane_mq
       init_done <= 1'b0;
       last_marks <= 15'd0;
       last_shift <= 4'd0;
+      carry_pending <= 1'b0;
+      carry_add <= 16'd0;
     end else if (start) begin
       a_reg <= 16'h8000;
       chigh <= 16'd0;
       init_done <= 1'b0;
       last_marks <= 15'd0;
       last_shift <= 4'd0;
+      carry_pending <= 1'b0;
+      carry_add <= 16'd0;
     end else begin
       last_marks <= code_marks[CODE_BUF_W-1 -: 15];
       last_shift <= 4'd0;
-      if (carry_now) begin
-        chigh <= chigh + carry;
+      carry_pending <= carry_now;
+      carry_add <= carry;
+      if (carry_pending) begin
+        chigh <= chigh + carry_add;
       end else if (init_go) begin
         chigh <= {1'b0, code_next};
         init_done <= 1'b1;
@@ -273,10 +281,10 @@ module lane_mq
       index[18] <= 6'd46;
     end else if (go) begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        if (took1 && ctx1 == 5'(k)) begin
+        if (took1 && ctx1[k]) begin
           index[k] <= index_next1;
           mps[k] <= mps_next1;
-        end else if (!took1 && ctx0 == 5'(k)) begin
+        end else if (!took1 && ctx0[k]) begin
           index[k] <= index_next0;
           mps[k] <= mps_next0;
         end

@@ -50,13 +50,11 @@ module lane_readout
   logic         pin_last;
   logic [2:0]   pin_stripe;
 
-  logic [80:0]  fifo [DEPTH];
   logic [2:0]   fifo_count;
   logic [2:0]   in_flight;
   logic         advance;
   logic         issue;
   logic         last_item;
-  logic         pop;
   logic         push;
   logic [79:0]  beat;
 
@@ -72,7 +70,6 @@ module lane_readout
       width <= 6'd0;
       height <= 6'd0;
       plane <= 4'd0;
-      out_tag <= 16'd0;
       stripe <= 3'd0;
       column <= 6'd0;
       issuing <= 1'b0;
@@ -90,13 +87,15 @@ module lane_readout
       pin_read <= 1'b0;
       pin_last <= 1'b0;
       pin_stripe <= 3'd0;
+      req_first <= 1'b0;
+      sram_first <= 1'b0;
+      pin_first <= 1'b0;
     end else begin
       if (start) begin
         written <= block_written;
         width <= block_width;
         height <= block_height;
         plane <= block_plane;
-        out_tag <= block_tag;
         stripe <= 3'd0;
         column <= 6'd0;
         issuing <= 1'b1;
@@ -120,6 +119,7 @@ module lane_readout
         req_valid <= 1'b1;
         req_read <= written[{stripe, column[4:0]}];
         req_last <= last_item;
+        req_first <= (stripe == 3'd0) & (column == 6'd0);
         req_addr <= {stripe, column[4:0]};
         req_stripe <= stripe;
       end else if (advance) begin
@@ -129,10 +129,12 @@ module lane_readout
       sram_valid <= advance;
       sram_read <= req_read;
       sram_last <= req_last;
+      sram_first <= req_first;
       sram_stripe <= req_stripe;
       pin_valid <= sram_valid;
       pin_read <= sram_read;
       pin_last <= sram_last;
+      pin_first <= sram_first;
       pin_stripe <= sram_stripe;
     end
   end
@@ -156,45 +158,69 @@ module lane_readout
     end
   end
 
-  // output queue, entry 0 drives the port
-  assign pop = out_valid & out_ready;
+  // Beats queue in a ring behind a port register, so out_ready only steers that register
+  // and the ring's read side.
+  // Each beat carries a first flag, which loads the block's tag with the beat.
+  logic [81:0] ring [DEPTH];
+  logic [2:0]  ring_read;
+  logic [2:0]  ring_write;
+  logic        load_port;
+  logic        from_ring;
+  logic        to_ring;
+  logic        pin_first;
+  logic        sram_first;
+  logic        req_first;
+  logic        tag_waiting;
+  logic [15:0] block_tag_q;
+
   assign push = pin_valid;
+  assign load_port = ~out_valid | out_ready;
+  assign from_ring = load_port & (fifo_count != 3'd0);
+  assign to_ring = push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= 3'd0;
-      for (int e = 0; e < DEPTH; e++) begin
-        fifo[e] <= 81'd0;
-      end
+      ring_read <= 3'd0;
+      ring_write <= 3'd0;
+      out_valid <= 1'b0;
+      out_data <= 80'd0;
+      out_last <= 1'b0;
+      out_tag <= 16'd0;
+      tag_waiting <= 1'b0;
+      block_tag_q <= 16'd0;
     end else begin
-      logic [80:0] next [DEPTH];
-      logic [2:0]  count;
-      count = fifo_count;
-      for (int e = 0; e < DEPTH; e++) begin
-        next[e] = fifo[e];
+      fifo_count <= fifo_count + 3'(to_ring) - 3'(from_ring);
+      if (to_ring) begin
+        ring_write <= (ring_write == 3'(DEPTH - 1)) ? 3'd0 : ring_write + 3'd1;
       end
-      if (pop) begin
-        for (int e = 0; e < DEPTH - 1; e++) begin
-          next[e] = next[e+1];
+      if (from_ring) begin
+        ring_read <= (ring_read == 3'(DEPTH - 1)) ? 3'd0 : ring_read + 3'd1;
+      end
+      if (start) begin
+        tag_waiting <= 1'b1;
+        block_tag_q <= block_tag;
+      end
+      if (load_port) begin
+        out_valid <= fifo_count != 3'd0;
+        out_data <= ring[ring_read][79:0];
+        out_last <= ring[ring_read][80];
+        if (from_ring && ring[ring_read][81]) begin
+          out_tag <= block_tag_q;
+          tag_waiting <= 1'b0;
         end
-        count = count - 3'd1;
-      end
-      if (push) begin
-        next[count] = {pin_last, beat};
-        count = count + 3'd1;
-      end
-      fifo_count <= count;
-      for (int e = 0; e < DEPTH; e++) begin
-        fifo[e] <= next[e];
       end
     end
   end
 
-  assign out_valid = fifo_count != 3'd0;
-  assign out_data = fifo[0][79:0];
-  assign out_last = fifo[0][80];
+  always_ff @(posedge clk) begin
+    if (to_ring) begin
+      ring[ring_write] <= {pin_first, pin_last, beat};
+    end
+  end
+
   assign guard = issuing | req_valid;
-  assign busy = issuing | (in_flight != 3'd0) | out_valid;
-  assign accept = ~busy;
+  assign busy = issuing | (in_flight != 3'd0) | out_valid | (fifo_count != 3'd0);
+  assign accept = ~issuing & (in_flight == 3'd0) & ~tag_waiting & ~start;
 
 endmodule

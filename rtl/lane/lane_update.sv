@@ -78,6 +78,6 @@ module lane_update
     end
   end
 
-  assign idle = ~state_wen & ~mag_wen;
+  assign idle = ~state_wen & ~mag_wen & ~wb_valid;
 
 endmodule

@@ -228,11 +228,11 @@ module t1d_lane
   logic                  take_two;
   logic                  mq_ready;
   logic                  req0;
-  logic [4:0]            ctx0;
+  logic [18:0]           ctx0;
   logic                  spec0;
   logic                  spec_any;
   logic                  req1;
-  logic [4:0]            ctx1;
+  logic [18:0]           ctx1;
   logic                  bit0;
   logic                  bit1;
   logic                  took1;
