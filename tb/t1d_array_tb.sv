@@ -918,10 +918,14 @@ module t1d_array_tb;
         send_packet(p, 0, 1'b0, aborted);
         continue;
       end
+      // the flag may wait until a lane takes the block, so the array is let run dry first
+      wait_all_done(200000, "errors before a bad packet");
       with_irq = bad_seen % 2 == 1;
       if (with_irq)
         ahb_write(REG_IRQ_EN, flags);
       send_packet(p, 0, 1'b0, aborted);
+      if (!pkt_dropped[p])
+        wait_packet_done(p, 200000);
       core_cycles(40);
       ahb_cycles(6);
       ahb_expect(REG_ERR, flags, 32'hF, $sformatf("ERR after packet %0d (tag %04h)", p, pkt_tag[p]));
@@ -1155,6 +1159,10 @@ module t1d_array_tb;
       end
     join
     finish_checks("AHB reset");
+
+    // BLOCK_COUNT lives in the core domain and keeps counting over the AHB reset
+    ahb_cycles(6);
+    ahb_expect(REG_BLOCK_COUNT, blocks_checked, 32'hFFFF_FFFF, "BLOCK_COUNT after the AHB reset");
   endtask
 
   task automatic test_bist();
@@ -1222,6 +1230,7 @@ module t1d_array_tb;
         note($sformatf("BIST done interrupt at cycle %0d, %0d cycles after the held packet", irq_cycle, irq_cycle - pkt_tlast_cycle[hold_packet]));
         ahb_expect(REG_ERR, ERR_BIST_DONE, 32'hF, "ERR after BIST");
         ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT");
+        ahb_cycles(8);
         ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY, "STATUS.BIST_BUSY after BIST");
         ahb_write(REG_ERR, ERR_BIST_DONE);
         check_irq(1'b0, "irq after clearing BIST_DONE");
@@ -1423,9 +1432,23 @@ module t1d_array_tb;
       ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after idle");
     end
 
-    // with no lane enabled one header is taken, then nothing until a lane is enabled
+    // with no lane enabled a malformed packet is still dropped whole, and of a good one
+    // only the header is taken until a lane is enabled
     ahb_write(REG_CTRL, 32'h0);
     ahb_cycles(4);
+    fork
+      send_packet(hdr_packet, 0, 1'b0, aborted);
+      begin
+        core_cycles(300);
+        if (drv_packet == hdr_packet)
+          fail($sformatf("with no lane enabled, %0d of %0d beats of a malformed packet were taken", drv_beat, pkt_beats[hdr_packet]));
+        drv_abort = 1'b1;
+      end
+    join
+    drv_abort = 1'b0;
+    ahb_cycles(6);
+    ahb_expect(REG_ERR, ERR_HDR, 32'hFFFF_FFFF, "ERR after a malformed packet with no lane enabled");
+    ahb_write(REG_ERR, ERR_HDR);
     fork
       send_packet(good[2], 0, 1'b0, aborted);
       begin
