@@ -34,8 +34,7 @@ import re, sys
 text = open(sys.argv[1]).read()
 text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"\n\s*scan_out,", "", text, count=1)
-text = re.sub(r"\n\s*output \[\d+:0\] scan_out;", "", text, count=1)
-text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
+text = re.sub(r"\n(\s*)output (\[\d+:0\]) scan_out;", r"\n\1wire \2 scan_out;", text, count=1)
 open(sys.argv[2], "w").write(text)
 PY
 
