@@ -17,6 +17,13 @@ module lane_ctx
   input  logic [3:0]  push_rows,
   input  logic        push_visited,
   output logic        push_ready,
+  input  logic        push_two,
+  input  logic        push_two_read,
+  input  logic        push_two_pad,
+  input  logic        push_two_last,
+  input  logic [4:0]  push_two_column,
+  input  logic        push_two_visited,
+  output logic        push_two_ready,
   input  logic [15:0] state_rdata,
 
   input  logic        mq_ready,
@@ -45,6 +52,7 @@ module lane_ctx
   input  logic        fetch_done,
   input  logic [5:0]  width,
   output logic        sig_event,
+  output logic        sig_new,
   output logic        refetch,
   output logic        pass_done
 );
@@ -295,6 +303,14 @@ module lane_ctx
   assign c_real = win_c.full & ~win_c.pad;
   assign can_decode = c_real & win_r.full & ~wb_block;
 
+  // The run-length decision of the next column goes with this one when that column and its
+  // right neighbour are quiet too. Both leave together when both decide 0.
+  logic run_pair;
+
+  assign run_pair = win_r.full & ~win_r.pad & (win_r.rows == 4'hF) & (win_r.sig == 4'd0) &
+                    (win_r.visit == 4'd0) & ~win_r.up_sig & ~win_r.down_sig & head_ready &
+                    (head_early.pad | ((head_early.sig == 4'd0) & ~head_early.up_sig & ~head_early.down_sig));
+
   // contexts go to the decoder one-hot, so that each row's label is decoded beside the row choice
   logic [18:0] zc_hot [4];
   logic [18:0] raised_hot [4];
@@ -363,6 +379,8 @@ module lane_ctx
           if (run_mode) begin
             req0 = 1'b1;
             ctx0 = 19'd1 << CTX_RUN;
+            req1 = run_pair;
+            ctx1 = 19'd1 << CTX_RUN;
           end else if (any_pending) begin
             req0 = 1'b1;
             ctx0 = normal0;
@@ -380,6 +398,8 @@ module lane_ctx
   // column update and completion
   column_t    c_next;
   logic       col_done;
+  logic       shift_two;
+  logic       run_next_one;
   logic [2:0] row_ptr_next;
   logic [1:0] phase_next;
   logic [1:0] sign_row_next;
@@ -388,6 +408,8 @@ module lane_ctx
   always_comb begin
     c_next = win_c;
     col_done = 1'b0;
+    shift_two = 1'b0;
+    run_next_one = 1'b0;
     row_ptr_next = row_ptr;
     phase_next = phase;
     sign_row_next = sign_row;
@@ -431,6 +453,8 @@ module lane_ctx
           if (run_mode) begin
             col_done = ~bit0;
             phase_next = PH_UNI_HIGH;
+            shift_two = took1 & ~bit1;
+            run_next_one = took1 & bit1;
           end else begin
             if (kind_sig) begin
               c_next.visit[first_row] = 1'b1;
@@ -481,9 +505,12 @@ module lane_ctx
       phase <= PH_NORMAL;
       sign_row <= 2'd0;
       uni_high <= 1'b0;
-    end else if (pass_start || col_done || !win_c.full) begin
+    end else if (pass_start || !win_c.full) begin
       row_ptr <= 3'd0;
       phase <= PH_NORMAL;
+    end else if (col_done) begin
+      row_ptr <= 3'd0;
+      phase <= run_next_one ? PH_UNI_HIGH : PH_NORMAL;
     end else begin
       row_ptr <= row_ptr_next;
       phase <= phase_next;
@@ -501,6 +528,7 @@ module lane_ctx
   logic       below_ok;
 
   assign sig_event = decide & (phase == PH_SIGN) & kind_sig;
+  assign sig_new = decide & (phase == PH_SIGN);
   assign next_column = {2'd0, win_c.column} + 7'd1;
   assign after_column = {2'd0, win_c.column} + 7'd2;
   assign right_ok = (next_column >= {1'b0, width}) |
@@ -514,9 +542,36 @@ module lane_ctx
                     (~fetch_done & (fetch_stripe == win_c.stripe + 3'd1) & ({1'b0, fetch_column} + 7'd2 <= {2'd0, win_c.column}));
   assign refetch = sig_event & ~(right_ok & after_ok & below_ok);
 
+  // The row maps are read as a column enters the queue. A column above that leaves later
+  // reaches the queued copy through win_l, and the head through c_next in the cycle it leaves.
+  logic push_up_sig;
+  logic push_up_neg;
+  logic push_down_sig;
+  logic push_down_neg;
+
+  always_comb begin
+    push_up_sig = 1'b0;
+    push_up_neg = 1'b0;
+    push_down_sig = 1'b0;
+    push_down_neg = 1'b0;
+    if (!push_pad && push_stripe != 3'd0) begin
+      push_up_sig = last_sig[{push_stripe - 3'd1, push_column}];
+      push_up_neg = last_neg[{push_stripe - 3'd1, push_column}];
+      if (left_real && win_l.column == push_column && win_l.stripe + 3'd1 == push_stripe) begin
+        push_up_sig = win_l.sig[3];
+        push_up_neg = win_l.neg[3];
+      end
+    end
+    if (!push_pad && push_stripe != 3'd7) begin
+      push_down_sig = first_sig[{push_stripe + 3'd1, push_column}];
+      push_down_neg = first_neg[{push_stripe + 3'd1, push_column}];
+    end
+  end
+
   // queue head, with the state word merged as it returns
   logic [QUEUE-1:0] fill_hit;
   column_t merged;
+  column_t head_early;
   column_t head;
   logic    head_ready;
   logic    take_head;
@@ -541,24 +596,43 @@ module lane_ctx
     merged.refine = state_rdata[ST_REFINE +: 4];
     merged.neg = state_rdata[ST_SIGN +: 4];
     merged.orig = state_rdata[ST_SIG +: 4];
-    head = queue[0].pending ? merged : queue[0].col;
-    head.full = 1'b1;
-    if (!head.pad) begin
-      head.up_sig = (head.stripe == 3'd0) ? 1'b0 : last_sig[{head.stripe - 3'd1, head.column}];
-      head.up_neg = (head.stripe == 3'd0) ? 1'b0 : last_neg[{head.stripe - 3'd1, head.column}];
-      if (left_real && win_l.column == head.column && win_l.stripe + 3'd1 == head.stripe && head.stripe != 3'd0) begin
-        head.up_sig = win_l.sig[3];
-        head.up_neg = win_l.neg[3];
-      end
-      if (shift && !win_c.pad && win_c.column == head.column && win_c.stripe + 3'd1 == head.stripe && head.stripe != 3'd0) begin
-        head.up_sig = c_next.sig[3];
-        head.up_neg = c_next.neg[3];
-      end
-      head.down_sig = (head.stripe == 3'd7) ? 1'b0 : first_sig[{head.stripe + 3'd1, head.column}];
-      head.down_neg = (head.stripe == 3'd7) ? 1'b0 : first_neg[{head.stripe + 3'd1, head.column}];
+    head_early = queue[0].pending ? merged : queue[0].col;
+    head_early.full = 1'b1;
+    if (left_real && !head_early.pad && win_l.column == head_early.column && win_l.stripe + 3'd1 == head_early.stripe) begin
+      head_early.up_sig = win_l.sig[3];
+      head_early.up_neg = win_l.neg[3];
+    end
+    head = head_early;
+    if (shift && !win_c.pad && !head.pad && win_c.column == head.column && win_c.stripe + 3'd1 == head.stripe) begin
+      head.up_sig = c_next.sig[3];
+      head.up_neg = c_next.neg[3];
     end
     head_ready = queue[0].used & (~queue[0].pending | fill_hit[0]);
   end
+
+  // second slot, taken with the head when two quiet columns leave at once
+  column_t second;
+  logic    second_ready;
+  logic    take_second;
+
+  always_comb begin
+    second = queue[1].col;
+    if (queue[1].pending) begin
+      second.sig = state_rdata[ST_SIG +: 4];
+      second.visit = queue[1].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
+      second.refine = state_rdata[ST_REFINE +: 4];
+      second.neg = state_rdata[ST_SIGN +: 4];
+      second.orig = state_rdata[ST_SIG +: 4];
+    end
+    second.full = 1'b1;
+    if (left_real && !second.pad && win_l.column == second.column && win_l.stripe + 3'd1 == second.stripe) begin
+      second.up_sig = win_l.sig[3];
+      second.up_neg = win_l.neg[3];
+    end
+    second_ready = queue[1].used & (~queue[1].pending | fill_hit[1]);
+  end
+
+  assign take_second = shift_two & head_ready & second_ready;
 
   assign shift = col_done;
   assign fill_c = ~win_c.full & win_r.full;
@@ -572,12 +646,13 @@ module lane_ctx
   end
 
   assign push_ready = queue_used < 3'(QUEUE);
+  assign push_two_ready = queue_used + 3'd2 <= 3'(QUEUE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       returned <= 3'd0;
     end else begin
-      returned <= refetch ? 3'd0 : {returned[1:0], push_valid & push_ready & push_read};
+      returned <= refetch ? 3'd0 : {returned[1:0], push_valid & push_ready & (push_read | (push_two & push_two_read))};
     end
   end
 
@@ -597,6 +672,11 @@ module lane_ctx
       int    tail;
       for (int q = 0; q < QUEUE; q++) begin
         next[q] = queue[q];
+        if (left_real && !queue[q].col.pad && win_l.column == queue[q].col.column &&
+            win_l.stripe + 3'd1 == queue[q].col.stripe) begin
+          next[q].col.up_sig = win_l.sig[3];
+          next[q].col.up_neg = win_l.neg[3];
+        end
         if (fill_hit[q]) begin
           next[q].pending = 1'b0;
           next[q].col.sig = state_rdata[ST_SIG +: 4];
@@ -612,6 +692,12 @@ module lane_ctx
         end
         next[QUEUE-1] = '0;
       end
+      if (take_second) begin
+        for (int q = 0; q < QUEUE - 1; q++) begin
+          next[q] = next[q+1];
+        end
+        next[QUEUE-1] = '0;
+      end
       incoming = '0;
       incoming.used = 1'b1;
       incoming.pending = push_read;
@@ -621,12 +707,27 @@ module lane_ctx
       incoming.col.stripe = push_stripe;
       incoming.col.column = push_column;
       incoming.col.rows = push_pad ? 4'd0 : push_rows;
+      incoming.col.up_sig = push_up_sig;
+      incoming.col.up_neg = push_up_neg;
+      incoming.col.down_sig = push_down_sig;
+      incoming.col.down_neg = push_down_neg;
       tail = 0;
       for (int q = 0; q < QUEUE; q++) begin
         tail = tail + int'(next[q].used);
       end
       if (push_valid && push_ready) begin
         next[tail] = incoming;
+      end
+      if (push_valid && push_ready && push_two) begin
+        next[tail+1] = '0;
+        next[tail+1].used = 1'b1;
+        next[tail+1].pending = push_two_read;
+        next[tail+1].visited = push_two_visited;
+        next[tail+1].col.pad = push_two_pad;
+        next[tail+1].col.last = push_two_last;
+        next[tail+1].col.stripe = push_stripe;
+        next[tail+1].col.column = push_two_column;
+        next[tail+1].col.rows = push_two_pad ? 4'd0 : push_rows;
       end
       for (int q = 0; q < QUEUE; q++) begin
         queue[q] <= next[q];
@@ -661,7 +762,11 @@ module lane_ctx
       end
       win_r <= '0;
     end else begin
-      if (shift) begin
+      if (shift_two) begin
+        win_l <= win_r;
+        win_c <= take_head ? head : '0;
+        win_r <= take_second ? second : '0;
+      end else if (shift) begin
         win_l <= c_next;
         win_c <= win_r;
         win_r <= take_head ? head : '0;

@@ -32,8 +32,16 @@ module lane_seq
   output logic [3:0]   push_rows,
   output logic         push_visited,
   input  logic         push_ready,
+  output logic         push_two,
+  output logic         push_two_read,
+  output logic         push_two_pad,
+  output logic         push_two_last,
+  output logic [4:0]   push_two_column,
+  output logic         push_two_visited,
+  input  logic         push_two_ready,
   input  logic         pass_done,
   input  logic         sig_event,
+  input  logic         sig_new,
   input  logic         refetch,
   input  logic [2:0]   event_stripe,
   input  logic [4:0]   event_column,
@@ -123,20 +131,58 @@ module lane_seq
     end
   end
 
+  // A second column goes with the first when neither the state memory nor the row maps
+  // are needed for it: not read, and no significant sample above or below it.
+  logic [31:0] row_written;
+  logic [31:0] row_visited;
+  logic [31:0] row_sig;
+  logic [31:0] row_above;
+  logic [31:0] row_below;
+  logic [31:0] needed_two;
+  logic [4:0]  two_column;
+  logic        two_pad;
+  logic        two_quiet;
+  logic        two_read;
+
+  assign row_written = written[{fetch_stripe, 5'd0} +: 32];
+  assign row_visited = visited[{fetch_stripe, 5'd0} +: 32];
+  assign row_sig = any_sig[{fetch_stripe, 5'd0} +: 32];
+  assign row_above = (fetch_stripe == 3'd0) ? 32'd0 : any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
+  assign row_below = (fetch_stripe == 3'd7) ? 32'd0 : any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
+
+  always_comb begin
+    needed_two = needed & ~(32'd1 << next_column);
+    two_column = 5'd0;
+    for (int x = 31; x >= 0; x--) begin
+      if (needed_two[x]) two_column = 5'(x);
+    end
+  end
+
+  assign two_pad = needed_two == 32'd0;
+  assign two_read = ~two_pad & row_written[two_column] & (row_sig[two_column] | row_visited[two_column]);
+  assign two_quiet = two_pad | (~row_above[two_column] & ~row_below[two_column]);
+  assign push_two = push_valid & ~fetch_pad & two_quiet & ~(push_read & two_read) & push_two_ready;
+  assign push_two_read = two_read;
+  assign push_two_pad = two_pad;
+  assign push_two_last = two_pad & (fetch_stripe == last_stripe);
+  assign push_two_column = two_column;
+  assign push_two_visited = row_visited[two_column];
+
   assign fetch_pad = needed == 32'd0;
   assign fetch_addr = {fetch_stripe, next_column};
   assign fetch_last = fetch_pad & (fetch_stripe == last_stripe);
 
-  // column fetch, a pad column after each stripe
+  // Column fetch, a pad column after each stripe. A column with no significant sample and
+  // no visit in this plane holds only zeros that count, so it is not read.
   always_comb begin
     push_valid = (state == S_RUN) & ~fetch_end & ~pass_start;
     push_pad = fetch_pad;
     push_last = fetch_last;
-    push_read = ~fetch_pad & written[fetch_addr];
+    push_read = ~fetch_pad & row_written[next_column] & (row_sig[next_column] | row_visited[next_column]);
     push_stripe = fetch_stripe;
     push_column = next_column;
     push_rows = (fetch_stripe == last_stripe) ? last_rows : 4'hF;
-    push_visited = visited[fetch_addr];
+    push_visited = row_visited[next_column];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,9 +190,11 @@ module lane_seq
       rd_en <= 1'b0;
       rd_addr <= 8'd0;
     end else begin
-      rd_en <= push_valid & push_ready & push_read;
+      rd_en <= push_valid & push_ready & (push_read | (push_two & push_two_read));
       if (push_valid && push_ready && push_read) begin
         rd_addr <= fetch_addr;
+      end else if (push_valid && push_ready && push_two && push_two_read) begin
+        rd_addr <= {fetch_stripe, two_column};
       end
     end
   end
@@ -218,6 +266,15 @@ module lane_seq
             fetch_stripe <= event_stripe;
             fetch_column <= {1'b0, event_column} + 6'd1;
             fetch_end <= 1'b0;
+          end else if (push_valid && push_ready && push_two) begin
+            if (push_two_last) begin
+              fetch_end <= 1'b1;
+            end else if (two_pad) begin
+              fetch_column <= 6'd0;
+              fetch_stripe <= fetch_stripe + 3'd1;
+            end else begin
+              fetch_column <= {1'b0, two_column} + 6'd1;
+            end
           end else if (push_valid && push_ready) begin
             if (fetch_last) begin
               fetch_end <= 1'b1;
@@ -295,7 +352,7 @@ module lane_seq
         visited <= '0;
         closed <= all_sig;
       end
-      if (sig_event) begin
+      if (sig_new) begin
         any_sig[{event_stripe, event_column}] <= 1'b1;
       end
       if (mark_valid) begin

@@ -129,6 +129,14 @@ module t1d_lane
   logic [3:0]   push_rows;
   logic         push_visited;
   logic         push_ready;
+  logic         push_two;
+  logic         push_two_read;
+  logic         push_two_pad;
+  logic         push_two_last;
+  logic [4:0]   push_two_column;
+  logic         push_two_visited;
+  logic         push_two_ready;
+  logic         sig_new;
   logic         pass_done;
   logic         state_rd_en;
   logic [7:0]   state_rd_addr;
@@ -187,8 +195,16 @@ module t1d_lane
     .push_rows(push_rows),
     .push_visited(push_visited),
     .push_ready(push_ready),
+    .push_two(push_two),
+    .push_two_read(push_two_read),
+    .push_two_pad(push_two_pad),
+    .push_two_last(push_two_last),
+    .push_two_column(push_two_column),
+    .push_two_visited(push_two_visited),
+    .push_two_ready(push_two_ready),
     .pass_done(pass_done),
     .sig_event(sig_event),
+    .sig_new(sig_new),
     .refetch(refetch),
     .event_stripe(cur_stripe),
     .event_column(cur_column),
@@ -317,6 +333,13 @@ module t1d_lane
     .push_rows(push_rows),
     .push_visited(push_visited),
     .push_ready(push_ready),
+    .push_two(push_two),
+    .push_two_read(push_two_read),
+    .push_two_pad(push_two_pad),
+    .push_two_last(push_two_last),
+    .push_two_column(push_two_column),
+    .push_two_visited(push_two_visited),
+    .push_two_ready(push_two_ready),
     .state_rdata(state_a_rdata),
     .mq_ready(mq_ready),
     .req0(req0),
@@ -343,6 +366,7 @@ module t1d_lane
     .fetch_done(fetch_done),
     .width(block_width),
     .sig_event(sig_event),
+    .sig_new(sig_new),
     .refetch(refetch),
     .pass_done(pass_done)
   );
