@@ -535,8 +535,8 @@ module lane_ctx
                     (win_r.full & ~win_r.pad & (win_r.stripe == win_c.stripe) & ({2'd0, win_r.column} == next_column));
   assign after_ok = (after_column >= {1'b0, width}) |
                     (~fetch_done & (fetch_stripe == win_c.stripe) & ({1'b0, fetch_column} <= after_column)) |
-                    (queue[0].used & ~queue[0].col.pad & (queue[0].col.stripe == win_c.stripe) &
-                     ({2'd0, queue[0].col.column} == after_column));
+                    (head_slot.used & ~head_slot.col.pad & (head_slot.col.stripe == win_c.stripe) &
+                     ({2'd0, head_slot.col.column} == after_column));
   assign below_ok = (sign_row != 2'd3) | (win_c.stripe == 3'd7) |
                     (~fetch_done & (fetch_stripe == win_c.stripe)) |
                     (~fetch_done & (fetch_stripe == win_c.stripe + 3'd1) & ({1'b0, fetch_column} + 7'd2 <= {2'd0, win_c.column}));
@@ -568,35 +568,53 @@ module lane_ctx
     end
   end
 
-  // queue head, with the state word merged as it returns
+  // The prefetch queue is a ring, so a late take moves only its read position. The head
+  // and the slot after it have the state word merged as it returns.
+  logic [2:0]       ring_read;
+  logic [2:0]       ring_write;
+  logic [2:0]       queue_used;
+  logic [2:0]       ring_second;
   logic [QUEUE-1:0] fill_hit;
-  column_t merged;
+  slot_t   head_slot;
+  slot_t   second_slot;
   column_t head_early;
   column_t head;
   logic    head_ready;
   logic    take_head;
   logic    shift;
   logic    fill_c;
-  logic [2:0] queue_used;
 
+  function automatic logic [2:0] ring_step(input logic [2:0] position, input int amount);
+    int sum;
+    sum = int'(position) + amount;
+    if (sum >= QUEUE) sum = sum - QUEUE;
+    return 3'(sum);
+  endfunction
+
+  assign ring_second = ring_step(ring_read, 1);
+  assign head_slot = queue[ring_read];
+  assign second_slot = queue[ring_second];
+
+  // returning words belong to the oldest slot still waiting for one
   always_comb begin
     fill_hit = '0;
-    for (int q = QUEUE - 1; q >= 0; q--) begin
-      if (queue[q].used && queue[q].pending) begin
+    for (int k = QUEUE - 1; k >= 0; k--) begin
+      if (queue[ring_step(ring_read, k)].used && queue[ring_step(ring_read, k)].pending) begin
         fill_hit = '0;
-        fill_hit[q] = returned[2];
+        fill_hit[ring_step(ring_read, k)] = returned[2];
       end
     end
   end
 
   always_comb begin
-    merged = queue[0].col;
-    merged.sig = state_rdata[ST_SIG +: 4];
-    merged.visit = queue[0].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
-    merged.refine = state_rdata[ST_REFINE +: 4];
-    merged.neg = state_rdata[ST_SIGN +: 4];
-    merged.orig = state_rdata[ST_SIG +: 4];
-    head_early = queue[0].pending ? merged : queue[0].col;
+    head_early = head_slot.col;
+    if (head_slot.pending) begin
+      head_early.sig = state_rdata[ST_SIG +: 4];
+      head_early.visit = head_slot.visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
+      head_early.refine = state_rdata[ST_REFINE +: 4];
+      head_early.neg = state_rdata[ST_SIGN +: 4];
+      head_early.orig = state_rdata[ST_SIG +: 4];
+    end
     head_early.full = 1'b1;
     if (left_real && !head_early.pad && win_l.column == head_early.column && win_l.stripe + 3'd1 == head_early.stripe) begin
       head_early.up_sig = win_l.sig[3];
@@ -607,7 +625,7 @@ module lane_ctx
       head.up_sig = c_next.sig[3];
       head.up_neg = c_next.neg[3];
     end
-    head_ready = queue[0].used & (~queue[0].pending | fill_hit[0]);
+    head_ready = head_slot.used & (~head_slot.pending | fill_hit[ring_read]);
   end
 
   // second slot, taken with the head when two quiet columns leave at once
@@ -616,10 +634,10 @@ module lane_ctx
   logic    take_second;
 
   always_comb begin
-    second = queue[1].col;
-    if (queue[1].pending) begin
+    second = second_slot.col;
+    if (second_slot.pending) begin
       second.sig = state_rdata[ST_SIG +: 4];
-      second.visit = queue[1].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
+      second.visit = second_slot.visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
       second.refine = state_rdata[ST_REFINE +: 4];
       second.neg = state_rdata[ST_SIGN +: 4];
       second.orig = state_rdata[ST_SIG +: 4];
@@ -629,7 +647,7 @@ module lane_ctx
       second.up_sig = win_l.sig[3];
       second.up_neg = win_l.neg[3];
     end
-    second_ready = queue[1].used & (~queue[1].pending | fill_hit[1]);
+    second_ready = second_slot.used & (~second_slot.pending | fill_hit[ring_second]);
   end
 
   assign take_second = shift_two & head_ready & second_ready;
@@ -637,13 +655,6 @@ module lane_ctx
   assign shift = col_done;
   assign fill_c = ~win_c.full & win_r.full;
   assign take_head = head_ready & (shift | fill_c | ~win_r.full);
-
-  always_comb begin
-    queue_used = 3'd0;
-    for (int q = 0; q < QUEUE; q++) begin
-      queue_used = queue_used + 3'(queue[q].used);
-    end
-  end
 
   assign push_ready = queue_used < 3'(QUEUE);
   assign push_two_ready = queue_used + 3'd2 <= 3'(QUEUE);
@@ -656,7 +667,29 @@ module lane_ctx
     end
   end
 
-  // queue shift, fill and push
+  // queue fill, push and take
+  logic push_one_go;
+  logic push_two_go;
+
+  assign push_one_go = push_valid & push_ready;
+  assign push_two_go = push_valid & push_ready & push_two;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_read <= 3'd0;
+      ring_write <= 3'd0;
+      queue_used <= 3'd0;
+    end else if (pass_start || refetch) begin
+      ring_read <= 3'd0;
+      ring_write <= 3'd0;
+      queue_used <= 3'd0;
+    end else begin
+      ring_read <= ring_step(ring_read, int'(take_head) + int'(take_second));
+      ring_write <= ring_step(ring_write, int'(push_one_go) + int'(push_two_go));
+      queue_used <= queue_used + 3'(push_one_go) + 3'(push_two_go) - 3'(take_head) - 3'(take_second);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUE; q++) begin
@@ -667,70 +700,52 @@ module lane_ctx
         queue[q] <= '0;
       end
     end else begin
-      slot_t next [QUEUE];
-      slot_t incoming;
-      int    tail;
       for (int q = 0; q < QUEUE; q++) begin
-        next[q] = queue[q];
         if (left_real && !queue[q].col.pad && win_l.column == queue[q].col.column &&
             win_l.stripe + 3'd1 == queue[q].col.stripe) begin
-          next[q].col.up_sig = win_l.sig[3];
-          next[q].col.up_neg = win_l.neg[3];
+          queue[q].col.up_sig <= win_l.sig[3];
+          queue[q].col.up_neg <= win_l.neg[3];
         end
         if (fill_hit[q]) begin
-          next[q].pending = 1'b0;
-          next[q].col.sig = state_rdata[ST_SIG +: 4];
-          next[q].col.visit = queue[q].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
-          next[q].col.refine = state_rdata[ST_REFINE +: 4];
-          next[q].col.neg = state_rdata[ST_SIGN +: 4];
-          next[q].col.orig = state_rdata[ST_SIG +: 4];
+          queue[q].pending <= 1'b0;
+          queue[q].col.sig <= state_rdata[ST_SIG +: 4];
+          queue[q].col.visit <= queue[q].visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
+          queue[q].col.refine <= state_rdata[ST_REFINE +: 4];
+          queue[q].col.neg <= state_rdata[ST_SIGN +: 4];
+          queue[q].col.orig <= state_rdata[ST_SIG +: 4];
         end
-      end
-      if (take_head) begin
-        for (int q = 0; q < QUEUE - 1; q++) begin
-          next[q] = next[q+1];
+        if (take_head && q == int'(ring_read)) begin
+          queue[q].used <= 1'b0;
         end
-        next[QUEUE-1] = '0;
-      end
-      if (take_second) begin
-        for (int q = 0; q < QUEUE - 1; q++) begin
-          next[q] = next[q+1];
+        if (take_second && q == int'(ring_second)) begin
+          queue[q].used <= 1'b0;
         end
-        next[QUEUE-1] = '0;
-      end
-      incoming = '0;
-      incoming.used = 1'b1;
-      incoming.pending = push_read;
-      incoming.visited = push_visited;
-      incoming.col.pad = push_pad;
-      incoming.col.last = push_last;
-      incoming.col.stripe = push_stripe;
-      incoming.col.column = push_column;
-      incoming.col.rows = push_pad ? 4'd0 : push_rows;
-      incoming.col.up_sig = push_up_sig;
-      incoming.col.up_neg = push_up_neg;
-      incoming.col.down_sig = push_down_sig;
-      incoming.col.down_neg = push_down_neg;
-      tail = 0;
-      for (int q = 0; q < QUEUE; q++) begin
-        tail = tail + int'(next[q].used);
-      end
-      if (push_valid && push_ready) begin
-        next[tail] = incoming;
-      end
-      if (push_valid && push_ready && push_two) begin
-        next[tail+1] = '0;
-        next[tail+1].used = 1'b1;
-        next[tail+1].pending = push_two_read;
-        next[tail+1].visited = push_two_visited;
-        next[tail+1].col.pad = push_two_pad;
-        next[tail+1].col.last = push_two_last;
-        next[tail+1].col.stripe = push_stripe;
-        next[tail+1].col.column = push_two_column;
-        next[tail+1].col.rows = push_two_pad ? 4'd0 : push_rows;
-      end
-      for (int q = 0; q < QUEUE; q++) begin
-        queue[q] <= next[q];
+        if (push_one_go && q == int'(ring_write)) begin
+          queue[q].used <= 1'b1;
+          queue[q].pending <= push_read;
+          queue[q].visited <= push_visited;
+          queue[q].col <= '0;
+          queue[q].col.pad <= push_pad;
+          queue[q].col.last <= push_last;
+          queue[q].col.stripe <= push_stripe;
+          queue[q].col.column <= push_column;
+          queue[q].col.rows <= push_pad ? 4'd0 : push_rows;
+          queue[q].col.up_sig <= push_up_sig;
+          queue[q].col.up_neg <= push_up_neg;
+          queue[q].col.down_sig <= push_down_sig;
+          queue[q].col.down_neg <= push_down_neg;
+        end
+        if (push_two_go && q == int'(ring_step(ring_write, 1))) begin
+          queue[q].used <= 1'b1;
+          queue[q].pending <= push_two_read;
+          queue[q].visited <= push_two_visited;
+          queue[q].col <= '0;
+          queue[q].col.pad <= push_two_pad;
+          queue[q].col.last <= push_two_last;
+          queue[q].col.stripe <= push_stripe;
+          queue[q].col.column <= push_two_column;
+          queue[q].col.rows <= push_two_pad ? 4'd0 : push_rows;
+        end
       end
     end
   end
