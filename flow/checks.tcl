@@ -2,10 +2,28 @@
 set block [ord::get_db_block]
 set misses {}
 
+# An input that the logic never reads counts as an endpoint once its delay has
+# a reference pin; it is noted, not failed.
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
-if {[regexp {(\d+) unconstrained endpoint} $report -> count]} {
-    lappend misses "$count unconstrained endpoints"
-    puts $report
+set unconstrained {}
+set unread {}
+foreach line [split $report \n] {
+    set name [string trim $line]
+    if {![string match "  *" $line] || $name eq ""} {
+        continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
+        lappend unread $name
+    } else {
+        lappend unconstrained $name
+    }
+}
+if {[llength $unread]} {
+    puts "checks: [llength $unread] inputs are read by nothing, such as [lindex $unread 0]"
+}
+if {[llength $unconstrained]} {
+    lappend misses "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
 }
 
 set core [$block getCoreArea]

@@ -80,9 +80,20 @@ def main():
     margin_y = snap(margin, ROW_HEIGHT)
     extra = []
     if level == "t1d_lane":
-        rows = int(os.environ["CORE_ROWS"])
+        # The strip's height is chosen so that four strips stacked with their
+        # channels, beside the array's columns, make a 3:2 die.
+        sides = float(os.environ["ARRAY_SIDES"])
+        stack = float(os.environ["ARRAY_STACK"])
+
+        def array_ratio(rows):
+            width = core_area / (rows * ROW_HEIGHT) + 2 * margin_x + sides
+            height = 4 * (rows * ROW_HEIGHT + 2 * margin_y) + stack
+            return width / height
+
+        rows = min(range(80, 240), key=lambda rows: abs(array_ratio(rows) - 1.5))
         core_height = rows * ROW_HEIGHT
         core_width = snap(core_area / core_height, SITE_WIDTH)
+        print(f"{level}: {rows} rows make the array {array_ratio(rows):.2f}:1")
     else:
         # four lanes stacked at one x between a west and an east column, in a 3:2 die
         lane_width, lane_height = sizes["t1d_lane"]

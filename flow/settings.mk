@@ -29,7 +29,6 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 # lane
 LANE_SDC := constraints/t1d_lane_flow.sdc
 LANE_UTILIZATION := 0.53
-LANE_CORE_ROWS := 112
 LANE_MACRO_HALO := 10
 LANE_ROUTING := Metal2-TopMetal1
 
@@ -50,3 +49,13 @@ ARRAY_CHANNEL := 20
 ARRAY_EAST_COLUMN_MIN := 100
 ARRAY_PLACE_DENSITY := 0.6
 ARRAY_SCAN_CHAINS := clk_core {16 17 18 19} clk_ahb {20}
+# what the array adds around the lanes: its west and east columns and margins
+# across, its channels and margins down
+LANE_ARRAY_SIDES := 390
+LANE_ARRAY_STACK := 110
+CLOCK_MAX_SKEW := 0.3
+HOLD_MARGIN := 0.1
+SRAM_CLOCK_LEAD := 0.9
+LANE_ROUTING_UPPER := Metal4 Metal5 TopMetal1
+ARRAY_ROUTING_UPPER := Metal4 Metal5 TopMetal1 TopMetal2
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -90,7 +90,7 @@ foreach name {VDD VSS} {
             set bottom [expr {$south_inner + $bar_width + 2.5}]
             set top [expr {$north_inner - 2.5}]
             odb::dbSBox_create $wire $top2 [dbu $left] [dbu $bottom] [dbu $right] [dbu $top] STRIPE
-            foreach {from to end} [list $south_outer [expr {$bottom + 3.0}] $bottom $top [expr {$north_outer + $bar_width}] $top] {
+            foreach {from to} [list $south_outer [expr {$bottom + 3.0}] [expr {$top - 3.0}] [expr {$north_outer + $bar_width}]] {
                 odb::dbSBox_create $wire $top1 [dbu $left] [dbu $from] [dbu $right] [dbu $to] STRIPE
             }
             via_column $wire $middle $bottom [expr {$bottom + 3.0}]
