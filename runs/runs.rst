@@ -1,0 +1,100 @@
+Runs
+====
+
+One row a run, in the order they were made. WNS and TNS are setup at the slow corner, hold is the worst hold slack at the fast corner; before the clock tree hold is not repaired and not listed. Area is OpenROAD's design area (cells and macros; at the array the lanes count whole). Overflow is that of global routing, DRC the router's count after detailed routing. Records of the runs that decided something are in the files beside this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis of the lane
+     - lane
+     - synthesis
+     - -1.38 (estimate)
+     -
+     -
+     -
+     -
+     - 429,675 (cells)
+     - ``lane_first_synthesis``
+   * - plan's strip height, 112 rows
+     - lane
+     - placement
+     - -0.917
+     - -988.3
+     -
+     -
+     -
+     - 768,714
+     - ``lane_first_placement``
+   * - strip height for a 3:2 array, 128 rows
+     - lane
+     - placement
+     - -0.697
+     - -729.6
+     -
+     -
+     -
+     - 750,281
+     - ``lane_first_placement``
+   * - first array on the placed lane's views
+     - array
+     - placement
+     - +0.931
+     - 0
+     -
+     -
+     -
+     - 5,463,556
+     -
+   * - SRAM lead read before the tree counted as built
+     - lane
+     - clock tree
+     - -0.149
+     - -1.5
+     - +0.101
+     -
+     -
+     -
+     - ``sram_early_clock``
+   * - SRAM lead measured, three delay cells
+     - lane
+     - routing
+     - +0.177
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 808,331
+     - ``sram_early_clock``
+   * - array on the routed lane's views
+     - array
+     - routing
+     - +0.842
+     - 0
+     - +0.120
+     - 0
+     - 56
+     - 5,788,146
+     - ``array_supply_jumpers``
+   * - jumpers overlapping their straps
+     - array
+     - routing
+     - +0.210
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 5,788,146
+     - ``array_supply_jumpers``
+
+The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the rest), so rows compare the flow, not one netlist.
