@@ -647,7 +647,7 @@ module lane_ctx
       second.up_sig = win_l.sig[3];
       second.up_neg = win_l.neg[3];
     end
-    second_ready = second_slot.used & (~second_slot.pending | fill_hit[ring_second]);
+    second_ready = (queue_used >= 3'd2) & second_slot.used & (~second_slot.pending | fill_hit[ring_second]);
   end
 
   assign take_second = shift_two & head_ready & second_ready;
@@ -674,6 +674,11 @@ module lane_ctx
   assign push_one_go = push_valid & push_ready;
   assign push_two_go = push_valid & push_ready & push_two;
 
+  // the takes come late, so the counts after them are formed ahead and picked
+  logic [2:0] used_pushed;
+
+  assign used_pushed = queue_used + 3'(push_one_go) + 3'(push_two_go);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_read <= 3'd0;
@@ -684,9 +689,16 @@ module lane_ctx
       ring_write <= 3'd0;
       queue_used <= 3'd0;
     end else begin
-      ring_read <= ring_step(ring_read, int'(take_head) + int'(take_second));
       ring_write <= ring_step(ring_write, int'(push_one_go) + int'(push_two_go));
-      queue_used <= queue_used + 3'(push_one_go) + 3'(push_two_go) - 3'(take_head) - 3'(take_second);
+      if (take_second) begin
+        ring_read <= ring_step(ring_read, 2);
+        queue_used <= used_pushed - 3'd2;
+      end else if (take_head) begin
+        ring_read <= ring_second;
+        queue_used <= used_pushed - 3'd1;
+      end else begin
+        queue_used <= used_pushed;
+      end
     end
   end
 
