@@ -128,6 +128,13 @@ module lane_ctx
     end
   end
 
+  // queue head and the column that has just left, read ahead of their logic
+  slot_t   head_slot;
+  column_t head_early;
+  logic    head_ready;
+  logic    left_real;
+  logic    left_dirty;
+
   // column progress
   logic [2:0] row_ptr;
   logic [1:0] phase;
@@ -575,11 +582,8 @@ module lane_ctx
   logic [2:0]       queue_used;
   logic [2:0]       ring_second;
   logic [QUEUE-1:0] fill_hit;
-  slot_t   head_slot;
   slot_t   second_slot;
-  column_t head_early;
   column_t head;
-  logic    head_ready;
   logic    take_head;
   logic    shift;
   logic    fill_c;
@@ -811,8 +815,6 @@ module lane_ctx
 
   // The write-back and the row maps take a column from win_l in the cycle after it left,
   // to keep them off the decision path. A row map read in that cycle is forwarded.
-  logic left_real;
-  logic left_dirty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
