@@ -968,22 +968,23 @@ module t1d_array_tb;
   endtask
 
   task automatic test_directed();
-    logic [3:0] lane_sets [2];
-    watchdog_cycles = 600000;
+    logic [3:0] lanes;
+    watchdog_cycles = 900000;
     load_case("directed");
     ready_mode = READY_HIGH;
-    lane_sets[0] = 4'h1;
-    lane_sets[1] = 4'hF;
-    for (int round = 0; round < 2; round++) begin
-      ahb_write(REG_CTRL, {28'h0, lane_sets[round]});
-      ahb_expect(REG_CTRL, {28'h0, lane_sets[round]}, 32'hFFFF_FFFF, "CTRL");
+
+    // each lane alone, so that every lane meets every case back to back, then all lanes
+    for (int round = 0; round < 5; round++) begin
+      lanes = round < 4 ? 4'h1 << round : 4'hF;
+      ahb_write(REG_CTRL, {28'h0, lanes});
+      ahb_expect(REG_CTRL, {28'h0, lanes}, 32'hFFFF_FFFF, "CTRL");
       ahb_cycles(4);
       for (int p = 0; p < packet_count; p++)
         pkt_done[p] = 1'b0;
-      order_check = lane_sets[round] != 4'hF;
-      note($sformatf("LANE_EN %h", lane_sets[round]));
+      order_check = lanes != 4'hF;
+      note($sformatf("LANE_EN %h", lanes));
       send_all(0, packet_count - 1, 0);
-      finish_checks($sformatf("directed with LANE_EN %h", lane_sets[round]));
+      finish_checks($sformatf("directed with LANE_EN %h", lanes));
     end
     order_check = 1'b0;
   endtask
