@@ -7,16 +7,44 @@ def = "build/t1d_lane/6_final.def"
 gds = "build/t1d_lane/6_final.gds"
 
 # Lane port budgets, derived from the top: the top keeps 4.4 ns of each lane port
-# path for its own register and the wire down the lane stack.
+# path for its own register and the wire down the lane stack, and 1.0 ns of
+# the reset for its buffer tree.
 [timing]
 max_delay_ns = 7.407
 
 [[timing.port]]
 name = "*"
-input_ns = [0.1, 4.4]
-output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "out_*"
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.1, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.1, 1.0]
 
 [[mode]]
 name = "func"
