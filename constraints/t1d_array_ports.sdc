@@ -1,4 +1,7 @@
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the array's timing views are written without drivers, which would count into every arc
+if {![info exists ::abstract_view]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
