@@ -30,7 +30,7 @@ LANE_VARS = LEVEL=t1d_lane RESULTS=$(LANE) SDC=$(LANE_SDC) \
   LIB_typ="$(CELL_LIB_typ) $(SRAM_LIB_typ)" UTILIZATION=$(LANE_UTILIZATION) ARRAY_SIDES=$(LANE_ARRAY_SIDES) ARRAY_STACK=$(LANE_ARRAY_STACK) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(LANE_MACRO_HALO) \
   ROUTING=$(LANE_ROUTING) STRAP_PITCH=$(LANE_STRAP_PITCH) STRAP_OFFSET=$(LANE_STRAP_OFFSET) CELL_LIB_slow=$(CELL_LIB_slow) \
   PLACE_DENSITY=$(LANE_PLACE_DENSITY) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
-  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) ROUTING_UPPER="$(LANE_ROUTING_UPPER)"
+  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_CLOCK_DELAYS=$(SRAM_CLOCK_DELAYS) CLOCK_PORT=clk_core SETUP_MARGIN=$(SETUP_MARGIN) ROUTING_UPPER="$(LANE_ROUTING_UPPER)"
 LANE_SYNTH_VARS = SYNTH_TOP=t1d_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOX="" \
   SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(LANE_SDC)
 
@@ -93,7 +93,7 @@ ARRAY_VARS = LEVEL=t1d_array RESULTS=$(ARRAY) SDC=$(ARRAY_SDC) \
   CHANNEL=$(ARRAY_CHANNEL) EAST_COLUMN_MIN=$(ARRAY_EAST_COLUMN_MIN) CELL_LIB_slow=$(CELL_LIB_slow) \
   ROUTING=$(ARRAY_ROUTING) PLACE_DENSITY=$(ARRAY_PLACE_DENSITY) SCAN_CHAINS="$(ARRAY_SCAN_CHAINS)" \
   LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" STRAP_PITCH=$(LANE_STRAP_PITCH) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) \
-  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) ROUTING_UPPER="$(ARRAY_ROUTING_UPPER)"
+  SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_CLOCK_DELAYS=$(SRAM_CLOCK_DELAYS) CLOCK_PORT=clk_core SETUP_MARGIN=$(SETUP_MARGIN) ROUTING_UPPER="$(ARRAY_ROUTING_UPPER)"
 ARRAY_SYNTH_VARS = SYNTH_TOP=t1d_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_BLACKBOX="t1d_lane" \
   SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(ARRAY_SDC)
 
@@ -121,14 +121,26 @@ route-array: cts-array
 gds-array: route-array gds-lane
 	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/5_route.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/5_route.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1 && cp $(ARRAY)/5_route.def $(ARRAY)/6_final.def)
 
-.PHONY: gds
+.PHONY: gds signoff views
 gds: gds-lane gds-array
+
+# every level from the checkout to GDS, then the sign-off command on each, one at a time
+signoff: gds
+	signoff run signoff/t1d_lane.toml
+	signoff run signoff/t1d_array.toml
+
+# the array's hand-off views, each corner's timing view in a session of its own
+views: route-array
+	$(call stage,$(ARRAY)/views.stamp,$(ARRAY)/5_route.odb flow/abstract.tcl $(ARRAY_SDC_PIECES),\
+	for corner in slow typ fast; do $(ARRAY_VARS) CORNER=$$corner ABSTRACT_SOURCE=5_route ABSTRACT_SDC=constraints/t1d_array_func.sdc \
+	$(call run_stage,t1d_array,flow/abstract.tcl,views_$$corner) || exit 1; done)
 
 early-array: synth-array
 	signoff run signoff/t1d_array.toml --early $(ARRAY)/synth/synth.v
 
 check-floorplan-array: place-array
-	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/3_place.def
+	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/3_place.def \
+	  --lane-def $(LANE)/3_place.def --lane-lef $(LANE_VIEWS)/t1d_lane.lef
 
 picture-array: place-array
 	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" PICTURE_DEF=$(ARRAY)/3_place.def PICTURE_RESOLUTION=2 PICTURE_PNG=$(ARRAY)/3_place.png \

@@ -109,7 +109,7 @@ def side(die, x, y):
     return min(distances, key=distances.get)
 
 
-def check(level, layout, settings, sizes, lef_pins, limits):
+def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane_straps=None):
     misses = []
     target = TARGETS[level]
     die = layout.die
@@ -120,9 +120,15 @@ def check(level, layout, settings, sizes, lef_pins, limits):
     core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
             max(r[0] + r[2] * r[3] for r in layout.rows), max(r[1] for r in layout.rows) + 3.78)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(sizes[m][0] * sizes[m][1] for m, *_ in layout.components.values() if m in sizes)
+    used = 0.0
+    for master, *_ in layout.components.values():
+        if master == "t1d_lane" and lane_used is not None:
+            used += lane_used
+        elif master in sizes:
+            used += sizes[master][0] * sizes[master][1]
     wanted = float(settings[f"{level.split('_')[1].upper()}_UTILIZATION"])
     utilization = used / core_area
+    print(f"check_floorplan: utilization of cells and macros over the core {utilization:.1%}")
     if abs(utilization - wanted) > UTILIZATION_TOLERANCE:
         misses.append(f"utilization {utilization:.1%} is not within {UTILIZATION_TOLERANCE:.0%} of {wanted:.0%}")
 
@@ -156,6 +162,18 @@ def check(level, layout, settings, sizes, lef_pins, limits):
             misses.append(f"{found[0]} is placed {orient}, not R0 (N)")
         placed.append((unit, master, x, y))
     halo = float(settings[target["halo"]])
+    if len(placed) == 4:
+        inside = set()
+        for unit, master, x, y in placed:
+            width, height = sizes[master]
+            for name, (cell, cx, cy, _) in layout.components.items():
+                if cell in sizes and not cell.startswith("RM_IHPSG13") and cell != "t1d_lane" and "fill" not in cell:
+                    cw, ch = sizes[cell]
+                    if cx + cw > x - halo + 0.01 and cx < x + width + halo - 0.01 and \
+                            cy + ch > y - halo + 0.01 and cy < y + height + halo - 0.01:
+                        inside.add(name)
+        if inside:
+            misses.append(f"{len(inside)} cells lie within the {halo} um halo of a macro, such as {sorted(inside)[0]}")
     if level == "t1d_lane" and len(placed) == 4:
         if [p[0] for p in sorted(placed, key=lambda p: p[2])] != target["macros"]:
             misses.append("the SRAMs are not in the order " + ", ".join(target["macros"]) + " from west to east")
@@ -163,17 +181,6 @@ def check(level, layout, settings, sizes, lef_pins, limits):
             top = y + sizes[master][1]
             if abs(top - core[3]) > 3.78:
                 misses.append(f"{unit} is not along the north edge of the core (top at {top:.1f}, core at {core[3]:.1f})")
-        inside = set()
-        for unit, master, x, y in placed:
-            width, height = sizes[master]
-            for name, (cell, cx, cy, _) in layout.components.items():
-                if cell in sizes and not cell.startswith("RM_IHPSG13"):
-                    cw, ch = sizes[cell]
-                    if cx + cw > x - halo + 0.01 and cx < x + width + halo - 0.01 and \
-                            cy + ch > y - halo + 0.01 and cy < y + height + halo - 0.01:
-                        inside.add(name)
-        if inside:
-            misses.append(f"{len(inside)} cells lie within the {halo} um halo of an SRAM, such as {sorted(inside)[0]}")
     if level == "t1d_array" and len(placed) == 4:
         xs = {round(p[2], 3) for p in placed}
         if len(xs) != 1:
@@ -186,6 +193,44 @@ def check(level, layout, settings, sizes, lef_pins, limits):
             gap = upper[3] - (lower[3] + sizes[lower[1]][1])
             if gap < 0 or gap > channel_limit:
                 misses.append(f"the channel between {upper[0]} and {lower[0]} is {gap:.1f} um, outside 0 to {channel_limit} um")
+
+    # the top's TopMetal2 straps lie exactly over the lanes' TopMetal1 supply straps
+    if level == "t1d_array" and lane_straps is not None and len(placed) == 4:
+        drawn = set()
+        for net in ("VDD", "VSS"):
+            found = re.search(rf"\n    - {net} (.*?);\n", layout.section("SPECIALNETS") + "\n", re.S)
+            for width, x1, y1, x2, y2 in re.findall(
+                    r"TopMetal2 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+)", found.group(1) if found else ""):
+                if x2 in ("*", x1) and y2 not in ("*", y1):
+                    half = int(width) / 2
+                    drawn.add((net, round((int(x1) - half) / layout.units, 3), round((int(x1) + half) / layout.units, 3)))
+        x0 = min(p[2] for p in placed)
+        missing = [(net, a + x0) for net, a, b in lane_straps
+                   if (net, round(a + x0, 3), round(b + x0, 3)) not in drawn]
+        if missing:
+            misses.append(f"{len(missing)} lane supply straps have no TopMetal2 strap over them, such as {missing[0][0]} at x {missing[0][1]:.2f}")
+
+    # the supply sources of the sign-off configuration lie on the taps
+    if level == "t1d_array":
+        config = tomllib.load(open("signoff/t1d_array.toml", "rb"))
+        taps = {}
+        for net in ("VDD", "VSS"):
+            found = re.search(rf"\n    - {net} .*?;\n", layout.section("PINS") + "\n", re.S)
+            boxes = []
+            if found:
+                for layer, x1, y1, x2, y2, px, py in re.findall(
+                        r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:FIXED|PLACED|FIRM|COVER) \( (-?\d+) (-?\d+) \)",
+                        found.group(0)):
+                    u = layout.units
+                    boxes.append((layer, (int(px) + int(x1)) / u, (int(py) + int(y1)) / u,
+                                  (int(px) + int(x2)) / u, (int(py) + int(y2)) / u))
+            taps[net] = boxes
+            sources = config.get("power", {}).get("sources", {}).get(net, [])
+            if len(boxes) != 6 or any(b[0] != "TopMetal2" for b in boxes):
+                misses.append(f"{net} has {len(boxes)} pins, not six taps on TopMetal2")
+            for layer, x, y in sources:
+                if not any(layer == b[0] and b[1] <= x <= b[3] and b[2] <= y <= b[4] for b in boxes):
+                    misses.append(f"the {net} source at ({x}, {y}) on {layer} lies on no tap of the layout")
 
     # scan chains, followed through buffers from scan_in to scan_out
     loads = {}
@@ -253,6 +298,8 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("layout")
     parser.add_argument("--bad-pin")
+    parser.add_argument("--lane-def", help="the placed lane, whose cells and SRAMs count in the array's utilization")
+    parser.add_argument("--lane-lef", help="the lane's abstract, whose supply straps the array's straps lie over")
     args = parser.parse_args()
 
     settings = read_settings("flow/settings.mk")
@@ -260,6 +307,22 @@ def main():
     lefs = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ.get("MACRO_LEF", "").split()
     sizes, lef_pins = read_lef(lefs)
     text = open(args.layout).read()
+    lane_used = None
+    lane_straps = None
+    if args.level == "t1d_array":
+        if not args.lane_def or not args.lane_lef:
+            sys.exit("check_floorplan: the array needs --lane-def and --lane-lef")
+        lane = Def(open(args.lane_def).read())
+        lane_used = sum(sizes[m][0] * sizes[m][1] for m, *_ in lane.components.values()
+                        if m in sizes and "fill" not in m)
+        lane_straps = []
+        lef_text = open(args.lane_lef).read()
+        for net in ("VDD", "VSS"):
+            block = re.search(rf"\n  PIN {net}\n(.*?)\n  END {net}", lef_text, re.S).group(1)
+            for x1, y1, x2, y2 in re.findall(r"RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)", block):
+                if float(y2) - float(y1) > 100:
+                    lane_straps.append((net, float(x1), float(x2)))
+        lane_straps = sorted(set(lane_straps))
 
     if args.bad_pin:
         layout = Def(text)
@@ -271,7 +334,7 @@ def main():
                                    + flipped.get(m.group(4), m.group(4)), text, count=1)
         if count != 1:
             sys.exit(f"check_floorplan: pin {args.bad_pin} not found to move")
-        misses = check(args.level, Def(text), settings, sizes, lef_pins, limits)
+        misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps)
         for miss in misses:
             print(f"check_floorplan (moved {args.bad_pin}): {miss}")
         if not any(args.bad_pin in miss for miss in misses):
@@ -279,7 +342,7 @@ def main():
         print("check_floorplan: the moved pin was found out, as it should be")
         return
 
-    misses = check(args.level, Def(text), settings, sizes, lef_pins, limits)
+    misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps)
     for miss in misses:
         print(f"check_floorplan: {miss}")
     if misses:

@@ -25,37 +25,87 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -max_skew $::env(CLOCK_MAX_SKEW)
 
-set early {}
-foreach {iterm net} $sram_pins {
-    $iterm connect $net
-    dict lappend early [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-set branches {}
-dict for {name pins} $early {
-    lappend branches [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -buffer_name sram_clock -net_name sram_clock]
+# Each SRAM's clock pins get a buffer of their own on the root net, at the
+# gate's output. The flops behind the gate then start behind a chain of delay
+# cells, and the few flops ahead of the gate get the same chain.
+proc behind_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
 }
 
-# Where the branch leads by less than the target, the flops' tree starts a
-# delay cell later, behind the same root.
+proc delay_chain {pins} {
+    set cells {}
+    for {set index 0} {$index < $::env(SRAM_CLOCK_DELAYS)} {incr index} {
+        set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name flop_clock_delay -net_name flop_clock_delay]
+        lappend cells $cell
+        set pins [get_full_name [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return $cells
+}
+
+set branches {}
+set roots {}
+foreach {iterm net} $sram_pins {
+    $iterm connect $net
+    dict lappend groups "[$net getName] [[$iterm getInst] getName]" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lappend roots [$net getName]
+}
+if {[info exists groups]} {
+    dict for {key pins} $groups {
+        lappend branches [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -buffer_name sram_clock -net_name sram_clock]]
+    }
+}
+set delays {}
+foreach root [lsort -unique $roots] {
+    set pins {}
+    foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
+        if {[get_full_name [get_cells -of_objects $pin]] ni $branches} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    lappend delays {*}[delay_chain $pins]
+}
+if {[llength $roots]} {
+    set ahead {}
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL" && $clock ne "NULL" && [$clock getNet] ne "NULL" && ![behind_gate $clock]} {
+            dict lappend ahead [[$clock getNet] getName] "[$inst getName]/CLK"
+        }
+    }
+    dict for {net pins} $ahead {
+        lappend delays {*}[delay_chain $pins]
+    }
+    puts "cts: [llength $delays] delay cells, ahead of [dict size $ahead] nets of flops that the gate does not reach"
+}
+foreach cell $delays {
+    set_dont_touch $cell
+}
+
 source flow/clock_report.tcl
 set ::clock_tree_built 1
-for {set round 0} {[llength $branches] && $round < 4} {incr round} {
+if {[llength $sram_pins]} {
     estimate_parasitics -placement
     lassign [sram_clock_leads] flops leads
     set least [tcl::mathfunc::min {*}[dict values $leads]]
-    puts [format "cts: the SRAM clocks lead the flops by %.3f ns" $least]
-    if {$least >= $::env(SRAM_CLOCK_LEAD)} {
-        break
-    }
-    foreach branch $branches {
-        set root [[[$branch findITerm A] getNet] getName]
-        set others {}
-        foreach pin [get_pins -of_objects [get_nets $root] -filter "direction == input"] {
-            if {[get_cells -of_objects $pin] ni $branches} {
-                lappend others [get_full_name $pin]
-            }
-        }
-        insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $others] -buffer_name flop_clock_delay -net_name flop_clock_delay
+    puts [format "cts: the SRAM clocks lead the flops by %.3f ns or more, with %d delay cells" $least $::env(SRAM_CLOCK_DELAYS)]
+    if {$least < $::env(SRAM_CLOCK_LEAD)} {
+        error [format "cts: the SRAM clocks lead the flops by %.3f ns, under %.2f ns" $least $::env(SRAM_CLOCK_LEAD)]
     }
 }
 
@@ -85,7 +135,7 @@ puts "cts: $trunks trunk nets at twice the minimum width"
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -14,7 +14,7 @@ foreach layer [lrange $::env(ROUTING_UPPER) 0 end] {
 }
 global_route -congestion_report_file $results/5_route_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement

@@ -55,7 +55,12 @@ LANE_ARRAY_SIDES := 390
 LANE_ARRAY_STACK := 110
 CLOCK_MAX_SKEW := 0.3
 HOLD_MARGIN := 0.1
-SRAM_CLOCK_LEAD := 0.9
+# the SRAMs lead the flops by at least this, with this many delay cells at the
+# root of the flops' tree
+SRAM_CLOCK_LEAD := 0.8
+SRAM_CLOCK_DELAYS := 2
+# sign-off extracts the slow corner with 1.12 times the nominal capacitance
+SETUP_MARGIN := 0.1
 LANE_ROUTING_UPPER := Metal4 Metal5 TopMetal1
 ARRAY_ROUTING_UPPER := Metal4 Metal5 TopMetal1 TopMetal2
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

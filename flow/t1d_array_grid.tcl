@@ -28,6 +28,17 @@ foreach {left right} [list [um [$core xMin]] [expr {$lane_left - $halo}] [expr {
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
 
+# the column straps reach the die's edge only to meet the bars: the supply pins are the taps alone
+foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+}
+
 # Supply bars in the north and south margins: VSS outside, VDD inside. Wide
 # TopMetal2 keeps 5 um apart, so the bars are 8 um wide at 1 and 14 um from the edge.
 set bar_width 8.0
