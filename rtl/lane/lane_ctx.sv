@@ -39,7 +39,8 @@ module lane_ctx
 
   output logic [2:0]  cur_stripe,
   output logic [4:0]  cur_column,
-  input  logic        wb_block,
+  input  logic        readout_guard,
+  input  logic [8:0]  readout_position,
   output logic        wb_valid,
   output logic [2:0]  wb_stripe,
   output logic [4:0]  wb_column,
@@ -763,6 +764,35 @@ module lane_ctx
           queue[q].col.rows <= push_two_pad ? 4'd0 : push_rows;
         end
       end
+    end
+  end
+
+  // The next block never overwrites a column that the readout has not taken. The hold is
+  // registered for the column that enters win_c, against the readout position of the cycle
+  // before. The position only grows while the guard is up, and the guard rises before the
+  // next block's first pass, so the stale compare can only hold a column longer.
+  logic wb_block;
+  logic hold_c;
+  logic hold_r;
+  logic hold_head;
+
+  assign hold_c = readout_guard & ({1'b0, win_c.stripe, win_c.column} >= readout_position);
+  assign hold_r = readout_guard & ({1'b0, win_r.stripe, win_r.column} >= readout_position);
+  assign hold_head = readout_guard & ({1'b0, head_early.stripe, head_early.column} >= readout_position);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_block <= 1'b0;
+    end else if (pass_start) begin
+      wb_block <= 1'b0;
+    end else if (refetch) begin
+      wb_block <= ~shift & hold_c;
+    end else if (shift_two) begin
+      wb_block <= take_head & hold_head;
+    end else if (shift || fill_c) begin
+      wb_block <= hold_r;
+    end else begin
+      wb_block <= hold_c;
     end
   end
 

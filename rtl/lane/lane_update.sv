@@ -13,11 +13,6 @@ module lane_update
   input  logic [3:0]  wb_refined,
   input  logic [3:0]  wb_refbit,
 
-  input  logic [2:0]  cur_stripe,
-  input  logic [4:0]  cur_column,
-  input  logic        readout_guard,
-  input  logic [8:0]  readout_position,
-  output logic        wb_block,
 
   output logic        state_wen,
   output logic [7:0]  state_addr,
@@ -51,8 +46,6 @@ module lane_update
     end
   end
 
-  // the next block never overwrites a column that the readout has not taken
-  assign wb_block = readout_guard & ({1'b0, cur_stripe, cur_column} >= readout_position);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -306,7 +306,6 @@ module t1d_lane
   logic [15:0] state_a_rdata;
   logic [15:0] state_b_rdata;
   logic [47:0] mag_rdata;
-  logic        wb_block;
   logic        wb_valid;
   logic [2:0]  wb_stripe;
   logic [4:0]  wb_column;
@@ -353,7 +352,8 @@ module t1d_lane
     .took1(took1),
     .cur_stripe(cur_stripe),
     .cur_column(cur_column),
-    .wb_block(wb_block),
+    .readout_guard(readout_guard),
+    .readout_position(readout_position),
     .wb_valid(wb_valid),
     .wb_stripe(wb_stripe),
     .wb_column(wb_column),
@@ -382,11 +382,6 @@ module t1d_lane
     .wb_new(wb_new),
     .wb_refined(wb_refined),
     .wb_refbit(wb_refbit),
-    .cur_stripe(cur_stripe),
-    .cur_column(cur_column),
-    .readout_guard(readout_guard),
-    .readout_position(readout_position),
-    .wb_block(wb_block),
     .state_wen(state_wen),
     .state_addr(state_waddr),
     .state_din(state_wdata),
