@@ -14,6 +14,7 @@ module lane_ctx
   input  logic        push_last,
   input  logic [2:0]  push_stripe,
   input  logic [4:0]  push_column,
+  input  logic [31:0] push_hot,
   input  logic [3:0]  push_rows,
   input  logic        push_visited,
   output logic        push_ready,
@@ -97,6 +98,7 @@ module lane_ctx
   column_t win_l;
   column_t win_c;
   column_t win_r;
+  column_t leave;
   slot_t   queue [QUEUE];
   logic [2:0] returned;
 
@@ -356,50 +358,53 @@ module lane_ctx
     end
   end
 
+  // contexts are formed whether or not the column can decode, only the request waits for it
+  logic asked;
+
   always_comb begin
-    req0 = 1'b0;
+    asked = 1'b0;
     ctx0 = '0;
     spec0 = 1'b0;
     spec_any = 1'b0;
     req1 = 1'b0;
     ctx1 = '0;
-    if (can_decode) begin
-      case (phase)
-        PH_SIGN: begin
-          req0 = 1'b1;
-          ctx0 = sign0;
-          spec_any = 1'b1;
-          req1 = has_after_sign;
-          ctx1 = sign1;
+    case (phase)
+      PH_SIGN: begin
+        asked = 1'b1;
+        ctx0 = sign0;
+        spec_any = 1'b1;
+        req1 = has_after_sign;
+        ctx1 = sign1;
+      end
+      PH_UNI_HIGH: begin
+        asked = 1'b1;
+        ctx0 = 19'd1 << CTX_UNIFORM;
+        spec_any = 1'b1;
+        req1 = 1'b1;
+        ctx1 = 19'd1 << CTX_UNIFORM;
+      end
+      PH_UNI_LOW: begin
+        asked = 1'b1;
+        ctx0 = 19'd1 << CTX_UNIFORM;
+      end
+      default: begin
+        if (run_mode) begin
+          asked = 1'b1;
+          ctx0 = 19'd1 << CTX_RUN;
+          req1 = run_pair;
+          ctx1 = 19'd1 << CTX_RUN;
+        end else if (any_pending) begin
+          asked = 1'b1;
+          ctx0 = normal0;
+          spec_any = kind_ref;
+          req1 = has_second;
+          ctx1 = normal1;
         end
-        PH_UNI_HIGH: begin
-          req0 = 1'b1;
-          ctx0 = 19'd1 << CTX_UNIFORM;
-          spec_any = 1'b1;
-          req1 = 1'b1;
-          ctx1 = 19'd1 << CTX_UNIFORM;
-        end
-        PH_UNI_LOW: begin
-          req0 = 1'b1;
-          ctx0 = 19'd1 << CTX_UNIFORM;
-        end
-        default: begin
-          if (run_mode) begin
-            req0 = 1'b1;
-            ctx0 = 19'd1 << CTX_RUN;
-            req1 = run_pair;
-            ctx1 = 19'd1 << CTX_RUN;
-          end else if (any_pending) begin
-            req0 = 1'b1;
-            ctx0 = normal0;
-            spec_any = kind_ref;
-            req1 = has_second;
-            ctx1 = normal1;
-          end
-        end
-      endcase
-    end
+      end
+    endcase
   end
+
+  assign req0 = can_decode & asked;
 
   assign decide = req0 & mq_ready;
 
@@ -551,7 +556,7 @@ module lane_ctx
   assign refetch = sig_event & ~(right_ok & after_ok & below_ok);
 
   // The row maps are read as a column enters the queue. A column above that leaves later
-  // reaches the queued copy through win_l, and the head through c_next in the cycle it leaves.
+  // reaches the queued copy through leave, and the head through c_next in the cycle it leaves.
   logic push_up_sig;
   logic push_up_neg;
   logic push_down_sig;
@@ -563,16 +568,16 @@ module lane_ctx
     push_down_sig = 1'b0;
     push_down_neg = 1'b0;
     if (!push_pad && push_stripe != 3'd0) begin
-      push_up_sig = last_sig[{push_stripe - 3'd1, push_column}];
-      push_up_neg = last_neg[{push_stripe - 3'd1, push_column}];
-      if (left_real && win_l.column == push_column && win_l.stripe + 3'd1 == push_stripe) begin
-        push_up_sig = win_l.sig[3];
-        push_up_neg = win_l.neg[3];
+      push_up_sig = (last_sig[{push_stripe - 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
+      push_up_neg = (last_neg[{push_stripe - 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
+      if (left_real && push_hot[leave.column] && leave.stripe + 3'd1 == push_stripe) begin
+        push_up_sig = leave.sig[3];
+        push_up_neg = leave.neg[3];
       end
     end
     if (!push_pad && push_stripe != 3'd7) begin
-      push_down_sig = first_sig[{push_stripe + 3'd1, push_column}];
-      push_down_neg = first_neg[{push_stripe + 3'd1, push_column}];
+      push_down_sig = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
+      push_down_neg = (first_neg[{push_stripe + 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
     end
   end
 
@@ -587,6 +592,9 @@ module lane_ctx
   column_t head;
   logic    take_head;
   logic    shift;
+  logic    skip;
+  logic    skip_ready;
+  logic    jump;
   logic    fill_c;
 
   function automatic logic [2:0] ring_step(input logic [2:0] position, input int amount);
@@ -621,12 +629,12 @@ module lane_ctx
       head_early.orig = state_rdata[ST_SIG +: 4];
     end
     head_early.full = 1'b1;
-    if (left_real && !head_early.pad && win_l.column == head_early.column && win_l.stripe + 3'd1 == head_early.stripe) begin
-      head_early.up_sig = win_l.sig[3];
-      head_early.up_neg = win_l.neg[3];
+    if (left_real && !head_early.pad && leave.column == head_early.column && leave.stripe + 3'd1 == head_early.stripe) begin
+      head_early.up_sig = leave.sig[3];
+      head_early.up_neg = leave.neg[3];
     end
     head = head_early;
-    if (shift && !win_c.pad && !head.pad && win_c.column == head.column && win_c.stripe + 3'd1 == head.stripe) begin
+    if (win_c.full && !win_c.pad && !head.pad && win_c.column == head.column && win_c.stripe + 3'd1 == head.stripe) begin
       head.up_sig = c_next.sig[3];
       head.up_neg = c_next.neg[3];
     end
@@ -635,6 +643,7 @@ module lane_ctx
 
   // second slot, taken with the head when two quiet columns leave at once
   column_t second;
+  logic    second_below;
   logic    second_ready;
   logic    take_second;
 
@@ -648,16 +657,47 @@ module lane_ctx
       second.orig = state_rdata[ST_SIG +: 4];
     end
     second.full = 1'b1;
-    if (left_real && !second.pad && win_l.column == second.column && win_l.stripe + 3'd1 == second.stripe) begin
-      second.up_sig = win_l.sig[3];
-      second.up_neg = win_l.neg[3];
+    if (left_real && !second.pad && leave.column == second.column && leave.stripe + 3'd1 == second.stripe) begin
+      second.up_sig = leave.sig[3];
+      second.up_neg = leave.neg[3];
     end
+    second_below = win_c.full & ~win_c.pad & ~second.pad & (win_c.column == second.column) &
+                   (win_c.stripe + 3'd1 == second.stripe);
     second_ready = (queue_used >= 3'd2) & second_slot.used & (~second_slot.pending | fill_hit[ring_second]);
   end
 
-  assign take_second = shift_two & head_ready & second_ready;
+  assign take_second = shift & jump & head_ready & second_ready;
 
   assign shift = col_done;
+
+  // A column on the right with no work in this pass goes straight to win_l as the column
+  // on its left leaves, so it costs no decode cycle.
+  logic [5:0] left_maybe;
+  logic [5:0] own_sig;
+  logic [5:0] right_sig;
+  logic [3:0] right_busy;
+  logic       right_quiet;
+
+  assign left_maybe = {win_c.down_sig, win_c.sig | ({4{phase == PH_SIGN}} & (4'd1 << sign_row)), win_c.up_sig};
+  assign own_sig = {win_r.down_sig, win_r.sig, win_r.up_sig};
+  assign right_sig = head_early.pad ? 6'd0 : {head_early.down_sig, head_early.sig, head_early.up_sig};
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      right_busy[r] = (kind_sig & ~win_r.sig[r] &
+                       ((left_maybe[r +: 3] != 3'd0) | (right_sig[r +: 3] != 3'd0) | own_sig[r] | own_sig[r+2])) |
+                      (kind_ref & win_r.sig[r] & ~win_r.visit[r]) |
+                      (kind_clean & ~win_r.sig[r] & ~win_r.visit[r]);
+    end
+    right_quiet = win_r.pad | ((right_busy & win_r.rows) == 4'd0);
+  end
+
+  // a second column right below win_c would miss the row that win_c leaves with, so it waits
+  assign skip_ready = win_r.full & ~win_r.last & right_quiet & head_ready & ~second_below;
+  assign skip = shift & ~shift_two & skip_ready;
+
+  // a shift that passes win_r over, formed ahead of the late shift itself
+  assign jump = shift_two | skip_ready;
   assign fill_c = ~win_c.full & win_r.full;
   assign take_head = head_ready & (shift | fill_c | ~win_r.full);
 
@@ -718,10 +758,10 @@ module lane_ctx
       end
     end else begin
       for (int q = 0; q < QUEUE; q++) begin
-        if (left_real && !queue[q].col.pad && win_l.column == queue[q].col.column &&
-            win_l.stripe + 3'd1 == queue[q].col.stripe) begin
-          queue[q].col.up_sig <= win_l.sig[3];
-          queue[q].col.up_neg <= win_l.neg[3];
+        if (left_real && !queue[q].col.pad && leave.column == queue[q].col.column &&
+            leave.stripe + 3'd1 == queue[q].col.stripe) begin
+          queue[q].col.up_sig <= leave.sig[3];
+          queue[q].col.up_neg <= leave.neg[3];
         end
         if (fill_hit[q]) begin
           queue[q].pending <= 1'b0;
@@ -768,9 +808,9 @@ module lane_ctx
   end
 
   // The next block never overwrites a column that the readout has not taken. The hold is
-  // registered for the column that enters win_c, against the readout position of the cycle
+  // registered for the column that enters win_c, with the readout position of the cycle
   // before. The position only grows while the guard is up, and the guard rises before the
-  // next block's first pass, so the stale compare can only hold a column longer.
+  // next block's first pass, so the stale compare only holds longer.
   logic wb_block;
   logic hold_c;
   logic hold_r;
@@ -787,8 +827,8 @@ module lane_ctx
       wb_block <= 1'b0;
     end else if (refetch) begin
       wb_block <= ~shift & hold_c;
-    end else if (shift_two) begin
-      wb_block <= take_head & hold_head;
+    end else if (shift && jump) begin
+      wb_block <= head_ready & hold_head;
     end else if (shift || fill_c) begin
       wb_block <= hold_r;
     end else begin
@@ -823,9 +863,9 @@ module lane_ctx
       end
       win_r <= '0;
     end else begin
-      if (shift_two) begin
+      if (shift && jump) begin
         win_l <= win_r;
-        win_c <= take_head ? head : '0;
+        win_c <= head_ready ? head : '0;
         win_r <= take_second ? second : '0;
       end else if (shift) begin
         win_l <= c_next;
@@ -843,8 +883,16 @@ module lane_ctx
     end
   end
 
-  // The write-back and the row maps take a column from win_l in the cycle after it left,
+  // The write-back and the row maps take a column from leave in the cycle after it left,
   // to keep them off the decision path. A row map read in that cycle is forwarded.
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leave <= '0;
+    end else if (shift) begin
+      leave <= c_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -869,22 +917,22 @@ module lane_ctx
       first_sig <= '0;
       first_neg <= '0;
     end else if (left_real) begin
-      last_sig[{win_l.stripe, win_l.column}] <= win_l.sig[3];
-      last_neg[{win_l.stripe, win_l.column}] <= win_l.neg[3];
-      first_sig[{win_l.stripe, win_l.column}] <= win_l.sig[0];
-      first_neg[{win_l.stripe, win_l.column}] <= win_l.neg[0];
+      last_sig[{leave.stripe, leave.column}] <= leave.sig[3];
+      last_neg[{leave.stripe, leave.column}] <= leave.neg[3];
+      first_sig[{leave.stripe, leave.column}] <= leave.sig[0];
+      first_neg[{leave.stripe, leave.column}] <= leave.neg[0];
     end
   end
 
   assign cur_stripe = win_c.stripe;
   assign cur_column = win_c.column;
   assign wb_valid = left_dirty;
-  assign wb_stripe = win_l.stripe;
-  assign wb_column = win_l.column;
-  assign wb_state = {win_l.neg, win_l.refine, win_l.visit, win_l.sig};
-  assign wb_new = win_l.sig & ~win_l.orig;
-  assign wb_refined = win_l.refined;
-  assign wb_refbit = win_l.refbit;
+  assign wb_stripe = leave.stripe;
+  assign wb_column = leave.column;
+  assign wb_state = {leave.neg, leave.refine, leave.visit, leave.sig};
+  assign wb_new = leave.sig & ~leave.orig;
+  assign wb_refined = leave.refined;
+  assign wb_refbit = leave.refbit;
   assign pass_done = win_c.full & win_c.last;
 
 endmodule

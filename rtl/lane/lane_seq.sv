@@ -29,6 +29,7 @@ module lane_seq
   output logic         push_last,
   output logic [2:0]   push_stripe,
   output logic [4:0]   push_column,
+  output logic [31:0]  push_hot,
   output logic [3:0]   push_rows,
   output logic         push_visited,
   input  logic         push_ready,
@@ -150,8 +151,16 @@ module lane_seq
   assign row_above = (fetch_stripe == 3'd0) ? 32'd0 : any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
   assign row_below = (fetch_stripe == 3'd7) ? 32'd0 : any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
 
+  // the first column is masked one-hot, not through its encoded number
+  logic [31:0] needed_below;
+
   always_comb begin
-    needed_two = needed & ~(32'd1 << next_column);
+    needed_below[0] = 1'b0;
+    for (int x = 1; x < 32; x++) begin
+      needed_below[x] = needed_below[x-1] | needed[x-1];
+    end
+    needed_two = needed & needed_below;
+    push_hot = needed & ~needed_below;
     two_column = 5'd0;
     for (int x = 31; x >= 0; x--) begin
       if (needed_two[x]) two_column = 5'(x);
@@ -178,11 +187,11 @@ module lane_seq
     push_valid = (state == S_RUN) & ~fetch_end & ~pass_start;
     push_pad = fetch_pad;
     push_last = fetch_last;
-    push_read = ~fetch_pad & row_written[next_column] & (row_sig[next_column] | row_visited[next_column]);
+    push_read = (push_hot & row_written & (row_sig | row_visited)) != 32'd0;
     push_stripe = fetch_stripe;
     push_column = next_column;
     push_rows = (fetch_stripe == last_stripe) ? last_rows : 4'hF;
-    push_visited = row_visited[next_column];
+    push_visited = (push_hot & row_visited) != 32'd0;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

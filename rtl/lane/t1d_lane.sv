@@ -126,6 +126,7 @@ module t1d_lane
   logic         push_last;
   logic [2:0]   push_stripe;
   logic [4:0]   push_column;
+  logic [31:0]  push_hot;
   logic [3:0]   push_rows;
   logic         push_visited;
   logic         push_ready;
@@ -192,6 +193,7 @@ module t1d_lane
     .push_last(push_last),
     .push_stripe(push_stripe),
     .push_column(push_column),
+    .push_hot(push_hot),
     .push_rows(push_rows),
     .push_visited(push_visited),
     .push_ready(push_ready),
@@ -329,6 +331,7 @@ module t1d_lane
     .push_last(push_last),
     .push_stripe(push_stripe),
     .push_column(push_column),
+    .push_hot(push_hot),
     .push_rows(push_rows),
     .push_visited(push_visited),
     .push_ready(push_ready),
