@@ -46,8 +46,9 @@ set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[20]}]
 
 # Each reset is asserted asynchronously and released through its domain's
 # synchronizer, so it is bounded to one core period and has no hold check.
-# The delays give the paths into the lanes' own synchronizers a start.
-set_input_delay {*}$core_outside 0.1 [get_ports rst_core_n]
-set_input_delay {*}$ahb_outside 0.1 [get_ports rst_ahb_n]
+# The delays give the paths into the lanes' own synchronizers a start, and
+# count from the clock's edge, since the bound leaves clock latency out.
+set_input_delay -clock clk_core 0.1 [get_ports rst_core_n]
+set_input_delay -clock clk_ahb 0.1 [get_ports rst_ahb_n]
 set_max_delay -ignore_clock_latency 7.407 -from [get_ports {rst_core_n rst_ahb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_ahb_n}]

@@ -20,8 +20,10 @@ set_output_delay {*}$outside -min 0.0 $lane_outputs
 # The reset is asserted asynchronously and released through the lane's own
 # synchronizer, so it is bounded to one core period and has no hold check.
 # Its delay is the top's buffer tree from the array's port down the lane
-# stack, and gives the lane's timing view a check on the pin.
-set_input_delay {*}$outside -max 1.0 [get_ports rst_core_n]
-set_input_delay {*}$outside -min 0.1 [get_ports rst_core_n]
+# stack, and gives the lane's timing view a check on the pin. It counts from
+# the clock's edge, not from the registers' mean arrival, since the bound
+# leaves clock latency out.
+set_input_delay -clock clk_core -max 1.0 [get_ports rst_core_n]
+set_input_delay -clock clk_core -min 0.1 [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 7.407 -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

@@ -7,8 +7,7 @@ def = "build/t1d_lane/6_final.def"
 gds = "build/t1d_lane/6_final.gds"
 
 # Lane port budgets, derived from the top: the top keeps 4.4 ns of each lane port
-# path for its own register and the wire down the lane stack, and 1.0 ns of
-# the reset for its buffer tree.
+# path for its own register and the wire down the lane stack.
 [timing]
 max_delay_ns = 7.407
 
@@ -41,10 +40,6 @@ output_ns = [0.0, 4.4]
 name = "scan_*"
 input_ns = [0.1, 4.4]
 output_ns = [0.0, 4.4]
-
-[[timing.port]]
-name = "rst_core_n"
-input_ns = [0.1, 1.0]
 
 [[mode]]
 name = "func"
