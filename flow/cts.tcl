@@ -58,16 +58,31 @@ proc delay_chain {pins} {
     return $cells
 }
 
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
+        error "cts: no clk_core arrival at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# one strong buffer at the gate's output feeds a buffer for each SRAM, so
+# the gate drives two cells and keeps its edges sharp
 set branches {}
 set roots {}
 foreach {iterm net} $sram_pins {
     $iterm connect $net
-    dict lappend groups "[$net getName] [[$iterm getInst] getName]" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict lappend groups [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     lappend roots [$net getName]
 }
 if {[info exists groups]} {
-    dict for {key pins} $groups {
-        lappend branches [get_full_name [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] -buffer_name sram_clock -net_name sram_clock]]
+    dict for {root pins} $groups {
+        set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name sram_clock_root -net_name sram_clock_root]
+        lappend branches [get_full_name $trunk]
+        foreach inst [lsort -unique [lmap pin $pins { file dirname $pin }]] {
+            set mine [lmap pin $pins { if {[file dirname $pin] eq $inst} { set pin } else { continue } }]
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $mine] -load_pins_on_diff_nets -buffer_name sram_clock -net_name sram_clock
+        }
     }
 }
 set delays {}
@@ -80,18 +95,43 @@ foreach root [lsort -unique $roots] {
     }
     lappend delays {*}[delay_chain $pins]
 }
+
+# the flops ahead of the gate get delay cells until they meet the others
 if {[llength $roots]} {
+    set ::clock_tree_built 1
     set ahead {}
+    set behind {}
     foreach inst [$block getInsts] {
         set clock [$inst findITerm CLK]
-        if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL" && $clock ne "NULL" && [$clock getNet] ne "NULL" && ![behind_gate $clock]} {
+        if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        if {[behind_gate $clock]} {
+            lappend behind "[$inst getName]/CLK"
+        } else {
             dict lappend ahead [[$clock getNet] getName] "[$inst getName]/CLK"
         }
     }
-    dict for {net pins} $ahead {
-        lappend delays {*}[delay_chain $pins]
+    set sample [lrange $behind 0 199]
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set late [expr {[tcl::mathop::+ {*}[lmap pin $sample { clock_arrival [get_pins $pin] }]] / [llength $sample]}]
+        set waiting {}
+        dict for {net pins} $ahead {
+            if {[clock_arrival [get_pins [lindex $pins 0]]] < $late - 0.2} {
+                dict set waiting $net $pins
+            }
+        }
+        if {![dict size $waiting]} {
+            break
+        }
+        dict for {net pins} $waiting {
+            set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name flop_clock_delay -net_name flop_clock_delay]
+            lappend delays $cell
+            dict set ahead $net $pins
+        }
     }
-    puts "cts: [llength $delays] delay cells, ahead of [dict size $ahead] nets of flops that the gate does not reach"
+    puts "cts: [llength $delays] delay cells, [dict size $ahead] nets of flops ahead of the gate"
 }
 foreach cell $delays {
     set_dont_touch $cell
@@ -113,15 +153,30 @@ if {[llength $sram_pins]} {
 # twice the minimum width; the nets into register and SRAM pins are not.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunks 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+set frontier [list [[$block findBTerm $::env(CLOCK_PORT)] getNet]]
+set seen {}
+while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[dict exists $seen [$net getName]]} {
         continue
     }
+    dict set seen [$net getName] 1
     set leaf 0
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ([$master isBlock] || [$master isSequential])} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([$master isSequential] && [$inst findITerm GCLK] eq "NULL")} {
             set leaf 1
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend frontier [$output getNet]
+            }
         }
     }
     if {!$leaf} {

@@ -15,6 +15,37 @@ buffer_ports
 set test_mode [[[ord::get_db_block] findBTerm test_mode] getNet]
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$test_mode getName]] -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# Each asynchronous reset that reaches many flops gets a balanced buffer tree
+# from the tree builder, not a chain of repair buffers: in scan shift it
+# runs from the port, within one core period.
+set block [ord::get_db_block]
+set resets {}
+foreach net [$block getNets] {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr count
+        }
+    }
+    if {$count >= $::env(RESET_TREE_FANOUT)} {
+        lappend resets [$net getName]
+    }
+}
+estimate_parasitics -placement
+foreach reset $resets {
+    clock_tree_synthesis -clk_nets $reset -sink_clustering_size 8 -no_timing
+}
+foreach inst [$block getInsts] {
+    foreach reset $resets {
+        if {[string match "clkbuf_*_$reset" [$inst getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+puts "place: buffer trees on [llength $resets] resets"
+# the tree builder leaves the clocks propagated, and the clock tree is still to come
+unset_propagated_clock [all_clocks]
+
 # then by timing, with the chains in
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
 estimate_parasitics -placement

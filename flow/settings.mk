@@ -64,3 +64,5 @@ SETUP_MARGIN := 0.1
 LANE_ROUTING_UPPER := Metal4 Metal5 TopMetal1
 ARRAY_ROUTING_UPPER := Metal4 Metal5 TopMetal1 TopMetal2
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# resets that reach this many flops get a buffer tree of their own
+RESET_TREE_FANOUT := 64
