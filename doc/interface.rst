@@ -109,7 +109,7 @@ A block with ``N`` = 0 is decoded as all zero and gives its full set of coeffici
 Coefficient output
 ------------------
 
-The coefficient port is a valid/ready master. A beat is taken on a rising edge of ``clk_core`` where ``coef_valid`` and ``coef_ready`` are both high. Once ``coef_valid`` is high it stays high, with every ``coef_*`` output stable, until the beat is taken.
+The coefficient port is a valid/ready master. A beat is taken on a rising edge of ``clk_core`` where ``coef_valid`` and ``coef_ready`` are both high. Once ``coef_valid`` is high it stays high, with every ``coef_*`` output stable, until the beat is taken. While ``coef_valid`` is 0 the other ``coef_*`` outputs carry no meaning.
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +248,11 @@ Registers
 
 ``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder still drops malformed packets, and holds ``cs_tready`` low after the first well-formed header beat until a lane is enabled.
 
-``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for a few ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
+Bits of ``CTRL`` and ``IRQ_EN`` above their fields, and every bit of ``BIST_CTRL``, read as 0.
 
-The ``ERR`` bits are set by events in the core domain and cleared by writing 1. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
+``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
+
+The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised when the packet's last word has been passed to a lane, which may wait for a free lane. Each then reaches ``ERR`` within 4 ``clk_ahb`` cycles. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
 
 In ``BIST_RESULT``, memory ``k`` is ``u_cw0`` (0), ``u_cw1`` (1), ``u_state`` (2) and ``u_mag`` (3). A bit is 1 when a read of that memory returned a value other than the one expected. The register is cleared when a run starts and holds its result until the next run. A ``START`` write while ``BIST_BUSY`` is 1 is ignored.
 
@@ -262,7 +264,7 @@ A write of 1 to ``BIST_CTRL.START`` runs March C- (up w0; up r0 w1; up r1 w0; do
 1. The feeder accepts the rest of a packet in progress, up to its ``cs_tlast`` beat, and then holds ``cs_tready`` low.
 2. The array waits until every lane has decoded and sent every block it holds, and the gather is empty.
 3. Every SRAM's ``MEN`` is held low for a cycle on each side of each ``BIST_EN`` change, and the march runs.
-4. ``BIST_RESULT`` is written and ``ERR.BIST_DONE`` is set. Both codeword buffers of every lane are then empty, and ``cs_tready`` rises again.
+4. ``BIST_RESULT`` is written and ``ERR.BIST_DONE`` is set, at most 2,700 core cycles after the march began. Both codeword buffers of every lane are then empty, and ``cs_tready`` rises again.
 
 The march leaves the SRAMs' contents undefined for decoding. The next block is decoded correctly, because no memory is read before it is written in a block.
 
@@ -286,7 +288,7 @@ Test ports
      - scan chain inputs
    * - ``scan_out[20:0]``
      - out
-     - scan chain outputs
+     - scan chain outputs, without meaning outside shift mode
 
 Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c`` of lane ``n``). Chains 16 to 19 hold the top's ``clk_core`` registers and chain 20 its ``clk_ahb`` registers. Scan shift runs at 25 MHz on both clocks.
 
