@@ -1,0 +1,1 @@
+# coverage exclusions, kept mutants and further benches of the lane
