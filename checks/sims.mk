@@ -43,3 +43,28 @@ scan-flush-selftest:
 	@! ($(call scan_run,$(CHECKS)/scan_short,$(LANE_NETLIST),$(CHECKS)/scan_short/scan_chains.txt))
 	@python3 checks/expect_fail.py $(CHECKS)/scan_short/sim.log 2 6 10 14
 	@echo "scan-flush-selftest: both bad inputs failed on their own chains"
+
+# memory BIST through the AHB port on the routed array: $(call bist_run,DIR,SRAM_MODELS,ARGUMENTS)
+bist_run = mkdir -p $(1) && \
+  $(call file_list,$(1)/files.f,$(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(2) $(LANE_NETLIST) $(ARRAY_NETLIST) checks/bist_netlist_tb.sv) && \
+  $(call check_sim,$(1)/files.f,bist_netlist_tb,$(CHECK_SIM_GATES) $(3)) > $(1)/sim.log 2>&1; \
+  status=$$?; grep -E "^BIST|^march|^FAIL|stuck at" $(1)/sim.log; \
+  [ $$status -eq 0 ] && tail -1 $(1)/sim.log | grep -q "^BIST NETLIST PASS"
+
+STUCK_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
+STUCK_MODELS := $(filter-out $(SRAM_VERILOG)/$(STUCK_SRAM).v,$(SRAM_MODELS)) $(CHECKS)/bist_stuck/$(STUCK_SRAM).v
+
+.PHONY: bist-netlist bist-netlist-selftest
+bist-netlist:
+	$(call need_files,$(LANE_NETLIST) $(ARRAY_NETLIST) $(GATE_MODELS))
+	@$(call bist_run,$(CHECKS)/bist,$(SRAM_MODELS),)
+
+# bit 5 of u_mag in lane 2 stuck at 0 must fail the run with FAIL bit 11 alone
+bist-netlist-selftest:
+	$(call need_files,$(LANE_NETLIST) $(ARRAY_NETLIST) $(GATE_MODELS))
+	@mkdir -p $(CHECKS)/bist_stuck
+	@python3 checks/sram_stuck.py $(SRAM_VERILOG)/$(STUCK_SRAM).v $(CHECKS)/bist_stuck/$(STUCK_SRAM).v 5
+	@! ($(call bist_run,$(CHECKS)/bist_stuck,$(STUCK_MODELS),+stuck_sram=u_lane2))
+	@grep -q "^BIST_RESULT 00000800, expected 00000000" $(CHECKS)/bist_stuck/sim.log || \
+	  { echo "bist-netlist-selftest: the stuck bit did not give FAIL bit 11 alone"; exit 1; }
+	@echo "bist-netlist-selftest: the stuck bit failed the run with FAIL bit 11"
