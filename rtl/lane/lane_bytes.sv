@@ -12,12 +12,7 @@ module lane_bytes
   output logic [CODE_BUF_W-1:0] code_bits,
   output logic [CODE_BUF_W-1:0] code_marks,
   output logic [5:0]            code_count,
-  input  logic [3:0]            used_a,
-  input  logic [3:0]            used_b,
-  input  logic                  take_a,
-  input  logic                  take_b,
-  input  logic                  take_one,
-  input  logic                  take_two
+  input  logic [15:0]           take_hot
 );
 
   logic [8:0]  fetch_word;
@@ -90,26 +85,15 @@ module lane_bytes
   end
 
   // the decoder's take is known late, so every amount is shifted ahead and picked at the end
-  logic take_none;
-
-  assign take_none = ~take_a & ~take_b & ~take_one & ~take_two;
-
   always_comb begin
-    bits_kept = ({CODE_BUF_W{take_none}} & bits_in) |
-                ({CODE_BUF_W{take_a}} & (bits_in << used_a)) |
-                ({CODE_BUF_W{take_b}} & (bits_in << used_b)) |
-                ({CODE_BUF_W{take_one}} & (bits_in << 1)) |
-                ({CODE_BUF_W{take_two}} & (bits_in << 2));
-    marks_kept = ({CODE_BUF_W{take_none}} & marks_in) |
-                 ({CODE_BUF_W{take_a}} & (marks_in << used_a)) |
-                 ({CODE_BUF_W{take_b}} & (marks_in << used_b)) |
-                 ({CODE_BUF_W{take_one}} & (marks_in << 1)) |
-                 ({CODE_BUF_W{take_two}} & (marks_in << 2));
-    count_kept = ({6{take_none}} & count_in) |
-                 ({6{take_a}} & (count_in - 6'(used_a))) |
-                 ({6{take_b}} & (count_in - 6'(used_b))) |
-                 ({6{take_one}} & (count_in - 6'd1)) |
-                 ({6{take_two}} & (count_in - 6'd2));
+    bits_kept = '0;
+    marks_kept = '0;
+    count_kept = '0;
+    for (int k = 0; k < 16; k++) begin
+      bits_kept = bits_kept | ({CODE_BUF_W{take_hot[k]}} & (bits_in << k));
+      marks_kept = marks_kept | ({CODE_BUF_W{take_hot[k]}} & (marks_in << k));
+      count_kept = count_kept | ({6{take_hot[k]}} & (count_in - 6'(k)));
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

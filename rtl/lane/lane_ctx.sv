@@ -30,10 +30,10 @@ module lane_ctx
   input  logic        mq_ready,
   output logic        req0,
   output logic [18:0] ctx0,
-  output logic        spec0,
-  output logic        spec_any,
-  output logic        req1,
-  output logic [18:0] ctx1,
+  output logic        req_zero,
+  output logic [18:0] ctx_zero,
+  output logic        req_one,
+  output logic [18:0] ctx_one,
   input  logic        bit0,
   input  logic        bit1,
   input  logic        took1,
@@ -143,6 +143,8 @@ module lane_ctx
   logic [1:0] phase;
   logic [1:0] sign_row;
   logic       uni_high;
+  logic       sign_paired;
+  logic       sign_fetched;
 
   function automatic logic [3:0] zc_label(input logic hl, input logic hh, input logic [1:0] h_in,
                                           input logic [1:0] v_in, input logic [2:0] d);
@@ -291,6 +293,24 @@ module lane_ctx
     end
   end
 
+  // rows left after a sign decided at each row
+  logic [3:0] more_after_row;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      more_after_row[s] = 1'b0;
+      for (int r = 0; r < 4; r++) begin
+        if (r > s && win_c.rows[r] && !win_c.sig[r]) begin
+          if (kind_sig) begin
+            if (nonzero[r] || r == s + 1) more_after_row[s] = 1'b1;
+          end else if (!win_c.visit[r]) begin
+            more_after_row[s] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   // zero coding of a row whose upper neighbour has just become significant
   always_comb begin
     zc_raised[0] = zc[0];
@@ -334,6 +354,7 @@ module lane_ctx
   logic [18:0] normal1;
   logic [18:0] sign0;
   logic [18:0] sign1;
+  logic [18:0] first_sign;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -350,11 +371,13 @@ module lane_ctx
     normal1 = '0;
     sign0 = '0;
     sign1 = '0;
+    first_sign = '0;
     for (int r = 0; r < 4; r++) begin
       normal0 = normal0 | ({19{first_hot[r]}} & (kind_ref ? mr_hot[r] : zc_hot[r]));
       normal1 = normal1 | ({19{second_hot[r]}} & (kind_ref ? mr_hot[r] : zc_hot[r]));
       sign0 = sign0 | ({19{sign_hot[r]}} & sc_hot[r]);
       sign1 = sign1 | ({19{after_hot[r]}} & raised_hot[r]);
+      first_sign = first_sign | ({19{first_hot[r]}} & sc_hot[r]);
     end
   end
 
@@ -364,41 +387,50 @@ module lane_ctx
   always_comb begin
     asked = 1'b0;
     ctx0 = '0;
-    spec0 = 1'b0;
-    spec_any = 1'b0;
-    req1 = 1'b0;
-    ctx1 = '0;
+    req_zero = 1'b0;
+    ctx_zero = '0;
+    req_one = 1'b0;
+    ctx_one = '0;
     case (phase)
       PH_SIGN: begin
         asked = 1'b1;
         ctx0 = sign0;
-        spec_any = 1'b1;
-        req1 = has_after_sign;
-        ctx1 = sign1;
+        req_zero = has_after_sign;
+        ctx_zero = sign1;
+        req_one = has_after_sign;
+        ctx_one = sign1;
       end
       PH_UNI_HIGH: begin
         asked = 1'b1;
         ctx0 = 19'd1 << CTX_UNIFORM;
-        spec_any = 1'b1;
-        req1 = 1'b1;
-        ctx1 = 19'd1 << CTX_UNIFORM;
+        req_zero = 1'b1;
+        ctx_zero = 19'd1 << CTX_UNIFORM;
+        req_one = 1'b1;
+        ctx_one = 19'd1 << CTX_UNIFORM;
       end
       PH_UNI_LOW: begin
         asked = 1'b1;
         ctx0 = 19'd1 << CTX_UNIFORM;
+        req_zero = 1'b1;
+        ctx_zero = sc_hot[{uni_high, 1'b0}];
+        req_one = 1'b1;
+        ctx_one = sc_hot[{uni_high, 1'b1}];
       end
       default: begin
         if (run_mode) begin
           asked = 1'b1;
           ctx0 = 19'd1 << CTX_RUN;
-          req1 = run_pair;
-          ctx1 = 19'd1 << CTX_RUN;
+          req_zero = run_pair;
+          ctx_zero = 19'd1 << CTX_RUN;
+          req_one = 1'b1;
+          ctx_one = 19'd1 << CTX_UNIFORM;
         end else if (any_pending) begin
           asked = 1'b1;
           ctx0 = normal0;
-          spec_any = kind_ref;
-          req1 = has_second;
-          ctx1 = normal1;
+          req_zero = has_second;
+          ctx_zero = normal1;
+          req_one = kind_ref ? has_second : (~kind_sig | sign_fetched);
+          ctx_one = kind_ref ? normal1 : first_sign;
         end
       end
     endcase
@@ -461,13 +493,25 @@ module lane_ctx
         PH_UNI_LOW: begin
           sign_row_next = {uni_high, bit0};
           phase_next = PH_SIGN;
+          if (took1) begin
+            c_next.sig[{uni_high, bit0}] = 1'b1;
+            c_next.neg[{uni_high, bit0}] = bit1 ^ sc[{uni_high, bit0}][0];
+            c_next.dirty = 1'b1;
+            row_ptr_next = 3'({uni_high, bit0}) + 3'd1;
+            phase_next = PH_NORMAL;
+            col_done = ~more_after_row[{uni_high, bit0}];
+          end
         end
         default: begin
           if (run_mode) begin
             col_done = ~bit0;
             phase_next = PH_UNI_HIGH;
-            shift_two = took1 & ~bit1;
-            run_next_one = took1 & bit1;
+            shift_two = took1 & ~bit0 & ~bit1;
+            run_next_one = took1 & ~bit0 & bit1;
+            if (took1 && bit0) begin
+              uni_high_next = bit1;
+              phase_next = PH_UNI_LOW;
+            end
           end else begin
             if (kind_sig) begin
               c_next.visit[first_row] = 1'b1;
@@ -486,7 +530,14 @@ module lane_ctx
               row_ptr_next = 3'(first_row) + 3'd1;
               col_done = ~more_after_first;
             end
-            if (took1) begin
+            if (took1 && bit0 && !kind_ref) begin
+              c_next.sig[first_row] = 1'b1;
+              c_next.neg[first_row] = bit1 ^ sc[first_row][0];
+              c_next.dirty = 1'b1;
+              row_ptr_next = 3'(first_row) + 3'd1;
+              phase_next = PH_NORMAL;
+              col_done = ~more_after_row[first_row];
+            end else if (took1) begin
               if (kind_sig) begin
                 c_next.visit[second_row] = 1'b1;
               end
@@ -539,9 +590,12 @@ module lane_ctx
   logic       right_ok;
   logic       after_ok;
   logic       below_ok;
+  logic       below_behind;
 
+  // a sign decided second in the cycle sets its row at once
+  assign sign_paired = took1 & ((phase == PH_UNI_LOW) | ((phase == PH_NORMAL) & ~run_mode & ~kind_ref & bit0));
   assign sig_event = decide & (phase == PH_SIGN) & kind_sig;
-  assign sig_new = decide & (phase == PH_SIGN);
+  assign sig_new = decide & ((phase == PH_SIGN) | sign_paired);
   assign next_column = {2'd0, win_c.column} + 7'd1;
   assign after_column = {2'd0, win_c.column} + 7'd2;
   assign right_ok = (next_column >= {1'b0, width}) |
@@ -550,10 +604,15 @@ module lane_ctx
                     (~fetch_done & (fetch_stripe == win_c.stripe) & ({1'b0, fetch_column} <= after_column)) |
                     (head_slot.used & ~head_slot.col.pad & (head_slot.col.stripe == win_c.stripe) &
                      ({2'd0, head_slot.col.column} == after_column));
-  assign below_ok = (sign_row != 2'd3) | (win_c.stripe == 3'd7) |
-                    (~fetch_done & (fetch_stripe == win_c.stripe)) |
-                    (~fetch_done & (fetch_stripe == win_c.stripe + 3'd1) & ({1'b0, fetch_column} + 7'd2 <= {2'd0, win_c.column}));
+  assign below_behind = (win_c.stripe == 3'd7) |
+                        (~fetch_done & (fetch_stripe == win_c.stripe)) |
+                        (~fetch_done & (fetch_stripe == win_c.stripe + 3'd1) &
+                         ({1'b0, fetch_column} + 7'd2 <= {2'd0, win_c.column}));
+  assign below_ok = (sign_row != 2'd3) | below_behind;
   assign refetch = sig_event & ~(right_ok & after_ok & below_ok);
+
+  // a sign paired with its zero coding decision never needs the fetch to restart
+  assign sign_fetched = right_ok & after_ok & ((first_row != 2'd3) | below_behind);
 
   // The row maps are read as a column enters the queue. A column above that leaves later
   // reaches the queued copy through leave, and the head through c_next in the cycle it leaves.
@@ -675,10 +734,14 @@ module lane_ctx
   logic [5:0] left_maybe;
   logic [5:0] own_sig;
   logic [5:0] right_sig;
+  logic [5:0] left_raised;
   logic [3:0] right_busy;
+  logic [3:0] right_busy_raised;
   logic       right_quiet;
+  logic       right_quiet_raised;
 
   assign left_maybe = {win_c.down_sig, win_c.sig | ({4{phase == PH_SIGN}} & (4'd1 << sign_row)), win_c.up_sig};
+  assign left_raised = left_maybe | {1'b0, 4'd1 << first_row, 1'b0};
   assign own_sig = {win_r.down_sig, win_r.sig, win_r.up_sig};
   assign right_sig = head_early.pad ? 6'd0 : {head_early.down_sig, head_early.sig, head_early.up_sig};
 
@@ -688,12 +751,16 @@ module lane_ctx
                        ((left_maybe[r +: 3] != 3'd0) | (right_sig[r +: 3] != 3'd0) | own_sig[r] | own_sig[r+2])) |
                       (kind_ref & win_r.sig[r] & ~win_r.visit[r]) |
                       (kind_clean & ~win_r.sig[r] & ~win_r.visit[r]);
+      right_busy_raised[r] = right_busy[r] | (kind_sig & ~win_r.sig[r] & (left_raised[r +: 3] != 3'd0));
     end
     right_quiet = win_r.pad | ((right_busy & win_r.rows) == 4'd0);
+    right_quiet_raised = win_r.pad | ((right_busy_raised & win_r.rows) == 4'd0);
   end
 
   // a second column right below win_c would miss the row that win_c leaves with, so it waits
-  assign skip_ready = win_r.full & ~win_r.last & right_quiet & head_ready & ~second_below;
+  // a sign paired with its zero coding decision in win_c can make win_r busy
+  assign skip_ready = win_r.full & ~win_r.last & (sign_paired ? right_quiet_raised : right_quiet) &
+                      head_ready & ~second_below;
   assign skip = shift & ~shift_two & skip_ready;
 
   // a shift that passes win_r over, formed ahead of the late shift itself

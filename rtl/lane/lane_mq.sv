@@ -7,19 +7,14 @@ module lane_mq
   input  logic [CODE_BUF_W-1:0] code_bits,
   input  logic [CODE_BUF_W-1:0] code_marks,
   input  logic [5:0]            code_count,
-  output logic [3:0]            used_a,
-  output logic [3:0]            used_b,
-  output logic                  take_a,
-  output logic                  take_b,
-  output logic                  take_one,
-  output logic                  take_two,
+  output logic [15:0]           take_hot,
   output logic                  ready,
   input  logic                  req0,
   input  logic [18:0]           ctx0,
-  input  logic                  spec0,
-  input  logic                  spec_any,
-  input  logic                  req1,
-  input  logic [18:0]           ctx1,
+  input  logic                  req_zero,
+  input  logic [18:0]           ctx_zero,
+  input  logic                  req_one,
+  input  logic [18:0]           ctx_one,
   output logic                  bit0,
   output logic                  bit1,
   output logic                  took1
@@ -27,185 +22,362 @@ module lane_mq
 
   localparam int CONTEXTS = 19;
 
+  // The second decision is resolved for every way the first can end: an MPS without
+  // renormalization (F), an MPS with a shift of one or two (M1, M2), or an LPS (L), each
+  // with the context that follows a first decision of 0 and of 1. The first decision's
+  // outcome only picks among them.
+  localparam int F0 = 0;
+  localparam int F1 = 1;
+  localparam int M10 = 2;
+  localparam int M11 = 3;
+  localparam int M20 = 4;
+  localparam int M21 = 5;
+  localparam int L0 = 6;
+  localparam int L1 = 7;
+  localparam int WAYS = 8;
+
   logic [15:0] a_reg;
   logic [15:0] chigh;
   logic        init_done;
   logic [5:0]  index [CONTEXTS];
   logic        mps [CONTEXTS];
+  logic [15:0] qe_state [CONTEXTS];
+  logic [3:0]  qshift_state [CONTEXTS];
   logic [14:0] last_marks;
   logic [3:0]  last_shift;
 
-  // context states of both decisions
+  // context states of the first decision and of both candidates for the second
   logic [5:0] index0;
-  logic [5:0] index1;
   logic       mps0;
-  logic       mps1;
+  logic [5:0] index_cand [2];
+  logic       mps_cand [2];
+  logic       same [2];
+  logic       req_cand [2];
+
+  // Qe and its renormalization shift are kept decoded beside each context's state, so that
+  // the compares start from the context selects and not from the probability table.
+  logic [15:0] qe0;
+  logic [15:0] norm0;
+  logic [3:0]  qshift0;
+  logic [15:0] qe_cand [2];
+  logic [15:0] norm_cand [2];
+  logic [3:0]  qshift_cand [2];
 
   always_comb begin
     index0 = 6'd0;
-    index1 = 6'd0;
     mps0 = 1'b0;
-    mps1 = 1'b0;
+    qe0 = 16'd0;
+    qshift0 = 4'd0;
+    for (int v = 0; v < 2; v++) begin
+      index_cand[v] = 6'd0;
+      mps_cand[v] = 1'b0;
+      qe_cand[v] = 16'd0;
+      qshift_cand[v] = 4'd0;
+    end
     for (int k = 0; k < CONTEXTS; k++) begin
       index0 = index0 | ({6{ctx0[k]}} & index[k]);
       mps0 = mps0 | (ctx0[k] & mps[k]);
-      index1 = index1 | ({6{ctx1[k]}} & index[k]);
-      mps1 = mps1 | (ctx1[k] & mps[k]);
+      qe0 = qe0 | ({16{ctx0[k]}} & qe_state[k]);
+      qshift0 = qshift0 | ({4{ctx0[k]}} & qshift_state[k]);
+      index_cand[0] = index_cand[0] | ({6{ctx_zero[k]}} & index[k]);
+      mps_cand[0] = mps_cand[0] | (ctx_zero[k] & mps[k]);
+      qe_cand[0] = qe_cand[0] | ({16{ctx_zero[k]}} & qe_state[k]);
+      qshift_cand[0] = qshift_cand[0] | ({4{ctx_zero[k]}} & qshift_state[k]);
+      index_cand[1] = index_cand[1] | ({6{ctx_one[k]}} & index[k]);
+      mps_cand[1] = mps_cand[1] | (ctx_one[k] & mps[k]);
+      qe_cand[1] = qe_cand[1] | ({16{ctx_one[k]}} & qe_state[k]);
+      qshift_cand[1] = qshift_cand[1] | ({4{ctx_one[k]}} & qshift_state[k]);
     end
+    norm0 = qe0 << qshift0;
+    norm_cand[0] = qe_cand[0] << qshift_cand[0];
+    norm_cand[1] = qe_cand[1] << qshift_cand[1];
+    same[0] = (ctx0 & ctx_zero) != '0;
+    same[1] = (ctx0 & ctx_one) != '0;
+    req_cand[0] = req_zero;
+    req_cand[1] = req_one;
   end
 
-  logic [15:0] qe0;
-  logic [15:0] qe1;
-  logic [15:0] norm0;
-  logic [15:0] norm1;
-  logic [3:0]  qshift0;
-  logic [3:0]  qshift1;
   logic [5:0]  nmps0;
-  logic [5:0]  nmps1;
   logic [5:0]  nlps0;
-  logic [5:0]  nlps1;
   logic        switch0;
-  logic        switch1;
+  logic [5:0]  nmps_cand [2];
+  logic [5:0]  nlps_cand [2];
+  logic        switch_cand [2];
 
-  lane_mq_step u_first (
+  lane_mq_step u_first_state (
     .index(index0),
-    .qe(qe0),
-    .qe_norm(norm0),
-    .qe_shift(qshift0),
+    .qe(),
+    .qe_norm(),
+    .qe_shift(),
     .next_mps(nmps0),
     .next_lps(nlps0),
     .switch_mps(switch0)
   );
 
-  lane_mq_step u_second (
-    .index(index1),
-    .qe(qe1),
-    .qe_norm(norm1),
-    .qe_shift(qshift1),
-    .next_mps(nmps1),
-    .next_lps(nlps1),
-    .switch_mps(switch1)
+  lane_mq_step u_zero_state (
+    .index(index_cand[0]),
+    .qe(),
+    .qe_norm(),
+    .qe_shift(),
+    .next_mps(nmps_cand[0]),
+    .next_lps(nlps_cand[0]),
+    .switch_mps(switch_cand[0])
   );
 
-  // Both decisions are compared against sums of A, C and the two Qe at once. The second
-  // is only taken after a first MPS without renormalization, where A - Qe0 and C - Qe0
-  // do not wrap.
+  lane_mq_step u_one_state (
+    .index(index_cand[1]),
+    .qe(),
+    .qe_norm(),
+    .qe_shift(),
+    .next_mps(nmps_cand[1]),
+    .next_lps(nlps_cand[1]),
+    .switch_mps(switch_cand[1])
+  );
+
+  // first decision, ITU-T T.800 C.3.2
+  logic [14:0] code_next;
   logic [17:0] a_minus0;
-  logic [17:0] a_minus00;
-  logic [17:0] a_minus01;
-  logic [17:0] a_minus011;
+  logic [17:0] a_twice0;
   logic [17:0] c_minus0;
-  logic [17:0] c_minus01;
   logic        lps0;
   logic        below0;
   logic        fast0;
-  logic        lps1;
-  logic        below1;
-  logic        fast1;
-
-  assign a_minus0 = {2'b0, a_reg} - {2'b0, qe0};
-  assign a_minus00 = {2'b0, a_reg} - {1'b0, qe0, 1'b0};
-  assign a_minus01 = {2'b0, a_reg} - {2'b0, qe0} - {2'b0, qe1};
-  assign a_minus011 = {2'b0, a_reg} - {2'b0, qe0} - {1'b0, qe1, 1'b0};
-  assign c_minus0 = {2'b0, chigh} - {2'b0, qe0};
-  assign c_minus01 = {2'b0, chigh} - {2'b0, qe0} - {2'b0, qe1};
-
-  assign lps0 = c_minus0[17];
-  assign below0 = a_minus00[17];
-  assign fast0 = ~lps0 & a_minus0[15];
-  assign lps1 = c_minus01[17];
-  assign below1 = a_minus011[17];
-  assign fast1 = ~lps1 & a_minus01[15];
-
-  // decisions, ITU-T T.800 C.3.2
-  logic       decided0;
-  logic       decided1;
-  logic       to_lps0;
-  logic       to_lps1;
-
-  assign decided0 = mps0 ^ (lps0 ? ~below0 : (~a_minus0[15] & below0));
-  assign decided1 = mps1 ^ (lps1 ? ~below1 : (~a_minus01[15] & below1));
-  assign to_lps0 = lps0 ? ~below0 : below0;
-  assign to_lps1 = lps1 ? ~below1 : below1;
-
-  assign bit0 = decided0;
-  assign bit1 = decided1;
-  assign took1 = req1 & fast0 & (spec_any | (mps0 == spec0));
-
-  // renormalized interval and code register of every outcome
-  logic [14:0] code_next;
-  logic [30:0] c_lps0;
-  logic [30:0] c_lps1;
-  logic [30:0] c_up0;
-  logic [30:0] c_up1;
-  logic        up_one0;
-  logic        up_one1;
-  logic [15:0] a_next;
-  logic [15:0] c_next;
-  logic [3:0]  shift;
-  logic        go;
-  logic        init_go;
-  logic        carry_now;
-  logic [15:0] carry;
+  logic        to_lps0;
+  logic [30:0] c_wide0;
+  logic [30:0] c_lps_wide0;
+  logic [15:0] a_mps0;
+  logic [15:0] c_mps0;
+  logic [3:0]  shift_mps0;
+  logic [15:0] c_lps0;
 
   assign code_next = code_bits[CODE_BUF_W-1 -: 15];
-  assign c_lps0 = {chigh, code_next} << qshift0;
-  assign c_lps1 = {c_minus0[15:0], code_next} << qshift1;
-  assign up_one0 = a_minus0[14];
-  assign up_one1 = a_minus01[14];
-  assign c_up0 = up_one0 ? {c_minus0[15:0], code_next} << 1 : {c_minus0[15:0], code_next} << 2;
-  assign c_up1 = up_one1 ? {c_minus01[15:0], code_next} << 1 : {c_minus01[15:0], code_next} << 2;
+  assign a_minus0 = {2'b0, a_reg} - {2'b0, qe0};
+  assign a_twice0 = {2'b0, a_reg} - {1'b0, qe0, 1'b0};
+  assign c_minus0 = {2'b0, chigh} - {2'b0, qe0};
+  assign lps0 = c_minus0[17];
+  assign below0 = a_twice0[17];
+  assign fast0 = ~lps0 & a_minus0[15];
+  assign to_lps0 = lps0 ^ below0;
+  assign bit0 = mps0 ^ (lps0 ? ~below0 : (~a_minus0[15] & below0));
+
+  assign c_wide0 = {c_minus0[15:0], code_next};
+  assign c_lps_wide0 = {chigh, code_next} << qshift0;
+  assign c_lps0 = c_lps_wide0[30:15];
 
   always_comb begin
-    if (took1) begin
-      if (lps1) begin
-        a_next = norm1;
-        c_next = c_lps1[30:15];
-        shift = qshift1;
-      end else if (fast1) begin
-        a_next = a_minus01[15:0];
-        c_next = c_minus01[15:0];
-        shift = 4'd0;
-      end else begin
-        a_next = up_one1 ? a_minus01[15:0] << 1 : a_minus01[15:0] << 2;
-        c_next = c_up1[30:15];
-        shift = up_one1 ? 4'd1 : 4'd2;
-      end
+    if (a_minus0[15]) begin
+      a_mps0 = a_minus0[15:0];
+      c_mps0 = c_minus0[15:0];
+      shift_mps0 = 4'd0;
+    end else if (a_minus0[14]) begin
+      a_mps0 = a_minus0[15:0] << 1;
+      c_mps0 = c_wide0[29:14];
+      shift_mps0 = 4'd1;
     end else begin
-      if (lps0) begin
-        a_next = norm0;
-        c_next = c_lps0[30:15];
-        shift = qshift0;
-      end else if (fast0) begin
-        a_next = a_minus0[15:0];
-        c_next = c_minus0[15:0];
-        shift = 4'd0;
+      a_mps0 = a_minus0[15:0] << 2;
+      c_mps0 = c_wide0[28:13];
+      shift_mps0 = 4'd2;
+    end
+  end
+
+  // ways of the first decision, picked late
+  logic [WAYS-1:0] way;
+  logic            mps_value;
+
+  assign mps_value = mps0 ^ below0;
+
+  always_comb begin
+    way = '0;
+    way[F0] = fast0 & ~mps0;
+    way[F1] = fast0 & mps0;
+    way[M10] = ~lps0 & ~a_minus0[15] & a_minus0[14] & ~mps_value;
+    way[M11] = ~lps0 & ~a_minus0[15] & a_minus0[14] & mps_value;
+    way[M20] = ~lps0 & ~a_minus0[15] & ~a_minus0[14] & ~mps_value;
+    way[M21] = ~lps0 & ~a_minus0[15] & ~a_minus0[14] & mps_value;
+    way[L0] = lps0 & mps_value;
+    way[L1] = lps0 & ~mps_value;
+  end
+
+  // Second decision of every way. The differences against the second Qe are taken from
+  // A, C and the first Qe in one sum each, never from the first difference.
+  logic [19:0] a_first [WAYS];
+  logic [19:0] c_first [WAYS];
+  logic [19:0] q_first [WAYS];
+  logic [15:0] c_base [WAYS];
+  logic [14:0] code_base [WAYS];
+  logic [3:0]  shift_base [WAYS];
+  logic [15:0] a_alone [WAYS];
+  logic [15:0] c_alone [WAYS];
+  logic        nonfast_base [WAYS];
+  logic        marks_clear [WAYS];
+  logic [14:0] first_marks;
+
+  assign first_marks = code_marks[CODE_BUF_W-1 -: 15];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      if (w == F0 || w == F1) begin
+        a_first[w] = {4'd0, a_reg};
+        c_first[w] = {4'd0, chigh};
+        q_first[w] = {4'd0, qe0};
+        c_base[w] = c_minus0[15:0];
+        code_base[w] = code_next;
+        shift_base[w] = 4'd0;
+        a_alone[w] = a_minus0[15:0];
+        c_alone[w] = c_minus0[15:0];
+        nonfast_base[w] = 1'b0;
+        marks_clear[w] = 1'b1;
+      end else if (w == M10 || w == M11) begin
+        a_first[w] = {3'd0, a_reg, 1'b0};
+        c_first[w] = {3'd0, chigh, code_next[14]};
+        q_first[w] = {3'd0, qe0, 1'b0};
+        c_base[w] = c_wide0[29:14];
+        code_base[w] = code_next << 1;
+        shift_base[w] = 4'd1;
+        a_alone[w] = a_minus0[15:0] << 1;
+        c_alone[w] = c_wide0[29:14];
+        nonfast_base[w] = 1'b1;
+        marks_clear[w] = ~first_marks[14];
+      end else if (w == M20 || w == M21) begin
+        a_first[w] = {2'd0, a_reg, 2'b0};
+        c_first[w] = {2'd0, chigh, code_next[14:13]};
+        q_first[w] = {2'd0, qe0, 2'b0};
+        c_base[w] = c_wide0[28:13];
+        code_base[w] = code_next << 2;
+        shift_base[w] = 4'd2;
+        a_alone[w] = a_minus0[15:0] << 2;
+        c_alone[w] = c_wide0[28:13];
+        nonfast_base[w] = 1'b1;
+        marks_clear[w] = first_marks[14:13] == 2'd0;
       end else begin
-        a_next = up_one0 ? a_minus0[15:0] << 1 : a_minus0[15:0] << 2;
-        c_next = c_up0[30:15];
-        shift = up_one0 ? 4'd1 : 4'd2;
+        a_first[w] = {4'd0, norm0};
+        c_first[w] = {4'd0, c_lps0};
+        q_first[w] = 20'd0;
+        c_base[w] = c_lps0;
+        code_base[w] = code_next << qshift0;
+        shift_base[w] = qshift0;
+        a_alone[w] = norm0;
+        c_alone[w] = c_lps0;
+        nonfast_base[w] = 1'b1;
+        marks_clear[w] = (first_marks & ~(15'h7FFF >> qshift0)) == 15'd0;
       end
     end
   end
 
-  // code bits taken by the byte fetch
+  logic [19:0]     a_diff [WAYS];
+  logic [19:0]     a_twice [WAYS];
+  logic [19:0]     c_diff [WAYS];
+  logic [WAYS-1:0] pair_ok;
+  logic [WAYS-1:0] lps2;
+  logic [WAYS-1:0] fast2;
+  logic [WAYS-1:0] to_lps2;
+  logic [WAYS-1:0] decided2;
+  logic [15:0]     a_way [WAYS];
+  logic [15:0]     c_way [WAYS];
+  logic [15:0]     hot_way [WAYS];
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      int          v;
+      logic [3:0]  longest;
+      logic [15:0] hot_pair;
+      logic [30:0] c_lps_wide;
+      logic [30:0] c_mps_wide;
+      logic [15:0] a_pair;
+      logic [15:0] c_pair;
+      v = w % 2;
+      a_diff[w] = a_first[w] - q_first[w] - {4'd0, qe_cand[v]};
+      a_twice[w] = a_first[w] - q_first[w] - {3'd0, qe_cand[v], 1'b0};
+      c_diff[w] = c_first[w] - q_first[w] - {4'd0, qe_cand[v]};
+      lps2[w] = c_diff[w][19];
+      fast2[w] = ~lps2[w] & a_diff[w][15];
+      to_lps2[w] = lps2[w] ^ a_twice[w][19];
+      decided2[w] = mps_cand[v] ^ (lps2[w] ? ~a_twice[w][19] : (~a_diff[w][15] & a_twice[w][19]));
+
+      // a pair takes at most the fifteen code bits in view, and no bit after a 0xFF may
+      // enter C ahead of the second decision, because its carry is added a cycle later
+      longest = (qshift_cand[v] > 4'd2) ? qshift_cand[v] : 4'd2;
+      pair_ok[w] = req_cand[v] & marks_clear[w] & ({1'b0, shift_base[w]} + {1'b0, longest} <= 5'd15) &
+                   ~(nonfast_base[w] & same[v] & ~ctx0[CTX_UNIFORM]);
+
+      c_lps_wide = {c_base[w], code_base[w]} << qshift_cand[v];
+      c_mps_wide = {c_diff[w][15:0], code_base[w]};
+      if (lps2[w]) begin
+        a_pair = norm_cand[v];
+        c_pair = c_lps_wide[30:15];
+        hot_pair = 16'd1 << (shift_base[w] + qshift_cand[v]);
+      end else if (a_diff[w][15]) begin
+        a_pair = a_diff[w][15:0];
+        c_pair = c_diff[w][15:0];
+        hot_pair = 16'd1 << shift_base[w];
+      end else if (a_diff[w][14]) begin
+        a_pair = a_diff[w][15:0] << 1;
+        c_pair = c_mps_wide[29:14];
+        hot_pair = 16'd1 << (shift_base[w] + 4'd1);
+      end else begin
+        a_pair = a_diff[w][15:0] << 2;
+        c_pair = c_mps_wide[28:13];
+        hot_pair = 16'd1 << (shift_base[w] + 4'd2);
+      end
+      a_way[w] = pair_ok[w] ? a_pair : a_alone[w];
+      c_way[w] = pair_ok[w] ? c_pair : c_alone[w];
+      hot_way[w] = pair_ok[w] ? hot_pair : (16'd1 << shift_base[w]);
+    end
+  end
+
+  // outcome
+  logic        go;
+  logic        init_go;
+  logic        carry_now;
+  logic        carry_pending;
+  logic [15:0] carry;
+  logic [15:0] carry_add;
+  logic [14:0] entered;
+  logic [15:0] a_next;
+  logic [15:0] c_next;
+  logic [15:0] hot_next;
+  logic [3:0]  shift;
+
   assign ready = init_done & (code_count >= 6'd15) & ~carry_now & ~carry_pending;
   assign go = ready & req0;
   assign init_go = ~init_done & (code_count >= 6'd15);
-  assign used_a = init_done ? qshift0 : 4'd15;
-  assign used_b = qshift1;
-  assign take_a = init_go | (go & ~took1 & lps0);
-  assign take_b = go & took1 & lps1;
-  assign take_one = go & (took1 ? (~lps1 & ~fast1 & up_one1) : (~lps0 & ~fast0 & up_one0));
-  assign take_two = go & (took1 ? (~lps1 & ~fast1 & ~up_one1) : (~lps0 & ~fast0 & ~up_one0));
+
+  always_comb begin
+    a_next = '0;
+    c_next = '0;
+    hot_next = '0;
+    took1 = 1'b0;
+    bit1 = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      a_next = a_next | ({16{way[w]}} & a_way[w]);
+      c_next = c_next | ({16{way[w]}} & c_way[w]);
+      hot_next = hot_next | ({16{way[w]}} & hot_way[w]);
+      took1 = took1 | (way[w] & pair_ok[w]);
+      bit1 = bit1 | (way[w] & decided2[w]);
+    end
+    took1 = took1 & go;
+  end
+
+  // code bits taken by the byte fetch
+  always_comb begin
+    take_hot = 16'd1;
+    if (init_go) begin
+      take_hot = 16'h8000;
+    end else if (go) begin
+      take_hot = hot_next;
+    end
+  end
+
+  always_comb begin
+    shift = 4'd0;
+    for (int k = 0; k < 16; k++) begin
+      shift = shift | ({4{hot_next[k]}} & 4'(k));
+    end
+  end
 
   // The bit after a 0xFF carries into the code register once the 0xFF is all in. The carry
   // is found in the cycle after the shift and added in the one after that, and both cycles
   // hold the next decision back.
-  logic        carry_pending;
-  logic [15:0] carry_add;
-  logic [14:0] entered;
-
   always_comb begin
     carry = 16'd0;
     for (int j = 0; j < 15; j++) begin
@@ -236,7 +408,7 @@ module lane_mq
       carry_pending <= 1'b0;
       carry_add <= 16'd0;
     end else begin
-      last_marks <= code_marks[CODE_BUF_W-1 -: 15];
+      last_marks <= first_marks;
       last_shift <= 4'd0;
       carry_pending <= carry_now;
       carry_add <= carry;
@@ -255,38 +427,112 @@ module lane_mq
   end
 
   // context states, ITU-T T.800 Table D.7 at block start
-  logic [5:0] index_next0;
-  logic [5:0] index_next1;
-  logic       mps_next0;
-  logic       mps_next1;
+  logic [18:0] ctx_second;
+  logic        fast_second;
+  logic        to_lps_second;
+  logic [5:0]  index_next0;
+  logic        mps_next0;
+  logic [5:0]  index_next1;
+  logic        mps_next1;
 
+  always_comb begin
+    fast_second = 1'b0;
+    to_lps_second = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      fast_second = fast_second | (way[w] & fast2[w]);
+      to_lps_second = to_lps_second | (way[w] & to_lps2[w]);
+    end
+  end
+
+  assign ctx_second = bit0 ? ctx_one : ctx_zero;
   assign index_next0 = fast0 ? index0 : (to_lps0 ? nlps0 : nmps0);
   assign mps_next0 = mps0 ^ (~fast0 & to_lps0 & switch0);
-  assign index_next1 = fast1 ? index1 : (to_lps1 ? nlps1 : nmps1);
-  assign mps_next1 = mps1 ^ (~fast1 & to_lps1 & switch1);
+  assign index_next1 = fast_second ? index_cand[bit0] : (to_lps_second ? nlps_cand[bit0] : nmps_cand[bit0]);
+  assign mps_next1 = mps_cand[bit0] ^ (~fast_second & to_lps_second & switch_cand[bit0]);
+
+  // Qe after each possible state update, looked up ahead of the late pick
+  logic [15:0] qe_after_mps [3];
+  logic [3:0]  qshift_after_mps [3];
+  logic [15:0] qe_after_lps [3];
+  logic [3:0]  qshift_after_lps [3];
+  logic [5:0]  nmps_any [3];
+  logic [5:0]  nlps_any [3];
+
+  assign nmps_any[0] = nmps0;
+  assign nlps_any[0] = nlps0;
+  assign nmps_any[1] = nmps_cand[0];
+  assign nlps_any[1] = nlps_cand[0];
+  assign nmps_any[2] = nmps_cand[1];
+  assign nlps_any[2] = nlps_cand[1];
+
+  for (genvar g = 0; g < 3; g++) begin : g_after
+    lane_mq_step u_after_mps (
+      .index(nmps_any[g]),
+      .qe(qe_after_mps[g]),
+      .qe_norm(),
+      .qe_shift(qshift_after_mps[g]),
+      .next_mps(),
+      .next_lps(),
+      .switch_mps()
+    );
+
+    lane_mq_step u_after_lps (
+      .index(nlps_any[g]),
+      .qe(qe_after_lps[g]),
+      .qe_norm(),
+      .qe_shift(qshift_after_lps[g]),
+      .next_mps(),
+      .next_lps(),
+      .switch_mps()
+    );
+  end
+
+  logic [15:0] qe_next0;
+  logic [3:0]  qshift_next0;
+  logic [15:0] qe_next1;
+  logic [3:0]  qshift_next1;
+
+  assign qe_next0 = fast0 ? qe0 : (to_lps0 ? qe_after_lps[0] : qe_after_mps[0]);
+  assign qshift_next0 = fast0 ? qshift0 : (to_lps0 ? qshift_after_lps[0] : qshift_after_mps[0]);
+  assign qe_next1 = fast_second ? qe_cand[bit0] :
+                    (to_lps_second ? qe_after_lps[1 + int'(bit0)] : qe_after_mps[1 + int'(bit0)]);
+  assign qshift_next1 = fast_second ? qshift_cand[bit0] :
+                        (to_lps_second ? qshift_after_lps[1 + int'(bit0)] : qshift_after_mps[1 + int'(bit0)]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < CONTEXTS; k++) begin
         index[k] <= 6'd0;
         mps[k] <= 1'b0;
+        qe_state[k] <= 16'h5601;
+        qshift_state[k] <= 4'd1;
       end
     end else if (start) begin
       for (int k = 0; k < CONTEXTS; k++) begin
         index[k] <= 6'd0;
         mps[k] <= 1'b0;
+        qe_state[k] <= 16'h5601;
+        qshift_state[k] <= 4'd1;
       end
       index[0] <= 6'd4;
+      qe_state[0] <= 16'h0521;
+      qshift_state[0] <= 4'd5;
       index[17] <= 6'd3;
+      qe_state[17] <= 16'h0AC1;
+      qshift_state[17] <= 4'd4;
       index[18] <= 6'd46;
     end else if (go) begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        if (took1 && ctx1[k]) begin
+        if (took1 && ctx_second[k]) begin
           index[k] <= index_next1;
           mps[k] <= mps_next1;
-        end else if (!took1 && ctx0[k]) begin
+          qe_state[k] <= qe_next1;
+          qshift_state[k] <= qshift_next1;
+        end else if (ctx0[k]) begin
           index[k] <= index_next0;
           mps[k] <= mps_next0;
+          qe_state[k] <= qe_next0;
+          qshift_state[k] <= qshift_next0;
         end
       end
     end

@@ -238,19 +238,14 @@ module t1d_lane
   logic [CODE_BUF_W-1:0] code_bits;
   logic [CODE_BUF_W-1:0] code_marks;
   logic [5:0]            code_count;
-  logic [3:0]            used_a;
-  logic [3:0]            used_b;
-  logic                  take_a;
-  logic                  take_b;
-  logic                  take_one;
-  logic                  take_two;
+  logic [15:0]           take_hot;
   logic                  mq_ready;
   logic                  req0;
   logic [18:0]           ctx0;
-  logic                  spec0;
-  logic                  spec_any;
-  logic                  req1;
-  logic [18:0]           ctx1;
+  logic                  req_zero;
+  logic [18:0]           ctx_zero;
+  logic                  req_one;
+  logic [18:0]           ctx_one;
   logic                  bit0;
   logic                  bit1;
   logic                  took1;
@@ -271,12 +266,7 @@ module t1d_lane
     .code_bits(code_bits),
     .code_marks(code_marks),
     .code_count(code_count),
-    .used_a(used_a),
-    .used_b(used_b),
-    .take_a(take_a),
-    .take_b(take_b),
-    .take_one(take_one),
-    .take_two(take_two)
+    .take_hot(take_hot)
   );
 
   lane_mq u_mq (
@@ -286,19 +276,14 @@ module t1d_lane
     .code_bits(code_bits),
     .code_marks(code_marks),
     .code_count(code_count),
-    .used_a(used_a),
-    .used_b(used_b),
-    .take_a(take_a),
-    .take_b(take_b),
-    .take_one(take_one),
-    .take_two(take_two),
+    .take_hot(take_hot),
     .ready(mq_ready),
     .req0(req0),
     .ctx0(ctx0),
-    .spec0(spec0),
-    .spec_any(spec_any),
-    .req1(req1),
-    .ctx1(ctx1),
+    .req_zero(req_zero),
+    .ctx_zero(ctx_zero),
+    .req_one(req_one),
+    .ctx_one(ctx_one),
     .bit0(bit0),
     .bit1(bit1),
     .took1(took1)
@@ -346,10 +331,10 @@ module t1d_lane
     .mq_ready(mq_ready),
     .req0(req0),
     .ctx0(ctx0),
-    .spec0(spec0),
-    .spec_any(spec_any),
-    .req1(req1),
-    .ctx1(ctx1),
+    .req_zero(req_zero),
+    .ctx_zero(ctx_zero),
+    .req_one(req_one),
+    .ctx_one(ctx_one),
     .bit0(bit0),
     .bit1(bit1),
     .took1(took1),
