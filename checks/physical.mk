@@ -1,0 +1,77 @@
+ifndef CELL_LIB_slow
+include flow/settings.mk
+endif
+include tools/physical.mk
+
+BUILD ?= build
+
+PHYSICAL := build/checks/physical
+PHYSICAL_MODES := func shift bist
+PHYSICAL_CORNERS := slow fast
+PHYSICAL_LEVELS := t1d_lane t1d_array
+PHYSICAL_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+PHYSICAL_SUPPLY := 1.2
+
+# the newest sign-off output of a level that holds the files: $(call physical_run,LEVEL,FILES)
+physical_run = $(shell python3 checks/physical/common.py $(1) $(2))
+spef_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(CELL_LIB_$(1)))).spef
+
+# a selftest passes when its check fails on the bad input: $(call physical_must_fail,NAME,COMMAND)
+define physical_must_fail
+@mkdir -p $(PHYSICAL)/selftest
+@if ( $(2) ) > $(PHYSICAL)/selftest/$(1).log 2>&1; then \
+  tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): the check passed a bad input: FAIL"; exit 1; \
+elif grep -q "FAIL" $(PHYSICAL)/selftest/$(1).log; then \
+  grep -E "MISS|FAIL|missing" $(PHYSICAL)/selftest/$(1).log | head -3; echo "$(1): failed on the bad input: PASS"; \
+else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): no verdict: FAIL"; exit 1; fi
+endef
+
+.PHONY: physical physical-selftest flat-timing supply-em ir-total idle-power clock-trunks clock-report
+physical: flat-timing supply-em ir-total idle-power clock-trunks clock-report
+physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
+
+# flat timing: each lane's netlist and parasitics under its instance in the array
+FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
+flat_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_$(2)) $(SRAM_LIB_$(2))" LANES=4 \
+  LANE_NETLIST=$(3)/layout/final.v ARRAY_NETLIST=$(4)/layout/final.v \
+  LANE_SPEF=$(3)/parasitics/$(call spef_name,$(2)) ARRAY_SPEF=$(4)/parasitics/$(call spef_name,$(2)) \
+  MODE=$(1) CORNER=$(2) MODE_SDC=$(5) OUT=$(6).txt $(call physical_session,checks/physical/flat_timing.tcl,$(6).log)
+
+FLAT_LANE = $(call physical_run,t1d_lane,$(FLAT_SPEFS))
+FLAT_ARRAY = $(call physical_run,t1d_array,$(FLAT_SPEFS))
+flat_one = ( $(call flat_session,$(1),$(2),$(FLAT_LANE),$(FLAT_ARRAY),constraints/t1d_array_$(1).sdc,$(PHYSICAL)/flat_timing/$(1)_$(2)) \
+  || { tail -3 $(PHYSICAL)/flat_timing/$(1)_$(2).log; echo "flat-timing: $(1) $(2) did not run: FAIL"; false; } )
+
+flat-timing:
+	@mkdir -p $(PHYSICAL)/flat_timing
+	@rm -f $(PHYSICAL)/flat_timing/*.txt
+	@$(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),$(call flat_one,$(mode),$(corner)) &&)) \
+	python3 checks/physical/figures.py --name flat-timing --at-least 0 \
+	  --expect $(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),setup_wns_$(mode)_$(corner) hold_wns_$(mode)_$(corner))) \
+	  --files $(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),$(PHYSICAL)/flat_timing/$(mode)_$(corner).txt))
+
+flat-timing-selftest:
+	$(call physical_must_fail,flat-timing,mkdir -p $(PHYSICAL)/selftest/flat && \
+	  $(call flat_session,func,slow,$(FLAT_LANE),$(FLAT_ARRAY),checks/physical/cases/flat_tight.sdc,$(PHYSICAL)/selftest/flat/func_slow) && \
+	  python3 checks/physical/figures.py --name flat-timing --at-least 0 --expect setup_wns_func_slow hold_wns_func_slow --files $(PHYSICAL)/selftest/flat/func_slow.txt)
+
+# supply electromigration at the workload's current, against 0.7 x 0.6 / 1.25 of the LEF's DC figure
+EM_SHARE := 0.336
+supply_em = python3 checks/physical/supply_em.py --levels $(PHYSICAL_LEVELS) --tech-lef $(TECH_LEF) \
+  --lefs $(CELL_LEF) $(SRAM_LEF) $(BUILD)/t1d_lane/views/t1d_lane.lef --report $(PHYSICAL)/supply_em.csv
+
+supply-em:
+	@mkdir -p $(PHYSICAL)
+	@$(supply_em) --share $(EM_SHARE)
+
+supply-em-selftest:
+	$(call physical_must_fail,supply-em,$(supply_em) --share 0.0336)
+
+# static drop of both levels, which add, against the shares of 1.6% at the workload's power
+ir_total = python3 checks/physical/ir_total.py --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6 --supply $(PHYSICAL_SUPPLY)
+
+ir-total:
+	@$(ir_total)
+
+ir-total-selftest:
+	$(call physical_must_fail,ir-total,RUN_t1d_lane=checks/physical/cases/ir_drop $(ir_total))
