@@ -75,3 +75,16 @@ ir-total:
 
 ir-total-selftest:
 	$(call physical_must_fail,ir-total,RUN_t1d_lane=checks/physical/cases/ir_drop $(ir_total))
+
+# clock trunks in each level's routed layout, at twice the minimum width of their layers
+clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ)
+
+clock-trunks:
+	@mkdir -p $(PHYSICAL)
+	@$(clock_trunks) $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def) --report $(PHYSICAL)/clock_trunks.csv
+
+# the bad input is the lane's layout with the trunks' wide rule taken off
+clock-trunks-selftest:
+	$(call physical_must_fail,clock-trunks,mkdir -p $(PHYSICAL)/selftest && \
+	  sed 's/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/narrow_trunks.def && \
+	  $(clock_trunks) --layout t1d_lane $(PHYSICAL)/selftest/narrow_trunks.def --report $(PHYSICAL)/selftest/clock_trunks.csv)

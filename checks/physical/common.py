@@ -112,7 +112,7 @@ def lef_layers(path):
             current = None
         elif current is not None and words[0] == "TYPE":
             current["type"] = words[1]
-        elif current is not None and words[0] == "WIDTH":
+        elif current is not None and words[0] == "WIDTH" and "width" not in current:
             current["width"] = float(words[1])
         elif current is not None and words[0] == "DIRECTION":
             current["direction"] = words[1]
