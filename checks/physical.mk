@@ -88,3 +88,26 @@ clock-trunks-selftest:
 	$(call physical_must_fail,clock-trunks,mkdir -p $(PHYSICAL)/selftest && \
 	  sed 's/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/narrow_trunks.def && \
 	  $(clock_trunks) --layout t1d_lane $(PHYSICAL)/selftest/narrow_trunks.def --report $(PHYSICAL)/selftest/clock_trunks.csv)
+
+# utilization by region, and clock insertion, skew and SRAM lead from the flat
+# design's arrivals at every register and SRAM clock pin, in functional mode
+SRAM_LEAD := 0.8
+clock_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" LANES=4 \
+  LANE_NETLIST=$(FLAT_LANE)/layout/final.v ARRAY_NETLIST=$(FLAT_ARRAY)/layout/final.v \
+  LANE_SPEF=$(FLAT_LANE)/parasitics/$(call spef_name,$(1)) ARRAY_SPEF=$(FLAT_ARRAY)/parasitics/$(call spef_name,$(1)) \
+  CORNER=$(1) MODE_SDC=constraints/t1d_array_func.sdc OUT=$(PHYSICAL)/clock_report/$(1).txt \
+  $(call physical_session,checks/physical/clock_arrivals.tcl,$(PHYSICAL)/clock_report/$(1).log) \
+  || { tail -3 $(PHYSICAL)/clock_report/$(1).log; echo "clock-report: $(1) did not run: FAIL"; false; }
+clock_report = python3 checks/physical/clock_report.py --lefs $(CELL_LEF) $(SRAM_LEF) $(BUILD)/t1d_lane/views/t1d_lane.lef \
+  $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def) \
+  $(foreach corner,$(PHYSICAL_CORNERS),--arrivals $(corner) $(PHYSICAL)/clock_report/$(corner).txt)
+
+clock-report:
+	@mkdir -p $(PHYSICAL)/clock_report
+	@rm -f $(PHYSICAL)/clock_report/*.txt
+	@$(foreach corner,$(PHYSICAL_CORNERS),$(call clock_session,$(corner)) &&) \
+	$(clock_report) --sram-lead $(SRAM_LEAD)
+
+# the bad input is a lead that the plan does not ask for
+clock-report-selftest:
+	$(call physical_must_fail,clock-report,$(clock_report) --sram-lead 5.0)
