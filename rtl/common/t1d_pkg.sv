@@ -1,7 +1,7 @@
 package t1d_pkg;
 
   // stripe columns held in the context window
-  localparam int WINDOW_COLS = 6;
+  localparam int WINDOW_COLS = 8;
 
   // code-block header fields
   localparam int HDR_TAG_LSB = 0;
