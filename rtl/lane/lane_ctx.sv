@@ -56,6 +56,7 @@ module lane_ctx
   output logic        sig_event,
   output logic        sig_new,
   output logic        refetch,
+  output logic        refetch_after,
   output logic        pass_done
 );
 
@@ -611,6 +612,9 @@ module lane_ctx
   assign below_ok = (sign_row != 2'd3) | below_behind;
   assign refetch = sig_event & ~(right_ok & after_ok & below_ok);
 
+  // when only the column after win_r is missing, win_r stays and the fetch restarts after it
+  assign refetch_after = right_ok & below_ok;
+
   // a sign paired with its zero coding decision never needs the fetch to restart
   assign sign_fetched = right_ok & after_ok & ((first_row != 2'd3) | below_behind);
 
@@ -893,7 +897,7 @@ module lane_ctx
     end else if (pass_start) begin
       wb_block <= 1'b0;
     end else if (refetch) begin
-      wb_block <= ~shift & hold_c;
+      wb_block <= shift ? (refetch_after & hold_r) : hold_c;
     end else if (shift && jump) begin
       wb_block <= head_ready & hold_head;
     end else if (shift || fill_c) begin
@@ -924,11 +928,14 @@ module lane_ctx
     end else if (refetch) begin
       if (shift) begin
         win_l <= c_next;
-        win_c <= '0;
+        win_c <= refetch_after ? win_r : '0;
+        win_r <= '0;
       end else begin
         win_c <= c_next;
+        if (!refetch_after) begin
+          win_r <= '0;
+        end
       end
-      win_r <= '0;
     end else begin
       if (shift && jump) begin
         win_l <= win_r;

@@ -44,6 +44,7 @@ module lane_seq
   input  logic         sig_event,
   input  logic         sig_new,
   input  logic         refetch,
+  input  logic         refetch_after,
   input  logic [2:0]   event_stripe,
   input  logic [4:0]   event_column,
   output logic [2:0]   fetch_position_stripe,
@@ -273,7 +274,7 @@ module lane_seq
         S_RUN: begin
           if (refetch) begin
             fetch_stripe <= event_stripe;
-            fetch_column <= {1'b0, event_column} + 6'd1;
+            fetch_column <= {1'b0, event_column} + (refetch_after ? 6'd2 : 6'd1);
             fetch_end <= 1'b0;
           end else if (push_valid && push_ready && push_two) begin
             if (push_two_last) begin

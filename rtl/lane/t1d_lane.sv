@@ -160,6 +160,7 @@ module t1d_lane
   logic         seq_busy;
   logic         sig_event;
   logic         refetch;
+  logic         refetch_after;
   logic [2:0]   fetch_position_stripe;
   logic [5:0]   fetch_position_column;
   logic         fetch_done;
@@ -208,6 +209,7 @@ module t1d_lane
     .sig_event(sig_event),
     .sig_new(sig_new),
     .refetch(refetch),
+    .refetch_after(refetch_after),
     .event_stripe(cur_stripe),
     .event_column(cur_column),
     .fetch_position_stripe(fetch_position_stripe),
@@ -356,6 +358,7 @@ module t1d_lane
     .sig_event(sig_event),
     .sig_new(sig_new),
     .refetch(refetch),
+    .refetch_after(refetch_after),
     .pass_done(pass_done)
   );
 
