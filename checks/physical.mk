@@ -111,3 +111,38 @@ clock-report:
 # the bad input is a lead that the plan does not ask for
 clock-report-selftest:
 	$(call physical_must_fail,clock-report,$(clock_report) --sram-lead 5.0)
+
+# idle power: lanes waiting and the AHB port alive, simulated on the final netlists
+IDLE := $(PHYSICAL)/idle
+IDLE_SHARE := 0.15
+IDLE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach memory,$(SRAMS),$(SRAM_DIR)/verilog/$(memory).v)
+IDLE_NETLISTS = $(call physical_run,t1d_lane,layout/final.v parasitics/typ_1p20V_25C.spef) \
+  $(call physical_run,t1d_array,layout/final.v parasitics/typ_1p20V_25C.spef)
+idle_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_typ) $(SRAM_LIB_typ)" LANES=4 \
+  LANE_NETLIST=$(word 1,$(IDLE_NETLISTS))/layout/final.v ARRAY_NETLIST=$(word 2,$(IDLE_NETLISTS))/layout/final.v \
+  LANE_SPEF=$(word 1,$(IDLE_NETLISTS))/parasitics/typ_1p20V_25C.spef ARRAY_SPEF=$(word 2,$(IDLE_NETLISTS))/parasitics/typ_1p20V_25C.spef \
+  MODE_SDC=constraints/t1d_array_func.sdc SCOPE=idle_tb/dut VCD=$(1) OUT=$(2).txt \
+  $(call physical_session,checks/physical/idle_power.tcl,$(2).log) \
+  || { tail -3 $(2).log; echo "idle-power: the power run failed: FAIL"; false; }
+idle_power = python3 checks/physical/idle_power.py --lanes 4 --share $(IDLE_SHARE)
+
+idle-power:
+	@mkdir -p $(IDLE)
+	@rm -f $(IDLE)/idle.vcd $(IDLE)/power.txt
+	@printf '%s\n' -nospecify $(abspath $(IDLE_MODELS) $(foreach folder,$(IDLE_NETLISTS),$(folder)/layout/final.v) checks/physical/idle_tb.sv) > $(IDLE)/files.f
+	@cd $(IDLE) && $(call physical_simulation,files.f,idle_tb,sim.log) \
+	  || { tail -5 $(IDLE)/sim.log; echo "idle-power: the idle simulation failed: FAIL"; false; }
+	@# the simulator writes the netlist's escaped instance names bare, slashes and all, so
+	@# they are escaped again to keep the power tool from reading them as hierarchy
+	@sed '/^\$$scope/ s#/#\\/#g' $(IDLE)/idle.vcd > $(IDLE)/idle_escaped.vcd
+	@$(call idle_session,$(IDLE)/idle_escaped.vcd,$(IDLE)/power)
+	@$(idle_power) --idle $(IDLE)/power.txt --vcd $(IDLE)/idle_escaped.vcd
+
+# bad inputs: the dump with its names left bare, and a limit under the idle figure
+idle-power-selftest:
+	$(call physical_must_fail,idle-power-names,$(call idle_session,$(IDLE)/idle.vcd,$(PHYSICAL)/selftest/idle_bare) && \
+	  $(idle_power) --idle $(PHYSICAL)/selftest/idle_bare.txt --vcd $(IDLE)/idle.vcd)
+	$(call physical_must_fail,idle-power-limit,$(idle_power) --share 0.001 --idle $(IDLE)/power.txt --vcd $(IDLE)/idle_escaped.vcd)
