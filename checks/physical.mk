@@ -47,7 +47,7 @@ flat-timing:
 	@rm -f $(PHYSICAL)/flat_timing/*.txt
 	@$(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),$(call flat_one,$(mode),$(corner)) &&)) \
 	python3 checks/physical/figures.py --name flat-timing --at-least 0 \
-	  --expect $(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),setup_wns_$(mode)_$(corner) hold_wns_$(mode)_$(corner))) \
+	  --expect $(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),$(foreach kind,setup hold,$(kind)_wns_$(mode)_$(corner) internal_$(kind)_wns_$(mode)_$(corner)))) \
 	  --files $(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),$(PHYSICAL)/flat_timing/$(mode)_$(corner).txt))
 
 flat-timing-selftest:
