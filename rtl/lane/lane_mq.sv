@@ -55,7 +55,41 @@ module lane_mq
   logic       req_cand [2];
 
   // Qe and its renormalization shift are kept decoded beside each context's state, so that
-  // the compares start from the context selects and not from the probability table.
+  // the compares start from the context selects and not from the probability table. The
+  // decoded copy of a context written in the last cycle is looked up from its new index
+  // early in this cycle and stored at its end.
+  logic [18:0] fresh [2];
+  logic [5:0]  fresh_index [2];
+  logic [15:0] fresh_qe [2];
+  logic [3:0]  fresh_qshift [2];
+  logic [15:0] qe_now [CONTEXTS];
+  logic [3:0]  qshift_now [CONTEXTS];
+
+  for (genvar f = 0; f < 2; f++) begin : g_fresh
+    lane_mq_step u_fresh (
+      .index(fresh_index[f]),
+      .qe(fresh_qe[f]),
+      .qe_norm(),
+      .qe_shift(fresh_qshift[f]),
+      .next_mps(),
+      .next_lps(),
+      .switch_mps()
+    );
+  end
+
+  always_comb begin
+    for (int k = 0; k < CONTEXTS; k++) begin
+      qe_now[k] = qe_state[k];
+      qshift_now[k] = qshift_state[k];
+      for (int f = 0; f < 2; f++) begin
+        if (fresh[f][k]) begin
+          qe_now[k] = fresh_qe[f];
+          qshift_now[k] = fresh_qshift[f];
+        end
+      end
+    end
+  end
+
   logic [15:0] qe0;
   logic [15:0] norm0;
   logic [3:0]  qshift0;
@@ -77,16 +111,16 @@ module lane_mq
     for (int k = 0; k < CONTEXTS; k++) begin
       index0 = index0 | ({6{ctx0[k]}} & index[k]);
       mps0 = mps0 | (ctx0[k] & mps[k]);
-      qe0 = qe0 | ({16{ctx0[k]}} & qe_state[k]);
-      qshift0 = qshift0 | ({4{ctx0[k]}} & qshift_state[k]);
+      qe0 = qe0 | ({16{ctx0[k]}} & qe_now[k]);
+      qshift0 = qshift0 | ({4{ctx0[k]}} & qshift_now[k]);
       index_cand[0] = index_cand[0] | ({6{ctx_zero[k]}} & index[k]);
       mps_cand[0] = mps_cand[0] | (ctx_zero[k] & mps[k]);
-      qe_cand[0] = qe_cand[0] | ({16{ctx_zero[k]}} & qe_state[k]);
-      qshift_cand[0] = qshift_cand[0] | ({4{ctx_zero[k]}} & qshift_state[k]);
+      qe_cand[0] = qe_cand[0] | ({16{ctx_zero[k]}} & qe_now[k]);
+      qshift_cand[0] = qshift_cand[0] | ({4{ctx_zero[k]}} & qshift_now[k]);
       index_cand[1] = index_cand[1] | ({6{ctx_one[k]}} & index[k]);
       mps_cand[1] = mps_cand[1] | (ctx_one[k] & mps[k]);
-      qe_cand[1] = qe_cand[1] | ({16{ctx_one[k]}} & qe_state[k]);
-      qshift_cand[1] = qshift_cand[1] | ({4{ctx_one[k]}} & qshift_state[k]);
+      qe_cand[1] = qe_cand[1] | ({16{ctx_one[k]}} & qe_now[k]);
+      qshift_cand[1] = qshift_cand[1] | ({4{ctx_one[k]}} & qshift_now[k]);
     end
     norm0 = qe0 << qshift0;
     norm_cand[0] = qe_cand[0] << qshift_cand[0];
@@ -133,6 +167,81 @@ module lane_mq
     .next_lps(nlps_cand[1]),
     .switch_mps(switch_cand[1])
   );
+
+  // The refinement contexts often follow themselves after a renormalizing first decision.
+  // Their state after either update of the first decision, and after either update of the
+  // second one on top of it, is looked up from their state registers early in the cycle.
+  localparam int REFINE_LOW = 15;
+  localparam int REFINE_HIGH = 16;
+
+  logic [5:0]  moved_index [2][2];
+  logic [15:0] moved_qe [2][2];
+  logic [15:0] moved_norm [2][2];
+  logic [3:0]  moved_qshift [2][2];
+  logic        moved_switch [2][2];
+  logic [5:0]  moved_up [2][2];
+  logic [5:0]  moved_down [2][2];
+  logic        switch_refine [2];
+
+  // per refinement context g, moved_*[g][1] after an MPS update and [g][0] after an LPS update
+  for (genvar g = 0; g < 2; g++) begin : g_refine
+    lane_mq_step u_state (
+      .index(index[REFINE_LOW + g]),
+      .qe(),
+      .qe_norm(),
+      .qe_shift(),
+      .next_mps(moved_index[g][1]),
+      .next_lps(moved_index[g][0]),
+      .switch_mps(switch_refine[g])
+    );
+
+    for (genvar u = 0; u < 2; u++) begin : g_update
+      lane_mq_step u_moved (
+        .index(moved_index[g][u]),
+        .qe(moved_qe[g][u]),
+        .qe_norm(moved_norm[g][u]),
+        .qe_shift(moved_qshift[g][u]),
+        .next_mps(moved_up[g][u]),
+        .next_lps(moved_down[g][u]),
+        .switch_mps(moved_switch[g][u])
+      );
+    end
+  end
+
+  // State of the second decision after a renormalizing first one. Candidate v sees the
+  // first decision's update when it is the same refinement context, an MPS update where
+  // v is the first context's MPS.
+  logic [15:0] qe_moved [2];
+  logic [15:0] norm_moved [2];
+  logic [3:0]  qshift_moved [2];
+  logic        mps_moved [2];
+  logic        refine_same [2];
+
+  always_comb begin
+    for (int v = 0; v < 2; v++) begin
+      logic [18:0] hit;
+      logic        up;
+      hit = (v == 0) ? ctx_zero : ctx_one;
+      qe_moved[v] = '0;
+      for (int k = 0; k < CONTEXTS; k++) begin
+        if (k == REFINE_LOW || k == REFINE_HIGH) begin
+          qe_moved[v] = qe_moved[v] | ({16{hit[k]}} &
+                        (ctx0[k] ? moved_qe[k - REFINE_LOW][1'(v) == mps[k]] : qe_now[k]));
+        end else begin
+          qe_moved[v] = qe_moved[v] | ({16{hit[k]}} & qe_now[k]);
+        end
+      end
+      refine_same[v] = same[v] & (ctx0[REFINE_LOW] | ctx0[REFINE_HIGH]);
+      up = 1'(v) == mps0;
+      norm_moved[v] = norm_cand[v];
+      qshift_moved[v] = qshift_cand[v];
+      if (refine_same[v]) begin
+        norm_moved[v] = ctx0[REFINE_LOW] ? moved_norm[0][up] : moved_norm[1][up];
+        qshift_moved[v] = ctx0[REFINE_LOW] ? moved_qshift[0][up] : moved_qshift[1][up];
+      end
+      mps_moved[v] = refine_same[v] ? (mps0 ^ (~up & switch0)) : mps_cand[v];
+    end
+  end
 
   // first decision, ITU-T T.800 C.3.2
   logic [14:0] code_next;
@@ -268,6 +377,7 @@ module lane_mq
   logic [19:0]     a_twice [WAYS];
   logic [19:0]     c_diff [WAYS];
   logic [WAYS-1:0] pair_ok;
+  logic [WAYS-1:0] moved;
   logic [WAYS-1:0] lps2;
   logic [WAYS-1:0] fast2;
   logic [WAYS-1:0] to_lps2;
@@ -285,27 +395,35 @@ module lane_mq
       logic [30:0] c_mps_wide;
       logic [15:0] a_pair;
       logic [15:0] c_pair;
+      logic [15:0] qe2;
+      logic [15:0] norm2;
+      logic [3:0]  qshift2;
       v = w % 2;
-      a_diff[w] = a_first[w] - q_first[w] - {4'd0, qe_cand[v]};
-      a_twice[w] = a_first[w] - q_first[w] - {3'd0, qe_cand[v], 1'b0};
-      c_diff[w] = c_first[w] - q_first[w] - {4'd0, qe_cand[v]};
+      moved[w] = nonfast_base[w] & refine_same[v];
+      qe2 = nonfast_base[w] ? qe_moved[v] : qe_cand[v];
+      norm2 = nonfast_base[w] ? norm_moved[v] : norm_cand[v];
+      qshift2 = nonfast_base[w] ? qshift_moved[v] : qshift_cand[v];
+      a_diff[w] = a_first[w] - q_first[w] - {4'd0, qe2};
+      a_twice[w] = a_first[w] - q_first[w] - {3'd0, qe2, 1'b0};
+      c_diff[w] = c_first[w] - q_first[w] - {4'd0, qe2};
       lps2[w] = c_diff[w][19];
       fast2[w] = ~lps2[w] & a_diff[w][15];
       to_lps2[w] = lps2[w] ^ a_twice[w][19];
-      decided2[w] = mps_cand[v] ^ (lps2[w] ? ~a_twice[w][19] : (~a_diff[w][15] & a_twice[w][19]));
+      decided2[w] = (nonfast_base[w] ? mps_moved[v] : mps_cand[v]) ^
+                    (lps2[w] ? ~a_twice[w][19] : (~a_diff[w][15] & a_twice[w][19]));
 
       // a pair takes at most the fifteen code bits in view, and no bit after a 0xFF may
       // enter C ahead of the second decision, because its carry is added a cycle later
-      longest = (qshift_cand[v] > 4'd2) ? qshift_cand[v] : 4'd2;
+      longest = (qshift2 > 4'd2) ? qshift2 : 4'd2;
       pair_ok[w] = req_cand[v] & marks_clear[w] & ({1'b0, shift_base[w]} + {1'b0, longest} <= 5'd15) &
-                   ~(nonfast_base[w] & same[v] & ~ctx0[CTX_UNIFORM]);
+                   ~(nonfast_base[w] & same[v] & ~ctx0[CTX_UNIFORM] & ~refine_same[v]);
 
-      c_lps_wide = {c_base[w], code_base[w]} << qshift_cand[v];
+      c_lps_wide = {c_base[w], code_base[w]} << qshift2;
       c_mps_wide = {c_diff[w][15:0], code_base[w]};
       if (lps2[w]) begin
-        a_pair = norm_cand[v];
+        a_pair = norm2;
         c_pair = c_lps_wide[30:15];
-        hot_pair = 16'd1 << (shift_base[w] + qshift_cand[v]);
+        hot_pair = 16'd1 << (shift_base[w] + qshift2);
       end else if (a_diff[w][15]) begin
         a_pair = a_diff[w][15:0];
         c_pair = c_diff[w][15:0];
@@ -450,54 +568,39 @@ module lane_mq
   assign index_next1 = fast_second ? index_cand[bit0] : (to_lps_second ? nlps_cand[bit0] : nmps_cand[bit0]);
   assign mps_next1 = mps_cand[bit0] ^ (~fast_second & to_lps_second & switch_cand[bit0]);
 
-  // Qe after each possible state update, looked up ahead of the late pick
-  logic [15:0] qe_after_mps [3];
-  logic [3:0]  qshift_after_mps [3];
-  logic [15:0] qe_after_lps [3];
-  logic [3:0]  qshift_after_lps [3];
-  logic [5:0]  nmps_any [3];
-  logic [5:0]  nlps_any [3];
+  // a refinement context decided twice after a renormalizing first decision
+  logic [5:0]  twice_index [2];
+  logic        twice_mps [2];
 
-  assign nmps_any[0] = nmps0;
-  assign nlps_any[0] = nlps0;
-  assign nmps_any[1] = nmps_cand[0];
-  assign nlps_any[1] = nlps_cand[0];
-  assign nmps_any[2] = nmps_cand[1];
-  assign nlps_any[2] = nlps_cand[1];
-
-  for (genvar g = 0; g < 3; g++) begin : g_after
-    lane_mq_step u_after_mps (
-      .index(nmps_any[g]),
-      .qe(qe_after_mps[g]),
-      .qe_norm(),
-      .qe_shift(qshift_after_mps[g]),
-      .next_mps(),
-      .next_lps(),
-      .switch_mps()
-    );
-
-    lane_mq_step u_after_lps (
-      .index(nlps_any[g]),
-      .qe(qe_after_lps[g]),
-      .qe_norm(),
-      .qe_shift(qshift_after_lps[g]),
-      .next_mps(),
-      .next_lps(),
-      .switch_mps()
-    );
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      logic up;
+      logic mps_moved_first;
+      up = bit0 == mps[REFINE_LOW + g];
+      mps_moved_first = mps[REFINE_LOW + g] ^ (~up & switch_refine[g]);
+      if (fast_second) begin
+        twice_index[g] = moved_index[g][up];
+        twice_mps[g] = mps_moved_first;
+      end else if (to_lps_second) begin
+        twice_index[g] = moved_down[g][up];
+        twice_mps[g] = mps_moved_first ^ moved_switch[g][up];
+      end else begin
+        twice_index[g] = moved_up[g][up];
+        twice_mps[g] = mps_moved_first;
+      end
+    end
   end
 
-  logic [15:0] qe_next0;
-  logic [3:0]  qshift_next0;
-  logic [15:0] qe_next1;
-  logic [3:0]  qshift_next1;
+  // the index that the second decision leaves in its context
+  logic       refine_twice;
+  logic       same_moved;
+  logic [5:0] index_second;
+  logic       mps_second;
 
-  assign qe_next0 = fast0 ? qe0 : (to_lps0 ? qe_after_lps[0] : qe_after_mps[0]);
-  assign qshift_next0 = fast0 ? qshift0 : (to_lps0 ? qshift_after_lps[0] : qshift_after_mps[0]);
-  assign qe_next1 = fast_second ? qe_cand[bit0] :
-                    (to_lps_second ? qe_after_lps[1 + int'(bit0)] : qe_after_mps[1 + int'(bit0)]);
-  assign qshift_next1 = fast_second ? qshift_cand[bit0] :
-                        (to_lps_second ? qshift_after_lps[1 + int'(bit0)] : qshift_after_mps[1 + int'(bit0)]);
+  assign same_moved = (ctx0 & ctx_second) != '0 & ~fast0;
+  assign refine_twice = same_moved & (ctx0[REFINE_LOW] | ctx0[REFINE_HIGH]);
+  assign index_second = refine_twice ? twice_index[ctx0[REFINE_HIGH]] : (same_moved ? index_next0 : index_next1);
+  assign mps_second = refine_twice ? twice_mps[ctx0[REFINE_HIGH]] : (same_moved ? mps_next0 : mps_next1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -507,6 +610,10 @@ module lane_mq
         qe_state[k] <= 16'h5601;
         qshift_state[k] <= 4'd1;
       end
+      fresh[0] <= '0;
+      fresh[1] <= '0;
+      fresh_index[0] <= 6'd0;
+      fresh_index[1] <= 6'd0;
     end else if (start) begin
       for (int k = 0; k < CONTEXTS; k++) begin
         index[k] <= 6'd0;
@@ -514,6 +621,8 @@ module lane_mq
         qe_state[k] <= 16'h5601;
         qshift_state[k] <= 4'd1;
       end
+      fresh[0] <= '0;
+      fresh[1] <= '0;
       index[0] <= 6'd4;
       qe_state[0] <= 16'h0521;
       qshift_state[0] <= 4'd5;
@@ -521,18 +630,24 @@ module lane_mq
       qe_state[17] <= 16'h0AC1;
       qshift_state[17] <= 4'd4;
       index[18] <= 6'd46;
-    end else if (go) begin
+    end else begin
       for (int k = 0; k < CONTEXTS; k++) begin
-        if (took1 && ctx_second[k]) begin
-          index[k] <= index_next1;
-          mps[k] <= mps_next1;
-          qe_state[k] <= qe_next1;
-          qshift_state[k] <= qshift_next1;
-        end else if (ctx0[k]) begin
-          index[k] <= index_next0;
-          mps[k] <= mps_next0;
-          qe_state[k] <= qe_next0;
-          qshift_state[k] <= qshift_next0;
+        qe_state[k] <= qe_now[k];
+        qshift_state[k] <= qshift_now[k];
+      end
+      fresh[0] <= go ? ctx0 : '0;
+      fresh[1] <= took1 ? ctx_second : '0;
+      fresh_index[0] <= index_next0;
+      fresh_index[1] <= index_second;
+      if (go) begin
+        for (int k = 0; k < CONTEXTS; k++) begin
+          if (took1 && ctx_second[k]) begin
+            index[k] <= index_second;
+            mps[k] <= mps_second;
+          end else if (ctx0[k]) begin
+            index[k] <= index_next0;
+            mps[k] <= mps_next0;
+          end
         end
       end
     end
