@@ -4,8 +4,7 @@ endif
 include tools/physical.mk
 
 BUILD ?= build
-
-PHYSICAL := build/checks/physical
+PHYSICAL := $(BUILD)/checks/physical
 PHYSICAL_MODES := func shift bist
 PHYSICAL_CORNERS := slow fast
 PHYSICAL_LEVELS := t1d_lane t1d_array
@@ -21,9 +20,9 @@ define physical_must_fail
 @mkdir -p $(PHYSICAL)/selftest
 @if ( $(2) ) > $(PHYSICAL)/selftest/$(1).log 2>&1; then \
   tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): the check passed a bad input: FAIL"; exit 1; \
-elif grep -q "FAIL" $(PHYSICAL)/selftest/$(1).log; then \
+elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
   grep -E "MISS|FAIL|missing" $(PHYSICAL)/selftest/$(1).log | head -3; echo "$(1): failed on the bad input: PASS"; \
-else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): no verdict: FAIL"; exit 1; fi
+else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
 .PHONY: physical physical-selftest flat-timing supply-em ir-total idle-power clock-trunks clock-report
@@ -113,7 +112,7 @@ clock-report-selftest:
 	$(call physical_must_fail,clock-report,$(clock_report) --sram-lead 5.0)
 
 # idle power: lanes waiting and the AHB port alive, simulated on the final netlists
-IDLE := $(PHYSICAL)/idle
+IDLE_OUT := $(PHYSICAL)/idle
 IDLE_SHARE := 0.15
 IDLE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -130,19 +129,19 @@ idle_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_typ) $(SRAM_LIB_typ)" LA
 idle_power = python3 checks/physical/idle_power.py --lanes 4 --share $(IDLE_SHARE)
 
 idle-power:
-	@mkdir -p $(IDLE)
-	@rm -f $(IDLE)/idle.vcd $(IDLE)/power.txt
-	@printf '%s\n' -nospecify $(abspath $(IDLE_MODELS) $(foreach folder,$(IDLE_NETLISTS),$(folder)/layout/final.v) checks/physical/idle_tb.sv) > $(IDLE)/files.f
-	@cd $(IDLE) && $(call physical_simulation,files.f,idle_tb,sim.log) \
-	  || { tail -5 $(IDLE)/sim.log; echo "idle-power: the idle simulation failed: FAIL"; false; }
+	@mkdir -p $(IDLE_OUT)
+	@rm -f $(IDLE_OUT)/idle.vcd $(IDLE_OUT)/power.txt
+	@printf '%s\n' -nospecify $(abspath $(IDLE_MODELS) $(foreach folder,$(IDLE_NETLISTS),$(folder)/layout/final.v) checks/physical/idle_tb.sv) > $(IDLE_OUT)/files.f
+	@cd $(IDLE_OUT) && $(call physical_simulation,files.f,idle_tb,sim.log) \
+	  || { tail -5 $(IDLE_OUT)/sim.log; echo "idle-power: the idle simulation failed: FAIL"; false; }
 	@# the simulator writes the netlist's escaped instance names bare, slashes and all, so
 	@# they are escaped again to keep the power tool from reading them as hierarchy
-	@sed '/^\$$scope/ s#/#\\/#g' $(IDLE)/idle.vcd > $(IDLE)/idle_escaped.vcd
-	@$(call idle_session,$(IDLE)/idle_escaped.vcd,$(IDLE)/power)
-	@$(idle_power) --idle $(IDLE)/power.txt --vcd $(IDLE)/idle_escaped.vcd
+	@sed '/^\$$scope/ s#/#\\/#g' $(IDLE_OUT)/idle.vcd > $(IDLE_OUT)/idle_escaped.vcd
+	@$(call idle_session,$(IDLE_OUT)/idle_escaped.vcd,$(IDLE_OUT)/power)
+	@$(idle_power) --idle $(IDLE_OUT)/power.txt --vcd $(IDLE_OUT)/idle_escaped.vcd
 
 # bad inputs: the dump with its names left bare, and a limit under the idle figure
 idle-power-selftest:
-	$(call physical_must_fail,idle-power-names,$(call idle_session,$(IDLE)/idle.vcd,$(PHYSICAL)/selftest/idle_bare) && \
-	  $(idle_power) --idle $(PHYSICAL)/selftest/idle_bare.txt --vcd $(IDLE)/idle.vcd)
-	$(call physical_must_fail,idle-power-limit,$(idle_power) --share 0.001 --idle $(IDLE)/power.txt --vcd $(IDLE)/idle_escaped.vcd)
+	$(call physical_must_fail,idle-power-names,$(call idle_session,$(IDLE_OUT)/idle.vcd,$(PHYSICAL)/selftest/idle_bare) && \
+	  $(idle_power) --idle $(PHYSICAL)/selftest/idle_bare.txt --vcd $(IDLE_OUT)/idle.vcd)
+	$(call physical_must_fail,idle-power-limit,$(idle_power) --share 0.001 --idle $(IDLE_OUT)/power.txt --vcd $(IDLE_OUT)/idle_escaped.vcd)
