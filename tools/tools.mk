@@ -17,3 +17,8 @@ PNR_DB_EXT := odb
 
 # equivalence of a layout's netlist with the RTL: $(call run_equiv,LEVEL,NETLIST,RTL,LIBS,BLACKBOXES,CLOCKS)
 run_equiv = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(BUILD)/$(1)/synth/stages "$(3)" "$(4)" "$(5)" "$(6)"
+
+# a step of the layout tool's own after detailed routing
+ROUTE_HOOK := tools/hooks/after_route.tcl
+ROUTED_SETUP_MARGIN := 0.25
+export ROUTE_HOOK ROUTED_SETUP_MARGIN
