@@ -52,7 +52,7 @@ cts-lane: place-lane
 	$(LANE_VARS) STAGE=4_cts $(call run_stage,t1d_lane,flow/cts.tcl,4_cts))
 
 route-lane: cts-lane
-	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl flow/report.tcl $(ROUTE_HOOK),\
 	$(LANE_VARS) STAGE=5_route $(call run_stage,t1d_lane,flow/route.tcl,5_route))
 
 # the GDS merge is done by KLayout
@@ -115,7 +115,7 @@ cts-array: place-array
 	$(ARRAY_VARS) STAGE=4_cts $(call run_stage,t1d_array,flow/cts.tcl,4_cts))
 
 route-array: cts-array
-	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/clock_report.tcl flow/report.tcl $(ROUTE_HOOK),\
 	$(ARRAY_VARS) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
 gds-array: route-array gds-lane

@@ -124,7 +124,7 @@ def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane
     for master, *_ in layout.components.values():
         if master == "t1d_lane" and lane_used is not None:
             used += lane_used
-        elif master in sizes:
+        elif master in sizes and "_fill_" not in master:
             used += sizes[master][0] * sizes[master][1]
     wanted = float(settings[f"{level.split('_')[1].upper()}_UTILIZATION"])
     utilization = used / core_area
@@ -314,7 +314,7 @@ def main():
             sys.exit("check_floorplan: the array needs --lane-def and --lane-lef")
         lane = Def(open(args.lane_def).read())
         lane_used = sum(sizes[m][0] * sizes[m][1] for m, *_ in lane.components.values()
-                        if m in sizes and "fill" not in m)
+                        if m in sizes and "_fill_" not in m)
         lane_straps = []
         lef_text = open(args.lane_lef).read()
         for net in ("VDD", "VSS"):

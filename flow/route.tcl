@@ -26,6 +26,11 @@ global_connect
 global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 1
+
+# the tools may repair on extracted parasitics here
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+    source $::env(ROUTE_HOOK)
+}
 check_antennas -report_file $results/5_route_antenna.rpt
 
 # the database and the DEF are written before extraction, which drops the router's patches
