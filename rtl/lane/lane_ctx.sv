@@ -132,12 +132,13 @@ module lane_ctx
     end
   end
 
-  // queue head and the column that has just left, read ahead of their logic
+  // queue head, the column that has just left and the write hold, read ahead of their logic
   slot_t   head_slot;
   column_t head_early;
   logic    head_ready;
   logic    left_real;
   logic    left_dirty;
+  logic    wb_block;
 
   // column progress
   logic [2:0] row_ptr;
@@ -882,7 +883,6 @@ module lane_ctx
   // registered for the column that enters win_c, with the readout position of the cycle
   // before. The position only grows while the guard is up, and the guard rises before the
   // next block's first pass, so the stale compare only holds longer.
-  logic wb_block;
   logic hold_c;
   logic hold_r;
   logic hold_head;
