@@ -22,7 +22,7 @@ Levels
      - ``u_lane0`` to ``u_lane3``
      - 16,000 each
 
-The lane is hardened once and placed four times as a macro, with no parameter override. Its size parameter ``WINDOW_COLS`` (stripe columns in the context window, 4 to 8) is set in the package ``t1d_pkg``.
+The lane is hardened once and placed four times as a macro, with no parameter override. Its size parameter ``WINDOW_COLS`` (stripe columns held in the window and its prefetch queue, 4 to 8) is set in the package ``t1d_pkg`` to 8. The plan set it to bring the lane nearest 16,000 cells, but synthesis put the lane at 29,000 to 32,000 cells at every setting, and only eight columns keep the decoder fed at two decisions a cycle. The lane now synthesizes to about 42,500 cells, within the 48,000 that sign-off allows for its planned size.
 
 Clocks, resets and modes
 ------------------------
@@ -139,6 +139,8 @@ The decode loop has five stages:
 4. S3: neighbour sums that the pair in flight cannot change are formed from the window.
 5. S4: a single-cycle loop from the window registers back to them selects the contexts of the next one or two decisions with the outcomes of the pair just resolved, resolves them in the MQ decoder, updates the interval and code register, and writes significance, sign and visit bits into the window, the row maps and the column summaries.
 
+In S4 the second decision is resolved for every way the first can end (MPS without renormalization, MPS with a shift of one or two bits, or LPS, each with decision value 0 or 1), and the first decision's compares only select among the results. The window offers two candidate contexts for the second decision, one for each value of the first, so that a zero-coding 1 pairs with its sign, a run-length 1 with the first uniform decision, and the second uniform decision with its sign. Pairs in one context are taken for the refinement and uniform contexts, whose states after one and two updates are looked up early in the cycle. A pair is not formed when it would consume more than 15 code bits, or when the bit after a 0xFF would enter the code register during the first decision. The carry of a byte from 0x80 to 0x8F after 0xFF is added in a cycle of its own.
+
 The loop of S4 is placed between the window and the state SRAM pins. State reaches context formation at most four cycles after its read, because the scan can't run ahead on stale significance. A column leaves the window through port B of ``u_state``, and a read of a column whose write-back is pending takes the forwarded copy.
 
 The neighbours in the stripes above and below come from row maps in flip-flops, which hold the significance and sign of the first and last row of every stripe. Per-column summary bits in flip-flops let ``lane_seq`` skip decode cycles for columns with no work:
@@ -165,7 +167,7 @@ The neighbours in the stripes above and below come from row maps in flip-flops, 
      - at each plane start
      - a sample is left for the cleanup pass
 
-Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle.
+Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A column with no significant sample and no visit in this plane is not read at all. When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
 
 Memory use
 ~~~~~~~~~~
