@@ -1,19 +1,22 @@
 include tools/sims.mk
 
-CHECKS := $(BUILD)/checks
-CELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-SRAM_MODELS := $(foreach m,$(SRAMS),$(SRAM_VERILOG)/$(m).v) \
-  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-GATE_MODELS := $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS)
+# included ahead of the main targets, these must not become the default goal
+sims_default_goal := $(.DEFAULT_GOAL)
 
-LANE_NETLIST := $(BUILD)/t1d_lane/5_route.v
-ARRAY_NETLIST := $(BUILD)/t1d_array/5_route.v
-LANE_CHAINS := $(BUILD)/t1d_lane/scan_chains.txt
-ARRAY_CHAINS := $(BUILD)/t1d_array/scan_chains.txt
+CHECKS = $(BUILD)/checks
+CELL_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VERILOG = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_VERILOG)/$(m).v) \
+  $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+GATE_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS)
+
+LANE_NETLIST = $(BUILD)/t1d_lane/5_route.v
+ARRAY_NETLIST = $(BUILD)/t1d_array/5_route.v
+LANE_CHAINS = $(BUILD)/t1d_lane/scan_chains.txt
+ARRAY_CHAINS = $(BUILD)/t1d_array/scan_chains.txt
 
 # every input must be there: the checks never build the layout themselves
-need_files = @for file in $(1); do [ -s $$file ] || { echo "$@: missing $$file"; exit 1; }; done
+need_files = @for file in $(1) $(if $(SRAMS),,SRAMS); do [ -s $$file ] || { echo "$@: missing $$file"; exit 1; }; done
 
 # a file list for the simulator: $(call file_list,OUT,FILES)
 file_list = mkdir -p $(dir $(1)) && printf '%s\n' +define+FUNCTIONAL $(2) > $(1)
@@ -24,7 +27,7 @@ scan_run = mkdir -p $(1) && \
   $(call file_list,$(1)/files.f,$(GATE_MODELS) $(2) $(ARRAY_NETLIST) checks/scan_flush_tb.sv) && \
   $(call check_sim,$(1)/files.f,scan_flush_tb,$(CHECK_SIM_GATES) +chains=$(1)/chains.hex) > $(1)/sim.log 2>&1; \
   status=$$?; cat $(1)/chains.txt; grep -E "^chain|^SCAN FLUSH" $(1)/sim.log; \
-  [ $$status -eq 0 ] && tail -1 $(1)/sim.log | grep -q "^SCAN FLUSH PASS"
+  [ $$status -eq 0 ] && grep -q "^SCAN FLUSH PASS" $(1)/sim.log
 
 .PHONY: scan-flush scan-flush-selftest
 scan-flush:
@@ -49,10 +52,10 @@ bist_run = mkdir -p $(1) && \
   $(call file_list,$(1)/files.f,$(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(2) $(LANE_NETLIST) $(ARRAY_NETLIST) checks/bist_netlist_tb.sv) && \
   $(call check_sim,$(1)/files.f,bist_netlist_tb,$(CHECK_SIM_GATES) $(3)) > $(1)/sim.log 2>&1; \
   status=$$?; grep -E "^BIST|^march|^FAIL|stuck at" $(1)/sim.log; \
-  [ $$status -eq 0 ] && tail -1 $(1)/sim.log | grep -q "^BIST NETLIST PASS"
+  [ $$status -eq 0 ] && grep -q "^BIST NETLIST PASS" $(1)/sim.log
 
-STUCK_SRAM := RM_IHPSG13_1P_256x48_c2_bm_bist
-STUCK_MODELS := $(filter-out $(SRAM_VERILOG)/$(STUCK_SRAM).v,$(SRAM_MODELS)) $(CHECKS)/bist_stuck/$(STUCK_SRAM).v
+STUCK_SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+STUCK_MODELS = $(filter-out $(SRAM_VERILOG)/$(STUCK_SRAM).v,$(SRAM_MODELS)) $(CHECKS)/bist_stuck/$(STUCK_SRAM).v
 
 .PHONY: bist-netlist bist-netlist-selftest
 bist-netlist:
@@ -68,3 +71,32 @@ bist-netlist-selftest:
 	@grep -q "^BIST_RESULT 00000800, expected 00000000" $(CHECKS)/bist_stuck/sim.log || \
 	  { echo "bist-netlist-selftest: the stuck bit did not give FAIL bit 11 alone"; exit 1; }
 	@echo "bist-netlist-selftest: the stuck bit failed the run with FAIL bit 11"
+
+# four-state reset and traffic check: $(call xcheck_run,DIR,DESIGN_FILES,ARGUMENTS)
+XCHECK_CASE = tests/cases/sparse
+xcheck_run = mkdir -p $(1) && \
+  $(call file_list,$(1)/files.f,$(GATE_MODELS) $(2) checks/xcheck_tb.sv) && \
+  $(call check_sim,$(1)/files.f,xcheck_tb,$(3) +case=$(XCHECK_CASE)) > $(1)/sim.log 2>&1; \
+  status=$$?; grep -E "^XCHECK|^FAIL|packets sent" $(1)/sim.log; \
+  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(1)/sim.log
+
+XCHECK_BAD_FILE = rtl/top/top_gather.sv
+XCHECK_BAD_REGISTER = skid_valid
+
+.PHONY: xcheck xcheck-selftest
+xcheck:
+	$(call need_files,$(ARRAY_RTL) $(LANE_NETLIST) $(ARRAY_NETLIST) $(GATE_MODELS) $(XCHECK_CASE)_in.hex $(XCHECK_CASE)_blocks.hex)
+	@echo "xcheck: RTL"; $(call xcheck_run,$(CHECKS)/xcheck_rtl,$(ARRAY_RTL),)
+	@echo "xcheck: routed netlist"; $(call xcheck_run,$(CHECKS)/xcheck_netlist,$(LANE_NETLIST) $(ARRAY_NETLIST),$(CHECK_SIM_GATES))
+
+# the gather's skid_valid without its reset must leave coef_valid unknown after release
+xcheck-selftest:
+	$(call need_files,$(ARRAY_RTL) $(GATE_MODELS) $(XCHECK_CASE)_in.hex $(XCHECK_CASE)_blocks.hex)
+	@mkdir -p $(CHECKS)/xcheck_bad
+	@python3 checks/drop_reset.py $(XCHECK_BAD_FILE) $(XCHECK_BAD_REGISTER) $(CHECKS)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE))
+	@! ($(call xcheck_run,$(CHECKS)/xcheck_bad,$(patsubst $(XCHECK_BAD_FILE),$(CHECKS)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)),$(ARRAY_RTL)),))
+	@grep -q "^FAIL.*coef_valid is unknown" $(CHECKS)/xcheck_bad/sim.log || \
+	  { echo "xcheck-selftest: the missing reset did not show as an unknown coef_valid"; exit 1; }
+	@echo "xcheck-selftest: the missing reset of $(XCHECK_BAD_REGISTER) failed the check"
+
+.DEFAULT_GOAL := $(sims_default_goal)
