@@ -85,6 +85,15 @@ module bist_netlist_tb;
     if (irq_time < 0.0)
       irq_time = $realtime;
 
+  // a hung port ends the run as a failure
+  initial begin
+    #(2 * WATCHDOG_CYCLES * CORE_PERIOD);
+    $display("FAIL at %0.3f ns: watchdog", $realtime);
+    $display("BIST NETLIST FAIL: watchdog");
+    $error("bist on the netlist hung");
+    $finish;
+  end
+
   int errors = 0;
   task automatic fail(input string message);
     errors++;

@@ -26,7 +26,7 @@ scan_run = mkdir -p $(1) && \
   python3 checks/scan_chains.py lengths $(3) $(ARRAY_CHAINS) $(ARRAY_NETLIST) $(1)/chains.hex 21 > $(1)/chains.txt && \
   $(call file_list,$(1)/files.f,$(GATE_MODELS) $(2) $(ARRAY_NETLIST) checks/scan_flush_tb.sv) && \
   $(call check_sim,$(1)/files.f,scan_flush_tb,$(CHECK_SIM_GATES) +chains=$(1)/chains.hex) > $(1)/sim.log 2>&1; \
-  status=$$?; cat $(1)/chains.txt; grep -E "^chain|^SCAN FLUSH" $(1)/sim.log; \
+  status=$$?; grep -E "^chain|^SCAN FLUSH" $(1)/sim.log; \
   [ $$status -eq 0 ] && grep -q "^SCAN FLUSH PASS" $(1)/sim.log
 
 .PHONY: scan-flush scan-flush-selftest
@@ -98,5 +98,9 @@ xcheck-selftest:
 	@grep -q "^FAIL.*coef_valid is unknown" $(CHECKS)/xcheck_bad/sim.log || \
 	  { echo "xcheck-selftest: the missing reset did not show as an unknown coef_valid"; exit 1; }
 	@echo "xcheck-selftest: the missing reset of $(XCHECK_BAD_REGISTER) failed the check"
+
+.PHONY: sims sims-selftest
+sims: scan-flush bist-netlist xcheck
+sims-selftest: scan-flush-selftest bist-netlist-selftest xcheck-selftest
 
 .DEFAULT_GOAL := $(sims_default_goal)

@@ -76,6 +76,15 @@ module xcheck_tb;
   always #(CORE_PERIOD / 2) clk_core = ~clk_core;
   always #(AHB_PERIOD / 2) clk_ahb = ~clk_ahb;
 
+  // a hung port ends the run as a failure
+  initial begin
+    #(2 * WATCHDOG_CYCLES * CORE_PERIOD);
+    $display("FAIL at %0.3f ns: watchdog", $realtime);
+    $display("XCHECK FAIL: watchdog");
+    $error("four-state check hung");
+    $finish;
+  end
+
   int errors = 0;
   int reported = 0;
   task automatic fail(input string message);
