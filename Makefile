@@ -157,3 +157,6 @@ ci-flow: place-lane
 ci: ci-flow
 	signoff run signoff/t1d_lane.toml --only lock,design,bench
 	signoff run signoff/t1d_array.toml --only lock,design,bench
+
+# the project's own checks on the built layouts
+include checks/sims.mk checks/physical.mk
