@@ -6,7 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 
-from model import t1
+from model import mq, t1
 from model.casefile import CASES_DIR
 from model.packet import Packet, expected_result, input_beats, stuffing_pairs
 
@@ -497,6 +497,174 @@ def case_budget():
     return packets
 
 
+
+# decode paths: outcomes of every decision and of each pair, context states, carry pairs
+
+def decision_kind(state, a, c):
+    qe = mq.QE_TABLE[state][0]
+    rest = a - qe
+    if (c >> 16) < qe:
+        return "lps exchange" if rest < qe else "lps"
+    if rest & 0x8000:
+        return "mps"
+    return "mps exchange" if rest < qe else "mps renormalized"
+
+
+def decode_paths(packet):
+    used = packet.segment[:min(packet.length, len(packet.segment))]
+    decoding = t1.decode_block(used, packet.width, packet.height, packet.subband,
+                               packet.magnitude_planes, packet.zero_planes, packet.passes,
+                               trace=True)
+    paths = set()
+    previous = None
+    for record in decoding.trace:
+        context, state, mps, a, c = record[6:11]
+        kind = decision_kind(state, a, c)
+        paths.add(("state", context, state))
+        paths.add(("kind", kind, state))
+        paths.add(("symbol", kind, mps, context))
+        if previous is not None:
+            paths.add(("pair", previous[0], kind, previous[1] == context, context))
+        previous = (kind, context)
+    for position in carry_positions(used):
+        paths.add(("carry", position % 8, used[position + 1]))
+    return paths, decoding
+
+
+def uniform_values(rng, width, height, magnitude, sign_rule):
+    values = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            negative = {"plus": False, "minus": True, "checker": (x + y) % 2 == 1,
+                        "columns": x % 2 == 1, "random": rng.random() < 0.5}[sign_rule]
+            row.append(-magnitude if negative else magnitude)
+        values.append(row)
+    return values
+
+
+def path_candidates(rng, tags):
+    for index in range(72):
+        width = rng.choice((32, 32, 16, rng.randint(1, 32)))
+        height = rng.choice((32, 32, 16, rng.randint(1, 32)))
+        magnitude_planes = rng.randint(4, 12)
+        zero_planes = rng.randint(0, magnitude_planes - 1)
+        density = rng.choice((0.02, 0.1, 0.3, 0.7, 1.0))
+        values = random_values(rng, width, height, magnitude_planes - zero_planes, density)
+        encoding = t1.encode_block(values, index % 4, magnitude_planes, zero_planes)
+        yield encoded(tags, values, index % 4, magnitude_planes, zero_planes,
+                      fitting_passes(encoding, 1024), note="random paths")
+
+    # long runs of one symbol, MPS 1 among them
+    for sign_rule in ("plus", "minus", "checker", "columns", "random"):
+        magnitude = rng.choice((4095, 0xAAA, 0x555, 0xF0F, 2047))
+        subband = rng.randrange(4)
+        values = uniform_values(rng, 32, 32, magnitude, sign_rule)
+        encoding = t1.encode_block(values, subband, 12, 0)
+        yield encoded(tags, values, subband, 12, 0, fitting_passes(encoding, 1024),
+                      note="uniform %03x %s" % (magnitude, sign_rule))
+
+    # refinement after dense significance
+    for scale in (30.0, 200.0, 900.0):
+        subband = rng.randrange(4)
+        values = dense_values(rng, 32, 32, 12, scale)
+        encoding = t1.encode_block(values, subband, 12, 0)
+        yield encoded(tags, values, subband, 12, 0, fitting_passes(encoding, 1024),
+                      note="dense %d" % scale)
+
+
+def pick_paths(candidates, budget):
+    """Greedy pick of the blocks that add most paths for their decisions."""
+    chosen = []
+    reached = set()
+    spent = 0
+    pool = []
+    for packet in candidates:
+        paths, decoding = decode_paths(packet)
+        if not decoding.code_outside:
+            pool.append((packet, paths, decoding.decisions))
+    while pool and spent < budget:
+        best = max(pool, key=lambda item: len(item[1] - reached) / (1.0 + item[2] / 2000.0))
+        if len(best[1] - reached) < 4:
+            break
+        chosen.append(best[0])
+        reached |= best[1]
+        spent += best[2]
+        pool.remove(best)
+    return chosen
+
+
+def injected_carries(rng, tags, second_byte):
+    """A block whose segment has 0xFF then the given byte at every byte position of a beat;
+    the bytes after each pair decode to whatever they give, and C stays inside A."""
+    for _ in range(200):
+        width = rng.choice((16, 24, 32))
+        values = random_values(rng, width, 16, 8, 0.6)
+        packet = encoded(tags, values, rng.randrange(4), 9, 1, note="carry %02X" % second_byte)
+        segment = bytearray(packet.segment)
+        if len(segment) < 100:
+            continue
+        start = rng.randrange(2, 10)
+        for lane in range(8):
+            position = start + lane * 11
+            segment[position] = 0xFF
+            segment[position + 1] = second_byte
+        packet.segment = bytes(segment)
+        paths, decoding = decode_paths(packet)
+        if decoding.code_outside:
+            continue
+        lanes = {path[1] for path in paths if path[0] == "carry" and path[2] == second_byte}
+        if len(lanes) == 8:
+            return packet
+    raise RuntimeError("no carry block for 0xFF %02X" % second_byte)
+
+
+def length_packets(rng, tags):
+    """Segments that end in either half of a beat with more beats following, that stop
+    short, and one whose last beat keeps no byte."""
+    packets = []
+    for end in range(8):
+        while True:
+            values = random_values(rng, 8, 8, 5, 0.6)
+            packet = encoded(tags, values, end % 4, 6, 0, note="L %% 8 = %d, longer" % end)
+            if len(packet.segment) > 9 + end:
+                break
+        length = 8 * ((len(packet.segment) - 1 - end) // 8) + end
+        longer = packet.segment + bytes(rng.randrange(256) for _ in range(13))
+        packet.segment = longer[:length + rng.choice((1, 4, 9, 13))]
+        packet.length = length
+        packets.append(packet)
+    for end in (0, 3, 4, 5):
+        values = random_values(rng, 8, 12, 5, 0.5)
+        packet = encoded(tags, values, end % 4, 6, 0, note="L %% 8 = %d, shorter" % end)
+        packet.length = 8 * (len(packet.segment) // 8 + 1) + end
+        packets.append(packet)
+    while True:
+        packet = encoded(tags, random_values(rng, 12, 6, 5, 0.6), HL, 6, 0,
+                         note="last beat keeps no byte")
+        if len(packet.segment) >= 8:
+            break
+    packet.segment = packet.segment[:8 * (len(packet.segment) // 8)]
+    packet.length = len(packet.segment)
+    packet.empty_tail = True
+    packets.append(packet)
+    return packets
+
+
+def case_paths():
+    rng = random.Random(2508)
+    tags = Tags(8)
+    packets = pick_paths(path_candidates(rng, tags), 36000)
+    for second_byte in range(0x80, 0x90):
+        packets.append(injected_carries(rng, tags, second_byte))
+    packets.extend(length_packets(rng, tags))
+    for packet in packets:
+        decoding = expected_result(packet).decoding
+        if decoding is not None and decoding.code_outside:
+            raise RuntimeError("C left the interval in %s" % packet.note)
+    return packets
+
+
 CASES = (
     ("workload", case_workload),
     ("random", case_random),
@@ -505,6 +673,7 @@ CASES = (
     ("directed", case_directed),
     ("sparse", case_sparse),
     ("budget", case_budget),
+    ("paths", case_paths),
 )
 
 
@@ -526,7 +695,10 @@ def write_case(directory, name, packets):
     block_entries = []
     results = []
     for packet in packets:
-        for data, keep, last in input_beats(packet):
+        beats = input_beats(packet)
+        if getattr(packet, "empty_tail", False):
+            beats = beats[:-1] + [beats[-1][:2] + (0,), (0, 0, 1)]
+        for data, keep, last in beats:
             stream_entries.append(data | keep << 64 | last << 72)
         result = expected_result(packet)
         results.append(result)

@@ -802,7 +802,7 @@ module t1d_array_tb;
   real budget_worst = 0.0;
   int budget_blocks = 0;
 
-  task automatic report_budget();
+  task automatic report_budget(input string where);
     for (int p = 0; p < packet_count; p++) begin
       longint cycles;
       real budget;
@@ -815,12 +815,11 @@ module t1d_array_tb;
       budget_blocks++;
       if (pct > budget_worst)
         budget_worst = pct;
-      $display("BUDGET block %04h passes %0d decisions %0d bytes %0d cycles %0d budget %0.1f pct %0.1f",
-               pkt_tag[p], pkt_passes[p], pkt_decisions[p], pkt_bytes[p], cycles, budget, pct);
+      $display("BUDGET %s block %04h passes %0d decisions %0d bytes %0d cycles %0d budget %0.1f pct %0.1f",
+               where, pkt_tag[p], pkt_passes[p], pkt_decisions[p], pkt_bytes[p], cycles, budget, pct);
+      if (pct > 100.0)
+        fail($sformatf("%s: block %04h decoded in %0d cycles, over its budget of %0.1f", where, pkt_tag[p], cycles, budget));
     end
-    if (budget_blocks == 0)
-      fail("no block with a coding pass for the budget figure");
-    $display("FIGURE block_budget_pct %0.2f", budget_worst);
   endtask
 
   bit finished = 1'b0;
@@ -871,13 +870,23 @@ module t1d_array_tb;
     $display("FIGURE stream_end_ns %0.1f", last_out_cycle * period_ns);
   endtask
 
+  // every block through each lane alone, so that a slow lane cannot hide behind the others
   task automatic test_budget(input string name);
-    watchdog_cycles = 600000;
+    watchdog_cycles = 2000000;
     load_case(name);
     ready_mode = READY_HIGH;
-    send_one_at_a_time(0, packet_count - 1);
-    finish_checks(name);
-    report_budget();
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      for (int p = 0; p < packet_count; p++)
+        pkt_done[p] = 1'b0;
+      send_one_at_a_time(0, packet_count - 1);
+      finish_checks($sformatf("%s in lane %0d", name, lane));
+      report_budget($sformatf("lane %0d", lane));
+    end
+    if (budget_blocks == 0)
+      fail("no block with a coding pass for the budget figure");
+    $display("FIGURE block_budget_pct %0.2f", budget_worst);
   endtask
 
   task automatic test_random();
@@ -895,6 +904,37 @@ module t1d_array_tb;
     ready_mode = READY_HIGH;
     send_all(0, packet_count - 1, 0);
     finish_checks("limits");
+  endtask
+
+  // HDR_ERR and SEG_ERR rise in the core within 8 cycles of the header beat, and PKT_ERR once
+  // the last word is in a lane, taken here as 16 cycles after the tlast beat with every lane
+  // free. Each must then reach ERR within 4 cycles of clk_ahb.
+  task automatic check_err_latency(input int p, input logic [31:0] flags);
+    logic [31:0] data;
+    real event_ns;
+    real bound_ns;
+    real seen_ns;
+    int core_limit;
+    if ((flags & (ERR_HDR | ERR_SEG)) != 0) begin
+      while (pkt_header_cycle[p] < 0)
+        @(posedge clk_core);
+      core_limit = 8;
+    end else begin
+      while (pkt_tlast_cycle[p] < 0)
+        @(posedge clk_core);
+      core_limit = 16;
+    end
+    event_ns = $realtime;
+    bound_ns = event_ns + core_limit * period_ns + 5 * 10.0;
+    do begin
+      ahb_read(REG_ERR, data);
+      seen_ns = $realtime - 10.0;
+    end while ((data & flags) != flags && seen_ns < bound_ns + 200.0);
+    if ((data & flags) != flags || seen_ns > bound_ns)
+      fail($sformatf("packet %0d (tag %04h): ERR %08h read %0.1f ns after the %s beat, %0.1f ns allowed",
+                     p, pkt_tag[p], data, seen_ns - event_ns, core_limit == 8 ? "header" : "tlast", bound_ns - event_ns));
+    else
+      note($sformatf("ERR %0h seen %0.1f ns after the %s beat", flags, seen_ns - event_ns, core_limit == 8 ? "header" : "tlast"));
   endtask
 
   task automatic test_errors();
@@ -923,7 +963,12 @@ module t1d_array_tb;
       with_irq = bad_seen % 2 == 1;
       if (with_irq)
         ahb_write(REG_IRQ_EN, flags);
-      send_packet(p, 0, 1'b0, aborted);
+      pkt_header_cycle[p] = -1;
+      pkt_tlast_cycle[p] = -1;
+      fork
+        send_packet(p, 0, 1'b0, aborted);
+        check_err_latency(p, flags);
+      join
       if (!pkt_dropped[p])
         wait_packet_done(p, 200000);
       core_cycles(40);
@@ -967,14 +1012,20 @@ module t1d_array_tb;
     ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after errors");
   endtask
 
-  task automatic test_directed();
-    logic [3:0] lanes;
-    watchdog_cycles = 900000;
-    load_case("directed");
+  // the one enabled lane must take the block, and its busy bit shows it while the readout is held
+  task automatic send_held_in_lane(input int lane, input int p);
+    bit aborted;
+    ready_mode = READY_LOW;
+    send_packet(p, 0, 1'b0, aborted);
+    core_cycles(200);
+    ahb_cycles(4);
+    ahb_expect(REG_STATUS, 32'h1 << lane, 32'hF, $sformatf("LANE_BUSY with LANE_EN %h and a block held", 4'h1 << lane));
     ready_mode = READY_HIGH;
+  endtask
 
-    // each lane alone, so that every lane meets every case back to back, then all lanes
-    for (int round = 0; round < 5; round++) begin
+  task automatic run_lane_rounds(input int rounds, input logic [31:0] errors);
+    logic [3:0] lanes;
+    for (int round = 0; round < rounds; round++) begin
       lanes = round < 4 ? 4'h1 << round : 4'hF;
       ahb_write(REG_CTRL, {28'h0, lanes});
       ahb_expect(REG_CTRL, {28'h0, lanes}, 32'hFFFF_FFFF, "CTRL");
@@ -982,11 +1033,37 @@ module t1d_array_tb;
       for (int p = 0; p < packet_count; p++)
         pkt_done[p] = 1'b0;
       order_check = lanes != 4'hF;
-      note($sformatf("LANE_EN %h", lanes));
-      send_all(0, packet_count - 1, 0);
-      finish_checks($sformatf("directed with LANE_EN %h", lanes));
+      note($sformatf("case %s, LANE_EN %h", case_name, lanes));
+      if (round < 4) begin
+        send_held_in_lane(round, 0);
+        send_all(1, packet_count - 1, 0);
+      end else begin
+        send_all(0, packet_count - 1, 0);
+      end
+      finish_checks($sformatf("%s with LANE_EN %h", case_name, lanes));
+      ahb_cycles(6);
+      ahb_expect(REG_ERR, errors, 32'hF, $sformatf("ERR after %s with LANE_EN %h", case_name, lanes));
+      ahb_write(REG_ERR, 32'hF);
     end
     order_check = 1'b0;
+    ahb_write(REG_CTRL, 32'hF);
+  endtask
+
+  task automatic test_directed();
+    logic [31:0] errors;
+    watchdog_cycles = 1600000;
+
+    // each lane alone, so that every lane meets every case back to back, then all lanes
+    load_case("directed");
+    ready_mode = READY_HIGH;
+    run_lane_rounds(5, 32'h0);
+
+    // every context state the blocks reach, carry pairs in every byte lane, segment ends
+    load_case("paths");
+    errors = 0;
+    for (int p = 0; p < packet_count; p++)
+      errors |= pkt_err[p];
+    run_lane_rounds(4, errors);
   endtask
 
   task automatic test_backpressure();
@@ -1022,8 +1099,12 @@ module t1d_array_tb;
     end
   endtask
 
+  localparam int RELEASE_TO_HEADER = 5;
+
   task automatic test_reset_core();
     bit resend [PACKET_DEPTH];
+    int first_resend;
+    int release_edges;
     longint start;
     longint headers_before;
     int lost;
@@ -1080,16 +1161,38 @@ module t1d_array_tb;
         blocks_since_reset = 0;
         headers_before = header_taken_count;
         ready_mode = READY_LOW;
-        #3.3;
-        rst_core_n = 1'b1;
-        ahb_loop_stop = 1'b1;
 
-        // the first header is offered at once and must wait for cs_tready
-        for (int p = 0; p < packet_count; p++)
-          if (resend[p]) begin
-            bit aborted;
-            send_packet(p, 10, 1'b0, aborted);
+        // The first header is offered in reset and must wait out the synchronizer. Its
+        // wake and ready flops follow, so it is taken on the fifth edge after the release.
+        first_resend = -1;
+        for (int p = 0; p < packet_count && first_resend < 0; p++)
+          if (resend[p])
+            first_resend = p;
+        pkt_header_cycle[first_resend] = -1;
+        fork
+          for (int p = 0; p < packet_count; p++)
+            if (resend[p]) begin
+              bit aborted;
+              send_packet(p, p == first_resend ? 0 : 10, 1'b0, aborted);
+            end
+          begin
+            core_cycles(2);
+            #3.3;
+            rst_core_n = 1'b1;
+            ahb_loop_stop = 1'b1;
+            release_edges = 0;
+            while (pkt_header_cycle[first_resend] < 0 && release_edges < 20) begin
+              @(posedge clk_core);
+              #0.5;
+              release_edges++;
+            end
+            if (release_edges != RELEASE_TO_HEADER)
+              fail($sformatf("header offered through the core reset taken on edge %0d after the release, expected edge %0d",
+                             release_edges, RELEASE_TO_HEADER));
+            else
+              note($sformatf("header offered through the core reset taken on edge %0d after the release", RELEASE_TO_HEADER));
           end
+        join
       end
     join
 
@@ -1166,7 +1269,17 @@ module t1d_array_tb;
     ahb_expect(REG_BLOCK_COUNT, blocks_checked, 32'hFFFF_FFFF, "BLOCK_COUNT after the AHB reset");
   endtask
 
+  // bound of the run, and what the bench allows around it: the request's two synchronizer
+  // stages and the quiet time before the march, then the toggle back and the ERR register
+  localparam int BIST_LIMIT = 2700;
+  localparam int START_TO_MARCH = 24;
+  localparam int DONE_TO_IRQ = 8;
+
   task automatic test_bist();
+    bit aborted;
+    int parked_packet;
+    real start_ns;
+    int elapsed;
     logic [31:0] data;
     int hold_packet;
     longint request_cycle;
@@ -1279,7 +1392,71 @@ module t1d_array_tb;
       pkt_done[p] = 1'b0;
     send_all(0, 7, 0);
     finish_checks("after BIST abandoned");
+
+    // On an idle array the march starts a few cycles after START, once the request has
+    // crossed and the array has looked quiet. It cannot end before 2,560 cycles, and the
+    // result is due 2,700 cycles after its start.
+    ahb_write(REG_IRQ_EN, 32'h8);
+    ahb_cycles(4);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    start_ns = $realtime;
+    while (ahb_irq !== 1'b1 && $realtime - start_ns < (MARCH_CYCLES + 2000) * period_ns)
+      @(posedge clk_ahb);
+    elapsed = int'(($realtime - start_ns) / period_ns);
+    if (ahb_irq !== 1'b1)
+      fail("no BIST_DONE interrupt on an idle array");
+    else if (elapsed < MARCH_CYCLES || elapsed > BIST_LIMIT + START_TO_MARCH + DONE_TO_IRQ)
+      fail($sformatf("BIST on an idle array done %0d cycles after START, expected %0d to %0d",
+                     elapsed, MARCH_CYCLES, BIST_LIMIT + START_TO_MARCH + DONE_TO_IRQ));
+    else
+      note($sformatf("BIST on an idle array done %0d cycles after START", elapsed));
+    ahb_expect(REG_ERR, ERR_BIST_DONE, 32'hF, "ERR after BIST on an idle array");
+    ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT on an idle array");
+    ahb_write(REG_ERR, ERR_BIST_DONE);
+    for (int p = 0; p < 8; p++)
+      pkt_done[p] = 1'b0;
+    send_all(0, 7, 0);
+    finish_checks("after BIST on an idle array");
+
+    // With no lane enabled a good packet stops after its header. A BIST request must still
+    // run, with the packet left where it stopped, and the packet goes on once a lane is enabled.
+    parked_packet = -1;
+    for (int p = 8; p < packet_count && parked_packet < 0; p++)
+      if (pkt_beats[p] >= 3 && !pkt_dropped[p])
+        parked_packet = p;
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_cycles(4);
+    fork
+      send_packet(parked_packet, 0, 1'b0, aborted);
+      begin
+        core_cycles(100);
+        if (drv_packet != parked_packet || drv_beat != 1)
+          fail($sformatf("with no lane enabled, %0d beats of a packet were taken", drv_beat));
+        ahb_write(REG_BIST_CTRL, 32'h1);
+        start_ns = $realtime;
+        while (ahb_irq !== 1'b1 && $realtime - start_ns < (MARCH_CYCLES + 2000) * period_ns)
+          @(posedge clk_ahb);
+        if (ahb_irq !== 1'b1)
+          fail("no BIST_DONE with a packet stopped after its header for want of a lane");
+        if (drv_packet != parked_packet || drv_beat != 1)
+          fail($sformatf("%0d beats of the stopped packet taken during BIST", drv_beat));
+        ahb_expect(REG_ERR, ERR_BIST_DONE, 32'hF, "ERR after BIST with a packet stopped");
+        ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT with a packet stopped");
+        ahb_write(REG_ERR, ERR_BIST_DONE);
+        ahb_write(REG_CTRL, 32'hF);
+      end
+    join
+    finish_checks("packet stopped through BIST");
   endtask
+
+  // feed order of the gather check by lane, and the feed index of each lane in serving order
+  int gather_lanes [4] = '{2, 0, 3, 1};
+  int gather_served [4] = '{0, 2, 1, 3};
+
+  // cycles within which a lane decodes a block on its own, from the throughput rule
+  function automatic int decode_bound(input int p);
+    return int'(pkt_decisions[p] / 1.5) + 64 * pkt_passes[p] + 400;
+  endfunction
 
   task automatic test_regs();
     logic [31:0] data;
@@ -1349,6 +1526,21 @@ module t1d_array_tb;
     ahb_write(REG_CTRL, 32'hF);
     ahb_write(REG_IRQ_EN, 32'h0);
 
+    // bits above the fields, and every bit of BIST_CTRL, read as 0
+    ahb_write(REG_CTRL, 32'hFFFF_FFF5);
+    ahb_write(REG_IRQ_EN, 32'hA5A5_A5AA);
+    ahb_expect(REG_CTRL, 32'h5, 32'hFFFF_FFFF, "CTRL written with ones above LANE_EN");
+    ahb_expect(REG_IRQ_EN, 32'hA, 32'hFFFF_FFFF, "IRQ_EN written with ones above its field");
+    ahb_write(REG_BIST_CTRL, 32'hFFFF_FFFE);
+    ahb_expect(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL after a write without START");
+    ahb_write(REG_ERR, 32'hFFFF_FFF0);
+    ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after writing ones above its field");
+    ahb_cycles(6);
+    ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a BIST_CTRL write without START");
+    ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, "BIST_RESULT after a BIST_CTRL write without START");
+    ahb_write(REG_CTRL, 32'hF);
+    ahb_write(REG_IRQ_EN, 32'h0);
+
     // back to back, NONSEQ then SEQ, reads and writes mixed
     for (int k = 0; k < 8; k++)
       seq_trans[k] = k == 0 ? 2'b10 : 2'b11;
@@ -1400,13 +1592,13 @@ module t1d_array_tb;
       else if (pkt_err[p] == 0 && pkt_beats[p] >= 3)
         good.push_back(p);
     end
-    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0 || good.size() < 4) begin
+    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0 || good.size() < 10) begin
       fail("regs: the errors case lacks a packet of each kind");
       return;
     end
 
-    // STATUS with a block held in lane 0, then lane 1, and inside a packet
-    for (int lane = 0; lane < 2; lane++) begin
+    // STATUS with a block held in each lane alone, and inside a packet
+    for (int lane = 0; lane < 4; lane++) begin
       int p;
       p = good[lane];
       ahb_write(REG_CTRL, 32'h1 << lane);
@@ -1451,24 +1643,48 @@ module t1d_array_tb;
     ahb_expect(REG_ERR, ERR_HDR, 32'hFFFF_FFFF, "ERR after a malformed packet with no lane enabled");
     ahb_write(REG_ERR, ERR_HDR);
     fork
-      send_packet(good[2], 0, 1'b0, aborted);
+      send_packet(good[4], 0, 1'b0, aborted);
       begin
         core_cycles(300);
-        if (pkt_header_cycle[good[2]] < 0 || drv_packet != good[2] || drv_beat != 1)
+        if (pkt_header_cycle[good[4]] < 0 || drv_packet != good[4] || drv_beat != 1)
           fail($sformatf("with no lane enabled, %0d beats of a packet were taken", drv_beat));
         ahb_write(REG_CTRL, 32'h4);
       end
     join
-    wait_packet_done(good[2], 200000);
+    wait_packet_done(good[4], 200000);
     ahb_write(REG_CTRL, 32'hF);
 
     // BLOCK_COUNT after a few blocks
-    send_packet(good[3], 0, 1'b0, aborted);
-    wait_packet_done(good[3], 200000);
+    send_packet(good[5], 0, 1'b0, aborted);
+    wait_packet_done(good[5], 200000);
     ahb_cycles(5);
     ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after blocks");
-    if (blocks_since_reset != 4)
-      fail($sformatf("regs: %0d blocks checked, expected 4", blocks_since_reset));
+    if (blocks_since_reset != 6)
+      fail($sformatf("regs: %0d blocks checked, expected 6", blocks_since_reset));
+
+    // Finished blocks wait in lanes 2, 0, 3 and 1, fed in that order. The gather has locked
+    // onto lane 2, and then serves the others round robin from the lane after it.
+    ready_mode = READY_LOW;
+    for (int k = 0; k < 4; k++) begin
+      int lane;
+      int p;
+      lane = gather_lanes[k];
+      p = good[6 + k];
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      send_packet(p, 0, 1'b0, aborted);
+      core_cycles(decode_bound(p));
+    end
+    ahb_cycles(4);
+    ahb_expect(REG_STATUS, 32'hF, 32'h3F, "STATUS with a finished block in every lane");
+    ready_mode = READY_HIGH;
+    for (int k = 0; k < 4; k++)
+      wait_packet_done(good[6 + k], 200000);
+    for (int k = 0; k < 3; k++)
+      if (pkt_first_out_cycle[good[6 + gather_served[k]]] > pkt_first_out_cycle[good[6 + gather_served[k + 1]]])
+        fail($sformatf("gather served lane %0d before lane %0d, round robin after lane 2 gives 2 3 0 1",
+                       gather_lanes[gather_served[k + 1]], gather_lanes[gather_served[k]]));
+    ahb_write(REG_CTRL, 32'hF);
 
     // W1C and the interrupt, one enable at a time
     send_packet(hdr_packet, 0, 1'b0, aborted);
