@@ -651,12 +651,44 @@ def length_packets(rng, tags):
     return packets
 
 
+def dense_carries(rng, tags, count):
+    """Blocks with 0xFF and a random 0x80 to 0x8F every few bytes, where C stays inside A."""
+    packets = []
+    while len(packets) < count:
+        values = random_values(rng, 16, 16, 10, rng.choice((0.3, 0.6, 1.0)))
+        packet = encoded(tags, values, rng.randrange(4), 11, 1, note="dense carries")
+        segment = bytearray(packet.segment)
+        step = rng.choice((5, 6, 7, 9))
+        position = rng.randrange(1, 6)
+        while position + 1 < len(segment):
+            segment[position] = 0xFF
+            segment[position + 1] = 0x80 | rng.randrange(16)
+            position += step
+        packet.segment = bytes(segment)
+        if not expected_result(packet).decoding.code_outside:
+            packets.append(packet)
+    return packets
+
+
+def narrow_packets(rng, tags):
+    """Blocks of one to three columns and one stripe, where each pass reads first the
+    columns that the pass before wrote last."""
+    packets = []
+    for width in (1, 2, 3):
+        for height in (1, 3, 4):
+            values = dense_values(rng, width, height, 12, rng.choice((20.0, 300.0)))
+            packets.append(encoded(tags, values, (width + height) % 4, 12, 0, note="narrow"))
+    return packets
+
+
 def case_paths():
     rng = random.Random(2508)
     tags = Tags(8)
     packets = pick_paths(path_candidates(rng, tags), 36000)
     for second_byte in range(0x80, 0x90):
         packets.append(injected_carries(rng, tags, second_byte))
+    packets.extend(dense_carries(rng, tags, 4))
+    packets.extend(narrow_packets(rng, tags))
     packets.extend(length_packets(rng, tags))
     for packet in packets:
         decoding = expected_result(packet).decoding

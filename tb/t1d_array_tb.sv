@@ -728,8 +728,11 @@ module t1d_array_tb;
     repeat (count) @(posedge clk_ahb);
   endtask
 
+  // ahb_irq is at most one register behind ERR and IRQ_EN, so it is looked at just after
+  // the edge that follows the write's data phase
   task automatic check_irq(input logic expected, input string what);
-    ahb_cycles(3);
+    ahb_cycles(1);
+    #1;
     if (ahb_irq !== expected)
       fail($sformatf("%s: ahb_irq %b, expected %b", what, ahb_irq, expected));
   endtask
@@ -1068,7 +1071,7 @@ module t1d_array_tb;
 
   task automatic test_backpressure();
     bit aborted;
-    watchdog_cycles = 600000;
+    watchdog_cycles = 800000;
     load_case("random");
     ready_mode = READY_STRETCHES;
     for (int p = 0; p < packet_count; p++) begin
@@ -1082,6 +1085,22 @@ module t1d_array_tb;
       end
     end
     finish_checks("backpressure");
+
+    // Each lane alone with the port nearly stopped, so that the decode of a block catches up
+    // with the readout of the one before it in the same lane and must wait behind it.
+    load_case("budget");
+    ready_mode = READY_RANDOM;
+    ready_pct = 4;
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      order_check = 1'b1;
+      send_all(4 * lane, 4 * lane + 3, 0);
+      wait_all_done(200000, $sformatf("slow port, lane %0d", lane));
+    end
+    order_check = 1'b0;
+    ahb_write(REG_CTRL, 32'hF);
+    finish_checks("slow port");
   endtask
 
   // core reset in mid-traffic, with the AHB port in use throughout
