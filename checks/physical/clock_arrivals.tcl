@@ -2,8 +2,7 @@ source checks/physical/flat_load.tcl
 set corner $::env(CORNER)
 set out [open $::env(OUT) w]
 
-# Each arrival is midway between the early and late edge, as the port
-# budgets count it, and is written with the pin's kind and owner.
+# each arrival is midway between the early and late edge, as the port budgets count it
 proc arrival {pin clock} {
     with_output_to_variable text { report_arrival -digits 4 $pin }
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late]} {

@@ -3,7 +3,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set out $::env(OUT)
 
-# every net of the flat design carries parasitics
+# drivers left without parasitics, for the record
 set report [open $out w]
 with_output_to_variable annotated { report_parasitic_annotation -report_unannotated }
 puts $report $annotated

@@ -155,8 +155,9 @@ def main(check):
     macros = lef_supply_pins(args.lefs)
     check.figure("em_share_of_dc", args.share)
 
-    # The kit gives its cut figures per cut, not per square micron: read per area,
-    # a minimum Via1 would carry a fourteenth of a minimum Metal2 wire.
+    # The kit's cut figures are taken per cut rather than per square micron,
+    # because per area a minimum Via1 would carry a fourteenth of what a
+    # minimum Metal2 wire carries.
     worst = {}
     places = []
     out = open(args.report, "w")
