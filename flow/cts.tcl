@@ -128,7 +128,13 @@ if {[llength $roots]} {
         dict for {net pins} $waiting {
             set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name flop_clock_delay -net_name flop_clock_delay]
             lappend delays $cell
-            dict set ahead $net $pins
+            dict set delayed $net $pins
+        }
+    }
+    # a plain buffer after each chain keeps the edges at the flops sharp
+    if {[info exists delayed]} {
+        dict for {net pins} $delayed {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name flop_clock_edge -net_name flop_clock_edge
         }
     }
     puts "cts: [llength $delays] delay cells, [dict size $ahead] nets of flops ahead of the gate"
