@@ -1,4 +1,4 @@
-include = "signoff/t1d_array.limits.toml"
+include = ["signoff/t1d_array.limits.toml", "signoff/t1d_array_bench.toml"]
 design = "designs/t1d_array.json"
 
 [files]
@@ -79,3 +79,10 @@ name = "ahb_*"
 modes = ["shift"]
 input_ns = [0.1, 5.5]
 output_ns = [0.0, 5.5]
+
+# The six taps a rail on TopMetal2 are the supply's sources: three on the
+# north and three on the south bar, at 1/6, 1/2 and 5/6 of the die's width.
+# flow/check_floorplan.py holds these points to the taps of the layout.
+[power]
+sources.VDD = [["TopMetal2", 580.0, 18.0], ["TopMetal2", 1740.0, 18.0], ["TopMetal2", 2900.0, 18.0], ["TopMetal2", 580.0, 2302.92], ["TopMetal2", 1740.0, 2302.92], ["TopMetal2", 2900.0, 2302.92]]
+sources.VSS = [["TopMetal2", 580.0, 5.0], ["TopMetal2", 1740.0, 5.0], ["TopMetal2", 2900.0, 5.0], ["TopMetal2", 580.0, 2315.92], ["TopMetal2", 1740.0, 2315.92], ["TopMetal2", 2900.0, 2315.92]]
