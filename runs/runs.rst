@@ -96,5 +96,55 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 5,788,146
      - ``array_supply_jumpers``
+   * - sign-off of the routed lane with the delay chains
+     - lane
+     - sign-off
+     - -0.218
+     - -1.24
+     - 
+     - 0
+     - 0
+     - 
+     - ``sram_early_clock``, ``lane_reset_tree``
+   * - reset trees, reset delays from the clock edge, chains ahead of the gate
+     - lane
+     - routing
+     - -0.054
+     - -0.054
+     - +0.109
+     - 0
+     - 0
+     - 
+     - ``lane_reset_tree``
+   * - repair on extracted parasitics after routing (sign-off: slack passes, 4 clock pins over the slew limit)
+     - lane
+     - sign-off
+     - +0.130
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 
+     - ``lane_signoff``
+   * - RTL of ``46e6aad`` (42,510 cells), a buffer after the delay chains
+     - lane
+     - routing
+     - +0.296
+     - 0
+     - +0.109
+     - 0
+     - 0
+     - 983,032
+     - 
+   * - array on those views
+     - array
+     - routing
+     - +1.152
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 6,877,979
+     - 
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the rest), so rows compare the flow, not one netlist.
