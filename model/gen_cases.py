@@ -697,6 +697,37 @@ def case_paths():
     return packets
 
 
+
+def case_propagation():
+    """32x32 blocks whose significance passes are dense in new significances: samples of a
+    pattern are significant from the top plane, the rest one to two planes below it."""
+    rng = random.Random(2509)
+    tags = Tags(9)
+    packets = []
+    patterns = {
+        "checker": lambda x, y: (x + y) % 2 == 0,
+        "columns": lambda x, y: x % 2 == 0,
+        "rows": lambda x, y: y % 2 == 0,
+        "every third": lambda x, y: x % 3 == 0 and y % 3 == 0,
+        "random": lambda x, y: rng.random() < 0.4,
+    }
+    for name, pattern in patterns.items():
+        for subband, passes in ((HL, 5), (HH, 2)):
+            values = []
+            for y in range(32):
+                row = []
+                for x in range(32):
+                    if pattern(x, y):
+                        magnitude = rng.randint(1 << 11, (1 << 12) - 1)
+                    else:
+                        magnitude = rng.randint(1 << (11 - rng.choice((1, 1, 2))), (1 << 11) - 1)
+                    row.append(magnitude * rng.choice((-1, 1)))
+                values.append(row)
+            packets.append(encoded(tags, values, subband, 12, 0, passes,
+                                   note="propagation, %s" % name))
+    return packets
+
+
 CASES = (
     ("workload", case_workload),
     ("random", case_random),
@@ -706,6 +737,7 @@ CASES = (
     ("sparse", case_sparse),
     ("budget", case_budget),
     ("paths", case_paths),
+    ("propagation", case_propagation),
 )
 
 

@@ -874,8 +874,7 @@ module t1d_array_tb;
   endtask
 
   // every block through each lane alone, so that a slow lane cannot hide behind the others
-  task automatic test_budget(input string name);
-    watchdog_cycles = 2000000;
+  task automatic budget_case(input string name);
     load_case(name);
     ready_mode = READY_HIGH;
     for (int lane = 0; lane < 4; lane++) begin
@@ -887,6 +886,15 @@ module t1d_array_tb;
       finish_checks($sformatf("%s in lane %0d", name, lane));
       report_budget($sformatf("lane %0d", lane));
     end
+  endtask
+
+  task automatic test_budget(input string name);
+    watchdog_cycles = 3000000;
+    budget_case(name);
+
+    // significance passes dense in new significances cost the most beside their decisions
+    if (name == "budget")
+      budget_case("propagation");
     if (budget_blocks == 0)
       fail("no block with a coding pass for the budget figure");
     $display("FIGURE block_budget_pct %0.2f", budget_worst);
@@ -918,14 +926,17 @@ module t1d_array_tb;
     real bound_ns;
     real seen_ns;
     int core_limit;
+    string beat;
     if ((flags & (ERR_HDR | ERR_SEG)) != 0) begin
       while (pkt_header_cycle[p] < 0)
         @(posedge clk_core);
       core_limit = 8;
+      beat = "header";
     end else begin
       while (pkt_tlast_cycle[p] < 0)
         @(posedge clk_core);
       core_limit = 16;
+      beat = "tlast";
     end
     event_ns = $realtime;
     bound_ns = event_ns + core_limit * period_ns + 5 * 10.0;
@@ -935,9 +946,9 @@ module t1d_array_tb;
     end while ((data & flags) != flags && seen_ns < bound_ns + 200.0);
     if ((data & flags) != flags || seen_ns > bound_ns)
       fail($sformatf("packet %0d (tag %04h): ERR %08h read %0.1f ns after the %s beat, %0.1f ns allowed",
-                     p, pkt_tag[p], data, seen_ns - event_ns, core_limit == 8 ? "header" : "tlast", bound_ns - event_ns));
+                     p, pkt_tag[p], data, seen_ns - event_ns, beat, bound_ns - event_ns));
     else
-      note($sformatf("ERR %0h seen %0.1f ns after the %s beat", flags, seen_ns - event_ns, core_limit == 8 ? "header" : "tlast"));
+      note($sformatf("ERR %0h seen %0.1f ns after the %s beat", flags, seen_ns - event_ns, beat));
   endtask
 
   task automatic test_errors();
@@ -1086,7 +1097,7 @@ module t1d_array_tb;
     end
     finish_checks("backpressure");
 
-    // Each lane alone with the port nearly stopped, so that the decode of a block catches up
+    // each lane alone with the port nearly stopped, so that the decode of a block catches up
     // with the readout of the one before it in the same lane and must wait behind it.
     load_case("budget");
     ready_mode = READY_RANDOM;
@@ -1181,7 +1192,7 @@ module t1d_array_tb;
         headers_before = header_taken_count;
         ready_mode = READY_LOW;
 
-        // The first header is offered in reset and must wait out the synchronizer. Its
+        // the first header is offered in reset and must wait out the synchronizer. Its
         // wake and ready flops follow, so it is taken on the fifth edge after the release.
         first_resend = -1;
         for (int p = 0; p < packet_count && first_resend < 0; p++)
@@ -1412,7 +1423,7 @@ module t1d_array_tb;
     send_all(0, 7, 0);
     finish_checks("after BIST abandoned");
 
-    // On an idle array the march starts a few cycles after START, once the request has
+    // on an idle array the march starts a few cycles after START, once the request has
     // crossed and the array has looked quiet. It cannot end before 2,560 cycles, and the
     // result is due 2,700 cycles after its start.
     ahb_write(REG_IRQ_EN, 32'h8);
@@ -1437,7 +1448,7 @@ module t1d_array_tb;
     send_all(0, 7, 0);
     finish_checks("after BIST on an idle array");
 
-    // With no lane enabled a good packet stops after its header. A BIST request must still
+    // with no lane enabled a good packet stops after its header. A BIST request must still
     // run, with the packet left where it stopped, and the packet goes on once a lane is enabled.
     parked_packet = -1;
     for (int p = 8; p < packet_count && parked_packet < 0; p++)
@@ -1681,7 +1692,7 @@ module t1d_array_tb;
     if (blocks_since_reset != 6)
       fail($sformatf("regs: %0d blocks checked, expected 6", blocks_since_reset));
 
-    // Finished blocks wait in lanes 2, 0, 3 and 1, fed in that order. The gather has locked
+    // finished blocks wait in lanes 2, 0, 3 and 1, fed in that order. The gather has locked
     // onto lane 2, and then serves the others round robin from the lane after it.
     ready_mode = READY_LOW;
     for (int k = 0; k < 4; k++) begin
