@@ -43,6 +43,7 @@ flat_one = ( $(call flat_session,$(1),$(2),$(FLAT_LANE),$(FLAT_ARRAY),constraint
 
 flat-timing:
 	@mkdir -p $(PHYSICAL)/flat_timing
+	@echo "note: read $(FLAT_LANE) and $(FLAT_ARRAY)"
 	@rm -f $(PHYSICAL)/flat_timing/*.txt
 	@$(foreach mode,$(PHYSICAL_MODES),$(foreach corner,$(PHYSICAL_CORNERS),$(call flat_one,$(mode),$(corner)) &&)) \
 	python3 checks/physical/figures.py --name flat-timing --at-least 0 \
@@ -103,6 +104,7 @@ clock_report = python3 checks/physical/clock_report.py --lefs $(CELL_LEF) $(SRAM
 
 clock-report:
 	@mkdir -p $(PHYSICAL)/clock_report
+	@echo "note: read $(FLAT_LANE) and $(FLAT_ARRAY)"
 	@rm -f $(PHYSICAL)/clock_report/*.txt
 	@$(foreach corner,$(PHYSICAL_CORNERS),$(call clock_session,$(corner)) &&) \
 	$(clock_report) --sram-lead $(SRAM_LEAD)
@@ -130,6 +132,7 @@ idle_power = python3 checks/physical/idle_power.py --lanes 4 --share $(IDLE_SHAR
 
 idle-power:
 	@mkdir -p $(IDLE_OUT)
+	@echo "note: simulated $(IDLE_NETLISTS)"
 	@rm -f $(IDLE_OUT)/idle.vcd $(IDLE_OUT)/power.txt
 	@printf '%s\n' -nospecify $(abspath $(IDLE_MODELS) $(foreach folder,$(IDLE_NETLISTS),$(folder)/layout/final.v) checks/physical/idle_tb.sv) > $(IDLE_OUT)/files.f
 	@cd $(IDLE_OUT) && $(call physical_simulation,files.f,idle_tb,sim.log) \

@@ -34,8 +34,14 @@ def voltages(path):
 def main(check):
     power, ground = args.nets
     total = 0.0
+    missing = []
     for level, share in args.level:
-        folder = signoff_run(level, [f"ir/{power}.voltage.csv", f"ir/{ground}.voltage.csv"], check)
+        try:
+            folder = signoff_run(level, [f"ir/{power}.voltage.csv", f"ir/{ground}.voltage.csv"], check)
+        except Failed as fault:
+            check.miss(f"{level} cannot be judged: {fault}")
+            missing.append(level)
+            continue
 
         high = voltages(os.path.join(folder, f"ir/{power}.voltage.csv"))
         low = voltages(os.path.join(folder, f"ir/{ground}.voltage.csv"))
@@ -57,7 +63,10 @@ def main(check):
                 if abs(figure - drop) > 0.01 * max(figure, drop) + 1e-4:
                     check.miss(f"{level}: drop {drop:.4f} % from the voltages, {figure:.4f} % in {report}")
         estimates(folder, check)
-    check.limit("ir_drop_pct_total", round(total, 4), args.total)
+    if missing:
+        check.miss(f"no total without {' '.join(missing)}")
+    else:
+        check.limit("ir_drop_pct_total", round(total, 4), args.total)
 
 
 run("ir-total", main)

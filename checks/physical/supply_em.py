@@ -163,7 +163,12 @@ def main(check):
     out = open(args.report, "w")
     print("level,net,layer,x,y,x2,y2,current_ma,width_um,cuts,limit_ma,ratio", file=out)
     for level in args.levels:
-        folder = signoff_run(level, ["ir/VDD.current.csv", "ir/VSS.current.csv", "layout/final.def"], check)
+        # a level without currents is a miss, and the other level is still judged
+        try:
+            folder = signoff_run(level, ["ir/VDD.current.csv", "ir/VSS.current.csv", "layout/final.def"], check)
+        except Failed as fault:
+            check.miss(f"{level} cannot be judged: {fault}")
+            continue
         estimates(folder, check)
         layout = Layout(os.path.join(folder, "layout/final.def"), sections=("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"))
         for net in args.nets:
