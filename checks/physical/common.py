@@ -1,4 +1,6 @@
 import glob
+import hashlib
+import json
 import os
 import re
 import sys
@@ -78,14 +80,18 @@ def signoff_run(level, needs, check=None):
         check.note(f"{level}: read {folder}")
         built = f"build/{level}/6_final.def"
         layout = os.path.join(folder, "layout/final.def")
-        if os.path.isfile(built) and os.path.isfile(layout) and os.path.getmtime(layout) < os.path.getmtime(built):
+        report = os.path.join(folder, "report.json")
+        if os.path.isfile(built) and os.path.isfile(report):
+            inputs = json.load(open(report)).get("inputs", {})
+            if built in inputs and inputs[built] != hashlib.sha256(open(built, "rb").read()).hexdigest():
+                check.note(f"{level}: {folder} was run on another layout than {built} holds now")
+        elif os.path.isfile(built) and os.path.isfile(layout) and os.path.getmtime(layout) < os.path.getmtime(built):
             check.note(f"{level}: {folder} was run on a layout older than {built}")
     return folder
 
 
 def estimates(folder, check):
     """Echo what the sign-off run says it estimated, such as a block's power."""
-    import json
     report = os.path.join(folder, "report.json")
     if not os.path.isfile(report):
         check.note(f"{folder} has no report.json")
