@@ -45,6 +45,13 @@ stage = "layout"
 reason = "the top's scan flops are swapped in after the floorplan and stitched into chains 16 to 20 after the first global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+to = ["u_lane*.rst_core_n"]
+modes = ["func", "bist"]
+reason = "each lane takes the core reset at its port and releases it through its own reset synchronizer, which the lane's sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ahb_n"]
 modes = ["func", "bist"]
@@ -55,6 +62,38 @@ scheme = "other"
 from = ["rst_core_n", "rst_ahb_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode takes the resets straight from their ports, past the synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_feeder.expect_header", "u_gather.block_gray", "u_lane*.ctl_busy", "u_regs.ctrl_lane_enable", "u_regs.done_toggle", "u_regs.error_toggle", "u_regs.request", "u_regs.request_taken"]
+reason = "status bits, event toggles, the Gray-coded block count, the lane enables and the BIST request handshake each cross through a two-stage synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_alive"]
+reason = "core_alive is set once the core domain leaves reset and cleared by its reset; the AHB side reads it through its synchronizer as the core domain's reset state"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist.state"]
+to = ["u_regs.u_status_sync.stage1"]
+reason = "BIST_BUSY is decoded from the sequencer's state ahead of its synchronizer; it changes once when a run starts and once when it ends, and STATUS may lag by three clk_ahb cycles; the decode is not verified by this check"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_regs.ahb_hrdata", "u_regs.bist_result"]
+reason = "the fail flags hold still from the end of a run, and the AHB side takes them only once the synchronized done toggle shows that the run has ended"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hresp"]
+reason = "HRESP is always OKAY, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a word access, so HSIZE and the two lowest address bits are ignored; HTRANS[1] alone tells a transfer; the registers' fields use write-data bits 3:0"
 
 # ports that the limits leave open: scan in every mode, the others in shift
 [[timing.port]]
@@ -84,5 +123,7 @@ output_ns = [0.0, 5.5]
 # north and three on the south bar, at 1/6, 1/2 and 5/6 of the die's width.
 # flow/check_floorplan.py holds these points to the taps of the layout.
 [power]
+# each lane's power at the workload, from the lane's own sign-off run
+macro_mw.t1d_lane = 46.7
 sources.VDD = [["TopMetal2", 580.0, 18.0], ["TopMetal2", 1740.0, 18.0], ["TopMetal2", 2900.0, 18.0], ["TopMetal2", 580.0, 2302.92], ["TopMetal2", 1740.0, 2302.92], ["TopMetal2", 2900.0, 2302.92]]
 sources.VSS = [["TopMetal2", 580.0, 5.0], ["TopMetal2", 1740.0, 5.0], ["TopMetal2", 2900.0, 5.0], ["TopMetal2", 580.0, 2315.92], ["TopMetal2", 1740.0, 2315.92], ["TopMetal2", 2900.0, 2315.92]]
