@@ -1,4 +1,5 @@
-"""Opens the supply straps in the TopMetal1 obstruction of a block's abstract.
+"""Opens the supply straps in the TopMetal1 obstruction of a block's abstract,
+and gives its inputs a gate area for the top's antenna repair.
 
 Usage: abstract_lef.py LEF. The top joins the block's TopMetal1 supply pins from
 TopMetal2 with vias along their whole length, so the obstruction on TopMetal1
@@ -9,6 +10,8 @@ import sys
 
 LAYER = "TopMetal1"
 SPACING = 1.64
+# the gate area of a port buffer's input, sg13g2_buf_4
+GATE_AREA = 0.3
 
 
 def main(path):
@@ -46,6 +49,14 @@ def main(path):
         rects.append((left, width))
     body = "".join(f"     RECT  {a:.3f} 0 {b:.3f} {height:.3f} ;\n" for a, b in rects)
     text = text[:obstruction.start(2)] + body + text[obstruction.end(2):]
+    # Inputs without antenna figures get a gate area, so that the top's antenna
+    # repair sees the gates behind them instead of an open end.
+    def gate_area(match):
+        block = match.group(0)
+        if "DIRECTION INPUT" in block and "ANTENNAGATEAREA" not in block and "USE SIGNAL" in block:
+            block = block.replace("    DIRECTION INPUT ;", f"    DIRECTION INPUT ;\n    ANTENNAGATEAREA {GATE_AREA} ;", 1)
+        return block
+    text = re.sub(r"\n  PIN (\S+)\n.*?\n  END \1\n", gate_area, text, flags=re.S)
     open(path, "w").write(text)
     print(f"abstract_lef: {LAYER} obstruction opened over {len(straps)} supply straps")
 

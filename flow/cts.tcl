@@ -25,6 +25,23 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -max_skew $::env(CLOCK_MAX_SKEW)
 
+# A small clock can come out as one level with its port driving every leaf
+# buffer: its loads are split into groups of seven behind buffers of their own,
+# so no clock pin drives more than eight.
+foreach name [list $::env(CLOCK_PORT) {*}$::env(OTHER_CLOCK_PORTS)] {
+    set net [[$block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set ordered [lsort -integer -index 0 [lmap iterm $loads { list [lindex [[$iterm getInst] getLocation] 0] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]]
+    for {set first 0} {$first < [llength $ordered]} {incr first 7} {
+        set group [lmap item [lrange $ordered $first [expr {$first + 6}]] { lindex $item 1 }]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $group] -buffer_name clock_root -net_name clock_root
+    }
+    puts "cts: [llength $loads] loads of $name split behind [expr {([llength $loads] + 6) / 7}] buffers"
+}
+
 # Each SRAM's clock pins get a buffer of their own on the root net, at the
 # gate's output. The flops behind the gate then start behind a chain of delay
 # cells, and the few flops ahead of the gate get the same chain.

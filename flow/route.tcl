@@ -6,6 +6,10 @@ source $::env(RC_SCRIPT)
 set_routing_layers -signal $::env(ROUTING)
 set_dont_use $::env(LAYOUT_DONT_USE)
 
+if {$::env(PORT_DIODES)} {
+    source flow/port_diodes.tcl
+}
+
 # Metal2 and Metal3 crowd first; the lower adjustments leave the router room
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -66,3 +66,8 @@ ARRAY_ROUTING_UPPER := Metal4 Metal5 TopMetal1 TopMetal2
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # resets that reach this many flops get a buffer tree of their own
 RESET_TREE_FANOUT := 64
+# clocks beside clk_core, whose ports feed their trees
+LANE_OTHER_CLOCK_PORTS :=
+ARRAY_OTHER_CLOCK_PORTS := clk_ahb
+ARRAY_COLUMN_STRAP_PITCH := 25.2
+ARRAY_COLUMN_STRAP_WIDTH := 4.0

@@ -12,8 +12,11 @@ proc dbu {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-# columns: Metal1 rails and TopMetal1 straps, run out over the supply bars
-set pitch $::env(STRAP_PITCH)
+# Columns: Metal1 rails and wide TopMetal1 straps, run out over the supply
+# bars. The columns are 1.8 mm long and fed from their ends only, so their
+# straps are denser and wider than the lanes'.
+set pitch $::env(COLUMN_STRAP_PITCH)
+set column_width $::env(COLUMN_STRAP_WIDTH)
 set halo $::env(MACRO_HALO)
 set lane [$block findInst u_lane0]
 set lane_left [um [[$lane getBBox] xMin]]
@@ -23,7 +26,7 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 foreach {left right} [list [um [$core xMin]] [expr {$lane_left - $halo}] [expr {$lane_right + $halo}] [um [$core xMax]]] {
     set sets [expr {max(1, int(($right - $left) / $pitch))}]
     set offset [expr {$left - [um [$core xMin]] + ($right - $left - ($sets - 1) * $pitch - $pitch / 2) / 2}]
-    add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $pitch -offset $offset -number_of_straps $sets -extend_to_boundary
+    add_pdn_stripe -grid core -layer TopMetal1 -width $column_width -pitch $pitch -offset $offset -number_of_straps $sets -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
@@ -116,19 +119,35 @@ foreach name {VDD VSS} {
     }
 }
 
-# the column straps meet their own bar
+# The column straps meet their own bar, and a TopMetal2 strap lies over each
+# with vias along its length; the VSS ones stop short of the inner VDD bar.
 foreach name {VDD VSS} {
     set wire [dict get $wires $name]
+    set columns {}
     foreach other [[$block findNet $name] getSWires] {
         foreach box [$other getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box yMax] != [$die yMax]} {
-                continue
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1" && [$box yMax] == [$die yMax]} {
+                lappend columns [list [$box xMin] [$box xMax]]
             }
-            set middle [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    foreach span $columns {
+        lassign $span x1 x2
+        set middle [um [expr {($x1 + $x2) / 2}]]
+        if {$name eq "VSS"} {
             foreach y [dict get $bars $name] {
                 via_column $wire $middle $y [expr {$y + $bar_width}]
             }
         }
+        if {$name eq "VDD"} {
+            set bottom $south_inner
+            set top [expr {$north_inner + $bar_width}]
+        } else {
+            set bottom [expr {$south_inner + $bar_width + 2.5}]
+            set top [expr {$north_inner - 2.5}]
+        }
+        odb::dbSBox_create $wire $top2 $x1 [dbu $bottom] $x2 [dbu $top] STRIPE
+        via_column $wire $middle $bottom $top
     }
 }
 
