@@ -725,6 +725,23 @@ def case_propagation():
                 values.append(row)
             packets.append(encoded(tags, values, subband, 12, 0, passes,
                                    note="propagation, %s" % name))
+
+    # a sparse lattice from plane 10, the rest up to four planes below
+    for index in range(6):
+        step = 5 + index % 2
+        offset = (rng.randrange(step), rng.randrange(4))
+        values = []
+        for y in range(32):
+            row = []
+            for x in range(32):
+                if x % step == offset[0] and y % 4 == offset[1]:
+                    magnitude = rng.randint(1 << 10, (1 << 11) - 1)
+                else:
+                    magnitude = rng.randint(1 << (10 - rng.randint(1, 4)), (1 << 10) - 1)
+                row.append(magnitude * rng.choice((-1, 1)))
+            values.append(row)
+        packets.append(encoded(tags, values, (HL, LL)[index // 3], 11, 0, (5, 8)[index % 3 // 2],
+                               note="propagation, lattice"))
     return packets
 
 
