@@ -146,5 +146,35 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,877,979
      - 
+   * - RTL with ``WINDOW_COLS`` = 8, sign-off (rtl fails: 548 registers unmatched)
+     - lane
+     - sign-off
+     - +0.179
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 979,026
+     - ``lane_signoff``
+   * - array sign-off, first
+     - array
+     - sign-off
+     - +1.146
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 6,877,979
+     - ``array_signoff``
+   * - wide column straps, lane port diodes, clk_ahb root split
+     - array
+     - sign-off
+     - +1.244
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 6,879,263
+     - ``array_signoff``
 
-The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the rest), so rows compare the flow, not one netlist.
+The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
