@@ -1,7 +1,7 @@
 #!/bin/bash
 # Proves a layout's netlist equal to the RTL with eqcheck in functional mode:
 # scan_en and test_mode are held at 0, as in the func constraints.
-# Usage: equiv.sh LEVEL NETLIST STAGES_DIR "RTL FILES" "LIBERTY FILES" "BLACKBOXES" "CLOCKS"
+# Usage: equiv.sh LEVEL NETLIST STAGES_DIR "RTL FILES" "LIBERTY FILES" "BLACKBOXES" "CLOCKS" "ACTIVE-LOW RESETS"
 set -euo pipefail
 level=$1
 netlist=$2
@@ -10,6 +10,7 @@ rtl=$4
 libs=$5
 boxes=$6
 clocks=$7
+resets=${8:-}
 
 # eqcheck refuses paths through links and inputs in its own folder
 work=$(realpath -m "$(dirname "$netlist")")/equiv
@@ -40,6 +41,14 @@ PY
 
 quoted_libs=$(printf "'%s', " $libs)
 quoted_clocks=$(printf "'%s', " $clocks)
+# Both designs start from their reset: a recoded state machine has no
+# relation to the RTL's registers from an arbitrary power-up state.
+reset_map=$(printf "%s: 0, " $resets)
+reset_lines=""
+if [ -n "$resets" ]; then
+    reset_lines="reset: {${reset_map%, }}
+reset_cycles: 3"
+fi
 control=""
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
     control="control_rule: off"
@@ -60,6 +69,7 @@ hints: ['in/stages']
 threads: ${THREADS:-8}
 budget_wall_s: 1800
 report_json: 'report.json'
+$reset_lines
 $control
 YAML
 cd "$work"
