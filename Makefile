@@ -71,7 +71,7 @@ abstract-lane: $(if $(filter 5_route,$(LANE_ABSTRACT_SOURCE)),route-lane,place-l
 	$(call run_stage,t1d_lane,flow/abstract.tcl,abstract_$$corner) || exit 1; done && python3 flow/abstract_lef.py $(LANE)/views/t1d_lane.lef)
 
 equiv-lane: place-lane
-	$(call run_equiv,t1d_lane,$(LANE)/3_place.v,$(LANE_RTL),$(CELL_LIB_slow) $(SRAM_LIB_slow),,clk_core)
+	$(call run_equiv,t1d_lane,$(LANE)/3_place.v,$(LANE_RTL),$(CELL_LIB_slow) $(SRAM_LIB_slow),,clk_core,rst_core_n)
 
 check-floorplan-lane: place-lane
 	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def
