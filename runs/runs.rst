@@ -176,5 +176,15 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,879,263
      - ``array_signoff``
+   * - CI flow from an empty folder (proof of the placed lane: no answer)
+     - lane
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ci_flow``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
