@@ -568,7 +568,8 @@ module t1d_array_tb;
       core_edges_in_reset++;
       core_edges_after_reset = 0;
       core_reset_seen = 1'b1;
-      if (core_edges_in_reset >= 1)
+      // from a random start the synchronized reset can already be low, and the flops then take it on the first edge
+      if (core_edges_in_reset >= 2)
         assert (cs_tready === 1'b0 && coef_valid === 1'b0)
         else fail($sformatf("core reset: cs_tready %b coef_valid %b", cs_tready, coef_valid));
     end else if (core_reset_seen) begin
@@ -590,7 +591,7 @@ module t1d_array_tb;
       ahb_edges_in_reset++;
       ahb_edges_after_reset = 0;
       ahb_reset_seen = 1'b1;
-      if (ahb_edges_in_reset >= 1)
+      if (ahb_edges_in_reset >= 2)
         assert (ahb_hreadyout === 1'b0 && ahb_irq === 1'b0)
         else fail($sformatf("ahb reset: hreadyout %b irq %b", ahb_hreadyout, ahb_irq));
     end else if (ahb_reset_seen) begin
