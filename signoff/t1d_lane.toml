@@ -1,4 +1,4 @@
-include = "signoff/t1d_lane.limits.toml"
+include = ["signoff/t1d_lane.limits.toml", "signoff/t1d_lane_bench.toml"]
 design = "designs/t1d_lane.json"
 
 [files]
