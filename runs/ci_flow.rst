@@ -11,6 +11,12 @@ From an empty build folder, on the RTL with eight window columns (42,510 cells),
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found;
              name the reset, which may be rst_core_n=0
 
-The lane's decode loop had been rebuilt since the last proof (at 29,900 cells it took under four minutes), and from an arbitrary power-up state no relation between its registers was found. The job now names ``rst_core_n`` and holds it for three cycles. That run was still searching after 13 minutes, with another proof of the same design running beside it on the machine; its verdict is not recorded here. The early sign-off runs and the array's synthesis were not reached in this CI run, but pass on their own (see the sign-off records).
+The lane's decode loop had been rebuilt since the last proof (at 29,900 cells it took under four minutes), and from an arbitrary power-up state no relation between its registers was found. The job now names ``rst_core_n`` and holds it for three cycles. That run used its whole 30-minute budget, with another proof of the same design running beside it on the machine, and ended without an answer:
 
-The miss stays listed: the proof of the placed lane does not finish within CI's time. Ways to try are a proof of the netlist straight after global placement, before repair rebuilds logic, and the layout tool's setting that keeps repaired cones to their own leaves.
+::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget;
+             no-proof no relation between the registers was found; the reset leaves registers
+             unset, so it may hold with unset_registers: chosen_after_reset The early sign-off runs and the array's synthesis were not reached in this CI run, but pass on their own (see the sign-off records).
+
+The miss stays listed: the proof of the placed lane does not finish within CI's time. Not yet tried: ``unset_registers: chosen_after_reset``, which the verdict names for the registers that the reset leaves unset (the SRAM wrappers' read registers among them), a proof of the netlist straight after global placement, before repair rebuilds logic, and the layout tool's setting that keeps repaired cones to their own leaves.
