@@ -1,0 +1,49 @@
+# Lachute-T1D
+
+Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema media-block decoder, on IHP SG13G2 at 135 MHz. It takes code-blocks from the tier-2 parser on a 64-bit AXI4-Stream port, decodes them in four identical lanes, each with two MQ decisions a cycle and four SRAMs, and hands four 20-bit coefficients a cycle to the wavelet stage. An AHB-Lite port holds its registers and starts its memory BIST. The lane `t1d_lane` is hardened once and placed four times in the top `t1d_array`.
+
+![routed array](runs/t1d_array.png)
+
+The picture is made by `flow/picture.tcl` from the routed array's DEF, with the lanes shown by their abstracts.
+
+**Status: not signed off.** Both levels are built from this checkout to GDS, and the open items are listed in `signoff/pending` and below.
+
+## Targets and results
+
+Figures name the run or record in `runs/` that made them.
+
+| target | limit | measured | run | met |
+|---|---|---|---|---|
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, each level | 7.407 ns, slack >= 0 | lane +0.179 ns, array +1.24 ns | `lane_signoff`, `array_signoff` | yes |
+| hold at the fast corner, each level | slack >= 0 | lane +0.079 ns, array +0.085 ns | `lane_signoff`, `array_signoff` | yes |
+| timing flat across both levels | slack >= 0 | setup -1.437 ns, hold -1.907 ns (slow), -0.787 ns (fast) | `flat_timing` | no |
+| block budget, D/1.5 + 64 cycles a pass | at most 100% | 89.3% | testbench `budget` run | yes |
+| codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | testbench `workload` run | yes |
+| outline | about 3:2, 53% starting utilization | 3,481 x 2,321 um (1.50:1); lane placed at 57.3% | `array_signoff`, `ci_flow` | yes |
+| channels between lanes | at most 25 um | 20 um | floorplan check | yes |
+| static IR drop at the workload's power | 1.6% (lane 1.0%, top 0.6%) | lane 0.058%, top 0.591%, sum 1.06% | `array_signoff`, own check `ir-total` | yes |
+| supply EM at the workload's current | 0.336 of the LEF's DC limit | 0.80 of that bound at worst | own check `supply-em` | yes |
+| clock trunks | twice minimum width | lane yes; array `clk_ahb` root at minimum width | own check `clock-trunks` | no |
+| idle power | at most 15% of full load | 1.39% (2.6 of 185 mW) | own check `idle-power` | yes |
+| SRAM clock lead at slow | at least 0.8 ns | 1.13 ns | `sram_early_clock` | yes |
+| DRC and LVS | no marker | lane clean; array not run | release run of the lane | lane only |
+| mutants | 26 of 30, 14 of 20 | lane 22 and 14, array 21 and 18 | `mutants` | no |
+| coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | `mutants` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
+
+| command | result |
+|---|---|
+| `make gds` | both levels from RTL to GDS under `build/` |
+| `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks |
+| `make views` | the array's hand-off views |
+| `python3 model/gen_cases.py` | the test cases in `tests/cases/` |
+
+The project needs the sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The tools that run each step, their versions and the files that name them are in `tools/README.rst`. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+
+## Documents
+
+The interface (`doc/interface.rst`) specifies the ports, the code-block header, the coefficient format and the registers. The plan (`doc/plan.rst`) specifies the structure, the floorplan and the clocking, the design review (`doc/design_review.rst`) lists the failing cases found in the plan and their fixes, and the integration notes (`doc/integration.rst`) describe the hand-off. Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
