@@ -64,6 +64,7 @@ module top_regs (
   logic [3:0]  irq_en_next;
   logic        request_next;
   logic        bist_busy_status;
+  logic        bist_busy_core;
   logic        start_accept;
   logic        request;
   logic        taken_sync;
@@ -123,14 +124,16 @@ module top_regs (
 
   assign bist_start = request_sync & ~request_taken & ~bist_busy & (core_settle == 4'hf);
 
-  // event toggles
+  // event toggles, and the bist busy level from a flop, because the sequencer decodes it from its state
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       error_toggle <= 3'd0;
       done_toggle <= 1'b0;
+      bist_busy_core <= 1'b0;
     end else begin
       error_toggle <= error_toggle ^ {pkt_error, seg_error, hdr_error};
       done_toggle <= done_toggle ^ bist_done;
+      bist_busy_core <= bist_busy;
     end
   end
 
@@ -158,7 +161,7 @@ module top_regs (
   sync_2ff #(.WIDTH(7)) u_status_sync (
     .clk(clk_ahb),
     .rst_n(ahb_rst_n),
-    .d({request_taken, bist_busy, feeder_busy, lane_busy}),
+    .d({request_taken, bist_busy_core, feeder_busy, lane_busy}),
     .q({taken_sync, status_sync})
   );
 
