@@ -65,19 +65,13 @@ reason = "in scan shift test_mode takes the resets straight from their ports, pa
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_feeder.expect_header", "u_gather.block_gray", "u_lane*.ctl_busy", "u_regs.ctrl_lane_enable", "u_regs.done_toggle", "u_regs.error_toggle", "u_regs.request", "u_regs.request_taken"]
+from = ["u_feeder.expect_header", "u_gather.block_gray", "u_lane*.ctl_busy", "u_regs.bist_busy_core", "u_regs.ctrl_lane_enable", "u_regs.done_toggle", "u_regs.error_toggle", "u_regs.request", "u_regs.request_taken"]
 reason = "status bits, event toggles, the Gray-coded block count, the lane enables and the BIST request handshake each cross through a two-stage synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["u_regs.core_alive"]
 reason = "core_alive is set once the core domain leaves reset and cleared by its reset; the AHB side reads it through its synchronizer as the core domain's reset state"
-
-[[crossing]]
-scheme = "other"
-from = ["u_mbist.state"]
-to = ["u_regs.u_status_sync.stage1"]
-reason = "BIST_BUSY is decoded from the sequencer's state ahead of its synchronizer; it changes once when a run starts and once when it ends, and STATUS may lag by three clk_ahb cycles; the decode is not verified by this check"
 
 [[crossing]]
 scheme = "qualified"
