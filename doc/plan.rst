@@ -243,3 +243,28 @@ Layers
 ------
 
 Lanes route on Metal1 to TopMetal1. The top routes on Metal1 to TopMetal2.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that registers the BIST busy level ahead of its synchronizer (``e28242b``). A later change needs a reason from a report, a review or a failing test, and is recorded with it.
+
+The outlines measured at the freeze are derived from the first synthesis of the frozen RTL, as the floorplan script sizes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+     - utilization
+   * - lane
+     - 3,081.6 x 551.9
+     - 3,073.9 x 544.3
+     - 57.3% of cells and SRAMs over the core after placement
+   * - array
+     - 3,481.4 x 2,320.9 (1.50:1)
+     - 3,431.5 x 2,268.0
+     - 51.5% of all levels' cells and SRAMs over the core
+
+The lane has 144 rows, chosen so that four lanes with their 20 um channels and the west and east columns (240 and 110 um) make a 3:2 die. The lane's 42,500 cells make it longer than the plan's first estimate of 2,380 um, and the die is larger than the first estimate of 2,800 by 1,830 um in proportion. The top has about 3,200 cells of its own, well under the 12,000 first planned, so its columns are lightly filled.
