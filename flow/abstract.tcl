@@ -14,12 +14,21 @@ foreach lib $::env(LIB_$corner) {
 }
 read_db $results/$::env(ABSTRACT_SOURCE).odb
 
-# without the port drivers, which would count into every arc of the view
+# Without the port drivers, which would count into every arc of the view, and
+# with the clock propagated, so that the arcs carry the latency from the clock
+# pin to the registers that the top must balance.
 set ::abstract_view 1
+set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
+set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
+
+# timing sees the extracted wires only once they are read back
 if {$::env(ABSTRACT_SOURCE) eq "5_route"} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    file mkdir $results/views
+    write_spef $results/views/${level}_$corner.spef
+    read_spef $results/views/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -172,11 +172,12 @@ if {[llength $sram_pins]} {
     }
 }
 
-# Trunks from the root down to the last buffers above the leaves are drawn at
-# twice the minimum width; the nets into register and SRAM pins are not.
+# Trunks of every clock, from its port down to the last buffers above the
+# leaves, are drawn at twice the minimum width; the nets into register, SRAM
+# and lane pins are not.
 create_ndr -name clock_trunk -width *2 -spacing *2
 set trunks 0
-set frontier [list [[$block findBTerm $::env(CLOCK_PORT)] getNet]]
+set frontier [lmap name [list $::env(CLOCK_PORT) {*}$::env(OTHER_CLOCK_PORTS)] { [$block findBTerm $name] getNet }]
 set seen {}
 while {[llength $frontier]} {
     set net [lindex $frontier 0]
