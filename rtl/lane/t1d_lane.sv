@@ -559,7 +559,8 @@ module t1d_lane
   assign active = ingest_active | ~buf_free[0] | ~buf_free[1] | seq_busy | readout_busy |
                   bist_busy | bytes_rd_en | state_rd_en | state_wen | mag_wen;
   assign wake = in_valid | bist_en | bist_clear;
-  assign clock_enable = enable_q;
+  // the clock also runs in reset, so that gated flops reset where a reset held from power-up has no edge
+  assign clock_enable = enable_q | ~rst_n;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
