@@ -249,6 +249,16 @@ RTL freeze
 
 The RTL is frozen at the commit that registers the BIST busy level ahead of its synchronizer (``e28242b``). A later change needs a reason from a report, a review or a failing test, and is recorded with it.
 
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - ``390672b``
+     - the lane's clock gate is open while the lane is in reset
+     - gate-level simulation of the array from random starts: ``unexpected coefficient beat, tag 8afd`` at cycle 14, because gated flops saw no edge of a reset held low from power-up
+
 The outlines measured at the freeze are derived from the first synthesis of the frozen RTL, as the floorplan script sizes them:
 
 .. list-table::
