@@ -1,6 +1,10 @@
 #!/bin/bash
 # Proves a layout's netlist equal to the RTL with eqcheck in functional mode:
 # scan_en and test_mode are held at 0, as in the func constraints.
+# Two jobs: the RTL against the synthesized netlist, with the synthesis
+# stages as hints, then the synthesized netlist against the layout's,
+# register by register. The first takes its budget from EQUIV_BUDGET (s).
+# Writes proved, differs, undecided or error into equiv/result.
 # Usage: equiv.sh LEVEL NETLIST STAGES_DIR "RTL FILES" "LIBERTY FILES" "BLACKBOXES" "CLOCKS" "ACTIVE-LOW RESETS"
 set -euo pipefail
 level=$1
@@ -11,12 +15,14 @@ libs=$5
 boxes=$6
 clocks=$7
 resets=${8:-}
+synthesized=$(dirname "$stages")/synth.v
 
 # eqcheck refuses paths through links and inputs in its own folder
 work=$(realpath -m "$(dirname "$netlist")")/equiv
 rm -rf "$work"
 mkdir -p "$work/in"
 cp -r "$(realpath "$stages")" "$work/in/stages"
+echo error > "$work/result"
 
 box_flags=""
 for box in $boxes; do
@@ -30,13 +36,17 @@ done
 # the scan outputs exist only once the chains are stitched
 gatesyn ref --top "$level" $lib_flags $box_flags --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+python3 - "$level" "$synthesized" "$work/in/synth.v" "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
-text = open(sys.argv[1]).read()
-text = re.sub(r",\s*\n\s*scan_out\)", ")", text, count=1)
-text = re.sub(r"\n\s*scan_out,", "", text, count=1)
-text = re.sub(r"\n(\s*)output (\[\d+:0\]) scan_out;", r"\n\1wire \2 scan_out;", text, count=1)
-open(sys.argv[2], "w").write(text)
+top = sys.argv[1]
+for source, target in ((sys.argv[2], sys.argv[3]), (sys.argv[4], sys.argv[5])):
+    text = open(source).read()
+    start = re.search(r"^module %s\s*\(" % re.escape(top), text, re.M).start()
+    body = text[start:]
+    body = re.sub(r",\s*\n?\s*scan_out\)", ")", body, count=1)
+    body = re.sub(r"\bscan_out,\s*", "", body, count=1)
+    body = re.sub(r"\n(\s*)output (\[\d+:0\]) scan_out;", r"\n\1wire \2 scan_out;", body, count=1)
+    open(target, "w").write(text[:start] + body)
 PY
 
 quoted_libs=$(printf "'%s', " $libs)
@@ -47,16 +57,19 @@ reset_map=$(printf "%s: 0, " $resets)
 reset_lines=""
 if [ -n "$resets" ]; then
     reset_lines="reset: {${reset_map%, }}
-reset_cycles: 3"
+reset_cycles: 3
+unset_registers: chosen_after_reset"
 fi
 control=""
 if [ "$(echo $clocks | wc -w)" -gt 1 ]; then
     control="control_rule: off"
 fi
-cat > "$work/job.yaml" <<YAML
+
+# rtl against synthesis
+cat > "$work/rtl.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - ['in/synth.v', 'in/ref.v.boxes']
 verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${quoted_libs%, }]
@@ -67,12 +80,49 @@ clock: [${quoted_clocks%, }]
 constants: {scan_en: 0, test_mode: 0}
 hints: ['in/stages']
 threads: ${THREADS:-8}
-budget_wall_s: 1800
-report_json: 'report.json'
+budget_wall_s: ${EQUIV_BUDGET:-600}
+report_json: 'rtl.json'
 $reset_lines
 $control
 YAML
+
+# Synthesis against layout, register by register. The pulse rule is off
+# because it takes the scan input pins of the stitched flops for readers that
+# the synthesized netlist lacks; clocks and resets differ only by buffers.
+cat > "$work/layout.yaml" <<YAML
+input_paths:
+  - 'in/synth.v'
+  - 'in/net.v'
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${quoted_libs%, }]
+clock: [${quoted_clocks%, }]
+constants: {scan_en: 0, test_mode: 0}
+control_rule: off
+threads: ${THREADS:-8}
+budget_wall_s: 300
+report_json: 'layout.json'
+YAML
+
 cd "$work"
-eqcheck --config job.yaml > eqcheck.log 2>&1 && status=0 || status=$?
-tail -5 eqcheck.log
-exit $status
+statuses=""
+for job in layout rtl; do
+    start=$SECONDS
+    eqcheck --config $job.yaml > $job.log 2>&1 && status=0 || status=$?
+    echo "$job: exit $status after $((SECONDS - start)) s"
+    grep "Verdict:" $job.log | tail -1
+    statuses="$statuses $status"
+done
+
+# 1 is a difference, 2 no answer; only 0 passes
+result=proved
+for status in $statuses; do
+    case $status in
+        0) ;;
+        1) result=differs ;;
+        2) [ $result = proved ] && result=undecided ;;
+        *) [ $result = differs ] || result=error ;;
+    esac
+done
+echo $result > result
+[ $result = proved ]
