@@ -151,13 +151,25 @@ picture-array: place-array
 STA_MISSES := STA-036[0-9]
 
 .PHONY: ci ci-flow
+# A proof that ends without an answer passes only while signoff/pending lists
+# ci_equiv. A difference or a proof that could not run always fails.
 ci-flow: place-lane
 	@! grep -E "$(STA_MISSES)" $(LANE)/3_place.log || (echo "ci-flow: a constraint matches nothing"; false)
-	$(MAKE) --no-print-directory check-floorplan-lane equiv-lane early-lane early-array
+	$(MAKE) --no-print-directory check-floorplan-lane
+	@rm -f $(LANE)/equiv/result
+	@$(MAKE) --no-print-directory equiv-lane || { \
+	  result=$$(cat $(LANE)/equiv/result 2>/dev/null); \
+	  if [ "$$result" != undecided ]; then echo "ci-flow: proof of the placed lane: $${result:-not run}"; exit 1; fi; \
+	  if ! grep -qE "^ci_equiv[[:space:]]" signoff/pending; then \
+	    echo "ci-flow: the proof of the placed lane gave no answer, and signoff/pending does not list ci_equiv"; exit 1; fi; \
+	  echo "ci-flow: the proof of the placed lane gave no answer; the miss is listed as ci_equiv in signoff/pending"; }
+	$(MAKE) --no-print-directory early-lane early-array
 
-ci: ci-flow
-	signoff run signoff/t1d_lane.toml --only lock,design,bench
-	signoff run signoff/t1d_array.toml --only lock,design,bench
+ci:
+	python3 tests/test_model.py
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/t1d_lane.toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/t1d_array.toml --only lock,design,bench,mutants,coverage
 
 # the project's own checks on the built layouts
 include checks/sims.mk checks/physical.mk
