@@ -1,22 +1,96 @@
 CI: the flow through placement and its proof
 ============================================
 
+``make ci`` runs the model's self-test, then ``make ci-flow``, then the sign-off command's lock, design, bench, mutants and coverage groups on both levels. Failing items that ``signoff/pending`` lists end as SIGNOFF OPEN with exit 0.
+
 ``make ci-flow`` synthesizes the lane, runs its floorplan, grid, scan and placement, holds the placed lane to the floorplan check (and sees that check fail on a copy with ``out_valid`` moved to the west edge), proves the placed netlist equal to the RTL, and runs ``signoff run --early`` on both levels. A stage fails on an unconstrained endpoint, an illegal macro or an unconnected supply, and the target fails on a constraint that matches nothing.
 
-From an empty build folder, on the RTL with eight window columns (42,510 cells), synthesis, the layout stages and the floorplan check took about two minutes. The proof did not keep to the 15 minutes that CI aims at:
+The proof
+---------
+
+The proof runs in two steps, and their results chain: the RTL against the synthesized netlist, and the synthesized netlist against the placed one. The second step pairs the registers by name and proves in a few seconds, so placement repair and scan stitching are covered on their own. Its check for pulses on clocks and resets is off, because it takes the scan input pins of the stitched flops for new readers. Pulses introduced by placement are therefore not looked for.
+
+The first step starts both designs from the reset (``rst_core_n`` held for three cycles), lets registers that the reset leaves unset take any value chosen after it, and has a wall budget of 600 s (``EQUIV_BUDGET``). It gives no answer within that budget on the lane with eight window columns. A difference, or a proof that cannot run, always fails CI. A proof without an answer fails it too, unless ``signoff/pending`` lists the key ``ci_equiv``, in which case ``ci-flow`` prints that the proof gave no answer and that the miss is listed, and goes on. With a 60 s budget and no such row, ``make ci-flow`` was seen to fail with:
 
 ::
 
-    eqcheck: the search is at work, 660 s of 1800
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found;
-             name the reset, which may be rst_core_n=0
+    ci-flow: the proof of the placed lane gave no answer, and signoff/pending does not list ci_equiv
 
-The lane's decode loop had been rebuilt since the last proof (at 29,900 cells it took under four minutes), and from an arbitrary power-up state no relation between its registers was found. The job now names ``rst_core_n`` and holds it for three cycles. That run used its whole 30-minute budget, with another proof of the same design running beside it on the machine, and ended without an answer:
+Attempts
+--------
 
-::
+All runs are on the lane with eight window columns (42,510 cells, and 42,866 in the CI clone). The verdicts are in the tools' notes.
 
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search reached the end of its wall budget;
-             no-proof no relation between the registers was found; the reset leaves registers
-             unset, so it may hold with unset_registers: chosen_after_reset The early sign-off runs and the array's synthesis were not reached in this CI run, but pass on their own (see the sign-off records).
+.. list-table::
+   :header-rows: 1
 
-The miss stays listed: the proof of the placed lane does not finish within CI's time. Not yet tried: ``unset_registers: chosen_after_reset``, which the verdict names for the registers that the reset leaves unset (the SRAM wrappers' read registers among them), a proof of the netlist straight after global placement, before repair rebuilds logic, and the layout tool's setting that keeps repaired cones to their own leaves.
+   * - job
+     - settings
+     - threads
+     - time
+     - result
+   * - RTL against placed
+     - reset named
+     - 8
+     - 1800 s (budget)
+     - no answer, with another proof beside it
+   * - RTL against placed
+     - reset named, unset registers chosen after reset
+     - 8
+     - 600 s (budget)
+     - no answer
+   * - synthesized against placed
+     - registers paired, pulse check on
+     - 4
+     - 3 s
+     - no answer (scan input pin taken for a pulse hazard)
+   * - synthesized against placed
+     - registers paired, pulse check off
+     - 4
+     - 4 s
+     - proved (exit 0)
+   * - RTL against synthesized
+     - synthesis stages as hints, reset, unset registers chosen after reset
+     - 4
+     - 420 s (budget)
+     - no answer
+   * - RTL against synthesized
+     - as above
+     - 8
+     - 60 s (budget)
+     - no answer, 4,472 points undecided
+   * - RTL against synthesized, in the CI clone
+     - as above
+     - 8
+     - 600 s (budget)
+     - no answer
+
+In the whole-lane run the checker found no partner for most bits of ``u_ctx.win_l`` (synthesis keeps 10 of its 48 bits, as nothing reads the rest) and for bit 47 of each ``u_ctx.queue`` entry, which synthesis merged. 939 compare points rest on these registers. Its setting that spares registers which nothing reads was refused in every form tried. A proof unit by unit was not possible on this netlist: synthesis keeps every module but optimizes across their borders and renames their ports, so no unit's netlist has the ports of its RTL module. Keeping the units' ports would change the netlist that is placed, and was not tried.
+
+The CI run
+----------
+
+``.ci/run`` in a fresh clone of ``e4804ad`` (``build`` a plain folder, an empty ``HOME``, ``CI=true``), with other runs on the machine, ended with exit 2 after 733 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - model self-test
+     - 21 passed, 0 failed (41 s)
+   * - synthesis, floorplan, placement
+     - passed
+   * - floorplan check, and its failing copy
+     - passed
+   * - proof, synthesized against placed
+     - proved (1 s)
+   * - proof, RTL against synthesized
+     - no answer after 600 s
+   * - early sign-off, bench, mutants and coverage
+     - not reached, as ``signoff/pending`` has no ``ci_equiv`` row
+
+What stays open
+---------------
+
+The proof from RTL to synthesis does not finish within CI's time, so CI fails until it does, or until ``ci_equiv`` is listed. The pulse check is off in the step from synthesis to layout. The lane's registers that synthesis drops or merges are the likely cause and were not examined further.

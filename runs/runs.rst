@@ -186,5 +186,15 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 
      - 
      - ``ci_flow``
+   * - CI in a fresh clone, the proof in two steps (RTL to synthesis gives no answer in 600 s)
+     - lane
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``ci_flow``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
