@@ -90,6 +90,8 @@ The CI run
    * - early sign-off, bench, mutants and coverage
      - not reached, as ``signoff/pending`` has no ``ci_equiv`` row
 
+The steps after the proof were then run by hand in the same clone. Both early sign-off runs ended SIGNOFF PARTIAL with exit 0. The lane's lock, design, bench, mutants and coverage run ended SIGNOFF OPEN with exit 0 (bench 15 of 15 items in 83 s, coverage 3 of 3 in 93 s, mutants 1 of 2 items in 538 s, the failing one listed). The array's run had passed design, bench and coverage and was still on its mutants when this record was written, so the whole CI time is not known. It will be at least 35 minutes, which is inside the 180-minute limit but well above the 20 minutes aimed at.
+
 What stays open
 ---------------
 
