@@ -75,8 +75,8 @@ proc delay_chain {pins} {
     return $cells
 }
 
-proc clock_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+proc clock_arrival {pin {corner slow}} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
     if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
         error "cts: no clk_core arrival at $pin"
     }
@@ -170,6 +170,142 @@ if {[llength $sram_pins]} {
     if {$least < $::env(SRAM_CLOCK_LEAD)} {
         error [format "cts: the SRAM clocks lead the flops by %.3f ns, under %.2f ns" $least $::env(SRAM_CLOCK_LEAD)]
     }
+}
+
+# The hardened blocks' registers sit behind their own trees, whose latency
+# their views give as max_clock_tree_path. The tree builder clocks the blocks'
+# pins early, and delay cells ahead of the top's own registers bring these up
+# towards the blocks' latest registers: while the top is early at every
+# corner, a cell is added if it leaves the top no more than the skew limit
+# behind them. The cells' delay grows more from the fast to the slow corner
+# than the blocks' trees do, so the fast corner stops first.
+proc view_clock_latency {master corner} {
+    foreach path $::env(LIB_$corner) {
+        set file [open $path]
+        set text [read $file]
+        close $file
+        if {[regexp "cell \\(\"?$master\"?\\)" $text]
+            && [regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> latency]} {
+            return $latency
+        }
+    }
+    error "cts: no max_clock_tree_path for $master in the $corner views"
+}
+
+proc block_in_cone {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return 1
+        }
+        if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [block_in_cone [$output getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# the loads that lead to registers alone, from the port down to where the blocks branch off
+proc register_roots {net} {
+    set roots {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL"} {
+            dict lappend roots [$net getName] $name
+            continue
+        }
+        set outputs [lmap output [$inst getITerms] { if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set output } else { continue } }]
+        set mixed [lsearch -all -inline -exact [lmap output $outputs { block_in_cone [$output getNet] }] 1]
+        if {[llength $mixed]} {
+            foreach output $outputs {
+                dict for {root pins} [register_roots [$output getNet]] {
+                    dict lappend roots $root {*}$pins
+                }
+            }
+        } else {
+            dict lappend roots [$net getName] $name
+        }
+    }
+    return $roots
+}
+
+set block_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [string match RM_IHPSG13_* [$master getName]]} {
+        continue
+    }
+    set pin [$inst findITerm $::env(CLOCK_PORT)]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        lappend block_pins [list [$master getName] "[$inst getName]/$::env(CLOCK_PORT)"]
+    }
+}
+# a delay cell that overshoots is taken out again, its loads back on its input net
+proc take_out {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+if {[llength $block_pins]} {
+    set groups [dict values [register_roots [[$block findBTerm $::env(CLOCK_PORT)] getNet]]]
+    set corners {slow fast}
+    set balance_delays {}
+    proc block_offsets {} {
+        estimate_parasitics -placement
+        set offsets {}
+        foreach corner $::corners {
+            set latest [tcl::mathfunc::max {*}[lmap item $::block_pins {
+                expr {[clock_arrival [get_pins [lindex $item 1]] $corner] + [view_clock_latency [lindex $item 0] $corner]}
+            }]]
+            dict set offsets $corner [expr {$latest - [mean_clock_arrival $::env(CLOCK_PORT) $corner]}]
+        }
+        return $offsets
+    }
+    for {set round 0} {$round < 16} {incr round} {
+        set offsets [block_offsets]
+        puts [format "cts: %d delay cells, the registers lead the blocks' latest by %.3f ns (slow) and %.3f ns (fast)" \
+            [llength $balance_delays] [dict get $offsets slow] [dict get $offsets fast]]
+        if {[tcl::mathfunc::min {*}[dict values $offsets]] <= 0} {
+            break
+        }
+        set cells [lmap pins $groups {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name register_clock_delay -net_name register_clock_delay
+        }]
+        if {[tcl::mathfunc::min {*}[dict values [block_offsets]]] < -$::env(CLOCK_MAX_SKEW)} {
+            foreach cell $cells {
+                take_out $cell
+            }
+            break
+        }
+        lappend balance_delays {*}$cells
+    }
+    foreach cell $balance_delays {
+        set_dont_touch $cell
+    }
+    set offsets [block_offsets]
+    puts [format "cts: %d delay cells ahead of the registers, which lead the blocks' latest registers by %.3f ns (slow) and %.3f ns (fast)" \
+        [llength $balance_delays] [dict get $offsets slow] [dict get $offsets fast]]
 }
 
 # Trunks of every clock, from its port down to the last buffers above the
