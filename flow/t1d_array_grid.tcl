@@ -99,7 +99,9 @@ foreach name {VDD VSS} {
         set right [expr {$lane_left + [um $x2]}]
         set middle [expr {($left + $right) / 2}]
         if {$name eq "VDD"} {
-            odb::dbSBox_create $wire $top2 [dbu $left] [dbu $south_inner] [dbu $right] [dbu [expr {$north_inner + $bar_width}]] STRIPE
+            # 6 um, wider than the lane's strap below, for the drop in the middle of the lanes
+            set half [expr {max(3.0, ($right - $left) / 2)}]
+            odb::dbSBox_create $wire $top2 [dbu [expr {$middle - $half}]] [dbu $south_inner] [dbu [expr {$middle + $half}]] [dbu [expr {$north_inner + $bar_width}]] STRIPE
         } else {
             set bottom [expr {$south_inner + $bar_width + 2.5}]
             set top [expr {$north_inner - 2.5}]
