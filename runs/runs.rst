@@ -196,5 +196,35 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 
      - 
      - ``ci_flow``
+   * - lane views with their clock latency, trunk rule on clk_ahb
+     - array
+     - sign-off
+     - +0.955
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 
+     - ``flat_clock_balance``
+   * - lane of ``390672b``, top balanced to the lanes by measure
+     - array
+     - sign-off
+     - +0.220
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 
+     - ``flat_clock_balance``
+   * - 6 um TopMetal2 straps over the lanes' VDD straps
+     - array
+     - sign-off
+     - +0.466
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 
+     - ``flat_clock_balance``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
