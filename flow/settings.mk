@@ -55,6 +55,9 @@ LANE_ARRAY_SIDES := 390
 LANE_ARRAY_STACK := 110
 CLOCK_MAX_SKEW := 0.3
 HOLD_MARGIN := 0.1
+# flat timing references the array's ports to a lane register, which the
+# array's registers match only to about 0.15 ns at the fast corner
+ARRAY_HOLD_MARGIN := 0.2
 # the SRAMs lead the flops by at least this, with this many delay cells at the
 # root of the flops' tree
 SRAM_CLOCK_LEAD := 0.8
