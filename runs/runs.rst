@@ -226,5 +226,15 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 
      - ``flat_clock_balance``
+   * - array hold repaired to 0.2 ns
+     - array
+     - sign-off
+     - +0.474
+     - 0
+     - +0.149
+     - 0
+     - 0
+     - 
+     - ``flat_clock_balance``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
