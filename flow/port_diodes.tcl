@@ -16,7 +16,8 @@ foreach bterm [$block getBTerms] {
     set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
     set x [expr {max([$core xMin], min([$core xMax] - [$diode getWidth], [$box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], [$box yMin]))}]
-    set cell [odb::dbInst_create $block $diode "port_diode_[$bterm getName]"]
+    # a bus bit's brackets would make the name read as a bus of the netlist, which parasitics then miss
+    set cell [odb::dbInst_create $block $diode "port_diode_[string map {[ _ ] _} [$bterm getName]]"]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
