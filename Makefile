@@ -126,9 +126,11 @@ gds-array: route-array gds-lane
 gds: gds-lane gds-array
 
 # every level from the checkout to GDS, then the sign-off command on each, one at a time
-signoff: gds
-	signoff run signoff/t1d_lane.toml
-	signoff run signoff/t1d_array.toml
+signoff: gds views
+	@failed=""; \
+	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml || failed="$$failed $$level"; done; \
+	for checks in sims physical; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # the array's hand-off views, each corner's timing view in a session of its own
 views: route-array
