@@ -14,22 +14,26 @@ Figures name the run or record in `runs/` that made them.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, each level | 7.407 ns, slack >= 0 | lane +0.179 ns, array +1.24 ns | `lane_signoff`, `array_signoff` | yes |
-| hold at the fast corner, each level | slack >= 0 | lane +0.079 ns, array +0.085 ns | `lane_signoff`, `array_signoff` | yes |
-| timing flat across both levels | slack >= 0 | setup -1.437 ns, hold -1.907 ns (slow), -0.787 ns (fast) | `flat_timing` | no |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.071 ns, array +0.474 ns | `flat_clock_balance` (sign-off timing groups) | yes |
+| hold at slow and fast, every mode | slack >= 0 | lane +0.051 ns, array +0.149 ns | `flat_clock_balance` | yes |
+| timing flat across both levels | slack >= 0 | setup +0.071 ns, hold +0.261 ns (slow), -0.015 ns on one path (fast) | `flat_clock_balance` | no |
 | block budget, D/1.5 + 64 cycles a pass | at most 100% | 89.3% | testbench `budget` run | yes |
 | codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | testbench `workload` run | yes |
-| outline | about 3:2, 53% starting utilization | 3,481 x 2,321 um (1.50:1); lane placed at 57.3% | `array_signoff`, `ci_flow` | yes |
+| outline | about 3:2, 53% starting utilization | 3,481 x 2,321 um (1.50:1); lane placed at 57.3% | `ci_flow`, plan (RTL freeze) | yes |
 | channels between lanes | at most 25 um | 20 um | floorplan check | yes |
-| static IR drop at the workload's power | 1.6% (lane 1.0%, top 0.6%) | lane 0.058%, top 0.591%, sum 1.06% | `array_signoff`, own check `ir-total` | yes |
+| edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
+| static IR drop at the workload's power | 1.6% (lane 1.0%, top 0.6%) | lane 0.058%, top 0.434% | `flat_clock_balance`, own check `ir-total` | yes |
 | supply EM at the workload's current | 0.336 of the LEF's DC limit | 0.80 of that bound at worst | own check `supply-em` | yes |
-| clock trunks | twice minimum width | lane yes; array `clk_ahb` root at minimum width | own check `clock-trunks` | no |
+| clock trunks | twice minimum width | every trunk of both levels | own check `clock-trunks` | yes |
 | idle power | at most 15% of full load | 1.39% (2.6 of 185 mW) | own check `idle-power` | yes |
 | SRAM clock lead at slow | at least 0.8 ns | 1.13 ns | `sram_early_clock` | yes |
-| DRC and LVS | no marker | lane clean; array not run | release run of the lane | lane only |
+| DRC and LVS | no marker | lane clean; array not run on its final layout | release run of the lane | lane only |
 | mutants | 26 of 30, 14 of 20 | lane 22 and 14, array 21 and 18 | `mutants` | no |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | `mutants` | yes |
 | scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| equivalence | proved | placed against synthesized proved; RTL against synthesized gives no answer in 600 s | `ci_flow` | no |
+
+Open items, each with its figure, stand in `signoff/pending`. The lane's latest sign-off run failed its parasitics, power and IR checks because the port diodes' names kept bus brackets; the flow now renames them, and that layout has not been signed off again. The RTL is frozen, as the plan records. The lane came out at about 42,500 cells against the 16,000 first planned, and the top at 3,200 against 12,000, so the die is larger than the plan's first estimate of 2,800 by 1,830 um.
 
 ## Building and testing
 
