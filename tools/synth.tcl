@@ -23,7 +23,8 @@ set boxes {}
 foreach box $::env(SYNTH_BLACKBOX) {
     lappend boxes -blackbox $box
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_FILES)
+# bits of unpacked arrays are named as the sign-off's RTL reader names them
+read_rtl -arrays bits -top $::env(SYNTH_TOP) {*}$boxes {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir [file dirname $::env(SYNTH_SDC)] -read_dir /opt/signoff $::env(SYNTH_SDC)
 
