@@ -8,3 +8,12 @@ source [file join [file dirname [info script]] t1d_array_crossings.sdc]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] t1d_array_ports.sdc]
+
+# Flat timing across the hierarchy clocks the ports by the mean arrival of
+# every register, the lanes' included, which the array's own registers lead
+# by up to 0.15 ns at the fast corner (record "Array: clock balance between
+# the top and the lanes"). Layout therefore repairs the hold of the clk_core
+# outputs against a requirement 0.15 ns later than the ports' budget;
+# sign-off's modes keep the budget.
+set core_outputs [get_ports [concat cs_tready coef_data* coef_tag* coef_last coef_valid $core_scan_out]]
+set_output_delay {*}$core_outside -min -0.15 $core_outputs

@@ -121,3 +121,7 @@ output_ns = [0.0, 5.5]
 macro_mw.t1d_lane = 46.7
 sources.VDD = [["TopMetal2", 580.0, 18.0], ["TopMetal2", 1740.0, 18.0], ["TopMetal2", 2900.0, 18.0], ["TopMetal2", 580.0, 2302.92], ["TopMetal2", 1740.0, 2302.92], ["TopMetal2", 2900.0, 2302.92]]
 sources.VSS = [["TopMetal2", 580.0, 5.0], ["TopMetal2", 1740.0, 5.0], ["TopMetal2", 2900.0, 5.0], ["TopMetal2", 580.0, 2315.92], ["TopMetal2", 1740.0, 2315.92], ["TopMetal2", 2900.0, 2315.92]]
+
+# the extra rules run on one core for over an hour at this size; a release leaves them out too
+[decks]
+extra_rules = false

@@ -83,3 +83,7 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "in scan shift test_mode takes the reset straight from its port, past the synchronizer"
+
+# the extra rules run on one core for over an hour at this size; a release leaves them out too
+[decks]
+extra_rules = false
