@@ -208,6 +208,7 @@ module t1d_array_tb;
   bit pkt_done [PACKET_DEPTH];
   longint pkt_header_cycle [PACKET_DEPTH];
   longint pkt_tlast_cycle [PACKET_DEPTH];
+  longint pkt_second_cycle [PACKET_DEPTH];
   longint pkt_first_out_cycle [PACKET_DEPTH];
 
   task automatic load_case(input string name);
@@ -401,6 +402,8 @@ module t1d_array_tb;
         header_taken(p, corrupt);
         drv_in_packet = 1'b1;
       end
+      if (b == 1)
+        pkt_second_cycle[p] = cycle;
       if (entry[72] === 1'b1) begin
         pkt_tlast_cycle[p] = cycle;
         drv_in_packet = 1'b0;
@@ -1623,7 +1626,7 @@ module t1d_array_tb;
       else if (pkt_err[p] == 0 && pkt_beats[p] >= 3)
         good.push_back(p);
     end
-    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0 || good.size() < 10) begin
+    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0 || good.size() < 12) begin
       fail("regs: the errors case lacks a packet of each kind");
       return;
     end
@@ -1717,6 +1720,34 @@ module t1d_array_tb;
                        gather_lanes[gather_served[k + 1]], gather_lanes[gather_served[k]]));
     ahb_write(REG_CTRL, 32'hF);
 
+    // An idle lane's clock is stopped, and its input ready waits for the clock to run. The
+    // header's two words therefore hold the packet's second beat a cycle longer when they
+    // go to an idle lane than when they go to a lane that is decoding. The second packet
+    // follows once the feeder's skip of a lane that just took a last word has run out.
+    for (int lane = 0; lane < 4; lane++) begin
+      int idle_wait;
+      int awake_wait;
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      core_cycles(20);
+      pkt_first_out_cycle[good[10]] = -1;
+      send_packet(good[10], 0, 1'b0, aborted);
+      core_cycles(20);
+      send_packet(good[11], 0, 1'b0, aborted);
+      idle_wait = int'(pkt_second_cycle[good[10]] - pkt_header_cycle[good[10]]);
+      awake_wait = int'(pkt_second_cycle[good[11]] - pkt_header_cycle[good[11]]);
+      if (pkt_first_out_cycle[good[10]] >= 0 && pkt_first_out_cycle[good[10]] < pkt_header_cycle[good[11]])
+        fail($sformatf("wake, lane %0d: the first block was out before the second packet came", lane));
+      if (idle_wait <= awake_wait)
+        fail($sformatf("wake, lane %0d: second beat taken %0d cycles after the header with the lane idle, %0d with it decoding",
+                       lane, idle_wait, awake_wait));
+      else
+        note($sformatf("wake, lane %0d: second beat after %0d cycles idle, %0d decoding", lane, idle_wait, awake_wait));
+      wait_packet_done(good[10], 200000);
+      wait_packet_done(good[11], 200000);
+    end
+    ahb_write(REG_CTRL, 32'hF);
+
     // W1C and the interrupt, one enable at a time
     send_packet(hdr_packet, 0, 1'b0, aborted);
     send_packet(seg_packet, 0, 1'b0, aborted);
@@ -1788,6 +1819,7 @@ module t1d_array_tb;
     for (int p = 0; p < PACKET_DEPTH; p++) begin
       pkt_header_cycle[p] = -1;
       pkt_tlast_cycle[p] = -1;
+      pkt_second_cycle[p] = -1;
       pkt_first_out_cycle[p] = -1;
     end
     #0;
