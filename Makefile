@@ -129,7 +129,7 @@ gds: gds-lane gds-array
 signoff: gds views
 	@failed=""; \
 	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml || failed="$$failed $$level"; done; \
-	for checks in sims physical; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
+	for checks in sims physical check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 # the array's hand-off views, each corner's timing view in a session of its own

@@ -194,7 +194,7 @@ def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane
             if gap < 0 or gap > channel_limit:
                 misses.append(f"the channel between {upper[0]} and {lower[0]} is {gap:.1f} um, outside 0 to {channel_limit} um")
 
-    # the top's TopMetal2 straps lie exactly over the lanes' TopMetal1 supply straps
+    # a top TopMetal2 strap is centred over each lane TopMetal1 supply strap, at least as wide
     if level == "t1d_array" and lane_straps is not None and len(placed) == 4:
         drawn = set()
         for net in ("VDD", "VSS"):
@@ -206,7 +206,8 @@ def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane
                     drawn.add((net, round((int(x1) - half) / layout.units, 3), round((int(x1) + half) / layout.units, 3)))
         x0 = min(p[2] for p in placed)
         missing = [(net, a + x0) for net, a, b in lane_straps
-                   if (net, round(a + x0, 3), round(b + x0, 3)) not in drawn]
+                   if not any(n == net and abs((left + right) - (a + b + 2 * x0)) < 0.01 and right - left >= b - a - 0.001
+                              for n, left, right in drawn)]
         if missing:
             misses.append(f"{len(missing)} lane supply straps have no TopMetal2 strap over them, such as {missing[0][0]} at x {missing[0][1]:.2f}")
 
