@@ -118,9 +118,9 @@ output_ns = [0.0, 5.5]
 # flow/check_floorplan.py holds these points to the taps of the layout.
 [power]
 # each lane's power at the workload, from the lane's own sign-off run
-macro_mw.t1d_lane = 46.7
-sources.VDD = [["TopMetal2", 580.0, 18.0], ["TopMetal2", 1740.0, 18.0], ["TopMetal2", 2900.0, 18.0], ["TopMetal2", 580.0, 2302.92], ["TopMetal2", 1740.0, 2302.92], ["TopMetal2", 2900.0, 2302.92]]
-sources.VSS = [["TopMetal2", 580.0, 5.0], ["TopMetal2", 1740.0, 5.0], ["TopMetal2", 2900.0, 5.0], ["TopMetal2", 580.0, 2315.92], ["TopMetal2", 1740.0, 2315.92], ["TopMetal2", 2900.0, 2315.92]]
+macro_mw.t1d_lane = 48.95
+sources.VDD = [["TopMetal2", 576.0, 18.0], ["TopMetal2", 1728.0, 18.0], ["TopMetal2", 2884.0, 18.0], ["TopMetal2", 576.0, 2287.8], ["TopMetal2", 1728.0, 2287.8], ["TopMetal2", 2884.0, 2287.8]]
+sources.VSS = [["TopMetal2", 576.0, 5.0], ["TopMetal2", 1728.0, 5.0], ["TopMetal2", 2884.0, 5.0], ["TopMetal2", 576.0, 2300.8], ["TopMetal2", 1728.0, 2300.8], ["TopMetal2", 2884.0, 2300.8]]
 
 # the extra rules run on one core for over an hour at this size; a release leaves them out too
 [decks]
