@@ -259,7 +259,7 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
      - the lane's clock gate is open while the lane is in reset
      - gate-level simulation of the array from random starts: ``unexpected coefficient beat, tag 8afd`` at cycle 14, because gated flops saw no edge of a reset held low from power-up
 
-The outlines measured at the freeze are derived from the first synthesis of the frozen RTL, as the floorplan script sizes them:
+The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
 .. list-table::
    :header-rows: 1
@@ -269,12 +269,12 @@ The outlines measured at the freeze are derived from the first synthesis of the 
      - core (um)
      - utilization
    * - lane
-     - 3,081.6 x 551.9
-     - 3,073.9 x 544.3
-     - 57.3% of cells and SRAMs over the core after placement
+     - 3,065.3 x 548.1
+     - 3,057.6 x 540.5
+     - 58.4% of cells and SRAMs over the core after placement
    * - array
-     - 3,481.4 x 2,320.9 (1.50:1)
-     - 3,431.5 x 2,268.0
-     - 51.5% of all levels' cells and SRAMs over the core
+     - 3,458.9 x 2,305.8 (1.50:1)
+     - 3,409.0 x 2,252.9
+     - 51.0% of all levels' cells and SRAMs over the core
 
-The lane has 144 rows, chosen so that four lanes with their 20 um channels and the west and east columns (240 and 110 um) make a 3:2 die. The lane's 42,500 cells make it longer than the plan's first estimate of 2,380 um, and the die is larger than the first estimate of 2,800 by 1,830 um in proportion. The top has about 3,200 cells of its own, well under the 12,000 first planned, so its columns are lightly filled.
+The lane has 143 rows, chosen so that four lanes with their 20 um channels and the west and east columns (234 and 110 um) make a 3:2 die. The lane's 41,600 cells make it longer than the plan's first estimate of 2,380 um, and the die is larger than the first estimate of 2,800 by 1,830 um in proportion. The top has about 3,100 cells of its own, well under the 12,000 first planned, so its columns are lightly filled.

@@ -1,4 +1,21 @@
 name,figure,value
+t1d_array,bench_block_budget_pct,89.32
+t1d_array,bench_stream_end_ns,252238
+t1d_array,bench_stream_mbit_s,415.8
+t1d_array,bench_stream_start_ns,148.1
+t1d_array,cell_area_um2,87036.8
+t1d_array,core_area_um2,7.67998e+06
+t1d_array,die_area_um2,7.97549e+06
+t1d_array,excepted_endpoints,1562
+t1d_array,exceptions,14
+t1d_array,hold_slack_ns,0.159371
+t1d_array,max_delays_ns,7.407
+t1d_array,period_ns,7.407
+t1d_array,power_mw,201.455
+t1d_array,setup_slack_ns,0.297155
+t1d_array,synth_cells,3074
+t1d_array,timed_endpoints,6730
+t1d_array,wire_length_um,610357
 t1d_lane,bench_block_budget_pct,89.32
 t1d_lane,bench_stream_end_ns,252238
 t1d_lane,bench_stream_mbit_s,415.8

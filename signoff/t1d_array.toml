@@ -122,6 +122,3 @@ macro_mw.t1d_lane = 48.95
 sources.VDD = [["TopMetal2", 576.0, 18.0], ["TopMetal2", 1728.0, 18.0], ["TopMetal2", 2884.0, 18.0], ["TopMetal2", 576.0, 2287.8], ["TopMetal2", 1728.0, 2287.8], ["TopMetal2", 2884.0, 2287.8]]
 sources.VSS = [["TopMetal2", 576.0, 5.0], ["TopMetal2", 1728.0, 5.0], ["TopMetal2", 2884.0, 5.0], ["TopMetal2", 576.0, 2300.8], ["TopMetal2", 1728.0, 2300.8], ["TopMetal2", 2884.0, 2300.8]]
 
-# the extra rules run on one core for over an hour at this size; a release leaves them out too
-[decks]
-extra_rules = false
