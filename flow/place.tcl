@@ -49,7 +49,10 @@ unset_propagated_clock [all_clocks]
 # then by timing, with the chains in
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
 estimate_parasitics -placement
+# repair skips a net held by case analysis, and test_mode reaches every clock gate and reset bypass
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 repair_timing -setup -skip_last_gasp
 detailed_placement
