@@ -125,6 +125,38 @@ def supply_shapes(layout, net, cut_layers, fixed_vias):
     return shapes, vias
 
 
+def lumped_vias(vias, edges):
+    """Current and cuts behind each solver edge between two layers. The solver
+    joins the via instances around a node of the lower layer, and may tie that
+    node to several nodes above. So each instance counts with the lower node
+    nearest to it, within 5 um, and every edge of a node carries the node's
+    whole current over the node's cuts."""
+    nodes = {}
+    node_of = []
+    for layer, lower, current in edges:
+        key = (layer, lower)
+        if key not in nodes:
+            nodes[key] = [0.0, 0]
+        nodes[key][0] += current
+        node_of.append(key)
+    near = {}
+    for key in nodes:
+        layer, point = key
+        near.setdefault((layer, int(point[0] // 5), int(point[1] // 5)), []).append(key)
+    for (layer, _tx, _ty), instances in vias.items():
+        for x, y, cuts in instances:
+            best = None
+            for tx in range(int(x // 5) - 1, int(x // 5) + 2):
+                for ty in range(int(y // 5) - 1, int(y // 5) + 2):
+                    for key in near.get((layer, tx, ty), []):
+                        distance = abs(x - key[1][0]) + abs(y - key[1][1])
+                        if distance <= 5.0 and (best is None or distance < best[0]):
+                            best = (distance, key)
+            if best:
+                nodes[best[1]][1] += cuts
+    return [nodes[key] for key in node_of]
+
+
 def via_cuts(vias, layer, a, b):
     """Cuts of the via under a segment between layers: the one at either end, else the nearest within 3 um."""
     best = None
@@ -181,38 +213,50 @@ def main(check):
                 head = next(reader)
                 if head[:7] != ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]:
                     raise Failed(f"{folder}/ir/{net}.current.csv: unknown columns {head}")
-                for row in reader:
-                    if len(row) != 7:
-                        raise Failed(f"{folder}/ir/{net}.current.csv: line {rows + 2} unread")
-                    rows += 1
-                    layer0, x0, y0, layer1, x1, y1, current = row
-                    a = (float(x0), float(y0))
-                    b = (float(x1), float(y1))
-                    milliamps = abs(float(current)) * 1e3
-                    if layer0 == layer1:
-                        width = shapes.width(layer0, a, b)
-                        if width is None:
-                            unmatched.append(row)
-                            continue
-                        layer = layer0
-                        limit = args.share * layers[layer]["dc"] * width
-                        count = ""
-                    else:
-                        layer = below.get((layer0, layer1)) or below.get((layer1, layer0))
-                        count = via_cuts(vias, layer, a, b)
-                        if layer is None or not count:
-                            unmatched.append(row)
-                            continue
-                        width = ""
-                        limit = args.share * layers[layer]["dc"] * count
-                    ratio = milliamps / limit
-                    key = (level, layer)
-                    if key not in worst or ratio > worst[key][0]:
-                        worst[key] = (ratio, net, a, b, milliamps, width, count, limit)
-                    if ratio > 1.0:
-                        places.append((ratio, level, net, layer, a))
-                    if ratio > 0.5:
-                        print(f"{level},{net},{layer},{a[0]},{a[1]},{b[0]},{b[1]},{milliamps:.5f},{width},{count},{limit:.5f},{ratio:.4f}", file=out)
+                table_rows = list(reader)
+            edges = []
+            edge_of = {}
+            for number, row in enumerate(table_rows):
+                if len(row) != 7:
+                    raise Failed(f"{folder}/ir/{net}.current.csv: line {number + 2} unread")
+                if row[0] != row[3]:
+                    cut = below.get((row[0], row[3])) or below.get((row[3], row[0]))
+                    lower = (float(row[1]), float(row[2])) if (row[0], row[3]) in below else (float(row[4]), float(row[5]))
+                    edge_of[number] = len(edges)
+                    edges.append((cut, lower, abs(float(row[6])) * 1e3))
+            lumped = lumped_vias(vias, edges)
+            for number, row in enumerate(table_rows):
+                rows += 1
+                layer0, x0, y0, layer1, x1, y1, current = row
+                a = (float(x0), float(y0))
+                b = (float(x1), float(y1))
+                milliamps = abs(float(current)) * 1e3
+                if layer0 == layer1:
+                    width = shapes.width(layer0, a, b)
+                    if width is None:
+                        unmatched.append(row)
+                        continue
+                    layer = layer0
+                    limit = args.share * layers[layer]["dc"] * width
+                    count = ""
+                else:
+                    layer = below.get((layer0, layer1)) or below.get((layer1, layer0))
+                    count = via_cuts(vias, layer, a, b)
+                    if lumped[edge_of[number]][1]:
+                        milliamps, count = lumped[edge_of[number]]
+                    if layer is None or not count:
+                        unmatched.append(row)
+                        continue
+                    width = ""
+                    limit = args.share * layers[layer]["dc"] * count
+                ratio = milliamps / limit
+                key = (level, layer)
+                if key not in worst or ratio > worst[key][0]:
+                    worst[key] = (ratio, net, a, b, milliamps, width, count, limit)
+                if ratio > 1.0:
+                    places.append((ratio, level, net, layer, a))
+                if ratio > 0.5:
+                    print(f"{level},{net},{layer},{a[0]},{a[1]},{b[0]},{b[1]},{milliamps:.5f},{width},{count},{limit:.5f},{ratio:.4f}", file=out)
             check.figure(f"em_segments_{level}_{net}", rows)
             if rows == 0:
                 raise Failed(f"{folder}/ir/{net}.current.csv has no segments")
