@@ -66,8 +66,8 @@ dict for {name ys} $bars {
 }
 
 # a column of vias between TopMetal1 and TopMetal2 over a stretch of a strap
-proc via_column {wire x bottom top} {
-    for {set y [expr {$bottom + 1.5}]} {$y <= $top - 1.5} {set y [expr {$y + 3.0}]} {
+proc via_column {wire x bottom top {pitch 3.0} {edge 1.5}} {
+    for {set y [expr {$bottom + $edge}]} {$y <= $top - $edge + 0.001} {set y [expr {$y + $pitch}]} {
         odb::dbSBox_create $wire $::via [dbu $x] [dbu $y] STRIPE
     }
 }
@@ -111,8 +111,15 @@ foreach name {VDD VSS} {
             }
             via_column $wire $middle $bottom [expr {$bottom + 3.0}]
             via_column $wire $middle [expr {$top - 3.0}] $top
-            via_column $wire $middle $south_outer [expr {$south_outer + $bar_width}]
-            via_column $wire $middle $north_outer [expr {$north_outer + $bar_width}]
+            # The straps beside the taps carry most of the lanes' VSS current into the
+            # bar. Under the bar the jumper widens to 6 um for two columns of cuts at
+            # the closest legal pitch, which keeps each cut below its EM share.
+            foreach y [list $south_outer $north_outer] {
+                odb::dbSBox_create $wire $top1 [dbu [expr {$middle - 3.0}]] [dbu $y] [dbu [expr {$middle + 3.0}]] [dbu [expr {$y + $bar_width}]] STRIPE
+                foreach offset {-1.0 1.0} {
+                    via_column $wire [expr {$middle + $offset}] $y [expr {$y + $bar_width}] 2.0 1.0
+                }
+            }
         }
         foreach inst $lanes {
             via_column $wire $middle [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]
@@ -138,7 +145,7 @@ foreach name {VDD VSS} {
         set middle [um [expr {($x1 + $x2) / 2}]]
         if {$name eq "VSS"} {
             foreach y [dict get $bars $name] {
-                via_column $wire $middle $y [expr {$y + $bar_width}]
+                via_column $wire $middle $y [expr {$y + $bar_width}] 2.0 1.0
             }
         }
         if {$name eq "VDD"} {
