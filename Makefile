@@ -126,9 +126,11 @@ gds-array: route-array gds-lane
 gds: gds-lane gds-array
 
 # every level from the checkout to GDS, then the sign-off command on each, one at a time
+# (SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run)
+SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=""; \
-	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml || failed="$$failed $$level"; done; \
+	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
 	for checks in sims physical check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
