@@ -236,5 +236,45 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 
      - ``flat_clock_balance``
+   * - rebuilt from an empty folder, array bits named as the RTL check reads them
+     - lane
+     - sign-off
+     - +0.106
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 975,089
+     - ``rebuilt_signoff``
+   * - the same, output hold repaired 0.15 ns later
+     - array
+     - sign-off
+     - +0.297
+     - 0
+     - +0.159
+     - 0
+     - 0
+     - 6,807,357
+     - ``rebuilt_signoff``
+   * - ``make signoff`` from a fresh clone: test_mode repaired, two columns of VSS cuts
+     - lane
+     - sign-off
+     - +0.180
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 967,759
+     - ``rebuilt_signoff``
+   * - ``make signoff`` from a fresh clone
+     - array
+     - sign-off
+     - +0.455
+     - 0
+     - +0.131
+     - 0
+     - 0
+     - 6,803,884
+     - ``rebuilt_signoff``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
