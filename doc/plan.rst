@@ -271,10 +271,10 @@ The outlines are derived from the synthesis of the frozen RTL, as the floorplan 
    * - lane
      - 3,065.3 x 548.1
      - 3,057.6 x 540.5
-     - 58.4% of cells and SRAMs over the core after placement
+     - 57.9% of cells and SRAMs over the core after placement
    * - array
      - 3,458.9 x 2,305.8 (1.50:1)
      - 3,409.0 x 2,252.9
-     - 51.0% of all levels' cells and SRAMs over the core
+     - 50.8% of all levels' cells and SRAMs over the core
 
 The lane has 143 rows, chosen so that four lanes with their 20 um channels and the west and east columns (234 and 110 um) make a 3:2 die. The lane's 41,600 cells make it longer than the plan's first estimate of 2,380 um, and the die is larger than the first estimate of 2,800 by 1,830 um in proportion. The top has about 3,100 cells of its own, well under the 12,000 first planned, so its columns are lightly filled.
