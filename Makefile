@@ -155,13 +155,17 @@ picture-array: place-array
 STA_MISSES := STA-036[0-9]
 
 .PHONY: ci ci-flow
+# The proof from the RTL gave no answer in 1,200 s either, so CI gives it 120 s
+# and stays near 20 minutes.
+CI_EQUIV_BUDGET := 120
+
 # A proof that ends without an answer passes only while signoff/pending lists
 # ci_equiv. A difference or a proof that could not run always fails.
 ci-flow: place-lane
 	@! grep -E "$(STA_MISSES)" $(LANE)/3_place.log || (echo "ci-flow: a constraint matches nothing"; false)
 	$(MAKE) --no-print-directory check-floorplan-lane
 	@rm -f $(LANE)/equiv/result
-	@$(MAKE) --no-print-directory equiv-lane || { \
+	@EQUIV_BUDGET=$(CI_EQUIV_BUDGET) $(MAKE) --no-print-directory equiv-lane || { \
 	  result=$$(cat $(LANE)/equiv/result 2>/dev/null); \
 	  if [ "$$result" != undecided ]; then echo "ci-flow: proof of the placed lane: $${result:-not run}"; exit 1; fi; \
 	  if ! grep -qE "^ci_equiv[[:space:]]" signoff/pending; then \

@@ -31,7 +31,7 @@ Figures come from the `make signoff` run recorded in `runs/rebuilt_signoff.rst` 
 | mutants | 26 of 30, 14 of 20 | lane 22 and 14, array 22 and 18 | `mutants` | no |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | `mutants` | yes |
 | scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
-| proof in CI | proved | placed against synthesized proved; RTL against synthesized gives no answer in 600 s | `ci_flow` | no |
+| proof in CI | proved | placed against synthesized proved; RTL against synthesized gives no answer in 120 s (nor in 1,200 s by hand) | `ci_flow` | no |
 
 Open items, each with its figure, stand in `signoff/pending`. The RTL is frozen, as the plan records. The lane came out at about 41,600 cells against the 16,000 first planned, and the top at 3,100 against 12,000, so the die is larger than the plan's first estimate of 2,800 by 1,830 um. The array's IR drop and EM are computed with 48.95 mW for each lane, from an earlier run of the lane, above the 45.5 mW that the lane's final run reports.
 
