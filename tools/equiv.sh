@@ -33,8 +33,8 @@ for lib in $libs; do
     lib_flags="$lib_flags --lib $lib"
 done
 
-# the scan outputs exist only once the chains are stitched
-gatesyn ref --top "$level" $lib_flags $box_flags --remove-port scan_out \
+# the scan outputs exist only once the chains are stitched, and array bits are named as in synthesis
+gatesyn ref --names slang --top "$level" $lib_flags $box_flags --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
 python3 - "$level" "$synthesized" "$work/in/synth.v" "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
