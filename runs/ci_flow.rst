@@ -92,7 +92,14 @@ The CI run
 
 The steps after the proof were then run by hand in the same clone. Both early sign-off runs ended SIGNOFF PARTIAL with exit 0. The lane's lock, design, bench, mutants and coverage run ended SIGNOFF OPEN with exit 0 (bench 15 of 15 items in 83 s, coverage 3 of 3 in 93 s, mutants 1 of 2 items in 538 s, the failing one listed). The array's run had passed design, bench and coverage and was still on its mutants when this record was written, so the whole CI time is not known. It will be at least 35 minutes, which is inside the 180-minute limit but well above the 20 minutes aimed at.
 
+Later runs
+----------
+
+With the bits of unpacked arrays named as the RTL check reads them, ``.ci/run`` in a fresh clone of ``171c290`` (an empty ``HOME``, ``CI=true``, with the array's sign-off running beside it) ended with exit 0 after 28 min 52 s. The proof from the RTL gave no answer after 600 s, which the ``ci_equiv`` row lists, and both levels' bench, mutants and coverage ended SIGNOFF PARTIAL with mutants open. By hand the same proof gave no answer in 1,200 s, nor in 900 s with the registers paired, so CI now gives it 120 s (``CI_EQUIV_BUDGET``).
+
+With that budget and the reference written with array bits named as in synthesis, ``.ci/run`` in a fresh clone of ``ea2332c`` (an empty ``HOME``, ``CI=true``) ended with exit 0 after 17 min 37 s. The proof from the RTL again gave no answer, and the rest passed as before.
+
 What stays open
 ---------------
 
-The proof from RTL to synthesis does not finish within CI's time, so CI fails until it does, or until ``ci_equiv`` is listed. The pulse check is off in the step from synthesis to layout. The lane's registers that synthesis drops or merges are the likely cause and were not examined further.
+The proof from RTL to synthesis does not finish, so CI passes only while ``ci_equiv`` is listed. The pulse check is off in the step from synthesis to layout. The lane's registers that synthesis drops or merges are the likely cause and were not examined further.

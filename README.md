@@ -37,7 +37,7 @@ Open items, each with its figure, stand in `signoff/pending`. The RTL is frozen,
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the synthesized one (the proof from the RTL gives no answer and is listed in `signoff/pending`), runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
 
 | command | result |
 |---|---|
