@@ -112,4 +112,5 @@ Not checked
 - Density was not checked at either level, and no fill was added.
 - The array's IR drop and EM use 48.95 mW for each lane, from the lane's run before the test_mode repair; the lane's final run reports 45.5 mW.
 - Mutants stay below the bar at both levels (``runs/mutants.rst``).
+- A stricter copy of the kit's antenna deck, made at run time outside the project, in which only a diode on the net itself protects a gate, ran on the array's merged GDS of an earlier build (before the test_mode repair and the VSS cuts) for 122 minutes and found no marker. It was not run on the final GDS, and is not one of the project's checks.
 
