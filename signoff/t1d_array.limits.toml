@@ -68,3 +68,9 @@ max = 100.0
 [[goal]]
 figure = "bench_stream_mbit_s"
 min = 250.0
+
+# outline at RTL freeze: 3,459 x 2,306 um (1.50:1), sized from synthesis for
+# 53% starting utilization of cells and SRAMs over the core
+[[goal]]
+figure = "die_area_um2"
+max = 8.0e6

@@ -20,3 +20,9 @@ name = "clk_core"
 modes = ["func", "bist"]
 period_ns = 7.407
 uncertainty_ns = [0.05, 0.22]
+
+# outline at RTL freeze: 3,065 x 548 um, sized from synthesis for 53% starting
+# utilization of cells and SRAMs over the core
+[[goal]]
+figure = "die_area_um2"
+max = 1.685e6
