@@ -65,7 +65,7 @@ The plan was reviewed before design work by reading it against the requirements,
    * - 11
      - The top's cells fill a 190 um west column to 66% while the east column is 8% full.
      - moderate
-     - The west column is about 236 um wide and the die about 2,800 by 1,830 um, set from synthesis.
+     - The west column is 234 um wide and the die 3,458.9 by 2,305.8 um, set from the synthesis of the frozen RTL.
      - utilization of each region after placement
    * - 12
      - An SRAM clock 0.5 ns early leaves -0.18 ns of address hold slack at the slow corner.

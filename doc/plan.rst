@@ -219,7 +219,7 @@ Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location
 Floorplan
 ---------
 
-The die is a 3:2 landscape rectangle, about 2,800 by 1,830 um, sized from synthesis for 53% utilization of cells and macros over the core. The four lanes are stacked north to south as strips about 2,380 by 430 um, with plain channels of 20 um between them, all placed R0 at one x. A west column about 236 um wide holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. An east column about 100 um wide holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it.
+The die is a 3:2 landscape rectangle of 3,458.9 by 2,305.8 um, sized from the synthesis of the frozen RTL for 53% starting utilization of cells and SRAMs over the core (see RTL freeze). The four lanes are stacked north to south as strips of 3,065.3 by 548.1 um with plain channels of 19.7 um between them, all placed R0 at one x. A west column of 234 um between the core edge and the lanes holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. An east column of 110 um holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it. The top has about 3,100 cells of its own, so both columns are lightly filled.
 
 Inside a lane the four SRAMs stand in a row along the north edge, pins facing south towards the logic, in data-flow order from west to east: ``u_cw0``, ``u_cw1``, ``u_state``, ``u_mag``. Their widths add up to about 1,850 um. The MQ decoder, the window, the update logic and the row maps sit below ``u_state``, ingest and byte fetch at the west end, and the readout at the east end. The lane's block input, BIST, control, clock, reset and test pins are on its west edge and its coefficient output on the east edge.
 
@@ -277,4 +277,4 @@ The outlines are derived from the synthesis of the frozen RTL, as the floorplan 
      - 3,409.0 x 2,252.9
      - 50.8% of all levels' cells and SRAMs over the core
 
-The lane has 143 rows, chosen so that four lanes with their 20 um channels and the west and east columns (234 and 110 um) make a 3:2 die. The lane's 41,600 cells make it longer than the plan's first estimate of 2,380 um, and the die is larger than the first estimate of 2,800 by 1,830 um in proportion. The top has about 3,100 cells of its own, well under the 12,000 first planned, so its columns are lightly filled.
+The lane has 143 rows, chosen so that four lanes with their channels and the west and east columns make a 3:2 die. Its length follows from its 41,600 cells. These outlines are the limits on die area at both levels.
