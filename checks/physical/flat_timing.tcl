@@ -27,5 +27,9 @@ foreach {side name} {max setup min hold} {
     puts $report $text
     with_output_to_variable paths { report_checks -path_delay $side -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 4 }
     puts $report $paths
+
+    # the ten worst endpoints, for the closure record
+    with_output_to_variable ends { report_checks -path_delay $side -group_path_count 10 -sort_by_slack -format end -digits 4 }
+    puts $report "WORST $name\n$ends\nEND WORST"
 }
 close $report
