@@ -134,11 +134,7 @@ signoff: gds views
 	for checks in sims physical check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
-# the array's hand-off views, each corner's timing view in a session of its own
-views: route-array
-	$(call stage,$(ARRAY)/views.stamp,$(ARRAY)/5_route.odb flow/abstract.tcl $(ARRAY_SDC_PIECES),\
-	for corner in slow typ fast; do $(ARRAY_VARS) CORNER=$$corner ABSTRACT_SOURCE=5_route ABSTRACT_SDC=constraints/t1d_array_func.sdc \
-	$(call run_stage,t1d_array,flow/abstract.tcl,views_$$corner) || exit 1; done)
+include flow/views.mk
 
 early-array: synth-array
 	signoff run signoff/t1d_array.toml --early $(ARRAY)/synth/synth.v
