@@ -55,7 +55,13 @@ sdc_compare = ( $(call sdc_timing,constraints/t1d_array_$(1).sdc,1,$(3),$(VIEWS_
   $(same_timing) --tolerance 0.0001 --sdc $(4) --original $(VIEWS_CHECK)/$(1)_$(2)_original.txt \
     --written $(VIEWS_CHECK)/$(1)_$(2)_written.txt > $(VIEWS_CHECK)/$(1)_$(2)_sdc.txt 2>&1
 
-.PHONY: views-check views-sdc views-model views-selftest
+# the layout's file at one corner alone, against the mode's own files there, for the record
+sdc_alone = ( $(call sdc_timing,$(VIEWS)/t1d_array_$(1).sdc,0,$(2),$(VIEWS_CHECK)/$(1)_layout_$(2)_written) ) && \
+  $(same_timing) --record --sdc $(VIEWS)/t1d_array_$(1).sdc --original $(VIEWS_CHECK)/$(1)_$(2)_original.txt \
+    --written $(VIEWS_CHECK)/$(1)_layout_$(2)_written.txt > $(VIEWS_CHECK)/$(1)_layout_$(2)_sdc.txt 2>&1 && \
+  echo "$(1): $(notdir $(VIEWS))/t1d_array_$(1).sdc at $(2) alone: $$(grep largest_difference_ns $(VIEWS_CHECK)/$(1)_layout_$(2)_sdc.txt)"
+
+.PHONY: views-check views-sdc views-model views-model-nominal views-selftest
 views-check: views-sdc views-model
 
 views-sdc:
@@ -65,6 +71,8 @@ views-sdc:
 	  $(foreach corner,$(VIEW_CORNERS),{ $(call sdc_compare,$(mode),$(corner),$(corner),$(VIEWS)/t1d_array_$(mode)_$(corner).sdc) \
 	    || failed="$$failed $(mode)_$(corner)"; };) \
 	  tail -qn 1 $(foreach set,layout $(VIEW_CORNERS),$(VIEWS_CHECK)/$(mode)_$(set)_sdc.txt) 2>/dev/null | sed "s/^/$(mode): /";) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  { $(call sdc_alone,$(mode),$(corner)) || failed="$$failed $(mode)_layout_$(corner)"; };)) \
 	if [ -n "$$failed" ]; then echo "views-sdc: failed:$$failed"; exit 1; fi
 
 # The chip times its paths into and out of the array by the model's arcs, with
@@ -72,23 +80,33 @@ views-sdc:
 # model may differ from flat timing by half of that at most.
 MODEL_BOUND := 0.025
 model_lib = $(VIEWS)/t1d_array_$(if $(filter func,$(1)),,$(1)_)$(2).lib
+# $(call model_flat_one,MODE,CORNER[,LANE_PARASITICS_CORNER])
+model_run = $(1)_$(2)$(if $(3),_lane_$(3))
 model_flat_session = LEFS="$(VIEW_LEFS)" LIBS="$(CELL_LIB_$(2)) $(SRAM_LIB_$(2))" LANES=4 \
   LANE_NETLIST=$(VIEWS)/t1d_lane.v ARRAY_NETLIST=$(VIEWS)/t1d_array.v \
-  LANE_SPEF=$(VIEWS)/t1d_lane_$(2).spef ARRAY_SPEF=$(VIEWS)/t1d_array_$(2).spef \
-  MODE_SDC=$(VIEWS_CHECK)/$(1)_ports.sdc PORTS=$(VIEWS_CHECK)/$(1)_$(2).ports OUT=$(VIEWS_CHECK)/$(1)_$(2)_flat.txt \
-  $(call physical_session,checks/views/model_flat.tcl,$(VIEWS_CHECK)/$(1)_$(2)_flat.log)
+  LANE_SPEF=$(VIEWS)/t1d_lane_$(or $(3),$(2)).spef ARRAY_SPEF=$(VIEWS)/t1d_array_$(2).spef \
+  MODE_SDC=$(VIEWS_CHECK)/$(1)_ports.sdc PORTS=$(VIEWS_CHECK)/$(1)_$(2).ports OUT=$(VIEWS_CHECK)/$(model_run)_flat.txt \
+  $(call physical_session,checks/views/model_flat.tcl,$(VIEWS_CHECK)/$(model_run)_flat.log)
 model_flat_one = python3 checks/views/model_flat.py ports --lib $(call model_lib,$(1),$(2)) --sdc $(VIEWS)/t1d_array_$(1).sdc \
     --out $(VIEWS_CHECK)/$(1)_$(2).ports --check-sdc $(VIEWS_CHECK)/$(1)_ports.sdc > $(VIEWS_CHECK)/$(1)_$(2)_ports.txt && \
-  ( $(model_flat_session) || { tail -3 $(VIEWS_CHECK)/$(1)_$(2)_flat.log; echo "views-model: the flat run of $(1) $(2) failed"; false; } ) && \
-  python3 checks/views/model_flat.py compare --lib $(call model_lib,$(1),$(2)) --sdc $(VIEWS)/t1d_array_$(1).sdc --flat $(VIEWS_CHECK)/$(1)_$(2)_flat.txt \
-    --bound $(MODEL_BOUND) --label $(1)_$(2) > $(VIEWS_CHECK)/$(1)_$(2)_model.txt 2>&1
+  ( $(model_flat_session) || { tail -3 $(VIEWS_CHECK)/$(model_run)_flat.log; echo "views-model: the flat run $(model_run) failed"; false; } ) && \
+  python3 checks/views/model_flat.py compare --lib $(call model_lib,$(1),$(2)) --sdc $(VIEWS)/t1d_array_$(1).sdc \
+    --flat $(VIEWS_CHECK)/$(model_run)_flat.txt --bound $(MODEL_BOUND) --label $(model_run) > $(VIEWS_CHECK)/$(model_run)_model.txt 2>&1
 
 views-model:
 	@mkdir -p $(VIEWS_CHECK)
 	@failed=""; $(foreach mode,func shift,$(foreach corner,slow fast,\
 	  { $(call model_flat_one,$(mode),$(corner)) || failed="$$failed $(mode)_$(corner)"; }; \
-	  cat $(VIEWS_CHECK)/$(mode)_$(corner)_model.txt 2>/dev/null | grep -v "^FIGURE";)) \
+	  grep -v "^FIGURE\|^note" $(VIEWS_CHECK)/$(mode)_$(corner)_model.txt 2>/dev/null;)) \
 	if [ -n "$$failed" ]; then echo "views-model: failed:$$failed"; exit 1; fi
+
+# The lane's timing views come from its nominal extraction at every corner.
+# Flat timing with the lane's nominal parasitics at the slow corner shows
+# how much of a difference in views-model that explains.
+views-model-nominal:
+	@mkdir -p $(VIEWS_CHECK)
+	@$(call model_flat_one,func,slow,typ); status=$$?; \
+	grep -v "^FIGURE\|^note" $(VIEWS_CHECK)/func_slow_lane_typ_model.txt; exit $$status
 
 # bad inputs: a budget of the written SDC moved by 0.5 ns, and the slow model against fast flat timing
 views-selftest:

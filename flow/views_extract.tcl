@@ -31,7 +31,7 @@ if {$::env(WRITE_LEF)} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# one nominal extraction; each corner scales its capacitance in the SPEF's unit
+# one nominal extraction, scaled in the capacitance unit of each corner's SPEF
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set nominal $views/${level}_nominal.spef
 write_spef $nominal

@@ -25,13 +25,19 @@ read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 write_sdc -digits 6 $::env(OUT)
 
-# The driver names no library, so that the file loads with any one corner's.
+# With several corners loaded the drivers name the first corner's library,
+# which a session at another corner lacks, so the name is taken out.
 set in [open $::env(OUT)]
 set text [read $in]
 close $in
 set out [open $::env(OUT) w]
 puts $out "# [file tail $::env(OUT)]: the array in $::env(MODE) mode, written by make views from $::env(MODE_SDC) on the final layout,"
-puts $out "# with each port budget resolved against the register that is nearest the mean clock arrival at the corners $::env(CORNERS) loaded together."
+if {[llength $corners] > 1} {
+    set where "at the corners [join $corners { and }] loaded together"
+} else {
+    set where "at the $corners corner alone"
+}
+puts $out "# with each port budget resolved against the register that is nearest the mean clock arrival $where."
 puts $out "# The reasons for its exceptions stand beside them in $::env(MODE_SDC) and the files that it sources."
 puts -nonewline $out [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 }]
 close $out

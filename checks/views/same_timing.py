@@ -10,7 +10,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--sdc", required=True, help="the written SDC")
 parser.add_argument("--written", required=True, help="figures timed with the written SDC alone")
 parser.add_argument("--original", required=True, help="figures timed with the mode's own files")
-parser.add_argument("--tolerance", type=float, required=True, help="ns")
+parser.add_argument("--tolerance", type=float, help="ns")
+parser.add_argument("--record", action="store_true", help="give the largest difference and hold it to no bound")
 args = parser.parse_args()
 
 
@@ -35,8 +36,11 @@ def main(check):
         if re.match(r"^(source|read_sdc|package|load)\b", text) or "sdc.tcl" in text or "info script" in text:
             check.miss(f"{args.sdc}:{number} reads another file: {text}")
 
+    if (args.tolerance is None) == (not args.record):
+        raise Failed("give either --tolerance or --record")
     written = figures(args.written)
     original = figures(args.original)
+    largest = 0.0
     for name in sorted(set(written) | set(original)):
         if name not in written or name not in original:
             check.miss(f"{name} is timed in only one of the two runs")
@@ -49,8 +53,10 @@ def main(check):
             check.note(f"{name}: no paths in either")
             continue
         print(f"{name:28s} {a:9.4f} {b:9.4f} {b - a:+.4f}")
-        if abs(b - a) > args.tolerance + 1e-9:
+        largest = max(largest, abs(b - a))
+        if not args.record and abs(b - a) > args.tolerance + 1e-9:
             check.miss(f"{name} differs by {b - a:+.4f} ns")
+    check.figure("largest_difference_ns", largest)
 
 
 run("same-timing", main)
