@@ -365,6 +365,46 @@ def case_errors():
     return packets
 
 
+# MR16 after a renormalizing MPS at state 42 is at state 43 (Qe 0x0009), the one state
+# whose normalizing shift is 12
+
+MR16 = t1.REFINE_FIRST + 2
+
+
+def state_42_pair(values, subband):
+    """The first refinement in MR16 that follows a renormalizing MPS at state 42 in the
+    row above, in the same column and pass, and is an MPS, as (x, y, plane); None when
+    there is none. With every sample significant the lane pairs rows 0 and 1 and rows 2
+    and 3 of a column, so the MPS must sit in an even row."""
+    encoding = t1.encode_block(values, subband, 12, 0)
+    decoding = t1.decode_block(encoding.segments[encoding.passes], len(values[0]),
+                               len(values), subband, 12, 0, encoding.passes, trace=True)
+    trace = decoding.trace
+    for first, second in zip(trace, trace[1:]):
+        _, index, _, plane, x, y, context, state, _, a, c, _ = first
+        if context != MR16 or state != 42 or y % 2:
+            continue
+        if decision_kind(state, a, c) != "mps renormalized":
+            continue
+        if second[1] == index and second[4:7] == (x, y + 1, MR16) and second[11] == second[8]:
+            return x, y + 1, plane
+    return None
+
+
+def state_42_packet(tags, values, subband, note):
+    """All samples significant from the top plane and refined to MPS, except that the row
+    after each renormalizing MPS of MR16 at state 42 gets an LPS, so that the lane decides
+    the LPS in the same cycle from the state that the MPS moves to."""
+    values = [list(row) for row in values]
+    while True:
+        found = state_42_pair(values, subband)
+        if found is None:
+            break
+        x, y, plane = found
+        values[y][x] ^= 1 << plane
+    return encoded(tags, values, subband, 12, 0, note=note)
+
+
 def case_directed():
     rng = random.Random(2505)
     tags = Tags(5)
@@ -454,6 +494,13 @@ def case_directed():
     for passes in range(1, min(encoding.passes, 9) + 1):
         packets.append(encoded(tags, values, HL, 7, 7 - planes_needed(values), passes,
                                note="truncated after %s" % t1.pass_kind(passes - 1)))
+
+    # an LPS paired with a renormalizing MPS of MR16 at state 42, in rows 0 and 1, then
+    # in rows 2 and 3 after an early LPS that shifts the count
+    values = [[0x800] * 32 for _ in range(32)]
+    packets.append(state_42_packet(tags, values, LL, "MR16 state 42 pairs, rows 0 and 1"))
+    values[1][14] |= 1 << 8
+    packets.append(state_42_packet(tags, values, HH, "MR16 state 42 pairs, rows 2 and 3"))
     return packets
 
 
