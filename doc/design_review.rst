@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through step by step. A second reading later added cases 13 to 16. Each row gives the failing case, its severity, the fix now in the plan and the interface, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through step by step. A second reading later added cases 13 to 16, and a reading of the RTL against the surviving mutants added case 17. Each row gives the failing case, its severity, the fix now in the plan and the interface, and the test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ The plan was reviewed before design work by reading it against the requirements,
      - serious
      - A per-column summary bit ``visited in this bit-plane`` is cleared for all columns when a plane starts. While it is clear, the column's stored visit bits read as zero.
      - ``directed`` (columns all significant from an early plane, with several later planes)
+   * - 17
+     - In the second decision of a pair, the MPS-path exchange term ``~a_diff[w][15] & a_twice[w][19]`` of ``decided2`` holds a factor ``~a_diff[w][15]`` that never acts. For the way that is taken the first decision leaves A between 0x8000 and 0xFFFF, so ``a_diff`` is that A less the second Qe and lies below 0x10000. With its bit 15 set it is at least 0x8000, and because no Qe reaches 0x8000 (the largest is 0x5601) ``a_twice`` is then positive and its bit 19 is clear. The ways not taken are masked by the one-hot ``way``. No input can show the factor, so a mutant that holds it at 1 survives.
+     - minor
+     - None. The RTL is frozen and the factor is redundant but harmless.
+     - no test can cover it. Array control mutant 93 is listed as equivalent (Testbench: mutants and coverage, Survivors at the array)
