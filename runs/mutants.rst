@@ -24,6 +24,12 @@ Testbench: mutants and coverage
      - 18 (2 proved equivalent)
      - 99.6% (1,774 of 1,781)
      - 98.9% (728 of 736)
+   * - array, ``mq_mut``
+     - ``80660ac``
+     - 23 (1 proved equivalent)
+     - 18 (2 proved equivalent)
+     -
+     -
    * - lane, ``mut_lane_base``
      - ``bbcdd05``
      - 22
@@ -37,7 +43,7 @@ Testbench: mutants and coverage
      - 99.8% (1,394 of 1,397)
      - 99.3% (564 of 568)
 
-Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``.
+Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``. ``80660ac`` was run at the array level only, for mutants alone.
 
 New test
 --------
@@ -45,6 +51,40 @@ New test
 An idle lane must have its clock stopped (Clock gating and idle power, in the plan), and the lane's ``in_ready`` stays low until its clock runs (Lane ports, in the interface). At the array's ports this shows in one place: the header of a packet for an idle lane holds the packet's second beat a cycle longer than the header of a packet for a lane that is decoding. The ``regs`` run now sends two packets to each lane alone, the first after the lane has been idle and the second while the first decodes, and fails when the first does not wait longer. The correct RTL gives 5 and 4 cycles in every lane.
 
 This catches array mutant 9, in which lane 2's ``active`` is stuck at 1, so that its clock never stops. In that lane both packets then wait 4 cycles.
+
+Refinement pairs at state 42
+----------------------------
+
+Array mutant 11 is in lane 0's look-ahead of MR16 after an MPS update (``g_refine[1].g_update[1].u_moved``). In the mutated netlist the inverted bit is in the shift for Qe 0x0008 to 0x000F, which becomes 14 instead of 12. State 43 (Qe 0x0009) is the only such state, and only an MPS update at state 42 leads to it. The survivor list before named the shift for Qe 0x0800 to 0x0FFF, so the 240 refinement blocks with 2% to 15% LPS, whose MR16 stays near states 30 to 33, could not reach it.
+
+The mutant acts only in a cycle of lane 0 in which all of these hold:
+
+* the first decision is in MR16 at state 42 and is an MPS that renormalizes, which at that Qe means A is below 0x8015 and the shift is one,
+* the second decision is the next pending row of the same column in a refinement pass, again in MR16, and the pair is taken (a shift of 1 + 12 leaves room, and so does 1 + 14),
+* the second decision falls in the LPS interval of Qe 0x0009.
+
+A then becomes 0x4000 instead of 0x9000, C is shifted two bits further and two more code bits are taken, so the rest of the block decodes wrongly. MR16 reaches state 42 only after thousands of refinement bits that nearly all agree. Of the committed cases before this change only ``paths`` reached it (3,408 decisions at state 42, two of them renormalizing MPS), and neither of those was followed by an LPS.
+
+The ``directed`` case now ends with two 32x32 blocks of 12 planes in which every sample is significant from the top plane and every refinement bit is 0, so that every column is refined in all four rows and the lane pairs rows 0 and 1 and rows 2 and 3. The generator (``state_42_packet`` in the model's case generator) decodes the block with the model's trace, finds the first renormalizing MPS of MR16 at state 42 in an even row whose row below is refined next, sets that row's bit to 1 and repeats until none is left. The first block has five such pairs in rows 0 and 1, and the second, with one earlier LPS at column 14 row 1, has four in rows 2 and 3. Each block is 17 or 18 bytes and 13,314 decisions. The ``directed`` run grew from 541,069 to 601,372 cycles, and the bench's RTL simulation took 17.2 s in all (``mq_bench``).
+
+In ``mq_mut`` the ``directed`` run fails mutant 11 in lane 0's round: 10 beats of the first block and 225 of the second differ (``ERROR [1] cycle 50666: block 553d (packet 31) beat 2 (stripe 0 column 2): expected 4097 4097 4097 4097 seen 4097 4113 4097 4097``).
+
+Most other branches of the four look-ahead shift lookups (``g_refine[g].g_update[u].u_moved``) still have no such test. By the model's trace of every committed case, with the pending rows of a column paired in order, a paired second decision falls in the LPS interval of the moved state only for these Qe ranges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - context
+     - after an MPS update
+     - after an LPS update
+   * - MR15
+     - 0x0800 to 0x7FFF
+     - 0x1000 to 0x7FFF
+   * - MR16
+     - 0x0008 to 0x000F, 0x0400 to 0x7FFF
+     - 0x0020 to 0x007F, 0x0100 to 0x7FFF
+
+A mutant in a branch outside these ranges that a state can reach would survive the bench as it stands. The trace leaves out the lane's other pairing conditions (the 0xFF marks), so the ranges are an upper bound. A generator of the same kind, aimed at other states, could close them. The two blocks here cost about 6,000 cycles each in every lane round.
 
 Survivors at the array
 ----------------------
@@ -61,9 +101,6 @@ Survivors at the array
    * - 4, control 97
      - lane 3's BIST compare never runs (``check_pin`` stuck at 0), the BIST read enable inverted
      - the compare matters only when a memory fails, and the memory models never fail
-   * - 11
-     - the shift of ``MR16`` after an MPS update into Qe 0x0800 to 0x0FFF (states 3, 30, 31 and 32) is 6 instead of 4, in lane 0's paired look-ahead
-     - the second decision must be an LPS, paired with a renormalizing MPS in the same context. 240 generated 32x32 blocks with refinement bits of 2% to 15% LPS, about 5 such pairs in one column a block by the model's trace, did not fail it, and why they are not paired in one cycle is not yet understood
    * - 15
      - the top datapath gate's enable takes the synchronized core reset inverted, so the feeder and gather have no clock in reset and a clock at all other times
      - from a start of zeros the ``regs`` run fails it (``STATUS reset`` reads ``FEEDER_BUSY``), but the sign-off runs the bench from a random start, where it passes
@@ -81,7 +118,7 @@ Survivors at the array
      - rare two-cycle stalls and no data change. The worst block of the ``budget`` run takes 89.3% of its budget, so a 0.3% slow-down stays inside the throughput bound
    * - control 93
      - lane 3's second decision with ``~a_diff[15]`` stuck at 1
-     - the 240 refinement blocks above and every committed case leave it unchanged
+     - equivalent. For the way that is taken ``a_diff`` lies below 0x10000, and with its bit 15 set it exceeds every Qe, so ``a_twice[19]`` is then clear and the factor never acts (Design review, case 17). The sign-off's proof gave no answer, and its log in ``mq_mut`` is empty
 
 Survivors at the lane
 ---------------------
