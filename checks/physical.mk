@@ -25,7 +25,7 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total idle-power clock-trunks clock-report
+.PHONY: physical physical-selftest flat-timing supply-em ir-total idle-power clock-trunks clock-report supply-peak
 physical: flat-timing supply-em ir-total idle-power clock-trunks clock-report
 physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
 
@@ -55,26 +55,53 @@ flat-timing-selftest:
 	  $(call flat_session,func,slow,$(FLAT_LANE),$(FLAT_ARRAY),checks/physical/cases/flat_tight.sdc,$(PHYSICAL)/selftest/flat/func_slow) && \
 	  python3 checks/physical/figures.py --name flat-timing --at-least 0 --expect setup_wns_func_slow hold_wns_func_slow --files $(PHYSICAL)/selftest/flat/func_slow.txt)
 
+# The array counts each lane at the typed power.macro_mw of its configuration. Both
+# supply checks fail where the lane's latest sign-off run draws more, or where the
+# array's run read here counted less for its lanes.
+LANE_POWER := --macro-power t1d_lane t1d_array signoff/t1d_array.toml
+
 # supply electromigration at the workload's current, against 0.7 x 0.6 / 1.25 of the LEF's DC figure
 EM_SHARE := 0.336
-supply_em = python3 checks/physical/supply_em.py --levels $(PHYSICAL_LEVELS) --tech-lef $(TECH_LEF) \
-  --lefs $(CELL_LEF) $(SRAM_LEF) $(BUILD)/t1d_lane/views/t1d_lane.lef --report $(PHYSICAL)/supply_em.csv
+supply_em = python3 checks/physical/supply_em.py --tech-lef $(TECH_LEF) \
+  --lefs $(CELL_LEF) $(SRAM_LEF) $(BUILD)/t1d_lane/views/t1d_lane.lef
 
 supply-em:
 	@mkdir -p $(PHYSICAL)
-	@$(supply_em) --share $(EM_SHARE)
+	@$(supply_em) --levels $(PHYSICAL_LEVELS) --share $(EM_SHARE) $(LANE_POWER) --report $(PHYSICAL)/supply_em.csv
 
+# bad inputs: a tenth of the bound, and a lane run that draws more than the array counts
 supply-em-selftest:
-	$(call physical_must_fail,supply-em,$(supply_em) --share 0.0336)
+	$(call physical_must_fail,supply-em,$(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.0336 --report $(PHYSICAL)/selftest/supply_em.csv)
+	$(call physical_must_fail,supply-em-lane-power,RUN_t1d_lane=checks/physical/cases/lane_power \
+	  $(supply_em) --levels t1d_array --share $(EM_SHARE) $(LANE_POWER) --report $(PHYSICAL)/selftest/supply_em_lane.csv)
 
 # static drop of both levels, which add, against the shares of 1.6% at the workload's power
-ir_total = python3 checks/physical/ir_total.py --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6 --supply $(PHYSICAL_SUPPLY)
+ir_total = python3 checks/physical/ir_total.py --supply $(PHYSICAL_SUPPLY) $(LANE_POWER)
 
 ir-total:
-	@$(ir_total)
+	@$(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6
 
+# bad inputs: a lane that drops 3%, and a lane run that draws more than the array counts
 ir-total-selftest:
-	$(call physical_must_fail,ir-total,RUN_t1d_lane=checks/physical/cases/ir_drop $(ir_total))
+	$(call physical_must_fail,ir-total,RUN_t1d_lane=checks/physical/cases/ir_drop $(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
+	$(call physical_must_fail,ir-total-lane-power,RUN_t1d_lane=checks/physical/cases/lane_power $(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
+
+# Both supply checks again at 1.25 times the peak, against the requirements' own
+# bounds: 2% of drop on each rail (lane 1.25%, top 0.75%), and 70% of a limit at 60%
+# of the LEF's DC figure. Drop and current are linear in power, so each level's
+# sign-off results are scaled by 1.25 times its peak over the power it was run at.
+# The peak is the busiest quarter of the workload's stream: 46.36 mW for the lane
+# against 45.54 mW over the whole run, and at the array 5.88 mW for the top's own
+# cells against 5.54 mW, while the lanes stay under the 48.95 mW that it counts.
+PEAK_SCALE_t1d_lane := 1.273
+PEAK_SCALE_t1d_array := 1.328
+
+supply-peak:
+	@mkdir -p $(PHYSICAL)
+	@$(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.42 $(LANE_POWER) --report $(PHYSICAL)/supply_peak.csv \
+	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
+	@$(ir_total) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
+	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
 
 # clock trunks in each level's routed layout, at twice the minimum width of their layers
 clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ)

@@ -117,7 +117,8 @@ output_ns = [0.0, 5.5]
 # north and three on the south bar, at 1/6, 1/2 and 5/6 of the die's width.
 # flow/check_floorplan.py holds these points to the taps of the layout.
 [power]
-# each lane's power at the workload, from the lane's own sign-off run
+# Each lane is counted at a typed power at the workload, above the lane's own
+# sign-off figure. The supply checks fail once the lane's latest run draws more.
 macro_mw.t1d_lane = 48.95
 sources.VDD = [["TopMetal2", 576.0, 18.0], ["TopMetal2", 1728.0, 18.0], ["TopMetal2", 2884.0, 18.0], ["TopMetal2", 576.0, 2287.8], ["TopMetal2", 1728.0, 2287.8], ["TopMetal2", 2884.0, 2287.8]]
 sources.VSS = [["TopMetal2", 576.0, 5.0], ["TopMetal2", 1728.0, 5.0], ["TopMetal2", 2884.0, 5.0], ["TopMetal2", 576.0, 2300.8], ["TopMetal2", 1728.0, 2300.8], ["TopMetal2", 2884.0, 2300.8]]

@@ -5,6 +5,7 @@ import os
 import re
 import sys
 import time
+import tomllib
 
 
 class Failed(Exception):
@@ -101,6 +102,43 @@ def estimates(folder, check):
         for text in checks.get(name, {}).get("notes", []):
             if "estimate" in text:
                 check.note(f"{folder} {name}: {text}")
+
+
+def report_figure(folder, check_name, figure):
+    path = need(os.path.join(folder, "report.json"))
+    value = json.load(open(path)).get("checks", {}).get(check_name, {}).get("figures", {}).get(figure, {}).get("value")
+    if not isinstance(value, (int, float)):
+        raise Failed(f"{path}: no figure {figure} in {check_name}")
+    return float(value)
+
+
+def hardened_power(check, macro, config, top_folder):
+    """A top counts a typed power for each copy of a hardened block. That figure
+    must cover the block's latest sign-off run, both in the configuration that
+    the next top run takes and in the top run that is read now."""
+    table = tomllib.load(open(need(config), "rb")).get("power", {}).get("macro_mw", {})
+    if macro not in table:
+        raise Failed(f"{config}: no power.macro_mw.{macro}")
+    typed = float(table[macro])
+    own = report_figure(signoff_run(macro, ["report.json"], check), "power", "power_mw")
+    check.figure(f"typed_power_mw_{macro}", typed)
+    check.figure(f"own_power_mw_{macro}", own)
+    if own > typed:
+        check.miss(f"{macro} draws {own:.4g} mW in its own run, over the {typed:.4g} mW that {config} counts for each copy")
+
+    copies = 0
+    path = need(os.path.join(top_folder, "power/instances.tsv"))
+    with open(path) as instances:
+        for line in instances:
+            if line.split("\t")[1:2] == [macro]:
+                copies += 1
+    if copies == 0:
+        raise Failed(f"{path}: no instance of {macro}")
+    counted = report_figure(top_folder, "power", "macro_power_mw")
+    check.note(f"{top_folder} counts {counted:.4g} mW for its macros, {copies} of them {macro}")
+    if counted < copies * own * (1 - 1e-6):
+        check.miss(f"{top_folder} counts {counted:.4g} mW for its macros, under {copies} x {own:.4g} mW of {macro}")
+    return own, typed
 
 
 def lef_layers(path):

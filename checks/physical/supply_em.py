@@ -2,7 +2,7 @@ import argparse
 import csv
 import os
 
-from common import Failed, need, run, signoff_run, estimates, lef_layers, lef_vias, lef_supply_pins, place_box
+from common import Failed, need, run, signoff_run, estimates, hardened_power, lef_layers, lef_vias, lef_supply_pins, place_box
 from defread import Layout, route_items
 
 parser = argparse.ArgumentParser()
@@ -12,6 +12,10 @@ parser.add_argument("--lefs", nargs="*", default=[])
 parser.add_argument("--share", type=float, required=True)
 parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
 parser.add_argument("--report", required=True)
+parser.add_argument("--scale", nargs=2, action="append", default=[], metavar=("LEVEL", "FACTOR"),
+                    help="multiplies every current of a level")
+parser.add_argument("--macro-power", nargs=3, metavar=("MACRO", "TOP", "CONFIG"),
+                    help="the top's configuration must count at least the macro's own sign-off power")
 args = parser.parse_args()
 
 TILE = 20.0
@@ -186,6 +190,10 @@ def main(check):
     fixed = lef_vias([args.tech_lef] + args.lefs, set(cuts))
     macros = lef_supply_pins(args.lefs)
     check.figure("em_share_of_dc", args.share)
+    scales = {level: float(factor) for level, factor in args.scale}
+    for level in list(scales) + ([args.macro_power[1]] if args.macro_power else []):
+        if level not in args.levels:
+            raise Failed(f"{level} is named but not judged")
 
     # The kit's cut figures are taken per cut rather than per square micron,
     # because per area a minimum Via1 would carry a fourteenth of what a
@@ -202,6 +210,11 @@ def main(check):
             check.miss(f"{level} cannot be judged: {fault}")
             continue
         estimates(folder, check)
+        if args.macro_power and level == args.macro_power[1]:
+            hardened_power(check, args.macro_power[0], args.macro_power[2], folder)
+        scale = scales.get(level, 1.0)
+        if scale != 1.0:
+            check.figure(f"em_scale_{level}", scale)
         layout = Layout(os.path.join(folder, "layout/final.def"), sections=("VIAS", "COMPONENTS", "PINS", "SPECIALNETS"))
         for net in args.nets:
             shapes, vias = supply_shapes(layout, net, set(cuts), fixed)
@@ -230,7 +243,7 @@ def main(check):
                 layer0, x0, y0, layer1, x1, y1, current = row
                 a = (float(x0), float(y0))
                 b = (float(x1), float(y1))
-                milliamps = abs(float(current)) * 1e3
+                milliamps = abs(float(current)) * 1e3 * scale
                 if layer0 == layer1:
                     width = shapes.width(layer0, a, b)
                     if width is None:
@@ -244,6 +257,7 @@ def main(check):
                     count = via_cuts(vias, layer, a, b)
                     if lumped[edge_of[number]][1]:
                         milliamps, count = lumped[edge_of[number]]
+                        milliamps *= scale
                     if layer is None or not count:
                         unmatched.append(row)
                         continue
@@ -267,9 +281,10 @@ def main(check):
     out.close()
 
     for (level, layer), (ratio, net, a, b, milliamps, width, count, limit) in sorted(worst.items()):
-        size = f"{width:.3f} um wide" if width != "" else f"{count} cuts"
+        kind, size = ("wire", f"{width:.3f} um wide") if width != "" else ("via", f"{count} cuts")
         check.figure(f"em_ratio_{level}_{layer}", round(ratio, 4))
-        check.note(f"{level} {layer}: worst {ratio:.3f} on {net} at ({a[0]:.2f}, {a[1]:.2f}), {milliamps:.4f} mA, {size}, limit {limit:.4f} mA")
+        check.note(f"{level} {layer} {kind}: worst {ratio:.3f} on {net} from ({a[0]:.2f}, {a[1]:.2f}) to ({b[0]:.2f}, {b[1]:.2f}), "
+                   f"{milliamps:.4f} mA, {size}, limit {limit:.4f} mA")
     if not worst:
         raise Failed("no segment was judged")
     top = max(worst.items(), key=lambda item: item[1][0])
