@@ -155,22 +155,17 @@ picture-array: place-array
 STA_MISSES := STA-036[0-9]
 
 .PHONY: ci ci-flow
-# The proof from the RTL gave no answer in 1,200 s either, so CI gives it 120 s
-# and stays near 20 minutes.
-CI_EQUIV_BUDGET := 120
+# The proof from the RTL takes two to three minutes on four threads.
+CI_EQUIV_BUDGET := 600
 
-# A proof that ends without an answer passes only while signoff/pending lists
-# ci_equiv. A difference or a proof that could not run always fails.
+# A difference, a proof without an answer and a proof that could not run all fail.
 ci-flow: place-lane
 	@! grep -E "$(STA_MISSES)" $(LANE)/3_place.log || (echo "ci-flow: a constraint matches nothing"; false)
 	$(MAKE) --no-print-directory check-floorplan-lane
 	@rm -f $(LANE)/equiv/result
 	@EQUIV_BUDGET=$(CI_EQUIV_BUDGET) $(MAKE) --no-print-directory equiv-lane || { \
 	  result=$$(cat $(LANE)/equiv/result 2>/dev/null); \
-	  if [ "$$result" != undecided ]; then echo "ci-flow: proof of the placed lane: $${result:-not run}"; exit 1; fi; \
-	  if ! grep -qE "^ci_equiv[[:space:]]" signoff/pending; then \
-	    echo "ci-flow: the proof of the placed lane gave no answer, and signoff/pending does not list ci_equiv"; exit 1; fi; \
-	  echo "ci-flow: the proof of the placed lane gave no answer; the miss is listed as ci_equiv in signoff/pending"; }
+	  echo "ci-flow: proof of the placed lane: $${result:-not run}"; exit 1; }
 	$(MAKE) --no-print-directory early-lane early-array
 
 ci:

@@ -10,11 +10,16 @@ The proof
 
 The proof runs in two steps, and their results chain: the RTL against the synthesized netlist, and the synthesized netlist against the placed one. The second step pairs the registers by name and proves in a few seconds, so placement repair and scan stitching are covered on their own. Its check for pulses on clocks and resets is off, because it takes the scan input pins of the stitched flops for new readers. Pulses introduced by placement are therefore not looked for.
 
-The first step starts both designs from the reset (``rst_core_n`` held for three cycles), lets registers that the reset leaves unset take any value chosen after it, and has a wall budget of 600 s (``EQUIV_BUDGET``). It gives no answer within that budget on the lane with eight window columns. A difference, or a proof that cannot run, always fails CI. A proof without an answer fails it too, unless ``signoff/pending`` lists the key ``ci_equiv``, in which case ``ci-flow`` prints that the proof gave no answer and that the miss is listed, and goes on. With a 60 s budget and no such row, ``make ci-flow`` was seen to fail with:
+The first step starts both designs from the reset (``rst_core_n`` held for three cycles) and lets registers that the reset leaves unset take any value chosen after it. A value that the RTL leaves unknown (x) is a don't-care: the netlist may hold any value there. The reference has such values at reads past the end of the five-entry prefetch queue, its fill flags and the readout ring, whose 3-bit pointers the RTL wraps at five, and at case defaults behind a register's enable. Under this rule the step proves the lane in 101 s to 164 s on four threads. CI gives it 600 s (``CI_EQUIV_BUDGET``).
+
+Every outcome other than a proof of both steps fails ``ci-flow``: a difference, a proof without an answer and a proof that could not run. With ``CI_EQUIV_BUDGET=5`` ``make ci-flow`` was seen to stop with:
 
 ::
 
-    ci-flow: the proof of the placed lane gave no answer, and signoff/pending does not list ci_equiv
+    rtl: exit 2 after 6 s
+    ci-flow: proof of the placed lane: undecided
+
+A copy of the synthesized netlist with one gate changed (``u_ingest._0399_``, a two-input NAND made a NOR) fails both steps. The step from the RTL finds the difference at ``u_cw1.u_sram.A_ADDR[1]`` in frame 18 after 285 s and names the changed gate. The tools' notes hold the command and its output.
 
 Attempts
 --------
@@ -65,7 +70,63 @@ All runs are on the lane with eight window columns (42,510 cells, and 42,866 in 
      - 600 s (budget)
      - no answer
 
-In the whole-lane run the checker found no partner for most bits of ``u_ctx.win_l`` (synthesis keeps 10 of its 48 bits, as nothing reads the rest) and for bit 47 of each ``u_ctx.queue`` entry, which synthesis merged. 939 compare points rest on these registers. Its setting that spares registers which nothing reads was refused in every form tried. A proof unit by unit was not possible on this netlist: synthesis keeps every module but optimizes across their borders and renames their ports, so no unit's netlist has the ports of its RTL module. Keeping the units' ports would change the netlist that is placed, and was not tried.
+In the whole-lane run the checker found no partner for most bits of ``u_ctx.win_l`` (synthesis keeps 10 of its 48 bits, as nothing reads the rest) and for bit 47 of each ``u_ctx.queue`` entry. 939 compare points rest on these registers. Its setting that spares registers which nothing reads was refused in every form tried. A proof unit by unit was not possible on this netlist: synthesis keeps every module but optimizes across their borders and renames their ports, so no unit's netlist has the ports of its RTL module. Keeping the units' ports would change the netlist that is placed, and was not tried.
+
+The registers without partner turned out not to be the cause. On the build of ``f6dbf74`` (41,627 cells and 4,942 registers after synthesis) synthesis's own record of removed registers classes all 55 missing bits as unread in the wiring of the RTL. Bit 47 of a queue entry is the column's ``full`` flag, which the queue head and the second slot overwrite with 1, and the ``win_l`` and ``leave`` bits feed only themselves. A second synthesis that kept these 55 bits still gave no answer in 300 s. What stalled the proof were the unknown values of the reference. Where the proof had to match every value that an x could take, it was left with the next state of nearly every register (4,530 bits) and three memory enables undecided, and with x as a don't-care it answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job, on ``f6dbf74``
+     - settings
+     - threads
+     - time
+     - result
+   * - RTL against synthesized
+     - as in CI before, budget 300 s
+     - 4
+     - 300 s (budget)
+     - no answer, 30,586 points undecided
+   * - RTL against synthesized
+     - registers paired by name, no reset
+     - 4
+     - 94 s
+     - no answer (five registers without partner that points rest on, 441 points differ under pairing by name)
+   * - RTL against a second synthesis that keeps all 4,997 registers
+     - as in CI before
+     - 4
+     - 300 s (budget)
+     - no answer
+   * - RTL against synthesized
+     - as in CI before, with the hint that both ring pointers stay below five
+     - 4
+     - 300 s (budget)
+     - no answer
+   * - RTL against synthesized
+     - both designs compared only after the reset, power-up values unseen
+     - 4
+     - 39 s
+     - ended as a difference (exit 1) of power-up values, which registers without a reset show
+   * - RTL against synthesized
+     - both designs compared only after the reset, unset registers chosen after it
+     - 4
+     - 300 s (budget)
+     - no answer
+   * - RTL against synthesized
+     - as in CI before, x of the RTL a don't-care
+     - 4
+     - 164 s
+     - proved (exit 0)
+   * - RTL against synthesized, through ``make equiv-lane``
+     - as above, budget 600 s
+     - 4
+     - 101 s
+     - proved (exit 0), and synthesized against placed proved in 2 s
+   * - RTL against synthesized, one gate changed
+     - as above
+     - 4
+     - 285 s
+     - differs (exit 1)
 
 The CI run
 ----------
@@ -102,4 +163,4 @@ With that budget and the reference written with array bits named as in synthesis
 What stays open
 ---------------
 
-The proof from RTL to synthesis does not finish, so CI passes only while ``ci_equiv`` is listed. The pulse check is off in the step from synthesis to layout. The lane's registers that synthesis drops or merges are the likely cause and were not examined further.
+The proof from the RTL says less than one with unknown values compared in full: where the RTL reads past the end of a five-entry array, or a case default would apply, the netlist is not held to anything. These reads are unreachable while the ring pointers stay below five, which the RTL's wrap ensures but no proof here shows. The findings of the reference list the places with x, and a new one would pass unseen. The pulse check is off in the step from synthesis to layout. ``ci-flow`` no longer reads the ``ci_equiv`` row of ``signoff/pending``, which can go. ``.ci/run`` in a fresh clone has not been run with this proof, so the CI time with it is not measured. It should stay near the 17 min 37 s above, as the proof takes at most about a minute longer than its old budget of 120 s.
