@@ -10,7 +10,7 @@ The proof
 
 The proof runs in two steps, and their results chain: the RTL against the synthesized netlist, and the synthesized netlist against the placed one. The second step pairs the registers by name and proves in a few seconds, so placement repair and scan stitching are covered on their own. Its check for pulses on clocks and resets is off, because it takes the scan input pins of the stitched flops for new readers. Pulses introduced by placement are therefore not looked for.
 
-The first step starts both designs from the reset (``rst_core_n`` held for three cycles) and lets registers that the reset leaves unset take any value chosen after it. A value that the RTL leaves unknown (x) is a don't-care: the netlist may hold any value there. The reference has such values at reads past the end of the five-entry prefetch queue, its fill flags and the readout ring, whose 3-bit pointers the RTL wraps at five, and at case defaults behind a register's enable. Under this rule the step proves the lane in 101 s to 164 s on four threads. CI gives it 600 s (``CI_EQUIV_BUDGET``).
+The first step starts both designs from the reset (``rst_core_n`` held for three cycles) and lets registers that the reset leaves unset take any value chosen after it. A value that the RTL leaves unknown (x) is a don't-care: the netlist may hold any value there. The reference has such values at reads past the end of the five-entry prefetch queue, its fill flags and the readout ring, whose 3-bit pointers the RTL wraps at five, and at case defaults behind a register's enable. Under this rule the step proves the lane in 101 s to 164 s on four threads (three runs). CI gives it 600 s (``CI_EQUIV_BUDGET``).
 
 Every outcome other than a proof of both steps fails ``ci-flow``: a difference, a proof without an answer and a proof that could not run. With ``CI_EQUIV_BUDGET=5`` ``make ci-flow`` was seen to stop with:
 
@@ -163,4 +163,4 @@ With that budget and the reference written with array bits named as in synthesis
 What stays open
 ---------------
 
-The proof from the RTL says less than one with unknown values compared in full: where the RTL reads past the end of a five-entry array, or a case default would apply, the netlist is not held to anything. These reads are unreachable while the ring pointers stay below five, which the RTL's wrap ensures but no proof here shows. The findings of the reference list the places with x, and a new one would pass unseen. The pulse check is off in the step from synthesis to layout. ``ci-flow`` no longer reads the ``ci_equiv`` row of ``signoff/pending``, which can go. ``.ci/run`` in a fresh clone has not been run with this proof, so the CI time with it is not measured. It should stay near the 17 min 37 s above, as the proof takes at most about a minute longer than its old budget of 120 s.
+The proof from the RTL says less than one with unknown values compared in full: where the RTL reads past the end of a five-entry array, or a case default would apply, the netlist is not held to anything. These reads are unreachable while the ring pointers stay below five, which the RTL's wrap ensures but no proof here shows. The findings of the reference list the places with x, and a new one would pass unseen. The pulse check is off in the step from synthesis to layout. ``ci-flow`` no longer reads the ``ci_equiv`` row of ``signoff/pending``, which can go. ``make THREADS=4 ci-flow`` in the work tree, with the lane already placed, ended with exit 0 after 4 min 9 s, the proof from the RTL taking 118 s and both early runs ending SIGNOFF PARTIAL. ``.ci/run`` in a fresh clone has not been run with this proof, so the CI time with it is not measured. It should stay near the 17 min 37 s above, as the proof takes at most about a minute longer than its old budget of 120 s.
