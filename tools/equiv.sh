@@ -30,6 +30,16 @@ done
 # the scan outputs exist only once the chains are stitched, and array bits are named as in synthesis
 gatesyn ref --names slang --top "$level" $lib_flags $box_flags --remove-port scan_out \
     --findings "$work/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
+
+# The proof takes the reference's x as a don't-care, so every source of x
+# must be one of those listed; a new one stops the proof.
+x_sources=${EQUIV_X_SOURCES:-tools/equiv_x_sources.txt}
+grep -E "^x |can pass the end of" "$work/findings.txt" | sort > "$work/x_sources.txt" || true
+if ! sort "$x_sources" | diff - "$work/x_sources.txt" > "$work/x_sources.diff"; then
+    echo "equiv: the sources of x differ from $x_sources:"
+    cat "$work/x_sources.diff"
+    exit 1
+fi
 python3 - "$level" "$synthesized" "$work/in/synth.v" "$netlist" "$work/in/net.v" <<'PY'
 import re, sys
 top = sys.argv[1]
