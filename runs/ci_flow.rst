@@ -163,4 +163,4 @@ With that budget and the reference written with array bits named as in synthesis
 What stays open
 ---------------
 
-The proof from the RTL says less than one with unknown values compared in full: where the RTL reads past the end of a five-entry array, or a case default would apply, the netlist is not held to anything. These reads are unreachable while the ring pointers stay below five, which the RTL's wrap ensures but no proof here shows. The findings of the reference list the places with x, and a new one would pass unseen. The pulse check is off in the step from synthesis to layout. ``ci-flow`` no longer reads the ``ci_equiv`` row of ``signoff/pending``, which can go. ``make THREADS=4 ci-flow`` in the work tree, with the lane already placed, ended with exit 0 after 4 min 9 s, the proof from the RTL taking 118 s and both early runs ending SIGNOFF PARTIAL. ``.ci/run`` in a fresh clone has not been run with this proof, so the CI time with it is not measured. It should stay near the 17 min 37 s above, as the proof takes at most about a minute longer than its old budget of 120 s.
+The proof from the RTL says less than one with unknown values compared in full: where the RTL reads past the end of a five-entry array, or a case default would apply, the netlist is not held to anything. These reads are unreachable while the ring pointers stay below five, which the RTL's wrap ensures but no proof here shows. The findings of the reference list the places with x. ``tools/equiv_x_sources.txt`` holds them as they stand, and the proof stops before it starts when the findings differ from that list, so a new source of x cannot pass unseen. With one line taken off a copy of the list, ``make equiv-lane`` stopped with ``equiv: the sources of x differ`` and the missing line. The pulse check is off in the step from synthesis to layout. ``ci-flow`` no longer reads the ``ci_equiv`` row of ``signoff/pending``, and the row is gone. ``make THREADS=4 ci-flow`` in the work tree, with the lane already placed, ended with exit 0 after 4 min 9 s, the proof from the RTL taking 118 s and both early runs ending SIGNOFF PARTIAL. ``.ci/run`` in a fresh clone has not been run with this proof, so the CI time with it is not measured. It should stay near the 17 min 37 s above, as the proof takes at most about a minute longer than its old budget of 120 s.
