@@ -30,11 +30,11 @@ LANE_VARS = LEVEL=t1d_lane RESULTS=$(LANE) SDC=$(LANE_SDC) \
   LIB_typ="$(CELL_LIB_typ) $(SRAM_LIB_typ)" UTILIZATION=$(LANE_UTILIZATION) ARRAY_SIDES=$(LANE_ARRAY_SIDES) ARRAY_STACK=$(LANE_ARRAY_STACK) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(LANE_MACRO_HALO) \
   ROUTING=$(LANE_ROUTING) STRAP_PITCH=$(LANE_STRAP_PITCH) STRAP_OFFSET=$(LANE_STRAP_OFFSET) CELL_LIB_slow=$(CELL_LIB_slow) \
   PLACE_DENSITY=$(LANE_PLACE_DENSITY) SCAN_CHAINS="$(LANE_SCAN_CHAINS)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
-  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_CLOCK_DELAYS=$(SRAM_CLOCK_DELAYS) CLOCK_PORT=clk_core OTHER_CLOCK_PORTS="$(LANE_OTHER_CLOCK_PORTS)" RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) ROUTING_UPPER="$(LANE_ROUTING_UPPER)" PORT_DIODES=1
+  CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(HOLD_MARGIN) SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_CLOCK_DELAYS=$(SRAM_CLOCK_DELAYS) CLOCK_PORT=clk_core OTHER_CLOCK_PORTS="$(LANE_OTHER_CLOCK_PORTS)" RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) ROUTING_UPPER="$(LANE_ROUTING_UPPER)" PORT_DIODES=1 CORNER_CAP_SCALES="$(CORNER_CAP_SCALES)"
 LANE_SYNTH_VARS = SYNTH_TOP=t1d_lane SYNTH_FILES="$(LANE_RTL)" SYNTH_BLACKBOX="" \
   SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(LANE_SDC)
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane gds-lane abstract-lane equiv-lane check-floorplan-lane early-lane picture-lane
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane gds-lane abstract-lane equiv-lane check-floorplan-lane early-lane picture-lane
 synth-lane:
 	$(call stage,$(LANE)/synth.stamp,$(LANE_RTL) $(LANE_SDC_PIECES) tools/synth.tcl,$(LANE_SYNTH_VARS) $(call run_synth,t1d_lane))
 	@python3 flow/unit_cells.py $(LANE)/synth/synth.v t1d_lane $(CELL_LIB_slow) > $(LANE)/synth/units.txt; cat $(LANE)/synth/units.txt
@@ -52,21 +52,27 @@ cts-lane: place-lane
 	$(LANE_VARS) STAGE=4_cts $(call run_stage,t1d_lane,flow/cts.tcl,4_cts))
 
 route-lane: cts-lane
-	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl flow/clock_report.tcl flow/report.tcl $(ROUTE_HOOK),\
+	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(LANE_VARS) STAGE=5_route $(call run_stage,t1d_lane,flow/route.tcl,5_route))
+
+# repair on the extracted wires of the routed layout, and metal changes later on
+ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)"
+eco-lane: route-lane
+	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(LANE_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_lane,flow/eco.tcl,6_eco))
 
 # the GDS merge is done by KLayout
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 gds_merge = klayout -zz -r flow/gds.py -rd layout_def=$(1) -rd out=$(2) -rd top=$(3) -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
   -rd lefs="$(TECH_LEF) $(CELL_LEF) $(4)" -rd gds="$(KIT_GDS) $(5)"
 
-gds-lane: route-lane
-	$(call stage,$(LANE)/gds.stamp,$(LANE)/5_route.def flow/gds.py,$(call gds_merge,$(LANE)/5_route.def,$(LANE)/6_final.gds,t1d_lane,$(SRAM_LEF),) > $(LANE)/6_gds.log 2>&1 && cp $(LANE)/5_route.def $(LANE)/6_final.def)
+gds-lane: eco-lane
+	$(call stage,$(LANE)/gds.stamp,$(LANE)/6_final.def flow/gds.py,$(call gds_merge,$(LANE)/6_final.def,$(LANE)/6_final.gds,t1d_lane,$(SRAM_LEF),) > $(LANE)/6_gds.log 2>&1)
 
 # the lane's abstract and a timing view for each corner, each corner in a session of its own
-LANE_ABSTRACT_SOURCE ?= 5_route
-abstract-lane: $(if $(filter 5_route,$(LANE_ABSTRACT_SOURCE)),route-lane,place-lane)
-	$(call stage,$(LANE)/abstract.stamp,$(LANE)/$(LANE_ABSTRACT_SOURCE).odb flow/abstract.tcl flow/abstract_lef.py $(LANE_SDC_PIECES),\
+LANE_ABSTRACT_SOURCE ?= 6_final
+abstract-lane: $(if $(filter 6_final,$(LANE_ABSTRACT_SOURCE)),eco-lane,$(if $(filter 5_route,$(LANE_ABSTRACT_SOURCE)),route-lane,place-lane))
+	$(call stage,$(LANE)/abstract.stamp,$(LANE)/$(LANE_ABSTRACT_SOURCE).odb flow/abstract.tcl flow/extract.tcl flow/abstract_lef.py $(LANE_SDC_PIECES),\
 	for corner in slow typ fast; do $(LANE_VARS) CORNER=$$corner ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) ABSTRACT_SDC=constraints/t1d_lane_func.sdc \
 	$(call run_stage,t1d_lane,flow/abstract.tcl,abstract_$$corner) || exit 1; done && python3 flow/abstract_lef.py $(LANE)/views/t1d_lane.lef)
 
@@ -94,11 +100,11 @@ ARRAY_VARS = LEVEL=t1d_array RESULTS=$(ARRAY) SDC=$(ARRAY_SDC) \
   ROUTING=$(ARRAY_ROUTING) PLACE_DENSITY=$(ARRAY_PLACE_DENSITY) SCAN_CHAINS="$(ARRAY_SCAN_CHAINS)" \
   LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" STRAP_PITCH=$(LANE_STRAP_PITCH) CLOCK_MAX_SKEW=$(CLOCK_MAX_SKEW) HOLD_MARGIN=$(ARRAY_HOLD_MARGIN) \
   SRAM_CLOCK_LEAD=$(SRAM_CLOCK_LEAD) SRAM_CLOCK_DELAYS=$(SRAM_CLOCK_DELAYS) CLOCK_PORT=clk_core OTHER_CLOCK_PORTS="$(ARRAY_OTHER_CLOCK_PORTS)" \
-  COLUMN_STRAP_PITCH=$(ARRAY_COLUMN_STRAP_PITCH) COLUMN_STRAP_WIDTH=$(ARRAY_COLUMN_STRAP_WIDTH) RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) ROUTING_UPPER="$(ARRAY_ROUTING_UPPER)" PORT_DIODES=0
+  COLUMN_STRAP_PITCH=$(ARRAY_COLUMN_STRAP_PITCH) COLUMN_STRAP_WIDTH=$(ARRAY_COLUMN_STRAP_WIDTH) RESET_TREE_FANOUT=$(RESET_TREE_FANOUT) SETUP_MARGIN=$(SETUP_MARGIN) ROUTING_UPPER="$(ARRAY_ROUTING_UPPER)" PORT_DIODES=0 CORNER_CAP_SCALES="$(CORNER_CAP_SCALES)"
 ARRAY_SYNTH_VARS = SYNTH_TOP=t1d_array SYNTH_FILES="$(ARRAY_RTL)" SYNTH_BLACKBOX="t1d_lane" \
   SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(ARRAY_SDC)
 
-.PHONY: synth-array floorplan-array place-array cts-array route-array gds-array early-array check-floorplan-array picture-array
+.PHONY: synth-array floorplan-array place-array cts-array route-array eco-array gds-array early-array check-floorplan-array picture-array
 synth-array:
 	$(call stage,$(ARRAY)/synth.stamp,$(ARRAY_RTL) $(ARRAY_SDC_PIECES) tools/synth.tcl,$(ARRAY_SYNTH_VARS) $(call run_synth,t1d_array))
 	@python3 flow/unit_cells.py $(ARRAY)/synth/synth.v t1d_array $(CELL_LIB_slow) > $(ARRAY)/synth/units.txt; cat $(ARRAY)/synth/units.txt
@@ -116,11 +122,15 @@ cts-array: place-array
 	$(ARRAY_VARS) STAGE=4_cts $(call run_stage,t1d_array,flow/cts.tcl,4_cts))
 
 route-array: cts-array
-	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl flow/clock_report.tcl flow/report.tcl $(ROUTE_HOOK),\
+	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(ARRAY_VARS) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
-gds-array: route-array gds-lane
-	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/5_route.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/5_route.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1 && cp $(ARRAY)/5_route.def $(ARRAY)/6_final.def)
+eco-array: route-array
+	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco))
+
+gds-array: eco-array gds-lane
+	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
 
 .PHONY: gds signoff views
 gds: gds-lane gds-array

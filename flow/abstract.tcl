@@ -24,11 +24,10 @@ set_propagated_clock [all_clocks]
 source $::env(RC_SCRIPT)
 
 # timing sees the extracted wires only once they are read back
-if {$::env(ABSTRACT_SOURCE) eq "5_route"} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+if {$::env(ABSTRACT_SOURCE) in {5_route 6_final}} {
+    source flow/extract.tcl
     file mkdir $results/views
-    write_spef $results/views/${level}_$corner.spef
-    read_spef $results/views/${level}_$corner.spef
+    read_spef [extract_corners $results/views/$level $corner]
 } else {
     estimate_parasitics -placement
 }

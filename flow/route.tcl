@@ -31,18 +31,17 @@ global_route -start_incremental
 global_route -end_incremental
 detailed_route -output_drc $results/5_route_drc.rpt -verbose 1
 
-# the tools may repair on extracted parasitics here
-if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
-    source $::env(ROUTE_HOOK)
-}
 check_antennas -report_file $results/5_route_antenna.rpt
 
 # the database and the DEF are written before extraction, which drops the router's patches
 write_db $results/5_route.odb
 write_def $results/5_route.def
 write_verilog $results/5_route.v
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/5_route.spef
+source flow/extract.tcl
+foreach corner {slow fast} file [extract_corners $results/5_route {slow fast}] {
+    read_spef -corner $corner $file
+}
+read_sdc $::env(SDC)
 source flow/report.tcl
 source flow/clock_report.tcl
 write_clock_report $results/5_route_clock.txt
