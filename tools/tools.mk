@@ -17,8 +17,3 @@ PNR_DB_EXT := odb
 
 # equivalence of a layout's netlist with the RTL: $(call run_equiv,LEVEL,NETLIST,RTL,LIBS,BLACKBOXES,CLOCKS,RESETS)
 run_equiv = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(BUILD)/$(1)/synth/stages "$(3)" "$(4)" "$(5)" "$(6)" "$(7)"
-
-# a step of the layout tool's own after detailed routing
-ROUTE_HOOK := tools/hooks/after_route.tcl
-ROUTED_SETUP_MARGIN := 0.25
-export ROUTE_HOOK ROUTED_SETUP_MARGIN
