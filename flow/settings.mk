@@ -74,8 +74,8 @@ LANE_OTHER_CLOCK_PORTS :=
 ARRAY_OTHER_CLOCK_PORTS := clk_ahb
 ARRAY_COLUMN_STRAP_PITCH := 25.2
 ARRAY_COLUMN_STRAP_WIDTH := 4.0
-# Sign-off scales the extracted capacitance by corner; the flow's own
-# extraction after routing does the same.
+# Sign-off scales the extracted capacitance of each corner, and the flow's
+# own extraction after routing does the same.
 CORNER_CAP_SCALES := slow 1.12 typ 1.0 fast 0.88
 # The repair after routing times the wires as sign-off extracts them. Hold
 # then reads within 0.01 ns of sign-off's and setup reads lower, so small
