@@ -49,7 +49,6 @@ From ``build/t1d_lane/6_eco.log`` and ``build/t1d_array/6_eco.log``:
 
     t1d_lane
     eco: before setup   0.096 ns (slow)   1.726 ns (fast), hold   0.073 ns (slow)  -0.000 ns (fast)
-    [INFO RSZ-0046] Found 19 endpoints with hold violations.
     eco: 51 cells added, 26 resized, 0 moved, 0 removed; 139 nets rerouted
     eco: after  setup   0.094 ns (slow)   1.726 ns (fast), hold   0.285 ns (slow)   0.114 ns (fast)
 
