@@ -10,8 +10,8 @@ SRAM_MODELS = $(foreach m,$(SRAMS),$(SRAM_VERILOG)/$(m).v) \
   $(SRAM_VERILOG)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 GATE_MODELS = $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(SRAM_MODELS)
 
-LANE_NETLIST = $(BUILD)/t1d_lane/5_route.v
-ARRAY_NETLIST = $(BUILD)/t1d_array/5_route.v
+LANE_NETLIST = $(BUILD)/t1d_lane/6_final.v
+ARRAY_NETLIST = $(BUILD)/t1d_array/6_final.v
 LANE_CHAINS = $(BUILD)/t1d_lane/scan_chains.txt
 ARRAY_CHAINS = $(BUILD)/t1d_array/scan_chains.txt
 
