@@ -86,8 +86,9 @@ check-floorplan-lane: place-lane
 early-lane: place-lane
 	signoff run signoff/t1d_lane.toml --early $(LANE)/3_place.def
 
-picture-lane: place-lane
-	MACRO_LEF="$(SRAM_LEF)" PICTURE_DEF=$(LANE)/3_place.def PICTURE_RESOLUTION=1 PICTURE_PNG=$(LANE)/3_place.png \
+# pictures of the final layouts for runs/, the lane at 3 um and the array at 2 um a pixel
+picture-lane: gds-lane
+	MACRO_LEF="$(SRAM_LEF)" PICTURE_DEF=$(LANE)/6_final.def PICTURE_RESOLUTION=3 PICTURE_PNG=runs/t1d_lane.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(LANE)/picture.log 2>&1
 
 # array, with the lane's abstract and timing views
@@ -141,7 +142,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=""; \
 	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
-	for checks in sims physical check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
+	for checks in sims physical supply-peak views-check check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 include flow/views.mk
@@ -153,8 +154,8 @@ check-floorplan-array: place-array
 	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/3_place.def \
 	  --lane-def $(LANE)/3_place.def --lane-lef $(LANE_VIEWS)/t1d_lane.lef
 
-picture-array: place-array
-	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" PICTURE_DEF=$(ARRAY)/3_place.def PICTURE_RESOLUTION=2 PICTURE_PNG=$(ARRAY)/3_place.png \
+picture-array: gds-array
+	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" PICTURE_DEF=$(ARRAY)/6_final.def PICTURE_RESOLUTION=2 PICTURE_PNG=runs/t1d_array.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(ARRAY)/picture.log 2>&1
 
 # constraints that match nothing leave a warning in the stage's log
