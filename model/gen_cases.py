@@ -502,9 +502,9 @@ def case_directed():
     values[1][14] |= 1 << 8
     packets.append(state_42_packet(tags, values, HH, "MR16 state 42 pairs, rows 2 and 3"))
 
-    # a one-row stripe decoded behind the readout of the block before
-    # The quiet first stripe runs two columns a cycle and meets the readout, so each
-    # one-row column, decided with its sign in one cycle, must still wait for the readout.
+    # a one-row stripe behind the readout of the block before, reached through an empty
+    # first stripe that runs two columns a cycle, so that each one-row column, decided with
+    # its sign in one cycle, must still wait for the readout
     values = dense_values(rng, 32, 8, 6, 6.0)
     packets.append(encoded(tags, values, HL, 6, 0, note="dense 32x8 before a one-row stripe"))
     values = [[0] * 32 for _ in range(5)]
