@@ -42,8 +42,14 @@ Testbench: mutants and coverage
      - 14 (1 proved equivalent)
      - 99.8% (1,394 of 1,397)
      - 99.3% (564 of 568)
+   * - lane, ``lane_mut``
+     - ``4513324``
+     - 23
+     - 14 (1 proved equivalent)
+     -
+     -
 
-Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``. ``80660ac`` was run at the array level only, for mutants alone.
+Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0.
 
 New test
 --------
@@ -85,6 +91,33 @@ Most other branches of the four look-ahead shift lookups (``g_refine[g].g_update
      - 0x0020 to 0x007F, 0x0100 to 0x7FFF
 
 A mutant in a branch outside these ranges that a state can reach would survive the bench as it stands. The trace leaves out the lane's other pairing conditions (the 0xFF marks), so the ranges are an upper bound. A generator of the same kind, aimed at other states, could close them. The two blocks here cost about 6,000 cycles each in every lane round.
+
+Write-back ahead of the readout
+-------------------------------
+
+Lane mutant 0 sets the readout guard's compare for the column in ``win_r`` (``hold_r``) to 0. That compare loads ``wb_block`` when a column moves from ``win_r`` into ``win_c`` by a shift that passes no column over, by a fill, or by a refetch that keeps ``win_r``. In the mutated lane such a column may decode for one cycle even where the readout of the block before has not read its address yet. The compare through ``win_c`` stops it again in the next cycle, so the earlier reason holds for a column that needs two cycles or more. It does not hold for a column that is finished in that one cycle, because that column leaves the window and is written back three cycles later.
+
+The guard only acts in a block's first pass. A later pass starts only after the first pass has decoded the block's last column, which the readout had passed by then, and the position only grows while the guard is up. Refetches, which occur in significance passes only, never meet the guard for the same reason. The first pass is a cleanup pass with no sample significant yet, so every row of a column is decided. A column finished in one cycle then writes nothing (a run-length decision of 0, or two zero decisions), unless it has a single row, in the last stripe of a block whose height is 4k + 1, and its zero coding decision of 1 is taken with its sign. In the mutated lane the decoder goes on past the readout at one column a cycle through such a stripe, and each new significance writes ``u_mag`` through the port that the readout reads, which holds the readout back further.
+
+The decoder of the next block must first meet the readout, which moves one column a cycle with ``coef_ready`` high. It gains on it only where it takes two columns a cycle, in the paired run-length decisions of an empty four-row stripe. With ``coef_ready`` low the readout stops instead, and the decoder meets it wherever it stopped. The mutant survived every run in ``mut_lane``.
+
+The ``directed`` case now ends with a dense 32x8 block of 6 planes and all 16 passes, followed by a 32x5 block with one pass, whose first stripe is empty and whose fifth row holds 32 samples significant in that pass. In each single-lane round the second block follows the first in the same lane. The ``directed`` run grew from 601,372 to 606,146 cycles. The twelve runs without a mutant took 21.9 s in all in ``lane_mut`` (``directed`` 9.0 s), on the sign-off's build with -O1 and a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``lane_mut0``, ``directed`` without a mutant
+     - passes, 606,146 cycles
+   * - ``lane_mut0``, ``directed`` with mutant 0
+     - fails in each of the four single-lane rounds (28 beats of the dense block differ, from stripe 1 column 4), and in the round with all lanes, where packet 30 goes ahead of the 32x5 block in the same lane (24 beats)
+   * - ``lane_mut``
+     - mutant 0 caught by ``directed``, 23 of 30 over all modules
+
+The first error shows the dense block's column holding the next block's sample (65 is a sample significant at plane 5, read with the dense block's last plane 0) and zeros in the rows that the next block does not have::
+
+   ERROR [1] cycle 59048: block a096 (packet 33) beat 36 (stripe 1 column 4): expected 5 -9 9 7 seen 65 0 0 0
 
 Survivors at the array
 ----------------------
@@ -129,18 +162,15 @@ Survivors at the lane
    * - mutant
      - change
      - why no port test sees it
-   * - 0
-     - the readout guard's compare for the column in ``win_r`` stuck at 0
-     - the same column is compared again through ``win_c`` in the next cycle, before any write-back
    * - control 110
      - the guard's compare for the queue head stuck at 1
      - more write-back stalls while the previous block reads out, and the throughput bound leaves out such cycles
    * - 6
      - readout position bit 8 stuck at 0
-     - position 256 is reached only at the last column of a 32x32 block, when the guard falls
+     - bit 8 is set only when the request for address 255 (stripe 7, column 31) advances. That address is always a block's last item, so ``issuing`` is already low and ``req_valid`` falls in the same cycle, and the guard stays low while the bit is set. The next start clears the position as it raises the guard. Every use of the position is a compare gated by the guard, so the mutant is equivalent. The sign-off's proof gave no answer
    * - 2
-     - ``second_word`` set again by the header's second word
-     - it is cleared by the block's last word, and the feeder always sends that word before the next header, so no header word ever sees it
+     - ``second_word`` loaded with 0 in every cycle without a take, in place of its own value (the hold input of the ``take`` multiplexer in ``mutated.v``)
+     - it shows only where a cycle of the lane's clock without a take falls between the two header words, so that the second word is written over the first. The feeder loads the second header word in the cycle in which the lane takes the first. After a header word the lane keeps ``in_ready`` high, because its buffer has turned from free to filling and ``can_take_after`` stays 1, and the clock runs because ``in_valid`` is high. The two header words are therefore always taken in consecutive cycles. The earlier reason described a different change
    * - 3, control 100
      - the settle wait skipped after a pass or at block start
      - a pass starts a cycle earlier and the write-back idle check keeps the data right. Faster only
@@ -148,14 +178,14 @@ Survivors at the lane
      - BIST memory enable stuck at 0
      - no BIST operation reaches the memories and nothing is compared, which memories that never fail cannot show
    * - 12
-     - ``u_mag``'s read register clears bit 1 when it holds
-     - the readout and the BIST compare take the register only in the cycle right after each read
+     - ``u_mag``'s read register clears bit 1 in every cycle without a sampled read
+     - the readout uses ``mag_rdata`` only in its pin stage, two cycles after a read request advanced, and a read request advances only with the grant that makes the read, so the register was loaded in the cycle before. The BIST compare uses it only with ``check_pin``, whose ``check_sampled`` comes from the same operation as ``read_sampled``. BIST starts only once every lane is idle, so no readout read meets ``bist_en``. No output sees the cleared bit
    * - 10
-     - the shift of ``MR16`` after an LPS update into state 39 (Qe 0x0085)
-     - that state follows an LPS at state 41, whose own shift of 10 leaves no room for a pair (10 + 8 > 15), and an exchange on the MPS path cannot happen at state 41 because A is at least 0x8000. No input reaches it
+     - the shift of ``MR16`` after an LPS update into state 39 (Qe 0x0085) is 13 instead of 8, since state 39 is the only one whose highest Qe bit is bit 7
+     - the lookup is used only for a second MR16 decision paired with a first MR16 decision that is an LPS at state 41 (Qe 0x0025). A is at least 0x8000 before every decision, so the MPS path cannot exchange at that Qe, and the LPS comes from the LPS path with a shift of 10. Neither 10 + 8 nor 10 + 13 fits 15, so the pair is never taken and the value is never used
    * - 17
-     - a constant-zero bit
-     - equivalent
+     - bit 10 of the second decision's context (``normal1``)
+     - zero coding labels are 0 to 8 and refinement contexts 14 to 16, so the bit is always 0 and the mutant is equivalent. The sign-off's proof gave no answer
    * - control 97
      - ``sig_event`` on the zero-coding decision instead of the sign
      - the refetch is asked a cycle early. 600 generated blocks dense in new significances, each through every lane, did not fail it
@@ -177,5 +207,7 @@ The BIST and clock-gate survivors need a memory that fails, or a look at a lane'
 The generated blocks above were searched with the mutated builds of ``mut_array_base`` and ``mut_lane_base`` and were not added to the cases, since none failed a mutant.
 
 Coverage needs no exclusion. The lines not reached are the reset synchronizer's ``test_mode`` arm, a refetch while the right column must stay and a window fill with no head ready (``lane_ctx``), the state table's default arm (indices 47 to 63 never occur), two feeder lines for a full lane word register during a segment, the default arms of the feeder's and the BIST sequencer's state machines, and probability state 45, which needs about 13,400 MPS decisions in one context, more than a 32x32 block can hold.
+
+Of the lane's seven survivors over all modules, 2, 6, 10, 12 and 17 change no output that a port test can see, by the reasons above. Even with 3 and 4 caught, this draw then allows 25 of 30 at most, one below the bar. The sign-off replaces only mutants that its proof shows equivalent, and its proofs of all five gave no answer (empty logs in ``lane_mut``).
 
 The mutant bars stay unmet at both levels and are listed in ``signoff/pending``.
