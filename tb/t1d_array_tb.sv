@@ -1309,6 +1309,89 @@ module t1d_array_tb;
   localparam int START_TO_MARCH = 24;
   localparam int DONE_TO_IRQ = 8;
 
+  // Planted memory faults, one entry a memory in BIST_RESULT order (lane n, memory k at
+  // 4n + k). Each kind of memory gets two stuck-at-0 and two stuck-at-1 bits at four
+  // addresses, and u_state's fault is in the cell, in port A's read or in port B's read.
+  localparam logic [7:0] FAULT_ADDRESS [16] = '{
+    8'h00, 8'hFF, 8'h5A, 8'hA5,
+    8'hFF, 8'h00, 8'hA5, 8'h5A,
+    8'h5A, 8'hA5, 8'h00, 8'hFF,
+    8'hA5, 8'h5A, 8'hFF, 8'h00};
+  localparam int FAULT_BIT [16] = '{
+    0, 31, 15, 47,
+    17, 0, 0, 23,
+    31, 8, 7, 0,
+    4, 16, 9, 40};
+  localparam bit FAULT_VALUE [16] = '{
+    1'b1, 1'b0, 1'b1, 1'b0,
+    1'b0, 1'b1, 1'b0, 1'b1,
+    1'b1, 1'b0, 1'b1, 1'b0,
+    1'b0, 1'b1, 1'b0, 1'b1};
+  localparam logic [1:0] FAULT_PORTS [16] = '{
+    2'b01, 2'b01, 2'b11, 2'b01,
+    2'b01, 2'b01, 2'b01, 2'b01,
+    2'b01, 2'b01, 2'b10, 2'b01,
+    2'b01, 2'b01, 2'b11, 2'b01};
+
+  // run r fails memory (n + r) mod 4 of every lane n, so four runs fail each memory once
+  localparam logic [15:0] FAULT_RUNS [4] = '{16'h8421, 16'h1842, 16'h2184, 16'h4218};
+
+  // March C- reads every address in five of its elements
+  localparam int MARCH_READS = 5;
+
+  // one run on an idle array with the given memories failing
+  task automatic bist_with_faults(input logic [15:0] failing, input string what);
+    real start_ns;
+    int elapsed;
+    logic [31:0] data;
+    for (int m = 0; m < 16; m++) begin
+      sram_faults::armed[m] = failing[m];
+      sram_faults::address[m] = FAULT_ADDRESS[m];
+      sram_faults::data_bit[m] = FAULT_BIT[m];
+      sram_faults::stuck_value[m] = FAULT_VALUE[m];
+      sram_faults::read_ports[m] = FAULT_PORTS[m];
+      sram_faults::hits[m] = 0;
+    end
+
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    start_ns = $realtime;
+    data = 0;
+    for (int i = 0; i < 20 && (data & STATUS_BIST_BUSY) == 0; i++)
+      ahb_read(REG_STATUS, data);
+    if ((data & STATUS_BIST_BUSY) == 0)
+      fail($sformatf("%s: BIST_BUSY never read 1 after START", what));
+    ahb_expect(REG_BIST_RESULT, 32'h0, 32'hFFFF_FFFF, {what, ": BIST_RESULT while the run goes on"});
+
+    while (ahb_irq !== 1'b1 && $realtime - start_ns < (MARCH_CYCLES + 2000) * period_ns)
+      @(posedge clk_ahb);
+    elapsed = int'(($realtime - start_ns) / period_ns);
+    if (ahb_irq !== 1'b1)
+      fail($sformatf("%s: no BIST_DONE interrupt", what));
+    else if (elapsed < MARCH_CYCLES || elapsed > BIST_LIMIT + START_TO_MARCH + DONE_TO_IRQ)
+      fail($sformatf("%s: done %0d cycles after START, expected %0d to %0d",
+                     what, elapsed, MARCH_CYCLES, BIST_LIMIT + START_TO_MARCH + DONE_TO_IRQ));
+    ahb_expect(REG_ERR, ERR_BIST_DONE, 32'hF, {what, ": ERR"});
+    ahb_read(REG_BIST_RESULT, data);
+    if (data !== {16'h0, failing})
+      fail($sformatf("%s: BIST_RESULT %08h, expected %08h", what, data, {16'h0, failing}));
+    else
+      note($sformatf("%s: BIST_RESULT %08h after %0d cycles", what, data, elapsed));
+    ahb_cycles(8);
+    ahb_expect(REG_STATUS, 32'h0, STATUS_BIST_BUSY, {what, ": STATUS.BIST_BUSY"});
+    ahb_write(REG_ERR, ERR_BIST_DONE);
+    check_irq(1'b0, {what, ": irq after clearing BIST_DONE"});
+
+    // every planted bit must have been read by the march, through each port it names
+    for (int m = 0; m < 16; m++) begin
+      int expected;
+      expected = failing[m] ? MARCH_READS * (int'(FAULT_PORTS[m][0]) + int'(FAULT_PORTS[m][1])) : 0;
+      if (sram_faults::hits[m] != expected)
+        fail($sformatf("%s: lane %0d memory %0d read its planted address %0d times, expected %0d",
+                       what, m / 4, m % 4, sram_faults::hits[m], expected));
+      sram_faults::armed[m] = 1'b0;
+    end
+  endtask
+
   task automatic test_bist();
     bit aborted;
     int parked_packet;
@@ -1320,6 +1403,7 @@ module t1d_array_tb;
     longint resume_cycle;
     longint irq_cycle;
     longint next_header_cycle;
+    string missing;
     watchdog_cycles = 500000;
     load_case("random");
     ready_mode = READY_HIGH;
@@ -1481,6 +1565,21 @@ module t1d_array_tb;
       end
     join
     finish_checks("packet stopped through BIST");
+
+    // runs with planted faults, then a clean run, whose start must clear the last result
+    missing = "";
+    for (int m = 0; m < 16; m++)
+      if (!sram_faults::present[m])
+        missing = {missing, $sformatf(" %0d", m)};
+    if (missing != "") begin
+      fail({"no memory model that can fail at BIST_RESULT bits", missing});
+      return;
+    end
+    ahb_write(REG_IRQ_EN, 32'h8);
+    ahb_cycles(4);
+    for (int r = 0; r < 4; r++)
+      bist_with_faults(FAULT_RUNS[r], $sformatf("faults %0d", r));
+    bist_with_faults(16'h0, "no fault after faults");
   endtask
 
   // feed order of the gather check by lane, and the feed index of each lane in serving order
