@@ -36,11 +36,54 @@ Testbench: mutants and coverage
      - 14 (1 proved equivalent)
      - 99.8% (1,394 of 1,397)
      - 99.3% (564 of 568)
+   * - array, ``faults_mut_array``
+     - ``d5d1c40``
+     - 23 (1 proved equivalent)
+     - 19 (2 proved equivalent)
+     - 99.6% (1,774 of 1,781)
+     - 98.9% (728 of 736)
+   * - lane, ``faults_mut_lane``
+     - ``d5d1c40``
+     - 23
+     - 14 (1 proved equivalent)
+     - 99.8% (1,394 of 1,397)
+     - 99.3% (564 of 568)
 
-Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``.
+Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` from the mutant runs' own folders.
 
-New test
---------
+Memory faults in the BIST run
+-----------------------------
+
+The three SRAM macros are simulated at both levels by a model of their pins that can fail on request (``tb/models/sram_model.sv``), given as each macro's ``[[macro]] model`` in both sign-off configurations. It follows the kit's model: read data changes after the clock edge, a write takes its bit mask, a write with ``REN`` also set returns the new word, and ``BIST_EN`` selects the BIST port. Each instance finds its lane and memory from its own instance path. The testbench plants a fault through a package of its own (``tb/models/sram_faults.sv``), which holds, for each memory, the address, the data bit, the stuck value and the read ports that see it. The testbench never names anything inside the design.
+
+The ``bist`` run keeps its clean runs and then starts BIST five more times on an idle array. Run r of the first four fails memory (n + r) mod 4 of every lane n, so that each of the sixteen memories fails once. Each kind of memory gets two stuck-at-0 and two stuck-at-1 bits, at addresses 0x00, 0x5A, 0xA5 and 0xFF, and the stuck bit of ``u_state`` lies in the cell in lanes 0 and 3, in port A's read in lane 1 and in port B's read in lane 2. The fifth run has no fault. Every run must set ``ERR.BIST_DONE`` within the bound of the Memory BIST section, read ``BIST_RESULT`` as 0 while it goes on, and then give exactly the planted memories, which are 0x8421, 0x1842, 0x2184, 0x4218 and 0. The model counts the reads of each planted address, and the march must read it five times through each port that sees the fault, once in each read element of March C-.
+
+On the RTL the ``BIST_DONE`` interrupt of each of these runs comes 2,602 core cycles after its START, and the twelve runs of the bench take 16.6 s together (``faults_bench``). The bench passes at both levels (``faults_bench`` and ``faults_lane_bench``). With the kit's models in place of the new one, the run fails on a first check that every memory has a model that can fail (``no memory model that can fail at BIST_RESULT bits 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15``, in a build by hand with the kit's SRAM models).
+
+The bench also passes gatesim at both levels with the new model, on the synthesized and final netlists of the current layouts, from three random starts and from all ones (``faults_gatesim_lane`` and ``faults_gatesim_array``). Every one of the 16 ``bist`` runs among them gives the same five results as the RTL.
+
+The new runs catch three survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and mutant
+     - change
+     - first failure
+   * - array 4
+     - lane 3's BIST compare never runs (``check_pin`` stuck at 0)
+     - ``faults 0: BIST_RESULT 00000421, expected 00008421``
+   * - array, control 97
+     - the BIST read enable inverted in ``top_mbist``
+     - ``faults 0: BIST_RESULT 00000000, expected 00008421``, and port B of ``u_state`` never reads
+   * - lane 4
+     - the BIST memory enable stuck at 0
+     - ``faults 0: BIST_RESULT 00000000, expected 00008421``, and no planted address is read
+
+Only a stuck bit at one address is planted, and it shows on reads alone. Coupling and address-decoder faults, which March C- is also meant to find, are not modelled. The model knows its memory by the names ``u_lane0`` to ``u_lane3`` and ``u_cw0``, ``u_cw1``, ``u_state`` and ``u_mag`` in its instance path, so a netlist that loses these names fails the run's first check rather than passing it.
+
+Wake check in the regs run
+--------------------------
 
 An idle lane must have its clock stopped (Clock gating and idle power, in the plan), and the lane's ``in_ready`` stays low until its clock runs (Lane ports, in the interface). At the array's ports this shows in one place: the header of a packet for an idle lane holds the packet's second beat a cycle longer than the header of a packet for a lane that is decoding. The ``regs`` run now sends two packets to each lane alone, the first after the lane has been idle and the second while the first decodes, and fails when the first does not wait longer. The correct RTL gives 5 and 4 cycles in every lane.
 
@@ -58,9 +101,6 @@ Survivors at the array
    * - 1
      - bit 7 of ``mr_hot`` in lane 3
      - refinement contexts are 14 to 16 only, so the bit is always 0 (equivalent, not proved by the tool)
-   * - 4, control 97
-     - lane 3's BIST compare never runs (``check_pin`` stuck at 0), the BIST read enable inverted
-     - the compare matters only when a memory fails, and the memory models never fail
    * - 11
      - the shift of ``MR16`` after an MPS update into Qe 0x0800 to 0x0FFF (states 3, 30, 31 and 32) is 6 instead of 4, in lane 0's paired look-ahead
      - the second decision must be an LPS, paired with a renormalizing MPS in the same context. 240 generated 32x32 blocks with refinement bits of 2% to 15% LPS, about 5 such pairs in one column a block by the model's trace, did not fail it, and why they are not paired in one cycle is not yet understood
@@ -107,9 +147,6 @@ Survivors at the lane
    * - 3, control 100
      - the settle wait skipped after a pass or at block start
      - a pass starts a cycle earlier and the write-back idle check keeps the data right. Faster only
-   * - 4
-     - BIST memory enable stuck at 0
-     - no BIST operation reaches the memories and nothing is compared, which memories that never fail cannot show
    * - 12
      - ``u_mag``'s read register clears bit 1 when it holds
      - the readout and the BIST compare take the register only in the cycle right after each read
@@ -135,7 +172,7 @@ Survivors at the lane
 Survivors not reached
 ---------------------
 
-The BIST and clock-gate survivors need a memory that fails, or a look at a lane's gated clock. Both are inside the design, and the sign-off's design check fails a bench that reaches there (``fail bench/inside: 1 places where the bench reaches inside the design``, seen on a trial copy with one such reference). A memory model that can fail on request would take a ``[[macro]]`` model in the sign-off configuration, which has not been tried.
+The clock-gate survivor at the array (mutant 20) needs a look at a lane's gated clock. That clock is inside the design, and the sign-off's design check fails a bench that reaches there (``fail bench/inside: 1 places where the bench reaches inside the design``, seen on a trial copy with one such reference).
 
 The generated blocks above were searched with the mutated builds of ``mut_array_base`` and ``mut_lane_base`` and were not added to the cases, since none failed a mutant.
 
