@@ -4,17 +4,14 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift bist
 
-# sign-off scales the nominal extraction's capacitance by these at its corners
-VIEW_CAP_SCALES := slow 1.12 typ 1.0 fast 0.88
-
 # One SDC a mode holds the budgets as the layout resolved them, with slow and
 # fast loaded together. A session at one corner, as sign-off times, picks the
 # register nearest that corner's mean instead, which moved budgets by up to
 # 21 ps at the fast corner, so each corner also gets a file of its own.
 LAYOUT_CORNERS := slow fast
 
-VIEWS_VARS = VIEWS=$(VIEWS) VIEWS_SOURCE=$(VIEWS_SOURCE) CAP_SCALES="$(VIEW_CAP_SCALES)"
-VIEWS_SCRIPTS := flow/views_extract.tcl flow/views_model.tcl flow/views_sdc.tcl
+VIEWS_VARS = VIEWS=$(VIEWS) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEW_CORNERS="$(VIEW_CORNERS)"
+VIEWS_SCRIPTS := flow/views_extract.tcl flow/extract.tcl flow/views_model.tcl flow/views_sdc.tcl
 VIEWS_INPUTS = $(LANE)/$(VIEWS_SOURCE).odb $(ARRAY)/$(VIEWS_SOURCE).odb $(ARRAY)/6_final.gds \
   $(LANE_VIEWS)/t1d_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/t1d_lane_$(corner).lib) \
   $(ARRAY_SDC_PIECES) $(VIEWS_SCRIPTS)

@@ -31,28 +31,7 @@ if {$::env(WRITE_LEF)} {
     write_abstract_lef -bloat_occupied_layers $views/$level.lef
 }
 
-# one nominal extraction, scaled in the capacitance unit of each corner's SPEF
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set nominal $views/${level}_nominal.spef
-write_spef $nominal
-foreach {corner scale} $::env(CAP_SCALES) {
-    set in [open $nominal]
-    set out [open $views/${level}_$corner.spef w]
-    set found 0
-    while {[gets $in line] >= 0} {
-        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value unit]} {
-            puts $out "*C_UNIT [expr {$value * $scale}] $unit"
-            set found 1
-            break
-        }
-        puts $out $line
-    }
-    if {!$found} {
-        puts "views: no *C_UNIT line in $nominal"
-        exit 1
-    }
-    fcopy $in $out
-    close $in
-    close $out
-}
-file delete $nominal
+# extracted as sign-off and the lane's timing views extract, with the LEF's cut
+# resistances and each corner's capacitance scale
+source flow/extract.tcl
+extract_corners $views/$level $::env(VIEW_CORNERS)
