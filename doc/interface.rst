@@ -145,7 +145,11 @@ Each coefficient is a 20-bit two's-complement integer in units of half the step 
 Throughput
 ~~~~~~~~~~
 
-A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. The readout is bounded by the coefficient port, at one beat a cycle. A block's first coefficient beat leaves no earlier than the end of its last pass, so the time from a block's last codestream beat to its first coefficient beat, on an otherwise idle array with ``coef_ready`` high, bounds its decode time from above. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, with all four lanes busy on cleanup-heavy 32x32 blocks.
+A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. A pass waits for that readout only before a column that the readout has not yet read. The readout is bounded by the coefficient port, at one beat a cycle. A block's first coefficient beat leaves no earlier than the end of its last pass, so the time from a block's last codestream beat to its first coefficient beat, on an otherwise idle array with ``coef_ready`` high, bounds its decode time from above. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, with all four lanes busy on cleanup-heavy 32x32 blocks.
+
+The lanes are identical, so on an otherwise idle array with ``coef_ready`` high a block takes the same number of cycles from its last codestream beat to its first coefficient beat in every lane.
+
+A packet of one beat with ``L`` = 0 has an empty segment, which decodes as all zero in every pass, so its decode time is fixed by its header. On an otherwise idle array with ``coef_ready`` high, its first coefficient beat leaves exactly 21 cycles after its header beat when ``N`` is 0. Each pass then adds exactly 7 cycles when it is a significance propagation or magnitude refinement pass in a block of one stripe, and exactly ``7 + S`` cycles when it is a cleanup pass in a block of one column and ``4S`` rows.
 
 AHB-Lite slave
 --------------
@@ -190,7 +194,7 @@ AHB-Lite slave
      - out
      - interrupt, active high, level
 
-An address phase is taken on a rising edge of ``clk_ahb`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The slave adds no wait state: write data is taken and read data is driven in the following cycle. The register is selected by ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to them and to read-only registers are ignored. While the AHB domain is in reset, including the two cycles of its synchronizer, ``ahb_hreadyout`` is 0, so no address phase is taken and the master waits.
+An address phase is taken on a rising edge of ``clk_ahb`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The slave adds no wait state: write data is taken and read data is driven in the following cycle. The register is selected by ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to them and to read-only registers are ignored. While the AHB domain is in reset, including the two cycles of its synchronizer, ``ahb_hreadyout`` is 0, so no address phase is taken and the master waits. It rises on the third rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises, so an address phase offered through the reset is taken on the fourth.
 
 Registers
 ~~~~~~~~~
@@ -295,9 +299,9 @@ Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c``
 Resets of one domain
 --------------------
 
-``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. ``BLOCK_COUNT`` reads 0 afterwards. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
+``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 afterwards. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
 
-``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``BLOCK_COUNT`` mirrors a core-domain counter and keeps its count, although its first read after the reset may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
+``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``STATUS`` and ``BLOCK_COUNT`` mirror the core domain and keep their values, although a read whose address phase is taken in the first cycle that ``ahb_hreadyout`` is 1 may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
 
 Lane ports
 ----------
@@ -368,4 +372,4 @@ The lane (``t1d_lane``) is hardened once and placed four times. Its ports are fo
      - out
      - no block held, readout done, no BIST operation in flight
 
-A block goes to a lane as the two header words, then the segment words, with ``in_last`` on the final word. The feeder raises ``in_valid`` only towards a lane whose ``ctl_free`` is 1. ``in_valid`` also wakes a lane whose clock is gated, and ``in_ready`` stays 0 until the lane's clock runs.
+A block goes to a lane as the two header words, then the segment words, with ``in_last`` on the final word. The feeder raises ``in_valid`` only towards a lane whose ``ctl_free`` is 1. ``in_valid`` also wakes a lane whose clock is gated, and ``in_ready`` stays 0 until the lane's clock runs. The wake takes one cycle, so on an otherwise idle array a packet's second beat is taken exactly five cycles after its header beat, a cycle later than when the lane that takes the block is already running.
