@@ -877,8 +877,10 @@ module t1d_array_tb;
     $display("FIGURE stream_end_ns %0.1f", last_out_cycle * period_ns);
   endtask
 
-  // every block through each lane alone, so that a slow lane cannot hide behind the others
+  // Every block through each lane alone, so that a slow lane cannot hide behind the others.
+  // The lanes are identical, so a block must take exactly as long in every lane as in lane 0.
   task automatic budget_case(input string name);
+    longint lane0_cycles [PACKET_DEPTH];
     load_case(name);
     ready_mode = READY_HIGH;
     for (int lane = 0; lane < 4; lane++) begin
@@ -889,7 +891,108 @@ module t1d_array_tb;
       send_one_at_a_time(0, packet_count - 1);
       finish_checks($sformatf("%s in lane %0d", name, lane));
       report_budget($sformatf("lane %0d", lane));
+      for (int p = 0; p < packet_count; p++) begin
+        longint cycles;
+        if (pkt_dropped[p] || !pkt_done[p])
+          continue;
+        cycles = pkt_first_out_cycle[p] - pkt_tlast_cycle[p];
+        if (lane == 0)
+          lane0_cycles[p] = cycles;
+        else if (cycles != lane0_cycles[p])
+          fail($sformatf("%s: block %04h took %0d cycles in lane %0d and %0d in lane 0", name, pkt_tag[p], cycles, lane, lane0_cycles[p]));
+      end
     end
+  endtask
+
+  // An empty segment reads as 0xFF bytes, whose code bits decode to 0 in every pass, so a
+  // header alone makes a block of zeros of any size and any number of passes
+  task automatic add_blank_packet(input int width, input int height, input int passes, output int p);
+    logic [63:0] header;
+    int tag;
+    bit taken;
+    p = packet_count;
+    tag = 16'hB000 + p;
+    do begin
+      taken = 1'b0;
+      for (int q = 0; q < packet_count; q++)
+        if (pkt_tag[q] == tag)
+          taken = 1'b1;
+      if (taken)
+        tag = (tag + 1) % 65536;
+    end while (taken);
+    header = '0;
+    header[15:0] = 16'(tag);
+    header[23:18] = 6'(width);
+    header[29:24] = 6'(height);
+    header[37:34] = 4'd12;
+    header[43:38] = 6'(passes);
+    in_count++;
+    in_mem[in_count] = {7'b0, 1'b1, 8'h00, header};
+    packet_count++;
+    pkt_first[p] = in_count;
+    pkt_beats[p] = 1;
+    pkt_bytes[p] = 0;
+    pkt_tag[p] = tag;
+    pkt_passes[p] = passes;
+    pkt_decisions[p] = 0;
+    pkt_width[p] = width;
+    pkt_err[p] = 0;
+    pkt_dropped[p] = 1'b0;
+    pkt_out_first[p] = out_count + 1;
+    pkt_out_beats[p] = width * ((height + 3) / 4);
+    for (int i = 0; i < pkt_out_beats[p]; i++)
+      out_mem[out_count + 1 + i] = {3'b0, 1'(i == pkt_out_beats[p] - 1), 16'(tag), 80'h0};
+    out_count += pkt_out_beats[p];
+    pkt_done[p] = 1'b0;
+    pkt_header_cycle[p] = -1;
+    pkt_tlast_cycle[p] = -1;
+    pkt_first_out_cycle[p] = -1;
+  endtask
+
+  // decode times of empty-segment blocks, from the throughput section of the specification
+  localparam int BLANK_START = 21;
+  localparam int BLANK_PASS = 7;
+
+  int blank_shapes [11][2] = '{'{1, 4}, '{1, 8}, '{1, 12}, '{1, 16}, '{1, 20}, '{1, 24}, '{1, 28}, '{1, 32},
+                               '{32, 4}, '{17, 3}, '{5, 1}};
+
+  task automatic blank_latency();
+    bit aborted;
+    ready_mode = READY_HIGH;
+    foreach (blank_shapes[s]) begin
+      int width;
+      int height;
+      int stripes;
+      longint previous;
+      width = blank_shapes[s][0];
+      height = blank_shapes[s][1];
+      stripes = (height + 3) / 4;
+      previous = 0;
+      for (int n = 0; n <= 4; n++) begin
+        int p;
+        longint cycles;
+        int expected;
+        add_blank_packet(width, height, n, p);
+        core_cycles(20);
+        send_packet(p, 0, 1'b0, aborted);
+        wait_packet_done(p, 20000);
+        cycles = pkt_first_out_cycle[p] - pkt_tlast_cycle[p];
+
+        // the pass added last is a cleanup pass when n is 1 or 4
+        expected = -1;
+        if (n == 0)
+          expected = BLANK_START;
+        else if ((n - 1) % 3 == 0 && width == 1 && height == 4 * stripes)
+          expected = int'(previous) + BLANK_PASS + stripes;
+        else if ((n - 1) % 3 != 0 && stripes == 1)
+          expected = int'(previous) + BLANK_PASS;
+        if (expected >= 0 && cycles != expected)
+          fail($sformatf("empty segment, %0d by %0d, N = %0d: first beat %0d cycles after the header, expected %0d",
+                         width, height, n, cycles, expected));
+        previous = cycles;
+      end
+    end
+    note($sformatf("%0d blocks with an empty segment timed", $size(blank_shapes) * 5));
   endtask
 
   task automatic test_budget(input string name);
@@ -897,8 +1000,13 @@ module t1d_array_tb;
     budget_case(name);
 
     // significance passes dense in new significances cost the most beside their decisions
-    if (name == "budget")
+    if (name == "budget") begin
       budget_case("propagation");
+      budget_case("paths");
+      ahb_write(REG_CTRL, 32'hF);
+      ahb_cycles(4);
+      blank_latency();
+    end
     if (budget_blocks == 0)
       fail("no block with a coding pass for the budget figure");
     $display("FIGURE block_budget_pct %0.2f", budget_worst);
@@ -1116,23 +1224,120 @@ module t1d_array_tb;
     order_check = 1'b0;
     ahb_write(REG_CTRL, 32'hF);
     finish_checks("slow port");
+    decode_beside_readout();
+  endtask
+
+  // A pass waits for the readout of the lane's previous block only before a column that the
+  // readout has not read. A one-stripe block sent once the previous block's first 40 beats have
+  // left therefore decodes as on an idle array, a cycle sooner for the lane's clock already
+  // running, and ends after the previous block has left.
+  task automatic decode_beside_readout();
+    bit aborted;
+    for (int lane = 0; lane < 4; lane++) begin
+      int alone;
+      int earlier;
+      int beside;
+      longint alone_cycles;
+      longint beside_cycles;
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      ready_mode = READY_HIGH;
+      add_blank_packet(32, 4, 34, alone);
+      add_blank_packet(32, 32, 1, earlier);
+      add_blank_packet(32, 4, 34, beside);
+      core_cycles(20);
+      send_packet(alone, 0, 1'b0, aborted);
+      wait_packet_done(alone, 20000);
+      core_cycles(20);
+      send_packet(earlier, 0, 1'b0, aborted);
+      while (pkt_first_out_cycle[earlier] < 0)
+        @(posedge clk_core);
+      core_cycles(40);
+      send_packet(beside, 0, 1'b0, aborted);
+      wait_packet_done(earlier, 20000);
+      wait_packet_done(beside, 20000);
+      alone_cycles = pkt_first_out_cycle[alone] - pkt_tlast_cycle[alone];
+      beside_cycles = pkt_first_out_cycle[beside] - pkt_tlast_cycle[beside];
+      if (beside_cycles != alone_cycles - 1)
+        fail($sformatf("lane %0d: a block beside the readout of a 32x32 block gave its first beat %0d cycles after its header, %0d alone",
+                       lane, beside_cycles, alone_cycles));
+      else
+        note($sformatf("lane %0d: first beat %0d cycles after the header beside a readout, %0d alone", lane, beside_cycles, alone_cycles));
+    end
+    ahb_write(REG_CTRL, 32'hF);
   endtask
 
   // core reset in mid-traffic, with the AHB port in use throughout
   bit ahb_loop_stop = 1'b0;
   int ahb_loop_rounds = 0;
+  real core_reset_ns = -1.0;
+  real quiet_end_ns = -1.0;
+  int quiet_reads = 0;
 
-  task automatic ahb_loop(input logic [31:0] irq_enable);
-    while (!ahb_loop_stop) begin
-      ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during core reset traffic");
-      ahb_expect(REG_IRQ_EN, irq_enable, 32'hFFFF_FFFF, "IRQ_EN during core reset traffic");
-      ahb_write(REG_CTRL, 32'hF);
-      ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL during core reset traffic");
-      ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR during core reset traffic");
-      ahb_loop_rounds++;
+  // rising edges of clk_ahb after from_ns, up to and including the one at edge_ns
+  function automatic int ahb_edges_since(input real from_ns, input real edge_ns);
+    return int'($floor((edge_ns - 1.3) / 10.0 + 0.5)) - int'($floor((from_ns - 1.3) / 10.0 + 0.000001));
+  endfunction
+
+  // Back-to-back reads of STATUS and BLOCK_COUNT, one address phase on every edge. From the
+  // third edge after the core reset until the next header, nothing is busy and no block has
+  // been counted, and every read must show it.
+  task automatic status_burst(input int count);
+    real edge_ns [$];
+    logic [11:0] address [$];
+    for (int k = 0; k <= count; k++) begin
+      ahb_drive_point();
+      if (k < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = k == 0 ? 2'b10 : 2'b11;
+        ahb_haddr = k % 2 == 0 ? REG_STATUS : REG_BLOCK_COUNT;
+        ahb_hwrite = 1'b0;
+        address.push_back(ahb_haddr);
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      @(posedge clk_ahb);
+      if (ahb_hready !== 1'b1)
+        fail($sformatf("hready %b during the core reset", ahb_hready));
+      if (k > 0 && core_reset_ns >= 0.0 && ahb_edges_since(core_reset_ns, edge_ns[k - 1]) >= 3 &&
+          (quiet_end_ns < 0.0 || edge_ns[k - 1] < quiet_end_ns)) begin
+        logic [31:0] mask;
+        string name;
+        mask = address[k - 1] == REG_STATUS ? 32'h3F : 32'hFFFF_FFFF;
+        name = address[k - 1] == REG_STATUS ? "STATUS" : "BLOCK_COUNT";
+        quiet_reads++;
+        if ((ahb_hrdata & mask) !== 32'h0)
+          fail($sformatf("%s read %08h on clk_ahb edge %0d after the core reset", name, ahb_hrdata,
+                         ahb_edges_since(core_reset_ns, edge_ns[k - 1])));
+      end
+      edge_ns.push_back($realtime);
     end
   endtask
 
+  task automatic ahb_loop(input logic [31:0] irq_enable);
+    int step;
+    step = 0;
+    while (!ahb_loop_stop) begin
+      if (core_reset_ns >= 0.0) begin
+        status_burst(8);
+        continue;
+      end
+      case (step % 5)
+        0: ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during core reset traffic");
+        1: ahb_expect(REG_IRQ_EN, irq_enable, 32'hFFFF_FFFF, "IRQ_EN during core reset traffic");
+        2: ahb_write(REG_CTRL, 32'hF);
+        3: ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL during core reset traffic");
+        default: begin
+          ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR during core reset traffic");
+          ahb_loop_rounds++;
+        end
+      endcase
+      step++;
+    end
+  endtask
+
+  // the specification's count for a beat offered through the core reset
   localparam int RELEASE_TO_HEADER = 5;
 
   task automatic test_reset_core();
@@ -1148,6 +1353,8 @@ module t1d_array_tb;
     ready_mode = READY_RANDOM;
     ready_pct = 70;
     ahb_loop_stop = 1'b0;
+    core_reset_ns = -1.0;
+    quiet_end_ns = -1.0;
 
     fork
       send_all(0, packet_count - 1, 10);
@@ -1163,6 +1370,10 @@ module t1d_array_tb;
         ahb_expect(REG_ERR, 32'h0, 32'hF, "ERR kept over core reset");
         if (header_taken_count == headers_before)
           fail("no header taken after the core reset");
+        if (quiet_reads < 10)
+          fail($sformatf("core reset: %0d STATUS and BLOCK_COUNT reads between the third clk_ahb edge and the next header", quiet_reads));
+        else
+          note($sformatf("%0d STATUS and BLOCK_COUNT reads between the third clk_ahb edge after the core reset and the next header", quiet_reads));
         ready_mode = READY_RANDOM;
       end
 
@@ -1179,8 +1390,19 @@ module t1d_array_tb;
                        drv_packet, drv_beat, pkt_tag[mon_packet], mon_beat, expect_tag.num()));
         #2.1;
         rst_core_n = 1'b0;
+        core_reset_ns = $realtime;
         drv_abort = 1'b1;
-        core_cycles(12);
+
+        // the reset acts at once, and holds both handshakes low on every edge
+        #0.5;
+        if (cs_tready !== 1'b0 || coef_valid !== 1'b0)
+          fail($sformatf("core reset asserted: cs_tready %b coef_valid %b before the next edge", cs_tready, coef_valid));
+        for (int edge_index = 1; edge_index <= 12; edge_index++) begin
+          @(posedge clk_core);
+          #1.0;
+          if (cs_tready !== 1'b0 || coef_valid !== 1'b0)
+            fail($sformatf("core reset, edge %0d: cs_tready %b coef_valid %b", edge_index, cs_tready, coef_valid));
+        end
 
         // blocks in flight are lost, so send again every block not seen whole
         lost = 0;
@@ -1196,8 +1418,9 @@ module t1d_array_tb;
         headers_before = header_taken_count;
         ready_mode = READY_LOW;
 
-        // the first header is offered in reset and must wait out the synchronizer. Its
-        // wake and ready flops follow, so it is taken on the fifth edge after the release.
+        // The first header is offered in reset and waits out the synchronizer. Its wake and
+        // ready flops follow, so cs_tready rises on the fourth edge after the release and the
+        // header is taken on the fifth.
         first_resend = -1;
         for (int p = 0; p < packet_count && first_resend < 0; p++)
           if (resend[p])
@@ -1213,13 +1436,19 @@ module t1d_array_tb;
             core_cycles(2);
             #3.3;
             rst_core_n = 1'b1;
-            ahb_loop_stop = 1'b1;
             release_edges = 0;
             while (pkt_header_cycle[first_resend] < 0 && release_edges < 20) begin
               @(posedge clk_core);
               #0.5;
               release_edges++;
+              if (coef_valid !== 1'b0)
+                fail($sformatf("coef_valid %b after release edge %0d", coef_valid, release_edges));
+              if (release_edges < RELEASE_TO_HEADER && cs_tready !== (release_edges == RELEASE_TO_HEADER - 1))
+                fail($sformatf("cs_tready %b after release edge %0d, expected %b", cs_tready, release_edges,
+                               release_edges == RELEASE_TO_HEADER - 1));
             end
+            quiet_end_ns = $realtime - 0.5;
+            ahb_loop_stop = 1'b1;
             if (release_edges != RELEASE_TO_HEADER)
               fail($sformatf("header offered through the core reset taken on edge %0d after the release, expected edge %0d",
                              release_edges, RELEASE_TO_HEADER));
@@ -1233,12 +1462,52 @@ module t1d_array_tb;
     finish_checks("after core reset");
     ahb_cycles(6);
     ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
-    note($sformatf("%0d AHB rounds during traffic and reset", ahb_loop_rounds));
+    note($sformatf("%0d AHB rounds during traffic", ahb_loop_rounds));
+  endtask
+
+  // the specification's count for an access offered through the AHB reset
+  localparam int AHB_RELEASE_TO_ACCESS = 4;
+
+  // holds rst_ahb_n low for five clk_ahb edges, with hreadyout and the interrupt low on each
+  task automatic ahb_reset_pulse();
+    #2.7;
+    rst_ahb_n = 1'b0;
+    #0.5;
+    if (ahb_hreadyout !== 1'b0 || ahb_irq !== 1'b0)
+      fail($sformatf("AHB reset asserted: hreadyout %b irq %b before the next edge", ahb_hreadyout, ahb_irq));
+    for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+      @(posedge clk_ahb);
+      #0.5;
+      if (ahb_hreadyout !== 1'b0 || ahb_irq !== 1'b0)
+        fail($sformatf("AHB reset, edge %0d: hreadyout %b irq %b", edge_index, ahb_hreadyout, ahb_irq));
+    end
+    #2.6;
+    rst_ahb_n = 1'b1;
+  endtask
+
+  // An access offered at once after the AHB reset waits out the synchronizer and hreadyout's
+  // own flop: hreadyout rises on the third edge and the address phase is taken on the fourth.
+  task automatic access_after_ahb_reset(input logic [11:0] address, output logic [31:0] data);
+    fork
+      ahb_read(address, data);
+      for (int edge_index = 1; edge_index < AHB_RELEASE_TO_ACCESS; edge_index++) begin
+        @(posedge clk_ahb);
+        #0.5;
+        if (ahb_hreadyout !== (edge_index >= AHB_RELEASE_TO_ACCESS - 1))
+          fail($sformatf("hreadyout %b after AHB release edge %0d", ahb_hreadyout, edge_index));
+      end
+    join
+    if (ahb_wait_edges != AHB_RELEASE_TO_ACCESS)
+      fail($sformatf("first access after AHB reset taken on edge %0d, expected edge %0d", ahb_wait_edges, AHB_RELEASE_TO_ACCESS));
   endtask
 
   task automatic test_reset_ahb();
     logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] count;
     bit aborted;
+    int held [$];
+    int hold_packet;
     watchdog_cycles = 500000;
     load_case("random");
     ready_mode = READY_RANDOM;
@@ -1264,27 +1533,16 @@ module t1d_array_tb;
             do
               @(posedge clk_ahb);
             while (!(ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1));
-            #2.7;
-            rst_ahb_n = 1'b0;
+            ahb_reset_pulse();
           end
         join
         if (!ahb_aborted)
           fail("bench: the write was not cut by the AHB reset");
         note($sformatf("AHB reset with %0d blocks checked, %0d outstanding", blocks_checked, expect_tag.num()));
-        ahb_cycles(1);
-        if (ahb_irq !== 1'b0)
-          fail($sformatf("ahb_irq %b in AHB reset", ahb_irq));
-        ahb_cycles(4);
-        #3.1;
-        rst_ahb_n = 1'b1;
 
-        // an access offered at once must wait out the synchronizer
-        ahb_read(REG_ID, data);
+        access_after_ahb_reset(REG_ID, data);
         if (data !== ID_VALUE)
           fail($sformatf("first read after AHB reset gave %08h", data));
-        if (ahb_wait_edges < 3)
-          fail($sformatf("first access after AHB reset taken at edge %0d", ahb_wait_edges));
-        note($sformatf("first access after AHB reset taken at edge %0d", ahb_wait_edges));
         ahb_expect(REG_CTRL, 32'hF, 32'hFFFF_FFFF, "CTRL after AHB reset");
         ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN after AHB reset");
         ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR after AHB reset");
@@ -1301,6 +1559,73 @@ module t1d_array_tb;
     // BLOCK_COUNT lives in the core domain and keeps counting over the AHB reset
     ahb_cycles(6);
     ahb_expect(REG_BLOCK_COUNT, blocks_checked, 32'hFFFF_FFFF, "BLOCK_COUNT after the AHB reset");
+
+    // Two more AHB resets with the core holding still: finished blocks wait behind a stopped
+    // port and a packet waits after its header. STATUS and BLOCK_COUNT keep their values, and
+    // only the read in the first cycle of hreadyout may return 0.
+    ahb_write(REG_CTRL, 32'hF);
+    ready_mode = READY_LOW;
+    hold_packet = -1;
+    for (int p = 0; p < packet_count && hold_packet < 0; p++)
+      if (!pkt_dropped[p] && pkt_err[p] == 0) begin
+        if (held.size() < 3)
+          held.push_back(p);
+        else if (pkt_beats[p] >= 3)
+          hold_packet = p;
+      end
+    if (hold_packet < 0) begin
+      fail("reset_ahb: the random case lacks packets to hold");
+      return;
+    end
+    foreach (held[k])
+      pkt_done[held[k]] = 1'b0;
+    pkt_done[hold_packet] = 1'b0;
+    drv_hold_packet = hold_packet;
+    drv_hold_beat = 0;
+    fork
+      begin
+        foreach (held[k])
+          send_packet(held[k], 0, 1'b0, aborted);
+        send_packet(hold_packet, 0, 1'b0, aborted);
+      end
+      begin
+        int settle;
+        wait (drv_holding);
+        settle = 0;
+        foreach (held[k])
+          settle += decode_bound(held[k]);
+        core_cycles(settle);
+        ahb_read(REG_STATUS, status);
+        ahb_read(REG_BLOCK_COUNT, count);
+        ahb_expect(REG_STATUS, status, 32'hFFFF_FFFF, "STATUS before the AHB reset, read twice");
+        if ((status & STATUS_FEEDER_BUSY) == 0 || (status & 32'hF) == 0)
+          fail($sformatf("STATUS %08h with blocks waiting and a packet held, expected FEEDER_BUSY and a LANE_BUSY bit", status));
+        if (count !== blocks_checked)
+          fail($sformatf("BLOCK_COUNT %0d before the AHB reset, %0d blocks checked", count, blocks_checked));
+        for (int first = 0; first < 2; first++) begin
+          logic [11:0] first_address;
+          logic [11:0] second_address;
+          logic [31:0] first_value;
+          logic [31:0] second_value;
+          first_address = first == 0 ? REG_STATUS : REG_BLOCK_COUNT;
+          second_address = first == 0 ? REG_BLOCK_COUNT : REG_STATUS;
+          first_value = first == 0 ? status : count;
+          second_value = first == 0 ? count : status;
+          @(posedge clk_ahb);
+          ahb_reset_pulse();
+          access_after_ahb_reset(first_address, data);
+          if (data !== first_value && data !== 32'h0)
+            fail($sformatf("read of %03h in the first cycle of hreadyout gave %08h, expected %08h or 0", first_address, data, first_value));
+          else
+            note($sformatf("read of %03h in the first cycle of hreadyout gave %08h, %08h held", first_address, data, first_value));
+          ahb_expect(second_address, second_value, 32'hFFFF_FFFF, "second read after the AHB reset");
+          ahb_expect(first_address, first_value, 32'hFFFF_FFFF, "third read after the AHB reset");
+        end
+        ready_mode = READY_HIGH;
+        drv_release = 1'b1;
+      end
+    join
+    finish_checks("AHB resets with the core still");
   endtask
 
   // bound of the run, and what the bench allows around it: the request's two synchronizer
@@ -1491,6 +1816,9 @@ module t1d_array_tb;
   function automatic int decode_bound(input int p);
     return int'(pkt_decisions[p] / 1.5) + 64 * pkt_passes[p] + 400;
   endfunction
+
+  // the specification's count from a header to the second beat on an idle array
+  localparam int IDLE_HEADER_TO_SECOND = 5;
 
   task automatic test_regs();
     logic [31:0] data;
@@ -1721,8 +2049,8 @@ module t1d_array_tb;
     ahb_write(REG_CTRL, 32'hF);
 
     // An idle lane's clock is stopped, and its input ready waits for the clock to run. The
-    // header's two words therefore hold the packet's second beat a cycle longer when they
-    // go to an idle lane than when they go to a lane that is decoding. The second packet
+    // header's two words therefore hold the packet's second beat exactly a cycle longer when
+    // they go to an idle lane than when they go to a lane that is decoding. The second packet
     // follows once the feeder's skip of a lane that just took a last word has run out.
     for (int lane = 0; lane < 4; lane++) begin
       int idle_wait;
@@ -1738,9 +2066,9 @@ module t1d_array_tb;
       awake_wait = int'(pkt_second_cycle[good[11]] - pkt_header_cycle[good[11]]);
       if (pkt_first_out_cycle[good[10]] >= 0 && pkt_first_out_cycle[good[10]] < pkt_header_cycle[good[11]])
         fail($sformatf("wake, lane %0d: the first block was out before the second packet came", lane));
-      if (idle_wait <= awake_wait)
-        fail($sformatf("wake, lane %0d: second beat taken %0d cycles after the header with the lane idle, %0d with it decoding",
-                       lane, idle_wait, awake_wait));
+      if (idle_wait != IDLE_HEADER_TO_SECOND || awake_wait != IDLE_HEADER_TO_SECOND - 1)
+        fail($sformatf("wake, lane %0d: second beat taken %0d cycles after the header with the lane idle, %0d with it decoding, expected %0d and %0d",
+                       lane, idle_wait, awake_wait, IDLE_HEADER_TO_SECOND, IDLE_HEADER_TO_SECOND - 1));
       else
         note($sformatf("wake, lane %0d: second beat after %0d cycles idle, %0d decoding", lane, idle_wait, awake_wait));
       wait_packet_done(good[10], 200000);
