@@ -62,7 +62,7 @@ At the lane, hold repair found 19 endpoints under its margin of 0.05 ns. It resi
 Results
 -------
 
-Sign-off's timing groups (``--only timing``) and layout groups (``--only layout``) ran on the new layouts of both levels, the array with the lane's new views. The before column is the last sign-off from a fresh clone. The lane was also built again in this worktree before the change, and its timing groups read the same figures (setup +0.1802 ns, hold +0.0066 ns).
+Sign-off's timing groups (``--only timing``) and layout groups (``--only layout``) ran on the new layouts of both levels, the array with the lane's new views. The before column is the last sign-off from a fresh clone. The lane was also built again in a build folder of its own before the change, and its timing groups read the same figures (setup +0.1802 ns, hold +0.0066 ns).
 
 .. list-table::
    :header-rows: 1
