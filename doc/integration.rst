@@ -6,7 +6,7 @@ Lachute-T1D is delivered as one hard macro, ``t1d_array``, for the decoder chip,
 Hand-off views
 --------------
 
-``make views`` writes the views of the macro into ``build/views/`` from the final database of each level. ``VIEWS_SOURCE`` names the stage that is read (``6_final`` by default, and ``5_route`` for layouts that end at routing). Both levels are extracted once with the RC rules of the flow, and the slow, typical and fast parasitics scale that extraction's capacitance by 1.12, 1.0 and 0.88, as sign-off does. Resistance is not scaled. Each timing view is written in a session that holds that corner alone. The figures below come from one run, in which ``make views VIEWS_SOURCE=5_route`` read the layouts of commit f6dbf74 and ``make views-check``, ``make views-model-nominal`` and ``make views-selftest`` followed.
+``make views`` writes the views of the macro into ``build/views/`` from the final database of each level, which the ECO stage writes (``VIEWS_SOURCE``, ``6_final`` by default). Both levels are extracted once with the nominal RC rules of the flow and the technology LEF's cut resistances, and the slow, typical and fast parasitics scale that extraction's capacitance by 1.12, 1.0 and 0.88, as sign-off does (``flow/extract.tcl``, which also writes the lane's own timing views). Resistance is not scaled. Each timing view is written in a session that holds that corner alone. The figures below come from ``make signoff`` in a fresh clone of ``c55af2e``, which runs ``make views`` and ``make views-check`` (record "Both levels: release 1.0"). ``make views-selftest`` was run on the same build.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ Hand-off views
      - the merge, which stops on a placed cell without a layout, and sign-off's DRC and LVS, which read the same file
    * - ``t1d_array.lef``, abstract of the array
      - ``make views``
-     - not checked
+     - not checked (see Not checked)
    * - ``t1d_array_{slow,typ,fast}.lib``, timing model in ``func`` mode
      - ``make views``
      - ``make views-model`` at slow and fast
@@ -53,7 +53,7 @@ Netlists leave out the cells that have no signal pins (fill). The SPEF files use
 Constraints
 ~~~~~~~~~~~
 
-Every written SDC stands alone. It sources no file, and its port budgets are resolved to a delay from the clock pin of one register of the array, the one whose clock arrives nearest the mean of its domain. That register depends on the corners that are loaded when the budgets are resolved. The files without a corner in their name were resolved with slow and fast together, as in the layout. A session that holds one corner, as sign-off does, picks its register afresh. Timed at one corner alone, the two-corner file of every mode differed from the mode's own files by up to 0.7 ps at slow, nothing at typical and 21.1 ps at fast (``setup`` of the ``cs_*`` outputs). Such a session should read the file of its corner. The budgets name registers inside the array, so these files time the array's netlist and cannot be applied to its Liberty.
+Every written SDC stands alone. It sources no file, and its port budgets are resolved to a delay from the clock pin of one register of the array, the one whose clock arrives nearest the mean of its domain. That register depends on the corners that are loaded when the budgets are resolved. The files without a corner in their name were resolved with slow and fast together, as in the layout. A session that holds one corner, as sign-off does, picks its register afresh. Timed at one corner alone, the two-corner file of every mode differed from the mode's own files by up to 36 ps at slow, 38 ps at typical and 23 ps at fast. Such a session should read the file of its corner. The budgets name registers inside the array, so these files time the array's netlist and cannot be applied to its Liberty.
 
 ``make views-sdc`` times each written file in a fresh session, against the mode's own constraint files read in the same way, on the netlist and SPEF above. It compares the worst setup and hold slack of the design and of the inputs and outputs of each port group, at every loaded corner. The two must agree to 0.1 ps, the resolution of the report, and all twelve files agreed exactly. The differences of the two-corner files at one corner are recorded beside them and are held to no bound. ``make views-selftest`` moves one budget of the ``func`` file by 0.5 ns and sees the check fail.
 
@@ -69,7 +69,7 @@ Timing model against flat timing
 
 The model may differ from flat timing by 25 ps at most on any arc. The chip times these ports with the array's 0.05 ns hold uncertainty, which leaves nothing for model error, and half of it is given to the model. Ports that the model leaves without arcs (``scan_en``, ``ahb_hresp`` and the unread AHB inputs) must have no path in flat timing either, and none had one.
 
-The table gives the largest difference, model less flat, of any port in each group. The scan chains are split into those of the lanes (0 to 15) and those of the array (16 to 20). A positive difference is pessimistic for setup, hold and late, and optimistic for early.
+The table gives the largest difference, model less flat, of any port in each group, in ``func`` mode. ``shift`` mode gave the same figures to 0.1 ps. A positive difference is pessimistic for setup, hold and late, and optimistic for early.
 
 .. list-table::
    :header-rows: 1
@@ -80,47 +80,93 @@ The table gives the largest difference, model less flat, of any port in each gro
      - late (ps), slow / fast
      - early (ps), slow / fast
    * - ``cs_*``
-     - +2.4 / +2.0
+     - +2.5 / +2.1
      - 0.0 / 0.0
-     - +6.4 / +2.9
+     - +6.5 / +2.7
      - 0.0 / 0.0
    * - ``coef_*``
-     - -0.1 / 0.0
      - 0.0 / 0.0
-     - +5.5 / +2.9
+     - 0.0 / 0.0
+     - +7.1 / +3.4
      - 0.0 / 0.0
    * - ``ahb_*``
-     - +3.6 / +3.3
+     - +4.9 / +5.5
      - 0.0 / 0.0
-     - +1.5 / +0.4
+     - +1.6 / +0.4
      - 0.0 / 0.0
-   * - ``scan_*``, chains 16 to 20
-     - 0.0 / 0.0
-     - 0.0 / 0.0
-     - +7.3 / +2.9
-     - 0.0 / 0.0
-   * - ``scan_*``, chains 0 to 15
-     - +70.1 / -30.1
-     - -79.8 / +34.8
-     - -122.5 / +58.2
-     - -119.0 / +48.1
+   * - ``scan_*``
+     - -1.3 / -1.1
+     - +1.5 / +1.2
+     - +10.6 / +4.9
+     - -3.2 / -1.3
 
-The figures were equal in ``func`` and ``shift`` mode to 0.1 ps. The ports of the array's own logic agree within 7.3 ps. The scan ports of the lane chains miss the bound at both corners, so ``make views-model`` fails on 64 arcs at slow and 60 at fast. Their paths run through the lanes, and the lane's timing views were written from its nominal extraction at every corner, while flat timing scales the lane's capacitance as sign-off does. ``make views-model-nominal`` repeats the slow corner of ``func`` with the lane's nominal parasitics in the flat run, and there every arc agreed within 11 ps. The lane's model thus sees its clock too early at the slow corner and too late at the fast one. At slow its late outputs are up to 122 ps early and its hold requirements up to 80 ps low. At fast its early outputs are up to 48 ps late and its setup requirements up to 30 ps low. Each of these is optimistic. The array's layout and its sign-off read the same lane views, so their timing of every path that crosses a lane port shares the error, while the flat timing of the physical checks does not. ``make views-selftest`` compares the slow model with fast flat timing and sees the check fail.
+Every arc is within 10.6 ps of flat timing. The largest differences are late outputs, where the model is pessimistic. The scan chains run through the lanes, so their arcs depend on the lane's timing views. Those views were first written from the lane's nominal extraction at every corner, with the platform's cut resistances, and the lane chains then missed the bound by up to 122 ps. Since the lane's views and these SPEF come from the same extraction, the chains agree as the array's own ports do. ``make views-selftest`` compares the slow model with fast flat timing and sees the check fail.
 
 Not checked
 ~~~~~~~~~~~
 
-The array's abstract LEF is not compared with its layout. It obstructs every layer over the whole die, TopMetal2 included, so the supply taps are covered by the obstruction on their own layer. The typical corner's Liberty and the ``bist`` mode have no comparison with flat timing, since no model is written for ``bist``. The comparison takes ideal edges and the lightest load of each output table, and no other point of the tables.
+The array's abstract LEF is not compared with its layout. It obstructs every layer over the whole die, TopMetal2 included, so the supply taps lie under the obstruction of their own layer (see Supply). The typical corner's Liberty and the ``bist`` mode have no comparison with flat timing, since no model is written for ``bist``. The comparison takes ideal edges and the lightest load of each output table, and no other point of the tables.
 
 Clocks and resets
 -----------------
 
-``clk_core`` must be the 135 MHz core clock, five times the 27 MHz video reference, and ``clk_ahb`` the 100 MHz fabric clock. The two are asynchronous and may come from unrelated sources. The resets may be asserted at any time and released without regard to the clock, because each domain synchronizes its own release. The chip should release ``rst_core_n`` and ``rst_ahb_n`` together at power-up. Either may later be pulsed alone, with the results that the interface describes.
+``clk_core`` must be the 135 MHz core clock, five times the 27 MHz video reference, and ``clk_ahb`` the 100 MHz fabric clock. The two are asynchronous and may come from unrelated sources.
+
+The array's clock trees are built inside the macro, so the chip sees their latency in the timing model's arcs and must not balance it again. The mean arrival at the array's own registers is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``clk_core``
+     - 3.251
+     - 2.038
+     - 1.364
+   * - ``clk_ahb``
+     - 0.421
+     - 0.270
+     - 0.181
+
+The lanes' registers are clocked later than the array's by the lane's own tree (2.59 ns at slow from the lane's clock pin), and their SRAMs at least 0.8 ns ahead of the lane's registers. Paths across the lane ports are closed inside the macro.
+
+Both resets are asynchronous in assertion, and each domain synchronizes its own release. At power-up the chip should hold ``rst_core_n`` and ``rst_ahb_n`` low until both clocks run, and release them together. ``cs_tready`` then rises on the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and ``ahb_hreadyout`` on the third rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. Either reset may later be pulsed alone, with the results that the interface describes.
 
 Placement in the chip
 ---------------------
 
-The codestream and AHB pins are on the west edge and the coefficient pins on the east edge. The parser's registers should sit within the 3.0 ns that the codestream budget leaves outside, and the wavelet stage's within 3.7 ns. The supply is taken on TopMetal2 at six taps a rail, three on the north edge and three on the south edge. The chip's grid must reach each tap.
+The codestream and AHB pins are on the west edge and the coefficient pins on the east edge. The parser's registers should sit within the 3.0 ns that the codestream budget leaves outside, and the wavelet stage's within 3.7 ns.
+
+Supply
+------
+
+The macro has one supply, VDD and VSS at 1.2 V. Each rail has six taps on TopMetal2, 8 um square, three near the north edge and three near the south edge at x = 576, 1,728 and 2,884 um. The VDD taps are centred 18 um from the south edge and 18 um from the north edge, and the VSS taps 5 um from each edge, so the VSS bars lie between the VDD taps and the die's edges. The abstract LEF obstructs TopMetal2 over the whole die, taps included. The chip's grid must reach every tap, which a router that takes the obstruction at its word cannot do, so the chip joins them by a grid of its own across the macro or by an edited abstract.
+
+At the sustained workload the macro draws 201.1 mW, 167.6 mA a rail. Sign-off's drop analysis, fed at the twelve taps, shares it as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - north taps, west to east (mA)
+     - south taps, west to east (mA)
+   * - VDD
+     - 49.8, 47.3, 47.3
+     - 8.3, 7.3, 7.7
+   * - VSS
+     - 27.3, 28.0, 27.9
+     - 27.7, 28.4, 28.3
+
+The north VDD taps carry 86% of the VDD current. The cause of that imbalance was not traced, and the drop stays within its share. At 1.25 times peak the currents scale by 1.328 at most (``runs/supply_peak.rst``), so the busiest tap carries 66 mA. The static drop inside the macro is then 0.601% on VDD and 0.441% on VSS, and the chip's grid must hold its own drop to the tap within the rest of the 2% that the requirements allow.
+
+Fill, density and antennas
+--------------------------
+
+The macro carries no metal fill, and density was not checked on any layer. The chip's fill must cover the macro's area, and the merged chip's density check must include it.
+
+Every net passes the router's antenna check and sign-off's ``antenna`` check at both levels, with diodes where they were needed. The stricter copy of the kit's antenna deck in the sign-off guide, which counts no diode that only a higher metal joins, was run on the final array GDS (record "Both levels: release 1.0"). The chip should run its own antenna check on the merged GDS.
 
 Test
 ----

@@ -114,3 +114,8 @@ Not checked
 - The layouts were built with four threads. The release builds use eight, which can give other layouts, and were not run.
 - After the ECO the flow reads the lane's setup 0.09 ns below sign-off's (+0.094 against +0.180, on another start point). That gap was not traced. It only makes the flow pessimistic.
 - The stricter antenna deck was not run.
+
+Later runs
+----------
+
+``make signoff`` in a fresh clone of ``357e5ef`` built both levels with eight threads and ran every sign-off check on them, DRC, LVS, gate simulation and equivalence of the ECO netlists among them, and all of these passed (record "Both levels: closure toward sign-off"). Its timing figures equal those above. The checks of ``checks/sims.mk`` and the hand-off views read the ECO stage's outputs in that commit.

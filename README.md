@@ -4,50 +4,78 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 ![routed array](runs/t1d_array.png)
 
-The picture is made by `flow/picture.tcl` from the routed array's DEF, with the lanes shown by their abstracts.
+![routed lane](runs/t1d_lane.png)
 
-**Status: not signed off.** Both levels are built from a clean checkout to GDS, and `make signoff` ends SIGNOFF OPEN on each: every check passes but the mutant bar, and at the array the levels check, which waits for the lane. The open items are listed in `signoff/pending` and below.
+Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
+
+**Status: release 1.0, not signed off.** Every check of the sign-off command passes at both levels except one. The lane's mutants reach 25 of 30 against a bar of 26, and the array's `levels` check waits for a lane that passes. Every check of the project's own passes. The figures below come from `c55af2e`, the release commit (see Release 1.0).
 
 ## Targets and results
 
-Figures come from the `make signoff` run recorded in `runs/rebuilt_signoff.rst` unless the row names another record in `runs/`.
+Figures come from `make signoff` in a fresh clone of `c55af2e` (record "Both levels: release 1.0" in `runs/release.rst`) unless the row names another record in `runs/`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.180 ns, array +0.455 ns | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.007 ns, array +0.131 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.180 ns (slow), hold +0.061 ns (fast) | own check `flat-timing` | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.180 ns, array +0.477 ns | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.107 ns, array +0.179 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.180 ns (slow), hold +0.107 ns (fast) | own check `flat-timing` | yes |
 | block budget, D/1.5 + 64 cycles a pass | at most 100% | 89.3% | testbench `budget` run | yes |
 | codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | testbench `workload` run | yes |
-| outline | about 3:2, 53% starting utilization | 3,459 x 2,306 um (1.50:1); lane placed at 57.9% | plan (RTL freeze) | yes |
-| channels between lanes | at most 25 um | 20 um | floorplan check | yes |
+| outline, lane | at most 1.685e6 um2 | 3,065.3 x 548.1 um, 1.680e6 um2 | sign-off `goals` | yes |
+| outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
+| channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop at the workload's power | 1.6% (lane 1.0%, top 0.6%) | lane 0.056%, top 0.453% | own check `ir-total` | yes |
-| supply EM at the workload's current | 0.336 of the LEF's DC limit | 0.834 of that bound at worst | own check `supply-em` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | VDD 0.672%, VSS 0.501% (lane and top added) | own check `supply-peak`, `runs/supply_peak.rst` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.885 of that bound at worst (array TopMetal1, VDD) | own check `supply-peak` | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.508% and 0.833 of the bound | own checks `ir-total`, `supply-em` | yes |
 | clock trunks | twice minimum width | every trunk of both levels | own check `clock-trunks` | yes |
-| idle power | at most 15% of full load | 1.36% (2.46 mW) | own check `idle-power` | yes |
+| idle power | at most 15% of full load | 1.29% (2.33 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
-| mutants | 26 of 30, 14 of 20 | lane 22 and 14, array 22 and 18 | `mutants` | no |
-| coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | `mutants` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
-| proof in CI | proved | placed against synthesized proved; RTL against synthesized gives no answer in 120 s (nor in 1,200 s by hand) | `ci_flow` | no |
+| proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
+| mutants, all modules | 26 of 30 | lane 25, array 26 | sign-off `mutants` | lane no, array yes |
+| mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
+| coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck`, `runs/netlist_tests.rst` | yes |
+| array timing model against flat timing | within 25 ps | within 10.6 ps on every arc | own check `views-model` | yes |
 
-Open items, each with its figure, stand in `signoff/pending`. The RTL is frozen, as the plan records. The lane came out at about 41,600 cells against the 16,000 first planned, and the top at 3,100 against 12,000, so the die is larger than the plan's first estimate of 2,800 by 1,830 um. The array's IR drop and EM are computed with 48.95 mW for each lane, from an earlier run of the lane, above the 45.5 mW that the lane's final run reports.
+## Closed and open
+
+Closed for this release, each with its record in `runs/`: CI's proof from the RTL now answers (`ci_flow.rst`), the lane's hold slack went from +0.007 to +0.107 ns through an ECO stage on the routed database and extraction with the LEF's cut resistances (`eco_stage.rst`), the lane's timing views and the hand-off views follow sign-off's corners (`closure.rst`), the array meets its mutant bars through a memory model that can fail under BIST, directed cases and exact reset and decode-time counts (`mutants.rst`), the hand-off views are written and checked (`doc/integration.rst`), and supply drop and EM are recorded at 1.25 times peak (`supply_peak.rst`).
+
+Open, in `signoff/pending`: the lane's mutants (25 of 30, with three recorded attempts, and five survivors that change no output a test at the ports can see) and the array's `levels` check, which needs the lane to pass. The record of the closure work is `runs/closure.rst`.
+
+## Known weaknesses
+
+- The lane's mutant bar is not met, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`).
+- The `limits` case kept only 0.1% of margin on the lane's own testbench when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
+- The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
+- Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide was run on the final array GDS by hand, outside `make signoff` (`runs/release.rst`).
+- The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
+- The array's abstract LEF obstructs TopMetal2 over the whole die, the supply taps included, and the VSS bars lie between the VDD taps and the die's edges. The north VDD taps carry 86% of the VDD current, for a cause not traced (`doc/integration.rst`, Supply).
+- The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
+- The interface's decode-time counts pin the lane's present timing.
+
+## Release 1.0
+
+Release 1.0 is `c55af2e`. From a fresh clone with an empty build folder, `make signoff` (which runs `make views`) and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release.rst`. The release is not signed off: with the release bars an open item fails, so both levels end SIGNOFF FAIL on the rows of `signoff/pending` alone. The hand-off views in `build/views/` come from the final layouts of that run.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the synthesized one (the proof from the RTL gives no answer and is listed in `signoff/pending`), runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
 
 | command | result |
 |---|---|
-| `make gds` | both levels from RTL to GDS under `build/` |
-| `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks and both floorplan checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
-| `make views` | the array's hand-off views |
+| `make gds` | both levels from RTL to GDS under `build/`, through the ECO stage |
+| `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make views` | the array's hand-off views in `build/views/` |
+| `make views-check` | the written constraints and the array's timing model against flat timing |
+| `make supply-peak` | supply drop and EM at 1.25 times peak |
+| `make worst-paths` | the ten worst endpoints of every mode and corner into `runs/worst_paths.rst` |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` |
 
 The project needs the sign-off command `signoff`, which is the project's sign-off and is configured in `signoff/`. The tools that run each step, their versions and the files that name them are in `tools/README.rst`. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 ## Documents
 
-The interface (`doc/interface.rst`) specifies the ports, the code-block header, the coefficient format and the registers. The plan (`doc/plan.rst`) specifies the structure, the floorplan and the clocking, the design review (`doc/design_review.rst`) lists the failing cases found in the plan and their fixes, and the integration notes (`doc/integration.rst`) describe the hand-off. Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+The interface (`doc/interface.rst`) specifies the ports, the code-block header, the coefficient format, the registers and the cycle counts that verification checks. The plan (`doc/plan.rst`) specifies the structure, the floorplan and the clocking, the design review (`doc/design_review.rst`) lists the failing cases found in the plan, their fixes and their results at the release, and the integration notes (`doc/integration.rst`) describe the hand-off views and what the block leaves to the chip. Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
