@@ -72,8 +72,20 @@ Testbench: mutants and coverage
      - 16 (1 proved equivalent)
      - 99.8% (1,394 of 1,397)
      - 99.3% (564 of 568)
+   * - array, ``make signoff``
+     - ``c55af2e``
+     - 26 (1 proved equivalent)
+     - 19 (2 proved equivalent)
+     - 99.6%
+     - 98.9%
+   * - lane, ``make signoff``
+     - ``c55af2e``
+     - 25
+     - 16 (1 proved equivalent)
+     - 99.8%
+     - 99.3%
 
-Each run is named by its folder under ``build/signoff/``. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
+Each run is named by its folder under ``build/signoff/``, and the last two are the sign-off runs of ``make signoff`` in a fresh clone of the release commit (record "Both levels: release 1.0"), with all three routes in place. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
 
 The sign-off runs each mutant from a start of all ones (``+verilator+rand+reset+1`` in the ``.cmd`` file beside each log). The bench of ``c147e7f`` was also run on the RTL from zeros, from all ones and from a random start (``+verilator+rand+reset+2``, seed 9) in Verilator, all twelve runs, and from random two-state starts of the array (seeds 3, 5 and 7) in the simulator, the runs ``reset_core``, ``reset_ahb``, ``regs``, ``backpressure`` and ``budget``. Every run passed.
 
@@ -294,3 +306,5 @@ The generated blocks above were searched with the mutated builds of ``mut_array_
 Coverage needs no exclusion. The lines not reached are the reset synchronizer's ``test_mode`` arm, a refetch while the right column must stay and a window fill with no head ready (``lane_ctx``), the state table's default arm (indices 47 to 63 never occur), two feeder lines for a full lane word register during a segment, the default arms of the feeder's and the BIST sequencer's state machines, and probability state 45, which needs about 13,400 MPS decisions in one context, more than a 32x32 block can hold.
 
 Of the lane's survivors over all modules, 2, 6, 10, 12 and 17 change no output that a port test can see, by the reasons above, so this draw allows 25 of 30 at most, one below the bar. The sign-off replaces only mutants that its proof shows equivalent, and its proofs of all five gave no answer (empty logs in ``lane_mut``).
+
+With all three routes in place, ``make signoff`` of the release commit caught 26 of 30 at the array, meeting its bar, and 25 of 30 at the lane. The lane's row stays in ``signoff/pending``, and the array's ``levels`` check stays open with it.

@@ -296,5 +296,25 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,802,764
      - ``eco_stage``
+   * - ``make signoff`` and with ``--release`` from fresh clones of ``c55af2e``, eight threads
+     - lane
+     - sign-off
+     - +0.180
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 968,272
+     - ``release``
+   * - the same
+     - array
+     - sign-off
+     - +0.477
+     - 0
+     - +0.179
+     - 0
+     - 0
+     - 6,802,764
+     - ``release``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.

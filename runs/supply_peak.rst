@@ -1,7 +1,7 @@
 Both levels: supply drop and EM at 1.25 times peak
 ===================================================
 
-The requirements allow 2% of static drop on each rail, and hold every supply wire and via to 70% of a limit at 60% of the technology LEF's DC figure, both at 1.25 times the peak power. Sign-off and the supply checks of ``make physical`` judge at the workload's power instead, against bounds divided by 1.25. This record judges at 1.25 times a measured peak, on the layouts and sign-off outputs of ``make signoff`` in the fresh clone of ``171c290`` (record "Both levels: sign-off of the rebuilt layouts"). ``make supply-peak`` prints every figure below from those outputs.
+The requirements allow 2% of static drop on each rail, and hold every supply wire and via to 70% of a limit at 60% of the technology LEF's DC figure, both at 1.25 times the peak power. Sign-off and the supply checks of ``make physical`` judge at the workload's power instead, against bounds divided by 1.25. This record judges at 1.25 times a measured peak. The peak was measured on the layouts of ``make signoff`` in the fresh clone of ``171c290`` (record "Both levels: sign-off of the rebuilt layouts"). The drop and EM figures come from the final layouts, in ``make signoff`` in a fresh clone of ``c55af2e`` (record "Both levels: release 1.0"), whose lane draws the same 45.54 mW. ``make supply-peak`` prints them from the sign-off outputs of that run.
 
 The peak
 --------
@@ -93,7 +93,7 @@ The array counts each lane at a typed 48.95 mW (``power.macro_mw``), from a lane
     supply-em-lane-power: failed on the bad input: PASS
     ir-total-lane-power: failed on the bad input: PASS
 
-On the sign-off outputs both checks pass as before (0.834 of the EM bound, 0.508% of drop), with the lane at 45.54 mW, 7% under the typed figure.
+On the final sign-off outputs both checks pass (0.833 of the EM bound, 0.508% of drop), with the lane at 45.54 mW, 7% under the typed figure.
 
 Static drop
 -----------
@@ -113,10 +113,10 @@ Each level's worst pin on each rail, scaled, and the two levels added:
      - 0.672%
    * - VSS
      - 0.060% at ``clkbuf_leaf_70__02709_`` (776.52, 268.00)
-     - 0.458% at ``clkbuf_2_0_0__570_`` (243.32, 1258.53)
-     - 0.518%
+     - 0.441% at ``u_gate/u_gate/u_cell`` (244.29, 1235.72)
+     - 0.501%
 
-The lane's coordinates are the lane's own, and the two worst pins lie at different places, so the added figure bounds the drop from above. Each figure is sign-off's own at the workload's power (0.0556% and 0.4528% for VDD) times its level's scale.
+The lane's coordinates are the lane's own, and the two worst pins lie at different places, so the added figure bounds the drop from above. Each figure is sign-off's own at the workload's power (0.0556% and 0.4524% for VDD) times its level's scale.
 
 Electromigration
 ----------------
@@ -137,73 +137,89 @@ The worst wire or via of each layer, with its current at 1.25 times the peak and
    * - array
      - Metal1
      - VDD
-     - (216.96, 1262.52)
-     - 0.101
-     - 0.44 um
+     - (220.80, 1232.28)
+     - 0.104
+     - 0.440 um
      - 0.185
-     - 0.545
-   * - array
-     - Via1 to Via4, each
-     - VDD
-     - (216.96 to 218.74, 1262.52)
-     - 0.052
-     - 10 cuts
-     - 1.680
-     - 0.031
-   * - array
-     - TopVia1
-     - VDD
-     - (218.74, 1262.52)
-     - 0.052
-     - 4 cuts
-     - 2.352
-     - 0.022
+     - 0.563
    * - array
      - TopMetal1
      - VDD
      - (576.96, 2272.32)
-     - 12.280
-     - 2.2 um
+     - 12.268
+     - 2.200 um
      - 13.860
-     - 0.886
-   * - array
-     - TopVia2
-     - VSS
-     - (2870.16, 9.00)
-     - 5.797
-     - 3 cuts
-     - 12.600
-     - 0.460
+     - 0.885
    * - array
      - TopMetal2
      - VDD
      - (2882.96, 2287.80)
-     - 36.334
-     - 8.0 um
+     - 36.294
+     - 8.000 um
      - 53.760
-     - 0.676
+     - 0.675
+   * - array
+     - TopVia1
+     - VDD
+     - (218.74, 1232.28)
+     - 0.055
+     - 4 cuts
+     - 2.352
+     - 0.023
+   * - array
+     - TopVia2
+     - VSS
+     - (2870.16, 9.00)
+     - 5.789
+     - 3 cuts
+     - 12.600
+     - 0.459
+   * - array
+     - Via1
+     - VDD
+     - (217.99, 1232.28)
+     - 0.055
+     - 10 cuts
+     - 1.680
+     - 0.033
+   * - array
+     - Via2
+     - VDD
+     - (218.74, 1232.28)
+     - 0.055
+     - 10 cuts
+     - 1.680
+     - 0.033
+   * - array
+     - Via3
+     - VDD
+     - (218.74, 1232.28)
+     - 0.055
+     - 10 cuts
+     - 1.680
+     - 0.033
+   * - array
+     - Via4
+     - VDD
+     - (218.74, 1232.28)
+     - 0.055
+     - 10 cuts
+     - 1.680
+     - 0.033
    * - lane
      - Metal1
      - VSS
      - (2512.43, 238.58)
      - 0.047
-     - 0.26 um
+     - 0.260 um
      - 0.109
      - 0.432
-   * - lane
-     - Via1 to Via4, each
-     - VDD
-     - (1527.33 to 1527.84, 400.68)
-     - 0.042
-     - 5 cuts
-     - 0.840
-     - 0.050
    * - lane
      - Metal4
      - VDD
      - (2533.99, 484.93)
      - 0.016
-     - 2.81 um
+     - 2.810 um
      - 2.360
      - 0.007
    * - lane
@@ -211,7 +227,7 @@ The worst wire or via of each layer, with its current at 1.25 times the peak and
      - VSS
      - (2808.07, 482.54)
      - 0.015
-     - 2.2 um
+     - 2.200 um
      - 1.848
      - 0.008
    * - lane
@@ -222,8 +238,40 @@ The worst wire or via of each layer, with its current at 1.25 times the peak and
      - 2 cuts
      - 1.176
      - 0.036
+   * - lane
+     - Via1
+     - VDD
+     - (1527.33, 400.68)
+     - 0.042
+     - 5 cuts
+     - 0.840
+     - 0.050
+   * - lane
+     - Via2
+     - VDD
+     - (1527.84, 400.68)
+     - 0.042
+     - 5 cuts
+     - 0.840
+     - 0.050
+   * - lane
+     - Via3
+     - VDD
+     - (1527.84, 400.68)
+     - 0.042
+     - 5 cuts
+     - 0.840
+     - 0.050
+   * - lane
+     - Via4
+     - VDD
+     - (1527.84, 400.68)
+     - 0.042
+     - 5 cuts
+     - 0.840
+     - 0.050
 
-The worst place is the array's 2.2 um TopMetal1 VDD wire 10 to 15 um south of the north tap at x 576 um, at 0.886 of the bound. The lane has no supply wire on Metal2 or Metal3. Its TopMetal1 straps are its pins, which feed the lane's own analysis and carry no current in it. In the array they are judged with the top's grid, among the array's TopMetal1.
+The worst place is the array's 2.2 um TopMetal1 VDD wire 10 to 15 um south of the north tap at x 576 um, at 0.885 of the bound. The lane has no supply wire on Metal2 or Metal3. Its TopMetal1 straps are its pins, which feed the lane's own analysis and carry no current in it. In the array they are judged with the top's grid, among the array's TopMetal1.
 
 Not checked
 -----------
