@@ -97,9 +97,8 @@ views-model:
 	  grep -v "^FIGURE\|^note" $(VIEWS_CHECK)/$(mode)_$(corner)_model.txt 2>/dev/null;)) \
 	if [ -n "$$failed" ]; then echo "views-model: failed:$$failed"; exit 1; fi
 
-# The lane's timing views come from its nominal extraction at every corner.
-# Flat timing with the lane's nominal parasitics at the slow corner shows
-# how much of a difference in views-model that explains.
+# Flat timing with the lane's typical parasitics at the slow corner shows how
+# far the model's arcs move when the lane's views miss its corner scaling.
 views-model-nominal:
 	@mkdir -p $(VIEWS_CHECK)
 	@$(call model_flat_one,func,slow,typ); status=$$?; \

@@ -95,7 +95,7 @@ Every own check in ``make signoff`` passed in both clones. The selftests were ru
    * - ``views-sdc``, ``views-model``
      - every written SDC times as the mode's own files, and the timing model is within 10.6 ps of flat timing (``doc/integration.rst``)
    * - ``check-floorplan-lane``, ``check-floorplan-array``
-     - pass, utilization 57.9% and 50.8%, and each check found the moved pin of its bad input
+     - pass, utilization 57.9% and 50.8%, and the lane's check found the moved pin of its bad input
 
 Idle power
 ----------
