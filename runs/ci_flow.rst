@@ -164,3 +164,8 @@ What stays open
 ---------------
 
 The proof from the RTL says less than one with unknown values compared in full: where the RTL reads past the end of a five-entry array, or a case default would apply, the netlist is not held to anything. These reads are unreachable while the ring pointers stay below five, which the RTL's wrap ensures but no proof here shows. The findings of the reference list the places with x. ``tools/equiv_x_sources.txt`` holds them as they stand, and the proof stops before it starts when the findings differ from that list, so a new source of x cannot pass unseen. With one line taken off a copy of the list, ``make equiv-lane`` stopped with ``equiv: the sources of x differ`` and the missing line. The pulse check is off in the step from synthesis to layout. ``ci-flow`` no longer reads the ``ci_equiv`` row of ``signoff/pending``, and the row is gone. ``make THREADS=4 ci-flow`` in the work tree, with the lane already placed, ended with exit 0 after 4 min 9 s, the proof from the RTL taking 118 s and both early runs ending SIGNOFF PARTIAL. ``.ci/run`` in a fresh clone has not been run with this proof, so the CI time with it is not measured. It should stay near the 17 min 37 s above, as the proof takes at most about a minute longer than its old budget of 120 s.
+
+The CI run of the release
+-------------------------
+
+``.ci/run`` in a fresh clone of ``f06cc66`` (a plain ``build`` folder, an empty ``HOME``, ``CI=true``) ended with exit 0 after 1,054 s (17 min 34 s). Both proofs of the placed lane answered: the synthesized netlist against the placed one in 2 s, and the RTL against the synthesized netlist in 85 s on eight threads. The bench, mutants and coverage of both levels ended SIGNOFF PARTIAL, with the lane's mutants open as ``signoff/pending`` lists them. The commits after ``f06cc66`` change only run records and a comment in ``flow/views.mk``, none on CI's path.
