@@ -5,8 +5,15 @@ if {![info exists ::abstract_view]} {
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk_core]
-set ahb_outside [at_mean_arrival clk_ahb]
+# The layout's repair loads slow and fast together and names the corner whose
+# budgets it times, so that it takes that corner's registers as sign-off does.
+if {[info exists ::port_budget_corner]} {
+    set core_outside [nearest_mean_arrival clk_core $::port_budget_corner]
+    set ahb_outside [nearest_mean_arrival clk_ahb $::port_budget_corner]
+} else {
+    set core_outside [at_mean_arrival clk_core]
+    set ahb_outside [at_mean_arrival clk_ahb]
+}
 
 # codestream from the parser
 set_input_delay {*}$core_outside -max 3.0 [get_ports {cs_tdata* cs_tkeep* cs_tlast cs_tvalid}]

@@ -5,7 +5,13 @@ if {![info exists ::abstract_view]} {
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk_core]
+# The layout's repair loads slow and fast together and names the corner whose
+# budgets it times, so that it takes that corner's register as sign-off does.
+if {[info exists ::port_budget_corner]} {
+    set outside [nearest_mean_arrival clk_core $::port_budget_corner]
+} else {
+    set outside [at_mean_arrival clk_core]
+}
 
 # The top's share of a lane port path is its own register, up to 1,800 um of
 # buffered wire down the lane stack and a little logic: 4.4 ns of the period.
