@@ -175,3 +175,40 @@ idle-power-selftest:
 	$(call physical_must_fail,idle-power-names,$(call idle_session,$(IDLE_OUT)/idle.vcd,$(PHYSICAL)/selftest/idle_bare) && \
 	  $(idle_power) --idle $(PHYSICAL)/selftest/idle_bare.txt --vcd $(IDLE_OUT)/idle.vcd)
 	$(call physical_must_fail,idle-power-limit,$(idle_power) --share 0.001 --idle $(IDLE_OUT)/power.txt --vcd $(IDLE_OUT)/idle_escaped.vcd)
+
+# The register that the port budgets count from, as the SDC resolves it with
+# slow and fast loaded together and as a session at one corner alone does, and
+# the port slacks of both. The flow's own choice at slow and at fast must time
+# as the session at that corner alone, to 0.1 ps.
+PORT_REFERENCES := $(PHYSICAL)/port_references
+PORT_REFERENCE_MODES := flow func shift bist
+PORT_GROUPS_t1d_lane := in out bist ctl scan
+PORT_GROUPS_t1d_array := cs coef ahb scan
+# $(call port_reference_session,LEVEL,MODE,CORNERS,NAME[,FORCED_FROM])
+port_reference_session = $(if $(filter t1d_lane,$(1)),$(LANE_VARS),$(ARRAY_VARS)) THREADS=$(PHYSICAL_THREADS) \
+  ODB=$(BUILD)/$(1)/6_final.odb MODE_SDC=constraints/$(1)_$(2).sdc PORT_GROUPS="$(PORT_GROUPS_$(1))" CORNERS="$(3)" \
+  $(foreach corner,slow fast,$(if $(filter $(corner),$(3)),SPEF_$(corner)=$(BUILD)/$(1)/6_final_$(corner).spef)) \
+  $(if $(5),FORCED_FROM=$(5)) OUT=$(PORT_REFERENCES)/$(1)_$(2)_$(4).txt \
+  $(call physical_session,checks/physical/port_references.tcl,$(PORT_REFERENCES)/$(1)_$(2)_$(4).log) \
+  || { tail -3 $(PORT_REFERENCES)/$(1)_$(2)_$(4).log; echo "port-references: $(1) $(2) $(4) did not run: FAIL"; false; }
+port_references = python3 checks/physical/port_references.py --label $(1)_$(2) --layout $(3) \
+  --alone $(foreach corner,slow typ fast,$(corner)=$(PORT_REFERENCES)/$(1)_$(2)_$(corner).txt)
+port_reference_one = ( $(call port_reference_session,$(1),$(2),slow fast,layout) ) && \
+  $(foreach corner,slow typ fast,( $(call port_reference_session,$(1),$(2),$(corner),$(corner),$(PORT_REFERENCES)/$(1)_$(2)_layout.txt) ) &&) \
+  $(call port_references,$(1),$(2),$(PORT_REFERENCES)/$(1)_$(2)_layout.txt) > $(PORT_REFERENCES)/$(1)_$(2).txt 2>&1; \
+  status=$$?; echo "$(1) $(2)"; grep -v "^FIGURE" $(PORT_REFERENCES)/$(1)_$(2).txt; exit $$status
+
+.PHONY: port-references port-references-selftest
+port-references:
+	@mkdir -p $(PORT_REFERENCES)
+	@failed=""; $(foreach level,$(PHYSICAL_LEVELS),$(foreach mode,$(PORT_REFERENCE_MODES),\
+	  ( $(call port_reference_one,$(level),$(mode)) ) || failed="$$failed $(level)_$(mode)";)) \
+	if [ -n "$$failed" ]; then echo "port-references: failed:$$failed"; exit 1; fi
+
+# the bad input is the lane's layout session with the flow's register at fast swapped for the slow one's
+port-references-selftest:
+	$(call physical_must_fail,port-references,mkdir -p $(PHYSICAL)/selftest && \
+	  slow=$$(awk '$$1 == "REFERENCE" && $$2 == "nearest_slow" && $$4 == "fast" { print $$5 }' $(PORT_REFERENCES)/t1d_lane_func_layout.txt) && \
+	  awk -v slow="$$slow" '$$1 == "REFERENCE" && $$2 == "nearest_fast" { $$5 = slow } { print }' \
+	    $(PORT_REFERENCES)/t1d_lane_func_layout.txt > $(PHYSICAL)/selftest/port_references_layout.txt && \
+	  $(call port_references,t1d_lane,func,$(PHYSICAL)/selftest/port_references_layout.txt))
