@@ -48,17 +48,17 @@ place-lane: floorplan-lane
 	$(LANE_VARS) STAGE=3_place $(call run_stage,t1d_lane,flow/place.tcl,3_place))
 
 cts-lane: place-lane
-	$(call stage,$(LANE)/cts.stamp,$(LANE)/3_place.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
+	$(call stage,$(LANE)/cts.stamp,$(LANE)/3_place.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
 	$(LANE_VARS) STAGE=4_cts $(call run_stage,t1d_lane,flow/cts.tcl,4_cts))
 
 route-lane: cts-lane
-	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(LANE_VARS) STAGE=5_route $(call run_stage,t1d_lane,flow/route.tcl,5_route))
 
 # repair on the extracted wires of the routed layout, and metal changes later on
 ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)"
 eco-lane: route-lane
-	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(LANE_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_lane,flow/eco.tcl,6_eco))
 
 # the GDS merge is done by KLayout
@@ -119,15 +119,15 @@ place-array: floorplan-array
 	$(ARRAY_VARS) STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
 
 cts-array: place-array
-	$(call stage,$(ARRAY)/cts.stamp,$(ARRAY)/3_place.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
+	$(call stage,$(ARRAY)/cts.stamp,$(ARRAY)/3_place.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
 	$(ARRAY_VARS) STAGE=4_cts $(call run_stage,t1d_array,flow/cts.tcl,4_cts))
 
 route-array: cts-array
-	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(ARRAY_VARS) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
 eco-array: route-array
-	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco))
 
 gds-array: eco-array gds-lane

@@ -346,11 +346,15 @@ while {[llength $frontier]} {
 }
 puts "cts: $trunks trunk nets at twice the minimum width"
 
-# port budgets now count from the mean arrival at the registers
-read_sdc $::env(SDC)
+# Port budgets now count from the mean arrival at the registers. Sign-off
+# takes its register at one corner a session, so setup is repaired with the
+# slow corner's budgets and hold with the fast corner's.
+source flow/port_budgets.tcl
 estimate_parasitics -placement
+port_budgets slow
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+port_budgets fast
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -7,6 +7,7 @@ set_routing_layers -signal $::env(ROUTING)
 set_dont_use $::env(LAYOUT_DONT_USE)
 
 source flow/extract.tcl
+source flow/port_budgets.tcl
 # the port budgets follow the registers' mean arrival on the wires read
 proc read_corner_parasitics {files} {
     foreach corner {slow fast} file $files {
@@ -15,9 +16,15 @@ proc read_corner_parasitics {files} {
     read_sdc $::env(SDC)
 }
 
+# each corner with its own budgets, as sign-off times it
 proc slack_line {label} {
+    set slacks {}
+    foreach corner {slow fast} {
+        port_budgets $corner
+        dict set slacks $corner [list [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
     return [format "eco: %-6s setup %7.3f ns (slow) %7.3f ns (fast), hold %7.3f ns (slow) %7.3f ns (fast)" $label \
-        [worst_slack -max -corner slow] [worst_slack -max -corner fast] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+        [lindex [dict get $slacks slow] 0] [lindex [dict get $slacks fast] 0] [lindex [dict get $slacks slow] 1] [lindex [dict get $slacks fast] 1]]
 }
 
 # each cell's master, place and nets, to find what the repair touched
@@ -101,8 +108,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 set old [cell_states]
 global_route -start_incremental
+port_budgets slow
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+port_budgets fast
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 settle $old
 

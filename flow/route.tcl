@@ -2,6 +2,7 @@ source flow/load.tcl
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/port_budgets.tcl
 source $::env(RC_SCRIPT)
 set_routing_layers -signal $::env(ROUTING)
 set_dont_use $::env(LAYOUT_DONT_USE)
@@ -18,7 +19,9 @@ foreach layer [lrange $::env(ROUTING_UPPER) 0 end] {
 }
 global_route -congestion_report_file $results/5_route_congestion.rpt
 estimate_parasitics -global_routing
+port_budgets slow
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+port_budgets fast
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_antennas sg13g2_antennanp -ratio_margin 30
 detailed_placement
