@@ -47,7 +47,7 @@ def differences(slacks, first, second, corner):
 def main(check):
     layout_refs, layout_slacks = read(args.layout)
     clocks = sorted({clock for (label, clock, _) in layout_refs if label == "loaded"})
-    print(f"{'clock':9s} {'corner':6s} {'layout register':44s} {'latency':>8s} {'sign-off register':44s} {'latency':>8s} {'mean':>8s} {'moved':>8s}")
+    print(f"{'clock':9s} {'corner':6s} {'register, slow and fast loaded':44s} {'latency':>8s} {'register, this corner alone':44s} {'latency':>8s} {'mean':>8s} {'moved':>8s}")
     for item in args.alone:
         corner, path = item.split("=", 1)
         refs, slacks = read(path)
@@ -62,7 +62,7 @@ def main(check):
             print(f"{clock:9s} {corner:6s} {layout_pin:44s} {layout_latency:8.4f} {own_pin:44s} {own_latency:8.4f} {mean:8.4f} {layout_latency - own_latency:+8.4f}")
         worst = max(moved, key=lambda name: abs(moved[name]))
         check.figure(f"largest_difference_{args.label}_{corner}_ns", abs(moved[worst]))
-        check.note(f"{corner}: port slack with the layout's registers less the corner's own, at most {moved[worst]:+.4f} ns ({worst})")
+        check.note(f"{corner}: port slack with the registers of slow and fast less the corner's own, at most {moved[worst]:+.4f} ns ({worst})")
 
         # the flow's own choice at a corner must time exactly as the session at that corner alone
         if ("nearest_" + corner) in {label for (label, _, _) in layout_refs}:
