@@ -38,7 +38,7 @@ Hand-off views
    * - ``t1d_lane_{slow,typ,fast}.spef``
      - ``make views``
      - ``make views-model`` at slow and fast
-   * - ``t1d_array_{func,shift,bist}.sdc``, constraints as the layout resolved them
+   * - ``t1d_array_{func,shift,bist}.sdc``, constraints resolved with slow and fast loaded together
      - ``make views``
      - ``make views-sdc``, with slow and fast loaded together
    * - ``t1d_array_{func,shift,bist}_{slow,typ,fast}.sdc``, constraints for one corner
@@ -53,7 +53,7 @@ Netlists leave out the cells that have no signal pins (fill). The SPEF files use
 Constraints
 ~~~~~~~~~~~
 
-Every written SDC stands alone. It sources no file, and its port budgets are resolved to a delay from the clock pin of one register of the array, the one whose clock arrives nearest the mean of its domain. That register depends on the corners that are loaded when the budgets are resolved. The files without a corner in their name were resolved with slow and fast together, as in the layout. A session that holds one corner, as sign-off does, picks its register afresh. Timed at one corner alone, the two-corner file of every mode differed from the mode's own files by up to 36 ps at slow, 38 ps at typical and 23 ps at fast. Such a session should read the file of its corner. The budgets name registers inside the array, so these files time the array's netlist and cannot be applied to its Liberty.
+Every written SDC stands alone. It sources no file, and its port budgets are resolved to a delay from the clock pin of one register of the array, the one whose clock arrives nearest the mean of its domain. That register depends on the corners that are loaded when the budgets are resolved. A session that holds one corner, as sign-off does, takes the register nearest that corner's own mean, and the files with a corner in their name hold that choice. The layout resolves the budgets in the same way, at the slow corner for its setup repair and at the fast corner for its hold repair (record "Both levels: port budgets resolved at one corner"). The files without a corner in their name were resolved with slow and fast loaded together, where one register serves both corners. Timed at one corner alone, the two-corner file of every mode of the layout in that record differed from the mode's own files by up to 122 ps at slow, 0.2 ps at typical and 27 ps at fast, and the release's layout by up to 36, 38 and 23 ps. The register nearest the mean moves from one layout to the next, and so does this difference. A session that holds one corner should read the file of its corner. The budgets name registers inside the array, so these files time the array's netlist and cannot be applied to its Liberty.
 
 ``make views-sdc`` times each written file in a fresh session, against the mode's own constraint files read in the same way, on the netlist and SPEF above. It compares the worst setup and hold slack of the design and of the inputs and outputs of each port group, at every loaded corner. The two must agree to 0.1 ps, the resolution of the report, and all twelve files agreed exactly. The differences of the two-corner files at one corner are recorded beside them and are held to no bound. ``make views-selftest`` moves one budget of the ``func`` file by 0.5 ns and sees the check fail.
 

@@ -4,10 +4,10 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift bist
 
-# One SDC a mode holds the budgets as the layout resolved them, with slow and
-# fast loaded together. A session at one corner, as sign-off times, picks the
-# register nearest that corner's mean instead, which moved budgets by up to
-# 21 ps at the fast corner, so each corner also gets a file of its own.
+# One SDC a mode holds the budgets resolved with slow and fast loaded
+# together, where at_mean_arrival takes one register for both. Sign-off and
+# the layout's repair take the register nearest each corner's own mean, so
+# each corner also gets a file of its own.
 LAYOUT_CORNERS := slow fast
 
 VIEWS_VARS = VIEWS=$(VIEWS) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEW_CORNERS="$(VIEW_CORNERS)"
