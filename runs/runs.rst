@@ -316,5 +316,25 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,802,764
      - ``release``
+   * - port budgets resolved at one corner in the layout's repair, sign-off's timing alone, four threads
+     - lane
+     - sign-off
+     - +0.154
+     - 0
+     - +0.098
+     -
+     - 0
+     - 969,011
+     - ``port_budgets``
+   * - the same
+     - array
+     - sign-off
+     - +0.333
+     - 0
+     - +0.153
+     -
+     - 0
+     - 6,804,288
+     - ``port_budgets``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
