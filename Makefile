@@ -142,7 +142,7 @@ SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=""; \
 	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
-	for checks in sims physical supply-peak views-check check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
+	for checks in sims physical supply-peak port-references views-check check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 include flow/views.mk
