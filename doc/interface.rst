@@ -306,7 +306,7 @@ Resets of one domain
 Lane ports
 ----------
 
-The lane (``t1d_lane``) is hardened once and placed four times. Its ports are for integration only. Every lane port is registered inside the lane.
+The lane (``t1d_lane``) is hardened once and placed four times. Its ports are for integration only. This section states what a driver of the lane may do and what the lane then shows, so that the lane can be tested at its own ports. Every lane port is registered inside the lane. Inputs are sampled on rising edges of ``clk_core``, and the counts below number those edges.
 
 .. list-table::
    :header-rows: 1
@@ -372,4 +372,127 @@ The lane (``t1d_lane``) is hardened once and placed four times. Its ports are fo
      - out
      - no block held, readout done, no BIST operation in flight
 
-A block goes to a lane as the two header words, then the segment words, with ``in_last`` on the final word. The feeder raises ``in_valid`` only towards a lane whose ``ctl_free`` is 1. ``in_valid`` also wakes a lane whose clock is gated, and ``in_ready`` stays 0 until the lane's clock runs. The wake takes one cycle, so on an otherwise idle array a packet's second beat is taken exactly five cycles after its header beat, a cycle later than when the lane that takes the block is already running.
+Block words
+~~~~~~~~~~~
+
+A block goes to the lane as two header words and then its segment words, with ``in_last`` on the final word. A word is taken on a rising edge where ``in_valid`` and ``in_ready`` are both high, and the driver holds a word unchanged until it is taken. ``in_valid`` may be low for any number of cycles between any two words, the two header words included, and between blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - ``in_hdr``
+     - ``in_data``
+     - ``in_last``
+   * - first header word
+     - 1
+     - header bits 31:0
+     - 0
+   * - second header word
+     - 1
+     - header bits 63:32
+     - 1 for a block without segment words
+   * - segment word ``j``
+     - 0
+     - segment bytes ``4j`` to ``4j + 3``
+     - 1 on the final word
+
+The header must be well formed (Code-block header), because the lane does not check it. A block has at most 256 segment words. On the ``in_last`` word ``in_len`` gives the bytes of the segment, at most 1,024 and at most four times the number of segment words, and the lane reads every byte from ``in_len`` on as 0xFF. The rest of the final word may therefore hold any value, and so may ``in_len`` on every other word. The feeder makes the words from a packet's beats, the low half of a beat first, stops at the header's ``L`` bytes, and gives ``min(R, L)`` as ``in_len`` (Errors and limits).
+
+``in_ready`` is the only flow control, so a driver may offer a word whatever ``ctl_free`` and ``ctl_enable`` show. The lane has two codeword buffers. It takes a block while one of them is free, and frees a block's buffer when the block's last pass ends, so ``in_ready`` is 0 while both hold a block. A block's beats leave in the order in which the lane took the blocks.
+
+The lane's clock stops when it has nothing to do, and ``in_valid`` starts it again. ``in_ready`` is registered. It is 1 after an edge at which a buffer could take the word and the lane was busy or saw ``in_valid``, ``bist_en`` or ``bist_clear`` high. On a lane whose ``ctl_idle`` is 1 the first word offered is therefore taken on the second edge that sees ``in_valid`` high, and on a busy lane with a free buffer on the first. After a block's last word the next header is taken on the next edge when the other buffer is free.
+
+Coefficient beats
+~~~~~~~~~~~~~~~~~
+
+``out_*`` follow the rules of ``coef_*`` (Coefficient output). A beat is taken on a rising edge where ``out_valid`` and ``out_ready`` are both high, and a beat once offered is held until it is taken. ``out_ready`` may be high or low in any cycle.
+
+Status and enable
+~~~~~~~~~~~~~~~~~
+
+The status outputs are registered, so each shows the lane as it was at the edge before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - 1 after an edge at which
+   * - ``ctl_free``
+     - ``ctl_enable`` was 1 and a codeword buffer was free
+   * - ``ctl_busy``
+     - a buffer held a block, or a block was being decoded or read out
+   * - ``ctl_idle``
+     - no buffer held a block, no block was being decoded, read out or received, and no BIST operation was in flight
+
+``ctl_enable`` moves ``ctl_free`` alone, an edge later in each direction. A block in progress when it falls is taken whole, decoded and sent, and so is a block offered while it is low.
+
+Between the end of a block's last pass and the start of its readout, when the lane holds no other block, ``ctl_busy`` reads 0, ``ctl_idle`` reads 1 and ``in_ready`` reads 0 for one cycle. The lane is idle once ``ctl_idle`` has read 1 on two consecutive edges.
+
+Memory BIST port
+~~~~~~~~~~~~~~~~
+
+While ``bist_en`` is 1 the four SRAMs take their operations from the ``bist_*`` inputs, one operation a cycle on every SRAM, with every data bit of a write equal to ``bist_wbit``. An operation is ``bist_men`` with ``bist_wen`` for a write or with ``bist_ren`` for a read, and a read is compared with ``bist_ebit`` in every bit. The inputs are registered once in the lane, next to the SRAMs.
+
+``bist_en`` may rise only on an idle lane with ``in_valid`` low, and ``in_valid`` stays low until ``bist_en`` has fallen. ``in_ready`` can read 1 in that time and must be ignored. The SRAMs need ``MEN`` low for a cycle on each side of a ``BIST_EN`` change, so ``bist_men`` is 0 on the edge that sees ``bist_en`` rise and on the edge before the one that sees it fall. An operation or a clear acts only on an edge at which the lane's clock runs, which is an edge after one at which ``in_valid``, ``bist_en`` or ``bist_clear`` was high or the lane was busy. On a lane whose clock has stopped, ``bist_clear`` is therefore held for two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``bist_fail`` bit
+     - SRAM
+     - set by
+   * - 0
+     - ``u_cw0``
+     - a read that returns a bit other than ``bist_ebit``
+   * - 1
+     - ``u_cw1``
+     - as bit 0
+   * - 2
+     - ``u_state``
+     - as bit 0, through port A or port B, both of which read
+   * - 3
+     - ``u_mag``
+     - as bit 0
+
+A bit stays set, with the clock stopped too, until ``bist_clear`` or the core reset clears it. A clear wins over a compare on the same edge. The run leaves the SRAMs' contents undefined for decoding, and the next block is decoded correctly.
+
+Core reset of the lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` may be asserted at any time, alone and in mid-traffic. Blocks in the lane are lost, a block being received is abandoned, a BIST run is cut off and ``bist_fail`` is cleared. From the assertion, before any edge, ``in_ready``, ``out_valid``, ``ctl_free``, ``ctl_busy``, ``ctl_idle`` and ``bist_fail`` are 0, and they stay 0 in reset and up to the third edge after ``rst_core_n`` rises. After that edge ``ctl_idle`` is 1 and ``ctl_free`` follows ``ctl_enable``. A word offered in reset, or in any cycle up to the third edge, raises ``in_ready`` after the third edge and is taken on the fourth. The driver then starts afresh: the next word is a block's first header word, ``bist_en`` is low through the reset, and a BIST run starts over.
+
+Lane cycle counts
+~~~~~~~~~~~~~~~~~
+
+Every count below was measured on the RTL and is checked exactly by the lane's testbench (``ports``, ``reset`` and ``bist`` runs). Decode times are counted from the edge that takes a block's last word to the edge that takes its first beat, with ``out_ready`` high and no readout of an earlier block waiting on a column of this one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - count
+   * - first word offered to a lane whose ``ctl_idle`` is 1
+     - taken on the 2nd edge that sees ``in_valid``
+   * - first word offered to a busy lane with a free buffer
+     - taken on the 1st edge
+   * - word offered through the core reset, or up to the 3rd edge after it
+     - ``in_ready`` 1 after the 3rd edge after ``rst_core_n`` rises, taken on the 4th
+   * - empty segment (``L`` = 0), ``N`` = 0
+     - 14 edges
+   * - each further significance propagation or magnitude refinement pass, block of one stripe
+     - 7 edges more
+   * - each further cleanup pass, block of one column and ``4S`` rows
+     - ``7 + S`` edges more
+   * - both buffers held, until the decoding block's buffer is free
+     - ``in_ready`` rises 6 edges before that block's first beat is taken
+   * - read of a failing word, offered on edge ``k``
+     - ``bist_fail`` set after edge ``k + 3``
+   * - ``bist_clear`` seen on an edge at which the clock runs
+     - ``bist_fail`` 0 after the next edge
+   * - ``ctl_enable`` changes
+     - ``ctl_free`` follows after the next edge
+
+The array's counts follow from these. The feeder puts a header beat's first word before the lane two edges after it takes the beat, and takes the next beat on the edge at which the lane takes the second header word. A packet's second beat is thus taken five cycles after its header beat when the lane that takes it is idle, and four when that lane is busy (Throughput). The gather offers a lane's beat on ``coef_*`` two edges after the lane's ``out_valid`` rises, so an empty-segment block with ``N`` = 0 gives its first coefficient beat 5 + 14 + 2 = 21 cycles after its header beat, and the passes add as at the lane. ``in_valid`` also wakes a lane whose clock is gated, which is the cycle by which an idle lane's count exceeds a busy one's.
+
+A lane decodes a block within ``D/1.5 + 64`` cycles a pass, counted as above. One lane's share of the array's sustained codestream is 62.5 Mbit/s (0.4625 bits a cycle).
