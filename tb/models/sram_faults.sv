@@ -29,6 +29,9 @@ package sram_faults;
     for (int k = 0; k < 4; k++)
       if (path_has(path, names[k]))
         memory = k;
+    // a lane simulated alone is lane 0
+    if (memory >= 0 && lane < 0)
+      lane = 0;
     if (lane < 0 || memory < 0)
       return -1;
     return 4 * lane + memory;
