@@ -33,15 +33,9 @@
     "sync": false
   },
   "bench": {
-    "top": "t1d_array_tb",
+    "top": "t1d_lane_tb",
     "files": [
-      "rtl/top/top_gate.sv",
-      "rtl/top/top_feeder.sv",
-      "rtl/top/top_gather.sv",
-      "rtl/top/top_regs.sv",
-      "rtl/top/top_mbist.sv",
-      "rtl/top/t1d_array.sv",
-      "tb/t1d_array_tb.sv"
+      "tb/t1d_lane_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -53,17 +47,16 @@
       "+test=workload",
       "+test=budget",
       "+test=random",
+      "+test=random +seed=2",
       "+test=limits",
       "+test=errors",
       "+test=directed",
-      "+test=sparse",
-      "+test=reset_core",
-      "+test=reset_ahb",
-      "+test=bist",
+      "+test=gaps",
       "+test=backpressure",
-      "+test=regs"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=ports",
+      "+test=reset",
+      "+test=bist"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/t1.py",
