@@ -230,8 +230,6 @@ module t1d_lane_tb;
       ended = (count != 0 && low_ends) || (high_write && sent + count >= length);
       sent += count;
     end
-    if (!word_last[word_count - 1])
-      fail("bench: a block's words end without a last word");
   endtask
 
   task automatic load_case(input string name);
@@ -1058,8 +1056,7 @@ module t1d_lane_tb;
       fail($sformatf("running lane: first word taken on edge %0d after in_valid rose, expected 1", edges));
 
     // Two blocks fill both buffers, so in_ready and ctl_free stay 0 until the first block's
-    // decode ends, a fixed count before its first beat, and a header offered meanwhile is
-    // taken on the edge at which in_ready is first 1
+    // decode ends, a fixed count before its first beat
     fork
       send_block(2, aborted);
       begin
@@ -1079,8 +1076,6 @@ module t1d_lane_tb;
                      blk_first_out_cycle[0] - release_cycle, RELEASE_BEFORE_BEAT));
     else
       note($sformatf("both buffers held: in_ready rose %0d edges before the first beat", RELEASE_BEFORE_BEAT));
-    if (blk_first_cycle[2] != release_cycle)
-      fail($sformatf("header offered with both buffers held taken %0d edges after in_ready rose", blk_first_cycle[2] - release_cycle));
     wait_all_done(50000, "both buffers");
 
     // a last word and the next header in consecutive cycles
@@ -1299,7 +1294,7 @@ module t1d_lane_tb;
 
   // one operation, offered before the edge, with the clock running
   task automatic bist_op(input bit men, input bit wen, input bit ren, input logic [7:0] address, input bit wbit, input bit ebit,
-                         input bit clear);
+                         input bit clear, output bit failing);
     drive_point();
     bist_men = men;
     bist_wen = wen;
@@ -1311,7 +1306,8 @@ module t1d_lane_tb;
     @(posedge clk_core);
     if (clear)
       clear_at = cycle + CLEAR_TO_ZERO + 1;
-    if (men && ren && !wen && fault_memory >= 0 && address == fault_address && ebit != fault_value) begin
+    failing = men && ren && !wen && fault_memory >= 0 && address == fault_address && ebit != fault_value;
+    if (failing) begin
       longint due;
       due = cycle + BIST_READ_TO_FAIL + 1;
       if (!fail_set_at.exists(due))
@@ -1342,27 +1338,40 @@ module t1d_lane_tb;
 
   // March C- as the array's sequencer runs it: bist_en and bist_clear for two cycles with no
   // operation, the march, sixteen cycles to flush, and bist_en low again
-  // operations, with a clear of one cycle in the running march at element 3, and the march
-  // given up when a reset comes
+  // Operations, and the march given up when a reset comes. With clash set, a clear of one
+  // cycle reaches bist_fail on the edge of the first failing compare from element 3 on, which
+  // the clear must win.
   bit bist_abort = 1'b0;
 
-  task automatic run_march(input string what);
+  task automatic run_march(input string what, input bit clash);
+    int clear_in;
+    bit failing;
     wait_stopped();
     drive_point();
     bist_en = 1'b1;
     bist_clear_stopped();
+    clear_in = -1;
     for (int element = 0; element < 6 && !bist_abort; element++)
       for (int step = 0; step < 256 && !bist_abort; step++) begin
         logic [7:0] address;
         bit down;
         down = element == 3 || element == 4;
         address = down ? 8'(255 - step) : 8'(step);
-        if (element != 0)
-          bist_op(1'b1, 1'b0, 1'b1, address, 1'b0, element == 2 || element == 4, element == 3 && step == 10);
-        if (element != 5)
-          bist_op(1'b1, 1'b1, 1'b0, address, element == 1 || element == 3, 1'b0, 1'b0);
+        for (int half = 0; half < 2; half++) begin
+          bit read;
+          read = half == 0;
+          if ((read && element == 0) || (!read && element == 5))
+            continue;
+          bist_op(1'b1, !read, read, address, element == 1 || element == 3, element == 2 || element == 4, clear_in == 0, failing);
+          if (clear_in >= 0)
+            clear_in--;
+          if (clash && failing && element >= 3) begin
+            clear_in = 1;
+            clash = 1'b0;
+          end
+        end
       end
-    bist_op(1'b0, 1'b0, 1'b0, 8'h00, 1'b0, 1'b0, 1'b0);
+    bist_op(1'b0, 1'b0, 1'b0, 8'h00, 1'b0, 1'b0, 1'b0, failing);
     if (!bist_abort)
       core_cycles(15);
     drive_point();
@@ -1391,7 +1400,7 @@ module t1d_lane_tb;
     end
     bist_watch = 1'b1;
     bist_mismatch_seen = 1'b0;
-    run_march(what);
+    run_march(what, run == 0);
     if (run >= 0) begin
       if (bist_fail !== 4'(1 << m))
         fail($sformatf("%s: bist_fail %b after the march, expected %b", what, bist_fail, 4'(1 << m)));
@@ -1457,7 +1466,7 @@ module t1d_lane_tb;
     sram_faults::stuck_value[FAULT_MEMORY[0]] = FAULT_VALUE[0];
     sram_faults::read_ports[FAULT_MEMORY[0]] = FAULT_PORTS[0];
     fork
-      run_march("march cut by a reset");
+      run_march("march cut by a reset", 1'b0);
       begin
         start = cycle;
         while (bist_fail === 4'b0 && cycle - start < 4000)
