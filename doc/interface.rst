@@ -460,7 +460,7 @@ A bit stays set, with the clock stopped too, until ``bist_clear`` or the core re
 Core reset of the lane
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_core_n`` may be asserted at any time, alone and in mid-traffic. Blocks in the lane are lost, a block being received is abandoned, a BIST run is cut off and ``bist_fail`` is cleared. From the assertion, before any edge, ``in_ready``, ``out_valid``, ``ctl_free``, ``ctl_busy``, ``ctl_idle`` and ``bist_fail`` are 0, and they stay 0 in reset and up to the third edge after ``rst_core_n`` rises. After that edge ``ctl_idle`` is 1 and ``ctl_free`` follows ``ctl_enable``. A word offered in reset, or in any cycle up to the third edge, raises ``in_ready`` after the third edge and is taken on the fourth. The driver then starts afresh: the next word is a block's first header word, ``bist_en`` is low through the reset, and a BIST run starts over.
+``rst_core_n`` may be asserted at any time, alone and in mid-traffic. Blocks in the lane are lost, a block being received is abandoned, a BIST run is cut off and ``bist_fail`` is cleared. From the assertion, before any edge, ``in_ready``, ``out_valid``, ``ctl_free``, ``ctl_busy``, ``ctl_idle`` and ``bist_fail`` are 0, and they stay 0 in reset and until the third edge after ``rst_core_n`` rises. After that edge ``ctl_idle`` is 1 and ``ctl_free`` follows ``ctl_enable``. A word offered in reset, or in any cycle up to the third edge, raises ``in_ready`` after the third edge and is taken on the fourth. The driver then starts afresh: the next word is a block's first header word, ``bist_en`` is low through the reset, and a BIST run starts over.
 
 Lane cycle counts
 ~~~~~~~~~~~~~~~~~
