@@ -1,7 +1,7 @@
 Testbench: mutants and coverage
 ===============================
 
-``signoff run --only mutants`` and ``--only coverage`` at both levels, on the frozen RTL. The lane's bench is the array's bench, which reaches the lane through the array. The draw was not changed.
+``signoff run --only mutants`` and ``--only coverage`` at both levels, on the frozen RTL. Up to ``c55af2e`` the lane's bench was the array's bench, which reaches the lane through the array. Since ``a8c9c3b`` the lane has a testbench of its own (The lane's own testbench, below). The draw was not changed.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,12 @@ Testbench: mutants and coverage
      - 16 (1 proved equivalent)
      - 99.8%
      - 99.3%
+   * - lane, ``lanetb_mut``
+     - ``e23781a``
+     - 26
+     - 16 (1 proved equivalent)
+     - 99.8% (1,387 of 1,390)
+     - 99.3% (562 of 566)
 
 Each run is named by its folder under ``build/signoff/``, and the last two are the sign-off runs of ``make signoff`` in a fresh clone of the release commit (record "Both levels: release 1.0"), with all three routes in place. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
 
@@ -264,6 +270,8 @@ Survivors at the array
 Survivors at the lane
 ---------------------
 
+These are the survivors of the array's bench. Mutant 2 acts at the lane's own ports and is caught by the lane's own testbench, and the others are given again at the lane's ports in that section.
+
 .. list-table::
    :header-rows: 1
 
@@ -298,6 +306,301 @@ Survivors at the lane
      - ``band`` loaded in every cycle
      - it reloads from the header of the buffer being decoded, which does not change until the block is released
 
+The lane's own testbench
+------------------------
+
+The lane's sign-off bench was the array's, which drives the lane only as the feeder does. The feeder never lets a cycle without a take fall between the two header words, so lane mutant 2 could not act, although nothing in the interface forbade such a gap. The Lane ports section of the interface now states what a driver of the lane may do and the lane's cycle counts, each measured on the RTL first. The lane's sign-off bench is now a testbench written from that section (``tb/t1d_lane_tb.sv``, top ``t1d_lane_tb``), and the array's bench stays the array's.
+
+The testbench reads the committed cases and makes the lane's words from their beats as the feeder does, with ``in_len`` set to ``min(R, L)`` on the last word. Where gaps are on, ``in_len`` carries random values on every other word, the bytes of the last word past ``in_len`` are random, and the inputs change freely while ``in_valid`` is low. Every run checks every beat against the reference model, that a beat once offered is held until taken, ``ctl_free`` against ``ctl_enable``, ``ctl_idle`` and ``ctl_busy`` against the blocks in the lane, and every output in reset and on the release edges. The memory model finds its memory in a lane simulated alone as lane 0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus and checks
+   * - ``workload``
+     - the 64 blocks of ``workload`` back to back, port always ready, as one lane's share of the array's workload or harder; the rate must reach the lane's share of 62.5 Mbit/s
+   * - ``budget``
+     - ``budget``, ``propagation``, ``paths`` and ``sparse`` one block at a time, each within ``D/1.5 + 64`` cycles a pass from its last word to its first beat
+   * - ``random``, seeds 1 and 2
+     - ``random`` three times, with gaps before 30%, 60% and 5% of the words, a gap forced between the header words of 50%, 100% and 20% of the blocks and the port ready in 70%, 30% and 95% of the cycles, then ``errors`` behind stretches of the port; ``ctl_enable`` toggled at random
+   * - ``limits``, ``errors``
+     - each case with gaps before 10% and 20% of the words and a random port
+   * - ``directed``
+     - ``directed`` as the array sends it to one lane, the first block held behind a stopped port for 200 cycles, then ``paths`` with gaps
+   * - ``gaps``
+     - ``directed`` and ``sparse`` with gaps before 60% of the words and between every two header words, port ready in half the cycles
+   * - ``backpressure``
+     - ``random`` behind stretches of the port, with pauses that stop the lane's clock, ``budget`` with the port ready in 4% of the cycles, and a block beside a readout, which must give its first beat as many cycles after its last word as alone (447)
+   * - ``ports``
+     - the wake counts (2 and 1), both buffers held (``in_ready`` and ``ctl_free`` 0, ``in_ready`` rising 6 edges before the first beat), a header on the edge after a last word, ``ctl_enable`` falling and rising while a block arrives and a block taken, decoded and sent with it low, 55 empty-segment blocks of which 35 are timed against the stated counts, and the block beside a readout
+   * - ``reset``
+     - the core reset twice in mid-traffic, each time with a block half received and a block half sent, all outputs 0 before the next edge and on 6 edges in reset, a word offered in the reset and then one in the first cycle after it, each taken on the 4th edge after the release with ``in_ready`` 1 only after the 3rd, and every lost block sent again
+   * - ``bist``
+     - March C- through the lane's BIST port as the array's sequencer drives it, clean and then six times with one memory failing (``u_cw0`` stuck at 1 at 0x00, ``u_cw1`` at 0 at 0xFF, ``u_state`` at 1 at 0x5A in the cell, ``u_mag`` at 0 at 0xA5, ``u_state`` in port A's read alone and in port B's read alone). ``bist_fail`` is checked on every edge against the bench's own account, 3 edges after each failing read. The planted address must be read five times through each port that sees it, a clear of one cycle reaches ``bist_fail`` on the edge of a failing compare and must win, ``bist_fail`` holds on a stopped lane and a clear of two cycles takes it, blocks decode after the march, and a core reset in a march clears ``bist_fail``
+
+The sign-off's bench check passes with the twelve runs (``lanetb_bench``, 15 of 15 items, 31 s), with 7.7 s of simulation (``rtl_simulation_s``) against 23.7 s for the array's bench at the release. The workload run prints:
+
+.. code-block:: text
+
+   FIGURE stream_mbit_s 112.5
+   FIGURE lane_share_pct 180.0
+   FIGURE stream_budget_pct 89.06
+   FIGURE stream_start_ns 118.5
+   FIGURE stream_end_ns 931941.3
+   FIGURE cycles 125870
+
+``stream_budget_pct`` sets each block's time from the later of its last word and the previous block's first beat to its own first beat against its budget. In a steady stream a block's decode starts when the one before ends, a few cycles before that block's first beat, so the figure is the sustained time a block and not a bound. The ``budget`` run gives the bound, ``block_budget_pct`` 89.11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane, 30 drawn over all modules and 20 in control
+     - array's bench, ``make signoff`` of ``c55af2e``
+     - lane's own bench, ``lanetb_mut`` of ``e23781a``
+   * - all modules (at least 26)
+     - 25
+     - 26
+   * - control (at least 14)
+     - 16 (1 proved equivalent)
+     - 16 (1 proved equivalent)
+   * - lines, branches (at least 90%)
+     - 99.8%, 99.3%
+     - 99.8%, 99.3%
+   * - simulation of the twelve runs
+     - 23.7 s
+     - 7.7 s
+
+Mutant 2 is caught in ``reset``, whose gaps fall between header words in half the blocks::
+
+   ERROR [1] cycle 916: block 1cf4 beat 0: tag 73f1
+
+In the gap the mutated lane loads ``second_word`` with 0, so the second header word is written over the first, and the block leaves with bits 47:32 of its header as its tag. A scratch copy of the RTL outside the repository with the same change fails ``random`` and ``gaps`` with the same line, and passes ``workload`` and ``budget``, whose words have no gaps.
+
+Every mutant that the array's bench caught is caught by the lane's own bench. The run given is the first to fail in the sign-off's order, and "hung" is caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - array's bench
+     - lane's own bench
+   * - 0
+     - ``directed``
+     - ``errors``
+   * - 1
+     - ``reset_core``
+     - ``reset``
+   * - 3
+     - ``budget``
+     - ``ports``
+   * - 4
+     - ``bist``
+     - ``bist``
+   * - 5
+     - ``regs``
+     - ``ports``
+   * - 7, 8, 9
+     - ``reset_core``
+     - ``reset``
+   * - 11
+     - ``bist``
+     - ``bist``
+   * - 13
+     - ``reset_core``, hung
+     - ``reset``, hung
+   * - 14, 15, 16, 18, 19, 20
+     - ``reset_core``
+     - ``reset``
+   * - 21
+     - ``regs``
+     - ``errors``
+   * - 22
+     - ``reset_core``
+     - ``reset``
+   * - 23
+     - ``limits``
+     - ``errors``
+   * - 24
+     - ``reset_core``
+     - ``reset``
+   * - 25, 26
+     - ``reset_core``, hung
+     - ``reset``, hung
+   * - 27, 28, 29
+     - ``reset_core``
+     - ``reset``
+   * - control 90
+     - ``bist``, hung
+     - ``reset`` (``ctl_free 1 ctl_idle 0 after release edge 3``)
+   * - control 91, 92
+     - ``reset_core``
+     - ``reset``
+   * - control 93
+     - ``budget``
+     - ``directed``
+   * - control 95, 96, 99
+     - ``reset_core``
+     - ``reset``
+   * - control 98
+     - ``budget``
+     - ``ports`` (``1 by 20, N = 1: first beat 27 cycles after the last word, expected 26``)
+   * - control 102
+     - ``reset_core``, hung
+     - ``reset``, hung
+   * - control 103 to 107, 109
+     - ``reset_core``
+     - ``reset``
+   * - control 110
+     - ``backpressure``
+     - ``ports`` (``beside the readout of a 32x32 block gave its first beat 506 cycles after its last word, 447 alone``)
+
+Survivors at the lane's own ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two facts of the lane bound what a driver can reach. A block is decoded only once its last word is in its buffer, so the timing of the words changes when a decode starts and never what the decoder sees. The port acts on a decode only through the readout guard, which holds a pass before a column that the readout has not read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no test at the lane's ports sees it
+   * - 6
+     - readout position bit 8 stuck at 0
+     - equivalent, as at the array. Bit 8 is set only by the request for address 255, a block's last item, and every use of the position is a compare gated by the guard, whatever the port does
+   * - 10
+     - the shift of ``MR16`` after an LPS update into state 39 is 13 instead of 8
+     - never used, as at the array. The pair that would use it never fits, and the decoder sees only the segment's bytes
+   * - 12
+     - ``u_mag``'s read register clears bit 1 in every cycle without a sampled read
+     - the register is used only on the edge after the sampled read that loaded it. For the readout that follows from the grant, and for the BIST compare from ``read_sampled`` being 1 for every read that ``check_sampled`` marks, for any order of operations at the lane's BIST port
+   * - 17
+     - bit 10 of the second decision's context
+     - equivalent, always 0
+   * - control 97
+     - ``sig_event`` on the zero-coding decision instead of the sign
+     - the refetch is asked a cycle early inside a pass, which words cannot reach. The port's pauses in ``random``, ``gaps`` and ``backpressure`` move the guard against the decoder in many places and did not fail it
+   * - control 100
+     - the settle wait's match for ``S_START`` inverted
+     - equivalent from reset, as at the array
+   * - control 101
+     - the carry mark ignored on the MPS-by-one path with a decision of 1
+     - it needs a segment byte pattern that no committed case holds, and the words' timing cannot make one
+   * - control 108
+     - ``band`` loaded in every cycle
+     - a driver can write a header into the slot of the buffer being decoded only after that buffer is freed at the end of the block's last pass. ``band`` is loaded again when the next block starts and is used only in passes, so the mutant is equivalent at the lane's ports
+
+The lane stays at 26 of 30, with no mutant to spare. Control 97 and 101 would need generated segments aimed at them, which earlier searches of 600 blocks each did not find.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check of the new bench was run once on a bad input: a scratch copy of the RTL, the memory model or the bench outside the repository with one deliberate change, built as the sign-off builds the bench, or a copy of the case files with one change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - first failure
+   * - a cycle without a take clears ``second_word``
+     - ``random``
+     - ``block 1cf4 beat 0: tag 73f1``
+   * - a third stage in the reset synchronizer
+     - ``reset``
+     - ``in_ready 0 after release edge 3, expected 1``, and the word taken on edge 5
+   * - ``in_ready`` from ``can_take_after`` alone
+     - ``ports``
+     - ``stopped lane: first word taken on edge 1 after in_valid rose, expected 2``
+   * - ``in_ready`` from the wake alone
+     - ``ports``
+     - ``running lane: first word taken on edge 2 after in_valid rose, expected 1``
+   * - ``in_ready`` low after every last word
+     - ``ports``
+     - ``next header taken 2 edges after a last word``
+   * - a cycle more before each pass
+     - ``ports``
+     - ``empty segment, 1 by 4, N = 1: first beat 23 cycles after the last word, expected 22``
+   * - a block loaded a cycle later
+     - ``ports``
+     - ``empty segment, 1 by 4, N = 0: first beat 15 cycles after the last word, expected 14``
+   * - the readout started a cycle later
+     - ``ports``
+     - ``both buffers held: in_ready rose 7 edges before the first beat, expected 6``
+   * - ``ctl_free`` without ``ctl_enable``
+     - ``random``
+     - ``ctl_free 1 an edge after ctl_enable was 0``
+   * - ``ctl_free`` equal to ``ctl_enable``
+     - ``ports``
+     - ``ctl_free 1 with both buffers held``
+   * - ``ctl_free`` a cycle late
+     - ``ports``
+     - ``ctl_free 1 after the edge that saw ctl_enable fall``, later ``ctl_free 0 on the edge that saw ctl_enable rise on an idle lane``
+   * - ``ctl_idle`` without the readout
+     - ``random``
+     - ``ctl_idle 1 on two edges while block e43b is in the lane``, ``ctl_idle 1 on two edges with out_valid 1``
+   * - ``ctl_busy`` without the readout
+     - ``random``
+     - ``ctl_busy 0 on two edges while a block is in the lane``
+   * - ``ctl_busy`` always 1
+     - ``random``
+     - ``ctl_busy and ctl_idle both 1``
+   * - the status flops reset on the clock
+     - ``reset``
+     - ``in_ready 1 out_valid 0 ctl_free 1 ctl_busy 1 ctl_idle 0 bist_fail 0 before the next edge``
+   * - ``ctl_idle`` without reset
+     - ``reset``
+     - ``core reset: ... ctl_idle 1``, ``core reset release edge 1: ... ctl_idle 1``
+   * - the BIST compare a stage later
+     - ``bist``
+     - ``bist_fail 0000, expected 0001``
+   * - the compare winning over the clear
+     - ``bist``
+     - ``bist_fail 0001, expected 0000``
+   * - ``bist_fail`` reset on the clock
+     - ``bist``
+     - ``bist_fail 0001 in reset``
+   * - the clear acting only with ``bist_en``
+     - ``bist``
+     - ``bist_fail 0001 after a clear of two cycles on a stopped lane``
+   * - port B's BIST read enable held low
+     - ``bist``
+     - ``memory 2 read its planted address 5 times, expected 10``, ``bist_fail 1100 after the march, expected 1000``
+   * - a memory model that registers no memory
+     - ``bist``
+     - ``no memory model that can fail at bist_fail bits 0 1 2 3``
+   * - bytes past ``in_len`` read from the buffer
+     - ``random``
+     - ``watchdog: 600000 cycles``
+   * - the readout loading its port in every cycle
+     - ``random``
+     - a wrong beat, then ``beat changed or withdrawn before it was taken``
+   * - ``out_last`` always 0, always 1
+     - ``random``
+     - ``block 1cf4 beat 19 of 20: out_last 0``, ``block 1cf4 ended after 1 of 20 beats``
+   * - a block one column wide never ends its readout
+     - ``ports``
+     - ``out_last 0``, then ``unexpected beat``
+   * - 200 cycles more before each pass
+     - ``workload``, ``budget``
+     - ``workload: 57.0 Mbit/s, below the lane's share of 62.5``, ``block a5cd decoded in 3341 cycles, over its budget of 2186.0``
+   * - the bench changing a word while it waits
+     - ``ports``
+     - ``bench changed a word before it was taken``
+   * - a tag, a block's beat count, the output file, and every pass count of the budget cases, each changed in a copy of the cases
+     - ``random``, ``budget``
+     - ``packet 0 header tag 1cf4, blocks file 1cf5``, ``packet 0 has 19 beats in the blocks file``, ``blocks file and output file disagree on the output beats``, ``no block with a coding pass for the budget figure``
+
+Not seen to fail: the checks for unknown outputs, which cannot fire in Verilator's two-state simulation, used by both the bench and gatesim; the guards that a reset met a block half received and a block half sent and that a march cut by a reset had seen its fault; the check of ``ctl_free`` on an idle lane with ``ctl_enable`` low, whose message the ``ctl_free`` faults' earlier ones crowded out; and the case-file checks for a missing count line, counts out of range, a packet without ``tlast`` and beats left over. A missing output file fails through the check of output beats instead, since a two-state memory has no unknown count line.
+
+Gate-level simulation and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only gatesim`` passes all twelve runs on the synthesized and final netlists of the seeded build, each from three random starts and from all ones (``lanetb_gatesim``, 24 of 24 items, 242 s). In every ``bist`` run the memory names survive in the netlists and the six faulted marches give the planted memory. The mutant run took 295 s and coverage 60 s (``lanetb_mut``), with no exclusion. The array's bench, unchanged but for the memory model's fallback, passes on the array (``lanetb_array_bench``).
+
+Not run: a whole sign-off of the lane with the new bench, so the array's ``levels`` row stays in ``signoff/pending``, and with it the lane's power from the new workload run, which the ``power`` check computes. The layouts were not rebuilt, as the RTL is frozen, and ``make ci`` and the project's own checks were not run.
+
 Notes
 -----
 
@@ -305,6 +608,6 @@ The generated blocks above were searched with the mutated builds of ``mut_array_
 
 Coverage needs no exclusion. The lines not reached are the reset synchronizer's ``test_mode`` arm, a refetch while the right column must stay and a window fill with no head ready (``lane_ctx``), the state table's default arm (indices 47 to 63 never occur), two feeder lines for a full lane word register during a segment, the default arms of the feeder's and the BIST sequencer's state machines, and probability state 45, which needs about 13,400 MPS decisions in one context, more than a 32x32 block can hold.
 
-Of the lane's survivors over all modules, 2, 6, 10, 12 and 17 change no output that a port test can see, by the reasons above, so this draw allows 25 of 30 at most, one below the bar. The sign-off replaces only mutants that its proof shows equivalent, and its proofs of all five gave no answer (empty logs in ``lane_mut``).
+Of the lane's survivors over all modules, 2, 6, 10, 12 and 17 change no output that a port test of the array can see, by the reasons above, so this draw allowed the array's bench 25 of 30 at most, one below the bar. Mutant 2's reason rests on the feeder alone. The sign-off replaces only mutants that its proof shows equivalent, and its proofs of all five gave no answer (empty logs in ``lane_mut``).
 
-With all three routes in place, ``make signoff`` of the release commit caught 26 of 30 at the array, meeting its bar, and 25 of 30 at the lane. The lane's row stays in ``signoff/pending``, and the array's ``levels`` check stays open with it.
+With all three routes in place, ``make signoff`` of the release commit caught 26 of 30 at the array, meeting its bar, and 25 of 30 at the lane. The lane's own testbench then caught 26 of 30 at the lane, and its row left ``signoff/pending``.
