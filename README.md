@@ -8,7 +8,7 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.0, not signed off.** Every check of the sign-off command passes at both levels except one. The lane's mutants reach 25 of 30 against a bar of 26, and the array's `levels` check waits for a lane that passes. Every check of the project's own passes. The figures below come from `c55af2e`, the release commit (see Release 1.0).
+**Status: release 1.0, not signed off.** Every check of the sign-off command passes at both levels except one. The lane's mutants reach 25 of 30 against a bar of 26, and the array's `levels` check waits for a lane that passes. Every check of the project's own passes. The figures below come from `c55af2e`, the release commit (see Release 1.0). Since the release the lane has a testbench of its own (`tb/t1d_lane_tb.sv`), written from the interface's Lane ports section, as its sign-off bench, and it catches 26 of the lane's 30 mutants (`runs/mutants.rst`). No whole sign-off run of the lane has been made with it.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ Figures come from `make signoff` in a fresh clone of `c55af2e` (record "Both lev
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
-| mutants, all modules | 26 of 30 | lane 25, array 26 | sign-off `mutants` | lane no, array yes |
+| mutants, all modules | 26 of 30 | lane 25, array 26; lane 26 with its own testbench (`lanetb_mut`, `runs/mutants.rst`) | sign-off `mutants` | lane no at the release, yes with its own testbench; array yes |
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
 | scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck`, `runs/netlist_tests.rst` | yes |
@@ -43,12 +43,12 @@ Figures come from `make signoff` in a fresh clone of `c55af2e` (record "Both lev
 
 Closed for this release, each with its record in `runs/`: CI's proof from the RTL now answers (`ci_flow.rst`), the lane's hold slack went from +0.007 to +0.107 ns through an ECO stage on the routed database and extraction with the LEF's cut resistances (`eco_stage.rst`), the lane's timing views and the hand-off views follow sign-off's corners (`closure.rst`), the array meets its mutant bars through a memory model that can fail under BIST, directed cases and exact reset and decode-time counts (`mutants.rst`), the hand-off views are written and checked (`doc/integration.rst`), and supply drop and EM are recorded at 1.25 times peak (`supply_peak.rst`).
 
-Open, in `signoff/pending`: the lane's mutants (25 of 30, with three recorded attempts, and five survivors that change no output a test at the ports can see) and the array's `levels` check, which needs the lane to pass. The record of the closure work is `runs/closure.rst`.
+Open at the release, in `signoff/pending`: the lane's mutants (25 of 30, with three recorded attempts, and five survivors that change no output a test at the array's ports can see) and the array's `levels` check, which needs the lane to pass. The lane's own testbench has since closed the first (26 of 30), and the second waits for a whole sign-off run of the lane. The record of the closure work is `runs/closure.rst`.
 
 ## Known weaknesses
 
-- The lane's mutant bar is not met, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`).
-- The `limits` case kept only 0.1% of margin on the lane's own testbench when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
+- The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`).
+- The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
 - Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide was run on the final array GDS by hand, outside `make signoff` (`runs/release.rst`).
 - The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
