@@ -339,7 +339,7 @@ The testbench reads the committed cases and makes the lane's words from their be
    * - ``bist``
      - March C- through the lane's BIST port as the array's sequencer drives it, clean and then six times with one memory failing (``u_cw0`` stuck at 1 at 0x00, ``u_cw1`` at 0 at 0xFF, ``u_state`` at 1 at 0x5A in the cell, ``u_mag`` at 0 at 0xA5, ``u_state`` in port A's read alone and in port B's read alone). ``bist_fail`` is checked on every edge against the bench's own account, 3 edges after each failing read. The planted address must be read five times through each port that sees it, a clear of one cycle reaches ``bist_fail`` on the edge of a failing compare and must win, ``bist_fail`` holds on a stopped lane and a clear of two cycles takes it, blocks decode after the march, and a core reset in a march clears ``bist_fail``
 
-The sign-off's bench check passes with the twelve runs (``lanetb_bench``, 15 of 15 items, 31 s), with 7.7 s of simulation (``rtl_simulation_s``) against 23.7 s for the array's bench at the release. The workload run prints:
+The sign-off's bench check passes with the twelve runs (``lanetb_bench``, 15 of 15 items, 32 s), with 8.0 s of simulation (``rtl_simulation_s``) against 23.7 s for the array's bench at the release. The mutant, coverage and gatesim runs below were made on ``e23781a``, whose bench differs from the final one only by a variable that nothing read. The workload run prints:
 
 .. code-block:: text
 
@@ -369,7 +369,7 @@ The sign-off's bench check passes with the twelve runs (``lanetb_bench``, 15 of 
      - 99.8%, 99.3%
    * - simulation of the twelve runs
      - 23.7 s
-     - 7.7 s
+     - 8.0 s
 
 Mutant 2 is caught in ``reset``, whose gaps fall between header words in half the blocks::
 

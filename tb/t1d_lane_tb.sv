@@ -187,7 +187,6 @@ module t1d_lane_tb;
   longint blk_first_cycle [PACKET_DEPTH];
   longint blk_last_cycle [PACKET_DEPTH];
   longint blk_first_out_cycle [PACKET_DEPTH];
-  longint blk_done_cycle [PACKET_DEPTH];
 
   task automatic add_word(input logic [31:0] data, input logic hdr, input logic last, input logic [10:0] len);
     word_data[word_count] = data;
@@ -326,7 +325,6 @@ module t1d_lane_tb;
       blk_first_cycle[b] = -1;
       blk_last_cycle[b] = -1;
       blk_first_out_cycle[b] = -1;
-      blk_done_cycle[b] = -1;
     end
   endtask
 
@@ -360,7 +358,6 @@ module t1d_lane_tb;
     blk_first_cycle[b] = -1;
     blk_last_cycle[b] = -1;
     blk_first_out_cycle[b] = -1;
-    blk_done_cycle[b] = -1;
   endtask
 
   // inputs change on the falling edge and outputs are sampled on the rising edge
@@ -580,7 +577,6 @@ module t1d_lane_tb;
       if (mon_block_errors > 3)
         fail($sformatf("block %04h: %0d beats differ in all", blk_tag[b], mon_block_errors));
       blk_done[b] = 1'b1;
-      blk_done_cycle[b] = cycle;
       blocks_checked++;
       last_out_cycle = cycle;
       mon_block = -1;
