@@ -103,18 +103,25 @@ supply-peak:
 	@$(ir_total) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
 	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
 
-# clock trunks in each level's routed layout, at twice the minimum width of their layers
-clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ)
+# clock trunks in each level's routed layout, at twice the minimum width of their layers, tapered only at pins
+clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ) \
+  --lefs $(CELL_LEF) $(SRAM_LEF) $(BUILD)/t1d_lane/views/t1d_lane.lef
 
 clock-trunks:
 	@mkdir -p $(PHYSICAL)
 	@$(clock_trunks) $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def) --report $(PHYSICAL)/clock_trunks.csv
 
-# the bad input is the lane's layout with the trunks' wide rule taken off
+# the bad inputs are the lane's layout with the trunks' wide rule taken off,
+# and with the Metal5 wires of its clock port's net marked as tapers
+long_tapers := /^    - clk_core ( PIN clk_core )/,/;$$/ s/NEW Metal5 (/NEW Metal5 TAPER (/
 clock-trunks-selftest:
 	$(call physical_must_fail,clock-trunks,mkdir -p $(PHYSICAL)/selftest && \
 	  sed 's/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/narrow_trunks.def && \
 	  $(clock_trunks) --layout t1d_lane $(PHYSICAL)/selftest/narrow_trunks.def --report $(PHYSICAL)/selftest/clock_trunks.csv)
+	$(call physical_must_fail,clock-trunks-taper,mkdir -p $(PHYSICAL)/selftest && \
+	  sed '$(long_tapers)' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/long_tapers.def && \
+	  ! cmp -s $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/long_tapers.def && \
+	  $(clock_trunks) --layout t1d_lane $(PHYSICAL)/selftest/long_tapers.def --report $(PHYSICAL)/selftest/clock_trunks_taper.csv)
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode

@@ -142,7 +142,7 @@ def hardened_power(check, macro, config, top_folder):
 
 
 def lef_layers(path):
-    """Layer name to its properties: type, width, direction, dc (DCCURRENTDENSITY AVERAGE)."""
+    """Layer name to its properties: type, width, pitch, direction, dc (DCCURRENTDENSITY AVERAGE)."""
     layers = {}
     current = None
     for line in open(need(path)):
@@ -158,6 +158,8 @@ def lef_layers(path):
             current["type"] = words[1]
         elif current is not None and words[0] == "WIDTH" and "width" not in current:
             current["width"] = float(words[1])
+        elif current is not None and words[0] == "PITCH" and "pitch" not in current:
+            current["pitch"] = float(words[1])
         elif current is not None and words[0] == "DIRECTION":
             current["direction"] = words[1]
         elif current is not None and words[0] == "DCCURRENTDENSITY" and words[1] == "AVERAGE":

@@ -42,6 +42,7 @@ class Layout:
         self.special = {}
         self.nets = {}
         self.rules = {}
+        self.rule_spacings = {}
         self.rows = []
         for section, words in statements(path, set(sections)):
             if section == "HEAD":
@@ -102,12 +103,19 @@ class Layout:
 
     def rule(self, words):
         widths = {}
+        spacings = {}
+        layer = None
         for index, word in enumerate(words):
             if word == "LAYER":
                 layer = words[index + 1]
                 if words[index + 2] == "WIDTH":
                     widths[layer] = float(words[index + 3])
+            elif word == "SPACING" and layer is not None:
+                spacings[layer] = float(words[index + 1])
+            elif word == "+" and index + 1 < len(words) and words[index + 1] != "LAYER":
+                layer = None
         self.rules[words[1]] = widths
+        self.rule_spacings[words[1]] = spacings
 
 
 def route_items(words):
