@@ -308,6 +308,35 @@ if {[llength $block_pins]} {
         [llength $balance_delays] [dict get $offsets slow] [dict get $offsets fast]]
 }
 
+# Each clock port drives one buffer placed beside its pin, in the pin's row
+# with its input towards the edge, so the trunk starts at a cell. From the port
+# itself the router ran the trunk along the die's edge to the first buffers,
+# tapered to minimum width past the other pins.
+set core [$block getCoreArea]
+foreach name [list $::env(CLOCK_PORT) {*}$::env(OTHER_CLOCK_PORTS)] {
+    set bterm [$block findBTerm $name]
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        set distance [expr {abs(([$bounds yMin] + [$bounds yMax]) / 2 - $centre) + abs([$bounds xMin] - [$core xMin])}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $row
+        }
+    }
+    set cell [insert_buffer -buffer_cell sg13g2_buf_16 -net [$bterm getNet] -buffer_name clock_port -net_name clock_port]
+    set inst [$block findInst [get_full_name $cell]]
+    $inst setOrient [expr {[$nearest getOrient] eq "R0" ? "MY" : "R180"}]
+    $inst setLocation [[$nearest getBBox] xMin] [[$nearest getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set_dont_touch $cell
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    puts [format "cts: %s drives %s at (%.2f, %.2f)" $name [get_full_name $cell] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Trunks of every clock, from its port down to the last buffers above the
 # leaves, are drawn at twice the minimum width; the nets into register, SRAM
 # and lane pins are not.
