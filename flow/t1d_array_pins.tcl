@@ -8,8 +8,7 @@ proc port_names {patterns} {
 }
 
 # Each clock pin is as tall as the trunk's Metal3 wire, and other pins keep four
-# tracks off it. Narrower, or with neighbours close by, the router tapers the
-# trunk to minimum width from the pin along the edge.
+# tracks off it, so the wide wire has room where it leaves the pin.
 set clock_pin_size {0.72 0.4}
 set clock_pin_clearance 1.68
 
