@@ -112,8 +112,8 @@ clock-trunks:
 	@$(clock_trunks) $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def) --report $(PHYSICAL)/clock_trunks.csv
 
 # the bad inputs are the lane's layout with the trunks' wide rule taken off,
-# and with the Metal5 wires of its clock port's net marked as tapers
-long_tapers := /^    - clk_core ( PIN clk_core )/,/;$$/ s/NEW Metal5 (/NEW Metal5 TAPER (/
+# and with every Metal4 wire marked as a taper
+long_tapers := s/NEW Metal4 (/NEW Metal4 TAPER (/
 clock-trunks-selftest:
 	$(call physical_must_fail,clock-trunks,mkdir -p $(PHYSICAL)/selftest && \
 	  sed 's/ + NONDEFAULTRULE clock_trunk//' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/narrow_trunks.def && \
