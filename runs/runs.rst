@@ -316,5 +316,25 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,802,764
      - ``release``
+   * - a buffer fixed beside each clock port (sign-off: timing and layout groups only)
+     - lane
+     - sign-off
+     - +0.120
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 975,203
+     - ``clock_trunk_ports``
+   * - the same
+     - array
+     - sign-off
+     - +0.246
+     - 0
+     - +0.169
+     - 0
+     - 0
+     - 6,803,104
+     - ``clock_trunk_ports``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.

@@ -28,7 +28,7 @@ Figures come from `make signoff` in a fresh clone of `c55af2e` (record "Both lev
 | static IR drop per rail at 1.25 times peak | 2% | VDD 0.672%, VSS 0.501% (lane and top added) | own check `supply-peak`, `runs/supply_peak.rst` | yes |
 | supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.885 of that bound at worst (array TopMetal1, VDD) | own check `supply-peak` | yes |
 | static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.508% and 0.833 of the bound | own checks `ir-total`, `supply-em` | yes |
-| clock trunks | twice minimum width | every trunk of both levels | own check `clock-trunks` | yes |
+| clock trunks | twice minimum width, tapered only at pins | array: every trunk; lane: two jogs across Metal5 tracks, 0.62 and 0.55 um, at minimum width | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | array yes, lane no |
 | idle power | at most 15% of full load | 1.29% (2.33 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
@@ -55,6 +55,7 @@ Open, in `signoff/pending`: the lane's mutants (25 of 30, with three recorded at
 - The array's abstract LEF obstructs TopMetal2 over the whole die, the supply taps included, and the VSS bars lie between the VDD taps and the die's edges. The north VDD taps carry 86% of the VDD current, for a cause not traced (`doc/integration.rst`, Supply).
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts pin the lane's present timing.
+- In the lane the router leaves two jogs across Metal5 tracks in the middle of clock trunks at minimum width (1.2 um in all), which `clock-trunks` fails (`runs/clock_trunk_ports.rst`).
 
 ## Release 1.0
 
