@@ -11,7 +11,7 @@ VIEW_MODES := func shift bist
 LAYOUT_CORNERS := slow fast
 
 VIEWS_VARS = VIEWS=$(VIEWS) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEW_CORNERS="$(VIEW_CORNERS)"
-VIEWS_SCRIPTS := flow/views_extract.tcl flow/extract.tcl flow/views_model.tcl flow/views_sdc.tcl
+VIEWS_SCRIPTS := flow/views_extract.tcl flow/extract.tcl flow/views_model.tcl flow/views_sdc.tcl flow/abstract_taps.py
 VIEWS_INPUTS = $(LANE)/$(VIEWS_SOURCE).odb $(ARRAY)/$(VIEWS_SOURCE).odb $(ARRAY)/6_final.gds \
   $(LANE_VIEWS)/t1d_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_VIEWS)/t1d_lane_$(corner).lib) \
   $(ARRAY_SDC_PIECES) $(VIEWS_SCRIPTS)
@@ -21,6 +21,7 @@ views: gds-array
 	$(call stage,$(VIEWS)/views.stamp,$(VIEWS_INPUTS),\
 	$(LANE_VARS) $(VIEWS_VARS) WRITE_LEF=0 $(call run_stage,views,flow/views_extract.tcl,t1d_lane_extract) && \
 	$(ARRAY_VARS) $(VIEWS_VARS) WRITE_LEF=1 $(call run_stage,views,flow/views_extract.tcl,t1d_array_extract) && \
+	python3 flow/abstract_taps.py $(VIEWS)/t1d_array.lef && \
 	for corner in $(VIEW_CORNERS); do for mode in func shift; do \
 	  $(ARRAY_VARS) $(VIEWS_VARS) CORNER=$$corner MODE=$$mode MODE_SDC=constraints/t1d_array_$$mode.sdc \
 	  $(call run_stage,views,flow/views_model.tcl,t1d_array_$${mode}_$$corner) || exit 1; done; done && \
@@ -58,8 +59,8 @@ sdc_alone = ( $(call sdc_timing,$(VIEWS)/t1d_array_$(1).sdc,0,$(2),$(VIEWS_CHECK
     --written $(VIEWS_CHECK)/$(1)_layout_$(2)_written.txt > $(VIEWS_CHECK)/$(1)_layout_$(2)_sdc.txt 2>&1 && \
   echo "$(1): $(notdir $(VIEWS))/t1d_array_$(1).sdc at $(2) alone: $$(grep largest_difference_ns $(VIEWS_CHECK)/$(1)_layout_$(2)_sdc.txt)"
 
-.PHONY: views-check views-sdc views-model views-model-nominal views-selftest
-views-check: views-sdc views-model
+.PHONY: views-check views-sdc views-model views-model-nominal views-taps views-selftest
+views-check: views-sdc views-model views-taps
 
 views-sdc:
 	@mkdir -p $(VIEWS_CHECK)
@@ -104,7 +105,16 @@ views-model-nominal:
 	@$(call model_flat_one,func,slow,typ); status=$$?; \
 	grep -v "^FIGURE\|^note" $(VIEWS_CHECK)/func_slow_lane_typ_model.txt; exit $$status
 
-# bad inputs: a budget of the written SDC moved by 0.5 ns, and the slow model against fast flat timing
+# every supply pin shape of both abstracts reaches the outline on its own layer,
+# with no obstruction or other pin over it or on the way
+supply_taps = python3 checks/views/supply_taps.py
+
+views-taps:
+	@$(supply_taps) --lef $(VIEWS)/t1d_array.lef $(VIEWS)/t1d_lane.lef
+
+# bad inputs: a budget of the written SDC moved by 0.5 ns, the slow model against
+# fast flat timing, and the array's abstract with TopMetal2 obstructed over the
+# whole die again, as release 1.0 wrote it
 views-selftest:
 	$(call physical_must_fail,views-sdc,mkdir -p $(VIEWS_CHECK)/selftest && \
 	  sed "/cs_tvalid/ s/^set_input_delay 3.000000 \(.*\)-max /set_input_delay 2.500000 \1-max /" $(VIEWS)/t1d_array_func.sdc > $(VIEWS_CHECK)/selftest/func.sdc && \
@@ -114,3 +124,8 @@ views-selftest:
 	    --written $(VIEWS_CHECK)/selftest/func_written.txt)
 	$(call physical_must_fail,views-model,python3 checks/views/model_flat.py compare --lib $(call model_lib,func,slow) --sdc $(VIEWS)/t1d_array_func.sdc \
 	  --flat $(VIEWS_CHECK)/func_fast_flat.txt --bound $(MODEL_BOUND) --label selftest)
+	$(call physical_must_fail,views-taps,mkdir -p $(VIEWS_CHECK)/selftest && \
+	  awk '/^  SIZE/ { width = $$2; height = $$4 } { print } /^  OBS/ { inside = 1 } \
+	    inside && /^    LAYER TopMetal2 ;/ { print "     RECT  0 0 " width " " height " ;" }' \
+	    $(VIEWS)/t1d_array.lef > $(VIEWS_CHECK)/selftest/t1d_array.lef && \
+	  $(supply_taps) --lef $(VIEWS_CHECK)/selftest/t1d_array.lef)
