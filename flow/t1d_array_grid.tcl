@@ -63,9 +63,11 @@ proc middles {spans} {
 }
 
 # Taps: a VDD tap on the lane VDD strap nearest 1/6, 1/2 and 5/6 of the width,
-# and a VSS tap on the next VSS strap east of it. Each is 12 um wide, which
-# carries a rail's whole current at 1.25 times peak over the three taps of
-# one edge, and runs out to the die's edge.
+# and a VSS tap over the next VDD strap east of it. A VSS tap centred on a VSS
+# strap drove most of its current through that strap's jumper, to 0.88 of the
+# EM bound at 1.25 times peak; between two VSS straps it feeds both. Each tap
+# is 12 um wide, which carries a rail's whole current at 1.25 times peak over
+# the three taps of one edge, and runs out to the die's edge.
 set width [um [$die dx]]
 set tap_width 12.0
 set taps [dict create VDD {} VSS {}]
@@ -78,7 +80,7 @@ foreach share {0.16667 0.5 0.83333} {
         }
     }
     dict lappend taps VDD $best
-    set east [lsort -real [lmap x [middles [dict get $lane_straps VSS]] { expr {$x > $best ? $x : [continue]} }]]
+    set east [lsort -real [lmap x [middles [dict get $lane_straps VDD]] { expr {$x > $best ? $x : [continue]} }]]
     dict lappend taps VSS [lindex $east 0]
 }
 

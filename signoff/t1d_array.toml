@@ -119,12 +119,12 @@ output_ns = [0.0, 5.5]
 
 # The six taps a rail on TopMetal2 are the supply's sources, three at the
 # north edge and three at the south edge. The VDD taps lie on the lane VDD
-# straps nearest 1/6, 1/2 and 5/6 of the die's width, each VSS tap on the next
-# VSS strap east. flow/check_floorplan.py holds these points to the taps of the layout.
+# straps nearest 1/6, 1/2 and 5/6 of the die's width, each VSS tap over the
+# next VDD strap east. flow/check_floorplan.py holds these points to the taps of the layout.
 [power]
 # Each lane is counted at a typed power at the workload, above the lane's own
 # sign-off figure. The supply checks fail once the lane's latest run draws more.
 macro_mw.t1d_lane = 48.95
 sources.VDD = [["TopMetal2", 576.96, 18.0], ["TopMetal2", 1736.16, 18.0], ["TopMetal2", 2895.36, 18.0], ["TopMetal2", 576.96, 2287.8], ["TopMetal2", 1736.16, 2287.8], ["TopMetal2", 2895.36, 2287.8]]
-sources.VSS = [["TopMetal2", 602.16, 5.0], ["TopMetal2", 1761.36, 5.0], ["TopMetal2", 2920.56, 5.0], ["TopMetal2", 602.16, 2300.8], ["TopMetal2", 1761.36, 2300.8], ["TopMetal2", 2920.56, 2300.8]]
+sources.VSS = [["TopMetal2", 627.36, 5.0], ["TopMetal2", 1786.56, 5.0], ["TopMetal2", 2945.76, 5.0], ["TopMetal2", 627.36, 2300.8], ["TopMetal2", 1786.56, 2300.8], ["TopMetal2", 2945.76, 2300.8]]
 
