@@ -25,9 +25,9 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total idle-power clock-trunks clock-report supply-peak
-physical: flat-timing supply-em ir-total idle-power clock-trunks clock-report
-physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
+.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak
+physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report
+physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
@@ -86,7 +86,19 @@ ir-total-selftest:
 	$(call physical_must_fail,ir-total,RUN_t1d_lane=checks/physical/cases/ir_drop $(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
 	$(call physical_must_fail,ir-total-lane-power,RUN_t1d_lane=checks/physical/cases/lane_power $(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
 
-# Both supply checks again at 1.25 times the peak, against the requirements' own
+# The array's supply taps, each against its width's share of the LEF's DC
+# figure. The solver holds a tap at the supply, so no wire inside it is judged
+# by supply-em, and its current is the sum over the segments that leave it.
+tap_currents = python3 checks/physical/tap_currents.py --level t1d_array --tech-lef $(TECH_LEF)
+
+tap-currents:
+	@$(tap_currents) --share $(EM_SHARE)
+
+# the bad input is a tenth of the bound
+tap-currents-selftest:
+	$(call physical_must_fail,tap-currents,$(tap_currents) --share 0.0336)
+
+# The supply checks again at 1.25 times the peak, against the requirements' own
 # bounds: 2% of drop on each rail (lane 1.25%, top 0.75%), and 70% of a limit at 60%
 # of the LEF's DC figure. Drop and current are linear in power, so each level's
 # sign-off results are scaled by 1.25 times its peak over the power it was run at.
@@ -102,6 +114,7 @@ supply-peak:
 	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
 	@$(ir_total) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
 	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
+	@$(tap_currents) --share 0.42 --scale $(PEAK_SCALE_t1d_array)
 
 # clock trunks in each level's routed layout, at twice the minimum width of their layers
 clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ)
