@@ -235,9 +235,37 @@ Power grid and IR drop
 
 There is one supply, VDD and VSS at 1.2 V. In the kit's LEF, Metal4 and TopMetal1 are vertical, Metal5 and TopMetal2 horizontal.
 
-The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that form its supply pins. Over the lanes the top owns only TopMetal2. Its straps run north to south, against that layer's preferred direction, each exactly over a lane TopMetal1 strap of the same net and joined to it by vias along the whole overlap. Because all lanes are placed R0 at one x, each top strap serves all four. Supply bars in the north and south core margins join the straps to the taps. Each rail has six taps on TopMetal2, three on the north edge and three on the south edge, at one sixth, one half and five sixths of the width.
+The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that form its supply pins. Over the lanes the top owns only TopMetal2. Its straps run north to south, against that layer's preferred direction, each exactly over a lane TopMetal1 strap of the same net and joined to it by vias along the whole overlap. Because all lanes are placed R0 at one x, each top strap serves all four. Supply bars in the north and south core margins join the straps to the taps.
+
+Each top strap stops short of the bars and reaches its own bar on TopMetal1, with two columns of TopVia2 cuts at 2 um pitch under the bar. The VSS straps pass under the inner VDD bar to reach theirs. A strap that merges into a bar on TopMetal2 is not used, because the drop solver models a strap drawn against its layer's direction as joined to such a bar at one end only. When the VDD straps were drawn that way, the solver joined every one of them to the north bar alone and put 86% of the VDD current on the north taps.
 
 The requirements allow 2% of static drop per rail at 1.25 times peak power. Drop is linear in current, so that is 1.6% at the sustained workload's power, which sign-off uses. It is shared as 1.0% within the lane and 0.6% at the top. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way it is fed in the array. Electromigration on every power wire and via is held to 0.336 of the technology LEF's DC figure at the workload's current, which is 70% of 60% at 1.25 times the current.
+
+Supply bars and taps
+~~~~~~~~~~~~~~~~~~~~
+
+The bars are 8 um wide on TopMetal2, VSS 1 um and VDD 14 um from the north and south edges. TopMetal2 wider than 5 um must keep 5 um apart, which sets the gap between them. Each rail has six taps on TopMetal2, three at the north edge and three at the south edge, so that a chip can feed the macro from both sides. Every tap runs from the die's edge across its own bar, so the chip joins it on TopMetal2 from outside the outline without crossing the other rail:
+
+- The VDD taps lie on the lane VDD straps nearest one sixth, one half and five sixths of the die's width. Each leads out through a gap in the VSS bar that leaves 5 um on either side, and a TopMetal1 bridge under the lead joins the VSS bar across the gap, from the VSS strap west of the lead to the one east of it.
+- The VSS taps lie over the next lane VDD strap east of each VDD tap, 50.4 um away. There a tap lies midway between two VSS straps, whose jumpers share its current. A VSS tap centred on a VSS strap drove most of its current down that strap's 2.2 um jumper, to 0.878 of the EM bound at 1.25 times peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap centres, x (um)
+     - south taps, y (um)
+     - north taps, y (um)
+   * - VDD
+     - 576.96, 1,736.16, 2,895.36
+     - 0 to 22
+     - 2,283.8 to 2,305.8
+   * - VSS
+     - 627.36, 1,786.56, 2,945.76
+     - 0 to 9
+     - 2,296.8 to 2,305.8
+
+A tap must carry its rail's whole current at 1.25 times peak power over the three taps of one edge, so that a chip that feeds the two edges unevenly cannot overload it. At the sustained workload the array draws 201 mW, 167.6 mA a rail (record "Array: supply taps"). The array's currents at 1.25 times peak are 1.328 times those at the workload: 1.25 times the largest ratio of a part's busiest quarter of the workload run to its whole run, which is 5.88 / 5.54 mW for the top's own cells (the lanes stay under the 48.95 mW that the array counts for each). That gives 222.6 mA a rail and 74.2 mA a tap. The technology LEF gives TopMetal2 a DC current density of 16 mA/um, and a supply wire may carry 70% of 60% of it at 1.25 times peak, 6.72 mA/um. A tap therefore needs 11.0 um, and each is 12 um wide, which carries 80.6 mA. Sign-off feeds each rail at its taps where they cross the bars. A VDD tap's 14 um lead from the edge to its bar has 0.017 ohm (0.0145 ohm a square) and drops 0.5 mV at the workload, 0.04% of the supply, which is left to the chip's share of the drop. The abstract gives each tap as a pin of its net and keeps TopMetal2 clear from the tap to the edge and for 5 um on either side of it, so that a chip wire as wide as the tap can land on it.
 
 Layers
 ------
