@@ -18,8 +18,8 @@ Hand-off views
      - ``make gds``, copied by ``make views``
      - the merge, which stops on a placed cell without a layout, and sign-off's DRC and LVS, which read the same file
    * - ``t1d_array.lef``, abstract of the array
-     - ``make views``
-     - not checked (see Not checked)
+     - ``make views``, which opens TopMetal2 over the supply taps (``flow/abstract_taps.py``)
+     - ``make views-taps``, which holds every supply pin shape to a clear way out to the outline (see Supply), and not against the layout (see Not checked)
    * - ``t1d_array_{slow,typ,fast}.lib``, timing model in ``func`` mode
      - ``make views``
      - ``make views-model`` at slow and fast
@@ -105,7 +105,7 @@ Every arc is within 10.6 ps of flat timing. The largest differences are late out
 Not checked
 ~~~~~~~~~~~
 
-The array's abstract LEF is not compared with its layout. It obstructs every layer over the whole die, TopMetal2 included, so the supply taps lie under the obstruction of their own layer (see Supply). The typical corner's Liberty and the ``bist`` mode have no comparison with flat timing, since no model is written for ``bist``. The comparison takes ideal edges and the lightest load of each output table, and no other point of the tables.
+The array's abstract LEF is not compared with its layout. It obstructs every layer over the whole die except TopMetal2 at the supply taps (see Supply). The typical corner's Liberty and the ``bist`` mode have no comparison with flat timing, since no model is written for ``bist``. The comparison takes ideal edges and the lightest load of each output table, and no other point of the tables.
 
 Clocks and resets
 -----------------
@@ -142,9 +142,27 @@ The codestream and AHB pins are on the west edge and the coefficient pins on the
 Supply
 ------
 
-The macro has one supply, VDD and VSS at 1.2 V. Each rail has six taps on TopMetal2, 8 um square, three near the north edge and three near the south edge at x = 576, 1,728 and 2,884 um. The VDD taps are centred 18 um from the south edge and 18 um from the north edge, and the VSS taps 5 um from each edge, so the VSS bars lie between the VDD taps and the die's edges. The abstract LEF obstructs TopMetal2 over the whole die, taps included. The chip's grid must reach every tap, which a router that takes the obstruction at its word cannot do, so the chip joins them by a grid of its own across the macro or by an edited abstract.
+The macro has one supply, VDD and VSS at 1.2 V. Each rail has six taps on TopMetal2, three at the south edge and three at the north edge. Every tap is 12 um wide and runs from the die's edge across its rail's bar, the VSS bar 1 to 9 um and the VDD bar 14 to 22 um from each edge. Each VDD tap leads out through a 22 um gap in the VSS bar.
 
-At the sustained workload the macro draws 201.1 mW, 167.6 mA a rail. Sign-off's drop analysis, fed at the twelve taps, shares it as follows:
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - tap centres, x (um)
+     - south taps, y (um)
+     - north taps, y (um)
+   * - VDD
+     - 576.96, 1,736.16, 2,895.36
+     - 0 to 22
+     - 2,283.8 to 2,305.8
+   * - VSS
+     - 627.36, 1,786.56, 2,945.76
+     - 0 to 9
+     - 2,296.8 to 2,305.8
+
+The abstract LEF gives each tap as a pin shape of its net on TopMetal2, and leaves TopMetal2 unobstructed over the tap, from it to the edge and for 5 um on either side of it. ``make views-taps`` checks that every supply pin shape of the abstract has such a way out. The chip joins each tap with a TopMetal2 wire at least 12 um wide that runs straight out of the macro from the tap's edge, and should feed all twelve. Its grid then crosses no TopMetal2 of the other rail inside the outline. Elsewhere along the north and south edges, the chip's TopMetal2 must keep 5 um from the VSS bars, which lie under the obstruction 1 um inside the outline.
+
+At the sustained workload the macro draws 201 mW, 167.6 mA a rail. Sign-off's drop analysis feeds each rail at its six taps, where they cross the bars, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents``, record "Array: supply taps"):
 
 .. list-table::
    :header-rows: 1
@@ -153,13 +171,13 @@ At the sustained workload the macro draws 201.1 mW, 167.6 mA a rail. Sign-off's 
      - north taps, west to east (mA)
      - south taps, west to east (mA)
    * - VDD
-     - 49.8, 47.3, 47.3
-     - 8.3, 7.3, 7.7
+     - 27.8, 28.0, 28.0
+     - 27.8, 28.0, 28.0
    * - VSS
-     - 27.3, 28.0, 27.9
-     - 27.7, 28.4, 28.3
+     - 27.7, 27.7, 27.7
+     - 28.2, 28.2, 28.2
 
-The north VDD taps carry 86% of the VDD current. The cause of that imbalance was not traced, and the drop stays within its share. At 1.25 times peak the currents scale by 1.328 at most (``runs/supply_peak.rst``), so the busiest tap carries 66 mA. The static drop inside the macro is then 0.601% on VDD and 0.441% on VSS, and the chip's grid must hold its own drop to the tap within the rest of the 2% that the requirements allow.
+At 1.25 times peak the currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.5 mA, 0.46 of the 80.6 mA that 12 um of TopMetal2 may carry. Each tap can carry the whole rail over the three taps of one edge (74.2 mA), so an uneven feed from the chip's two sides does not overload a tap. The static drop inside the macro, lane and top added, is then 0.489% on VDD and 0.537% on VSS, counted from the bars. The 14 um lead of a VDD tap from the edge to its bar adds 0.05% at 1.25 times peak, and the chip's grid must hold its own drop to the taps, lead included, within the rest of the 2% that the requirements allow.
 
 Fill, density and antennas
 --------------------------

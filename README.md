@@ -52,7 +52,7 @@ Open, in `signoff/pending`: the lane's mutants (25 of 30, with three recorded at
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
 - Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide was run on the final array GDS by hand, outside `make signoff` (`runs/release.rst`).
 - The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
-- The array's abstract LEF obstructs TopMetal2 over the whole die, the supply taps included, and the VSS bars lie between the VDD taps and the die's edges. The north VDD taps carry 86% of the VDD current, for a cause not traced (`doc/integration.rst`, Supply).
+- Release 1.0's abstract LEF obstructs TopMetal2 over the whole die, the supply taps included, and its VSS bars lie between the VDD taps and the die's edges. Its north VDD taps carry 86% of the VDD current, because the drop solver joined the VDD straps to the north bars alone. Both were mended after the release (`runs/supply_taps.rst`), and the rebuilt array has been through sign-off's power, drop, grid, DRC and LVS checks only.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts pin the lane's present timing.
 
@@ -69,8 +69,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make gds` | both levels from RTL to GDS under `build/`, through the ECO stage |
 | `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make views` | the array's hand-off views in `build/views/` |
-| `make views-check` | the written constraints and the array's timing model against flat timing |
-| `make supply-peak` | supply drop and EM at 1.25 times peak |
+| `make views-check` | the written constraints and the array's timing model against flat timing, and a clear way out for every supply pin of the abstracts |
+| `make supply-peak` | supply drop and EM at 1.25 times peak, the array's taps included |
 | `make worst-paths` | the ten worst endpoints of every mode and corner into `runs/worst_paths.rst` |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` |
 
