@@ -316,5 +316,15 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,802,764
      - ``release``
+   * - supply taps led out to the edges, VDD straps joined to their bars through cuts, ``7acd123``, four threads
+     - array
+     - ECO stage
+     - +0.108
+     - 0
+     - +0.145
+     - 7 edges over the adjusted capacity
+     - 0
+     - 6,801,331
+     - ``supply_taps``
 
-The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
+The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
