@@ -340,7 +340,10 @@ foreach name [list $::env(CLOCK_PORT) {*}$::env(OTHER_CLOCK_PORTS)] {
 # Trunks of every clock, from its port down to the last buffers above the
 # leaves, are drawn at twice the minimum width; the nets into register, SRAM
 # and lane pins are not.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The rule keeps the layers' own spacing. At twice the spacing a trunk could
+# not jog past the Metal5 landings of the supply vias under the TopMetal1
+# straps, and the router wrote those jogs at minimum width.
+create_ndr -name clock_trunk -width *2 -spacing *1
 set trunks 0
 set frontier [lmap name [list $::env(CLOCK_PORT) {*}$::env(OTHER_CLOCK_PORTS)] { [$block findBTerm $name] getNet }]
 set seen {}
