@@ -177,8 +177,11 @@ if {[llength $sram_pins]} {
 # pins early, and delay cells ahead of the top's own registers bring these up
 # towards the blocks' latest registers: while the top is early at every
 # corner, a cell is added if it leaves the top no more than the skew limit
-# behind them. The cells' delay grows more from the fast to the slow corner
-# than the blocks' trees do, so the fast corner stops first.
+# behind them and nearer to them at its farthest corner than before. The
+# cells' delay grows more from the fast to the slow corner than the blocks'
+# trees do, so the fast corner stops first. A step of 0.16 ns at the slow
+# corner can otherwise leave the top 0.2 ns behind the lanes, and flat hold
+# from the lanes into the top then fails.
 proc view_clock_latency {master corner} {
     foreach path $::env(LIB_$corner) {
         set file [open $path]
@@ -292,7 +295,10 @@ if {[llength $block_pins]} {
         set cells [lmap pins $groups {
             insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name register_clock_delay -net_name register_clock_delay
         }]
-        if {[tcl::mathfunc::min {*}[dict values [block_offsets]]] < -$::env(CLOCK_MAX_SKEW)} {
+        set after [block_offsets]
+        set farthest_before [tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr {abs($value)} }]]
+        set farthest_after [tcl::mathfunc::max {*}[lmap value [dict values $after] { expr {abs($value)} }]]
+        if {[tcl::mathfunc::min {*}[dict values $after]] < -$::env(CLOCK_MAX_SKEW) || $farthest_after > $farthest_before} {
             foreach cell $cells {
                 take_out $cell
             }
