@@ -103,3 +103,87 @@ These are jogs of two tracks across Metal5 in the middle of two trunk nets, each
 All 15 checks of each sign-off run pass, ``routing`` among them. Flat timing passes with setup +0.119 ns at the slow corner (func and bist) and hold +0.107 ns at the fast corner. ``clock-report`` passes, with ``clk_core`` at 3.075 to 3.309 ns at the slow corner (skew 0.234 ns over both levels), ``clk_ahb`` at 0.417 to 0.473 ns, and the SRAM clocks at least 1.078 ns ahead of the flops. The lane's latency grew by 0.21 ns with the port buffer and its longer route to the tree. The fall in the array's setup slack from +0.477 to +0.246 ns was not traced. Both levels were placed and routed again, so the change is not the port buffers' alone.
 
 The sign-off groups other than timing and layout, among them ``drc``, ``lvs``, ``equiv`` and ``rtl``, were not run on these layouts. Neither were ``make views`` and ``views-check``, the simulations of the final netlists, ``supply-em``, ``ir-total``, ``supply-peak`` and ``idle-power``.
+
+Metal5 jogs beside the supply straps
+------------------------------------
+
+Both jogs that the lane still failed lie just east of a VDD strap on TopMetal1 (2.2 um wide, centred at x 570.24 and 1,931.04 um). Each strap reaches the Metal1 rails through via stacks with a Metal5 landing of 1.93 by 0.62 um at every rail. At the first jog the landing spans x 569.275 to 571.205 um and y 196.25 to 196.87 um. The trunk ran east on Metal5, crossed the strap and stepped down two tracks on a short vertical piece of Metal5 right after it, onto a track level with the landing. The trunk rule kept 0.42 um, twice the minimum spacing, from the landing, so a wire of 0.40 um could start no further west than x 571.825 um (the landing's edge plus 0.42 um plus half the width). The router drew the step and the 0.18 um up to that point at 0.20 um. The second jog is the same, with the full-width wire starting at x 1,929.455 um, 0.62 um from the landing at x 1,930.075 um.
+
+At the layer's own spacing both steps fit at full width. They would stand 0.235 and 0.275 um from the landings, against 0.21 um for Metal5, since the wider 0.24 um applies only from a parallel run of 1 um and each step runs 0.09 um alongside its landing.
+
+Fix
+~~~
+
+The requirements and the plan ask for twice the minimum width on the trunks and say nothing of their spacing. The trunk rule now keeps the layers' own spacing (``create_ndr -width *2 -spacing *1``), which the DEF gives as 0.21 um on Metal2 to Metal5. The check's pin access does not change, because the width plus this spacing still rounds up to two tracks (0.84 um on Metal3 and Metal5, 0.96 um on Metal2 and Metal4). Rerouting the two nets in the repair stage and keeping the trunks off the wrong way of Metal5 were not tried.
+
+The lane's placement was the same, but the repair after the tree started from another slack (-0.006 ns against -0.011 ns at the slow corner), since the estimates count the trunks' spacing, and the lane came out differently from there on. The latest register in the lane's slow view moved from 2.823 to 2.959 ns. The array's clock stage, where its own registers led the lanes' latest by 0.005 ns (slow) and 0.053 ns (fast), then added one delay cell of 0.16 ns at the slow corner and left them 0.155 ns behind. Flat timing failed hold from the lanes into the array at the slow corner:
+
+::
+
+    MISS hold_wns_func_slow -0.0582 against 0
+    MISS hold_wns_shift_slow -0.0582 against 0
+    MISS hold_wns_bist_slow -0.0582 against 0
+
+That array also failed sign-off's slew limit at one pin (``u_gather/skid_tag[10]$_DFFE_PP_/SCD``, 2.933 ns against 2.507 ns), at the end of a scan hop of 3.9 mm from the west column to the east column driven by one ``sg13g2_inv_8``. The flow read 2.16 ns there. A slew margin of 30% in the repair after routing was tried in a scratch session on that layout and only resized the driver, as the wire runs over the lanes. It was not kept.
+
+The balance step of the clock stage now keeps a delay cell only if it brings the top's registers nearer the blocks' latest registers at the farther corner than before, and still no more than the skew limit behind them. The array then adds no cell. The lane has no blocks, and its clock stage wrote the same database after this change.
+
+Results
+~~~~~~~
+
+The lane was rebuilt with ``make gds-lane THREADS=4`` from ``fb7195d`` (the clock stage again from ``686fd2c``, with the same result), and the array with ``make gds-array THREADS=4`` from ``686fd2c``. ``signoff run --only timing,layout`` was run on each level (``build/signoff/t1d_lane_jog``, ``build/signoff/t1d_array_jog``), then ``make clock-trunks clock-report flat-timing``. The router no longer warns of the lane's trunks, and one full-width step on Metal5 now stands 0.275 um from a landing (x 367.20 um). ``clock-trunks`` passes:
+
+::
+
+    FIGURE trunk_nets_t1d_lane 136
+    FIGURE trunk_narrow_wires_t1d_lane 0
+    FIGURE trunk_taper_um_t1d_lane 588.8
+    FIGURE trunk_stray_tapers_t1d_lane 0
+    FIGURE trunk_nets_t1d_array 63
+    FIGURE trunk_narrow_wires_t1d_array 0
+    FIGURE trunk_taper_um_t1d_array 213.7
+    FIGURE trunk_stray_tapers_t1d_array 0
+    clock-trunks: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, doubled spacing
+     - lane, own spacing
+     - array, doubled spacing
+     - array, own spacing
+   * - sign-off setup slack, slow (ns)
+     - +0.120
+     - +0.099
+     - +0.246
+     - +0.411
+   * - sign-off hold slack (ns)
+     - +0.097
+     - +0.104
+     - +0.169
+     - +0.186
+   * - sign-off clock latency, slow (ns)
+     - 2.737
+     - 2.811
+     - 3.236
+     - 3.409
+   * - sign-off clock skew (ns)
+     - 0.126
+     - 0.199
+     - 0.182
+     - 0.193
+   * - tapered trunk wire outside pin access (um)
+     - 1.17
+     - 0
+     - 0
+     - 0
+   * - router's violations after routing
+     - 0
+     - 0
+     - 0
+     - 0
+
+All 15 checks of each sign-off run pass, ``routing`` and ``electrical`` among them. Flat timing passes with setup +0.099 ns at the slow corner (func and bist) and hold +0.104 ns at the fast corner and +0.171 ns at the slow corner. ``clock-report`` passes, with ``clk_core`` at 3.133 to 3.458 ns at the slow corner (skew 0.325 ns over both levels, against 0.234 ns before), ``clk_ahb`` at 0.430 to 0.459 ns, and the SRAM clocks at least 1.092 ns ahead of the flops. Both bad inputs of the check's selftest still fail.
+
+The rise of the lane's skew from 0.126 to 0.199 ns and of its latency by 0.074 ns was not traced, since the lane was placed and repaired again, and neither was the array's setup gain. At the array the router warns of 1.9 um of one trunk net that it could not keep at the rule near a pin. The net was not identified, and the check finds no taper outside a pin's access there. The sign-off groups other than timing and layout were not run on these layouts, nor were ``make views``, ``views-check``, the simulations of the final netlists, ``supply-em``, ``ir-total``, ``supply-peak`` and ``idle-power``.

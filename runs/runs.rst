@@ -356,5 +356,25 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,803,104
      - ``clock_trunk_ports``
+   * - trunk rule at the layers' own spacing, a balance cell kept only if it brings the top nearer the lanes (sign-off: timing and layout groups only)
+     - lane
+     - sign-off
+     - +0.099
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 963,007
+     - ``clock_trunk_ports``
+   * - the same
+     - array
+     - sign-off
+     - +0.411
+     - 0
+     - +0.186
+     - 0
+     - 0
+     - 6,803,907
+     - ``clock_trunk_ports``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures.
