@@ -226,7 +226,7 @@ Inside a lane the four SRAMs stand in a row along the north edge, pins facing so
 Clock tree
 ----------
 
-The ``clk_core`` pin is at the middle of the west edge. The trunks of both levels, from the root to the last buffer level above the leaves, are routed at twice minimum width. The SRAM clock pins hang on an early branch at least 0.8 ns ahead of the flip-flops at the slow corner. The read path is up to 5.6 ns, the address hold time 0.85 ns and the ``u_mag`` data and mask hold time 1.08 ns. With a clock-to-output of 0.35 ns, 5% OCV and 0.05 ns of hold uncertainty, an early branch of 0.5 ns leaves -0.18 ns of hold slack and breaks even at 0.68 ns. Hold buffers on the SRAM inputs, which have ample setup slack, make up any shortfall.
+The ``clk_core`` pin is at the middle of the west edge. Every clock port drives one ``sg13g2_buf_16`` placed in the row beside its pin, so that the trunk starts at a cell. Without it the router ran the AHB trunk along the west edge past the AHB pins to the first buffers, at minimum width. The trunks of both levels, from the port to the last buffer level above the leaves, are routed at twice minimum width with the layers' own spacing. A doubled spacing left no room for a full-width step beside the Metal5 pads of the lane's supply vias, so the router drew those steps at minimum width. The SRAM clock pins hang on an early branch at least 0.8 ns ahead of the flip-flops at the slow corner. The read path is up to 5.6 ns, the address hold time 0.85 ns and the ``u_mag`` data and mask hold time 1.08 ns. With a clock-to-output of 0.35 ns, 5% OCV and 0.05 ns of hold uncertainty, an early branch of 0.5 ns leaves -0.18 ns of hold slack and breaks even at 0.68 ns. Hold buffers on the SRAM inputs, which have ample setup slack, make up any shortfall.
 
 The SRAM read path then has 7.407 - 0.22 - 5.6 x 1.05 = 1.31 ns for wire and setup, plus the early branch.
 
