@@ -121,10 +121,14 @@ output_ns = [0.0, 5.5]
 # north edge and three at the south edge. The VDD taps lie on the lane VDD
 # straps nearest 1/6, 1/2 and 5/6 of the die's width, each VSS tap over the
 # next VDD strap east. flow/check_floorplan.py holds these points to the taps of the layout.
+# Each point is the tap's end on the die's edge, where the chip joins it, so
+# that the lead from the edge to the bar is solved with the rest of the grid.
+# The solver holds a square as wide as the tap at the supply there, the first
+# 12 um of a VDD tap's 14 um lead.
 [power]
 # Each lane is counted at a typed power at the workload, above the lane's own
 # sign-off figure. The supply checks fail once the lane's latest run draws more.
 macro_mw.t1d_lane = 48.95
-sources.VDD = [["TopMetal2", 576.96, 18.0], ["TopMetal2", 1736.16, 18.0], ["TopMetal2", 2895.36, 18.0], ["TopMetal2", 576.96, 2287.8], ["TopMetal2", 1736.16, 2287.8], ["TopMetal2", 2895.36, 2287.8]]
-sources.VSS = [["TopMetal2", 627.36, 5.0], ["TopMetal2", 1786.56, 5.0], ["TopMetal2", 2945.76, 5.0], ["TopMetal2", 627.36, 2300.8], ["TopMetal2", 1786.56, 2300.8], ["TopMetal2", 2945.76, 2300.8]]
+sources.VDD = [["TopMetal2", 576.96, 0.0], ["TopMetal2", 1736.16, 0.0], ["TopMetal2", 2895.36, 0.0], ["TopMetal2", 576.96, 2305.8], ["TopMetal2", 1736.16, 2305.8], ["TopMetal2", 2895.36, 2305.8]]
+sources.VSS = [["TopMetal2", 627.36, 0.0], ["TopMetal2", 1786.56, 0.0], ["TopMetal2", 2945.76, 0.0], ["TopMetal2", 627.36, 2305.8], ["TopMetal2", 1786.56, 2305.8], ["TopMetal2", 2945.76, 2305.8]]
 
