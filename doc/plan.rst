@@ -219,7 +219,7 @@ Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location
 Floorplan
 ---------
 
-The die is a 3:2 landscape rectangle of 3,458.9 by 2,305.8 um, sized from the synthesis of the frozen RTL for 53% starting utilization of cells and SRAMs over the core (see RTL freeze). The four lanes are stacked north to south as strips of 3,065.3 by 548.1 um with plain channels of 19.7 um between them, all placed R0 at one x. A west column of 234 um between the core edge and the lanes holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. An east column of 110 um holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it. The top has about 3,100 cells of its own, so both columns are lightly filled.
+The die is a 3:2 landscape rectangle of 3,458.9 by 2,305.8 um. The four lanes are stacked north to south as strips of 3,065.3 by 548.1 um with plain channels of 19.7 um between them, all placed R0 at one x. Each lane is sized from the synthesis of the frozen RTL for 53% starting utilization of its cells and SRAMs over its core (see RTL freeze). The four lanes, their channels and the core margins set the die's height, and the 3:2 ratio its width, so the cells and SRAMs of both levels fill 50.8% of the array's core rather than 53%. Within the core of 3,409.0 um, an east column of 109.9 um (its 100 um minimum and the lanes' 10 um halo) holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it. The west column of 233.8 um between the core edge and the lanes takes the rest and holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. The top has about 3,100 cells of its own, so both columns are lightly filled.
 
 Inside a lane the four SRAMs stand in a row along the north edge, pins facing south towards the logic, in data-flow order from west to east: ``u_cw0``, ``u_cw1``, ``u_state``, ``u_mag``. Their widths add up to about 1,850 um. The MQ decoder, the window, the update logic and the row maps sit below ``u_state``, ingest and byte fetch at the west end, and the readout at the east end. The lane's block input, BIST, control, clock, reset and test pins are on its west edge and its coefficient output on the east edge.
 
@@ -237,17 +237,40 @@ There is one supply, VDD and VSS at 1.2 V. In the kit's LEF, Metal4 and TopMetal
 
 The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that form its supply pins. Over the lanes the top owns only TopMetal2. Its straps run north to south, against that layer's preferred direction, each exactly over a lane TopMetal1 strap of the same net and joined to it by vias along the whole overlap. Because all lanes are placed R0 at one x, each top strap serves all four. Supply bars in the north and south core margins join the straps to the taps.
 
-Each top strap stops short of the bars and reaches its own bar on TopMetal1, with two columns of TopVia2 cuts at 2 um pitch under the bar. The VSS straps pass under the inner VDD bar to reach theirs. A strap that merges into a bar on TopMetal2 is not used, because the drop solver models a strap drawn against its layer's direction as joined to such a bar at one end only. When the VDD straps were drawn that way, the solver joined every one of them to the north bar alone and put 86% of the VDD current on the north taps.
+Each top strap stops short of the bars and reaches its own bar on TopMetal1. This jumper is as wide as the lane strap below it (2.2 um) from the strap's end to the bar, and widens to 6 um under the bar, where two columns of four TopVia2 cuts at 2 um pitch, eight cuts in all, join it to the bar. The VSS straps pass under the inner VDD bar to reach theirs. A strap that merges into a bar on TopMetal2 is not used, because the drop solver models a strap drawn against its layer's direction as joined to such a bar at one end only. When the VDD straps were drawn that way, the solver joined every one of them to the north bar alone and put 86% of the VDD current on the north taps.
 
-The requirements allow 2% of static drop per rail at 1.25 times peak power. Drop is linear in current, so that is 1.6% at the sustained workload's power, which sign-off uses. It is shared as 1.0% within the lane and 0.6% at the top. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way it is fed in the array. Electromigration on every power wire and via is held to 0.336 of the technology LEF's DC figure at the workload's current, which is 70% of 60% at 1.25 times the current.
+The requirements allow 2% of static drop per rail at 1.25 times peak power, shared as 1.25% within the lane and 0.75% at the top, because the two levels' drops add. Every power wire and via is held to 0.42 of the technology LEF's DC figure (70% of a limit at 60%) at that current. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way it is fed in the array.
+
+Sign-off computes power and drop at the sustained workload, at the typical corner (1.2 V, 25 C). Drop and current are linear in the loads, so a level's figures at 1.25 times peak are its figures at the workload times one factor: 1.25 times the largest ratio, over the parts of the level, of a part's busiest quarter of the workload run to the power that the level's run counts for it (record "Both levels: supply drop and EM at 1.25 times peak"). The same factors are used throughout this plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - part that sets the factor
+     - factor
+     - drop at the workload
+     - EM at the workload, of the DC figure
+   * - lane
+     - the lane, 46.36 mW against 45.54 mW
+     - 1.25 x 1.018 = 1.273
+     - 0.98%
+     - 0.330
+   * - array
+     - the top's own cells, 5.88 mW against 5.54 mW (the lanes, counted at 48.95 mW, peak at 46.36 mW, 0.947)
+     - 1.25 x 1.062 = 1.328
+     - 0.56%
+     - 0.316
+
+The drop and EM columns are the requirement's shares divided by the factor. Sign-off's own drop limits at the workload (1.0% for the lane and 0.6% for the array, 1.6% together) and ``make supply-em`` (0.336) divide by 1.25 alone, and would still admit 2.07% of drop and 0.446 of the DC figure at these factors. They are screens. ``make supply-peak`` holds the requirement itself: it multiplies each level's sign-off drop and currents by the level's factor and holds them to 1.25%, 0.75% and 2% of drop and to 0.42 of the DC figure. A layout that passes sign-off and ``make supply-peak`` meets the requirement, once the part of the VDD leads that sign-off does not solve is added (below).
 
 Supply bars and taps
 ~~~~~~~~~~~~~~~~~~~~
 
-The bars are 8 um wide on TopMetal2, VSS 1 um and VDD 14 um from the north and south edges. TopMetal2 wider than 5 um must keep 5 um apart, which sets the gap between them. Each rail has six taps on TopMetal2, three at the north edge and three at the south edge, so that a chip can feed the macro from both sides. Every tap runs from the die's edge across its own bar, so the chip joins it on TopMetal2 from outside the outline without crossing the other rail:
+The bars are 8 um wide on TopMetal2, VSS 1 um and VDD 14 um from the north and south edges. TopMetal2 wider than 5 um must keep 5 um apart, which sets the gap between them. Each rail has six taps on TopMetal2, three at the north edge and three at the south edge, and the chip feeds all twelve. Every tap runs from the die's edge across its own bar, so the chip joins it on TopMetal2 from outside the outline without crossing the other rail:
 
-- The VDD taps lie on the lane VDD straps nearest one sixth, one half and five sixths of the die's width. Each leads out through a gap in the VSS bar that leaves 5 um on either side, and a TopMetal1 bridge under the lead joins the VSS bar across the gap, from the VSS strap west of the lead to the one east of it.
-- The VSS taps lie over the next lane VDD strap east of each VDD tap, 50.4 um away. There a tap lies midway between two VSS straps, whose jumpers share its current. A VSS tap centred on a VSS strap drove most of its current down that strap's 2.2 um jumper, to 0.878 of the EM bound at 1.25 times peak.
+- The VDD taps lie on the lane VDD straps nearest one sixth, one half and five sixths of the die's width. Each leads out through a 22 um gap in the VSS bar that leaves 5 um on either side. A TopMetal1 bridge under the lead joins the VSS bar across the gap, from the jumper of the VSS strap west of the lead to the one east of it. The bridge is 8 um wide, as the bar, and 56.4 um long, and meets the bar through six columns of four TopVia2 cuts at 2 um pitch on each side of the gap (24 cuts a side), besides the jumpers' own.
+- The VSS taps lie over the next lane VDD strap east of each VDD tap, 50.4 um away. There a tap lies midway between two VSS straps, whose jumpers share its current. A VSS tap centred on a VSS strap sent 12.2 mA of its current down that strap's jumper at 1.25 times peak, 0.878 of the jumper's bound, where the busiest jumper now carries 10.1 mA (0.727).
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +288,11 @@ The bars are 8 um wide on TopMetal2, VSS 1 um and VDD 14 um from the north and s
      - 0 to 9
      - 2,296.8 to 2,305.8
 
-A tap must carry its rail's whole current at 1.25 times peak power over the three taps of one edge, so that a chip that feeds the two edges unevenly cannot overload it. At the sustained workload the array draws 201 mW, 167.6 mA a rail (record "Array: supply taps"). The array's currents at 1.25 times peak are 1.328 times those at the workload: 1.25 times the largest ratio of a part's busiest quarter of the workload run to its whole run, which is 5.88 / 5.54 mW for the top's own cells (the lanes stay under the 48.95 mW that the array counts for each). That gives 222.6 mA a rail and 74.2 mA a tap. The technology LEF gives TopMetal2 a DC current density of 16 mA/um, and a supply wire may carry 70% of 60% of it at 1.25 times peak, 6.72 mA/um. A tap therefore needs 11.0 um, and each is 12 um wide, which carries 80.6 mA. Sign-off feeds each rail at its taps where they cross the bars. A VDD tap's 14 um lead from the edge to its bar has 0.017 ohm (0.0145 ohm a square) and drops 0.5 mV at the workload, 0.04% of the supply, which is left to the chip's share of the drop. The abstract gives each tap as a pin of its net and keeps TopMetal2 clear from the tap to the edge and for 5 um on either side of it, so that a chip wire as wide as the tap can land on it.
+The taps and the jumpers are sized with both edges fed. Fed from the south taps alone, the jumpers beside the taps carry twice their current, up to 1.44 of their bound at 1.25 times peak, and the top's drop at the workload reaches 0.60% on VDD and 0.72% on VSS, over sign-off's 0.6% (record "Array: supply taps", section "Design review of the taps"). A chip that feeds one edge only is therefore not supported.
+
+At the sustained workload the array draws 201 mW, 167.6 mA a rail. Each tap carries 33.2 to 33.4% of its edge's current, whether one edge or both are fed, so the middle tap carries no more than the outer ones. The busiest tap carries 28.2 mA at the workload and 37.5 mA at 1.25 times peak. The technology LEF gives TopMetal2 a DC current density of 16 mA/um, and a supply wire may carry 0.42 of it at 1.25 times peak, 6.72 mA/um. A tap therefore needs 5.6 um, and each is 12 um wide, which carries 80.6 mA. No other corner's power was run. At the fast corner's 1.32 V the current of the same activity would rise by about the ratio of the voltages, 10%, which would bring the busiest tap to 0.51 of its bound and the busiest jumper to 0.80.
+
+Sign-off feeds each rail at the taps' ends on the die's edge. The solver holds a square as wide as the tap at the supply there, so the first 12 um of a VDD tap's 14 um lead stay outside the analysis. That piece has 0.0145 ohm and drops 0.41 mV at the busiest VDD tap's 28.1 mA, 0.034% of the supply at the workload and 0.045% at 1.25 times peak, which is added to the top's drop by hand. The abstract gives each tap as a pin of its net and keeps TopMetal2 clear from the tap to the edge and for 5 um on either side of it, so that a chip wire as wide as the tap can land on it.
 
 Layers
 ------
