@@ -160,9 +160,13 @@ The macro has one supply, VDD and VSS at 1.2 V. Each rail has six taps on TopMet
      - 0 to 9
      - 2,296.8 to 2,305.8
 
-The abstract LEF gives each tap as a pin shape of its net on TopMetal2, and leaves TopMetal2 unobstructed over the tap, from it to the edge and for 5 um on either side of it. ``make views-taps`` checks that every supply pin shape of the abstract has such a way out. The chip joins each tap with a TopMetal2 wire at least 12 um wide that runs straight out of the macro from the tap's edge, and should feed all twelve. Its grid then crosses no TopMetal2 of the other rail inside the outline. Elsewhere along the north and south edges, the chip's TopMetal2 must keep 5 um from the VSS bars, which lie under the obstruction 1 um inside the outline.
+The abstract LEF gives each tap as a pin shape of its net on TopMetal2, and leaves TopMetal2 unobstructed over the tap, from it to the edge and for 5 um on either side of it. ``make views-taps`` checks that every supply pin shape of the abstract has such a way out. The chip joins each tap with a TopMetal2 wire at least 12 um wide that runs straight out of the macro from the tap's edge. Its grid then crosses no TopMetal2 of the other rail inside the outline.
 
-At the sustained workload the macro draws 201 mW, 167.6 mA a rail. Sign-off's drop analysis feeds each rail at its six taps, where they cross the bars, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents``, record "Array: supply taps"):
+The chip must feed all twelve taps, at both edges. The macro's straps and jumpers are sized for current from both ends. Fed from the south taps alone, the jumpers beside the taps reach 1.44 of their EM bound at 1.25 times peak and the macro's own drop at the workload 0.72%, over the 0.6% that sign-off allows it (record "Array: supply taps", section "Design review of the taps").
+
+The VSS bars lie 1 um inside the north and south edges, under the obstruction. Outside those edges the chip's TopMetal2 wider than 5 um must keep 5 um from the outline, except for the wires that land on the taps, so that it keeps the kit's 5 um from the bars.
+
+At the sustained workload the macro draws 201 mW, 167.6 mA a rail, at the typical corner (1.2 V, 25 C). Sign-off's drop analysis feeds each rail at the taps' ends on the die's edge, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents`` on ``build/signoff/t1d_array_review``):
 
 .. list-table::
    :header-rows: 1
@@ -171,13 +175,13 @@ At the sustained workload the macro draws 201 mW, 167.6 mA a rail. Sign-off's dr
      - north taps, west to east (mA)
      - south taps, west to east (mA)
    * - VDD
-     - 27.8, 28.0, 28.0
-     - 27.8, 28.0, 28.0
+     - 27.8, 27.9, 27.9
+     - 27.9, 28.1, 28.1
    * - VSS
      - 27.7, 27.7, 27.7
      - 28.2, 28.2, 28.2
 
-At 1.25 times peak the currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.5 mA, 0.46 of the 80.6 mA that 12 um of TopMetal2 may carry. Each tap can carry the whole rail over the three taps of one edge (74.2 mA), so an uneven feed from the chip's two sides does not overload a tap. The static drop inside the macro, lane and top added, is then 0.489% on VDD and 0.537% on VSS, counted from the bars. The 14 um lead of a VDD tap from the edge to its bar adds 0.05% at 1.25 times peak, and the chip's grid must hold its own drop to the taps, lead included, within the rest of the 2% that the requirements allow.
+At 1.25 times peak the macro's currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.5 mA, 0.46 of the 80.6 mA that 12 um of TopMetal2 may carry. The static drop inside the macro, lane and top added, is then 0.497% on VDD and 0.537% on VSS. The solver holds the first 12 um of each VDD tap's 14 um lead at the supply, and that piece adds 0.045% at 1.25 times peak. The chip's grid must hold its own drop to the taps within the rest of the 2% that the requirements allow.
 
 Fill, density and antennas
 --------------------------
