@@ -116,3 +116,82 @@ The plan was reviewed before design work by reading it against the requirements,
      - no test can cover it. Array control mutant 93 is listed as equivalent (Testbench: mutants and coverage, Survivors at the array)
      - the mutant survives, as the row says
 
+
+The redesigned supply taps, which lead every tap out to the die's edge on TopMetal2, were reviewed in the same way against the requirements and the changed plan. Each row gives the failing case, its severity, the fix or the reason for none, the run or check that covers it, and its result in the array's sign-off run ``build/signoff/t1d_array_review`` (power and drop with the taps fed at their ends on the edge), and for row 2 in the same run fed from the south taps alone (``build/probe/t1d_array_south``). Currents at 1.25 times peak are the workload's times 1.328, and a jumper's bound there is 13.86 mA (2.2 um of TopMetal1 at 0.42 of 15 mA/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - 1
+     - Taps at equal voltage split the lanes' load at the midpoints between them, so the middle tap serves 37.8% of the lane span and carries 81.9 mA at 1.25 times peak when one edge feeds, over the 80.6 mA that 12 um of TopMetal2 carries.
+     - serious
+     - None. The fault does not hold in the layout: the three taps of an edge carry 33.2 to 33.4% of its current each, with both edges fed or one. The plan now states the measured shares and sizes the taps with both edges fed (row 2).
+     - ``make tap-currents`` and ``make supply-peak``
+     - pass, busiest tap 28.2 mA at the workload, 37.5 mA at 1.25 times peak, 0.46 of 80.6 mA. Middle VDD tap 56.0 of 167.6 mA (33.4%) with the south taps alone
+   * - 2
+     - With one edge fed, the jumpers beside the taps (0.878 with all taps fed) reach about 1.7 of their bound, and a strap fed from one end drops 0.98% rather than 0.24%, over the top's 0.6%.
+     - serious
+     - The chip must feed all twelve taps, both edges, as the plan (Supply bars and taps) and the integration notes (Supply) now require. The taps are sized for that.
+     - sign-off's ``ir`` with the south sources alone, ``make tap-currents`` on that run
+     - fault holds: busiest jumper 15.0 mA, 1.44 of its bound at 1.25 times peak (0.727 with both edges), drop at the workload VDD 0.60%, VSS 0.72% against 0.6% (0.32% and 0.36% with both edges). South taps 55.6 to 56.0 mA, 0.92 of their bound at 1.25 times peak
+   * - 3
+     - Two columns of TopVia2 cuts at 2 um pitch need 3.9 um of TopMetal1, more than the 2.2 um jumper that the plan gives. A single column of four cuts would carry only the jumper's own limit.
+     - serious as written
+     - Text only. The jumpers widen to 6 um under the bars, with two columns of four cuts at 2 um pitch, eight a jumper (``flow/t1d_array_grid.tcl``). The plan now says so.
+     - ``make supply-peak`` (TopVia2)
+     - pass, worst TopVia2 0.542 (6.8 mA at 1.25 times peak on the 3 cuts that the solver joins at one node of the jumper under the VDD tap at x 576.96 um, 2.3 mA a cut against 4.2 mA, or 3.4 mA if the LEF's figure is read per square micron)
+   * - 4
+     - Two factors to 1.25 times peak: 1.328 in the new text, 1.25 behind the 1.6% drop and the 0.336 EM share. With 1.328 the limits at the workload would be 1.51% and 0.317.
+     - moderate
+     - One factor a level throughout the plan: 1.273 for the lane, 1.328 for the array (its own cells, 1.25 x 1.062, rounded up), with the shares at the workload derived from them. Sign-off's 1.0% and 0.6% and ``make supply-em``'s 0.336 divide by 1.25 and are screens. ``make supply-peak`` scales each level by its factor and holds the requirement's 2% and 0.42 itself.
+     - ``make supply-peak``
+     - pass, drop at 1.25 times peak with lane and top added 0.497% on VDD and 0.537% on VSS, worst EM 0.727 of the bound
+   * - 5
+     - The VDD taps still sit on VDD straps, the arrangement that put a VSS strap's jumper at 0.878, and the VDD path from the tap to the jumper is shorter, so the VDD jumper under each tap is expected at 0.88 or more.
+     - moderate
+     - None. The fault does not hold: the jumper under each VDD tap carries 6.8 mA at the workload, 9.0 mA at 1.25 times peak, 0.65 of its bound, and its neighbours 0.40 to 0.42. The plan gives the figures.
+     - ``make supply-peak`` (TopMetal1)
+     - pass, VDD jumpers 0.649 to 0.653, worst TopMetal1 0.727 (VSS jumper at x 1,761.36 um)
+   * - 6
+     - The TopMetal1 bridge under each VDD lead has no width or cut count. It carries 18.3 mA with both edges fed at 1.25 times peak, needs 2.9 um and six cuts a side, and a 2.2 um bridge would drop 6.8 mV.
+     - moderate
+     - Text only. The bridge is 8 um wide and 56.4 um long, with 24 cuts a side besides the jumpers' own. The plan now says so.
+     - ``make supply-peak``
+     - pass, bridge 6.3 to 6.4 mA at the workload, 8.4 to 8.6 mA at 1.25 times peak, 0.17 of its 50.4 mA bound (17.0 mA, 0.34, with the south taps alone)
+   * - 7
+     - The corner behind the 201 mW is not stated. At the fast corner the current is about 10% higher, 81.5 mA for a tap sized at 74.2 mA.
+     - moderate
+     - Text only. Sign-off's power is at the typical corner, 1.2 V and 25 C, as the plan and the integration notes now say. With both edges fed the busiest tap is at 0.46 of its bound, so 10% more current leaves it at 0.51 and the busiest jumper at 0.80.
+     - not run at another corner
+     - estimate only, the fast corner's power was not run
+   * - 8
+     - The lead from the edge to the VDD bar lies inside the outline but its drop is left to the chip's share.
+     - minor
+     - Sign-off's sources move to the taps' ends on the die's edge (``signoff/t1d_array.toml``). The solver holds a square as wide as the tap at the supply there, so the first 12 um of each 14 um VDD lead stay outside the analysis and are added by hand, 0.045% at 1.25 times peak.
+     - sign-off's ``ir``, ``make ir-total`` and ``make supply-peak``
+     - pass, sign-off drop at the workload VDD 0.32%, VSS 0.36%
+   * - 9
+     - The plan says a VSS tap on a VSS strap drove most of its current down the strap's jumper, but 0.878 of the bound is 12.2 mA, 16 to 33% of a tap's current.
+     - minor
+     - Text only. The plan gives the jumper's 12.2 mA at 1.25 times peak instead of a share of the tap's current.
+     - none, wording
+     - fixed in the plan
+   * - 10
+     - The VSS bar lies 1 um inside the edge, so a chip TopMetal2 wire 5 um or wider along the edge must keep 5 um from the bar, which the notes leave unstated.
+     - minor
+     - Text only. The integration notes now keep chip TopMetal2 wider than 5 um 5 um outside the north and south edges, except the wires on the taps.
+     - none, wording
+     - fixed in the notes
+   * - 11
+     - The floorplan's column widths, 234 and 110 um, add up with the lanes to 3,409.3 um against a core of 3,409.0 um, and the die is said to be sized for 53% utilization while the table gives 50.8%.
+     - minor
+     - Text only. The columns are 233.8 and 109.9 um as built. The lanes are sized for 53%, and the die follows from four lanes and the 3:2 ratio, which leaves the array at 50.8%. The plan now says so.
+     - ``check_floorplan.py`` of the array (50.8%)
+     - fixed in the plan
