@@ -113,3 +113,78 @@ Not checked
 - No chip grid was routed to the taps, so the join was checked on the abstract alone, not with a router.
 - ``make views-check`` passed on the rebuilt views, the model within 11.9 ps of flat timing. The two-corner SDC files at one corner alone now differ from the mode's own files by up to 43.7 ps at slow, 59.9 ps at typical and 23.4 ps at fast, where the integration notes give the release's 36, 38 and 23 ps.
 - The probe sessions that traced the cause used the lanes' typed power alone, not the workload's, and are not repeatable from the flow.
+
+Design review of the taps
+-------------------------
+
+The changed plan was reviewed against the requirements (document "Design review", second table). No layout change came of it. The jumpers, bridges and taps as built carry their measured currents within their bounds, and the faults that held were in the plan's text, the corner and factors behind its figures, and the chip's duty to feed both edges.
+
+Sign-off's sources moved from the bar crossings to the taps' ends on the die's edge, and power and drop ran again with ``signoff run signoff/t1d_array.toml --only power,ir --out build/signoff/t1d_array_review``. The lane ran with ``--only power,ir --out build/signoff/t1d_lane_review`` on the same layout as before. It now draws 45.83 mW under its own testbench, against the 45.54 mW of ``u_lane0`` in the array's workload from which the lane's factor of 1.273 was taken, so the lane's figures at 1.25 times peak err high by 0.6%. ``make tap-currents``, ``supply-em``, ``ir-total`` and ``supply-peak`` read those two folders and passed, and ``make tap-currents-selftest`` failed on its bad input as it should. For one edge alone, the same power and drop ran on a copy of the configuration with the south sources only (``--out build/probe/t1d_array_south``), and the supply scripts were run on it by hand:
+
+::
+
+    fail drop/VDD: 0.60075 % (at most 0.6), 7.21 mV at clkbuf_11_0_0_clk_core (244.78, 1231.79)
+    fail drop/VSS: 0.72417 % (at most 0.6), 8.69 mV at u_lane0 (1786.56, 2004.87)
+    VDD south tap x  1736.16:   55.95 mA, 12.0 um, limit 64.51 mA, 0.867
+    MISS t1d_array VSS TopMetal1 at (1761.36, 9.00): 1.439 of the limit
+
+.. list-table:: The array at 1.25 times peak (factor 1.328, bounds at 0.42 of the LEF's DC figure), and its drop
+   :header-rows: 1
+
+   * - figure
+     - fed at the bars, both edges (``t1d_array_supply``)
+     - fed at the edge, both edges (``t1d_array_review``)
+     - fed at the edge, south only (``probe/t1d_array_south``)
+   * - taps, mA, share of 80.6 mA
+     - 37.5 at most, 0.465
+     - 36.7 to 37.5, 0.455 to 0.465
+     - 73.9 to 74.3 south, 0.92
+   * - share of the middle tap in its edge's current
+     - 33.4%
+     - 33.4%
+     - 33.4%
+   * - VDD jumper under each VDD tap, mA, share of 13.86 mA
+     - 9.0, 0.651
+     - 9.0, 0.649 to 0.653
+     - 18.1, 1.302
+   * - VDD jumpers beside it
+     - 0.403 to 0.414
+     - 0.399 to 0.415
+     - 0.806 to 0.828
+   * - busiest VSS jumper (x 1,761.36 um, south)
+     - 10.1, 0.727
+     - 10.1, 0.727
+     - 19.9, 1.439
+   * - bridge under the middle VDD lead, mA, share of 50.4 mA
+     - 8.4, 0.167
+     - 8.4, 0.167
+     - 16.7, 0.331
+   * - worst TopVia2, share
+     - 0.540
+     - 0.542
+     - 1.080
+   * - worst TopMetal2, share
+     - 0.352
+     - 0.352
+     - 0.698
+   * - drop at the workload, VDD and VSS (sign-off, 0.6%)
+     - 0.315%, 0.359%
+     - 0.321%, 0.359%
+     - 0.601%, 0.724%
+   * - drop at 1.25 times peak, lane and top added, VDD and VSS (2%)
+     - 0.489%, 0.537%
+     - 0.497%, 0.537%
+     - not run
+
+A jumper's current is that of the solver's TopMetal1 segment from the bar to the strap's end, where the jumper is 2.2 um wide. The bridge's is that of the TopMetal1 segments across the VDD lead. Both were read from ``ir/NET.current.csv`` with a short script that is not part of the flow. Under the bar each jumper is 6 um wide with eight TopVia2 cuts, and each bridge is 8 um wide with 24 cuts a side. The three taps of an edge carry 33.2 to 33.4% of its current each, whichever edges are fed, rather than the 37.8% that a split at the midpoints between taps would give the middle one. Fed from one edge, the taps hold, but the jumpers beside them and the drop do not, so the plan and the integration notes now require the chip to feed both edges.
+
+The sources at the edge moved the VDD drop by 0.006% and left the tap currents within 0.2 mA. Sign-off holds a square as wide as the tap at the supply at each source, so the first 12 um of each 14 um VDD lead (0.0145 ohm, 0.045% at 1.25 times peak at the busiest tap) are still outside the analysis and are added by hand.
+
+Not run in this review: the fast corner's power (its effect on current is estimated at 10% in the plan), the north edge alone (the layout is symmetric north to south), and the drop at 1.25 times peak with one edge fed. Sign-off's ``grid``, ``drc`` and ``lvs`` were started on the unchanged array with ``--out build/signoff/t1d_array_review_decks``. The grid passed (7 of 7 items). LVS ended in an error after 659 s and judged nothing of the layout:
+
+::
+
+    ERROR lvs          10 of 11 items passed, 659 s
+            error inside/t1d_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The lane's own DRC and LVS were not run in this build. DRC was stopped after 30 minutes with four of the kit's extra decks still running, so there is still no DRC or LVS verdict of the rebuilt array.
