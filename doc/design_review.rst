@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through step by step. A second reading later added cases 13 to 16, and a reading of the RTL against the surviving mutants added case 17. Each row gives the failing case, its severity, the fix now in the plan and the interface, the test or run that covers it, and its result in the release runs of ``c55af2e`` (Both levels: release 1.0, in the run records). Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through step by step. A second reading later added cases 13 to 16, and a reading of the RTL against the surviving mutants added case 17. Cases 18 to 23, found in release 1.0, and the review of the redesigned supply taps have tables of their own below. Each row gives the failing case, its severity, the fix now in the plan and the interface, the test or run that covers it, and its result in the release runs of ``c55af2e`` (Both levels: release 1.0, in the run records). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +195,52 @@ The redesigned supply taps, which lead every tap out to the die's edge on TopMet
      - Text only. The columns are 233.8 and 109.9 um as built. The lanes are sized for 53%, and the die follows from four lanes and the 3:2 ratio, which leaves the array at 50.8%. The plan now says so.
      - ``check_floorplan.py`` of the array (50.8%)
      - fixed in the plan
+
+A reading of release 1.0's layouts, hand-off views and sign-off bench against the requirements found the cases below. Each row gives the failing case, its severity, the fix, the test or check that covers it, and its result in the release 1.1 runs of ``06ddcca`` (Both levels: release 1.1, in the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result at ``06ddcca``
+   * - 18
+     - The lane is handed off as a macro, but its sign-off bench was the array's, which drives the lane only as the feeder does. Lane mutant 2 clears ``second_word`` in every cycle without a take, so a gap of ``in_valid`` between the two header words writes the second word over the first. Nothing in the lane's ports forbids such a gap, and no test at the array's ports can make one.
+     - serious
+     - The interface's Lane ports section states what a driver of the lane may do and the lane's own cycle counts. The lane's own testbench, written from that section, is its sign-off bench, with random gaps between every two words and random ``out_ready``.
+     - lane bench ``reset``, ``random`` and ``gaps`` runs, sign-off ``mutants`` of the lane
+     - pass, lane mutants 26 of 30 and control 16 of 20
+   * - 19
+     - Each VDD tap lay 14 um inside the die behind a full-width VSS bar on TopMetal2, and the abstract obstructed TopMetal2 over the whole die, taps included. A chip's grid could reach a VDD tap only across the macro, which the abstract forbids, so the macro could not be connected as handed off.
+     - serious
+     - Every tap runs on TopMetal2 from the die's edge across its own bar, each VDD tap through a gap in the VSS bar. The abstract gives each tap as a pin with TopMetal2 clear from the tap to the edge.
+     - own check ``views-taps`` (in ``views-check``), which fails on release 1.0's abstract with 12 misses
+     - pass, 12 of 12 array supply pin shapes reach the outline in the clear
+   * - 20
+     - The north VDD taps carried 86% of the VDD current while the VSS taps shared evenly. The VDD straps merged into both VDD bars on TopMetal2, and the drop solver joined every one of them to the north bar alone. Worst EM at 1.25 times peak was 0.885 of the bound, on array TopMetal1 VDD near a north tap.
+     - moderate
+     - The VDD straps reach their bars on TopMetal1 through two columns of cuts, as the VSS straps do.
+     - sign-off ``ir``, own checks ``tap-currents``, ``supply-em`` and ``supply-peak``
+     - pass, VDD taps 27.8 to 28.0 mA north and 27.9 to 28.1 mA south at the workload (``make tap-currents``), worst EM at 1.25 times peak 0.728 of the bound (array TopMetal1 VSS jumper at x 1,761.36 um)
+   * - 21
+     - ``clk_ahb`` left its port on 34.4 um of minimum-width Metal4 along the west edge, all written by the router as a taper, and the trunk check passed every taper at any length. That wire is the root of the AHB clock tree.
+     - moderate
+     - Each clock port drives a ``sg13g2_buf_16`` fixed beside its pin, and the trunk check bounds a taper to a pin's access.
+     - own check ``clock-trunks``, which fails on release 1.0's layouts with four misses
+     - pass, no tapered trunk wire outside a pin's access at either level
+   * - 22
+     - With the trunk rule at double spacing, the router drew two steps of lane trunks beside the Metal5 pads of the supply vias at minimum width (1.2 um in all).
+     - minor
+     - The trunk rule keeps twice the width at the layers' own spacing. The requirements ask for the width alone.
+     - own check ``clock-trunks``
+     - pass
+   * - 23
+     - With slow and fast loaded the layout resolved the port budgets against one reference register for both corners, while sign-off takes each corner's register nearest its own mean. The port slacks differed by up to 38 ps.
+     - moderate
+     - The layout repairs setup with the budgets resolved at the slow corner alone and hold with those at the fast corner alone.
+     - own check ``port-references``, which fails on a swapped register
+     - pass, the layout's register at each corner is sign-off's in every mode at both levels

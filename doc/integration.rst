@@ -53,7 +53,7 @@ Netlists leave out the cells that have no signal pins (fill). The SPEF files use
 Constraints
 ~~~~~~~~~~~
 
-Every written SDC stands alone. It sources no file, and its port budgets are resolved to a delay from the clock pin of one register of the array, the one whose clock arrives nearest the mean of its domain. That register depends on the corners that are loaded when the budgets are resolved. A session that holds one corner, as sign-off does, takes the register nearest that corner's own mean, and the files with a corner in their name hold that choice. The layout resolves the budgets in the same way, at the slow corner for its setup repair and at the fast corner for its hold repair (record "Both levels: port budgets resolved at one corner"). The files without a corner in their name were resolved with slow and fast loaded together, where one register serves both corners. Timed at one corner alone, the two-corner file of every mode of the layout in that record differed from the mode's own files by up to 122 ps at slow, 0.2 ps at typical and 27 ps at fast, and the release's layout by up to 36, 38 and 23 ps. The register nearest the mean moves from one layout to the next, and so does this difference. A session that holds one corner should read the file of its corner. The budgets name registers inside the array, so these files time the array's netlist and cannot be applied to its Liberty.
+Every written SDC stands alone. It sources no file, and its port budgets are resolved to a delay from the clock pin of one register of the array, the one whose clock arrives nearest the mean of its domain. That register depends on the corners that are loaded when the budgets are resolved. A session that holds one corner, as sign-off does, takes the register nearest that corner's own mean, and the files with a corner in their name hold that choice. The layout resolves the budgets in the same way, at the slow corner for its setup repair and at the fast corner for its hold repair (record "Both levels: port budgets resolved at one corner"). The files without a corner in their name were resolved with slow and fast loaded together, where one register serves both corners. Timed at one corner alone, the two-corner file of every mode differed from the mode's own files by up to 157 ps at slow, 59 ps at typical and 31 ps at fast on the layout of release 1.1 (``make views-sdc`` in its record run), by up to 122, 0.2 and 27 ps on the layout in that record, and by up to 36, 38 and 23 ps on release 1.0's. The register nearest the mean moves from one layout to the next, and so does this difference. A session that holds one corner should read the file of its corner. The budgets name registers inside the array, so these files time the array's netlist and cannot be applied to its Liberty.
 
 ``make views-sdc`` times each written file in a fresh session, against the mode's own constraint files read in the same way, on the netlist and SPEF above. It compares the worst setup and hold slack of the design and of the inputs and outputs of each port group, at every loaded corner. The two must agree to 0.1 ps, the resolution of the report, and all twelve files agreed exactly. The differences of the two-corner files at one corner are recorded beside them and are held to no bound. ``make views-selftest`` moves one budget of the ``func`` file by 0.5 ns and sees the check fail.
 
@@ -69,7 +69,7 @@ Timing model against flat timing
 
 The model may differ from flat timing by 25 ps at most on any arc. The chip times these ports with the array's 0.05 ns hold uncertainty, which leaves nothing for model error, and half of it is given to the model. Ports that the model leaves without arcs (``scan_en``, ``ahb_hresp`` and the unread AHB inputs) must have no path in flat timing either, and none had one.
 
-The table gives the largest difference, model less flat, of any port in each group, in ``func`` mode. ``shift`` mode gave the same figures to 0.1 ps. A positive difference is pessimistic for setup, hold and late, and optimistic for early.
+The table gives the largest difference, model less flat, of any port in each group, in ``func`` mode, from the record run of release 1.1. ``shift`` mode gave the same figures to 0.1 ps. A positive difference is pessimistic for setup, hold and late, and optimistic for early.
 
 .. list-table::
    :header-rows: 1
@@ -80,27 +80,27 @@ The table gives the largest difference, model less flat, of any port in each gro
      - late (ps), slow / fast
      - early (ps), slow / fast
    * - ``cs_*``
-     - +2.5 / +2.1
      - 0.0 / 0.0
-     - +6.5 / +2.7
+     - 0.0 / 0.0
+     - +4.7 / +1.5
      - 0.0 / 0.0
    * - ``coef_*``
+     - -0.1 / 0.0
      - 0.0 / 0.0
-     - 0.0 / 0.0
-     - +7.1 / +3.4
+     - +4.7 / +1.6
      - 0.0 / 0.0
    * - ``ahb_*``
-     - +4.9 / +5.5
+     - +3.3 / +3.2
      - 0.0 / 0.0
-     - +1.6 / +0.4
+     - +1.2 / +0.5
      - 0.0 / 0.0
    * - ``scan_*``
-     - -1.3 / -1.1
-     - +1.5 / +1.2
-     - +10.6 / +4.9
-     - -3.2 / -1.3
+     - -0.4 / -0.3
+     - +0.4 / +0.3
+     - +12.9 / +2.7
+     - -3.7 / -1.8
 
-Every arc is within 10.6 ps of flat timing. The largest differences are late outputs, where the model is pessimistic. The scan chains run through the lanes, so their arcs depend on the lane's timing views. Those views were first written from the lane's nominal extraction at every corner, with the platform's cut resistances, and the lane chains then missed the bound by up to 122 ps. Since the lane's views and these SPEF come from the same extraction, the chains agree as the array's own ports do. ``make views-selftest`` compares the slow model with fast flat timing and sees the check fail.
+Every arc is within 12.9 ps of flat timing in the record run of release 1.1. The largest differences are late outputs, where the model is pessimistic. The scan chains run through the lanes, so their arcs depend on the lane's timing views. Those views were first written from the lane's nominal extraction at every corner, with the platform's cut resistances, and the lane chains then missed the bound by up to 122 ps. Since the lane's views and these SPEF come from the same extraction, the chains agree as the array's own ports do. ``make views-selftest`` compares the slow model with fast flat timing and sees the check fail.
 
 Not checked
 ~~~~~~~~~~~
