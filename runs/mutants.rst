@@ -90,8 +90,20 @@ Testbench: mutants and coverage
      - 16 (1 proved equivalent)
      - 99.8% (1,387 of 1,390)
      - 99.3% (562 of 566)
+   * - array, ``make signoff --record``
+     - ``b78d010``
+     - 26
+     - 19
+     - 99.6%
+     - 98.9%
+   * - lane, ``make signoff --record``
+     - ``b78d010``
+     - 26
+     - 16
+     - 99.8%
+     - 99.3%
 
-Each run is named by its folder under ``build/signoff/``, and the last two are the sign-off runs of ``make signoff`` in a fresh clone of the release commit (record "Both levels: release 1.0"), with all three routes in place. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
+Each run is named by its folder under ``build/signoff/``. The rows of ``c55af2e`` are the sign-off runs of ``make signoff`` in a fresh clone of release 1.0 (record "Both levels: release 1.0"), with all three routes in place, and those of ``b78d010`` are the record run of release 1.1 (record "Both levels: release 1.1"), with the lane's own testbench as its sign-off bench. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
 
 The sign-off runs each mutant from a start of all ones (``+verilator+rand+reset+1`` in the ``.cmd`` file beside each log). The bench of ``c147e7f`` was also run on the RTL from zeros, from all ones and from a random start (``+verilator+rand+reset+2``, seed 9) in Verilator, all twelve runs, and from random two-state starts of the array (seeds 3, 5 and 7) in the simulator, the runs ``reset_core``, ``reset_ahb``, ``regs``, ``backpressure`` and ``budget``. Every run passed.
 
