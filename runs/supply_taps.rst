@@ -188,3 +188,8 @@ Not run in this review: the fast corner's power (its effect on current is estima
             error inside/t1d_lane: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
 The lane's own DRC and LVS were not run in this build. DRC was stopped after 30 minutes with four of the kit's extra decks still running, so there is still no DRC or LVS verdict of the rebuilt array.
+
+In the release runs
+-------------------
+
+The items above that were not checked here were checked in the runs of release 1.1 (record "Both levels: release 1.1"). Sign-off's ``drc`` and ``lvs`` passed on the rebuilt array in the record run of ``b78d010``, in 1,214 s and 853 s, and in a whole run of ``cd101ce`` before it, with the same layout. Slack, routing, antennas and power passed at both levels. In the record run every tap carried 27.7 to 28.3 mA at the workload and 36.8 to 37.5 mA at 1.25 times peak (0.465 of its bound), the north taps 49.9% of the VDD current and 49.5% of the VSS current, worst EM at 1.25 times peak was 0.728 of the bound, and the drop with lane and top added was 0.520% on VDD and 0.574% on VSS.
