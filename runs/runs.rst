@@ -406,5 +406,25 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,804,924
      - ``release_1_1``
+   * - release 1.1, ``make signoff`` and ``make signoff --release`` in two fresh clones of ``06ddcca``, eight threads
+     - lane
+     - sign-off
+     - +0.099
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 963,007
+     - ``release_1_1``
+   * - the same
+     - array
+     - sign-off
+     - +0.354
+     - 0
+     - +0.180
+     - 0
+     - 0
+     - 6,804,924
+     - ``release_1_1``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.

@@ -8,58 +8,69 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.0, not signed off.** Every check of the sign-off command passes at both levels except one. The lane's mutants reach 25 of 30 against a bar of 26, and the array's `levels` check waits for a lane that passes. Every check of the project's own passes. The figures below come from `c55af2e`, the release commit (see Release 1.0). Since the release the lane has a testbench of its own (`tb/t1d_lane_tb.sv`), written from the interface's Lane ports section, as its sign-off bench, and it catches 26 of the lane's 30 mutants (`runs/mutants.rst`). No whole sign-off run of the lane has been made with it.
+**Status: release 1.1, signed off.** `make signoff` in a fresh clone gives SIGNOFF PASS at both levels, and every check of the project's own passes (record "Both levels: release 1.1" in `runs/release_1_1.rst`). Nothing is pending. Since release 1.0 the lane has a testbench of its own at its own ports, which is its sign-off bench, the array's supply taps can be reached from outside the outline, every clock trunk is twice minimum width from its port, and the layout times the ports as sign-off does.
 
 ## Targets and results
 
-Figures come from `make signoff` in a fresh clone of `c55af2e` (record "Both levels: release 1.0" in `runs/release.rst`) unless the row names another record in `runs/`.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `b78d010` (record "Both levels: release 1.1" in `runs/release_1_1.rst`), whose layouts and figures the two runs of the release commit `06ddcca` repeated, unless the row names another record in `runs/`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.180 ns, array +0.477 ns | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.107 ns, array +0.179 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.180 ns (slow), hold +0.107 ns (fast) | own check `flat-timing` | yes |
-| block budget, D/1.5 + 64 cycles a pass | at most 100% | 89.3% | testbench `budget` run | yes |
-| codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | testbench `workload` run | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.099 ns, array +0.354 ns | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.104 ns, array +0.180 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.099 ns (slow), hold +0.104 ns (fast) | own check `flat-timing` | yes |
+| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 89.3%, lane 89.1% | testbench `budget` runs | yes |
+| codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | array testbench `workload` run | yes |
 | outline, lane | at most 1.685e6 um2 | 3,065.3 x 548.1 um, 1.680e6 um2 | sign-off `goals` | yes |
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | VDD 0.672%, VSS 0.501% (lane and top added) | own check `supply-peak`, `runs/supply_peak.rst` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.885 of that bound at worst (array TopMetal1, VDD) | own check `supply-peak` | yes |
-| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.508% and 0.833 of the bound | own checks `ir-total`, `supply-em` | yes |
-| clock trunks | twice minimum width, tapered only at pins | array: every trunk; lane: two jogs across Metal5 tracks, 0.62 and 0.55 um, at minimum width | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | array yes, lane no |
-| idle power | at most 15% of full load | 1.29% (2.33 mW) | own check `idle-power` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | VDD 0.520%, VSS 0.574% (lane and top added) | own check `supply-peak` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.728 of that bound at worst (array TopMetal1 VSS jumper); busiest tap 0.465 | own checks `supply-peak`, `tap-currents` | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.438% and 0.685 of the bound | own checks `ir-total`, `supply-em` | yes |
+| supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
+| clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
+| idle power | at most 15% of full load | 1.47% (2.66 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
-| mutants, all modules | 26 of 30 | lane 25, array 26; lane 26 with its own testbench (`lanetb_mut`, `runs/mutants.rst`) | sign-off `mutants` | lane no at the release, yes with its own testbench; array yes |
+| mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 26 | sign-off `mutants`, `runs/mutants.rst` | yes |
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck`, `runs/netlist_tests.rst` | yes |
-| array timing model against flat timing | within 25 ps | within 10.6 ps on every arc | own check `views-model` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| array timing model against flat timing | within 25 ps | within 12.9 ps on every arc | own check `views-model` | yes |
 
 ## Closed and open
 
-Closed for this release, each with its record in `runs/`: CI's proof from the RTL now answers (`ci_flow.rst`), the lane's hold slack went from +0.007 to +0.107 ns through an ECO stage on the routed database and extraction with the LEF's cut resistances (`eco_stage.rst`), the lane's timing views and the hand-off views follow sign-off's corners (`closure.rst`), the array meets its mutant bars through a memory model that can fail under BIST, directed cases and exact reset and decode-time counts (`mutants.rst`), the hand-off views are written and checked (`doc/integration.rst`), and supply drop and EM are recorded at 1.25 times peak (`supply_peak.rst`).
+Closed for release 1.1, each with its record in `runs/`:
 
-Open at the release, in `signoff/pending`: the lane's mutants (25 of 30, with three recorded attempts, and five survivors that change no output a test at the array's ports can see) and the array's `levels` check, which needs the lane to pass. The lane's own testbench has since closed the first (26 of 30), and the second waits for a whole sign-off run of the lane. The record of the closure work is `runs/closure.rst`.
+- The lane's own testbench (`tb/t1d_lane_tb.sv`), written from the interface's Lane ports section, drives the lane with gaps between any two words, random `out_ready`, faults in each memory through the lane's BIST port, the core reset in mid-traffic and `ctl_enable` changes, and checks the lane's own cycle counts. As the lane's sign-off bench it catches 26 of 30 mutants, mutant 2 among them (`mutants.rst`).
+- Every array supply tap runs on TopMetal2 from the die's edge across its own bar, and the abstract keeps TopMetal2 clear over it (`supply_taps.rst`). The north VDD taps had carried 86% of the VDD current because the drop solver joined the VDD straps to the north bars alone. The straps now reach their bars through TopMetal1 and cuts, and every tap carries 27.7 to 28.3 mA at the workload. The changed plan had a design review of its own (`doc/design_review.rst`).
+- Each clock port drives a buffer fixed beside its pin, and the trunk rule is twice the width at the layers' own spacing, so no trunk is narrowed away from a pin (`clock_trunk_ports.rst`).
+- The layout repairs setup with the port budgets resolved at the slow corner alone and hold with those at the fast corner alone, as sign-off resolves them (`port_budgets.rst`).
+
+Nothing is open in `signoff/pending`.
 
 ## Known weaknesses
 
-- The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`).
+- The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can never fire, since its simulations are two-state.
+- The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
+- Power, drop and EM were not run at the fast corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%.
+- The written two-corner SDC files differ from the files of one corner by up to 157 ps when timed at one corner alone. A session that holds one corner must read the file of that corner (`doc/integration.rst`). Sign-off's extraction and the flow's still differ, by up to 51 ps of port setup slack at slow on the lane (`runs/port_budgets.rst`), which the flow's margins cover and no check bounds.
 - The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
-- Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide was run on the final array GDS by hand, outside `make signoff` (`runs/release.rst`).
+- Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide runs by hand, outside `make signoff` (`runs/release_1_1.rst`).
 - The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
-- Release 1.0's abstract LEF obstructs TopMetal2 over the whole die, the supply taps included, and its VSS bars lie between the VDD taps and the die's edges. Its north VDD taps carry 86% of the VDD current, because the drop solver joined the VDD straps to the north bars alone. Both were mended after the release (`runs/supply_taps.rst`), and the rebuilt array has been through sign-off's power, drop, grid, DRC and LVS checks only.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
-- The interface's decode-time counts pin the lane's present timing.
-- In the lane the router leaves two jogs across Metal5 tracks in the middle of clock trunks at minimum width (1.2 um in all), which `clock-trunks` fails (`runs/clock_trunk_ports.rst`).
+- The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 1.1
+
+Release 1.1 is `06ddcca`. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `b78d010`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_1.rst`. Both levels end SIGNOFF PASS in all three, with the release bars too, and every own check passes. The three runs gave the same final DEFs. The hand-off views in `build/views/` come from the final layouts of those runs (`make views`).
 
 ## Release 1.0
 
-Release 1.0 is `c55af2e`. From a fresh clone with an empty build folder, `make signoff` (which runs `make views`) and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release.rst`. The release is not signed off: with the release bars an open item fails, so both levels end SIGNOFF FAIL on the rows of `signoff/pending` alone. The hand-off views in `build/views/` come from the final layouts of that run.
+Release 1.0 is `c55af2e`, and its record is `runs/release.rst`. It was not signed off: the lane's mutants reached 25 of 30 with the array's testbench, and the array's `levels` check waited on the lane.
 
 ## Building and testing
 
