@@ -49,7 +49,7 @@ Closed for release 1.1, each with its record in `runs/`:
 - Each clock port drives a buffer fixed beside its pin, and the trunk rule is twice the width at the layers' own spacing, so no trunk is narrowed away from a pin (`clock_trunk_ports.rst`).
 - The layout repairs setup with the port budgets resolved at the slow corner alone and hold with those at the fast corner alone, as sign-off resolves them (`port_budgets.rst`).
 
-Nothing is open in `signoff/pending`.
+Nothing is open, so the project has no `signoff/pending` list.
 
 ## Known weaknesses
 
