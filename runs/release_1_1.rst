@@ -131,7 +131,7 @@ Every own check in ``make signoff`` passed in all three runs. The figures are th
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of ``b78d010`` (an empty ``HOME``, ``CI=true``), with the record run beside it, ended with exit 0 after 1,156 s (19 min 16 s). The commits after it change only run records, documents and the pictures.
+``.ci/run`` in a fresh clone of ``b78d010`` (an empty ``HOME``, ``CI=true``), with the record run beside it, ended with exit 0 after 1,156 s (19 min 16 s), and in a fresh clone of ``60dbb7d``, which holds these records, with exit 0 after 1,063 s (17 min 43 s). Both levels' bench, mutants and coverage passed in it, and the two proofs of the placed lane answered. The commits after ``60dbb7d`` change only documents.
 
 The stricter antenna deck
 -------------------------
