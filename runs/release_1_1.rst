@@ -136,7 +136,7 @@ Continuous integration
 The stricter antenna deck
 -------------------------
 
-The stricter copy of the kit's antenna deck in the sign-off guide's closing notes, which counts no diode that only a higher metal joins, was started on the final array GDS of the record run (KLayout, one core). It had not finished when this record was written, and release 1.0's run of it took 6,360 s.
+The stricter copy of the kit's antenna deck in the sign-off guide's closing notes, which counts no diode that only a higher metal joins, ran on the final array GDS of the record run in a run of its own (KLayout, one core, 8,588 s, exit 0). It found no marker in any rule (Ant.a to Ant.i), on 51,041,131 polygons.
 
 Not checked
 -----------
