@@ -294,6 +294,99 @@ At the sustained workload the array draws 201 mW, 167.6 mA a rail. Each tap carr
 
 Sign-off feeds each rail at the taps' ends on the die's edge. The solver holds a square as wide as the tap at the supply there, so the first 12 um of a VDD tap's 14 um lead stay outside the analysis. That piece has 0.0145 ohm and drops 0.41 mV at the busiest VDD tap's 28.1 mA, 0.034% of the supply at the workload and 0.045% at 1.25 times peak, which is added to the top's drop by hand. The abstract gives each tap as a pin of its net and keeps TopMetal2 clear from the tap to the edge and for 5 um on either side of it, so that a chip wire as wide as the tap can land on it.
 
+ECO
+---
+
+Once the chip's base layers are made, a change to this block has to be made in metal alone: on Metal1 to TopMetal2 and their vias, with every cell of the base in its place. Each level therefore carries groups of spare cells, placed in the layout and tied off, and the ``ID`` register carries a revision that such a change can set.
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+The sizing case is a change of up to 8 registers and 40 gates, either in the top's core or AHB logic or in one lane's control. A change to the lane reaches all four copies, because the lane is one macro, and it is made once in the lane's layout.
+
+Spare groups
+~~~~~~~~~~~~
+
+The mix of a group follows the logic of the design's own final netlists, counted at each level with ``flow/gate_mix.py`` on the layouts of release 1.1. Buffers, tie cells, delay cells, clock gates and fill are left out of the gate count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - lane, of 41,678 gates
+     - array, of 2,629 gates
+     - cells in a group
+   * - inverter
+     - 29.0%
+     - 37.3%
+     - 4 ``sg13g2_inv_1``
+   * - NAND
+     - 20.9%
+     - 7.8%
+     - 2 ``sg13g2_nand2_1``, 1 ``sg13g2_nand3_1``
+   * - NOR
+     - 11.4%
+     - 5.6%
+     - 2 ``sg13g2_nor2_1``
+   * - AND-OR-invert and OR-AND-invert
+     - 31.4%
+     - 37.6%
+     - 1 ``sg13g2_a21oi_1``, 2 ``sg13g2_a22oi_1``, 1 ``sg13g2_o21ai_1``
+   * - XOR and XNOR
+     - 1.4%
+     - 8.3%
+     - 1 ``sg13g2_xor2_1``
+   * - 2-to-1 mux
+     - 0.0%
+     - 0.1%
+     - 1 ``sg13g2_mux2_1``
+   * - buffer for a long net
+     -
+     -
+     - 1 ``sg13g2_buf_8``
+   * - flip-flop
+     - 4,942 (8.4 gates each)
+     - 681 (3.9 gates each)
+     - 2 ``sg13g2_sdfrbpq_1``
+
+The 15 gates of a group follow the lane's and the array's shares to within one cell. A mux is rare in the synthesized logic, but a change often needs one, so each group holds one. The flip-flops are the design's own scan flip-flop with its active-low reset. Four groups hold 8 flip-flops and 60 gates, so the sizing case draws on the four groups nearest to the changed logic.
+
+Groups and pitch
+~~~~~~~~~~~~~~~~
+
+Every logic cell has a whole group within 300 um, measured as the Manhattan distance from the cell's centre to the centre of each cell of the group. In the flow's wire model a net of 300 um carries about 52 fF and 0.62 kohm, a sixth of the 0.3 pF that a spare gate of drive 1 may drive at the slow corner. The group's ``sg13g2_buf_8`` may drive 2.4 pF for a longer net.
+
+In the lane the groups stand in two rows along its length, near y = 100 um and y = 300 um, at an x pitch of 300 um, which leaves every cell of the logic rows below the SRAMs within about 270 um of each cell of a group. Groups are added in the gaps between the SRAMs where logic there is farther than that. In the array the groups stand in one line down the middle of each of the west and east columns at a y pitch of 300 um, which leaves every cell of the west column within about 290 um of each cell of a group and every cell of the east column within about 230 um.
+
+Placement
+~~~~~~~~~
+
+The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over two or three abutting logic rows and fixed. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
+
+The lane's decode loop (context, two MQ decisions and window update in one cycle) sets the lane's setup slack. A group among its cells would spread them, so no group lies within 20 um of a cell on the 200 worst ``clk_core`` setup paths into ``u_ctx`` or ``u_mq`` at insertion. Cells of the loop still have a group within 300 um.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a spare gate is held low, and so are the flip-flops' D, SCD and SCE, so every output is static. The flip-flops' ``RESET_B`` is held high, so the reset is inactive. Each level is held by ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of the group, none driving more than eight inputs, which is the library's fanout limit: six low and one high a group. Outputs are left open.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops' clock pins are on the clock. Each takes the clock net that clocks most of the 16 design flip-flops nearest to it, which in a lane is the gated clock of the lane's clock gate and at the top ``clk_core`` or ``clk_ahb`` as the neighbourhood is. The tree builder then balances them as sinks, so a change that puts one to use only moves its D and Q, and needs no change to the clock tree, which could not be rebalanced in metal. The cost is their clock pin load. Holding D low, each toggles only its internal clock nodes, which is counted in the power of every sign-off run. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
+
+The spare flip-flops are not in the scan chains, because they are created after stitching. A change that puts one to use either stitches it in metal alone, taking SCD from the previous flip-flop's Q, SCE from the chain's scan enable and giving its Q to the next flip-flop's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
+
+What the flow may touch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare gates, their tie cells and the tie nets carry ``dont_touch``, so no repair sizes, buffers, splits or removes them. The spare flip-flops carry none, because the tree builder stops on a ``dont_touch`` flip-flop, but they are fixed, and with D held low and Q open no repair has a path through them. The spares keep their count and places from insertion to the final layout, which ``make spare-cells`` checks.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` is the metal revision, 0x00 in this base. Each bit is driven by a ``sg13g2_tielo`` of its own, instantiated in the RTL, kept through synthesis and layout with ``dont_touch``, and placed beside the read logic that it feeds, with a ``sg13g2_tiehi`` beside it whose output is open. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. ``make revision-ties`` checks that each bit still has its own tie cell in the final netlist, driving the ``ID`` read logic.
+
 Layers
 ------
 
