@@ -244,3 +244,88 @@ A reading of release 1.0's layouts, hand-off views and sign-off bench against th
      - The layout repairs setup with the budgets resolved at the slow corner alone and hold with those at the fast corner alone.
      - own check ``port-references``, which fails on a swapped register
      - pass, the layout's register at each corner is sign-off's in every mode at both levels
+
+The plan's ECO section, which sizes and places the spare groups and the metal revision for release 1.2, was reviewed against the requirements and the changed plan alone, with sizing-case changes worked through at each level. Rows E1 to E12 give the failing case, its severity, the fix or the reason for none, the check that covers it, and its result in the release runs of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - E1
+     - Each spare flip-flop took the clock of its 16 nearest neighbours. Eight new ``clk_ahb`` registers would find 2 to 4 ``clk_ahb`` spares in the west column, the lanes' spares were all on the gated clock, so the gate's own enable logic had none, and top groups near the feeder would all take the gated datapath clock, which stops while the wake logic needs it.
+     - serious
+     - Every group serves every clock of its level in fixed numbers: 4 on the lane's gated clock and 1 on ``clk_core`` ahead of the gate, and 2 each on ``clk_ahb``, ``clk_core`` and the top's datapath clock.
+     - own check ``spare-cells``, which traces each spare clock pin to its clock and reports the spare flip-flops of each clock within 600 um of every cell
+     - pending
+   * - E2
+     - The lane's rows of groups at y = 100 and 300 um left logic at the lane's ends and between the SRAMs, up to y = 540 um, about 400 um from a group.
+     - moderate
+     - A group is added wherever a logic cell is farther than 280 um at insertion, and the distance is checked on the final layout.
+     - own check ``spare-cells``
+     - pending
+   * - E3
+     - Eight registers took the flip-flops of four groups of two, of which only one lay within the stated 300 um. The fourth nearest group in a column of the top was about 590 um away, where a spare ``sg13g2_inv_1`` takes about 0.9 ns to drive the wire.
+     - moderate
+     - Groups hold 20 gates and 5 (lane) or 6 (array) flip-flops, so two groups hold the sizing case's gates and, in a lane, 8 gated flip-flops. The plan states the cost of a spare gate at 300 um, about 0.55 ns at the slow corner.
+     - own check ``spare-cells`` (per-clock counts within 600 um)
+     - pending
+   * - E4
+     - A spare flip-flop put to use kept ``RESET_B`` on its tie cell and could reset only to 0, and stitching it into a chain cuts an existing connection. The plan said that a change moves only D and Q.
+     - moderate
+     - The plan lists every connection that a change moves: D, Q, ``RESET_B`` to the reset after the test-mode bypass, inverters for a reset value of 1, and the scan stitch.
+     - the plan's ECO section
+     - fixed in the plan
+   * - E5
+     - A change in the decode loop at +0.1 ns of setup slack cannot take a spare gate that costs about 0.55 ns.
+     - moderate
+     - The plan states that changes inside the decode loop and on the SRAM read path are outside what this base supports in metal alone. No slack is reserved, because the constraints are not loosened.
+     - none, a limit of this base
+     - stated in the plan
+   * - E6
+     - A change that needs a new signal between the top and the lanes has no spare lane port.
+     - moderate
+     - None in this release. The lane's ports are its RTL's, and the RTL is frozen except for the revision bits. The plan states the limit.
+     - none, a limit of this base
+     - stated in the plan
+   * - E7
+     - The revision's high tie cell was neither ``dont_touch`` nor checked, so a repair could remove it, and setting a bit would then need a new cell.
+     - moderate
+     - Each high cell is fixed and ``dont_touch``, and ``make revision-ties`` checks it beside its low cell with its output open. Wires over the two cells are metal and may be rerouted by the change.
+     - own check ``revision-ties``
+     - pending
+   * - E8
+     - The revision's tie cells were an unrecorded RTL change, placed in hand-written RTL without a wrapper.
+     - minor
+     - The tie cells stand behind a wrapper, and the change is in the RTL freeze table with its reason.
+     - the plan's RTL freeze table
+     - fixed in the plan
+   * - E9
+     - One group mix was said to follow both levels' shares to within one cell, but at the array's shares it was off by more than one in three families, the shares shown did not add to 100%, and the gate totals did not match the cell counts of synthesis.
+     - minor
+     - Each level has its own mix, every family is shown, and the plan says that the counts are of the final netlists, repair and clock-tree cells included.
+     - the plan's ECO section
+     - fixed in the plan
+   * - E10
+     - A check of count and place alone would pass a spare flip-flop that a later stage resized or moved to another clock.
+     - minor
+     - ``make spare-cells`` also compares each spare's cell and orientation with insertion and traces each spare clock pin to its clock.
+     - own check ``spare-cells``
+     - pending
+   * - E11
+     - A metal-only change cannot add a hold buffer or an antenna diode, and a rerouted 300 um net into a small gate can break the antenna rule.
+     - minor
+     - Each group holds a ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_antennanp`` diodes.
+     - own check ``spare-cells`` (the group's cells)
+     - pending
+   * - E12
+     - The layers of a metal-only change were given as Metal1 to TopMetal2 for both levels, but a lane routes up to TopMetal1, and the contacts belong to the base. The integration notes said nothing of a change in metal alone.
+     - minor
+     - The plan names the layers for each level and leaves out the contacts. The integration notes have an ECO section: where the groups lie and what they hold, that both arrays change together, that a lane change also sets the top's revision, and that pins, obstructions and taps stay as they are.
+     - the plan's and the integration notes' ECO sections
+     - fixed in the plan

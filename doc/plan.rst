@@ -297,95 +297,135 @@ Sign-off feeds each rail at the taps' ends on the die's edge. The solver holds a
 ECO
 ---
 
-Once the chip's base layers are made, a change to this block has to be made in metal alone: on Metal1 to TopMetal2 and their vias, with every cell of the base in its place. Each level therefore carries groups of spare cells, placed in the layout and tied off, and the ``ID`` register carries a revision that such a change can set.
+Once the chip's base layers are made, a change to this block has to be made in metal alone, with every cell of the base in its place. In a lane that is Metal1 to TopMetal1 and Via1 to TopVia1, and at the top Metal1 to TopMetal2 and Via1 to TopVia2. The contacts (Cont) and every layer below them belong to the base. Each level therefore carries groups of spare cells, placed in the layout and tied off, and the ``ID`` register carries a revision that such a change can set.
 
 Expected changes
 ~~~~~~~~~~~~~~~~
 
-The sizing case is a change of up to 8 registers and 40 gates, either in the top's core or AHB logic or in one lane's control. A change to the lane reaches all four copies, because the lane is one macro, and it is made once in the lane's layout.
+The sizing case is a change of up to 8 registers and 40 gates, either in the top's core or AHB logic or in one lane's control. A change to the lane reaches all four copies, because the lane is one macro, and it is made once in the lane's layout. The chip places two arrays, which are the same macro, so a change reaches both.
+
+A change can use only the signals that each level already has at its ports. A change that needs a new signal between the top and a lane cannot be made in metal alone on this base, because the lane has no spare ports. The RTL is frozen, and the lane's ports are its RTL's.
 
 Spare groups
 ~~~~~~~~~~~~
 
-The mix of a group follows the logic of the design's own final netlists, counted at each level with ``flow/gate_mix.py`` on the layouts of release 1.1. Buffers, tie cells, delay cells, clock gates and fill are left out of the gate count.
+The gates of a group follow the logic of the design's own final netlists, counted at each level with ``flow/gate_mix.py`` on the final layouts of release 1.1. It counts every cell of the final netlist, so its totals include the inverters and logic that placement, the clock tree and repair added (41,678 gates in the lane, against 41,600 cells from synthesis). Buffers, tie cells, delay cells, clock gates, antenna diodes and fill are left out of the gate count.
 
 .. list-table::
    :header-rows: 1
 
    * - family
      - lane, of 41,678 gates
+     - lane group
      - array, of 2,629 gates
-     - cells in a group
+     - array group
    * - inverter
      - 29.0%
+     - 6 ``sg13g2_inv_1``
      - 37.3%
-     - 4 ``sg13g2_inv_1``
+     - 7 ``sg13g2_inv_1``
    * - NAND
      - 20.9%
-     - 7.8%
      - 2 ``sg13g2_nand2_1``, 1 ``sg13g2_nand3_1``
+     - 7.8%
+     - 2 ``sg13g2_nand2_1``
    * - NOR
      - 11.4%
-     - 5.6%
      - 2 ``sg13g2_nor2_1``
+     - 5.6%
+     - 1 ``sg13g2_nor2_1``
    * - AND-OR-invert and OR-AND-invert
      - 31.4%
+     - 2 ``sg13g2_a21oi_1``, 2 ``sg13g2_a22oi_1``, 2 ``sg13g2_o21ai_1``
      - 37.6%
-     - 1 ``sg13g2_a21oi_1``, 2 ``sg13g2_a22oi_1``, 1 ``sg13g2_o21ai_1``
+     - 2 ``sg13g2_a21oi_1``, 3 ``sg13g2_a22oi_1``, 2 ``sg13g2_o21ai_1``
+   * - AND and OR
+     - 4.5%
+     - 1 ``sg13g2_and2_1``
+     - 2.5%
+     -
+   * - AND-OR
+     - 1.4%
+     -
+     - 0.9%
+     -
    * - XOR and XNOR
      - 1.4%
-     - 8.3%
      - 1 ``sg13g2_xor2_1``
+     - 8.3%
+     - 2 ``sg13g2_xor2_1``
    * - 2-to-1 mux
      - 0.0%
+     - 1 ``sg13g2_mux2_1``
      - 0.1%
      - 1 ``sg13g2_mux2_1``
-   * - buffer for a long net
-     -
-     -
-     - 1 ``sg13g2_buf_8``
    * - flip-flop
      - 4,942 (8.4 gates each)
+     - 5 ``sg13g2_sdfrbpq_1``
      - 681 (3.9 gates each)
-     - 2 ``sg13g2_sdfrbpq_1``
+     - 6 ``sg13g2_sdfrbpq_1``
 
-The 15 gates of a group follow the lane's and the array's shares to within one cell. A mux is rare in the synthesized logic, but a change often needs one, so each group holds one. The flip-flops are the design's own scan flip-flop with its active-low reset. Four groups hold 8 flip-flops and 60 gates, so the sizing case draws on the four groups nearest to the changed logic.
+The 20 gates of a group follow its level's shares to within about one cell. A mux is rare in the synthesized logic, but a change often needs one, so each group holds one. Each group also holds one ``sg13g2_buf_8`` for a long or heavy net, one ``sg13g2_dlygate4sd3_1`` to pad a new path for hold, and two ``sg13g2_antennanp`` diodes for a rerouted net that breaks the antenna rule. The flip-flops are the design's own scan flip-flop with its active-low reset. Two groups hold 40 gates, so the sizing case's gates come from the two groups nearest to the changed logic.
 
 Groups and pitch
 ~~~~~~~~~~~~~~~~
 
-Every logic cell has a whole group within 300 um, measured as the Manhattan distance from the cell's centre to the centre of each cell of the group. In the flow's wire model a net of 300 um carries about 52 fF and 0.62 kohm, a sixth of the 0.3 pF that a spare gate of drive 1 may drive at the slow corner. The group's ``sg13g2_buf_8`` may drive 2.4 pF for a longer net.
+Every logic cell has a whole group within 300 um, measured as the Manhattan distance from the cell's centre to the centre of each cell of the group. In the flow's wire model a net of 300 um carries about 52 fF and 0.62 kohm, a sixth of the 0.3 pF that a spare gate of drive 1 may drive at the slow corner. A spare ``sg13g2_inv_1`` drives that load in about 0.34 ns at the slow corner, and the design cell that feeds the new wire slows by about 0.2 ns, so each spare gate put on a path costs it about 0.55 ns. A path with less setup slack than that cannot take a spare gate at that distance. The group's ``sg13g2_buf_8`` may drive 2.4 pF for a longer net.
 
-In the lane the groups stand in two rows along its length, near y = 100 um and y = 300 um, at an x pitch of 300 um, which leaves every cell of the logic rows below the SRAMs within about 270 um of each cell of a group. Groups are added in the gaps between the SRAMs where logic there is farther than that. In the array the groups stand in one line down the middle of each of the west and east columns at a y pitch of 300 um, which leaves every cell of the west column within about 290 um of each cell of a group and every cell of the east column within about 230 um.
+In the lane the groups stand in two rows along its length, near y = 100 um and y = 300 um, at an x pitch of 300 um, which leaves every cell of the logic rows below the SRAMs within about 270 um of each cell of a group. A group is added wherever a logic cell is still farther than 280 um at insertion, such as the rows between the SRAMs and beside them at the lane's ends. In the array the groups stand in one line down the middle of each of the west and east columns at a y pitch of 300 um, which leaves every cell of the west column within about 290 um of each cell of a group and every cell of the east column within about 230 um. ``make spare-cells`` measures the distance on the final layout, and reports how many spare flip-flops of each clock lie within 600 um of every logic cell.
 
 Placement
 ~~~~~~~~~
 
 The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over two or three abutting logic rows and fixed. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
 
-The lane's decode loop (context, two MQ decisions and window update in one cycle) sets the lane's setup slack. A group among its cells would spread them, so no group lies within 20 um of a cell on the 200 worst ``clk_core`` setup paths into ``u_ctx`` or ``u_mq`` at insertion. Cells of the loop still have a group within 300 um.
+The lane's decode loop (context, two MQ decisions and window update in one cycle) sets the lane's setup slack, +0.099 ns in release 1.1. A group among its cells would spread them, so no group lies within 20 um of a cell on the 200 worst ``clk_core`` setup paths into ``u_ctx`` or ``u_mq`` at insertion. Cells of the loop still have a group within 300 um. With that slack, a change inside the decode loop or on the SRAM read path cannot take a spare gate, and such a change is outside what this base supports in metal alone.
 
 Tie-offs
 ~~~~~~~~
 
-Every input of a spare gate is held low, and so are the flip-flops' D, SCD and SCE, so every output is static. The flip-flops' ``RESET_B`` is held high, so the reset is inactive. Each level is held by ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of the group, none driving more than eight inputs, which is the library's fanout limit: six low and one high a group. Outputs are left open.
+Every input of a spare gate is held low, and so are the flip-flops' D, SCD and SCE, so every output is static. The flip-flops' ``RESET_B`` is held high, so the reset is inactive. Each level is held by ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of the group, none driving more than eight inputs, which is the library's fanout limit. Outputs are left open, and so are the diodes' pins, which are not logic inputs.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-The spare flip-flops' clock pins are on the clock. Each takes the clock net that clocks most of the 16 design flip-flops nearest to it, which in a lane is the gated clock of the lane's clock gate and at the top ``clk_core`` or ``clk_ahb`` as the neighbourhood is. The tree builder then balances them as sinks, so a change that puts one to use only moves its D and Q, and needs no change to the clock tree, which could not be rebalanced in metal. The cost is their clock pin load. Holding D low, each toggles only its internal clock nodes, which is counted in the power of every sign-off run. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
+The spare flip-flops' clock pins are on the clock, so the tree builder balances them as sinks, and a change that uses one needs no change to the clock tree, which could not be rebalanced in metal. Each group serves every clock of its level in fixed numbers:
 
-The spare flip-flops are not in the scan chains, because they are created after stitching. A change that puts one to use either stitches it in metal alone, taking SCD from the previous flip-flop's Q, SCE from the chain's scan enable and giving its Q to the next flip-flop's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - flip-flops a group
+   * - lane
+     - the lane's gated clock, behind ``u_clock_gate``
+     - 4
+   * - lane
+     - ``clk_core`` ahead of the gate, which clocks the gate's enable logic
+     - 1
+   * - array
+     - ``clk_ahb``
+     - 2
+   * - array
+     - ``clk_core`` ahead of the top's datapath gate, which clocks the registers' core side, the BIST sequencer and the wake logic
+     - 2
+   * - array
+     - the top's datapath clock, behind ``u_gate``, which clocks the feeder and the gather
+     - 2
+
+The two groups nearest to a cell of the lane hold 8 flip-flops on the gated clock. At the array, 8 flip-flops of one clock take the four nearest groups. The cost of clocked spares is their clock pin load and internal clock power, which every sign-off run counts. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
+
+A change that puts a spare flip-flop to use moves more than its D and Q. Its ``RESET_B`` moves from the tie cell to the domain's reset net after the test-mode bypass, so that scan controls it, and that net's recovery timing is checked again. The flip-flop resets to 0, so a register that resets to 1 takes a spare inverter on D and another on Q. The spare flip-flops are not in the scan chains, because they are created after stitching. A change either stitches one in, cutting the Q-to-SCD connection between two chained flip-flops, taking SCD from the first one's Q, SCE from the chain's scan enable and giving its Q to the second one's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
 
 What the flow may touch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Spare gates, their tie cells and the tie nets carry ``dont_touch``, so no repair sizes, buffers, splits or removes them. The spare flip-flops carry none, because the tree builder stops on a ``dont_touch`` flip-flop, but they are fixed, and with D held low and Q open no repair has a path through them. The spares keep their count and places from insertion to the final layout, which ``make spare-cells`` checks.
+Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_touch``, so no repair sizes, buffers, splits or removes them. The spare flip-flops carry none, because the tree builder stops on a ``dont_touch`` flip-flop, but they are fixed, and with D held low and Q open no repair has a path through them. ``make spare-cells`` checks on the final layout that the spares keep their count, cells, places and orientation from insertion, that every spare input is tied and no spare output drives a net, and that each spare flip-flop's clock pin traces back to the clock that its group gives it.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the metal revision, 0x00 in this base. Each bit is driven by a ``sg13g2_tielo`` of its own, instantiated in the RTL, kept through synthesis and layout with ``dont_touch``, and placed beside the read logic that it feeds, with a ``sg13g2_tiehi`` beside it whose output is open. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. ``make revision-ties`` checks that each bit still has its own tie cell in the final netlist, driving the ``ID`` read logic.
+``ID[7:0]`` is the metal revision, 0x00 in this base, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own, instantiated behind a wrapper in the RTL, kept through synthesis and layout with ``dont_touch``, and placed beside the read logic that it feeds. The layout places a ``sg13g2_tiehi`` beside each of them, fixed and ``dont_touch``, with its output open. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` checks that each bit still has its own tie cell in the final netlist, driving the ``ID`` read logic, with its high cell beside it. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
 Layers
 ------
