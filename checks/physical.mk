@@ -25,9 +25,10 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak
+.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak lane-straps
 physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report
-physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
+physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest \
+  lane-straps-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
@@ -115,6 +116,26 @@ supply-peak:
 	@$(ir_total) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
 	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
 	@$(tap_currents) --share 0.42 --scale $(PEAK_SCALE_t1d_array)
+	@$(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps.csv
+
+# The lane's TopMetal1 straps at 1.25 times peak, which no run solves along the
+# lane: the lane's own run holds them at the supply, and the array's draws each
+# lane's current at the ends of its pins. A lane strap takes its share of the
+# current that enters its pair of straps, by the kit's sheet resistances or the
+# LEF's, whichever gives it more, and all of a jumper's current where the jumper
+# lands on it.
+KIT_ITF := $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
+LANE_ABSTRACT := $(BUILD)/t1d_lane/views/t1d_lane.lef
+lane_straps = python3 checks/physical/lane_straps.py --tech-lef $(TECH_LEF) --itf $(KIT_ITF) --lane-lef $(LANE_ABSTRACT) \
+  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
+
+lane-straps:
+	@mkdir -p $(PHYSICAL)
+	@$(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps.csv
+
+# the bad input is a tenth of the bound
+lane-straps-selftest:
+	$(call physical_must_fail,lane-straps,$(lane_straps) --share 0.042 --report $(PHYSICAL)/selftest/lane_straps.csv)
 
 # clock trunks in each level's routed layout, at twice the minimum width of their layers, tapered only at pins
 clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ) \
