@@ -426,5 +426,15 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,804,924
      - ``release_1_1``
+   * - the lane's TopMetal1 straps at 1.25 times peak (``make lane-straps``) on release 1.1's plain sign-off run of ``06ddcca``, with the lane run's strap loads
+     - array
+     - sign-off
+     - +0.354
+     - 0
+     - +0.180
+     - 0
+     - 0
+     - 6,804,924
+     - ``lane_straps``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
