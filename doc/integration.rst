@@ -183,6 +183,8 @@ At the sustained workload the macro draws 201 mW, 167.6 mA a rail, at the typica
 
 At 1.25 times peak the macro's currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.5 mA, 0.46 of the 80.6 mA that 12 um of TopMetal2 may carry. The static drop inside the macro, lane and top added, is then 0.497% on VDD and 0.537% on VSS. The solver holds the first 12 um of each VDD tap's 14 um lead at the supply, and that piece adds 0.045% at 1.25 times peak. The chip's grid must hold its own drop to the taps within the rest of the 2% that the requirements allow.
 
+Inside the macro the lanes' TopMetal1 straps carry the current that enters them from the jumpers at the north and south ends. In release 1.1's plain sign-off run of ``06ddcca`` the busiest carries 10.09 mA at 1.25 times peak, 0.728 of its EM bound, where a VSS jumper beside the middle south VSS tap lands on it (``make lane-straps``). These figures assume the feed at all twelve taps.
+
 Fill, density and antennas
 --------------------------
 
