@@ -26,7 +26,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `b78
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
 | static IR drop per rail at 1.25 times peak | 2% | VDD 0.520%, VSS 0.574% (lane and top added) | own check `supply-peak` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.728 of that bound at worst (array TopMetal1 VSS jumper); busiest tap 0.465 | own checks `supply-peak`, `tap-currents` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.728 of that bound at worst (array TopMetal1 VSS jumper, and the lane strap where it lands); busiest tap 0.465 | own checks `supply-peak`, `tap-currents`, `lane-straps` (`runs/lane_straps.rst`) | yes |
 | static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.438% and 0.685 of the bound | own checks `ir-total`, `supply-em` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
 | clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
@@ -82,7 +82,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make views` | the array's hand-off views in `build/views/` |
 | `make views-check` | the written constraints and the array's timing model against flat timing, and a clear way out for every supply pin of the abstracts |
-| `make supply-peak` | supply drop and EM at 1.25 times peak, the array's taps included |
+| `make supply-peak` | supply drop and EM at 1.25 times peak, the array's taps and the lanes' TopMetal1 straps included |
 | `make worst-paths` | the ten worst endpoints of every mode and corner into `runs/worst_paths.rst` |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` |
 
