@@ -122,8 +122,8 @@ supply-peak:
 # lane: the lane's own run holds them at the supply, and the array's draws each
 # lane's current at the ends of its pins. A lane strap takes its share of the
 # current that enters its pair of straps, by the kit's sheet resistances or the
-# LEF's, whichever gives it more, and all of a jumper's current where the jumper
-# lands on it.
+# LEF's, whichever gives it more, and all of it near the ends of the overlap,
+# where a jumper lands on it.
 KIT_ITF := $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
 LANE_ABSTRACT := $(BUILD)/t1d_lane/views/t1d_lane.lef
 lane_straps = python3 checks/physical/lane_straps.py --tech-lef $(TECH_LEF) --itf $(KIT_ITF) --lane-lef $(LANE_ABSTRACT) \

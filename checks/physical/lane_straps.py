@@ -1,5 +1,5 @@
 """Inside a lane the two straps only give current to the cells, so they carry the most where current enters them, over a channel or from a jumper, and the array run counts the lane's own current there, since it draws it at the ends of the lane's pins.
-The lane strap takes its conductance share of the larger of that current and its column's load in the lane's own run, which holds if no current crosses between straps inside the lanes, and all of a jumper's current where the jumper lands on it."""
+The lane strap takes its conductance share of the larger of that current and its column's load in the lane's own run, which holds if no current crosses between straps inside the lanes, and all of it near the ends of the overlap, before the cuts have shared it."""
 
 import argparse
 import csv
@@ -116,7 +116,7 @@ def main(check):
     check.figure("lane_strap_lanes", len(lanes))
 
     out = open(args.report, "w")
-    print("net,x,lane_um,top_um,share,pair_ma,jumper_ma,load_ma,body_ma,landing_ma,limit_ma,body_ratio,landing_ratio", file=out)
+    print("net,x,lane_um,top_um,share,pair_ma,jumper_ma,load_ma,shared_ma,whole_ma,limit_ma,shared_ratio,whole_ratio", file=out)
     worst = {}
     for net in args.nets:
         if net not in lane_pins:
@@ -213,7 +213,7 @@ def main(check):
         judged = [column for column in columns.values() if "top" in column]
         if judged:
             check.figure(f"lane_strap_top_segment_ma_{net}", round(max(column["upper"] for column in judged), 4))
-            check.figure(f"lane_strap_entering_ma_{net}", round(max(column["pair"][0] for column in judged), 4))
+            check.figure(f"lane_strap_pair_ma_{net}", round(max(column["pair"][0] for column in judged), 4))
 
         for x, column in sorted(columns.items()):
             if "top" not in column:
@@ -227,13 +227,12 @@ def main(check):
                       for name, sheets in sources.items()}
             share = max(shares.values())
             load = len(column["spans"]) * loads[x]
-            pair = max(column["pair"][0] * top_scale, load * lane_scale)
-            body = share * pair
-            landing = max(column["jumper"][0] * top_scale, load * lane_scale) if column["jumpers"] else 0.0
+            whole = max(column["pair"][0] * top_scale, load * lane_scale)
+            shared = share * whole
             limit = args.share * layers[LOWER]["dc"] * lower_width
             print(f"{net},{x:.3f},{lower_width:.3f},{upper_width:.3f},{share:.4f},{column['pair'][0]:.5f},{column['jumper'][0]:.5f},"
-                  f"{load:.5f},{body:.5f},{landing:.5f},{limit:.4f},{body / limit:.4f},{landing / limit:.4f}", file=out)
-            for kind, value in (("body", body), ("landing", landing)):
+                  f"{load:.5f},{shared:.5f},{whole:.5f},{limit:.4f},{shared / limit:.4f},{whole / limit:.4f}", file=out)
+            for kind, value in (("shared", shared), ("whole", whole)):
                 ratio = value / limit
                 if (net, kind) not in worst or ratio > worst[(net, kind)][0]:
                     worst[(net, kind)] = (ratio, x, value, column, share, load, limit)
@@ -244,10 +243,11 @@ def main(check):
     if not worst:
         raise Failed("no lane strap was judged")
     for (net, kind), (ratio, x, value, column, share, load, limit) in sorted(worst.items()):
-        current, where = column["jumper"] if kind == "landing" else column["pair"]
-        if where is None:
-            where = (float("nan"), float("nan"))
-        taken = "the lane run's load" if load * lane_scale >= current * top_scale else f"the run's segment at y {where[0]:.2f} to {where[1]:.2f}"
+        current, where = column["pair"]
+        if where is None or load * lane_scale >= current * top_scale:
+            taken = "the lane run's load"
+        else:
+            taken = f"the run's segment at y {where[0]:.2f} to {where[1]:.2f}"
         check.figure(f"lane_strap_{kind}_ratio_{net}", round(ratio, 4))
         check.note(f"{net} {kind}: worst at x {x:.2f}, {value:.3f} mA against {limit:.3f} mA ({ratio:.3f}), "
                    f"from {current:.4f} mA in the run and {load:.4f} mA of load, by {taken}, share {share:.4f}")
