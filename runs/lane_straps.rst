@@ -33,7 +33,7 @@ Where the cuts hold the two straps at one potential, the lane strap carries the 
      - 0.379
      - 0.409
 
-Where a jumper lands, the lane strap first carries all of the jumper's current. Each cut is 2.2 ohm in the LEF, so the top strap takes over the excess along a length of about 20 um for VSS and 23 um for VDD, the square root of the cuts' resistance per length over the two straps' resistance per length. The check therefore also holds each lane strap at its landing to the whole current of its busier jumper, or to the column's load if that is larger.
+Where a jumper lands, the lane strap first carries all of the jumper's current. Each cut is 2.2 ohm in the LEF, so the top strap takes over the excess along a length of about 20 um for VSS and 23 um for VDD, the square root of the cuts' resistance per length over the two straps' resistance per length. Near a channel the current enters on the top strap instead, and the lane strap's part grows to its share over the same length. The check therefore also holds each lane strap to the pair's whole current, which bounds it near the ends of the overlap, whichever strap the current enters on.
 
 A 2.2 um TopMetal1 strap may carry 0.42 x 15 mA/um x 2.2 um = 13.86 mA.
 
@@ -45,11 +45,13 @@ Results
 ::
 
     FIGURE lane_strap_top_segment_ma_VSS 0.6937
-    FIGURE lane_strap_entering_ma_VSS 7.597
-    note: VSS body: worst at x 1761.36, 4.121 mA against 13.860 mA (0.297), from 7.5970 mA in the run and 3.4445 mA of load, by the run's segment at y 9.00 to 26.00, share 0.4085
-    note: VSS landing: worst at x 1761.36, 10.089 mA against 13.860 mA (0.728), from 7.5970 mA in the run and 3.4445 mA of load, by the run's segment at y 9.00 to 26.00, share 0.4085
+    FIGURE lane_strap_pair_ma_VSS 7.597
+    note: VSS shared: worst at x 1761.36, 4.121 mA against 13.860 mA (0.297), from 7.5970 mA in the run and 3.4445 mA of load, by the run's segment at y 9.00 to 26.00, share 0.4085
+    note: VSS whole: worst at x 1761.36, 10.089 mA against 13.860 mA (0.728), from 7.5970 mA in the run and 3.4445 mA of load, by the run's segment at y 9.00 to 26.00, share 0.4085
     FIGURE lane_strap_ratio_worst 0.7279
     lane-straps: PASS
+
+``make supply-peak`` ran whole on the same folders, with the lane abstract linked into the build folder, and passed in 70 s with ``lane-straps`` as its last step.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +60,8 @@ Results
      - worst column, x (um)
      - entering current at the workload (mA)
      - the same at 1.25 times peak (mA)
-     - lane strap away from the landings (mA, of the bound)
-     - lane strap at the landing (mA, of the bound)
+     - lane strap at its share (mA, of the bound)
+     - lane strap near the ends (mA, of the bound)
    * - VDD
      - 576.96, south jumper at the west VDD tap
      - 6.826
@@ -73,21 +75,21 @@ Results
      - 4.121 (0.297)
      - 10.089 (0.728)
 
-The worst lane strap is the VSS strap at x 1,761.36 um, at the south end of ``u_lane3``, where its jumper lands on it. It carries 7.60 mA at the workload and 10.09 mA at 1.25 times peak, 0.728 of its bound, which is the figure of the jumper itself in ``make supply-peak``. The strap at x 2,920.56 um, west of the east VSS tap, carries the same. Away from the landings the lane strap takes at most 4.12 mA (0.297).
+The worst lane strap is the VSS strap at x 1,761.36 um, at the south end of ``u_lane3``, where its jumper lands on it. It carries 7.60 mA at the workload and 10.09 mA at 1.25 times peak, 0.728 of its bound, which is the figure of the jumper itself in ``make supply-peak``. The strap at x 2,920.56 um, west of the east VSS tap, carries the same. Where the cuts have shared the current, a lane strap takes at most 4.12 mA (0.297).
 
 The column loads of the lane run, at most 3.44 mA for VSS and 3.40 mA for VDD over four lanes at the workload (4.38 and 4.33 mA at 1.25 times peak), stay under the run's current at the jumpers beside the taps. They set the figure of the columns far from the taps, whose jumpers carry as little as 0.038 mA in the run. Read alone, the run's TopMetal2 segments over and between the lanes carry at most 0.694 mA, which would give the lane strap 0.376 mA at 1.25 times peak (0.027) and miss the current that enters through the jumpers.
 
-``make lane-straps-selftest`` runs the check at a tenth of the bound, and it fails on 157 landings and bodies:
+``make lane-straps-selftest`` runs the check at a tenth of the bound, and it fails with 157 misses:
 
 ::
 
-    MISS VDD lane strap at x 324.96, landing: 1.451 mA, 1.047 of its 1.386 mA
+    MISS VDD lane strap at x 324.96, whole: 1.451 mA, 1.047 of its 1.386 mA
     lane-straps: failed on the bad input: PASS
 
 Not checked
 -----------
 
 - Current that crosses between straps inside a lane, over its Metal1 rails and the Metal5 straps over the SRAMs, is bounded by neither figure. The array run lets it cross at the lanes' ends alone, and the lane's run holds every strap at the supply.
-- The share holds only where the cuts have spread the current, about 20 um from where it enters on one strap. Near a channel the current enters on TopMetal2 and the lane strap is taken at its share, which no solve confirmed.
+- The lengths over which the cuts share the current were derived from the LEF's resistances, not solved. The verdict rests on the pair's whole current, which does not depend on them.
 - The lane's run is the lane's own testbench at 45.78 mW, scaled by the lane's factor, which was taken from ``u_lane0`` at 45.54 mW.
 - The kit's process file gives typical sheet resistances only. The fast corner and temperatures other than 25 C were not run.
