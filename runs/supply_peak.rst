@@ -271,7 +271,7 @@ The worst wire or via of each layer, with its current at 1.25 times the peak and
      - 0.840
      - 0.050
 
-The worst place is the array's 2.2 um TopMetal1 VDD wire 10 to 15 um south of the north tap at x 576 um, at 0.885 of the bound. The lane has no supply wire on Metal2 or Metal3. Its TopMetal1 straps are its pins, which feed the lane's own analysis and carry no current in it. In the array they are judged with the top's grid, among the array's TopMetal1.
+The worst place is the array's 2.2 um TopMetal1 VDD wire 10 to 15 um south of the north tap at x 576 um, at 0.885 of the bound. The lane has no supply wire on Metal2 or Metal3. Its TopMetal1 straps are its pins, which feed the lane's own analysis and carry no current in it. In the array they appear only as pins, and their current was not computed in this record. The record "Both levels: current in the lane's TopMetal1 straps" bounds it.
 
 Not checked
 -----------
