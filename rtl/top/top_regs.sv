@@ -83,6 +83,7 @@ module top_regs (
   logic [31:0] gray_sync;
   logic [31:0] block_count;
   logic [31:0] read_value;
+  logic [7:0]  revision;
 
   // core side liveness, 0 only in reset, so the ahb side ignores toggles that the reset clears
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -246,10 +247,21 @@ module top_regs (
     end
   end
 
+  // Each revision bit is a tie cell of its own, which the layout keeps beside a
+  // spare tie-high cell, so that a change in metal alone can set the bit.
+  tie_low u_revision_0 (.low(revision[0]));
+  tie_low u_revision_1 (.low(revision[1]));
+  tie_low u_revision_2 (.low(revision[2]));
+  tie_low u_revision_3 (.low(revision[3]));
+  tie_low u_revision_4 (.low(revision[4]));
+  tie_low u_revision_5 (.low(revision[5]));
+  tie_low u_revision_6 (.low(revision[6]));
+  tie_low u_revision_7 (.low(revision[7]));
+
   // reads see this cycle's write, so a read right behind a write returns the new value
   always_comb begin
     case (ahb_haddr[4:2])
-      ADDR_ID: read_value = ID_VALUE;
+      ADDR_ID: read_value = {ID_VALUE[31:8], revision};
       ADDR_CTRL: read_value = {28'd0, ctrl_lane_enable_next};
       ADDR_STATUS: read_value = {26'd0, request_next | taken_sync | status_sync[5], status_sync[4:0]};
       ADDR_ERR: read_value = {28'd0, err_next};

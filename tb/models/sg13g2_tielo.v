@@ -1,0 +1,8 @@
+// behavioural stand-in for the kit's tie-low cell in the project's own simulations
+module sg13g2_tielo (
+  output L_LO
+);
+
+  assign L_LO = 1'b0;
+
+endmodule
