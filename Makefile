@@ -115,7 +115,7 @@ floorplan-array: synth-array abstract-lane
 	$(ARRAY_VARS) python3 flow/floorplan.py t1d_array $(ARRAY) && $(ARRAY_VARS) $(call run_stage,t1d_array,flow/floorplan.tcl,2_floorplan))
 
 place-array: floorplan-array
-	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report.tcl flow/checks.tcl,\
+	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/revision_ties.tcl flow/report.tcl flow/checks.tcl,\
 	$(ARRAY_VARS) STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
 
 cts-array: place-array

@@ -48,6 +48,10 @@ unset_propagated_clock [all_clocks]
 
 # then by timing, with the chains in
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
+# the metal revision cells, at the array alone
+if {[$block findInst u_regs/u_revision_0/u_cell] ne "NULL"} {
+    source flow/revision_ties.tcl
+}
 estimate_parasitics -placement
 # repair skips a net held by case analysis, and test_mode reaches every clock gate and reset bypass
 unset_case_analysis [get_ports test_mode]
