@@ -25,9 +25,9 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak
-physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report
-physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
+.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak revision-ties
+physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report revision-ties
+physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest revision-ties-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
@@ -232,3 +232,34 @@ port-references-selftest:
 	  awk -v slow="$$slow" '$$1 == "REFERENCE" && $$2 == "nearest_fast" { $$5 = slow } { print }' \
 	    $(PORT_REFERENCES)/t1d_lane_func_layout.txt > $(PHYSICAL)/selftest/port_references_layout.txt && \
 	  $(call port_references,t1d_lane,func,$(PHYSICAL)/selftest/port_references_layout.txt))
+
+# The metal revision in ID[7:0] of the final array: each bit's own tie cell
+# drives logic that reaches the D pin of its ahb_hrdata register, and a spare
+# tie cell of the other value sits beside it with no load, both fixed.
+REVISION := 0x00
+REVISION_NETLIST = $(BUILD)/t1d_array/6_final.v
+REVISION_LAYOUT = $(BUILD)/t1d_array/6_final.def
+revision_ties = python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION) \
+  --libs $(CELL_LIB_slow) --lefs $(CELL_LEF)
+
+revision-ties:
+	@$(revision_ties) --netlist $(REVISION_NETLIST) --layout $(REVISION_LAYOUT)
+
+# bad inputs: the array synthesized from a copy of the RTL whose tie wrapper
+# gives a constant, which synthesis folds into the read logic; the final
+# netlist with the tie cells of bits 2 and 3 exchanged; and the layout with
+# the spare of bit 5 moved 20 um away
+REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded
+revision-ties-selftest:
+	$(call physical_must_fail,revision-ties-folded,mkdir -p $(REVISION_FOLDED)/synth && \
+	  patch -s -o - rtl/common/tie_low.sv checks/physical/cases/tie_low_folded.patch > $(REVISION_FOLDED)/tie_low.sv && \
+	  $(subst rtl/common/tie_low.sv,$(REVISION_FOLDED)/tie_low.sv,$(ARRAY_SYNTH_VARS)) $(call run_synth,checks/physical/selftest/revision_folded) && \
+	  $(revision_ties) --netlist $(REVISION_FOLDED)/synth/synth.v --layout $(REVISION_LAYOUT))
+	$(call physical_must_fail,revision-ties-crossed,mkdir -p $(PHYSICAL)/selftest && \
+	  sed 's#u_revision_2/u_cell#u_revision_swap/u_cell#; s#u_revision_3/u_cell#u_revision_2/u_cell#; s#u_revision_swap/u_cell#u_revision_3/u_cell#' \
+	    $(REVISION_NETLIST) > $(PHYSICAL)/selftest/revision_crossed.v && \
+	  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_crossed.v --layout $(REVISION_LAYOUT))
+	$(call physical_must_fail,revision-ties-spare,mkdir -p $(PHYSICAL)/selftest && \
+	  awk '$$2 == "revision_high_5" && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
+	  ! cmp -s $(REVISION_LAYOUT) $(PHYSICAL)/selftest/revision_spare.def && \
+	  $(revision_ties) --netlist $(REVISION_NETLIST) --layout $(PHYSICAL)/selftest/revision_spare.def)
