@@ -211,7 +211,7 @@ Registers
      - ``ID``
      - RO
      - 0x54314400
-     - identification
+     - [31:8] identification (0x543144), [7:0] ``REVISION``, the metal revision (0x00 in this base), each bit set by a tie cell that a change in metal alone can swap
    * - 0x004
      - ``CTRL``
      - RW

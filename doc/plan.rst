@@ -126,7 +126,7 @@ Each lane holds one code-block in decode while the feeder loads the next into it
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
      - twelve magnitude planes of the four samples of each stripe column
 
-The SRAMs, the clock gates and the synchronizers sit behind the wrappers ``sram_1p_256x32``, ``sram_2p_256x16``, ``sram_1p_256x48``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``test_mode``), ``sync_2ff`` and ``reset_sync``. The SRAMs' ``A_DLY`` and ``B_DLY`` are tied to 1, as their datasheet requires.
+The SRAMs, the clock gates and the synchronizers sit behind the wrappers ``sram_1p_256x32``, ``sram_2p_256x16``, ``sram_1p_256x48``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``test_mode``), ``tie_low`` (``sg13g2_tielo``), ``sync_2ff`` and ``reset_sync``. The SRAMs' ``A_DLY`` and ``B_DLY`` are tied to 1, as their datasheet requires.
 
 Decode loop
 ~~~~~~~~~~~
@@ -215,6 +215,11 @@ Test
 ~~~~
 
 Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location after the first global placement. Each lane has four chains, and the top has four ``clk_core`` chains and one ``clk_ahb`` chain, 21 at the array's ports. A chain never mixes clocks and never ends on the first stage of a synchronizer. Memory BIST runs in the ``bist`` mode.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` is the metal revision. Each bit is driven by a tie-low cell of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a spare tie-high cell (``revision_high_<bit>``) abutting it and its output left open. Both cells and the tie's net are dont_touch, so that no repair merges, splits, buffers or moves them. A bit is set to 1 by moving its net from the tie-low output to the tie-high output on Metal1, Via1 and Metal2, and the base layers stay as they are. The own check ``revision-ties`` traces each bit in the final netlist from its tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its spare to be fixed, unloaded and within 5 um.
 
 Floorplan
 ---------
@@ -313,6 +318,9 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
    * - ``390672b``
      - the lane's clock gate is open while the lane is in reset
      - gate-level simulation of the array from random starts: ``unexpected coefficient beat, tag 8afd`` at cycle 14, because gated flops saw no edge of a reset held low from power-up
+   * - ``91252e2``
+     - ``ID[7:0]`` reads a metal revision from eight tie-low cells of their own
+     - no part of the block can show a change made in metal alone
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
