@@ -216,11 +216,6 @@ Test
 
 Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location after the first global placement. Each lane has four chains, and the top has four ``clk_core`` chains and one ``clk_ahb`` chain, 21 at the array's ports. A chain never mixes clocks and never ends on the first stage of a synchronizer. Memory BIST runs in the ``bist`` mode.
 
-Metal revision
-~~~~~~~~~~~~~~
-
-``ID[7:0]`` is the metal revision. Each bit is driven by a tie-low cell of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a spare tie-high cell (``revision_high_<bit>``) abutting it and its output left open. Both cells and the tie's net are dont_touch, so that no repair merges, splits, buffers or moves them. A bit is set to 1 by moving its net from the tie-low output to the tie-high output on Metal1, Via1 and Metal2, and the base layers stay as they are. The own check ``revision-ties`` traces each bit in the final netlist from its tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its spare to be fixed, unloaded and within 5 um.
-
 Floorplan
 ---------
 
@@ -432,7 +427,7 @@ Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the metal revision, 0x00 in this base, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own, instantiated behind a wrapper in the RTL, kept through synthesis and layout with ``dont_touch``, and placed beside the read logic that it feeds. The layout places a ``sg13g2_tiehi`` beside each of them, fixed and ``dont_touch``, with its output open. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` checks that each bit still has its own tie cell in the final netlist, driving the ``ID`` read logic, with its high cell beside it. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+``ID[7:0]`` is the metal revision, 0x00 in this base, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
 Layers
 ------
