@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through step by step. A second reading later added cases 13 to 16, and a reading of the RTL against the surviving mutants added case 17. Cases 18 to 23, found in release 1.0, and the review of the redesigned supply taps have tables of their own below. Each row gives the failing case, its severity, the fix now in the plan and the interface, the test or run that covers it, and its result in the release runs of ``c55af2e`` (Both levels: release 1.0, in the run records). Bench runs are named by their ``+test`` argument.
+The plan was reviewed before design work by reading it against the requirements, with concrete cases worked through step by step. A second reading later added cases 13 to 16, and a reading of the RTL against the surviving mutants added case 17. Cases 18 to 23, found in release 1.0, the review of the redesigned supply taps and the review of the plan's ECO section have tables of their own below. Each row gives the failing case, its severity, the fix now in the plan and the interface, the test or run that covers it, and its result in the release runs of ``c55af2e`` (Both levels: release 1.0, in the run records). Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
    * - E1
      - Each spare flip-flop took the clock of its 16 nearest neighbours. Eight new ``clk_ahb`` registers would find 2 to 4 ``clk_ahb`` spares in the west column, the lanes' spares were all on the gated clock, so the gate's own enable logic had none, and top groups near the feeder would all take the gated datapath clock, which stops while the wake logic needs it.
      - serious
-     - Every group serves every clock of its level in fixed numbers: 4 on the lane's gated clock and 1 on ``clk_core`` ahead of the gate, and 2 each on ``clk_ahb``, ``clk_core`` and the top's datapath clock.
+     - Every group serves the clocks of the logic around it in fixed numbers: in a lane 5 on the gated clock, of which one is on ``clk_core`` ahead of the gate in the four groups nearest the clock gate; in the array's west column 2 each on ``clk_ahb``, ``clk_core`` and the datapath clock, and in the east column, which holds the gather alone, 6 on the datapath clock.
      - own check ``spare-cells``, which traces each spare clock pin to its clock and reports the spare flip-flops of each clock within 600 um of every cell
      - pending
    * - E2
