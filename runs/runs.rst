@@ -426,5 +426,15 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,804,924
      - ``release_1_1``
+   * - the port buffer and the port budgets merged, ``76976aa``, the old trunk spacing (sign-off: timing group only), four threads
+     - lane
+     - sign-off
+     - +0.104
+     - 0
+     - +0.104
+     - 30 edges over the adjusted capacity
+     - 0
+     - 963,010
+     - ``lane_clock_skew``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
