@@ -49,6 +49,7 @@ unset_propagated_clock [all_clocks]
 # then by timing, with the chains in
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -incremental
 estimate_parasitics -placement
+source flow/spares.tcl
 # repair skips a net held by case analysis, and test_mode reaches every clock gate and reset bypass
 unset_case_analysis [get_ports test_mode]
 repair_design

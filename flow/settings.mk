@@ -82,3 +82,15 @@ CORNER_CAP_SCALES := slow 1.12 typ 1.0 fast 0.88
 # margins serve.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
+# Spare groups: every logic cell keeps a whole group within 300 um, and
+# insertion works to the reach below to leave room for legalization. The lane
+# starts from columns at the pitch on rows of groups at these heights, the
+# array from one column in the middle of each of its columns.
+SPARE_PITCH := 300
+SPARE_REACH := 280
+SPARE_EDGE := 30
+SPARE_CLEARANCE := 20
+SPARE_WORST := 200
+LANE_SPARE_YS := 100 300
+# the decode loop's registers, whose worst paths keep the groups away
+LANE_SPARE_KEEPOUT := u_ctx/* u_mq/*
