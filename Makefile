@@ -171,7 +171,7 @@ CI_EQUIV_BUDGET := 600
 # A difference, a proof without an answer and a proof that could not run all fail.
 ci-flow: place-lane
 	@! grep -E "$(STA_MISSES)" $(LANE)/3_place.log || (echo "ci-flow: a constraint matches nothing"; false)
-	$(MAKE) --no-print-directory check-floorplan-lane
+	$(MAKE) --no-print-directory check-floorplan-lane spare-cells-placed
 	@rm -f $(LANE)/equiv/result
 	@EQUIV_BUDGET=$(CI_EQUIV_BUDGET) $(MAKE) --no-print-directory equiv-lane || { \
 	  result=$$(cat $(LANE)/equiv/result 2>/dev/null); \

@@ -25,9 +25,9 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak
-physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report
-physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest
+.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak spare-cells spare-cells-selftest spare-cells-placed
+physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report spare-cells
+physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest spare-cells-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
@@ -135,6 +135,29 @@ clock-trunks-selftest:
 	  sed '$(long_tapers)' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/long_tapers.def && \
 	  ! cmp -s $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/long_tapers.def && \
 	  $(clock_trunks) --layout t1d_lane $(PHYSICAL)/selftest/long_tapers.def --report $(PHYSICAL)/selftest/clock_trunks_taper.csv)
+
+# Spare groups of each level against the list that their insertion wrote: a
+# whole group within 300 um of every logic cell, every input tied, no output
+# on a net, and the same cells in the same places.
+spare_cells = python3 checks/physical/spare_cells.py --lefs $(CELL_LEF) $(SRAM_LEF)
+
+spare-cells:
+	@$(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef \
+	  $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/spares.csv)
+
+# the placed lane, in CI
+spare-cells-placed:
+	@$(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/3_place.def $(BUILD)/t1d_lane/spares.csv
+
+# the bad inputs are copies of the lane's layout with a group removed, one
+# input taken off its tie net and one output joined to a net of the design
+spare_case = mkdir -p $(PHYSICAL)/selftest && \
+  python3 checks/physical/spare_cases.py $(1) $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/spares_$(1).def && \
+  $(spare_cells) --layout t1d_lane $(PHYSICAL)/selftest/spares_$(1).def $(BUILD)/t1d_lane/spares.csv
+spare-cells-selftest:
+	$(call physical_must_fail,spare-cells-group-removed,$(call spare_case,group-removed))
+	$(call physical_must_fail,spare-cells-input-floating,$(call spare_case,input-floating))
+	$(call physical_must_fail,spare-cells-output-connected,$(call spare_case,output-connected))
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode

@@ -1,0 +1,266 @@
+import argparse
+import csv
+
+from common import Failed, need, run
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--layout", nargs=3, action="append", metavar=("LEVEL", "DEF", "LIST"), required=True,
+                    help="a level's layout and the spare list that its insertion wrote")
+parser.add_argument("--lefs", nargs="+", required=True)
+parser.add_argument("--reach", type=float, default=300.0, help="Manhattan distance in um from a cell's centre to every member of a group")
+parser.add_argument("--tie-fanout", type=int, default=8)
+parser.add_argument("--shown", type=int, default=10, help="cells out of reach named one by one")
+args = parser.parse_args()
+
+CLOCK_PINS = {"CLK"}
+HIGH_PINS = {"RESET_B"}
+TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+LIST_COLUMNS = ["instance", "master", "group", "x", "y", "orientation"]
+
+
+def lef_masters(paths):
+    """Master name to (class, width, height, {pin: direction}) without supply pins."""
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in open(need(path)):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) == 2:
+                master = [None, 0.0, 0.0, {}]
+                masters[words[1]] = master
+                name = words[1]
+            elif master is None:
+                continue
+            elif words[0] == "END" and len(words) == 2 and words[1] == name and pin is None:
+                master = None
+            elif words[0] == "CLASS" and pin is None:
+                master[0] = " ".join(words[1:])
+            elif words[0] == "SIZE":
+                master[1], master[2] = float(words[1]), float(words[3])
+            elif words[0] == "PIN":
+                pin = words[1]
+                master[3][pin] = "INPUT"
+            elif pin and words[0] == "DIRECTION":
+                master[3][pin] = words[1]
+            elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                del master[3][pin]
+                pin = None
+            elif pin and words[0] == "END" and len(words) == 2 and words[1] == pin:
+                pin = None
+    for name, (kind, width, height, pins) in masters.items():
+        if kind is None or width <= 0 or height <= 0:
+            raise Failed(f"{name}: no class or size in {' '.join(paths)}")
+    return masters
+
+
+def read_def(path):
+    """Units, components {name: (master, status, x, y, orient)} in um, and nets {name: [(inst, pin)]}."""
+    units = None
+    components = {}
+    nets = {}
+    section = None
+    words = []
+    net = None
+    connecting = False
+    for number, line in enumerate(open(need(path)), 1):
+        parts = line.split()
+        if not parts:
+            continue
+        if section is None:
+            if parts[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = float(parts[3])
+            elif parts[0] in ("COMPONENTS", "NETS") and len(parts) >= 2:
+                section = parts[0]
+            continue
+        if parts[:2] == ["END", section]:
+            section = None
+            continue
+        if section == "COMPONENTS":
+            words += parts
+            if words[-1] != ";":
+                continue
+            if words[0] != "-" or len(words) < 3:
+                raise Failed(f"{path}:{number}: unread component {' '.join(words)}")
+            status, x, y, orient = None, None, None, None
+            for index, word in enumerate(words):
+                if word in ("PLACED", "FIXED", "COVER"):
+                    status = word
+                    x = float(words[index + 2]) / units
+                    y = float(words[index + 3]) / units
+                    orient = words[index + 5]
+            components[words[1]] = (words[2], status, x, y, orient)
+            words = []
+        else:
+            index = 0
+            if parts[0] == "-":
+                net = parts[1]
+                nets[net] = []
+                connecting = True
+                index = 2
+            while connecting and index < len(parts):
+                word = parts[index]
+                if word == "(":
+                    if index + 3 >= len(parts) or parts[index + 3] != ")":
+                        raise Failed(f"{path}:{number}: unread connection in net {net}")
+                    nets[net].append((parts[index + 1], parts[index + 2]))
+                    index += 4
+                elif word in ("+", ";"):
+                    connecting = False
+                else:
+                    raise Failed(f"{path}:{number}: unread word {word} in net {net}")
+    if units is None:
+        raise Failed(f"{path}: no UNITS line")
+    if not components or not nets:
+        raise Failed(f"{path}: no COMPONENTS or no NETS section")
+    return components, nets
+
+
+def read_list(path):
+    with open(need(path)) as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != LIST_COLUMNS:
+            raise Failed(f"{path}: columns {reader.fieldnames}, not {LIST_COLUMNS}")
+        spares = {}
+        for row in reader:
+            try:
+                spares[row["instance"]] = (row["master"], row["group"], float(row["x"]), float(row["y"]), row["orientation"])
+            except (TypeError, ValueError):
+                raise Failed(f"{path}: unread row {row}")
+    if not spares:
+        raise Failed(f"{path}: no spare listed")
+    return spares
+
+
+def centre(master, x, y, orient):
+    width, height = master[1], master[2]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x + width / 2, y + height / 2
+
+
+def judge(check, level, layout, listed, masters):
+    components, nets = read_def(layout)
+    for name, (master, *_rest) in components.items():
+        if master not in masters:
+            raise Failed(f"{layout}: {name} is a {master}, which no LEF given defines")
+
+    # the spares against the insertion list, by name, master, place and orientation
+    found = {}
+    for name, (master, group, x, y, orient) in sorted(listed.items()):
+        if name not in components:
+            check.miss(f"{level}: {name} of group {group} is missing")
+            continue
+        have, status, at_x, at_y, at_orient = components[name]
+        if have != master:
+            check.miss(f"{level}: {name} is a {have}, listed as {master}")
+        if status != "FIXED":
+            check.miss(f"{level}: {name} is {status}, not FIXED")
+        if at_x is None or abs(at_x - x) > 5e-4 or abs(at_y - y) > 5e-4:
+            check.miss(f"{level}: {name} is at ({at_x}, {at_y}), listed at ({x:.3f}, {y:.3f})")
+        if at_orient != orient:
+            check.miss(f"{level}: {name} is {at_orient}, listed {orient}")
+        found[name] = components[name]
+    for name in sorted(components):
+        if name.startswith("spare_") and name not in listed:
+            check.miss(f"{level}: {name} is not in the insertion list")
+
+    # every input of a spare tied, and no output of a spare driving a net
+    pin_net = {}
+    drivers = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+            if inst == "PIN":
+                drivers.setdefault(net, []).append(("PIN", pin, None))
+            elif inst in components and masters[components[inst][0]][3].get(pin) == "OUTPUT":
+                drivers.setdefault(net, []).append((inst, pin, components[inst][0]))
+    for name, (master, *_rest) in sorted(found.items()):
+        pins = masters[master][3]
+        if master in TIES:
+            for pin, direction in pins.items():
+                net = pin_net.get((name, pin))
+                if direction == "OUTPUT" and net is not None and len(nets[net]) - 1 > args.tie_fanout:
+                    check.miss(f"{level}: {name} drives {len(nets[net]) - 1} inputs, over {args.tie_fanout}")
+            continue
+        for pin, direction in sorted(pins.items()):
+            net = pin_net.get((name, pin))
+            if direction == "OUTPUT":
+                if net is not None:
+                    check.miss(f"{level}: {name}/{pin} drives net {net}")
+                continue
+            if net is None:
+                check.miss(f"{level}: {name}/{pin} is floating")
+                continue
+            sources = drivers.get(net, [])
+            levels = [TIES.get(source[2]) for source in sources]
+            if pin in CLOCK_PINS:
+                if not sources or any(levels):
+                    check.miss(f"{level}: {name}/{pin} is on {net}, which no clock drives")
+                continue
+            wanted = "high" if pin in HIGH_PINS else "low"
+            if levels != [wanted]:
+                check.miss(f"{level}: {name}/{pin} is on {net}, not tied {wanted} by one tie cell")
+
+    # a whole group within reach of every logic cell
+    groups = {}
+    for name, (master, group, *_rest) in listed.items():
+        groups.setdefault(group, []).append(name)
+    extremes = []
+    for group, names in sorted(groups.items()):
+        if not all(name in found for name in names):
+            check.note(f"{level}: group {group} is not whole and is not counted")
+            continue
+        points = [centre(masters[found[name][0]], *found[name][2:5]) for name in names]
+        sums = [x + y for x, y in points]
+        differences = [x - y for x, y in points]
+        extremes.append((group, min(sums), max(sums), min(differences), max(differences)))
+    if not extremes:
+        raise Failed(f"{layout}: no whole spare group")
+
+    cells = 0
+    worst = 0.0
+    worst_cell = None
+    far = []
+    for name, (master, status, x, y, orient) in components.items():
+        kind = masters[master][0]
+        if name in listed or not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE ANTENNACELL"):
+            continue
+        if status is None:
+            raise Failed(f"{layout}: {name} has no place")
+        cells += 1
+        cx, cy = centre(masters[master], x, y, orient)
+        total, difference = cx + cy, cx - cy
+        nearest = min(max(total - low_sum, high_sum - total, difference - low_difference, high_difference - difference)
+                      for _group, low_sum, high_sum, low_difference, high_difference in extremes)
+        if nearest > worst:
+            worst, worst_cell = nearest, (name, cx, cy)
+        if nearest > args.reach:
+            far.append((nearest, name, cx, cy))
+    if cells == 0:
+        raise Failed(f"{layout}: no logic cell")
+    far.sort(reverse=True)
+    for distance, name, cx, cy in far[:args.shown]:
+        check.miss(f"{level}: {name.replace(chr(92), '')} at ({cx:.1f}, {cy:.1f}) has no whole group within {args.reach:.0f} um, the nearest {distance:.1f} um")
+    if len(far) > args.shown:
+        check.miss(f"{level}: {len(far)} logic cells in all have no whole group within {args.reach:.0f} um")
+
+    check.figure(f"spare_groups_{level}", len(extremes))
+    check.figure(f"spares_{level}", len(found))
+    check.figure(f"spares_listed_{level}", len(listed))
+    check.figure(f"logic_cells_{level}", cells)
+    check.figure(f"worst_spare_distance_um_{level}", round(worst, 1))
+    check.note(f"{level}: the farthest cell from a whole group is {worst_cell[0].replace(chr(92), '')} at "
+               f"({worst_cell[1]:.1f}, {worst_cell[2]:.1f}), {worst:.1f} um")
+
+
+def main(check):
+    masters = lef_masters(args.lefs)
+    for level, layout, spare_list in args.layout:
+        check.note(f"{level}: read {layout} and {spare_list}")
+        judge(check, level, layout, read_list(spare_list), masters)
+
+
+run("spare-cells", main)
