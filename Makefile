@@ -195,3 +195,8 @@ worst-paths:
 	  python3 flow/worst_paths.py signoff $(BUILD)/signoff/t1d_lane $(BUILD)/signoff/t1d_array && \
 	  python3 flow/worst_paths.py flat $(BUILD)/checks/physical/flat_timing; } > runs/worst_paths.rst.new && mv runs/worst_paths.rst.new runs/worst_paths.rst
 
+# the spare groups of both levels, from their insertion lists, for the integration notes
+.PHONY: spare-list
+spare-list:
+	python3 flow/spare_list.py $(foreach level,t1d_lane t1d_array,--level $(level) $(BUILD)/$(level)/spare_groups.csv $(BUILD)/$(level)/spares.csv) \
+	  --out doc/spare_groups.rst
