@@ -426,5 +426,25 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,804,924
      - ``release_1_1``
+   * - spare cell groups, 27 in the lane and 16 in the array, ``signoff run --only timing``, six threads
+     - lane
+     - sign-off
+     - +0.128
+     - 0
+     - +0.108
+     - 0
+     - 0
+     - 982,751
+     - ``spare_cells``
+   * - the same
+     - array
+     - sign-off
+     - +0.292
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 6,809,309
+     - ``spare_cells``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
