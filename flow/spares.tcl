@@ -6,6 +6,7 @@ set core [$block getCoreArea]
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
 set edge [expr {round($::env(SPARE_EDGE) * $dbu)}]
 set clearance [expr {round($::env(SPARE_CLEARANCE) * $dbu)}]
+# groups keep this far from each other and from fixed cells
 set apart [expr {round(5 * $dbu)}]
 
 # one group, from the final netlists' own mix of gates
@@ -287,18 +288,15 @@ proc add_group {spot} {
     set y [expr {$::base + $index * $::row_height}]
     lappend ::groups [list $x $y $index]
     block_box [expr {$x - $::apart}] [expr {$y - $::apart}] [expr {$x + $::group_width + $::apart}] [expr {$y + $::group_height + $::apart}]
-    return [list $x $y]
 }
 
 # start from a regular grid, evenly spread at about the pitch
 set pitch [expr {double($::env(SPARE_PITCH)) * $dbu}]
-set seeds {}
 if {$::env(SPARE_YS) ne ""} {
     set columns [expr {max(1, round([$core dx] / $pitch))}]
     set xs [lmap column [lsearch -all [lrepeat $columns x] x] { expr {[$core xMin] + ($column + 0.5) * [$core dx] / $columns} }]
     set ys [lmap y $::env(SPARE_YS) { expr {$y * $dbu} }]
 } else {
-    set xs {}
     foreach {index spans} $row_spans {
         foreach {a b} $spans {
             dict set middles [expr {($a + $b) / 2}] 1

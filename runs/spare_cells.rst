@@ -3,7 +3,7 @@ Both levels: spare cell groups
 
 Both levels now carry groups of spare cells, so that the next functional change can be made in metal alone. The placement stage inserts them (``flow/spares.tcl``) after the timing-driven global placement and before repair and legalization. Each group holds 25 cells in three abutting rows, 30.24 by 11.34 um, placed FIXED: two ``sg13g2_sdfrbpq_1``, four ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, one ``sg13g2_nand3_1``, two ``sg13g2_nor2_1``, one ``sg13g2_a21oi_1``, two ``sg13g2_a22oi_1``, one ``sg13g2_o21ai_1``, one ``sg13g2_xor2_1``, one ``sg13g2_mux2_1``, one ``sg13g2_buf_8``, six ``sg13g2_tielo`` and one ``sg13g2_tiehi``. The 41 inputs held low and the two RESET_B pins held high go to the nearest tie cell with room, eight inputs at most on each. The flip-flops' clock pins join the net that clocks most of their 16 nearest design flip-flops. The groups are listed in the document Spare cell groups, which ``make spare-list`` writes.
 
-The layouts were built from ``5f739f0`` with ``make THREADS=6 eco-lane abstract-lane`` and ``make THREADS=6 gds``. A rebuild after a change to comments in the insertion script wrote the same databases at both levels. The layouts of release 1.1 were built again from ``ec6ca7d`` in a scratch copy with the same commands, and gave the same stage slacks as the release build, so they stand for "before" in the tables below.
+The layouts were built from ``5f739f0`` with ``make THREADS=6 eco-lane abstract-lane`` and ``make THREADS=6 gds``. Rebuilds after later changes to the insertion script's comments and unused variables wrote the same databases at both levels. The layouts of release 1.1 were built again from ``ec6ca7d`` in a scratch copy with the same commands, and gave the same stage slacks as the release build, so they stand for "before" in the tables below.
 
 Groups
 ------
