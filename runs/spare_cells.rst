@@ -181,7 +181,7 @@ The flow's array setup of -0.143 ns is a path that only the flow times: ``scan_e
 Other checks
 ------------
 
-``make THREADS=6 ci-flow`` passed in 2 min 52 s. The proof of synthesis against the placed lane, with its spare flip-flops unpaired and unread, took 1 s, and the proof from the RTL took 81 s, both ``EQUIVALENT (exit 0)``. ``make sims`` passed on the final netlists: all 21 scan chains flush, the BIST reads 00000000, and the four-state run passes on the RTL and the routed netlist. The chains come from the stitching, which runs before the spares go in, so no check changed for them. ``make clock-trunks`` passed at both levels. The lane's design area rose from 963,007 to 982,751 um2, 9,014 um2 of it in spares, and the array's from 6,804,924 to 6,809,309 um2. The router's DRC count is 0 at both levels.
+``make THREADS=6 ci-flow`` passed in 2 min 52 s, and again in 3 min 9 s at ``f3db329``. The proof of synthesis against the placed lane, with its spare flip-flops unpaired and unread, took 1 to 2 s, and the proof from the RTL 81 and 94 s, all ``EQUIVALENT (exit 0)``. ``make sims`` passed on the final netlists: all 21 scan chains flush, the BIST reads 00000000, and the four-state run passes on the RTL and the routed netlist. The chains come from the stitching, which runs before the spares go in, so no check changed for them. ``make clock-trunks`` passed at both levels. The lane's design area rose from 963,007 to 982,751 um2, 9,014 um2 of it in spares, and the array's from 6,804,924 to 6,809,309 um2. The router's DRC count is 0 at both levels.
 
 The idle power and supply checks (``checks/physical/idle_power.*``, ``supply_em.py``, ``ir_total.py``) were read and not run. They sort cells by master or net, never by instance name, so the spares' leakage and the spare flip-flops' clock power count wherever power is computed from the netlist.
 
