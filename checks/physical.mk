@@ -25,9 +25,11 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak spare-cells spare-cells-selftest spare-cells-placed
-physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report spare-cells
-physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest spare-cells-selftest
+.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak lane-straps revision-ties \
+  spare-cells spare-cells-selftest spare-cells-placed
+physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report revision-ties spare-cells
+physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest \
+  lane-straps-selftest revision-ties-selftest spare-cells-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
@@ -115,6 +117,26 @@ supply-peak:
 	@$(ir_total) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
 	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
 	@$(tap_currents) --share 0.42 --scale $(PEAK_SCALE_t1d_array)
+	@$(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps.csv
+
+# The lane's TopMetal1 straps at 1.25 times peak, which no run solves along the
+# lane: the lane's own run holds them at the supply, and the array's draws each
+# lane's current at the ends of its pins. A lane strap takes its share of the
+# current that enters its pair of straps, by the kit's sheet resistances or the
+# LEF's, whichever gives it more, and all of it near the ends of the overlap,
+# where a jumper lands on it.
+KIT_ITF := $(PDK_ROOT)/ihp-sg13g2/libs.tech/parasitics/itf/sg13g2_typ.itf
+LANE_ABSTRACT := $(BUILD)/t1d_lane/views/t1d_lane.lef
+lane_straps = python3 checks/physical/lane_straps.py --tech-lef $(TECH_LEF) --itf $(KIT_ITF) --lane-lef $(LANE_ABSTRACT) \
+  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
+
+lane-straps:
+	@mkdir -p $(PHYSICAL)
+	@$(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps.csv
+
+# the bad input is a tenth of the bound
+lane-straps-selftest:
+	$(call physical_must_fail,lane-straps,$(lane_straps) --share 0.042 --report $(PHYSICAL)/selftest/lane_straps.csv)
 
 # clock trunks in each level's routed layout, at twice the minimum width of their layers, tapered only at pins
 clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ) \
@@ -255,3 +277,34 @@ port-references-selftest:
 	  awk -v slow="$$slow" '$$1 == "REFERENCE" && $$2 == "nearest_fast" { $$5 = slow } { print }' \
 	    $(PORT_REFERENCES)/t1d_lane_func_layout.txt > $(PHYSICAL)/selftest/port_references_layout.txt && \
 	  $(call port_references,t1d_lane,func,$(PHYSICAL)/selftest/port_references_layout.txt))
+
+# The metal revision in ID[7:0] of the final array: each bit's own tie cell
+# drives logic that reaches the D pin of its ahb_hrdata register, and a spare
+# tie cell of the other value sits beside it with no load, both fixed.
+REVISION := 0x00
+REVISION_NETLIST = $(BUILD)/t1d_array/6_final.v
+REVISION_LAYOUT = $(BUILD)/t1d_array/6_final.def
+revision_ties = python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION) \
+  --libs $(CELL_LIB_slow) --lefs $(CELL_LEF)
+
+revision-ties:
+	@$(revision_ties) --netlist $(REVISION_NETLIST) --layout $(REVISION_LAYOUT)
+
+# bad inputs: the array synthesized from a copy of the RTL whose tie wrapper
+# gives a constant, which synthesis folds into the read logic; the final
+# netlist with the tie cells of bits 2 and 3 exchanged; and the layout with
+# the spare of bit 5 moved 20 um away
+REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded
+revision-ties-selftest:
+	$(call physical_must_fail,revision-ties-folded,mkdir -p $(REVISION_FOLDED)/synth && \
+	  patch -s -o - rtl/common/tie_low.sv checks/physical/cases/tie_low_folded.patch > $(REVISION_FOLDED)/tie_low.sv && \
+	  $(subst rtl/common/tie_low.sv,$(REVISION_FOLDED)/tie_low.sv,$(ARRAY_SYNTH_VARS)) $(call run_synth,checks/physical/selftest/revision_folded) && \
+	  $(revision_ties) --netlist $(REVISION_FOLDED)/synth/synth.v --layout $(REVISION_LAYOUT))
+	$(call physical_must_fail,revision-ties-crossed,mkdir -p $(PHYSICAL)/selftest && \
+	  sed 's#u_revision_2/u_cell#u_revision_swap/u_cell#; s#u_revision_3/u_cell#u_revision_2/u_cell#; s#u_revision_swap/u_cell#u_revision_3/u_cell#' \
+	    $(REVISION_NETLIST) > $(PHYSICAL)/selftest/revision_crossed.v && \
+	  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_crossed.v --layout $(REVISION_LAYOUT))
+	$(call physical_must_fail,revision-ties-spare,mkdir -p $(PHYSICAL)/selftest && \
+	  awk '$$2 == "revision_high_5" && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
+	  ! cmp -s $(REVISION_LAYOUT) $(PHYSICAL)/selftest/revision_spare.def && \
+	  $(revision_ties) --netlist $(REVISION_NETLIST) --layout $(PHYSICAL)/selftest/revision_spare.def)

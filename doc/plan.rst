@@ -126,7 +126,7 @@ Each lane holds one code-block in decode while the feeder loads the next into it
      - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
      - twelve magnitude planes of the four samples of each stripe column
 
-The SRAMs, the clock gates and the synchronizers sit behind the wrappers ``sram_1p_256x32``, ``sram_2p_256x16``, ``sram_1p_256x48``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``test_mode``), ``sync_2ff`` and ``reset_sync``. The SRAMs' ``A_DLY`` and ``B_DLY`` are tied to 1, as their datasheet requires.
+The SRAMs, the clock gates and the synchronizers sit behind the wrappers ``sram_1p_256x32``, ``sram_2p_256x16``, ``sram_1p_256x48``, ``clock_gate`` (``sg13g2_slgcp_1``, test enable from ``test_mode``), ``tie_low`` (``sg13g2_tielo``), ``sync_2ff`` and ``reset_sync``. The SRAMs' ``A_DLY`` and ``B_DLY`` are tied to 1, as their datasheet requires.
 
 Decode loop
 ~~~~~~~~~~~
@@ -239,7 +239,7 @@ The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs'
 
 Each top strap stops short of the bars and reaches its own bar on TopMetal1. This jumper is as wide as the lane strap below it (2.2 um) from the strap's end to the bar, and widens to 6 um under the bar, where two columns of four TopVia2 cuts at 2 um pitch, eight cuts in all, join it to the bar. The VSS straps pass under the inner VDD bar to reach theirs. A strap that merges into a bar on TopMetal2 is not used, because the drop solver models a strap drawn against its layer's direction as joined to such a bar at one end only. When the VDD straps were drawn that way, the solver joined every one of them to the north bar alone and put 86% of the VDD current on the north taps.
 
-The requirements allow 2% of static drop per rail at 1.25 times peak power, shared as 1.25% within the lane and 0.75% at the top, because the two levels' drops add. Every power wire and via is held to 0.42 of the technology LEF's DC figure (70% of a limit at 60%) at that current. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way it is fed in the array.
+The requirements allow 2% of static drop per rail at 1.25 times peak power, shared as 1.25% within the lane and 0.75% at the top, because the two levels' drops add. Every power wire and via is held to 0.42 of the technology LEF's DC figure (70% of a limit at 60%) at that current. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way the lane's cells are fed in the array. It does not give the current in those straps, which is bounded below.
 
 Sign-off computes power and drop at the sustained workload, at the typical corner (1.2 V, 25 C). Drop and current are linear in the loads, so a level's figures at 1.25 times peak are its figures at the workload times one factor: 1.25 times the largest ratio, over the parts of the level, of a part's busiest quarter of the workload run to the power that the level's run counts for it (record "Both levels: supply drop and EM at 1.25 times peak"). The same factors are used throughout this plan:
 
@@ -263,6 +263,8 @@ Sign-off computes power and drop at the sustained workload, at the typical corne
      - 0.316
 
 The drop and EM columns are the requirement's shares divided by the factor. Sign-off's own drop limits at the workload (1.0% for the lane and 0.6% for the array, 1.6% together) and ``make supply-em`` (0.336) divide by 1.25 alone, and would still admit 2.07% of drop and 0.446 of the DC figure at these factors. They are screens. ``make supply-peak`` holds the requirement itself: it multiplies each level's sign-off drop and currents by the level's factor and holds them to 1.25%, 0.75% and 2% of drop and to 0.42 of the DC figure. A layout that passes sign-off and ``make supply-peak`` meets the requirement, once the part of the VDD leads that sign-off does not solve is added (below).
+
+Neither level's drop analysis solves the lane's TopMetal1 straps along the lane. The lane's holds them at the supply, and the array's draws each lane's current at the ends of the lane's pins, where it joins them. Inside a lane a strap pair only gives current to the cells, so it carries the most where current enters it, over a channel or from a jumper, and a lane strap carries the share of that current given by the two straps' conductance per length. By the LEF's sheet resistances, which give it more than the kit's process file, that share is 0.202 under a VDD strap and 0.409 under a VSS strap. Where a jumper lands, the lane strap first carries all of the jumper's current, and the cuts share it with the strap above over some 20 um. ``make supply-peak`` holds each lane strap to 0.42 of the DC figure, 13.86 mA, with the whole of the larger of two currents, the array run's where current enters the pair and the strap's load in the lane's run over the four lanes. In release 1.1's plain sign-off run of ``06ddcca`` the busiest lane strap is the VSS strap at x 1,761.36 um, where its south jumper lands. It carries 7.60 mA at the workload and 10.09 mA at 1.25 times peak, 0.728 of its bound, as the jumper does, and where the cuts have shared the current no lane strap carries more than 4.12 mA (0.297) (record "Both levels: current in the lane's TopMetal1 straps").
 
 Supply bars and taps
 ~~~~~~~~~~~~~~~~~~~~
@@ -294,6 +296,139 @@ At the sustained workload the array draws 201 mW, 167.6 mA a rail. Each tap carr
 
 Sign-off feeds each rail at the taps' ends on the die's edge. The solver holds a square as wide as the tap at the supply there, so the first 12 um of a VDD tap's 14 um lead stay outside the analysis. That piece has 0.0145 ohm and drops 0.41 mV at the busiest VDD tap's 28.1 mA, 0.034% of the supply at the workload and 0.045% at 1.25 times peak, which is added to the top's drop by hand. The abstract gives each tap as a pin of its net and keeps TopMetal2 clear from the tap to the edge and for 5 um on either side of it, so that a chip wire as wide as the tap can land on it.
 
+ECO
+---
+
+Once the chip's base layers are made, a change to this block has to be made in metal alone, with every cell of the base in its place. In a lane that is Metal1 to TopMetal1 and Via1 to TopVia1, and at the top Metal1 to TopMetal2 and Via1 to TopVia2. The contacts (Cont) and every layer below them belong to the base. Each level therefore carries groups of spare cells, placed in the layout and tied off, and the ``ID`` register carries a revision that such a change can set.
+
+Expected changes
+~~~~~~~~~~~~~~~~
+
+The sizing case is a change of up to 8 registers and 40 gates, either in the top's core or AHB logic or in one lane's control. A change to the lane reaches all four copies, because the lane is one macro, and it is made once in the lane's layout. The chip places two arrays, which are the same macro, so a change reaches both.
+
+A change can use only the signals that each level already has at its ports. A change that needs a new signal between the top and a lane cannot be made in metal alone on this base, because the lane has no spare ports. The RTL is frozen, and the lane's ports are its RTL's.
+
+Spare groups
+~~~~~~~~~~~~
+
+The gates of a group follow the logic of the design's own final netlists, counted at each level with ``flow/gate_mix.py`` on the final layouts of release 1.1. It counts every cell of the final netlist, so its totals include the inverters and logic that placement, the clock tree and repair added (41,678 gates in the lane, against 41,600 cells from synthesis). Buffers, tie cells, delay cells, clock gates, antenna diodes and fill are left out of the gate count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - family
+     - lane, of 41,678 gates
+     - lane group
+     - array, of 2,629 gates
+     - array group
+   * - inverter
+     - 29.0%
+     - 6 ``sg13g2_inv_1``
+     - 37.3%
+     - 7 ``sg13g2_inv_1``
+   * - NAND
+     - 20.9%
+     - 2 ``sg13g2_nand2_1``, 1 ``sg13g2_nand3_1``
+     - 7.8%
+     - 2 ``sg13g2_nand2_1``
+   * - NOR
+     - 11.4%
+     - 2 ``sg13g2_nor2_1``
+     - 5.6%
+     - 1 ``sg13g2_nor2_1``
+   * - AND-OR-invert and OR-AND-invert
+     - 31.4%
+     - 2 ``sg13g2_a21oi_1``, 2 ``sg13g2_a22oi_1``, 2 ``sg13g2_o21ai_1``
+     - 37.6%
+     - 2 ``sg13g2_a21oi_1``, 3 ``sg13g2_a22oi_1``, 2 ``sg13g2_o21ai_1``
+   * - AND and OR
+     - 4.5%
+     - 1 ``sg13g2_and2_1``
+     - 2.5%
+     -
+   * - AND-OR
+     - 1.4%
+     -
+     - 0.9%
+     -
+   * - XOR and XNOR
+     - 1.4%
+     - 1 ``sg13g2_xor2_1``
+     - 8.3%
+     - 2 ``sg13g2_xor2_1``
+   * - 2-to-1 mux
+     - 0.0%
+     - 1 ``sg13g2_mux2_1``
+     - 0.1%
+     - 1 ``sg13g2_mux2_1``
+   * - flip-flop
+     - 4,942 (8.4 gates each)
+     - 5 ``sg13g2_sdfrbpq_1``
+     - 681 (3.9 gates each)
+     - 6 ``sg13g2_sdfrbpq_1``
+
+The 20 gates of a group follow its level's shares to within about one cell. A mux is rare in the synthesized logic, but a change often needs one, so each group holds one. Each group also holds one ``sg13g2_buf_8`` for a long or heavy net, one ``sg13g2_dlygate4sd3_1`` to pad a new path for hold, and two ``sg13g2_antennanp`` diodes for a rerouted net that breaks the antenna rule. The flip-flops are the design's own scan flip-flop with its active-low reset. Two groups hold 40 gates, so the sizing case's gates come from the two groups nearest to the changed logic.
+
+Groups and pitch
+~~~~~~~~~~~~~~~~
+
+Every logic cell has a whole group within 300 um, measured as the Manhattan distance from the cell's centre to the centre of each cell of the group. In the flow's wire model a net of 300 um carries about 52 fF and 0.62 kohm, a sixth of the 0.3 pF that a spare gate of drive 1 may drive at the slow corner. A spare ``sg13g2_inv_1`` drives that load in about 0.34 ns at the slow corner, and the design cell that feeds the new wire slows by about 0.2 ns, so each spare gate put on a path costs it about 0.55 ns. A path with less setup slack than that cannot take a spare gate at that distance. The group's ``sg13g2_buf_8`` may drive 2.4 pF for a longer net.
+
+In the lane the groups stand in two rows along its length, near y = 100 um and y = 300 um, at an x pitch of 300 um, which leaves every cell of the logic rows below the SRAMs within about 270 um of each cell of a group. A group is added wherever a logic cell is still farther than 280 um at insertion, such as the rows between the SRAMs and beside them at the lane's ends. In the array the groups stand in one line down the middle of each of the west and east columns at a y pitch of 300 um, which leaves every cell of the west column within about 290 um of each cell of a group and every cell of the east column within about 230 um. ``make spare-cells`` measures the distance on the final layout, and reports how many spare flip-flops of each clock lie within 600 um of every logic cell.
+
+Placement
+~~~~~~~~~
+
+The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over two or three abutting logic rows and fixed. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
+
+The lane's decode loop (context, two MQ decisions and window update in one cycle) sets the lane's setup slack, +0.099 ns in release 1.1. A group among its cells would spread them, so no group lies within 20 um of a cell on the 200 worst ``clk_core`` setup paths into ``u_ctx`` or ``u_mq`` at insertion. Cells of the loop still have a group within 300 um. With that slack, a change inside the decode loop or on the SRAM read path cannot take a spare gate, and such a change is outside what this base supports in metal alone.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a spare gate is held low, and so are the flip-flops' D, SCD and SCE, so every output is static. The flip-flops' ``RESET_B`` is held high, so the reset is inactive. Each level is held by ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of the group, none driving more than eight inputs, which is the library's fanout limit. Outputs are left open, and so are the diodes' pins, which are not logic inputs.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The spare flip-flops' clock pins are on the clock, so the tree builder balances them as sinks, and a change that uses one needs no change to the clock tree, which could not be rebalanced in metal. Each group serves every clock of its level in fixed numbers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock
+     - flip-flops a group
+   * - lane
+     - the lane's gated clock, behind ``u_clock_gate``
+     - 4
+   * - lane
+     - ``clk_core`` ahead of the gate, which clocks the gate's enable logic
+     - 1
+   * - array
+     - ``clk_ahb``
+     - 2
+   * - array
+     - ``clk_core`` ahead of the top's datapath gate, which clocks the registers' core side, the BIST sequencer and the wake logic
+     - 2
+   * - array
+     - the top's datapath clock, behind ``u_gate``, which clocks the feeder and the gather
+     - 2
+
+The two groups nearest to a cell of the lane hold 8 flip-flops on the gated clock. At the array, 8 flip-flops of one clock take the four nearest groups. The cost of clocked spares is their clock pin load and internal clock power, which every sign-off run counts. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
+
+A change that puts a spare flip-flop to use moves more than its D and Q. Its ``RESET_B`` moves from the tie cell to the domain's reset net after the test-mode bypass, so that scan controls it, and that net's recovery timing is checked again. The flip-flop resets to 0, so a register that resets to 1 takes a spare inverter on D and another on Q. The spare flip-flops are not in the scan chains, because they are created after stitching. A change either stitches one in, cutting the Q-to-SCD connection between two chained flip-flops, taking SCD from the first one's Q, SCE from the chain's scan enable and giving its Q to the second one's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
+
+What the flow may touch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_touch``, so no repair sizes, buffers, splits or removes them. The spare flip-flops carry none, because the tree builder stops on a ``dont_touch`` flip-flop, but they are fixed, and with D held low and Q open no repair has a path through them. ``make spare-cells`` checks on the final layout that the spares keep their count, cells, places and orientation from insertion, that every spare input is tied and no spare output drives a net, and that each spare flip-flop's clock pin traces back to the clock that its group gives it.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` is the metal revision, 0x00 in this base, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+
 Layers
 ------
 
@@ -313,6 +448,9 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
    * - ``390672b``
      - the lane's clock gate is open while the lane is in reset
      - gate-level simulation of the array from random starts: ``unexpected coefficient beat, tag 8afd`` at cycle 14, because gated flops saw no edge of a reset held low from power-up
+   * - ``91252e2``
+     - ``ID[7:0]`` reads a metal revision from eight tie-low cells of their own
+     - no part of the block can show a change made in metal alone
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 

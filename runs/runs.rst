@@ -426,6 +426,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,804,924
      - ``release_1_1``
+   * - the lane's TopMetal1 straps at 1.25 times peak (``make lane-straps``) on release 1.1's plain sign-off run of ``06ddcca``, with the lane run's strap loads
+     - array
+     - sign-off
+     - +0.354
+     - 0
+     - +0.180
+     - 0
+     - 0
+     - 6,804,924
+     - ``lane_straps``
    * - spare cell groups, 27 in the lane and 16 in the array, ``signoff run --only timing``, six threads
      - lane
      - sign-off
