@@ -44,11 +44,12 @@ floorplan-lane: synth-lane
 	$(LANE_VARS) python3 flow/floorplan.py t1d_lane $(LANE) && $(LANE_VARS) $(call run_stage,t1d_lane,flow/floorplan.tcl,2_floorplan))
 
 # spare groups go in during placement
-SPARE_VARS = SPARE_PITCH=$(SPARE_PITCH) SPARE_REACH=$(SPARE_REACH) SPARE_EDGE=$(SPARE_EDGE) SPARE_CLEARANCE=$(SPARE_CLEARANCE) SPARE_WORST=$(SPARE_WORST)
+SPARE_VARS = SPARE_PITCH=$(SPARE_PITCH) SPARE_REACH=$(SPARE_REACH) SPARE_EDGE=$(SPARE_EDGE) SPARE_CLEARANCE=$(SPARE_CLEARANCE) SPARE_WORST=$(SPARE_WORST) SPARE_CLOCK_RANGE=$(SPARE_CLOCK_RANGE)
 
 place-lane: floorplan-lane
 	$(call stage,$(LANE)/place.stamp,$(LANE)/2_floorplan.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/checks.tcl,\
-	$(LANE_VARS) $(SPARE_VARS) SPARE_YS="$(LANE_SPARE_YS)" SPARE_KEEPOUT="$(LANE_SPARE_KEEPOUT)" STAGE=3_place $(call run_stage,t1d_lane,flow/place.tcl,3_place))
+	$(LANE_VARS) $(SPARE_VARS) SPARE_YS="$(LANE_SPARE_YS)" SPARE_KEEPOUT="$(LANE_SPARE_KEEPOUT)" \
+	  SPARE_MIX="$(LANE_SPARE_MIX)" SPARE_FLOPS=$(LANE_SPARE_FLOPS) SPARE_CLOCKS="$(LANE_SPARE_CLOCKS)" STAGE=3_place $(call run_stage,t1d_lane,flow/place.tcl,3_place))
 
 cts-lane: place-lane
 	$(call stage,$(LANE)/cts.stamp,$(LANE)/3_place.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
@@ -119,7 +120,8 @@ floorplan-array: synth-array abstract-lane
 
 place-array: floorplan-array
 	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/revision_ties.tcl flow/spares.tcl flow/report.tcl flow/checks.tcl,\
-	$(ARRAY_VARS) $(SPARE_VARS) SPARE_YS= SPARE_KEEPOUT= STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
+	$(ARRAY_VARS) $(SPARE_VARS) SPARE_YS= SPARE_KEEPOUT= \
+	  SPARE_MIX="$(ARRAY_SPARE_MIX)" SPARE_FLOPS=$(ARRAY_SPARE_FLOPS) SPARE_CLOCKS="$(ARRAY_SPARE_CLOCKS)" STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
 
 cts-array: place-array
 	$(call stage,$(ARRAY)/cts.stamp,$(ARRAY)/3_place.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\

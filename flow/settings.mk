@@ -94,3 +94,20 @@ SPARE_WORST := 200
 LANE_SPARE_YS := 100 300
 # the decode loop's registers, whose worst paths keep the groups away
 LANE_SPARE_KEEPOUT := u_ctx/* u_mq/*
+
+# a group's gates, delay cell and diodes, from each level's final netlist
+LANE_SPARE_MIX := sg13g2_inv_1 6 sg13g2_nand2_1 2 sg13g2_nand3_1 1 sg13g2_nor2_1 2 sg13g2_a21oi_1 2 sg13g2_a22oi_1 2 \
+  sg13g2_o21ai_1 2 sg13g2_and2_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2
+ARRAY_SPARE_MIX := sg13g2_inv_1 7 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_1 2 sg13g2_a22oi_1 3 \
+  sg13g2_o21ai_1 2 sg13g2_xor2_1 2 sg13g2_mux2_1 1 sg13g2_buf_8 1 sg13g2_dlygate4sd3_1 1 sg13g2_antennanp 2
+
+# Spare flip-flops a group, and the clocks that share them: the clock's root
+# (a port, or the clock gate cell whose output it is), its weight, and how
+# many groups nearest its flops take it. A clock with no count goes into
+# every group within SPARE_CLOCK_RANGE um of its flops, and a group with no
+# clock in range holds no flip-flop, so no tree is stretched to it.
+SPARE_CLOCK_RANGE := 400
+LANE_SPARE_FLOPS := 5
+LANE_SPARE_CLOCKS := u_clock_gate/u_cell 4 0 clk_core 1 4
+ARRAY_SPARE_FLOPS := 6
+ARRAY_SPARE_CLOCKS := clk_ahb 1 0 clk_core 1 0 u_gate/u_gate/u_cell 1 0

@@ -6,25 +6,12 @@ set core [$block getCoreArea]
 set reach [expr {round($::env(SPARE_REACH) * $dbu)}]
 set edge [expr {round($::env(SPARE_EDGE) * $dbu)}]
 set clearance [expr {round($::env(SPARE_CLEARANCE) * $dbu)}]
+set clock_range [expr {round($::env(SPARE_CLOCK_RANGE) * $dbu)}]
 # groups keep this far from each other and from fixed cells
 set apart [expr {round(5 * $dbu)}]
-
-# one group, from the final netlists' own mix of gates
-set mix {
-    sg13g2_sdfrbpq_1 2
-    sg13g2_inv_1 4
-    sg13g2_nand2_1 2
-    sg13g2_nand3_1 1
-    sg13g2_nor2_1 2
-    sg13g2_a21oi_1 1
-    sg13g2_a22oi_1 2
-    sg13g2_o21ai_1 1
-    sg13g2_xor2_1 1
-    sg13g2_mux2_1 1
-    sg13g2_buf_8 1
-}
 set tie_fanout 8
 set group_rows 3
+set flop_master sg13g2_sdfrbpq_1
 
 proc kind_of {master} {
     regsub {_\d+$} [regsub {^sg13g2_} $master ""] "" kind
@@ -34,6 +21,9 @@ proc kind_of {master} {
 # the inputs of a master: the clock, those held high and those held low
 proc input_levels {master} {
     set levels {}
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+        return $levels
+    }
     foreach mterm [$master getMTerms] {
         if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
             continue
@@ -50,55 +40,64 @@ proc input_levels {master} {
     return $levels
 }
 
-# members: master, kind and number within the group
-set members {}
-set low 0
-set high 0
-foreach {name count} $mix {
-    set master [[ord::get_db] findMaster $name]
-    if {$master eq "NULL"} {
-        error "spares: no master $name"
-    }
-    for {set n 1} {$n <= $count} {incr n} {
-        lappend members [list $name [kind_of $name] $n]
-        dict for {pin level} [input_levels $master] {
-            if {$level eq "low"} {
-                incr low
-            } elseif {$level eq "high"} {
-                incr high
+# a group's members with this many flops: master, kind and number in the group
+proc group_members {flops} {
+    set members {}
+    set low 0
+    set high 0
+    foreach {name count} [list {*}$::env(SPARE_MIX) $::flop_master $flops] {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} {
+            error "spares: no master $name"
+        }
+        for {set n 1} {$n <= $count} {incr n} {
+            lappend members [list $name [kind_of $name] $n]
+            dict for {pin level} [input_levels $master] {
+                if {$level eq "low"} {
+                    incr low
+                } elseif {$level eq "high"} {
+                    incr high
+                }
             }
         }
     }
-}
-for {set n 1} {$n <= ($low + $tie_fanout - 1) / $tie_fanout} {incr n} {
-    lappend members [list sg13g2_tielo tielo $n]
-}
-for {set n 1} {$n <= ($high + $tie_fanout - 1) / $tie_fanout} {incr n} {
-    lappend members [list sg13g2_tiehi tiehi $n]
+    for {set n 1} {$n <= ($low + $::tie_fanout - 1) / $::tie_fanout} {incr n} {
+        lappend members [list sg13g2_tielo tielo $n]
+    }
+    for {set n 1} {$n <= ($high + $::tie_fanout - 1) / $::tie_fanout} {incr n} {
+        lappend members [list sg13g2_tiehi tiehi $n]
+    }
+    return [list $members $low $high]
 }
 
-# the widest cells first, each to the emptiest row
+# the widest cells first, each to the emptiest row: {layout width}
 set row [lindex [$block getRows] 0]
 set site_width [[$row getSite] getWidth]
 set row_height [[$row getSite] getHeight]
-set used [lrepeat $group_rows 0]
-set layout {}
-set by_width [lsort -integer -decreasing -stride 2 -index 0 [concat {*}[lmap member $members {
-    list [[[ord::get_db] findMaster [lindex $member 0]] getWidth] $member
-}]]]
-foreach {width member} $by_width {
-    set emptiest 0
-    for {set index 1} {$index < $group_rows} {incr index} {
-        if {[lindex $used $index] < [lindex $used $emptiest]} {
-            set emptiest $index
+proc arrange {members} {
+    set used [lrepeat $::group_rows 0]
+    set layout {}
+    set by_width [lsort -integer -decreasing -stride 2 -index 0 [concat {*}[lmap member $members {
+        list [[[ord::get_db] findMaster [lindex $member 0]] getWidth] $member
+    }]]]
+    foreach {width member} $by_width {
+        set emptiest 0
+        for {set index 1} {$index < $::group_rows} {incr index} {
+            if {[lindex $used $index] < [lindex $used $emptiest]} {
+                set emptiest $index
+            }
         }
+        lappend layout [list {*}$member [lindex $used $emptiest] $emptiest $width]
+        lset used $emptiest [expr {[lindex $used $emptiest] + $width}]
     }
-    lappend layout [list {*}$member [lindex $used $emptiest] $emptiest $width]
-    lset used $emptiest [expr {[lindex $used $emptiest] + $width}]
+    return [list $layout [tcl::mathfunc::max {*}$used]]
 }
-set group_width [tcl::mathfunc::max {*}$used]
+
+# groups are placed at their full size, with every flop
+lassign [group_members $::env(SPARE_FLOPS)] members low high
+lassign [arrange $members] layout group_width
 set group_height [expr {$group_rows * $row_height}]
-puts [format "spares: a group is %d cells, %.2f x %.2f um, with %d inputs held low and %d high" \
+puts [format "spares: a whole group is %d cells, %.2f x %.2f um, with %d inputs held low and %d high" \
     [llength $layout] [expr {double($group_width) / $dbu}] [expr {double($group_height) / $dbu}] $low $high]
 
 # member centres relative to the group's lower left corner, as the four
@@ -412,98 +411,178 @@ while {[llength $left]} {
 }
 puts "spares: [llength $groups] groups, [expr {[llength $groups] - $on_grid}] of them added for cells out of reach"
 
-# design flops for the spare flops' clocks
-set flops {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set clock [$inst findITerm CLK]
-    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm GCLK] ne "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    lappend flops [list $x $y [$clock getNet]]
-}
-
-proc nearest_clock {x y} {
-    set distances [lsort -integer -index 0 [lmap flop $::flops {
-        list [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}] [lindex $flop 2]
-    }]]
-    set votes {}
-    foreach item [lrange $distances 0 15] {
-        dict incr votes [lindex $item 1]
-    }
-    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
-}
-
-# the port behind a clock net, and the gate on the way if there is one
-proc clock_root {net} {
-    set gate ""
-    for {set depth 0} {$depth < 32} {incr depth} {
+# The clock behind a clock pin: the port, or the clock gate cell whose GCLK
+# drives it, through any buffers on the way.
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [string trim "[$bterm getName] $gate"]
+                return [$bterm getName]
             }
         }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
-            return "undriven"
+            return ""
         }
         set inst [$driver getInst]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            set gate "through [$inst getName]"
-            set input [$inst findITerm CLK]
-        } else {
-            set input [$inst findITerm A]
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+            return [$inst getName]
         }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-            return "[$inst getName]"
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return ""
         }
         set net [$input getNet]
     }
-    return "unknown"
+    return ""
+}
+
+# the design flops of each clock, and where they lie
+set clock_specs $::env(SPARE_CLOCKS)
+foreach {root weight nearest} $clock_specs {
+    set gate [$block findInst $root]
+    if {[$block findBTerm $root] eq "NULL" && ($gate eq "NULL" || [$gate findITerm GCLK] eq "NULL")} {
+        error "spares: $root is neither a port nor a clock gate cell"
+    }
+    dict set clock_flops $root {}
+}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL"
+        || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set root [clock_root $clock]
+    if {[dict exists $clock_flops $root]} {
+        set box [$inst getBBox]
+        dict lappend clock_flops $root [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$clock getNet]]
+    }
+}
+dict for {root flops} $clock_flops {
+    if {![llength $flops]} {
+        error "spares: no design flop is clocked from $root"
+    }
+    set xs [lmap flop $flops { lindex $flop 0 }]
+    set ys [lmap flop $flops { lindex $flop 1 }]
+    puts [format "spares: %d flops clocked from %s lie in x %.1f to %.1f um, y %.1f to %.1f um" [llength $flops] $root \
+        [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
+        [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
+}
+
+# the nearest design flop of a clock to a point: {distance net}
+proc nearest_flop {root x y} {
+    set best {}
+    foreach flop [dict get $::clock_flops $root] {
+        set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance [lindex $flop 2]]
+        }
+    }
+    return $best
 }
 
 # number the groups from west to east, and south to north within a column
 set groups [lsort -integer -index 0 [lsort -integer -index 1 $groups]]
+
+# A clock takes part in a group whose centre lies within the range of its
+# flops, or, where a count of groups is given, in that many groups nearest
+# its flops. The group's flops are shared among its clocks by weight.
+set distances {}
+foreach group $groups {
+    lassign $group gx gy
+    set cx [expr {$gx + $group_width / 2}]
+    set cy [expr {$gy + $group_height / 2}]
+    lappend distances [lmap {root weight nearest} $clock_specs { nearest_flop $root $cx $cy }]
+}
+set shares [lrepeat [llength $groups] {}]
+set column 0
+foreach {root weight nearest} $clock_specs {
+    set order [lsort -integer -index 1 [lmap nearest_flops $distances index [lsearch -all $distances *] {
+        list $index [lindex $nearest_flops $column 0]
+    }]]
+    foreach item $order rank [lsearch -all $order *] {
+        lassign $item index distance
+        if {($nearest > 0 && $rank < $nearest) || ($nearest == 0 && $distance <= $clock_range)} {
+            lset shares $index [list {*}[lindex $shares $index] $root $weight]
+        }
+    }
+    incr column
+}
+proc share_out {count weights} {
+    set total [tcl::mathop::+ {*}[dict values $weights]]
+    set counts {}
+    set parts {}
+    dict for {root weight} $weights {
+        set exact [expr {double($count) * $weight / $total}]
+        dict set counts $root [expr {int($exact)}]
+        lappend parts [list $root [expr {$exact - int($exact)}]]
+    }
+    set left [expr {$count - [tcl::mathop::+ {*}[dict values $counts]]}]
+    foreach part [lrange [lsort -real -decreasing -index 1 $parts] 0 [expr {$left - 1}]] {
+        dict incr counts [lindex $part 0]
+    }
+    return $counts
+}
+
 set orient_names {R0 N MX FS MY FN R180 S}
 set cell_list [open $results/spares.csv w]
-puts $cell_list "instance,master,group,x,y,orientation"
+puts $cell_list "instance,master,group,x,y,orientation,clock"
 set group_list [open $results/spare_groups.csv w]
-puts $group_list "group,x,y,width,height,clock_net,clock"
+puts $group_list "group,x,y,width,height,flops,clocks"
 set number 0
-foreach group $groups {
+foreach group $groups nearest_flops $distances weights $shares {
     lassign $group gx gy index
     set label [format %02d [incr number]]
-    set insts {}
-    foreach item $layout {
-        lassign $item name kind n offset row width
-        set master [[ord::get_db] findMaster $name]
-        set inst [odb::dbInst_create $block $master "spare_${label}_${kind}_$n"]
-        $inst setOrient [dict get $row_orients [expr {$index + $row}]]
-        $inst setLocation [expr {$gx + $offset}] [expr {$gy + $row * $row_height}]
-        $inst setPlacementStatus FIRM
-        lappend insts $inst
-        lassign [$inst getLocation] x y
-        puts $cell_list [format "%s,%s,%s,%.3f,%.3f,%s" [$inst getName] $name $label \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orient_names [$inst getOrient]]]
+    set flop_clocks {}
+    set clock_counts {}
+    if {[llength $weights]} {
+        set clock_counts [share_out $::env(SPARE_FLOPS) $weights]
+        dict for {root count} $clock_counts {
+            lappend flop_clocks {*}[lrepeat $count $root]
+        }
+    }
+    set notes [lmap {root weight nearest} $clock_specs item $nearest_flops {
+        format "%s %.0f um" $root [expr {[lindex $item 0] / double($dbu)}]
+    }]
+    puts "spares: group $label flops [llength $flop_clocks] ([join [lmap {root count} $clock_counts { list $root $count }] ", "]); nearest flop of [join $notes ", "]"
+    lassign [group_members [llength $flop_clocks]] members
+    lassign [arrange $members] members_layout width
+    if {$width > $group_width} {
+        error "spares: group $label does not fit its place"
     }
 
-    # each input held low goes to the nearest tie cell that has room
-    set tie_nets {}
+    set insts {}
+    foreach item $members_layout {
+        lassign $item name kind n offset member_row member_width
+        set master [[ord::get_db] findMaster $name]
+        set inst [odb::dbInst_create $block $master "spare_${label}_${kind}_$n"]
+        $inst setOrient [dict get $row_orients [expr {$index + $member_row}]]
+        $inst setLocation [expr {$gx + $offset}] [expr {$gy + $member_row * $row_height}]
+        $inst setPlacementStatus FIRM
+        lappend insts $inst
+    }
+
+    # each flop on the net of its clock's nearest design flop
     set pins {low {} high {}}
-    set group_clocks {}
     foreach inst $insts {
         lassign [$inst getLocation] x y
+        set clock ""
         dict for {pin level} [input_levels [$inst getMaster]] {
             if {$level eq "clock"} {
-                set net [nearest_clock $x $y]
-                [$inst findITerm $pin] connect $net
-                dict set group_clocks [$net getName] [clock_root $net]
+                regexp {_(\d+)$} [$inst getName] -> n
+                set clock [lindex $flop_clocks [expr {$n - 1}]]
+                [$inst findITerm $pin] connect [lindex [nearest_flop $clock $x $y] 1]
             } else {
                 dict lappend pins $level [list $x $y [$inst findITerm $pin]]
             }
         }
+        puts $cell_list [format "%s,%s,%s,%.3f,%.3f,%s,%s" [$inst getName] [[$inst getMaster] getName] $label \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $orient_names [$inst getOrient]] $clock]
     }
+
+    # each input held low or high goes to the nearest tie cell that has room
+    set tie_nets {}
     foreach level {low high} tie {tielo tiehi} output {L_LO L_HI} {
         set drivers {}
         foreach inst $insts {
@@ -537,9 +616,9 @@ foreach group $groups {
         }
     }
 
-    # Gates, tie cells and tie nets are dont_touch, so that no repair buffers,
-    # splits or removes them. The flops stay free, since the tree builder
-    # stops on a dont_touch flop.
+    # Gates, delay cells, diodes, tie cells and tie nets are dont_touch, so
+    # that no repair buffers, splits or removes them. The flops stay free,
+    # since the tree builder stops on a dont_touch flop.
     foreach inst $insts {
         if {![[$inst getMaster] isSequential]} {
             set_dont_touch [get_cells [$inst getName]]
@@ -548,11 +627,13 @@ foreach group $groups {
     foreach net $tie_nets {
         set_dont_touch [get_nets [$net getName]]
     }
-    puts $group_list [format "%s,%.3f,%.3f,%.3f,%.3f,%s,%s" $label [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}] \
-        [expr {double($group_width) / $dbu}] [expr {double($group_height) / $dbu}] \
-        [join [dict keys $group_clocks] " "] [join [lsort -unique [dict values $group_clocks]] "; "]]
+    puts $group_list [format "%s,%.3f,%.3f,%.3f,%.3f,%d,%s" $label [expr {double($gx) / $dbu}] [expr {double($gy) / $dbu}] \
+        [expr {double($width) / $dbu}] [expr {double($group_height) / $dbu}] [llength $flop_clocks] \
+        [join [lmap {root count} $clock_counts {
+            list [expr {[$block findBTerm $root] ne "NULL" ? "port" : "gate"}] $root $count
+        }] "; "]]
 }
 close $cell_list
 close $group_list
 global_connect
-puts "spares: [llength $groups] groups of [llength $layout] cells written to $results/spares.csv"
+puts "spares: [llength $groups] groups written to $results/spares.csv"
