@@ -160,7 +160,7 @@ clock-trunks-selftest:
 
 # Spare groups of each level against the list that their insertion wrote: a
 # whole group within 300 um of every logic cell, every input tied, no output
-# on a net, and the same cells in the same places.
+# on a net, the same cells in the same places, and each flop on its clock.
 spare_cells = python3 checks/physical/spare_cells.py --lefs $(CELL_LEF) $(SRAM_LEF)
 
 spare-cells:
@@ -172,14 +172,16 @@ spare-cells-placed:
 	@$(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/3_place.def $(BUILD)/t1d_lane/spares.csv
 
 # the bad inputs are copies of the lane's layout with a group removed, one
-# input taken off its tie net and one output joined to a net of the design
+# input taken off its tie net, one output joined to a net of the design and
+# one flop moved to the clock net of a spare flop on the other clock
 spare_case = mkdir -p $(PHYSICAL)/selftest && \
-  python3 checks/physical/spare_cases.py $(1) $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/spares_$(1).def && \
+  python3 checks/physical/spare_cases.py $(1) $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/spares_$(1).def --list $(BUILD)/t1d_lane/spares.csv && \
   $(spare_cells) --layout t1d_lane $(PHYSICAL)/selftest/spares_$(1).def $(BUILD)/t1d_lane/spares.csv
 spare-cells-selftest:
 	$(call physical_must_fail,spare-cells-group-removed,$(call spare_case,group-removed))
 	$(call physical_must_fail,spare-cells-input-floating,$(call spare_case,input-floating))
 	$(call physical_must_fail,spare-cells-output-connected,$(call spare_case,output-connected))
+	$(call physical_must_fail,spare-cells-clock-moved,$(call spare_case,clock-moved))
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode

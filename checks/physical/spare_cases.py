@@ -1,13 +1,15 @@
 """Bad copies of a layout for the spare-cell check's selftests."""
 import argparse
+import csv
 import re
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("case", choices=["group-removed", "input-floating", "output-connected"])
+parser.add_argument("case", choices=["group-removed", "input-floating", "output-connected", "clock-moved"])
 parser.add_argument("layout")
 parser.add_argument("out")
 parser.add_argument("--group", default="01")
+parser.add_argument("--list", help="the insertion list, which gives the spare flops' clocks")
 args = parser.parse_args()
 
 
@@ -41,7 +43,7 @@ def main():
         text = text[:start] + text[start + len(match.group(2)):]
         print(f"spare_cases: {match.group(3)}/{match.group(4)} taken off {match.group(1)}")
 
-    else:
+    elif args.case == "output-connected":
         # the output of the group's first inverter joins the first net of the design
         match = re.search(r"\n\s+- ((?!spare_)\S+) \(", text[nets:])
         if not match or f"- {prefix}inv_1 " not in text[components:nets]:
@@ -49,6 +51,27 @@ def main():
         start = nets + match.end(1)
         text = text[:start] + f" ( {prefix}inv_1 Y )" + text[start:]
         print(f"spare_cases: {prefix}inv_1/Y joined to {match.group(1)}")
+
+    else:
+        # a flop of the group moves to the clock net of a spare flop on another clock
+        if not args.list:
+            sys.exit("spare_cases: clock-moved needs --list")
+        with open(args.list) as handle:
+            flops = [(row["instance"], row["clock"]) for row in csv.DictReader(handle) if row["clock"]]
+        mine = [(name, clock) for name, clock in flops if name.startswith(prefix)]
+        pairs = [(name, other) for name, clock in mine for other, theirs in flops if theirs != clock]
+        if not pairs:
+            sys.exit(f"spare_cases: no flop of group {args.group} with a spare flop on another clock in {args.list}")
+        name, other = pairs[0]
+        moved = f" ( {name} CLK )"
+        start = text.find(moved, nets)
+        if start < 0 or text.find(f" ( {other} CLK )", nets) < 0:
+            sys.exit(f"spare_cases: {name} or {other} has no clock net in {args.layout}")
+        text = text[:start] + text[start + len(moved):]
+        target = text.find(f" ( {other} CLK )", nets)
+        header = re.compile(r"\n\s+- (\S+)").search(text, text.rfind("\n    - ", nets, target))
+        text = text[:header.end(1)] + moved + text[header.end(1):]
+        print(f"spare_cases: {name}/CLK moved to {header.group(1)}, the clock net of {other}")
 
     with open(args.out, "w") as out:
         out.write(text)

@@ -1,5 +1,6 @@
 import argparse
 import csv
+import re
 
 from common import Failed, need, run
 
@@ -10,12 +11,15 @@ parser.add_argument("--lefs", nargs="+", required=True)
 parser.add_argument("--reach", type=float, default=300.0, help="Manhattan distance in um from a cell's centre to every member of a group")
 parser.add_argument("--tie-fanout", type=int, default=8)
 parser.add_argument("--shown", type=int, default=10, help="cells out of reach named one by one")
+parser.add_argument("--flop-reach", type=float, default=600.0, help="Manhattan distance in um at which spare flip-flops of each clock are counted")
 args = parser.parse_args()
 
 CLOCK_PINS = {"CLK"}
 HIGH_PINS = {"RESET_B"}
 TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
-LIST_COLUMNS = ["instance", "master", "group", "x", "y", "orientation"]
+LIST_COLUMNS = ["instance", "master", "group", "x", "y", "orientation", "clock"]
+DIODE = "CORE ANTENNACELL"
+GATE_OUTPUT = "GCLK"
 
 
 def lef_masters(paths):
@@ -126,7 +130,7 @@ def read_list(path):
         spares = {}
         for row in reader:
             try:
-                spares[row["instance"]] = (row["master"], row["group"], float(row["x"]), float(row["y"]), row["orientation"])
+                spares[row["instance"]] = (row["master"], row["group"], float(row["x"]), float(row["y"]), row["orientation"], row["clock"])
             except (TypeError, ValueError):
                 raise Failed(f"{path}: unread row {row}")
     if not spares:
@@ -141,6 +145,38 @@ def centre(master, x, y, orient):
     return x + width / 2, y + height / 2
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
+def trace_clock(net, drivers, pin_net, components, masters):
+    """The root behind a clock net, through buffers, inverters and delay cells: (root, inversions, cells) or (None, why)."""
+    inversions = 0
+    cells = 0
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        sources = drivers.get(net, [])
+        if len(sources) != 1:
+            return None, f"net {plain(net)} has {len(sources)} drivers"
+        inst, pin, master = sources[0]
+        if inst == "PIN":
+            return pin, inversions, cells
+        if pin == GATE_OUTPUT:
+            return plain(inst), inversions, cells
+        pins = masters[master][3]
+        inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+        outputs = [name for name, direction in pins.items() if direction == "OUTPUT"]
+        if len(inputs) != 1 or len(outputs) != 1:
+            return None, f"{plain(inst)} ({master}) drives net {plain(net)}"
+        net = pin_net.get((inst, inputs[0]))
+        if net is None:
+            return None, f"{plain(inst)}/{inputs[0]} is floating"
+        inversions += "_inv_" in master
+        cells += 1
+    return None, f"net {plain(net)} is in a loop"
+
+
 def judge(check, level, layout, listed, masters):
     components, nets = read_def(layout)
     for name, (master, *_rest) in components.items():
@@ -149,7 +185,7 @@ def judge(check, level, layout, listed, masters):
 
     # the spares against the insertion list, by name, master, place and orientation
     found = {}
-    for name, (master, group, x, y, orient) in sorted(listed.items()):
+    for name, (master, group, x, y, orient, _clock) in sorted(listed.items()):
         if name not in components:
             check.miss(f"{level}: {name} of group {group} is missing")
             continue
@@ -167,7 +203,8 @@ def judge(check, level, layout, listed, masters):
         if name.startswith("spare_") and name not in listed:
             check.miss(f"{level}: {name} is not in the insertion list")
 
-    # every input of a spare tied, and no output of a spare driving a net
+    # every input of a spare tied, no output of a spare driving a net, and
+    # the diodes' pins open, since they are not logic inputs
     pin_net = {}
     drivers = {}
     for net, pins in nets.items():
@@ -177,6 +214,7 @@ def judge(check, level, layout, listed, masters):
                 drivers.setdefault(net, []).append(("PIN", pin, None))
             elif inst in components and masters[components[inst][0]][3].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append((inst, pin, components[inst][0]))
+    flops = {}
     for name, (master, *_rest) in sorted(found.items()):
         pins = masters[master][3]
         if master in TIES:
@@ -184,6 +222,11 @@ def judge(check, level, layout, listed, masters):
                 net = pin_net.get((name, pin))
                 if direction == "OUTPUT" and net is not None and len(nets[net]) - 1 > args.tie_fanout:
                     check.miss(f"{level}: {name} drives {len(nets[net]) - 1} inputs, over {args.tie_fanout}")
+            continue
+        if masters[master][0] == DIODE:
+            for pin in sorted(pins):
+                if (name, pin) in pin_net:
+                    check.miss(f"{level}: diode {name}/{pin} is on net {pin_net[(name, pin)]}")
             continue
         for pin, direction in sorted(pins.items()):
             net = pin_net.get((name, pin))
@@ -197,12 +240,25 @@ def judge(check, level, layout, listed, masters):
             sources = drivers.get(net, [])
             levels = [TIES.get(source[2]) for source in sources]
             if pin in CLOCK_PINS:
-                if not sources or any(levels):
-                    check.miss(f"{level}: {name}/{pin} is on {net}, which no clock drives")
+                flops[name] = net
                 continue
             wanted = "high" if pin in HIGH_PINS else "low"
             if levels != [wanted]:
                 check.miss(f"{level}: {name}/{pin} is on {net}, not tied {wanted} by one tie cell")
+
+    # each spare flop's clock pin back to the root that its group gives it
+    clocked = {}
+    for name, net in sorted(flops.items()):
+        wanted = listed[name][5]
+        traced = trace_clock(net, drivers, pin_net, components, masters)
+        if traced[0] is None:
+            check.miss(f"{level}: {name}/CLK reaches no clock root: {traced[1]}")
+        elif traced[0] != wanted:
+            check.miss(f"{level}: {name}/CLK is clocked from {traced[0]}, listed on {wanted}")
+        elif traced[1] % 2:
+            check.miss(f"{level}: {name}/CLK is clocked from {traced[0]} through {traced[1]} inverters")
+        else:
+            clocked.setdefault(wanted, []).append(centre(masters[found[name][0]], *found[name][2:5]))
 
     # a whole group within reach of every logic cell
     groups = {}
@@ -220,18 +276,18 @@ def judge(check, level, layout, listed, masters):
     if not extremes:
         raise Failed(f"{layout}: no whole spare group")
 
-    cells = 0
+    cells = []
     worst = 0.0
     worst_cell = None
     far = []
     for name, (master, status, x, y, orient) in components.items():
         kind = masters[master][0]
-        if name in listed or not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE ANTENNACELL"):
+        if name in listed or not kind.startswith("CORE") or kind in ("CORE SPACER", DIODE):
             continue
         if status is None:
             raise Failed(f"{layout}: {name} has no place")
-        cells += 1
         cx, cy = centre(masters[master], x, y, orient)
+        cells.append((name, cx, cy))
         total, difference = cx + cy, cx - cy
         nearest = min(max(total - low_sum, high_sum - total, difference - low_difference, high_difference - difference)
                       for _group, low_sum, high_sum, low_difference, high_difference in extremes)
@@ -239,21 +295,50 @@ def judge(check, level, layout, listed, masters):
             worst, worst_cell = nearest, (name, cx, cy)
         if nearest > args.reach:
             far.append((nearest, name, cx, cy))
-    if cells == 0:
+    if not cells:
         raise Failed(f"{layout}: no logic cell")
     far.sort(reverse=True)
     for distance, name, cx, cy in far[:args.shown]:
-        check.miss(f"{level}: {name.replace(chr(92), '')} at ({cx:.1f}, {cy:.1f}) has no whole group within {args.reach:.0f} um, the nearest {distance:.1f} um")
+        check.miss(f"{level}: {plain(name)} at ({cx:.1f}, {cy:.1f}) has no whole group within {args.reach:.0f} um, the nearest {distance:.1f} um")
     if len(far) > args.shown:
         check.miss(f"{level}: {len(far)} logic cells in all have no whole group within {args.reach:.0f} um")
 
     check.figure(f"spare_groups_{level}", len(extremes))
     check.figure(f"spares_{level}", len(found))
     check.figure(f"spares_listed_{level}", len(listed))
-    check.figure(f"logic_cells_{level}", cells)
+    check.figure(f"logic_cells_{level}", len(cells))
     check.figure(f"worst_spare_distance_um_{level}", round(worst, 1))
-    check.note(f"{level}: the farthest cell from a whole group is {worst_cell[0].replace(chr(92), '')} at "
+    check.note(f"{level}: the farthest cell from a whole group is {plain(worst_cell[0])} at "
                f"({worst_cell[1]:.1f}, {worst_cell[2]:.1f}), {worst:.1f} um")
+
+    # The fewest spare flops of each clock within reach of a logic cell, and
+    # of a design flop on the same clock. Both are reported and not held.
+    roots = {}
+    for name, (master, status, x, y, orient) in components.items():
+        pins = masters[master][3]
+        net = pin_net.get((name, "CLK"))
+        if name in listed or net is None or GATE_OUTPUT in pins:
+            continue
+        if net not in roots:
+            roots[net] = trace_clock(net, drivers, pin_net, components, masters)[0]
+        roots.setdefault(("flops", roots[net]), []).append(centre(masters[master], x, y, orient))
+    for root in sorted({entry[5] for entry in listed.values() if entry[5]}):
+        points = clocked.get(root, [])
+        label = re.sub(r"\W+", "_", root)
+        check.figure(f"spare_flops_{level}_{label}", len(points))
+        for within, places in (("logic", cells), ("flops", [(None, x, y) for x, y in roots.get(("flops", root), [])])):
+            fewest = None
+            for name, cx, cy in places:
+                count = sum(1 for x, y in points if abs(x - cx) + abs(y - cy) <= args.flop_reach)
+                if fewest is None or count < fewest[0]:
+                    fewest = (count, cx, cy)
+            if fewest is None:
+                check.note(f"{level}: no design flop is clocked from {root}")
+                continue
+            check.figure(f"fewest_spare_flops_{args.flop_reach:.0f}um_{within}_{level}_{label}", fewest[0])
+            what = "a logic cell" if within == "logic" else f"one of its {len(places)} design flops"
+            check.note(f"{level}: {root} has {len(points)} spare flops, and the fewest of them within "
+                       f"{args.flop_reach:.0f} um of {what} is {fewest[0]}, at ({fewest[1]:.1f}, {fewest[2]:.1f})")
 
 
 def main(check):

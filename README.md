@@ -84,7 +84,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make views-check` | the written constraints and the array's timing model against flat timing, and a clear way out for every supply pin of the abstracts |
 | `make supply-peak` | supply drop and EM at 1.25 times peak, the array's taps and the lanes' TopMetal1 straps included |
 | `make worst-paths` | the ten worst endpoints of every mode and corner into `runs/worst_paths.rst` |
-| `make spare-cells` | the spare groups of both levels against their insertion lists: a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept |
+| `make spare-cells` | the spare groups of both levels against their insertion lists: a whole group within 300 um of every logic cell, inputs tied, outputs open, cells and places kept, each spare flip-flop traced to its clock, and the spare flip-flops of each clock within 600 um of every cell |
 | `make spare-list` | the spare groups of both levels into `doc/spare_groups.rst` |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` |
 
@@ -92,4 +92,4 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 
 ## Documents
 
-The interface (`doc/interface.rst`) specifies the ports, the code-block header, the coefficient format, the registers and the cycle counts that verification checks. The plan (`doc/plan.rst`) specifies the structure, the floorplan and the clocking, the design review (`doc/design_review.rst`) lists the failing cases found in the plan, their fixes and their results at the release, and the integration notes (`doc/integration.rst`) describe the hand-off views and what the block leaves to the chip. The list of spare cell groups (`doc/spare_groups.rst`) gives the place and flip-flop clock of every group of both levels, for changes in metal alone. Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
+The interface (`doc/interface.rst`) specifies the ports, the code-block header, the coefficient format, the registers and the cycle counts that verification checks. The plan (`doc/plan.rst`) specifies the structure, the floorplan and the clocking, the design review (`doc/design_review.rst`) lists the failing cases found in the plan, their fixes and their results at the release, and the integration notes (`doc/integration.rst`) describe the hand-off views and what the block leaves to the chip. The list of spare cell groups (`doc/spare_groups.rst`) gives the place and the flip-flops' clocks of every group of both levels, for changes in metal alone. Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
