@@ -5,6 +5,8 @@ import sys
 from collections import Counter
 
 TITLES = {"t1d_lane": "Lane", "t1d_array": "Array"}
+FLOP = "sg13g2_sdfrbpq_1"
+TIES = ("sg13g2_tielo", "sg13g2_tiehi")
 
 
 def read(path, columns):
@@ -22,10 +24,16 @@ def read(path, columns):
 
 
 def clock_text(text):
-    words = text.split()
-    if len(words) == 3 and words[1] == "through":
-        return f"``{words[0]}``, gated by ``{words[2]}``"
-    return ", ".join(f"``{word}``" for word in text.split("; "))
+    if not text:
+        return "none"
+    parts = []
+    for item in text.split("; "):
+        words = item.split()
+        if len(words) != 3 or words[0] not in ("port", "gate"):
+            sys.exit(f"spare_list: unread clock {item}")
+        kind, root, count = words
+        parts.append(f"{count} on ``{root}``" if kind == "port" else f"{count} behind ``{root}``")
+    return ", ".join(parts)
 
 
 def main():
@@ -40,45 +48,42 @@ def main():
         "Spare cell groups",
         "=================",
         "",
+        "Each group is placed FIXED over three abutting rows, and its cells are named ``spare_<group>_<kind>_<n>``. "
+        "The inputs of the gates and the delay cell and the flip-flops' D, SCD and SCE are held low by the group's "
+        "``sg13g2_tielo`` cells, and RESET_B high by its ``sg13g2_tiehi``, no tie cell driving more than eight inputs. "
+        "Outputs and the diodes' pins are left open. The flip-flops are clocked and balanced as sinks of the tree, "
+        "and are in no scan chain. A flip-flop behind a clock gate cell is on the clock that the cell's GCLK drives. "
+        "A group far from every clock's flip-flops holds none. The place given is the group's lower left corner "
+        "in the level's own coordinates.",
+        "",
     ]
-    mix = None
-    sections = []
     for level, groups_path, spares_path in args.level:
-        groups = read(groups_path, ["group", "x", "y", "width", "height", "clock_net", "clock"])
-        spares = read(spares_path, ["instance", "master", "group", "x", "y", "orientation"])
-        first = groups[0]["group"]
-        counts = Counter(row["master"] for row in spares if row["group"] == first)
-        if mix is None:
-            mix = counts
-            size = (float(groups[0]["width"]), float(groups[0]["height"]))
-        elif counts != mix:
-            sys.exit(f"spare_list: a group of {level} holds other cells than one of {args.level[0][0]}")
-        title = f"{TITLES.get(level, level)} (``{level}``), {len(groups)} groups"
-        section = [title, "-" * len(title), "", ".. list-table::", "   :header-rows: 1", "",
-                   "   * - group", "     - x (um)", "     - y (um)", "     - clock of its flip-flops"]
-        for row in groups:
-            section += [f"   * - {row['group']}", f"     - {float(row['x']):,.2f}", f"     - {float(row['y']):,.2f}",
-                        f"     - {clock_text(row['clock'])}"]
-        sections.append(section)
+        groups = read(groups_path, ["group", "x", "y", "width", "height", "flops", "clocks"])
+        spares = read(spares_path, ["instance", "master", "group", "x", "y", "orientation", "clock"])
+        mixes = {}
+        for row in spares:
+            if row["master"] != FLOP and row["master"] not in TIES:
+                mixes.setdefault(row["group"], Counter())[row["master"]] += 1
+        mix = mixes[groups[0]["group"]]
+        if any(counts != mix for counts in mixes.values()) or len(mixes) != len(groups):
+            sys.exit(f"spare_list: the groups of {level} hold different gates")
+        ties = Counter(row["master"] for row in spares if row["master"] in TIES)
+        flops = sum(int(row["flops"]) for row in groups)
 
-    lines += [
-        f"Every group holds the same {sum(mix.values())} cells in three abutting rows, {size[0]:.2f} by {size[1]:.2f} um, "
-        "placed FIXED. Its cells are named ``spare_<group>_<kind>_<n>``. The inputs of the gates and the flip-flops' "
-        "D, SCD and SCE are held low by the group's ``sg13g2_tielo`` cells, and RESET_B high by its ``sg13g2_tiehi``, "
-        "no tie cell driving more than eight inputs. Outputs are left open. The flip-flops are clocked and balanced "
-        "as sinks of the tree, and are in no scan chain. The place given is the group's lower left corner in the level's own coordinates.",
-        "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - cell",
-        "     - in a group",
-    ]
-    for master, count in sorted(mix.items(), key=lambda item: (-item[1], item[0])):
-        lines += [f"   * - ``{master}``", f"     - {count}"]
-    lines.append("")
-    for section in sections:
-        lines += section + [""]
+        title = f"{TITLES.get(level, level)} (``{level}``), {len(groups)} groups"
+        lines += [title, "-" * len(title), "",
+                  f"Every group holds the {sum(mix.values())} cells below, its flip-flops and the tie cells that they all need. "
+                  f"The level has {flops} spare flip-flops, {ties['sg13g2_tielo']} ``sg13g2_tielo`` "
+                  f"and {ties['sg13g2_tiehi']} ``sg13g2_tiehi`` in its groups.", "",
+                  ".. list-table::", "   :header-rows: 1", "", "   * - cell", "     - in a group"]
+        for master, count in sorted(mix.items(), key=lambda item: (-item[1], item[0])):
+            lines += [f"   * - ``{master}``", f"     - {count}"]
+        lines += ["", ".. list-table::", "   :header-rows: 1", "",
+                  "   * - group", "     - x (um)", "     - y (um)", "     - width (um)", "     - flip-flops"]
+        for row in groups:
+            lines += [f"   * - {row['group']}", f"     - {float(row['x']):,.2f}", f"     - {float(row['y']):,.2f}",
+                      f"     - {float(row['width']):,.2f}", f"     - {clock_text(row['clocks'])}"]
+        lines.append("")
 
     with open(args.out, "w") as out:
         out.write("\n".join(lines))
