@@ -456,5 +456,45 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,809,309
      - ``spare_cells``
+   * - main at ``55bceb1``, with the metal revision and no spares, rebuilt for comparison, ``signoff run --only timing``
+     - array
+     - sign-off
+     - +0.285
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 6,802,113
+     - ``spare_cells``
+   * - spare groups after the plan's review, 30 in the lane and 17 in the array with their flip-flops on the clocks near them, ``signoff run --only timing``, six threads
+     - lane
+     - sign-off
+     - +0.101
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 999,937
+     - ``spare_cells``
+   * - the same
+     - array
+     - sign-off
+     - +0.191
+     - 0
+     - +0.187
+     - 0
+     - 0
+     - 6,814,634
+     - ``spare_cells``
+   * - the same with every clock gate cell held in place while the tree is built, not committed
+     - array
+     - sign-off
+     - +0.221
+     - 0
+     - +0.164
+     - 0
+     - 0
+     - 6,813,110
+     - ``spare_cells``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
