@@ -171,17 +171,21 @@ spare-cells:
 spare-cells-placed:
 	@$(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/3_place.def $(BUILD)/t1d_lane/spares.csv
 
-# the bad inputs are copies of the lane's layout with a group removed, one
+# the bad inputs are copies of each level's layout with a group removed, one
 # input taken off its tie net, one output joined to a net of the design and
-# one flop moved to the clock net of a spare flop on the other clock
+# one flop moved to the clock net of a spare flop on another clock
 spare_case = mkdir -p $(PHYSICAL)/selftest && \
-  python3 checks/physical/spare_cases.py $(1) $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/spares_$(1).def --list $(BUILD)/t1d_lane/spares.csv && \
-  $(spare_cells) --layout t1d_lane $(PHYSICAL)/selftest/spares_$(1).def $(BUILD)/t1d_lane/spares.csv
+  python3 checks/physical/spare_cases.py $(2) $(BUILD)/$(1)/6_final.def $(PHYSICAL)/selftest/spares_$(1)_$(2).def --list $(BUILD)/$(1)/spares.csv && \
+  $(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef --layout $(1) $(PHYSICAL)/selftest/spares_$(1)_$(2).def $(BUILD)/$(1)/spares.csv
 spare-cells-selftest:
-	$(call physical_must_fail,spare-cells-group-removed,$(call spare_case,group-removed))
-	$(call physical_must_fail,spare-cells-input-floating,$(call spare_case,input-floating))
-	$(call physical_must_fail,spare-cells-output-connected,$(call spare_case,output-connected))
-	$(call physical_must_fail,spare-cells-clock-moved,$(call spare_case,clock-moved))
+	$(call physical_must_fail,spare-cells-lane-group-removed,$(call spare_case,t1d_lane,group-removed))
+	$(call physical_must_fail,spare-cells-lane-input-floating,$(call spare_case,t1d_lane,input-floating))
+	$(call physical_must_fail,spare-cells-lane-output-connected,$(call spare_case,t1d_lane,output-connected))
+	$(call physical_must_fail,spare-cells-lane-clock-moved,$(call spare_case,t1d_lane,clock-moved))
+	$(call physical_must_fail,spare-cells-array-group-removed,$(call spare_case,t1d_array,group-removed))
+	$(call physical_must_fail,spare-cells-array-input-floating,$(call spare_case,t1d_array,input-floating))
+	$(call physical_must_fail,spare-cells-array-output-connected,$(call spare_case,t1d_array,output-connected))
+	$(call physical_must_fail,spare-cells-array-clock-moved,$(call spare_case,t1d_array,clock-moved))
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode
