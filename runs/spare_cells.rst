@@ -152,7 +152,7 @@ Check
 
 The cells with no spare flip-flop of a clock within 600 um lie far from that clock's logic. The check names one for each clock: (2,493.6, 372.3) in the lane for ``clk_core``, (3,347.5, 1,434.5) in the array's east column for ``clk_ahb`` and ``clk_core``, and (27.1, 2,114.9) near the array's north edge for ``data_clk``. Every spare kept its cell, place and orientation through repair, the clock tree, routing and the repair after routing, whose report reads ``16 cells added, 116 resized, 1 moved, 0 removed`` at the lane and ``11 cells added, 12 resized, 0 moved, 0 removed`` at the array. The moved cell is not a spare. ``make ci-flow`` runs the check on the placed lane.
 
-The four bad copies of the lane's final DEF in ``make spare-cells-selftest`` fail as follows:
+``make spare-cells-selftest`` makes four bad copies of each level's final DEF, and the check fails on all eight. The lane's:
 
 ::
 
@@ -160,21 +160,21 @@ The four bad copies of the lane's final DEF in ``make spare-cells-selftest`` fai
     MISS t1d_lane: spare_01_a21oi_1 of group 01 is missing
     MISS t1d_lane: input66 at (18.5, 500.8) has no whole group within 300 um, the nearest 368.3 um
     MISS t1d_lane: 21 logic cells in all have no whole group within 300 um
-    spare-cells-group-removed: failed on the bad input: PASS
+    spare-cells-lane-group-removed: failed on the bad input: PASS
 
     spare_cases: spare_01_sdfrbpq_1/SCD taken off spare_01_tielo_1_net
     MISS t1d_lane: spare_01_sdfrbpq_1/SCD is floating
-    spare-cells-input-floating: failed on the bad input: PASS
+    spare-cells-lane-input-floating: failed on the bad input: PASS
 
     spare_cases: spare_01_inv_1/Y joined to _00001_
     MISS t1d_lane: spare_01_inv_1/Y drives net _00001_
-    spare-cells-output-connected: failed on the bad input: PASS
+    spare-cells-lane-output-connected: failed on the bad input: PASS
 
     spare_cases: spare_01_sdfrbpq_1/CLK moved to flop_clock_edge18134, the clock net of spare_01_sdfrbpq_5
     MISS t1d_lane: spare_01_sdfrbpq_1/CLK is clocked from clk_core, listed on u_clock_gate/u_cell
-    spare-cells-clock-moved: failed on the bad input: PASS
+    spare-cells-lane-clock-moved: failed on the bad input: PASS
 
-The first copy also lists the other 37 missing cells of group 01 and nine more cells out of reach.
+The first also lists the other 37 missing cells of group 01 and nine more cells out of reach. The array's copies fail on its 39 missing cells of group 01 (no cell is left out of reach there), on ``spare_01_sdfrbpq_3/SCD is floating``, on ``spare_01_inv_1/Y drives net _001_``, and on ``spare_01_sdfrbpq_1/CLK is clocked from clk_core, listed on clk_ahb``.
 
 Timing
 ------
