@@ -25,10 +25,11 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak lane-straps revision-ties
-physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report revision-ties
+.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak lane-straps revision-ties \
+  spare-cells spare-cells-selftest spare-cells-placed
+physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report revision-ties spare-cells
 physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest \
-  lane-straps-selftest revision-ties-selftest
+  lane-straps-selftest revision-ties-selftest spare-cells-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
@@ -156,6 +157,35 @@ clock-trunks-selftest:
 	  sed '$(long_tapers)' $(BUILD)/t1d_lane/6_final.def > $(PHYSICAL)/selftest/long_tapers.def && \
 	  ! cmp -s $(BUILD)/t1d_lane/6_final.def $(PHYSICAL)/selftest/long_tapers.def && \
 	  $(clock_trunks) --layout t1d_lane $(PHYSICAL)/selftest/long_tapers.def --report $(PHYSICAL)/selftest/clock_trunks_taper.csv)
+
+# Spare groups of each level against the list that their insertion wrote: a
+# whole group within 300 um of every logic cell, every input tied, no output
+# on a net, the same cells in the same places, and each flop on its clock.
+spare_cells = python3 checks/physical/spare_cells.py --lefs $(CELL_LEF) $(SRAM_LEF)
+
+spare-cells:
+	@$(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef \
+	  $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/spares.csv)
+
+# the placed lane, in CI
+spare-cells-placed:
+	@$(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/3_place.def $(BUILD)/t1d_lane/spares.csv
+
+# the bad inputs are copies of each level's layout with a group removed, one
+# input taken off its tie net, one output joined to a net of the design and
+# one flop moved to the clock net of a spare flop on another clock
+spare_case = mkdir -p $(PHYSICAL)/selftest && \
+  python3 checks/physical/spare_cases.py $(2) $(BUILD)/$(1)/6_final.def $(PHYSICAL)/selftest/spares_$(1)_$(2).def --list $(BUILD)/$(1)/spares.csv && \
+  $(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef --layout $(1) $(PHYSICAL)/selftest/spares_$(1)_$(2).def $(BUILD)/$(1)/spares.csv
+spare-cells-selftest:
+	$(call physical_must_fail,spare-cells-lane-group-removed,$(call spare_case,t1d_lane,group-removed))
+	$(call physical_must_fail,spare-cells-lane-input-floating,$(call spare_case,t1d_lane,input-floating))
+	$(call physical_must_fail,spare-cells-lane-output-connected,$(call spare_case,t1d_lane,output-connected))
+	$(call physical_must_fail,spare-cells-lane-clock-moved,$(call spare_case,t1d_lane,clock-moved))
+	$(call physical_must_fail,spare-cells-array-group-removed,$(call spare_case,t1d_array,group-removed))
+	$(call physical_must_fail,spare-cells-array-input-floating,$(call spare_case,t1d_array,input-floating))
+	$(call physical_must_fail,spare-cells-array-output-connected,$(call spare_case,t1d_array,output-connected))
+	$(call physical_must_fail,spare-cells-array-clock-moved,$(call spare_case,t1d_array,clock-moved))
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode

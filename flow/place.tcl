@@ -53,6 +53,7 @@ if {[$block findInst u_regs/u_revision_0/u_cell] ne "NULL"} {
     source flow/revision_ties.tcl
 }
 estimate_parasitics -placement
+source flow/spares.tcl
 # repair skips a net held by case analysis, and test_mode reaches every clock gate and reset bypass
 unset_case_analysis [get_ports test_mode]
 repair_design
