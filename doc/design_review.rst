@@ -260,7 +260,7 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
    * - E1
      - Each spare flip-flop took the clock of its 16 nearest neighbours. Eight new ``clk_ahb`` registers would find 2 to 4 ``clk_ahb`` spares in the west column, the lanes' spares were all on the gated clock, so the gate's own enable logic had none, and top groups near the feeder would all take the gated datapath clock, which stops while the wake logic needs it.
      - serious
-     - Every group serves the clocks of the logic around it in fixed numbers: in a lane 5 on the gated clock, of which one is on ``clk_core`` ahead of the gate in the four groups nearest the clock gate; in the array's west column 2 each on ``clk_ahb``, ``clk_core`` and the datapath clock, and in the east column, which holds the gather alone, 6 on the datapath clock.
+     - Each group's flip-flops are shared among the clocks whose design flip-flops lie near it: in a lane 5 on the gated clock, of which one is on ``clk_core`` ahead of the gate in the four groups nearest that clock's flip-flops, and at the array six shared equally among the clocks with flip-flops within 400 um. At least 8 spare flip-flops of each clock lie within 600 um of each of its design flip-flops (4 for the lane's free-running clock, which has seven).
      - own check ``spare-cells``, which traces each spare clock pin to its clock and reports the spare flip-flops of each clock within 600 um of every cell
      - pending
    * - E2

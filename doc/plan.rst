@@ -391,37 +391,12 @@ Every input of a spare gate is held low, and so are the flip-flops' D, SCD and S
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-The spare flip-flops' clock pins are on the clock, so the tree builder balances them as sinks, and a change that uses one needs no change to the clock tree, which could not be rebalanced in metal. Each group serves the clocks of the logic around it in fixed numbers, and no clock tree is stretched into a region that holds none of its logic:
+The spare flip-flops' clock pins are on the clock, so the tree builder balances them as sinks, and a change that uses one needs no change to the clock tree, which could not be rebalanced in metal. A group holds up to 5 (lane) or 6 (array) flip-flops, shared among the clocks whose design flip-flops lie near it, so that no clock tree is stretched into a region that holds none of its logic:
 
-.. list-table::
-   :header-rows: 1
+- In a lane the gated clock behind ``u_clock_gate`` is in every group. The free-running ``clk_core`` clocks only the gate's enable logic, seven flip-flops at the lane's west end, and it takes one flip-flop in each of the four groups nearest to them, beside four on the gated clock.
+- At the array a clock takes part in every group within 400 um of its design flip-flops, and the group's six are shared equally among them. The top's flip-flops of all three clocks lie between y = 1,059 and 1,467 um, in the middle of both columns, so the groups near the north and south edges, which serve only port buffers and their hold cells, hold no flip-flop.
 
-   * - groups
-     - clock
-     - flip-flops a group
-   * - lane, the four nearest to the lane's clock gate
-     - the lane's gated clock, behind ``u_clock_gate``
-     - 4
-   * - lane, the four nearest to the lane's clock gate
-     - ``clk_core`` ahead of the gate, which clocks the gate's enable logic
-     - 1
-   * - lane, the others
-     - the lane's gated clock
-     - 5
-   * - array, west column
-     - ``clk_ahb``
-     - 2
-   * - array, west column
-     - ``clk_core`` ahead of the top's datapath gate, which clocks the registers' core side, the BIST sequencer and the wake logic
-     - 2
-   * - array, west column
-     - the top's datapath clock, behind ``u_gate``, which clocks the feeder and the gather
-     - 2
-   * - array, east column, which holds the gather alone
-     - the top's datapath clock
-     - 6
-
-The two groups nearest to a cell of the lane hold 8 or more flip-flops on the gated clock, and the four nearest the clock gate hold 4 on the free-running clock. At the array, 8 flip-flops of ``clk_ahb`` or of the free-running ``clk_core`` take the four nearest groups of the west column, and 8 of the datapath clock take two groups of the east column. The cost of clocked spares is their clock pin load and internal clock power, which every sign-off run counts. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
+A spare flip-flop's clock pin joins the net of the nearest design flip-flop of its clock at insertion. At least 8 spare flip-flops of each clock lie within 600 um of every design flip-flop of that clock, so the sizing case's registers are near the logic that they extend. The lane's free-running clock, which clocks seven flip-flops, has four. The cost of clocked spares is their clock pin load and internal clock power, which every sign-off run counts. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
 
 A change that puts a spare flip-flop to use moves more than its D and Q. Its ``RESET_B`` moves from the tie cell to the domain's reset net after the test-mode bypass, so that scan controls it, and that net's recovery timing is checked again. The flip-flop resets to 0, so a register that resets to 1 takes a spare inverter on D and another on Q. The spare flip-flops are not in the scan chains, because they are created after stitching. A change either stitches one in, cutting the Q-to-SCD connection between two chained flip-flops, taking SCD from the first one's Q, SCE from the chain's scan enable and giving its Q to the second one's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
 
