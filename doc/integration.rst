@@ -1,5 +1,5 @@
 Integration notes
-=================
+==========
 
 Lachute-T1D is delivered as one hard macro, ``t1d_array``, for the decoder chip, which places two of them. The macro sits between the tier-2 parser on its west side and the wavelet stage on its east side. Its ports and registers are specified in the interface document.
 
@@ -184,6 +184,43 @@ At the sustained workload the macro draws 201 mW, 167.6 mA a rail, at the typica
 At 1.25 times peak the macro's currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.5 mA, 0.46 of the 80.6 mA that 12 um of TopMetal2 may carry. The static drop inside the macro, lane and top added, is then 0.497% on VDD and 0.537% on VSS. The solver holds the first 12 um of each VDD tap's 14 um lead at the supply, and that piece adds 0.045% at 1.25 times peak. The chip's grid must hold its own drop to the taps within the rest of the 2% that the requirements allow.
 
 Inside the macro the lanes' TopMetal1 straps carry the current that enters them from the jumpers at the north and south ends. In release 1.1's plain sign-off run of ``06ddcca`` the busiest carries 10.09 mA at 1.25 times peak, 0.728 of its EM bound, where a VSS jumper beside the middle south VSS tap lands on it (``make lane-straps``). These figures assume the feed at all twelve taps.
+
+ECO
+---
+
+The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a metal revision, 0x00 in this base. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
+
+Spare groups
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gates a group
+     - flip-flops a group (``sg13g2_sdfrbpq_1``)
+     - other cells a group
+   * - lane
+     - 6 ``inv_1``, 2 ``nand2_1``, 1 ``nand3_1``, 2 ``nor2_1``, 2 ``a21oi_1``, 2 ``a22oi_1``, 2 ``o21ai_1``, 1 ``and2_1``, 1 ``xor2_1``, 1 ``mux2_1``
+     - 5 on the lane's gated clock, or 4 and 1 on ``clk_core`` ahead of the gate in the four groups at the lane's west end
+     - 1 ``buf_8``, 1 ``dlygate4sd3_1``, 2 ``antennanp``, and the tie cells
+   * - array
+     - 7 ``inv_1``, 2 ``nand2_1``, 1 ``nor2_1``, 2 ``a21oi_1``, 3 ``a22oi_1``, 2 ``o21ai_1``, 2 ``xor2_1``, 1 ``mux2_1``
+     - 6 in the groups within 400 um of the top's flip-flops, shared equally among ``clk_ahb``, ``clk_core`` ahead of the datapath gate and the datapath clock where each has flip-flops within 400 um, and none in the groups near the north and south edges
+     - 1 ``buf_8``, 1 ``dlygate4sd3_1``, 2 ``antennanp``, and the tie cells
+
+Every spare input is held low by a ``sg13g2_tielo`` of its group, except the flip-flops' ``RESET_B``, which a ``sg13g2_tiehi`` holds high. Outputs and the diodes' pins are open. Spare cells are named ``spare_<group>_<cell>_<n>``. Each group's place, size and flip-flops are listed in the document Spare cell groups, which ``make spare-list`` generates from the insertion lists of the build, and which is committed from the release's layouts.
+
+A change in metal alone
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A change starts from the final databases of the release, which ``make gds`` rebuilds byte for byte from the release commit (record "Both levels: release 1.2"). The changed logic is synthesized on its own and mapped by hand onto the spares of the nearest groups. On a copy of the final database, each spare input that the change uses is disconnected from its tie cell and joined to its new net, each output to its loads, and the nets that lose a load are disconnected from it. The touched nets are rerouted incrementally with the rest of the wiring in place, and the layout is then extracted and signed off again, with sign-off's ``[frozen]`` check holding the base layers (every cell in its place) to the release.
+
+- A change in the lane is made once in the lane's layout and reaches all four lanes. Its abstract and timing views are written again, and the array is rerouted only where its timing or the lane's pins need it.
+- The chip places two arrays of the same macro, so a change reaches both.
+- Every change sets the next metal revision in ``ID[7:0]`` at the top. A bit is set by moving its net from its ``sg13g2_tielo`` to the ``sg13g2_tiehi`` beside it, on Metal1, Via1 and Metal2.
+- The macro's outline, pins, obstructions and supply taps stay as they are, so the chip's own layout around the macro needs no change.
+- The lane routes up to TopMetal1, and its change uses Metal1 to TopMetal1 and Via1 to TopVia1. The top may use every layer up to TopMetal2. The contacts and every layer below them belong to the base.
 
 Fill, density and antennas
 --------------------------
