@@ -22,8 +22,22 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The clock gates stay where placement put them, beside their enable logic.
+# Left free, the tree builder moved the array's datapath gate across the die
+# to the gather once spare flops had joined its tree, and the feeder's branch
+# then crossed the die.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend clock_gates $inst
+    }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -max_skew $::env(CLOCK_MAX_SKEW)
+foreach inst $clock_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # A small clock can come out as one level with its port driving every leaf
 # buffer: its loads are split into groups of seven behind buffers of their own,
