@@ -245,7 +245,7 @@ A reading of release 1.0's layouts, hand-off views and sign-off bench against th
      - own check ``port-references``, which fails on a swapped register
      - pass, the layout's register at each corner is sign-off's in every mode at both levels
 
-The plan's ECO section, which sizes and places the spare groups and the metal revision for release 1.2, was reviewed against the requirements and the changed plan alone, with sizing-case changes worked through at each level. Rows E1 to E12 give the failing case, its severity, the fix or the reason for none, the check that covers it, and its result in the release runs of release 1.2.
+The plan's ECO section, which sizes and places the spare groups and the metal revision for release 1.2, was reviewed against the requirements and the changed plan alone, with sizing-case changes worked through at each level. Rows E1 to E12 give the failing case, its severity, the fix or the reason for none, the check that covers it, and its result in the record run of release 1.2 (``e774b64``, Both levels: release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -262,19 +262,19 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
      - serious
      - Each group's flip-flops are shared among the clocks whose design flip-flops lie near it: in a lane 5 on the gated clock, of which one is on ``clk_core`` ahead of the gate in the four groups nearest that clock's flip-flops, and at the array six shared equally among the clocks with flip-flops within 400 um. At least 8 spare flip-flops of each clock lie within 600 um of each of its design flip-flops (4 for the lane's free-running clock, which has seven).
      - own check ``spare-cells``, which traces each spare clock pin to its clock and reports the spare flip-flops of each clock within 600 um of every cell
-     - pending
+     - pass, at least 8 spare flip-flops of each clock within 600 um of each of its flip-flops at both levels, 4 for the lane's free-running clock; every spare clock pin on its clock
    * - E2
      - The lane's rows of groups at y = 100 and 300 um left logic at the lane's ends and between the SRAMs, up to y = 540 um, about 400 um from a group.
      - moderate
      - A group is added wherever a logic cell is farther than 280 um at insertion, and the distance is checked on the final layout.
      - own check ``spare-cells``
-     - pending
+     - pass, farthest logic cell 276.8 um from a whole group in the lane and 274.9 um in the array; ten groups added in the lane
    * - E3
      - Eight registers took the flip-flops of four groups of two, of which only one lay within the stated 300 um. The fourth nearest group in a column of the top was about 590 um away, where a spare ``sg13g2_inv_1`` takes about 0.9 ns to drive the wire.
      - moderate
      - Groups hold 20 gates and 5 (lane) or 6 (array) flip-flops, so two groups hold the sizing case's gates and, in a lane, 8 gated flip-flops. The plan states the cost of a spare gate at 300 um, about 0.55 ns at the slow corner.
      - own check ``spare-cells`` (per-clock counts within 600 um)
-     - pending
+     - pass, as E1, with 20 gates a group
    * - E4
      - A spare flip-flop put to use kept ``RESET_B`` on its tie cell and could reset only to 0, and stitching it into a chain cuts an existing connection. The plan said that a change moves only D and Q.
      - moderate
@@ -298,7 +298,7 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
      - moderate
      - Each high cell is fixed and ``dont_touch``, and ``make revision-ties`` checks it beside its low cell with its output open. Wires over the two cells are metal and may be rerouted by the change.
      - own check ``revision-ties``
-     - pending
+     - pass, 8 of 8 bits, each high cell 1.92 um away, fixed and unloaded
    * - E8
      - The revision's tie cells were an unrecorded RTL change, placed in hand-written RTL without a wrapper.
      - minor
@@ -316,13 +316,13 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
      - minor
      - ``make spare-cells`` also compares each spare's cell and orientation with insertion and traces each spare clock pin to its clock.
      - own check ``spare-cells``
-     - pending
+     - pass, every spare's cell, place and orientation kept, every spare clock pin traced to its clock
    * - E11
      - A metal-only change cannot add a hold buffer or an antenna diode, and a rerouted 300 um net into a small gate can break the antenna rule.
      - minor
      - Each group holds a ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_antennanp`` diodes.
      - own check ``spare-cells`` (the group's cells)
-     - pending
+     - pass, every group's cells present at both levels
    * - E12
      - The layers of a metal-only change were given as Metal1 to TopMetal2 for both levels, but a lane routes up to TopMetal1, and the contacts belong to the base. The integration notes said nothing of a change in metal alone.
      - minor

@@ -396,7 +396,7 @@ The spare flip-flops' clock pins are on the clock, so the tree builder balances 
 - In a lane the gated clock behind ``u_clock_gate`` is in every group. The free-running ``clk_core`` clocks only the gate's enable logic, seven flip-flops at the lane's west end, and it takes one flip-flop in each of the four groups nearest to them, beside four on the gated clock.
 - At the array a clock takes part in every group within 400 um of its design flip-flops, and the group's six are shared equally among them. The top's flip-flops of all three clocks lie between y = 1,059 and 1,467 um, in the middle of both columns, so the groups near the north and south edges, which serve only port buffers and their hold cells, hold no flip-flop.
 
-A spare flip-flop's clock pin joins the net of the nearest design flip-flop of its clock at insertion. At least 8 spare flip-flops of each clock lie within 600 um of every design flip-flop of that clock, so the sizing case's registers are near the logic that they extend. The lane's free-running clock, which clocks seven flip-flops, has four. The cost of clocked spares is their clock pin load and internal clock power, which every sign-off run counts. The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
+A spare flip-flop's clock pin joins the net of the nearest design flip-flop of its clock at insertion. At least 8 spare flip-flops of each clock lie within 600 um of every design flip-flop of that clock, so the sizing case's registers are near the logic that they extend. The lane's free-running clock, which clocks seven flip-flops, has four. The cost of clocked spares is their clock pin load, the tree that reaches them and their internal clock power, which every sign-off run counts: in release 1.2 the lane's clock and flip-flop power rose by 2.7 mW, 6% of its power (record "Both levels: release 1.2"). The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
 
 A change that puts a spare flip-flop to use moves more than its D and Q. Its ``RESET_B`` moves from the tie cell to the domain's reset net after the test-mode bypass, so that scan controls it, and that net's recovery timing is checked again. The flip-flop resets to 0, so a register that resets to 1 takes a spare inverter on D and another on Q. The spare flip-flops are not in the scan chains, because they are created after stitching. A change either stitches one in, cutting the Q-to-SCD connection between two chained flip-flops, taking SCD from the first one's Q, SCE from the chain's scan enable and giving its Q to the second one's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
 

@@ -506,5 +506,45 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,813,110
      - ``spare_cells``
+   * - release 1.2, ``make signoff --record`` in a fresh clone of ``e774b64``, eight threads
+     - lane
+     - sign-off
+     - +0.085
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 990,457
+     - ``release_1_2``
+   * - the same
+     - array
+     - sign-off
+     - +0.221
+     - 0
+     - +0.164
+     - 0
+     - 0
+     - 6,813,110
+     - ``release_1_2``
+   * - release 1.2, ``make signoff`` and ``make signoff --release`` in two fresh clones of ``8ef26cb``, eight threads
+     - lane
+     - sign-off
+     - +0.085
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 990,457
+     - ``release_1_2``
+   * - the same
+     - array
+     - sign-off
+     - +0.221
+     - 0
+     - +0.164
+     - 0
+     - 0
+     - 6,813,110
+     - ``release_1_2``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.

@@ -279,3 +279,8 @@ Other checks
 ``make clock-trunks`` fails at the lane with four misses on one gated-clock trunk, ``clknet_5_1_0__02709_``. Near (788.2, 310.8 to 320.5) um, 10.6 um of its Metal2 to Metal4 wires were drawn tapered, away from any pin. The net's driver ``clkbuf_5_1_0__02709_`` sits at (790.1, 279.7) um, just south of group 10, and the trunk runs north past the group to three of its loads. No spare net passes the spot, and the taper is already in the routed layout before the repair after routing. The lane of the scratch build above, with another tree, passes the check. This was not fixed.
 
 Not run: a whole ``make signoff`` (DRC, LVS, power, drop, equivalence and the rest of sign-off), ``make views`` and ``views-check``, ``port-references``, ``supply-peak``, ``idle-power``, the selftests of the checks other than this one, and the pictures. LVS with the open pins of the spare outputs and diodes is unchecked. ``runs/worst_paths.rst`` was not regenerated.
+
+After this record
+-----------------
+
+The release build differs from the layouts above in two ways: it runs on eight threads, and the tree stage holds the clock gates in place, so that the array's datapath gate stays in the west column. Its figures are in the record "Both levels: release 1.2": lane setup +0.085 ns and hold +0.092 ns, array setup +0.221 ns and hold +0.164 ns, 30 and 17 groups, and ``clock-trunks`` passing at both levels. The lane's taper miss beside group 10 did not recur in that build.

@@ -8,29 +8,29 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.1, signed off.** `make signoff` in a fresh clone gives SIGNOFF PASS at both levels, and every check of the project's own passes (record "Both levels: release 1.1" in `runs/release_1_1.rst`). Nothing is pending. Since release 1.0 the lane has a testbench of its own at its own ports, which is its sign-off bench, the array's supply taps can be reached from outside the outline, every clock trunk is twice minimum width from its port, and the layout times the ports as sign-off does.
+**Status: release 1.2, signed off.** `make signoff` in a fresh clone gives SIGNOFF PASS at both levels, and every check of the project's own passes (record "Both levels: release 1.2" in `runs/release_1_2.rst`). Nothing is pending. Release 1.2 is the base for changes in metal alone: both levels carry groups of spare cells, and `ID[7:0]` holds a metal revision, 0x00 in this base. The release's final DEFs are the start of the next change, and `make gds` rebuilds them byte for byte.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `b78d010` (record "Both levels: release 1.1" in `runs/release_1_1.rst`), whose layouts and figures the two runs of the release commit `06ddcca` repeated, unless the row names another record in `runs/`.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e774b64` (record "Both levels: release 1.2" in `runs/release_1_2.rst`), whose layouts and figures the two runs of the release commit `8ef26cb` repeated, unless the row names another record in `runs/`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.099 ns, array +0.354 ns | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.104 ns, array +0.180 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.099 ns (slow), hold +0.104 ns (fast) | own check `flat-timing` | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.085 ns, array +0.221 ns | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.092 ns, array +0.164 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.083 ns (slow), hold +0.045 ns (fast) | own check `flat-timing` | yes |
 | block budget, D/1.5 + 64 cycles a pass | at most 100% | array 89.3%, lane 89.1% | testbench `budget` runs | yes |
 | codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | array testbench `workload` run | yes |
 | outline, lane | at most 1.685e6 um2 | 3,065.3 x 548.1 um, 1.680e6 um2 | sign-off `goals` | yes |
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | VDD 0.520%, VSS 0.574% (lane and top added) | own check `supply-peak` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.728 of that bound at worst (array TopMetal1 VSS jumper, and the lane strap where it lands); busiest tap 0.465 | own checks `supply-peak`, `tap-currents`, `lane-straps` (`runs/lane_straps.rst`) | yes |
-| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.438% and 0.685 of the bound | own checks `ir-total`, `supply-em` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | VDD 0.495%, VSS 0.599% (lane and top added) | own check `supply-peak` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.881 of that bound at worst (array Metal1 VSS rail in the west column); lane TopMetal1 straps 0.729; busiest tap 0.467 | own checks `supply-peak`, `tap-currents`, `lane-straps` (`runs/lane_straps.rst`) | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.454% and 0.830 of the bound | own checks `ir-total`, `supply-em` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
 | clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
-| idle power | at most 15% of full load | 1.47% (2.66 mW) | own check `idle-power` | yes |
+| idle power | at most 15% of full load | 1.67% (3.22 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
@@ -38,21 +38,28 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `b78
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
 | scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
-| array timing model against flat timing | within 25 ps | within 12.9 ps on every arc | own check `views-model` | yes |
+| array timing model against flat timing | within 25 ps | within 14.8 ps on every arc | own check `views-model` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups (591 cells), 274.9 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| metal revision in `ID[7:0]` | one tie cell a bit, driving the `ID` read logic in the final netlist | 8 of 8, each with its high cell 1.92 um away | own check `revision-ties` | yes |
 
 ## Closed and open
 
-Closed for release 1.1, each with its record in `runs/`:
+Closed for release 1.2, each with its record in `runs/`:
 
-- The lane's own testbench (`tb/t1d_lane_tb.sv`), written from the interface's Lane ports section, drives the lane with gaps between any two words, random `out_ready`, faults in each memory through the lane's BIST port, the core reset in mid-traffic and `ctl_enable` changes, and checks the lane's own cycle counts. As the lane's sign-off bench it catches 26 of 30 mutants, mutant 2 among them (`mutants.rst`).
-- Every array supply tap runs on TopMetal2 from the die's edge across its own bar, and the abstract keeps TopMetal2 clear over it (`supply_taps.rst`). The north VDD taps had carried 86% of the VDD current because the drop solver joined the VDD straps to the north bars alone. The straps now reach their bars through TopMetal1 and cuts, and every tap carries 27.7 to 28.3 mA at the workload. The changed plan had a design review of its own (`doc/design_review.rst`).
-- Each clock port drives a buffer fixed beside its pin, and the trunk rule is twice the width at the layers' own spacing, so no trunk is narrowed away from a pin (`clock_trunk_ports.rst`).
-- The layout repairs setup with the port budgets resolved at the slow corner alone and hold with those at the fast corner alone, as sign-off resolves them (`port_budgets.rst`).
+- Both levels carry groups of spare cells for changes in metal alone, inserted after global placement and fixed: 20 gates of the level's own mix, a strong buffer, a delay cell, two diodes and up to six flip-flops on the clocks of the logic around each group, all tied off (`spare_cells.rst`). The plan's ECO section sizes them and had a review of its own (`doc/design_review.rst`, rows E1 to E12). The integration notes say how a change is made on this base.
+- `ID[7:0]` is a metal revision. Each bit is driven by a tie cell of its own, placed beside the `ID` read logic with a high tie cell abutting it, so a bit changes on Metal1, Via1 and Metal2 alone. This is the release's only change to the RTL.
+- The current in the lanes' TopMetal1 straps, which neither level's drop analysis solves, is bounded from the array run's currents at 1.25 times peak, 0.729 of the EM bound at worst (`lane_straps.rst`).
+- The rise of the lane's clock skew in release 1.1, from 0.164 to 0.199 ns, is traced to the west trunk, which the router redrew with twice the vias after the port budgets changed repair (`lane_clock_skew.rst`).
+- The clock gates are held in place while the tree is built, because with spare flip-flops on its tree the array's datapath gate had moved across the die.
 
 Nothing is open, so the project has no `signoff/pending` list.
 
 ## Known weaknesses
 
+- No change has been made in metal alone on this base, so the procedure in the integration notes is untried. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). The spare flip-flops are in no scan chain.
+- In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew.
+- The lane's own power rose by 2.78 mW with its spares, to 48.56 mW, 0.39 mW under the 48.95 mW that the array counts for each lane. The worst EM at 1.25 times peak is 0.881 of the bound, on a Metal1 rail of the array's west column.
+- The flow's own setup at the array's last stage reads -0.185 ns, on `scan_en` into the AHB registers' scan enables, a path that the flow's constraints bound and that sign-off, which holds `scan_en` constant in every mode, does not time.
 - The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can never fire, since its simulations are two-state.
 - The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
 - Power, drop and EM were not run at the fast corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%.
@@ -63,6 +70,10 @@ Nothing is open, so the project has no `signoff/pending` list.
 - The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 1.2
+
+Release 1.2 is `8ef26cb`. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `e774b64`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_2.rst`. RELEASE_VERDICTS The release record gives the SHA-256 of both levels' final DEFs, which `make gds` rebuilds byte for byte from the release commit on eight threads, as the start of the next change in metal alone.
 
 ## Release 1.1
 
