@@ -166,7 +166,7 @@ The chip must feed all twelve taps, at both edges. The macro's straps and jumper
 
 The VSS bars lie 1 um inside the north and south edges, under the obstruction. Outside those edges the chip's TopMetal2 wider than 5 um must keep 5 um from the outline, except for the wires that land on the taps, so that it keeps the kit's 5 um from the bars.
 
-At the sustained workload the macro draws 201 mW, 167.6 mA a rail, at the typical corner (1.2 V, 25 C). Sign-off's drop analysis feeds each rail at the taps' ends on the die's edge, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents`` on ``build/signoff/t1d_array_review``):
+At the sustained workload the macro draws 202 mW, 168.2 mA a rail, at the typical corner (1.2 V, 25 C). Sign-off's drop analysis feeds each rail at the taps' ends on the die's edge, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents`` in release 1.2's record run, record "Both levels: release 1.2"):
 
 .. list-table::
    :header-rows: 1
@@ -175,15 +175,15 @@ At the sustained workload the macro draws 201 mW, 167.6 mA a rail, at the typica
      - north taps, west to east (mA)
      - south taps, west to east (mA)
    * - VDD
-     - 27.8, 27.9, 27.9
-     - 27.9, 28.1, 28.1
+     - 27.9, 28.0, 28.0
+     - 28.0, 28.2, 28.2
    * - VSS
-     - 27.7, 27.7, 27.7
-     - 28.2, 28.2, 28.2
+     - 27.8, 27.8, 27.8
+     - 28.3, 28.3, 28.3
 
-At 1.25 times peak the macro's currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.5 mA, 0.46 of the 80.6 mA that 12 um of TopMetal2 may carry. The static drop inside the macro, lane and top added, is then 0.497% on VDD and 0.537% on VSS. The solver holds the first 12 um of each VDD tap's 14 um lead at the supply, and that piece adds 0.045% at 1.25 times peak. The chip's grid must hold its own drop to the taps within the rest of the 2% that the requirements allow.
+At 1.25 times peak the macro's currents scale by 1.328 (record "Both levels: supply drop and EM at 1.25 times peak"), so the busiest tap carries 37.6 mA, 0.47 of the 80.6 mA that 12 um of TopMetal2 may carry. The static drop inside the macro, lane and top added, is then 0.495% on VDD and 0.599% on VSS. The solver holds the first 12 um of each VDD tap's 14 um lead at the supply, and that piece adds 0.045% at 1.25 times peak. The chip's grid must hold its own drop to the taps within the rest of the 2% that the requirements allow.
 
-Inside the macro the lanes' TopMetal1 straps carry the current that enters them from the jumpers at the north and south ends. In release 1.1's plain sign-off run of ``06ddcca`` the busiest carries 10.09 mA at 1.25 times peak, 0.728 of its EM bound, where a VSS jumper beside the middle south VSS tap lands on it (``make lane-straps``). These figures assume the feed at all twelve taps.
+Inside the macro the lanes' TopMetal1 straps carry the current that enters them from the jumpers at the north and south ends. In release 1.2's record run the busiest carries 10.11 mA at 1.25 times peak, 0.729 of its EM bound, where a VSS jumper beside the middle south VSS tap lands on it (``make lane-straps``, record "Both levels: release 1.2"). These figures assume the feed at all twelve taps.
 
 ECO
 ---

@@ -264,7 +264,7 @@ Sign-off computes power and drop at the sustained workload, at the typical corne
 
 The drop and EM columns are the requirement's shares divided by the factor. Sign-off's own drop limits at the workload (1.0% for the lane and 0.6% for the array, 1.6% together) and ``make supply-em`` (0.336) divide by 1.25 alone, and would still admit 2.07% of drop and 0.446 of the DC figure at these factors. They are screens. ``make supply-peak`` holds the requirement itself: it multiplies each level's sign-off drop and currents by the level's factor and holds them to 1.25%, 0.75% and 2% of drop and to 0.42 of the DC figure. A layout that passes sign-off and ``make supply-peak`` meets the requirement, once the part of the VDD leads that sign-off does not solve is added (below).
 
-Neither level's drop analysis solves the lane's TopMetal1 straps along the lane. The lane's holds them at the supply, and the array's draws each lane's current at the ends of the lane's pins, where it joins them. Inside a lane a strap pair only gives current to the cells, so it carries the most where current enters it, over a channel or from a jumper, and a lane strap carries the share of that current given by the two straps' conductance per length. By the LEF's sheet resistances, which give it more than the kit's process file, that share is 0.202 under a VDD strap and 0.409 under a VSS strap. Where a jumper lands, the lane strap first carries all of the jumper's current, and the cuts share it with the strap above over some 20 um. ``make supply-peak`` holds each lane strap to 0.42 of the DC figure, 13.86 mA, with the whole of the larger of two currents, the array run's where current enters the pair and the strap's load in the lane's run over the four lanes. In release 1.1's plain sign-off run of ``06ddcca`` the busiest lane strap is the VSS strap at x 1,761.36 um, where its south jumper lands. It carries 7.60 mA at the workload and 10.09 mA at 1.25 times peak, 0.728 of its bound, as the jumper does, and where the cuts have shared the current no lane strap carries more than 4.12 mA (0.297) (record "Both levels: current in the lane's TopMetal1 straps").
+Neither level's drop analysis solves the lane's TopMetal1 straps along the lane. The lane's holds them at the supply, and the array's draws each lane's current at the ends of the lane's pins, where it joins them. Inside a lane a strap pair only gives current to the cells, so it carries the most where current enters it, over a channel or from a jumper, and a lane strap carries the share of that current given by the two straps' conductance per length. By the LEF's sheet resistances, which give it more than the kit's process file, that share is 0.202 under a VDD strap and 0.409 under a VSS strap. Where a jumper lands, the lane strap first carries all of the jumper's current, and the cuts share it with the strap above over some 20 um. ``make supply-peak`` holds each lane strap to 0.42 of the DC figure, 13.86 mA, with the whole of the larger of two currents, the array run's where current enters the pair and the strap's load in the lane's run over the four lanes. In release 1.2's record run the busiest lane strap is the VSS strap at x 1,761.36 um, where its south jumper lands. It carries 7.61 mA at the workload and 10.11 mA at 1.25 times peak, 0.729 of its bound, as the jumper does, and where the cuts have shared the current no lane strap carries more than 0.298 of its bound (record "Both levels: release 1.2"). Release 1.1 gave 0.728 and 0.297 (record "Both levels: current in the lane's TopMetal1 straps").
 
 Supply bars and taps
 ~~~~~~~~~~~~~~~~~~~~
