@@ -6,10 +6,10 @@ Release 1.2 is the base for changes in metal alone. Both levels carry groups of 
 Three fresh clones were built on empty build folders beside the locked limits, so that sign-off's ``lock`` check compared them, each with eight threads for the layout:
 
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``e774b64``, which wrote ``runs/signoff.csv``. It ended with exit 0 after 3,180 s.
-- ``make signoff`` in a clone of ``8ef26cb``, which differs from ``e774b64`` only by documents and that file. RESULT_PLAIN
-- ``make signoff SIGNOFF_FLAGS=--release`` in another clone of ``8ef26cb``, run alongside. RESULT_RELEASE
+- ``make signoff`` in a clone of ``8ef26cb``, which differs from ``e774b64`` only by documents and that file. It ended with exit 0 after 3,883 s.
+- ``make signoff SIGNOFF_FLAGS=--release`` in another clone of ``8ef26cb``, run alongside. It ended with exit 0 after 3,889 s.
 
-``make signoff`` rebuilds both levels through the ECO stage, writes the hand-off views, runs the sign-off command on each level and then the project's own checks, the new ``spare-cells``, ``revision-ties`` and ``lane-straps`` among them. RESULT_SAME
+``make signoff`` rebuilds both levels through the ECO stage, writes the hand-off views, runs the sign-off command on each level and then the project's own checks, the new ``spare-cells``, ``revision-ties`` and ``lane-straps`` among them. The three runs gave the same layouts, whose final DEFs equal byte for byte at both levels. In both runs of ``8ef26cb`` the record check passed at each level (22 of 22 figures at the lane and 19 of 19 at the array, against ``runs/signoff.csv``), and the lock check compared the locked limits and passed (2 of 2).
 
 Verdicts
 --------
@@ -23,16 +23,20 @@ Verdicts
      - ``--release`` (``8ef26cb``)
    * - ``t1d_lane``
      - SIGNOFF PASS, 29 passed
-     - VERDICT_PLAIN_LANE
-     - VERDICT_RELEASE_LANE
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
    * - ``t1d_array``
      - SIGNOFF PASS, 30 passed
-     - VERDICT_PLAIN_ARRAY
-     - VERDICT_RELEASE_ARRAY
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
 
 ::
 
-LAST_LINES
+    SIGNOFF PASS t1d_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS t1d_array: 31 passed; not applicable: frozen, rebuilt, faults
+    make signoff exit 0 after 3889 s
+
+These are the last lines of the run with ``--release``. The run without it ended with the same two verdicts, and the record run with 29 and 30 checks passed, its record check not applicable while it wrote the figures.
 
 DRC and LVS are clean at both levels, with the kit's extra rules left out at the lane and run at the array. LVS compared the spare cells with their open outputs and the diodes with their open pins without a difference.
 
@@ -137,12 +141,12 @@ The worst EM moved from the array's TopMetal1 jumper (0.729 at 1.25 times peak, 
 Continuous integration
 ----------------------
 
-CI_RESULT
+``.ci/run`` in a fresh clone of ``cc2c9dc``, which holds the flow of the release commit and these records, with an empty ``HOME`` and ``CI=true``, ended with exit 0 after 1,760 s (29 min 20 s), run beside the two release runs. Both levels' bench, mutants and coverage passed in it, ``spare-cells`` passed on the placed lane, and both proofs of the placed lane answered EQUIVALENT, the spare cells of the placed netlist let off as cells that only load a net.
 
 The stricter antenna deck
 -------------------------
 
-ANTENNA_RESULT
+The stricter copy of the kit's antenna deck in the sign-off guide's closing notes, which counts no diode that only a higher metal joins, was started on the final array GDS of the record run in a run of its own (KLayout, one core). It had not ended when this record was written, so release 1.2 has no result from it.
 
 Not checked
 -----------

@@ -73,7 +73,7 @@ Nothing is open, so the project has no `signoff/pending` list.
 
 ## Release 1.2
 
-Release 1.2 is `8ef26cb`. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `e774b64`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_2.rst`. RELEASE_VERDICTS The release record gives the SHA-256 of both levels' final DEFs, which `make gds` rebuilds byte for byte from the release commit on eight threads, as the start of the next change in metal alone.
+Release 1.2 is `8ef26cb`. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `e774b64`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_2.rst`. Both levels end SIGNOFF PASS in all three, with the release bars too, every own check passes, and the three runs gave the same final DEFs. The release record gives the SHA-256 of both levels' final DEFs, which `make gds` rebuilds byte for byte from the release commit on eight threads, as the start of the next change in metal alone.
 
 ## Release 1.1
 
