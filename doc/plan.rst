@@ -372,14 +372,14 @@ The 20 gates of a group follow its level's shares to within about one cell. A mu
 Groups and pitch
 ~~~~~~~~~~~~~~~~
 
-Every logic cell has a whole group within 300 um, measured as the Manhattan distance from the cell's centre to the centre of each cell of the group. In the flow's wire model a net of 300 um carries about 52 fF and 0.62 kohm, a sixth of the 0.3 pF that a spare gate of drive 1 may drive at the slow corner. A spare ``sg13g2_inv_1`` drives that load in about 0.34 ns at the slow corner, and the design cell that feeds the new wire slows by about 0.2 ns, so each spare gate put on a path costs it about 0.55 ns. A path with less setup slack than that cannot take a spare gate at that distance. The group's ``sg13g2_buf_8`` may drive 2.4 pF for a longer net.
+Every logic cell has a whole group within 300 um, measured as the Manhattan distance from the cell's centre to the centre of each cell of the group. In the flow's wire model a net of 300 um carries about 52 fF and 0.62 kohm, a sixth of the 0.3 pF that a spare gate of drive 1 may drive at the slow corner. By the slow corner's Liberty tables a spare ``sg13g2_inv_1`` drives that load in about 0.34 ns, and the design cell that feeds the new wire slows by about 0.2 ns, so each spare gate put on a path costs it about 0.55 ns. A path with less setup slack than that cannot take a spare gate at that distance. The group's ``sg13g2_buf_8`` may drive 2.4 pF for a longer net.
 
 In the lane twenty groups stand in two rows along its length, near y = 100 um and y = 300 um, in ten columns about 306 um apart, which leaves every cell of the logic rows below the SRAMs within about 270 um of each cell of a group. A group is added wherever a logic cell is still farther than 280 um at insertion, which in release 1.2 added ten, beside and between the SRAMs and at the lane's two ends, 30 groups in all. In the array eight groups stand in a line down each of the west and east columns, 281.6 um apart, which leaves every cell of the west column within about 290 um of each cell of a group and every cell of the east column within about 230 um. One group was added in the west column, 17 in all. ``make spare-cells`` measures the distance on the final layout, and reports how many spare flip-flops of each clock lie within 600 um of every logic cell.
 
 Placement
 ~~~~~~~~~
 
-The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over two or three abutting logic rows and fixed. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
+The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over three abutting logic rows and fixed. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
 
 The lane's decode loop (context, two MQ decisions and window update in one cycle) sets the lane's setup slack, +0.099 ns in release 1.1. A group among its cells would spread them, so no group lies within 20 um of a cell on the 200 worst ``clk_core`` setup paths into ``u_ctx`` or ``u_mq`` at insertion. Cells of the loop still have a group within 300 um. With that slack, a change inside the decode loop or on the SRAM read path cannot take a spare gate, and such a change is outside what this base supports in metal alone.
 
