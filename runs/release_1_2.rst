@@ -76,7 +76,7 @@ Release 1.1's figures are those of its record (Both levels: release 1.1), and re
    * - lane hold
      - +0.104
      - +0.092
-     - ``u_seq/visited[255]`` from ``u_seq/visited[223]``, scan shift
+     - ``u_seq/visited[255]`` from ``u_seq/visited[223]``, into its scan input
    * - array setup
      - +0.354
      - +0.221
