@@ -141,7 +141,7 @@ The worst EM moved from the array's TopMetal1 jumper (0.729 at 1.25 times peak, 
 Continuous integration
 ----------------------
 
-``.ci/run`` in a fresh clone of ``cc2c9dc``, which holds the flow of the release commit and these records, with an empty ``HOME`` and ``CI=true``, ended with exit 0 after 1,760 s (29 min 20 s), run beside the two release runs. Both levels' bench, mutants and coverage passed in it, ``spare-cells`` passed on the placed lane, and both proofs of the placed lane answered EQUIVALENT, the spare cells of the placed netlist let off as cells that only load a net.
+``.ci/run`` in a fresh clone of ``cc2c9dc``, which holds the flow of the release commit and these records, with an empty ``HOME`` and ``CI=true``, ended with exit 0 after 1,760 s (29 min 20 s), run beside the two release runs. Both levels' bench, mutants and coverage passed in it, ``spare-cells`` passed on the placed lane, and both proofs of the placed lane answered EQUIVALENT, the spare cells of the placed netlist let off as cells that only load a net. A second run in a fresh clone of ``c4aef0e``, on an idle machine, ended with exit 0 after 848 s (14 min 8 s). The commits after ``c4aef0e`` change only this record.
 
 The stricter antenna deck
 -------------------------
