@@ -4,6 +4,7 @@
     "rtl/common/t1d_pkg.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/tie_low.sv",
+    "rtl/common/tie_high.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_1p_256x32.sv",

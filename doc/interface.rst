@@ -210,8 +210,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x54314400
-     - [31:8] identification (0x543144), [7:0] ``REVISION``, the metal revision (0x00 in this base), each bit set by a tie cell that a change in metal alone can swap
+     - 0x54314401
+     - [31:8] identification (0x543144), [7:0] ``REVISION``, the metal revision (0x01), each bit set by a tie cell that a change in metal alone can swap
    * - 0x004
      - ``CTRL``
      - RW
@@ -226,12 +226,12 @@ Registers
      - ``ERR``
      - W1C
      - 0
-     - [0] ``HDR_ERR``, [1] ``SEG_ERR``, [2] ``PKT_ERR``, [3] ``BIST_DONE``
+     - [0] ``HDR_ERR``, [1] ``SEG_ERR``, [2] ``PKT_ERR``, [3] ``BIST_DONE``, [4] ``BLOCK_DONE``
    * - 0x010
      - ``IRQ_EN``
      - RW
      - 0
-     - [3:0], one enable for each ``ERR`` bit
+     - [4:0], one enable for each ``ERR`` bit
    * - 0x014
      - ``BLOCK_COUNT``
      - RO
@@ -257,6 +257,8 @@ Bits of ``CTRL`` and ``IRQ_EN`` above their fields, and every bit of ``BIST_CTRL
 ``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
 
 The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised when the packet's last word has been passed to a lane, which may wait for a free lane. Each then reaches ``ERR`` within 4 ``clk_ahb`` cycles. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
+
+``BLOCK_DONE`` is set each time ``BLOCK_COUNT`` advances, that is, when a decoded block is counted, and it reaches ``ERR`` within 4 ``clk_ahb`` cycles of the count. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. The bit follows the count's lowest bit, so blocks counted less than one ``clk_ahb`` cycle apart in the AHB domain's view would be seen as one, which the decode time of a block rules out.
 
 In ``BIST_RESULT``, memory ``k`` is ``u_cw0`` (0), ``u_cw1`` (1), ``u_state`` (2) and ``u_mag`` (3). A bit is 1 when a read of that memory returned a value other than the one expected. The register is cleared when a run starts and holds its result until the next run. A ``START`` write while ``BIST_BUSY`` is 1 is ignored.
 
@@ -299,7 +301,7 @@ Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c``
 Resets of one domain
 --------------------
 
-``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 afterwards. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
+``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 afterwards, and ``BLOCK_DONE`` is not set by it. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
 
 ``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``STATUS`` and ``BLOCK_COUNT`` mirror the core domain and keep their values, although a read whose address phase is taken in the first cycle that ``ahb_hreadyout`` is 1 may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
 

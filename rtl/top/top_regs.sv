@@ -57,11 +57,11 @@ module top_regs (
 
   logic [3:0]  ctrl_lane_enable;
   logic [3:0]  ctrl_lane_enable_next;
-  logic [3:0]  err;
-  logic [3:0]  err_next;
-  logic [3:0]  err_set;
-  logic [3:0]  irq_en;
-  logic [3:0]  irq_en_next;
+  logic [4:0]  err;
+  logic [4:0]  err_next;
+  logic [4:0]  err_set;
+  logic [4:0]  irq_en;
+  logic [4:0]  irq_en_next;
   logic        request_next;
   logic        bist_busy_status;
   logic        bist_busy_core;
@@ -75,9 +75,9 @@ module top_regs (
   logic        core_alive_seen;
   logic        core_reset_seen;
   logic [3:0]  event_sync;
-  logic [3:0]  event_seen;
-  logic [3:0]  event_prior;
-  logic [3:0]  event_pulse;
+  logic [4:0]  event_seen;
+  logic [4:0]  event_prior;
+  logic [4:0]  event_pulse;
   logic        done_accept;
   logic [5:0]  status_sync;
   logic [31:0] gray_sync;
@@ -176,16 +176,20 @@ module top_regs (
   always_ff @(posedge clk_ahb or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       core_alive_seen <= 1'b0;
-      event_seen <= 4'd0;
-      event_prior <= 4'd0;
+      event_seen <= 5'd0;
+      event_prior <= 5'd0;
     end else begin
       core_alive_seen <= core_alive_sync;
-      event_seen <= event_sync;
+      // bit 4: the lowest bit of the synchronized block count, which toggles once for each block counted
+      event_seen <= {block_count[0], event_sync};
       event_prior <= event_seen;
     end
   end
 
-  assign event_pulse = (event_seen ^ event_prior) & {4{core_alive_sync & core_alive_seen & ahb_settle[3]}};
+  // A reset of the core domain returns the count to 0 while core_alive is low. The count and
+  // core_alive cross by separate synchronizers, one cycle apart at most, and a toggle is seen one
+  // cycle after its synchronizer, so the mask covers the count's change on either side.
+  assign event_pulse = (event_seen ^ event_prior) & {5{core_alive_sync & core_alive_seen & ahb_settle[3]}};
 
   // gray to binary, prefix xor in five levels
   always_comb begin
@@ -216,11 +220,11 @@ module top_regs (
   assign write_bist = write_phase & (write_index == ADDR_BIST_CTRL);
 
   assign done_accept = event_pulse[3] & request;
-  assign err_set = {done_accept, event_pulse[2:0]};
+  assign err_set = {event_pulse[4], done_accept, event_pulse[2:0]};
 
   assign ctrl_lane_enable_next = write_ctrl ? ahb_hwdata[3:0] : ctrl_lane_enable;
-  assign irq_en_next = write_irq_en ? ahb_hwdata[3:0] : irq_en;
-  assign err_next = (err & ~(write_err ? ahb_hwdata[3:0] : 4'd0)) | err_set;
+  assign irq_en_next = write_irq_en ? ahb_hwdata[4:0] : irq_en;
+  assign err_next = (err & ~(write_err ? ahb_hwdata[4:0] : 5'd0)) | err_set;
 
   // bist request, withdrawn by its result or by a core reset
   assign core_reset_seen = core_alive_seen & ~core_alive_sync;
@@ -232,8 +236,8 @@ module top_regs (
   always_ff @(posedge clk_ahb or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       ctrl_lane_enable <= 4'hf;
-      err <= 4'd0;
-      irq_en <= 4'd0;
+      err <= 5'd0;
+      irq_en <= 5'd0;
       request <= 1'b0;
       bist_result <= 16'd0;
       ahb_irq <= 1'b0;
@@ -249,7 +253,8 @@ module top_regs (
 
   // Each revision bit is a tie cell of its own, which the layout keeps beside a
   // spare tie-high cell, so that a change in metal alone can set the bit.
-  tie_low u_revision_0 (.low(revision[0]));
+  // Metal revision 0x01: bit 0 is high.
+  tie_high u_revision_0 (.high(revision[0]));
   tie_low u_revision_1 (.low(revision[1]));
   tie_low u_revision_2 (.low(revision[2]));
   tie_low u_revision_3 (.low(revision[3]));
@@ -264,8 +269,8 @@ module top_regs (
       ADDR_ID: read_value = {ID_VALUE[31:8], revision};
       ADDR_CTRL: read_value = {28'd0, ctrl_lane_enable_next};
       ADDR_STATUS: read_value = {26'd0, request_next | taken_sync | status_sync[5], status_sync[4:0]};
-      ADDR_ERR: read_value = {28'd0, err_next};
-      ADDR_IRQ_EN: read_value = {28'd0, irq_en_next};
+      ADDR_ERR: read_value = {27'd0, err_next};
+      ADDR_IRQ_EN: read_value = {27'd0, irq_en_next};
       ADDR_BLOCK_COUNT: read_value = block_count;
       ADDR_BIST_RESULT: read_value = {16'd0, bist_result_next};
       default: read_value = 32'd0;

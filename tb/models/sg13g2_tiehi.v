@@ -1,0 +1,8 @@
+// behavioural stand-in for the kit's tie-high cell in the project's own simulations
+module sg13g2_tiehi (
+  output L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
