@@ -248,7 +248,7 @@ Registers
      - 0
      - [15:0] ``FAIL``, bit ``4n+k`` for lane ``n`` and memory ``k``
 
-``ahb_irq`` is the OR of ``ERR`` and ``IRQ_EN``, bit by bit, registered in the AHB domain.
+``ahb_irq`` is 1 while some bit is 1 in both ``ERR`` and ``IRQ_EN``. It is registered in the AHB domain, and follows a write to either register, or an event, at the next rising edge of ``clk_ahb``.
 
 ``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder still drops malformed packets, and holds ``cs_tready`` low after the first well-formed header beat until a lane is enabled.
 
@@ -258,7 +258,9 @@ Bits of ``CTRL`` and ``IRQ_EN`` above their fields, and every bit of ``BIST_CTRL
 
 The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised when the packet's last word has been passed to a lane, which may wait for a free lane. Each then reaches ``ERR`` within 4 ``clk_ahb`` cycles. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
 
-``BLOCK_DONE`` is set each time ``BLOCK_COUNT`` advances, that is, when a decoded block is counted, and it reaches ``ERR`` within 4 ``clk_ahb`` cycles of the count. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. The bit follows the count's lowest bit, so blocks counted less than one ``clk_ahb`` cycle apart in the AHB domain's view would be seen as one, which the decode time of a block rules out.
+``BLOCK_DONE`` is set when the AHB domain sees ``BLOCK_COUNT`` advance, that is, when decoded blocks are counted. Blocks counted together set it once, and so does the step from 0xFFFFFFFF to 0. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. ``ERR.BLOCK_DONE`` reads 1 no later than the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that takes the block's last coefficient beat, and a read of ``BLOCK_COUNT`` whose address phase follows the cycle in which the bit became 1 returns the count that set it or a later one. Software therefore clears ``BLOCK_DONE`` first and then reads ``BLOCK_COUNT``, and compares it with the last count it saw.
+
+``BLOCK_DONE`` reports progress, not an error, and is set by nearly every block, so software that tests ``ERR`` for errors masks it with 0xF. ``ERR[4]`` and ``IRQ_EN[4]`` exist from metal revision 0x01. On revision 0x00 they read 0 and ignore writes.
 
 In ``BIST_RESULT``, memory ``k`` is ``u_cw0`` (0), ``u_cw1`` (1), ``u_state`` (2) and ``u_mag`` (3). A bit is 1 when a read of that memory returned a value other than the one expected. The register is cleared when a run starts and holds its result until the next run. A ``START`` write while ``BIST_BUSY`` is 1 is ignored.
 

@@ -75,9 +75,13 @@ module top_regs (
   logic        core_alive_seen;
   logic        core_reset_seen;
   logic [3:0]  event_sync;
-  logic [4:0]  event_seen;
-  logic [4:0]  event_prior;
-  logic [4:0]  event_pulse;
+  logic [3:0]  event_seen;
+  logic [3:0]  event_prior;
+  logic [3:0]  event_pulse;
+  logic        events_open;
+  logic [1:0]  count_seen;
+  logic [1:0]  count_prior;
+  logic        count_step;
   logic        done_accept;
   logic [5:0]  status_sync;
   logic [31:0] gray_sync;
@@ -176,20 +180,28 @@ module top_regs (
   always_ff @(posedge clk_ahb or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
       core_alive_seen <= 1'b0;
-      event_seen <= 5'd0;
-      event_prior <= 5'd0;
+      event_seen <= 4'd0;
+      event_prior <= 4'd0;
+      count_seen <= 2'd0;
+      count_prior <= 2'd0;
     end else begin
       core_alive_seen <= core_alive_sync;
-      // bit 4: the lowest bit of the synchronized block count, which toggles once for each block counted
-      event_seen <= {block_count[0], event_sync};
+      event_seen <= event_sync;
       event_prior <= event_seen;
+      count_seen <= block_count[1:0];
+      count_prior <= count_seen;
     end
   end
 
-  // A reset of the core domain returns the count to 0 while core_alive is low. The count and
-  // core_alive cross by separate synchronizers, one cycle apart at most, and a toggle is seen one
-  // cycle after its synchronizer, so the mask covers the count's change on either side.
-  assign event_pulse = (event_seen ^ event_prior) & {5{core_alive_sync & core_alive_seen & ahb_settle[3]}};
+  assign events_open = core_alive_sync & core_alive_seen & ahb_settle[3];
+  assign event_pulse = (event_seen ^ event_prior) & {4{events_open}};
+
+  // Blocks counted on consecutive core edges can reach the ahb side as one step of 2, so a
+  // counted block is a change in either of the count's two lowest bits. A core reset returns
+  // the count to 0 while core_alive is low, and the count and core_alive cross by separate
+  // synchronizers one cycle apart at most: the step is seen a cycle after the count's
+  // synchronizer, inside the mask either way.
+  assign count_step = |(count_seen ^ count_prior) & events_open;
 
   // gray to binary, prefix xor in five levels
   always_comb begin
@@ -220,7 +232,7 @@ module top_regs (
   assign write_bist = write_phase & (write_index == ADDR_BIST_CTRL);
 
   assign done_accept = event_pulse[3] & request;
-  assign err_set = {event_pulse[4], done_accept, event_pulse[2:0]};
+  assign err_set = {count_step, done_accept, event_pulse[2:0]};
 
   assign ctrl_lane_enable_next = write_ctrl ? ahb_hwdata[3:0] : ctrl_lane_enable;
   assign irq_en_next = write_irq_en ? ahb_hwdata[4:0] : irq_en;
