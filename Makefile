@@ -135,7 +135,46 @@ eco-array: route-array
 	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco))
 
-gds-array: eco-array gds-lane
+# Release 1.3 is a change in metal alone on release 1.2's routed array. The base
+# is the committed copy of that release's final DEF, checked against its record.
+BASE_RELEASE := base/release_1_2
+BASE_RECORD := runs/release_1_2.rst
+ARRAY_BASE := $(ARRAY)/base
+METAL := $(ARRAY)/metal
+
+.PHONY: metal-base-array metal-patch-array metal-array base-lane
+metal-base-array: abstract-lane
+	$(call stage,$(ARRAY_BASE)/base.stamp,$(BASE_RELEASE)/t1d_array.def.xz $(BASE_RECORD) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl flow/base_check.py,\
+	mkdir -p $(ARRAY_BASE) && xz -dc $(BASE_RELEASE)/t1d_array.def.xz > $(ARRAY_BASE)/6_final.def && \
+	python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ARRAY_BASE)/6_final.def && \
+	$(ARRAY_VARS) RESULTS=$(ARRAY_BASE) BASE_DEF=$(ARRAY_BASE)/6_final.def $(call run_stage,t1d_array,flow/metal_base.tcl,metal_base))
+
+# the new synthesis against the base: changed registers, their fan-in cut at the
+# base's own nets, the rest mapped onto the spares' kinds and given to spares
+PATCH_CELLS := $(filter-out sg13g2_dlygate4sd3_1 sg13g2_antennanp,$(filter sg13g2_%,$(ARRAY_SPARE_MIX)))
+metal-patch-array: synth-array metal-base-array
+	$(call stage,$(METAL)/patch.stamp,$(ARRAY)/synth/synth.v $(ARRAY_BASE)/base.v $(ARRAY_BASE)/6_final.def $(BASE_RELEASE)/t1d_array_scan_chains.txt $(BASE_RELEASE)/t1d_array_spares.csv flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
+	mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ARRAY)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,t1d_array,flow/flat_netlist.tcl,metal_flat) && \
+	python3 flow/metal_patch.py analyse --base $(ARRAY_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
+	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_high_{bit}" --scope "u_regs/" \
+	  --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
+	$(call run_patch_synth,$(METAL)/patch.v,$(METAL)/patch_mapped.v,$(CELL_LIB_slow),$(PATCH_CELLS),$(METAL)/patch_synth.log) && \
+	python3 flow/metal_patch.py assign --patch $(METAL)/patch.json --mapped $(METAL)/patch_mapped.v --base $(ARRAY_BASE)/base.v \
+	  --def $(ARRAY_BASE)/6_final.def --liberty $(CELL_LIB_slow) --chains-in $(BASE_RELEASE)/t1d_array_scan_chains.txt \
+	  --spares-in $(BASE_RELEASE)/t1d_array_spares.csv --tcl $(METAL)/patch.tcl --record $(METAL)/spares_used.csv \
+	  --chains $(METAL)/scan_chains.txt --spares $(METAL)/spares.csv >> $(METAL)/patch.log && cat $(METAL)/patch.log)
+
+metal-array: metal-patch-array
+	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/metal_change.tcl flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl,\
+	$(ARRAY_VARS) BASE_ODB=$(ARRAY_BASE)/base.odb BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final \
+	  $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
+	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
+
+# the lane is rebuilt from its sources, byte for byte release 1.2's
+base-lane: eco-lane
+	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/6_final.def
+
+gds-array: metal-array gds-lane
 	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
 
 .PHONY: gds signoff views
