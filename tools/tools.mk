@@ -17,3 +17,6 @@ PNR_DB_EXT := odb
 
 # equivalence of a layout's netlist with the RTL: $(call run_equiv,LEVEL,NETLIST,RTL,LIBS,BLACKBOXES,CLOCKS,RESETS)
 run_equiv = THREADS=$(THREADS) tools/equiv.sh $(1) $(2) $(BUILD)/$(1)/synth/stages "$(3)" "$(4)" "$(5)" "$(6)" "$(7)"
+
+# a metal patch mapped onto spare kinds: $(call run_patch_synth,RTL,NETLIST,LIBERTY,CELLS,LOG)
+run_patch_synth = PATCH_RTL=$(1) PATCH_OUT=$(2) PATCH_LIB=$(3) PATCH_CELLS="$(4)" $(SYNTH) tools/patch_synth.tcl > $(5) 2>&1
