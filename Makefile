@@ -145,40 +145,55 @@ METAL := $(ARRAY)/metal
 .PHONY: metal-base-array metal-patch-array metal-array base-lane
 metal-base-array: abstract-lane
 	$(call stage,$(ARRAY_BASE)/base.stamp,$(BASE_RELEASE)/t1d_array.def.xz $(BASE_RECORD) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl flow/base_check.py,\
-	mkdir -p $(ARRAY_BASE) && xz -dc $(BASE_RELEASE)/t1d_array.def.xz > $(ARRAY_BASE)/6_final.def && \
-	python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ARRAY_BASE)/6_final.def && \
-	$(ARRAY_VARS) RESULTS=$(ARRAY_BASE) BASE_DEF=$(ARRAY_BASE)/6_final.def $(call run_stage,t1d_array,flow/metal_base.tcl,metal_base))
+	mkdir -p $(ARRAY_BASE) && xz -dc $(BASE_RELEASE)/t1d_array.def.xz > $(ARRAY_BASE)/release.def && \
+	python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ARRAY_BASE)/release.def && \
+	$(ARRAY_VARS) RESULTS=$(ARRAY_BASE) BASE_DEF=$(ARRAY_BASE)/release.def $(call run_stage,t1d_array,flow/metal_base.tcl,metal_base))
 
 # the new synthesis against the base: changed registers, their fan-in cut at the
 # base's own nets, the rest mapped onto the spares' kinds and given to spares
 PATCH_CELLS := $(filter-out sg13g2_dlygate4sd3_1 sg13g2_antennanp,$(filter sg13g2_%,$(ARRAY_SPARE_MIX)))
 metal-patch-array: synth-array metal-base-array
-	$(call stage,$(METAL)/patch.stamp,$(ARRAY)/synth/synth.v $(ARRAY_BASE)/base.v $(ARRAY_BASE)/6_final.def $(BASE_RELEASE)/t1d_array_scan_chains.txt $(BASE_RELEASE)/t1d_array_spares.csv flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
+	$(call stage,$(METAL)/patch.stamp,$(ARRAY)/synth/synth.v $(ARRAY_BASE)/base.v $(ARRAY_BASE)/release.def $(BASE_RELEASE)/t1d_array_scan_chains.txt $(BASE_RELEASE)/t1d_array_spares.csv flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
 	mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ARRAY)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,t1d_array,flow/flat_netlist.tcl,metal_flat) && \
 	python3 flow/metal_patch.py analyse --base $(ARRAY_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
 	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_high_{bit}" --scope "u_regs/" \
 	  --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
 	$(call run_patch_synth,$(METAL)/patch.v,$(METAL)/patch_mapped.v,$(CELL_LIB_slow),$(PATCH_CELLS),$(METAL)/patch_synth.log) && \
 	python3 flow/metal_patch.py assign --patch $(METAL)/patch.json --mapped $(METAL)/patch_mapped.v --base $(ARRAY_BASE)/base.v \
-	  --def $(ARRAY_BASE)/6_final.def --liberty $(CELL_LIB_slow) --chains-in $(BASE_RELEASE)/t1d_array_scan_chains.txt \
+	  --def $(ARRAY_BASE)/release.def --liberty $(CELL_LIB_slow) --chains-in $(BASE_RELEASE)/t1d_array_scan_chains.txt \
 	  --spares-in $(BASE_RELEASE)/t1d_array_spares.csv --tcl $(METAL)/patch.tcl --record $(METAL)/spares_used.csv \
 	  --chains $(METAL)/scan_chains.txt --spares $(METAL)/spares.csv >> $(METAL)/patch.log && cat $(METAL)/patch.log)
 
+METAL_VARS = METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR=$(METAL) BASE_ODB=$(ARRAY_BASE)/base.odb \
+  BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
 metal-array: metal-patch-array
-	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/metal_change.tcl flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl,\
-	$(ARRAY_VARS) BASE_ODB=$(ARRAY_BASE)/base.odb BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final \
-	  $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
+	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl,\
+	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array,flow/metal_change.tcl,metal_edit) && \
+	for round in 1 2 3 4; do \
+	  python3 flow/metal_splice.py scratch --edited $(METAL)/edited.def --touched $(METAL)/touched.txt --lef $(TECH_LEF) --out $(METAL)/scratch.def && \
+	  $(ARRAY_VARS) $(METAL_VARS) SCRATCH_DEF=$(METAL)/scratch.def $(call run_stage,t1d_array,flow/metal_route.tcl,metal_route_$$round) || exit 1; \
+	  python3 flow/metal_splice.py release --touched $(METAL)/touched.txt --owners $(METAL)/scratch.def.owners --report $(METAL)/route_drc.rpt; \
+	  result=$$?; [ $$result -eq 0 ] && break; [ $$result -eq 3 ] && [ $$round -lt 4 ] || exit 1; \
+	done && \
+	python3 flow/metal_splice.py splice --edited $(METAL)/edited.def --routed $(METAL)/routed.def --touched $(METAL)/touched.txt --out $(METAL)/spliced.def && \
+	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
 
 # the lane is rebuilt from its sources, byte for byte release 1.2's
+# Sign-off refuses a start that is byte for byte the final layout, so the lane's
+# start is release 1.2's DEF as the layout tool reads and writes it again.
 base-lane: eco-lane
+	$(call stage,$(LANE)/base/base.stamp,$(BASE_RELEASE)/t1d_lane.def.xz $(BASE_RECORD) flow/base_check.py flow/metal_base.tcl $(FLOW_COMMON),\
+	mkdir -p $(LANE)/base && xz -dc $(BASE_RELEASE)/t1d_lane.def.xz > $(LANE)/base/release.def && \
+	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/base/release.def && \
+	$(LANE_VARS) RESULTS=$(LANE)/base BASE_DEF=$(LANE)/base/release.def BASE_ONLY=1 $(call run_stage,t1d_lane,flow/metal_base.tcl,metal_base))
 	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/6_final.def
 
 gds-array: metal-array gds-lane
 	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
 
 .PHONY: gds signoff views
-gds: gds-lane gds-array
+gds: gds-lane gds-array base-lane
 
 # every level from the checkout to GDS, then the sign-off command on each, one at a time
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run)

@@ -1,9 +1,12 @@
 source flow/load.tcl
-read_db $::env(BASE_ODB)
+if {$::env(METAL_STEP) eq "edit"} {
+    read_db $::env(BASE_ODB)
+} else {
+    read_def $::env(SPLICED_DEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(RC_SCRIPT)
-set_routing_layers -signal $::env(ROUTING)
 source flow/extract.tcl
 source flow/port_budgets.tcl
 
@@ -45,50 +48,52 @@ proc eco_pin {instance pin net} {
 }
 
 proc slack_line {label} {
-    set slacks {}
+    set values {}
     foreach corner {slow fast} {
         port_budgets $corner
-        lappend slacks [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]
+        dict set values $corner [list [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
     }
-    return [format "metal: %-6s setup %7.3f ns (slow) %7.3f ns (fast), hold %7.3f ns (slow) %7.3f ns (fast)" $label {*}[lrange $slacks 0 0] [lindex $slacks 2] [lindex $slacks 1] [lindex $slacks 3]]
+    return [format "metal: %-6s setup %7.3f ns (slow) %7.3f ns (fast), hold %7.3f ns (slow) %7.3f ns (fast)" $label \
+        [lindex [dict get $values slow] 0] [lindex [dict get $values fast] 0] [lindex [dict get $values slow] 1] [lindex [dict get $values fast] 1]]
 }
 
-foreach corner {slow fast} file $::env(BASE_SPEF) {
-    read_spef -corner $corner $file
-}
-read_sdc $::env(SDC)
-set before [slack_line before]
-puts $before
-
-# The base's wires stay. Only the nets whose pins the patch moves lose theirs.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-foreach layer [lrange $::env(ROUTING_UPPER) 0 end] {
-    set_global_routing_layer_adjustment $layer 0.15
-}
-global_route -start_incremental
-source $::env(PATCH_TCL)
-foreach name [lsort [dict keys $touched]] {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+if {$::env(METAL_STEP) eq "edit"} {
+    foreach corner {slow fast} file $::env(BASE_SPEF) {
+        read_spef -corner $corner $file
     }
-}
-puts "metal: [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -output_drc $results/6_final_drc.rpt -verbose 1
-check_antennas -report_file $results/6_final_antenna.rpt
+    read_sdc $::env(SDC)
+    set out [open $::env(METAL_DIR)/slack_before.txt w]
+    puts $out [slack_line before]
+    close $out
 
-# the database and the DEF are written before extraction, which drops the router's patches
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-foreach corner {slow fast} file [extract_corners $results/6_final {slow fast}] {
-    read_spef -corner $corner $file
+    # the pins move, and only the nets they were on or join lose their wires
+    source $::env(PATCH_TCL)
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set out [open $::env(METAL_DIR)/touched.txt w]
+    puts $out [join [lsort [dict keys $touched]] \n]
+    close $out
+    puts "metal: [dict size $touched] nets to route again"
+    write_def $::env(METAL_DIR)/edited.def
+} else {
+    # the final layout, read from the spliced DEF
+    check_antennas -report_file $results/6_final_antenna.rpt
+    write_db $results/6_final.odb
+    write_def $results/6_final.def
+    write_verilog $results/6_final.v
+    foreach corner {slow fast} file [extract_corners $results/6_final {slow fast}] {
+        read_spef -corner $corner $file
+    }
+    read_sdc $::env(SDC)
+    set in [open $::env(METAL_DIR)/slack_before.txt]
+    puts [read -nonewline $in]
+    close $in
+    puts [slack_line after]
+    source flow/report.tcl
+    source flow/clock_report.tcl
+    write_clock_report $results/6_final_clock.txt
 }
-read_sdc $::env(SDC)
-puts $before
-puts [slack_line after]
-source flow/report.tcl
-source flow/clock_report.tcl
-write_clock_report $results/6_final_clock.txt

@@ -514,6 +514,20 @@ def assign(args):
     print(f"patch: chain of {args.chain_port} from {len(chain)} to {len(new_chain)} flip-flops, "
           f"the new ones between {after} and {before}, {best[0]:.1f} um more wire")
 
+    # each spare reads the proved equal of a cut net whose driver lies nearest to it
+    equals = {chosen_net[net]: candidates for net, candidates in patch["cuts"].items()}
+
+    def nearest_equal(net, instance):
+        if net not in equals or not place(instance):
+            return net
+        def cost(candidate):
+            driver = drivers.get(candidate)
+            point = place(driver[0]) if driver else None
+            return distance(point, place(instance)) if point else float("inf")
+        return min(equals[net], key=cost)
+    edits = [(instance, pin, nearest_equal(net, instance) if instance.startswith("spare_") and pin != "Q" else net)
+             for instance, pin, net in edits]
+
     # the edit as layout commands, and its record
     lines = []
     for net in sorted(new_nets):
@@ -543,6 +557,22 @@ def assign(args):
         for index, line in enumerate(source):
             if index == 0 or line.split(",")[0] not in used:
                 out.write(line)
+    record = {
+        "registers": [{"register": register, "spare": spare, "group": spares[spare][3],
+                       "clock": clock_of(spare),
+                       "pins": {pin: net for instance, pin, net in edits if instance == spare}}
+                      for register, spare in sorted(flop_of.items())],
+        "gates": [{"spare": spare, "group": spares[spare][3], "master": spare_master, "stands_for": master,
+                   "pins": {pin: net for instance, pin, net in edits if instance == spare}}
+                  for g, master, spare, spare_master in gates],
+        "changed": [{"register": instance, "pin": pin, "net": net, "was": base.cells[instance][1].get(pin)}
+                    for instance, pin, net in edits if instance in base.cells and not instance.startswith("spare_")],
+        "taps": sorted(set(chosen_net[n] for n in patch["cuts"])),
+        "ties": patch["tie_moves"],
+        "scan": {"chain": args.chain_port, "after": after, "before": before, "order": order,
+                 "length": [len(chain), len(new_chain)]},
+    }
+    json.dump(record, open(args.record.rsplit(".", 1)[0] + ".json", "w"), indent=1)
     print(f"patch: {len(flop_of)} spare flip-flops and {len(gates)} spare gates, in groups "
           f"{' '.join(sorted({spares[s][3] for s in used}))}; {len(edits)} pin edits, {len(new_nets)} new nets")
 

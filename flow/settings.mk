@@ -36,6 +36,8 @@ LANE_ROUTING := Metal2-TopMetal1
 ARRAY_SDC := constraints/t1d_array_flow.sdc
 ARRAY_UTILIZATION := 0.53
 ARRAY_ROUTING := Metal2-TopMetal2
+# a change in metal alone routes below the supply's top layers
+ARRAY_METAL_ROUTING := Metal2-Metal5
 LANE_STRAP_PITCH := 50.4
 LANE_STRAP_OFFSET := 12.0
 CORE_MARGIN := 3.78

@@ -6,6 +6,14 @@ synth = "build/t1d_array/synth/synth.v"
 def = "build/t1d_array/6_final.def"
 gds = "build/t1d_array/6_final.gds"
 
+# Release 1.3 is a change in metal alone on release 1.2's routed array: every
+# cell of the base keeps its place, and the change routes on Metal1 to Metal5
+[frozen]
+start = "build/t1d_array/base/release.def"
+keep = ["base_layers", "pins", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the functional change of release 1.3 is made in metal alone on release 1.2's base layers, below the supply's top layers"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/t1d_array_func.sdc"]
@@ -90,8 +98,8 @@ reason = "HRESP is always OKAY, as the interface specifies"
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "every access is a word access, so HSIZE and the two lowest address bits are ignored; HTRANS[1] alone tells a transfer; the registers' fields use write-data bits 3:0"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a word access, so HSIZE and the two lowest address bits are ignored; HTRANS[1] alone tells a transfer; the registers' fields use write-data bits 4:0"
 
 # ports that the limits leave open: scan in every mode, the others in shift
 [[timing.port]]
