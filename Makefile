@@ -251,8 +251,14 @@ worst-paths:
 	  python3 flow/worst_paths.py signoff $(BUILD)/signoff/t1d_lane $(BUILD)/signoff/t1d_array && \
 	  python3 flow/worst_paths.py flat $(BUILD)/checks/physical/flat_timing; } > runs/worst_paths.rst.new && mv runs/worst_paths.rst.new runs/worst_paths.rst
 
-# the spare groups of both levels, from their insertion lists, for the integration notes
-.PHONY: spare-list
+# the spare groups of both levels, from their insertion lists, and the spares
+# that the change in metal put to use, for the integration notes
+.PHONY: spare-list patch-list
 spare-list:
-	python3 flow/spare_list.py $(foreach level,t1d_lane t1d_array,--level $(level) $(BUILD)/$(level)/spare_groups.csv $(BUILD)/$(level)/spares.csv) \
-	  --out doc/spare_groups.rst
+	python3 flow/spare_list.py --level t1d_lane $(LANE)/spare_groups.csv $(LANE)/spares.csv \
+	  --level t1d_array $(BASE_RELEASE)/t1d_array_spare_groups.csv $(BASE_RELEASE)/t1d_array_spares.csv \
+	  --used t1d_array $(METAL)/spares_used.json --out doc/spare_groups.rst
+
+# the change in metal's spares, pins and nets, for the plan
+patch-list:
+	python3 flow/patch_list.py $(METAL)/spares_used.json --touched $(METAL)/touched.txt --out doc/metal_patch.inc

@@ -165,7 +165,8 @@ spare_cells = python3 checks/physical/spare_cells.py --lefs $(CELL_LEF) $(SRAM_L
 
 spare-cells:
 	@$(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef \
-	  $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/spares.csv)
+	  $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/spares.csv) \
+	  --used t1d_array $(BUILD)/t1d_array/metal/spares_used.csv
 
 # the placed lane, in CI
 spare-cells-placed:
@@ -176,7 +177,8 @@ spare-cells-placed:
 # one flop moved to the clock net of a spare flop on another clock
 spare_case = mkdir -p $(PHYSICAL)/selftest && \
   python3 checks/physical/spare_cases.py $(2) $(BUILD)/$(1)/6_final.def $(PHYSICAL)/selftest/spares_$(1)_$(2).def --list $(BUILD)/$(1)/spares.csv && \
-  $(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef --layout $(1) $(PHYSICAL)/selftest/spares_$(1)_$(2).def $(BUILD)/$(1)/spares.csv
+  $(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef --layout $(1) $(PHYSICAL)/selftest/spares_$(1)_$(2).def $(BUILD)/$(1)/spares.csv \
+    $(if $(filter t1d_array,$(1)),--used t1d_array $(BUILD)/t1d_array/metal/spares_used.csv)
 spare-cells-selftest:
 	$(call physical_must_fail,spare-cells-lane-group-removed,$(call spare_case,t1d_lane,group-removed))
 	$(call physical_must_fail,spare-cells-lane-input-floating,$(call spare_case,t1d_lane,input-floating))
@@ -287,7 +289,7 @@ port-references-selftest:
 # The metal revision in ID[7:0] of the final array: each bit's own tie cell
 # drives logic that reaches the D pin of its ahb_hrdata register, and a spare
 # tie cell of the other value sits beside it with no load, both fixed.
-REVISION := 0x00
+REVISION := 0x01
 REVISION_NETLIST = $(BUILD)/t1d_array/6_final.v
 REVISION_LAYOUT = $(BUILD)/t1d_array/6_final.def
 revision_ties = python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION) \
@@ -299,7 +301,7 @@ revision-ties:
 # bad inputs: the array synthesized from a copy of the RTL whose tie wrapper
 # gives a constant, which synthesis folds into the read logic; the final
 # netlist with the tie cells of bits 2 and 3 exchanged; and the layout with
-# the spare of bit 5 moved 20 um away
+# the spare of bit 5 moved 20 um away; and release 1.2's array, revision 0x00
 REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded
 revision-ties-selftest:
 	$(call physical_must_fail,revision-ties-folded,mkdir -p $(REVISION_FOLDED)/synth && \
@@ -310,6 +312,7 @@ revision-ties-selftest:
 	  sed 's#u_revision_2/u_cell#u_revision_swap/u_cell#; s#u_revision_3/u_cell#u_revision_2/u_cell#; s#u_revision_swap/u_cell#u_revision_3/u_cell#' \
 	    $(REVISION_NETLIST) > $(PHYSICAL)/selftest/revision_crossed.v && \
 	  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_crossed.v --layout $(REVISION_LAYOUT))
+	$(call physical_must_fail,revision-ties-base,$(revision_ties) --netlist $(BUILD)/t1d_array/base/base.v --layout $(BUILD)/t1d_array/base/release.def)
 	$(call physical_must_fail,revision-ties-spare,mkdir -p $(PHYSICAL)/selftest && \
 	  awk '$$2 == "revision_high_5" && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
 	  ! cmp -s $(REVISION_LAYOUT) $(PHYSICAL)/selftest/revision_spare.def && \

@@ -298,12 +298,12 @@ Test ports
      - out
      - scan chain outputs, without meaning outside shift mode
 
-Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c`` of lane ``n``). Chains 16 to 19 hold the top's ``clk_core`` registers and chain 20 its ``clk_ahb`` registers. Scan shift runs at 25 MHz on both clocks.
+Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c`` of lane ``n``). Chains 16 to 19 hold the top's ``clk_core`` registers and chain 20 its ``clk_ahb`` registers. Scan shift runs at 25 MHz on both clocks. Scan leaves every register in an unknown state, so both resets are applied after test mode and before functional use.
 
 Resets of one domain
 --------------------
 
-``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 afterwards, and ``BLOCK_DONE`` is not set by it. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
+``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 from the third ``clk_ahb`` cycle after ``rst_core_n`` falls until the next block is counted, and ``BLOCK_DONE`` is not set by it. An earlier read may return any value. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
 
 ``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``STATUS`` and ``BLOCK_COUNT`` mirror the core domain and keep their values, although a read whose address phase is taken in the first cycle that ``ahb_hreadyout`` is 1 may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
 

@@ -206,6 +206,10 @@ Crossings
 
 Every signal between the domains passes a two-stage synchronizer. Levels that change rarely (``LANE_EN``) cross as they are. Events (each error kind, the BIST start and the BIST end) cross as toggles. ``BLOCK_COUNT`` crosses Gray-coded. The BIST result is held in a core-domain register that is stable before the BIST end toggle crosses, and is sampled on the AHB side when that toggle arrives.
 
+The core domain's reset state crosses as a level of its own, ``core_alive``, which is 0 from the assertion of the core reset until the first ``clk_core`` edge after its synchronized release, so it is low for at least two core periods (14.8 ns), more than one ``clk_ahb`` period. The AHB side takes an event only while the synchronized level and its one-cycle delay are both 1, and only from the fourth cycle after its own reset. A core reset returns the toggles and ``BLOCK_COUNT`` to 0 at the moment ``core_alive`` falls, and each crosses by its own synchronizer, so the AHB side may see them one cycle apart in either order. Each event is seen a cycle after its synchronizer, which puts it inside the mask either way.
+
+``ERR.BLOCK_DONE`` is the one event that does not cross as a toggle. The AHB side keeps the two lowest bits of the synchronized ``BLOCK_COUNT`` (``count_seen``) and their value a cycle before (``count_prior``), and sets the bit when either differs, under the same mask. Two blocks may be counted on consecutive ``clk_core`` edges, 7.4 ns apart, when two lanes finish together, and the AHB side then sees a step of 2, which changes bit 1 alone. At most two counts fit in one ``clk_ahb`` period, so a step of 3 never reaches the detector. The change costs six registers and about 25 gates in the AHB domain.
+
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -410,6 +414,19 @@ Metal revision
 
 ``ID[7:0]`` is the metal revision, 0x00 in this base, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
+Release 1.3: BLOCK_DONE in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` (see Crossings) and sets the metal revision to 0x01, on release 1.2's base layers. The base is release 1.2's final DEF of each level. A fresh checkout holds it as a committed, compressed copy (``base/release_1_2``), because rebuilding it from the release commit's sources needs that commit's history and a second layout run. The metal stage and ``make base-lane`` check each copy's SHA-256 against the release record before anything reads it, and fail on a mismatch. The lane is rebuilt from its unchanged sources and must equal release 1.2's DEF byte for byte.
+
+The patch is computed by the metal stage (``make metal-array``) from the synthesis of the new RTL. Each register of the new netlist is matched by name with the base's, and the solver compares their next-state functions over the base's registers, ports and macro outputs. Two registers change (``ahb_hrdata[4]`` and ``ahb_irq``) and six are new. Their fan-in is cut wherever a net of the base computes the same function, which the solver proves, and the rest is mapped by synthesis onto the kinds that the spare groups hold. The mapping needs 27 gates and the six registers, within the sizing case of 8 registers and 40 gates. A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the gates come from the three groups beside the AHB registers (01, 05 and 06). Revision bit 0 moves from its low tie cell to its high one.
+
+The spare flip-flops are those of ``clk_ahb`` in the same three groups. Each takes the AHB reset net after its test-mode bypass on RESET_B (a leaf of the reset tree nearest to it), the scan enable of the chain's flip-flop that follows it on SCE, and joins the chain of ``scan_in[20]``: the link from ``u_ahb_reset/stage2`` to ``u_regs/ahb_irq`` is cut and the six are stitched in, which lengthens that chain from 125 to 131 flip-flops. The stitching record, ``scan-flush`` and the floorplan check take the new length.
+
+The change may alter Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they are, with the supply's wiring on every layer and every cell of the base. The patched nets are routed on Metal2 to Metal5 in a layout of their own, in which every other wire of the base stands as a blockage, and their wiring is put back into the full DEF. A net of the base whose wire covers a spare's pin is routed again with them. The spares, pins and nets of the change, generated from the record of the metal stage:
+
+.. include:: metal_patch.inc
+
 Layers
 ------
 
@@ -432,6 +449,9 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
    * - ``91252e2``
      - ``ID[7:0]`` reads a metal revision from eight tie-low cells of their own
      - no part of the block can show a change made in metal alone
+   * - ``0e409c0``
+     - ``ERR[4]`` ``BLOCK_DONE`` and ``IRQ_EN[4]``, and metal revision 0x01 from a ``tie_high`` wrapper on bit 0
+     - release 1.3's functional change, made in metal alone on release 1.2's base layers
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 

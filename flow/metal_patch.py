@@ -514,19 +514,48 @@ def assign(args):
     print(f"patch: chain of {args.chain_port} from {len(chain)} to {len(new_chain)} flip-flops, "
           f"the new ones between {after} and {before}, {best[0]:.1f} um more wire")
 
-    # each spare reads the proved equal of a cut net whose driver lies nearest to it
+    # each spare reads the proved equal of a cut net whose driver lies nearest to
+    # it, and that has room under the library's fanout limit
     equals = {chosen_net[net]: candidates for net, candidates in patch["cuts"].items()}
+    fanout = {net: len(pins) for net, pins in loads.items()}
+    for instance, pin, net in edits:
+        if instance in base.cells and pin in library[base.cells[instance][0]]["inputs"]:
+            fanout[net] = fanout.get(net, 0) + 1
+            old = base.cells[instance][1].get(pin)
+            if old:
+                fanout[old] -= 1
 
     def nearest_equal(net, instance):
         if net not in equals or not place(instance):
             return net
+
         def cost(candidate):
             driver = drivers.get(candidate)
             point = place(driver[0]) if driver else None
             return distance(point, place(instance)) if point else float("inf")
-        return min(equals[net], key=cost)
-    edits = [(instance, pin, nearest_equal(net, instance) if instance.startswith("spare_") and pin != "Q" else net)
+        for candidate in sorted(equals[net], key=cost):
+            if fanout.get(candidate, 0) < args.max_fanout:
+                fanout[candidate] = fanout.get(candidate, 0) + 1
+                return candidate
+        raise SystemExit(f"every net equal to {net} drives {args.max_fanout} pins already")
+    edits = [(instance, pin, nearest_equal(net, instance) if instance.startswith("spare_") and pin != "Q" and pin not in library[spares[instance][0]]["outputs"] else net)
              for instance, pin, net in edits]
+
+    # an input port that only the change reads gets a spare buffer, as every port has one
+    buffered = {}
+    for net in sorted({net for instance, pin, net in edits if net in base.inputs}):
+        readers = [instance for instance, pin, other in edits if other == net]
+        points = [place(r) for r in readers if place(r)]
+        point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        spare, _ = nearest([("sg13g2_buf_8", None)], point, used)
+        used.add(spare)
+        name = f"{args.prefix}{verilog_name(net)[2:]}"
+        new_nets.add(name)
+        buffered[net] = (spare, name)
+        gates.append(("port buffer", "sg13g2_buf_8", spare, "sg13g2_buf_8"))
+    edits = [(instance, pin, buffered[net][1] if net in buffered else net) for instance, pin, net in edits]
+    for net, (spare, name) in buffered.items():
+        edits += [(spare, "A", net), (spare, "X", name)]
 
     # the edit as layout commands, and its record
     lines = []
@@ -588,7 +617,7 @@ def main():
     a.add_argument("--ties", help="LOW:HIGH cell names with {bit}")
     a.add_argument("--scope", default=".*", help="registers whose next state is proved the same")
     a.add_argument("--spare-prefix", default="spare_")
-    a.add_argument("--candidates", type=int, default=4)
+    a.add_argument("--candidates", type=int, default=64)
     a.add_argument("--out", required=True)
     a.add_argument("--rtl", required=True)
     b = sub.add_parser("assign")
@@ -606,6 +635,7 @@ def main():
     b.add_argument("--spares-in", required=True)
     b.add_argument("--spares", required=True)
     b.add_argument("--prefix", default="metal_")
+    b.add_argument("--max-fanout", type=int, default=8)
     args = parser.parse_args()
     if args.step == "analyse":
         analyse(args)

@@ -8,6 +8,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--layout", nargs=3, action="append", metavar=("LEVEL", "DEF", "LIST"), required=True,
                     help="a level's layout and the spare list that its insertion wrote")
 parser.add_argument("--lefs", nargs="+", required=True)
+parser.add_argument("--used", nargs=2, action="append", default=[], metavar=("LEVEL", "LIST"),
+                    help="spares that a change in metal put to use, which are logic now")
 parser.add_argument("--reach", type=float, default=300.0, help="Manhattan distance in um from a cell's centre to every member of a group")
 parser.add_argument("--tie-fanout", type=int, default=8)
 parser.add_argument("--shown", type=int, default=10, help="cells out of reach named one by one")
@@ -177,7 +179,7 @@ def trace_clock(net, drivers, pin_net, components, masters):
     return None, f"net {plain(net)} is in a loop"
 
 
-def judge(check, level, layout, listed, masters):
+def judge(check, level, layout, listed, masters, used):
     components, nets = read_def(layout)
     for name, (master, *_rest) in components.items():
         if master not in masters:
@@ -200,7 +202,7 @@ def judge(check, level, layout, listed, masters):
             check.miss(f"{level}: {name} is {at_orient}, listed {orient}")
         found[name] = components[name]
     for name in sorted(components):
-        if name.startswith("spare_") and name not in listed:
+        if name.startswith("spare_") and name not in listed and name not in used:
             check.miss(f"{level}: {name} is not in the insertion list")
 
     # every input of a spare tied, no output of a spare driving a net, and
@@ -345,7 +347,19 @@ def main(check):
     masters = lef_masters(args.lefs)
     for level, layout, spare_list in args.layout:
         check.note(f"{level}: read {layout} and {spare_list}")
-        judge(check, level, layout, read_list(spare_list), masters)
+        used = set()
+        for used_level, path in args.used:
+            if used_level == level:
+                with open(need(path)) as handle:
+                    used |= {row["spare"] for row in csv.DictReader(handle)}
+        listed = read_list(spare_list)
+        both = used & set(listed)
+        if both:
+            raise Failed(f"{level}: {len(both)} spares are both listed and used, such as {sorted(both)[0]}")
+        if used:
+            check.note(f"{level}: {len(used)} spares put to use by a change in metal are logic now")
+            check.figure(f"spares_used_{level}", len(used))
+        judge(check, level, layout, listed, masters, used)
 
 
 run("spare-cells", main)
