@@ -99,8 +99,39 @@ xcheck-selftest:
 	  { echo "xcheck-selftest: the missing reset did not show as an unknown coef_valid"; exit 1; }
 	@echo "xcheck-selftest: the missing reset of $(XCHECK_BAD_REGISTER) failed the check"
 
+# the lane's sign-off testbench in four states, one run for each line that RUNS_COMMAND prints:
+# $(call lane_xcheck_run,DIR,DESIGN_FILES,MEMORY_MODELS,RUNS_COMMAND)
+LANE_DESIGN = designs/t1d_lane.json
+lane_design = $(shell python3 -c "import json; design = json.load(open('$(LANE_DESIGN)')); print($(1))")
+LANE_BENCH_TOP = $(call lane_design,design['bench']['top'])
+LANE_BENCH_FILES = $(call lane_design,' '.join(design['bench']['files']))
+LANE_PERIOD = $(call lane_design,design['clocks'][0]['period_ns'])
+LANE_RUNS = python3 -c "import json; print('\\n'.join(json.load(open('$(LANE_DESIGN)'))['bench']['plusargs']))"
+# cells are the kit's models, but the memories are the bench's own, which hold the faults of its BIST run
+LANE_MEMORY_MODELS = tb/models/sram_faults.sv tb/models/sram_model.sv
+LANE_XCHECK_SECONDS = 300
+
+lane_xcheck_run = mkdir -p $(1) && \
+  $(call file_list,$(1)/files.f,$(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v $(3) $(2) $(LANE_BENCH_FILES)) && \
+  $(4) > $(1)/runs.txt || exit 1; \
+  runs=0; failed=0; \
+  while read -r arguments; do \
+    name=$$(echo "$$arguments" | sed "s/^+//; s/ +/,/g"); runs=$$((runs + 1)); \
+    timeout $(LANE_XCHECK_SECONDS) $(call check_sim,$(1)/files.f,$(LANE_BENCH_TOP),$$arguments +period_ns=$(LANE_PERIOD)) \
+      < /dev/null > $(1)/$$name.log 2>&1; \
+    if [ $$? -eq 0 ] && grep -q "^BENCH PASS" $(1)/$$name.log && ! grep -q "^BENCH FAIL" $(1)/$$name.log; then \
+      echo "$$name PASS"; else echo "$$name FAIL"; grep "^ERROR" $(1)/$$name.log | head -3; failed=$$((failed + 1)); fi; \
+  done < $(1)/runs.txt; \
+  echo "LANE XCHECK $$([ $$runs -gt 0 ] && [ $$failed -eq 0 ] && echo PASS || echo FAIL): $$failed of $$runs runs failed"; \
+  [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
+
+.PHONY: lane-xcheck
+lane-xcheck:
+	$(call need_files,$(LANE_RTL) $(LANE_MEMORY_MODELS) $(LANE_BENCH_FILES) $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v)
+	@$(call lane_xcheck_run,$(CHECKS)/lane_xcheck,$(LANE_RTL),$(LANE_MEMORY_MODELS),$(LANE_RUNS))
+
 .PHONY: sims sims-selftest
-sims: scan-flush bist-netlist xcheck
+sims: scan-flush bist-netlist xcheck lane-xcheck
 sims-selftest: scan-flush-selftest bist-netlist-selftest xcheck-selftest
 
 .DEFAULT_GOAL := $(sims_default_goal)
