@@ -125,13 +125,32 @@ lane_xcheck_run = mkdir -p $(1) && \
   echo "LANE XCHECK $$([ $$runs -gt 0 ] && [ $$failed -eq 0 ] && echo PASS || echo FAIL): $$failed of $$runs runs failed"; \
   [ $$runs -gt 0 ] && [ $$failed -eq 0 ]
 
-.PHONY: lane-xcheck
+LANE_XCHECK_BAD_FILE = rtl/lane/lane_ingest.sv
+LANE_XCHECK_BAD_REGISTER = state[0]
+LANE_XCHECK_BAD_MEMORY = 3
+
+.PHONY: lane-xcheck lane-xcheck-selftest
 lane-xcheck:
 	$(call need_files,$(LANE_RTL) $(LANE_MEMORY_MODELS) $(LANE_BENCH_FILES) $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v)
 	@$(call lane_xcheck_run,$(CHECKS)/lane_xcheck,$(LANE_RTL),$(LANE_MEMORY_MODELS),$(LANE_RUNS))
 
+# The first buffer's state without its reset must fail the workload run on an unknown status
+# output, and u_mag reading x on an unknown beat. Both are copies under build/.
+lane-xcheck-selftest:
+	$(call need_files,$(LANE_RTL) $(LANE_MEMORY_MODELS) $(LANE_BENCH_FILES) $(CELL_VERILOG)/sg13g2_udp.v $(CELL_VERILOG)/sg13g2_stdcell.v)
+	@mkdir -p $(CHECKS)/lane_xcheck_reset $(CHECKS)/lane_xcheck_memory
+	@python3 checks/drop_reset.py $(LANE_XCHECK_BAD_FILE) '$(LANE_XCHECK_BAD_REGISTER)' $(CHECKS)/lane_xcheck_reset/$(notdir $(LANE_XCHECK_BAD_FILE))
+	@! ($(call lane_xcheck_run,$(CHECKS)/lane_xcheck_reset,$(patsubst $(LANE_XCHECK_BAD_FILE),$(CHECKS)/lane_xcheck_reset/$(notdir $(LANE_XCHECK_BAD_FILE)),$(LANE_RTL)),$(LANE_MEMORY_MODELS),echo +test=workload))
+	@grep -q "^ERROR .*unknown output" $(CHECKS)/lane_xcheck_reset/test=workload.log || \
+	  { echo "lane-xcheck-selftest: the missing reset did not show as an unknown status output"; exit 1; }
+	@python3 checks/unknown_reads.py tb/models/sram_model.sv $(CHECKS)/lane_xcheck_memory/sram_model.sv $(LANE_XCHECK_BAD_MEMORY)
+	@! ($(call lane_xcheck_run,$(CHECKS)/lane_xcheck_memory,$(LANE_RTL),$(patsubst tb/models/sram_model.sv,$(CHECKS)/lane_xcheck_memory/sram_model.sv,$(LANE_MEMORY_MODELS)),echo +test=workload))
+	@grep -q "^ERROR .*unknown beat while out_valid is high" $(CHECKS)/lane_xcheck_memory/test=workload.log || \
+	  { echo "lane-xcheck-selftest: unknown read data did not show as an unknown beat"; exit 1; }
+	@echo "lane-xcheck-selftest: the missing reset of $(LANE_XCHECK_BAD_REGISTER) and the unknown reads both failed the check"
+
 .PHONY: sims sims-selftest
 sims: scan-flush bist-netlist xcheck lane-xcheck
-sims-selftest: scan-flush-selftest bist-netlist-selftest xcheck-selftest
+sims-selftest: scan-flush-selftest bist-netlist-selftest xcheck-selftest lane-xcheck-selftest
 
 .DEFAULT_GOAL := $(sims_default_goal)
