@@ -245,6 +245,7 @@ module t1d_lane_tb;
     $readmemh(path, out_mem);
     path = {case_dir, "/", name, "_blocks.hex"};
     $readmemh(path, block_mem);
+    // in two states a missing file leaves a count of 0, which the range check below fails
     if ($isunknown(in_mem[0]) || $isunknown(out_mem[0]) || $isunknown(block_mem[0])) begin
       fail($sformatf("case %s: a file is missing or has no count line", name));
       finish_run();
@@ -632,6 +633,7 @@ module t1d_lane_tb;
     end else if (core_reset_seen) begin
       core_edges_in_reset = 0;
       core_edges_after_reset++;
+      // only the four-state runs of lane-xcheck can fail these, because sign-off simulates in two states
       assert (!$isunknown({in_ready, out_valid, ctl_free, ctl_busy, ctl_idle, bist_fail}))
       else fail($sformatf("unknown output: in_ready %b out_valid %b ctl_free %b ctl_busy %b ctl_idle %b bist_fail %b",
                           in_ready, out_valid, ctl_free, ctl_busy, ctl_idle, bist_fail));
