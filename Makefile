@@ -182,6 +182,7 @@ ci-flow: place-lane
 
 ci:
 	python3 tests/test_model.py
+	$(MAKE) --no-print-directory lane-xcheck lane-xcheck-selftest
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/t1d_lane.toml --only lock,design,bench,mutants,coverage
 	signoff run signoff/t1d_array.toml --only lock,design,bench,mutants,coverage
