@@ -38,6 +38,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e77
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
 | scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
 | array timing model against flat timing | within 25 ps | within 14.8 ps on every arc | own check `views-model` | yes |
 | spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups (591 cells), 274.9 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
 | metal revision in `ID[7:0]` | one tie cell a bit, driving the `ID` read logic in the final netlist | 8 of 8, each with its high cell 1.92 um away | own check `revision-ties` | yes |
@@ -60,7 +61,7 @@ Nothing is open, so the project has no `signoff/pending` list.
 - In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew.
 - The lane's own power rose by 2.78 mW with its spares, to 48.56 mW, 0.39 mW under the 48.95 mW that the array counts for each lane. The worst EM at 1.25 times peak is 0.881 of the bound, on a Metal1 rail of the array's west column.
 - The flow's own setup at the array's last stage reads -0.185 ns, on `scan_en` into the AHB registers' scan enables, a path that the flow's constraints bound and that sign-off, which holds `scan_en` constant in every mode, does not time.
-- The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can never fire, since its simulations are two-state.
+- The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can fail only in own check `lane-xcheck`, which runs the bench in four states on the RTL and not on the lane's netlist, and its check of unknown beats catches nothing that the data comparison misses (`runs/lane_xchecks.rst`).
 - The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
 - Power, drop and EM were not run at the fast corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%.
 - The written two-corner SDC files differ from the files of one corner by up to 157 ps when timed at one corner alone. A session that holds one corner must read the file of that corner (`doc/integration.rst`). Sign-off's extraction and the flow's still differ, by up to 51 ps of port setup slack at slow on the lane (`runs/port_budgets.rst`), which the flow's margins cover and no check bounds.
@@ -85,12 +86,13 @@ Release 1.0 is `c55af2e`, and its record is `runs/release.rst`. It was not signe
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's self-test and the lane testbench in four states with its selftest, synthesizes and places the lane, holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs the sign-off command's early checks on both levels, and runs the testbench, mutants and coverage under the sign-off command.
 
 | command | result |
 |---|---|
 | `make gds` | both levels from RTL to GDS under `build/`, through the ECO stage |
 | `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make lane-xcheck` | every run of the lane testbench on the RTL in the four-state simulator (`make lane-xcheck-selftest` injects two unknowns that must fail it) |
 | `make views` | the array's hand-off views in `build/views/` |
 | `make views-check` | the written constraints and the array's timing model against flat timing, and a clear way out for every supply pin of the abstracts |
 | `make supply-peak` | supply drop and EM at 1.25 times peak, the array's taps and the lanes' TopMetal1 straps included |
