@@ -209,8 +209,8 @@ include flow/views.mk
 early-array: synth-array
 	signoff run signoff/t1d_array.toml --early $(ARRAY)/synth/synth.v
 
-check-floorplan-array: place-array
-	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/3_place.def \
+check-floorplan-array: metal-array
+	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/6_final.def \
 	  --lane-def $(LANE)/3_place.def --lane-lef $(LANE_VIEWS)/t1d_lane.lef
 
 picture-array: gds-array

@@ -94,6 +94,25 @@ if {$::env(METAL_STEP) eq "edit"} {
     close $in
     puts [slack_line after]
     source flow/report.tcl
+
+    # every path into or out of the patch, at its worst corner for each check
+    set in [open $::env(METAL_DIR)/patch_pins.txt]
+    set patch_pins [split [string trim [read $in]] \n]
+    close $in
+    set out [open $::env(METAL_DIR)/patch_paths.txt w]
+    foreach {kind corner} {max slow min fast} {
+        port_budgets $corner
+        foreach pin $patch_pins {
+            set path [find_timing_paths -through [get_pins $pin] -path_delay $kind -corner $corner]
+            if {$path eq ""} {
+                puts $out [format "%-4s %-5s %-50s unconstrained" $kind $corner $pin]
+                continue
+            }
+            puts $out [format "%-4s %-5s %-50s %8.3f  %s -> %s" $kind $corner $pin [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    close $out
     source flow/clock_report.tcl
     write_clock_report $results/6_final_clock.txt
 }

@@ -602,6 +602,10 @@ def assign(args):
                  "length": [len(chain), len(new_chain)]},
     }
     json.dump(record, open(args.record.rsplit(".", 1)[0] + ".json", "w"), indent=1)
+    pins = [f"{spare}/Q" for spare in sorted(flop_of.values())]
+    pins += [f"{spare}/{pin}" for g, master, spare, spare_master in gates for pin in library[spare_master]["outputs"]]
+    pins += [f"{instance}/{pin}" for instance, pin, net in edits if instance in base.cells and not instance.startswith("spare_")]
+    open(args.record.rsplit("/", 1)[0] + "/patch_pins.txt", "w").write("\n".join(pins) + "\n")
     print(f"patch: {len(flop_of)} spare flip-flops and {len(gates)} spare gates, in groups "
           f"{' '.join(sorted({spares[s][3] for s in used}))}; {len(edits)} pin edits, {len(new_nets)} new nets")
 
