@@ -17,3 +17,13 @@ source [file join [file dirname [info script]] t1d_array_ports.sdc]
 # sign-off's modes keep the budget.
 set core_outputs [get_ports [concat cs_tready coef_data* coef_tag* coef_last coef_valid $core_scan_out]]
 set_output_delay {*}$core_outside -min -0.15 $core_outputs
+
+# scan_en switches only in test, where the capture mode times it at the
+# shift period. Here its setup counts from clk_ahb, whose launch into the
+# core domain the crossings bound, and its hold from both clocks, so that
+# layout repairs the hold of every scan enable against its own clock. A
+# delay set without -add_delay drops those of the other clock, so the
+# clk_ahb one comes first.
+set_input_delay {*}$ahb_outside -max 3.0 [get_ports scan_en]
+set_input_delay {*}$ahb_outside -min 0.1 -add_delay [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0.1 -add_delay [get_ports scan_en]
