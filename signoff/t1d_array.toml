@@ -18,6 +18,11 @@ sdc = ["constraints/t1d_array_shift.sdc"]
 name = "bist"
 sdc = ["constraints/t1d_array_bist.sdc"]
 
+# scan capture, with scan_en switching at the shift period
+[[mode]]
+name = "capture"
+sdc = ["constraints/t1d_array_capture.sdc"]
+
 # the SRAMs have no -40 C view: the fast corner takes their -55 C one
 # the testbench plants stuck bits in these models for its BIST run
 [[macro]]
@@ -64,8 +69,8 @@ reason = "each reset is asserted asynchronously and released through its own dom
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n", "rst_ahb_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode takes the resets straight from their ports, past the synchronizers"
+modes = ["shift", "capture"]
+reason = "in scan shift and capture test_mode takes the resets straight from their ports, past the synchronizers"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,7 +98,13 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "every access is a word access, so HSIZE and the two lowest address bits are ignored; HTRANS[1] alone tells a transfer; the registers' fields use write-data bits 3:0"
 
-# ports that the limits leave open: scan in every mode, the others in shift
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
+# ports that the limits leave open: scan in every mode, the others in the scan modes
 [[timing.port]]
 name = "scan_*"
 input_ns = [0.1, 3.0]
@@ -101,19 +112,19 @@ output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "cs_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.1, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "coef_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.1, 3.7]
 output_ns = [0.0, 3.7]
 
 [[timing.port]]
 name = "ahb_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.1, 5.5]
 output_ns = [0.0, 5.5]
 

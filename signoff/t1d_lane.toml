@@ -53,6 +53,17 @@ sdc = ["constraints/t1d_lane_shift.sdc"]
 name = "bist"
 sdc = ["constraints/t1d_lane_bist.sdc"]
 
+# scan capture, with scan_en switching at the shift period
+[[mode]]
+name = "capture"
+sdc = ["constraints/t1d_lane_capture.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.22]
+
 # the SRAMs have no -40 C view: the fast corner takes their -55 C one
 # the testbench plants stuck bits in these models for its BIST run
 [[macro]]
@@ -85,8 +96,8 @@ reason = "the core reset is asserted asynchronously and released through the lan
 [[crossing]]
 scheme = "other"
 from = ["rst_core_n"]
-modes = ["shift"]
-reason = "in scan shift test_mode takes the reset straight from its port, past the synchronizer"
+modes = ["shift", "capture"]
+reason = "in scan shift and capture test_mode takes the reset straight from its port, past the synchronizer"
 
 # the extra rules run on one core for over an hour at this size; a release leaves them out too
 [decks]
