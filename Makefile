@@ -62,8 +62,9 @@ route-lane: cts-lane
 # repair on the extracted wires of the routed layout, and metal changes later on
 ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)"
 eco-lane: route-lane
-	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
-	$(LANE_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_lane,flow/eco.tcl,6_eco))
+	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl,\
+	$(LANE_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_lane,flow/eco.tcl,6_eco) && \
+	$(LANE_VARS) $(call run_stage,t1d_lane,flow/capture_report.tcl,6_capture))
 
 # the GDS merge is done by KLayout
 KIT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
@@ -132,11 +133,23 @@ route-array: cts-array
 	$(ARRAY_VARS) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
 eco-array: route-array
-	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
-	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco))
+	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl,\
+	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco) && \
+	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture))
 
 gds-array: eco-array gds-lane
 	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
+
+# the final timing reports again, from the final database and its extraction,
+# under the constraints as they stand now
+.PHONY: report-lane report-array
+report-lane:
+	$(LANE_VARS) STAGE=6_final $(call run_stage,t1d_lane,flow/final_report.tcl,6_report)
+	$(LANE_VARS) $(call run_stage,t1d_lane,flow/capture_report.tcl,6_capture)
+
+report-array:
+	$(ARRAY_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/final_report.tcl,6_report)
+	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture)
 
 .PHONY: gds signoff views
 gds: gds-lane gds-array
