@@ -19,11 +19,11 @@ set core_outputs [get_ports [concat cs_tready coef_data* coef_tag* coef_last coe
 set_output_delay {*}$core_outside -min -0.15 $core_outputs
 
 # scan_en switches only in test, where the capture mode times it at the
-# shift period. Here its setup counts from clk_ahb, whose launch into the
-# core domain the crossings bound, and its hold from both clocks, so that
-# layout repairs the hold of every scan enable against its own clock. A
-# delay set without -add_delay drops those of the other clock, so the
-# clk_ahb one comes first.
-set_input_delay {*}$ahb_outside -max 3.0 [get_ports scan_en]
+# shift period. Here it also has the scan budget on clk_ahb, so that each
+# domain's scan enables are timed against their own clock. Its setup from
+# clk_core into the AHB registers is a false path, because the crossings'
+# bound would count the budget from the core tree's mean arrival and leave
+# out the AHB tree's latency. Hold between the clocks is already false.
+set_input_delay {*}$ahb_outside -max 3.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ahb_outside -min 0.1 -add_delay [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0.1 -add_delay [get_ports scan_en]
+set_false_path -setup -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_ahb]
