@@ -5,7 +5,7 @@ include tools/physical.mk
 
 BUILD ?= build
 PHYSICAL := $(BUILD)/checks/physical
-PHYSICAL_MODES := func shift bist
+PHYSICAL_MODES := func shift bist capture
 PHYSICAL_CORNERS := slow fast
 PHYSICAL_LEVELS := t1d_lane t1d_array
 PHYSICAL_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
@@ -252,7 +252,7 @@ idle-power-selftest:
 # the port slacks of both. The flow's own choice at slow and at fast must time
 # as the session at that corner alone, to 0.1 ps.
 PORT_REFERENCES := $(PHYSICAL)/port_references
-PORT_REFERENCE_MODES := flow func shift bist
+PORT_REFERENCE_MODES := flow func shift bist capture
 PORT_GROUPS_t1d_lane := in out bist ctl scan
 PORT_GROUPS_t1d_array := cs coef ahb scan
 # $(call port_reference_session,LEVEL,MODE,CORNERS,NAME[,FORCED_FROM])

@@ -2,7 +2,7 @@
 VIEWS_SOURCE ?= 6_final
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
-VIEW_MODES := func shift bist
+VIEW_MODES := func shift bist capture
 
 # One SDC a mode holds the budgets resolved with slow and fast loaded
 # together, where at_mean_arrival takes one register for both. Sign-off and

@@ -4,7 +4,7 @@ import os
 import sys
 
 COUNT = 10
-MODES = ("func", "shift", "bist")
+MODES = ("func", "shift", "bist", "capture")
 
 
 def fail(text):
