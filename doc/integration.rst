@@ -232,4 +232,4 @@ Every net passes the router's antenna check and sign-off's ``antenna`` check at 
 Test
 ----
 
-The macro has 21 scan chains, all at 25 MHz in shift mode. Chains 0 to 19 are clocked by ``clk_core`` and chain 20 by ``clk_ahb``. ``test_mode`` bypasses the reset synchronizers and opens every clock gate, so it must be 1 during scan shift and capture, and 0 in functional and BIST modes. Memory BIST is started over the AHB port and runs at the core clock.
+The macro has 21 scan chains, all at 25 MHz in shift mode. Chains 0 to 19 are clocked by ``clk_core`` and chain 20 by ``clk_ahb``. ``test_mode`` bypasses the reset synchronizers and opens every clock gate, so it must be 1 during scan shift and capture, and 0 in functional and BIST modes. ``scan_en`` may switch between shift and capture at the shift period. Like the scan inputs of chains 0 to 19, it may arrive up to 3.0 ns after the mean arrival of ``clk_core`` at the macro's registers. In capture, ``clk_ahb`` must rise 20 ns (half the shift period) after ``clk_core``, since the paths between the two domains are timed for that offset and some of them race when both clocks rise together. Memory BIST is started over the AHB port and runs at the core clock.

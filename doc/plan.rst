@@ -59,6 +59,11 @@ Each domain has its own active-low reset, asserted asynchronously and released b
    * - ``bist``
      - ``constraints/<level>_bist.sdc``
      - ``scan_en`` 0, ``test_mode`` 0, every SRAM ``*_BIST_EN`` 1
+   * - ``capture``
+     - ``constraints/<level>_capture.sdc``
+     - ``test_mode`` 1, both clocks at 40 ns, ``clk_ahb`` rising 20 ns after ``clk_core``
+
+In ``capture`` mode ``scan_en`` is timed into every scan enable, as the tester switches it between shift and capture at the shift period, with the budget of the other scan inputs against ``clk_core``. The tester pulses ``clk_ahb`` half a period after ``clk_core`` in capture, so that the two clocks are timed as one and no path between the domains races. In the other modes the two clocks are asynchronous. The layout's constraints leave ``scan_en`` free, so that shift paths get hold repair, and at the array they time it against each domain's own clock. The final timing report of each level times it again in ``capture`` mode.
 
 Port budgets
 ~~~~~~~~~~~~
