@@ -169,7 +169,7 @@ metal-patch-array: synth-array metal-base-array
 METAL_VARS = METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR=$(METAL) BASE_ODB=$(ARRAY_BASE)/base.odb \
   BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
 metal-array: metal-patch-array
-	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl,\
+	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl flow/capture_report.tcl,\
 	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array,flow/metal_change.tcl,metal_edit) && \
 	for round in 1 2 3 4; do \
 	  python3 flow/metal_splice.py scratch --edited $(METAL)/edited.def --touched $(METAL)/touched.txt --lef $(TECH_LEF) --out $(METAL)/scratch.def && \
@@ -179,6 +179,7 @@ metal-array: metal-patch-array
 	done && \
 	python3 flow/metal_splice.py splice --edited $(METAL)/edited.def --routed $(METAL)/routed.def --touched $(METAL)/touched.txt --out $(METAL)/spliced.def && \
 	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
+	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
 
 # the lane is rebuilt from its sources, byte for byte release 1.2's

@@ -254,7 +254,12 @@ idle-power-selftest:
 # the port slacks of both. The flow's own choice at slow and at fast must time
 # as the session at that corner alone, to 0.1 ps.
 PORT_REFERENCES := $(PHYSICAL)/port_references
-PORT_REFERENCE_MODES := flow func shift bist capture
+# The array's capture mode is left out: the layout repairs nothing against it,
+# and with clk_ahb's edge at 20 ns the two-corner session picks another clk_ahb
+# register than a session at one corner, up to 22 ps of AHB port slack
+# (record "Both levels: scan_en timed as the tester drives it").
+PORT_REFERENCE_MODES_t1d_lane := flow func shift bist capture
+PORT_REFERENCE_MODES_t1d_array := flow func shift bist
 PORT_GROUPS_t1d_lane := in out bist ctl scan
 PORT_GROUPS_t1d_array := cs coef ahb scan
 # $(call port_reference_session,LEVEL,MODE,CORNERS,NAME[,FORCED_FROM])
@@ -274,7 +279,7 @@ port_reference_one = ( $(call port_reference_session,$(1),$(2),slow fast,layout)
 .PHONY: port-references port-references-selftest
 port-references:
 	@mkdir -p $(PORT_REFERENCES)
-	@failed=""; $(foreach level,$(PHYSICAL_LEVELS),$(foreach mode,$(PORT_REFERENCE_MODES),\
+	@failed=""; $(foreach level,$(PHYSICAL_LEVELS),$(foreach mode,$(PORT_REFERENCE_MODES_$(level)),\
 	  ( $(call port_reference_one,$(level),$(mode)) ) || failed="$$failed $(level)_$(mode)";)) \
 	if [ -n "$$failed" ]; then echo "port-references: failed:$$failed"; exit 1; fi
 

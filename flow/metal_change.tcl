@@ -103,7 +103,7 @@ if {$::env(METAL_STEP) eq "edit"} {
     foreach {kind corner} {max slow min fast} {
         port_budgets $corner
         foreach pin $patch_pins {
-            set path [find_timing_paths -through [get_pins $pin] -path_delay $kind -corner $corner]
+            set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay $kind -corner $corner] 0]
             if {$path eq ""} {
                 puts $out [format "%-4s %-5s %-50s unconstrained" $kind $corner $pin]
                 continue
