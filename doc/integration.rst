@@ -188,7 +188,7 @@ Inside the macro the lanes' TopMetal1 straps carry the current that enters them 
 ECO
 ---
 
-The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a metal revision, 0x00 in this base. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
+The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a metal revision, 0x00 in release 1.2 and 0x01 in release 1.3. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -214,13 +214,26 @@ Every spare input is held low by a ``sg13g2_tielo`` of its group, except the fli
 A change in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A change starts from the final databases of the release, which ``make gds`` rebuilds byte for byte from the release commit (record "Both levels: release 1.2"). The changed logic is synthesized on its own and mapped by hand onto the spares of the nearest groups. On a copy of the final database, each spare input that the change uses is disconnected from its tie cell and joined to its new net, each output to its loads, and the nets that lose a load are disconnected from it. The touched nets are rerouted incrementally with the rest of the wiring in place, and the layout is then extracted and signed off again, with sign-off's ``[frozen]`` check holding the base layers (every cell in its place) to the release.
+A change starts from the final DEFs of the release, kept in the repository as a compressed copy whose SHA-256 the metal stage checks against the release record. The new RTL is synthesized as a whole, and the metal stage (``make metal-array``) compares it with the base register by register, with a solver proving each register's next state the same or finding a difference. The changed and new registers' fan-in is cut wherever a net of the base computes the same function, the rest is mapped onto the kinds of cell that the spare groups hold, and each gate and flip-flop is given a spare of the nearest groups. The stage then moves the pins on a copy of the database, routes the touched nets with every other wire of the base held in place, and writes, extracts and reports the layout. Sign-off's ``[frozen]`` check holds every cell of the base in its place and the layers that the change must not touch, ``rtl`` and ``equiv`` prove the patched netlist against the new RTL and its synthesis, and ``make spare-cells`` judges the spares that remain.
 
 - A change in the lane is made once in the lane's layout and reaches all four lanes. Its abstract and timing views are written again, and the array is rerouted only where its timing or the lane's pins need it.
 - The chip places two arrays of the same macro, so a change reaches both.
 - Every change sets the next metal revision in ``ID[7:0]`` at the top. A bit is set by moving its net from its ``sg13g2_tielo`` to the ``sg13g2_tiehi`` beside it, on Metal1, Via1 and Metal2.
 - The macro's outline, pins, obstructions and supply taps stay as they are, so the chip's own layout around the macro needs no change.
 - The lane routes up to TopMetal1, and its change uses Metal1 to TopMetal1 and Via1 to TopVia1. The top may use every layer up to TopMetal2. The contacts and every layer below them belong to the base.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` at the top, with the metal revision 0x01. It took six spare flip-flops and 28 spare gates (a port buffer among them) from groups 01, 05 and 06 of the west column, and the router laid out 95 nets again on Metal1 to Metal5 and Via1 to Via4, which are the masks that the change remakes. The lane is unchanged. The spares and nets are listed in the plan's ECO section, and the spares that remain in the document Spare cell groups.
+
+The procedure needed more than these notes had said:
+
+- A spare pin that the base's wiring covers cannot be reached without moving that wire. One net of the base (``net516``) was routed again for that reason.
+- A net that the change taps may already drive the library's fanout limit of 8, and an input port that only the change reads has no port buffer. The stage picks, among the nets of the base that compute the same function, one with room, and buffers such a port with a spare ``sg13g2_buf_8``.
+- The router moves wiring that the change does not touch, and lifts rerouted nets to TopMetal1, unless every other wire is held. The stage routes the patched nets in a layout of their own, in which the rest of the base stands as blockages.
+- A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the mix of a group covers more than its own kinds.
+- The new flip-flops join a scan chain in metal, which lengthens it in the test program.
 
 Fill, density and antennas
 --------------------------

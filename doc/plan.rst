@@ -417,7 +417,7 @@ Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the metal revision, 0x00 in this base, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+``ID[7:0]`` is the metal revision, 0x00 in release 1.2 and 0x01 in release 1.3, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
 Release 1.3: BLOCK_DONE in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
