@@ -844,7 +844,7 @@ def write_case(directory, name, packets):
             output_entries.append(data | packet.tag << 80 | last << 96)
         block_entries.append(packet.tag | packet.passes << 16 | result.header_error << 22 |
                              result.segment_error << 23 | result.packet_error << 24 |
-                             result.decisions << 32 | len(result.beats) << 48)
+                             result.block_done << 26 | result.decisions << 32 | len(result.beats) << 48)
 
     write_entries(os.path.join(directory, name + "_in.hex"), stream_entries, 20)
     write_entries(os.path.join(directory, name + "_out.hex"), output_entries, 25)

@@ -77,6 +77,7 @@ class Expected:
         self.header_error = 0
         self.segment_error = 0
         self.packet_error = 0
+        self.block_done = 0
         self.decisions = 0
         self.beats = []
         self.decoding = None
@@ -103,6 +104,7 @@ def expected_result(packet):
     decoding = t1.decode_block(used, width, height, fields["subband"],
                                fields["magnitude_planes"], fields["zero_planes"],
                                fields["passes"])
+    result.block_done = 1
     result.decoding = decoding
     result.decisions = decoding.decisions
     result.beats = output_beats(decoding.coefficients, width, height)
