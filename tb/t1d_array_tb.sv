@@ -17,11 +17,12 @@ module t1d_array_tb;
   localparam logic [11:0] REG_BIST_CTRL = 12'h018;
   localparam logic [11:0] REG_BIST_RESULT = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE = 32'h5431_4400;
+  localparam logic [31:0] ID_VALUE = 32'h5431_4401;
   localparam logic [31:0] ERR_HDR = 32'h1;
   localparam logic [31:0] ERR_SEG = 32'h2;
   localparam logic [31:0] ERR_PKT = 32'h4;
   localparam logic [31:0] ERR_BIST_DONE = 32'h8;
+  localparam logic [31:0] ERR_BLOCK_DONE = 32'h10;
   localparam logic [31:0] STATUS_FEEDER_BUSY = 32'h10;
   localparam logic [31:0] STATUS_BIST_BUSY = 32'h20;
 
@@ -201,6 +202,7 @@ module t1d_array_tb;
   int pkt_width [PACKET_DEPTH];
   logic [31:0] pkt_err [PACKET_DEPTH];
   bit pkt_dropped [PACKET_DEPTH];
+  bit pkt_counted [PACKET_DEPTH];
   int pkt_out_first [PACKET_DEPTH];
   int pkt_out_beats [PACKET_DEPTH];
 
@@ -269,6 +271,10 @@ module t1d_array_tb;
       pkt_passes[p] = int'(info[21:16]);
       pkt_err[p] = {29'b0, info[24], info[23], info[22]};
       pkt_dropped[p] = info[22] | info[23];
+      pkt_counted[p] = info[26];
+      if (pkt_counted[p] == pkt_dropped[p])
+        fail($sformatf("case %s: packet %0d is %s but its BLOCK_DONE bit is %0b", name, p,
+                       pkt_dropped[p] ? "dropped" : "decoded", info[26]));
       pkt_decisions[p] = int'(info[47:32]);
       pkt_out_beats[p] = pkt_dropped[p] ? 0 : int'(info[63:48]);
       pkt_width[p] = int'(header[23:18]);
@@ -300,6 +306,75 @@ module t1d_array_tb;
       finish_run();
     note($sformatf("case %s: %0d packets, %0d input beats, %0d output beats", name, packet_count, in_count, out_count));
   endtask
+
+  // ERR.BLOCK_DONE scoreboard, from the blocks counted and the clears of the bit. A count
+  // must show within the bound, and may show up to the bound after a clear that follows it.
+  // A count near a reset of either domain may be lost, so it is only allowed to show.
+  localparam real RESET_LOSS_NS = 100.0;
+  real bd_count_ns [$];
+  bit bd_count_sure [$];
+  real bd_clear_ns = -1.0e9;
+  real reset_edge_ns = -1.0e9;
+  real last_count_ns = -1.0;
+  real previous_count_ns = -1.0;
+
+  function automatic real block_done_bound_ns();
+    return 4 * 10.0 + 2 * period_ns;
+  endfunction
+
+  task automatic block_counted();
+    previous_count_ns = last_count_ns;
+    last_count_ns = $realtime;
+    bd_count_ns.push_back($realtime);
+    bd_count_sure.push_back(rst_core_n === 1'b1 && rst_ahb_n === 1'b1 && $realtime - reset_edge_ns > RESET_LOSS_NS);
+  endtask
+
+  task automatic block_done_cleared(input real at_ns);
+    bd_clear_ns = at_ns;
+    while (bd_count_ns.size() != 0 && bd_count_ns[0] < at_ns - block_done_bound_ns()) begin
+      void'(bd_count_ns.pop_front());
+      void'(bd_count_sure.pop_front());
+    end
+  endtask
+
+  task automatic reset_edge();
+    reset_edge_ns = $realtime;
+    foreach (bd_count_ns[i])
+      if (bd_count_ns[i] > reset_edge_ns - RESET_LOSS_NS)
+        bd_count_sure[i] = 1'b0;
+  endtask
+
+  always @(negedge rst_core_n or posedge rst_core_n)
+    reset_edge();
+
+  always @(negedge rst_ahb_n) begin
+    reset_edge();
+    block_done_cleared($realtime);
+  end
+
+  always @(posedge rst_ahb_n) begin
+    reset_edge();
+    block_done_cleared($realtime);
+  end
+
+  // what a read whose address phase is taken at address_ns must show: 1, 0, or -1 for either
+  function automatic int block_done_verdict(input real address_ns);
+    bit may;
+    may = 1'b0;
+    foreach (bd_count_ns[i]) begin
+      if (bd_count_ns[i] >= address_ns)
+        continue;
+      if (bd_count_sure[i] && bd_count_ns[i] > bd_clear_ns && address_ns >= bd_count_ns[i] + block_done_bound_ns())
+        return 1;
+      if (bd_count_ns[i] > bd_clear_ns - block_done_bound_ns())
+        may = 1'b1;
+    end
+    return may ? -1 : 0;
+  endfunction
+
+  function automatic bit is_err_address(input logic [11:0] address);
+    return address[11:5] == 7'd0 && address[4:2] == REG_ERR[4:2];
+  endfunction
 
   // expected blocks, by tag
   int expect_tag [int];
@@ -534,6 +609,8 @@ module t1d_array_tb;
       pkt_done[p] = 1'b1;
       blocks_checked++;
       blocks_since_reset++;
+      if (pkt_counted[p])
+        block_counted();
       last_out_cycle = cycle;
       mon_packet = -1;
     end
@@ -633,6 +710,7 @@ module t1d_array_tb;
 
   bit ahb_aborted = 1'b0;
   int ahb_wait_edges = 0;
+  real ahb_address_ns = -1.0;
 
   always @(negedge rst_ahb_n)
     ahb_reset_count++;
@@ -661,18 +739,26 @@ module t1d_array_tb;
         return;
       end
     end while (ahb_hready !== 1'b1);
+    ahb_address_ns = $realtime;
     ahb_drive_point();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
     ahb_hwdata = write ? wdata : 32'h0;
-    do begin
+    @(posedge clk_ahb);
+    if (ahb_reset_count != resets) begin
+      ahb_aborted = 1'b1;
+      return;
+    end
+    if (write && is_err_address(address) && wdata[4])
+      block_done_cleared($realtime);
+    while (ahb_hready !== 1'b1) begin
       @(posedge clk_ahb);
       if (ahb_reset_count != resets) begin
         ahb_aborted = 1'b1;
         return;
       end
-    end while (ahb_hready !== 1'b1);
+    end
     rdata = ahb_hrdata;
   endtask
 
@@ -687,9 +773,22 @@ module t1d_array_tb;
       fail($sformatf("read of %03h returned %h", address, data));
   endtask
 
-  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+  // ERR.BLOCK_DONE is judged by the scoreboard. A caller that states it (block_done 0 or 1)
+  // must agree with the scoreboard, so that a read too early to tell is a bench error.
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what,
+                            input int block_done = -1);
     logic [31:0] data;
+    int verdict;
     ahb_read(address, data);
+    if (is_err_address(address) && mask[4]) begin
+      verdict = block_done_verdict(ahb_address_ns);
+      if (block_done >= 0 && verdict != block_done)
+        fail($sformatf("bench: %s: BLOCK_DONE stated %0d, the scoreboard gives %0d", what, block_done, verdict));
+      if (verdict < 0)
+        mask[4] = 1'b0;
+      else
+        expected[4] = verdict[0];
+    end
     if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: read %03h gave %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
@@ -719,6 +818,8 @@ module t1d_array_tb;
       do
         @(posedge clk_ahb);
       while (ahb_hready !== 1'b1);
+      if (k > 0 && seq_write[k - 1] && seq_trans[k - 1][1] && is_err_address(seq_address[k - 1]) && seq_wdata[k - 1][4])
+        block_done_cleared($realtime);
       if (k > 0)
         seq_rdata[k - 1] = ahb_hrdata;
     end
@@ -938,6 +1039,7 @@ module t1d_array_tb;
     pkt_width[p] = width;
     pkt_err[p] = 0;
     pkt_dropped[p] = 1'b0;
+    pkt_counted[p] = 1'b1;
     pkt_out_first[p] = out_count + 1;
     pkt_out_beats[p] = width * ((height + 3) / 4);
     for (int i = 0; i < pkt_out_beats[p]; i++)
