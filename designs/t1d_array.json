@@ -75,7 +75,7 @@
       "+test=reset_ahb",
       "+test=bist",
       "+test=backpressure",
-      "+test=regs"
+      "+test=regs,block_done"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2343,6 +2343,318 @@ module t1d_array_tb;
     ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS at the end");
   endtask
 
+  // ERR.BLOCK_DONE and IRQ_EN[4]
+
+  // a header-only block of one beat, decoded as zeros a few dozen cycles after its header
+  task automatic send_counted_block(output int p);
+    bit aborted;
+    add_blank_packet(1, 4, 0, p);
+    send_packet(p, 0, 1'b0, aborted);
+    wait_packet_done(p, 2000);
+  endtask
+
+  // lets the last count cross, so that the scoreboard can judge the next read
+  task automatic settle_block_done();
+    #(block_done_bound_ns() + 20.0);
+  endtask
+
+  task automatic expect_err(input logic [31:0] expected, input string what);
+    ahb_expect(REG_ERR, expected, 32'hFFFF_FFFF, what, int'(expected[4]));
+  endtask
+
+  task automatic count_parity(input bit odd);
+    int p;
+    if (blocks_since_reset % 2 != odd)
+      send_counted_block(p);
+    settle_block_done();
+  endtask
+
+  // Writes of 1 to BLOCK_DONE in every cycle, address phases back to back. Only a set that
+  // wins over the clear of its own cycle makes the bit, and so ahb_irq, 1 for a cycle.
+  real stream_first_ns = -1.0;
+  real stream_last_ns = -1.0;
+
+  task automatic clear_stream(input int writes, output int irq_edges);
+    irq_edges = 0;
+    for (int k = 0; k <= writes + 3; k++) begin
+      ahb_drive_point();
+      if (k > 1 && ahb_irq === 1'b1)
+        irq_edges++;
+      if (k < writes) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = k == 0 ? 2'b10 : 2'b11;
+        ahb_haddr = REG_ERR;
+        ahb_hwrite = 1'b1;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      ahb_hwdata = k > 0 && k <= writes ? ERR_BLOCK_DONE : 32'h0;
+      @(posedge clk_ahb);
+      if (ahb_hready !== 1'b1)
+        fail("hready low during the clearing writes");
+      if (k > 0 && k <= writes) begin
+        block_done_cleared($realtime);
+        if (k == 1)
+          stream_first_ns = $realtime;
+        stream_last_ns = $realtime;
+      end
+    end
+  endtask
+
+  // a core reset with the count odd or even sets nothing, with IRQ_EN[4] watched throughout
+  task automatic core_reset_quiet(input bit odd, input int low_cycles, input real offset_ns);
+    string what;
+    count_parity(odd);
+    what = $sformatf("core reset of %0d cycles with BLOCK_COUNT %0d", low_cycles, blocks_since_reset);
+    ahb_write(REG_ERR, 32'h1F);
+    expect_err(32'h0, {what, ": ERR before"});
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    core_cycles(low_cycles);
+    #2.3;
+    rst_core_n = 1'b1;
+    blocks_since_reset = 0;
+    ahb_cycles(30);
+    irq_watch = 1'b0;
+    if (irq_seen)
+      fail({what, ": ahb_irq rose with IRQ_EN[4] alone"});
+    expect_err(32'h0, {what, ": ERR after"});
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT after"});
+  endtask
+
+  // an AHB reset with the count odd or even, then nothing may be set as the synchronizers settle
+  task automatic ahb_reset_quiet(input bit odd);
+    logic [31:0] data;
+    string what;
+    count_parity(odd);
+    what = $sformatf("AHB reset with BLOCK_COUNT %0d", blocks_since_reset);
+    @(posedge clk_ahb);
+    ahb_reset_pulse();
+    access_after_ahb_reset(REG_ERR, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: first ERR read %08h", what, data));
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    for (int k = 0; k < 10; k++)
+      expect_err(32'h0, {what, ": ERR as the synchronizers settle"});
+    irq_watch = 1'b0;
+    if (irq_seen)
+      fail({what, ": ahb_irq rose with IRQ_EN[4] alone"});
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT kept"});
+  endtask
+
+  task automatic test_block_done();
+    logic [31:0] data;
+    bit aborted;
+    int p;
+    int hdr_packet;
+    int seg_packet;
+    int pkt_packet;
+    real count_ns;
+    watchdog_cycles = cycle + 100000;
+    load_case("errors");
+    ready_mode = READY_HIGH;
+    hdr_packet = -1;
+    seg_packet = -1;
+    pkt_packet = -1;
+    for (int q = 0; q < packet_count; q++) begin
+      if (pkt_err[q] == ERR_HDR && hdr_packet < 0)
+        hdr_packet = q;
+      else if (pkt_err[q] == ERR_SEG && seg_packet < 0)
+        seg_packet = q;
+      else if (pkt_err[q] == ERR_PKT && pkt_packet < 0)
+        pkt_packet = q;
+    end
+    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0) begin
+      fail("block_done: the errors case lacks a packet of each kind");
+      return;
+    end
+
+    // identification and field widths
+    ahb_expect(REG_ID, 32'h5431_4401, 32'hFFFF_FFFF, "ID, metal revision 0x01");
+    expect_err(32'h0, "ERR reset");
+    ahb_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+    ahb_expect(REG_IRQ_EN, 32'h1F, 32'hFFFF_FFFF, "IRQ_EN written with ones");
+    check_irq(1'b0, "irq with ERR clear");
+    ahb_write(REG_IRQ_EN, 32'hFFFF_FFE0);
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN written with ones above bit 4");
+
+    // first count, ERR read back to back through it
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    add_blank_packet(1, 4, 0, p);
+    fork
+      send_packet(p, 0, 1'b0, aborted);
+      begin
+        do
+          ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR read back to back over the first count");
+        while (!pkt_done[p] || $realtime < last_count_ns + block_done_bound_ns() + 20.0);
+      end
+    join
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block");
+    check_irq(1'b1, "irq with BLOCK_DONE and IRQ_EN[4]");
+
+    // enable
+    ahb_write(REG_IRQ_EN, 32'hF);
+    check_irq(1'b0, "irq with IRQ_EN[3:0] alone");
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    check_irq(1'b1, "irq with IRQ_EN[4] set again");
+    ahb_write(REG_IRQ_EN, 32'h0);
+    check_irq(1'b0, "irq with IRQ_EN 0");
+    ahb_write(REG_IRQ_EN, 32'hFFFF_FFF0);
+    check_irq(1'b1, "irq with IRQ_EN written with ones above bit 3");
+    ahb_expect(REG_IRQ_EN, 32'h10, 32'hFFFF_FFFF, "IRQ_EN written with ones above bit 3");
+
+    // write 1 to clear, ones elsewhere keep it
+    ahb_write(REG_ERR, 32'hFFFF_FFE0);
+    expect_err(ERR_BLOCK_DONE, "ERR after writing ones above BLOCK_DONE");
+    ahb_write(REG_ERR, 32'hF);
+    expect_err(ERR_BLOCK_DONE, "ERR after writing ones to bits 3:0");
+    check_irq(1'b1, "irq after writing ones to ERR bits 3:0");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    expect_err(32'h0, "ERR after clearing BLOCK_DONE");
+    check_irq(1'b0, "irq after clearing BLOCK_DONE");
+
+    // several blocks before the clear set the bit once
+    for (int k = 0; k < 3; k++) begin
+      send_counted_block(p);
+      core_cycles(20);
+    end
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after three blocks");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    ahb_cycles(20);
+    expect_err(32'h0, "ERR 20 cycles after one clear of three blocks");
+    check_irq(1'b0, "irq after one clear of three blocks");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after four blocks");
+
+    // a clearing write in the cycle of the set, at three phases of the count
+    for (int trial = 0; trial < 3; trial++) begin
+      int irq_edges;
+      add_blank_packet(1, 4, 0, p);
+      core_cycles(1 + 3 * trial);
+      fork
+        send_packet(p, 0, 1'b0, aborted);
+        begin
+          wait (pkt_header_cycle[p] >= 0);
+          clear_stream(40, irq_edges);
+        end
+      join
+      if (!pkt_done[p] || last_count_ns < stream_first_ns || last_count_ns + block_done_bound_ns() > stream_last_ns)
+        fail($sformatf("bench: trial %0d, the count at %0.1f ns was not inside the clearing writes, %0.1f to %0.1f ns",
+                       trial, last_count_ns, stream_first_ns, stream_last_ns));
+      else if (irq_edges != 1)
+        fail($sformatf("trial %0d: a write of 1 to BLOCK_DONE in every cycle over a count left ahb_irq high on %0d edges, expected 1",
+                       trial, irq_edges));
+      expect_err(32'h0, $sformatf("ERR after clearing writes, trial %0d", trial));
+    end
+
+    // dropped packets set nothing, a packet with PKT_ERR is still counted
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    send_packet(hdr_packet, 0, 1'b0, aborted);
+    send_packet(seg_packet, 0, 1'b0, aborted);
+    core_cycles(60);
+    ahb_cycles(8);
+    irq_watch = 1'b0;
+    expect_err(ERR_HDR | ERR_SEG, "ERR after two dropped packets");
+    if (irq_seen)
+      fail("ahb_irq rose with IRQ_EN[4] alone after two dropped packets");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after two dropped packets");
+    ahb_write(REG_ERR, ERR_HDR | ERR_SEG);
+    send_packet(pkt_packet, 0, 1'b0, aborted);
+    wait_packet_done(pkt_packet, 20000);
+    settle_block_done();
+    expect_err(ERR_PKT | ERR_BLOCK_DONE, "ERR after a packet with PKT_ERR");
+    ahb_write(REG_ERR, ERR_PKT | ERR_BLOCK_DONE);
+
+    // core resets, odd and even, then a count still sets the bit
+    core_reset_quiet(1'b1, 5, 1.9);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the core reset");
+    core_reset_quiet(1'b0, 5, 6.1);
+    core_reset_quiet(1'b1, 1, 4.4);
+
+    // a BIST run after blocks were counted
+    count_parity(1'b1);
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    check_irq(1'b0, "irq before the BIST run");
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    data = 0;
+    for (int k = 0; k < 100 && data[3] !== 1'b1; k++) begin
+      ahb_cycles(40);
+      ahb_read(REG_ERR, data);
+    end
+    irq_watch = 1'b0;
+    if (data[3] !== 1'b1)
+      fail("block_done: no BIST_DONE");
+    expect_err(ERR_BIST_DONE, "ERR after a BIST run");
+    if (irq_seen)
+      fail("ahb_irq rose with IRQ_EN[4] alone during a BIST run");
+    ahb_write(REG_ERR, ERR_BIST_DONE);
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after a BIST run");
+
+    // AHB resets, odd and even, then a count still sets the bit
+    ahb_reset_quiet(1'b1);
+    ahb_reset_quiet(1'b0);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the AHB reset");
+    check_irq(1'b1, "irq after the first block since the AHB reset");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    check_irq(1'b0, "irq at the end");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
+  endtask
+
+  // Finished one-beat blocks in two lanes leave back to back once coef_ready rises, so the
+  // count advances twice within a clk_ahb cycle. BLOCK_DONE must still be set.
+  task automatic test_block_done_pairs();
+    bit aborted;
+    int misses;
+    watchdog_cycles = cycle + 100000;
+    load_case("sparse");
+    misses = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int first;
+      int second;
+      real gap_ns;
+      logic [31:0] data;
+      ready_mode = READY_LOW;
+      add_blank_packet(1, 4, 0, first);
+      add_blank_packet(1, 4, 0, second);
+      ahb_write(REG_CTRL, 32'h1);
+      ahb_cycles(4);
+      send_packet(first, 0, 1'b0, aborted);
+      ahb_write(REG_CTRL, 32'h2);
+      ahb_cycles(4);
+      send_packet(second, 0, 1'b0, aborted);
+      core_cycles(60 + trial);
+      ahb_write(REG_ERR, ERR_BLOCK_DONE);
+      expect_err(32'h0, "ERR with two blocks waiting");
+      ready_mode = READY_HIGH;
+      wait_packet_done(first, 2000);
+      wait_packet_done(second, 2000);
+      gap_ns = last_count_ns - previous_count_ns;
+      settle_block_done();
+      ahb_read(REG_ERR, data);
+      if (data[4] !== 1'b1) begin
+        misses++;
+        fail($sformatf("pair %0d: two blocks counted %0.3f ns apart left BLOCK_DONE %b", trial, gap_ns, data[4]));
+      end else begin
+        note($sformatf("pair %0d: two blocks counted %0.3f ns apart set BLOCK_DONE", trial, gap_ns));
+      end
+    end
+    ahb_write(REG_CTRL, 32'hF);
+    note($sformatf("%0d of 12 pairs set nothing", misses));
+  endtask
+
   // main
   initial begin
     for (int p = 0; p < PACKET_DEPTH; p++) begin
@@ -2355,21 +2667,46 @@ module t1d_array_tb;
     $display("[%s] seed %0d, clk_core %0.3f ns, clk_ahb 10.000 ns", test_name, seed, period_ns);
     reset_both(10);
 
-    case (test_name)
-      "workload": test_workload();
-      "budget": test_budget("budget");
-      "sparse": test_budget("sparse");
-      "random": test_random();
-      "limits": test_limits();
-      "errors": test_errors();
-      "directed": test_directed();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "bist": test_bist();
-      "backpressure": test_backpressure();
-      "regs": test_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Sign-off allows twelve runs, so a run may hold several tests, named with commas
+    // between. Each later test starts from a reset of both domains.
+    begin
+      string names;
+      string name;
+      int start;
+      names = {test_name, ","};
+      start = 0;
+      for (int i = 0; i < names.len(); i++) begin
+        if (names[i] != ",")
+          continue;
+        name = names.substr(start, i - 1);
+        if (start > 0) begin
+          wait_all_done(400000, $sformatf("before test %s", name));
+          forget_outstanding();
+          blocks_since_reset = 0;
+          ready_mode = READY_HIGH;
+          reset_both(10);
+        end
+        start = i + 1;
+        note($sformatf("test %s", name));
+        case (name)
+          "workload": test_workload();
+          "budget": test_budget("budget");
+          "sparse": test_budget("sparse");
+          "random": test_random();
+          "limits": test_limits();
+          "errors": test_errors();
+          "directed": test_directed();
+          "reset_core": test_reset_core();
+          "reset_ahb": test_reset_ahb();
+          "bist": test_bist();
+          "backpressure": test_backpressure();
+          "regs": test_regs();
+          "block_done": test_block_done();
+          "block_done_pairs": test_block_done_pairs();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+      end
+    end
 
     finish_run();
   end
