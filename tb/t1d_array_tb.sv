@@ -218,7 +218,9 @@ module t1d_array_tb;
     int out_next;
     int beat;
     logic [63:0] header;
+    int errors_before;
 
+    errors_before = error_count;
     case_name = name;
     for (int i = 0; i <= IN_DEPTH; i++)
       in_mem[i] = 'x;
@@ -302,7 +304,7 @@ module t1d_array_tb;
       fail($sformatf("case %s: %0d input beats left after the last packet", name, in_count + 1 - beat));
     if (out_next != out_count + 1)
       fail($sformatf("case %s: blocks file gives %0d output beats, output file has %0d", name, out_next - 1, out_count));
-    if (error_count != 0)
+    if (error_count != errors_before)
       finish_run();
     note($sformatf("case %s: %0d packets, %0d input beats, %0d output beats", name, packet_count, in_count, out_count));
   endtask
