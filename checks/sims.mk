@@ -72,6 +72,18 @@ bist-netlist-selftest:
 	  { echo "bist-netlist-selftest: the stuck bit did not give FAIL bit 11 alone"; exit 1; }
 	@echo "bist-netlist-selftest: the stuck bit failed the run with FAIL bit 11"
 
+# the testbench's block_done test on the array netlist: $(call block_done_run,DIR)
+block_done_run = mkdir -p $(1) && \
+  $(call file_list,$(1)/files.f,$(GATE_MODELS) tb/models/sram_faults.sv $(LANE_NETLIST) $(ARRAY_NETLIST) tb/t1d_array_tb.sv) && \
+  $(call check_sim,$(1)/files.f,t1d_array_tb,$(CHECK_SIM_GATES) +test=block_done) > $(1)/sim.log 2>&1; \
+  status=$$?; grep -E "^ERROR|^SUMMARY|^BENCH" $(1)/sim.log; \
+  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log)" = "BENCH PASS" ]
+
+.PHONY: block-done-netlist
+block-done-netlist:
+	$(call need_files,$(LANE_NETLIST) $(ARRAY_NETLIST) $(GATE_MODELS) tests/cases/errors_in.hex tests/cases/errors_blocks.hex)
+	@$(call block_done_run,$(CHECKS)/block_done)
+
 # four-state reset and traffic check: $(call xcheck_run,DIR,DESIGN_FILES,ARGUMENTS)
 XCHECK_CASE = tests/cases/sparse
 xcheck_run = mkdir -p $(1) && \
@@ -100,7 +112,7 @@ xcheck-selftest:
 	@echo "xcheck-selftest: the missing reset of $(XCHECK_BAD_REGISTER) failed the check"
 
 .PHONY: sims sims-selftest
-sims: scan-flush bist-netlist xcheck
+sims: scan-flush bist-netlist block-done-netlist xcheck
 sims-selftest: scan-flush-selftest bist-netlist-selftest xcheck-selftest
 
 .DEFAULT_GOAL := $(sims_default_goal)
