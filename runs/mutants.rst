@@ -102,8 +102,14 @@ Testbench: mutants and coverage
      - 16
      - 99.8%
      - 99.3%
+   * - array, ``so_mut`` and ``so_cov``
+     - ``796d57b``
+     - 26 (1 proved equivalent)
+     - 19 (2 proved equivalent)
+     - 99.6% (1,774 of 1,781)
+     - 98.9% (728 of 736)
 
-Each run is named by its folder under ``build/signoff/``. The rows of ``c55af2e`` are the sign-off runs of ``make signoff`` in a fresh clone of release 1.0 (record "Both levels: release 1.0"), with all three routes in place, and those of ``b78d010`` are the record run of release 1.1 (record "Both levels: release 1.1"), with the lane's own testbench as its sign-off bench. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
+Each run is named by its folder under ``build/signoff/``. The rows of ``c55af2e`` are the sign-off runs of ``make signoff`` in a fresh clone of release 1.0 (record "Both levels: release 1.0"), with all three routes in place, and those of ``b78d010`` are the record run of release 1.1 (record "Both levels: release 1.1"), with the lane's own testbench as its sign-off bench. Coverage of ``a7ddded`` is from ``mut_array_cov`` and ``mut_lane_cov``, and that of ``d5d1c40`` and ``c147e7f`` from the mutant runs' own folders. ``80660ac`` was run at the array level only, for mutants alone. The rows of ``796d57b`` are release 1.3's RTL with the ``block_done`` test (record "Release 1.3: tests of ERR.BLOCK_DONE"), in folders directly under ``build/``, with coverage from a bench that differs only in how a case load stops the run (``dd4466b``). ``lane_mut0`` holds the mutated bench of ``mut_lane`` rebuilt on ``4513324`` with the sign-off's compile command, and its ``directed`` run with and without lane mutant 0. The bench of ``c147e7f`` passes on the RTL in ``resets_bench`` (16 of 16 items), with its twelve runs taking 20.8 s together, 7.0 s of them in ``budget``.
 
 The sign-off runs each mutant from a start of all ones (``+verilator+rand+reset+1`` in the ``.cmd`` file beside each log). The bench of ``c147e7f`` was also run on the RTL from zeros, from all ones and from a random start (``+verilator+rand+reset+2``, seed 9) in Verilator, all twelve runs, and from random two-state starts of the array (seeds 3, 5 and 7) in the simulator, the runs ``reset_core``, ``reset_ahb``, ``regs``, ``backpressure`` and ``budget``. Every run passed.
 
