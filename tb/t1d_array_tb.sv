@@ -17,11 +17,12 @@ module t1d_array_tb;
   localparam logic [11:0] REG_BIST_CTRL = 12'h018;
   localparam logic [11:0] REG_BIST_RESULT = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE = 32'h5431_4400;
+  localparam logic [31:0] ID_VALUE = 32'h5431_4401;
   localparam logic [31:0] ERR_HDR = 32'h1;
   localparam logic [31:0] ERR_SEG = 32'h2;
   localparam logic [31:0] ERR_PKT = 32'h4;
   localparam logic [31:0] ERR_BIST_DONE = 32'h8;
+  localparam logic [31:0] ERR_BLOCK_DONE = 32'h10;
   localparam logic [31:0] STATUS_FEEDER_BUSY = 32'h10;
   localparam logic [31:0] STATUS_BIST_BUSY = 32'h20;
 
@@ -201,6 +202,7 @@ module t1d_array_tb;
   int pkt_width [PACKET_DEPTH];
   logic [31:0] pkt_err [PACKET_DEPTH];
   bit pkt_dropped [PACKET_DEPTH];
+  bit pkt_counted [PACKET_DEPTH];
   int pkt_out_first [PACKET_DEPTH];
   int pkt_out_beats [PACKET_DEPTH];
 
@@ -216,7 +218,9 @@ module t1d_array_tb;
     int out_next;
     int beat;
     logic [63:0] header;
+    int errors_before;
 
+    errors_before = error_count;
     case_name = name;
     for (int i = 0; i <= IN_DEPTH; i++)
       in_mem[i] = 'x;
@@ -269,6 +273,10 @@ module t1d_array_tb;
       pkt_passes[p] = int'(info[21:16]);
       pkt_err[p] = {29'b0, info[24], info[23], info[22]};
       pkt_dropped[p] = info[22] | info[23];
+      pkt_counted[p] = info[26];
+      if (pkt_counted[p] == pkt_dropped[p])
+        fail($sformatf("case %s: packet %0d is %s but its BLOCK_DONE bit is %0b", name, p,
+                       pkt_dropped[p] ? "dropped" : "decoded", info[26]));
       pkt_decisions[p] = int'(info[47:32]);
       pkt_out_beats[p] = pkt_dropped[p] ? 0 : int'(info[63:48]);
       pkt_width[p] = int'(header[23:18]);
@@ -296,10 +304,79 @@ module t1d_array_tb;
       fail($sformatf("case %s: %0d input beats left after the last packet", name, in_count + 1 - beat));
     if (out_next != out_count + 1)
       fail($sformatf("case %s: blocks file gives %0d output beats, output file has %0d", name, out_next - 1, out_count));
-    if (error_count != 0)
+    if (error_count != errors_before)
       finish_run();
     note($sformatf("case %s: %0d packets, %0d input beats, %0d output beats", name, packet_count, in_count, out_count));
   endtask
+
+  // ERR.BLOCK_DONE scoreboard, from the blocks counted and the clears of the bit. A count
+  // must show within the bound, and may show up to the bound after a clear that follows it.
+  // A count near a reset of either domain may be lost, so it is only allowed to show.
+  localparam real RESET_LOSS_NS = 100.0;
+  real bd_count_ns [$];
+  bit bd_count_sure [$];
+  real bd_clear_ns = -1.0e9;
+  real reset_edge_ns = -1.0e9;
+  real last_count_ns = -1.0;
+  real previous_count_ns = -1.0;
+
+  function automatic real block_done_bound_ns();
+    return 4 * 10.0 + 2 * period_ns;
+  endfunction
+
+  task automatic block_counted();
+    previous_count_ns = last_count_ns;
+    last_count_ns = $realtime;
+    bd_count_ns.push_back($realtime);
+    bd_count_sure.push_back(rst_core_n === 1'b1 && rst_ahb_n === 1'b1 && $realtime - reset_edge_ns > RESET_LOSS_NS);
+  endtask
+
+  task automatic block_done_cleared(input real at_ns);
+    bd_clear_ns = at_ns;
+    while (bd_count_ns.size() != 0 && bd_count_ns[0] < at_ns - block_done_bound_ns()) begin
+      void'(bd_count_ns.pop_front());
+      void'(bd_count_sure.pop_front());
+    end
+  endtask
+
+  task automatic reset_edge();
+    reset_edge_ns = $realtime;
+    foreach (bd_count_ns[i])
+      if (bd_count_ns[i] > reset_edge_ns - RESET_LOSS_NS)
+        bd_count_sure[i] = 1'b0;
+  endtask
+
+  always @(negedge rst_core_n or posedge rst_core_n)
+    reset_edge();
+
+  always @(negedge rst_ahb_n) begin
+    reset_edge();
+    block_done_cleared($realtime);
+  end
+
+  always @(posedge rst_ahb_n) begin
+    reset_edge();
+    block_done_cleared($realtime);
+  end
+
+  // what a read whose address phase is taken at address_ns must show: 1, 0, or -1 for either
+  function automatic int block_done_verdict(input real address_ns);
+    bit may;
+    may = 1'b0;
+    foreach (bd_count_ns[i]) begin
+      if (bd_count_ns[i] >= address_ns)
+        continue;
+      if (bd_count_sure[i] && bd_count_ns[i] > bd_clear_ns && address_ns >= bd_count_ns[i] + block_done_bound_ns())
+        return 1;
+      if (bd_count_ns[i] > bd_clear_ns - block_done_bound_ns())
+        may = 1'b1;
+    end
+    return may ? -1 : 0;
+  endfunction
+
+  function automatic bit is_err_address(input logic [11:0] address);
+    return address[11:5] == 7'd0 && address[4:2] == REG_ERR[4:2];
+  endfunction
 
   // expected blocks, by tag
   int expect_tag [int];
@@ -534,6 +611,8 @@ module t1d_array_tb;
       pkt_done[p] = 1'b1;
       blocks_checked++;
       blocks_since_reset++;
+      if (pkt_counted[p])
+        block_counted();
       last_out_cycle = cycle;
       mon_packet = -1;
     end
@@ -633,6 +712,7 @@ module t1d_array_tb;
 
   bit ahb_aborted = 1'b0;
   int ahb_wait_edges = 0;
+  real ahb_address_ns = -1.0;
 
   always @(negedge rst_ahb_n)
     ahb_reset_count++;
@@ -661,18 +741,26 @@ module t1d_array_tb;
         return;
       end
     end while (ahb_hready !== 1'b1);
+    ahb_address_ns = $realtime;
     ahb_drive_point();
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwrite = 1'b0;
     ahb_hwdata = write ? wdata : 32'h0;
-    do begin
+    @(posedge clk_ahb);
+    if (ahb_reset_count != resets) begin
+      ahb_aborted = 1'b1;
+      return;
+    end
+    if (write && is_err_address(address) && wdata[4])
+      block_done_cleared($realtime);
+    while (ahb_hready !== 1'b1) begin
       @(posedge clk_ahb);
       if (ahb_reset_count != resets) begin
         ahb_aborted = 1'b1;
         return;
       end
-    end while (ahb_hready !== 1'b1);
+    end
     rdata = ahb_hrdata;
   endtask
 
@@ -687,9 +775,22 @@ module t1d_array_tb;
       fail($sformatf("read of %03h returned %h", address, data));
   endtask
 
-  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+  // ERR.BLOCK_DONE is judged by the scoreboard. A caller that states it (block_done 0 or 1)
+  // must agree with the scoreboard, so that a read too early to tell is a bench error.
+  task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what,
+                            input int block_done = -1);
     logic [31:0] data;
+    int verdict;
     ahb_read(address, data);
+    if (is_err_address(address) && mask[4]) begin
+      verdict = block_done_verdict(ahb_address_ns);
+      if (block_done >= 0 && verdict != block_done)
+        fail($sformatf("bench: %s: BLOCK_DONE stated %0d, the scoreboard gives %0d", what, block_done, verdict));
+      if (verdict < 0)
+        mask[4] = 1'b0;
+      else
+        expected[4] = verdict[0];
+    end
     if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: read %03h gave %08h, expected %08h (mask %08h)", what, address, data, expected, mask));
   endtask
@@ -719,6 +820,8 @@ module t1d_array_tb;
       do
         @(posedge clk_ahb);
       while (ahb_hready !== 1'b1);
+      if (k > 0 && seq_write[k - 1] && seq_trans[k - 1][1] && is_err_address(seq_address[k - 1]) && seq_wdata[k - 1][4])
+        block_done_cleared($realtime);
       if (k > 0)
         seq_rdata[k - 1] = ahb_hrdata;
     end
@@ -938,6 +1041,7 @@ module t1d_array_tb;
     pkt_width[p] = width;
     pkt_err[p] = 0;
     pkt_dropped[p] = 1'b0;
+    pkt_counted[p] = 1'b1;
     pkt_out_first[p] = out_count + 1;
     pkt_out_beats[p] = width * ((height + 3) / 4);
     for (int i = 0; i < pkt_out_beats[p]; i++)
@@ -2241,6 +2345,318 @@ module t1d_array_tb;
     ahb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS at the end");
   endtask
 
+  // ERR.BLOCK_DONE and IRQ_EN[4]
+
+  // a header-only block of one beat, decoded as zeros a few dozen cycles after its header
+  task automatic send_counted_block(output int p);
+    bit aborted;
+    add_blank_packet(1, 4, 0, p);
+    send_packet(p, 0, 1'b0, aborted);
+    wait_packet_done(p, 2000);
+  endtask
+
+  // lets the last count cross, so that the scoreboard can judge the next read
+  task automatic settle_block_done();
+    #(block_done_bound_ns() + 20.0);
+  endtask
+
+  task automatic expect_err(input logic [31:0] expected, input string what);
+    ahb_expect(REG_ERR, expected, 32'hFFFF_FFFF, what, int'(expected[4]));
+  endtask
+
+  task automatic count_parity(input bit odd);
+    int p;
+    if (blocks_since_reset % 2 != odd)
+      send_counted_block(p);
+    settle_block_done();
+  endtask
+
+  // Writes of 1 to BLOCK_DONE in every cycle, address phases back to back. Only a set that
+  // wins over the clear of its own cycle makes the bit, and so ahb_irq, 1 for a cycle.
+  real stream_first_ns = -1.0;
+  real stream_last_ns = -1.0;
+
+  task automatic clear_stream(input int writes, output int irq_edges);
+    irq_edges = 0;
+    for (int k = 0; k <= writes + 3; k++) begin
+      ahb_drive_point();
+      if (k > 1 && ahb_irq === 1'b1)
+        irq_edges++;
+      if (k < writes) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = k == 0 ? 2'b10 : 2'b11;
+        ahb_haddr = REG_ERR;
+        ahb_hwrite = 1'b1;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      ahb_hwdata = k > 0 && k <= writes ? ERR_BLOCK_DONE : 32'h0;
+      @(posedge clk_ahb);
+      if (ahb_hready !== 1'b1)
+        fail("hready low during the clearing writes");
+      if (k > 0 && k <= writes) begin
+        block_done_cleared($realtime);
+        if (k == 1)
+          stream_first_ns = $realtime;
+        stream_last_ns = $realtime;
+      end
+    end
+  endtask
+
+  // a core reset with the count odd or even sets nothing, with IRQ_EN[4] watched throughout
+  task automatic core_reset_quiet(input bit odd, input int low_cycles, input real offset_ns);
+    string what;
+    count_parity(odd);
+    what = $sformatf("core reset of %0d cycles with BLOCK_COUNT %0d", low_cycles, blocks_since_reset);
+    ahb_write(REG_ERR, 32'h1F);
+    expect_err(32'h0, {what, ": ERR before"});
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    core_cycles(low_cycles);
+    #2.3;
+    rst_core_n = 1'b1;
+    blocks_since_reset = 0;
+    ahb_cycles(30);
+    irq_watch = 1'b0;
+    if (irq_seen)
+      fail({what, ": ahb_irq rose with IRQ_EN[4] alone"});
+    expect_err(32'h0, {what, ": ERR after"});
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT after"});
+  endtask
+
+  // an AHB reset with the count odd or even, then nothing may be set as the synchronizers settle
+  task automatic ahb_reset_quiet(input bit odd);
+    logic [31:0] data;
+    string what;
+    count_parity(odd);
+    what = $sformatf("AHB reset with BLOCK_COUNT %0d", blocks_since_reset);
+    @(posedge clk_ahb);
+    ahb_reset_pulse();
+    access_after_ahb_reset(REG_ERR, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: first ERR read %08h", what, data));
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    for (int k = 0; k < 10; k++)
+      expect_err(32'h0, {what, ": ERR as the synchronizers settle"});
+    irq_watch = 1'b0;
+    if (irq_seen)
+      fail({what, ": ahb_irq rose with IRQ_EN[4] alone"});
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT kept"});
+  endtask
+
+  task automatic test_block_done();
+    logic [31:0] data;
+    bit aborted;
+    int p;
+    int hdr_packet;
+    int seg_packet;
+    int pkt_packet;
+    real count_ns;
+    watchdog_cycles = cycle + 100000;
+    load_case("errors");
+    ready_mode = READY_HIGH;
+    hdr_packet = -1;
+    seg_packet = -1;
+    pkt_packet = -1;
+    for (int q = 0; q < packet_count; q++) begin
+      if (pkt_err[q] == ERR_HDR && hdr_packet < 0)
+        hdr_packet = q;
+      else if (pkt_err[q] == ERR_SEG && seg_packet < 0)
+        seg_packet = q;
+      else if (pkt_err[q] == ERR_PKT && pkt_packet < 0)
+        pkt_packet = q;
+    end
+    if (hdr_packet < 0 || seg_packet < 0 || pkt_packet < 0) begin
+      fail("block_done: the errors case lacks a packet of each kind");
+      return;
+    end
+
+    // identification and field widths
+    ahb_expect(REG_ID, 32'h5431_4401, 32'hFFFF_FFFF, "ID, metal revision 0x01");
+    expect_err(32'h0, "ERR reset");
+    ahb_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+    ahb_expect(REG_IRQ_EN, 32'h1F, 32'hFFFF_FFFF, "IRQ_EN written with ones");
+    check_irq(1'b0, "irq with ERR clear");
+    ahb_write(REG_IRQ_EN, 32'hFFFF_FFE0);
+    ahb_expect(REG_IRQ_EN, 32'h0, 32'hFFFF_FFFF, "IRQ_EN written with ones above bit 4");
+
+    // first count, ERR read back to back through it
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    add_blank_packet(1, 4, 0, p);
+    fork
+      send_packet(p, 0, 1'b0, aborted);
+      begin
+        do
+          ahb_expect(REG_ERR, 32'h0, 32'hFFFF_FFFF, "ERR read back to back over the first count");
+        while (!pkt_done[p] || $realtime < last_count_ns + block_done_bound_ns() + 20.0);
+      end
+    join
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block");
+    check_irq(1'b1, "irq with BLOCK_DONE and IRQ_EN[4]");
+
+    // enable
+    ahb_write(REG_IRQ_EN, 32'hF);
+    check_irq(1'b0, "irq with IRQ_EN[3:0] alone");
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    check_irq(1'b1, "irq with IRQ_EN[4] set again");
+    ahb_write(REG_IRQ_EN, 32'h0);
+    check_irq(1'b0, "irq with IRQ_EN 0");
+    ahb_write(REG_IRQ_EN, 32'hFFFF_FFF0);
+    check_irq(1'b1, "irq with IRQ_EN written with ones above bit 3");
+    ahb_expect(REG_IRQ_EN, 32'h10, 32'hFFFF_FFFF, "IRQ_EN written with ones above bit 3");
+
+    // write 1 to clear, ones elsewhere keep it
+    ahb_write(REG_ERR, 32'hFFFF_FFE0);
+    expect_err(ERR_BLOCK_DONE, "ERR after writing ones above BLOCK_DONE");
+    ahb_write(REG_ERR, 32'hF);
+    expect_err(ERR_BLOCK_DONE, "ERR after writing ones to bits 3:0");
+    check_irq(1'b1, "irq after writing ones to ERR bits 3:0");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    expect_err(32'h0, "ERR after clearing BLOCK_DONE");
+    check_irq(1'b0, "irq after clearing BLOCK_DONE");
+
+    // several blocks before the clear set the bit once
+    for (int k = 0; k < 3; k++) begin
+      send_counted_block(p);
+      core_cycles(20);
+    end
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after three blocks");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    ahb_cycles(20);
+    expect_err(32'h0, "ERR 20 cycles after one clear of three blocks");
+    check_irq(1'b0, "irq after one clear of three blocks");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after four blocks");
+
+    // a clearing write in the cycle of the set, at three phases of the count
+    for (int trial = 0; trial < 3; trial++) begin
+      int irq_edges;
+      add_blank_packet(1, 4, 0, p);
+      core_cycles(1 + 3 * trial);
+      fork
+        send_packet(p, 0, 1'b0, aborted);
+        begin
+          wait (pkt_header_cycle[p] >= 0);
+          clear_stream(40, irq_edges);
+        end
+      join
+      if (!pkt_done[p] || last_count_ns < stream_first_ns || last_count_ns + block_done_bound_ns() > stream_last_ns)
+        fail($sformatf("bench: trial %0d, the count at %0.1f ns was not inside the clearing writes, %0.1f to %0.1f ns",
+                       trial, last_count_ns, stream_first_ns, stream_last_ns));
+      else if (irq_edges != 1)
+        fail($sformatf("trial %0d: a write of 1 to BLOCK_DONE in every cycle over a count left ahb_irq high on %0d edges, expected 1",
+                       trial, irq_edges));
+      expect_err(32'h0, $sformatf("ERR after clearing writes, trial %0d", trial));
+    end
+
+    // dropped packets set nothing, a packet with PKT_ERR is still counted
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    send_packet(hdr_packet, 0, 1'b0, aborted);
+    send_packet(seg_packet, 0, 1'b0, aborted);
+    core_cycles(60);
+    ahb_cycles(8);
+    irq_watch = 1'b0;
+    expect_err(ERR_HDR | ERR_SEG, "ERR after two dropped packets");
+    if (irq_seen)
+      fail("ahb_irq rose with IRQ_EN[4] alone after two dropped packets");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after two dropped packets");
+    ahb_write(REG_ERR, ERR_HDR | ERR_SEG);
+    send_packet(pkt_packet, 0, 1'b0, aborted);
+    wait_packet_done(pkt_packet, 20000);
+    settle_block_done();
+    expect_err(ERR_PKT | ERR_BLOCK_DONE, "ERR after a packet with PKT_ERR");
+    ahb_write(REG_ERR, ERR_PKT | ERR_BLOCK_DONE);
+
+    // core resets, odd and even, then a count still sets the bit
+    core_reset_quiet(1'b1, 5, 1.9);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the core reset");
+    core_reset_quiet(1'b0, 5, 6.1);
+    core_reset_quiet(1'b1, 1, 4.4);
+
+    // a BIST run after blocks were counted
+    count_parity(1'b1);
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    check_irq(1'b0, "irq before the BIST run");
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    data = 0;
+    for (int k = 0; k < 100 && data[3] !== 1'b1; k++) begin
+      ahb_cycles(40);
+      ahb_read(REG_ERR, data);
+    end
+    irq_watch = 1'b0;
+    if (data[3] !== 1'b1)
+      fail("block_done: no BIST_DONE");
+    expect_err(ERR_BIST_DONE, "ERR after a BIST run");
+    if (irq_seen)
+      fail("ahb_irq rose with IRQ_EN[4] alone during a BIST run");
+    ahb_write(REG_ERR, ERR_BIST_DONE);
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT after a BIST run");
+
+    // AHB resets, odd and even, then a count still sets the bit
+    ahb_reset_quiet(1'b1);
+    ahb_reset_quiet(1'b0);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the AHB reset");
+    check_irq(1'b1, "irq after the first block since the AHB reset");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    check_irq(1'b0, "irq at the end");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
+  endtask
+
+  // Finished one-beat blocks in two lanes leave back to back once coef_ready rises, so the
+  // count advances twice within a clk_ahb cycle. BLOCK_DONE must still be set.
+  task automatic test_block_done_pairs();
+    bit aborted;
+    int misses;
+    watchdog_cycles = cycle + 100000;
+    load_case("sparse");
+    misses = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      int first;
+      int second;
+      real gap_ns;
+      logic [31:0] data;
+      ready_mode = READY_LOW;
+      add_blank_packet(1, 4, 0, first);
+      add_blank_packet(1, 4, 0, second);
+      ahb_write(REG_CTRL, 32'h1);
+      ahb_cycles(4);
+      send_packet(first, 0, 1'b0, aborted);
+      ahb_write(REG_CTRL, 32'h2);
+      ahb_cycles(4);
+      send_packet(second, 0, 1'b0, aborted);
+      core_cycles(60 + trial);
+      ahb_write(REG_ERR, ERR_BLOCK_DONE);
+      expect_err(32'h0, "ERR with two blocks waiting");
+      ready_mode = READY_HIGH;
+      wait_packet_done(first, 2000);
+      wait_packet_done(second, 2000);
+      gap_ns = last_count_ns - previous_count_ns;
+      settle_block_done();
+      ahb_read(REG_ERR, data);
+      if (data[4] !== 1'b1) begin
+        misses++;
+        fail($sformatf("pair %0d: two blocks counted %0.3f ns apart left BLOCK_DONE %b", trial, gap_ns, data[4]));
+      end else begin
+        note($sformatf("pair %0d: two blocks counted %0.3f ns apart set BLOCK_DONE", trial, gap_ns));
+      end
+    end
+    ahb_write(REG_CTRL, 32'hF);
+    note($sformatf("%0d of 12 pairs set nothing", misses));
+  endtask
+
   // main
   initial begin
     for (int p = 0; p < PACKET_DEPTH; p++) begin
@@ -2253,21 +2669,46 @@ module t1d_array_tb;
     $display("[%s] seed %0d, clk_core %0.3f ns, clk_ahb 10.000 ns", test_name, seed, period_ns);
     reset_both(10);
 
-    case (test_name)
-      "workload": test_workload();
-      "budget": test_budget("budget");
-      "sparse": test_budget("sparse");
-      "random": test_random();
-      "limits": test_limits();
-      "errors": test_errors();
-      "directed": test_directed();
-      "reset_core": test_reset_core();
-      "reset_ahb": test_reset_ahb();
-      "bist": test_bist();
-      "backpressure": test_backpressure();
-      "regs": test_regs();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Sign-off allows twelve runs, so a run may hold several tests, named with commas
+    // between. Each later test starts from a reset of both domains.
+    begin
+      string names;
+      string name;
+      int start;
+      names = {test_name, ","};
+      start = 0;
+      for (int i = 0; i < names.len(); i++) begin
+        if (names[i] != ",")
+          continue;
+        name = names.substr(start, i - 1);
+        if (start > 0) begin
+          wait_all_done(400000, $sformatf("before test %s", name));
+          forget_outstanding();
+          blocks_since_reset = 0;
+          ready_mode = READY_HIGH;
+          reset_both(10);
+        end
+        start = i + 1;
+        note($sformatf("test %s", name));
+        case (name)
+          "workload": test_workload();
+          "budget": test_budget("budget");
+          "sparse": test_budget("sparse");
+          "random": test_random();
+          "limits": test_limits();
+          "errors": test_errors();
+          "directed": test_directed();
+          "reset_core": test_reset_core();
+          "reset_ahb": test_reset_ahb();
+          "bist": test_bist();
+          "backpressure": test_backpressure();
+          "regs": test_regs();
+          "block_done": test_block_done();
+          "block_done_pairs": test_block_done_pairs();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+      end
+    end
 
     finish_run();
   end
