@@ -329,3 +329,91 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
      - The plan names the layers for each level and leaves out the contacts. The integration notes have an ECO section: where the groups lie and what they hold, that both arrays change together, that a lane change also sets the top's revision, and that pins, obstructions and taps stay as they are.
      - the plan's and the integration notes' ECO sections
      - fixed in the plan
+
+Release 1.3 change
+------------------
+
+The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal revision 0x01, was reviewed before the patch was made, against the requirements, the changed plan and the interface alone. The review worked cases at limits, errors and mode changes through the text. Rows M1 to M12 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result on the RTL and the final netlist of release 1.3 (record "Release 1.3: tests of ERR.BLOCK_DONE").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - M1
+     - Two lanes can finish together, and the gather then takes their last beats on consecutive ``clk_core`` edges, 7.4 ns apart. With no ``clk_ahb`` edge between them the AHB side sees the count step by 2, the lowest bit is unchanged, and a detector of that bit sets nothing. The interface's claim that a block's decode time rules this out holds only within one lane.
+     - serious
+     - The AHB side keeps the count's two lowest bits and sets the bit when either changes (``0e409c0``). At most two counts fit in one ``clk_ahb`` period. The interface no longer makes the claim.
+     - testbench probe ``block_done_pairs``, two lanes' one-beat blocks released together at twelve phases
+     - on the lowest-bit RTL the bit stayed 0 in 3 of 12 pairs; see the record for the RTL of ``0e409c0``
+   * - M2
+     - A core reset returns the count to 0 while the core's alive level falls, and each crosses by its own synchronizer. If the count arrives a cycle first, an odd count's return to 0 looks like a block. A short reset might not be seen by the alive synchronizer at all.
+     - serious
+     - None needed in the design. The alive level is low for at least two core periods (14.8 ns), longer than a ``clk_ahb`` period, and the detector sees the count a cycle after its synchronizer, inside the mask whichever arrives first. The plan's Crossings section gives the argument.
+     - testbench ``block_done``: core resets of 1 and 5 cycles with odd and even counts at three phases, with ``IRQ_EN[4]`` set and ``ahb_irq`` watched on every edge
+     - pass on the RTL and the final netlist; the ``core_alive_seen`` half of the mask cannot be told apart in simulation
+   * - M3
+     - After an AHB reset the count's synchronizer refills from 0 to an odd count, which looks like a block.
+     - moderate
+     - None needed. The refill reaches the detector on the third edge after the reset's release, and the AHB side takes no event before its fourth cycle.
+     - testbench ``block_done``: AHB resets with the count odd and even, ``ERR`` read ten times as the synchronizers settle
+     - pass on the RTL and the final netlist
+   * - M4
+     - ``ahb_irq`` was given as the OR of ``ERR`` and ``IRQ_EN``, which read literally raises it with every enable, and its latency was not given.
+     - minor
+     - The interface gives ``ahb_irq`` as 1 while some bit is 1 in both, registered, following a write or an event at the next ``clk_ahb`` edge.
+     - testbench ``block_done``: ``ahb_irq`` against ``IRQ_EN`` values and clears, on every edge
+     - pass
+   * - M5
+     - "Within 4 ``clk_ahb`` cycles of the count" had no observable start.
+     - minor
+     - The interface counts from the ``clk_core`` edge that takes the block's last coefficient beat: the bit reads 1 no later than the fifth ``clk_ahb`` edge after it.
+     - testbench: every read of ``ERR`` judged by the time since the last counted block
+     - pass
+   * - M6
+     - A handler that reads ``ERR``, then ``BLOCK_COUNT``, then clears can lose a block that is counted between the read and the clear, and the order of the bit and the count's read was not given.
+     - minor
+     - The interface says that a ``BLOCK_COUNT`` read after the bit is set returns the count that set it or a later one, and that software clears the bit first and then reads the count. The detector reads the count one stage after the register that ``BLOCK_COUNT`` returns.
+     - the interface; structure of the RTL
+     - fixed in the interface
+   * - M7
+     - A driver of revision 0x00 that treats ``ERR`` as errors, or enables every interrupt, now takes every block as one, and a driver of 0x01 waits forever on 0x00 silicon.
+     - minor
+     - The interface says that ``BLOCK_DONE`` reports progress, that error tests mask ``ERR`` with 0xF, and that bit 4 exists from revision 0x01.
+     - testbench ``block_done``: ``IRQ_EN`` with all ones reads 0x1F, ``ID`` reads 0x54314401
+     - pass
+   * - M8
+     - After scan shift, registers hold shifted values, and a reset of one domain alone leaves the other's state behind.
+     - minor
+     - The interface requires both resets after test mode and before functional use.
+     - own check ``xcheck`` (four-state reset of the final netlist)
+     - pass
+   * - M9
+     - During a core reset the synchronized count may hold any subset of the old count's bits for a cycle, so ``BLOCK_COUNT`` may read a value that is neither.
+     - minor
+     - The interface says that ``BLOCK_COUNT`` reads 0 from the third ``clk_ahb`` cycle after ``rst_core_n`` falls, and that an earlier read may return any value.
+     - the interface
+     - fixed in the interface
+   * - M10
+     - "The bit follows the count's lowest bit" read as a register definition.
+     - minor
+     - The sentence is gone.
+     - the interface
+     - fixed in the interface
+   * - M11
+     - The step from 0xFFFFFFFF to 0 is an advance, but a detector written as a comparison would miss it, and the text did not say.
+     - minor
+     - The interface says that the wrap sets the bit. The two-bit detector sets it, since the lowest bit changes.
+     - none: the bench reaches the wrap only after 2^32 blocks, and may not reach into the design to load the count
+     - untested
+   * - M12
+     - The plan did not describe the alive level's crossing, its ordering against the count or the detector.
+     - minor
+     - The plan's Crossings section now does, with the register and gate count.
+     - sign-off ``crossings``, which lists ``core_alive`` as a reset crossing and the count as Gray-coded
+     - pass at the array

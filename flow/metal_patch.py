@@ -504,11 +504,12 @@ def assign(args):
     _, after, before, order = best
     register_of = {v: k for k, v in flop_of.items()}
     scan_in = base.cells[before][1]["SCD"]
-    enable = base.cells[before][1]["SCE"]
+    # the chain's flip-flops all take the scan enable, through the nets of its tree
+    enables = sorted({base.cells[name][1]["SCE"] for name in chain})
     edits.append((before, "SCD", q_net[register_of[order[-1]]]))
     for index, spare in enumerate(order):
         edits.append((spare, "SCD", scan_in if index == 0 else q_net[register_of[order[index - 1]]]))
-        edits.append((spare, "SCE", enable))
+        edits.append((spare, "SCE", enables))
     position = chain.index(before)
     new_chain = chain[:position] + order + chain[position:]
     print(f"patch: chain of {args.chain_port} from {len(chain)} to {len(new_chain)} flip-flops, "
@@ -518,14 +519,21 @@ def assign(args):
     # it, and that has room under the library's fanout limit
     equals = {chosen_net[net]: candidates for net, candidates in patch["cuts"].items()}
     fanout = {net: len(pins) for net, pins in loads.items()}
+
+    def chosen_here(instance, pin):
+        return instance.startswith("spare_") and pin != "Q" and pin not in library[spares[instance][0]]["outputs"]
     for instance, pin, net in edits:
         if instance in base.cells and pin in library[base.cells[instance][0]]["inputs"]:
-            fanout[net] = fanout.get(net, 0) + 1
             old = base.cells[instance][1].get(pin)
             if old:
                 fanout[old] -= 1
+            if not chosen_here(instance, pin):
+                fanout[net] = fanout.get(net, 0) + 1
 
     def nearest_equal(net, instance):
+        if isinstance(net, list):
+            equals[tuple(net)] = net
+            net = tuple(net)
         if net not in equals or not place(instance):
             return net
 
@@ -538,8 +546,7 @@ def assign(args):
                 fanout[candidate] = fanout.get(candidate, 0) + 1
                 return candidate
         raise SystemExit(f"every net equal to {net} drives {args.max_fanout} pins already")
-    edits = [(instance, pin, nearest_equal(net, instance) if instance.startswith("spare_") and pin != "Q" and pin not in library[spares[instance][0]]["outputs"] else net)
-             for instance, pin, net in edits]
+    edits = [(instance, pin, nearest_equal(net, instance) if chosen_here(instance, pin) else net) for instance, pin, net in edits]
 
     # an input port that only the change reads gets a spare buffer, as every port has one
     buffered = {}
