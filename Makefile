@@ -183,13 +183,11 @@ metal-array: metal-patch-array
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
 
 # the lane is rebuilt from its sources, byte for byte release 1.2's
-# Sign-off refuses a start that is byte for byte the final layout, so the lane's
-# start is release 1.2's DEF as the layout tool reads and writes it again.
+# the lane is rebuilt from its sources, byte for byte release 1.2's, which is
+# also the start of its frozen check
 base-lane: eco-lane
-	$(call stage,$(LANE)/base/base.stamp,$(BASE_RELEASE)/t1d_lane.def.xz $(BASE_RECORD) flow/base_check.py flow/metal_base.tcl $(FLOW_COMMON),\
-	mkdir -p $(LANE)/base && xz -dc $(BASE_RELEASE)/t1d_lane.def.xz > $(LANE)/base/release.def && \
-	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/base/release.def && \
-	$(LANE_VARS) RESULTS=$(LANE)/base BASE_DEF=$(LANE)/base/release.def BASE_ONLY=1 $(call run_stage,t1d_lane,flow/metal_base.tcl,metal_base))
+	@mkdir -p $(LANE)/base && xz -dc $(BASE_RELEASE)/t1d_lane.def.xz > $(LANE)/base/release.def
+	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/base/release.def
 	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/6_final.def
 
 gds-array: metal-array gds-lane

@@ -8,7 +8,7 @@ gds = "build/t1d_lane/6_final.gds"
 
 # the lane is release 1.2's, unchanged
 [frozen]
-start = "build/t1d_lane/base/6_final.def"
+start = "build/t1d_lane/base/release.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = []
 reason = "release 1.3 changes the top in metal alone and leaves the lane as release 1.2 built it"
