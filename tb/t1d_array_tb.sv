@@ -309,6 +309,16 @@ module t1d_array_tb;
     note($sformatf("case %s: %0d packets, %0d input beats, %0d output beats", name, packet_count, in_count, out_count));
   endtask
 
+  // BLOCK_COUNT against BLOCK_DONE. Once a read shows the bit, every later BLOCK_COUNT read must
+  // return at least the count that set it. A count older than the bound before the last clear
+  // cannot have set it, so the least such count is one above those. A core reset returns the
+  // count to 0 and a bit set before it proves nothing, so the check waits for the next clear.
+  real count_order_ns [$];
+  bit count_order_armed = 1'b0;
+  real count_order_seen_ns = -1.0;
+  int count_order_least = 0;
+  longint count_order_reads = 0;
+
   // ERR.BLOCK_DONE scoreboard, from the blocks counted and the clears of the bit. A count
   // must show within the bound, and may show up to the bound after a clear that follows it.
   // A count near a reset of either domain may be lost, so it is only allowed to show.
@@ -325,6 +335,7 @@ module t1d_array_tb;
   endfunction
 
   task automatic block_counted();
+    count_order_ns.push_back($realtime);
     previous_count_ns = last_count_ns;
     last_count_ns = $realtime;
     bd_count_ns.push_back($realtime);
@@ -333,6 +344,7 @@ module t1d_array_tb;
 
   task automatic block_done_cleared(input real at_ns);
     bd_clear_ns = at_ns;
+    count_order_cleared();
     while (bd_count_ns.size() != 0 && bd_count_ns[0] < at_ns - block_done_bound_ns()) begin
       void'(bd_count_ns.pop_front());
       void'(bd_count_sure.pop_front());
@@ -359,6 +371,15 @@ module t1d_array_tb;
     block_done_cleared($realtime);
   end
 
+  // the fifth rising edge of clk_ahb after at_ns, which rises at 1.3 ns and every 10 ns after
+  function automatic real fifth_ahb_edge_ns(input real at_ns);
+    return 1.3 + 10.0 * ($floor((at_ns - 1.3) / 10.0) + 5.0);
+  endfunction
+
+  function automatic real ahb_phase_ns(input real at_ns);
+    return at_ns - 1.3 - 10.0 * $floor((at_ns - 1.3) / 10.0);
+  endfunction
+
   // what a read whose address phase is taken at address_ns must show: 1, 0, or -1 for either
   function automatic int block_done_verdict(input real address_ns);
     bit may;
@@ -366,7 +387,7 @@ module t1d_array_tb;
     foreach (bd_count_ns[i]) begin
       if (bd_count_ns[i] >= address_ns)
         continue;
-      if (bd_count_sure[i] && bd_count_ns[i] > bd_clear_ns && address_ns >= bd_count_ns[i] + block_done_bound_ns())
+      if (bd_count_sure[i] && bd_count_ns[i] > bd_clear_ns && address_ns >= fifth_ahb_edge_ns(bd_count_ns[i]) - 0.001)
         return 1;
       if (bd_count_ns[i] > bd_clear_ns - block_done_bound_ns())
         may = 1'b1;
@@ -377,6 +398,34 @@ module t1d_array_tb;
   function automatic bit is_err_address(input logic [11:0] address);
     return address[11:5] == 7'd0 && address[4:2] == REG_ERR[4:2];
   endfunction
+
+  always @(negedge rst_core_n) begin
+    count_order_ns.delete();
+    count_order_armed = 1'b0;
+    count_order_seen_ns = -1.0;
+  end
+
+  task automatic count_order_cleared();
+    count_order_armed = rst_core_n === 1'b1;
+    count_order_seen_ns = -1.0;
+  endtask
+
+  task automatic count_order_observe(input logic [11:0] address, input real address_ns, input logic [31:0] data);
+    if (!count_order_armed || address[11:5] != 7'd0)
+      return;
+    if (address[4:2] == REG_ERR[4:2] && data[4] === 1'b1 && count_order_seen_ns < 0.0) begin
+      count_order_seen_ns = address_ns;
+      count_order_least = 1;
+      foreach (count_order_ns[i])
+        if (count_order_ns[i] <= bd_clear_ns - block_done_bound_ns())
+          count_order_least++;
+    end else if (address[4:2] == REG_BLOCK_COUNT[4:2] && count_order_seen_ns >= 0.0 && address_ns > count_order_seen_ns) begin
+      count_order_reads++;
+      if (data < count_order_least)
+        fail($sformatf("BLOCK_COUNT read %0d after BLOCK_DONE read 1 at %0.1f ns, which a count of at least %0d set",
+                       data, count_order_seen_ns, count_order_least));
+    end
+  endtask
 
   // expected blocks, by tag
   int expect_tag [int];
@@ -773,6 +822,8 @@ module t1d_array_tb;
     ahb_transfer(1'b0, address, 32'h0, data);
     if ($isunknown(data))
       fail($sformatf("read of %03h returned %h", address, data));
+    else if (!ahb_aborted)
+      count_order_observe(address, ahb_address_ns, data);
   endtask
 
   // ERR.BLOCK_DONE is judged by the scoreboard. A caller that states it (block_done 0 or 1)
@@ -803,6 +854,7 @@ module t1d_array_tb;
   logic [31:0] seq_rdata [16];
 
   task automatic ahb_sequence(input int count);
+    real address_ns [16];
     for (int k = 0; k <= count; k++) begin
       ahb_drive_point();
       if (k < count) begin
@@ -822,8 +874,13 @@ module t1d_array_tb;
       while (ahb_hready !== 1'b1);
       if (k > 0 && seq_write[k - 1] && seq_trans[k - 1][1] && is_err_address(seq_address[k - 1]) && seq_wdata[k - 1][4])
         block_done_cleared($realtime);
-      if (k > 0)
+      if (k > 0) begin
         seq_rdata[k - 1] = ahb_hrdata;
+        if (!seq_write[k - 1] && seq_trans[k - 1][1])
+          count_order_observe(seq_address[k - 1], address_ns[k - 1], ahb_hrdata);
+      end
+      if (k < count)
+        address_ns[k] = $realtime;
     end
   endtask
 
@@ -2615,19 +2672,44 @@ module t1d_array_tb;
     ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
   endtask
 
+  real core_rise_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_rise_ns = $realtime;
+
+  // waits on falling edges of clk_core until the rising edge `ahead` edges on falls between
+  // phase_ns and phase_ns + window_ns after a rising edge of clk_ahb
+  task automatic core_phase_point(input int ahead, input real phase_ns, input real window_ns);
+    real phase;
+    for (int k = 0; k < 100; k++) begin
+      @(negedge clk_core);
+      core_drive_time = $realtime;
+      phase = ahb_phase_ns(core_rise_ns + ahead * period_ns);
+      if (phase >= phase_ns && phase < phase_ns + window_ns)
+        return;
+    end
+    fail($sformatf("bench: no clk_core edge %0.2f ns after a clk_ahb edge", phase_ns));
+  endtask
+
   // Finished one-beat blocks in two lanes leave back to back once coef_ready rises, so the
-  // count advances twice within a clk_ahb cycle. BLOCK_DONE must still be set.
+  // count advances on consecutive clk_core edges. The first count is placed at twelve phases
+  // of clk_ahb, and in about a quarter of them no clk_ahb edge falls between the two.
   task automatic test_block_done_pairs();
     bit aborted;
     int misses;
+    int shared;
     watchdog_cycles = cycle + 100000;
     load_case("sparse");
     misses = 0;
+    shared = 0;
     for (int trial = 0; trial < 12; trial++) begin
       int first;
       int second;
       real gap_ns;
+      real phase;
       logic [31:0] data;
+      logic [31:0] count;
+      string what;
       ready_mode = READY_LOW;
       add_blank_packet(1, 4, 0, first);
       add_blank_packet(1, 4, 0, second);
@@ -2637,24 +2719,362 @@ module t1d_array_tb;
       ahb_write(REG_CTRL, 32'h2);
       ahb_cycles(4);
       send_packet(second, 0, 1'b0, aborted);
-      core_cycles(60 + trial);
+      core_cycles(60);
       ahb_write(REG_ERR, ERR_BLOCK_DONE);
       expect_err(32'h0, "ERR with two blocks waiting");
+      ahb_read(REG_BLOCK_COUNT, count);
+
+      // coef_ready rises on the next edge and the first beat is taken on the one after
+      core_phase_point(2, trial * 10.0 / 12.0, 10.0 / 12.0);
       ready_mode = READY_HIGH;
       wait_packet_done(first, 2000);
       wait_packet_done(second, 2000);
       gap_ns = last_count_ns - previous_count_ns;
+      phase = ahb_phase_ns(previous_count_ns);
+      what = $sformatf("pair %0d: two blocks counted %0.3f ns apart, the first %0.2f ns after a clk_ahb edge", trial, gap_ns, phase);
+      if (gap_ns > period_ns + 0.01)
+        fail({"bench: ", what, ", not on consecutive edges"});
+      if (phase + gap_ns < 10.0)
+        shared++;
+
       settle_block_done();
       ahb_read(REG_ERR, data);
       if (data[4] !== 1'b1) begin
         misses++;
-        fail($sformatf("pair %0d: two blocks counted %0.3f ns apart left BLOCK_DONE %b", trial, gap_ns, data[4]));
+        fail($sformatf("%s, left BLOCK_DONE %b", what, data[4]));
       end else begin
-        note($sformatf("pair %0d: two blocks counted %0.3f ns apart set BLOCK_DONE", trial, gap_ns));
+        note({what, ", set BLOCK_DONE"});
       end
+      ahb_expect(REG_BLOCK_COUNT, count + 2, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT"});
     end
     ahb_write(REG_CTRL, 32'hF);
-    note($sformatf("%0d of 12 pairs set nothing", misses));
+    if (shared < 2)
+      fail($sformatf("bench: %0d of 12 pairs had no clk_ahb edge between the counts", shared));
+    note($sformatf("%0d of 12 pairs set nothing, %0d pairs with no clk_ahb edge between the counts", misses, shared));
+  endtask
+
+  // ERR read on every clk_ahb edge from the first with hready high, until quiet_stop is set
+  // and at least `reads` were taken. Every read under the mask, and ahb_irq, must stay 0.
+  bit quiet_stop = 1'b0;
+  int quiet_taken = 0;
+
+  task automatic err_quiet_stream(input int reads, input logic [31:0] mask, input string what);
+    bit pending;
+    real pending_ns;
+    pending = 1'b0;
+    pending_ns = 0.0;
+    quiet_taken = 0;
+    ahb_drive_point();
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ERR;
+    ahb_hwrite = 1'b0;
+    forever begin
+      @(posedge clk_ahb);
+      if (ahb_hready !== 1'b1)
+        continue;
+      if (pending) begin
+        if ((ahb_hrdata & mask) !== 32'h0)
+          fail($sformatf("%s: read %0d of ERR gave %08h", what, quiet_taken, ahb_hrdata));
+        count_order_observe(REG_ERR, pending_ns, ahb_hrdata);
+      end
+      if (ahb_hsel !== 1'b1)
+        break;
+      pending = 1'b1;
+      pending_ns = $realtime;
+      quiet_taken++;
+      ahb_drive_point();
+      if (quiet_stop && quiet_taken >= reads) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end else begin
+        ahb_htrans = 2'b11;
+      end
+    end
+    irq_watch = 1'b0;
+    if (irq_seen)
+      fail({what, ": ahb_irq rose"});
+  endtask
+
+  // rst_core_n falls 1.2 ns before a clk_core edge at phase_ns after a clk_ahb edge, and
+  // rises 1 ns later, a core cycle later or 50 core cycles later
+  task automatic core_reset_trial(input int count, input int kind, input real phase_ns);
+    string what;
+    real low_ns;
+    int p;
+    while (blocks_since_reset < count)
+      send_counted_block(p);
+    settle_block_done();
+    ahb_write(REG_ERR, 32'h1F);
+    low_ns = kind == 0 ? 1.0 : (kind == 1 ? period_ns : 50 * period_ns);
+    what = $sformatf("core reset of %0.1f ns with BLOCK_COUNT %0d, from a clk_core edge %0.1f ns after clk_ahb",
+                     low_ns, count, phase_ns);
+    quiet_stop = 1'b0;
+    fork
+      err_quiet_stream(4, 32'h1F, what);
+      begin
+        ahb_cycles(3);
+        core_phase_point(1, phase_ns, 1.0);
+        #(core_rise_ns + period_ns - $realtime - 1.2);
+        rst_core_n = 1'b0;
+        #(low_ns);
+        rst_core_n = 1'b1;
+        blocks_since_reset = 0;
+        ahb_cycles(20);
+        quiet_stop = 1'b1;
+      end
+    join
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT after"});
+  endtask
+
+  // rst_ahb_n low for `low_edges` clk_ahb edges, from offset_ns after an edge
+  task automatic ahb_reset_trial(input int low_edges, input real offset_ns);
+    string what;
+    what = $sformatf("AHB reset of %0d cycles with BLOCK_COUNT %0d, %0.1f ns after clk_ahb", low_edges,
+                     blocks_since_reset, offset_ns);
+    quiet_stop = 1'b1;
+    @(posedge clk_ahb);
+    #(offset_ns);
+    rst_ahb_n = 1'b0;
+    fork
+      err_quiet_stream(20, 32'hFFFF_FFFF, what);
+      begin
+        repeat (low_edges)
+          @(posedge clk_ahb);
+        #(offset_ns);
+        rst_ahb_n = 1'b1;
+      end
+    join
+    if (quiet_taken != 20)
+      fail($sformatf("bench: %s: %0d reads", what, quiet_taken));
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, {what, ": BLOCK_COUNT kept"});
+  endtask
+
+  // resets of either domain set nothing, with ERR read on every clk_ahb edge through them
+  task automatic test_block_done_resets();
+    int p;
+    real phases [3] = '{0.5, 4.0, 7.5};
+    watchdog_cycles = cycle + 200000;
+    load_case("sparse");
+    ready_mode = READY_HIGH;
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+
+    // core resets with the count's two lowest bits at each value
+    for (int count = 1; count <= 4; count++)
+      for (int kind = 0; kind < 3; kind++)
+        foreach (phases[i])
+          core_reset_trial(count, kind, phases[i]);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the core resets");
+    check_irq(1'b1, "irq after the first block since the core resets");
+
+    // AHB resets with the count at 4, 5 and 6
+    while (blocks_since_reset < 4)
+      send_counted_block(p);
+    for (int count = 4; count <= 6; count++) begin
+      while (blocks_since_reset < count)
+        send_counted_block(p);
+      settle_block_done();
+      ahb_reset_trial(1, 2.0);
+      ahb_reset_trial(1, 7.0);
+      ahb_reset_trial(10, 2.0);
+      ahb_reset_trial(10, 7.0);
+    end
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the AHB resets");
+    check_irq(1'b1, "irq after the first block since the AHB resets");
+    ahb_expect(REG_BLOCK_COUNT, blocks_since_reset, 32'hFFFF_FFFF, "BLOCK_COUNT at the end");
+  endtask
+
+  // One block counted at phase_ns after a clk_ahb edge, with ERR and BLOCK_COUNT read in turn
+  // on every edge over the count. The first ERR read that shows BLOCK_DONE must come no later
+  // than the fifth clk_ahb edge after the count, every BLOCK_COUNT read after it must show the
+  // block, and ahb_irq after each ERR read must be the OR of that read AND IRQ_EN.
+  int fifth_edge_reads = 0;
+
+  task automatic block_done_watch(input logic [31:0] irq_enable, input real phase_ns, input bit count_first);
+    bit aborted;
+    int p;
+    logic [31:0] count_before;
+    logic [11:0] address [$];
+    real address_ns [$];
+    logic [31:0] data [$];
+    real first_ns;
+    int reads_after;
+    string what;
+    ahb_write(REG_IRQ_EN, irq_enable);
+    ready_mode = READY_LOW;
+    add_blank_packet(1, 4, 0, p);
+    send_packet(p, 0, 1'b0, aborted);
+    core_cycles(60);
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    ahb_read(REG_BLOCK_COUNT, count_before);
+    first_ns = -1.0;
+    reads_after = 0;
+    fork
+      begin
+        core_phase_point(2, phase_ns, 0.625);
+        ready_mode = READY_HIGH;
+        wait_packet_done(p, 200);
+      end
+      for (int k = 0; k <= 60; k++) begin
+        ahb_drive_point();
+        if (k < 60 && reads_after < 4) begin
+          ahb_hsel = 1'b1;
+          ahb_htrans = k == 0 ? 2'b10 : 2'b11;
+          ahb_haddr = (k % 2 == 0) ^ count_first ? REG_ERR : REG_BLOCK_COUNT;
+          ahb_hwrite = 1'b0;
+        end else begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+        end
+        @(posedge clk_ahb);
+        if (k > 0 && address.size() == k) begin
+          data.push_back(ahb_hrdata);
+          count_order_observe(address[k - 1], address_ns[k - 1], ahb_hrdata);
+          if (address[k - 1] == REG_ERR) begin
+            if (ahb_irq !== |(ahb_hrdata[4:0] & irq_enable[4:0]))
+              fail($sformatf("ahb_irq %b after an ERR read of %08h with IRQ_EN %08h", ahb_irq, ahb_hrdata, irq_enable));
+            if (ahb_hrdata[4] === 1'b1 && first_ns < 0.0)
+              first_ns = address_ns[k - 1];
+          end
+          if (first_ns >= 0.0)
+            reads_after++;
+        end
+        if (ahb_hsel !== 1'b1)
+          break;
+        address.push_back(ahb_haddr);
+        address_ns.push_back($realtime);
+      end
+    join
+
+    what = $sformatf("block counted %0.2f ns after a clk_ahb edge, IRQ_EN %02h", ahb_phase_ns(last_count_ns), irq_enable);
+    if (first_ns < 0.0) begin
+      fail({what, ": no ERR read showed BLOCK_DONE"});
+    end else begin
+      note($sformatf("%s: BLOCK_DONE first read 1 on clk_ahb edge %0d after the count", what,
+                     int'((first_ns - fifth_ahb_edge_ns(last_count_ns)) / 10.0 + 5.0)));
+      foreach (data[i]) begin
+        if (address[i] == REG_ERR && address_ns[i] > fifth_ahb_edge_ns(last_count_ns) - 0.001 &&
+            address_ns[i] < fifth_ahb_edge_ns(last_count_ns) + 0.001)
+          fifth_edge_reads++;
+        if (address[i] == REG_ERR && data[i][4] !== 1'b1 && address_ns[i] > fifth_ahb_edge_ns(last_count_ns) - 0.001)
+          fail($sformatf("%s: BLOCK_DONE read 0 at %0.1f ns, on or after the fifth clk_ahb edge since the count at %0.1f ns",
+                         what, address_ns[i], last_count_ns));
+        if (address[i] == REG_ERR && data[i][4] === 1'b1 && address_ns[i] <= last_count_ns)
+          fail($sformatf("%s: BLOCK_DONE read 1 at %0.1f ns, before the count", what, address_ns[i]));
+        if (address[i] == REG_BLOCK_COUNT && address_ns[i] > first_ns && data[i] !== count_before + 1)
+          fail($sformatf("%s: BLOCK_COUNT read %0d after BLOCK_DONE read 1, expected %0d", what, data[i], count_before + 1));
+      end
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // back-to-back transfers from seq_*, with ahb_irq checked after every edge against ERR and
+  // IRQ_EN as the writes leave them, and every read against the same registers
+  task automatic irq_sequence(input int count, input logic [4:0] err_start, input logic [4:0] irq_enable_start);
+    logic [4:0] err_model;
+    logic [4:0] irq_enable_model;
+    logic [31:0] expected [16];
+    err_model = err_start;
+    irq_enable_model = irq_enable_start;
+    for (int k = 0; k <= count + 2; k++) begin
+      ahb_drive_point();
+      if (k < count) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = k == 0 ? 2'b10 : 2'b11;
+        ahb_haddr = seq_address[k];
+        ahb_hwrite = seq_write[k];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      ahb_hwdata = k > 0 && k <= count && seq_write[k - 1] ? seq_wdata[k - 1] : 32'h0;
+      @(posedge clk_ahb);
+      if (ahb_irq !== |(err_model & irq_enable_model))
+        fail($sformatf("edge %0d of the IRQ_EN and ERR writes: ahb_irq %b with ERR %02h and IRQ_EN %02h", k, ahb_irq,
+                       err_model, irq_enable_model));
+      if (k > 0 && k <= count) begin
+        if (seq_write[k - 1] && seq_address[k - 1] == REG_ERR) begin
+          err_model &= ~seq_wdata[k - 1][4:0];
+          if (seq_wdata[k - 1][4])
+            block_done_cleared($realtime);
+        end else if (seq_write[k - 1] && seq_address[k - 1] == REG_IRQ_EN) begin
+          irq_enable_model = seq_wdata[k - 1][4:0];
+        end else if (!seq_write[k - 1] && ahb_hrdata !== expected[k - 1]) begin
+          fail($sformatf("edge %0d of the IRQ_EN and ERR writes: read %03h gave %08h, expected %08h", k, seq_address[k - 1],
+                         ahb_hrdata, expected[k - 1]));
+        end
+      end
+      if (k < count)
+        expected[k] = {27'h0, seq_address[k] == REG_ERR ? err_model : irq_enable_model};
+    end
+  endtask
+
+  task automatic seq_set(input int k, input bit write, input logic [11:0] address, input logic [31:0] data);
+    seq_write[k] = write;
+    seq_address[k] = address;
+    seq_wdata[k] = data;
+    seq_trans[k] = 2'b11;
+  endtask
+
+  task automatic test_block_done_irq();
+    logic [31:0] enables [5] = '{32'h10, 32'h1F, 32'h0F, 32'h00, 32'h11};
+    bit aborted;
+    int hdr_packet;
+    int p;
+    watchdog_cycles = cycle + 100000;
+    load_case("errors");
+    ready_mode = READY_HIGH;
+
+    // latency, order and ahb_irq over single counts at sixteen phases
+    for (int trial = 0; trial < 16; trial++)
+      block_done_watch(enables[trial % 5], trial * 10.0 / 16.0, trial % 2);
+    if (fifth_edge_reads < 4)
+      fail($sformatf("bench: %0d of 16 blocks had an ERR read on the fifth clk_ahb edge after the count", fifth_edge_reads));
+    note($sformatf("%0d of 16 blocks with an ERR read on the fifth clk_ahb edge after the count, %0d BLOCK_COUNT reads judged against BLOCK_DONE",
+                   fifth_edge_reads, count_order_reads));
+
+    // ahb_irq against writes of IRQ_EN and ERR, with HDR_ERR and BLOCK_DONE set
+    hdr_packet = -1;
+    for (int q = 0; q < packet_count; q++)
+      if (pkt_err[q] == ERR_HDR && hdr_packet < 0)
+        hdr_packet = q;
+    if (hdr_packet < 0) begin
+      fail("block_done_irq: the errors case lacks a packet with HDR_ERR");
+      return;
+    end
+    ahb_write(REG_IRQ_EN, 32'h0);
+    ahb_write(REG_ERR, 32'h1F);
+    send_packet(hdr_packet, 0, 1'b0, aborted);
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_HDR | ERR_BLOCK_DONE, "ERR before the IRQ_EN and ERR writes");
+    seq_set(0, 1'b1, REG_IRQ_EN, 32'h1);
+    seq_set(1, 1'b1, REG_IRQ_EN, 32'h2);
+    seq_set(2, 1'b1, REG_IRQ_EN, 32'h10);
+    seq_set(3, 1'b1, REG_IRQ_EN, 32'hFFFF_FFFF);
+    seq_set(4, 1'b0, REG_IRQ_EN, 32'h0);
+    seq_set(5, 1'b1, REG_ERR, 32'h10);
+    seq_set(6, 1'b0, REG_ERR, 32'h0);
+    seq_set(7, 1'b1, REG_IRQ_EN, 32'hE);
+    seq_set(8, 1'b1, REG_IRQ_EN, 32'hFFFF_FFE1);
+    seq_set(9, 1'b0, REG_IRQ_EN, 32'h0);
+    seq_set(10, 1'b1, REG_ERR, 32'hFFFF_FFFF);
+    seq_set(11, 1'b0, REG_ERR, 32'h0);
+    seq_set(12, 1'b1, REG_IRQ_EN, 32'hFFFF_FFFF);
+    seq_set(13, 1'b0, REG_IRQ_EN, 32'h0);
+    seq_set(14, 1'b0, REG_ERR, 32'h0);
+    irq_sequence(15, 5'h11, 5'h0);
+    ahb_expect(REG_IRQ_EN, 32'h1F, 32'hFFFF_FFFF, "IRQ_EN written with ones");
+    ahb_write(REG_IRQ_EN, 32'h0);
+    check_irq(1'b0, "irq at the end");
   endtask
 
   // main
@@ -2705,6 +3125,8 @@ module t1d_array_tb;
           "regs": test_regs();
           "block_done": test_block_done();
           "block_done_pairs": test_block_done_pairs();
+          "block_done_resets": test_block_done_resets();
+          "block_done_irq": test_block_done_irq();
           default: fail($sformatf("unknown test %s", name));
         endcase
       end
