@@ -75,7 +75,7 @@
       "+test=reset_ahb",
       "+test=bist",
       "+test=backpressure",
-      "+test=regs,block_done"
+      "+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq"
     ]
   },
   "spec": "doc/interface.rst",
