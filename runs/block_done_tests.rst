@@ -140,6 +140,64 @@ The interface says that blocks counted less than one ``clk_ahb`` cycle apart wou
 
 The RTL and the synthesized netlist give the same three misses, near the 26% that the two periods predict. The test stays in the testbench as a miss. It is not among the sign-off runs, because the bench has no thirteenth run and a failing run would also stop the mutant check. A fix belongs to the design or to the interface's text.
 
+Review cases on the two-bit detector
+------------------------------------
+
+The RTL of ``0e409c0`` sets ``BLOCK_DONE`` on a change of either of the count's two lowest bits. On it ``block_done_pairs`` passes all twelve pairs, so it now runs in sign-off, and three more tests join it. The twelfth run is now ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq``. The scoreboard also changed for every run: a count must show in any ``ERR`` read whose address phase is on or after the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that took its last beat, where it used to allow 54.8 ns. Once a read shows the bit, every later ``BLOCK_COUNT`` read must return at least the count that set it, taken as one above the counts older than 54.8 ns before the last clear. This check waits for the next clear after a core reset.
+
+The testbench places a ``clk_core`` edge at a chosen phase of ``clk_ahb`` by waiting on falling edges of ``clk_core``. The two clocks drift by 2.593 ns a core cycle, so every 0.4 ns window is reached within 27 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it does
+   * - ``block_done_pairs``
+     - two one-beat blocks (W = 1, H = 4, no passes) wait in lanes 0 and 1 with ``coef_ready`` low, and the last beats are taken on consecutive edges at twelve phases, three of them with no ``clk_ahb`` edge between the two. ``ERR`` must show the bit and ``BLOCK_COUNT`` must have advanced by 2
+   * - ``block_done_resets``
+     - with ``IRQ_EN`` at 0x10 and ``ERR`` cleared, ``ERR`` is read on every ``clk_ahb`` edge and ``ahb_irq`` watched through core resets of 1 ns ending 0.2 ns before a ``clk_core`` edge, of one cycle and of 50 cycles, with the count at 1, 2, 3 and 4 and the edge at 0.5, 4 and 7.5 ns after ``clk_ahb`` (36 resets), until 20 ``clk_ahb`` edges after the release. Then AHB resets of 1 and 10 cycles, at two phases, with the count at 4, 5 and 6, each followed by 20 reads of ``ERR`` from the first edge with ``ahb_hreadyout`` high, every read 0. A block after each group must still set the bit
+   * - ``block_done_irq``
+     - sixteen blocks counted at phases 0.625 ns apart, with ``ERR`` and ``BLOCK_COUNT`` read in turn on every edge and ``IRQ_EN`` at 0x10, 0x1F, 0x0F, 0 and 0x11. ``ERR`` must read 1 on and after the fifth edge, and never before the count. ``BLOCK_COUNT`` after the first 1 must show the block. ``ahb_irq`` after each ``ERR`` read must equal the read AND ``IRQ_EN``. Then, with ``ERR`` at 0x11, fifteen back-to-back writes and reads of ``IRQ_EN`` and ``ERR`` (0xFFFFFFFF among them, read back as 0x1F), with ``ahb_irq`` compared on every edge with the registers as the writes leave them
+
+In the latency test the bit first reads 1 on the fourth ``clk_ahb`` edge when the count falls less than about 2.6 ns after a ``clk_ahb`` edge, and on the fifth otherwise, which is the interface's bound exactly. Seven of the sixteen blocks had an ``ERR`` read on the fifth edge itself, and 47 ``BLOCK_COUNT`` reads were judged in the run.
+
+Six copies of ``top_regs.sv`` were each broken in one place, in a scratch folder and never committed, and the five tests were run on each with a local build of the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken copy
+     - caught by
+     - first error
+   * - step from bit 0 alone
+     - ``block_done_pairs``, 3 of 12 pairs
+     - ``pair 3: two blocks counted 7.407 ns apart, the first 3.31 ns after a clk_ahb edge, left BLOCK_DONE 0``
+   * - step without the core-reset mask
+     - ``block_done_resets`` (40 errors, the first trial already) and ``block_done``
+     - ``core reset of 1.0 ns with BLOCK_COUNT 1, from a clk_core edge 0.5 ns after clk_ahb: read 10 of ERR gave 00000010``
+   * - step without the AHB settle mask
+     - ``block_done_resets`` and ``block_done``
+     - ``AHB reset of 1 cycles with BLOCK_COUNT 5, 2.0 ns after clk_ahb: read 3 of ERR gave 00000010``
+   * - step two ``clk_ahb`` cycles late
+     - ``block_done_irq`` (15 errors), ``block_done_resets`` and ``block_done``
+     - ``BLOCK_DONE read 0 at 1541.3 ns, on or after the fifth clk_ahb edge since the count at 1492.5 ns``
+   * - ``BLOCK_COUNT`` read three ``clk_ahb`` cycles late
+     - ``block_done_irq`` alone, 20 errors from both order checks
+     - ``BLOCK_COUNT read 0 after BLOCK_DONE read 1 at 791.3 ns, which a count of at least 1 set``
+   * - ``ahb_irq`` from ``ERR`` and ``IRQ_EN`` as registered, a cycle late
+     - ``block_done_irq`` (12 errors) and ``block_done_resets``
+     - ``ahb_irq 0 after an ERR read of 00000010 with IRQ_EN 00000010``
+
+``regs`` passed on every copy, and ``block_done`` passed on the first, the fifth and the last. The core-reset and AHB-reset copies give 40 errors, the testbench's message limit, so the later trials were not counted one by one.
+
+``signoff run signoff/t1d_array.toml --only bench --out build/so_bench`` passed 16 of 16 items (``so_bench``, testbench ``68edf72``), with 15.8 s of simulation for the twelve runs against the bench's 40 s. That run took 0.75 s of it.
+
+Left untested:
+
+* The step from 0xFFFFFFFF to 0 needs 2^32 blocks, which no run can count.
+* The ``core_alive_seen`` half of the mask, as above, because both halves cross on the same edge in simulation.
+* A synchronizer that resolves a cycle late is not modelled. By the figures above it would move the first 1 to the sixth edge for counts more than about 2.6 ns after a ``clk_ahb`` edge, past the interface's bound. This follows from reasoning on the simulated edges and was not simulated.
+
 Not checked
 -----------
 
