@@ -72,10 +72,11 @@ bist-netlist-selftest:
 	  { echo "bist-netlist-selftest: the stuck bit did not give FAIL bit 11 alone"; exit 1; }
 	@echo "bist-netlist-selftest: the stuck bit failed the run with FAIL bit 11"
 
-# the testbench's block_done test on an array netlist: $(call block_done_run,DIR,NETLIST)
+# the testbench's BLOCK_DONE tests on an array netlist: $(call block_done_run,DIR,NETLIST)
+BLOCK_DONE_TESTS = block_done,block_done_pairs,block_done_resets,block_done_irq
 block_done_run = mkdir -p $(1) && \
   $(call file_list,$(1)/files.f,$(GATE_MODELS) tb/models/sram_faults.sv $(LANE_NETLIST) $(2) tb/t1d_array_tb.sv) && \
-  $(call check_sim,$(1)/files.f,t1d_array_tb,$(CHECK_SIM_GATES) +test=block_done) > $(1)/sim.log 2>&1; \
+  $(call check_sim,$(1)/files.f,t1d_array_tb,$(CHECK_SIM_GATES) +test=$(BLOCK_DONE_TESTS)) > $(1)/sim.log 2>&1; \
   status=$$?; grep -E "^ERROR|^SUMMARY|^BENCH" $(1)/sim.log; \
   [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log)" = "BENCH PASS" ]
 
