@@ -349,19 +349,19 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
      - Two lanes can finish together, and the gather then takes their last beats on consecutive ``clk_core`` edges, 7.4 ns apart. With no ``clk_ahb`` edge between them the AHB side sees the count step by 2, the lowest bit is unchanged, and a detector of that bit sets nothing. The interface's claim that a block's decode time rules this out holds only within one lane.
      - serious
      - The AHB side keeps the count's two lowest bits and sets the bit when either changes (``0e409c0``). At most two counts fit in one ``clk_ahb`` period. The interface no longer makes the claim.
-     - testbench probe ``block_done_pairs``, two lanes' one-beat blocks released together at twelve phases
-     - on the lowest-bit RTL the bit stayed 0 in 3 of 12 pairs; see the record for the RTL of ``0e409c0``
+     - testbench ``block_done_pairs``, two lanes' one-beat blocks whose last beats are taken on consecutive ``clk_core`` edges, at twelve phases of ``clk_ahb``
+     - on the lowest-bit RTL the bit stayed 0 in 3 of 12 pairs; on the RTL of ``0e409c0`` and on the final netlist all 12 pairs set it and ``BLOCK_COUNT`` advanced by 2
    * - M2
      - A core reset returns the count to 0 while the core's alive level falls, and each crosses by its own synchronizer. If the count arrives a cycle first, an odd count's return to 0 looks like a block. A short reset might not be seen by the alive synchronizer at all.
      - serious
      - None needed in the design. The alive level is low for at least two core periods (14.8 ns), longer than a ``clk_ahb`` period, and the detector sees the count a cycle after its synchronizer, inside the mask whichever arrives first. The plan's Crossings section gives the argument.
-     - testbench ``block_done``: core resets of 1 and 5 cycles with odd and even counts at three phases, with ``IRQ_EN[4]`` set and ``ahb_irq`` watched on every edge
-     - pass on the RTL and the final netlist; the ``core_alive_seen`` half of the mask cannot be told apart in simulation
+     - testbench ``block_done``: core resets of 1 and 5 cycles with odd and even counts at three phases; ``block_done_resets``: 36 core resets of 1 ns, one cycle and 50 cycles, counts 1 to 4, three phases, ``ERR`` read and ``ahb_irq`` watched on every ``clk_ahb`` edge
+     - pass on the RTL and the final netlist; the ``core_alive_seen`` half of the mask cannot be told apart in simulation, since both synchronizers resolve on the same edge there
    * - M3
      - After an AHB reset the count's synchronizer refills from 0 to an odd count, which looks like a block.
      - moderate
      - None needed. The refill reaches the detector on the third edge after the reset's release, and the AHB side takes no event before its fourth cycle.
-     - testbench ``block_done``: AHB resets with the count odd and even, ``ERR`` read ten times as the synchronizers settle
+     - testbench ``block_done``: AHB resets with the count odd and even, ``ERR`` read ten times as the synchronizers settle; ``block_done_resets``: AHB resets of 1 and 10 cycles at two phases with counts 4 to 6, 20 reads of ``ERR`` from the first ready cycle
      - pass on the RTL and the final netlist
    * - M4
      - ``ahb_irq`` was given as the OR of ``ERR`` and ``IRQ_EN``, which read literally raises it with every enable, and its latency was not given.
