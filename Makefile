@@ -182,13 +182,20 @@ metal-array: metal-patch-array
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
 
-# the lane is rebuilt from its sources, byte for byte release 1.2's
 # the lane is rebuilt from its sources, byte for byte release 1.2's, which is
 # also the start of its frozen check
 base-lane: eco-lane
 	@mkdir -p $(LANE)/base && xz -dc $(BASE_RELEASE)/t1d_lane.def.xz > $(LANE)/base/release.def
 	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/base/release.def
 	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/6_final.def
+
+# the bad inputs: the patched array's final DEF, which is not release 1.2's,
+# and a name that the record does not give
+.PHONY: base-check-selftest
+base-check-selftest:
+	@! python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ARRAY)/6_final.def
+	@! python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/7_final.def $(LANE)/6_final.def
+	@echo "base-check-selftest: both bad inputs failed"
 
 gds-array: metal-array gds-lane
 	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
