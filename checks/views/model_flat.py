@@ -135,7 +135,7 @@ def compare_command(args):
             words = line.split()
             if not words or words[0] != "FLAT":
                 continue
-            if len(words) != 5 or not re.match(r"^(-?[0-9.]+|none)$", words[4]):
+            if len(words) != 5 or not re.match(r"^(-?[0-9.]+(?:e-?[0-9]+)?|none)$", words[4]):
                 raise Failed(f"{args.flat}: unread line {line.strip()}")
             flat[(words[1], words[2], words[3])] = None if words[4] == "none" else float(words[4])
         if not flat:
