@@ -126,6 +126,14 @@ Netlist
 
 Without a final netlist in the build the target stops on the missing file.
 
+From ``162e78d`` the target runs all four tests, ``+test=block_done,block_done_pairs,block_done_resets,block_done_irq``. On the final lane and array netlists of the record run of release 1.3 (a fresh clone of ``e22abc7``; record "Both levels: release 1.3"), run by hand with the netlists of that build, the four passed in 10 s of wall time (153 blocks checked, 0 errors, 16,280 cycles). ``make block-done-netlist-selftest`` on release 1.2's array netlist of the same build (``build/t1d_array/base/base.v``) failed them, as it must, with 58 errors, the first three:
+
+::
+
+    ERROR [1] cycle 20: ID, metal revision 0x01: read 000 gave 54314400, expected 54314401 (mask ffffffff)
+    ERROR [2] cycle 29: IRQ_EN written with ones: read 010 gave 0000000f, expected 0000001f (mask ffffffff)
+    ERROR [3] cycle 70: ERR read back to back over the first count: read 00c gave 00000000, expected 00000010 (mask ffffffff)
+
 Blocks counted within a clk_ahb cycle
 -------------------------------------
 
@@ -138,7 +146,7 @@ The interface says that blocks counted less than one ``clk_ahb`` cycle apart wou
     ERROR [3] cycle 1106: pair 9: two blocks counted 7.407 ns apart left BLOCK_DONE 0
     [block_done_pairs] cycle 1338: 3 of 12 pairs set nothing
 
-The RTL and the synthesized netlist give the same three misses, near the 26% that the two periods predict. The test stays in the testbench as a miss. It is not among the sign-off runs, because the bench has no thirteenth run and a failing run would also stop the mutant check. A fix belongs to the design or to the interface's text.
+The RTL and the synthesized netlist of the lowest-bit detector gave the same three misses, near the 26% that the two periods predict. The test was kept in the testbench as a listed miss, out of the sign-off runs, while the fix was open. The RTL of ``0e409c0`` sets the bit on a change of either of the count's two lowest bits, and on it the test passes, so it now runs in sign-off (next section).
 
 Review cases on the two-bit detector
 ------------------------------------
@@ -201,4 +209,4 @@ Left untested:
 Not checked
 -----------
 
-Sign-off's gate simulation of the bench was not run, and neither were the bench and the netlist target on the final netlists of release 1.3, which are not built yet. The core-alive term above is untested. CI was not run in a fresh clone.
+The core-alive term above is untested, and so are the wrap of the count and a synchronizer that resolves a cycle late (see above). In the record run of release 1.3 sign-off's ``bench`` passed 16 of 16 items with the twelfth run as above, its ``gatesim`` 24 of 24, and its mutants 26 of 30 in all modules and 19 of 20 in control, with no survivor in ``top_regs``.

@@ -1,0 +1,219 @@
+Both levels: release 1.3
+========================
+
+Release 1.3 adds ``ERR[4]``, ``BLOCK_DONE``, with its enable ``IRQ_EN[4]``, and sets the metal revision in ``ID[7:0]`` to 0x01, so that ``ID`` reads 0x54314401. It is the first change made in metal alone on release 1.2's base. The array's layers up to and including the contacts, its supply on TopMetal1 and TopMetal2, its pins and its outline are release 1.2's; the lane is unchanged, and its final DEF is release 1.2's byte for byte.
+
+Three fresh clones were built on empty build folders beside the locked limits, so that sign-off's ``lock`` check compared them, each with eight threads for the layout:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``e22abc7``, which wrote ``runs/signoff.csv``. Both sign-off runs ended as below, and the project's own checks passed but for ``views-check``, whose step ``views-model`` stopped on a line of the flat session that it could not read: ``FLAT ahb_hready clk_ahb hold -5e-5``, a figure that the timer wrote in exponent form. ``d6e73fb`` reads that form, and ``make views-check`` in the same clone and build then passed. The run ended with exit 2 after 3,318 s.
+- RUN_PLAIN
+- RUN_RELEASE
+
+Verdicts
+--------
+
+VERDICTS
+
+Neither level is signed off. At the lane, the ``frozen`` check does not run: the sign-off command stops it with ``frozen.start is the final layout itself`` when the start file holds the same bytes as the final DEF, and the unchanged lane's final DEF holds exactly release 1.2's bytes, which is what the check is to show. The row ``t1d_lane:frozen`` in ``signoff/pending`` lists this as a fault of the tool. The array's ``levels`` check reads the lane's verdict and is open for the same row. Every other check of both levels passed.
+
+Standing in for the lane's ``frozen`` check, ``make base-lane`` (part of ``make gds``) requires both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF to have the SHA-256 that the release 1.2 record gives, ``74e3d438…``, and both did in all three runs. ``make base-check-selftest`` fails that check on the patched array's DEF and on a name that the record does not give. As a probe of the tool, and not part of sign-off, the lane's ``[frozen]`` was run once in a scratch checkout (``signoff run signoff/t1d_lane.toml --only frozen``) with a start file that differed from release 1.2's DEF by one comment line at its head: the check then ran, and all 9 of its items passed with no change. That copy is not used for sign-off, since it would only step round the tool's test of the start file.
+
+The changed level: ``frozen`` at the array
+------------------------------------------
+
+The array's ``[frozen]`` starts from release 1.2's final array DEF, as committed in ``base/release_1_2/`` and checked against the SHA-256 of the release 1.2 record by the metal stage. It keeps ``base_layers``, ``pins`` and ``outline``, and allows changes on Metal1 to Metal5 and Via1 to Via4. It passed 7 of 7 items in the record run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``cells_added``
+     - 1
+   * - ``cells_removed``
+     - 1
+   * - ``cells_resized``
+     - 0
+   * - ``cells_moved``
+     - 0
+   * - ``nets_rerouted``
+     - 97
+   * - changes on ``base_layers``, ``pins``, ``outline``, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - 0 each
+
+The cell added and the cell removed are the revision's tie cells of bit 0 as the final netlist names them: the bit's net now leaves from ``revision_high_0`` (``sg13g2_tiehi``), and ``u_regs/u_revision_0/u_cell`` (``sg13g2_tielo``) stays in its place with its output open. Both cells are in the base's components, each at its place, so the DEFs' component sections are the same.
+
+The masks that the change remakes
+---------------------------------
+
+``make mask-list`` (``flow/mask_diff.py``) compares the base's DEF with the final DEF of the array, section by section and, for each net, wire piece by wire piece and via by via, and writes ``runs/release_1_3_masks.txt``. In the record run:
+
+::
+
+    masks: diearea: the same (1 and 1 statements)
+    masks: row: the same (1192 and 1192 statements)
+    masks: components: the same (51757 and 51757 statements)
+    masks: pins: the same (311 and 311 statements)
+    masks: specialnets: the same (2 and 2 statements)
+    masks: nets: 97 of 5505 with other wiring, 34 added or removed
+    masks: layers with other shapes: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+
+The change remakes nine masks: Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, the contacts and every layer below them stay as they are. Of the 97 nets with other wiring, 34 are new nets of the patch and 63 are nets of the base whose pins the patch moved or added to; one of them, ``net516``, was routed again because its wiring covered a spare's pin. The pieces on each layer are in ``runs/release_1_3_masks.txt``.
+
+Spare cells used
+----------------
+
+The patch took six spare flip-flops and 28 spare gates from groups 01, 05 and 06 of the west column, 34 cells in all, within the sizing case of 8 registers and 40 gates. The plan's ECO section names each, with the nets that the patch taps and cuts and each flip-flop's reset and scan enable; ``doc/spare_groups.rst`` marks them as used. Counted by the role each plays:
+
+- flip-flops: ``count_prior[1:0]`` on ``spare_05_sdfrbpq_1`` and ``_2``, ``count_seen[1:0]`` on ``spare_01_sdfrbpq_1`` and ``_2``, ``irq_en[4]`` and ``err[4]`` on ``spare_06_sdfrbpq_1`` and ``_2``, all on ``clk_ahb`` and the AHB domain's reset after its test bypass;
+- gates: seven ``a22oi``, five ``a21oi``, four ``o21ai``, four ``nand2``, three ``inv``, two ``nor2`` and two ``xor2``, seven of them (three ``a22oi``, two ``a21oi``, two ``o21ai``) doing a NAND's or an inverter's work with their other inputs left on their tie cells, and ``spare_06_buf_1`` (``sg13g2_buf_8``) as the port buffer of ``ahb_hwdata[4]``, which only the patch reads.
+
+The six flip-flops joined scan chain 20 of ``clk_ahb`` in metal, between ``u_ahb_reset/stage2`` and ``u_regs/ahb_irq``, which lengthens it from 125 to 131 flip-flops and its wire by 614.3 um. ``scan-flush`` shifted all 21 chains on the final netlist (3,770 shift edges) and the floorplan check read the new chain length.
+
+``spare-cells`` judged the spares that remain: 557 in the array's 17 groups, every logic cell within 270.4 um of a whole group (against 300 um), every remaining spare in its place with inputs tied and outputs open. Five spare flip-flops on ``clk_ahb`` remain, and the fewest of them within 600 um of one of its 176 design flip-flops is 2. ``revision-ties`` read revision 0x01: bit 0 from ``revision_high_0``, bits 1 to 7 from their ``sg13g2_tielo``, each reaching its ``ahb_hrdata`` register.
+
+Timing before and after the patch
+---------------------------------
+
+Sign-off's figures are release 1.2's record (Both levels: release 1.2) and the record run here; the flow's are the metal stage's, on release 1.2's routed database and on the patched one, both under release 1.3's constraints and the flow's own extraction. Slack in ns, setup at the slow corner and hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the patch
+     - after the patch
+   * - array setup, sign-off, every mode
+     - +0.221 (release 1.2)
+     - +0.218
+   * - array hold, sign-off, every mode
+     - +0.164 (release 1.2)
+     - +0.167
+   * - array setup, the flow's final report
+     - +0.089
+     - +0.079
+   * - array hold, the flow's final report
+     - +0.129
+     - +0.130
+   * - flat timing across both levels, setup and hold
+     - +0.083 and +0.045 (release 1.2)
+     - +0.083 and +0.046
+   * - lane, sign-off
+     - +0.085 and +0.092
+     - +0.085 and +0.092, the same layout
+
+The array's worst setup path is still ``u_gather/coef_data[20]`` from ``coef_ready`` and owes nothing to the patch. Sign-off times the capture mode, new in this release, at both levels: setup +1.650 ns at the lane and +4.715 ns at the array, hold as in the other modes. Every constraint of release 1.2 stands, the capture mode was added and none was eased.
+
+Paths through the patch
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal stage writes the worst path through each pin of the patch (``metal/patch_paths.txt`` in the build). In the record run, at the slow corner for setup and the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack
+     - path
+   * - setup
+     - +0.443
+     - ``ahb_haddr[8]`` through ``spare_01_a22oi_3`` and ``spare_05_a22oi_2`` to ``u_regs/ahb_hrdata[4]``
+   * - setup
+     - +0.810
+     - ``ahb_haddr[8]`` through ``spare_01_nor2_1`` to ``u_regs/ahb_hrdata[4]``
+   * - setup
+     - +0.960
+     - ``ahb_hwdata[4]`` through ``spare_06_buf_1`` to ``u_regs/ahb_irq``
+   * - setup
+     - +5.459
+     - ``u_mbist/fail[4]`` to ``u_regs/ahb_hrdata[4]``
+   * - setup
+     - +6.171
+     - ``u_regs/ahb_settle[3]`` through ``spare_06_nand2_2`` to ``u_regs/ahb_irq``
+   * - hold
+     - +0.186
+     - ``spare_06_sdfrbpq_1`` to ``spare_06_sdfrbpq_2``, along the scan chain
+   * - hold
+     - +0.361
+     - ``spare_06_sdfrbpq_1`` back to itself through ``spare_06_a22oi_1``
+
+One patch gate, ``spare_01_nand2_2``, lies only on paths that the constraints declare false (the BIST result's crossing into the AHB domain), so it has no timed path. The paths from the AHB ports are the patch's tightest; ``ahb_hwdata[4]`` reaches the new registers through the spare buffer.
+
+Supply after the patch
+----------------------
+
+The supply checks ran as before, on the patched array's sign-off run. The patch changes the array's power by less than the figures' last digit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.3
+   * - sign-off ``power``, ``ir``
+     - array 201.88 mW and lane 48.56 mW, as in release 1.2; static drop with ideal supplies 0.382% at the array and 0.071% at the lane
+   * - ``supply-em``, ``ir-total``, ``tap-currents`` at the workload
+     - worst EM 0.830 of the bound (array Metal1 VSS rail at x 235.6 um, y 1,191 um), drop 0.375% on VDD and 0.454% on VSS with lane and top added, taps 0.439 of their bound
+   * - ``supply-peak`` at 1.25 times peak
+     - worst EM 0.881 of the bound (the same rail), drop 0.495% on VDD and 0.599% on VSS against 2%, taps 0.467, lane TopMetal1 straps 0.729 where the VSS jumper at x 1,761.36 um lands
+   * - ``idle-power``
+     - 1.67% of full load (3.22 mW)
+
+These are release 1.2's figures to the digit: the patch's 34 cells had drawn leakage and clock power as spares, and the bit's toggling adds too little to show.
+
+The project's own checks
+------------------------
+
+Every own check in ``make signoff`` passed in the record run, ``views-check`` after the fix above. The figures are the record run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``spare-cells``
+     - lane 30 groups and 1,140 spares, farthest logic cell from a whole group 276.8 um; array 17 groups and 557 spares left after the 34 that the patch uses, 270.4 um; every spare in its place, inputs tied, outputs open, each flip-flop on its clock
+   * - ``revision-ties``
+     - given revision 0x01: 8 of 8 bits driven by the tie cell of their value and reaching their own ``ahb_hrdata`` register; ``make revision-ties-selftest`` fails it on the base, revision 0x00
+   * - ``flat-timing``
+     - setup +0.083 ns at slow, hold +0.046 ns at fast, every mode, capture included
+   * - ``scan-flush``, ``bist-netlist``, ``block-done-netlist``, ``xcheck``, ``lane-xcheck``
+     - 21 chains, 3,770 shift edges, chain 20 at 131 flip-flops; BIST on the final netlist; the four ``BLOCK_DONE`` tests on the final array netlist; no unknown control output after reset, RTL and routed netlist; 12 of 12 lane runs in four states
+   * - supply checks
+     - as in the section above
+   * - ``clock-trunks``, ``clock-report``
+     - no tapered trunk wire outside a pin's access at either level
+   * - ``port-references``
+     - in every mode of both levels but the array's capture mode, which the check leaves out (``checks/physical.mk``), the layout's register at each corner is sign-off's
+   * - ``views-check``
+     - every written SDC times as its sources, capture mode included; the timing model within 14.8 ps of flat timing; every supply pin shape of both abstracts reaches the outline in the clear
+   * - floorplan checks
+     - lane 59.3% and array 52.2% of the core, pin sides, macros, chains and layers as planned, on the array's final DEF
+
+DRC, LVS and antennas
+---------------------
+
+DRC and LVS are clean at both levels in the record run, with the kit's extra rules left out at the lane and run at the array. LVS compared the array with the lane as a black box, which the lane's own run passed. Sign-off's ``antenna`` check passed at both levels.
+
+ANTENNA
+
+Tests of the change
+-------------------
+
+The record "Release 1.3: tests of ERR.BLOCK_DONE" gives the tests. In the record run the array's ``bench`` passed 16 of 16 items, with the twelfth run ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq``, ``gatesim`` passed 24 of 24, and ``rtl`` and ``equiv`` proved the final array netlist against the RTL and against its new synthesis. ``block-done-netlist`` ran the four ``BLOCK_DONE`` tests on the final array netlist and passed. The mutant bar held at the array: 26 of 30 in all modules and 19 of 20 in control, on sign-off's own draw; no survivor lies in the new logic. At the lane it is 26 of 30 and 16 of 20.
+
+The start of the next change
+----------------------------
+
+The final DEFs of release 1.3 are the start of the next change in metal alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``build/t1d_lane/6_final.def``
+     - ``74e3d438ec43a381b1f58dfbb3dbf766319eb6d388cb6cf697ce6f47a95b315e``
+   * - ``build/t1d_array/6_final.def``
+     - ``7d53527b8f4b497234659bd1f390ecc3bdfe79dde365218c214fa07730528e64``
+
+``make gds`` rebuilds them byte for byte from a checkout of the release commit on an empty build folder, eight threads, from the committed release 1.2 base. The lane's is release 1.2's.
