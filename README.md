@@ -8,17 +8,17 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.2, signed off.** `make signoff` in a fresh clone gives SIGNOFF PASS at both levels, and every check of the project's own passes (record "Both levels: release 1.2" in `runs/release_1_2.rst`). Nothing is pending. Release 1.2 is the base for changes in metal alone: both levels carry groups of spare cells, and `ID[7:0]` holds a metal revision, 0x00 in this base. The release's final DEFs are the start of the next change, and `make gds` rebuilds them byte for byte.
+**Status: release 1.3, not signed off; one item is open, and it is the sign-off command's.** Release 1.3 adds `ERR[4]`, `BLOCK_DONE`, with its enable `IRQ_EN[4]`, and the metal revision 0x01 (`ID` reads 0x54314401), made in metal alone on release 1.2's base: the array's final DEF differs from release 1.2's on Metal1 to Metal5 and Via1 to Via4 alone, and the lane's is release 1.2's byte for byte. In fresh clones `make signoff` ends SIGNOFF OPEN at both levels (record "Both levels: release 1.3" in `runs/release_1_3.rst`). Every check of both levels passes but the lane's `frozen`, which the sign-off command refuses to run because its start, release 1.2's lane DEF, holds the same bytes as the unchanged lane's final DEF; the array's `levels` check is open on that. The item is listed in `signoff/pending` as a fault of the tool, and `make base-lane`, which requires the rebuilt lane's final DEF to have release 1.2's SHA-256, stands in for it. Every own check passes. Release 1.3's final DEFs are the start of the next change in metal alone.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e774b64` (record "Both levels: release 1.2" in `runs/release_1_2.rst`), whose layouts and figures the two runs of the release commit `8ef26cb` repeated, unless the row names another record in `runs/`.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e22abc7` (record "Both levels: release 1.3" in `runs/release_1_3.rst`), unless the row names another record in `runs/`. The lane's layout is release 1.2's.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.085 ns, array +0.221 ns | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.092 ns, array +0.164 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.083 ns (slow), hold +0.045 ns (fast) | own check `flat-timing` | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.085 ns, array +0.218 ns | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.092 ns, array +0.167 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.083 ns (slow), hold +0.046 ns (fast) | own check `flat-timing` | yes |
 | block budget, D/1.5 + 64 cycles a pass | at most 100% | array 89.3%, lane 89.1% | testbench `budget` runs | yes |
 | codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | array testbench `workload` run | yes |
 | outline, lane | at most 1.685e6 um2 | 3,065.3 x 548.1 um, 1.680e6 um2 | sign-off `goals` | yes |
@@ -37,15 +37,31 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e77
 | mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 26 | sign-off `mutants`, `runs/mutants.rst` | yes |
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, chain 20 at 131 flip-flops with the patch's six | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
 | lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
 | array timing model against flat timing | within 25 ps | within 14.8 ps on every arc | own check `views-model` | yes |
-| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups (591 cells), 274.9 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
-| metal revision in `ID[7:0]` | one tie cell a bit, driving the `ID` read logic in the final netlist | 8 of 8, each with its high cell 1.92 um away | own check `revision-ties` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 557 cells left after the 34 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x01: 8 of 8, bit 0 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
+| release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 97 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
+| release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256; sign-off's `frozen` does not run (pending, tool) | `make base-lane` | open |
+| patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 28 gates, port buffer included | metal stage | yes |
+| `BLOCK_DONE` tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 | sign-off `bench`, own check `block-done-netlist`, `runs/block_done_tests.rst` | yes |
+| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.715 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
 
 ## Closed and open
 
-Closed for release 1.2, each with its record in `runs/`:
+Closed for release 1.3, each with its record in `runs/`:
+
+- `ERR[4]`, `BLOCK_DONE`, is set each time `BLOCK_COUNT` advances, with `IRQ_EN[4]` as its enable into `ahb_irq`, and `ID` reads 0x54314401. The AHB side keeps the count's two lowest bits, so that two blocks counted on consecutive core edges still set it, behind a mask of core resets and of the AHB domain's first cycles. Directed tests of each rule pass on the RTL and on the final array netlist and fail on release 1.2 (`block_done_tests.rst`). A review of the change before the patch gave rows M1 to M12 of `doc/design_review.rst`.
+- The change is made in metal alone on release 1.2's array, by a scripted stage (`make metal-array`) that checks the base's SHA-256, maps the new logic onto six spare flip-flops and 28 spare gates of groups 01, 05 and 06, stitches the flip-flops into scan chain 20, moves revision bit 0 to its high tie cell and routes the 97 touched nets on Metal1 to Metal5 alone (`release_1_3.rst`). The plan's ECO section names the spares, nets and connections.
+- `scan_en` is timed in a capture mode at both levels, at the shift period, in the flow and in sign-off, and neither shows a failing path (`scan_enable_timing.rst`).
+- The lane testbench's checks of unknown values fire in a four-state run of the bench, own check `lane-xcheck`, and were seen to fire on injected unknowns (`lane_xchecks.rst`).
+
+Open:
+
+- The lane's `frozen` check. The sign-off command stops it with `frozen.start is the final layout itself`, because the start, release 1.2's lane DEF, holds the same bytes as the unchanged lane's final DEF, which is what the check is meant to show. It is listed in `signoff/pending` with a reason that starts with 'tool:', and makes both levels SIGNOFF OPEN (the array's `levels` check reads the lane's verdict). `make base-lane`, part of `make gds`, stands in: it fails unless both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF have the SHA-256 of the release 1.2 record (`make base-check-selftest` sees it fail). In a scratch run, a start file that differed from release 1.2's DEF by one comment line let the check run, and it passed 9 of 9 items; that copy is not used for sign-off (`release_1_3.rst`).
+
+Closed for release 1.2:
 
 - Both levels carry groups of spare cells for changes in metal alone, inserted after global placement and fixed: 20 gates of the level's own mix, a strong buffer, a delay cell, two diodes and up to six flip-flops on the clocks of the logic around each group, all tied off (`spare_cells.rst`). The plan's ECO section sizes them and had a review of its own (`doc/design_review.rst`, rows E1 to E12). The integration notes say how a change is made on this base.
 - `ID[7:0]` is a metal revision. Each bit is driven by a tie cell of its own, placed beside the `ID` read logic with a high tie cell abutting it, so a bit changes on Metal1, Via1 and Metal2 alone. This is the release's only change to the RTL.
@@ -53,24 +69,31 @@ Closed for release 1.2, each with its record in `runs/`:
 - The rise of the lane's clock skew in release 1.1, from 0.164 to 0.199 ns, is traced to the west trunk, which the router redrew with twice the vias after the port budgets changed repair (`lane_clock_skew.rst`).
 - The clock gates are held in place while the tree is built, because with spare flip-flops on its tree the array's datapath gate had moved across the die.
 
-Nothing is open, so the project has no `signoff/pending` list.
 
 ## Known weaknesses
 
-- No change has been made in metal alone on this base, so the procedure in the integration notes is untried. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). The spare flip-flops are in no scan chain.
-- In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew.
+- Release 1.3 is not signed off: both levels end SIGNOFF OPEN on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
+- After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
+- The patch's own paths are its tightest at the array's AHB ports: setup +0.443 ns from `ahb_haddr[8]` through two spare gates of groups 01 and 05 to `u_regs/ahb_hrdata[4]`, in the flow's final report (`runs/release_1_3.rst`). One net of the base, `net516`, was routed again because its wiring covered a spare's pin.
+- The half of the `BLOCK_DONE` mask that waits for `core_alive_seen` cannot be told apart in simulation, since both synchronizers resolve on the same edge there; the step of the count from 0xFFFFFFFF to 0 is not simulated; and a synchronizer that resolves a cycle late would move the bit's first read past the interface's bound of five `clk_ahb` edges for some phases, which follows from reasoning and was not simulated (`runs/block_done_tests.rst`).
+- The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
+- In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner (`checks/physical.mk`).
+- In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
 - The lane's own power rose by 2.78 mW with its spares, to 48.56 mW, 0.39 mW under the 48.95 mW that the array counts for each lane. The worst EM at 1.25 times peak is 0.881 of the bound, on a Metal1 rail of the array's west column.
-- The flow's own setup at the array's last stage reads -0.185 ns, on `scan_en` into the AHB registers' scan enables, a path that the flow's constraints bound and that sign-off, which holds `scan_en` constant in every mode, does not time.
 - The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can fail only in own check `lane-xcheck`, which runs the bench in four states on the RTL and not on the lane's netlist, and its check of unknown beats catches nothing that the data comparison misses (`runs/lane_xchecks.rst`).
 - The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
 - Power, drop and EM were not run at the fast corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%.
 - The written two-corner SDC files differ from the files of one corner by up to 157 ps when timed at one corner alone. A session that holds one corner must read the file of that corner (`doc/integration.rst`). Sign-off's extraction and the flow's still differ, by up to 51 ps of port setup slack at slow on the lane (`runs/port_budgets.rst`), which the flow's margins cover and no check bounds.
 - The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
-- Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide runs by hand, outside `make signoff`, and found no marker on release 1.2's array (`runs/release_1_2.rst`).
+- Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide runs by hand, outside `make signoff` (`runs/release_1_3.rst`).
 - The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 1.3
+
+Release 1.3 is `d6e73fb`: `ERR.BLOCK_DONE` and `IRQ_EN[4]`, with metal revision 0x01, made in metal alone on release 1.2's base. The masks that it remakes are Metal1 to Metal5 and Via1 to Via4 of the array, from `make mask-list` (`runs/release_1_3_masks.txt`); the lane's masks are all release 1.2's. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `e22abc7`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_3.rst`. The record run ended SIGNOFF OPEN at both levels, on the lane's `frozen` row alone. The release record gives the SHA-256 of both levels' final DEFs as the start of the next change in metal alone.
 
 ## Release 1.2
 
@@ -90,7 +113,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 | command | result |
 |---|---|
-| `make gds` | both levels from RTL to GDS under `build/`, through the ECO stage |
+| `make gds` | the lane from RTL to GDS under `build/`, through the ECO stage, checked byte for byte against release 1.2; the array from release 1.2's committed final DEF through the metal stage (`make metal-array`), which patches in release 1.3's change |
+| `make mask-list` | the layers on which the array's final DEF differs from release 1.2's, into `runs/release_1_3_masks.txt` |
+| `make patch-list` | the metal stage's spares, pins and nets into `doc/metal_patch.inc`, which the plan's ECO section includes |
+| `make base-check-selftest` | the check of a DEF against the release record's SHA-256, on two bad inputs that must fail it |
 | `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make lane-xcheck` | every run of the lane testbench on the RTL in the four-state simulator (`make lane-xcheck-selftest` injects two unknowns that must fail it) |
 | `make views` | the array's hand-off views in `build/views/` |
