@@ -225,7 +225,13 @@ A change starts from the final DEFs of the release, kept in the repository as a 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` at the top, with the metal revision 0x01. It took six spare flip-flops and 28 spare gates (a port buffer among them) from groups 01, 05 and 06 of the west column, and the router laid out 95 nets again on Metal1 to Metal5 and Via1 to Via4, which are the masks that the change remakes. The lane is unchanged. The spares and nets are listed in the plan's ECO section, and the spares that remain in the document Spare cell groups.
+Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` at the top, with the metal revision 0x01. It took six spare flip-flops and 28 spare gates (a port buffer among them) from groups 01, 05 and 06 of the west column, and the router laid out 97 nets again on Metal1 to Metal5 and Via1 to Via4, which are the masks that the change remakes; every other layer, the supply's TopMetal1, TopMetal2, TopVia1 and TopVia2 among them, is release 1.2's. The lane is unchanged. The spares and nets are listed in the plan's ECO section, and the spares that remain in the document Spare cell groups.
+
+What it cost, from the record of release 1.3 (Both levels: release 1.3):
+
+- Spares: 34 of the array's 591, leaving 557. Of the 11 spare flip-flops on ``clk_ahb``, 5 remain, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2.
+- Slack: the flow's final report went from +0.089 to +0.079 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads +0.218 ns of setup and +0.167 ns of hold, against +0.221 and +0.164 in release 1.2. The tightest path through the patch has +0.443 ns of setup, from ``ahb_haddr[8]`` to ``u_regs/ahb_hrdata[4]``, and +0.186 ns of hold, along the scan chain between two of the new flip-flops.
+- Masks: nine, Metal1 to Metal5 and Via1 to Via4, with 534, 1,952, 1,406, 505 and 94 changed wire pieces on Metal1 to Metal5 (``make mask-list``). The router was allowed Metal2 to Metal5 for the patched nets, and Metal1 changed at the cells' pins.
 
 The procedure needed more than these notes had said:
 
@@ -234,6 +240,8 @@ The procedure needed more than these notes had said:
 - The router moves wiring that the change does not touch, and lifts rerouted nets to TopMetal1, unless every other wire is held. The stage routes the patched nets in a layout of their own, in which the rest of the base stands as blockages.
 - A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the mix of a group covers more than its own kinds.
 - The new flip-flops join a scan chain in metal, which lengthens it in the test program.
+- A level that the change leaves alone cannot show it with sign-off's ``[frozen]`` check, which refuses a start file that holds the final DEF's bytes. The lane's rebuilt final DEF is compared with the release record's SHA-256 in its place (``make base-lane``), and the check is listed as pending.
+- Each new register's scan enable is taken from the chain's nearest enable net that has room under the fanout limit. Taken from the next flip-flop's in the chain, all six had put 13 loads on one driver against the limit of 8, which sign-off's electrical check failed in capture mode.
 
 Fill, density and antennas
 --------------------------
