@@ -546,5 +546,27 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,813,110
      - ``release_1_2``
+   * - release 1.3, ``make signoff --record`` in a fresh clone of ``e22abc7``, eight threads; the lane rebuilt unchanged
+     - lane
+     - sign-off
+     - +0.085
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 990,457
+     - ``release_1_3``
+   * - the same; the array patched in metal alone on release 1.2's routed DEF
+     - array
+     - sign-off
+     - +0.218
+     - 0
+     - +0.167
+     - 0
+     - 0 (281 in the router's scratch layout)
+     - 6,813,110
+     - ``release_1_3``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
+
+In the rows of release 1.3 the array's cells and places are release 1.2's, so its area is release 1.2's. The metal stage routes the touched nets in a scratch layout in which every other wire of the base stands as a blockage; global routing there left no overflow, and the router's own last count there is 281 markers on Metal3, every one at a port's pin on the die's edge against a blockage that stands for the base's wiring there. The spliced final layout has none: sign-off's ``routing`` found 0 shorts and 0 rule violations, and its ``drc`` no marker.
