@@ -426,7 +426,7 @@ Release 1.3 adds ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` (see Crossings) and sets t
 
 The patch is computed by the metal stage (``make metal-array``) from the synthesis of the new RTL. Each register of the new netlist is matched by name with the base's, and the solver compares their next-state functions over the base's registers, ports and macro outputs. Two registers change (``ahb_hrdata[4]`` and ``ahb_irq``) and six are new. Their fan-in is cut wherever a net of the base computes the same function, which the solver proves, and the rest is mapped by synthesis onto the kinds that the spare groups hold. The mapping needs 27 gates and the six registers, within the sizing case of 8 registers and 40 gates. A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the gates come from the three groups beside the AHB registers (01, 05 and 06). Revision bit 0 moves from its low tie cell to its high one.
 
-The spare flip-flops are those of ``clk_ahb`` in the same three groups. Each takes the AHB reset net after its test-mode bypass on RESET_B (a leaf of the reset tree nearest to it), the scan enable of the chain's flip-flop that follows it on SCE, and joins the chain of ``scan_in[20]``: the link from ``u_ahb_reset/stage2`` to ``u_regs/ahb_irq`` is cut and the six are stitched in, which lengthens that chain from 125 to 131 flip-flops. The stitching record, ``scan-flush`` and the floorplan check take the new length.
+The spare flip-flops are those of ``clk_ahb`` in the same three groups. Each takes the AHB reset net after its test-mode bypass on RESET_B (a leaf of the reset tree nearest to it), on SCE the scan enable net of the chain that lies nearest to it and drives fewer than the library's fanout limit of 8, and joins the chain of ``scan_in[20]``: the link from ``u_ahb_reset/stage2`` to ``u_regs/ahb_irq`` is cut and the six are stitched in, which lengthens that chain from 125 to 131 flip-flops. The stitching record, ``scan-flush`` and the floorplan check take the new length.
 
 The change may alter Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2 stay as they are, with the supply's wiring on every layer and every cell of the base. The patched nets are routed on Metal2 to Metal5 in a layout of their own, in which every other wire of the base stands as a blockage, and their wiring is put back into the full DEF. A net of the base whose wire covers a spare's pin is routed again with them. The spares, pins and nets of the change, generated from the record of the metal stage:
 
