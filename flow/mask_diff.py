@@ -95,6 +95,7 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--nets", help="file for the names of the nets whose wiring differs, one a line")
     args = parser.parse_args()
 
     before, after = sections(args.base), sections(args.final)
@@ -111,6 +112,7 @@ def main():
 
     layers = collections.Counter()
     nets_changed = 0
+    changed = []
     old_nets = {}
     for text in before["NETS"]:
         name, pieces = shapes(text, vias)
@@ -122,11 +124,13 @@ def main():
         old = old_nets.get(name, collections.Counter())
         if pieces != old:
             nets_changed += 1
+            changed.append(("added" if name not in old_nets else "rerouted", name))
             for (layer, _), count in ((pieces - old) + (old - pieces)).items():
                 layers[layer] += count
     for name, pieces in old_nets.items():
         if name not in new_names:
             nets_changed += 1
+            changed.append(("removed", name))
             for (layer, _), count in pieces.items():
                 layers[layer] += count
 
@@ -135,6 +139,10 @@ def main():
         out.write("layer,pieces\n")
         for layer, count in sorted(layers.items()):
             out.write(f"{layer},{count}\n")
+    if args.nets:
+        with open(args.nets, "w") as out:
+            for kind, name in sorted(changed, key=lambda item: (item[0] != "rerouted", item[1])):
+                out.write(f"{kind} {name}\n")
     for line in report:
         print(f"masks: {line}")
     print(f"masks: layers with other shapes: {' '.join(sorted(layers)) or 'none'}")
