@@ -290,6 +290,15 @@ mask-list: metal-array
 	  echo && cat $(METAL)/masks.csv && echo && cat $(METAL)/masks_nets.txt; } \
 	  > runs/release_1_3_masks.txt.new && mv runs/release_1_3_masks.txt.new runs/release_1_3_masks.txt
 
+# the bad input: the final DEF with one cell of the base moved by a site
+.PHONY: mask-list-selftest
+mask-list-selftest: metal-array
+	awk '$$2 == "revision_high_0" && $$5 == "FIXED" { $$7 += 480 } { print }' $(ARRAY)/6_final.def > $(METAL)/moved.def
+	@! cmp -s $(ARRAY)/6_final.def $(METAL)/moved.def
+	@! python3 flow/mask_diff.py $(ARRAY_BASE)/release.def $(METAL)/moved.def \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef --out $(METAL)/moved_masks.csv
+	@echo "mask-list-selftest: a moved cell of the base failed the comparison"
+
 # the change in metal's spares, pins and nets, for the plan
 patch-list:
 	python3 flow/patch_list.py $(METAL)/spares_used.json --touched $(METAL)/touched.txt --out doc/metal_patch.inc
