@@ -58,7 +58,7 @@ The masks that the change remakes
     masks: nets: 97 of 5505 with other wiring, 34 added or removed
     masks: layers with other shapes: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
-The change remakes nine masks: Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, the contacts and every layer below them stay as they are. Of the 97 nets with other wiring, 34 are new nets of the patch and 63 are nets of the base whose pins the patch moved or added to; one of them, ``net516``, was routed again because its wiring covered a spare's pin. The pieces on each layer are in ``runs/release_1_3_masks.txt``.
+The change remakes nine masks: Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, the contacts and every layer below them stay as they are. Of the 97 nets with other wiring, 34 are new nets of the patch and 63 are nets of the base whose pins the patch moved or added to; one of them, ``net516``, was routed again because its wiring covered a spare's pin. The pieces on each layer and the names of the 97 nets, each marked new or rerouted, are in ``runs/release_1_3_masks.txt``. The comparison fails when a component, a pin, the supply's wiring, a row or a blockage differs: ``make mask-list-selftest`` moves one base cell by a site and sees it exit 1, with the components reported as different, as it did when run by hand on the record build.
 
 Spare cells used
 ----------------
@@ -192,7 +192,7 @@ Every own check in ``make signoff`` passed in the record run, ``views-check`` af
 DRC, LVS and antennas
 ---------------------
 
-DRC and LVS are clean at both levels in the record run, with the kit's extra rules left out at the lane and run at the array. LVS compared the array with the lane as a black box, which the lane's own run passed. Sign-off's ``antenna`` check passed at both levels.
+DRC and LVS are clean at both levels in the record run, with the kit's extra rules left out at the lane and run at the array. Sign-off's ``routing`` found no short, open or rule violation in the patched array. The router's own last count in the metal stage's scratch layout, where every wire of the base stands as a blockage, is 281 markers on Metal3, every one at a port's pin on the die's edge against such a blockage; they are not in the spliced layout, and the stage does not judge that count. LVS compared the array with the lane as a black box, which the lane's own run passed. Sign-off's ``antenna`` check passed at both levels.
 
 ANTENNA
 
