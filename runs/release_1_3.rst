@@ -201,6 +201,13 @@ Tests of the change
 
 The record "Release 1.3: tests of ERR.BLOCK_DONE" gives the tests. In the record run the array's ``bench`` passed 16 of 16 items, with the twelfth run ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq``, ``gatesim`` passed 24 of 24, and ``rtl`` and ``equiv`` proved the final array netlist against the RTL and against its new synthesis. ``block-done-netlist`` ran the four ``BLOCK_DONE`` tests on the final array netlist and passed. The mutant bar held at the array: 26 of 30 in all modules and 19 of 20 in control, on sign-off's own draw; no survivor lies in the new logic. At the lane it is 26 of 30 and 16 of 20.
 
+From the review of release 1.2
+------------------------------
+
+- ``scan_en`` is timed in the new ``capture`` mode at both levels (record "Both levels: scan_en timed as the tester drives it"). In the record run the flow's final reports give ``scan_en`` in capture mode +12.480 ns of setup and +0.292 ns of hold at the array, on the patched layout, and +32.744 and +0.255 ns at the lane; the array's report has no failing path, its worst setup +0.079 ns on ``coef_ready``. Sign-off's capture mode reads setup +4.715 ns at the array and +1.650 ns at the lane, with hold as in the other modes, and its ``electrical`` check passed in every mode once each new flip-flop took the nearest scan enable with room. The base layers are release 1.2's at both levels.
+- The lane testbench's checks of unknown values now run in a four-state simulation of every bench run, own check ``lane-xcheck``, which passed 12 of 12 runs in the record run, and its selftest injects two unknowns that must fail it (record "Lane: the testbench's checks of unknown values"). The lane's mutant bar held at 26 of 30 and 16 of 20.
+- The lane's clock skew of 0.648 ns stays, since it lies in the base layers. The README keeps it as a known weakness for the next revision of all layers.
+
 The start of the next change
 ----------------------------
 
