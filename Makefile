@@ -3,6 +3,9 @@ include tools/tools.mk
 include flow/settings.mk
 
 export TECH_LEF CELL_LEF RC_SCRIPT RCX_RULES THREADS DONT_USE
+# the flow's scripts keep one order from run to run; a fixed hash seed also
+# fixes the order of any set that a script walks without sorting
+export PYTHONHASHSEED := 0
 
 design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))")
 LANE_RTL ?= $(call design_files,designs/t1d_lane.json)

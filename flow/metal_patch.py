@@ -305,11 +305,22 @@ def assign(args):
             return net
         return f"{source}/{net}"
 
-    # the cut nets: of proved equals, the one whose driver lies nearest to the logic that reads it
+    # the cut nets: of proved equals, the one whose driver lies nearest to the
+    # changed registers, so that the new logic is placed among them and not
+    # drawn towards a far copy of the same signal
     used = set()
     chosen_net = {}
+    anchors = [place(t["register"]) for t in patch["targets"] if place(t["register"])]
+    if not anchors:
+        raise SystemExit("no changed register of the patch is placed in the base")
+    anchor = (sum(p[0] for p in anchors) / len(anchors), sum(p[1] for p in anchors) / len(anchors))
+
+    def from_anchor(net):
+        driver = drivers.get(net)
+        point = place(driver[0]) if driver else None
+        return (abs(point[0] - anchor[0]) + abs(point[1] - anchor[1]) if point else float("inf"), net)
     for net, candidates in patch["cuts"].items():
-        chosen_net[net] = candidates[0]
+        chosen_net[net] = min(candidates, key=from_anchor)
     edits = []   # (instance, pin, net or None)
     new_nets = set()
 
@@ -342,7 +353,7 @@ def assign(args):
     while waiting:
         progress = False
         for register in list(waiting):
-            reads = support(patch["flops"][register]["pins"]["D"])
+            reads = sorted(support(patch["flops"][register]["pins"]["D"]))
             pending = [source_flop[n] for n in reads if n in source_flop and source_flop[n] != register and source_flop[n] not in flop_of]
             if pending:
                 continue
@@ -434,7 +445,8 @@ def assign(args):
                 raise SystemExit("the mapped patch has a loop")
             for g in ready:
                 master, pins = mapped.cells[g]
-                point = gate_point(g) or (0, 0)
+                # a gate with nothing placed around it yet goes beside the changed registers
+                point = gate_point(g) or anchor
                 kinds = STAND_INS.get(master, [(master, None)])
                 spare, pinmap = nearest(kinds, point, used)
                 used.add(spare)
@@ -491,9 +503,9 @@ def assign(args):
     best = None
     for index in range(1, len(chain)):
         a, b = chain[index - 1], chain[index]
-        order, point, left = [], place(a), set(flop_of.values())
+        order, point, left = [], place(a), sorted(set(flop_of.values()))
         while left:
-            nxt = min(left, key=lambda f: distance(point, place(f)))
+            nxt = min(left, key=lambda f: (distance(point, place(f)), f))
             order.append(nxt)
             left.remove(nxt)
             point = place(nxt)

@@ -263,7 +263,8 @@ class Signatures:
         return net in ("1'b0", "1'h0", "1'b1", "1'h1")
 
     def all_nets(self):
-        nets = set(self.driver) | set(self.sources)
+        # sorted, so that lists built from it keep one order from run to run
+        nets = sorted(set(self.driver) | set(self.sources))
         for net in nets:
             self.get(net)
         return nets
