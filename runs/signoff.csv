@@ -8,14 +8,14 @@ t1d_array,core_area_um2,7.67998e+06
 t1d_array,die_area_um2,7.97549e+06
 t1d_array,excepted_endpoints,2614
 t1d_array,exceptions,15
-t1d_array,hold_slack_ns,0.166542
+t1d_array,hold_slack_ns,0.166629
 t1d_array,max_delays_ns,7.407
 t1d_array,period_ns,7.407
-t1d_array,power_mw,201.881
-t1d_array,setup_slack_ns,0.217565
+t1d_array,power_mw,201.88
+t1d_array,setup_slack_ns,0.215881
 t1d_array,synth_cells,3042
 t1d_array,timed_endpoints,9680
-t1d_array,wire_length_um,612172
+t1d_array,wire_length_um,611235
 t1d_lane,bench_block_budget_pct,89.11
 t1d_lane,bench_cycles,125870
 t1d_lane,bench_lane_share_pct,180
