@@ -225,22 +225,23 @@ A change starts from the final DEFs of the release, kept in the repository as a 
 Release 1.3
 ~~~~~~~~~~~
 
-Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` at the top, with the metal revision 0x01. It took six spare flip-flops and 28 spare gates (a port buffer among them) from groups 01, 05 and 06 of the west column, and the router laid out 97 nets again on Metal1 to Metal5 and Via1 to Via4, which are the masks that the change remakes; every other layer, the supply's TopMetal1, TopMetal2, TopVia1 and TopVia2 among them, is release 1.2's. The lane is unchanged. The spares and nets are listed in the plan's ECO section, and the spares that remain in the document Spare cell groups.
+Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` at the top, with the metal revision 0x01. It took six spare flip-flops and 23 spare gates (a port buffer among them) from groups 01, 05 and 06 of the west column, and the router laid out 89 nets again on Metal1 to Metal5 and Via1 to Via4, which are the masks that the change remakes; every other layer, the supply's TopMetal1, TopMetal2, TopVia1 and TopVia2 among them, is release 1.2's. The lane is unchanged. The spares and nets are listed in the plan's ECO section, and the spares that remain in the document Spare cell groups.
 
 What it cost, from the record of release 1.3 (Both levels: release 1.3):
 
-- Spares: 34 of the array's 591, leaving 557. Of the 11 spare flip-flops on ``clk_ahb``, 5 remain, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2.
-- Slack: the flow's final report went from +0.089 to +0.079 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads +0.218 ns of setup and +0.167 ns of hold, against +0.221 and +0.164 in release 1.2. The tightest path through the patch has +0.443 ns of setup, from ``ahb_haddr[8]`` to ``u_regs/ahb_hrdata[4]``, and +0.186 ns of hold, along the scan chain between two of the new flip-flops.
-- Masks: nine, Metal1 to Metal5 and Via1 to Via4, with 534, 1,952, 1,406, 505 and 94 changed wire pieces on Metal1 to Metal5 (``make mask-list``). The router was allowed Metal2 to Metal5 for the patched nets, and Metal1 changed at the cells' pins.
+- Spares: 29 of the array's 591, leaving 562. Of the 11 spare flip-flops on ``clk_ahb``, 5 remain, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2.
+- Slack: the flow's final report went from +0.089 to +0.077 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads SIGNOFF_SLACK, against +0.221 and +0.164 ns in release 1.2. The tightest path through the patch has +0.958 ns of setup, from ``ahb_haddr[8]`` through ``spare_01_a22oi_2`` to ``u_regs/ahb_hrdata[4]``, and +0.188 ns of hold, along the scan chain between two of the new flip-flops.
+- Masks: nine, Metal1 to Metal5 and Via1 to Via4, with 472, 1,745, 1,153, 394 and 80 changed wire pieces on Metal1 to Metal5 (``make mask-list``). The router was allowed Metal2 to Metal5 for the patched nets, and Metal1 changed at the cells' pins.
 
 The procedure needed more than these notes had said:
 
-- A spare pin that the base's wiring covers cannot be reached without moving that wire. One net of the base (``net516``) was routed again for that reason.
+- A spare pin that the base's wiring covers cannot be reached without moving that wire. Two nets of the base (``net516`` and ``u_regs/_0160_``) were routed again for that reason.
 - A net that the change taps may already drive the library's fanout limit of 8, and an input port that only the change reads has no port buffer. The stage picks, among the nets of the base that compute the same function, one with room, and buffers such a port with a spare ``sg13g2_buf_8``.
 - The router moves wiring that the change does not touch, and lifts rerouted nets to TopMetal1, unless every other wire is held. The stage routes the patched nets in a layout of their own, in which the rest of the base stands as blockages.
 - A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the mix of a group covers more than its own kinds.
 - The new flip-flops join a scan chain in metal, which lengthens it in the test program.
 - A level that the change leaves alone cannot show it with sign-off's ``[frozen]`` check, which refuses a start file that holds the final DEF's bytes. The lane's rebuilt final DEF is compared with the release record's SHA-256 in its place (``make base-lane``), and the check is listed as pending.
+- The stage must make the same patch in every run. Its first version walked the solver's equal nets in the order of a Python set, which follows the interpreter's hash seed, and three fresh-clone runs gave three different patches; the one of the release run missed setup by 1.255 ns, because a gate with no placed neighbour yet was given the spare nearest to the die's origin, 1,000 um from the registers, and a cut took a far copy of its signal. The stage now sorts every list it walks, places such a gate and chooses such a cut by the changed registers, and the Makefile fixes the hash seed. The stage does not judge the timing of its patch; sign-off's ``slack`` check does.
 - Each new register's scan enable is taken from the chain's nearest enable net that has room under the fanout limit. Taken from the next flip-flop's in the chain, all six had put 13 loads on one driver against the limit of 8, which sign-off's electrical check failed in capture mode.
 
 Fill, density and antennas

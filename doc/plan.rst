@@ -424,7 +424,7 @@ Release 1.3: BLOCK_DONE in metal
 
 Release 1.3 adds ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` (see Crossings) and sets the metal revision to 0x01, on release 1.2's base layers. The base is release 1.2's final DEF of each level. A fresh checkout holds it as a committed, compressed copy (``base/release_1_2``), because rebuilding it from the release commit's sources needs that commit's history and a second layout run. The metal stage and ``make base-lane`` check each copy's SHA-256 against the release record before anything reads it, and fail on a mismatch. The lane is rebuilt from its unchanged sources and must equal release 1.2's DEF byte for byte.
 
-The patch is computed by the metal stage (``make metal-array``) from the synthesis of the new RTL. Each register of the new netlist is matched by name with the base's, and the solver compares their next-state functions over the base's registers, ports and macro outputs. Two registers change (``ahb_hrdata[4]`` and ``ahb_irq``) and six are new. Their fan-in is cut wherever a net of the base computes the same function, which the solver proves, and the rest is mapped by synthesis onto the kinds that the spare groups hold. The mapping needs 27 gates and the six registers, within the sizing case of 8 registers and 40 gates. A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the gates come from the three groups beside the AHB registers (01, 05 and 06). Revision bit 0 moves from its low tie cell to its high one.
+The patch is computed by the metal stage (``make metal-array``) from the synthesis of the new RTL. Each register of the new netlist is matched by name with the base's, and the solver compares their next-state functions over the base's registers, ports and macro outputs. Two registers change (``ahb_hrdata[4]`` and ``ahb_irq``) and six are new. Their fan-in is cut wherever a net of the base computes the same function, which the solver proves, taking of several equal nets the one whose driver lies nearest to the changed registers, and the rest is mapped by synthesis onto the kinds that the spare groups hold. Each gate takes the free spare of its kind nearest to the cells that it connects, or to the changed registers while none of those is placed yet. Every list that the stage walks is sorted, so that it makes the same patch from run to run. The mapping needs 22 gates and the six registers, and a port that only the patch reads takes a spare buffer, within the sizing case of 8 registers and 40 gates. A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the gates come from the three groups beside the AHB registers (01, 05 and 06). Revision bit 0 moves from its low tie cell to its high one.
 
 The spare flip-flops are those of ``clk_ahb`` in the same three groups. Each takes the AHB reset net after its test-mode bypass on RESET_B (a leaf of the reset tree nearest to it), on SCE the scan enable net of the chain that lies nearest to it and drives fewer than the library's fanout limit of 8, and joins the chain of ``scan_in[20]``: the link from ``u_ahb_reset/stage2`` to ``u_regs/ahb_irq`` is cut and the six are stitched in, which lengthens that chain from 125 to 131 flip-flops. The stitching record, ``scan-flush`` and the floorplan check take the new length.
 

@@ -3,9 +3,18 @@ Both levels: release 1.3
 
 Release 1.3 adds ``ERR[4]``, ``BLOCK_DONE``, with its enable ``IRQ_EN[4]``, and sets the metal revision in ``ID[7:0]`` to 0x01, so that ``ID`` reads 0x54314401. It is the first change made in metal alone on release 1.2's base. The array's layers up to and including the contacts, its supply on TopMetal1 and TopMetal2, its pins and its outline are release 1.2's; the lane is unchanged, and its final DEF is release 1.2's byte for byte.
 
-Three fresh clones were built on empty build folders beside the locked limits, so that sign-off's ``lock`` check compared them, each with eight threads for the layout:
+Fresh clones were built on empty build folders beside the locked limits, so that sign-off's ``lock`` check compared them, each with eight threads for the layout.
 
-- ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``e22abc7``, which wrote ``runs/signoff.csv``. Both sign-off runs ended as below, and the project's own checks passed but for ``views-check``, whose step ``views-model`` stopped on a line of the flat session that it could not read: ``FLAT ahb_hready clk_ahb hold -5e-5``, a figure that the timer wrote in exponent form. ``d6e73fb`` reads that form, and ``make views-check`` in the same clone and build then passed. The run ended with exit 2 after 3,318 s.
+A first round of three runs found that the metal stage did not make the same patch twice:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``e22abc7`` (3,318 s, exit 2). Both levels ended SIGNOFF OPEN on the lane's ``frozen`` row alone, and the own checks passed but for ``views-check``: its step ``views-model`` stopped on a line of the flat session that it could not read, ``FLAT ahb_hready clk_ahb hold -5e-5``, a figure that the timer wrote in exponent form. ``d6e73fb`` reads that form.
+- ``make signoff`` and ``make signoff SIGNOFF_FLAGS=--release`` in two clones of ``d6e73fb``, side by side. The three runs gave three different final array DEFs. In the release run the patch took spares of groups 02 and 04, up to 1,000 um south of the AHB registers, and sign-off's ``slack`` failed at the array: setup -1.255 ns from ``ahb_hwdata[4]`` to ``u_regs/ahb_irq``.
+
+The metal stage walked the solver's equal nets in the order of a Python set, which follows the interpreter's hash seed, so the cuts, the solver's patterns and the spares changed from run to run. Two faults of placement then made the miss: a gate with no placed neighbour yet was given the spare nearest to the die's origin, and a cut took the first equal net proved, not the nearest. ``6d1c009`` sorts every list that the stage walks, places such a gate and chooses such a cut by the changed registers, and fixes the hash seed in the Makefile. Run with three hash seeds, the analysis wrote the same ``patch.json`` and the assignment the same ``patch.tcl``. The results of the first round stand in the table of runs; none of its layouts is release 1.3's.
+
+The second round:
+
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``6d1c009``, which wrote ``runs/signoff.csv``. REC_B
 - RUN_PLAIN
 - RUN_RELEASE
 

@@ -42,9 +42,9 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e22
 | array timing model against flat timing | within 25 ps | within 14.8 ps on every arc | own check `views-model` | yes |
 | spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 557 cells left after the 34 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
 | metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x01: 8 of 8, bit 0 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
-| release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 97 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
+| release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 89 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
 | release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256; sign-off's `frozen` does not run (pending, tool) | `make base-lane` | open |
-| patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 28 gates, port buffer included | metal stage | yes |
+| patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage | yes |
 | `BLOCK_DONE` tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 | sign-off `bench`, own check `block-done-netlist`, `runs/block_done_tests.rst` | yes |
 | `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.715 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
 
@@ -53,7 +53,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e22
 Closed for release 1.3, each with its record in `runs/`:
 
 - `ERR[4]`, `BLOCK_DONE`, is set each time `BLOCK_COUNT` advances, with `IRQ_EN[4]` as its enable into `ahb_irq`, and `ID` reads 0x54314401. The AHB side keeps the count's two lowest bits, so that two blocks counted on consecutive core edges still set it, behind a mask of core resets and of the AHB domain's first cycles. Directed tests of each rule pass on the RTL and on the final array netlist and fail on release 1.2 (`block_done_tests.rst`). A review of the change before the patch gave rows M1 to M12 of `doc/design_review.rst`.
-- The change is made in metal alone on release 1.2's array, by a scripted stage (`make metal-array`) that checks the base's SHA-256, maps the new logic onto six spare flip-flops and 28 spare gates of groups 01, 05 and 06, stitches the flip-flops into scan chain 20, moves revision bit 0 to its high tie cell and routes the 97 touched nets on Metal1 to Metal5 alone (`release_1_3.rst`). The plan's ECO section names the spares, nets and connections.
+- The change is made in metal alone on release 1.2's array, by a scripted stage (`make metal-array`) that checks the base's SHA-256, maps the new logic onto six spare flip-flops and 23 spare gates of groups 01, 05 and 06, stitches the flip-flops into scan chain 20, moves revision bit 0 to its high tie cell and routes the 89 touched nets on Metal1 to Metal5 alone, and makes the same patch in every run (`release_1_3.rst`). The plan's ECO section names the spares, nets and connections.
 - `scan_en` is timed in a capture mode at both levels, at the shift period, in the flow and in sign-off, and neither shows a failing path (`scan_enable_timing.rst`).
 - The lane testbench's checks of unknown values fire in a four-state run of the bench, own check `lane-xcheck`, and were seen to fire on injected unknowns (`lane_xchecks.rst`).
 
@@ -74,7 +74,7 @@ Closed for release 1.2:
 
 - Release 1.3 is not signed off: both levels end SIGNOFF OPEN on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
 - After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
-- The patch's own paths are its tightest at the array's AHB ports: setup +0.443 ns from `ahb_haddr[8]` through two spare gates of groups 01 and 05 to `u_regs/ahb_hrdata[4]`, in the flow's final report (`runs/release_1_3.rst`). One net of the base, `net516`, was routed again because its wiring covered a spare's pin.
+- The patch's own paths are its tightest at the array's AHB ports: setup +0.958 ns from `ahb_haddr[8]` through `spare_01_a22oi_2` to `u_regs/ahb_hrdata[4]`, in the flow's final report (`runs/release_1_3.rst`). Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin. The metal stage does not judge its patch's timing; sign-off's `slack` check does.
 - The half of the `BLOCK_DONE` mask that waits for `core_alive_seen` cannot be told apart in simulation, since both synchronizers resolve on the same edge there; the step of the count from 0xFFFFFFFF to 0 is not simulated; and a synchronizer that resolves a cycle late would move the bit's first read past the interface's bound of five `clk_ahb` edges for some phases, which follows from reasoning and was not simulated (`runs/block_done_tests.rst`).
 - The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner (`checks/physical.mk`).
