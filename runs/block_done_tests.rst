@@ -126,7 +126,7 @@ Netlist
 
 Without a final netlist in the build the target stops on the missing file.
 
-From ``162e78d`` the target runs all four tests, ``+test=block_done,block_done_pairs,block_done_resets,block_done_irq``. On the final lane and array netlists of the record run of release 1.3 (a fresh clone of ``e22abc7``; record "Both levels: release 1.3"), run by hand with the netlists of that build, the four passed in 10 s of wall time (153 blocks checked, 0 errors, 16,280 cycles). ``make block-done-netlist-selftest`` on release 1.2's array netlist of the same build (``build/t1d_array/base/base.v``) failed them, as it must, with 58 errors, the first three:
+From ``162e78d`` the target runs all four tests, ``+test=block_done,block_done_pairs,block_done_resets,block_done_irq``. On the final lane and array netlists of release 1.3, in ``make signoff`` of the record run of ``6d1c009`` (record "Both levels: release 1.3"), the four passed (153 blocks checked, 0 errors, 16,280 cycles). Run by hand on the final netlists of the first round's record build (``e22abc7``), whose patch differed, they passed too, in 10 s of wall time. ``make block-done-netlist-selftest`` on release 1.2's array netlist of that build (``build/t1d_array/base/base.v``) failed them, as it must, with 58 errors, the first three:
 
 ::
 
@@ -209,4 +209,4 @@ Left untested:
 Not checked
 -----------
 
-The core-alive term above is untested, and so are the wrap of the count and a synchronizer that resolves a cycle late (see above). In the record run of release 1.3 sign-off's ``bench`` passed 16 of 16 items with the twelfth run as above, its ``gatesim`` 24 of 24, and its mutants 26 of 30 in all modules and 19 of 20 in control, with no survivor in ``top_regs``.
+The core-alive term above is untested, and so are the wrap of the count and a synchronizer that resolves a cycle late (see above). In the record run of release 1.3 (``6d1c009``) sign-off's ``bench`` passed 16 of 16 items with the twelfth run as above, its ``gatesim`` 24 of 24, and its mutants 26 of 30 in all modules and 19 of 20 in control, with no survivor in ``top_regs``.

@@ -14,7 +14,7 @@ The metal stage walked the solver's equal nets in the order of a Python set, whi
 
 The second round:
 
-- ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``6d1c009``, which wrote ``runs/signoff.csv``. REC_B
+- ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``6d1c009``, which wrote ``runs/signoff.csv``. It ended with exit 0 after 2,780 s, and every own check passed. Its final array DEF equals byte for byte that of a build of the same commit in the working copy.
 - RUN_PLAIN
 - RUN_RELEASE
 
@@ -30,7 +30,7 @@ Standing in for the lane's ``frozen`` check, ``make base-lane`` (part of ``make 
 The changed level: ``frozen`` at the array
 ------------------------------------------
 
-The array's ``[frozen]`` starts from release 1.2's final array DEF, as committed in ``base/release_1_2/`` and checked against the SHA-256 of the release 1.2 record by the metal stage. It keeps ``base_layers``, ``pins`` and ``outline``, and allows changes on Metal1 to Metal5 and Via1 to Via4. It passed 7 of 7 items in the record run:
+The array's ``[frozen]`` starts from release 1.2's final array DEF, as committed in ``base/release_1_2/`` and checked against the SHA-256 of the release 1.2 record by the metal stage. It keeps ``base_layers``, ``pins`` and ``outline``, and allows changes on Metal1 to Metal5 and Via1 to Via4. It passed 7 of 7 items in the record run of ``6d1c009``:
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The array's ``[frozen]`` starts from release 1.2's final array DEF, as committed
    * - ``cells_moved``
      - 0
    * - ``nets_rerouted``
-     - 97
+     - 89
    * - changes on ``base_layers``, ``pins``, ``outline``, TopVia1, TopMetal1, TopVia2, TopMetal2
      - 0 each
 
@@ -55,7 +55,7 @@ The cell added and the cell removed are the revision's tie cells of bit 0 as the
 The masks that the change remakes
 ---------------------------------
 
-``make mask-list`` (``flow/mask_diff.py``) compares the base's DEF with the final DEF of the array, section by section and, for each net, wire piece by wire piece and via by via, and writes ``runs/release_1_3_masks.txt``. In the record run:
+``make mask-list`` (``flow/mask_diff.py``) compares the base's DEF with the final DEF of the array, section by section and, for each net, wire piece by wire piece and via by via, and writes ``runs/release_1_3_masks.txt``. For the layout of ``6d1c009``:
 
 ::
 
@@ -64,27 +64,27 @@ The masks that the change remakes
     masks: components: the same (51757 and 51757 statements)
     masks: pins: the same (311 and 311 statements)
     masks: specialnets: the same (2 and 2 statements)
-    masks: nets: 97 of 5505 with other wiring, 34 added or removed
+    masks: nets: 89 of 5500 with other wiring, 29 added or removed
     masks: layers with other shapes: Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 
-The change remakes nine masks: Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, the contacts and every layer below them stay as they are. Of the 97 nets with other wiring, 34 are new nets of the patch and 63 are nets of the base whose pins the patch moved or added to; one of them, ``net516``, was routed again because its wiring covered a spare's pin. The pieces on each layer and the names of the 97 nets, each marked new or rerouted, are in ``runs/release_1_3_masks.txt``. The comparison fails when a component, a pin, the supply's wiring, a row or a blockage differs: ``make mask-list-selftest`` moves one base cell by a site and sees it exit 1, with the components reported as different, as it did when run by hand on the record build.
+The change remakes nine masks: Metal1 to Metal5 and Via1 to Via4, with 472, 1,745, 1,153, 394 and 80 changed wire pieces on Metal1 to Metal5 and 236, 412, 141 and 45 changed vias on Via1 to Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, the contacts and every layer below them stay as they are. Of the 89 nets with other wiring, 29 are new nets of the patch and 60 are nets of the base whose pins the patch moved or added to; two of them, ``net516`` and ``u_regs/_0160_``, were routed again because their wiring covered a spare's pin. The names of the 89 nets, each marked new or rerouted, are in ``runs/release_1_3_masks.txt``. The comparison fails when a component, a pin, the supply's wiring, a row or a blockage differs: ``make mask-list-selftest`` moves one base cell by a site and sees it exit 1, with the components reported as different, as it did when run by hand on the first round's record build.
 
 Spare cells used
 ----------------
 
-The patch took six spare flip-flops and 28 spare gates from groups 01, 05 and 06 of the west column, 34 cells in all, within the sizing case of 8 registers and 40 gates. The plan's ECO section names each, with the nets that the patch taps and cuts and each flip-flop's reset and scan enable; ``doc/spare_groups.rst`` marks them as used. Counted by the role each plays:
+The patch took six spare flip-flops and 23 spare gates from groups 01, 05 and 06 of the west column, 29 cells in all, within the sizing case of 8 registers and 40 gates. The plan's ECO section names each, with the nets that the patch taps and cuts and each flip-flop's reset and scan enable; ``doc/spare_groups.rst`` marks them as used. Counted by the role each plays:
 
 - flip-flops: ``count_prior[1:0]`` on ``spare_05_sdfrbpq_1`` and ``_2``, ``count_seen[1:0]`` on ``spare_01_sdfrbpq_1`` and ``_2``, ``irq_en[4]`` and ``err[4]`` on ``spare_06_sdfrbpq_1`` and ``_2``, all on ``clk_ahb`` and the AHB domain's reset after its test bypass;
-- gates: seven ``a22oi``, five ``a21oi``, four ``o21ai``, four ``nand2``, three ``inv``, two ``nor2`` and two ``xor2``, seven of them (three ``a22oi``, two ``a21oi``, two ``o21ai``) doing a NAND's or an inverter's work with their other inputs left on their tie cells, and ``spare_06_buf_1`` (``sg13g2_buf_8``) as the port buffer of ``ahb_hwdata[4]``, which only the patch reads.
+- gates: five ``a22oi``, four ``a21oi``, three ``o21ai``, three ``nor2``, three ``inv``, two ``nand2`` and two ``xor2`` for the 22 gates that synthesis mapped, three of them (an ``o21ai`` as a NAND, a ``nor2`` and an ``a21oi`` as inverters) with their other inputs left on their tie cells, and ``spare_06_buf_1`` (``sg13g2_buf_8``) as the port buffer of ``ahb_hwdata[4]``, which only the patch reads.
 
 The six flip-flops joined scan chain 20 of ``clk_ahb`` in metal, between ``u_ahb_reset/stage2`` and ``u_regs/ahb_irq``, which lengthens it from 125 to 131 flip-flops and its wire by 614.3 um. ``scan-flush`` shifted all 21 chains on the final netlist (3,770 shift edges) and the floorplan check read the new chain length.
 
-``spare-cells`` judged the spares that remain: 557 in the array's 17 groups, every logic cell within 270.4 um of a whole group (against 300 um), every remaining spare in its place with inputs tied and outputs open. Five spare flip-flops on ``clk_ahb`` remain, and the fewest of them within 600 um of one of its 176 design flip-flops is 2. ``revision-ties`` read revision 0x01: bit 0 from ``revision_high_0``, bits 1 to 7 from their ``sg13g2_tielo``, each reaching its ``ahb_hrdata`` register.
+``spare-cells`` judged the spares that remain: 562 in the array's 17 groups, every logic cell within 270.4 um of a whole group (against 300 um), every remaining spare in its place with inputs tied and outputs open. Five spare flip-flops on ``clk_ahb`` remain, and the fewest of them within 600 um of one of its 176 design flip-flops is 2. ``revision-ties`` read revision 0x01: bit 0 from ``revision_high_0``, bits 1 to 7 from their ``sg13g2_tielo``, each reaching its ``ahb_hrdata`` register.
 
 Timing before and after the patch
 ---------------------------------
 
-Sign-off's figures are release 1.2's record (Both levels: release 1.2) and the record run here; the flow's are the metal stage's, on release 1.2's routed database and on the patched one, both under release 1.3's constraints and the flow's own extraction. Slack in ns, setup at the slow corner and hold at the fast corner.
+Sign-off's figures are release 1.2's record (Both levels: release 1.2) and the record run of ``6d1c009``; the flow's are the metal stage's, on release 1.2's routed database and on the patched one, both under release 1.3's constraints and the flow's own extraction. Slack in ns, setup at the slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +94,13 @@ Sign-off's figures are release 1.2's record (Both levels: release 1.2) and the r
      - after the patch
    * - array setup, sign-off, every mode
      - +0.221 (release 1.2)
-     - +0.218
+     - +0.216
    * - array hold, sign-off, every mode
      - +0.164 (release 1.2)
      - +0.167
    * - array setup, the flow's final report
      - +0.089
-     - +0.079
+     - +0.077
    * - array hold, the flow's final report
      - +0.129
      - +0.130
@@ -111,12 +111,12 @@ Sign-off's figures are release 1.2's record (Both levels: release 1.2) and the r
      - +0.085 and +0.092
      - +0.085 and +0.092, the same layout
 
-The array's worst setup path is still ``u_gather/coef_data[20]`` from ``coef_ready`` and owes nothing to the patch. Sign-off times the capture mode, new in this release, at both levels: setup +1.650 ns at the lane and +4.715 ns at the array, hold as in the other modes. Every constraint of release 1.2 stands, the capture mode was added and none was eased.
+The array's worst setup path is still ``coef_ready`` to ``u_gather/coef_data[20]`` and owes nothing to the patch; its worst hold path is ``scan_in[17]`` to ``u_feeder/beat_data[48]``, as in release 1.2. Sign-off times the capture mode, new in this release, at both levels: setup +1.650 ns at the lane and +4.714 ns at the array, hold as in the other modes. Every constraint of release 1.2 stands, the capture mode was added and none was eased.
 
 Paths through the patch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The metal stage writes the worst path through each pin of the patch (``metal/patch_paths.txt`` in the build). In the record run, at the slow corner for setup and the fast corner for hold:
+The metal stage writes the worst path through each pin of the patch (``metal/patch_paths.txt`` in the build), at the slow corner for setup and the fast corner for hold. For the layout of ``6d1c009``:
 
 .. list-table::
    :header-rows: 1
@@ -125,33 +125,33 @@ The metal stage writes the worst path through each pin of the patch (``metal/pat
      - worst slack
      - path
    * - setup
-     - +0.443
-     - ``ahb_haddr[8]`` through ``spare_01_a22oi_3`` and ``spare_05_a22oi_2`` to ``u_regs/ahb_hrdata[4]``
+     - +0.958
+     - ``ahb_haddr[8]`` through ``spare_01_a22oi_2`` to ``u_regs/ahb_hrdata[4]``
    * - setup
-     - +0.810
-     - ``ahb_haddr[8]`` through ``spare_01_nor2_1`` to ``u_regs/ahb_hrdata[4]``
+     - +1.839
+     - ``ahb_hwdata[4]`` through ``spare_06_buf_1`` and ``spare_06_a22oi_3`` to ``u_regs/ahb_hrdata[4]``
    * - setup
-     - +0.960
-     - ``ahb_hwdata[4]`` through ``spare_06_buf_1`` to ``u_regs/ahb_irq``
+     - +1.942
+     - ``ahb_hwdata[4]`` through ``spare_01_a21oi_2`` and ``spare_01_nand2_1`` to ``u_regs/ahb_irq``
    * - setup
-     - +5.459
+     - +4.971
      - ``u_mbist/fail[4]`` to ``u_regs/ahb_hrdata[4]``
    * - setup
-     - +6.171
-     - ``u_regs/ahb_settle[3]`` through ``spare_06_nand2_2`` to ``u_regs/ahb_irq``
+     - +6.692
+     - from the new flip-flops (``spare_05_sdfrbpq_1``) to ``u_regs/ahb_hrdata[4]``
    * - hold
-     - +0.186
+     - +0.188
      - ``spare_06_sdfrbpq_1`` to ``spare_06_sdfrbpq_2``, along the scan chain
    * - hold
-     - +0.361
-     - ``spare_06_sdfrbpq_1`` back to itself through ``spare_06_a22oi_1``
+     - +0.389
+     - ``u_regs/u_event_sync/q[4]`` (``core_alive_sync``) through ``spare_01_a22oi_1`` and ``spare_01_inv_2`` to ``spare_06_sdfrbpq_2`` (``err[4]``)
 
-One patch gate, ``spare_01_nand2_2``, lies only on paths that the constraints declare false (the BIST result's crossing into the AHB domain), so it has no timed path. The paths from the AHB ports are the patch's tightest; ``ahb_hwdata[4]`` reaches the new registers through the spare buffer.
+Every pin of the patch lies on a timed path. The paths from the AHB ports are the patch's tightest; ``ahb_hwdata[4]``, whose pin is at the die's south-west corner, reaches the new logic through the spare buffer. In the first round's release run, whose patch placed two gates in groups 02 and 04, the same port's path to ``u_regs/ahb_irq`` had -1.214 ns in this report and -1.255 ns in sign-off.
 
 Supply after the patch
 ----------------------
 
-The supply checks ran as before, on the patched array's sign-off run. The patch changes the array's power by less than the figures' last digit.
+The supply checks ran as before, on the record run of ``6d1c009``. The patch changes the array's power by less than the figures' last digit.
 
 .. list-table::
    :header-rows: 1
@@ -163,16 +163,16 @@ The supply checks ran as before, on the patched array's sign-off run. The patch 
    * - ``supply-em``, ``ir-total``, ``tap-currents`` at the workload
      - worst EM 0.830 of the bound (array Metal1 VSS rail at x 235.6 um, y 1,191 um), drop 0.375% on VDD and 0.454% on VSS with lane and top added, taps 0.439 of their bound
    * - ``supply-peak`` at 1.25 times peak
-     - worst EM 0.881 of the bound (the same rail), drop 0.495% on VDD and 0.599% on VSS against 2%, taps 0.467, lane TopMetal1 straps 0.729 where the VSS jumper at x 1,761.36 um lands
+     - worst EM 0.881 of the bound (the same rail), drop 0.495% on VDD and 0.598% on VSS against 2%, taps 0.467, lane TopMetal1 straps 0.729 where the VSS jumper at x 1,761.36 um lands
    * - ``idle-power``
      - 1.67% of full load (3.22 mW)
 
-These are release 1.2's figures to the digit: the patch's 34 cells had drawn leakage and clock power as spares, and the bit's toggling adds too little to show.
+These are release 1.2's figures but for the drop on VSS at peak, 0.598% against 0.599%: the patch's 29 cells had drawn leakage and clock power as spares, and the new logic's toggling adds too little to show.
 
 The project's own checks
 ------------------------
 
-Every own check in ``make signoff`` passed in the record run, ``views-check`` after the fix above. The figures are the record run's.
+Every own check in ``make signoff`` passed in the record run of ``6d1c009``, whose figures these are.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ Every own check in ``make signoff`` passed in the record run, ``views-check`` af
    * - check
      - result
    * - ``spare-cells``
-     - lane 30 groups and 1,140 spares, farthest logic cell from a whole group 276.8 um; array 17 groups and 557 spares left after the 34 that the patch uses, 270.4 um; every spare in its place, inputs tied, outputs open, each flip-flop on its clock
+     - lane 30 groups and 1,140 spares, farthest logic cell from a whole group 276.8 um; array 17 groups and 562 spares left after the 29 that the patch uses, 270.4 um; every spare in its place, inputs tied, outputs open, each flip-flop on its clock
    * - ``revision-ties``
      - given revision 0x01: 8 of 8 bits driven by the tie cell of their value and reaching their own ``ahb_hrdata`` register; ``make revision-ties-selftest`` fails it on the base, revision 0x00
    * - ``flat-timing``
@@ -201,19 +201,19 @@ Every own check in ``make signoff`` passed in the record run, ``views-check`` af
 DRC, LVS and antennas
 ---------------------
 
-DRC and LVS are clean at both levels in the record run, with the kit's extra rules left out at the lane and run at the array. Sign-off's ``routing`` found no short, open or rule violation in the patched array. The router's own last count in the metal stage's scratch layout, where every wire of the base stands as a blockage, is 281 markers on Metal3, every one at a port's pin on the die's edge against such a blockage; they are not in the spliced layout, and the stage does not judge that count. LVS compared the array with the lane as a black box, which the lane's own run passed. Sign-off's ``antenna`` check passed at both levels.
+DRC and LVS are clean at both levels in the record run of ``6d1c009``, with the kit's extra rules left out at the lane and run at the array. Sign-off's ``routing`` found no short, open or rule violation in the patched array. The router's own last count in the metal stage's scratch layout, where every wire of the base stands as a blockage, is 281 markers on Metal3 after the second round of routing (the first round, which found the two base nets that block a spare's pin, left 285), every one at a port's pin on the die's edge against such a blockage; they are not in the spliced layout, and the stage does not judge that count. LVS compared the array with the lane as a black box, which the lane's own run passed. Sign-off's ``antenna`` check passed at both levels.
 
 ANTENNA
 
 Tests of the change
 -------------------
 
-The record "Release 1.3: tests of ERR.BLOCK_DONE" gives the tests. In the record run the array's ``bench`` passed 16 of 16 items, with the twelfth run ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq``, ``gatesim`` passed 24 of 24, and ``rtl`` and ``equiv`` proved the final array netlist against the RTL and against its new synthesis. ``block-done-netlist`` ran the four ``BLOCK_DONE`` tests on the final array netlist and passed. The mutant bar held at the array: 26 of 30 in all modules and 19 of 20 in control, on sign-off's own draw; no survivor lies in the new logic. At the lane it is 26 of 30 and 16 of 20.
+The record "Release 1.3: tests of ERR.BLOCK_DONE" gives the tests. In the record run of ``6d1c009`` the array's ``bench`` passed 16 of 16 items, with the twelfth run ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq``, ``gatesim`` passed 24 of 24, and ``rtl`` and ``equiv`` proved the final array netlist against the RTL and against its new synthesis. ``block-done-netlist`` ran the four ``BLOCK_DONE`` tests on the final array netlist and passed (153 blocks checked, 0 errors). The mutant bar held at the array: 26 of 30 in all modules and 19 of 20 in control, on sign-off's own draw; no survivor lies in the new logic. At the lane it is 26 of 30 and 16 of 20.
 
 From the review of release 1.2
 ------------------------------
 
-- ``scan_en`` is timed in the new ``capture`` mode at both levels (record "Both levels: scan_en timed as the tester drives it"). In the record run the flow's final reports give ``scan_en`` in capture mode +12.480 ns of setup and +0.292 ns of hold at the array, on the patched layout, and +32.744 and +0.255 ns at the lane; the array's report has no failing path, its worst setup +0.079 ns on ``coef_ready``. Sign-off's capture mode reads setup +4.715 ns at the array and +1.650 ns at the lane, with hold as in the other modes, and its ``electrical`` check passed in every mode once each new flip-flop took the nearest scan enable with room. The base layers are release 1.2's at both levels.
+- ``scan_en`` is timed in the new ``capture`` mode at both levels (record "Both levels: scan_en timed as the tester drives it"). In the record run of ``6d1c009`` the flow's final reports give ``scan_en`` in capture mode +12.477 ns of setup and +0.293 ns of hold at the array, on the patched layout, and +32.744 and +0.255 ns at the lane; the array's report has no failing path, its worst setup +0.077 ns on ``coef_ready``. Sign-off's capture mode reads setup +4.714 ns at the array and +1.650 ns at the lane, with hold as in the other modes, and its ``electrical`` check passed in every mode once each new flip-flop took the nearest scan enable with room. The base layers are release 1.2's at both levels.
 - The lane testbench's checks of unknown values now run in a four-state simulation of every bench run, own check ``lane-xcheck``, which passed 12 of 12 runs in the record run, and its selftest injects two unknowns that must fail it (record "Lane: the testbench's checks of unknown values"). The lane's mutant bar held at 26 of 30 and 16 of 20.
 - The lane's clock skew of 0.648 ns stays, since it lies in the base layers. The README keeps it as a known weakness for the next revision of all layers.
 
@@ -230,6 +230,6 @@ The final DEFs of release 1.3 are the start of the next change in metal alone:
    * - ``build/t1d_lane/6_final.def``
      - ``74e3d438ec43a381b1f58dfbb3dbf766319eb6d388cb6cf697ce6f47a95b315e``
    * - ``build/t1d_array/6_final.def``
-     - ``7d53527b8f4b497234659bd1f390ecc3bdfe79dde365218c214fa07730528e64``
+     - ``154604352d6dd7efa15f32a3ac5063d7503902268d60f901d05706e780149e6c``
 
 ``make gds`` rebuilds them byte for byte from a checkout of the release commit on an empty build folder, eight threads, from the committed release 1.2 base. The lane's is release 1.2's.

@@ -546,7 +546,7 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 6,813,110
      - ``release_1_2``
-   * - release 1.3, ``make signoff --record`` in a fresh clone of ``e22abc7``, eight threads; the lane rebuilt unchanged
+   * - release 1.3, first round: ``make signoff --record`` in a fresh clone of ``e22abc7``, eight threads; the lane rebuilt unchanged
      - lane
      - sign-off
      - +0.085
@@ -556,10 +556,50 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 990,457
      - ``release_1_3``
-   * - the same; the array patched in metal alone on release 1.2's routed DEF
+   * - the same; the array patched in metal alone on release 1.2's routed DEF, 97 nets rerouted
      - array
      - sign-off
      - +0.218
+     - 0
+     - +0.167
+     - 0
+     - 0 (281 in the router's scratch layout)
+     - 6,813,110
+     - ``release_1_3``
+   * - release 1.3, first round: ``make signoff`` in a fresh clone of ``d6e73fb``; another patch, 97 nets rerouted
+     - array
+     - sign-off
+     - +0.214
+     - 0
+     - +0.167
+     - 0
+     - 0
+     - 6,813,110
+     - ``release_1_3``
+   * - release 1.3, first round: ``make signoff --release`` in a fresh clone of ``d6e73fb``; another patch, with gates in groups 02 and 04, 90 nets rerouted
+     - array
+     - sign-off
+     - -1.255
+     - -1.255
+     - +0.167
+     - 0
+     - 0
+     - 6,813,110
+     - ``release_1_3``
+   * - release 1.3: ``make signoff --record`` in a fresh clone of ``6d1c009``, the metal stage made deterministic; the lane rebuilt unchanged
+     - lane
+     - sign-off
+     - +0.085
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 990,457
+     - ``release_1_3``
+   * - the same; the array patched in metal alone, 89 nets rerouted
+     - array
+     - sign-off
+     - +0.216
      - 0
      - +0.167
      - 0

@@ -12,11 +12,11 @@ Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`)
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e22abc7` (record "Both levels: release 1.3" in `runs/release_1_3.rst`), unless the row names another record in `runs/`. The lane's layout is release 1.2's.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1c009` (record "Both levels: release 1.3" in `runs/release_1_3.rst`), unless the row names another record in `runs/`. The lane's layout is release 1.2's.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.085 ns, array +0.218 ns | sign-off `slack` | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.085 ns, array +0.216 ns | sign-off `slack` | yes |
 | hold at slow, typical and fast, every mode | slack >= 0 | lane +0.092 ns, array +0.167 ns | sign-off `slack` | yes |
 | timing flat across both levels, every mode | slack >= 0 | setup +0.083 ns (slow), hold +0.046 ns (fast) | own check `flat-timing` | yes |
 | block budget, D/1.5 + 64 cycles a pass | at most 100% | array 89.3%, lane 89.1% | testbench `budget` runs | yes |
@@ -25,7 +25,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e22
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | VDD 0.495%, VSS 0.599% (lane and top added) | own check `supply-peak` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | VDD 0.495%, VSS 0.598% (lane and top added) | own check `supply-peak` | yes |
 | supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.881 of that bound at worst (array Metal1 VSS rail in the west column); lane TopMetal1 straps 0.729; busiest tap 0.467 | own checks `supply-peak`, `tap-currents`, `lane-straps` (`runs/lane_straps.rst`) | yes |
 | static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.454% and 0.830 of the bound | own checks `ir-total`, `supply-em` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
@@ -40,13 +40,13 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e22
 | scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, chain 20 at 131 flip-flops with the patch's six | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
 | lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
 | array timing model against flat timing | within 25 ps | within 14.8 ps on every arc | own check `views-model` | yes |
-| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 557 cells left after the 34 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 562 cells left after the 29 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
 | metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x01: 8 of 8, bit 0 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
 | release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 89 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
 | release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256; sign-off's `frozen` does not run (pending, tool) | `make base-lane` | open |
-| patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage | yes |
+| patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage, `runs/release_1_3.rst` | yes |
 | `BLOCK_DONE` tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 | sign-off `bench`, own check `block-done-netlist`, `runs/block_done_tests.rst` | yes |
-| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.715 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
+| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.714 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
 
 ## Closed and open
 
