@@ -417,3 +417,9 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
      - The plan's Crossings section now does, with the register and gate count.
      - sign-off ``crossings``, which lists ``core_alive`` as a reset crossing and the count as Gray-coded
      - pass at the array
+   * - M13
+     - Found in the release runs, not by the review: the metal stage made a different patch in each fresh clone, because it walked the solver's equal nets in the order of a Python set, and one patch placed gates up to 1,000 um from the registers that they feed and missed setup by 1.255 ns.
+     - serious
+     - The stage sorts what it walks, places a gate with no placed neighbour and chooses a cut's net by the changed registers, and the Makefile fixes the hash seed (``6d1c009``).
+     - the analysis and the assignment run with three hash seeds; the final array DEFs of the record, plain and release runs of release 1.3 compared
+     - the same patch and the same final array DEF in every run (record "Both levels: release 1.3")

@@ -230,7 +230,7 @@ Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_E
 What it cost, from the record of release 1.3 (Both levels: release 1.3):
 
 - Spares: 29 of the array's 591, leaving 562. Of the 11 spare flip-flops on ``clk_ahb``, 5 remain, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2.
-- Slack: the flow's final report went from +0.089 to +0.077 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads SIGNOFF_SLACK, against +0.221 and +0.164 ns in release 1.2. The tightest path through the patch has +0.958 ns of setup, from ``ahb_haddr[8]`` through ``spare_01_a22oi_2`` to ``u_regs/ahb_hrdata[4]``, and +0.188 ns of hold, along the scan chain between two of the new flip-flops.
+- Slack: the flow's final report went from +0.089 to +0.077 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads +0.216 ns of setup and +0.167 ns of hold, against +0.221 and +0.164 ns in release 1.2. The tightest path through the patch has +0.958 ns of setup, from ``ahb_haddr[8]`` through ``spare_01_a22oi_2`` to ``u_regs/ahb_hrdata[4]``, and +0.188 ns of hold, along the scan chain between two of the new flip-flops.
 - Masks: nine, Metal1 to Metal5 and Via1 to Via4, with 472, 1,745, 1,153, 394 and 80 changed wire pieces on Metal1 to Metal5 (``make mask-list``). The router was allowed Metal2 to Metal5 for the patched nets, and Metal1 changed at the cells' pins.
 
 The procedure needed more than these notes had said:
