@@ -333,7 +333,7 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
 Release 1.3 change
 ------------------
 
-The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal revision 0x01, was reviewed before the patch was made, against the requirements, the changed plan and the interface alone. The review worked cases at limits, errors and mode changes through the text. Rows M1 to M12 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result on the RTL and the final netlist of release 1.3 (record "Release 1.3: tests of ERR.BLOCK_DONE").
+The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal revision 0x01, was reviewed before the patch was made, against the requirements, the changed plan and the interface alone. The review worked cases at limits, errors and mode changes through the text. Rows M1 to M12 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result on the RTL and the final netlist of release 1.3 (record "Release 1.3: tests of ERR.BLOCK_DONE"). Row M13 was found later, in the release runs of the patch.
 
 .. list-table::
    :header-rows: 1
