@@ -15,17 +15,43 @@ The metal stage walked the solver's equal nets in the order of a Python set, whi
 The second round:
 
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``6d1c009``, which wrote ``runs/signoff.csv``. It ended with exit 0 after 2,780 s, and every own check passed. Its final array DEF equals byte for byte that of a build of the same commit in the working copy.
-- RUN_PLAIN
-- RUN_RELEASE
+- ``make signoff`` in a clone of ``ed396ad``, which differs from ``6d1c009`` only by documents and ``runs/signoff.csv``. It ended with exit 0 after 3,468 s, with both levels SIGNOFF OPEN and every own check passed.
+- ``make signoff SIGNOFF_FLAGS=--release`` in another clone of ``ed396ad``, run alongside. It ended with exit 2 after 3,430 s: with the release bars the lane's open ``frozen`` row and the array's ``levels`` count as failures. Every own check passed.
+
+The three runs of the second round gave the same final DEFs at both levels, the lane's release 1.2's (``74e3d438…``) and the array's ``15460435…``. In both runs of ``ed396ad`` the record check passed at each level (22 of 22 figures at the lane and 19 of 19 at the array, against ``runs/signoff.csv``), and the lock check compared the locked limits and passed (2 of 2). ``runs/worst_paths.rst`` and the pictures in the README were made in the clone of the plain run, from its build (``make worst-paths picture-array picture-lane``).
 
 Verdicts
 --------
 
-VERDICTS
+Second round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``--record`` (``6d1c009``)
+     - ``make signoff`` (``ed396ad``)
+     - ``--release`` (``ed396ad``)
+   * - ``t1d_lane``
+     - SIGNOFF OPEN, 29 passed, open: ``frozen``
+     - SIGNOFF OPEN, 30 passed, open: ``frozen``
+     - SIGNOFF FAIL, 30 passed, failed: ``frozen``
+   * - ``t1d_array``
+     - SIGNOFF OPEN, 30 passed, open: ``levels``
+     - SIGNOFF OPEN, 31 passed, open: ``levels``
+     - SIGNOFF FAIL, 31 passed, failed: ``levels``
+
+::
+
+    SIGNOFF FAIL t1d_lane (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL t1d_array (not signed off): 31 passed; failed: levels; not applicable: rebuilt, faults
+    make signoff: failed: t1d_lane t1d_array
+
+These are the last lines of the sign-off runs with ``--release``. The record run's check counts are one lower, its record check not applicable while it wrote the figures.
 
 Neither level is signed off. At the lane, the ``frozen`` check does not run: the sign-off command stops it with ``frozen.start is the final layout itself`` when the start file holds the same bytes as the final DEF, and the unchanged lane's final DEF holds exactly release 1.2's bytes, which is what the check is to show. The row ``t1d_lane:frozen`` in ``signoff/pending`` lists this as a fault of the tool. The array's ``levels`` check reads the lane's verdict and is open for the same row. Every other check of both levels passed.
 
-Standing in for the lane's ``frozen`` check, ``make base-lane`` (part of ``make gds``) requires both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF to have the SHA-256 that the release 1.2 record gives, ``74e3d438…``, and both did in all three runs. ``make base-check-selftest`` fails that check on the patched array's DEF and on a name that the record does not give. As a probe of the tool, and not part of sign-off, the lane's ``[frozen]`` was run once in a scratch checkout (``signoff run signoff/t1d_lane.toml --only frozen``) with a start file that differed from release 1.2's DEF by one comment line at its head: the check then ran, and all 9 of its items passed with no change. That copy is not used for sign-off, since it would only step round the tool's test of the start file.
+Standing in for the lane's ``frozen`` check, ``make base-lane`` (part of ``make gds``) requires both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF to have the SHA-256 that the release 1.2 record gives, ``74e3d438…``, and both did in all six runs of the two rounds. ``make base-check-selftest`` fails that check on the patched array's DEF and on a name that the record does not give. As a probe of the tool, and not part of sign-off, the lane's ``[frozen]`` was run once in a scratch checkout (``signoff run signoff/t1d_lane.toml --only frozen``) with a start file that differed from release 1.2's DEF by one comment line at its head: the check then ran, and all 9 of its items passed with no change. That copy is not used for sign-off, since it would only step round the tool's test of the start file.
 
 The changed level: ``frozen`` at the array
 ------------------------------------------

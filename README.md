@@ -93,7 +93,7 @@ Closed for release 1.2:
 
 ## Release 1.3
 
-Release 1.3 is `ed396ad`: `ERR.BLOCK_DONE` and `IRQ_EN[4]`, with metal revision 0x01, made in metal alone on release 1.2's base. The masks that it remakes are Metal1 to Metal5 and Via1 to Via4 of the array, from `make mask-list` (`runs/release_1_3_masks.txt`); the lane's masks are all release 1.2's. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `6d1c009`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_3.rst`. A first round of these runs, before `6d1c009`, gave three different patches, since the metal stage walked a set in the order of the interpreter's hash seed; one missed setup by 1.255 ns, and the stage now makes the same patch in every run. The record run ended SIGNOFF OPEN at both levels, on the lane's `frozen` row alone. The release record gives the SHA-256 of both levels' final DEFs as the start of the next change in metal alone.
+Release 1.3 is `ed396ad`: `ERR.BLOCK_DONE` and `IRQ_EN[4]`, with metal revision 0x01, made in metal alone on release 1.2's base. The masks that it remakes are Metal1 to Metal5 and Via1 to Via4 of the array, from `make mask-list` (`runs/release_1_3_masks.txt`); the lane's masks are all release 1.2's. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `6d1c009`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_3.rst`. Both levels end SIGNOFF OPEN in the record and plain runs and SIGNOFF FAIL with the release bars, on the lane's `frozen` row alone (the array's `levels` check reads the lane's verdict); every own check passes in all three, and the three gave the same final DEFs. A first round of these runs, before `6d1c009`, gave three different patches, since the metal stage walked a set in the order of the interpreter's hash seed; one missed setup by 1.255 ns, and the stage now makes the same patch in every run. The release record gives the SHA-256 of both levels' final DEFs as the start of the next change in metal alone.
 
 ## Release 1.2
 
