@@ -249,7 +249,7 @@ Fill, density and antennas
 
 The macro carries no metal fill, and density was not checked on any layer. The chip's fill must cover the macro's area, and the merged chip's density check must include it.
 
-Every net passes the router's antenna check and sign-off's ``antenna`` check at both levels, with diodes where they were needed. The stricter copy of the kit's antenna deck in the sign-off guide, which counts no diode that only a higher metal joins, was run on the final array GDS of releases 1.0, 1.1 and 1.2 and found no marker (records "Both levels: release 1.0", "Both levels: release 1.1" and "Both levels: release 1.2"). The chip should run its own antenna check on the merged GDS.
+Every net passes the router's antenna check and sign-off's ``antenna`` check at both levels, with diodes where they were needed. The stricter copy of the kit's antenna deck in the sign-off guide, which counts no diode that only a higher metal joins, was run on the final array GDS of releases 1.0, 1.1, 1.2 and 1.3 and found no marker (records "Both levels: release 1.0", "Both levels: release 1.1", "Both levels: release 1.2" and "Both levels: release 1.3"). The chip should run its own antenna check on the merged GDS.
 
 Test
 ----

@@ -229,12 +229,17 @@ DRC, LVS and antennas
 
 DRC and LVS are clean at both levels in the record run of ``6d1c009``, with the kit's extra rules left out at the lane and run at the array. Sign-off's ``routing`` found no short, open or rule violation in the patched array. The router's own last count in the metal stage's scratch layout, where every wire of the base stands as a blockage, is 281 markers on Metal3 after the second round of routing (the first round, which found the two base nets that block a spare's pin, left 285), every one at a port's pin on the die's edge against such a blockage; they are not in the spliced layout, and the stage does not judge that count. LVS compared the array with the lane as a black box, which the lane's own run passed. Sign-off's ``antenna`` check passed at both levels.
 
-ANTENNA
+The stricter copy of the kit's antenna deck in the sign-off guide's closing notes, which counts no diode that only a higher metal joins, ran on the final array GDS of the record run of ``6d1c009`` in a run of its own (KLayout, one core, 6,723 s, exit 0). It found no marker in any of its 31 categories (Ant.a to Ant.i), on 51,625,982 polygons. The GDS files of the plain and release runs differ from it in their bytes but not in their layout: KLayout's ``strmcmp`` found no difference between the record run's GDS and the plain run's. The same deck on the first round's record GDS (``e22abc7``) found no marker either.
 
 Tests of the change
 -------------------
 
 The record "Release 1.3: tests of ERR.BLOCK_DONE" gives the tests. In the record run of ``6d1c009`` the array's ``bench`` passed 16 of 16 items, with the twelfth run ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq``, ``gatesim`` passed 24 of 24, and ``rtl`` and ``equiv`` proved the final array netlist against the RTL and against its new synthesis. ``block-done-netlist`` ran the four ``BLOCK_DONE`` tests on the final array netlist and passed (153 blocks checked, 0 errors). The mutant bar held at the array: 26 of 30 in all modules and 19 of 20 in control, on sign-off's own draw; no survivor lies in the new logic. At the lane it is 26 of 30 and 16 of 20.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of ``1a27a54``, which holds the flow of the release commit and these records but for this section, with an empty ``HOME``, ended with exit 0 after 1,025 s (17 min 5 s), beside the stricter antenna deck on one core. Both levels' bench, mutants and coverage passed in it, and ``spare-cells`` passed on the placed lane. A first CI run, of ``66e2315`` before the metal stage's fix, ended with exit 0 after 1,673 s beside the first round's two release runs.
 
 From the review of release 1.2
 ------------------------------
