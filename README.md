@@ -59,7 +59,7 @@ Closed for release 1.3, each with its record in `runs/`:
 
 Open:
 
-- The lane's `frozen` check. The sign-off command stops it with `frozen.start is the final layout itself`, because the start, release 1.2's lane DEF, holds the same bytes as the unchanged lane's final DEF, which is what the check is meant to show. It is listed in `signoff/pending` with a reason that starts with 'tool:', and makes both levels SIGNOFF OPEN (the array's `levels` check reads the lane's verdict). `make base-lane`, part of `make gds`, stands in: it fails unless both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF have the SHA-256 of the release 1.2 record (`make base-check-selftest` sees it fail). In a scratch run, a start file that differed from release 1.2's DEF by one comment line let the check run, and it passed 9 of 9 items; that copy is not used for sign-off (`release_1_3.rst`).
+- The lane's `frozen` check. The sign-off command stops it with `frozen.start is the final layout itself`, because the start, release 1.2's lane DEF, holds the same bytes as the unchanged lane's final DEF, which is what the check is meant to show. Run again with sign-off 1.6d, it stopped the same way. It is listed in `signoff/pending` with a reason that starts with 'tool:', and makes both levels SIGNOFF OPEN (the array's `levels` check reads the lane's verdict). `make base-lane`, part of `make gds`, stands in: it fails unless both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF have the SHA-256 of the release 1.2 record (`make base-check-selftest` sees it fail). In a scratch run, a start file that differed from release 1.2's DEF by one comment line let the check run, and it passed 9 of 9 items; that copy is not used for sign-off (`release_1_3.rst`).
 
 Closed for release 1.2:
 
@@ -72,7 +72,7 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- Release 1.3 is not signed off: both levels end SIGNOFF OPEN on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
+- Release 1.3 is not signed off: both levels end SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
 - After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
 - The patch's own paths are its tightest at the array's AHB ports: setup +0.958 ns from `ahb_haddr[8]` through `spare_01_a22oi_2` to `u_regs/ahb_hrdata[4]`, in the flow's final report (`runs/release_1_3.rst`). Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin. The metal stage does not judge its patch's timing; sign-off's `slack` check does.
 - The half of the `BLOCK_DONE` mask that waits for `core_alive_seen` cannot be told apart in simulation, since both synchronizers resolve on the same edge there; the step of the count from 0xFFFFFFFF to 0 is not simulated; and a synchronizer that resolves a cycle late would move the bit's first read past the interface's bound of five `clk_ahb` edges for some phases, which follows from reasoning and was not simulated (`runs/block_done_tests.rst`).
