@@ -185,8 +185,7 @@ metal-array: metal-patch-array
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
 
-# the lane is rebuilt from its sources, byte for byte release 1.2's, which is
-# also the start of its frozen check
+# the lane is rebuilt from its sources, byte for byte release 1.2's
 base-lane: eco-lane
 	@mkdir -p $(LANE)/base && xz -dc $(BASE_RELEASE)/t1d_lane.def.xz > $(LANE)/base/release.def
 	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/base/release.def

@@ -6,13 +6,6 @@ synth = "build/t1d_lane/synth/synth.v"
 def = "build/t1d_lane/6_final.def"
 gds = "build/t1d_lane/6_final.gds"
 
-# the lane is release 1.2's, unchanged
-[frozen]
-start = "build/t1d_lane/base/release.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
-reason = "release 1.3 changes the top in metal alone and leaves the lane as release 1.2 built it"
-
 # Lane port budgets, derived from the top: the top keeps 4.4 ns of each lane port
 # path for its own register and the wire down the lane stack.
 [timing]
