@@ -254,12 +254,14 @@ idle-power-selftest:
 # the port slacks of both. The flow's own choice at slow and at fast must time
 # as the session at that corner alone, to 0.1 ps.
 PORT_REFERENCES := $(PHYSICAL)/port_references
-# The array's capture mode is left out: the layout repairs nothing against it,
-# and with clk_ahb's edge at 20 ns the two-corner session picks another clk_ahb
-# register than a session at one corner, up to 22 ps of AHB port slack
-# (record "Both levels: scan_en timed as the tester drives it").
+# Every run states the sign-off modes that it leaves out, and why, and fails on
+# a mode that is neither timed nor listed here.
 PORT_REFERENCE_MODES_t1d_lane := flow func shift bist capture
 PORT_REFERENCE_MODES_t1d_array := flow func shift bist
+PORT_REFERENCE_LEFT_OUT_t1d_lane :=
+PORT_REFERENCE_LEFT_OUT_t1d_array := "capture=because the layout repairs nothing against it, and with clk_ahb's edge at 20 ns the session with slow and fast loaded takes another clk_ahb register than a session at one corner, up to 22 ps of AHB port slack (record Both levels: scan_en timed as the tester drives it)"
+port_reference_modes = python3 checks/physical/mode_cover.py --config $(2) --covered $(filter-out flow,$(PORT_REFERENCE_MODES_$(1))) \
+  --left-out $(PORT_REFERENCE_LEFT_OUT_$(1))
 PORT_GROUPS_t1d_lane := in out bist ctl scan
 PORT_GROUPS_t1d_array := cs coef ahb scan
 # $(call port_reference_session,LEVEL,MODE,CORNERS,NAME[,FORCED_FROM])
@@ -279,12 +281,17 @@ port_reference_one = ( $(call port_reference_session,$(1),$(2),slow fast,layout)
 .PHONY: port-references port-references-selftest
 port-references:
 	@mkdir -p $(PORT_REFERENCES)
-	@failed=""; $(foreach level,$(PHYSICAL_LEVELS),$(foreach mode,$(PORT_REFERENCE_MODES_$(level)),\
+	@failed=""; $(foreach level,$(PHYSICAL_LEVELS),echo "$(level) modes"; \
+	  $(call port_reference_modes,$(level),signoff/$(level).toml) || failed="$$failed $(level)_modes"; \
+	  $(foreach mode,$(PORT_REFERENCE_MODES_$(level)),\
 	  ( $(call port_reference_one,$(level),$(mode)) ) || failed="$$failed $(level)_$(mode)";)) \
 	if [ -n "$$failed" ]; then echo "port-references: failed:$$failed"; exit 1; fi
 
-# the bad input is the lane's layout session with the flow's register at fast swapped for the slow one's
+# the bad inputs are the lane's layout session with the flow's register at fast
+# swapped for the slow one's, and the array's modes with capture neither timed nor left out
 port-references-selftest:
+	$(call physical_must_fail,port-references-modes,$(call port_reference_modes,t1d_array,signoff/t1d_array.toml) && \
+	  python3 checks/physical/mode_cover.py --config signoff/t1d_array.toml --covered func shift bist)
 	$(call physical_must_fail,port-references,mkdir -p $(PHYSICAL)/selftest && \
 	  slow=$$(awk '$$1 == "REFERENCE" && $$2 == "nearest_slow" && $$4 == "fast" { print $$5 }' $(PORT_REFERENCES)/t1d_lane_func_layout.txt) && \
 	  awk -v slow="$$slow" '$$1 == "REFERENCE" && $$2 == "nearest_fast" { $$5 = slow } { print }' \
