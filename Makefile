@@ -147,7 +147,7 @@ BASE_RECORD := runs/release_1_2.rst
 ARRAY_BASE := $(ARRAY)/base
 METAL := $(ARRAY)/metal
 
-.PHONY: metal-base-array metal-patch-array metal-array base-lane
+.PHONY: metal-base-array metal-patch-array metal-route-array metal-array metal-timing base-lane
 metal-base-array: abstract-lane
 	$(call stage,$(ARRAY_BASE)/base.stamp,$(BASE_RELEASE)/t1d_array.def.xz $(BASE_RECORD) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl flow/base_check.py,\
 	mkdir -p $(ARRAY_BASE) && xz -dc $(BASE_RELEASE)/t1d_array.def.xz > $(ARRAY_BASE)/release.def && \
@@ -171,7 +171,7 @@ metal-patch-array: synth-array metal-base-array
 
 METAL_VARS = METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR=$(METAL) BASE_ODB=$(ARRAY_BASE)/base.odb \
   BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
-metal-array: metal-patch-array
+metal-route-array: metal-patch-array
 	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl flow/capture_report.tcl,\
 	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array,flow/metal_change.tcl,metal_edit) && \
 	for round in 1 2 3 4; do \
@@ -184,6 +184,32 @@ metal-array: metal-patch-array
 	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
+
+# The patched array timed in each sign-off mode, one corner a session, as
+# sign-off loads it. It fails on any negative slack, and on a session, line or
+# patch pin that it cannot account for.
+METAL_MODES := func shift bist capture
+METAL_CORNERS := slow fast
+# $(call metal_timing_session,MODE,CORNER,ODB,SPEF,PINS,STEM)
+metal_timing_session = $(ARRAY_VARS) THREADS=$(PHYSICAL_THREADS) MODE=$(1) CORNER=$(2) TIMING_ODB=$(3) TIMING_SPEF=$(4) \
+  PATCH_PINS=$(5) TIMING_OUT=$(6).txt $(call physical_session,flow/metal_timing.tcl,$(6).log) \
+  || { tail -3 $(6).log; echo "metal-timing: the session of $(1) at $(2) failed"; false; }
+# $(call metal_timing,ODB,SPEF_STEM,PINS,FOLDER,REPORT)
+metal_timing = rm -rf $(4) && mkdir -p $(4) && \
+  $(foreach mode,$(METAL_MODES),$(foreach corner,$(METAL_CORNERS),( $(call metal_timing_session,$(mode),$(corner),$(1),$(2)_$(corner).spef,$(3),$(4)/$(mode)_$(corner)) ) &&)) \
+  python3 flow/metal_timing.py --pins $(3) --sessions $(4) --modes $(METAL_MODES) --corners $(METAL_CORNERS) --report $(5)
+METAL_TIMING_INPUTS = $(ARRAY)/6_final.odb $(ARRAY)/6_final_slow.spef $(ARRAY)/6_final_fast.spef $(METAL)/patch_pins.txt \
+  $(LANE_VIEWS)/t1d_lane.lef $(LANE_VIEWS)/t1d_lane_slow.lib $(LANE_VIEWS)/t1d_lane_fast.lib $(ARRAY_SDC_PIECES) \
+  flow/metal_timing.tcl flow/metal_timing.py flow/port_budgets.tcl
+metal_timing_stage = $(call stage,$(METAL)/timing.stamp,$(METAL_TIMING_INPUTS),\
+  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY)/6_final,$(METAL)/patch_pins.txt,$(METAL)/timing,$(METAL)/timing.txt))
+
+metal-array: metal-route-array
+	$(metal_timing_stage)
+
+# the same stage on a layout that is already routed
+metal-timing:
+	$(metal_timing_stage)
 
 # the lane is rebuilt from its sources, byte for byte release 1.2's, which is
 # also the start of its frozen check
