@@ -211,6 +211,43 @@ metal-array: metal-route-array
 metal-timing:
 	$(metal_timing_stage)
 
+# A detour of 2 mm of Metal2, out and back as far as the first round's spare
+# groups, on the patch net of the tightest setup path, written into a copy of
+# the slow extraction (DETOUR_OUT).
+DETOUR_LENGTH := 2000
+METAL_SELFTEST := $(METAL)/selftest
+metal_detour = python3 tests/faults/spef_detour.py --report $(METAL)/timing.txt --spef $(ARRAY)/6_final_slow.spef \
+  --lef $(TECH_LEF) --layer Metal2 --length $(DETOUR_LENGTH) --out $(1)
+
+# a selftest passes when the step fails with the message: $(call metal_timing_must_fail,NAME,MESSAGE,COMMAND)
+define metal_timing_must_fail
+@mkdir -p $(METAL_SELFTEST)
+@if ( $(3) ) > $(METAL_SELFTEST)/$(1).log 2>&1; then \
+  tail -5 $(METAL_SELFTEST)/$(1).log; echo "metal-timing-selftest: $(1) passed a bad input: FAIL"; exit 1; \
+elif grep -q -E "$(2)" $(METAL_SELFTEST)/$(1).log; then \
+  grep -E "$(2)" $(METAL_SELFTEST)/$(1).log | head -2; echo "metal-timing-selftest: $(1) failed on the bad input: PASS"; \
+else tail -5 $(METAL_SELFTEST)/$(1).log; echo "metal-timing-selftest: $(1) failed for another reason: FAIL"; exit 1; fi
+endef
+
+.PHONY: metal-detour metal-timing-selftest
+metal-detour:
+	$(call metal_detour,$(DETOUR_OUT))
+
+# the bad inputs: the detour, a patch pin that the layout lacks, a missing extraction,
+# and release 1.2's extraction, which has none of the patch's nets
+metal-timing-selftest:
+	$(call metal_timing_must_fail,detour,negative setup slack -?[0-9.]+ ns through patch pin,\
+	  mkdir -p $(METAL_SELFTEST) && $(call metal_detour,$(METAL_SELFTEST)/detour_slow.spef) && \
+	  cp $(ARRAY)/6_final_fast.spef $(METAL_SELFTEST)/detour_fast.spef && \
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(METAL_SELFTEST)/detour,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/detour_timing,$(METAL_SELFTEST)/detour.txt))
+	$(call metal_timing_must_fail,unknown-pin,no pin spare_99_inv_1/Y in the layout,\
+	  mkdir -p $(METAL_SELFTEST) && { cat $(METAL)/patch_pins.txt; echo spare_99_inv_1/Y; } > $(METAL_SELFTEST)/unknown_pins.txt && \
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY)/6_final,$(METAL_SELFTEST)/unknown_pins.txt,$(METAL_SELFTEST)/unknown_timing,$(METAL_SELFTEST)/unknown.txt))
+	$(call metal_timing_must_fail,no-extraction,the session of func at slow failed,\
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(METAL_SELFTEST)/missing,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/missing_timing,$(METAL_SELFTEST)/missing.txt))
+	$(call metal_timing_must_fail,base-extraction,has no parasitics in,\
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY_BASE)/base,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/base_timing,$(METAL_SELFTEST)/base.txt))
+
 # the lane is rebuilt from its sources, byte for byte release 1.2's, which is
 # also the start of its frozen check
 base-lane: eco-lane
