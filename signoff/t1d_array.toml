@@ -151,3 +151,13 @@ macro_mw.t1d_lane = 48.95
 sources.VDD = [["TopMetal2", 576.96, 0.0], ["TopMetal2", 1736.16, 0.0], ["TopMetal2", 2895.36, 0.0], ["TopMetal2", 576.96, 2305.8], ["TopMetal2", 1736.16, 2305.8], ["TopMetal2", 2895.36, 2305.8]]
 sources.VSS = [["TopMetal2", 627.36, 0.0], ["TopMetal2", 1786.56, 0.0], ["TopMetal2", 2945.76, 0.0], ["TopMetal2", 627.36, 2305.8], ["TopMetal2", 1786.56, 2305.8], ["TopMetal2", 2945.76, 2305.8]]
 
+
+# A route detour of 2 mm on the patch net of the tightest setup path, written
+# into the slow extraction, fails the metal stage's own timing. The stamp is
+# removed so that the clean copy is timed again too.
+[[fault]]
+name = "metal_detour"
+build = "make metal-detour DETOUR_OUT=build/t1d_array/6_final_slow.spef"
+command = "rm -f build/t1d_array/metal/timing.stamp && make metal-timing"
+says = "negative setup slack"
+needs = ["build/t1d_array/6_final.odb", "build/t1d_array/6_final_slow.spef", "build/t1d_array/6_final_fast.spef"]
