@@ -214,7 +214,7 @@ Every spare input is held low by a ``sg13g2_tielo`` of its group, except the fli
 A change in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A change starts from the final DEFs of the release, kept in the repository as a compressed copy whose SHA-256 the metal stage checks against the release record. The new RTL is synthesized as a whole, and the metal stage (``make metal-array``) compares it with the base register by register, with a solver proving each register's next state the same or finding a difference. The changed and new registers' fan-in is cut wherever a net of the base computes the same function, the rest is mapped onto the kinds of cell that the spare groups hold, and each gate and flip-flop is given a spare of the nearest groups. The stage then moves the pins on a copy of the database, routes the touched nets with every other wire of the base held in place, and writes, extracts and reports the layout. Sign-off's ``[frozen]`` check holds every cell of the base in its place and the layers that the change must not touch, ``rtl`` and ``equiv`` prove the patched netlist against the new RTL and its synthesis, and ``make spare-cells`` judges the spares that remain.
+A change starts from the final DEFs of the release, kept in the repository as a compressed copy whose SHA-256 the metal stage checks against the release record. The new RTL is synthesized as a whole, and the metal stage (``make metal-array``) compares it with the base register by register, with a solver proving each register's next state the same or finding a difference. The changed and new registers' fan-in is cut wherever a net of the base computes the same function, the rest is mapped onto the kinds of cell that the spare groups hold, and each gate and flip-flop is given a spare of the nearest groups. The stage then moves the pins on a copy of the database, routes the touched nets with every other wire of the base held in place, and writes, extracts and reports the layout. Its last step times the patched array in every sign-off mode at the slow and fast corners and fails on a negative slack, so a patch that misses timing stops the stage instead of sign-off. Sign-off's ``[frozen]`` check holds every cell of the base in its place and the layers that the change must not touch, ``rtl`` and ``equiv`` prove the patched netlist against the new RTL and its synthesis, and ``make spare-cells`` judges the spares that remain.
 
 - A change in the lane is made once in the lane's layout and reaches all four lanes. Its abstract and timing views are written again, and the array is rerouted only where its timing or the lane's pins need it.
 - The chip places two arrays of the same macro, so a change reaches both.
@@ -230,7 +230,7 @@ Release 1.3 made the first change in metal alone: ``ERR.BLOCK_DONE`` and ``IRQ_E
 What it cost, from the record of release 1.3 (Both levels: release 1.3):
 
 - Spares: 29 of the array's 591, leaving 562. Of the 11 spare flip-flops on ``clk_ahb``, 5 remain, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2.
-- Slack: the flow's final report went from +0.089 to +0.077 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads +0.216 ns of setup and +0.167 ns of hold, against +0.221 and +0.164 ns in release 1.2. The tightest path through the patch has +0.958 ns of setup, from ``ahb_haddr[8]`` through ``spare_01_a22oi_2`` to ``u_regs/ahb_hrdata[4]``, and +0.188 ns of hold, along the scan chain between two of the new flip-flops.
+- Slack: the flow's final report went from +0.089 to +0.077 ns of setup and from +0.129 to +0.130 ns of hold at the fast corner, on release 1.2's layout and on the patched one under the same constraints. Sign-off reads +0.216 ns of setup and +0.167 ns of hold, against +0.221 and +0.164 ns in release 1.2. The tightest path through the patch has +0.527 ns of setup in the func and bist modes, from ``ahb_haddr[8]`` through ``spare_01_o21ai_2``, ``spare_01_a21oi_1``, ``spare_01_o21ai_1``, ``spare_06_a21oi_1`` and ``spare_06_inv_2`` to ``u_regs/ahb_hrdata[4]``, and +0.188 ns of hold at the fast corner in every mode, along the scan chain between two of the new flip-flops. The release record gives +0.958 ns of setup, from the metal stage's list of patch paths, which keeps the first path that the timer returns for each pin and not the worst.
 - Masks: nine, Metal1 to Metal5 and Via1 to Via4, with 472, 1,745, 1,153, 394 and 80 changed wire pieces on Metal1 to Metal5 (``make mask-list``). The router was allowed Metal2 to Metal5 for the patched nets, and Metal1 changed at the cells' pins.
 
 The procedure needed more than these notes had said:

@@ -432,6 +432,8 @@ The change may alter Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopV
 
 .. include:: metal_patch.inc
 
+The routed patch is timed before anything else reads it. The metal stage's last step loads the final database and its extraction one corner a session, reads the constraints of each sign-off mode (func, shift, bist and capture) with the port budgets resolved at that corner, and fails on a negative setup or hold slack in any of the eight. It fails as well where it cannot decide: a missing file, a mode without a constrained path, a pin of the patch that the layout lacks or whose net the extraction leaves bare, or a session's line that it cannot read. The array has no generated clock, so the sessions of one corner differ from a session of both only in the register that the port budgets count from, which is the one that sign-off takes.
+
 Layers
 ------
 

@@ -74,7 +74,8 @@ Closed for release 1.2:
 
 - Release 1.3 is not signed off: both levels end SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
 - After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
-- The patch's own paths are its tightest at the array's AHB ports: setup +0.958 ns from `ahb_haddr[8]` through `spare_01_a22oi_2` to `u_regs/ahb_hrdata[4]`, in the flow's final report (`runs/release_1_3.rst`). Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin. The metal stage does not judge its patch's timing; sign-off's `slack` check does.
+- The patch's own paths are its tightest at the array's AHB ports: setup +0.527 ns at the slow corner in func and bist, from `ahb_haddr[8]` through `spare_01_o21ai_2` and four more spare gates to `u_regs/ahb_hrdata[4]`, in the metal stage's timing (`build/t1d_array/metal/timing.txt`). The release record's +0.958 ns through `spare_01_a22oi_2` comes from the stage's older list of patch paths (`metal/patch_paths.txt`), which keeps the first path that the timer returns for each pin, not the worst; it is still written, since changing it would route the patch again. Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin.
+- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off.
 - The half of the `BLOCK_DONE` mask that waits for `core_alive_seen` cannot be told apart in simulation, since both synchronizers resolve on the same edge there; the step of the count from 0xFFFFFFFF to 0 is not simulated; and a synchronizer that resolves a cycle late would move the bit's first read past the interface's bound of five `clk_ahb` edges for some phases, which follows from reasoning and was not simulated (`runs/block_done_tests.rst`).
 - The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner (`checks/physical.mk`).
@@ -114,6 +115,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | command | result |
 |---|---|
 | `make gds` | the lane from RTL to GDS under `build/`, through the ECO stage, checked byte for byte against release 1.2; the array from release 1.2's committed final DEF through the metal stage (`make metal-array`), which patches in release 1.3's change |
+| `make metal-timing` | the metal stage's last step alone, on the routed array: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net and three inputs that it cannot read, each of which must fail it) |
 | `make mask-list` | the layers on which the array's final DEF differs from release 1.2's, into `runs/release_1_3_masks.txt` |
 | `make patch-list` | the metal stage's spares, pins and nets into `doc/metal_patch.inc`, which the plan's ECO section includes |
 | `make base-check-selftest` | the check of a DEF against the release record's SHA-256, on two bad inputs that must fail it |
