@@ -147,7 +147,7 @@ BASE_RECORD := runs/release_1_2.rst
 ARRAY_BASE := $(ARRAY)/base
 METAL := $(ARRAY)/metal
 
-.PHONY: metal-base-array metal-patch-array metal-array base-lane
+.PHONY: metal-base-array metal-patch-array metal-route-array metal-array metal-timing base-lane
 metal-base-array: abstract-lane
 	$(call stage,$(ARRAY_BASE)/base.stamp,$(BASE_RELEASE)/t1d_array.def.xz $(BASE_RECORD) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl flow/base_check.py,\
 	mkdir -p $(ARRAY_BASE) && xz -dc $(BASE_RELEASE)/t1d_array.def.xz > $(ARRAY_BASE)/release.def && \
@@ -171,7 +171,7 @@ metal-patch-array: synth-array metal-base-array
 
 METAL_VARS = METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR=$(METAL) BASE_ODB=$(ARRAY_BASE)/base.odb \
   BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
-metal-array: metal-patch-array
+metal-route-array: metal-patch-array
 	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl flow/capture_report.tcl,\
 	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array,flow/metal_change.tcl,metal_edit) && \
 	for round in 1 2 3 4; do \
@@ -184,6 +184,69 @@ metal-array: metal-patch-array
 	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
+
+# The patched array timed in each sign-off mode, one corner a session, as
+# sign-off loads it. It fails on any negative slack, and on a session, line or
+# patch pin that it cannot account for.
+METAL_MODES := func shift bist capture
+METAL_CORNERS := slow fast
+# $(call metal_timing_session,MODE,CORNER,ODB,SPEF,PINS,STEM)
+metal_timing_session = $(ARRAY_VARS) THREADS=$(PHYSICAL_THREADS) MODE=$(1) CORNER=$(2) TIMING_ODB=$(3) TIMING_SPEF=$(4) \
+  PATCH_PINS=$(5) TIMING_OUT=$(6).txt $(call physical_session,flow/metal_timing.tcl,$(6).log) \
+  || { tail -3 $(6).log; echo "metal-timing: the session of $(1) at $(2) failed"; false; }
+# $(call metal_timing,ODB,SPEF_STEM,PINS,FOLDER,REPORT)
+metal_timing = rm -rf $(4) && mkdir -p $(4) && \
+  $(foreach mode,$(METAL_MODES),$(foreach corner,$(METAL_CORNERS),( $(call metal_timing_session,$(mode),$(corner),$(1),$(2)_$(corner).spef,$(3),$(4)/$(mode)_$(corner)) ) &&)) \
+  python3 flow/metal_timing.py --pins $(3) --sessions $(4) --modes $(METAL_MODES) --corners $(METAL_CORNERS) --report $(5)
+METAL_TIMING_INPUTS = $(ARRAY)/6_final.odb $(ARRAY)/6_final_slow.spef $(ARRAY)/6_final_fast.spef $(METAL)/patch_pins.txt \
+  $(LANE_VIEWS)/t1d_lane.lef $(LANE_VIEWS)/t1d_lane_slow.lib $(LANE_VIEWS)/t1d_lane_fast.lib $(ARRAY_SDC_PIECES) \
+  flow/metal_timing.tcl flow/metal_timing.py flow/port_budgets.tcl
+metal_timing_stage = $(call stage,$(METAL)/timing.stamp,$(METAL_TIMING_INPUTS),\
+  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY)/6_final,$(METAL)/patch_pins.txt,$(METAL)/timing,$(METAL)/timing.txt))
+
+metal-array: metal-route-array
+	$(metal_timing_stage)
+
+# the same stage on a layout that is already routed
+metal-timing:
+	$(metal_timing_stage)
+
+# A detour of 2 mm of Metal2, out and back as far as the first round's spare
+# groups, on the patch net of the tightest setup path, written into a copy of
+# the slow extraction (DETOUR_OUT).
+DETOUR_LENGTH := 2000
+METAL_SELFTEST := $(METAL)/selftest
+metal_detour = python3 tests/faults/spef_detour.py --report $(METAL)/timing.txt --spef $(ARRAY)/6_final_slow.spef \
+  --lef $(TECH_LEF) --layer Metal2 --length $(DETOUR_LENGTH) --out $(1)
+
+# a selftest passes when the step fails with the message: $(call metal_timing_must_fail,NAME,MESSAGE,COMMAND)
+define metal_timing_must_fail
+@mkdir -p $(METAL_SELFTEST)
+@if ( $(3) ) > $(METAL_SELFTEST)/$(1).log 2>&1; then \
+  tail -5 $(METAL_SELFTEST)/$(1).log; echo "metal-timing-selftest: $(1) passed a bad input: FAIL"; exit 1; \
+elif grep -q -E "$(2)" $(METAL_SELFTEST)/$(1).log; then \
+  grep -E "$(2)" $(METAL_SELFTEST)/$(1).log | head -2; echo "metal-timing-selftest: $(1) failed on the bad input: PASS"; \
+else tail -5 $(METAL_SELFTEST)/$(1).log; echo "metal-timing-selftest: $(1) failed for another reason: FAIL"; exit 1; fi
+endef
+
+.PHONY: metal-detour metal-timing-selftest
+metal-detour:
+	$(call metal_detour,$(DETOUR_OUT))
+
+# the bad inputs: the detour, a patch pin that the layout lacks, a missing extraction,
+# and release 1.2's extraction, which has none of the patch's nets
+metal-timing-selftest:
+	$(call metal_timing_must_fail,detour,negative setup slack -?[0-9.]+ ns through patch pin,\
+	  mkdir -p $(METAL_SELFTEST) && $(call metal_detour,$(METAL_SELFTEST)/detour_slow.spef) && \
+	  cp $(ARRAY)/6_final_fast.spef $(METAL_SELFTEST)/detour_fast.spef && \
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(METAL_SELFTEST)/detour,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/detour_timing,$(METAL_SELFTEST)/detour.txt))
+	$(call metal_timing_must_fail,unknown-pin,no pin spare_99_inv_1/Y in the layout,\
+	  mkdir -p $(METAL_SELFTEST) && { cat $(METAL)/patch_pins.txt; echo spare_99_inv_1/Y; } > $(METAL_SELFTEST)/unknown_pins.txt && \
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY)/6_final,$(METAL_SELFTEST)/unknown_pins.txt,$(METAL_SELFTEST)/unknown_timing,$(METAL_SELFTEST)/unknown.txt))
+	$(call metal_timing_must_fail,no-extraction,the session of func at slow failed,\
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(METAL_SELFTEST)/missing,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/missing_timing,$(METAL_SELFTEST)/missing.txt))
+	$(call metal_timing_must_fail,base-extraction,has no parasitics in,\
+	  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY_BASE)/base,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/base_timing,$(METAL_SELFTEST)/base.txt))
 
 # the lane is rebuilt from its sources, byte for byte release 1.2's
 base-lane: eco-lane
