@@ -75,7 +75,7 @@
       "+test=reset_ahb",
       "+test=bist",
       "+test=backpressure",
-      "+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq"
+      "+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq,sync_bounds,block_done_alive"
     ]
   },
   "spec": "doc/interface.rst",

@@ -123,25 +123,81 @@ module t1d_array_tb;
       rng_state = 1;
   end
 
-  // clocks
-  initial begin
-    real high_ns;
-    #0;
-    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(high_ns) clk_core = 1'b1;
-      #(period_ns - high_ns) clk_core = 1'b0;
-    end
-  end
+  // Clocks. One process toggles both, so that edges that coincide fall in one time step and
+  // every flop sees the other domain's old values there. A test may ask for a rising edge of
+  // clk_ahb at an exact time, and the low phase before it is then stretched, never shortened.
+  // The same process can drop rst_core_n for a test at an exact time.
+  localparam longint AHB_HALF_PS = 5000;
+  longint core_period_ps = 7407;
+  longint core_rise_ps = -1;
+  longint ahb_rise_ps = 1300;
+  longint ahb_next_rise_ps = 1300;
+  longint ahb_rises = 0;
+  longint ahb_target_ps = -1;
+  longint core_reset_fall_ps = -1;
+  longint core_reset_rise_ps = -1;
 
-  // the offset keeps the two clocks' edges apart and drifting
+  // rising edges of clk_ahb before a core edge or reset fall, so that one in the same step counts as after it
+  longint ahb_rises_before_core = 0;
+  longint ahb_rises_before_reset = 0;
+
   initial begin
-    #1.3;
+    longint high_ps;
+    longint now_ps;
+    longint core_next_ps;
+    longint ahb_next_ps;
+    longint next_ps;
+    longint rises_before;
+    #0;
+    core_period_ps = longint'($floor(period_ns * 1000.0 + 0.5));
+    high_ps = longint'($floor(period_ns * 500.0 + 0.5));
+    now_ps = 0;
+    core_next_ps = high_ps;
+    ahb_next_ps = ahb_rise_ps;
     forever begin
-      clk_ahb = 1'b1;
-      #5.0;
-      clk_ahb = 1'b0;
-      #5.0;
+      next_ps = core_next_ps < ahb_next_ps ? core_next_ps : ahb_next_ps;
+      if (core_reset_fall_ps > now_ps && core_reset_fall_ps < next_ps)
+        next_ps = core_reset_fall_ps;
+      if (core_reset_rise_ps > now_ps && core_reset_rise_ps < next_ps)
+        next_ps = core_reset_rise_ps;
+      #((next_ps - now_ps) / 1000.0);
+      now_ps = next_ps;
+      rises_before = ahb_rises;
+
+      if (now_ps == core_reset_fall_ps) begin
+        rst_core_n = 1'b0;
+        ahb_rises_before_reset = rises_before;
+        core_reset_fall_ps = -1;
+      end
+      if (now_ps == core_reset_rise_ps) begin
+        rst_core_n = 1'b1;
+        core_reset_rise_ps = -1;
+      end
+
+      if (now_ps == ahb_next_ps) begin
+        clk_ahb = ~clk_ahb;
+        ahb_next_ps = now_ps + AHB_HALF_PS;
+        if (clk_ahb) begin
+          ahb_rises++;
+          ahb_rise_ps = now_ps;
+        end else if (ahb_target_ps >= ahb_next_ps) begin
+          ahb_next_ps = ahb_target_ps - 2 * AHB_HALF_PS * ((ahb_target_ps - ahb_next_ps) / (2 * AHB_HALF_PS));
+          ahb_target_ps = -1;
+        end
+        if (!clk_ahb)
+          ahb_next_rise_ps = ahb_next_ps;
+      end
+
+      if (now_ps == core_next_ps) begin
+        clk_core = ~clk_core;
+        if (clk_core) begin
+          core_rise_ps = now_ps;
+          ahb_rises_before_core = rises_before;
+          core_next_ps = now_ps + core_period_ps - high_ps;
+        end else begin
+          core_next_ps = now_ps + high_ps;
+        end
+      end
     end
   end
 
@@ -334,7 +390,12 @@ module t1d_array_tb;
     return 4 * 10.0 + 2 * period_ns;
   endfunction
 
+  longint last_count_ps = -1;
+  longint last_count_rises = 0;
+
   task automatic block_counted();
+    last_count_ps = core_rise_ps;
+    last_count_rises = ahb_rises_before_core;
     count_order_ns.push_back($realtime);
     previous_count_ns = last_count_ns;
     last_count_ns = $realtime;
@@ -371,13 +432,18 @@ module t1d_array_tb;
     block_done_cleared($realtime);
   end
 
-  // the fifth rising edge of clk_ahb after at_ns, which rises at 1.3 ns and every 10 ns after
+  // clk_ahb rises every 10 ns from its last rising edge, 1.3 ns in until a test moves it
+  function automatic real ahb_origin_ns();
+    return (ahb_rise_ps % (2 * AHB_HALF_PS)) / 1000.0;
+  endfunction
+
+  // the fifth rising edge of clk_ahb after at_ns
   function automatic real fifth_ahb_edge_ns(input real at_ns);
-    return 1.3 + 10.0 * ($floor((at_ns - 1.3) / 10.0) + 5.0);
+    return ahb_origin_ns() + 10.0 * ($floor((at_ns - ahb_origin_ns()) / 10.0) + 5.0);
   endfunction
 
   function automatic real ahb_phase_ns(input real at_ns);
-    return at_ns - 1.3 - 10.0 * $floor((at_ns - 1.3) / 10.0);
+    return at_ns - ahb_origin_ns() - 10.0 * $floor((at_ns - ahb_origin_ns()) / 10.0);
   endfunction
 
   // what a read whose address phase is taken at address_ns must show: 1, 0, or -1 for either
@@ -400,13 +466,17 @@ module t1d_array_tb;
   endfunction
 
   always @(negedge rst_core_n) begin
+    count_deposited = 1'b0;
     count_order_ns.delete();
     count_order_armed = 1'b0;
     count_order_seen_ns = -1.0;
   end
 
+  // a deposit in the count, for the wrap, ends the check until the next core reset
+  bit count_deposited = 1'b0;
+
   task automatic count_order_cleared();
-    count_order_armed = rst_core_n === 1'b1;
+    count_order_armed = rst_core_n === 1'b1 && !count_deposited;
     count_order_seen_ns = -1.0;
   endtask
 
@@ -452,7 +522,12 @@ module t1d_array_tb;
   bit drv_release = 1'b0;
   longint header_taken_count = 0;
 
+  longint last_header_ps = -1;
+  longint last_header_rises = 0;
+
   task automatic header_taken(input int p, input bit corrupt);
+    last_header_ps = core_rise_ps;
+    last_header_rises = ahb_rises_before_core;
     packets_sent++;
     header_taken_count++;
     pkt_header_cycle[p] = cycle;
@@ -1192,7 +1267,8 @@ module t1d_array_tb;
 
   // HDR_ERR and SEG_ERR rise in the core within 8 cycles of the header beat, and PKT_ERR once
   // the last word is in a lane, taken here as 16 cycles after the tlast beat with every lane
-  // free. Each must then reach ERR within 4 cycles of clk_ahb.
+  // free. Each must then read 1 in ERR from the fifth clk_ahb edge after the core edge that
+  // raises it.
   task automatic check_err_latency(input int p, input logic [31:0] flags);
     logic [31:0] data;
     real event_ns;
@@ -1437,11 +1513,11 @@ module t1d_array_tb;
 
   // rising edges of clk_ahb after from_ns, up to and including the one at edge_ns
   function automatic int ahb_edges_since(input real from_ns, input real edge_ns);
-    return int'($floor((edge_ns - 1.3) / 10.0 + 0.5)) - int'($floor((from_ns - 1.3) / 10.0 + 0.000001));
+    return int'($floor((edge_ns - ahb_origin_ns()) / 10.0 + 0.5)) - int'($floor((from_ns - ahb_origin_ns()) / 10.0 + 0.000001));
   endfunction
 
   // Back-to-back reads of STATUS and BLOCK_COUNT, one address phase on every edge. From the
-  // third edge after the core reset until the next header, nothing is busy and no block has
+  // fourth edge after the core reset until the next header, nothing is busy and no block has
   // been counted, and every read must show it.
   task automatic status_burst(input int count);
     real edge_ns [$];
@@ -1461,7 +1537,7 @@ module t1d_array_tb;
       @(posedge clk_ahb);
       if (ahb_hready !== 1'b1)
         fail($sformatf("hready %b during the core reset", ahb_hready));
-      if (k > 0 && core_reset_ns >= 0.0 && ahb_edges_since(core_reset_ns, edge_ns[k - 1]) >= 3 &&
+      if (k > 0 && core_reset_ns >= 0.0 && ahb_edges_since(core_reset_ns, edge_ns[k - 1]) >= 4 &&
           (quiet_end_ns < 0.0 || edge_ns[k - 1] < quiet_end_ns)) begin
         logic [31:0] mask;
         string name;
@@ -3077,6 +3153,413 @@ module t1d_array_tb;
     check_irq(1'b0, "irq at the end");
   endtask
 
+  // Synchronizer bounds. A test puts a rising edge of clk_ahb on the clk_core edge that changes
+  // a synchronizer's input, where the first stage takes the old value (late), or a picosecond
+  // after it, where it takes the new one (early). For the core side the roles are swapped.
+  // Edges are counted from the change, and one in the same time step counts as after it,
+  // since in silicon the input moves a clock-to-output delay after its edge.
+
+  // a rising edge of clk_ahb exactly at at_ps, made at the next falling edge
+  task automatic ahb_edge_at(input longint at_ps);
+    longint fall_ps;
+    fall_ps = (clk_ahb ? ahb_rise_ps : ahb_next_rise_ps) + AHB_HALF_PS;
+    if (at_ps < fall_ps + AHB_HALF_PS) begin
+      fail($sformatf("bench: a clk_ahb edge asked for at %0d ps, less than a cycle after the falling edge at %0d ps", at_ps, fall_ps));
+      return;
+    end
+    ahb_target_ps = at_ps;
+  endtask
+
+  // Back-to-back reads, one address phase on every edge: first_address on edges up to
+  // switch_ps, then address. Each read keeps the count of clk_ahb edges at its address phase.
+  longint stream_rises [$];
+  longint stream_ps [$];
+  logic [11:0] stream_address [$];
+  logic [31:0] stream_data [$];
+
+  task automatic read_stream(input logic [11:0] first_address, input longint switch_ps, input logic [11:0] address,
+                             input int reads);
+    stream_rises.delete();
+    stream_ps.delete();
+    stream_address.delete();
+    stream_data.delete();
+    for (int k = 0; k <= reads; k++) begin
+      ahb_drive_point();
+      if (k < reads) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = k == 0 ? 2'b10 : 2'b11;
+        ahb_haddr = ahb_next_rise_ps <= switch_ps ? first_address : address;
+        ahb_hwrite = 1'b0;
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end
+      @(posedge clk_ahb);
+      if (ahb_hready !== 1'b1)
+        fail("bench: hready low in a read stream");
+      if (k > 0)
+        stream_data.push_back(ahb_hrdata);
+      if (k < reads) begin
+        stream_rises.push_back(ahb_rises);
+        stream_ps.push_back(ahb_rise_ps);
+        stream_address.push_back(ahb_haddr);
+      end
+    end
+  endtask
+
+  // edges from a change to the first read of address whose masked data is value, or -1
+  function automatic int first_read(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                    input longint rises_before);
+    foreach (stream_data[i])
+      if (stream_address[i] == address && stream_rises[i] > rises_before && (stream_data[i] & mask) === value)
+        return int'(stream_rises[i] - rises_before);
+    return -1;
+  endfunction
+
+  // both runs within the bound, and the late one exactly one edge behind the early one
+  task automatic check_pair(input string what, input int early, input int late, input int bound);
+    if (early < 0 || late < 0) begin
+      fail($sformatf("%s: not seen in the early (%0d) or late (%0d) run", what, early, late));
+      return;
+    end
+    if (early > bound || late > bound)
+      fail($sformatf("%s: read on clk_ahb edge %0d early and %0d late, bound %0d", what, early, late, bound));
+    if (late != early + 1)
+      fail($sformatf("%s: read on clk_ahb edge %0d early and %0d late, so the late run did not resolve a cycle later",
+                     what, early, late));
+    note($sformatf("%s: edge %0d early, %0d late, bound %0d", what, early, late, bound));
+  endtask
+
+  // one block counted with the Gray count's change on a chosen clk_ahb edge; gives the edges to
+  // the first read of ERR.BLOCK_DONE from the edge that takes the last beat, or to the first
+  // read of the new BLOCK_COUNT from the edge that changes the count
+  task automatic count_trial(input bit late, input logic [11:0] address, output int edges);
+    bit aborted;
+    int p;
+    logic [31:0] count_before;
+    longint take_ps;
+    longint change_ps;
+    longint rises_at_change;
+    ready_mode = READY_LOW;
+    add_blank_packet(1, 4, 0, p);
+    send_packet(p, 0, 1'b0, aborted);
+    core_cycles(60);
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    ahb_read(REG_BLOCK_COUNT, count_before);
+
+    // coef_ready rises on the edge that sees READY_HIGH, and the beat is taken on the next
+    @(negedge clk_core);
+    take_ps = core_rise_ps + 6 * core_period_ps;
+    change_ps = take_ps + core_period_ps;
+    ahb_edge_at(change_ps + (late ? 0 : 1));
+    fork
+      read_stream(address, 0, address, 14);
+      begin
+        while (core_rise_ps != take_ps - 2 * core_period_ps)
+          @(negedge clk_core);
+        ready_mode = READY_HIGH;
+        while (core_rise_ps != change_ps)
+          @(posedge clk_core);
+        rises_at_change = ahb_rises_before_core;
+      end
+    join
+    wait_packet_done(p, 200);
+    if (last_count_ps != take_ps)
+      fail($sformatf("bench: block counted at %0d ps, expected %0d ps", last_count_ps, take_ps));
+    if (address == REG_ERR)
+      edges = first_read(REG_ERR, ERR_BLOCK_DONE, ERR_BLOCK_DONE, last_count_rises);
+    else
+      edges = first_read(REG_BLOCK_COUNT, 32'hFFFF_FFFF, count_before + 1, rises_at_change);
+  endtask
+
+  // the error toggle of a malformed header flips on the third clk_core edge after the header beat
+  localparam int ERROR_TOGGLE_EDGES = 3;
+
+  task automatic error_trial(input bit late, output int edges);
+    bit aborted;
+    int p;
+    longint toggle_ps;
+    longint rises_at_toggle;
+    add_blank_packet(1, 4, 0, p);
+    ahb_write(REG_ERR, 32'h1F);
+    fork
+      read_stream(REG_ERR, 0, REG_ERR, 16);
+      send_packet(p, 0, 1'b1, aborted);
+      begin
+        wait (pkt_header_cycle[p] >= 0);
+        toggle_ps = core_rise_ps + ERROR_TOGGLE_EDGES * core_period_ps;
+        ahb_edge_at(toggle_ps + (late ? 0 : 1));
+        while (core_rise_ps != toggle_ps)
+          @(posedge clk_core);
+        rises_at_toggle = ahb_rises_before_core;
+      end
+    join
+    edges = first_read(REG_ERR, ERR_HDR, ERR_HDR, rises_at_toggle);
+  endtask
+
+  // STATUS.FEEDER_BUSY rises with the header beat, which an idle feeder takes on the third
+  // clk_core edge after the beat is offered; the packet's second beat is held back meanwhile
+  localparam int IDLE_TAKE_EDGES = 3;
+
+  task automatic status_trial(input bit late, output int edges);
+    bit aborted;
+    int p;
+    longint take_ps;
+    add_blank_packet(1, 4, 0, p);
+    in_mem[pkt_first[p]][72] = 1'b0;
+    in_count++;
+    in_mem[in_count] = {7'b0, 1'b1, 8'h00, 64'h0};
+    pkt_beats[p] = 2;
+    drv_hold_packet = p;
+    drv_hold_beat = 0;
+    core_drive_point();
+    take_ps = core_rise_ps + IDLE_TAKE_EDGES * core_period_ps;
+    ahb_edge_at(take_ps + (late ? 0 : 1));
+    fork
+      send_packet(p, 0, 1'b0, aborted);
+      begin
+        read_stream(REG_STATUS, 0, REG_STATUS, 10);
+        drv_release = 1'b1;
+      end
+    join
+    wait_packet_done(p, 2000);
+    if (last_header_ps != take_ps)
+      fail($sformatf("bench: header taken at %0d ps, expected %0d ps", last_header_ps, take_ps));
+    edges = first_read(REG_STATUS, STATUS_FEEDER_BUSY, STATUS_FEEDER_BUSY, last_header_rises);
+  endtask
+
+  // rst_core_n falls between clk_core edges, with a clk_ahb edge on it or a picosecond after
+  task automatic reset_count_trial(input bit late, output int edges);
+    longint fall_ps;
+    int p;
+    send_counted_block(p);
+    settle_block_done();
+    @(negedge clk_core);
+    fall_ps = core_rise_ps + 5 * core_period_ps + 3000;
+    ahb_edge_at(fall_ps + (late ? 0 : 1));
+    core_reset_fall_ps = fall_ps;
+    core_reset_rise_ps = fall_ps + 30000;
+    read_stream(REG_BLOCK_COUNT, 0, REG_BLOCK_COUNT, 12);
+    blocks_since_reset = 0;
+    edges = first_read(REG_BLOCK_COUNT, 32'hFFFF_FFFF, 32'h0, ahb_rises_before_reset);
+    core_cycles(10);
+  endtask
+
+  // A BIST run from a clk_ahb edge placed 3 ns after a clk_core edge, so that every run
+  // from here takes the same edges. The first run finds the edge that sets ERR.BIST_DONE.
+  // Later runs move that edge, within the cycle before it, onto a clk_core edge or a
+  // picosecond before one (kinds 1 and 2), or to where request_taken falls on a clk_ahb
+  // edge or a picosecond before one (kinds 3 and 4), and read STATUS from it.
+  longint bist_done_offset_ps = -1;
+
+  task automatic bist_trial(input int kind, output int edges);
+    longint start_ps;
+    longint done_ps;
+    longint moved_ps;
+    longint edge_ps;
+    int reads;
+    int done;
+    @(negedge clk_core);
+    start_ps = core_rise_ps + 4 * core_period_ps + 3000;
+    ahb_edge_at(start_ps);
+    while (ahb_rise_ps != start_ps)
+      @(posedge clk_ahb);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    edges = -1;
+
+    if (kind == 0) begin
+      read_stream(REG_ERR, 0, REG_ERR, 2600);
+      foreach (stream_data[i])
+        if (stream_data[i][3] === 1'b1 && bist_done_offset_ps < 0)
+          bist_done_offset_ps = stream_ps[i] - start_ps;
+      if (bist_done_offset_ps < 0)
+        fail("bench: no BIST_DONE in the first BIST run");
+      ahb_write(REG_ERR, ERR_BIST_DONE);
+      return;
+    end
+
+    done_ps = start_ps + bist_done_offset_ps;
+    case (kind)
+      1: moved_ps = 0;
+      2: moved_ps = 1;
+      3: moved_ps = 4 * AHB_HALF_PS - 2 * core_period_ps;
+      default: moved_ps = 4 * AHB_HALF_PS - 2 * core_period_ps - 1;
+    endcase
+    edge_ps = core_rise_ps;
+    while (edge_ps - moved_ps < done_ps)
+      edge_ps += core_period_ps;
+    moved_ps = edge_ps - moved_ps;
+    reads = int'((done_ps - longint'($realtime * 1000.0)) / (2 * AHB_HALF_PS)) + 12;
+    fork
+      read_stream(REG_ERR, moved_ps, REG_STATUS, reads);
+      begin
+        #((done_ps - 17000) / 1000.0 - $realtime);
+        ahb_edge_at(moved_ps);
+      end
+    join
+
+    // the moved edge must be the one that sets BIST_DONE
+    done = -1;
+    foreach (stream_ps[i])
+      if (stream_ps[i] == moved_ps)
+        done = i;
+    if (done < 1 || stream_data[done][3] !== 1'b1 || stream_data[done - 1][3] !== 1'b0) begin
+      fail($sformatf("bench: BIST run %0d: ERR.BIST_DONE not first read on the edge moved to %0d ps", kind, moved_ps));
+      return;
+    end
+    for (int i = done + 1; i < stream_data.size() && edges < 0; i++)
+      if (stream_data[i][5] === 1'b0)
+        edges = int'(stream_rises[i] - stream_rises[done]);
+    ahb_write(REG_ERR, ERR_BIST_DONE);
+  endtask
+
+  task automatic test_sync_bounds();
+    int early;
+    int late;
+    int count_early;
+    int count_late;
+    int bist [5];
+    watchdog_cycles = cycle + 100000;
+    load_case("sparse");
+    ready_mode = READY_HIGH;
+
+    count_trial(1'b0, REG_ERR, early);
+    count_trial(1'b1, REG_ERR, late);
+    check_pair("ERR.BLOCK_DONE from the edge that takes the last beat", early, late, 5);
+    count_trial(1'b0, REG_BLOCK_COUNT, count_early);
+    count_trial(1'b1, REG_BLOCK_COUNT, count_late);
+    check_pair("BLOCK_COUNT from the edge that counts the block", count_early, count_late, 4);
+
+    error_trial(1'b0, early);
+    error_trial(1'b1, late);
+    check_pair("ERR.HDR_ERR from the edge that raises it", early, late, 5);
+
+    status_trial(1'b0, early);
+    status_trial(1'b1, late);
+    check_pair("STATUS.FEEDER_BUSY from the header beat", early, late, 4);
+
+    reset_count_trial(1'b0, early);
+    reset_count_trial(1'b1, late);
+    check_pair("BLOCK_COUNT 0 from the fall of rst_core_n", early, late, 4);
+
+    ahb_write(REG_ERR, 32'h1F);
+    for (int kind = 0; kind < 5; kind++)
+      bist_trial(kind, bist[kind]);
+    check_pair("BIST_BUSY 0 after ERR.BIST_DONE, request synchronizer in the core", bist[2], bist[1], 8 + 1);
+    check_pair("BIST_BUSY 0 after ERR.BIST_DONE, request_taken synchronizer", bist[4], bist[3], 8 + 1);
+  endtask
+
+  // A core reset whose core_alive low pulse the AHB side samples once, with a clk_ahb edge on
+  // the fall of rst_core_n. The count reaches the AHB side as core_alive_sync rises, and only
+  // core_alive_seen keeps it from setting BLOCK_DONE. Placed a picosecond later, the edge
+  // samples the pulse twice and core_alive_sync masks the count as well.
+  task automatic alive_trial(input bit late, input int count, output int edges);
+    int p;
+    longint fall_ps;
+    string what;
+    while (blocks_since_reset < count)
+      send_counted_block(p);
+    settle_block_done();
+    what = $sformatf("core reset with BLOCK_COUNT %0d, clk_ahb edge %s", blocks_since_reset, late ? "on its fall" : "a picosecond after");
+    ahb_write(REG_ERR, 32'h1F);
+    expect_err(32'h0, {what, ": ERR before"});
+
+    // rst_core_n is low for 1 ns, 3 ns before a clk_core edge, and core_alive rises two edges after that one
+    @(negedge clk_core);
+    fall_ps = core_rise_ps + 5 * core_period_ps - 3000;
+    ahb_edge_at(fall_ps + (late ? 0 : 1));
+    core_reset_fall_ps = fall_ps;
+    core_reset_rise_ps = fall_ps + 1000;
+    irq_seen = 1'b0;
+    irq_watch = 1'b1;
+    read_stream(REG_BLOCK_COUNT, 0, REG_BLOCK_COUNT, 10);
+    blocks_since_reset = 0;
+    edges = first_read(REG_BLOCK_COUNT, 32'hFFFF_FFFF, 32'h0, ahb_rises_before_reset);
+    ahb_cycles(4);
+    irq_watch = 1'b0;
+    if (irq_seen)
+      fail({what, ": ahb_irq rose with IRQ_EN[4] alone"});
+    expect_err(32'h0, {what, ": ERR after"});
+  endtask
+
+  task automatic test_block_done_alive();
+    int early;
+    int late;
+    int p;
+    watchdog_cycles = cycle + 100000;
+    load_case("sparse");
+    ready_mode = READY_HIGH;
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    for (int count = 1; count <= 3; count++) begin
+      alive_trial(1'b0, count, early);
+      alive_trial(1'b1, count, late);
+      check_pair("BLOCK_COUNT 0 after a short core reset", early, late, 4);
+    end
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the first block since the core resets");
+    check_irq(1'b1, "irq after the first block since the core resets");
+  endtask
+
+  // BLOCK_COUNT from 0xFFFFFFFF to 0. A module beside the bench, in the make targets alone,
+  // deposits count_preset_value into the count while a block waits at the gather, whose clock
+  // then runs.
+  bit count_preset_request = 1'b0;
+  bit count_preset_done = 1'b0;
+  logic [31:0] count_preset_value = 32'hFFFF_FFFE;
+
+  task automatic test_block_count_wrap();
+    bit aborted;
+    int p;
+    watchdog_cycles = cycle + 100000;
+    load_case("sparse");
+    ready_mode = READY_HIGH;
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    send_counted_block(p);
+    settle_block_done();
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+
+    // deposit, then the waiting block makes the count 0xFFFFFFFF
+    ready_mode = READY_LOW;
+    add_blank_packet(1, 4, 0, p);
+    send_packet(p, 0, 1'b0, aborted);
+    core_cycles(60);
+    count_deposited = 1'b1;
+    count_order_armed = 1'b0;
+    count_preset_request = 1'b1;
+    for (int k = 0; k < 50 && !count_preset_done; k++)
+      @(posedge clk_core);
+    if (!count_preset_done) begin
+      fail("block_count_wrap: no module beside the bench set the count");
+      return;
+    end
+    ready_mode = READY_HIGH;
+    wait_packet_done(p, 200);
+    settle_block_done();
+    ahb_expect(REG_BLOCK_COUNT, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "BLOCK_COUNT after the deposit and a block");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    check_irq(1'b0, "irq after clearing BLOCK_DONE at 0xFFFFFFFF");
+    ahb_cycles(10);
+    expect_err(32'h0, "ERR at 0xFFFFFFFF");
+
+    // the step to 0
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the step from 0xFFFFFFFF to 0");
+    check_irq(1'b1, "irq after the step to 0 with IRQ_EN[4]");
+    ahb_expect(REG_BLOCK_COUNT, 32'h0, 32'hFFFF_FFFF, "BLOCK_COUNT after the step to 0");
+    ahb_write(REG_IRQ_EN, 32'hF);
+    check_irq(1'b0, "irq after the step to 0 with IRQ_EN[3:0]");
+    ahb_write(REG_IRQ_EN, ERR_BLOCK_DONE);
+    check_irq(1'b1, "irq after the step to 0 with IRQ_EN[4] again");
+    ahb_write(REG_ERR, ERR_BLOCK_DONE);
+    check_irq(1'b0, "irq after clearing BLOCK_DONE at 0");
+    send_counted_block(p);
+    settle_block_done();
+    expect_err(ERR_BLOCK_DONE, "ERR after the block after the wrap");
+    ahb_expect(REG_BLOCK_COUNT, 32'h1, 32'hFFFF_FFFF, "BLOCK_COUNT after the block after the wrap");
+  endtask
+
   // main
   initial begin
     for (int p = 0; p < PACKET_DEPTH; p++) begin
@@ -3127,6 +3610,9 @@ module t1d_array_tb;
           "block_done_pairs": test_block_done_pairs();
           "block_done_resets": test_block_done_resets();
           "block_done_irq": test_block_done_irq();
+          "sync_bounds": test_sync_bounds();
+          "block_done_alive": test_block_done_alive();
+          "block_count_wrap": test_block_count_wrap();
           default: fail($sformatf("unknown test %s", name));
         endcase
       end
