@@ -25,7 +25,7 @@ Clocks and resets
      - in
      - active-low reset of the AHB domain, asserted asynchronously
 
-Each reset is released inside its domain through a two-stage reset synchronizer, so the logic of a domain leaves reset on the second rising clock edge after its reset input rises.
+Each reset is released inside its domain through a two-stage reset synchronizer, so the logic of a domain leaves reset on the second rising clock edge after its reset input rises. This count, and every count in this document from the rise of a reset, assumes that the reset input rises at least the recovery time of the synchronizer's flops before the first of those edges, and a rise closer to that edge can add one edge.
 
 Codestream input
 ----------------
@@ -254,9 +254,9 @@ Registers
 
 Bits of ``CTRL`` and ``IRQ_EN`` above their fields, and every bit of ``BIST_CTRL``, read as 0.
 
-``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers and lag the core domain by up to three ``clk_ahb`` cycles. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
+``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers. A read shows a change in the core domain when its address phase is taken on the fourth rising edge of ``clk_ahb`` after the ``clk_core`` edge that makes the change, or later, and an earlier read may show the old value. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
 
-The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised when the packet's last word has been passed to a lane, which may wait for a free lane. Each then reaches ``ERR`` within 4 ``clk_ahb`` cycles. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
+The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised when the packet's last word has been passed to a lane, which may wait for a free lane. Each then reads 1 in ``ERR`` from the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that raises it. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
 
 ``BLOCK_DONE`` is set when the AHB domain sees ``BLOCK_COUNT`` advance, that is, when decoded blocks are counted. Blocks counted together set it once, and so does the step from 0xFFFFFFFF to 0. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. ``ERR.BLOCK_DONE`` reads 1 no later than the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that takes the block's last coefficient beat, and a read of ``BLOCK_COUNT`` whose address phase follows the cycle in which the bit became 1 returns the count that set it or a later one. Software therefore clears ``BLOCK_DONE`` first and then reads ``BLOCK_COUNT``, and compares it with the last count it saw.
 
@@ -303,7 +303,7 @@ Chains 0 to 15 run through the lanes, four a lane (chain ``4n+c`` is chain ``c``
 Resets of one domain
 --------------------
 
-``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 from the third ``clk_ahb`` cycle after ``rst_core_n`` falls until the next block is counted, and ``BLOCK_DONE`` is not set by it. An earlier read may return any value. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
+``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 from the fourth rising edge of ``clk_ahb`` after ``rst_core_n`` falls until the next block is counted, and ``BLOCK_DONE`` is not set by it. An earlier read may return any value. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
 
 ``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``STATUS`` and ``BLOCK_COUNT`` mirror the core domain and keep their values, although a read whose address phase is taken in the first cycle that ``ahb_hreadyout`` is 1 may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
 
