@@ -73,11 +73,12 @@ bist-netlist-selftest:
 	@echo "bist-netlist-selftest: the stuck bit failed the run with FAIL bit 11"
 
 # the testbench's BLOCK_DONE tests on an array netlist: $(call block_done_run,DIR,NETLIST)
-BLOCK_DONE_TESTS = block_done,block_done_pairs,block_done_resets,block_done_irq
+# block_count_wrap needs the module that deposits a count in the netlist's flops beside the bench
+BLOCK_DONE_TESTS = block_done,block_done_pairs,block_done_resets,block_done_irq,sync_bounds,block_done_alive,block_count_wrap
 block_done_run = mkdir -p $(1) && \
-  $(call file_list,$(1)/files.f,$(GATE_MODELS) tb/models/sram_faults.sv $(LANE_NETLIST) $(2) tb/t1d_array_tb.sv) && \
-  $(call check_sim,$(1)/files.f,t1d_array_tb,$(CHECK_SIM_GATES) +test=$(BLOCK_DONE_TESTS)) > $(1)/sim.log 2>&1; \
-  status=$$?; grep -E "^ERROR|^SUMMARY|^BENCH" $(1)/sim.log; \
+  $(call file_list,$(1)/files.f,$(GATE_MODELS) tb/models/sram_faults.sv $(LANE_NETLIST) $(2) tb/t1d_array_tb.sv tb/block_count_preset_netlist.sv) && \
+  $(call check_sim,$(1)/files.f,t1d_array_tb block_count_preset,$(CHECK_SIM_GATES) +test=$(BLOCK_DONE_TESTS)) > $(1)/sim.log 2>&1; \
+  status=$$?; grep -E "^ERROR|^SUMMARY|^BENCH|edge [0-9]+ early" $(1)/sim.log; \
   [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log)" = "BENCH PASS" ]
 
 .PHONY: block-done-netlist block-done-netlist-selftest
@@ -90,6 +91,28 @@ block-done-netlist-selftest:
 	$(call need_files,$(LANE_NETLIST) $(BUILD)/t1d_array/base/base.v $(GATE_MODELS))
 	@! ($(call block_done_run,$(CHECKS)/block_done_base,$(BUILD)/t1d_array/base/base.v))
 	@echo "block-done-netlist-selftest: release 1.2's netlist failed the test"
+
+# the count's wrap on the RTL, with the module that deposits a count in the RTL's registers
+block_count_wrap_run = mkdir -p $(1) && \
+  $(call file_list,$(1)/files.f,$(GATE_MODELS) tb/models/sram_faults.sv $(2) tb/t1d_array_tb.sv $(3)) && \
+  $(call check_sim,$(1)/files.f,t1d_array_tb block_count_preset,+test=block_count_wrap) > $(1)/sim.log 2>&1; \
+  status=$$?; grep -E "^ERROR|^SUMMARY|^BENCH" $(1)/sim.log; \
+  [ $$status -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1)/sim.log)" = "BENCH PASS" ]
+
+.PHONY: block-count-wrap block-count-wrap-selftest
+block-count-wrap:
+	$(call need_files,$(ARRAY_RTL) $(GATE_MODELS) tests/cases/sparse_in.hex tests/cases/sparse_blocks.hex)
+	@$(call block_count_wrap_run,$(CHECKS)/block_count_wrap,$(ARRAY_RTL),tb/block_count_preset.sv)
+
+# without the deposit the test must stop on the missing module, not pass
+block-count-wrap-selftest:
+	$(call need_files,$(ARRAY_RTL) $(GATE_MODELS) tests/cases/sparse_in.hex tests/cases/sparse_blocks.hex)
+	@mkdir -p $(CHECKS)/block_count_wrap_none
+	@printf 'module block_count_preset;\nendmodule\n' > $(CHECKS)/block_count_wrap_none/block_count_preset.sv
+	@! ($(call block_count_wrap_run,$(CHECKS)/block_count_wrap_none,$(ARRAY_RTL),$(CHECKS)/block_count_wrap_none/block_count_preset.sv))
+	@grep -q "^ERROR .*no module beside the bench set the count" $(CHECKS)/block_count_wrap_none/sim.log || \
+	  { echo "block-count-wrap-selftest: the run without a deposit did not fail on it"; exit 1; }
+	@echo "block-count-wrap-selftest: the run without a deposit failed"
 
 # four-state reset and traffic check: $(call xcheck_run,DIR,DESIGN_FILES,ARGUMENTS)
 XCHECK_CASE = tests/cases/sparse
@@ -169,7 +192,7 @@ lane-xcheck-selftest:
 	@echo "lane-xcheck-selftest: the missing reset of $(LANE_XCHECK_BAD_REGISTER) and the unknown reads both failed the check"
 
 .PHONY: sims sims-selftest
-sims: scan-flush bist-netlist block-done-netlist xcheck lane-xcheck
-sims-selftest: scan-flush-selftest bist-netlist-selftest block-done-netlist-selftest xcheck-selftest lane-xcheck-selftest
+sims: scan-flush bist-netlist block-done-netlist block-count-wrap xcheck lane-xcheck
+sims-selftest: scan-flush-selftest bist-netlist-selftest block-done-netlist-selftest block-count-wrap-selftest xcheck-selftest lane-xcheck-selftest
 
 .DEFAULT_GOAL := $(sims_default_goal)
