@@ -200,11 +200,103 @@ Six copies of ``top_regs.sv`` were each broken in one place, in a scratch folder
 
 ``signoff run signoff/t1d_array.toml --only bench --out build/so_bench`` passed 16 of 16 items (``so_bench``, testbench ``68edf72``), with 15.8 s of simulation for the twelve runs against the bench's 40 s. That run took 0.75 s of it.
 
-Left untested:
+Left untested at that point were the step from 0xFFFFFFFF to 0, the ``core_alive_seen`` half of the mask and a synchronizer that resolves a cycle late. The next section covers all three.
 
-* The step from 0xFFFFFFFF to 0 needs 2^32 blocks, which no run can count.
-* The ``core_alive_seen`` half of the mask, as above, because both halves cross on the same edge in simulation.
-* A synchronizer that resolves a cycle late is not modelled. By the figures above it would move the first 1 to the sixth edge for counts more than about 2.6 ns after a ``clk_ahb`` edge, past the interface's bound. This follows from reasoning on the simulated edges and was not simulated.
+Synchronizers that resolve late
+-------------------------------
+
+A two-stage synchronizer whose input changes at its sampling edge may take that edge or the next. The testbench now toggles both clocks from one process and can stretch one low phase of ``clk_ahb`` so that a rising edge falls at an exact time. An edge placed on the ``clk_core`` edge that changes a synchronizer's input takes the old value (late), and one placed a picosecond after it takes the new value (early). For the core side the ``clk_core`` edge is placed on the ``clk_ahb`` edge or a picosecond after it. Edges are counted from the change, one in the same time step included, because in silicon the input moves a clock-to-output delay after its edge. The test ``sync_bounds`` runs each pair below and requires both runs within the bound and the late run exactly one edge behind the early one, which shows that the late case was reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound, counted from
+     - synchronizers on the path
+     - early
+     - late
+     - interface before
+     - interface now
+   * - ``ERR.BLOCK_DONE``, the edge that takes the last beat
+     - ``u_count_sync``
+     - 4
+     - 5
+     - fifth edge
+     - fifth edge, unchanged
+   * - ``BLOCK_COUNT``, the edge that changes the count
+     - ``u_count_sync``
+     - 3
+     - 4
+     - lag of up to three cycles
+     - fourth edge
+   * - ``ERR.HDR_ERR``, the edge that raises it (third after the header beat)
+     - ``u_event_sync``
+     - 4
+     - 5
+     - within 4 cycles
+     - fifth edge
+   * - ``STATUS.FEEDER_BUSY``, the header beat
+     - ``u_status_sync``
+     - 3
+     - 4
+     - lag of up to three cycles
+     - fourth edge
+   * - ``BLOCK_COUNT`` 0, the fall of ``rst_core_n``
+     - ``u_count_sync``
+     - 3
+     - 4
+     - third cycle
+     - fourth edge
+   * - ``BIST_BUSY`` 0, the edge that sets ``ERR.BIST_DONE``
+     - ``u_request_sync`` (core)
+     - 4
+     - 5
+     - up to 8 cycles
+     - unchanged
+   * - ``BIST_BUSY`` 0, as above
+     - ``u_status_sync`` (``request_taken``)
+     - 4
+     - 5
+     - up to 8 cycles
+     - unchanged
+
+``BLOCK_DONE`` keeps its bound because the count changes one ``clk_core`` cycle after the edge that takes the beat, and that is shorter than a ``clk_ahb`` cycle. An edge near the change is therefore the first after the take, and a late one is the second. The earlier note that a late synchronizer would move the first read to the sixth edge took every synchronizer as late, also where its sampling edge lies 2.6 ns or more from the change. Both ``BIST_BUSY`` paths read 0 from the fifth edge at the latest, well inside the interface's 8 cycles, and the two late cases cannot coincide, since ``request_taken`` then falls 22.2 ns after the edge, off the ``clk_ahb`` grid. The BIST runs start from a ``clk_ahb`` edge placed 3 ns after a ``clk_core`` edge, so that each run takes the same edges. A first run finds the edge that sets ``ERR.BIST_DONE``, and each later run moves that edge within the cycle before it.
+
+The verilated RTL, the simulator's RTL and the simulator on the final array netlist all gave the figures of the table, with the late run one edge behind in every pair. The netlist's clock trees and the gather's clock gate did not race at the coincident edges there.
+
+The ``core_alive_seen`` half of the mask is tested by ``block_done_alive``. A core reset of 1 ns falls 3 ns before a ``clk_core`` edge, so ``core_alive`` rises 17.8 ns after the fall. With a ``clk_ahb`` edge on the fall, that edge takes the old value, the next one alone samples ``core_alive`` low, and the count's step reaches ``count_seen`` as ``core_alive_sync`` rises, so only ``core_alive_seen`` masks it. A picosecond later the edge samples the pulse twice and ``core_alive_sync`` masks it too. The test runs both with the count at 1, 2 and 3, with ``IRQ_EN`` at 0x10, and requires ``ERR`` 0, no ``ahb_irq`` and the count's 0 one edge later in the late run. The fault ``tests/faults/alive_seen_mask.patch`` removes the half. On a scratch copy of the RTL it failed the test in every late run and in no early one:
+
+::
+
+    ERROR [1] cycle 145: core reset with BLOCK_COUNT 1, clk_ahb edge on its fall: ahb_irq rose with IRQ_EN[4] alone
+    ERROR [2] cycle 148: core reset with BLOCK_COUNT 1, clk_ahb edge on its fall: ERR after: read 00c gave 00000010, expected 00000000 (mask ffffffff)
+
+The wrap is tested by ``block_count_wrap``, which needs ``tb/block_count_preset.sv`` (RTL) or ``tb/block_count_preset_netlist.sv`` (netlist) beside the bench, since the sign-off bench may not reach inside the design. While a block waits at the gather, and its clock runs, the module writes 0xFFFFFFFE into the count and its Gray code, by force and release on the RTL and by forcing the flops' D pins across one ``clk_core`` edge on a netlist. The waiting block takes the count to 0xFFFFFFFF and the next to 0, which must set ``BLOCK_DONE`` and read 0, with ``ahb_irq`` following ``IRQ_EN[4]``. The test runs in ``make block-count-wrap`` on the RTL and in ``make block-done-netlist``, and ``make block-count-wrap-selftest`` fails it without the deposit. On release 1.2's array netlist it failed as it must:
+
+::
+
+    ERROR [1] cycle 196: ERR after the step from 0xFFFFFFFF to 0: read 00c gave 00000000, expected 00000010 (mask ffffffff)
+    ERROR [2] cycle 197: irq after the step to 0 with IRQ_EN[4]: ahb_irq 0, expected 1
+
+Results of the crossing tests
+-----------------------------
+
+``sync_bounds`` and ``block_done_alive`` join the twelfth run, now ``+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq,sync_bounds,block_done_alive``, and ``make block-done-netlist`` runs them with ``block_count_wrap`` after the four earlier tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``signoff run signoff/t1d_array.toml --only design,bench,coverage,mutants``
+     - all pass. ``bench`` 16 of 16 items, 25.2 s of simulation for the twelve runs against 40 s. Coverage 99.6% of lines and 98.9% of branches. Mutants 26 of 30 over all modules (bar 26) and 19 of 20 in control (bar 14), the draw's survivors as before, none in ``top_regs``
+   * - ``signoff run signoff/t1d_array.toml --only gatesim``
+     - 24 of 24 items. Every pair of the table gave the same edges on the synthesized and the final netlist from all four starts
+   * - ``make block-done-netlist``
+     - pass on the final netlists, 18.7 s, every pair as in the table
+   * - ``make block-done-netlist-selftest``
+     - release 1.2's array netlist fails, with 40 errors shown
+   * - ``make block-count-wrap block-count-wrap-selftest``
+     - pass on the RTL, and the run without the deposit fails on it
 
 Not checked
 -----------

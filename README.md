@@ -45,7 +45,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1
 | release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 89 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
 | release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256; sign-off's `frozen` does not run (pending, tool) | `make base-lane` | open |
 | patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage, `runs/release_1_3.rst` | yes |
-| `BLOCK_DONE` tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 | sign-off `bench`, own check `block-done-netlist`, `runs/block_done_tests.rst` | yes |
+| `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
 | `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.714 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
 
 ## Closed and open
@@ -75,7 +75,7 @@ Closed for release 1.2:
 - Release 1.3 is not signed off: both levels end SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
 - After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
 - The patch's own paths are its tightest at the array's AHB ports: setup +0.958 ns from `ahb_haddr[8]` through `spare_01_a22oi_2` to `u_regs/ahb_hrdata[4]`, in the flow's final report (`runs/release_1_3.rst`). Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin. The metal stage does not judge its patch's timing; sign-off's `slack` check does.
-- The half of the `BLOCK_DONE` mask that waits for `core_alive_seen` cannot be told apart in simulation, since both synchronizers resolve on the same edge there; the step of the count from 0xFFFFFFFF to 0 is not simulated; and a synchronizer that resolves a cycle late would move the bit's first read past the interface's bound of five `clk_ahb` edges for some phases, which follows from reasoning and was not simulated (`runs/block_done_tests.rst`).
+- The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone (`runs/block_done_tests.rst`).
 - The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner (`checks/physical.mk`).
 - In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
