@@ -301,4 +301,4 @@ Results of the crossing tests
 Not checked
 -----------
 
-The core-alive term above is untested, and so are the wrap of the count and a synchronizer that resolves a cycle late (see above). In the record run of release 1.3 (``6d1c009``) sign-off's ``bench`` passed 16 of 16 items with the twelfth run as above, its ``gatesim`` 24 of 24, and its mutants 26 of 30 in all modules and 19 of 20 in control, with no survivor in ``top_regs``.
+The late case is modelled by an exact coincidence of edges alone. A resolution that takes longer than a cycle, and the failure rate of the synchronizers, are outside the simulation. The reset release counts rest on the recovery assumption that the interface now states, and no run releases a reset on a clock edge. ``SEG_ERR``, ``PKT_ERR`` and the BIST done toggle cross through the same ``u_event_sync`` as ``HDR_ERR``, and ``LANE_BUSY`` through the same ``u_status_sync`` as ``FEEDER_BUSY``, and they were not timed one by one. The lane enables cross into the core with no bound in the interface, and were not timed. The netlist's deposit names the count's flops, so a netlist that renames them fails to elaborate rather than failing the test. ``block_count_wrap`` is not in sign-off's runs, so sign-off's mutants and gate runs do not see it, and it runs on the RTL and the final netlist through the make targets alone.
