@@ -270,6 +270,8 @@ The ``core_alive_seen`` half of the mask is tested by ``block_done_alive``. A co
     ERROR [1] cycle 145: core reset with BLOCK_COUNT 1, clk_ahb edge on its fall: ahb_irq rose with IRQ_EN[4] alone
     ERROR [2] cycle 148: core reset with BLOCK_COUNT 1, clk_ahb edge on its fall: ERR after: read 00c gave 00000010, expected 00000000 (mask ffffffff)
 
+The same fault also fails ``block_done_resets``, whose 1 ns resets at the 0.5 ns phase fall up to 0.3 ns after a ``clk_ahb`` edge, where the low pulse is sampled once as well. That test, run on release 1.3's testbench with the fault, fails in the same way, so the survivor above came from the run of ``block_done`` alone and the term was caught from the time ``block_done_resets`` was added. ``block_done_alive`` places the edge instead of finding it by drift.
+
 The wrap is tested by ``block_count_wrap``, which needs ``tb/block_count_preset.sv`` (RTL) or ``tb/block_count_preset_netlist.sv`` (netlist) beside the bench, since the sign-off bench may not reach inside the design. While a block waits at the gather, and its clock runs, the module writes 0xFFFFFFFE into the count and its Gray code, by force and release on the RTL and by forcing the flops' D pins across one ``clk_core`` edge on a netlist. The waiting block takes the count to 0xFFFFFFFF and the next to 0, which must set ``BLOCK_DONE`` and read 0, with ``ahb_irq`` following ``IRQ_EN[4]``. The test runs in ``make block-count-wrap`` on the RTL and in ``make block-done-netlist``, and ``make block-count-wrap-selftest`` fails it without the deposit. On release 1.2's array netlist it failed as it must:
 
 ::

@@ -3460,7 +3460,11 @@ module t1d_array_tb;
     while (blocks_since_reset < count)
       send_counted_block(p);
     settle_block_done();
-    what = $sformatf("core reset with BLOCK_COUNT %0d, clk_ahb edge %s", blocks_since_reset, late ? "on its fall" : "a picosecond after");
+    what = $sformatf("core reset with BLOCK_COUNT %0d, clk_ahb edge", blocks_since_reset);
+    if (late)
+      what = {what, " on its fall"};
+    else
+      what = {what, " a picosecond after"};
     ahb_write(REG_ERR, 32'h1F);
     expect_err(32'h0, {what, ": ERR before"});
 
