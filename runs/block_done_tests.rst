@@ -290,7 +290,7 @@ Results of the crossing tests
    * - run
      - result
    * - ``signoff run signoff/t1d_array.toml --only design,bench,coverage,mutants``
-     - all pass. ``bench`` 16 of 16 items, 25.2 s of simulation for the twelve runs against 40 s. Coverage 99.6% of lines and 98.9% of branches. Mutants 26 of 30 over all modules (bar 26) and 19 of 20 in control (bar 14), the draw's survivors as before, none in ``top_regs``
+     - all pass. ``bench`` 16 of 16 items, 23.4 s of simulation for the twelve runs against 40 s. Coverage 99.6% of lines and 98.9% of branches. Mutants 26 of 30 over all modules (bar 26) and 19 of 20 in control (bar 14), the draw's survivors as before, none in ``top_regs``
    * - ``signoff run signoff/t1d_array.toml --only gatesim``
      - 24 of 24 items. Every pair of the table gave the same edges on the synthesized and the final netlist from all four starts
    * - ``make block-done-netlist``
@@ -299,6 +299,8 @@ Results of the crossing tests
      - release 1.2's array netlist fails, with 40 errors shown
    * - ``make block-count-wrap block-count-wrap-selftest``
      - pass on the RTL, and the run without the deposit fails on it
+   * - ``signoff run signoff/t1d_array.toml --only faults``
+     - 1 of 1, ``alive_seen_mask`` caught by the twelfth run (its first error in ``block_done_resets``)
 
 Not checked
 -----------
