@@ -333,7 +333,7 @@ The plan's ECO section, which sizes and places the spare groups and the metal re
 Release 1.3 change
 ------------------
 
-The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal revision 0x01, was reviewed before the patch was made, against the requirements, the changed plan and the interface alone. The review worked cases at limits, errors and mode changes through the text. Rows M1 to M12 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result on the RTL and the final netlist of release 1.3 (record "Release 1.3: tests of ERR.BLOCK_DONE"). Row M13 was found later, in the release runs of the patch.
+The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal revision 0x01, was reviewed before the patch was made, against the requirements, the changed plan and the interface alone. The review worked cases at limits, errors and mode changes through the text. Rows M1 to M12 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result on the RTL and the final netlist of release 1.3 (record "Release 1.3: tests of ERR.BLOCK_DONE"). Row M13 was found later, in the release runs of the patch. Rows M14 to M18 come from the record of release 1.3, which listed them as gaps or left them untested. Their runs are in the records "Release 1.3: tests of ERR.BLOCK_DONE" and "Both levels: release 1.3" (section "Sign-off of the unchanged layouts").
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +356,7 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
      - serious
      - None needed in the design. The alive level is low for at least two core periods (14.8 ns), longer than a ``clk_ahb`` period, and the detector sees the count a cycle after its synchronizer, inside the mask whichever arrives first. The plan's Crossings section gives the argument.
      - testbench ``block_done``: core resets of 1 and 5 cycles with odd and even counts at three phases; ``block_done_resets``: 36 core resets of 1 ns, one cycle and 50 cycles, counts 1 to 4, three phases, ``ERR`` read and ``ahb_irq`` watched on every ``clk_ahb`` edge
-     - pass on the RTL and the final netlist; the ``core_alive_seen`` half of the mask cannot be told apart in simulation, since both synchronizers resolve on the same edge there
+     - pass on the RTL and the final netlist; the ``core_alive_seen`` half of the mask is row M16
    * - M3
      - After an AHB reset the count's synchronizer refills from 0 to an odd count, which looks like a block.
      - moderate
@@ -396,7 +396,7 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
    * - M9
      - During a core reset the synchronized count may hold any subset of the old count's bits for a cycle, so ``BLOCK_COUNT`` may read a value that is neither.
      - minor
-     - The interface says that ``BLOCK_COUNT`` reads 0 from the third ``clk_ahb`` cycle after ``rst_core_n`` falls, and that an earlier read may return any value.
+     - The interface says that ``BLOCK_COUNT`` reads 0 from the third ``clk_ahb`` cycle after ``rst_core_n`` falls, and that an earlier read may return any value. Row M15 moves that to the fourth edge.
      - the interface
      - fixed in the interface
    * - M10
@@ -409,8 +409,8 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
      - The step from 0xFFFFFFFF to 0 is an advance, but a detector written as a comparison would miss it, and the text did not say.
      - minor
      - The interface says that the wrap sets the bit. The two-bit detector sets it, since the lowest bit changes.
-     - none: the bench reaches the wrap only after 2^32 blocks, and may not reach into the design to load the count
-     - untested
+     - none at the review, since the bench reaches the wrap only after 2^32 blocks and may not reach into the design to load the count; row M17 tests it
+     - see row M17
    * - M12
      - The plan did not describe the alive level's crossing, its ordering against the count or the detector.
      - minor
@@ -423,3 +423,33 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
      - The stage sorts what it walks, places a gate with no placed neighbour and chooses a cut's net by the changed registers, and the Makefile fixes the hash seed (``6d1c009``).
      - the analysis and the assignment run with three hash seeds; the final array DEFs of the record, plain and release runs of release 1.3 compared
      - the same patch and the same final array DEF in every run (record "Both levels: release 1.3")
+   * - M14
+     - The metal stage wrote the patch's paths but judged none of them, so a patch that missed setup by 1.255 ns reached sign-off, an hour later, before anything failed. Its list of patch paths also kept the first path that the timer returned for each pin, not the worst.
+     - serious
+     - The stage's last step times the patched array in each sign-off mode at the slow and fast corners, one corner a session, writes the worst path through each patch pin to each end point, and fails on a negative slack or on anything it cannot read (``flow/metal_timing.tcl``, ``flow/metal_timing.py``).
+     - ``make metal-timing-selftest``: a 2 mm detour on the tightest patch net in the slow extraction, a patch pin that the layout lacks, a missing extraction and release 1.2's extraction; sign-off's ``faults`` plants the detour in every run
+     - the step passes on release 1.3's layout, tightest patch path +0.527 ns of setup and +0.188 ns of hold; in ``make metal-timing-selftest`` on the same layout the detour fails it at -1.893 ns, and each bad input fails it with its own message
+   * - M15
+     - The interface's cycle bounds across the crossings held only when each two-stage synchronizer took its input on the first edge. One whose input changes at its sampling edge may take the next, which moves ``ERR``'s error bits from 4 to 5 edges, a change of ``STATUS`` or ``BLOCK_COUNT`` from 3 to 4 and the count's 0 after a core reset from the third to the fourth edge.
+     - moderate
+     - The interface gives each bound with the late case included, counted in ``clk_ahb`` edges from the ``clk_core`` edge that makes the change, and states that the counts from a reset's rise assume that the rise meets the synchronizer's recovery time. ``ERR.BLOCK_DONE``'s fifth edge and ``BIST_BUSY``'s 8 cycles already held. No design change; tier-2 software that waits on ``ERR`` or polls ``STATUS`` allows one more ``clk_ahb`` cycle than the old text said.
+     - testbench ``sync_bounds``, each bound with its synchronizer early and late, by a ``clk_ahb`` edge a picosecond after the changing ``clk_core`` edge or exactly on it (for the core side, the reverse); the late run must be one edge behind the early one
+     - every pair within its bound and one edge apart, on the RTL, the synthesized and final netlists in sign-off's ``gatesim`` and the final netlist in ``block-done-netlist``
+   * - M16
+     - The ``core_alive_seen`` half of ``BLOCK_DONE``'s mask was listed as untested, because the review took both synchronizers to resolve on the same edge in simulation.
+     - minor
+     - None needed in the design. A short core reset whose ``core_alive`` pulse one ``clk_ahb`` edge alone samples brings the count's step to the detector as ``core_alive_sync`` rises, and only ``core_alive_seen`` masks it.
+     - testbench ``block_done_alive``, a 1 ns core reset with a ``clk_ahb`` edge on its fall and a picosecond after, counts 1 to 3; sign-off's ``faults`` plants ``tests/faults/alive_seen_mask.patch``, which removes the half
+     - pass on the RTL and the final netlist; the fault fails the bench in every late run of ``block_done_alive`` and in ``block_done_resets``, whose 1 ns resets had sampled such a pulse since that test was added
+   * - M17
+     - The step of ``BLOCK_COUNT`` from 0xFFFFFFFF to 0 (row M11) was never simulated.
+     - minor
+     - None needed in the design. A module beside the testbench loads 0xFFFFFFFE into the count, by force and release on the RTL and through the flip-flops' D pins on a netlist, since the sign-off bench may not reach into the design.
+     - testbench ``block_count_wrap``, in ``make block-count-wrap`` (RTL) and ``make block-done-netlist``; ``make block-count-wrap-selftest`` runs it without the load
+     - the step sets ``BLOCK_DONE``, the count reads 0 and ``ahb_irq`` follows ``IRQ_EN[4]`` on the RTL and the final netlist; release 1.2's netlist fails it
+   * - M18
+     - Own check ``port-references`` left out the array's capture mode, and said so only in a comment of its makefile.
+     - minor
+     - Each run now lists every sign-off mode of each level as timed or left out, with the reason for the array's capture mode, and fails on a mode that is neither (``checks/physical/mode_cover.py``).
+     - ``make port-references-selftest``: the array's modes with capture neither timed nor left out
+     - the capture mode is stated as left out on every run; the bad list fails the check

@@ -53,6 +53,8 @@ Neither level is signed off. At the lane, the ``frozen`` check does not run: the
 
 Standing in for the lane's ``frozen`` check, ``make base-lane`` (part of ``make gds``) requires both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF to have the SHA-256 that the release 1.2 record gives, ``74e3d438…``, and both did in all six runs of the two rounds. ``make base-check-selftest`` fails that check on the patched array's DEF and on a name that the record does not give. As a probe of the tool, and not part of sign-off, the lane's ``[frozen]`` was run once in a scratch checkout (``signoff run signoff/t1d_lane.toml --only frozen``) with a start file that differed from release 1.2's DEF by one comment line at its head: the check then ran, and all 9 of its items passed with no change. That copy is not used for sign-off, since it would only step round the tool's test of the start file.
 
+The lane's ``[frozen]`` and its pending row were withdrawn after these runs. The lane does not change in release 1.3, so the check has nothing to compare, and asking for it was a mistake of the request for the release, not a fault of the sign-off command; the row's 'tool:' reason was therefore wrong. Without it the lane is signed off as in release 1.2, and ``make base-lane`` is the evidence that its layout is release 1.2's. The section "Sign-off of the unchanged layouts" below gives the runs that followed.
+
 The changed level: ``frozen`` at the array
 ------------------------------------------
 
