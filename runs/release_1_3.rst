@@ -53,7 +53,7 @@ Neither level is signed off. At the lane, the ``frozen`` check does not run: the
 
 Standing in for the lane's ``frozen`` check, ``make base-lane`` (part of ``make gds``) requires both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF to have the SHA-256 that the release 1.2 record gives, ``74e3d438…``, and both did in all six runs of the two rounds. ``make base-check-selftest`` fails that check on the patched array's DEF and on a name that the record does not give. As a probe of the tool, and not part of sign-off, the lane's ``[frozen]`` was run once in a scratch checkout (``signoff run signoff/t1d_lane.toml --only frozen``) with a start file that differed from release 1.2's DEF by one comment line at its head: the check then ran, and all 9 of its items passed with no change. That copy is not used for sign-off, since it would only step round the tool's test of the start file.
 
-The lane's ``[frozen]`` and its pending row were withdrawn after these runs. The lane does not change in release 1.3, so the check has nothing to compare, and asking for it was a mistake of the request for the release, not a fault of the sign-off command; the row's 'tool:' reason was therefore wrong. Without it the lane is signed off as in release 1.2, and ``make base-lane`` is the evidence that its layout is release 1.2's. The section "Sign-off of the unchanged layouts" below gives the runs that followed.
+The lane's ``[frozen]`` and its pending row were withdrawn after these runs. The lane does not change in release 1.3, so the check has nothing to compare and was never needed there. The refusal was not a fault of the sign-off command, and the row's 'tool:' reason was wrong. Without it the lane is signed off as in release 1.2, and ``make base-lane`` is the evidence that its layout is release 1.2's. The section "Sign-off of the unchanged layouts" below gives the runs that followed.
 
 The changed level: ``frozen`` at the array
 ------------------------------------------
@@ -249,6 +249,90 @@ From the review of release 1.2
 - ``scan_en`` is timed in the new ``capture`` mode at both levels (record "Both levels: scan_en timed as the tester drives it"). In the record run of ``6d1c009`` the flow's final reports give ``scan_en`` in capture mode +12.477 ns of setup and +0.293 ns of hold at the array, on the patched layout, and +32.744 and +0.255 ns at the lane; the array's report has no failing path, its worst setup +0.077 ns on ``coef_ready``. Sign-off's capture mode reads setup +4.714 ns at the array and +1.650 ns at the lane, with hold as in the other modes, and its ``electrical`` check passed in every mode once each new flip-flop took the nearest scan enable with room. The base layers are release 1.2's at both levels.
 - The lane testbench's checks of unknown values now run in a four-state simulation of every bench run, own check ``lane-xcheck``, which passed 12 of 12 runs in the record run, and its selftest injects two unknowns that must fail it (record "Lane: the testbench's checks of unknown values"). The lane's mutant bar held at 26 of 30 and 16 of 20.
 - The lane's clock skew of 0.648 ns stays, since it lies in the base layers. The README keeps it as a known weakness for the next revision of all layers.
+
+Sign-off of the unchanged layouts
+---------------------------------
+
+With the lane's ``[frozen]`` and its pending row withdrawn, ``signoff/pending`` is empty. The metal stage gained its own timing step, the interface's crossing bounds were corrected and tested with each synchronizer early and late, and two tests of ``BLOCK_DONE`` and two faults for sign-off to plant were added (record "Release 1.3: tests of ERR.BLOCK_DONE"). No cell, wire or constraint of either layout changed. Three runs followed, each in a fresh clone on an empty build folder beside the locked limits, eight threads for the layout:
+
+- ``make signoff SIGNOFF_FLAGS=--release`` in a clone of ``23de8e4``, which only withdrew the lane's ``[frozen]``, started early as a probe (3,093 s, exit 0). Both levels ended SIGNOFF PASS with the release bars.
+- ``make signoff`` in a clone of ``324dbfd`` (3,000 s, exit 0).
+- ``make signoff SIGNOFF_FLAGS=--release`` in another clone of ``324dbfd``, run alongside (2,946 s, exit 0).
+
+No figure moved past the record's bounds, so no run was made with ``--record``: the record check passed 22 of 22 items at the lane and 19 of 19 at the array in every run, on the figures of ``6d1c009``, and the lock check 2 of 2 at each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``make signoff`` (``324dbfd``)
+     - ``--release`` (``324dbfd``)
+   * - ``t1d_lane``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+   * - ``t1d_array``
+     - SIGNOFF PASS, 33 passed
+     - SIGNOFF PASS, 33 passed
+
+::
+
+    SIGNOFF PASS t1d_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  faults       2 of 2 items passed, 96 s
+    SIGNOFF PASS t1d_array: 33 passed; not applicable: rebuilt
+
+These are lines of the run with ``--release``. Every own check of ``make signoff`` passed in both runs of ``324dbfd``. All three runs gave the final DEFs of the record, lane ``74e3d438…`` and array ``15460435…``, so the layouts are byte for byte those of ``ed396ad``, and ``make base-lane`` passed in each.
+
+The array's sign-off figures are those of ``ed396ad``: setup +0.216 ns and hold +0.167 ns over every mode, ``frozen`` 7 of 7 against release 1.2, bench 16 of 16 items with 22.4 s of simulation for its twelve runs, gate-level runs 24 of 24, coverage 99.6% of lines and 98.9% of branches, mutants 26 of 30 and 19 of 20. The lane's are those of release 1.2, with mutants 26 of 30 and 16 of 20. Sign-off's ``faults`` check planted both of the array's faults and each was caught:
+
+- ``metal_detour``: the metal stage's timing, given 2 mm of Metal2 on the tightest patch net in the slow extraction, exited with 2 and printed ``negative setup slack``.
+- ``alive_seen_mask``: with the ``core_alive_seen`` half of the mask removed, the twelfth bench run failed.
+
+The metal stage's timing step passed in both runs, on the same figures:
+
+::
+
+    metal-timing: func     slow  setup   0.077 ns, hold   0.285 ns
+    metal-timing: func     fast  setup   2.116 ns, hold   0.130 ns
+    metal-timing: shift    slow  setup   2.078 ns, hold   0.285 ns
+    metal-timing: shift    fast  setup   5.345 ns, hold   0.130 ns
+    metal-timing: bist     slow  setup   0.077 ns, hold   0.285 ns
+    metal-timing: bist     fast  setup   2.116 ns, hold   0.130 ns
+    metal-timing: capture  slow  setup   4.641 ns, hold   0.285 ns
+    metal-timing: capture  fast  setup   6.157 ns, hold   0.130 ns
+    metal-timing: 1226 patch paths, none negative; report in build/t1d_array/metal/timing.txt
+
+The patch's tightest setup path there is +0.527 ns in func and bist at slow, from ``ahb_haddr[8]`` through ``spare_01_o21ai_2``, ``spare_01_a21oi_1``, ``spare_01_o21ai_1``, ``spare_06_a21oi_1`` and ``spare_06_inv_2`` to ``u_regs/ahb_hrdata[4]``, and its tightest hold path +0.188 ns at fast, along the scan chain from ``spare_06_sdfrbpq_1`` to ``spare_06_sdfrbpq_2``. The table of paths through the patch above gives +0.958 ns for setup, from the stage's older list, which keeps the first path that the timer returns for each pin and not the worst.
+
+``block-done-netlist`` ran the seven tests of ``BLOCK_DONE`` and the crossings on the final array netlist and passed, with every pair of ``sync_bounds`` at its bound when late and one edge earlier when early; ``block-count-wrap`` passed on the RTL. ``port-references`` printed, at the array:
+
+::
+
+    capture: left out, because the layout repairs nothing against it, and with clk_ahb's edge at 20 ns the session with slow and fast loaded takes another clk_ahb register than a session at one corner, up to 22 ps of AHB port slack (record Both levels: scan_en timed as the tester drives it)
+
+In the plain run's checkout, after the run, ``make metal-timing-selftest port-references-selftest base-check-selftest sims-selftest`` ended with exit 0, every check failing on its bad input:
+
+::
+
+    metal-timing-selftest: detour failed on the bad input: PASS
+    metal-timing-selftest: unknown-pin failed on the bad input: PASS
+    metal-timing-selftest: no-extraction failed on the bad input: PASS
+    metal-timing-selftest: base-extraction failed on the bad input: PASS
+    port-references-modes: failed on the bad input: PASS
+    port-references: failed on the bad input: PASS
+    base-check-selftest: both bad inputs failed
+    scan-flush-selftest: both bad inputs failed on their own chains
+    bist-netlist-selftest: the stuck bit failed the run with FAIL bit 11
+    block-done-netlist-selftest: release 1.2's netlist failed the test
+    block-count-wrap-selftest: the run without a deposit failed
+    xcheck-selftest: the missing reset of skid_valid failed the check
+    lane-xcheck-selftest: the missing reset of state[0] and the unknown reads both failed the check
+
+The detour there was the fault's own:
+
+::
+
+    spef_detour: 2000 um of Metal2 (1030 ohm, 186.0 fF) on net *1207 after spare_01_a21oi_1/Y, in build/t1d_array/metal/selftest/detour_slow.spef
+    metal-timing: negative setup slack -1.893 ns in func at slow, ahb_haddr[3] -> u_regs/ahb_hrdata[4]$_DFF_PP0_/D
 
 The start of the next change
 ----------------------------

@@ -606,6 +606,36 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0 (281 in the router's scratch layout)
      - 6,813,110
      - ``release_1_3``
+   * - release 1.3: ``make signoff --release`` in a fresh clone of ``23de8e4``, the lane's ``[frozen]`` withdrawn; both levels SIGNOFF PASS
+     - lane and array
+     - sign-off
+     - +0.085 and +0.216
+     - 0
+     - +0.092 and +0.167
+     - 0
+     - 0
+     - 990,457 and 6,813,110
+     - ``release_1_3``
+   * - the metal stage's timing step on release 1.3's array, the slow extraction given a 2 mm Metal2 detour on the tightest patch net (``make metal-timing-selftest``, clone of ``324dbfd``); the step fails as it must
+     - array
+     - metal stage, timing
+     - -1.893
+     - not read
+     - +0.130
+     - not run
+     - not run
+     - 6,813,110
+     - ``release_1_3``
+   * - release 1.3 signed off: ``make signoff`` and ``make signoff --release`` in two fresh clones of ``324dbfd``, side by side; both levels SIGNOFF PASS in both, the final DEFs of ``ed396ad``
+     - lane and array
+     - sign-off
+     - +0.085 and +0.216
+     - 0
+     - +0.092 and +0.167
+     - 0
+     - 0
+     - 990,457 and 6,813,110
+     - ``release_1_3``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

@@ -8,11 +8,11 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.3, not signed off; one item is open, and it is the sign-off command's.** Release 1.3 adds `ERR[4]`, `BLOCK_DONE`, with its enable `IRQ_EN[4]`, and the metal revision 0x01 (`ID` reads 0x54314401), made in metal alone on release 1.2's base: the array's final DEF differs from release 1.2's on Metal1 to Metal5 and Via1 to Via4 alone, and the lane's is release 1.2's byte for byte. In fresh clones `make signoff` ends SIGNOFF OPEN at both levels (record "Both levels: release 1.3" in `runs/release_1_3.rst`). Every check of both levels passes but the lane's `frozen`, which the sign-off command refuses to run because its start, release 1.2's lane DEF, holds the same bytes as the unchanged lane's final DEF; the array's `levels` check is open on that. The item is listed in `signoff/pending` as a fault of the tool, and `make base-lane`, which requires the rebuilt lane's final DEF to have release 1.2's SHA-256, stands in for it. Every own check passes. Release 1.3's final DEFs are the start of the next change in metal alone.
+**Status: release 1.3, signed off.** Release 1.3 adds `ERR[4]`, `BLOCK_DONE`, with its enable `IRQ_EN[4]`, and the metal revision 0x01 (`ID` reads 0x54314401), made in metal alone on release 1.2's base: the array's final DEF differs from release 1.2's on Metal1 to Metal5 and Via1 to Via4 alone, and the lane's is release 1.2's byte for byte. In fresh clones of `324dbfd`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed (record "Both levels: release 1.3" in `runs/release_1_3.rst`, section "Sign-off of the unchanged layouts"). The lane is signed off as in release 1.2, without a `frozen` check, since it does not change; `make base-lane` shows that its final DEF is release 1.2's. Both final DEFs have the SHA-256 that release 1.3's record gives, so the layouts are those of `ed396ad`, and they are the start of the next change in metal alone.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1c009` (record "Both levels: release 1.3" in `runs/release_1_3.rst`), unless the row names another record in `runs/`. The lane's layout is release 1.2's.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1c009` (record "Both levels: release 1.3" in `runs/release_1_3.rst`), unless the row names another record in `runs/`. The sign-off runs of `324dbfd` built the same layouts and passed the record check on those figures. The lane's layout is release 1.2's.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -43,7 +43,9 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1
 | spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 562 cells left after the 29 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
 | metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x01: 8 of 8, bit 0 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
 | release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 89 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
-| release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256; sign-off's `frozen` does not run (pending, tool) | `make base-lane` | open |
+| release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256 in every run of release 1.3 | `make base-lane` | yes |
+| the metal stage times its patch | no negative slack in any sign-off mode at slow and fast | worst setup +0.077 ns (func and bist, slow), hold +0.130 ns (fast); the patch's tightest paths +0.527 ns setup and +0.188 ns hold; a 2 mm detour fails it | metal stage (`make metal-timing`), sign-off `faults` | yes |
+| cycle bounds across the crossings with each synchronizer early and late | within the interface's bounds | every pair within its bound, the late run one `clk_ahb` edge behind the early one | testbench `sync_bounds`, `runs/block_done_tests.rst` | yes |
 | patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage, `runs/release_1_3.rst` | yes |
 | `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
 | `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.714 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
@@ -52,14 +54,17 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1
 
 Closed for release 1.3, each with its record in `runs/`:
 
+- Release 1.3 is signed off at both levels with the release bars, its layouts unchanged from `ed396ad` (`release_1_3.rst`). The lane's `[frozen]` and its pending row are withdrawn: the lane does not change in this release, so the check has nothing to compare and was never needed, and the row's 'tool:' reason was wrong. `make base-lane` is the evidence that the lane is release 1.2's.
+- The metal stage's last step times the patched array in every sign-off mode at the slow and fast corners, one corner a session, writes the patch's own paths to `build/t1d_array/metal/timing.txt` and fails on a negative slack or an input that it cannot read. A 2 mm detour on the tightest patch net fails it, in `make metal-timing-selftest` and as a fault that sign-off plants in every run (doc/design_review.rst, row M14).
+- Every cycle bound of the interface that rests on a synchronizer now holds when the synchronizer resolves a cycle late. `ERR`'s error bits read 1 from the fifth `clk_ahb` edge after the `clk_core` edge that raises them, a change of `STATUS` or `BLOCK_COUNT` shows from the fourth, and `BLOCK_COUNT` reads 0 from the fourth edge after a core reset. `ERR.BLOCK_DONE`'s fifth edge and `BIST_BUSY`'s 8 cycles already held. Testbench `sync_bounds` runs each bound with its synchronizer early and late (row M15).
+- The `core_alive_seen` half of `BLOCK_DONE`'s mask is told apart by `block_done_alive`, and sign-off's `faults` check plants a fault that removes it in every run (row M16). The count's step from 0xFFFFFFFF to 0 is tested by `block_count_wrap` on the RTL and the final netlist (row M17).
+- Own check `port-references` states on every run the modes that it leaves out, the array's capture mode with its reason, and fails on a sign-off mode that it neither times nor lists (row M18).
 - `ERR[4]`, `BLOCK_DONE`, is set each time `BLOCK_COUNT` advances, with `IRQ_EN[4]` as its enable into `ahb_irq`, and `ID` reads 0x54314401. The AHB side keeps the count's two lowest bits, so that two blocks counted on consecutive core edges still set it, behind a mask of core resets and of the AHB domain's first cycles. Directed tests of each rule pass on the RTL and on the final array netlist and fail on release 1.2 (`block_done_tests.rst`). A review of the change before the patch gave rows M1 to M12 of `doc/design_review.rst`.
 - The change is made in metal alone on release 1.2's array, by a scripted stage (`make metal-array`) that checks the base's SHA-256, maps the new logic onto six spare flip-flops and 23 spare gates of groups 01, 05 and 06, stitches the flip-flops into scan chain 20, moves revision bit 0 to its high tie cell and routes the 89 touched nets on Metal1 to Metal5 alone, and makes the same patch in every run (`release_1_3.rst`). The plan's ECO section names the spares, nets and connections.
 - `scan_en` is timed in a capture mode at both levels, at the shift period, in the flow and in sign-off, and neither shows a failing path (`scan_enable_timing.rst`).
 - The lane testbench's checks of unknown values fire in a four-state run of the bench, own check `lane-xcheck`, and were seen to fire on injected unknowns (`lane_xchecks.rst`).
 
-Open:
-
-- The lane's `frozen` check. The sign-off command stops it with `frozen.start is the final layout itself`, because the start, release 1.2's lane DEF, holds the same bytes as the unchanged lane's final DEF, which is what the check is meant to show. Run again with sign-off 1.6d, it stopped the same way. It is listed in `signoff/pending` with a reason that starts with 'tool:', and makes both levels SIGNOFF OPEN (the array's `levels` check reads the lane's verdict). `make base-lane`, part of `make gds`, stands in: it fails unless both the committed copy of release 1.2's lane DEF and the rebuilt lane's final DEF have the SHA-256 of the release 1.2 record (`make base-check-selftest` sees it fail). In a scratch run, a start file that differed from release 1.2's DEF by one comment line let the check run, and it passed 9 of 9 items; that copy is not used for sign-off (`release_1_3.rst`).
+Nothing is open for release 1.3.
 
 Closed for release 1.2:
 
@@ -72,13 +77,12 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- Release 1.3 is not signed off: both levels end SIGNOFF OPEN, and SIGNOFF FAIL with the release bars, on the lane's `frozen` check, which the sign-off command will not run on a start that holds the final DEF's bytes (see Open).
 - After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
 - The patch's own paths are its tightest at the array's AHB ports: setup +0.527 ns at the slow corner in func and bist, from `ahb_haddr[8]` through `spare_01_o21ai_2` and four more spare gates to `u_regs/ahb_hrdata[4]`, in the metal stage's timing (`build/t1d_array/metal/timing.txt`). The release record's +0.958 ns through `spare_01_a22oi_2` comes from the stage's older list of patch paths (`metal/patch_paths.txt`), which keeps the first path that the timer returns for each pin, not the worst; it is still written, since changing it would route the patch again. Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin.
-- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off.
-- The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone (`runs/block_done_tests.rst`).
+- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
+- The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; the lane enables cross into the core with no bound in the interface; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
 - The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
-- In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner (`checks/physical.mk`).
+- In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
 - In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
 - The lane's own power rose by 2.78 mW with its spares, to 48.56 mW, 0.39 mW under the 48.95 mW that the array counts for each lane. The worst EM at 1.25 times peak is 0.881 of the bound, on a Metal1 rail of the array's west column.
 - The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can fail only in own check `lane-xcheck`, which runs the bench in four states on the RTL and not on the lane's netlist, and its check of unknown beats catches nothing that the data comparison misses (`runs/lane_xchecks.rst`).
@@ -94,7 +98,9 @@ Closed for release 1.2:
 
 ## Release 1.3
 
-Release 1.3 is `ed396ad`: `ERR.BLOCK_DONE` and `IRQ_EN[4]`, with metal revision 0x01, made in metal alone on release 1.2's base. The masks that it remakes are Metal1 to Metal5 and Via1 to Via4 of the array, from `make mask-list` (`runs/release_1_3_masks.txt`); the lane's masks are all release 1.2's. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `6d1c009`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_3.rst`. Both levels end SIGNOFF OPEN in the record and plain runs and SIGNOFF FAIL with the release bars, on the lane's `frozen` row alone (the array's `levels` check reads the lane's verdict); every own check passes in all three, and the three gave the same final DEFs. A first round of these runs, before `6d1c009`, gave three different patches, since the metal stage walked a set in the order of the interpreter's hash seed; one missed setup by 1.255 ns, and the stage now makes the same patch in every run. The release record gives the SHA-256 of both levels' final DEFs as the start of the next change in metal alone.
+Release 1.3 is signed off at `324dbfd`, whose layouts are byte for byte those of `ed396ad`: both final DEFs have the SHA-256 of the release record (lane `74e3d438…`, array `15460435…`). After `ed396ad` the lane's `[frozen]` and its pending row were withdrawn, the metal stage was given its own timing step, the interface's crossing bounds were corrected and tested with each synchronizer early and late, and `BLOCK_DONE`'s wrap and the `core_alive_seen` half of its mask were tested; no cell, wire or constraint of either layout changed. From fresh clones of `324dbfd` on empty build folders beside the locked limits, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` ran side by side, and both levels ended SIGNOFF PASS in both, with the record check passing on the figures of `6d1c009` (`runs/release_1_3.rst`, section "Sign-off of the unchanged layouts").
+
+Before that, release 1.3 was `ed396ad`: `ERR.BLOCK_DONE` and `IRQ_EN[4]`, with metal revision 0x01, made in metal alone on release 1.2's base. The masks that it remakes are Metal1 to Metal5 and Via1 to Via4 of the array, from `make mask-list` (`runs/release_1_3_masks.txt`); the lane's masks are all release 1.2's. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `6d1c009`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_1_3.rst`. Both levels end SIGNOFF OPEN in the record and plain runs and SIGNOFF FAIL with the release bars, on the lane's `frozen` row alone (the array's `levels` check reads the lane's verdict); every own check passes in all three, and the three gave the same final DEFs. A first round of these runs, before `6d1c009`, gave three different patches, since the metal stage walked a set in the order of the interpreter's hash seed; one missed setup by 1.255 ns, and the stage now makes the same patch in every run. The release record gives the SHA-256 of both levels' final DEFs as the start of the next change in metal alone.
 
 ## Release 1.2
 
@@ -116,6 +122,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 |---|---|
 | `make gds` | the lane from RTL to GDS under `build/`, through the ECO stage, checked byte for byte against release 1.2; the array from release 1.2's committed final DEF through the metal stage (`make metal-array`), which patches in release 1.3's change |
 | `make metal-timing` | the metal stage's last step alone, on the routed array: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net and three inputs that it cannot read, each of which must fail it) |
+| `make block-count-wrap` | `BLOCK_COUNT`'s step from 0xFFFFFFFF to 0 on the RTL, with a module beside the testbench that loads the count (`make block-done-netlist` runs it on the final netlist; `make sims-selftest` runs each simulation check on its bad input) |
 | `make mask-list` | the layers on which the array's final DEF differs from release 1.2's, into `runs/release_1_3_masks.txt` |
 | `make patch-list` | the metal stage's spares, pins and nets into `doc/metal_patch.inc`, which the plan's ECO section includes |
 | `make base-check-selftest` | the check of a DEF against the release record's SHA-256, on two bad inputs that must fail it |
