@@ -334,6 +334,10 @@ The detour there was the fault's own:
     spef_detour: 2000 um of Metal2 (1030 ohm, 186.0 fF) on net *1207 after spare_01_a21oi_1/Y, in build/t1d_array/metal/selftest/detour_slow.spef
     metal-timing: negative setup slack -1.893 ns in func at slow, ahb_haddr[3] -> u_regs/ahb_hrdata[4]$_DFF_PP0_/D
 
+``.ci/run`` in a fresh clone of ``4712395``, which holds the flow of ``324dbfd`` and these records but for this paragraph, with an empty ``HOME``, ended with exit 0 after 819 s, beside a release run. That run is the next paragraph.
+
+``make signoff SIGNOFF_FLAGS=--release`` in another fresh clone of ``4712395`` on an empty build folder, eight threads for the layout, on a replaced machine whose cache held nothing, ended with exit 0 after 1,650 s. Both levels ended SIGNOFF PASS: lane 30 passed, array 33 passed, with ``faults`` 2 of 2, record 22 of 22 and 19 of 19, and lock 2 of 2 at each level. Every own check passed, the metal stage's timing gave the figures above, and the final DEFs were lane ``74e3d438…`` and array ``15460435…``.
+
 The start of the next change
 ----------------------------
 

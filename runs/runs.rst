@@ -636,6 +636,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 990,457 and 6,813,110
      - ``release_1_3``
+   * - release 1.3 again: ``make signoff --release`` in a fresh clone of ``4712395`` on a replaced machine, empty cache, 1,650 s; both levels SIGNOFF PASS, the final DEFs of ``ed396ad``
+     - lane and array
+     - sign-off
+     - +0.085 and +0.216
+     - 0
+     - +0.092 and +0.167
+     - 0
+     - 0
+     - 990,457 and 6,813,110
+     - ``release_1_3``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 
