@@ -213,7 +213,7 @@ def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane
 
     # the supply sources of the sign-off configuration lie on the taps
     if level == "t1d_array":
-        config = tomllib.load(open("signoff/t1d_array.toml", "rb"))
+        config = tomllib.load(open("signoff/t1d_array_common.toml", "rb"))
         taps = {}
         for net in ("VDD", "VSS"):
             found = re.search(rf"\n    - {net} .*?;\n", layout.section("PINS") + "\n", re.S)

@@ -35,6 +35,25 @@ class Check:
             self.miss(f"{name} {value:.4g} against {bound:.4g}")
 
 
+def load_config(path):
+    """A sign-off configuration with the tables of the files it includes."""
+    config = tomllib.load(open(need(path), "rb"))
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merge_tables(config, load_config(name))
+    return config
+
+
+def merge_tables(into, other):
+    for key, value in other.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge_tables(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        else:
+            into.setdefault(key, value)
+
+
 def need(path):
     if not path or not os.path.isfile(path):
         raise Failed(f"missing file {path}")
@@ -116,7 +135,7 @@ def hardened_power(check, macro, config, top_folder):
     """A top counts a typed power for each copy of a hardened block. That figure
     must cover the block's latest sign-off run, both in the configuration that
     the next top run takes and in the top run that is read now."""
-    table = tomllib.load(open(need(config), "rb")).get("power", {}).get("macro_mw", {})
+    table = load_config(config).get("power", {}).get("macro_mw", {})
     if macro not in table:
         raise Failed(f"{config}: no power.macro_mw.{macro}")
     typed = float(table[macro])

@@ -1,7 +1,5 @@
 import argparse
-import tomllib
-
-from common import Failed, need, run
+from common import Failed, load_config, run
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--config", required=True, help="the level's sign-off configuration")
@@ -11,7 +9,7 @@ args = parser.parse_args()
 
 
 def main(check):
-    config = tomllib.load(open(need(args.config), "rb"))
+    config = load_config(args.config)
     modes = [mode["name"] for mode in config.get("mode", [])]
     if not modes:
         raise Failed(f"{args.config} names no mode")
