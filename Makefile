@@ -279,12 +279,14 @@ report-array:
 .PHONY: gds signoff views
 gds: gds-lane gds-array base-lane
 
-# every level from the checkout to GDS, then the sign-off command on each, one at a time
+# every level from the checkout to GDS, then the sign-off command on each, one at a
+# time, its power and drop at the slow corner, and the project's own checks
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run)
 SIGNOFF_FLAGS ?=
 signoff: gds views
 	@failed=""; \
 	for level in t1d_lane t1d_array; do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed="$$failed $$level"; done; \
+	$(MAKE) --no-print-directory signoff-slow || failed="$$failed signoff-slow"; \
 	for checks in sims physical supply-peak port-references views-check check-floorplan-lane check-floorplan-array; do $(MAKE) --no-print-directory $$checks || failed="$$failed $$checks"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

@@ -57,10 +57,33 @@ flat-timing-selftest:
 	  $(call flat_session,func,slow,$(FLAT_LANE),$(FLAT_ARRAY),checks/physical/cases/flat_tight.sdc,$(PHYSICAL)/selftest/flat/func_slow) && \
 	  python3 checks/physical/figures.py --name flat-timing --at-least 0 --expect setup_wns_func_slow hold_wns_func_slow --files $(PHYSICAL)/selftest/flat/func_slow.txt)
 
-# The array counts each lane at the typed power.macro_mw of its configuration. Both
-# supply checks fail where the lane's latest sign-off run draws more, or where the
-# array's run read here counted less for its lanes.
-LANE_POWER := --macro-power t1d_lane t1d_array signoff/t1d_array.toml
+# The supply is judged at two corners: fast, which draws the most switching
+# current, from each level's own sign-off run, and slow, whose 125 C draws the
+# most leakage, from a power and drop run of each level's _slow configuration.
+# Each check reads the runs of one corner, fails where a run took its power at
+# another, and names its figures after the corner.
+SUPPLY_CORNERS := fast slow
+SUPPLY_CORNER_fast := fast_1p32V_m40C
+SUPPLY_CORNER_slow := slow_1p08V_125C
+SUPPLY_VOLTS_fast := 1.32
+SUPPLY_VOLTS_slow := 1.08
+SUPPLY_CONFIG_fast :=
+SUPPLY_CONFIG_slow := _slow
+supply_run = $(BUILD)/signoff/$(1)$(SUPPLY_CONFIG_$(2))
+at_corner = SUPPLY_CORNER=$(SUPPLY_CORNER_$(1)) SUPPLY_LABEL=$(1) \
+  RUN_t1d_lane=$(call supply_run,t1d_lane,$(1)) RUN_t1d_array=$(call supply_run,t1d_array,$(1))
+
+# the power and drop runs of the slow corner, after the levels' own runs
+.PHONY: signoff-slow
+signoff-slow:
+	@failed=""; for level in $(PHYSICAL_LEVELS); do \
+	  signoff run signoff/$${level}_slow.toml --only power,ir --out $(BUILD)/signoff/$${level}_slow || failed="$$failed $$level"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-slow: failed:$$failed"; exit 1; fi
+
+# The array counts each lane at the typed power.macro_mw of its configuration at
+# the corner. Both supply checks fail where the lane's run at that corner draws
+# more, or where the array's run read here counted less for its lanes.
+lane_power = --macro-power t1d_lane t1d_array signoff/t1d_array$(SUPPLY_CONFIG_$(1)).toml
 
 # supply electromigration at the workload's current, against 0.7 x 0.6 / 1.25 of the LEF's DC figure
 EM_SHARE := 0.336
@@ -69,24 +92,34 @@ supply_em = python3 checks/physical/supply_em.py --tech-lef $(TECH_LEF) \
 
 supply-em:
 	@mkdir -p $(PHYSICAL)
-	@$(supply_em) --levels $(PHYSICAL_LEVELS) --share $(EM_SHARE) $(LANE_POWER) --report $(PHYSICAL)/supply_em.csv
+	@failed=""; $(foreach corner,$(SUPPLY_CORNERS),echo "supply-em at $(corner)"; \
+	  $(call at_corner,$(corner)) $(supply_em) --levels $(PHYSICAL_LEVELS) --share $(EM_SHARE) $(call lane_power,$(corner)) \
+	    --report $(PHYSICAL)/supply_em_$(corner).csv || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ] || { echo "supply-em: failed at$$failed"; exit 1; }
 
-# bad inputs: a tenth of the bound, and a lane run that draws more than the array counts
+# bad inputs at each corner: a tenth of the bound; at fast, a lane run that draws more than the array counts
 supply-em-selftest:
-	$(call physical_must_fail,supply-em,$(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.0336 --report $(PHYSICAL)/selftest/supply_em.csv)
-	$(call physical_must_fail,supply-em-lane-power,RUN_t1d_lane=checks/physical/cases/lane_power \
-	  $(supply_em) --levels t1d_array --share $(EM_SHARE) $(LANE_POWER) --report $(PHYSICAL)/selftest/supply_em_lane.csv)
+	$(call physical_must_fail,supply-em-fast,$(call at_corner,fast) \
+	  $(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.0336 --report $(PHYSICAL)/selftest/supply_em_fast.csv)
+	$(call physical_must_fail,supply-em-slow,$(call at_corner,slow) \
+	  $(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.0336 --report $(PHYSICAL)/selftest/supply_em_slow.csv)
+	$(call physical_must_fail,supply-em-lane-power-fast,$(call at_corner,fast) RUN_t1d_lane=checks/physical/cases/lane_power_fast \
+	  $(supply_em) --levels t1d_array --share $(EM_SHARE) $(call lane_power,fast) --report $(PHYSICAL)/selftest/supply_em_lane.csv)
 
 # static drop of both levels, which add, against the shares of 1.6% at the workload's power
-ir_total = python3 checks/physical/ir_total.py --supply $(PHYSICAL_SUPPLY) $(LANE_POWER)
+ir_total = python3 checks/physical/ir_total.py --supply $(SUPPLY_VOLTS_$(1)) $(call lane_power,$(1))
 
 ir-total:
-	@$(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6
+	@failed=""; $(foreach corner,$(SUPPLY_CORNERS),echo "ir-total at $(corner)"; \
+	  $(call at_corner,$(corner)) $(call ir_total,$(corner)) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6 || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ] || { echo "ir-total: failed at$$failed"; exit 1; }
 
-# bad inputs: a lane that drops 3%, and a lane run that draws more than the array counts
+# bad inputs: at slow, a lane that drops 3%; at fast, a lane run that draws more than the array counts
 ir-total-selftest:
-	$(call physical_must_fail,ir-total,RUN_t1d_lane=checks/physical/cases/ir_drop $(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
-	$(call physical_must_fail,ir-total-lane-power,RUN_t1d_lane=checks/physical/cases/lane_power $(ir_total) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
+	$(call physical_must_fail,ir-total-slow,$(call at_corner,slow) RUN_t1d_lane=checks/physical/cases/ir_drop_slow \
+	  $(call ir_total,slow) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
+	$(call physical_must_fail,ir-total-lane-power-fast,$(call at_corner,fast) RUN_t1d_lane=checks/physical/cases/lane_power_fast \
+	  $(call ir_total,fast) --level t1d_lane 1.0 --level t1d_array 0.6 --total 1.6)
 
 # The array's supply taps, each against its width's share of the LEF's DC
 # figure. The solver holds a tap at the supply, so no wire inside it is judged
@@ -94,30 +127,36 @@ ir-total-selftest:
 tap_currents = python3 checks/physical/tap_currents.py --level t1d_array --tech-lef $(TECH_LEF)
 
 tap-currents:
-	@$(tap_currents) --share $(EM_SHARE)
+	@failed=""; $(foreach corner,$(SUPPLY_CORNERS),echo "tap-currents at $(corner)"; \
+	  $(call at_corner,$(corner)) $(tap_currents) --share $(EM_SHARE) || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ] || { echo "tap-currents: failed at$$failed"; exit 1; }
 
-# the bad input is a tenth of the bound
+# the bad input at each corner is a tenth of the bound
 tap-currents-selftest:
-	$(call physical_must_fail,tap-currents,$(tap_currents) --share 0.0336)
+	$(call physical_must_fail,tap-currents-fast,$(call at_corner,fast) $(tap_currents) --share 0.0336)
+	$(call physical_must_fail,tap-currents-slow,$(call at_corner,slow) $(tap_currents) --share 0.0336)
 
-# The supply checks again at 1.25 times the peak, against the requirements' own
+# The supply checks again at 1.25 times peak, against the requirements' own
 # bounds: 2% of drop on each rail (lane 1.25%, top 0.75%), and 70% of a limit at 60%
 # of the LEF's DC figure. Drop and current are linear in power, so each level's
 # sign-off results are scaled by 1.25 times its peak over the power it was run at.
-# The peak is the busiest quarter of the workload's stream: 46.36 mW for the lane
-# against 45.54 mW over the whole run, and at the array 5.88 mW for the top's own
-# cells against 5.54 mW, while the lanes stay under the 48.95 mW that it counts.
+# The peak is the busiest quarter of the workload's stream at the typical corner:
+# 46.36 mW for the lane against 45.54 mW over the whole run, and at the array
+# 5.88 mW for the top's own cells against 5.54 mW. The same ratios serve at fast
+# and slow, where the constant leakage only lowers a level's peak over its mean.
 PEAK_SCALE_t1d_lane := 1.273
 PEAK_SCALE_t1d_array := 1.328
 
 supply-peak:
 	@mkdir -p $(PHYSICAL)
-	@$(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.42 $(LANE_POWER) --report $(PHYSICAL)/supply_peak.csv \
-	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
-	@$(ir_total) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
-	  $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level)))
-	@$(tap_currents) --share 0.42 --scale $(PEAK_SCALE_t1d_array)
-	@$(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps.csv
+	@failed=""; $(foreach corner,$(SUPPLY_CORNERS),echo "supply-peak at $(corner)"; \
+	  $(call at_corner,$(corner)) $(supply_em) --levels $(PHYSICAL_LEVELS) --share 0.42 $(call lane_power,$(corner)) --report $(PHYSICAL)/supply_peak_$(corner).csv \
+	    $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level))) || failed="$$failed $(corner)"; \
+	  $(call at_corner,$(corner)) $(call ir_total,$(corner)) --level t1d_lane 1.25 --level t1d_array 0.75 --total 2.0 \
+	    $(foreach level,$(PHYSICAL_LEVELS),--scale $(level) $(PEAK_SCALE_$(level))) || failed="$$failed $(corner)"; \
+	  $(call at_corner,$(corner)) $(tap_currents) --share 0.42 --scale $(PEAK_SCALE_t1d_array) || failed="$$failed $(corner)"; \
+	  $(call at_corner,$(corner)) $(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps_$(corner).csv || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ] || { echo "supply-peak: failed at$$failed"; exit 1; }
 
 # The lane's TopMetal1 straps at 1.25 times peak, which no run solves along the
 # lane: the lane's own run holds them at the supply, and the array's draws each
@@ -132,11 +171,14 @@ lane_straps = python3 checks/physical/lane_straps.py --tech-lef $(TECH_LEF) --it
 
 lane-straps:
 	@mkdir -p $(PHYSICAL)
-	@$(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps.csv
+	@failed=""; $(foreach corner,$(SUPPLY_CORNERS),echo "lane-straps at $(corner)"; \
+	  $(call at_corner,$(corner)) $(lane_straps) --share 0.42 --report $(PHYSICAL)/lane_straps_$(corner).csv || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ] || { echo "lane-straps: failed at$$failed"; exit 1; }
 
-# the bad input is a tenth of the bound
+# the bad input at each corner is a tenth of the bound
 lane-straps-selftest:
-	$(call physical_must_fail,lane-straps,$(lane_straps) --share 0.042 --report $(PHYSICAL)/selftest/lane_straps.csv)
+	$(call physical_must_fail,lane-straps-fast,$(call at_corner,fast) $(lane_straps) --share 0.042 --report $(PHYSICAL)/selftest/lane_straps_fast.csv)
+	$(call physical_must_fail,lane-straps-slow,$(call at_corner,slow) $(lane_straps) --share 0.042 --report $(PHYSICAL)/selftest/lane_straps_slow.csv)
 
 # clock trunks in each level's routed layout, at twice the minimum width of their layers, tapered only at pins
 clock_trunks = python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ) \
@@ -213,41 +255,46 @@ clock-report:
 clock-report-selftest:
 	$(call physical_must_fail,clock-report,$(clock_report) --sram-lead 5.0)
 
-# idle power: lanes waiting and the AHB port alive, simulated on the final netlists
+# idle power: lanes waiting and the AHB port alive, simulated once on the final
+# netlists and judged at each supply corner against full load at that corner
 IDLE_OUT := $(PHYSICAL)/idle
 IDLE_SHARE := 0.15
 IDLE_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(foreach memory,$(SRAMS),$(SRAM_DIR)/verilog/$(memory).v)
-IDLE_NETLISTS = $(call physical_run,t1d_lane,layout/final.v parasitics/typ_1p20V_25C.spef) \
-  $(call physical_run,t1d_array,layout/final.v parasitics/typ_1p20V_25C.spef)
-idle_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_typ) $(SRAM_LIB_typ)" LANES=4 \
-  LANE_NETLIST=$(word 1,$(IDLE_NETLISTS))/layout/final.v ARRAY_NETLIST=$(word 2,$(IDLE_NETLISTS))/layout/final.v \
-  LANE_SPEF=$(word 1,$(IDLE_NETLISTS))/parasitics/typ_1p20V_25C.spef ARRAY_SPEF=$(word 2,$(IDLE_NETLISTS))/parasitics/typ_1p20V_25C.spef \
+idle_netlists = $(call physical_run,t1d_lane,layout/final.v parasitics/$(call spef_name,$(1))) \
+  $(call physical_run,t1d_array,layout/final.v parasitics/$(call spef_name,$(1)))
+IDLE_NETLISTS = $(call idle_netlists,fast)
+idle_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_$(3)) $(SRAM_LIB_$(3))" LANES=4 \
+  LANE_NETLIST=$(word 1,$(call idle_netlists,$(3)))/layout/final.v ARRAY_NETLIST=$(word 2,$(call idle_netlists,$(3)))/layout/final.v \
+  LANE_SPEF=$(word 1,$(call idle_netlists,$(3)))/parasitics/$(call spef_name,$(3)) ARRAY_SPEF=$(word 2,$(call idle_netlists,$(3)))/parasitics/$(call spef_name,$(3)) \
   MODE_SDC=constraints/t1d_array_func.sdc SCOPE=idle_tb/dut VCD=$(1) OUT=$(2).txt \
   $(call physical_session,checks/physical/idle_power.tcl,$(2).log) \
-  || { tail -3 $(2).log; echo "idle-power: the power run failed: FAIL"; false; }
-idle_power = python3 checks/physical/idle_power.py --lanes 4 --share $(IDLE_SHARE)
+  || { tail -3 $(2).log; echo "idle-power: the power run at $(3) failed: FAIL"; false; }
+idle_power = $(call at_corner,$(1)) python3 checks/physical/idle_power.py --lanes 4 --share $(IDLE_SHARE)
 
 idle-power:
 	@mkdir -p $(IDLE_OUT)
 	@echo "note: simulated $(IDLE_NETLISTS)"
-	@rm -f $(IDLE_OUT)/idle.vcd $(IDLE_OUT)/power.txt
+	@rm -f $(IDLE_OUT)/idle.vcd $(IDLE_OUT)/power_*.txt
 	@printf '%s\n' -nospecify $(abspath $(IDLE_MODELS) $(foreach folder,$(IDLE_NETLISTS),$(folder)/layout/final.v) checks/physical/idle_tb.sv) > $(IDLE_OUT)/files.f
 	@cd $(IDLE_OUT) && $(call physical_simulation,files.f,idle_tb,sim.log) \
 	  || { tail -5 $(IDLE_OUT)/sim.log; echo "idle-power: the idle simulation failed: FAIL"; false; }
 	@# the simulator writes the netlist's escaped instance names bare, slashes and all, so
 	@# they are escaped again to keep the power tool from reading them as hierarchy
 	@sed '/^\$$scope/ s#/#\\/#g' $(IDLE_OUT)/idle.vcd > $(IDLE_OUT)/idle_escaped.vcd
-	@$(call idle_session,$(IDLE_OUT)/idle_escaped.vcd,$(IDLE_OUT)/power)
-	@$(idle_power) --idle $(IDLE_OUT)/power.txt --vcd $(IDLE_OUT)/idle_escaped.vcd
+	@failed=""; $(foreach corner,$(SUPPLY_CORNERS),echo "idle-power at $(corner)"; \
+	  ( $(call idle_session,$(IDLE_OUT)/idle_escaped.vcd,$(IDLE_OUT)/power_$(corner),$(corner)) ) && \
+	  $(call idle_power,$(corner)) --idle $(IDLE_OUT)/power_$(corner).txt --vcd $(IDLE_OUT)/idle_escaped.vcd || failed="$$failed $(corner)";) \
+	[ -z "$$failed" ] || { echo "idle-power: failed at$$failed"; exit 1; }
 
-# bad inputs: the dump with its names left bare, and a limit under the idle figure
+# bad inputs: at slow, the dump with its names left bare; at each corner, a limit under the idle figure
 idle-power-selftest:
-	$(call physical_must_fail,idle-power-names,$(call idle_session,$(IDLE_OUT)/idle.vcd,$(PHYSICAL)/selftest/idle_bare) && \
-	  $(idle_power) --idle $(PHYSICAL)/selftest/idle_bare.txt --vcd $(IDLE_OUT)/idle.vcd)
-	$(call physical_must_fail,idle-power-limit,$(idle_power) --share 0.001 --idle $(IDLE_OUT)/power.txt --vcd $(IDLE_OUT)/idle_escaped.vcd)
+	$(call physical_must_fail,idle-power-names-slow,$(call idle_session,$(IDLE_OUT)/idle.vcd,$(PHYSICAL)/selftest/idle_bare,slow) && \
+	  $(call idle_power,slow) --idle $(PHYSICAL)/selftest/idle_bare.txt --vcd $(IDLE_OUT)/idle.vcd)
+	$(call physical_must_fail,idle-power-limit-fast,$(call idle_power,fast) --share 0.001 --idle $(IDLE_OUT)/power_fast.txt --vcd $(IDLE_OUT)/idle_escaped.vcd)
+	$(call physical_must_fail,idle-power-limit-slow,$(call idle_power,slow) --share 0.001 --idle $(IDLE_OUT)/power_slow.txt --vcd $(IDLE_OUT)/idle_escaped.vcd)
 
 # The register that the port budgets count from, as the SDC resolves it with
 # slow and fast loaded together and as a session at one corner alone does, and

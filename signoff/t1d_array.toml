@@ -14,10 +14,14 @@ keep = ["base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the functional change of release 1.3 is made in metal alone on release 1.2's base layers, below the supply's top layers"
 
+# Power, drop and supply current at the fast corner, which draws the most
+# current; signoff/t1d_array_slow.toml runs them at the slow corner. Each lane
+# is counted at a typed power at the workload and at this corner, above the
+# lane's own sign-off figure there. The supply checks fail once the lane's
+# run at the corner draws more.
 [power]
-# Each lane is counted at a typed power at the workload, above the lane's own
-# sign-off figure. The supply checks fail once the lane's latest run draws more.
-macro_mw.t1d_lane = 48.95
+corner = "fast_1p32V_m40C"
+macro_mw.t1d_lane = 60.0
 
 # A route detour of 2 mm on the patch net of the tightest setup path, written
 # into the slow extraction, fails the metal stage's own timing. The stamp is

@@ -20,6 +20,9 @@ class Check:
     def figure(self, name, value):
         if isinstance(value, float):
             value = f"{value:.4g}"
+        label = os.environ.get("SUPPLY_LABEL")
+        if label:
+            name = f"{name}_{label}"
         print(f"FIGURE {name} {value}", flush=True)
 
     def note(self, text):
@@ -96,6 +99,11 @@ def signoff_run(level, needs, check=None):
     if not found:
         raise Failed(f"no sign-off output of {level} holds {' '.join(needs)} (looked in {' '.join(candidates)})")
     folder = max(found)[1]
+    corner = os.environ.get("SUPPLY_CORNER")
+    if corner:
+        ran = power_corner(folder)
+        if ran != corner:
+            raise Failed(f"{folder} ran power at {ran}, not at {corner}")
     if check:
         check.note(f"{level}: read {folder}")
         built = f"build/{level}/6_final.def"
@@ -121,6 +129,17 @@ def estimates(folder, check):
         for text in checks.get(name, {}).get("notes", []):
             if "estimate" in text:
                 check.note(f"{folder} {name}: {text}")
+
+
+def power_corner(folder):
+    """The corner at which a sign-off run took its power, from its report."""
+    path = need(os.path.join(folder, "report.json"))
+    items = json.load(open(path)).get("checks", {}).get("power", {}).get("items", [])
+    for item in items:
+        found = re.search(r"\bcorner (\S+)$", item.get("text", ""))
+        if item.get("name") == "total" and found:
+            return found.group(1)
+    raise Failed(f"{path}: no corner in the power check's total")
 
 
 def report_figure(folder, check_name, figure):
