@@ -242,7 +242,7 @@ The SRAM read path then has 7.407 - 0.22 - 5.6 x 1.05 = 1.31 ns for wire and set
 Power grid and IR drop
 ----------------------
 
-There is one supply, VDD and VSS at 1.2 V. In the kit's LEF, Metal4 and TopMetal1 are vertical, Metal5 and TopMetal2 horizontal.
+There is one supply, VDD and VSS at 1.2 V nominal, 1.08 V at the slow corner and 1.32 V at the fast corner. In the kit's LEF, Metal4 and TopMetal1 are vertical, Metal5 and TopMetal2 horizontal.
 
 The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs' vertical Metal4 supply pins, and vertical TopMetal1 straps that form its supply pins. Over the lanes the top owns only TopMetal2. Its straps run north to south, against that layer's preferred direction, each exactly over a lane TopMetal1 strap of the same net and joined to it by vias along the whole overlap. Because all lanes are placed R0 at one x, each top strap serves all four. Supply bars in the north and south core margins join the straps to the taps.
 
@@ -250,7 +250,7 @@ Each top strap stops short of the bars and reaches its own bar on TopMetal1. Thi
 
 The requirements allow 2% of static drop per rail at 1.25 times peak power, shared as 1.25% within the lane and 0.75% at the top, because the two levels' drops add. Every power wire and via is held to 0.42 of the technology LEF's DC figure (70% of a limit at 60%) at that current. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way the lane's cells are fed in the array. It does not give the current in those straps, which is bounded below.
 
-Sign-off computes power and drop at the sustained workload, at the typical corner (1.2 V, 25 C). Drop and current are linear in the loads, so a level's figures at 1.25 times peak are its figures at the workload times one factor: 1.25 times the largest ratio, over the parts of the level, of a part's busiest quarter of the workload run to the power that the level's run counts for it (record "Both levels: supply drop and EM at 1.25 times peak"). The same factors are used throughout this plan:
+Sign-off computes power and drop at the sustained workload at the fast corner (1.32 V, -40 C), which draws the most current, and again at the slow corner (1.08 V, 125 C), whose leakage is the highest. Each lane is counted at the array at a typed power above its own figure at that corner. The grid was drawn for the typical corner, and at both of the other corners every figure below stays within its bound: the fast corner draws 11% more current at the taps than typical, and the worst EM at 1.25 times peak rises from 0.881 to 0.891 of the bound (record "Both levels: supply at the slow and fast corners"). Drop and current are linear in the loads, so a level's figures at 1.25 times peak are its figures at the workload times one factor: 1.25 times the largest ratio, over the parts of the level, of a part's busiest quarter of the workload run to the power that the level's run counts for it (record "Both levels: supply drop and EM at 1.25 times peak"). The same factors are used throughout this plan:
 
 .. list-table::
    :header-rows: 1
