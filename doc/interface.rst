@@ -210,8 +210,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x54314401
-     - [31:8] identification (0x543144), [7:0] ``REVISION``, the metal revision (0x01), each bit set by a tie cell that a change in metal alone can swap
+     - 0x54314410
+     - [31:8] identification (0x543144), [7:0] ``REVISION`` (0x10), each bit set by a tie cell that a change in metal alone can swap
    * - 0x004
      - ``CTRL``
      - RW
@@ -248,6 +248,8 @@ Registers
      - 0
      - [15:0] ``FAIL``, bit ``4n+k`` for lane ``n`` and memory ``k``
 
+``REVISION[7:4]`` counts the builds of all layers and ``REVISION[3:0]`` the changes in metal alone made on the current build. Releases 1.x share build 0, so release 1.2 reads 0x00 and release 1.3 reads 0x01. Release 2.0 is build 1 and reads 0x10. The next change in metal alone on release 2.0 reads 0x11, the one after it 0x12, and a new build of all layers sets the low half back to 0.
+
 ``ahb_irq`` is 1 while some bit is 1 in both ``ERR`` and ``IRQ_EN``. It is registered in the AHB domain, and follows a write to either register, or an event, at the next rising edge of ``clk_ahb``.
 
 ``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder still drops malformed packets, and holds ``cs_tready`` low after the first well-formed header beat until a lane is enabled.
@@ -260,7 +262,7 @@ The ``ERR`` bits are set by events in the core domain and cleared by writing 1. 
 
 ``BLOCK_DONE`` is set when the AHB domain sees ``BLOCK_COUNT`` advance, that is, when decoded blocks are counted. Blocks counted together set it once, and so does the step from 0xFFFFFFFF to 0. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. ``ERR.BLOCK_DONE`` reads 1 no later than the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that takes the block's last coefficient beat, and a read of ``BLOCK_COUNT`` whose address phase follows the cycle in which the bit became 1 returns the count that set it or a later one. Software therefore clears ``BLOCK_DONE`` first and then reads ``BLOCK_COUNT``, and compares it with the last count it saw.
 
-``BLOCK_DONE`` reports progress, not an error, and is set by nearly every block, so software that tests ``ERR`` for errors masks it with 0xF. ``ERR[4]`` and ``IRQ_EN[4]`` exist from metal revision 0x01. On revision 0x00 they read 0 and ignore writes.
+``BLOCK_DONE`` reports progress, not an error, and is set by nearly every block, so software that tests ``ERR`` for errors masks it with 0xF. ``ERR[4]`` and ``IRQ_EN[4]`` exist in every revision except 0x00, so software finds them by a ``REVISION`` other than 0x00. On revision 0x00 they read 0 and ignore writes.
 
 In ``BIST_RESULT``, memory ``k`` is ``u_cw0`` (0), ``u_cw1`` (1), ``u_state`` (2) and ``u_mag`` (3). A bit is 1 when a read of that memory returned a value other than the one expected. The register is cleared when a run starts and holds its result until the next run. A ``START`` write while ``BIST_BUSY`` is 1 is ignored.
 
