@@ -51,7 +51,7 @@ SPARE_VARS = SPARE_PITCH=$(SPARE_PITCH) SPARE_REACH=$(SPARE_REACH) SPARE_EDGE=$(
 
 place-lane: floorplan-lane
 	$(call stage,$(LANE)/place.stamp,$(LANE)/2_floorplan.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/report.tcl flow/checks.tcl,\
-	$(LANE_VARS) $(SPARE_VARS) SPARE_YS="$(LANE_SPARE_YS)" SPARE_KEEPOUT="$(LANE_SPARE_KEEPOUT)" \
+	$(LANE_VARS) $(SPARE_VARS) SPARE_YS="$(LANE_SPARE_YS)" SPARE_KEEPOUT="$(LANE_SPARE_KEEPOUT)" SPARE_ROWS=$(LANE_SPARE_ROWS) \
 	  SPARE_MIX="$(LANE_SPARE_MIX)" SPARE_FLOPS=$(LANE_SPARE_FLOPS) SPARE_CLOCKS="$(LANE_SPARE_CLOCKS)" STAGE=3_place $(call run_stage,t1d_lane,flow/place.tcl,3_place))
 
 cts-lane: place-lane
@@ -124,8 +124,22 @@ floorplan-array: synth-array abstract-lane
 
 place-array: floorplan-array
 	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/revision_ties.tcl flow/spares.tcl flow/report.tcl flow/checks.tcl,\
-	$(ARRAY_VARS) $(SPARE_VARS) SPARE_YS= SPARE_KEEPOUT= \
+	$(ARRAY_VARS) $(SPARE_VARS) SPARE_YS= SPARE_KEEPOUT= SPARE_ROWS=$(ARRAY_SPARE_ROWS) REVISION=$(REVISION) \
 	  SPARE_MIX="$(ARRAY_SPARE_MIX)" SPARE_FLOPS=$(ARRAY_SPARE_FLOPS) SPARE_CLOCKS="$(ARRAY_SPARE_CLOCKS)" STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
+
+# The bad input is a copy of the placed array given a revision whose bit 0
+# differs from its netlist's. The placement of the revision cells must stop on it.
+.PHONY: revision-flow-selftest
+revision-flow-selftest:
+	@[ -s $(ARRAY)/3_place.odb ] || { echo "$@: missing $(ARRAY)/3_place.odb"; exit 1; }
+	@mkdir -p $(ARRAY)/selftest && cp $(ARRAY)/3_place.odb $(ARRAY)/selftest/revision.odb
+	@if $(ARRAY_VARS) REVISION=$(REVISION_WRONG) REVISION_ODB=$(ARRAY)/selftest/revision.odb \
+	  $(call run_stage,t1d_array,flow/revision_check.tcl,selftest/revision); then \
+	  echo "$@: revision $(REVISION_WRONG) was placed on a netlist of $(REVISION): FAIL"; exit 1; fi
+	@grep -q "revision: bit 0 of revision $(REVISION_WRONG) is $(if $(filter 0,$(shell echo $$(( $(REVISION) & 1 )))),high,low)" $(ARRAY)/selftest/revision.log || \
+	  { tail -5 $(ARRAY)/selftest/revision.log; echo "$@: failed for another reason than bit 0: FAIL"; exit 1; }
+	@grep "revision: bit 0" $(ARRAY)/selftest/revision.log | head -1
+	@echo "$@: revision $(REVISION_WRONG) stopped the placement of the revision cells: PASS"
 
 cts-array: place-array
 	$(call stage,$(ARRAY)/cts.stamp,$(ARRAY)/3_place.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\

@@ -1,16 +1,29 @@
-# The metal revision in ID[7:0]. Each bit's tie-low cell is fixed beside its
-# first load with a spare tie-high cell abutting it, so that a bit is changed by
-# moving its net from one output to the other on Metal1, Via1 and Metal2.
-# Both cells and the net are dont_touch, so that no repair merges, splits,
-# buffers or moves them.
+# The metal revision in ID[7:0]. Each bit's tie cell is fixed beside its first
+# load with a spare cell of the other value abutting it, so that a bit is
+# changed by moving its net from one output to the other on Metal1, Via1 and
+# Metal2. Both cells and the net are dont_touch, so that no repair merges,
+# splits, buffers or moves them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set low_master [[ord::get_db] findMaster sg13g2_tielo]
-set high_master [[ord::get_db] findMaster sg13g2_tiehi]
-set pair_width [expr {[$low_master getWidth] + [$high_master getWidth]}]
+set masters [dict create low [[ord::get_db] findMaster sg13g2_tielo] high [[ord::get_db] findMaster sg13g2_tiehi]]
+set outputs {low L_LO high L_HI}
+set pair_width [expr {[[dict get $masters low] getWidth] + [[dict get $masters high] getWidth]}]
 set revision_bits 8
+set revision [expr {$::env(REVISION)}]
 # how far from its load a pair is looked for
 set revision_window [expr {40 * $dbu}]
+
+# every bit's cell against the revision before anything is placed
+for {set bit 0} {$bit < $revision_bits} {incr bit} {
+    set value [expr {($revision >> $bit) & 1 ? "high" : "low"}]
+    set own [$block findInst u_regs/u_revision_$bit/u_cell]
+    if {$own eq "NULL"} {
+        error "revision: no tie cell u_regs/u_revision_$bit/u_cell"
+    }
+    if {[[$own getMaster] getName] ne [[dict get $masters $value] getName]} {
+        error "revision: bit $bit of revision $::env(REVISION) is $value, and u_regs/u_revision_$bit/u_cell is a [[$own getMaster] getName]"
+    }
+}
 
 # areas that a pair must keep clear of
 set keep_out {}
@@ -37,11 +50,10 @@ proc revision_clear {box keep_out} {
 }
 
 for {set bit 0} {$bit < $revision_bits} {incr bit} {
-    set low [$block findInst u_regs/u_revision_$bit/u_cell]
-    if {$low eq "NULL" || [[$low getMaster] getName] ne "sg13g2_tielo"} {
-        error "revision: no tie-low cell u_regs/u_revision_$bit/u_cell"
-    }
-    set net [[$low findITerm L_LO] getNet]
+    set value [expr {($revision >> $bit) & 1 ? "high" : "low"}]
+    set other [expr {$value eq "high" ? "low" : "high"}]
+    set own [$block findInst u_regs/u_revision_$bit/u_cell]
+    set net [[$own findITerm [dict get $outputs $value]] getNet]
     if {$net eq "NULL"} {
         error "revision: u_regs/u_revision_$bit/u_cell drives no net"
     }
@@ -88,21 +100,21 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
     lassign $best cost x y orient box
     lappend keep_out $box
 
-    $low setOrient $orient
-    $low setLocation $x $y
-    $low setPlacementStatus FIRM
-    set high [odb::dbInst_create $block $high_master revision_high_$bit]
-    $high setOrient $orient
-    $high setLocation [expr {$x + [$low_master getWidth]}] $y
-    $high setPlacementStatus FIRM
+    $own setOrient $orient
+    $own setLocation $x $y
+    $own setPlacementStatus FIRM
+    set spare [odb::dbInst_create $block [dict get $masters $other] revision_${other}_$bit]
+    $spare setOrient $orient
+    $spare setLocation [expr {$x + [[$own getMaster] getWidth]}] $y
+    $spare setPlacementStatus FIRM
 
     set_dont_touch [get_cells u_regs/u_revision_$bit/u_cell]
-    set_dont_touch [get_cells revision_high_$bit]
+    set_dont_touch [get_cells revision_${other}_$bit]
     set_dont_touch [get_nets [$net getName]]
-    if {![$low isDoNotTouch] || ![$high isDoNotTouch] || ![$net isDoNotTouch]} {
+    if {![$own isDoNotTouch] || ![$spare isDoNotTouch] || ![$net isDoNotTouch]} {
         error "revision: bit $bit is not held by dont_touch"
     }
-    puts [format "revision: bit %d at (%.2f, %.2f), %.2f um from %s" $bit \
+    puts [format "revision: bit %d %s at (%.2f, %.2f), %.2f um from %s" $bit $value \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}] [$load getName]]
 }
 global_connect

@@ -1,7 +1,8 @@
 # Stitches the scan flops of each clock into chains by location, after the first
 # global placement. Each chain takes a band of rows, runs east through its upper
 # half and back west through its lower half, so it starts and ends near the
-# west edge where the scan ports are.
+# west edge where the scan ports are. The spare flops join the chains when
+# they are inserted, after the timing-driven placement.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -90,6 +91,8 @@ proc output_net {block iterm name} {
     return $net
 }
 
+# each chain's clock and flops in order, which the spare flops join later
+set scan_order {}
 set record [open $results/scan_chains.txt w]
 foreach {clock chains} $::env(SCAN_CHAINS) {
     if {![dict exists $flops $clock]} {
@@ -133,6 +136,7 @@ foreach {clock chains} $::env(SCAN_CHAINS) {
             }
         }
 
+        dict set scan_order $chain [list $clock [lmap inst $order { $inst getName }]]
         puts $record "chain $chain $clock [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
         foreach inst $order {
             puts $record "  [$inst getName]"

@@ -111,5 +111,15 @@ ARRAY_SPARE_MIX := sg13g2_inv_1 7 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_a21oi_
 SPARE_CLOCK_RANGE := 400
 LANE_SPARE_FLOPS := 5
 LANE_SPARE_CLOCKS := u_clock_gate/u_cell 4 0 clk_core 1 4
-ARRAY_SPARE_FLOPS := 6
-ARRAY_SPARE_CLOCKS := clk_ahb 1 0 clk_core 1 0 u_gate/u_gate/u_cell 1 0
+# clk_ahb takes half of each group near the AHB registers, so that at least
+# 12 of its spares lie within 600 um of every one of them. The array's groups
+# take four rows, since at eight flops three rows no longer fit the east column.
+ARRAY_SPARE_FLOPS := 8
+LANE_SPARE_ROWS := 3
+ARRAY_SPARE_ROWS := 4
+ARRAY_SPARE_CLOCKS := clk_ahb 2 0 clk_core 1 0 u_gate/u_gate/u_cell 1 0
+
+# the metal revision that ID[7:0] reads, one tie cell a bit, and for the
+# selftests a revision whose bit 0 differs
+REVISION := 0x10
+REVISION_WRONG = $(shell printf '0x%02x' $$(( $(REVISION) ^ 1 )))

@@ -10,7 +10,7 @@ set clock_range [expr {round($::env(SPARE_CLOCK_RANGE) * $dbu)}]
 # groups keep this far from each other and from fixed cells
 set apart [expr {round(5 * $dbu)}]
 set tie_fanout 8
-set group_rows 3
+set group_rows $::env(SPARE_ROWS)
 set flop_master sg13g2_sdfrbpq_1
 
 proc kind_of {master} {
@@ -31,6 +31,8 @@ proc input_levels {master} {
         set name [$mterm getName]
         if {[$master isSequential] && $name eq "CLK"} {
             dict set levels $name clock
+        } elseif {$name in {SCD SCE}} {
+            dict set levels $name scan
         } elseif {$name eq "RESET_B"} {
             dict set levels $name high
         } else {
@@ -635,5 +637,130 @@ foreach group $groups nearest_flops $distances weights $shares {
 }
 close $cell_list
 close $group_list
-global_connect
 puts "spares: [llength $groups] groups written to $results/spares.csv"
+
+# Spare flops join the chains of their clock now, so that a change in metal
+# keeps every chain's length. Each chain is filled to an even share of its
+# clock's flops, and each spare takes the chain whose flops lie nearest.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        set clock [clock_source [$inst findITerm CLK]]
+        if {$clock eq ""} {
+            error "spares: no clock port found for [$inst getName]"
+        }
+        lassign [$inst getLocation] x y
+        dict lappend spare_flops $clock [list [$inst getName] $x $y]
+    }
+}
+set places {}
+foreach entry [dict values $scan_order] {
+    foreach name [lindex $entry 1] {
+        dict set places $name [[$block findInst $name] getLocation]
+    }
+}
+proc nearest_member {names x y} {
+    set best {}
+    set position 0
+    foreach name $names {
+        lassign [dict get $::places $name] mx my
+        set distance [expr {abs($mx - $x) + abs($my - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $position]
+        }
+        incr position
+    }
+    return $best
+}
+dict for {clock spares} $spare_flops {
+    set chains [lsort -integer [dict keys [dict filter $scan_order script {chain entry} { expr {[lindex $entry 0] eq $clock} }]]]
+    if {![llength $chains]} {
+        error "spares: [llength $spares] spare flops on $clock, which has no scan chain"
+    }
+
+    # even shares, the larger ones to the longer chains
+    set total [llength $spares]
+    foreach chain $chains {
+        incr total [llength [lindex [dict get $scan_order $chain] 1]]
+    }
+    set by_length [lsort -integer -decreasing -index 1 [lmap chain $chains {
+        list $chain [llength [lindex [dict get $scan_order $chain] 1]]
+    }]]
+    set room {}
+    foreach item $by_length rank [lsearch -all $by_length *] {
+        lassign $item chain length
+        set share [expr {$total / [llength $chains] + ($rank < $total % [llength $chains])}]
+        if {$share < $length} {
+            error "spares: chain $chain already holds $length flops, over its share of $share"
+        }
+        dict set room $chain [expr {$share - $length}]
+    }
+
+    # nearest pairs first
+    set pairs {}
+    foreach spare $spares {
+        lassign $spare name x y
+        foreach chain $chains {
+            lappend pairs [list [lindex [nearest_member [lindex [dict get $scan_order $chain] 1] $x $y] 0] $name $chain]
+        }
+    }
+    set chosen {}
+    foreach pair [lsort -integer -index 0 [lsort -index 1 $pairs]] {
+        lassign $pair distance name chain
+        if {![dict exists $chosen $name] && [dict get $room $chain] > 0} {
+            dict set chosen $name $chain
+            dict incr room $chain -1
+        }
+    }
+
+    # each goes after the nearest flop of its chain, the last one excepted
+    foreach spare [lsort -index 0 $spares] {
+        lassign $spare name x y
+        set chain [dict get $chosen $name]
+        lassign [dict get $scan_order $chain] chain_clock names
+        set position [lindex [nearest_member $names $x $y] 1]
+        if {$position == [llength $names] - 1} {
+            incr position -1
+        }
+        set before [$block findInst [lindex $names $position]]
+        set after [$block findInst [lindex $names $position+1]]
+        set inst [$block findInst $name]
+        # Timing-driven placement keeps some of its buffers, so the link may
+        # pass through them. The spare goes after the last one.
+        set scan_input [$after findITerm SCD]
+        set link [$scan_input getNet]
+        set source $link
+        for {set depth 0} {$depth < 8 && $source ne "NULL"} {incr depth} {
+            set driver [$source getFirstOutput]
+            if {$driver eq "NULL" || [[$driver getInst] getName] eq [$before getName]} {
+                break
+            }
+            set source [[$driver getInst] findITerm A]
+            set source [expr {$source eq "NULL" ? "NULL" : [$source getNet]}]
+        }
+        if {$source eq "NULL" || $driver eq "NULL" || [[$driver getInst] getName] ne [$before getName]} {
+            error "spares: [lindex $names $position+1] does not take its scan input from [lindex $names $position]"
+        }
+        $scan_input disconnect
+        [$inst findITerm SCD] connect $link
+        [$inst findITerm SCE] connect [[$before findITerm SCE] getNet]
+        set net [odb::dbNet_create $block "${name}_scan_q"]
+        [$inst findITerm Q] connect $net
+        $scan_input connect $net
+        dict set scan_order $chain [list $chain_clock [linsert $names $position+1 $name]]
+        dict set places $name [list $x $y]
+    }
+}
+
+set record [open $results/scan_chains.txt w]
+dict for {chain entry} $scan_order {
+    lassign $entry clock names
+    set count [llength [lsearch -all $names spare_*]]
+    puts $record "chain $chain $clock [llength $names] scan_in\[$chain\] scan_out\[$chain\]"
+    foreach name $names {
+        puts $record "  $name"
+    }
+    puts "scan: chain $chain on $clock, [llength $names] flops, $count of them spares"
+}
+close $record
+global_connect
