@@ -160,25 +160,46 @@ clock-trunks-selftest:
 
 # Spare groups of each level against the list that their insertion wrote: a
 # whole group within 300 um of every logic cell, every input tied, no output
-# on a net, the same cells in the same places, and each flop on its clock.
+# on a net, the same cells in the same places, and each flop on its clock and
+# in its scan chain, with its Q on the next flop's scan input alone. The plan
+# keeps room for two changes of release 1.3's six registers on clk_ahb.
+SPARE_AHB_FLOPS := 12
 spare_cells = python3 checks/physical/spare_cells.py --lefs $(CELL_LEF) $(SRAM_LEF)
+spare_chains = $(foreach level,$(1),--chains $(level) $(BUILD)/$(level)/scan_chains.txt)
+# a change in metal on the final array lists the spares that it put to use
+SPARES_USED = $(wildcard $(BUILD)/t1d_array/metal/spares_used.csv)
+spare_checked = --flops-near t1d_array clk_ahb $(SPARE_AHB_FLOPS) $(if $(SPARES_USED),--used t1d_array $(SPARES_USED))
 
 spare-cells:
 	@$(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef \
 	  $(foreach level,$(PHYSICAL_LEVELS),--layout $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/spares.csv) \
-	  --used t1d_array $(BUILD)/t1d_array/metal/spares_used.csv
+	  $(call spare_chains,$(PHYSICAL_LEVELS)) $(spare_checked)
 
 # the placed lane, in CI
 spare-cells-placed:
-	@$(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/3_place.def $(BUILD)/t1d_lane/spares.csv
+	@$(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/3_place.def $(BUILD)/t1d_lane/spares.csv $(call spare_chains,t1d_lane)
 
-# the bad inputs are copies of each level's layout with a group removed, one
-# input taken off its tie net, one output joined to a net of the design and
-# one flop moved to the clock net of a spare flop on another clock
+# a selftest of one miss: $(call physical_must_miss,NAME,PATTERN,COMMAND)
+define physical_must_miss
+@mkdir -p $(PHYSICAL)/selftest
+@if ( $(3) ) > $(PHYSICAL)/selftest/$(1).log 2>&1; then \
+  tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): the check passed a bad input: FAIL"; exit 1; \
+elif grep -q -E "^MISS .*$(2)" $(PHYSICAL)/selftest/$(1).log; then \
+  grep -E "^MISS .*$(2)" $(PHYSICAL)/selftest/$(1).log | head -3; echo "$(1): failed on the bad input: PASS"; \
+else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
+endef
+
+# The bad inputs are copies of each level's layout with a group removed, one
+# input taken off its tie net, one output joined to a net of the design, one
+# flop moved to the clock net of a spare flop on another clock, and a spare
+# flop taken out of its chain, and the array's with its clk_ahb spare flops
+# 2 mm east, with a list to match.
 spare_case = mkdir -p $(PHYSICAL)/selftest && \
-  python3 checks/physical/spare_cases.py $(2) $(BUILD)/$(1)/6_final.def $(PHYSICAL)/selftest/spares_$(1)_$(2).def --list $(BUILD)/$(1)/spares.csv && \
-  $(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef --layout $(1) $(PHYSICAL)/selftest/spares_$(1)_$(2).def $(BUILD)/$(1)/spares.csv \
-    $(if $(filter t1d_array,$(1)),--used t1d_array $(BUILD)/t1d_array/metal/spares_used.csv)
+  python3 checks/physical/spare_cases.py $(2) $(BUILD)/$(1)/6_final.def $(PHYSICAL)/selftest/spares_$(1)_$(2).def --list $(BUILD)/$(1)/spares.csv \
+    --chains $(BUILD)/$(1)/scan_chains.txt --list-out $(PHYSICAL)/selftest/spares_$(1)_$(2).csv && \
+  $(spare_cells) $(BUILD)/t1d_lane/views/t1d_lane.lef --layout $(1) $(PHYSICAL)/selftest/spares_$(1)_$(2).def \
+    $(if $(filter flops-far,$(2)),$(PHYSICAL)/selftest/spares_$(1)_$(2).csv,$(BUILD)/$(1)/spares.csv) \
+    $(call spare_chains,$(1)) $(if $(filter t1d_array,$(1)),$(spare_checked))
 spare-cells-selftest:
 	$(call physical_must_fail,spare-cells-lane-group-removed,$(call spare_case,t1d_lane,group-removed))
 	$(call physical_must_fail,spare-cells-lane-input-floating,$(call spare_case,t1d_lane,input-floating))
@@ -188,6 +209,9 @@ spare-cells-selftest:
 	$(call physical_must_fail,spare-cells-array-input-floating,$(call spare_case,t1d_array,input-floating))
 	$(call physical_must_fail,spare-cells-array-output-connected,$(call spare_case,t1d_array,output-connected))
 	$(call physical_must_fail,spare-cells-array-clock-moved,$(call spare_case,t1d_array,clock-moved))
+	$(call physical_must_miss,spare-cells-lane-unchained,SCD takes spare_01_tielo,$(call spare_case,t1d_lane,unchained))
+	$(call physical_must_miss,spare-cells-array-unchained,SCD takes spare_01_tielo,$(call spare_case,t1d_array,unchained))
+	$(call physical_must_miss,spare-cells-array-flops-far,spare flops of clk_ahb lie within,$(call spare_case,t1d_array,flops-far))
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode
@@ -298,10 +322,10 @@ port-references-selftest:
 	    $(PORT_REFERENCES)/t1d_lane_func_layout.txt > $(PHYSICAL)/selftest/port_references_layout.txt && \
 	  $(call port_references,t1d_lane,func,$(PHYSICAL)/selftest/port_references_layout.txt))
 
-# The metal revision in ID[7:0] of the final array: each bit's own tie cell
-# drives logic that reaches the D pin of its ahb_hrdata register, and a spare
-# tie cell of the other value sits beside it with no load, both fixed.
-REVISION := 0x01
+# The metal revision in ID[7:0] of the final array, REVISION of the flow's
+# settings: each bit's tie cell is of the bit's value and drives logic that
+# reaches the D pin of its ahb_hrdata register, and a spare tie cell of the
+# other value sits beside it with no load, both fixed.
 REVISION_NETLIST = $(BUILD)/t1d_array/6_final.v
 REVISION_LAYOUT = $(BUILD)/t1d_array/6_final.def
 revision_ties = python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION) \
@@ -312,9 +336,15 @@ revision-ties:
 
 # bad inputs: the array synthesized from a copy of the RTL whose tie wrapper
 # gives a constant, which synthesis folds into the read logic; the final
-# netlist with the tie cells of bits 2 and 3 exchanged; and the layout with
-# the spare of bit 5 moved 20 um away; and release 1.2's array, revision 0x00
+# netlist with the tie cells of bits 2 and 3 exchanged; the final netlist
+# with bit 0 and then bit 4 tied the other way, each cell and its spare
+# swapped (in revision 0x10 one bit of each value); the final array held to
+# a revision whose bit 0 differs; and the layout with the spare of bit 5
+# moved 20 um away
 REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded
+revision_flipped = mkdir -p $(PHYSICAL)/selftest && \
+  python3 checks/physical/revision_cases.py --bit $(1) $(REVISION_NETLIST) $(PHYSICAL)/selftest/revision_flipped_$(1).v && \
+  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_flipped_$(1).v --layout $(REVISION_LAYOUT)
 revision-ties-selftest:
 	$(call physical_must_fail,revision-ties-folded,mkdir -p $(REVISION_FOLDED)/synth && \
 	  patch -s -o - rtl/common/tie_low.sv checks/physical/cases/tie_low_folded.patch > $(REVISION_FOLDED)/tie_low.sv && \
@@ -324,8 +354,11 @@ revision-ties-selftest:
 	  sed 's#u_revision_2/u_cell#u_revision_swap/u_cell#; s#u_revision_3/u_cell#u_revision_2/u_cell#; s#u_revision_swap/u_cell#u_revision_3/u_cell#' \
 	    $(REVISION_NETLIST) > $(PHYSICAL)/selftest/revision_crossed.v && \
 	  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_crossed.v --layout $(REVISION_LAYOUT))
-	$(call physical_must_fail,revision-ties-base,$(revision_ties) --netlist $(BUILD)/t1d_array/base/base.v --layout $(BUILD)/t1d_array/base/release.def)
+	$(call physical_must_fail,revision-ties-flipped-0,$(call revision_flipped,0))
+	$(call physical_must_fail,revision-ties-flipped-4,$(call revision_flipped,4))
+	$(call physical_must_fail,revision-ties-wrong-revision,python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION_WRONG) \
+	  --libs $(CELL_LIB_slow) --lefs $(CELL_LEF) --netlist $(REVISION_NETLIST) --layout $(REVISION_LAYOUT))
 	$(call physical_must_fail,revision-ties-spare,mkdir -p $(PHYSICAL)/selftest && \
-	  awk '$$2 == "revision_high_5" && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
+	  awk '$$2 ~ /^revision_(high|low)_5$$/ && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
 	  ! cmp -s $(REVISION_LAYOUT) $(PHYSICAL)/selftest/revision_spare.def && \
 	  $(revision_ties) --netlist $(REVISION_NETLIST) --layout $(PHYSICAL)/selftest/revision_spare.def)

@@ -70,7 +70,8 @@ def lengths(lane_list, array_list, array_netlist, out_path, ports):
             out.write(f"{table[index][1]['length']:08x}\n")
     for index in range(ports):
         place, chain = table[index]
-        print(f"chain {index:2d}  {chain['clock']:8s}  {chain['length']:5d} flops  {place}")
+        spares = sum(1 for flop in chain["flops"] if flop.startswith("spare_"))
+        print(f"chain {index:2d}  {chain['clock']:8s}  {chain['length']:5d} flops  {spares:3d} spares  {place}")
 
 
 def instance_text(text, name):

@@ -86,11 +86,23 @@ block-done-netlist:
 	$(call need_files,$(LANE_NETLIST) $(ARRAY_NETLIST) $(GATE_MODELS) tests/cases/errors_in.hex tests/cases/errors_blocks.hex)
 	@$(call block_done_run,$(CHECKS)/block_done,$(ARRAY_NETLIST))
 
-# the bad input is release 1.2's array netlist, which has no BLOCK_DONE
+# The bad input is the array synthesized from a copy of the RTL that never
+# sets BLOCK_DONE (tests/faults/block_done_removed.patch) and flattened, so
+# that the bench's deposit finds the count's flops by their final names.
+BLOCK_DONE_FAULT := $(CHECKS)/block_done_removed
 block-done-netlist-selftest:
-	$(call need_files,$(LANE_NETLIST) $(BUILD)/t1d_array/base/base.v $(GATE_MODELS))
-	@! ($(call block_done_run,$(CHECKS)/block_done_base,$(BUILD)/t1d_array/base/base.v))
-	@echo "block-done-netlist-selftest: release 1.2's netlist failed the test"
+	$(call need_files,$(LANE_NETLIST) $(GATE_MODELS) $(ARRAY_RTL))
+	@mkdir -p $(BLOCK_DONE_FAULT)/synth
+	@patch -s -o - rtl/top/top_regs.sv tests/faults/block_done_removed.patch > $(BLOCK_DONE_FAULT)/top_regs.sv
+	@$(subst rtl/top/top_regs.sv,$(BLOCK_DONE_FAULT)/top_regs.sv,$(ARRAY_SYNTH_VARS)) $(call run_synth,checks/block_done_removed) || \
+	  { tail -5 $(BLOCK_DONE_FAULT)/synth.log; echo "block-done-netlist-selftest: synthesis of the bad RTL failed"; exit 1; }
+	@$(ARRAY_VARS) NETLIST=$(BLOCK_DONE_FAULT)/synth/synth.v FLAT_NETLIST=$(BLOCK_DONE_FAULT)/flat.v \
+	  $(call run_stage,checks/block_done_removed,flow/flat_netlist.tcl,flat) || \
+	  { tail -5 $(BLOCK_DONE_FAULT)/flat.log; echo "block-done-netlist-selftest: the bad netlist was not flattened"; exit 1; }
+	@! ($(call block_done_run,$(CHECKS)/block_done_fault,$(BLOCK_DONE_FAULT)/flat.v))
+	@grep -q "^ERROR .*BLOCK_DONE" $(CHECKS)/block_done_fault/sim.log || \
+	  { echo "block-done-netlist-selftest: the netlist without BLOCK_DONE did not fail on it"; exit 1; }
+	@echo "block-done-netlist-selftest: the netlist without BLOCK_DONE failed the test"
 
 # the count's wrap on the RTL, with the module that deposits a count in the RTL's registers
 block_count_wrap_run = mkdir -p $(1) && \

@@ -13,8 +13,8 @@ parser.add_argument("--layout", help="the DEF that places the netlist; without i
 parser.add_argument("--lefs", nargs="+", default=[])
 parser.add_argument("--bits", type=int, default=8)
 parser.add_argument("--revision", type=lambda text: int(text, 0), default=0)
-parser.add_argument("--low", default="u_regs/u_revision_{bit}/u_cell")
-parser.add_argument("--high", default="revision_high_{bit}")
+parser.add_argument("--own", default="u_regs/u_revision_{bit}/u_cell", help="the tie cell of a bit in the RTL")
+parser.add_argument("--spare", default="revision_{value}_{bit}", help="the cell of the other value beside it, by its value")
 parser.add_argument("--port", default="ahb_hrdata")
 parser.add_argument("--reach", type=float, default=5.0, help="largest distance in um between the centres of a bit's two tie cells")
 args = parser.parse_args()
@@ -398,16 +398,37 @@ def main(check):
     used = {}
     found = 0
     farthest = 0.0
+    ties = {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"}
     for bit in range(args.bits):
-        value = (args.revision >> bit) & 1
-        low, high = args.low.format(bit=bit), args.high.format(bit=bit)
-        driver, spare = (high, low) if value else (low, high)
-        master = "sg13g2_tiehi" if value else "sg13g2_tielo"
-        if driver not in netlist.cells:
-            check.miss(f"bit {bit}: no cell {driver} in the netlist")
+        value = "high" if (args.revision >> bit) & 1 else "low"
+        other = "low" if value == "high" else "high"
+        # A bit's pair is its own cell and a spare of the other value. Either
+        # may drive the bit, since a change in metal moves the net to the spare.
+        own = args.own.format(bit=bit)
+        spares = [args.spare.format(bit=bit, value=each) for each in ("high", "low")]
+        pair = [name for name in [own] + spares if name in netlist.cells]
+        if own not in pair:
+            check.miss(f"bit {bit}: no cell {own} in the netlist")
             continue
-        if netlist.cells[driver][0] != master:
-            check.miss(f"bit {bit}: {driver} is a {netlist.cells[driver][0]}, not a {master}")
+        if len(pair) > 2:
+            check.miss(f"bit {bit}: {own} has spares of both values, {' and '.join(pair[1:])}")
+            continue
+        if len(pair) == 1 and layout is not None:
+            check.miss(f"bit {bit}: no spare {' or '.join(spares)} in the netlist")
+            continue
+        masters = {name: netlist.cells[name][0] for name in pair}
+        if len(pair) == 2 and set(masters.values()) != set(ties.values()):
+            check.miss(f"bit {bit}: {' and '.join(f'{name} ({master})' for name, master in masters.items())} are not one cell of each value")
+            continue
+        master = ties[value]
+        chosen = [name for name in pair if masters[name] == master]
+        if not chosen:
+            check.miss(f"bit {bit} of revision {args.revision:#04x} is {value}, and {own} is a {masters[own]} with no spare beside it")
+            continue
+        driver = chosen[0]
+        spare = next((name for name in pair if name != driver), None)
+        if not outputs(driver):
+            check.miss(f"bit {bit} of revision {args.revision:#04x} is {value}, and its {master} {driver} drives nothing")
             continue
         pin = outputs(driver)[0]
         net = net_of(driver, pin)
@@ -438,10 +459,8 @@ def main(check):
         text += f" through {depth} cells" if own else ""
 
         if layout is not None:
-            spare_master = "sg13g2_tielo" if value else "sg13g2_tiehi"
-            if spare not in netlist.cells:
-                check.miss(f"bit {bit}: no spare cell {spare} in the netlist")
-            elif netlist.cells[spare][0] != spare_master:
+            spare_master = ties[other]
+            if netlist.cells[spare][0] != spare_master:
                 check.miss(f"bit {bit}: spare {spare} is a {netlist.cells[spare][0]}, not a {spare_master}")
             else:
                 spare_pins = outputs(spare)

@@ -14,9 +14,15 @@ parser.add_argument("--reach", type=float, default=300.0, help="Manhattan distan
 parser.add_argument("--tie-fanout", type=int, default=8)
 parser.add_argument("--shown", type=int, default=10, help="cells out of reach named one by one")
 parser.add_argument("--flop-reach", type=float, default=600.0, help="Manhattan distance in um at which spare flip-flops of each clock are counted")
+parser.add_argument("--chains", nargs=2, action="append", default=[], metavar=("LEVEL", "LIST"),
+                    help="the scan chains that the flow stitched, with every spare flop in one")
+parser.add_argument("--flops-near", nargs=3, action="append", default=[], metavar=("LEVEL", "CLOCK", "COUNT"),
+                    help="the fewest spare flops of a clock within the flop reach of each of its design flops")
 args = parser.parse_args()
 
 CLOCK_PINS = {"CLK"}
+SCAN_PINS = {"SCD", "SCE", "Q"}
+CHAIN_HEADER = re.compile(r"chain (\d+) (\S+) (\d+) scan_in\[(\d+)\] scan_out\[(\d+)\]$")
 HIGH_PINS = {"RESET_B"}
 TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
 LIST_COLUMNS = ["instance", "master", "group", "x", "y", "orientation", "clock"]
@@ -140,6 +146,28 @@ def read_list(path):
     return spares
 
 
+def read_chains(path):
+    """Chain number to its flops in order, from the flow's stitching record."""
+    chains = {}
+    current = None
+    for number, line in enumerate(open(need(path)), 1):
+        text = line.rstrip("\n")
+        match = CHAIN_HEADER.match(text)
+        if match:
+            current = int(match.group(1))
+            chains[current] = (int(match.group(3)), [])
+        elif text.startswith("  ") and current is not None:
+            chains[current][1].append(plain(text.strip()))
+        elif text.strip():
+            raise Failed(f"{path}:{number}: unparsed line: {text}")
+    if not chains:
+        raise Failed(f"{path}: no chain")
+    for chain, (length, flops) in chains.items():
+        if length != len(flops):
+            raise Failed(f"{path}: chain {chain} gives {length} flops and lists {len(flops)}")
+    return {chain: flops for chain, (length, flops) in chains.items()}
+
+
 def centre(master, x, y, orient):
     width, height = master[1], master[2]
     if orient in ("E", "W", "FE", "FW"):
@@ -179,7 +207,7 @@ def trace_clock(net, drivers, pin_net, components, masters):
     return None, f"net {plain(net)} is in a loop"
 
 
-def judge(check, level, layout, listed, masters, used):
+def judge(check, level, layout, listed, masters, used, chains, floors):
     components, nets = read_def(layout)
     for name, (master, *_rest) in components.items():
         if master not in masters:
@@ -216,9 +244,94 @@ def judge(check, level, layout, listed, masters, used):
                 drivers.setdefault(net, []).append(("PIN", pin, None))
             elif inst in components and masters[components[inst][0]][3].get(pin) == "OUTPUT":
                 drivers.setdefault(net, []).append((inst, pin, components[inst][0]))
+    loads = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN" or (inst in components and masters[components[inst][0]][3].get(pin) != "OUTPUT"):
+                loads.setdefault(net, []).append((inst, pin))
+
+    def single(master):
+        pins = masters[master][3]
+        inputs = [name for name, direction in pins.items() if direction == "INPUT"]
+        outputs = [name for name, direction in pins.items() if direction == "OUTPUT"]
+        return (inputs[0], outputs[0]) if len(inputs) == 1 and len(outputs) == 1 and master not in TIES else None
+
+    def source(net, ports):
+        """The first driver of a net that is not a buffer, inverter or delay cell: (inst, pin, inversions)."""
+        inversions = 0
+        for _ in range(32):
+            sources = [each for each in drivers.get(net, []) if each[0] != "PIN" or plain(each[1]) not in ports]
+            if len(sources) != 1:
+                return None, f"{len(sources)} drivers", inversions
+            inst, pin, master = sources[0]
+            if inst == "PIN" or single(master) is None:
+                return plain(inst), plain(pin), inversions
+            inversions += "_inv_" in master
+            net = pin_net.get((inst, single(master)[0]))
+            if net is None:
+                return None, f"{plain(inst)} floating", inversions
+        return None, "a loop", inversions
+
+    def sinks(net):
+        """The pins that a net reaches through buffers, inverters and delay cells."""
+        reached = []
+        frontier = [net]
+        seen = {net}
+        while frontier:
+            current = frontier.pop()
+            for inst, pin in loads.get(current, []):
+                through = single(components[inst][0]) if inst != "PIN" else None
+                following = pin_net.get((inst, through[1])) if through else None
+                if through and following is None:
+                    continue
+                if following is not None:
+                    if following not in seen:
+                        seen.add(following)
+                        frontier.append(following)
+                else:
+                    reached.append((plain(inst), plain(pin)))
+        return sorted(reached)
+
+    # each spare flop's place in its chain: the link before it and after it
+    place = {}
+    outputs = {f"scan_out[{chain}]" for chain in chains}
+    for chain, order in chains.items():
+        for position, name in enumerate(order):
+            before = ("PIN", f"scan_in[{chain}]") if position == 0 else (order[position - 1], "Q")
+            after = ("PIN", f"scan_out[{chain}]") if position == len(order) - 1 else (order[position + 1], "SCD")
+            place[name] = (chain, before, after)
+
     flops = {}
+    chained = 0
     for name, (master, *_rest) in sorted(found.items()):
         pins = masters[master][3]
+        scan = "SCD" in pins and "SCE" in pins and CLOCK_PINS & set(pins)
+        if scan:
+            if plain(name) not in place:
+                check.miss(f"{level}: spare flop {plain(name)} is in no scan chain")
+            else:
+                chain, before, after = place[plain(name)]
+                links = 0
+                net = pin_net.get((name, "SCD"))
+                driver = source(net, outputs) if net else (None, "floating", 0)
+                if driver[:2] != before or driver[2] % 2:
+                    what = f"{driver[0]}/{driver[1]}" if driver[0] else driver[1]
+                    check.miss(f"{level}: {plain(name)}/SCD takes {what}, not {before[0]}/{before[1]} before it in chain {chain}")
+                else:
+                    links += 1
+                net = pin_net.get((name, "SCE"))
+                driver = source(net, outputs) if net else (None, "floating", 0)
+                if driver[:2] != ("PIN", "scan_en") or driver[2] % 2:
+                    what = f"{driver[0]}/{driver[1]}" if driver[0] else driver[1]
+                    check.miss(f"{level}: {plain(name)}/SCE takes {what}, not the port scan_en")
+                net = pin_net.get((name, "Q"))
+                reached = sinks(net) if net else []
+                if reached != [after]:
+                    shown = ", ".join(f"{inst}/{pin}" for inst, pin in reached[:3]) or "nothing"
+                    check.miss(f"{level}: {plain(name)}/Q drives {shown}, not {after[0]}/{after[1]} alone, after it in chain {chain}")
+                else:
+                    links += 1
+                chained += links == 2
         if master in TIES:
             for pin, direction in pins.items():
                 net = pin_net.get((name, pin))
@@ -231,6 +344,8 @@ def judge(check, level, layout, listed, masters, used):
                     check.miss(f"{level}: diode {name}/{pin} is on net {pin_net[(name, pin)]}")
             continue
         for pin, direction in sorted(pins.items()):
+            if scan and pin in SCAN_PINS:
+                continue
             net = pin_net.get((name, pin))
             if direction == "OUTPUT":
                 if net is not None:
@@ -305,6 +420,9 @@ def judge(check, level, layout, listed, masters, used):
     if len(far) > args.shown:
         check.miss(f"{level}: {len(far)} logic cells in all have no whole group within {args.reach:.0f} um")
 
+    scan_flops = [name for name, (master, *_rest) in found.items() if "SCD" in masters[master][3]]
+    check.figure(f"spare_flops_chained_{level}", chained)
+    check.note(f"{level}: {chained} of {len(scan_flops)} spare flops sit in their scan chains")
     check.figure(f"spare_groups_{level}", len(extremes))
     check.figure(f"spares_{level}", len(found))
     check.figure(f"spares_listed_{level}", len(listed))
@@ -341,6 +459,12 @@ def judge(check, level, layout, listed, masters, used):
             what = "a logic cell" if within == "logic" else f"one of its {len(places)} design flops"
             check.note(f"{level}: {root} has {len(points)} spare flops, and the fewest of them within "
                        f"{args.flop_reach:.0f} um of {what} is {fewest[0]}, at ({fewest[1]:.1f}, {fewest[2]:.1f})")
+            if within == "flops" and root in floors and fewest[0] < floors[root]:
+                check.miss(f"{level}: only {fewest[0]} spare flops of {root} lie within {args.flop_reach:.0f} um "
+                           f"of its design flop at ({fewest[1]:.1f}, {fewest[2]:.1f}), fewer than {floors[root]}")
+    for root in sorted(floors):
+        if not roots.get(("flops", root)) or not clocked.get(root):
+            check.miss(f"{level}: {root} has no design flop or no spare flop to hold to {floors[root]}")
 
 
 def main(check):
@@ -353,13 +477,20 @@ def main(check):
                 with open(need(path)) as handle:
                     used |= {row["spare"] for row in csv.DictReader(handle)}
         listed = read_list(spare_list)
+        lists = [path for chain_level, path in args.chains if chain_level == level]
+        chains = {}
+        for path in lists:
+            chains.update(read_chains(path))
+        if lists:
+            check.note(f"{level}: read the scan chains of {' '.join(lists)}")
+        floors = {clock: int(count) for floor_level, clock, count in args.flops_near if floor_level == level}
         both = used & set(listed)
         if both:
             raise Failed(f"{level}: {len(both)} spares are both listed and used, such as {sorted(both)[0]}")
         if used:
             check.note(f"{level}: {len(used)} spares put to use by a change in metal are logic now")
             check.figure(f"spares_used_{level}", len(used))
-        judge(check, level, layout, listed, masters, used)
+        judge(check, level, layout, listed, masters, used, chains, floors)
 
 
 run("spare-cells", main)
