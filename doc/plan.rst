@@ -223,7 +223,7 @@ Each lane has a clock gate at the root of its tree, enabled while the lane holds
 Test
 ~~~~
 
-Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location after the first global placement. Each lane has four chains, and the top has four ``clk_core`` chains and one ``clk_ahb`` chain, 21 at the array's ports. A chain never mixes clocks and never ends on the first stage of a synchronizer. Memory BIST runs in the ``bist`` mode.
+Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location after the first global placement. The spare flip-flops join the chains of their clock when they are inserted (see ECO). Each lane has four chains, and the top has four ``clk_core`` chains and one ``clk_ahb`` chain, 21 at the array's ports. The chains of one clock at one level differ in length by at most one flip-flop. A chain never mixes clocks and never ends on the first stage of a synchronizer. Memory BIST runs in the ``bist`` mode.
 
 Floorplan
 ---------
@@ -388,36 +388,42 @@ In the lane twenty groups stand in two rows along its length, near y = 100 um an
 Placement
 ~~~~~~~~~
 
-The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over three abutting logic rows and fixed. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
+The groups are created after the timing-driven global placement, once scan is stitched, and each is placed as a compact block over abutting logic rows and fixed: three rows in a lane and four at the array, where a group of eight flip-flops on three rows would not fit the east column. The legalization that follows moves the design's cells around them. No group lies under an SRAM or within its halo, in a channel between lanes, or within 30 um of the core's edges, where the clock port buffers are fixed later.
 
 The lane's decode loop (context, two MQ decisions and window update in one cycle) sets the lane's setup slack, +0.099 ns in release 1.1. A group among its cells would spread them, so no group lies within 20 um of a cell on the 200 worst ``clk_core`` setup paths into ``u_ctx`` or ``u_mq`` at insertion. Cells of the loop still have a group within 300 um. With that slack, a change inside the decode loop or on the SRAM read path cannot take a spare gate, and such a change is outside what this base supports in metal alone.
 
 Tie-offs
 ~~~~~~~~
 
-Every input of a spare gate is held low, and so are the flip-flops' D, SCD and SCE, so every output is static. The flip-flops' ``RESET_B`` is held high, so the reset is inactive. Each level is held by ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of the group, none driving more than eight inputs, which is the library's fanout limit. Outputs are left open, and so are the diodes' pins, which are not logic inputs.
+Every input of a spare gate is held low, and so is the flip-flops' D, so every gate output is static. The flip-flops' ``RESET_B`` is held high, so the reset is inactive. Their SCD, SCE and Q belong to the scan chain (below). Each level is held by ``sg13g2_tielo`` and ``sg13g2_tiehi`` cells of the group, none driving more than eight inputs, which is the library's fanout limit. Outputs are left open, and so are the diodes' pins, which are not logic inputs.
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
-The spare flip-flops' clock pins are on the clock, so the tree builder balances them as sinks, and a change that uses one needs no change to the clock tree, which could not be rebalanced in metal. A group holds up to 5 (lane) or 6 (array) flip-flops, shared among the clocks whose design flip-flops lie near it, so that no clock tree is stretched into a region that holds none of its logic:
+The spare flip-flops' clock pins are on the clock, so the tree builder balances them as sinks, and a change that uses one needs no change to the clock tree, which could not be rebalanced in metal. A group holds up to 5 (lane) or 8 (array) flip-flops, shared among the clocks whose design flip-flops lie near it, so that no clock tree is stretched into a region that holds none of its logic:
 
 - In a lane the gated clock behind ``u_clock_gate`` is in every group. The free-running ``clk_core`` clocks only the gate's enable logic, seven flip-flops at the lane's west end, and it takes one flip-flop in each of the four groups nearest to them, beside four on the gated clock.
-- At the array a clock takes part in every group within 400 um of its design flip-flops, and the group's six are shared equally among them. The top's flip-flops of all three clocks lie between y = 1,059 and 1,467 um, in the middle of both columns, so the groups near the north and south edges, which serve only port buffers and their hold cells, hold no flip-flop.
+- At the array a group holds 8, and a clock takes part in every group within 400 um of its design flip-flops. ``clk_ahb`` takes half of such a group and the other clocks share the rest equally, so a group beside the AHB registers holds four on ``clk_ahb``, two on ``clk_core`` and two on the datapath's gated clock. The top's flip-flops of all three clocks lie between y = 1,000 and 1,430 um, in the middle of both columns, so the groups near the north and south edges, which serve only port buffers and their hold cells, hold no flip-flop.
 
 A spare flip-flop's clock pin joins the net of the nearest design flip-flop of its clock at insertion. At least 8 spare flip-flops of each clock lie within 600 um of every design flip-flop of that clock, so the sizing case's registers are near the logic that they extend. The lane's free-running clock, which clocks seven flip-flops, has four. The cost of clocked spares is their clock pin load, the tree that reaches them and their internal clock power, which every sign-off run counts: in release 1.2 the lane's clock and flip-flop power rose by 2.7 mW, 6% of its power (record "Both levels: release 1.2"). The alternative, a clock pin held low, saves that power, but a change would then have to hang the flip-flop on a leaf of the tree by hand.
 
-A change that puts a spare flip-flop to use moves more than its D and Q. Its ``RESET_B`` moves from the tie cell to the domain's reset net after the test-mode bypass, so that scan controls it, and that net's recovery timing is checked again. The flip-flop resets to 0, so a register that resets to 1 takes a spare inverter on D and another on Q. The spare flip-flops are not in the scan chains, because they are created after stitching. A change either stitches one in, cutting the Q-to-SCD connection between two chained flip-flops, taking SCD from the first one's Q, SCE from the chain's scan enable and giving its Q to the second one's SCD, which lengthens that chain by one in the test program, or leaves it out of the chains and counts its faults as untested.
+The AHB registers need more. Release 1.3 took six ``clk_ahb`` spare flip-flops for ``BLOCK_DONE`` (``ERR[4]``, ``IRQ_EN[4]`` and the AHB side's two pairs of count bits), and of the five left on release 1.2's base, two at the fewest lay within 600 um of an AHB register. The base of a release must take two changes of that size in turn, so at least 12 ``clk_ahb`` spare flip-flops lie within 600 um of every flip-flop of the AHB domain. The groups 01, 05 and 06 lie among and beside the AHB registers, their centres 13 to 65 um from the nearest one, and give 12 between them. In release 2.0's build 21 spare flip-flops are on ``clk_ahb``, and at least 17 of them lie within 600 um of every AHB register, where release 1.2's base, read by the same check, has 11 and 8. ``make spare-cells`` fails below 12.
+
+The spare flip-flops are in the scan chains from the start, at both levels. A change in metal alone then leaves every chain's length as it is, and the test program keeps its chain definitions. A spare that a change puts to use keeps its SCD, its SCE and its Q's link to the next flip-flop of its chain, and its clock pin is on its domain's tree already, so the change moves its D and adds the new loads to its Q. The scan flush tests the spares themselves too, so a spare whose fault would break a change is found on the tester before the change is made. Each spare flip-flop is stitched in as it is inserted, after the timing-driven placement, since the chains were stitched after the first one. The chains of its clock are first given even shares of all their flip-flops, the longer chains the larger shares, and each spare takes the chain with room whose nearest flip-flop lies nearest. It then goes after that flip-flop, or before it if it is the chain's last, so the spares of a group follow one another in their chain.
+
+A change that puts a spare flip-flop to use also moves its ``RESET_B`` from the tie cell to the domain's reset net after the test-mode bypass, so that scan controls it, and that net's recovery timing is checked again. The flip-flop resets to 0, so a register that resets to 1 takes a spare inverter on D and another on Q.
 
 What the flow may touch
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_touch``, so no repair sizes, buffers, splits or removes them. The spare flip-flops carry none, because the tree builder stops on a ``dont_touch`` flip-flop, but they are fixed, and with D held low and Q open no repair has a path through them. ``make spare-cells`` checks on the final layout that the spares keep their count, cells, places and orientation from insertion, that every spare input is tied and no spare output drives a net, and that each spare flip-flop's clock pin traces back to the clock that its group gives it.
+Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_touch``, so no repair sizes, buffers, splits or removes them. The spare flip-flops carry none, because the tree builder stops on a ``dont_touch`` flip-flop, but they are fixed, and with D held low the only paths through them are their scan links, which repair treats as every other scan path. ``make spare-cells`` checks on the final layout that the spares keep their count, cells, places and orientation from insertion, that every tied spare input is tied and no spare gate output drives a net, that each spare flip-flop's clock pin traces back to the clock that its group gives it, and that each spare flip-flop takes its SCD from the flip-flop before it in its chain and SCE from ``scan_en`` and drives the next one's SCD and nothing else, through buffers alone.
 
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the metal revision, 0x00 in release 1.2 and 0x01 in release 1.3, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+``ID[7:0]`` is the metal revision, numbered as the interface specifies: 0x00 in release 1.2, 0x01 in release 1.3 and 0x10 in release 2.0. Each bit is driven by a tie cell of its own, of the bit's value, behind the ``tie_low`` or ``tie_high`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a cell of the other value abutting it and its output open: ``revision_high_<bit>`` beside a low bit and ``revision_low_<bit>`` beside a high one. Both cells and the bit's net are ``dont_touch``. Changing a bit moves its net to the other cell's output, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+
+The revision is set once, as ``REVISION`` in the flow's settings, which the placement stage and ``make revision-ties`` both read, and the RTL's wrappers must match it. The placement stage stops before it places anything when a bit's cell is not of that bit's value. ``make revision-ties`` traces each bit in the final netlist from the cell of the bit's value to the D pin of its own ``ahb_hrdata`` register, and requires the cell of the other value to be fixed, unloaded and within 5 um. Either cell of a pair may drive the bit, so the check holds after a change in metal as well.
 
 Release 1.3: BLOCK_DONE in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,6 +439,41 @@ The change may alter Metal1 to Metal5 and Via1 to Via4. TopVia1, TopMetal1, TopV
 .. include:: metal_patch.inc
 
 The routed patch is timed before anything else reads it. The metal stage's last step loads the final database and its extraction one corner a session, reads the constraints of each sign-off mode (func, shift, bist and capture) with the port budgets resolved at that corner, and fails on a negative setup or hold slack in any of the eight. It fails as well where it cannot decide: a missing file, a mode without a constrained path, a pin of the patch that the layout lacks or whose net the extraction leaves bare, or a session's line that it cannot read. The array has no generated clock, so the sessions of one corner differ from a session of both only in the register that the port budgets count from, which is the one that sign-off takes.
+
+Release 2.0: all layers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 rebuilds every layer of both levels from the RTL, through the lane's stages to its GDS and abstract and the array's to its repair after routing. ``BLOCK_DONE`` is then made of the array's own cells, and every spare of both levels is free again. The revision is 0x10, with bit 4 on a ``tie_high`` cell and the other bits on ``tie_low`` cells. The spare flip-flops are in the scan chains from the start, which lengthens the chains as follows (release 2.0 from the stitching records of its build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - release 1.2
+     - release 1.3
+     - release 2.0
+     - spares in release 2.0
+   * - lane 0 to 3
+     - ``clk_core``
+     - 1,235, 1,235, 1,235, 1,236
+     - as release 1.2
+     - 1,273, 1,273, 1,272, 1,273
+     - 38, 38, 37, 37
+   * - top 16 to 19
+     - ``clk_core``
+     - 126, 126, 126, 127
+     - as release 1.2
+     - 139 each
+     - 13, 13, 13, 12
+   * - top 20
+     - ``clk_ahb``
+     - 125
+     - 131
+     - 152
+     - 21
+
+The top's ``clk_core`` chains carry the spares of the datapath's gated clock too, whose flip-flops trace to the same port. Chain 20 has 131 flip-flops of the design, release 1.3's six among them.
 
 Layers
 ------
@@ -459,6 +500,9 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
    * - ``0e409c0``
      - ``ERR[4]`` ``BLOCK_DONE`` and ``IRQ_EN[4]``, and metal revision 0x01 from a ``tie_high`` wrapper on bit 0
      - release 1.3's functional change, made in metal alone on release 1.2's base layers
+   * - ``101cd24``
+     - metal revision 0x10, from a ``tie_high`` wrapper on bit 4 and ``tie_low`` wrappers on the rest
+     - release 2.0 rebuilds all layers and must read apart from releases 1.2 (0x00) and 1.3 (0x01)
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
