@@ -50,6 +50,19 @@ for source, target in ((sys.argv[2], sys.argv[3]), (sys.argv[4], sys.argv[5])):
     body = re.sub(r",\s*\n?\s*scan_out\)", ")", body, count=1)
     body = re.sub(r"\bscan_out,\s*", "", body, count=1)
     body = re.sub(r"\n(\s*)output (\[\d+:0\]) scan_out;", r"\n\1wire \2 scan_out;", body, count=1)
+    # A spare flop's Q reaches only the next scan input of its chain, which
+    # scan_en at 0 keeps from every register, but eqcheck refuses a pin that
+    # rests on a register without a partner. Its Q is cut and its loads take 0.
+    spare_nets = []
+    def cut(match):
+        spare_nets.append(match.group(2).strip())
+        return match.group(1) + ".Q()"
+    body = re.sub(r"(\n\s*sg13g2_\w+\s+spare_\w+\s*\([^;]*?)\.Q\(([^()]*)\)", cut, body)
+    for net in spare_nets:
+        body = re.sub(r"\.(\w+)\(\s*" + re.escape(net) + r"\s*\)", r".\1(1'b0)", body)
+        body = re.sub(r"\n\s*wire\s+" + re.escape(net) + r"\s*;", "", body)
+    if spare_nets:
+        print(f"equiv: {len(spare_nets)} spare flops' scan outputs cut in {target}")
     open(target, "w").write(text[:start] + body)
 PY
 
