@@ -193,7 +193,8 @@ endef
 # input taken off its tie net, one output joined to a net of the design, one
 # flop moved to the clock net of a spare flop on another clock, and a spare
 # flop taken out of its chain, and the array's with its clk_ahb spare flops
-# 2 mm east, with a list to match.
+# 2 mm east, with a list to match; and the lane's chains listed with chain 2
+# one flop short of the others.
 spare_case = mkdir -p $(PHYSICAL)/selftest && \
   python3 checks/physical/spare_cases.py $(2) $(BUILD)/$(1)/6_final.def $(PHYSICAL)/selftest/spares_$(1)_$(2).def --list $(BUILD)/$(1)/spares.csv \
     --chains $(BUILD)/$(1)/scan_chains.txt --list-out $(PHYSICAL)/selftest/spares_$(1)_$(2).csv && \
@@ -212,6 +213,9 @@ spare-cells-selftest:
 	$(call physical_must_miss,spare-cells-lane-unchained,SCD takes spare_01_tielo,$(call spare_case,t1d_lane,unchained))
 	$(call physical_must_miss,spare-cells-array-unchained,SCD takes spare_01_tielo,$(call spare_case,t1d_array,unchained))
 	$(call physical_must_miss,spare-cells-array-flops-far,spare flops of clk_ahb lie within,$(call spare_case,t1d_array,flops-far))
+	$(call physical_must_miss,spare-cells-lane-unbalanced,chains on clk_core differ by,mkdir -p $(PHYSICAL)/selftest && \
+	  python3 checks/scan_chains.py shorten $(BUILD)/t1d_lane/scan_chains.txt 2 $(PHYSICAL)/selftest/scan_chains_short.txt && \
+	  $(spare_cells) --layout t1d_lane $(BUILD)/t1d_lane/6_final.def $(BUILD)/t1d_lane/spares.csv --chains t1d_lane $(PHYSICAL)/selftest/scan_chains_short.txt)
 
 # utilization by region, and clock insertion, skew and SRAM lead from the flat
 # design's arrivals at every register and SRAM clock pin, in functional mode

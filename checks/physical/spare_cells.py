@@ -155,17 +155,17 @@ def read_chains(path):
         match = CHAIN_HEADER.match(text)
         if match:
             current = int(match.group(1))
-            chains[current] = (int(match.group(3)), [])
+            chains[current] = (int(match.group(3)), [], match.group(2))
         elif text.startswith("  ") and current is not None:
             chains[current][1].append(plain(text.strip()))
         elif text.strip():
             raise Failed(f"{path}:{number}: unparsed line: {text}")
     if not chains:
         raise Failed(f"{path}: no chain")
-    for chain, (length, flops) in chains.items():
+    for chain, (length, flops, clock) in chains.items():
         if length != len(flops):
             raise Failed(f"{path}: chain {chain} gives {length} flops and lists {len(flops)}")
-    return {chain: flops for chain, (length, flops) in chains.items()}
+    return {chain: (clock, flops) for chain, (length, flops, clock) in chains.items()}
 
 
 def centre(master, x, y, orient):
@@ -295,7 +295,9 @@ def judge(check, level, layout, listed, masters, used, chains, floors):
     # each spare flop's place in its chain: the link before it and after it
     place = {}
     outputs = {f"scan_out[{chain}]" for chain in chains}
-    for chain, order in chains.items():
+    lengths = {}
+    for chain, (clock, order) in sorted(chains.items()):
+        lengths.setdefault(clock, []).append(len(order))
         for position, name in enumerate(order):
             before = ("PIN", f"scan_in[{chain}]") if position == 0 else (order[position - 1], "Q")
             after = ("PIN", f"scan_out[{chain}]") if position == len(order) - 1 else (order[position + 1], "SCD")
@@ -420,6 +422,10 @@ def judge(check, level, layout, listed, masters, used, chains, floors):
     if len(far) > args.shown:
         check.miss(f"{level}: {len(far)} logic cells in all have no whole group within {args.reach:.0f} um")
 
+    for clock, counts in sorted(lengths.items()):
+        check.note(f"{level}: chains on {clock} hold {', '.join(map(str, counts))} flops")
+        if max(counts) - min(counts) > 1:
+            check.miss(f"{level}: the chains on {clock} differ by {max(counts) - min(counts)} flops")
     scan_flops = [name for name, (master, *_rest) in found.items() if "SCD" in masters[master][3]]
     check.figure(f"spare_flops_chained_{level}", chained)
     check.note(f"{level}: {chained} of {len(scan_flops)} spare flops sit in their scan chains")
