@@ -646,6 +646,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 990,457 and 6,813,110
      - ``release_1_3``
+   * - release 2.0 from the RTL: ``make gds-lane abstract-lane`` and ``make eco-array`` with the flow of ``eaf3d88``, revision 0x10, spare flip-flops in the chains; the flow's final reports
+     - lane and array
+     - repair after routing
+     - -0.148 and +0.350
+     - -4.191 and 0
+     - +0.104 and +0.122
+     - not read
+     - 0 and 0
+     - 978,005 and 6,822,293
+     - ``release_2_0_array``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

@@ -77,11 +77,12 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- After release 1.3, five spare flip-flops on `clk_ahb` remain in the array, and the fewest of them within 600 um of one of the AHB domain's flip-flops is 2, so a second change of the registers may have to take them from far off. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop joins a scan chain only when a change puts it to use, and the test program must then take the chain's new length.
+- In release 2.0's build the array has 21 spare flip-flops on `clk_ahb`, and at least 17 of them lie within 600 um of every AHB register, against the plan's 12; on release 1.3's layout five remained, two at the fewest. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). The spare flip-flops of both levels sit in the scan chains from the start, so a change in metal leaves every chain's length as it is.
+- With the spare flip-flops in its scan chains, the lane's tree builder keeps a balanced clock tree where main's lane has skew on purpose, and the lane built from the RTL misses setup at the slow corner by 0.148 ns in the flow's final report (flow of `eaf3d88`, `build/t1d_lane/6_final_timing.txt`): 116 endpoints, most in `u_ctx`, `u_bytes` and `u_mq`, and the input path to `in_ready`, whose clock now arrives 1.2 ns ahead of the decode loop's registers (0.3 ns in main's lane). With the spares' SCE tied low, as before, the same flow keeps skew on purpose, so it is the spares' scan links, which the flow times in functional mode with `scan_en` free, that tip the builder's trial repair. The array closes on this lane (setup +0.350 ns at slow in its flow's report), but release 2.0 cannot be signed off until the lane closes too.
 - The patch's own paths are its tightest at the array's AHB ports: setup +0.527 ns at the slow corner in func and bist, from `ahb_haddr[8]` through `spare_01_o21ai_2` and four more spare gates to `u_regs/ahb_hrdata[4]`, in the metal stage's timing (`build/t1d_array/metal/timing.txt`). The release record's +0.958 ns through `spare_01_a22oi_2` comes from the stage's older list of patch paths (`metal/patch_paths.txt`), which keeps the first path that the timer returns for each pin, not the worst; it is still written, since changing it would route the patch again. Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin.
 - The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; the lane enables cross into the core with no bound in the interface; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
-- The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
+- The array's flow from the RTL builds release 2.0 with revision 0x10. The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, but the RTL's `tie_low` and `tie_high` wrappers are set to match it by hand, and a mismatch only stops the placement (`make revision-flow-selftest`).
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
 - In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
 - The lane's own power rose by 2.78 mW with its spares, to 48.56 mW, 0.39 mW under the 48.95 mW that the array counts for each lane. The worst EM at 1.25 times peak is 0.881 of the bound, on a Metal1 rail of the array's west column.
@@ -122,6 +123,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 |---|---|
 | `make gds` | the lane from RTL to GDS under `build/`, through the ECO stage, checked byte for byte against release 1.2; the array from release 1.2's committed final DEF through the metal stage (`make metal-array`), which patches in release 1.3's change |
 | `make metal-timing` | the metal stage's last step alone, on the routed array: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net and three inputs that it cannot read, each of which must fail it) |
+| `make eco-array` | the array from the RTL through its repair after routing, the path of release 2.0 |
+| `make revision-flow-selftest` | the placement of the revision cells on a copy of the placed array with a revision whose bit 0 differs from the netlist's, which must stop it |
 | `make block-count-wrap` | `BLOCK_COUNT`'s step from 0xFFFFFFFF to 0 on the RTL, with a module beside the testbench that loads the count (`make block-done-netlist` runs it on the final netlist; `make sims-selftest` runs each simulation check on its bad input) |
 | `make mask-list` | the layers on which the array's final DEF differs from release 1.2's, into `runs/release_1_3_masks.txt` |
 | `make patch-list` | the metal stage's spares, pins and nets into `doc/metal_patch.inc`, which the plan's ECO section includes |
@@ -132,7 +135,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make views-check` | the written constraints and the array's timing model against flat timing, and a clear way out for every supply pin of the abstracts |
 | `make supply-peak` | supply drop and EM at 1.25 times peak, the array's taps and the lanes' TopMetal1 straps included |
 | `make worst-paths` | the ten worst endpoints of every mode and corner into `runs/worst_paths.rst` |
-| `make spare-cells` | the spare groups of both levels against their insertion lists: a whole group within 300 um of every logic cell, inputs tied, outputs open, cells and places kept, each spare flip-flop traced to its clock, and the spare flip-flops of each clock within 600 um of every cell |
+| `make spare-cells` | the spare groups of both levels against their insertion lists: a whole group within 300 um of every logic cell, inputs tied, outputs open, cells and places kept, each spare flip-flop traced to its clock and to its place in its scan chain, the spare flip-flops of each clock within 600 um of every cell, and at least 12 on `clk_ahb` within 600 um of every AHB register |
 | `make spare-list` | the spare groups of both levels into `doc/spare_groups.rst` |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` |
 
