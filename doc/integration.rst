@@ -188,7 +188,7 @@ Inside the macro the lanes' TopMetal1 straps carry the current that enters them 
 ECO
 ---
 
-The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a metal revision, 0x00 in release 1.2 and 0x01 in release 1.3. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
+The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a revision, 0x00 in release 1.2, 0x01 in release 1.3 and 0x10 in release 2.0, numbered as the interface specifies. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -206,10 +206,10 @@ Spare groups
      - 1 ``buf_8``, 1 ``dlygate4sd3_1``, 2 ``antennanp``, and the tie cells
    * - array
      - 7 ``inv_1``, 2 ``nand2_1``, 1 ``nor2_1``, 2 ``a21oi_1``, 3 ``a22oi_1``, 2 ``o21ai_1``, 2 ``xor2_1``, 1 ``mux2_1``
-     - 6 in the groups within 400 um of the top's flip-flops, shared equally among ``clk_ahb``, ``clk_core`` ahead of the datapath gate and the datapath clock where each has flip-flops within 400 um, and none in the groups near the north and south edges
+     - 8 in the groups within 400 um of the top's flip-flops, half on ``clk_ahb`` where it has flip-flops within 400 um and the rest shared equally among ``clk_core`` ahead of the datapath gate and the datapath clock, and none in the groups near the north and south edges
      - 1 ``buf_8``, 1 ``dlygate4sd3_1``, 2 ``antennanp``, and the tie cells
 
-Every spare input is held low by a ``sg13g2_tielo`` of its group, except the flip-flops' ``RESET_B``, which a ``sg13g2_tiehi`` holds high. Outputs and the diodes' pins are open. Spare cells are named ``spare_<group>_<cell>_<n>``. Each group's place, size and flip-flops are listed in the document Spare cell groups, which ``make spare-list`` generates from the insertion lists of the build, and which is committed from the release's layouts.
+Every spare input is held low by a ``sg13g2_tielo`` of its group, except the flip-flops' ``RESET_B``, which a ``sg13g2_tiehi`` holds high, and their SCD and SCE. Outputs and the diodes' pins are open, except the flip-flops' Q. From release 2.0 the spare flip-flops are in the scan chains, each between two flip-flops of its clock's chain, so a change that uses one keeps every chain's length and the test program's chain definitions. Spare cells are named ``spare_<group>_<cell>_<n>``. Each group's place, size and flip-flops are listed in the document Spare cell groups, which ``make spare-list`` generates from the insertion lists of the build, and which is committed from the release's layouts.
 
 A change in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -218,7 +218,7 @@ A change starts from the final DEFs of the release, kept in the repository as a 
 
 - A change in the lane is made once in the lane's layout and reaches all four lanes. Its abstract and timing views are written again, and the array is rerouted only where its timing or the lane's pins need it.
 - The chip places two arrays of the same macro, so a change reaches both.
-- Every change sets the next metal revision in ``ID[7:0]`` at the top. A bit is set by moving its net from its ``sg13g2_tielo`` to the ``sg13g2_tiehi`` beside it, on Metal1, Via1 and Metal2.
+- Every change sets the next metal revision in ``ID[7:0]`` at the top. A bit changes by moving its net from its tie cell to the cell of the other value beside it, on Metal1, Via1 and Metal2.
 - The macro's outline, pins, obstructions and supply taps stay as they are, so the chip's own layout around the macro needs no change.
 - The lane routes up to TopMetal1, and its change uses Metal1 to TopMetal1 and Via1 to TopVia1. The top may use every layer up to TopMetal2. The contacts and every layer below them belong to the base.
 
