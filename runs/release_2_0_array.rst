@@ -133,6 +133,6 @@ The release 1.2 and 1.3 figures of the array come from ``make spare-cells``'s sc
 Checks
 ------
 
-On the final layouts and netlists these passed: ``revision-ties``, ``spare-cells``, ``spare-cells-placed``, ``scan-flush`` (21 chains), ``block-done-netlist``, ``bist-netlist``, ``xcheck``, the floorplan checks of both levels, and ``make ci-flow`` (the placed lane proved equal to the RTL). On the RTL ``block-count-wrap`` passed, and sign-off's ``design`` and ``bench`` for the array passed 16 of 16 runs with ``ID`` at 0x54314410. Sign-off's ``equiv``, ``rtl`` and ``structure`` passed at both levels. Each of ``revision-ties-selftest``, ``revision-flow-selftest``, ``spare-cells-selftest``, ``scan-flush-selftest``, ``block-done-netlist-selftest`` and ``block-count-wrap-selftest`` saw its check fail on every bad input.
+On the final layouts and netlists these passed: ``revision-ties``, ``spare-cells``, ``spare-cells-placed``, ``scan-flush`` (21 chains), ``block-done-netlist``, ``bist-netlist``, ``xcheck``, the floorplan checks of both levels, and ``make ci-flow`` (the placed lane proved equal to the RTL). On the RTL ``block-count-wrap`` passed, sign-off's ``design`` and ``bench`` for the array passed 16 of 16 runs with ``ID`` at 0x54314410, and its ``mutants`` and ``coverage`` passed. Sign-off's ``equiv``, ``rtl`` and ``structure`` passed at both levels. Each of ``revision-ties-selftest``, ``revision-flow-selftest``, ``spare-cells-selftest``, ``scan-flush-selftest``, ``block-done-netlist-selftest`` and ``block-count-wrap-selftest`` saw its check fail on every bad input.
 
 Not run on this build: a whole sign-off of either level, the supply, power and flat-timing checks that read sign-off's outputs, ``lane-xcheck`` (the lane's RTL did not change), ``port-references``, ``views-check``, and the metal stage's targets, which are being reworked.
