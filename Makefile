@@ -276,6 +276,39 @@ report-array:
 	$(ARRAY_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/final_report.tcl,6_report)
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture)
 
+# the lane's clock skew at the slow corner from the final database and its
+# slow extraction, gated and free-running flip-flops apart and together
+LANE_SKEW_BOUND := 0.2
+LANE_SKEW := $(LANE)/skew
+lane_skew = rm -f $(4).txt && $(LANE_VARS) MODE_SDC=constraints/t1d_lane_func.sdc SKEW_DB=$(1) SKEW_SPEF=$(2) SKEW_BOUND=$(3) SKEW_OUT=$(4).txt \
+  $(call run_stage,t1d_lane,flow/clock_skew.tcl,skew/$(notdir $(4))) && cat $(4).txt \
+  || { cat $(4).txt 2>/dev/null || grep -m1 -E "^Error|ERROR" $(LANE)/skew/$(notdir $(4)).log; echo "lane-skew: FAIL"; false; }
+
+# a selftest passes when the check fails with the message: $(call lane_skew_must_fail,NAME,MESSAGE,COMMAND)
+define lane_skew_must_fail
+@mkdir -p $(LANE_SKEW)
+@if ( $(3) ) > $(LANE_SKEW)/selftest_$(1).out 2>&1; then \
+  tail -3 $(LANE_SKEW)/selftest_$(1).out; echo "lane-skew-selftest: $(1) passed a bad input: FAIL"; exit 1; \
+elif grep -q -E "$(2)" $(LANE_SKEW)/selftest_$(1).out $(LANE_SKEW)/selftest_$(1).log; then \
+  grep -h -E "$(2)" $(LANE_SKEW)/selftest_$(1).out $(LANE_SKEW)/selftest_$(1).log | head -1; echo "lane-skew-selftest: $(1) failed on the bad input: PASS"; \
+else tail -3 $(LANE_SKEW)/selftest_$(1).out; echo "lane-skew-selftest: $(1) failed for another reason: FAIL"; exit 1; fi
+endef
+
+.PHONY: lane-skew lane-skew-selftest
+lane-skew:
+	@mkdir -p $(LANE_SKEW)
+	@$(call lane_skew,$(LANE)/6_final.odb,$(LANE)/6_final_slow.spef,$(LANE_SKEW_BOUND),$(LANE_SKEW)/final)
+
+# the bad inputs: a bound that no routed lane meets, a missing extraction, and
+# the routing stage's extraction, which lacks the nets that the repair after it made
+lane-skew-selftest:
+	$(call lane_skew_must_fail,tight-bound,bound 0.050 ns: FAIL,\
+	  $(call lane_skew,$(LANE)/6_final.odb,$(LANE)/6_final_slow.spef,0.05,$(LANE_SKEW)/selftest_tight-bound))
+	$(call lane_skew_must_fail,no-extraction,cannot read SKEW_SPEF,\
+	  $(call lane_skew,$(LANE)/6_final.odb,$(LANE_SKEW)/missing_slow.spef,$(LANE_SKEW_BOUND),$(LANE_SKEW)/selftest_no-extraction))
+	$(call lane_skew_must_fail,stale-extraction,drivers have no parasitics,\
+	  $(call lane_skew,$(LANE)/6_final.odb,$(LANE)/5_route_slow.spef,$(LANE_SKEW_BOUND),$(LANE_SKEW)/selftest_stale-extraction))
+
 .PHONY: gds signoff views
 gds: gds-lane gds-array base-lane
 

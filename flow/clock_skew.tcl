@@ -1,0 +1,121 @@
+source flow/load.tcl
+foreach name {SKEW_DB SKEW_SPEF MODE_SDC} {
+    if {![file readable $::env($name)]} {
+        error "clock skew: cannot read $name $::env($name)"
+    }
+}
+if {![string is double -strict $::env(SKEW_BOUND)] || $::env(SKEW_BOUND) <= 0} {
+    error "clock skew: the bound '$::env(SKEW_BOUND)' is no time in ns"
+}
+read_db $::env(SKEW_DB)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+read_spef -corner slow $::env(SKEW_SPEF)
+set_propagated_clock [all_clocks]
+
+# A stale or foreign extraction leaves nets without parasitics, which would
+# time them as bare pins: the check stops on any.
+with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp -nocase {unannotated[^0-9]*([0-9]+)} $annotation -> unannotated]} {
+    error "clock skew: no count of unannotated drivers in the report:\n$annotation"
+}
+if {$unannotated > 0} {
+    error "clock skew: $unannotated drivers have no parasitics in $::env(SKEW_SPEF)"
+}
+
+# a flip-flop is gated when a clock gate's output lies on its way to the port
+proc clock_source {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return free
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[[$driver getMTerm] getName] eq "GCLK"} {
+            return gated
+        }
+        set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else { continue } }]
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+proc arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2}
+}
+
+set block [ord::get_db_block]
+set groups [dict create gated {} free {}]
+set failures {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    set name "[$inst getName]/CLK"
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        lappend failures "$name has no clock net"
+        continue
+    }
+    set source [clock_source $clock]
+    if {$source eq ""} {
+        lappend failures "$name: its clock traces to neither the port nor a clock gate"
+        continue
+    }
+    set time [arrival [get_pins $name]]
+    if {$time eq ""} {
+        lappend failures "$name has no arrival of clk_core"
+        continue
+    }
+    dict lappend groups $source [list $time $name]
+}
+if {[llength $failures]} {
+    error "clock skew: [llength $failures] flip-flops not measured, the first: [lindex $failures 0]"
+}
+dict set groups all [concat [dict get $groups gated] [dict get $groups free]]
+
+set out [open $::env(SKEW_OUT) w]
+set lines [list "clk_core arrival at the slow corner, midway between early and late, in ns" \
+    "database $::env(SKEW_DB)" "extraction $::env(SKEW_SPEF)" "mode $::env(MODE_SDC)" "" \
+    [format "%-6s %6s %8s %8s %8s %8s  %-s" group flops earliest mean latest spread "earliest and latest flip-flop"]]
+foreach group {gated free all} {
+    set flops [lsort -real -index 0 [dict get $groups $group]]
+    if {![llength $flops]} {
+        close $out
+        error "clock skew: no $group flip-flop found"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops]}]
+    lassign [lindex $flops 0] earliest first
+    lassign [lindex $flops end] latest last
+    dict set spreads $group [expr {$latest - $earliest}]
+    lappend lines [format "%-6s %6d %8.3f %8.3f %8.3f %8.3f  %s, %s" $group [llength $flops] $earliest $mean $latest \
+        [expr {$latest - $earliest}] $first $last]
+}
+set skew [dict get $spreads all]
+set verdict [expr {$skew <= $::env(SKEW_BOUND) ? "PASS" : "FAIL"}]
+lappend lines "" [format "skew over all flip-flops %.3f ns, bound %.3f ns: %s" $skew $::env(SKEW_BOUND) $verdict]
+foreach line $lines {
+    puts $out $line
+    puts $line
+}
+close $out
+if {$verdict ne "PASS"} {
+    exit 1
+}
