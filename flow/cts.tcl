@@ -22,6 +22,44 @@ foreach inst [$block getInsts] {
     }
 }
 
+# In the lane the free-running flip-flops (the gate's enable logic, the reset
+# synchronizer and their spares) leave the tree too. The tree builder split
+# them into seven nets, each behind a chain of its own, and they come back on
+# one branch of their own once the gated tree stands.
+proc behind_gate {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+set free_pins {}
+if {[info exists ::env(FREE_CLOCK_LAG)]} {
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        if {![behind_gate $clock]} {
+            lappend free_pins $clock
+            $clock disconnect
+        }
+    }
+}
+
 # The clock gates stay where placement put them, beside their enable logic.
 # Left free, the tree builder moved the array's datapath gate across the die
 # to the gather once spare flops had joined its tree, and the feeder's branch
@@ -34,7 +72,11 @@ foreach inst [$block getInsts] {
     }
 }
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -max_skew $::env(CLOCK_MAX_SKEW)
+set options {}
+if {[info exists ::env(CLOCK_BUFFER_DISTANCE)]} {
+    lappend options -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
+}
+clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -max_skew $::env(CLOCK_MAX_SKEW) {*}$options
 foreach inst $clock_gates {
     $inst setPlacementStatus PLACED
 }
@@ -58,26 +100,7 @@ foreach name [list $::env(CLOCK_PORT) {*}$::env(OTHER_CLOCK_PORTS)] {
 
 # Each SRAM's clock pins get a buffer of their own on the root net, at the
 # gate's output. The flops behind the gate then start behind a chain of delay
-# cells, and the few flops ahead of the gate get the same chain.
-proc behind_gate {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            return 1
-        }
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            return 0
-        }
-        set net [$input getNet]
-    }
-    return 0
-}
+# cells.
 
 proc delay_chain {pins} {
     set cells {}
@@ -97,8 +120,11 @@ proc clock_arrival {pin {corner slow}} {
     return [expr {($early + $late) / 2}]
 }
 
-# one strong buffer at the gate's output feeds a buffer for each SRAM, so
-# the gate drives two cells and keeps its edges sharp
+# One strong buffer beside the gate's output feeds a buffer for each SRAM, so
+# the gate drives two cells and keeps its edges sharp. Placed by its loads,
+# that buffer stood 1,350 um east of the gate, and the routed wire to it
+# slowed the gate's edge by 0.29 ns, for every gated flop and none of the
+# free-running ones.
 set branches {}
 set roots {}
 foreach {iterm net} $sram_pins {
@@ -108,7 +134,11 @@ foreach {iterm net} $sram_pins {
 }
 if {[info exists groups]} {
     dict for {root pins} $groups {
-        set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name sram_clock_root -net_name sram_clock_root]
+        set gate [[[$block findNet $root] getFirstOutput] getInst]
+        lassign [$gate getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] -load_pins_on_diff_nets \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock_root -net_name sram_clock_root]
         lappend branches [get_full_name $trunk]
         foreach inst [lsort -unique [lmap pin $pins { file dirname $pin }]] {
             set mine [lmap pin $pins { if {[file dirname $pin] eq $inst} { set pin } else { continue } }]
@@ -127,48 +157,110 @@ foreach root [lsort -unique $roots] {
     lappend delays {*}[delay_chain $pins]
 }
 
-# the flops ahead of the gate get delay cells until they meet the others
-if {[llength $roots]} {
+# a delay cell that overshoots is taken out again, its loads back on its input net
+proc take_out {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc mean_arrival {pins {corner slow}} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival [get_pins $pin] $corner }]] / [llength $pins]}
+}
+
+# Cells ahead of head until the mean arrival at pins comes nearest the
+# target, the slowest first. A cell that passes the target is taken out again,
+# unless it is of the fastest kind and ends nearer. Returns {cell master} of
+# each cell kept.
+proc pad {head pins target} {
+    set gap [expr {$target - [mean_arrival $pins]}]
+    set cells {}
+    set masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+    foreach master $masters {
+        while {[llength $cells] < 32} {
+            set input [get_full_name [get_pins -of_objects $head -filter "direction == input"]]
+            set cell [insert_buffer -buffer_cell $master -load_pins [get_pins $input] -buffer_name free_clock_delay -net_name free_clock_delay]
+            estimate_parasitics -placement
+            set after [expr {$target - [mean_arrival $pins]}]
+            if {$after < 0 && ($master ne [lindex $masters end] || abs($after) >= abs($gap))} {
+                take_out $cell
+                break
+            }
+            set gap $after
+            set head $cell
+            lappend cells [list $cell $master]
+        }
+    }
+    return $cells
+}
+
+# The free-running flip-flops hang on the gate's clock net, behind leaf
+# buffers of at most eight, nearest the gate first, and one root buffer. The
+# leaves are padded to the latest of them, and a chain ahead of the root
+# brings the flops' mean arrival to the gated flops' mean plus FREE_CLOCK_LAG,
+# which routing adds to the gated tree and not to this short branch.
+if {[llength $free_pins]} {
     set ::clock_tree_built 1
-    set ahead {}
-    set behind {}
+    if {[llength $clock_gates] != 1} {
+        error "cts: the free-running flops branch off beside one clock gate, and there are [llength $clock_gates]"
+    }
+    set gate [lindex $clock_gates 0]
+    set gate_clock [[$gate findITerm CLK] getNet]
+    lassign [$gate getLocation] gate_x gate_y
+    foreach iterm $free_pins {
+        $iterm connect $gate_clock
+    }
+    set ordered [lsort -integer -index 0 [lmap iterm $free_pins {
+        lassign [[$iterm getInst] getLocation] x y
+        list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] "[[$iterm getInst] getName]/CLK"
+    }]]
+    set free [lmap item $ordered { lindex $item 1 }]
+    set count [expr {([llength $free] + 7) / 8}]
+    set leaves {}
+    for {set first 0} {$first < [llength $free]} {incr first 8} {
+        set pins [lrange $free $first [expr {$first + 7}]]
+        set cell [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -buffer_name free_clock_leaf -net_name free_clock_leaf]
+        lappend delays $cell
+        lappend leaves $cell $pins
+    }
+    set root [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap {cell pins} $leaves { get_full_name [get_pins -of_objects $cell -filter "direction == input"] }]] \
+        -buffer_name free_clock_root -net_name free_clock_root]
+    lappend delays $root
+
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap {cell pins} $leaves { mean_arrival $pins }]]
+    set chain {}
+    foreach {cell pins} $leaves {
+        lappend chain {*}[pad $cell $pins $latest]
+    }
+
+    set gated {}
     foreach inst [$block getInsts] {
         set clock [$inst findITerm CLK]
-        if {![[$inst getMaster] isSequential] || [$inst findITerm GCLK] ne "NULL" || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-            continue
-        }
-        if {[behind_gate $clock]} {
-            lappend behind "[$inst getName]/CLK"
-        } else {
-            dict lappend ahead [[$clock getNet] getName] "[$inst getName]/CLK"
+        if {[[$inst getMaster] isSequential] && [$inst findITerm GCLK] eq "NULL" && $clock ne "NULL" && [$clock getNet] ne "NULL"
+            && [behind_gate $clock]} {
+            lappend gated "[$inst getName]/CLK"
         }
     }
-    set sample [lrange $behind 0 199]
-    for {set round 0} {$round < 8} {incr round} {
-        estimate_parasitics -placement
-        set late [expr {[tcl::mathop::+ {*}[lmap pin $sample { clock_arrival [get_pins $pin] }]] / [llength $sample]}]
-        set waiting {}
-        dict for {net pins} $ahead {
-            if {[clock_arrival [get_pins [lindex $pins 0]]] < $late - 0.2} {
-                dict set waiting $net $pins
-            }
-        }
-        if {![dict size $waiting]} {
-            break
-        }
-        dict for {net pins} $waiting {
-            set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name flop_clock_delay -net_name flop_clock_delay]
-            lappend delays $cell
-            dict set delayed $net $pins
-        }
+    lappend chain {*}[pad $root $free [expr {[mean_arrival $gated] + $::env(FREE_CLOCK_LAG)}]]
+    lappend delays {*}[lmap item $chain { lindex $item 0 }]
+    estimate_parasitics -placement
+    set masters {}
+    foreach item $chain {
+        dict incr masters [lindex $item 1]
     }
-    # a plain buffer after each chain keeps the edges at the flops sharp
-    if {[info exists delayed]} {
-        dict for {net pins} $delayed {
-            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pins] -load_pins_on_diff_nets -buffer_name flop_clock_edge -net_name flop_clock_edge
-        }
-    }
-    puts "cts: [llength $delays] delay cells, [dict size $ahead] nets of flops ahead of the gate"
+    set arrivals [lmap pin $free { clock_arrival [get_pins $pin] }]
+    puts [format "cts: %d free-running flops on %d leaves behind %d cells (%s), at %.3f to %.3f ns against the gated mean %.3f ns and a lag of %.3f ns" \
+        [llength $free] $count [llength $chain] [join [lmap {master number} $masters { list $master $number }] ", "] \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $gated] $::env(FREE_CLOCK_LAG)]
 }
 foreach cell $delays {
     set_dont_touch $cell
@@ -269,21 +361,6 @@ foreach inst [$block getInsts] {
         lappend block_pins [list [$master getName] "[$inst getName]/$::env(CLOCK_PORT)"]
     }
 }
-# a delay cell that overshoots is taken out again, its loads back on its input net
-proc take_out {cell} {
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 if {[llength $block_pins]} {
     set groups [dict values [register_roots [[$block findBTerm $::env(CLOCK_PORT)] getNet]]]
     set corners {slow fast}

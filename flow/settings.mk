@@ -64,6 +64,12 @@ ARRAY_HOLD_MARGIN := 0.2
 # root of the flops' tree
 SRAM_CLOCK_LEAD := 0.8
 SRAM_CLOCK_DELAYS := 2
+# At most this far between two cells of the lane's gated tree, so that no small
+# cell drives a long trunk whose routed capacitance its estimate misses.
+LANE_CLOCK_BUFFER_DISTANCE := 200
+# The lane's free-running flops are set this far behind the gated flops' mean
+# at the clock stage, for what routing adds to the gated tree alone.
+LANE_FREE_CLOCK_LAG := 0.23
 # sign-off extracts the slow corner with 1.12 times the nominal capacitance
 SETUP_MARGIN := 0.1
 LANE_ROUTING_UPPER := Metal4 Metal5 TopMetal1
