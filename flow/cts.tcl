@@ -242,6 +242,20 @@ if {[llength $free_pins]} {
         lappend chain {*}[pad $cell $pins $latest]
     }
 
+    # the size of each leaf buffer trims what is left, under one padding cell
+    foreach {cell pins} $leaves {
+        set best {}
+        foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set miss [expr {abs([mean_arrival $pins] - $latest)}]
+            if {![llength $best] || $miss < [lindex $best 1]} {
+                set best [list $master $miss]
+            }
+        }
+        replace_cell $cell [lindex $best 0]
+    }
+
     set gated {}
     foreach inst [$block getInsts] {
         set clock [$inst findITerm CLK]
