@@ -272,9 +272,9 @@ if {[llength $free_pins]} {
         dict incr masters [lindex $item 1]
     }
     set arrivals [lmap pin $free { clock_arrival [get_pins $pin] }]
-    puts [format "cts: %d free-running flops on %d leaves behind %d cells (%s), at %.3f to %.3f ns against the gated mean %.3f ns and a lag of %.3f ns" \
+    puts [format "cts: %d free-running flops on %d leaves behind %d cells (%s), at %.3f to %.3f ns, mean %.3f ns, against the gated mean %.3f ns and a lag of %.3f ns" \
         [llength $free] $count [llength $chain] [join [lmap {master number} $masters { list $master $number }] ", "] \
-        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $gated] $::env(FREE_CLOCK_LAG)]
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $free] [mean_arrival $gated] $::env(FREE_CLOCK_LAG)]
 }
 foreach cell $delays {
     set_dont_touch $cell

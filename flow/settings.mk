@@ -69,7 +69,7 @@ SRAM_CLOCK_DELAYS := 2
 LANE_CLOCK_BUFFER_DISTANCE := 200
 # The lane's free-running flops are set this far behind the gated flops' mean
 # at the clock stage, for what routing adds to the gated tree alone.
-LANE_FREE_CLOCK_LAG := 0.20
+LANE_FREE_CLOCK_LAG := 0.21
 # sign-off extracts the slow corner with 1.12 times the nominal capacitance
 SETUP_MARGIN := 0.1
 LANE_ROUTING_UPPER := Metal4 Metal5 TopMetal1
