@@ -306,7 +306,7 @@ lane-skew-selftest:
 	  $(call lane_skew,$(LANE)/6_final.odb,$(LANE)/6_final_slow.spef,0.05,$(LANE_SKEW)/selftest_tight-bound))
 	$(call lane_skew_must_fail,no-extraction,cannot read SKEW_SPEF,\
 	  $(call lane_skew,$(LANE)/6_final.odb,$(LANE_SKEW)/missing_slow.spef,$(LANE_SKEW_BOUND),$(LANE_SKEW)/selftest_no-extraction))
-	$(call lane_skew_must_fail,stale-extraction,drivers have no parasitics,\
+	$(call lane_skew_must_fail,stale-extraction,drivers of loaded nets lack parasitics,\
 	  $(call lane_skew,$(LANE)/6_final.odb,$(LANE)/5_route_slow.spef,$(LANE_SKEW_BOUND),$(LANE_SKEW)/selftest_stale-extraction))
 
 .PHONY: gds signoff views

@@ -14,13 +14,35 @@ read_spef -corner slow $::env(SKEW_SPEF)
 set_propagated_clock [all_clocks]
 
 # A stale or foreign extraction leaves nets without parasitics, which would
-# time them as bare pins: the check stops on any.
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp -nocase {unannotated[^0-9]*([0-9]+)} $annotation -> unannotated]} {
+# time them as bare pins, so the check stops on any driver that has a load and
+# no parasitics. The spare cells' open outputs have none by design.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "clock skew: no count of unannotated drivers in the report:\n$annotation"
 }
-if {$unannotated > 0} {
-    error "clock skew: $unannotated drivers have no parasitics in $::env(SKEW_SPEF)"
+set listed 0
+set loaded {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        error "clock skew: the annotation report names $name, which is no pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+        lappend loaded $name
+    }
+}
+if {$listed != $count + $partial} {
+    error "clock skew: the annotation report counts [expr {$count + $partial}] drivers and lists $listed"
+}
+if {$partial > 0 || [llength $loaded]} {
+    error "clock skew: [expr {$partial + [llength $loaded]}] drivers of loaded nets lack parasitics in $::env(SKEW_SPEF), such as [lindex $loaded 0]"
 }
 
 # a flip-flop is gated when a clock gate's output lies on its way to the port
