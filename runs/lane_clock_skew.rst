@@ -232,3 +232,133 @@ Not looked at
 - The array, whose skew rose from 0.183 to 0.209 ns over the same commits.
 - Why the router chose each route beyond the congestion counts above. No setting was tried, neither double cuts on the trunks nor routing them first, so it is not known how much of the skew a straighter west trunk would return.
 - The sign-off groups other than ``timing`` and the project's own checks (``clock-trunks`` among them) on these builds.
+
+Release 2.0: the free-running flip-flops
+----------------------------------------
+
+The figure of this section is the lane's own check, ``make lane-skew`` (``flow/clock_skew.tcl``). It reads the final database and the flow's slow extraction of it in ``func`` mode and takes each flip-flop's ``clk_core`` arrival at the slow corner midway between early and late. Every flip-flop of the lane counts, spares included (5,092). A flip-flop is gated when the clock gate's output lies on its clock path, and free-running when the path reaches the port without it. The check prints the spread of each group and of all flip-flops together, and fails when the last exceeds ``LANE_SKEW_BOUND`` (0.2 ns, or a value given on make's command line) or when the extraction leaves a loaded net without parasitics. ``make lane-skew-selftest`` sees it fail on a bound of 0.05 ns, on a missing extraction and on the routing stage's extraction. Read with sign-off's slow SPEF in place of the flow's, the same script gives sign-off's ``clock_skew_ns`` to the picosecond (0.1667 and 0.1469 ns on the builds below). The flow's extraction reads release 1.2's lane 0.13 ns higher than sign-off's.
+
+Cause
+~~~~~
+
+Release 1.2's lane was built again at ``086fb69`` (``make eco-lane THREADS=4``). Its final DEF has the release's SHA-256 (``74e3d438…``). Three things made its skew.
+
+The SRAM branch's root buffer (``sg13g2_buf_16``) was placed by its loads at x 1,386 um, 1,350 um east of the clock gate, and the gate (``sg13g2_slgcp_1``) drove that wire. After routing the gate's output arrived at 1.211 ns against the clock stage's 0.922 ns. That delay reached every gated flip-flop and no free-running one.
+
+The 11 free-running flip-flops (the gate's enable logic, the reset synchronizer and four spares) sat on seven nets of the tree builder's own branch, eight small buffers deep, and the clock stage added delay cells to each net until its estimated arrival came within 0.2 ns of a sample of 200 gated flip-flops. The chains thus stopped short by design. At the clock stage the free-running flip-flops estimated 2.433 to 2.658 ns against the gated 2.482 to 2.610 ns. Routing then added 0.576 ns to the gated mean and 0.09 to 0.17 ns to the free-running ones.
+
+The gated tree's own spread doubled in routing, from 0.128 ns to 0.267 ns. Its west branch (``clkbuf_4_0_0__02709_``, 891 flip-flops between x 26 and 1,073 um) gained 0.669 ns, the other two 0.550 and 0.569 ns. The routed capacitance of the trunk nets was 1.34 times the estimate on average and up to 1.9 times on the west branch, where the tree builder had balanced long trunks with small inverters. In the first build with the free-running flip-flops on a branch of their own, an ``sg13g2_inv_4`` drove 458 um of that branch's trunk and its delay rose by 0.071 ns in routing, against 0.01 ns for the ``sg13g2_inv_16`` of the east branch. The tree of release 1.2 also held skew on purpose, planned within 164 ps (``CTS-0920`` in ``4_cts.log``).
+
+Fix
+~~~
+
+The clock stage (``flow/cts.tcl``) now builds the lane's tree in four steps.
+
+- The SRAM branch's root buffer is placed at the gate's output, so the gate drives two cells a few microns away.
+- The free-running flip-flops leave the tree while it is built, as the SRAM clock pins do. They come back on the gate's clock net behind two leaf buffers (the eight nearest the gate, then the three far spares) and one root buffer. The earlier leaf is padded towards the later one and each leaf buffer is then sized between ``sg13g2_buf_2`` and ``sg13g2_buf_8`` to trim the rest. A chain of delay cells ahead of the root, the slowest kind first, sets the group's mean arrival at the gated mean plus ``LANE_FREE_CLOCK_LAG``.
+- The tree builder puts at most ``LANE_CLOCK_BUFFER_DISTANCE`` (200 um) between two cells of the tree. The largest change of a tree cell's delay from the clock stage to routing then fell from 0.071 ns to 0.026 ns.
+- Every cell of the free-running branch is held with ``set_dont_touch``, as the delay cells were.
+
+``LANE_FREE_CLOCK_LAG`` is what routing adds to the gated tree over the free-running branch. In the build of ``92f3965`` the free-running flip-flops were set 0.254 ns behind the gated mean at the clock stage and came out 0.043 ns behind it after routing, so routing added 0.211 ns. In the build of ``3bfa640`` they were set 0.229 ns behind and came out 0.018 ns behind, 0.211 ns again. The lag is 0.21 ns. A scratch build with another chain and no padding of the leaves gave 0.256 ns, so the lag can move by some tens of picoseconds when the lane is routed anew. The check after routing catches that.
+
+Both settings are passed to the lane alone. The array keeps its tree as before, and ``flow/cts.tcl`` runs the new steps only where ``FREE_CLOCK_LAG`` is set. With the free-running flip-flops off the tree, the tree builder holds no skew on purpose (``CTS-0925``).
+
+From ``4_cts.log`` of ``3bfa640``::
+
+  [INFO CTS-0925] No skew on purpose: hold at a clock gate or a port is not checked or cannot be mended.
+  [INFO CTS-0018]     Created 921 clock buffers.
+  cts: 11 free-running flops on 2 leaves behind 7 cells (sg13g2_buf_2 3, sg13g2_dlygate4sd3_1 3, sg13g2_dlygate4sd1_1 1), at 2.517 to 2.531 ns, mean 2.525 ns, against the gated mean 2.296 ns and a lag of 0.210 ns
+  cts: the SRAM clocks lead the flops by 1.361 ns or more, with 2 delay cells
+
+From ``make lane-skew`` on the final lane of ``3bfa640``::
+
+  group   flops earliest     mean   latest   spread
+  gated    5081    2.566    2.611    2.707    0.141
+  free       11    2.603    2.629    2.638    0.035
+  all      5092    2.566    2.611    2.707    0.141
+
+  skew over all flip-flops 0.141 ns, bound 0.200 ns: PASS
+
+Runs
+~~~~
+
+Each lane was built by ``make eco-lane THREADS=4`` at the commit named, and read by ``make lane-skew`` of ``dd6e467``. Sign-off's figures come from ``signoff run signoff/t1d_lane.toml --only timing --out FOLDER`` on the same build, and the power from ``--only power``. The build of ``3bfa640`` gave the final DEF of ``a3f2ebe`` byte for byte (SHA-256 ``dbb3755d…``), so sign-off's timing run of ``a3f2ebe`` stands for both. The fast corner's row comes from the check's script read by hand with the fast scene and extraction. All times are in ns at the slow corner unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``086fb69`` (release 1.2's lane)
+     - ``92f3965``
+     - ``3bfa640``
+   * - gated spread, the flow's extraction
+     - 0.267
+     - 0.142
+     - 0.141
+   * - free-running spread, the flow's extraction
+     - 0.301
+     - 0.067
+     - 0.035
+   * - all flip-flops, the flow's extraction
+     - 0.780
+     - 0.142
+     - 0.141
+   * - gated mean and free-running mean, the flow's extraction
+     - 3.122 and 2.627
+     - 2.607 and 2.650
+     - 2.611 and 2.629
+   * - all flip-flops, fast corner, the flow's extraction
+     - 0.287
+     - not read
+     - 0.066
+   * - sign-off ``clock_skew_ns``
+     - 0.648 (release 1.2's record)
+     - 0.1667
+     - 0.1469
+   * - sign-off ``clock_latency_ns``
+     - not read
+     - 2.531
+     - 2.535
+   * - sign-off setup, worst of every mode (``func`` and ``bist``)
+     - +0.085 (release 1.3's record)
+     - +0.129
+     - +0.129
+   * - sign-off hold, worst of every mode (fast)
+     - +0.092 (release 1.3's record)
+     - +0.115
+     - +0.115
+   * - flow's final report, setup at slow and fast
+     - +0.015, +1.723
+     - +0.067, +1.804
+     - +0.049, +1.821
+   * - flow's final report, hold at slow and fast
+     - +0.214, +0.103
+     - +0.224, +0.116
+     - +0.229, +0.116
+   * - scan_en in capture mode, flow's final report, hold at slow and fast
+     - not read
+     - +0.522, +0.272
+     - +0.584, +0.288
+   * - least SRAM lead, the flow's clock report of the final lane
+     - 1.068
+     - not read
+     - 1.645
+   * - cells from the tree builder
+     - 1,243
+     - 921
+     - 921
+   * - lane power at the workload, sign-off ``power``
+     - 48.56 (release 1.2's record)
+     - not run
+     - 46.03, of it 9.87 in the clock tree
+
+The SRAM lead grew because the gated tree is deeper. The SRAMs' input paths lost 0.24 ns of setup slack with it and their read paths gained 0.50 ns (1.076 to 0.838 ns and 0.975 to 1.475 ns at slow in the flow's timing of ``086fb69`` and ``3bfa640``). The lead has a lower bound of 0.8 ns and no upper one.
+
+Not checked
+~~~~~~~~~~~
+
+- The array was not built with these lane views. The lane's slow view now gives a clock tree latency (``max_clock_tree_path``) of 2.65 ns at the smallest input slew, about 0.7 ns under release 1.2's, so the array's registers, which its clock stage delays towards the lanes' latest registers and never hastens, will stand late against the lanes until the array's tree is built anew.
+- ``make base-lane``, and with it ``make gds``, fails by design on this lane, since its final DEF is no longer release 1.2's.
+- Sign-off's groups other than ``timing`` and ``power`` (DRC, LVS, proofs, benches and the rest) and the project's own checks (``clock-trunks``, ``clock-report``, ``spare-cells``, ``flat-timing``) were not run on these builds.
+- The bound holds at the slow corner alone. The fast corner was read by hand once, and the typical corner not at all.
+- ``LANE_FREE_CLOCK_LAG`` rests on two builds of one tree. The check fails the lane if a later routing moves the free-running flip-flops out of the gated range by more than the bound allows, but nothing at the clock stage foresees it.
