@@ -247,7 +247,7 @@ The SRAM branch's root buffer (``sg13g2_buf_16``) was placed by its loads at x 1
 
 The 11 free-running flip-flops (the gate's enable logic, the reset synchronizer and four spares) sat on seven nets of the tree builder's own branch, eight small buffers deep, and the clock stage added delay cells to each net until its estimated arrival came within 0.2 ns of a sample of 200 gated flip-flops. The chains thus stopped short by design. At the clock stage the free-running flip-flops estimated 2.433 to 2.658 ns against the gated 2.482 to 2.610 ns. Routing then added 0.576 ns to the gated mean and 0.09 to 0.17 ns to the free-running ones.
 
-The gated tree's own spread doubled in routing, from 0.128 ns to 0.267 ns. Its west branch (``clkbuf_4_0_0__02709_``, 891 flip-flops between x 26 and 1,073 um) gained 0.669 ns, the other two 0.550 and 0.569 ns. The routed capacitance of the trunk nets was 1.34 times the estimate on average and up to 1.9 times on the west branch, where the tree builder had balanced long trunks with small inverters. In the first build with the free-running flip-flops on a branch of their own, an ``sg13g2_inv_4`` drove 458 um of that branch's trunk and its delay rose by 0.071 ns in routing, against 0.01 ns for the ``sg13g2_inv_16`` of the east branch. The tree of release 1.2 also held skew on purpose, planned within 164 ps (``CTS-0920`` in ``4_cts.log``).
+The gated tree's own spread doubled in routing, from 0.128 ns to 0.267 ns. Its west branch (``clkbuf_4_0_0__02709_``, 891 flip-flops between x 26 and 1,073 um) gained 0.669 ns, the other two 0.550 and 0.569 ns. The routed wire capacitance of the west branch's two upper trunk nets was 1.87 and 1.92 times the clock stage's estimate, against 1.30 to 1.57 times on the other trunk nets read. The tree builder balances such branches with small cells on long trunks, whose delay follows that capacitance. In a build of the working tree after ``010d1a1`` with the first two steps of the fix below alone, an ``sg13g2_inv_4`` drove 458 um of the west branch's trunk and its delay rose by 0.071 ns in routing, against 0.010 ns for the ``sg13g2_inv_16`` of the east branch, and the gated spread after routing was still 0.230 ns. The tree of release 1.2 also held skew on purpose, planned within 164 ps (``CTS-0920`` in ``4_cts.log``).
 
 Fix
 ~~~
