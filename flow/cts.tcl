@@ -76,6 +76,9 @@ set options {}
 if {[info exists ::env(CLOCK_BUFFER_DISTANCE)]} {
     lappend options -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
 }
+if {[info exists ::env(CLOCK_CELLS)] && $::env(CLOCK_CELLS) ne ""} {
+    lappend options -buf_list $::env(CLOCK_CELLS)
+}
 clock_tree_synthesis -sink_clustering_size 8 -apply_ndr none -max_skew $::env(CLOCK_MAX_SKEW) {*}$options
 foreach inst $clock_gates {
     $inst setPlacementStatus PLACED

@@ -67,6 +67,9 @@ SRAM_CLOCK_DELAYS := 2
 # At most this far between two cells of the lane's gated tree, so that no small
 # cell drives a long trunk whose routed capacitance its estimate misses.
 LANE_CLOCK_BUFFER_DISTANCE := 200
+# The lane's tree is built of these cells alone: an inverter of size 2 on a
+# 200 um branch lost up to 0.1 ns more after routing than its estimate gave.
+LANE_CLOCK_CELLS := sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 # The lane's free-running flops are set this far behind the gated flops' mean
 # at the clock stage, for what routing adds to the gated tree alone.
 LANE_FREE_CLOCK_LAG := 0.21
