@@ -308,10 +308,20 @@ elif grep -q -E "$(2)" $(LANE_SKEW)/selftest_$(1).out $(LANE_SKEW)/selftest_$(1)
 else tail -3 $(LANE_SKEW)/selftest_$(1).out; echo "lane-skew-selftest: $(1) failed for another reason: FAIL"; exit 1; fi
 endef
 
-.PHONY: lane-skew lane-skew-selftest
+.PHONY: lane-skew lane-skew-selftest array-skew
 lane-skew:
 	@mkdir -p $(LANE_SKEW)
 	@$(call lane_skew,$(LANE)/6_final.odb,$(LANE)/6_final_slow.spef,$(LANE_SKEW_BOUND),$(LANE_SKEW)/final)
+
+# the array's own flip-flops read the same way, each clock apart, with no bound
+ARRAY_SKEW := $(ARRAY)/skew
+array_skew = rm -f $(ARRAY_SKEW)/$(1).txt && $(ARRAY_VARS) MODE_SDC=constraints/t1d_array_func.sdc SKEW_DB=$(ARRAY)/6_final.odb \
+  SKEW_SPEF=$(ARRAY)/6_final_slow.spef SKEW_BOUND=none SKEW_CLOCK=$(1) SKEW_OUT=$(ARRAY_SKEW)/$(1).txt \
+  $(call run_stage,t1d_array,flow/clock_skew.tcl,skew/$(1)) && cat $(ARRAY_SKEW)/$(1).txt \
+  || { grep -m1 -E "^Error|ERROR" $(ARRAY_SKEW)/$(1).log; echo "array-skew: $(1) was not read: FAIL"; false; }
+array-skew:
+	@mkdir -p $(ARRAY_SKEW)
+	@$(call array_skew,clk_core) && $(call array_skew,clk_ahb)
 
 # the bad inputs: a bound that no routed lane meets, a missing extraction, and
 # the routing stage's extraction, which lacks the nets that the repair after it made

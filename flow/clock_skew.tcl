@@ -4,9 +4,12 @@ foreach name {SKEW_DB SKEW_SPEF MODE_SDC} {
         error "clock skew: cannot read $name $::env($name)"
     }
 }
-if {![string is double -strict $::env(SKEW_BOUND)] || $::env(SKEW_BOUND) <= 0} {
-    error "clock skew: the bound '$::env(SKEW_BOUND)' is no time in ns"
+# a bound of none reports the spreads without a verdict
+set bound $::env(SKEW_BOUND)
+if {$bound ne "none" && (![string is double -strict $bound] || $bound <= 0)} {
+    error "clock skew: the bound '$bound' is no time in ns"
 }
+set clock_name [expr {[info exists ::env(SKEW_CLOCK)] ? $::env(SKEW_CLOCK) : "clk_core"}]
 read_db $::env(SKEW_DB)
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
@@ -45,16 +48,21 @@ if {$partial > 0 || [llength $loaded]} {
     error "clock skew: [expr {$partial + [llength $loaded]}] drivers of loaded nets lack parasitics in $::env(SKEW_SPEF), such as [lindex $loaded 0]"
 }
 
-# a flip-flop is gated when a clock gate's output lies on its way to the port
+# gated when a clock gate's output lies on the way to the clock's port, free
+# when the way reaches that port without one, other for another clock's port
 proc clock_source {iterm} {
     set net [$iterm getNet]
+    set gated 0
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
             return ""
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return free
+                if {[$bterm getName] ne $::clock_name} {
+                    return other
+                }
+                return [expr {$gated ? "gated" : "free"}]
             }
         }
         set driver [$net getFirstOutput]
@@ -63,7 +71,9 @@ proc clock_source {iterm} {
         }
         set inst [$driver getInst]
         if {[[$driver getMTerm] getName] eq "GCLK"} {
-            return gated
+            set gated 1
+            set net [[$inst findITerm CLK] getNet]
+            continue
         }
         set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else { continue } }]
         if {[llength $inputs] != 1} {
@@ -76,7 +86,7 @@ proc clock_source {iterm} {
 
 proc arrival {pin} {
     with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    if {![regexp {\(clk_core \^\) r (\S+):(\S+)} $text -> early late]} {
+    if {![regexp "\\($::clock_name \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
         return ""
     }
     expr {($early + $late) / 2}
@@ -97,13 +107,16 @@ foreach inst [$block getInsts] {
         continue
     }
     set source [clock_source $clock]
+    if {$source eq "other"} {
+        continue
+    }
     if {$source eq ""} {
         lappend failures "$name: its clock traces to neither the port nor a clock gate"
         continue
     }
     set time [arrival [get_pins $name]]
     if {$time eq ""} {
-        lappend failures "$name has no arrival of clk_core"
+        lappend failures "$name has no arrival of $clock_name"
         continue
     }
     dict lappend groups $source [list $time $name]
@@ -114,14 +127,18 @@ if {[llength $failures]} {
 dict set groups all [concat [dict get $groups gated] [dict get $groups free]]
 
 set out [open $::env(SKEW_OUT) w]
-set lines [list "clk_core arrival at the slow corner, midway between early and late, in ns" \
+set lines [list "$clock_name arrival at the slow corner, midway between early and late, in ns" \
     "database $::env(SKEW_DB)" "extraction $::env(SKEW_SPEF)" "mode $::env(MODE_SDC)" "" \
     [format "%-6s %6s %8s %8s %8s %8s  %-s" group flops earliest mean latest spread "earliest and latest flip-flop"]]
 foreach group {gated free all} {
     set flops [lsort -real -index 0 [dict get $groups $group]]
-    if {![llength $flops]} {
+    if {![llength $flops] && $group eq "all"} {
         close $out
-        error "clock skew: no $group flip-flop found"
+        error "clock skew: no flip-flop of $clock_name found"
+    }
+    if {![llength $flops]} {
+        lappend lines [format "%-6s %6d" $group 0]
+        continue
     }
     set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 0 }]] / [llength $flops]}]
     lassign [lindex $flops 0] earliest first
@@ -131,13 +148,18 @@ foreach group {gated free all} {
         [expr {$latest - $earliest}] $first $last]
 }
 set skew [dict get $spreads all]
-set verdict [expr {$skew <= $::env(SKEW_BOUND) ? "PASS" : "FAIL"}]
-lappend lines "" [format "skew over all flip-flops %.3f ns, bound %.3f ns: %s" $skew $::env(SKEW_BOUND) $verdict]
+if {$bound eq "none"} {
+    set verdict REPORT
+    lappend lines "" [format "skew over all flip-flops %.3f ns, no bound" $skew]
+} else {
+    set verdict [expr {$skew <= $bound ? "PASS" : "FAIL"}]
+    lappend lines "" [format "skew over all flip-flops %.3f ns, bound %.3f ns: %s" $skew $bound $verdict]
+}
 foreach line $lines {
     puts $out $line
     puts $line
 }
 close $out
-if {$verdict ne "PASS"} {
+if {$verdict eq "FAIL"} {
     exit 1
 }
