@@ -32,12 +32,18 @@ foreach line [split $annotation \n] {
         continue
     }
     incr listed
+    # an input port drives its net as a pin does
     set pin [get_pins -quiet $name]
-    if {![llength $pin]} {
-        error "clock skew: the annotation report names $name, which is no pin"
+    if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+        set ports [get_ports -quiet -of_objects $net]
+    } elseif {[llength [set port [get_ports -quiet $name]]]} {
+        set net [get_nets -quiet $name]
+        set ports {}
+    } else {
+        error "clock skew: the annotation report names $name, which is neither pin nor port"
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net]] > 0} {
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength $ports] > 0} {
         lappend loaded $name
     }
 }
