@@ -21,7 +21,7 @@ reason = "the functional change of release 1.3 is made in metal alone on release
 # run at the corner draws more.
 [power]
 corner = "fast_1p32V_m40C"
-macro_mw.t1d_lane = 60.0
+macro_mw.t1d_lane = 57.0
 
 # A route detour of 2 mm on the patch net of the tightest setup path, written
 # into the slow extraction, fails the metal stage's own timing. The stamp is
