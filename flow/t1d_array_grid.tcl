@@ -23,9 +23,17 @@ set lane_left [um [[$lane getBBox] xMin]]
 set lane_right [um [[$lane getBBox] xMax]]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-foreach {left right} [list [um [$core xMin]] [expr {$lane_left - $halo}] [expr {$lane_right + $halo}] [um [$core xMax]]] {
+# Each column's straps start at its outer edge, where the clock ports' buffers
+# stand: with the straps centred, the west column's first VSS strap lay 30 um
+# from the edge, and both clk_ahb port buffers' current ran along one rail and
+# through a flip-flop's pin to it, 1.025 of its EM bound at the fast corner.
+foreach {left right edge} [list [um [$core xMin]] [expr {$lane_left - $halo}] west [expr {$lane_right + $halo}] [um [$core xMax]] east] {
     set sets [expr {max(1, int(($right - $left) / $pitch))}]
-    set offset [expr {$left - [um [$core xMin]] + ($right - $left - ($sets - 1) * $pitch - $pitch / 2) / 2}]
+    if {$edge eq "west"} {
+        set offset [expr {$left - [um [$core xMin]]}]
+    } else {
+        set offset [expr {$right - [um [$core xMin]] - ($sets - 1) * $pitch - $pitch / 2 - $column_width}]
+    }
     add_pdn_stripe -grid core -layer TopMetal1 -width $column_width -pitch $pitch -offset $offset -number_of_straps $sets -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
