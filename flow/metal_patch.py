@@ -19,29 +19,51 @@ def flops(netlist, library):
 
 
 def swap_ties(base, new, library, rule):
-    """Moves the net of each tie cell whose level the new netlist inverts onto
-    the high or low cell that the layout keeps beside it."""
-    low, high = rule.split(":")
+    """Moves the net of each revision bit whose level the new netlist changes
+    onto the other tie cell that the layout keeps beside it. The base may hold
+    a bit on either cell, since an earlier change may have moved it."""
+    own, other = rule.split(":")
     moved = []
-    for name, (master, pins) in new.cells.items():
-        match = re.fullmatch(low.replace("{bit}", r"(\d+)"), name)
+    for name, (master, pins) in sorted(new.cells.items()):
+        match = re.fullmatch(own.replace("{bit}", r"(\d+)"), name)
         if not match or name not in base.cells:
             continue
-        old_master, old_pins = base.cells[name]
-        if library[master]["outputs"] == library[old_master]["outputs"]:
+        (level,) = library[master]["outputs"].values()
+        partner = other.format(bit=match.group(1))
+        holders = [cell for cell in (name, partner) if cell in base.cells and base.cells[cell][1]]
+        if len(holders) != 1:
+            raise SystemExit(f"revision bit {match.group(1)}: {len(holders)} of {name} and {partner} drive a net in the base")
+        (holder,) = holders
+        holder_master, holder_pins = base.cells[holder]
+        if library[holder_master]["outputs"][next(iter(holder_pins))] == level:
             continue
-        partner = high.format(bit=match.group(1))
-        if partner not in base.cells:
-            raise SystemExit(f"no cell {partner} beside {name} in the base")
-        (old_pin, net), = old_pins.items()
-        partner_master, partner_pins = base.cells[partner]
-        (partner_pin,) = library[partner_master]["outputs"]
-        if partner_pins:
-            raise SystemExit(f"{partner} already drives a net")
-        del old_pins[old_pin]
-        partner_pins[partner_pin] = net
-        moved.append({"net": net, "from": f"{name}/{old_pin}", "to": f"{partner}/{partner_pin}"})
+        target = partner if holder == name else name
+        if target not in base.cells:
+            raise SystemExit(f"no cell {target} beside {holder} in the base")
+        target_master, target_pins = base.cells[target]
+        (target_pin, target_level), = library[target_master]["outputs"].items()
+        if target_level != level:
+            raise SystemExit(f"{target} does not give the level that {name} has in the new netlist")
+        (old_pin, net), = holder_pins.items()
+        del holder_pins[old_pin]
+        target_pins[target_pin] = net
+        moved.append({"net": net, "from": f"{holder}/{old_pin}", "to": f"{target}/{target_pin}"})
     return moved
+
+
+def rename_registers(new, record):
+    """Gives the new netlist's registers the names of the spare flip-flops that
+    an earlier change in metal put them on, so that a base which is itself such
+    a change pairs with the new netlist by name."""
+    renamed = 0
+    for entry in json.load(open(record))["registers"]:
+        if entry["register"] not in new.cells:
+            raise SystemExit(f"{record}: register {entry['register']} is not in the new netlist")
+        if entry["spare"] in new.cells:
+            raise SystemExit(f"{record}: {entry['spare']} is in the new netlist already")
+        new.cells[entry["spare"]] = new.cells.pop(entry["register"])
+        renamed += 1
+    return renamed
 
 
 def analyse(args):
@@ -49,6 +71,7 @@ def analyse(args):
     macros = netlists.read_lef_pins(args.lef)
     base = netlists.Netlist(args.base)
     new = netlists.Netlist(args.new)
+    renamed = rename_registers(new, args.base_record) if args.base_record else 0
     moved = swap_ties(base, new, library, args.ties) if args.ties else []
     base_flops, new_flops = flops(base, library), flops(new, library)
     scope = re.compile(args.scope)
@@ -161,7 +184,7 @@ def analyse(args):
     write_rtl(result, args.rtl)
     print(f"patch: {len(changed)} changed registers ({' '.join(changed)}), {len(added)} new ({' '.join(added)})")
     print(f"patch: {len(cuts)} cuts into the base, {len(patch_cells)} cells of new logic, {len(moved)} tie cells moved, "
-          f"{len(extra)} patterns from the solver")
+          f"{len(extra)} patterns from the solver, {renamed} registers named by the base's spares")
 
 
 def verilog_name(net):
@@ -170,8 +193,12 @@ def verilog_name(net):
 
 def write_rtl(patch, path):
     """The new logic as a module of its own, from the cut nets and the new
-    registers' outputs to the changed and new registers' inputs."""
+    registers' outputs to the changed and new registers' inputs. A patch that
+    only moves tie cells has no logic, and its file is left empty."""
     cells = patch["cells"]
+    if not patch["targets"]:
+        open(path, "w").close()
+        return
     driven = {}
     for name, cell in cells.items():
         for pin in cell["function"]:
@@ -249,7 +276,7 @@ def assign(args):
     library = netlists.read_liberty(args.liberty)
     patch = json.load(open(args.patch))
     base = netlists.Netlist(args.base)
-    mapped = netlists.Netlist(args.mapped)
+    mapped = netlists.Netlist(args.mapped) if patch["targets"] else netlists.Netlist.empty()
     places = components(args.def_)
     drivers = {}
     loads = {}
@@ -311,9 +338,9 @@ def assign(args):
     used = set()
     chosen_net = {}
     anchors = [place(t["register"]) for t in patch["targets"] if place(t["register"])]
-    if not anchors:
+    if patch["targets"] and not anchors:
         raise SystemExit("no changed register of the patch is placed in the base")
-    anchor = (sum(p[0] for p in anchors) / len(anchors), sum(p[1] for p in anchors) / len(anchors))
+    anchor = (sum(p[0] for p in anchors) / len(anchors), sum(p[1] for p in anchors) / len(anchors)) if anchors else None
 
     def from_anchor(net):
         driver = drivers.get(net)
@@ -347,6 +374,17 @@ def assign(args):
                     found |= support(other, seen)
         return found
 
+    # The scan chains stay as they are, so a new register takes only a spare
+    # flip-flop that is stitched into a chain already, and keeps its SCD, its
+    # SCE and the net on its Q, which the new logic then reads.
+    blocks = []
+    for line in open(args.chains_in):
+        if line.startswith("chain "):
+            blocks.append([line.split(), []])
+        elif line.strip():
+            blocks[-1][1].append(line.strip().replace("\\", ""))
+    chain_of = {name: head[1] for head, names in blocks for name in names}
+
     # new registers onto spare flip-flops of their clock, each near what it reads
     flop_of = {}
     waiting = sorted(patch["flops"])
@@ -371,9 +409,10 @@ def assign(args):
                 points.append(place(sibling))
             point = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
             candidates = sorted((abs(x - point[0]) + abs(y - point[1]), name) for name, (master, x, y, group) in spares.items()
-                                if master == "sg13g2_sdfrbpq_1" and name not in used and clock_of(name) == args.clock)
+                                if master == "sg13g2_sdfrbpq_1" and name not in used and name in chain_of
+                                and clock_of(name) == args.clock)
             if not candidates:
-                raise SystemExit(f"no spare flip-flop left on {args.clock}")
+                raise SystemExit(f"no spare flip-flop on {args.clock} left in a scan chain of {args.chains_in}")
             flop_of[register] = candidates[0][1]
             used.add(candidates[0][1])
             waiting.remove(register)
@@ -388,10 +427,12 @@ def assign(args):
     for net in patch["cuts"]:
         port_net[verilog_name(net)] = chosen_net[net]
     q_net = {}
+    for register, spare in flop_of.items():
+        q_net[register] = base.cells[spare][1].get("Q")
+        if not q_net[register]:
+            raise SystemExit(f"{spare} is in a scan chain, but its Q drives no net in the base")
     for net, key in patch["new_sources"].items():
-        register = key.rsplit("/", 1)[0]
-        q_net[register] = net
-        port_net[verilog_name(net)] = net
+        port_net[verilog_name(net)] = q_net[key.rsplit("/", 1)[0]]
     targets = {t["net"]: t for t in patch["targets"]}
     for net in targets:
         port_net.setdefault(verilog_name(net), chosen_net.get(net, f"{args.prefix}{verilog_name(net)[2:]}"))
@@ -469,63 +510,23 @@ def assign(args):
         if register in flop_of:
             continue
         edits.append((register, target["pin"], real))
-    # new registers: D and reset as the new netlist has them, Q to their readers
+    # new registers: D and reset as the new netlist has them
     for register, spare in flop_of.items():
         pins = patch["flops"][register]["pins"]
         for pin in ("D", "RESET_B"):
             edits.append((spare, pin, port_net[verilog_name(pins[pin])]))
-        if register in q_net:
-            edits.append((spare, "Q", q_net[register]))
-        else:
-            name = f"{args.prefix}{verilog_name(pins['Q'])[2:]}"
-            new_nets.add(name)
-            q_net[register] = name
-            edits.append((spare, "Q", name))
 
-    # scan: the new flip-flops join the chain of their clock between two neighbours
-    blocks = []
-    for line in open(args.chains_in):
-        if line.startswith("chain "):
-            blocks.append([line.split(), []])
-        elif line.strip():
-            blocks[-1][1].append(line.strip().replace("\\", ""))
-    chain = next((names for head, names in blocks if head[4] == args.chain_port), None)
-    if not chain:
-        raise SystemExit(f"no chain starts at {args.chain_port} in {args.chains_in}")
-    # the record's order is the netlist's: each flip-flop's scan input comes from the one before
-    for index in range(1, len(chain)):
-        source, _, _ = trace_back(base, library, base.cells[chain[index]][1]["SCD"], lambda other: False)
-        if source != chain[index - 1]:
-            raise SystemExit(f"{chain[index]} takes its scan input from {source}, not from {chain[index - 1]}")
+    # the record's order is the netlist's: each flip-flop of a chain that the
+    # change uses takes its scan input from the one before
+    for chain in sorted({chain_of[spare] for spare in flop_of.values()}):
+        names = next(names for head, names in blocks if head[1] == chain)
+        for index in range(1, len(names)):
+            source, _, _ = trace_back(base, library, base.cells[names[index]][1]["SCD"], lambda other: False)
+            if source != names[index - 1]:
+                raise SystemExit(f"{names[index]} takes its scan input from {source}, not from {names[index - 1]}")
 
     def distance(a, b):
         return abs(a[0] - b[0]) + abs(a[1] - b[1])
-    best = None
-    for index in range(1, len(chain)):
-        a, b = chain[index - 1], chain[index]
-        order, point, left = [], place(a), sorted(set(flop_of.values()))
-        while left:
-            nxt = min(left, key=lambda f: (distance(point, place(f)), f))
-            order.append(nxt)
-            left.remove(nxt)
-            point = place(nxt)
-        cost = distance(place(a), place(order[0])) + sum(distance(place(order[i]), place(order[i + 1])) for i in range(len(order) - 1)) \
-            + distance(place(order[-1]), place(b)) - distance(place(a), place(b))
-        if best is None or cost < best[0]:
-            best = (cost, a, b, order)
-    _, after, before, order = best
-    register_of = {v: k for k, v in flop_of.items()}
-    scan_in = base.cells[before][1]["SCD"]
-    # the chain's flip-flops all take the scan enable, through the nets of its tree
-    enables = sorted({base.cells[name][1]["SCE"] for name in chain})
-    edits.append((before, "SCD", q_net[register_of[order[-1]]]))
-    for index, spare in enumerate(order):
-        edits.append((spare, "SCD", scan_in if index == 0 else q_net[register_of[order[index - 1]]]))
-        edits.append((spare, "SCE", enables))
-    position = chain.index(before)
-    new_chain = chain[:position] + order + chain[position:]
-    print(f"patch: chain of {args.chain_port} from {len(chain)} to {len(new_chain)} flip-flops, "
-          f"the new ones between {after} and {before}, {best[0]:.1f} um more wire")
 
     # each spare reads the proved equal of a cut net whose driver lies nearest to
     # it, and that has room under the library's fanout limit
@@ -595,9 +596,6 @@ def assign(args):
             out.write(f"gate,{spare},{spares[spare][3]},{spare_master},{master},\n")
     with open(args.chains, "w") as out:
         for head, names in blocks:
-            if head[4] == args.chain_port:
-                names = new_chain
-                head = head[:3] + [str(len(names))] + head[4:]
             out.write(" ".join(head) + "\n")
             for name in names:
                 out.write("  " + name.replace("[", "\\[").replace("]", "\\]") + "\n")
@@ -607,7 +605,7 @@ def assign(args):
                 out.write(line)
     record = {
         "registers": [{"register": register, "spare": spare, "group": spares[spare][3],
-                       "clock": clock_of(spare),
+                       "clock": clock_of(spare), "chain": chain_of[spare], "scan_enable": base.cells[spare][1].get("SCE"),
                        "pins": {pin: net for instance, pin, net in edits if instance == spare}}
                       for register, spare in sorted(flop_of.items())],
         "gates": [{"spare": spare, "group": spares[spare][3], "master": spare_master, "stands_for": master,
@@ -617,13 +615,13 @@ def assign(args):
                     for instance, pin, net in edits if instance in base.cells and not instance.startswith("spare_")],
         "taps": sorted(set(chosen_net[n] for n in patch["cuts"])),
         "ties": patch["tie_moves"],
-        "scan": {"chain": args.chain_port, "after": after, "before": before, "order": order,
-                 "length": [len(chain), len(new_chain)]},
     }
     json.dump(record, open(args.record.rsplit(".", 1)[0] + ".json", "w"), indent=1)
     pins = [f"{spare}/Q" for spare in sorted(flop_of.values())]
     pins += [f"{spare}/{pin}" for g, master, spare, spare_master in gates for pin in library[spare_master]["outputs"]]
     pins += [f"{instance}/{pin}" for instance, pin, net in edits if instance in base.cells and not instance.startswith("spare_")]
+    # tie cells give a constant, which has no path to time
+    pins += [f"{move['to']} constant" for move in patch["tie_moves"]]
     open(args.record.rsplit("/", 1)[0] + "/patch_pins.txt", "w").write("\n".join(pins) + "\n")
     print(f"patch: {len(flop_of)} spare flip-flops and {len(gates)} spare gates, in groups "
           f"{' '.join(sorted({spares[s][3] for s in used}))}; {len(edits)} pin edits, {len(new_nets)} new nets")
@@ -639,6 +637,7 @@ def main():
     a.add_argument("--lef", nargs="*", default=[])
     a.add_argument("--ties", help="LOW:HIGH cell names with {bit}")
     a.add_argument("--scope", default=".*", help="registers whose next state is proved the same")
+    a.add_argument("--base-record", help="the record of an earlier change in metal that the base carries")
     a.add_argument("--spare-prefix", default="spare_")
     a.add_argument("--candidates", type=int, default=64)
     a.add_argument("--out", required=True)
@@ -650,7 +649,6 @@ def main():
     b.add_argument("--def", dest="def_", required=True)
     b.add_argument("--liberty", nargs="+", required=True)
     b.add_argument("--clock", default="clk_ahb")
-    b.add_argument("--chain-port", default="scan_in[20]")
     b.add_argument("--tcl", required=True)
     b.add_argument("--record", required=True)
     b.add_argument("--chains", required=True)

@@ -55,7 +55,8 @@ def read_lef_pins(paths):
 def clean(name):
     name = name.strip()
     if name.startswith("\\"):
-        name = name[1:].strip()
+        # a bit of an escaped bus, as the layout tool writes it
+        name = re.sub(r"\s+(\[\d+\])$", r"\1", name[1:].strip())
     return name
 
 
@@ -87,11 +88,17 @@ class Netlist:
                     raise SystemExit(f"{path}: unparsed statement: {statement[:120]}")
                 master, name, pins = match.groups()
                 connections = {}
-                for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", pins):
+                for pin in re.finditer(r"\.(\w+)\s*\(\s*(\\\S+\s*(?:\[\d+\])?|[^()\s]*)\s*\)", pins):
                     net = clean(pin.group(2))
                     if net:
                         connections[pin.group(1)] = net
                 self.cells[clean(name)] = (master, connections)
+
+    @classmethod
+    def empty(cls):
+        netlist = cls.__new__(cls)
+        netlist.inputs, netlist.outputs, netlist.cells, netlist.assigns = [], [], {}, []
+        return netlist
 
     def _ports(self, kind, statement):
         match = re.match(r"\w+\s+(?:\[(\d+):(\d+)\]\s+)?(.*)$", statement, re.S)
