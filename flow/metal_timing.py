@@ -14,13 +14,14 @@ LINES = {
     "WORST": re.compile(rf"^WORST (setup|hold) {NAME} {NAME} - {SLACK} {NAME} {NAME}$"),
     "PATH": re.compile(rf"^PATH (setup|hold) {NAME} {NAME} {NAME} {SLACK} {NAME} {NAME}$"),
     "NONE": re.compile(rf"^NONE (setup|hold) {NAME} {NAME} {NAME}$"),
+    "CONSTANT": re.compile(rf"^CONSTANT {NAME} {NAME} {NAME}$"),
     "END": re.compile(r"^END$"),
 }
 CHECKS = ("setup", "hold")
 
 
 def read_session(path, mode, corner, problems):
-    session = {"clocks": [], "worst": {}, "paths": [], "none": []}
+    session = {"clocks": [], "worst": {}, "paths": [], "none": [], "constant": set()}
     if not os.path.isfile(path):
         problems.append(f"no timing of {mode} at {corner} ({path})")
         return None
@@ -40,6 +41,12 @@ def read_session(path, mode, corner, problems):
         fields = match.groups()
         if tag == "CLOCK":
             session["clocks"].append((fields[0], float(fields[1]), fields[2] == "1"))
+            continue
+        if tag == "CONSTANT":
+            if fields[:2] != (mode, corner):
+                problems.append(f"{path}:{number}: a line of another session: {line}")
+            else:
+                session["constant"].add(fields[2])
             continue
         if fields[1:3] != (mode, corner):
             problems.append(f"{path}:{number}: a line of another session: {line}")
@@ -71,10 +78,18 @@ def main():
     problems = []
     if not os.path.isfile(args.pins):
         problems.append(f"no list of patch pins ({args.pins})")
-        pins = []
+        pins, constants = [], []
     else:
-        pins = [line.strip() for line in open(args.pins) if line.strip()]
-        if not pins:
+        pins, constants = [], []
+        for line in open(args.pins):
+            fields = line.split()
+            if len(fields) == 1:
+                pins.append(fields[0])
+            elif len(fields) == 2 and fields[1] == "constant":
+                constants.append(fields[0])
+            elif fields:
+                problems.append(f"{args.pins}: unparsed line: {line.strip()}")
+        if not pins and not constants:
             problems.append(f"{args.pins} lists no pin")
 
     sessions = {}
@@ -84,8 +99,12 @@ def main():
             if session:
                 sessions[mode, corner] = session
 
-    # every pin looked at in every session, and timed in some mode at each corner
+    # every pin looked at in every session, and timed in some mode at each
+    # corner; a tie cell's output is only found and seen to be extracted
     for (mode, corner), session in sessions.items():
+        for pin in constants:
+            if pin not in session["constant"]:
+                problems.append(f"tie pin {pin} was not found in {mode} at {corner}")
         seen = {(path["check"], path["pin"]) for path in session["paths"]} | set(session["none"])
         for pin in pins:
             for check in CHECKS:
@@ -151,6 +170,11 @@ def main():
             for check, mode, corner, pin in unconstrained:
                 out.write(f"{check:<6} {mode:<8} {corner:<6} {pin}\n")
 
+        if constants:
+            out.write("\ntie pins of the patch, constant in every mode\n")
+            for pin in sorted(constants):
+                out.write(f"{pin}\n")
+
         out.write("\n")
         for line in problems + violations:
             out.write(f"FAIL {line}\n")
@@ -168,7 +192,7 @@ def main():
     for key in sorted(sessions, key=order.get):
         worst = sessions[key]["worst"]
         print(f"metal-timing: {key[0]:<8} {key[1]:<5} setup {worst['setup'][0]:7.3f} ns, hold {worst['hold'][0]:7.3f} ns")
-    print(f"metal-timing: {len(patch_paths)} patch paths, none negative; report in {args.report}")
+    print(f"metal-timing: {len(patch_paths)} patch paths, none negative, and {len(constants)} tie pins; report in {args.report}")
     return 0
 
 

@@ -67,7 +67,8 @@ foreach line [split $annotation \n] {
     }
 }
 
-foreach name $patch_pins {
+foreach line $patch_pins {
+    set name [lindex $line 0]
     set pin [get_pins -quiet $name]
     if {![llength $pin]} {
         error "metal timing: no pin $name in the layout"
@@ -76,6 +77,10 @@ foreach name $patch_pins {
         if {[dict exists $bare [get_full_name $driver]]} {
             error "metal timing: the net of patch pin $name has no parasitics in $::env(TIMING_SPEF)"
         }
+    }
+    if {[lindex $line 1] eq "constant"} {
+        puts $out "CONSTANT $mode $corner $name"
+        continue
     }
     foreach {kind check} {max setup min hold} {
         set paths [find_timing_paths -through $pin -path_delay $kind -sort_by_slack \

@@ -2,7 +2,9 @@
 """Lengthens one patch net in an extraction, as a route detour would: the net
 driven from the pin of the tightest setup path at the slow corner in the metal
 stage's timing report gets a wire of the given length and layer between its
-driver and the rest of its wiring."""
+driver and the rest of its wiring. A patch that only moves tie cells has no
+timed pin, and the net into the end point of the worst setup path at the slow
+corner takes the detour instead."""
 import argparse
 import re
 import sys
@@ -36,9 +38,21 @@ def tightest_pins(report):
         fields = line.split()
         if section and len(fields) >= 5 and fields[0] == "setup" and fields[2] == "slow":
             pins.append((float(fields[3]), fields[4]))
-    if not pins:
-        sys.exit(f"spef_detour: no setup path at the slow corner in {report}")
     return [pin for slack, pin in sorted(pins)]
+
+
+def worst_end(report):
+    ends = []
+    for line in open(report):
+        fields = line.split()
+        if len(fields) == 7 and fields[1] == "slow" and fields[5] == "->":
+            try:
+                ends.append((float(fields[2]), fields[6]))
+            except ValueError:
+                continue
+    if not ends:
+        sys.exit(f"spef_detour: no setup path at the slow corner in {report}")
+    return min(ends)[1]
 
 
 def main():
@@ -67,17 +81,33 @@ def main():
         found = re.match(r"^\*I (\S+):(\S+) O ", line)
         if found:
             drivers[found.group(1), found.group(2)] = number
-    for pin in tightest_pins(args.report):
+    pins = tightest_pins(args.report)
+    for pin in pins:
         instance, name = pin.rsplit("/", 1)
         key = (names.get(instance, instance), name)
         if key in drivers:
+            at = drivers[key]
             break
     else:
-        sys.exit("spef_detour: no pin of the tightest setup paths drives a net in the extraction")
-    node = f"{key[0]}:{key[1]}"
+        if pins:
+            sys.exit("spef_detour: no pin of the tightest setup paths drives a net in the extraction")
+        # the driver of the net into the worst end point
+        instance, name = worst_end(args.report).rsplit("/", 1)
+        load = f"*I {names.get(instance, instance)}:{name} I"
+        found = next((n for n, line in enumerate(lines) if line.startswith(load + " ") or line == load), None)
+        if found is None:
+            sys.exit(f"spef_detour: no pin {instance}/{name} in the extraction")
+        first = max(n for n in range(found + 1) if lines[n].startswith("*D_NET"))
+        last = next(n for n in range(found, len(lines)) if lines[n] == "*END")
+        at = next((n for n in range(first, last) if re.match(r"^\*I \S+ O ", lines[n]) or re.match(r"^\*P \S+ I\b", lines[n])), None)
+        if at is None:
+            sys.exit(f"spef_detour: the net into {instance}/{name} has no driver in the extraction")
+        instance, name = lines[at].split()[1].rsplit(":", 1) if lines[at].startswith("*I") else (lines[at].split()[1], "")
+        key = (instance, name)
+    node = f"{key[0]}:{key[1]}" if key[1] else key[0]
 
-    start = max(n for n in range(drivers[key] + 1) if lines[n].startswith("*D_NET"))
-    end = next(n for n in range(drivers[key], len(lines)) if lines[n] == "*END")
+    start = max(n for n in range(at + 1) if lines[n].startswith("*D_NET"))
+    end = next(n for n in range(at, len(lines)) if lines[n] == "*END")
     net = lines[start].split()[1]
     cap_end = next(n for n in range(start, end) if lines[n] == "*RES")
     counts = {"cap": 0, "res": 0}
