@@ -140,50 +140,90 @@ eco-array: route-array
 	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco) && \
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture))
 
-# Release 1.3 is a change in metal alone on release 1.2's routed array. The base
-# is the committed copy of that release's final DEF, checked against its record.
-BASE_RELEASE := base/release_1_2
-BASE_RECORD := runs/release_1_2.rst
-ARRAY_BASE := $(ARRAY)/base
-METAL := $(ARRAY)/metal
+gds-array: eco-array gds-lane
+	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
 
-.PHONY: metal-base-array metal-patch-array metal-route-array metal-array metal-timing base-lane
-metal-base-array: abstract-lane
-	$(call stage,$(ARRAY_BASE)/base.stamp,$(BASE_RELEASE)/t1d_array.def.xz $(BASE_RECORD) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl flow/base_check.py,\
-	mkdir -p $(ARRAY_BASE) && xz -dc $(BASE_RELEASE)/t1d_array.def.xz > $(ARRAY_BASE)/release.def && \
-	python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ARRAY_BASE)/release.def && \
-	$(ARRAY_VARS) RESULTS=$(ARRAY_BASE) BASE_DEF=$(ARRAY_BASE)/release.def $(call run_stage,t1d_array,flow/metal_base.tcl,metal_base))
+# Changes in metal alone. The base is the array as make rebuilds it from the
+# release's RTL (BASE_TARGET), and its final DEF must have the SHA-256 that the
+# release record gives. The router gives another layout at another thread
+# count, so the stage refuses to run at any count but METAL_THREADS.
+BASE_RECORD ?= runs/release_2_0.rst
+BASE_TARGET ?= eco-array
+BASE_DEF := $(ARRAY)/6_final.def
+METAL_THREADS := 8
+# the record (spares_used.json) of an earlier change in metal that the base
+# already carries, whose registers stand on spares under the spares' names
+BASE_PATCH_RECORD ?=
+
+# Each change is a folder of patches in eco/, applied to a copy of the RTL and
+# testbench, and built in a folder of its own beside the base's.
+ECO ?= revision_11
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_BUILD := $(BUILD)/t1d_array_eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(ARRAY_RTL))
+ECO_BASE := $(ECO_BUILD)/base
+METAL := $(ECO_BUILD)/metal
+
+METAL_GOALS := metal-base-array metal-patch-array metal-route-array metal-array gds-metal signoff-metal mask-list mask-list-selftest
+ifneq ($(filter $(METAL_GOALS),$(MAKECMDGOALS)),)
+ifneq ($(THREADS),$(METAL_THREADS))
+$(error the metal stage runs at THREADS=$(METAL_THREADS) alone, the count at which its base is rebuilt and checked)
+endif
+endif
+
+.PHONY: metal-threads metal-source metal-synth metal-base-array metal-patch-array metal-route-array metal-array metal-timing gds-metal signoff-metal
+metal-threads:
+	@[ "$(THREADS)" = "$(METAL_THREADS)" ] || { echo "metal: THREADS=$(THREADS), and the base is rebuilt and checked at $(METAL_THREADS)"; false; }
+
+metal-source:
+	@[ -n "$(ECO_PATCHES)" ] || { echo "metal: no patch in eco/$(ECO)"; false; }
+	$(call stage,$(ECO_BUILD)/source.stamp,$(ARRAY_RTL) $(wildcard tb/*.sv tb/*/*.sv) designs/t1d_array.json $(ECO_PATCHES) flow/eco_design.py,\
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb $(ECO_SOURCE)/ && \
+	for file in $(ECO_PATCHES); do echo "metal: $$file"; patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$file || exit 1; done && \
+	python3 flow/eco_design.py designs/t1d_array.json $(ECO_SOURCE) $(ECO_BUILD)/t1d_array.json)
+
+ECO_SYNTH_VARS = SYNTH_TOP=t1d_array SYNTH_FILES="$(ECO_RTL)" SYNTH_BLACKBOX="t1d_lane" \
+  SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(ARRAY_SDC)
+metal-synth: metal-source
+	$(call stage,$(ECO_BUILD)/synth.stamp,$(ECO_RTL) $(ARRAY_SDC_PIECES) tools/synth.tcl,$(ECO_SYNTH_VARS) $(call run_synth,t1d_array_eco))
+
+# the base is checked on every run, before anything reads it
+metal-base-array: metal-threads $(BASE_TARGET) abstract-lane
+	python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(BASE_DEF)
+	$(call stage,$(ECO_BASE)/base.stamp,$(BASE_DEF) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl,\
+	mkdir -p $(ECO_BASE) && $(ARRAY_VARS) RESULTS=$(ECO_BASE) BASE_DEF=$(BASE_DEF) $(call run_stage,t1d_array_eco,flow/metal_base.tcl,metal_base))
 
 # the new synthesis against the base: changed registers, their fan-in cut at the
 # base's own nets, the rest mapped onto the spares' kinds and given to spares
 PATCH_CELLS := $(filter-out sg13g2_dlygate4sd3_1 sg13g2_antennanp,$(filter sg13g2_%,$(ARRAY_SPARE_MIX)))
-metal-patch-array: synth-array metal-base-array
-	$(call stage,$(METAL)/patch.stamp,$(ARRAY)/synth/synth.v $(ARRAY_BASE)/base.v $(ARRAY_BASE)/release.def $(BASE_RELEASE)/t1d_array_scan_chains.txt $(BASE_RELEASE)/t1d_array_spares.csv flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
-	mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ARRAY)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,t1d_array,flow/flat_netlist.tcl,metal_flat) && \
-	python3 flow/metal_patch.py analyse --base $(ARRAY_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
+metal-patch-array: metal-synth metal-base-array
+	$(call stage,$(METAL)/patch.stamp,$(ECO_BUILD)/synth/synth.v $(ECO_BASE)/base.v $(BASE_DEF) $(ARRAY)/scan_chains.txt $(ARRAY)/spares.csv $(BASE_PATCH_RECORD) flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
+	rm -rf $(METAL) && mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ECO_BUILD)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,t1d_array_eco,flow/flat_netlist.tcl,metal_flat) && \
+	python3 flow/metal_patch.py analyse --base $(ECO_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
 	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_high_{bit}" --scope "u_regs/" \
-	  --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
-	$(call run_patch_synth,$(METAL)/patch.v,$(METAL)/patch_mapped.v,$(CELL_LIB_slow),$(PATCH_CELLS),$(METAL)/patch_synth.log) && \
-	python3 flow/metal_patch.py assign --patch $(METAL)/patch.json --mapped $(METAL)/patch_mapped.v --base $(ARRAY_BASE)/base.v \
-	  --def $(ARRAY_BASE)/release.def --liberty $(CELL_LIB_slow) --chains-in $(BASE_RELEASE)/t1d_array_scan_chains.txt \
-	  --spares-in $(BASE_RELEASE)/t1d_array_spares.csv --tcl $(METAL)/patch.tcl --record $(METAL)/spares_used.csv \
+	  $(if $(BASE_PATCH_RECORD),--base-record $(BASE_PATCH_RECORD)) --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
+	{ [ ! -s $(METAL)/patch.v ] || $(call run_patch_synth,$(METAL)/patch.v,$(METAL)/patch_mapped.v,$(CELL_LIB_slow),$(PATCH_CELLS),$(METAL)/patch_synth.log); } && \
+	python3 flow/metal_patch.py assign --patch $(METAL)/patch.json --mapped $(METAL)/patch_mapped.v --base $(ECO_BASE)/base.v \
+	  --def $(BASE_DEF) --liberty $(CELL_LIB_slow) --chains-in $(ARRAY)/scan_chains.txt \
+	  --spares-in $(ARRAY)/spares.csv --tcl $(METAL)/patch.tcl --record $(METAL)/spares_used.csv \
 	  --chains $(METAL)/scan_chains.txt --spares $(METAL)/spares.csv >> $(METAL)/patch.log && cat $(METAL)/patch.log)
 
-METAL_VARS = METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR=$(METAL) BASE_ODB=$(ARRAY_BASE)/base.odb \
-  BASE_SPEF="$(ARRAY_BASE)/base_slow.spef $(ARRAY_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
+METAL_VARS = RESULTS=$(ECO_BUILD) METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR=$(METAL) BASE_ODB=$(ECO_BASE)/base.odb \
+  BASE_SPEF="$(ECO_BASE)/base_slow.spef $(ECO_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
 metal-route-array: metal-patch-array
-	$(call stage,$(ARRAY)/metal.stamp,$(ARRAY_BASE)/base.odb $(ARRAY_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl flow/capture_report.tcl,\
-	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array,flow/metal_change.tcl,metal_edit) && \
+	$(call stage,$(ECO_BUILD)/metal.stamp,$(ECO_BASE)/base.odb $(ECO_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY)/spare_groups.csv $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl flow/capture_report.tcl,\
+	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array_eco,flow/metal_change.tcl,metal_edit) && \
 	for round in 1 2 3 4; do \
 	  python3 flow/metal_splice.py scratch --edited $(METAL)/edited.def --touched $(METAL)/touched.txt --lef $(TECH_LEF) --out $(METAL)/scratch.def && \
-	  $(ARRAY_VARS) $(METAL_VARS) SCRATCH_DEF=$(METAL)/scratch.def $(call run_stage,t1d_array,flow/metal_route.tcl,metal_route_$$round) || exit 1; \
+	  $(ARRAY_VARS) $(METAL_VARS) SCRATCH_DEF=$(METAL)/scratch.def $(call run_stage,t1d_array_eco,flow/metal_route.tcl,metal_route_$$round) || exit 1; \
 	  python3 flow/metal_splice.py release --touched $(METAL)/touched.txt --owners $(METAL)/scratch.def.owners --report $(METAL)/route_drc.rpt; \
 	  result=$$?; [ $$result -eq 0 ] && break; [ $$result -eq 3 ] && [ $$round -lt 4 ] || exit 1; \
 	done && \
 	python3 flow/metal_splice.py splice --edited $(METAL)/edited.def --routed $(METAL)/routed.def --touched $(METAL)/touched.txt --out $(METAL)/spliced.def && \
-	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array,flow/metal_change.tcl,6_metal) && \
-	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture) && \
-	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ARRAY)/ && cp $(BASE_RELEASE)/t1d_array_spare_groups.csv $(ARRAY)/spare_groups.csv)
+	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array_eco,flow/metal_change.tcl,6_metal) && \
+	$(ARRAY_VARS) RESULTS=$(ECO_BUILD) $(call run_stage,t1d_array_eco,flow/capture_report.tcl,6_capture) && \
+	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ECO_BUILD)/ && cp $(ARRAY)/spare_groups.csv $(ECO_BUILD)/spare_groups.csv)
 
 # The patched array timed in each sign-off mode, one corner a session, as
 # sign-off loads it. It fails on any negative slack, and on a session, line or
@@ -198,25 +238,33 @@ metal_timing_session = $(ARRAY_VARS) THREADS=$(PHYSICAL_THREADS) MODE=$(1) CORNE
 metal_timing = rm -rf $(4) && mkdir -p $(4) && \
   $(foreach mode,$(METAL_MODES),$(foreach corner,$(METAL_CORNERS),( $(call metal_timing_session,$(mode),$(corner),$(1),$(2)_$(corner).spef,$(3),$(4)/$(mode)_$(corner)) ) &&)) \
   python3 flow/metal_timing.py --pins $(3) --sessions $(4) --modes $(METAL_MODES) --corners $(METAL_CORNERS) --report $(5)
-METAL_TIMING_INPUTS = $(ARRAY)/6_final.odb $(ARRAY)/6_final_slow.spef $(ARRAY)/6_final_fast.spef $(METAL)/patch_pins.txt \
+METAL_TIMING_INPUTS = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final_slow.spef $(ECO_BUILD)/6_final_fast.spef $(METAL)/patch_pins.txt \
   $(LANE_VIEWS)/t1d_lane.lef $(LANE_VIEWS)/t1d_lane_slow.lib $(LANE_VIEWS)/t1d_lane_fast.lib $(ARRAY_SDC_PIECES) \
   flow/metal_timing.tcl flow/metal_timing.py flow/port_budgets.tcl
 metal_timing_stage = $(call stage,$(METAL)/timing.stamp,$(METAL_TIMING_INPUTS),\
-  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY)/6_final,$(METAL)/patch_pins.txt,$(METAL)/timing,$(METAL)/timing.txt))
+  $(call metal_timing,$(ECO_BUILD)/6_final.odb,$(ECO_BUILD)/6_final,$(METAL)/patch_pins.txt,$(METAL)/timing,$(METAL)/timing.txt))
 
 metal-array: metal-route-array
 	$(metal_timing_stage)
 
-# the same stage on a layout that is already routed
+# the same step on a change that is already routed
 metal-timing:
 	$(metal_timing_stage)
 
-# A detour of 2 mm of Metal2, out and back as far as the first round's spare
-# groups, on the patch net of the tightest setup path, written into a copy of
-# the slow extraction (DETOUR_OUT).
+gds-metal: metal-array gds-lane
+	$(call stage,$(ECO_BUILD)/gds.stamp,$(ECO_BUILD)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ECO_BUILD)/6_final.def,$(ECO_BUILD)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ECO_BUILD)/6_gds.log 2>&1)
+
+# the change's own sign-off, against the base's final DEF
+signoff-metal: gds-metal
+	signoff run signoff/t1d_array_eco.toml $(SIGNOFF_FLAGS)
+
+# A detour of 2 mm of Metal2 on the patch net of the tightest setup path,
+# written into a copy of the slow extraction (DETOUR_OUT). A patch that only
+# moves tie cells has no timed net, and the net into the worst end point at
+# the slow corner takes the detour.
 DETOUR_LENGTH := 2000
 METAL_SELFTEST := $(METAL)/selftest
-metal_detour = python3 tests/faults/spef_detour.py --report $(METAL)/timing.txt --spef $(ARRAY)/6_final_slow.spef \
+metal_detour = python3 tests/faults/spef_detour.py --report $(METAL)/timing.txt --spef $(ECO_BUILD)/6_final_slow.spef \
   --lef $(TECH_LEF) --layer Metal2 --length $(DETOUR_LENGTH) --out $(1)
 
 # a selftest passes when the step fails with the message: $(call metal_timing_must_fail,NAME,MESSAGE,COMMAND)
@@ -233,37 +281,28 @@ endef
 metal-detour:
 	$(call metal_detour,$(DETOUR_OUT))
 
-# the bad inputs: the detour, a patch pin that the layout lacks, a missing extraction,
-# and release 1.2's extraction, which has none of the patch's nets
+# the bad inputs: the detour, a patch pin that the layout lacks, a missing
+# extraction, and the base's extraction, which lacks the patch's wiring
 metal-timing-selftest:
-	$(call metal_timing_must_fail,detour,negative setup slack -?[0-9.]+ ns through patch pin,\
+	$(call metal_timing_must_fail,detour,negative setup slack -?[0-9.]+ ns (through patch pin|in ),\
 	  mkdir -p $(METAL_SELFTEST) && $(call metal_detour,$(METAL_SELFTEST)/detour_slow.spef) && \
-	  cp $(ARRAY)/6_final_fast.spef $(METAL_SELFTEST)/detour_fast.spef && \
-	  $(call metal_timing,$(ARRAY)/6_final.odb,$(METAL_SELFTEST)/detour,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/detour_timing,$(METAL_SELFTEST)/detour.txt))
+	  cp $(ECO_BUILD)/6_final_fast.spef $(METAL_SELFTEST)/detour_fast.spef && \
+	  $(call metal_timing,$(ECO_BUILD)/6_final.odb,$(METAL_SELFTEST)/detour,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/detour_timing,$(METAL_SELFTEST)/detour.txt))
 	$(call metal_timing_must_fail,unknown-pin,no pin spare_99_inv_1/Y in the layout,\
 	  mkdir -p $(METAL_SELFTEST) && { cat $(METAL)/patch_pins.txt; echo spare_99_inv_1/Y; } > $(METAL_SELFTEST)/unknown_pins.txt && \
-	  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY)/6_final,$(METAL_SELFTEST)/unknown_pins.txt,$(METAL_SELFTEST)/unknown_timing,$(METAL_SELFTEST)/unknown.txt))
+	  $(call metal_timing,$(ECO_BUILD)/6_final.odb,$(ECO_BUILD)/6_final,$(METAL_SELFTEST)/unknown_pins.txt,$(METAL_SELFTEST)/unknown_timing,$(METAL_SELFTEST)/unknown.txt))
 	$(call metal_timing_must_fail,no-extraction,the session of func at slow failed,\
-	  $(call metal_timing,$(ARRAY)/6_final.odb,$(METAL_SELFTEST)/missing,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/missing_timing,$(METAL_SELFTEST)/missing.txt))
+	  $(call metal_timing,$(ECO_BUILD)/6_final.odb,$(METAL_SELFTEST)/missing,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/missing_timing,$(METAL_SELFTEST)/missing.txt))
 	$(call metal_timing_must_fail,base-extraction,has no parasitics in,\
-	  $(call metal_timing,$(ARRAY)/6_final.odb,$(ARRAY_BASE)/base,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/base_timing,$(METAL_SELFTEST)/base.txt))
+	  $(call metal_timing,$(ECO_BUILD)/6_final.odb,$(ECO_BASE)/base,$(METAL)/patch_pins.txt,$(METAL_SELFTEST)/base_timing,$(METAL_SELFTEST)/base.txt))
 
-# the lane is rebuilt from its sources, byte for byte release 1.2's
-base-lane: eco-lane
-	@mkdir -p $(LANE)/base && xz -dc $(BASE_RELEASE)/t1d_lane.def.xz > $(LANE)/base/release.def
-	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/base/release.def
-	python3 flow/base_check.py $(BASE_RECORD) build/t1d_lane/6_final.def $(LANE)/6_final.def
-
-# the bad inputs: the patched array's final DEF, which is not release 1.2's,
-# and a name that the record does not give
+# the bad inputs: the changed array's final DEF, which is not the base's, and
+# a name that the record does not give
 .PHONY: base-check-selftest
 base-check-selftest:
-	@! python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ARRAY)/6_final.def
-	@! python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/7_final.def $(LANE)/6_final.def
+	@! python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(ECO_BUILD)/6_final.def
+	@! python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/7_final.def $(BASE_DEF)
 	@echo "base-check-selftest: both bad inputs failed"
-
-gds-array: metal-array gds-lane
-	$(call stage,$(ARRAY)/gds.stamp,$(ARRAY)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ARRAY)/6_final.def,$(ARRAY)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ARRAY)/6_gds.log 2>&1)
 
 # the final timing reports again, from the final database and its extraction,
 # under the constraints as they stand now
@@ -277,7 +316,7 @@ report-array:
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture)
 
 .PHONY: gds signoff views
-gds: gds-lane gds-array base-lane
+gds: gds-lane gds-array
 
 # every level from the checkout to GDS, then the sign-off command on each, one at a time
 # (SIGNOFF_FLAGS=--record writes runs/signoff.csv from the run)
@@ -293,7 +332,7 @@ include flow/views.mk
 early-array: synth-array
 	signoff run signoff/t1d_array.toml --early $(ARRAY)/synth/synth.v
 
-check-floorplan-array: metal-array
+check-floorplan-array: eco-array
 	MACRO_LEF="$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef" python3 flow/check_floorplan.py t1d_array $(ARRAY)/6_final.def \
 	  --lane-def $(LANE)/3_place.def --lane-lef $(LANE_VIEWS)/t1d_lane.lef
 
@@ -337,33 +376,36 @@ worst-paths:
 	  python3 flow/worst_paths.py flat $(BUILD)/checks/physical/flat_timing; } > runs/worst_paths.rst.new && mv runs/worst_paths.rst.new runs/worst_paths.rst
 
 # the spare groups of both levels, from their insertion lists, and the spares
-# that the change in metal put to use, for the integration notes
+# that a change in metal put to use, for the integration notes
 .PHONY: spare-list patch-list
 spare-list:
+	@[ -f $(METAL)/spares_used.json ] || echo "spare-list: no change in metal in $(ECO_BUILD), so every spare of the base is listed as free"
 	python3 flow/spare_list.py --level t1d_lane $(LANE)/spare_groups.csv $(LANE)/spares.csv \
-	  --level t1d_array $(BASE_RELEASE)/t1d_array_spare_groups.csv $(BASE_RELEASE)/t1d_array_spares.csv \
-	  --used t1d_array $(METAL)/spares_used.json --out doc/spare_groups.rst
+	  --level t1d_array $(ARRAY)/spare_groups.csv $(ARRAY)/spares.csv \
+	  $(if $(wildcard $(METAL)/spares_used.json),--used t1d_array $(METAL)/spares_used.json) --out doc/spare_groups.rst
 
-# the layers on which the final array DEF differs from the base's, that is, the
-# masks that the change in metal remakes, and the nets whose wiring differs,
-# for the release record
+# the layers on which the changed array's final DEF differs from the base's,
+# that is, the masks that the change remakes, and the nets whose wiring
+# differs, for the release record
+MASK_LIST ?= runs/$(ECO)_masks.txt
 .PHONY: mask-list
 mask-list: metal-array
-	{ echo "Generated by make mask-list (flow/mask_diff.py) from $(ARRAY_BASE)/release.def and $(ARRAY)/6_final.def."; \
-	  python3 flow/mask_diff.py $(ARRAY_BASE)/release.def $(ARRAY)/6_final.def \
+	{ echo "Generated by make mask-list (flow/mask_diff.py) from $(BASE_DEF) and $(ECO_BUILD)/6_final.def, change eco/$(ECO)."; \
+	  python3 flow/mask_diff.py $(BASE_DEF) $(ECO_BUILD)/6_final.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef --out $(METAL)/masks.csv --nets $(METAL)/masks_nets.txt && \
 	  echo && cat $(METAL)/masks.csv && echo && cat $(METAL)/masks_nets.txt; } \
-	  > runs/release_1_3_masks.txt.new && mv runs/release_1_3_masks.txt.new runs/release_1_3_masks.txt
+	  > $(MASK_LIST).new && mv $(MASK_LIST).new $(MASK_LIST)
 
 # the bad input: the final DEF with one cell of the base moved by a site
 .PHONY: mask-list-selftest
 mask-list-selftest: metal-array
-	awk '$$2 == "revision_high_0" && $$5 == "FIXED" { $$7 += 480 } { print }' $(ARRAY)/6_final.def > $(METAL)/moved.def
-	@! cmp -s $(ARRAY)/6_final.def $(METAL)/moved.def
-	@! python3 flow/mask_diff.py $(ARRAY_BASE)/release.def $(METAL)/moved.def \
+	awk '$$2 == "revision_high_0" && $$5 == "FIXED" { $$7 += 480 } { print }' $(ECO_BUILD)/6_final.def > $(METAL)/moved.def
+	@! cmp -s $(ECO_BUILD)/6_final.def $(METAL)/moved.def
+	@! python3 flow/mask_diff.py $(BASE_DEF) $(METAL)/moved.def \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef --out $(METAL)/moved_masks.csv
 	@echo "mask-list-selftest: a moved cell of the base failed the comparison"
 
-# the change in metal's spares, pins and nets, for the plan
+# the change's spares, pins and nets, for the plan
+PATCH_LIST ?= doc/metal_patch.inc
 patch-list:
-	python3 flow/patch_list.py $(METAL)/spares_used.json --touched $(METAL)/touched.txt --out doc/metal_patch.inc
+	python3 flow/patch_list.py $(METAL)/spares_used.json --touched $(METAL)/touched.txt --out $(PATCH_LIST)
