@@ -41,6 +41,10 @@ def tightest_pins(report):
     return [pin for slack, pin in sorted(pins)]
 
 
+def escaped(name):
+    return re.sub(r"([\[\]$])", r"\\\1", name)
+
+
 def worst_end(report):
     ends = []
     for line in open(report):
@@ -84,7 +88,7 @@ def main():
     pins = tightest_pins(args.report)
     for pin in pins:
         instance, name = pin.rsplit("/", 1)
-        key = (names.get(instance, instance), name)
+        key = (names.get(escaped(instance), escaped(instance)), name)
         if key in drivers:
             at = drivers[key]
             break
@@ -93,7 +97,7 @@ def main():
             sys.exit("spef_detour: no pin of the tightest setup paths drives a net in the extraction")
         # the driver of the net into the worst end point
         instance, name = worst_end(args.report).rsplit("/", 1)
-        load = f"*I {names.get(instance, instance)}:{name} I"
+        load = f"*I {names.get(escaped(instance), escaped(instance))}:{name} I"
         found = next((n for n, line in enumerate(lines) if line.startswith(load + " ") or line == load), None)
         if found is None:
             sys.exit(f"spef_detour: no pin {instance}/{name} in the extraction")
