@@ -30,3 +30,9 @@ build = "make metal-detour DETOUR_OUT=build/t1d_array_eco/6_final_slow.spef"
 command = "rm -f build/t1d_array_eco/metal/timing.stamp && make metal-timing"
 says = "negative setup slack"
 needs = ["build/t1d_array_eco/6_final.odb", "build/t1d_array_eco/6_final_slow.spef", "build/t1d_array_eco/6_final_fast.spef", "build/t1d_array_eco/metal/timing.txt", "build/t1d_array_eco/metal/patch_pins.txt"]
+
+# The mask fault of the array's configuration, planted in the patched copy
+# that this configuration reads.
+[[fault]]
+patch = "tests/faults/alive_seen_mask_eco.patch"
+fails = "bench"

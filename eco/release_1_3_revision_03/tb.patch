@@ -1,5 +1,14 @@
 --- a/tb/t1d_array_tb.sv
 +++ b/tb/t1d_array_tb.sv
+@@ -17,7 +17,7 @@
+   localparam logic [11:0] REG_BIST_CTRL = 12'h018;
+   localparam logic [11:0] REG_BIST_RESULT = 12'h01C;
+ 
+-  localparam logic [31:0] ID_VALUE = 32'h5431_4401;
++  localparam logic [31:0] ID_VALUE = 32'h5431_4403;
+   localparam logic [31:0] ERR_HDR = 32'h1;
+   localparam logic [31:0] ERR_SEG = 32'h2;
+   localparam logic [31:0] ERR_PKT = 32'h4;
 @@ -2611,7 +2611,7 @@
      end
  
