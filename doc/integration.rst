@@ -214,7 +214,7 @@ Every spare input is held low by a ``sg13g2_tielo`` of its group, except the fli
 A change in metal alone
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A change starts from the final DEFs of the release, kept in the repository as a compressed copy whose SHA-256 the metal stage checks against the release record. The new RTL is synthesized as a whole, and the metal stage (``make metal-array``) compares it with the base register by register, with a solver proving each register's next state the same or finding a difference. The changed and new registers' fan-in is cut wherever a net of the base computes the same function, the rest is mapped onto the kinds of cell that the spare groups hold, and each gate and flip-flop is given a spare of the nearest groups. The stage then moves the pins on a copy of the database, routes the touched nets with every other wire of the base held in place, and writes, extracts and reports the layout. Its last step times the patched array in every sign-off mode at the slow and fast corners and fails on a negative slack, so a patch that misses timing stops the stage instead of sign-off. Sign-off's ``[frozen]`` check holds every cell of the base in its place and the layers that the change must not touch, ``rtl`` and ``equiv`` prove the patched netlist against the new RTL and its synthesis, and ``make spare-cells`` judges the spares that remain.
+A change starts from the released array as ``make`` rebuilds it from the release's RTL at eight threads (``make eco-array``), and the metal stage checks the SHA-256 of that final DEF against the release record before it reads it. No routed database is kept in the repository, and the release's RTL and scripts are not edited. The change itself is a folder of patches in ``eco/``, for the RTL and, where needed, for the testbench, which the stage applies to a copy of both under ``build/t1d_array_eco``. The copy is synthesized as a whole, and the metal stage (``make metal-array ECO=NAME``) compares it with the base register by register, with a solver proving each register's next state the same or finding a difference. The changed and new registers' fan-in is cut wherever a net of the base computes the same function, the rest is mapped onto the kinds of cell that the spare groups hold, and each gate and flip-flop is given a spare of the nearest groups. A new register takes only a spare flip-flop that is in a scan chain already, and keeps its scan connections, so every chain and the test program stay as they are. The stage then moves the pins on a copy of the database, routes the touched nets with every other wire of the base held in place, and writes, extracts and reports the layout, all under ``build/t1d_array_eco``. Its last step times the changed array in every sign-off mode at the slow and fast corners and fails on a negative slack, so a patch that misses timing stops the stage instead of sign-off. The change has its own sign-off configuration (``signoff/t1d_array_eco.toml``) with the array's limits: its ``[frozen]`` check holds every cell of the base in its place and the layers that the change must not touch against the base's final DEF, ``rtl`` and ``equiv`` prove the changed netlist against the patched RTL and its synthesis, and ``make spare-cells`` judges the spares that remain.
 
 - A change in the lane is made once in the lane's layout and reaches all four lanes. Its abstract and timing views are written again, and the array is rerouted only where its timing or the lane's pins need it.
 - The chip places two arrays of the same macro, so a change reaches both.
@@ -240,7 +240,7 @@ The procedure needed more than these notes had said:
 - The router moves wiring that the change does not touch, and lifts rerouted nets to TopMetal1, unless every other wire is held. The stage routes the patched nets in a layout of their own, in which the rest of the base stands as blockages.
 - A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the mix of a group covers more than its own kinds.
 - The new flip-flops join a scan chain in metal, which lengthens it in the test program.
-- A level that the change leaves alone cannot show it with sign-off's ``[frozen]`` check, which refuses a start file that holds the final DEF's bytes. The lane's rebuilt final DEF is compared with the release record's SHA-256 in its place (``make base-lane``), and the check is listed as pending.
+- A level that the change leaves alone cannot show it with sign-off's ``[frozen]`` check, which refuses a start file that holds the final DEF's bytes. At release 1.3 the lane's rebuilt final DEF was compared with the release record's SHA-256 in its place (``make base-lane``).
 - The stage must make the same patch in every run. Its first version walked the solver's equal nets in the order of a Python set, which follows the interpreter's hash seed, and three fresh-clone runs gave three different patches; the one of the release run missed setup by 1.255 ns, because a gate with no placed neighbour yet was given the spare nearest to the die's origin, 1,000 um from the registers, and a cut took a far copy of its signal. The stage now sorts every list it walks, places such a gate and chooses such a cut by the changed registers, and the Makefile fixes the hash seed. The stage does not judge the timing of its patch; sign-off's ``slack`` check does.
 - Each new register's scan enable is taken from the chain's nearest enable net that has room under the fanout limit. Taken from the next flip-flop's in the chain, all six had put 13 loads on one driver against the limit of 8, which sign-off's electrical check failed in capture mode.
 

@@ -419,10 +419,21 @@ Metal revision
 
 ``ID[7:0]`` is the metal revision, 0x00 in release 1.2 and 0x01 in release 1.3, and each later metal revision sets its own number. Each bit is driven by a ``sg13g2_tielo`` of its own behind the ``tie_low`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a ``sg13g2_tiehi`` (``revision_high_<bit>``) abutting it and its output open. Both cells and the bit's net are ``dont_touch``. Setting a bit moves its net from the low cell's output to the high cell's, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. ``make revision-ties`` traces each bit in the final netlist from its own tie cell to the D pin of its own ``ahb_hrdata`` register, and requires its high cell to be fixed, unloaded and within 5 um. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
+Making a change
+~~~~~~~~~~~~~~~
+
+The base of a change in metal alone is the released array as ``make`` rebuilds it from the release's RTL, with ``make eco-array`` at eight threads. No routed database is committed. The router gives another layout at another thread count, so the metal stage stops unless ``THREADS`` is 8. Before anything reads the base, the stage compares the SHA-256 of ``build/t1d_array/6_final.def`` with the figure that the release record gives for that file (``BASE_RECORD``, the record of release 2.0 by default) and fails on a mismatch. The base's build is only read, never written.
+
+The release's RTL and scripts stay as they are, so that ``make gds`` always rebuilds the base. Each change is a folder of its own in ``eco/``, named after the revision that it sets (``eco/revision_11``), which holds the change as patches: one for the RTL and, where the testbench must expect the change, one for the testbench. ``make metal-array ECO=revision_11`` copies ``rtl/`` and ``tb/`` into ``build/t1d_array_eco/source``, applies the patches there without fuzz, stopping on any hunk that does not apply, and writes a design description that reads the copy. The copy is synthesized as the array is, and the stage patches the base's spares and routes the change in metal as described below. Every result of the change, the final DEF, its extraction, the GDS (``make gds-metal``) and the stage's records, is written under ``build/t1d_array_eco``, so ``make gds`` never builds a change.
+
+A change is signed off with its own configuration, ``signoff/t1d_array_eco.toml`` (``make signoff-metal``). It includes the array's limits, names the change's synthesis, DEF and GDS and the patched copy as its design, and holds the base's final DEF as the start of its ``[frozen]`` check, which keeps the base layers, the pins, the outline and the supply's top layers (TopVia1 to TopMetal2). Its faults check plants a 2 mm detour in the change's slow extraction, which the stage's timing step must fail on.
+
+The spare flip-flops are in the scan chains, and a change keeps every chain as it is. The stage gives a new register only a spare flip-flop that the base's chain record lists, and leaves its SCD, SCE and the net on its Q in place, so that the new logic reads the flip-flop through its scan net. A change that needs a spare flip-flop outside the chains stops the stage.
+
 Release 1.3: BLOCK_DONE in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 adds ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` (see Crossings) and sets the metal revision to 0x01, on release 1.2's base layers. The base is release 1.2's final DEF of each level. A fresh checkout holds it as a committed, compressed copy (``base/release_1_2``), because rebuilding it from the release commit's sources needs that commit's history and a second layout run. The metal stage and ``make base-lane`` check each copy's SHA-256 against the release record before anything reads it, and fail on a mismatch. The lane is rebuilt from its unchanged sources and must equal release 1.2's DEF byte for byte.
+Release 1.3 adds ``ERR.BLOCK_DONE`` and ``IRQ_EN[4]`` (see Crossings) and sets the metal revision to 0x01, on release 1.2's base layers. Release 1.3 was made before the procedure above. Its base was release 1.2's final DEF of each level, held at ``324dbfd`` as a committed, compressed copy that the metal stage and ``make base-lane`` checked against the release record, and its RTL was changed in place. The lane was rebuilt from its unchanged sources and equalled release 1.2's DEF byte for byte. Both the copy and ``make base-lane`` were removed after the release.
 
 The patch is computed by the metal stage (``make metal-array``) from the synthesis of the new RTL. Each register of the new netlist is matched by name with the base's, and the solver compares their next-state functions over the base's registers, ports and macro outputs. Two registers change (``ahb_hrdata[4]`` and ``ahb_irq``) and six are new. Their fan-in is cut wherever a net of the base computes the same function, which the solver proves, taking of several equal nets the one whose driver lies nearest to the changed registers, and the rest is mapped by synthesis onto the kinds that the spare groups hold. Each gate takes the free spare of its kind nearest to the cells that it connects, or to the changed registers while none of those is placed yet. Every list that the stage walks is sorted, so that it makes the same patch from run to run. The mapping needs 22 gates and the six registers, and a port that only the patch reads takes a spare buffer, within the sizing case of 8 registers and 40 gates. A spare of a larger kind does the work of a NAND or an inverter with its other inputs left on their tie cells, so the gates come from the three groups beside the AHB registers (01, 05 and 06). Revision bit 0 moves from its low tie cell to its high one.
 

@@ -8,7 +8,7 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.3, signed off.** Release 1.3 adds `ERR[4]`, `BLOCK_DONE`, with its enable `IRQ_EN[4]`, and the metal revision 0x01 (`ID` reads 0x54314401), made in metal alone on release 1.2's base: the array's final DEF differs from release 1.2's on Metal1 to Metal5 and Via1 to Via4 alone, and the lane's is release 1.2's byte for byte. In fresh clones of `324dbfd`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed (record "Both levels: release 1.3" in `runs/release_1_3.rst`, section "Sign-off of the unchanged layouts"). The lane is signed off as in release 1.2, without a `frozen` check, since it does not change; `make base-lane` shows that its final DEF is release 1.2's. Both final DEFs have the SHA-256 that release 1.3's record gives, so the layouts are those of `ed396ad`, and they are the start of the next change in metal alone.
+**Status: release 1.3, signed off.** Release 1.3 adds `ERR[4]`, `BLOCK_DONE`, with its enable `IRQ_EN[4]`, and the metal revision 0x01 (`ID` reads 0x54314401), made in metal alone on release 1.2's base: the array's final DEF differs from release 1.2's on Metal1 to Metal5 and Via1 to Via4 alone, and the lane's is release 1.2's byte for byte. In fresh clones of `324dbfd`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed (record "Both levels: release 1.3" in `runs/release_1_3.rst`, section "Sign-off of the unchanged layouts"). The lane is signed off as in release 1.2, without a `frozen` check, since it does not change; at `324dbfd`, `make base-lane` shows that its final DEF is release 1.2's. Both final DEFs have the SHA-256 that release 1.3's record gives, so the layouts are those of `ed396ad`.
 
 ## Targets and results
 
@@ -43,7 +43,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1
 | spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 562 cells left after the 29 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
 | metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x01: 8 of 8, bit 0 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
 | release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 89 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
-| release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256 in every run of release 1.3 | `make base-lane` | yes |
+| release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256 in every run of release 1.3 | `make base-lane` at `324dbfd` | yes |
 | the metal stage times its patch | no negative slack in any sign-off mode at slow and fast | worst setup +0.077 ns (func and bist, slow), hold +0.130 ns (fast); the patch's tightest paths +0.527 ns setup and +0.188 ns hold; a 2 mm detour fails it | metal stage (`make metal-timing`), sign-off `faults` | yes |
 | cycle bounds across the crossings with each synchronizer early and late | within the interface's bounds | every pair within its bound, the late run one `clk_ahb` edge behind the early one | testbench `sync_bounds`, `runs/block_done_tests.rst` | yes |
 | patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage, `runs/release_1_3.rst` | yes |
@@ -55,7 +55,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1
 Closed for release 1.3, each with its record in `runs/`:
 
 - Release 1.3 is signed off at both levels with the release bars, its layouts unchanged from `ed396ad` (`release_1_3.rst`). The lane's `[frozen]` and its pending row are withdrawn: the lane does not change in this release, so the check has nothing to compare and was never needed, and the row's 'tool:' reason was wrong. `make base-lane` is the evidence that the lane is release 1.2's.
-- The metal stage's last step times the patched array in every sign-off mode at the slow and fast corners, one corner a session, writes the patch's own paths to `build/t1d_array/metal/timing.txt` and fails on a negative slack or an input that it cannot read. A 2 mm detour on the tightest patch net fails it, in `make metal-timing-selftest` and as a fault that sign-off plants in every run (doc/design_review.rst, row M14).
+- The metal stage's last step times the patched array in every sign-off mode at the slow and fast corners, one corner a session, writes the patch's own paths to `metal/timing.txt` in the change's build folder and fails on a negative slack or an input that it cannot read. A 2 mm detour on the tightest patch net fails it, in `make metal-timing-selftest` and as a fault that sign-off plants in every run (doc/design_review.rst, row M14).
 - Every cycle bound of the interface that rests on a synchronizer now holds when the synchronizer resolves a cycle late. `ERR`'s error bits read 1 from the fifth `clk_ahb` edge after the `clk_core` edge that raises them, a change of `STATUS` or `BLOCK_COUNT` shows from the fourth, and `BLOCK_COUNT` reads 0 from the fourth edge after a core reset. `ERR.BLOCK_DONE`'s fifth edge and `BIST_BUSY`'s 8 cycles already held. Testbench `sync_bounds` runs each bound with its synchronizer early and late (row M15).
 - The `core_alive_seen` half of `BLOCK_DONE`'s mask is told apart by `block_done_alive`, and sign-off's `faults` check plants a fault that removes it in every run (row M16). The count's step from 0xFFFFFFFF to 0 is tested by `block_count_wrap` on the RTL and the final netlist (row M17).
 - Own check `port-references` states on every run the modes that it leaves out, the array's capture mode with its reason, and fails on a sign-off mode that it neither times nor lists (row M18).
@@ -81,6 +81,7 @@ Closed for release 1.2:
 - The patch's own paths are its tightest at the array's AHB ports: setup +0.527 ns at the slow corner in func and bist, from `ahb_haddr[8]` through `spare_01_o21ai_2` and four more spare gates to `u_regs/ahb_hrdata[4]`, in the metal stage's timing (`build/t1d_array/metal/timing.txt`). The release record's +0.958 ns through `spare_01_a22oi_2` comes from the stage's older list of patch paths (`metal/patch_paths.txt`), which keeps the first path that the timer returns for each pin, not the worst; it is still written, since changing it would route the patch again. Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin.
 - The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; the lane enables cross into the core with no bound in the interface; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
+- The metal stage on make's rebuilt base has run once, on a stand-in: release 1.3's array as the base and a change that ties revision bit 1 high (`runs/metal_stand_in.rst`). The patches of `eco/revision_11` are written against release 2.0's RTL as it is expected to read, and `make metal-array` stops if a hunk does not apply. The own check `spare-cells` still reads the spares that a change used from `build/t1d_array/metal/`, where no change in metal now writes.
 - The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
 - In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
@@ -97,6 +98,8 @@ Closed for release 1.2:
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
 
 ## Release 1.3
+
+Release 1.3 is rebuilt from its own commit with `git checkout 324dbfd && make gds` on an empty build folder at eight threads, which takes the array from the copy of release 1.2's routed base that the commit holds. Later commits hold no routed base and no longer build release 1.3's array.
 
 Release 1.3 is signed off at `324dbfd`, whose layouts are byte for byte those of `ed396ad`: both final DEFs have the SHA-256 of the release record (lane `74e3d438…`, array `15460435…`). After `ed396ad` the lane's `[frozen]` and its pending row were withdrawn, the metal stage was given its own timing step, the interface's crossing bounds were corrected and tested with each synchronizer early and late, and `BLOCK_DONE`'s wrap and the `core_alive_seen` half of its mask were tested; no cell, wire or constraint of either layout changed. From fresh clones of `324dbfd` on empty build folders beside the locked limits, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` ran side by side, and both levels ended SIGNOFF PASS in both, with the record check passing on the figures of `6d1c009` (`runs/release_1_3.rst`, section "Sign-off of the unchanged layouts").
 
@@ -120,11 +123,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 
 | command | result |
 |---|---|
-| `make gds` | the lane from RTL to GDS under `build/`, through the ECO stage, checked byte for byte against release 1.2; the array from release 1.2's committed final DEF through the metal stage (`make metal-array`), which patches in release 1.3's change |
-| `make metal-timing` | the metal stage's last step alone, on the routed array: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net and three inputs that it cannot read, each of which must fail it) |
+| `make gds` | both levels from the RTL to GDS under `build/`, through the ECO stage (`make eco-lane`, `make eco-array`); it never applies a change in metal |
+| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_2_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
+| `make metal-timing` | the metal stage's last step alone, on the routed change: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array_eco/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net, or on the net into the worst end point if the patch has no timed net, and three inputs that it cannot read, each of which must fail it) |
 | `make block-count-wrap` | `BLOCK_COUNT`'s step from 0xFFFFFFFF to 0 on the RTL, with a module beside the testbench that loads the count (`make block-done-netlist` runs it on the final netlist; `make sims-selftest` runs each simulation check on its bad input) |
-| `make mask-list` | the layers on which the array's final DEF differs from release 1.2's, into `runs/release_1_3_masks.txt` |
-| `make patch-list` | the metal stage's spares, pins and nets into `doc/metal_patch.inc`, which the plan's ECO section includes |
+| `make mask-list` | the layers on which the change's final DEF differs from the base's, into `runs/NAME_masks.txt` (`MASK_LIST`) |
+| `make patch-list` | the change's spares, pins and nets into `doc/metal_patch.inc` (`PATCH_LIST`), which the plan's ECO section includes |
 | `make base-check-selftest` | the check of a DEF against the release record's SHA-256, on two bad inputs that must fail it |
 | `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make lane-xcheck` | every run of the lane testbench on the RTL in the four-state simulator (`make lane-xcheck-selftest` injects two unknowns that must fail it) |
