@@ -646,6 +646,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 990,457 and 6,813,110
      - ``release_1_3``
+   * - metal stage on make's rebuilt base, shown on a stand-in: release 1.3's array as the base and ``eco/release_1_3_revision_03`` (revision bit 1 high), ``THREADS=8``; one net rerouted, masks Metal1 to Metal3, Via1 and Via2; sign-off ``frozen`` 7 of 7
+     - array
+     - metal stage and its timing
+     - +0.077
+     - 0
+     - +0.130
+     - not read
+     - 283 in the scratch layout, at port pins against blockages; 0 in sign-off's ``routing``
+     - 6,813,110
+     - ``metal_stand_in``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 
