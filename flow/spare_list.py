@@ -98,10 +98,13 @@ def main():
             used += [(g["spare"], g["group"], g["master"], f"gate, as ``{g['stands_for']}``") for g in record["gates"]]
             if any(name not in listed for name, *_ in used):
                 sys.exit(f"spare_list: {path} uses a spare that {spares_path} does not list")
+            if not used:
+                lines += ["The change in metal of this build puts none of these spares to use.", ""]
+                continue
             groups_used = Counter(group for _, group, *_ in used)
-            lines += [f"Release 1.3 put {len(used)} of these spares to use in metal, in groups "
-                      + ", ".join(f"{g} ({n})" for g, n in sorted(groups_used.items())) + ". They are logic now, and the "
-                      "spare list of the final layout leaves them out:", "",
+            lines += [f"The change in metal of this build puts {len(used)} of these spares to use, in groups "
+                      + ", ".join(f"{g} ({n})" for g, n in sorted(groups_used.items())) + ". They are logic in the changed "
+                      "layout, and its spare list leaves them out:", "",
                       ".. list-table::", "   :header-rows: 1", "", "   * - spare", "     - group", "     - cell", "     - use"]
             for name, group, master, use in sorted(used):
                 lines += [f"   * - ``{name}``", f"     - {group}", f"     - ``{master}``", f"     - {use}"]
