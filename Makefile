@@ -201,7 +201,7 @@ metal-patch-array: metal-synth metal-base-array
 	$(call stage,$(METAL)/patch.stamp,$(ECO_BUILD)/synth/synth.v $(ECO_BASE)/base.v $(BASE_DEF) $(ARRAY)/scan_chains.txt $(ARRAY)/spares.csv $(BASE_PATCH_RECORD) flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
 	rm -rf $(METAL) && mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ECO_BUILD)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,t1d_array_eco,flow/flat_netlist.tcl,metal_flat) && \
 	python3 flow/metal_patch.py analyse --base $(ECO_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
-	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_high_{bit}" --scope "u_regs/" \
+	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_{level}_{bit}" --scope "u_regs/" \
 	  $(if $(BASE_PATCH_RECORD),--base-record $(BASE_PATCH_RECORD)) --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
 	{ [ ! -s $(METAL)/patch.v ] || $(call run_patch_synth,$(METAL)/patch.v,$(METAL)/patch_mapped.v,$(CELL_LIB_slow),$(PATCH_CELLS),$(METAL)/patch_synth.log); } && \
 	python3 flow/metal_patch.py assign --patch $(METAL)/patch.json --mapped $(METAL)/patch_mapped.v --base $(ECO_BASE)/base.v \
@@ -254,8 +254,10 @@ metal-timing:
 gds-metal: metal-array gds-lane
 	$(call stage,$(ECO_BUILD)/gds.stamp,$(ECO_BUILD)/6_final.def $(LANE)/6_final.gds flow/gds.py,$(call gds_merge,$(ECO_BUILD)/6_final.def,$(ECO_BUILD)/6_final.gds,t1d_array,$(SRAM_LEF) $(LANE_VIEWS)/t1d_lane.lef,$(LANE)/6_final.gds) > $(ECO_BUILD)/6_gds.log 2>&1)
 
-# the change's own sign-off, against the base's final DEF
+# the change's own sign-off, against the base's final DEF, after the lane's,
+# which its lvs and levels checks read
 signoff-metal: gds-metal
+	signoff run signoff/t1d_lane.toml $(SIGNOFF_FLAGS)
 	signoff run signoff/t1d_array_eco.toml $(SIGNOFF_FLAGS)
 
 # A detour of 2 mm of Metal2 on the patch net of the tightest setup path,

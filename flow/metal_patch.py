@@ -20,7 +20,8 @@ def flops(netlist, library):
 
 def swap_ties(base, new, library, rule):
     """Moves the net of each revision bit whose level the new netlist changes
-    onto the other tie cell that the layout keeps beside it. The base may hold
+    onto the cell of that level that the layout keeps beside the bit's own.
+    The partner's name may hold {level} (high or low), and the base may hold
     a bit on either cell, since an earlier change may have moved it."""
     own, other = rule.split(":")
     moved = []
@@ -28,25 +29,25 @@ def swap_ties(base, new, library, rule):
         match = re.fullmatch(own.replace("{bit}", r"(\d+)"), name)
         if not match or name not in base.cells:
             continue
+        bit = match.group(1)
         (level,) = library[master]["outputs"].values()
-        partner = other.format(bit=match.group(1))
-        holders = [cell for cell in (name, partner) if cell in base.cells and base.cells[cell][1]]
+        partners = sorted({other.format(bit=bit, level=word) for word in ("high", "low")})
+        cells = [cell for cell in [name] + partners if cell in base.cells]
+        holders = [cell for cell in cells if base.cells[cell][1]]
         if len(holders) != 1:
-            raise SystemExit(f"revision bit {match.group(1)}: {len(holders)} of {name} and {partner} drive a net in the base")
+            raise SystemExit(f"revision bit {bit}: {len(holders)} of {', '.join(cells)} drive a net in the base")
         (holder,) = holders
-        holder_master, holder_pins = base.cells[holder]
-        if library[holder_master]["outputs"][next(iter(holder_pins))] == level:
+        (old_pin, net), = base.cells[holder][1].items()
+        if library[base.cells[holder][0]]["outputs"][old_pin] == level:
             continue
-        target = partner if holder == name else name
-        if target not in base.cells:
-            raise SystemExit(f"no cell {target} beside {holder} in the base")
-        target_master, target_pins = base.cells[target]
-        (target_pin, target_level), = library[target_master]["outputs"].items()
-        if target_level != level:
-            raise SystemExit(f"{target} does not give the level that {name} has in the new netlist")
-        (old_pin, net), = holder_pins.items()
-        del holder_pins[old_pin]
-        target_pins[target_pin] = net
+        targets = [cell for cell in cells if cell != holder
+                   and list(library[base.cells[cell][0]]["outputs"].values()) == [level]]
+        if not targets:
+            raise SystemExit(f"revision bit {bit}: no cell beside {holder} in the base gives {level}")
+        target = targets[0]
+        (target_pin,) = library[base.cells[target][0]]["outputs"]
+        del base.cells[holder][1][old_pin]
+        base.cells[target][1][target_pin] = net
         moved.append({"net": net, "from": f"{holder}/{old_pin}", "to": f"{target}/{target_pin}"})
     return moved
 
