@@ -159,7 +159,8 @@ BASE_PATCH_RECORD ?=
 # testbench, and built in a folder of its own beside the base's.
 ECO ?= revision_11
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_BUILD := $(BUILD)/t1d_array_eco
+ECO_LEVEL := t1d_array_eco
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(ARRAY_RTL))
 ECO_BASE := $(ECO_BUILD)/base
@@ -186,20 +187,20 @@ metal-source:
 ECO_SYNTH_VARS = SYNTH_TOP=t1d_array SYNTH_FILES="$(ECO_RTL)" SYNTH_BLACKBOX="t1d_lane" \
   SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_LIB_slow)" SYNTH_SDC=$(ARRAY_SDC)
 metal-synth: metal-source
-	$(call stage,$(ECO_BUILD)/synth.stamp,$(ECO_RTL) $(ARRAY_SDC_PIECES) tools/synth.tcl,$(ECO_SYNTH_VARS) $(call run_synth,t1d_array_eco))
+	$(call stage,$(ECO_BUILD)/synth.stamp,$(ECO_RTL) $(ARRAY_SDC_PIECES) tools/synth.tcl,$(ECO_SYNTH_VARS) $(call run_synth,$(ECO_LEVEL)))
 
 # the base is checked on every run, before anything reads it
 metal-base-array: metal-threads $(BASE_TARGET) abstract-lane
 	python3 flow/base_check.py $(BASE_RECORD) build/t1d_array/6_final.def $(BASE_DEF)
 	$(call stage,$(ECO_BASE)/base.stamp,$(BASE_DEF) $(LANE_VIEWS)/t1d_lane.lef $(FLOW_COMMON) flow/metal_base.tcl flow/extract.tcl,\
-	mkdir -p $(ECO_BASE) && $(ARRAY_VARS) RESULTS=$(ECO_BASE) BASE_DEF=$(BASE_DEF) $(call run_stage,t1d_array_eco,flow/metal_base.tcl,metal_base))
+	mkdir -p $(ECO_BASE) && $(ARRAY_VARS) RESULTS=$(ECO_BASE) BASE_DEF=$(BASE_DEF) $(call run_stage,$(ECO_LEVEL),flow/metal_base.tcl,metal_base))
 
 # the new synthesis against the base: changed registers, their fan-in cut at the
 # base's own nets, the rest mapped onto the spares' kinds and given to spares
 PATCH_CELLS := $(filter-out sg13g2_dlygate4sd3_1 sg13g2_antennanp,$(filter sg13g2_%,$(ARRAY_SPARE_MIX)))
 metal-patch-array: metal-synth metal-base-array
 	$(call stage,$(METAL)/patch.stamp,$(ECO_BUILD)/synth/synth.v $(ECO_BASE)/base.v $(BASE_DEF) $(ARRAY)/scan_chains.txt $(ARRAY)/spares.csv $(BASE_PATCH_RECORD) flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
-	rm -rf $(METAL) && mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ECO_BUILD)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,t1d_array_eco,flow/flat_netlist.tcl,metal_flat) && \
+	rm -rf $(METAL) && mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ECO_BUILD)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,$(ECO_LEVEL),flow/flat_netlist.tcl,metal_flat) && \
 	python3 flow/metal_patch.py analyse --base $(ECO_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
 	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_{level}_{bit}" --scope "u_regs/" \
 	  $(if $(BASE_PATCH_RECORD),--base-record $(BASE_PATCH_RECORD)) --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
@@ -213,16 +214,16 @@ METAL_VARS = RESULTS=$(ECO_BUILD) METAL_ROUTING=$(ARRAY_METAL_ROUTING) METAL_DIR
   BASE_SPEF="$(ECO_BASE)/base_slow.spef $(ECO_BASE)/base_fast.spef" PATCH_TCL=$(METAL)/patch.tcl STAGE=6_final
 metal-route-array: metal-patch-array
 	$(call stage,$(ECO_BUILD)/metal.stamp,$(ECO_BASE)/base.odb $(ECO_BASE)/base_slow.spef $(METAL)/patch.tcl $(ARRAY)/spare_groups.csv $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/settings.mk flow/metal_change.tcl flow/metal_route.tcl flow/metal_splice.py flow/extract.tcl flow/port_budgets.tcl flow/report.tcl flow/clock_report.tcl flow/capture_report.tcl,\
-	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,t1d_array_eco,flow/metal_change.tcl,metal_edit) && \
+	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=edit $(call run_stage,$(ECO_LEVEL),flow/metal_change.tcl,metal_edit) && \
 	for round in 1 2 3 4; do \
 	  python3 flow/metal_splice.py scratch --edited $(METAL)/edited.def --touched $(METAL)/touched.txt --lef $(TECH_LEF) --out $(METAL)/scratch.def && \
-	  $(ARRAY_VARS) $(METAL_VARS) SCRATCH_DEF=$(METAL)/scratch.def $(call run_stage,t1d_array_eco,flow/metal_route.tcl,metal_route_$$round) || exit 1; \
+	  $(ARRAY_VARS) $(METAL_VARS) SCRATCH_DEF=$(METAL)/scratch.def $(call run_stage,$(ECO_LEVEL),flow/metal_route.tcl,metal_route_$$round) || exit 1; \
 	  python3 flow/metal_splice.py release --touched $(METAL)/touched.txt --owners $(METAL)/scratch.def.owners --report $(METAL)/route_drc.rpt; \
 	  result=$$?; [ $$result -eq 0 ] && break; [ $$result -eq 3 ] && [ $$round -lt 4 ] || exit 1; \
 	done && \
 	python3 flow/metal_splice.py splice --edited $(METAL)/edited.def --routed $(METAL)/routed.def --touched $(METAL)/touched.txt --out $(METAL)/spliced.def && \
-	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,t1d_array_eco,flow/metal_change.tcl,6_metal) && \
-	$(ARRAY_VARS) RESULTS=$(ECO_BUILD) $(call run_stage,t1d_array_eco,flow/capture_report.tcl,6_capture) && \
+	$(ARRAY_VARS) $(METAL_VARS) METAL_STEP=final SPLICED_DEF=$(METAL)/spliced.def $(call run_stage,$(ECO_LEVEL),flow/metal_change.tcl,6_metal) && \
+	$(ARRAY_VARS) RESULTS=$(ECO_BUILD) $(call run_stage,$(ECO_LEVEL),flow/capture_report.tcl,6_capture) && \
 	cp $(METAL)/scan_chains.txt $(METAL)/spares.csv $(ECO_BUILD)/ && cp $(ARRAY)/spare_groups.csv $(ECO_BUILD)/spare_groups.csv)
 
 # The patched array timed in each sign-off mode, one corner a session, as

@@ -3,6 +3,7 @@
 synthesis changes, cuts their fan-in where a net of the base computes the same
 function, and writes the rest as a patch for mapping onto spare cells."""
 import argparse
+import csv
 import json
 import re
 import sys
@@ -325,13 +326,30 @@ def assign(args):
             raise SystemExit(f"no spare left of {[k for k, _ in kinds]}")
         return best[1], best[2]
 
-    # the clock of each spare flip-flop, traced through the tree to its port
+    # The clock of each spare flip-flop, traced through the tree to its root,
+    # past buffers and pairs of inverters, since the tree builder may use either.
+    # It must be the clock that the insertion list gives the spare.
+    listed_clock = {}
+    with open(args.spares_in) as handle:
+        for row in csv.DictReader(handle):
+            listed_clock[row["instance"]] = row.get("clock")
+
     def clock_of(cell):
         master, pins = base.cells[cell]
-        source, net, _ = trace_back(base, library, pins["CLK"], lambda name: False)
-        if source is None:
-            return net
-        return f"{source}/{net}"
+        net, inverted = pins["CLK"], False
+        while net in drivers:
+            name, pin = drivers[net]
+            function = (library[base.cells[name][0]]["outputs"][pin] or "").replace(" ", "")
+            if function not in ("A", "!A", "!(A)"):
+                break
+            inverted ^= function != "A"
+            net = base.cells[name][1]["A"]
+        root = net if net not in drivers else "/".join(drivers[net])
+        if inverted:
+            raise SystemExit(f"the clock of {cell} is {root} inverted")
+        if listed_clock.get(cell) and listed_clock[cell] != root.rsplit("/", 1)[0]:
+            raise SystemExit(f"{cell} traces to {root}, and {args.spares_in} gives it {listed_clock[cell]}")
+        return root
 
     # the cut nets: of proved equals, the one whose driver lies nearest to the
     # changed registers, so that the new logic is placed among them and not
