@@ -50,6 +50,35 @@ The frozen check ran as ``signoff run signoff/t1d_array_eco.toml --only frozen -
     PASS  frozen       7 of 7 items passed, 16 s
     SIGNOFF PARTIAL t1d_array_eco (not signed off): 1 passed; not run: lock, design, bench, ...
 
+eco/revision_11 on release 2.0's build
+--------------------------------------
+
+Release 2.0's array was then built by its own branch at eight threads (``make eco-array`` of ``5f749e2``), and its record had not been written. In a scratch clone that joined this branch with that commit, on a copy of that build, ``make eco-array THREADS=8`` found every stamp unchanged, so the copy is make's own rebuild at that commit. The base check read a record written for the trial that gives the copy's SHA-256 (``bff23f35…``), which shows that the check runs and nothing more. The run:
+
+::
+
+    make metal-array ECO=revision_11 THREADS=8 BASE_RECORD=../release_2_0_trial.rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - patches
+     - both applied without fuzz to the copy of ``5f749e2``'s RTL and testbench
+   * - patch
+     - 0 registers changed or new, 0 spares; net ``u_regs/_0080_`` from ``u_regs/u_revision_0/u_cell/L_LO`` to ``revision_high_0/L_HI``
+   * - routing
+     - 1 net rerouted (``u_regs/_0080_``), with the other 6,135 held as 191,890 blockages
+   * - masks remade
+     - Metal1, Metal2, Metal3, Via1 and Via2, with 8, 17, 6, 4 and 4 changed pieces
+   * - metal stage's timing
+     - pass; worst setup +0.350 ns in func and bist at slow, worst hold +0.122 ns at fast, as before the change
+   * - sign-off
+     - PASS: ``frozen`` 7 of 7 (1 cell added, 1 removed, 0 resized, 0 moved, 1 net rerouted), ``structure`` 7 of 7, ``equiv`` 6 of 6, ``rtl`` 6 of 6, ``routing`` 6 of 6, ``antenna`` 1 of 1, ``bench`` 16 of 16, ``faults`` 2 of 2
+
+A second trial change in the same clone added one register on ``clk_ahb`` (``ahb_irq`` one cycle later), to run the choice of a spare flip-flop that is already in a chain. The stage first stopped, since release 2.0's clock trees are built of inverters and the trace of a spare's clock ended at the first one. With the trace through inverters it took ``spare_01_sdfrbpq_4`` of chain 20, moved its D and ``RESET_B``, and left its SCD, SCE and Q net as they were, the Q net now also driving ``u_regs/ahb_irq``'s D. The chain record came out the same as the base's, 5 nets were rerouted, and the stage's timing passed, the new paths at +8.889 ns of setup and +0.183 ns of hold at their worst. That change was not signed off.
+
 What the run found
 ------------------
 
@@ -63,6 +92,7 @@ Not checked
 -----------
 
 - ``make spare-list`` stopped with ``the groups of t1d_array hold different gates``, because the stand-in's ``build/t1d_array/spares.csv`` is release 1.3's list after its change, without the 29 spares that it used. A base rebuilt by ``make eco-array`` writes the whole list.
-- ``eco/revision_11`` was not run: release 2.0's base and record do not exist yet. Its patches are written against release 2.0's RTL as it is expected to read (bit 4 on its high cell, ``ID_VALUE`` 0x54314410) and were applied only to a copy of release 1.3's RTL edited to that form.
-- The spare flip-flops of release 1.3's array are not in the scan chains, and this change used none, so the stage's choice of a stitched spare flip-flop was not run.
+- ``make spare-list`` on release 1.2's whole insertion list, from history, with this change's record wrote the page, which says that the change uses no spare.
+- ``eco/revision_11`` ran on a copy of release 2.0's build in a scratch clone, against a record written for the trial, not on the release itself. It has to run again once the release record gives the final DEF's SHA-256, and with the release's own build.
+- The trial change with a new register was timed by the stage alone, and none of its checks in sign-off ran.
 - The result of the whole configuration is given below if it ran to its end; no check was waived.

@@ -656,6 +656,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 283 in the scratch layout, at port pins against blockages; 0 in sign-off's ``routing``
      - 6,813,110
      - ``metal_stand_in``
+   * - ``eco/revision_11`` on a copy of release 2.0's build (branch array, ``5f749e2``) in a scratch clone, against a record written for the trial, ``THREADS=8``; one net rerouted, masks Metal1 to Metal3, Via1 and Via2; sign-off ``frozen`` 7 of 7, ``equiv``, ``rtl``, ``bench`` and ``faults`` pass
+     - array
+     - metal stage and its timing
+     - +0.350
+     - 0
+     - +0.122
+     - not read
+     - not read
+     - not read
+     - ``metal_stand_in``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 
