@@ -426,7 +426,7 @@ The base of a change in metal alone is the released array as ``make`` rebuilds i
 
 The release's RTL and scripts stay as they are, so that ``make gds`` always rebuilds the base. Each change is a folder of its own in ``eco/``, named after the revision that it sets (``eco/revision_11``), which holds the change as patches: one for the RTL and, where the testbench must expect the change, one for the testbench. ``make metal-array ECO=revision_11`` copies ``rtl/`` and ``tb/`` into ``build/t1d_array_eco/source``, applies the patches there without fuzz, stopping on any hunk that does not apply, and writes a design description that reads the copy. The copy is synthesized as the array is, and the stage patches the base's spares and routes the change in metal as described below. Every result of the change, the final DEF, its extraction, the GDS (``make gds-metal``) and the stage's records, is written under ``build/t1d_array_eco``, so ``make gds`` never builds a change.
 
-A change is signed off with its own configuration, ``signoff/t1d_array_eco.toml`` (``make signoff-metal``). It includes the array's limits, names the change's synthesis, DEF and GDS and the patched copy as its design, and holds the base's final DEF as the start of its ``[frozen]`` check, which keeps the base layers, the pins, the outline and the supply's top layers (TopVia1 to TopMetal2). Its faults check plants a 2 mm detour in the change's slow extraction, which the stage's timing step must fail on.
+A change is signed off with its own configuration, ``signoff/t1d_array_eco.toml``. ``make signoff-metal`` signs off the lane first, because the change's ``lvs`` and ``levels`` checks read the lane's verdict, and without it ``lvs`` cannot judge the lane inside the array. It includes the array's limits, names the change's synthesis, DEF and GDS and the patched copy as its design, and holds the base's final DEF as the start of its ``[frozen]`` check, which keeps the base layers, the pins, the outline and the supply's top layers (TopVia1 to TopMetal2). Its faults check plants a 2 mm detour in the change's slow extraction, which the stage's timing step must fail on.
 
 The spare flip-flops are in the scan chains, and a change keeps every chain as it is. The stage gives a new register only a spare flip-flop that the base's chain record lists, and leaves its SCD, SCE and the net on its Q in place, so that the new logic reads the flip-flop through its scan net. A change that needs a spare flip-flop outside the chains stops the stage.
 
