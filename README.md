@@ -81,7 +81,7 @@ Closed for release 1.2:
 - The patch's own paths are its tightest at the array's AHB ports: setup +0.527 ns at the slow corner in func and bist, from `ahb_haddr[8]` through `spare_01_o21ai_2` and four more spare gates to `u_regs/ahb_hrdata[4]`, in the metal stage's timing (`build/t1d_array/metal/timing.txt`). The release record's +0.958 ns through `spare_01_a22oi_2` comes from the stage's older list of patch paths (`metal/patch_paths.txt`), which keeps the first path that the timer returns for each pin, not the worst; it is still written, since changing it would route the patch again. Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin.
 - The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; the lane enables cross into the core with no bound in the interface; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
-- The metal stage on make's rebuilt base has run on a stand-in, release 1.3's array with a change that ties revision bit 1 high, and `eco/revision_11` has run on a copy of release 2.0's build against a record written for that trial, since the release record does not exist yet (`runs/metal_stand_in.rst`). The change must run again on the release's own build once the record gives its SHA-256. The own check `spare-cells` still reads the spares that a change used from `build/t1d_array/metal/`, where no change in metal now writes.
+- The metal stage on make's rebuilt base has run on a stand-in, release 1.3's array with a change that ties revision bit 1 high, and `eco/revision_11` has run on a copy of release 2.0's build against a record written for that trial, since the release record does not exist yet (`runs/metal_stand_in.rst`). The change must run again on the release's own build once the record gives its SHA-256. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on the change's layout in `build/t1d_array_eco/`; `spare-cells` there still looks for a change's used spares in `build/t1d_array/metal/`, where no change now writes.
 - The array's flow from the RTL (`make place-array` and the stages after it) is not the path of release 1.3, whose array is made from release 1.2's base by the metal stage. On release 1.3's RTL it would stop at the revision's tie cells, since `flow/revision_ties.tcl` expects every bit on a low tie cell, as read in the script and not run. A new revision of all layers must teach it, and own check `revision-ties`, the cell of the other value.
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
 - In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
