@@ -15,10 +15,11 @@ keep = ["base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a change in metal alone is made on the release's base layers, below the supply's top layers"
 
+# power, drop and supply current at the fast corner, as the base's own
+# configuration takes them, with each lane at its own power there
 [power]
-# Each lane is counted at a typed power at the workload, above the lane's own
-# sign-off figure. The supply checks fail once the lane's latest run draws more.
-macro_mw.t1d_lane = 48.95
+corner = "fast_1p32V_m40C"
+macro_mw.t1d_lane = 57.0
 
 # A route detour of 2 mm on the patch net of the tightest setup path, or on the
 # net into the worst end point where the patch has no timed net, written into
