@@ -66,7 +66,7 @@ SRAM_CLOCK_LEAD := 0.8
 SRAM_CLOCK_DELAYS := 2
 # At most this far between two cells of the lane's gated tree, so that no small
 # cell drives a long trunk whose routed capacitance its estimate misses.
-LANE_CLOCK_BUFFER_DISTANCE := 200
+LANE_CLOCK_BUFFER_DISTANCE := 150
 # The lane's tree is built of these cells alone: an inverter of size 2 on a
 # 200 um branch lost up to 0.1 ns more after routing than its estimate gave.
 LANE_CLOCK_CELLS := sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
