@@ -453,3 +453,85 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
      - Each run now lists every sign-off mode of each level as timed or left out, with the reason for the array's capture mode, and fails on a mode that is neither (``checks/physical/mode_cover.py``).
      - ``make port-references-selftest``: the array's modes with capture neither timed nor left out
      - the capture mode is stated as left out on every run; the bad list fails the check
+
+Release 2.0
+-----------
+
+The plan's changes for release 2.0, which rebuilds every layer of both levels from the RTL, were reviewed against the requirements before the layout work: the supply at the corners where the targets hold, the base and the patch of a change in metal alone, the lane's clock tree, the spare flip-flops and the revision in ``ID``. Rows R1 to R10 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result in the release runs of release 2.0 (record "Both levels: release 2.0"). Row R11 was found in the first build of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - R1
+     - Sign-off took power, drop and the supply currents at the typical corner, while the targets hold at slow and at fast. The fast corner draws the most switching current and the slow corner's 125 C the most leakage, and neither was judged.
+     - major
+     - Each level's configuration takes power at fast, the corner that draws the most current, and a second configuration of each level takes it at slow, with each lane counted at the array at a typed power above its own figure at that corner. The own supply checks read the runs of one corner at a time and fail on a run taken at another.
+     - ``make signoff-slow``; own checks ``supply-em``, ``ir-total``, ``tap-currents``, ``supply-peak``, ``lane-straps`` and ``idle-power`` at both corners, each with a bad input at each corner
+     - both corners judged in every release run; every target met at both (record "Both levels: supply at the slow and fast corners")
+   * - R2
+     - A supply target missed at fast or slow would need a new grid before the layout work.
+     - major
+     - None needed: on release 1.3's layouts every drop, EM, tap, lane strap and idle target holds at both corners, the worst being EM at 1.25 times peak at fast, 0.891 of the bound (record "Both levels: supply at the slow and fast corners"). The grid is kept.
+     - the same checks on release 1.3's layouts and on release 2.0's
+     - release 1.3's layouts met every target at both corners; release 2.0's first build missed EM at fast (1.025 at a flip-flop's pin fed by the clk_ahb port buffers), mended by row R11
+   * - R3
+     - The base of a change in metal alone came from routed DEFs committed in the tree, which the requirements do not allow, and could not be told apart from a rebuild.
+     - major
+     - The metal stage's base is make's own rebuild of the released array at eight threads, checked against the SHA-256 that the release record gives, and the committed DEFs are removed. Release 1.3 is rebuilt from its own commit.
+     - the metal stage's base check (``flow/base_check.py``) and ``make base-check-selftest``
+     - release 2.0's final array DEF matched its record before ``eco/revision_11`` was built; ``make base-check-selftest`` fails both bad inputs
+   * - R4
+     - Release 1.3's function was made by changing the RTL in place, so the frozen design's RTL no longer rebuilt its base.
+     - major
+     - A change in metal alone is a folder of patches in ``eco/`` that make applies to a copy of the RTL and testbench. It is built in a folder of its own with its own sign-off configuration, which holds the same limits and a ``[frozen]`` table, and ``make gds`` never applies it.
+     - ``eco/revision_11`` on release 2.0's base, its own sign-off configuration's ``frozen`` check and the metal stage's timing
+     - ``eco/revision_11`` rerouted one net on Metal1 to Metal3, timing passed, ``frozen`` 7 of 7 (record "Array: the metal stage on a stand-in base")
+   * - R5
+     - The placement stage and own check ``revision-ties`` took every revision bit on a low tie cell, so the flow from the RTL stopped on a high bit.
+     - major
+     - The revision is set once in the flow's settings. Each bit's cell is of the bit's value with the cell of the other value beside it, the placement stage stops on a bit tied the wrong way, and the check takes either cell of a pair.
+     - ``make revision-flow-selftest`` and ``make revision-ties-selftest``, with bits tied the wrong way
+     - the placement stage stopped on revision 0x11, and ``revision-ties`` failed each bit tied the wrong way; revision 0x10 passes
+   * - R6
+     - ``ID`` must tell release 2.0 from releases 1.2 and 1.3, and software must still find ``ERR[4]`` by it.
+     - minor
+     - ``REVISION`` counts builds of all layers in bits 7:4 and changes in metal alone in bits 3:0. Release 2.0 reads 0x54314410, and ``ERR[4]`` exists in every revision but 0x00.
+     - the array testbench's register and reset tests, on the RTL and the final netlist
+     - the array testbench passes 16 of 16 runs with ``ID`` 0x54314410 on the RTL and the final netlist; ``ERR[4]`` is unchanged
+   * - R7
+     - The lane's clock skew was 0.648 ns, because the free-running flip-flops arrive up to 0.49 ns before those behind the clock gate, on delay chains that stopped short after routing.
+     - major
+     - The free-running flip-flops are taken out of the tree while it is built and come back on a branch of their own, delayed to the gated flip-flops' mean and sized leaf by leaf; the gated tree is built of inverters of size 4 to 16 with its cells at most 150 um apart.
+     - ``make lane-skew`` at slow on the final lane, bound 0.2 ns, and ``make lane-skew-selftest``
+     - 0.135 ns over all flip-flops at slow (gated 0.135, free-running 0.044), against 0.648 ns
+   * - R8
+     - Five spare flip-flops on ``clk_ahb`` remained, two of them within 600 um of an AHB register, so a second change of the registers would have to take them from far off.
+     - major
+     - The array's groups hold eight flip-flops, half of them on ``clk_ahb`` in a group beside the AHB registers, so that at least 12 lie within 600 um of every AHB register, room for two changes of release 1.3's size.
+     - own check ``spare-cells`` and its selftest with the ``clk_ahb`` spares moved away
+     - 21 spare flip-flops on ``clk_ahb``, at least 17 within 600 um of every AHB register; the moved spares fail the check
+   * - R9
+     - A spare flip-flop joined a scan chain only when a change used it, so each change altered a chain's length and the test program's chain definitions, and the spares themselves were untested.
+     - minor
+     - The spare flip-flops are stitched into the chains of their clock from the start, at both levels, and a patch keeps a used spare's scan connections.
+     - own checks ``spare-cells`` (a spare taken out of its chain fails it) and ``scan-flush``
+     - 150 lane and 72 array spare flip-flops in their chains; ``scan-flush`` passes all 21 chains
+   * - R10
+     - The lane's power changes with the rebuild, and the array counts each lane at a typed figure for each corner, so a lane that draws more than that figure would make the supply figures optimistic.
+     - minor
+     - The supply checks fail when the lane's own run at the corner draws more than the array counts at that corner.
+     - own checks ``supply-em`` and ``ir-total`` at both corners, with a lane run over the typed figure as bad input
+     - the lane draws 59.50 mW at fast and 39.21 mW at slow, under the 59.6 and 39.3 mW that the array counts
+   * - R11
+     - In release 2.0's first build the array's west column had no VSS strap within 30 um of its edge, where both ``clk_ahb`` port buffers stand, and their current reached the strap along one rail and through a flip-flop's pin shape, 1.025 of the EM bound at 1.25 times peak at the fast corner.
+     - major
+     - Each column's straps start at its outer edge, so the first VSS strap lies 12 um from the west edge.
+     - own check ``supply-peak`` at fast and slow
+     - worst Metal1 wire of the array's grid 0.565 of its bound at fast; the worst EM figure of both levels is 0.807, a lane strap's jumper

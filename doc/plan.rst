@@ -248,7 +248,7 @@ The lane has horizontal Metal1 rails, horizontal Metal5 straps across the SRAMs'
 
 Each top strap stops short of the bars and reaches its own bar on TopMetal1. This jumper is as wide as the lane strap below it (2.2 um) from the strap's end to the bar, and widens to 6 um under the bar, where two columns of four TopVia2 cuts at 2 um pitch, eight cuts in all, join it to the bar. The VSS straps pass under the inner VDD bar to reach theirs. A strap that merges into a bar on TopMetal2 is not used, because the drop solver models a strap drawn against its layer's direction as joined to such a bar at one end only. When the VDD straps were drawn that way, the solver joined every one of them to the north bar alone and put 86% of the VDD current on the north taps.
 
-The top's west and east columns have Metal1 rails and TopMetal1 straps 4 um wide at a pitch of 25.2 um, VDD and VSS alternating, which run out over the bars. Each column's straps start at its outer edge, where the clock ports' ``sg13g2_buf_16`` buffers stand beside their ports. With the straps centred in the column, the west column's first VSS strap lay 30 um from the edge, and at the fast corner both ``clk_ahb`` port buffers sent their current along one VSS rail and through a flip-flop's pin shape to it, 1.025 of the EM bound at 1.25 times peak in release 2.0's first build. With the straps from the edge the first VSS strap lies 12 um from it, and the busiest wire of the array's grid carries 0.757 of its bound there (record "Both levels: supply at the slow and fast corners").
+The top's west and east columns have Metal1 rails and TopMetal1 straps 4 um wide at a pitch of 25.2 um, VDD and VSS alternating, which run out over the bars. Each column's straps start at its outer edge, where the clock ports' ``sg13g2_buf_16`` buffers stand beside their ports. With the straps centred in the column, the west column's first VSS strap lay 30 um from the edge, and at the fast corner both ``clk_ahb`` port buffers sent their current along one VSS rail and through a flip-flop's pin shape to it, 1.025 of the EM bound at 1.25 times peak in release 2.0's first build. With the straps from the edge the first VSS strap lies 12 um from it, and the busiest Metal1 wire of the array's grid carries 0.565 of its bound at the fast corner (record "Both levels: supply at the slow and fast corners").
 
 The requirements allow 2% of static drop per rail at 1.25 times peak power, shared as 1.25% within the lane and 0.75% at the top, because the two levels' drops add. Every power wire and via is held to 0.42 of the technology LEF's DC figure (70% of a limit at 60%) at that current. Every lane TopMetal1 supply strap has a top strap over it, so the lane's own analysis, fed over its pins, matches the way the lane's cells are fed in the array. It does not give the current in those straps, which is bounded below.
 

@@ -362,3 +362,77 @@ Not checked
 - Sign-off's groups other than ``timing`` and ``power`` (DRC, LVS, proofs, benches and the rest) and the project's own checks (``clock-trunks``, ``clock-report``, ``spare-cells``, ``flat-timing``) were not run on these builds.
 - The bound holds at the slow corner alone. The fast corner was read by hand once, and the typical corner not at all.
 - ``LANE_FREE_CLOCK_LAG`` rests on two builds of one tree. The check fails the lane if a later routing moves the free-running flip-flops out of the gated range by more than the bound allows, but nothing at the clock stage foresees it.
+
+Release 2.0: with the spares in the scan chains, and the array's tree
+---------------------------------------------------------------------
+
+The lane of release 2.0 also stitches its 150 spare flip-flops into the scan chains. The first build with both changes (``efa1f52``, ``make eco-lane lane-skew THREADS=8``) read 0.221 ns over all flip-flops at slow, with the free-running group at 0.033 ns. The spread lay inside the gated tree, as a gradient along the lane: flip-flops west of x = 1,000 um arrived at 2.86 to 2.89 ns on average and those east of x = 2,250 um at 2.70 to 2.72 ns. The latest path (``u_mq/a_reg[5]``) ran through two ``sg13g2_inv_2`` cells of the tree, 0.142 and 0.129 ns each after routing, where the earliest path had ``sg13g2_inv_4`` cells of 0.065 and 0.085 ns at the same levels. The lane's routed clock nets also carry 4.7 ohm/um on their leaf nets against the 2.5 ohm/um that the clock stage's wire model gives, so a small cell on a 200 um branch is where the estimate and routing part most.
+
+The lane's tree is now built of ``sg13g2_inv_4``, ``sg13g2_inv_8`` and ``sg13g2_inv_16`` alone (``LANE_CLOCK_CELLS``, passed to the clock stage as its cell list). In the build of ``6278efd`` the tree's planned skew was 32.4 ps, and after routing:
+
+::
+
+  group   flops earliest     mean   latest   spread
+  gated    5081    2.607    2.666    2.783    0.176
+  free       11    2.705    2.730    2.739    0.034
+  all      5092    2.607    2.666    2.783    0.176
+
+  skew over all flip-flops 0.176 ns, bound 0.200 ns: PASS
+
+The gradient along the lane remained, smaller: 2.72 to 2.76 ns west of x = 1,000 um and 2.62 to 2.66 ns east of x = 1,250 um, with the step between two branches of the tree near x = 1,100 um. The decode loop straddles that step. Its worst path, from ``u_ctx/c_sig[2]`` at x = 1,072 um (clock 2.764 ns) to ``u_ctx/win_r[28]`` at x = 1,233 um (2.651 ns), set the lane's setup slack: sign-off read +0.051 ns on it, but the flow's own timing after repair read -0.023 ns, and the lane's timing view, which the flow writes, gave the array a minimum period of 7.430 ns on the lane's clock pin. The array's sign-off ``slack`` check failed on it in the record run of ``9f2eed6`` (``min_period/func/slow_1p08V_125C`` -0.023 ns), with every other check of both levels passing. Repair with its last steps allowed, and a clock stage that aimed 0.35 ns above zero, did not mend it (-0.023 and -0.045 ns).
+
+The tree now puts at most 150 um between its cells (``LANE_CLOCK_BUFFER_DISTANCE``), so that each cell drives a shorter wire and routing moves each branch less. In the build of ``6a79fc8``:
+
+::
+
+  group   flops earliest     mean   latest   spread
+  gated    5081    2.640    2.679    2.775    0.135
+  free       11    2.702    2.734    2.746    0.044
+  all      5092    2.640    2.679    2.775    0.135
+
+  skew over all flip-flops 0.135 ns, bound 0.200 ns: PASS
+
+The flow's timing goes from +0.267 ns at the clock stage to +0.099 ns after routing and +0.100 ns after repair. Sign-off reads setup +0.136 ns and hold +0.109 ns (``signoff run signoff/t1d_lane.toml --only slack,clocks`` on that build), and the array's ``slack`` check passes with the new view. The denser tree draws more: the lane's power at the workload is 59.50 mW at fast and 39.21 mW at slow, against 56.96 and 37.66 mW at 200 um.
+
+The array's tree was read with the same script (``make array-skew``, ``flow/clock_skew.tcl`` with ``SKEW_CLOCK`` and no bound) on the array built from these lane views (``a1866d1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - group
+     - flip-flops
+     - earliest
+     - mean
+     - latest
+     - spread
+   * - ``clk_core``
+     - behind the datapath's gate
+     - 478
+     - 3.047
+     - 3.214
+     - 3.372
+     - 0.325
+   * - ``clk_core``
+     - free-running
+     - 84
+     - 3.248
+     - 3.271
+     - 3.288
+     - 0.040
+   * - ``clk_core``
+     - all
+     - 562
+     - 3.047
+     - 3.223
+     - 3.372
+     - 0.325
+   * - ``clk_ahb``
+     - all
+     - 197
+     - 0.504
+     - 0.520
+     - 0.532
+     - 0.028
+
+The array's ``clk_core`` spread lies between its two columns: the 236 flip-flops in the east column, the gather's and spares, arrive at 3.05 to 3.10 ns, and the 326 in the west column, where the datapath's gate stands, at 3.25 to 3.37 ns (from a probe of the same arrivals split at x = 1,700 um, which is not one of the make targets). The columns are 3,000 um apart on branches of their own. Unlike the lane's, the array's free-running flip-flops sit within the gated range, so the lane's separate branch is not needed there. No limit bounds the array's skew, and the array's flow reports setup +0.766 ns and hold +0.143 ns after repair. The gap between the columns was not reduced.
