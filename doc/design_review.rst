@@ -457,7 +457,7 @@ The change of release 1.3, ``ERR.BLOCK_DONE`` with ``IRQ_EN[4]`` and the metal r
 Release 2.0
 -----------
 
-The plan's changes for release 2.0, which rebuilds every layer of both levels from the RTL, were reviewed against the requirements before the layout work: the supply at the corners where the targets hold, the base and the patch of a change in metal alone, the lane's clock tree, the spare flip-flops and the revision in ``ID``. Rows R1 to R10 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result in the release runs of release 2.0 (record "Both levels: release 2.0"). Row R11 was found in the first build of release 2.0.
+The plan's changes for release 2.0, which rebuilds every layer of both levels from the RTL, were reviewed against the requirements once, before the builds from which release 2.0 was signed off: the supply at the corners where the targets hold, the base and the patch of a change in metal alone, the lane's clock tree, the spare flip-flops and the revision in ``ID``. Trial layouts of the lane's tree and of the spares had been made by then. Rows R1 to R10 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result in the release runs of release 2.0 (record "Both levels: release 2.0"). Row R11 was found in the first build of release 2.0.
 
 .. list-table::
    :header-rows: 1

@@ -166,7 +166,7 @@ The chip must feed all twelve taps, at both edges. The macro's straps and jumper
 
 The VSS bars lie 1 um inside the north and south edges, under the obstruction. Outside those edges the chip's TopMetal2 wider than 5 um must keep 5 um from the outline, except for the wires that land on the taps, so that it keeps the kit's 5 um from the bars.
 
-At the sustained workload the macro draws 202 mW, 168.2 mA a rail, at the typical corner (1.2 V, 25 C). Sign-off's drop analysis feeds each rail at the taps' ends on the die's edge, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents`` in release 1.2's record run, record "Both levels: release 1.2"):
+At the sustained workload the macro draws 245.8 mW, 186.2 mA a rail, at the fast corner (1.32 V, -40 C), which draws the most current, and 162.1 mW, 150.1 mA a rail, at the slow corner (1.08 V, 125 C), in release 2.0's record run (record "Both levels: supply at the slow and fast corners"). At the typical corner it drew 202 mW, 168.2 mA a rail, in release 1.2. Sign-off's drop analysis feeds each rail at the taps' ends on the die's edge, and the current of a tap is the sum over the solver's segments that leave it (``make tap-currents`` in release 1.2's record run, record "Both levels: release 1.2"):
 
 .. list-table::
    :header-rows: 1

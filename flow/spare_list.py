@@ -50,11 +50,12 @@ def main():
         "Spare cell groups",
         "=================",
         "",
-        "Each group is placed FIXED over three abutting rows, and its cells are named ``spare_<group>_<kind>_<n>``. "
-        "The inputs of the gates and the delay cell and the flip-flops' D, SCD and SCE are held low by the group's "
-        "``sg13g2_tielo`` cells, and RESET_B high by its ``sg13g2_tiehi``, no tie cell driving more than eight inputs. "
-        "Outputs and the diodes' pins are left open. The flip-flops are clocked and balanced as sinks of the tree, "
-        "and are in no scan chain. A flip-flop behind a clock gate cell is on the clock that the cell's GCLK drives. "
+        "Each group is placed FIXED over abutting rows, three in a lane and four at the array, and its cells are named "
+        "``spare_<group>_<kind>_<n>``. The inputs of the gates and the delay cell and the flip-flops' D are held low by "
+        "the group's ``sg13g2_tielo`` cells, and RESET_B high by its ``sg13g2_tiehi``, no tie cell driving more than eight "
+        "inputs. Outputs and the diodes' pins are left open. The flip-flops are clocked and balanced as sinks of the tree, "
+        "and sit in the scan chains of their clock, SCD from the flip-flop before them, SCE on ``scan_en`` and Q to the "
+        "next one's SCD. A flip-flop behind a clock gate cell is on the clock that the cell's GCLK drives. "
         "A group far from every clock's flip-flops holds none. The place given is the group's lower left corner "
         "in the level's own coordinates.",
         "",

@@ -676,6 +676,36 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - not read
      - not read
      - ``metal_stand_in``
+   * - release 2.0 record run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``a1866d1``, 2,432 s; both levels SIGNOFF PASS, every own check passed at both supply corners, lane skew 0.135 ns
+     - lane and array
+     - sign-off
+     - +0.136 and +0.919
+     - 0
+     - +0.109 and +0.171
+     - 0
+     - 0
+     - 995,660 and 6,813,201
+     - ``release_2_0``
+   * - ``eco/revision_11`` on release 2.0's base (``a1866d1``, ``THREADS=8``), against the release record; one net rerouted, masks Metal1 to Metal3, Via1 and Via2; the change's ``frozen`` 7 of 7, ``bench`` and ``faults`` pass
+     - array
+     - metal stage and its timing
+     - +0.766
+     - 0
+     - +0.143
+     - not read
+     - 0 in sign-off's ``routing``
+     - 6,813,201
+     - ``release_2_0``
+   * - release 2.0 signed off: ``make signoff`` and ``make signoff --release`` in two fresh clones of ``ebea56e``, side by side, 2,802 and 2,829 s; both levels SIGNOFF PASS in both, the record run's final DEFs
+     - lane and array
+     - sign-off
+     - +0.136 and +0.919
+     - 0
+     - +0.109 and +0.171
+     - 0
+     - 0
+     - 995,660 and 6,813,201
+     - ``release_2_0``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

@@ -65,3 +65,44 @@ The layouts are those of release 1.3, rebuilt by ``make gds views`` from ``5ea99
 Every target is met at both corners, so release 2.0 keeps the supply grid. The fast corner draws the most current, 11% more than typical at the taps, and sets every EM figure; the worst wire is still the array's Metal1 VSS rail in the west column. The drop stays near 0.6% at every corner because the current falls with the supply. Leakage is small at every corner in the kit's Liberty (0.047 mW for the lane at slow), so the slow corner draws the least current and idle power at slow is 1.76% of full load.
 
 The factors for 1.25 times peak are those measured at the typical corner. At fast the power is almost all switching, as at typical; at slow the leakage adds a constant that can only lower a level's peak over its mean, so the typical factor is the larger. The first 12 um of each VDD tap's lead, which sign-off holds at the supply, is still added by hand as in the release 1.2 record (0.045% at 1.25 times peak at typical, in proportion to the current at the other corners).
+
+Release 2.0's layouts
+---------------------
+
+The record run of release 2.0 (``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``a1866d1``) ran the fast corner in each level's own sign-off run, the slow corner in ``make signoff-slow``, and every own supply check at both. The lanes are counted at the array at 59.6 mW at fast and 39.3 mW at slow, over the lane's own 59.50 and 39.21 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fast
+     - slow
+   * - lane power at the workload
+     - 59.50 mW
+     - 39.21 mW
+   * - array power at the workload, lanes included
+     - 245.8 mW
+     - 162.1 mW
+   * - drop at the workload, lane and top added (1.6%)
+     - 0.445%
+     - 0.441%
+   * - drop at 1.25 times peak, worse rail (2%)
+     - 0.559%
+     - 0.557%
+   * - EM at the workload, of the bound
+     - 0.760
+     - 0.613
+   * - EM at 1.25 times peak, of the bound
+     - 0.807
+     - 0.651
+   * - busiest tap at 1.25 times peak
+     - 0.516
+     - 0.416
+   * - busiest lane TopMetal1 strap at 1.25 times peak
+     - 0.807
+     - 0.651
+   * - idle power, of full load (15%)
+     - 1.22% (2.87 mW)
+     - 1.28% (1.99 mW)
+
+The worst EM figure of both corners is the TopMetal1 jumper of the lane VSS strap at x 1,761.36 um where it meets its south bar. In the build of ``24bfedd``, with the columns' straps centred, the worst at fast was 1.025, a Metal1 piece of ``u_regs/ahb_hrdata[4]``'s VSS pin, 0.25 um wide, that carried the current of both ``clk_ahb`` port buffers to the first VSS strap of the west column, 30 um from the edge; the solver's segments on that rail carried 0.081 mA at the workload, the two buffers' own current. With the straps from each column's outer edge, the first VSS strap lies 12 um from the edge and the busiest Metal1 wire of the array is 0.565 of its bound at fast (design review row R11).

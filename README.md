@@ -8,49 +8,62 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 1.3, signed off.** Release 1.3 adds `ERR[4]`, `BLOCK_DONE`, with its enable `IRQ_EN[4]`, and the metal revision 0x01 (`ID` reads 0x54314401), made in metal alone on release 1.2's base: the array's final DEF differs from release 1.2's on Metal1 to Metal5 and Via1 to Via4 alone, and the lane's is release 1.2's byte for byte. In fresh clones of `324dbfd`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed (record "Both levels: release 1.3" in `runs/release_1_3.rst`, section "Sign-off of the unchanged layouts"). The lane is signed off as in release 1.2, without a `frozen` check, since it does not change; at `324dbfd`, `make base-lane` shows that its final DEF is release 1.2's. Both final DEFs have the SHA-256 that release 1.3's record gives, so the layouts are those of `ed396ad`.
+**Status: release 2.0, signed off.** Release 2.0 rebuilds every layer of both levels from the RTL with release 1.3's function (`ERR[4]` `BLOCK_DONE` and `IRQ_EN[4]`) and the revision 0x10 (`ID` reads 0x54314410). The lane's clock skew is 0.135 ns over all its flip-flops, the spare flip-flops of both levels sit in the scan chains from the start, 21 spare flip-flops on `clk_ahb` stand near the AHB registers, and power, drop, EM and idle power are judged at the fast and slow corners. In fresh clones of `ebea56e`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 2.0" in `runs/release_2_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone, which the metal stage rebuilds and checks; `eco/revision_11` has been built on it once as a demonstration and is not part of the release.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `6d1c009` (record "Both levels: release 1.3" in `runs/release_1_3.rst`), unless the row names another record in `runs/`. The sign-off runs of `324dbfd` built the same layouts and passed the record check on those figures. The lane's layout is release 1.2's.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `a1866d1` (record "Both levels: release 2.0" in `runs/release_2_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner, and the typical corner of release 1.3 for comparison.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.085 ns, array +0.216 ns | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.092 ns, array +0.167 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.083 ns (slow), hold +0.046 ns (fast) | own check `flat-timing` | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.136 ns, array +0.919 ns (release 1.3: +0.085 and +0.216 ns) | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.109 ns, array +0.171 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.136 ns (slow), hold +0.110 ns (fast) (release 1.3: hold +0.046 ns) | own check `flat-timing` | yes |
+| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.135 ns (gated 0.135, free-running 0.044); sign-off's `clock_skew_ns` 0.158 ns | `make lane-skew`, `runs/lane_clock_skew.rst` | yes |
 | block budget, D/1.5 + 64 cycles a pass | at most 100% | array 89.3%, lane 89.1% | testbench `budget` runs | yes |
 | codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | array testbench `workload` run | yes |
 | outline, lane | at most 1.685e6 um2 | 3,065.3 x 548.1 um, 1.680e6 um2 | sign-off `goals` | yes |
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | VDD 0.495%, VSS 0.598% (lane and top added) | own check `supply-peak` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | 0.881 of that bound at worst (array Metal1 VSS rail in the west column); lane TopMetal1 straps 0.729; busiest tap 0.467 | own checks `supply-peak`, `tap-currents`, `lane-straps` (`runs/lane_straps.rst`) | yes |
-| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | 0.454% and 0.830 of the bound | own checks `ir-total`, `supply-em` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | fast 0.559%, slow 0.557% (worse rail, lane and top added; typical 0.598%) | own check `supply-peak` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.807, slow 0.651 of that bound at worst (a lane strap's south jumper on TopMetal1; typical 0.881); busiest tap fast 0.516, slow 0.416 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.445% and 0.760, slow 0.441% and 0.613 (typical 0.454% and 0.830) | own checks `ir-total`, `supply-em` | yes |
+| power at the workload | reported | lane 59.50 mW fast, 39.21 mW slow; array 245.8 mW fast, 162.1 mW slow, with each lane at 59.6 and 39.3 mW | sign-off `power`, `make signoff-slow` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
 | clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
-| idle power | at most 15% of full load | 1.67% (3.22 mW) | own check `idle-power` | yes |
+| idle power | at most 15% of full load | fast 1.22% (2.87 mW), slow 1.28% (1.99 mW); typical 1.67% | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
 | mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 26 | sign-off `mutants`, `runs/mutants.rst` | yes |
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, chain 20 at 131 flip-flops with the patch's six | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,881 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
 | lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
-| array timing model against flat timing | within 25 ps | within 14.8 ps on every arc | own check `views-model` | yes |
-| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups (1,140 cells), farthest cell 276.8 um; array 17 groups, 562 cells left after the 29 that release 1.3 uses, 270.4 um; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
-| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x01: 8 of 8, bit 0 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
-| release 1.3 in metal alone: array against release 1.2 | base layers, pins, outline, TopVia1 to TopMetal2 unchanged | 0 changes on each; 1 cell added and 1 removed (bit 0's tie cells in the netlist), 0 resized or moved, 89 nets rerouted; masks remade: Metal1 to Metal5, Via1 to Via4 | sign-off `frozen`, `make mask-list` | yes |
-| release 1.3: lane unchanged | final DEF is release 1.2's | the same SHA-256 in every run of release 1.3 | `make base-lane` at `324dbfd` | yes |
-| the metal stage times its patch | no negative slack in any sign-off mode at slow and fast | worst setup +0.077 ns (func and bist, slow), hold +0.130 ns (fast); the patch's tightest paths +0.527 ns setup and +0.188 ns hold; a 2 mm detour fails it | metal stage (`make metal-timing`), sign-off `faults` | yes |
+| array timing model against flat timing | within 25 ps | within 14.2 ps on every arc | own check `views-model` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups, array 17, every logic cell within 279.5 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 21 on `clk_ahb`, at least 17 within 600 um (release 1.3: 5 and 2) | own check `spare-cells` | yes |
+| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 150 of 150 (chains 1,273, 1,273, 1,272, 1,273), array 72 of 72 (chains 139 x 4 and 152) | own checks `spare-cells`, `scan-flush` | yes |
+| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x10: 8 of 8, bit 4 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
+| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7 | metal stage, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes |
 | cycle bounds across the crossings with each synchronizer early and late | within the interface's bounds | every pair within its bound, the late run one `clk_ahb` edge behind the early one | testbench `sync_bounds`, `runs/block_done_tests.rst` | yes |
-| patch within the sizing case | at most 8 registers and 40 gates | 6 flip-flops and 23 gates, port buffer included | metal stage, `runs/release_1_3.rst` | yes |
-| `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on release 1.2 or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
-| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.650 ns, array +4.714 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
+| `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on a netlist without `BLOCK_DONE` or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
+| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.851 ns, array +4.793 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
 
 ## Closed and open
+
+Closed for release 2.0, each with its record in `runs/`:
+
+- Both levels are built from the RTL through every stage by `make gds`, and every mask is new. Release 2.0 is signed off at both levels with the release bars (`release_2_0.rst`). The array's `[frozen]` table and the committed routed DEFs of release 1.2 are gone; release 1.3 is rebuilt from its own commit (below).
+- Power, drop, EM and idle power are judged at the fast corner, which draws the most current, in each level's own configuration, and at the slow corner in a `_slow` configuration of each level (`make signoff-slow`), with the lanes counted at the array at their own figure at that corner. The own supply checks read one corner at a time, fail on a run taken at another corner, and failed on bad inputs at both corners. Release 1.3's layouts met every supply target at both corners (`supply_corners.rst`). Release 2.0's first build missed EM at 1.25 times peak at fast, 1.025 of the bound at a flip-flop's pin shape that carried both `clk_ahb` port buffers' current to a VSS strap 30 um away; the columns' straps now start at their outer edges (design review row R11, the plan's supply section).
+- `ID` reads 0x54314410. `REVISION[7:4]` counts builds of all layers and `REVISION[3:0]` changes in metal alone on the current build, so software still finds `ERR[4]` by a revision other than 0x00 (`doc/interface.rst`). The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, and both failed on a bit tied the wrong way (`make revision-flow-selftest`, `make revision-ties-selftest`).
+- The metal stage starts from make's own rebuild of the released array at eight threads, checked against the release record's SHA-256, and builds each change from a folder of patches in `eco/` applied to a copy of the RTL and testbench, with its own sign-off configuration (`signoff/t1d_array_eco.toml`). `eco/revision_11` was built once on release 2.0's base, and its timing and `frozen` passed (`release_2_0.rst`, section "A change in metal alone on this base"; `metal_stand_in.rst`).
+- The lane's clock skew is 0.135 ns over all its flip-flops after routing at slow, against 0.648 ns. The free-running flip-flops hang on a branch of their own, delayed to the gated flip-flops' mean, and the gated tree is built of inverters of size 4 to 16 with at most 150 um between cells (`lane_clock_skew.rst`). `make lane-skew` measures it and failed on three bad inputs. The array's tree was read the same way (`make array-skew`): its `clk_core` flip-flops spread 0.325 ns between its two columns, `clk_ahb` 0.028 ns.
+- Spare flip-flops sit in the scan chains from the start at both levels, so a change in metal alone keeps every chain's length, and the array's groups hold 8 flip-flops, half of them on `clk_ahb` near the AHB registers: 21 in all and at least 17 within 600 um of every AHB register, against the 12 that the plan's ECO section derives from two changes of release 1.3's size. Own check `spare-cells` holds both and failed on the bad inputs.
+- Setup margins rose above release 1.3's (lane +0.136 ns, array +0.919 ns, flat hold +0.110 ns). The mutant bars hold on sign-off's draw (lane 26 of 30 and 16 of 20, array 26 and 19). The plan's changes had one review before the layout work (`doc/design_review.rst`, rows R1 to R11).
+
+Nothing is open for release 2.0.
 
 Closed for release 1.3, each with its record in `runs/`:
 
@@ -77,19 +90,16 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- In release 2.0's build the array has 21 spare flip-flops on `clk_ahb`, and at least 17 of them lie within 600 um of every AHB register, against the plan's 12; on release 1.3's layout five remained, two at the fewest. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). The spare flip-flops of both levels sit in the scan chains from the start, so a change in metal leaves every chain's length as it is.
-- With the spare flip-flops in its scan chains, the lane's tree builder keeps a balanced clock tree where main's lane has skew on purpose, and the lane built from the RTL misses setup at the slow corner by 0.148 ns in the flow's final report (flow of `eaf3d88`, `build/t1d_lane/6_final_timing.txt`): 116 endpoints, most in `u_ctx`, `u_bytes` and `u_mq`, and the input path to `in_ready`, whose clock now arrives 1.2 ns ahead of the decode loop's registers (0.3 ns in main's lane). With the spares' SCE tied low, as before, the same flow keeps skew on purpose, so it is the spares' scan links, which the flow times in functional mode with `scan_en` free, that tip the builder's trial repair. The array closes on this lane (setup +0.350 ns at slow in its flow's report), but release 2.0 cannot be signed off until the lane closes too.
-- The patch's own paths are its tightest at the array's AHB ports: setup +0.527 ns at the slow corner in func and bist, from `ahb_haddr[8]` through `spare_01_o21ai_2` and four more spare gates to `u_regs/ahb_hrdata[4]`, in the metal stage's timing (`build/t1d_array/metal/timing.txt`). The release record's +0.958 ns through `spare_01_a22oi_2` comes from the stage's older list of patch paths (`metal/patch_paths.txt`), which keeps the first path that the timer returns for each pin, not the worst; it is still written, since changing it would route the patch again. Two nets of the base, `net516` and `u_regs/_0160_`, were routed again because their wiring covered a spare's pin.
-- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 1.3's layout it reads setup +0.077 ns where sign-off's `slack` check reads +0.216 ns, and on the first round's patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
+- In release 2.0's build the array has 21 spare flip-flops on `clk_ahb`, and at least 17 of them lie within 600 um of every AHB register, against the plan's 12. The array's `clk_core` and its datapath's gated clock have 8 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
+- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. The lane's gated tree still leans about 0.1 ns along the lane, and its decode loop crosses a step between two branches near x = 1,100 um; with 200 um between tree cells that step left the flow's timing of the loop at -0.023 ns and failed the array's minimum period, which 150 um mended (`runs/lane_clock_skew.rst`). The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.325 ns between its two columns, which no limit bounds and which was not reduced.
+- The lane draws 59.50 mW at fast and 39.21 mW at slow, 0.1 mW under the 59.6 and 39.3 mW that the array counts for each lane at those corners. The worst EM at 1.25 times peak is 0.807 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,761.36 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
+- `eco/revision_11` was built on release 2.0's base in a working copy whose build held the release's stamps, not in a fresh clone, and only sign-off's `frozen`, `structure`, `equiv`, `rtl`, `routing`, `antenna`, `bench` and `faults` groups ran on it. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on a change's layout in `build/t1d_array_eco/`. A change that only moves tie cells has no timed patch net, so its detour fault goes on the net into the worst end point.
+- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 2.0's base it reads setup +0.766 ns where sign-off's `slack` check reads +0.919 ns, and on release 1.3's first patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; the lane enables cross into the core with no bound in the interface; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
 - The array's flow from the RTL builds release 2.0 with revision 0x10. The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, but the RTL's `tie_low` and `tie_high` wrappers are set to match it by hand, and a mismatch only stops the placement (`make revision-flow-selftest`).
-- The metal stage on make's rebuilt base has run on a stand-in, release 1.3's array with a change that ties revision bit 1 high, and `eco/revision_11` has run on a copy of release 2.0's build against a record written for that trial, since the release record does not exist yet (`runs/metal_stand_in.rst`). The change must run again on the release's own build once the record gives its SHA-256. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on the change's layout in `build/t1d_array_eco/`; `spare-cells` there still looks for a change's used spares in `build/t1d_array/metal/`, where no change now writes.
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
-- In the lane the free-running flip-flops, spares among them, arrive up to 0.49 ns ahead of those behind the clock gate, so its clock skew reads 0.648 ns against 0.199 ns in release 1.1 (`runs/release_1_2.rst`). Every path between them meets timing, and no limit bounds the skew. The skew lies in the base layers, so no change in metal can mend it; it stays for the next revision of all layers.
-- The lane's own power rose by 2.78 mW with its spares, to 48.56 mW, 0.39 mW under the 48.95 mW that the array counts for each lane. The worst EM at 1.25 times peak is 0.881 of the bound, on a Metal1 rail of the array's west column.
 - The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can fail only in own check `lane-xcheck`, which runs the bench in four states on the RTL and not on the lane's netlist, and its check of unknown beats catches nothing that the data comparison misses (`runs/lane_xchecks.rst`).
 - The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
-- Power, drop and EM were not run at the fast corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%.
 - The written two-corner SDC files differ from the files of one corner by up to 157 ps when timed at one corner alone. A session that holds one corner must read the file of that corner (`doc/integration.rst`). Sign-off's extraction and the flow's still differ, by up to 51 ps of port setup slack at slow on the lane (`runs/port_budgets.rst`), which the flow's margins cover and no check bounds.
 - The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
@@ -97,6 +107,10 @@ Closed for release 1.2:
 - The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 2.0
+
+Release 2.0 is signed off at `ebea56e`, and every mask of both levels is new. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `a1866d1`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_2_0.rst`. Both levels end SIGNOFF PASS in all three, with the release bars too, `signoff/pending` is empty, every own check passes at both supply corners, and the three clones built the same final DEFs. The release record gives the SHA-256 of both final DEFs (lane `8879d70b…`, array `7c03b579…`), which the metal stage checks before it builds a change in metal alone.
 
 ## Release 1.3
 
@@ -125,6 +139,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | command | result |
 |---|---|
 | `make gds` | both levels from the RTL to GDS under `build/`, through the ECO stage (`make eco-lane`, `make eco-array`); it never applies a change in metal |
+| `make signoff-slow` | power and drop of both levels at the slow corner, from each level's `_slow` configuration, which `make signoff` runs after the levels' own runs at the fast corner |
+| `make lane-skew` | the lane's clock skew at slow over its gated and free-running flip-flops and all together, failing above 0.2 ns (`make lane-skew-selftest` gives it three bad inputs); `make array-skew` reads the array's flip-flops the same way, with no bound |
 | `make eco-array` | the array from the RTL through its repair after routing, the path of release 2.0 |
 | `make revision-flow-selftest` | the placement of the revision cells on a copy of the placed array with a revision whose bit 0 differs from the netlist's, which must stop it |
 | `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_2_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
@@ -133,7 +149,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make mask-list` | the layers on which the change's final DEF differs from the base's, into `runs/NAME_masks.txt` (`MASK_LIST`) |
 | `make patch-list` | the change's spares, pins and nets into `doc/metal_patch.inc` (`PATCH_LIST`), which the plan's ECO section includes |
 | `make base-check-selftest` | the check of a DEF against the release record's SHA-256, on two bad inputs that must fail it |
-| `make signoff` | every level rebuilt, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | every level rebuilt, the sign-off command on each, its slow corner's power and drop, then the project's own checks, the supply's at both corners (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make lane-xcheck` | every run of the lane testbench on the RTL in the four-state simulator (`make lane-xcheck-selftest` injects two unknowns that must fail it) |
 | `make views` | the array's hand-off views in `build/views/` |
 | `make views-check` | the written constraints and the array's timing model against flat timing, and a clear way out for every supply pin of the abstracts |
