@@ -92,6 +92,8 @@ The change's own configuration, ``signoff/t1d_array_eco.toml``, was then run wit
 Selftests and checks by hand
 ----------------------------
 
-In the record run's clone, after it ended, these targets ran one after another and each ended with exit 0, every check failing on each of its bad inputs: ``lane-skew``, ``array-skew``, ``lane-skew-selftest`` (a 0.05 ns bound, a missing extraction, the routing stage's extraction), ``revision-flow-selftest`` (revision 0x11 stops the placement of the revision cells), ``revision-ties-selftest`` (a folded tie, bits 2 and 3 crossed, bits 0 and 4 tied the wrong way, the wrong revision, a moved spare), ``spare-cells-selftest`` (among others a spare flip-flop out of its chain at each level, the ``clk_ahb`` spares moved away, an unbalanced chain), ``supply-em-selftest``, ``ir-total-selftest``, ``tap-currents-selftest``, ``lane-straps-selftest`` and ``idle-power-selftest`` at both supply corners, ``port-references-selftest``, ``base-check-selftest``, ``sims-selftest``, ``flat-timing-selftest``, ``clock-trunks-selftest`` and ``clock-report-selftest``. ``make worst-paths`` and ``make spare-list`` wrote ``runs/worst_paths.rst`` and ``doc/spare_groups.rst`` from that run. The stricter antenna deck of the sign-off guide was not run on release 2.0's layouts.
+In the record run's clone, after it ended, these targets ran one after another and each ended with exit 0, every check failing on each of its bad inputs: ``lane-skew``, ``array-skew``, ``lane-skew-selftest`` (a 0.05 ns bound, a missing extraction, the routing stage's extraction), ``revision-flow-selftest`` (revision 0x11 stops the placement of the revision cells), ``revision-ties-selftest`` (a folded tie, bits 2 and 3 crossed, bits 0 and 4 tied the wrong way, the wrong revision, a moved spare), ``spare-cells-selftest`` (among others a spare flip-flop out of its chain at each level, the ``clk_ahb`` spares moved away, an unbalanced chain), ``supply-em-selftest``, ``ir-total-selftest``, ``tap-currents-selftest``, ``lane-straps-selftest`` and ``idle-power-selftest`` at both supply corners, ``port-references-selftest``, ``base-check-selftest``, ``sims-selftest``, ``flat-timing-selftest``, ``clock-trunks-selftest`` and ``clock-report-selftest``. ``make worst-paths`` and ``make spare-list`` wrote ``runs/worst_paths.rst`` and ``doc/spare_groups.rst`` from that run. ``make block-count-wrap`` on the RTL ended BENCH PASS in the same clone. The stricter antenna deck of the sign-off guide was not run on release 2.0's layouts.
 
 ``.ci/run`` in a fresh clone of ``a1866d1`` with an empty ``HOME`` ended with exit 0 after 963 s, run beside the record run: the reference model's self-test, the lane bench in four states and its selftest, the placed lane's floorplan, spare and proof checks, the early checks of both levels, and both levels' bench, mutants and coverage under sign-off.
+
+``.ci/run`` in a fresh clone of ``9129fb1``, which holds the release commit's flow and these records, with an empty ``HOME``, ended with exit 0 after 871 s.
