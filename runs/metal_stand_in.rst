@@ -95,4 +95,17 @@ Not checked
 - ``make spare-list`` on release 1.2's whole insertion list, from history, with this change's record wrote the page, which says that the change uses no spare.
 - ``eco/revision_11`` ran on a copy of release 2.0's build in a scratch clone, against a record written for the trial, not on the release itself. It has to run again once the release record gives the final DEF's SHA-256, and with the release's own build.
 - The trial change with a new register was timed by the stage alone, and none of its checks in sign-off ran.
-- The result of the whole configuration is given below if it ran to its end; no check was waived.
+- ``runs/signoff.csv`` has no row for the change's configuration, so its ``record`` check cannot pass yet (below). The stand-in's figures are release 1.3's and were not recorded, since the row must come from the first run of a real change.
+
+The whole configuration
+-----------------------
+
+``signoff run signoff/t1d_array_eco.toml`` ran on the stand-in after the lane's own sign-off had run on the same build:
+
+::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for t1d_array_eco: run once with --record, and commit it
+    SIGNOFF FAIL t1d_array_eco (not signed off): 32 passed; failed: record; not applicable: rebuilt
+
+Every other check passed, among them ``frozen`` 7 of 7, ``slack`` 90 of 90 (setup +0.216 ns, hold +0.167 ns, release 1.3's figures), ``drc`` 3 of 3, ``lvs`` 10 of 10, ``equiv``, ``rtl``, ``bench``, ``gatesim``, ``mutants``, ``coverage`` and ``faults`` 2 of 2. A first whole run, started before the lane's sign-off, stopped ``lvs`` with ``inside/t1d_lane: nothing shows that this macro is clean``, and its ``drc`` checked the lanes flat and ran for over an hour before it was stopped. ``make signoff-metal`` now signs off the lane first.
