@@ -214,7 +214,7 @@ metal-base-array: metal-threads $(BASE_TARGET) abstract-lane
 PATCH_CELLS := $(filter-out sg13g2_dlygate4sd3_1 sg13g2_antennanp,$(filter sg13g2_%,$(ARRAY_SPARE_MIX)))
 metal-patch-array: metal-synth metal-base-array
 	$(call stage,$(METAL)/patch.stamp,$(ECO_BUILD)/synth/synth.v $(ECO_BASE)/base.v $(BASE_DEF) $(ARRAY)/scan_chains.txt $(ARRAY)/spares.csv $(BASE_PATCH_RECORD) flow/flat_netlist.tcl flow/metal_patch.py flow/netlists.py tools/patch_synth.tcl,\
-	rm -rf $(METAL) && mkdir -p $(METAL) && $(ARRAY_VARS) NETLIST=$(ECO_BUILD)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,$(ECO_LEVEL),flow/flat_netlist.tcl,metal_flat) && \
+	mkdir -p $(METAL) && rm -f $(METAL)/patch_mapped.v && $(ARRAY_VARS) NETLIST=$(ECO_BUILD)/synth/synth.v FLAT_NETLIST=$(METAL)/synth_flat.v $(call run_stage,$(ECO_LEVEL),flow/flat_netlist.tcl,metal_flat) && \
 	python3 flow/metal_patch.py analyse --base $(ECO_BASE)/base.v --new $(METAL)/synth_flat.v --liberty $(CELL_LIB_slow) \
 	  --lef $(LANE_VIEWS)/t1d_lane.lef --ties "u_regs/u_revision_{bit}/u_cell:revision_{level}_{bit}" --scope "u_regs/" \
 	  $(if $(BASE_PATCH_RECORD),--base-record $(BASE_PATCH_RECORD)) --out $(METAL)/patch.json --rtl $(METAL)/patch.v > $(METAL)/patch.log && \
