@@ -859,6 +859,7 @@ module lane_ctx
           queue[q].col.stripe <= push_stripe;
           queue[q].col.column <= push_column;
           queue[q].col.rows <= push_pad ? 4'd0 : push_rows;
+          queue[q].col.visit <= {4{push_visited}};
           queue[q].col.up_sig <= push_up_sig;
           queue[q].col.up_neg <= push_up_neg;
           queue[q].col.down_sig <= push_down_sig;
@@ -874,6 +875,7 @@ module lane_ctx
           queue[q].col.stripe <= push_stripe;
           queue[q].col.column <= push_two_column;
           queue[q].col.rows <= push_two_pad ? 4'd0 : push_rows;
+          queue[q].col.visit <= {4{push_two_visited}};
         end
       end
     end

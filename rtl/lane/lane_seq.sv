@@ -85,6 +85,7 @@ module lane_seq
   logic [255:0] any_sig;
   logic [255:0] all_sig;
   logic [255:0] closed;
+  logic [255:0] fresh;
   logic [15:0]  tag;
   logic [5:0]   width;
   logic [5:0]   height;
@@ -101,16 +102,23 @@ module lane_seq
   logic         fetch_last;
   logic [31:0]  width_mask;
   logic [31:0]  base;
+  logic [31:0]  reach;
   logic [31:0]  neighbourhood;
   logic [31:0]  needed;
   logic [4:0]   next_column;
 
-  // columns with work in this pass and their neighbours; the rest are never read
+  // Columns with work in this pass and their neighbours; the rest are never read. A
+  // refinement needs its neighbours only for a sample's first refinement, so in that pass
+  // the neighbours of a column whose samples are all refined are left out.
   always_comb begin
     neighbourhood = 32'd0;
     width_mask = (width == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
+    reach = 32'd0;
     case (pass_kind)
-      PASS_REFINEMENT: base = any_sig[{fetch_stripe, 5'd0} +: 32];
+      PASS_REFINEMENT: begin
+        base = any_sig[{fetch_stripe, 5'd0} +: 32];
+        reach = fresh[{fetch_stripe, 5'd0} +: 32];
+      end
       PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
       default: begin
         neighbourhood = any_sig[{fetch_stripe, 5'd0} +: 32];
@@ -125,7 +133,8 @@ module lane_seq
       end
     endcase
     base = base & width_mask;
-    needed = (base | (base << 1) | (base >> 1)) & width_mask;
+    reach = (pass_kind == PASS_REFINEMENT) ? (base & reach) : base;
+    needed = (base | (reach << 1) | (reach >> 1)) & width_mask;
     needed = (fetch_column[5]) ? 32'd0 : (needed & (32'hFFFF_FFFF << fetch_column[4:0]));
     next_column = 5'd0;
     for (int x = 31; x >= 0; x--) begin
@@ -138,6 +147,7 @@ module lane_seq
   logic [31:0] row_written;
   logic [31:0] row_visited;
   logic [31:0] row_sig;
+  logic [31:0] row_read;
   logic [31:0] row_above;
   logic [31:0] row_below;
   logic [31:0] needed_two;
@@ -151,6 +161,16 @@ module lane_seq
   assign row_sig = any_sig[{fetch_stripe, 5'd0} +: 32];
   assign row_above = (fetch_stripe == 3'd0) ? 32'd0 : any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
   assign row_below = (fetch_stripe == 3'd7) ? 32'd0 : any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
+
+  // A column is read for its significant samples, and for its visits only where the pass
+  // can have work in it. An unread column that was visited enters as visited in every row.
+  always_comb begin
+    case (pass_kind)
+      PASS_REFINEMENT: row_read = row_written & row_sig;
+      PASS_CLEANUP: row_read = row_written & (row_sig | (row_visited & ~closed[{fetch_stripe, 5'd0} +: 32]));
+      default: row_read = row_written & (row_sig | row_visited);
+    endcase
+  end
 
   // the first column is masked one-hot, not through its encoded number
   logic [31:0] needed_below;
@@ -169,7 +189,7 @@ module lane_seq
   end
 
   assign two_pad = needed_two == 32'd0;
-  assign two_read = ~two_pad & row_written[two_column] & (row_sig[two_column] | row_visited[two_column]);
+  assign two_read = ~two_pad & row_read[two_column];
   assign two_quiet = two_pad | (~row_above[two_column] & ~row_below[two_column]);
   assign push_two = push_valid & ~fetch_pad & two_quiet & ~(push_read & two_read) & push_two_ready;
   assign push_two_read = two_read;
@@ -188,7 +208,7 @@ module lane_seq
     push_valid = (state == S_RUN) & ~fetch_end & ~pass_start;
     push_pad = fetch_pad;
     push_last = fetch_last;
-    push_read = (push_hot & row_written & (row_sig | row_visited)) != 32'd0;
+    push_read = (push_hot & row_read) != 32'd0;
     push_stripe = fetch_stripe;
     push_column = next_column;
     push_rows = (fetch_stripe == last_stripe) ? last_rows : 4'hF;
@@ -339,10 +359,12 @@ module lane_seq
   logic [3:0] mark_rows;
   logic [3:0] mark_sig;
   logic [3:0] mark_visit;
+  logic [3:0] mark_refine;
 
   assign mark_rows = (mark_addr[7:5] == last_stripe) ? last_rows : 4'hF;
   assign mark_sig = mark_state[ST_SIG +: 4];
   assign mark_visit = mark_state[ST_VISIT +: 4];
+  assign mark_refine = mark_state[ST_REFINE +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -351,12 +373,14 @@ module lane_seq
       any_sig <= '0;
       all_sig <= '0;
       closed <= '0;
+      fresh <= '0;
     end else if (block_start) begin
       written <= '0;
       visited <= '0;
       any_sig <= '0;
       all_sig <= '0;
       closed <= '0;
+      fresh <= '0;
     end else begin
       if (pass_start && pass_kind == PASS_SIGNIFICANCE) begin
         visited <= '0;
@@ -371,6 +395,10 @@ module lane_seq
         any_sig[mark_addr] <= mark_sig != 4'd0;
         all_sig[mark_addr] <= (mark_sig | ~mark_rows) == 4'hF;
         closed[mark_addr] <= (mark_sig | mark_visit | ~mark_rows) == 4'hF;
+        fresh[mark_addr] <= (mark_sig & ~mark_refine) != 4'd0;
+      end
+      if (sig_new) begin
+        fresh[{event_stripe, event_column}] <= 1'b1;
       end
     end
   end
