@@ -28,7 +28,7 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # lane
 LANE_SDC := constraints/t1d_lane_flow.sdc
-LANE_UTILIZATION := 0.53
+LANE_UTILIZATION := 0.55
 LANE_MACRO_HALO := 10
 LANE_ROUTING := Metal2-TopMetal1
 

@@ -85,7 +85,7 @@ module lane_seq
   logic [255:0] any_sig;
   logic [255:0] all_sig;
   logic [255:0] closed;
-  logic [255:0] fresh;
+  logic [255:0] unrefined;
   logic [15:0]  tag;
   logic [5:0]   width;
   logic [5:0]   height;
@@ -117,7 +117,7 @@ module lane_seq
     case (pass_kind)
       PASS_REFINEMENT: begin
         base = any_sig[{fetch_stripe, 5'd0} +: 32];
-        reach = fresh[{fetch_stripe, 5'd0} +: 32];
+        reach = unrefined[{fetch_stripe, 5'd0} +: 32];
       end
       PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
       default: begin
@@ -373,14 +373,14 @@ module lane_seq
       any_sig <= '0;
       all_sig <= '0;
       closed <= '0;
-      fresh <= '0;
+      unrefined <= '0;
     end else if (block_start) begin
       written <= '0;
       visited <= '0;
       any_sig <= '0;
       all_sig <= '0;
       closed <= '0;
-      fresh <= '0;
+      unrefined <= '0;
     end else begin
       if (pass_start && pass_kind == PASS_SIGNIFICANCE) begin
         visited <= '0;
@@ -395,10 +395,10 @@ module lane_seq
         any_sig[mark_addr] <= mark_sig != 4'd0;
         all_sig[mark_addr] <= (mark_sig | ~mark_rows) == 4'hF;
         closed[mark_addr] <= (mark_sig | mark_visit | ~mark_rows) == 4'hF;
-        fresh[mark_addr] <= (mark_sig & ~mark_refine) != 4'd0;
+        unrefined[mark_addr] <= (mark_sig & ~mark_refine) != 4'd0;
       end
       if (sig_new) begin
-        fresh[{event_stripe, event_column}] <= 1'b1;
+        unrefined[{event_stripe, event_column}] <= 1'b1;
       end
     end
   end
