@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # one branch of their own once the gated tree stands.
 proc behind_gate {iterm} {
     set net [$iterm getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return 0
