@@ -7,7 +7,5 @@ source [file join [file dirname [info script]] t1d_array_crossings.sdc]
 set_case_analysis 0 [get_ports scan_en]
 # memory BIST: clock gates and reset synchronizers in normal use
 set_case_analysis 0 [get_ports test_mode]
-# memory BIST: the lanes' SRAMs use their BIST ports
-set_case_analysis 1 [get_pins u_lane*/bist_en]
 
 source [file join [file dirname [info script]] t1d_array_ports.sdc]

@@ -7,4 +7,5 @@ set_case_analysis 1 [get_ports test_mode]
 # at the shift period, and it is timed into every scan enable with the budget
 # of the other scan inputs.
 
+source [file join [file dirname [info script]] t1d_lane_srams.sdc]
 source [file join [file dirname [info script]] t1d_lane_ports.sdc]

@@ -5,4 +5,5 @@ source [file join [file dirname [info script]] margins.sdc]
 # scan paths get their hold repair beside the functional ones.
 set_case_analysis 0 [get_ports test_mode]
 
+source [file join [file dirname [info script]] t1d_lane_srams.sdc]
 source [file join [file dirname [info script]] t1d_lane_ports.sdc]
