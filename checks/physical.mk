@@ -25,17 +25,19 @@ elif grep -q "^MISS" $(PHYSICAL)/selftest/$(1).log; then \
 else tail -5 $(PHYSICAL)/selftest/$(1).log; echo "$(1): failed for another reason than the bad input: FAIL"; exit 1; fi
 endef
 
-.PHONY: physical physical-selftest flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak lane-straps revision-ties \
+.PHONY: physical physical-selftest flat-timing bist-enable-timing bist-enable-timing-selftest supply-em ir-total tap-currents idle-power clock-trunks clock-report supply-peak lane-straps revision-ties \
   spare-cells spare-cells-selftest spare-cells-placed
-physical: flat-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report revision-ties spare-cells
-physical-selftest: flat-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest \
+physical: flat-timing bist-enable-timing supply-em ir-total tap-currents idle-power clock-trunks clock-report revision-ties spare-cells
+physical-selftest: flat-timing-selftest bist-enable-timing-selftest supply-em-selftest ir-total-selftest tap-currents-selftest idle-power-selftest clock-trunks-selftest clock-report-selftest \
   lane-straps-selftest revision-ties-selftest spare-cells-selftest
 
 # flat timing: each lane's netlist and parasitics under its instance in the array
 FLAT_SPEFS = layout/final.v $(foreach corner,$(PHYSICAL_CORNERS),parasitics/$(call spef_name,$(corner)))
-flat_session = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_$(2)) $(SRAM_LIB_$(2))" LANES=4 \
-  LANE_NETLIST=$(3)/layout/final.v ARRAY_NETLIST=$(4)/layout/final.v \
-  LANE_SPEF=$(3)/parasitics/$(call spef_name,$(2)) ARRAY_SPEF=$(4)/parasitics/$(call spef_name,$(2)) \
+# $(call flat_vars,CORNER,LANE_RUN,ARRAY_RUN)
+flat_vars = LEFS="$(PHYSICAL_LEFS)" LIBS="$(CELL_LIB_$(1)) $(SRAM_LIB_$(1))" LANES=4 \
+  LANE_NETLIST=$(2)/layout/final.v ARRAY_NETLIST=$(3)/layout/final.v \
+  LANE_SPEF=$(2)/parasitics/$(call spef_name,$(1)) ARRAY_SPEF=$(3)/parasitics/$(call spef_name,$(1))
+flat_session = $(call flat_vars,$(2),$(3),$(4)) \
   MODE=$(1) CORNER=$(2) MODE_SDC=$(5) OUT=$(6).txt $(call physical_session,checks/physical/flat_timing.tcl,$(6).log)
 
 FLAT_LANE = $(call physical_run,t1d_lane,$(FLAT_SPEFS))
@@ -56,6 +58,41 @@ flat-timing-selftest:
 	$(call physical_must_fail,flat-timing,mkdir -p $(PHYSICAL)/selftest/flat && \
 	  $(call flat_session,func,slow,$(FLAT_LANE),$(FLAT_ARRAY),checks/physical/cases/flat_tight.sdc,$(PHYSICAL)/selftest/flat/func_slow) && \
 	  python3 checks/physical/figures.py --name flat-timing --at-least 0 --expect setup_wns_func_slow hold_wns_func_slow --files $(PHYSICAL)/selftest/flat/func_slow.txt)
+
+# The BIST enable as the data signal it is, in the core clock's modes at each
+# corner: from the sequencer's register to each lane's bist_en, from bist_en to
+# every end point that it reaches in the lane, and from the registers that it
+# feeds to every SRAM's *_BIST_EN and to the lane's clock gate, at each level
+# alone and flat. A path that is missing, unconstrained or negative fails it.
+BIST_ENABLE := $(PHYSICAL)/bist_enable
+BIST_ENABLE_MODES := func bist
+BIST_ENABLE_SCOPES := t1d_lane t1d_array flat
+BIST_ENABLE_JUDGE = python3 checks/physical/bist_enable.py --clock clk_core=7.407 --lanes 4 --srams 5 --gates 1 \
+  --sequencer "u_mbist/bist_en*" --corners $(PHYSICAL_CORNERS)
+bist_enable_level = LEFS="$(PHYSICAL_LEFS)$(if $(filter t1d_array,$(1)), $(LANE_ABSTRACT))" \
+  LIBS="$(CELL_LIB_$(2)) $(if $(filter t1d_array,$(1)),$(BUILD)/t1d_lane/views/t1d_lane_$(2).lib,$(SRAM_LIB_$(2)))" \
+  NETLIST=$(call physical_run,$(1),$(FLAT_SPEFS))/layout/final.v SPEF=$(call physical_run,$(1),$(FLAT_SPEFS))/parasitics/$(call spef_name,$(2))
+# $(call bist_enable_session,SCOPE,MODE,CORNER,SDC,OUT)
+bist_enable_session = $(if $(filter flat,$(1)),$(call flat_vars,$(3),$(FLAT_LANE),$(FLAT_ARRAY)),$(call bist_enable_level,$(1),$(3))) \
+  SCOPE=$(1) MODE=$(2) CORNER=$(3) MODE_SDC=$(4) OUT=$(5).txt $(call physical_session,checks/physical/bist_enable.tcl,$(5).log) \
+  || { tail -3 $(5).log; echo "bist-enable: $(1) $(2) $(3) did not run: FAIL"; false; }
+bist_enable_sdc = $(if $(filter t1d_lane,$(1)),constraints/t1d_lane_$(2).sdc,constraints/t1d_array_$(2).sdc)
+
+bist-enable-timing:
+	@mkdir -p $(BIST_ENABLE)
+	@echo "note: read $(FLAT_LANE) and $(FLAT_ARRAY)"
+	@rm -f $(BIST_ENABLE)/*.txt
+	@$(foreach scope,$(BIST_ENABLE_SCOPES),$(foreach mode,$(BIST_ENABLE_MODES),$(foreach corner,$(PHYSICAL_CORNERS),\
+	  ( $(call bist_enable_session,$(scope),$(mode),$(corner),$(call bist_enable_sdc,$(scope),$(mode)),$(BIST_ENABLE)/$(scope)_$(mode)_$(corner)) ) &&))) \
+	$(BIST_ENABLE_JUDGE) --sessions $(BIST_ENABLE) --scopes $(BIST_ENABLE_SCOPES) --modes $(BIST_ENABLE_MODES)
+
+# The bad input is release 2.0's functional mode, which held the lanes'
+# bist_en and the SRAMs' *_BIST_EN pins by case analysis.
+bist-enable-timing-selftest:
+	$(call physical_must_fail,bist-enable-timing,mkdir -p $(PHYSICAL)/selftest/bist_enable && \
+	  $(foreach scope,$(BIST_ENABLE_SCOPES),$(foreach corner,$(PHYSICAL_CORNERS),\
+	    ( $(call bist_enable_session,$(scope),func,$(corner),checks/physical/cases/bist_held_$(if $(filter t1d_lane,$(scope)),lane,array).sdc,$(PHYSICAL)/selftest/bist_enable/$(scope)_func_$(corner)) ) &&)) \
+	  $(BIST_ENABLE_JUDGE) --sessions $(PHYSICAL)/selftest/bist_enable --scopes $(BIST_ENABLE_SCOPES) --modes func)
 
 # The supply is judged at two corners: fast, which draws the most switching
 # current, from each level's own sign-off run, and slow, whose 125 C draws the

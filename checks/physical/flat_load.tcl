@@ -32,4 +32,6 @@ read_spef $::env(ARRAY_SPEF)
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
+# the lanes' SRAM checks, which the array's own constraints cannot name
+source constraints/t1d_lane_srams.sdc
 set_propagated_clock [all_clocks]
