@@ -49,19 +49,26 @@ Each domain has its own active-low reset, asserted asynchronously and released b
 
    * - mode
      - constraints
+     - clocks
      - held by case analysis
    * - ``func``
      - ``constraints/<level>_func.sdc``
-     - ``scan_en`` 0, ``test_mode`` 0, every SRAM ``*_BIST_EN`` 0
+     - as listed above
+     - ``scan_en`` 0, ``test_mode`` 0
    * - ``shift``
      - ``constraints/<level>_shift.sdc``
-     - ``scan_en`` 1, ``test_mode`` 1, both clocks at 40 ns
+     - both at 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
    * - ``bist``
      - ``constraints/<level>_bist.sdc``
-     - ``scan_en`` 0, ``test_mode`` 0, every SRAM ``*_BIST_EN`` 1
+     - as listed above
+     - ``scan_en`` 0, ``test_mode`` 0
    * - ``capture``
      - ``constraints/<level>_capture.sdc``
-     - ``test_mode`` 1, both clocks at 40 ns, ``clk_ahb`` rising 20 ns after ``clk_core``
+     - both at 40 ns, ``clk_ahb`` rising 20 ns after ``clk_core``
+     - ``test_mode`` 1
+
+No mode holds the lanes' ``bist_en`` or the SRAMs' ``*_BIST_EN`` pins. The sequencer raises ``bist_en`` on entering every BIST run and drops it after the flush, at the core clock, and a ``BIST_CTRL`` write starts a run in functional use, so these nets are timed as data in every mode, from the sequencer's register down the lane stack to each lane's register beside its SRAMs and its clock gate's enable. The SRAMs' Liberty has no check on ``*_BIST_EN``, so the lane's constraints hold each of these pins to the largest setup and hold of the pins that it selects, against the clock of its port. The ``bist`` mode therefore holds what ``func`` holds.
 
 In ``capture`` mode ``scan_en`` is timed into every scan enable, as the tester switches it between shift and capture at the shift period, with the budget of the other scan inputs against ``clk_core``. The tester pulses ``clk_ahb`` half a period after ``clk_core`` in capture, so that the two clocks are timed as one and no path between the domains races. In the other modes the two clocks are asynchronous. The layout's constraints leave ``scan_en`` free, so that shift paths get hold repair, and at the array they time it against each domain's own clock. The final timing report of each level times it again in ``capture`` mode.
 
