@@ -30,7 +30,7 @@ Each reset is released inside its domain through a two-stage reset synchronizer,
 Codestream input
 ----------------
 
-The codestream port is an AXI4-Stream slave with a 64-bit data path. A transfer takes place on a rising edge of ``clk_core`` where ``cs_tvalid`` and ``cs_tready`` are both high.
+The codestream port is an AXI4-Stream slave with a 64-bit data path. A transfer takes place on a rising edge of ``clk_core`` where ``cs_tvalid`` and ``cs_tready`` are both high. ``cs_tready`` is 1 after an edge only if the previous edge saw ``cs_tvalid`` high, so an idle array takes a beat on the third edge that sees it.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ The codestream port is an AXI4-Stream slave with a 64-bit data path. A transfer 
      - out
      - beat accepted
 
-One packet carries one code-block. Its first beat is the header below. The following beats carry the codeword segment, eight bytes a beat, with the first byte of the segment in ``cs_tdata[7:0]`` of the second beat and byte ``i`` of a beat in ``cs_tdata[8i+7:8i]``. On the last beat ``cs_tkeep`` marks the valid bytes, which must start at bit 0 and be contiguous. ``cs_tkeep`` is ignored on every other beat, and every other segment beat counts as eight bytes. A packet of one beat carries a header and no segment.
+One packet carries one code-block. Its first beat is the header below. The following beats carry the codeword segment, eight bytes a beat, with the first byte of the segment in ``cs_tdata[7:0]`` of the second beat and byte ``i`` of a beat in ``cs_tdata[8i+7:8i]``. On the last beat ``cs_tkeep`` marks the valid bytes, which must start at bit 0 and be contiguous. A last beat may have ``cs_tkeep`` 0, and then carries no segment byte. ``cs_tkeep`` is ignored on every other beat, and every other segment beat counts as eight bytes. A packet of one beat carries a header and no segment.
 
 Code-block header
 ~~~~~~~~~~~~~~~~~
@@ -102,7 +102,7 @@ Errors and limits
 
 A header is malformed when a field lies outside its legal values above, with the segment length excepted. A malformed packet is consumed up to its ``cs_tlast`` beat and dropped, and ``ERR.HDR_ERR`` is set. A well-formed header with ``L`` over 1,024 is dropped the same way and sets ``ERR.SEG_ERR``. A dropped packet gives no coefficients and is not counted in ``BLOCK_COUNT``.
 
-The segment of a packet has ``R`` bytes: 0 for a packet of one beat, else eight times its segment beats less one, plus the ones in the last beat's ``cs_tkeep``. When ``R`` differs from ``L``, ``ERR.PKT_ERR`` is set and the block is still decoded, from its first ``min(R, L)`` bytes. Bytes past ``L`` are discarded.
+The segment of a packet has ``R`` bytes: 0 for a packet of one beat, else eight times its segment beats less one, plus the ones in the last beat's ``cs_tkeep``. When ``R`` differs from ``L``, ``ERR.PKT_ERR`` is set and the block is still decoded, from its first ``min(R, L)`` bytes. Bytes past ``L`` are discarded. A block is decoded once its first ``min(R, L)`` bytes are in its lane, so with ``R`` over ``L`` its coefficients may leave before the packet's ``cs_tlast`` beat.
 
 A block with ``N`` = 0 is decoded as all zero and gives its full set of coefficient beats.
 
@@ -145,7 +145,7 @@ Each coefficient is a 20-bit two's-complement integer in units of half the step 
 Throughput
 ~~~~~~~~~~
 
-A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. A pass waits for that readout only before a column that the readout has not yet read. The readout is bounded by the coefficient port, at one beat a cycle. A block's first coefficient beat leaves no earlier than the end of its last pass, so the time from a block's last codestream beat to its first coefficient beat, on an otherwise idle array with ``coef_ready`` high, bounds its decode time from above. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, with all four lanes busy on cleanup-heavy 32x32 blocks.
+A lane decodes a block of ``D`` decisions within ``D/1.5 + 64`` cycles for each of its coding passes. The cycles are counted from the start of the block's first pass to the end of its last pass with the pipeline drained, less the cycles in which a pass waits for the previous block's readout. A pass waits for that readout only before a column that the readout has not yet read. The readout is bounded by the coefficient port, at one beat a cycle. A block's first coefficient beat leaves no earlier than the end of its last pass, so the time from a block's last codestream beat to its first coefficient beat, on an otherwise idle array with ``coef_ready`` high, bounds its decode time from above. The array must sustain a codestream of 250 Mbit/s, 1.85 bits a cycle of ``clk_core``, counted as the segment bytes taken on ``cs_*``, with all four lanes busy on cleanup-heavy 32x32 blocks whose segments end at a pass boundary.
 
 The lanes are identical, so on an otherwise idle array with ``coef_ready`` high a block takes the same number of cycles from its last codestream beat to its first coefficient beat in every lane.
 
@@ -258,7 +258,7 @@ Bits of ``CTRL`` and ``IRQ_EN`` above their fields, and every bit of ``BIST_CTRL
 
 ``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers. A read shows a change in the core domain when its address phase is taken on the fourth rising edge of ``clk_ahb`` after the ``clk_core`` edge that makes the change, or later, and an earlier read may show the old value. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
 
-The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised when the packet's last word has been passed to a lane, which may wait for a free lane. Each then reads 1 in ``ERR`` from the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that raises it. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
+The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised once the packet's ``cs_tlast`` beat has been taken and the block's last word has been passed to a lane. Each then reads 1 in ``ERR`` from the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that raises it. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
 
 ``BLOCK_DONE`` is set when the AHB domain sees ``BLOCK_COUNT`` advance, that is, when decoded blocks are counted. Blocks counted together set it once, and so does the step from 0xFFFFFFFF to 0. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. ``ERR.BLOCK_DONE`` reads 1 no later than the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that takes the block's last coefficient beat, and a read of ``BLOCK_COUNT`` whose address phase follows the cycle in which the bit became 1 returns the count that set it or a later one. Software therefore clears ``BLOCK_DONE`` first and then reads ``BLOCK_COUNT``, and compares it with the last count it saw.
 
