@@ -250,15 +250,15 @@ Registers
 
 ``REVISION[7:4]`` counts the builds of all layers and ``REVISION[3:0]`` the changes in metal alone made on the current build. Releases 1.x share build 0, so release 1.2 reads 0x00 and release 1.3 reads 0x01. Release 2.0 is build 1 and reads 0x10. The next change in metal alone on release 2.0 reads 0x11, the one after it 0x12, and a new build of all layers sets the low half back to 0.
 
-``ahb_irq`` is 1 while some bit is 1 in both ``ERR`` and ``IRQ_EN``. It is registered in the AHB domain, and follows a write to either register, or an event, at the next rising edge of ``clk_ahb``.
+``ahb_irq`` is 1 while some bit is 1 in both ``ERR`` and ``IRQ_EN``. It is registered in the AHB domain and follows ``ERR`` and ``IRQ_EN`` on the ``clk_ahb`` edge at which either of them changes.
 
-``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder still drops malformed packets, and holds ``cs_tready`` low after the first well-formed header beat until a lane is enabled.
+``LANE_EN`` bit ``n`` lets the feeder give new blocks to lane ``n``. A header beat taken from the second rising edge of ``clk_core`` after the ``clk_ahb`` edge that ends the ``CTRL`` write's data phase goes only to lanes that the write enables. A block already in a lane when its bit is cleared is decoded and sent as usual. With no lane enabled, the feeder still drops every packet that it would not decode, and holds ``cs_tready`` low after the first header beat of a packet that it would decode (well formed, with ``L`` at most 1,024) until a lane is enabled.
 
 Bits of ``CTRL`` and ``IRQ_EN`` above their fields, and every bit of ``BIST_CTRL``, read as 0.
 
-``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers. A read shows a change in the core domain when its address phase is taken on the fourth rising edge of ``clk_ahb`` after the ``clk_core`` edge that makes the change, or later, and an earlier read may show the old value. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. ``FEEDER_BUSY`` is 1 between the header beat and the ``cs_tlast`` beat of a packet. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set.
+``STATUS`` and ``BLOCK_COUNT`` are read through synchronizers. A read shows a change in the core domain when its address phase is taken on the fourth rising edge of ``clk_ahb`` after the ``clk_core`` edge that makes the change, or later, and an earlier read may show the old value. ``LANE_BUSY`` bit ``n`` is 1 while lane ``n`` holds a block in either codeword buffer or reads one out. While a packet is being passed to lane ``n`` the bit may read 0 or 1. It may also read 0 for one core cycle between a block's last pass and the start of its readout. ``FEEDER_BUSY`` is 1 from the edge that takes a header beat without ``cs_tlast`` to the edge that takes the packet's ``cs_tlast`` beat, and 0 for a packet of one beat. ``BIST_BUSY`` is 1 from a BIST request until the run ends, and may stay 1 for up to 8 ``clk_ahb`` cycles after ``ERR.BIST_DONE`` is set. A ``STATUS`` read right behind the ``START`` write shows ``BIST_BUSY`` 1.
 
-The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised once the packet's ``cs_tlast`` beat has been taken and the block's last word has been passed to a lane. Each then reads 1 in ``ERR`` from the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that raises it. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event within a few cycles of a reset of either domain may be lost.
+The ``ERR`` bits are set by events in the core domain and cleared by writing 1. ``HDR_ERR`` and ``SEG_ERR`` are raised in the core domain within 8 cycles of the header beat. ``PKT_ERR`` is raised once the packet's ``cs_tlast`` beat has been taken and the block's last word has been passed to a lane. Each then reads 1 in ``ERR`` from the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that raises it. When a write clears a bit in the same ``clk_ahb`` cycle as an event sets it, the bit stays set. Several events of one kind before software clears the bit set it once. An event raised less than three ``clk_ahb`` periods before ``rst_core_n`` falls may be lost, and so may an event raised while the AHB domain is in reset or before the third rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises.
 
 ``BLOCK_DONE`` is set when the AHB domain sees ``BLOCK_COUNT`` advance, that is, when decoded blocks are counted. Blocks counted together set it once, and so does the step from 0xFFFFFFFF to 0. Nothing else sets it. A reset of the core domain returns ``BLOCK_COUNT`` to 0 and sets nothing, and neither does a BIST run, a dropped packet or a reset of the AHB domain. ``ERR.BLOCK_DONE`` reads 1 no later than the fifth rising edge of ``clk_ahb`` after the ``clk_core`` edge that takes the block's last coefficient beat, and a read of ``BLOCK_COUNT`` whose address phase follows the cycle in which the bit became 1 returns the count that set it or a later one. Software therefore clears ``BLOCK_DONE`` first and then reads ``BLOCK_COUNT``, and compares it with the last count it saw.
 
