@@ -274,7 +274,7 @@ A write of 1 to ``BIST_CTRL.START`` runs March C- (up w0; up r0 w1; up r1 w0; do
 1. The feeder accepts the rest of a packet in progress, up to its ``cs_tlast`` beat, and then holds ``cs_tready`` low.
 2. The array waits until every lane has decoded and sent every block it holds, and the gather is empty.
 3. Every SRAM's ``MEN`` is held low for a cycle on each side of each ``BIST_EN`` change, and the march runs.
-4. ``BIST_RESULT`` is written and ``ERR.BIST_DONE`` is set, at most 2,700 core cycles after the march began. Both codeword buffers of every lane are then empty, and ``cs_tready`` rises again.
+4. ``BIST_RESULT`` is written and ``ERR.BIST_DONE`` is set, at most 2,700 core cycles after the later of the ``START`` write and the last beat that steps 1 and 2 wait for (the ``cs_tlast`` beat of a packet in progress and the last coefficient beat of the blocks held). Both codeword buffers of every lane are then empty, and ``cs_tready`` rises again.
 
 The march leaves the SRAMs' contents undefined for decoding. The next block is decoded correctly, because no memory is read before it is written in a block.
 
