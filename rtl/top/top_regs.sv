@@ -46,8 +46,14 @@ module top_regs (
 
   logic        ahb_ready;
   logic [3:0]  ahb_settle;
+  logic        core_alive_port;
   logic        access;
   logic        read_access;
+  logic        read_phase;
+  logic        read_waiting;
+  logic [2:0]  read_index;
+  logic        write_taken;
+  logic        write_held;
   logic        write_phase;
   logic [2:0]  write_index;
   logic        write_ctrl;
@@ -145,14 +151,16 @@ module top_regs (
   // ahb side liveness
   always_ff @(posedge clk_ahb or negedge ahb_rst_n) begin
     if (!ahb_rst_n) begin
-      ahb_ready <= 1'b0;
       ahb_settle <= 4'd0;
     end else begin
-      ahb_ready <= 1'b1;
       ahb_settle <= {ahb_settle[2:0], 1'b1};
     end
   end
 
+  // The port stays not ready for four edges after the domain leaves reset, so that a read
+  // waiting on it finds the STATUS and BLOCK_COUNT synchronizers refilled even when their
+  // first stage resolves a cycle late.
+  assign ahb_ready = ahb_settle[3];
   assign ahb_hreadyout = ahb_ready;
 
   // crossings from the core
@@ -211,19 +219,48 @@ module top_regs (
     end
   end
 
-  // address phase
-  assign access = ahb_hsel & ahb_hready & ahb_htrans[1] & ahb_ready & (ahb_haddr[11:5] == 7'd0);
+  // core reset as the port sees it, not cleared by the ahb reset
+  sync_2ff #(.WIDTH(1)) u_alive_port_sync (
+    .clk(clk_ahb),
+    .rst_n(1'b1),
+    .d(core_alive),
+    .q(core_alive_port)
+  );
+
+  // address phase, taken by the bus even while the port is in reset
+  assign access = ahb_hsel & ahb_hready & ahb_htrans[1] & (ahb_haddr[11:5] == 7'd0);
   assign read_access = access & ~ahb_hwrite;
 
-  always_ff @(posedge clk_ahb or negedge ahb_rst_n) begin
-    if (!ahb_rst_n) begin
-      write_phase <= 1'b0;
-      write_index <= 3'd0;
-    end else begin
-      write_phase <= access & ahb_hwrite;
+  // Kept without the ahb reset, since the bus can take an address phase for this port in
+  // its reset while another slave drives hready, and the data phase then waits for the port.
+  always_ff @(posedge clk_ahb) begin
+    if (ahb_ready || ahb_hready) begin
+      read_phase <= read_access;
       write_index <= ahb_haddr[4:2];
     end
   end
+
+  // a write whose data phase the reset cuts is dropped, as if done before the reset
+  always_ff @(posedge clk_ahb or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) begin
+      write_taken <= 1'b0;
+    end else if (ahb_ready || ahb_hready) begin
+      write_taken <= access & ahb_hwrite;
+    end
+  end
+
+  // A write taken in reset waits for the port, unless the core domain is in reset too.
+  // Nothing on the bus tells a waiting write from this flop's state at power-up, so a
+  // reset of both domains has to clear it.
+  always_ff @(posedge clk_ahb) begin
+    if (!ahb_settle[0] && ahb_hready) begin
+      write_held <= access & ahb_hwrite;
+    end else if (ahb_ready || !core_alive_port) begin
+      write_held <= 1'b0;
+    end
+  end
+
+  assign write_phase = (write_taken | write_held) & ahb_ready;
 
   // data phase writes
   assign write_ctrl = write_phase & (write_index == ADDR_CTRL);
@@ -275,9 +312,13 @@ module top_regs (
   tie_low u_revision_6 (.low(revision[6]));
   tie_low u_revision_7 (.low(revision[7]));
 
+  // a read waiting on the port is read again on each edge until the port is ready
+  assign read_waiting = read_phase & ~ahb_ready;
+  assign read_index = read_waiting ? write_index : ahb_haddr[4:2];
+
   // reads see this cycle's write, so a read right behind a write returns the new value
   always_comb begin
-    case (ahb_haddr[4:2])
+    case (read_index)
       ADDR_ID: read_value = {ID_VALUE[31:8], revision};
       ADDR_CTRL: read_value = {28'd0, ctrl_lane_enable_next};
       ADDR_STATUS: read_value = {26'd0, request_next | taken_sync | status_sync[5], status_sync[4:0]};
@@ -293,7 +334,7 @@ module top_regs (
     if (!ahb_rst_n) begin
       ahb_hrdata <= 32'd0;
     end else begin
-      ahb_hrdata <= read_access ? read_value : 32'd0;
+      ahb_hrdata <= (read_access | read_waiting) ? read_value : 32'd0;
     end
   end
 
