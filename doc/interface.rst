@@ -183,7 +183,7 @@ AHB-Lite slave
      - the bus's ready, qualifies the address phase
    * - ``ahb_hreadyout``
      - out
-     - 1 except while the AHB domain is in reset
+     - 0 from an AHB reset until the port is ready, else 1
    * - ``ahb_hrdata[31:0]``
      - out
      - read data, in the data phase
@@ -194,7 +194,23 @@ AHB-Lite slave
      - out
      - interrupt, active high, level
 
-An address phase is taken on a rising edge of ``clk_ahb`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. The slave adds no wait state: write data is taken and read data is driven in the following cycle. The register is selected by ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to them and to read-only registers are ignored. While the AHB domain is in reset, including the two cycles of its synchronizer, ``ahb_hreadyout`` is 0, so no address phase is taken and the master waits. It rises on the third rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises, so an address phase offered through the reset is taken on the fourth.
+An address phase is taken on a rising edge of ``clk_ahb`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. Once the port is ready the slave adds no wait state: write data is taken and read data is driven in the following cycle. The register is selected by ``ahb_haddr[11:2]``. Reads of unmapped addresses return 0, and writes to them and to read-only registers are ignored.
+
+The port carries out no transfer from the assertion of ``rst_ahb_n`` until ``ahb_hreadyout`` rises on the sixth rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. By then the ``STATUS`` and ``BLOCK_COUNT`` synchronizers hold the core domain's values, even when their first stage resolves a cycle late. While ``ahb_hready`` follows this slave, an address phase offered through the reset is taken on the seventh edge. Another slave's data phase can still raise ``ahb_hready`` during the reset, so the bus may take an address phase for this port then, and its data phase waits. Every data phase of this slave that is open when ``ahb_hreadyout`` rises ends on the seventh edge with OKAY:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfer
+     - result
+   * - read
+     - the value that the register holds when ``ahb_hreadyout`` rises
+   * - write whose address phase was taken before ``rst_ahb_n`` fell
+     - none, as if the write was carried out before the reset
+   * - write whose address phase was taken after ``rst_ahb_n`` fell
+     - carried out on the seventh edge, so a read whose address phase is taken on that edge returns the new value
+
+If ``rst_core_n`` is low at any time from five cycles before such a write's address phase until ``ahb_hreadyout`` rises, the write may be lost, and it is lost if ``rst_core_n`` stays low over that whole wait. With both domains in reset the port cannot tell a waiting write from its unknown state at power-up.
 
 Registers
 ~~~~~~~~~
@@ -307,7 +323,7 @@ Resets of one domain
 
 ``rst_core_n`` alone resets the lanes, the feeder, the gather and the BIST sequencer. Blocks in flight are lost, and a packet in progress is abandoned. While the core domain is in reset ``cs_tready`` and ``coef_valid`` are 0, and after reset the feeder takes the next beat as a header. A beat offered through the reset is taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, since ``cs_tready`` rises on the fourth. ``BLOCK_COUNT`` reads 0 from the fourth rising edge of ``clk_ahb`` after ``rst_core_n`` falls until the next block is counted, and ``BLOCK_DONE`` is not set by it. An earlier read may return any value. A BIST run in progress is abandoned without ``BIST_DONE``. The AHB registers keep their values, and the AHB port keeps working throughout.
 
-``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``STATUS`` and ``BLOCK_COUNT`` mirror the core domain and keep their values, although a read whose address phase is taken in the first cycle that ``ahb_hreadyout`` is 1 may return 0. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
+``rst_ahb_n`` alone returns every register to its reset value, so ``LANE_EN`` becomes 0xF, ``ERR`` and ``IRQ_EN`` become 0 and ``ahb_irq`` falls. ``STATUS`` and ``BLOCK_COUNT`` mirror the core domain and keep their values. Decoding continues. A ``START`` write that had not yet reached the core domain may be lost, and a BIST run already started completes with its result lost.
 
 Lane ports
 ----------
