@@ -425,9 +425,9 @@ revision-ties:
 # bad inputs: the array synthesized from a copy of the RTL whose tie wrapper
 # gives a constant, which synthesis folds into the read logic; the final
 # netlist with the tie cells of bits 2 and 3 exchanged; the final netlist
-# with bit 0 and then bit 4 tied the other way, each cell and its spare
-# swapped (in revision 0x10 one bit of each value); the final array held to
-# a revision whose bit 0 differs; and the layout with the spare of bit 5
+# with bit 0 and then bit 5 tied the other way, each cell and its spare
+# swapped (in revision 0x20 one bit of each value); the final array held to
+# a revision whose bit 0 differs; and the layout with the spare of bit 4
 # moved 20 um away
 REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded
 revision_flipped = mkdir -p $(PHYSICAL)/selftest && \
@@ -443,10 +443,10 @@ revision-ties-selftest:
 	    $(REVISION_NETLIST) > $(PHYSICAL)/selftest/revision_crossed.v && \
 	  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_crossed.v --layout $(REVISION_LAYOUT))
 	$(call physical_must_fail,revision-ties-flipped-0,$(call revision_flipped,0))
-	$(call physical_must_fail,revision-ties-flipped-4,$(call revision_flipped,4))
+	$(call physical_must_fail,revision-ties-flipped-5,$(call revision_flipped,5))
 	$(call physical_must_fail,revision-ties-wrong-revision,python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION_WRONG) \
 	  --libs $(CELL_LIB_slow) --lefs $(CELL_LEF) --netlist $(REVISION_NETLIST) --layout $(REVISION_LAYOUT))
 	$(call physical_must_fail,revision-ties-spare,mkdir -p $(PHYSICAL)/selftest && \
-	  awk '$$2 ~ /^revision_(high|low)_5$$/ && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
+	  awk '$$2 ~ /^revision_(high|low)_4$$/ && $$5 == "FIXED" { $$7 += 20000 } { print }' $(REVISION_LAYOUT) > $(PHYSICAL)/selftest/revision_spare.def && \
 	  ! cmp -s $(REVISION_LAYOUT) $(PHYSICAL)/selftest/revision_spare.def && \
 	  $(revision_ties) --netlist $(REVISION_NETLIST) --layout $(PHYSICAL)/selftest/revision_spare.def)

@@ -433,7 +433,7 @@ Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the metal revision, numbered as the interface specifies: 0x00 in release 1.2, 0x01 in release 1.3 and 0x10 in release 2.0. Each bit is driven by a tie cell of its own, of the bit's value, behind the ``tie_low`` or ``tie_high`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a cell of the other value abutting it and its output open: ``revision_high_<bit>`` beside a low bit and ``revision_low_<bit>`` beside a high one. Both cells and the bit's net are ``dont_touch``. Changing a bit moves its net to the other cell's output, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+``ID[7:0]`` is the metal revision, numbered as the interface specifies: 0x00 in release 1.2, 0x01 in release 1.3, 0x10 in release 2.0 and 0x20 in release 3.0. Each bit is driven by a tie cell of its own, of the bit's value, behind the ``tie_low`` or ``tie_high`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a cell of the other value abutting it and its output open: ``revision_high_<bit>`` beside a low bit and ``revision_low_<bit>`` beside a high one. Both cells and the bit's net are ``dont_touch``. Changing a bit moves its net to the other cell's output, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
 The revision is set once, as ``REVISION`` in the flow's settings, which the placement stage and ``make revision-ties`` both read, and the RTL's wrappers must match it. The placement stage stops before it places anything when a bit's cell is not of that bit's value. ``make revision-ties`` traces each bit in the final netlist from the cell of the bit's value to the D pin of its own ``ahb_hrdata`` register, and requires the cell of the other value to be fixed, unloaded and within 5 um. Either cell of a pair may drive the bit, so the check holds after a change in metal as well.
 
@@ -524,7 +524,7 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
      - ``ERR[4]`` ``BLOCK_DONE`` and ``IRQ_EN[4]``, and metal revision 0x01 from a ``tie_high`` wrapper on bit 0
      - release 1.3's functional change, made in metal alone on release 1.2's base layers
    * - ``101cd24``
-     - metal revision 0x10, from a ``tie_high`` wrapper on bit 4 and ``tie_low`` wrappers on the rest
+     - metal revision 0x20, from a ``tie_high`` wrapper on bit 5 and ``tie_low`` wrappers on the rest
      - release 2.0 rebuilds all layers and must read apart from releases 1.2 (0x00) and 1.3 (0x01)
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
