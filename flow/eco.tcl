@@ -111,6 +111,14 @@ global_route -start_incremental
 port_budgets slow
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+# In scan shift and capture each reset runs from its port past the synchronizer,
+# a path that the flow's constraints hold off with test_mode at 0, so its
+# recovery is repaired once more with test_mode at 1.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
 port_budgets fast
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 settle $old
