@@ -161,7 +161,7 @@ gds-array: eco-array gds-lane
 # release's RTL (BASE_TARGET), and its final DEF must have the SHA-256 that the
 # release record gives. The router gives another layout at another thread
 # count, so the stage refuses to run at any count but METAL_THREADS.
-BASE_RECORD ?= runs/release_2_0.rst
+BASE_RECORD ?= runs/release_3_0.rst
 BASE_TARGET ?= eco-array
 BASE_DEF := $(ARRAY)/6_final.def
 METAL_THREADS := 8
@@ -171,7 +171,7 @@ BASE_PATCH_RECORD ?=
 
 # Each change is a folder of patches in eco/, applied to a copy of the RTL and
 # testbench, and built in a folder of its own beside the base's.
-ECO ?= revision_11
+ECO ?=
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_LEVEL := t1d_array_eco
 ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
@@ -192,7 +192,7 @@ metal-threads:
 	@[ "$(THREADS)" = "$(METAL_THREADS)" ] || { echo "metal: THREADS=$(THREADS), and the base is rebuilt and checked at $(METAL_THREADS)"; false; }
 
 metal-source:
-	@[ -n "$(ECO_PATCHES)" ] || { echo "metal: no patch in eco/$(ECO)"; false; }
+	@[ -n "$(ECO)" ] && [ -n "$(ECO_PATCHES)" ] || { echo "metal: give ECO=NAME of a folder of patches in eco/ (ECO=$(ECO))"; false; }
 	$(call stage,$(ECO_BUILD)/source.stamp,$(ARRAY_RTL) $(wildcard tb/*.sv tb/*/*.sv) designs/t1d_array.json $(ECO_PATCHES) flow/eco_design.py,\
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && cp -r rtl tb $(ECO_SOURCE)/ && \
 	for file in $(ECO_PATCHES); do echo "metal: $$file"; patch -p1 -N --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$file || exit 1; done && \

@@ -440,7 +440,7 @@ The revision is set once, as ``REVISION`` in the flow's settings, which the plac
 Making a change
 ~~~~~~~~~~~~~~~
 
-The base of a change in metal alone is the released array as ``make`` rebuilds it from the release's RTL, with ``make eco-array`` at eight threads. No routed database is committed. The router gives another layout at another thread count, so the metal stage stops unless ``THREADS`` is 8. Before anything reads the base, the stage compares the SHA-256 of ``build/t1d_array/6_final.def`` with the figure that the release record gives for that file (``BASE_RECORD``, the record of release 2.0 by default) and fails on a mismatch. The base's build is only read, never written.
+The base of a change in metal alone is the released array as ``make`` rebuilds it from the release's RTL, with ``make eco-array`` at eight threads. No routed database is committed. The router gives another layout at another thread count, so the metal stage stops unless ``THREADS`` is 8. Before anything reads the base, the stage compares the SHA-256 of ``build/t1d_array/6_final.def`` with the figure that the release record gives for that file (``BASE_RECORD``, the record of release 3.0 by default) and fails on a mismatch. The base's build is only read, never written.
 
 The release's RTL and scripts stay as they are, so that ``make gds`` always rebuilds the base. Each change is a folder of its own in ``eco/``, named after the revision that it sets (``eco/revision_11``), which holds the change as patches: one for the RTL and, where the testbench must expect the change, one for the testbench. ``make metal-array ECO=revision_11`` copies ``rtl/`` and ``tb/`` into ``build/t1d_array_eco/source``, applies the patches there without fuzz, stopping on any hunk that does not apply, and writes a design description that reads the copy. The copy is synthesized as the array is, and the stage patches the base's spares and routes the change in metal as described below. Every result of the change, the final DEF, its extraction, the GDS (``make gds-metal``) and the stage's records, is written under ``build/t1d_array_eco``, so ``make gds`` never builds a change.
 
