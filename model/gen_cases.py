@@ -801,6 +801,119 @@ def case_propagation():
     return packets
 
 
+# sparse 32x32 blocks whose passes hold about one decision a stripe column
+
+def placed_values(rng, places, magnitude_planes, magnitude=None):
+    """A 32x32 block with a sample at each (x, y) of places, of full magnitude unless a
+    magnitude function is given, and a random sign."""
+    full = (1 << magnitude_planes) - 1
+    values = [[0] * 32 for _ in range(32)]
+    for x, y in places:
+        value = full if magnitude is None else magnitude()
+        values[y][x] = -value if rng.random() < 0.5 else value
+    return values
+
+
+def stripe_places(columns, rows):
+    """Places of rows(x, s), a list of rows inside stripe s, for each column in columns and
+    every stripe."""
+    return [(x, 4 * s + row) for s in range(8) for x in columns(s) for row in rows(x, s)]
+
+
+def isolated_packet(tags, values, subband, magnitude_planes, passes=None, note=""):
+    encoding = t1.encode_block(values, subband, magnitude_planes, 0)
+    if passes is None:
+        passes = fitting_passes(encoding, 1024)
+    return encoded(tags, values, subband, magnitude_planes, 0, passes, note=note)
+
+
+# The first block: 2047 at row 2 of every stripe in columns 0, 3, ..., 30, negative where
+# stripe plus column index is odd. Its 30 passes code to these 70 bytes with 10,856 decisions.
+ISOLATED_TAG = 0x00F1
+ISOLATED_SEGMENT = bytes.fromhex(
+    "09 eb 01 00 53 75 17 b0 ea 58 73 bd 3b d3 bd 3b d3 50 2b 3e b3 eb 3e b3 ea c4 bd 2d "
+    "1a cf ac fa cf 45 8b c6 b3 eb 3e b3 ea c4 bd 2d 1a cf ac fa cf 45 8b c6 b3 eb 3e b3 "
+    "ea c4 bd 2d 1a cf ac fa cf cd 97 4b ff 7f")
+ISOLATED_DECISIONS = 10856
+
+
+def case_isolated():
+    rng = random.Random(2510)
+    tags = Tags(10)
+    packets = []
+
+    values = [[0] * 32 for _ in range(32)]
+    for s in range(8):
+        for k in range(11):
+            values[4 * s + 2][3 * k] = -2047 if (s + k) % 2 else 2047
+    packet = isolated_packet(tags, values, LH, 11, 30, note="every third column, row 2")
+    packet.tag = ISOLATED_TAG
+    if packet.segment != ISOLATED_SEGMENT or packet.encoding.decisions[30] != ISOLATED_DECISIONS:
+        raise RuntimeError("the first isolated block codes to %d bytes and %d decisions" % (
+            len(packet.segment), packet.encoding.decisions[30]))
+    packets.append(packet)
+
+    # every third column from a random offset, one random row for the block, random signs
+    for index in range(12):
+        magnitude_planes = rng.choice((10, 11, 12))
+        passes = min(rng.randint(27, 31), t1.pass_count_max(magnitude_planes, 0))
+        offset = rng.randrange(3)
+        row = rng.randrange(4)
+        places = stripe_places(lambda s: range(offset, 32, 3), lambda x, s: [row])
+        packets.append(isolated_packet(tags, placed_values(rng, places, magnitude_planes),
+                                       index % 4, magnitude_planes, passes,
+                                       note="every third column, row %d" % row))
+
+    # one or two samples in a stripe column, in every column or fewer
+    patterns = (
+        ("every third column, random rows", lambda s: range(2, 32, 3),
+         lambda x, s: [rng.randrange(4)]),
+        ("every column, row 1", lambda s: range(32), lambda x, s: [1]),
+        ("every column, row 2", lambda s: range(32), lambda x, s: [2]),
+        ("every column, random rows", lambda s: range(32), lambda x, s: [rng.randrange(4)]),
+        ("every second column, row 1", lambda s: range(0, 32, 2), lambda x, s: [1]),
+        ("every second column, random rows", lambda s: range(1, 32, 2),
+         lambda x, s: [rng.randrange(4)]),
+        ("checkerboard across stripes", lambda s: range(s % 2, 32, 2),
+         lambda x, s: [rng.randrange(4)]),
+        ("checkerboard across stripes, row 0", lambda s: range((s + 1) % 2, 32, 2),
+         lambda x, s: [0]),
+        ("checkerboard within stripes", lambda s: range(32), lambda x, s: [x % 2, x % 2 + 2]),
+        ("two samples a column, rows 0 and 3", lambda s: range(32), lambda x, s: [0, 3]),
+        ("two samples a column, random rows", lambda s: range(32),
+         lambda x, s: rng.sample(range(4), 2)),
+        ("every column, row 0", lambda s: range(32), lambda x, s: [0]),
+        ("every column, row 3", lambda s: range(32), lambda x, s: [3]),
+        ("every third column, rows 0 and 3", lambda s: range(1, 32, 3),
+         lambda x, s: [0 if (x + s) % 2 else 3]),
+    )
+    for index, (note, columns, rows) in enumerate(patterns):
+        magnitude_planes = (11, 12)[index % 2]
+        values = placed_values(rng, stripe_places(columns, rows), magnitude_planes)
+        packets.append(isolated_packet(tags, values, index % 4, magnitude_planes, note=note))
+
+    # random masks of full magnitude
+    for index, density in enumerate((1 / 2, 1 / 3, 1 / 4, 1 / 6, 1 / 8, 1 / 12)):
+        places = [(x, y) for y in range(32) for x in range(32) if rng.random() < density]
+        values = placed_values(rng, places, 11)
+        packets.append(isolated_packet(tags, values, (index + 1) % 4, 11,
+                                       note="random mask of density 1/%d" % round(1 / density)))
+
+    # lower magnitudes, which become significant in different bit-planes
+    lower = (
+        ("every third column, lower magnitudes", lambda s: range(0, 32, 3),
+         lambda x, s: [rng.randrange(4)]),
+        ("every column, lower magnitudes", lambda s: range(32), lambda x, s: [rng.randrange(4)]),
+        ("every second column, lower magnitudes", lambda s: range(0, 32, 2),
+         lambda x, s: [rng.randrange(2) * 3]),
+    )
+    for index, (note, columns, rows) in enumerate(lower):
+        values = placed_values(rng, stripe_places(columns, rows), 12,
+                               lambda: rng.randint(1, (1 << rng.randint(1, 12)) - 1))
+        packets.append(isolated_packet(tags, values, index % 4, 12, note=note))
+    return packets
+
+
 CASES = (
     ("workload", case_workload),
     ("random", case_random),
@@ -811,6 +924,7 @@ CASES = (
     ("budget", case_budget),
     ("paths", case_paths),
     ("propagation", case_propagation),
+    ("isolated", case_isolated),
 )
 
 
@@ -875,7 +989,7 @@ def report(name, packets, results):
               " ".join("%02X" % value for value in carry_bytes) or "none", marker))
     if outside:
         print("  C left the interval in %d blocks" % outside)
-    if name in ("workload", "budget"):
+    if name in ("workload", "budget", "isolated"):
         kinds = {t1.CLEANUP: 0, t1.SIGNIFICANCE: 0, t1.REFINEMENT: 0}
         for _, result in decoded:
             for kind, value in result.decoding.decisions_by_kind.items():

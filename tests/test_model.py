@@ -13,7 +13,8 @@ from model.casefile import CASES_DIR, read_case, read_entries
 from model.packet import (Packet, expected_result, header_malformed, input_beats,
                           stuffing_pairs, unpack_header)
 
-CASE_NAMES = ("workload", "random", "limits", "errors", "directed", "sparse", "budget", "paths", "propagation")
+CASE_NAMES = ("workload", "random", "limits", "errors", "directed", "sparse", "budget", "paths", "propagation",
+              "isolated")
 
 # ITU-T T.800 Annex H test sequence, one context starting in state 0
 ANNEX_H_DATA = bytes.fromhex(
@@ -300,6 +301,24 @@ class CaseFiles(unittest.TestCase):
         for name in CASE_NAMES:
             with self.subTest(case=name):
                 self.check_case(name, CASES_DIR)
+
+    def test_isolated_first_block(self):
+        packet = read_case("isolated")[0][0]
+        self.assertEqual(packet.header(), 0x000467AC208200F1)
+        self.assertEqual(len(packet.segment), 70)
+        decoding = t1.decode_block(packet.segment, 32, 32, packet.subband, 11, 0, 30, trace=True)
+        self.assertEqual(decoding.decisions, 10856)
+        per_pass = [0] * 30
+        for record in decoding.trace:
+            per_pass[record[1]] += 1
+        self.assertEqual(per_pass, [872] + [680, 88, 256] * 9 + [680, 88])
+        for y in range(32):
+            for x in range(32):
+                if y % 4 == 2 and x % 3 == 0:
+                    self.assertEqual(decoding.magnitudes[y][x], 2047)
+                    self.assertEqual(decoding.negative[y][x], (y // 4 + x // 3) % 2 == 1)
+                else:
+                    self.assertEqual(decoding.magnitudes[y][x], 0)
 
     def test_limits_catch_a_dropped_carry(self):
         packets, _, _ = read_case("limits")
