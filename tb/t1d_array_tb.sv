@@ -1043,6 +1043,7 @@ module t1d_array_tb;
   // decode time against D/1.5 + 64 a pass, from the port-side bound
   real budget_worst = 0.0;
   int budget_blocks = 0;
+  string budget_worst_block = "";
 
   task automatic report_budget(input string where);
     for (int p = 0; p < packet_count; p++) begin
@@ -1055,8 +1056,11 @@ module t1d_array_tb;
       budget = pkt_passes[p] * 64.0 + pkt_decisions[p] / 1.5;
       pct = 100.0 * cycles / budget;
       budget_blocks++;
-      if (pct > budget_worst)
+      if (pct > budget_worst) begin
         budget_worst = pct;
+        budget_worst_block = $sformatf("block %04h of case %s in %s, %0d cycles against %0.1f", pkt_tag[p], case_name, where,
+                                       cycles, budget);
+      end
       $display("BUDGET %s block %04h passes %0d decisions %0d bytes %0d cycles %0d budget %0.1f pct %0.1f",
                where, pkt_tag[p], pkt_passes[p], pkt_decisions[p], pkt_bytes[p], cycles, budget, pct);
       if (pct > 100.0)
@@ -1232,19 +1236,22 @@ module t1d_array_tb;
   endtask
 
   task automatic test_budget(input string name);
-    watchdog_cycles = 3000000;
+    watchdog_cycles = 4000000;
     budget_case(name);
 
-    // significance passes dense in new significances cost the most beside their decisions
+    // significance passes dense in new significances cost the most beside their decisions,
+    // and sparse blocks cost a cycle for each stripe column that a pass reads
     if (name == "budget") begin
       budget_case("propagation");
       budget_case("paths");
+      budget_case("isolated");
       ahb_write(REG_CTRL, 32'hF);
       ahb_cycles(4);
       blank_latency();
     end
     if (budget_blocks == 0)
       fail("no block with a coding pass for the budget figure");
+    note($sformatf("worst of %0d blocks: %s, %0.2f%%", budget_blocks, budget_worst_block, budget_worst));
     $display("FIGURE block_budget_pct %0.2f", budget_worst);
   endtask
 

@@ -741,6 +741,7 @@ module t1d_lane_tb;
   // decode time against D/1.5 + 64 a pass, from the last word to the first beat
   real budget_worst = 0.0;
   int budget_blocks = 0;
+  string budget_worst_block = "";
 
   task automatic report_budget();
     for (int b = 0; b < block_count; b++) begin
@@ -753,8 +754,10 @@ module t1d_lane_tb;
       budget = blk_passes[b] * 64.0 + blk_decisions[b] / 1.5;
       pct = 100.0 * cycles / budget;
       budget_blocks++;
-      if (pct > budget_worst)
+      if (pct > budget_worst) begin
         budget_worst = pct;
+        budget_worst_block = $sformatf("block %04h of case %s, %0d cycles against %0.1f", blk_tag[b], case_name, cycles, budget);
+      end
       $display("BUDGET %s block %04h passes %0d decisions %0d bytes %0d cycles %0d budget %0.1f pct %0.1f",
                case_name, blk_tag[b], blk_passes[b], blk_decisions[b], blk_bytes[b], cycles, budget, pct);
       if (pct > 100.0)
@@ -842,8 +845,10 @@ module t1d_lane_tb;
     budget_case("propagation");
     budget_case("paths");
     budget_case("sparse");
+    budget_case("isolated");
     if (budget_blocks == 0)
       fail("no block with a coding pass for the budget figure");
+    note($sformatf("worst of %0d blocks: %s, %0.2f%%", budget_blocks, budget_worst_block, budget_worst));
     $display("FIGURE block_budget_pct %0.2f", budget_worst);
   endtask
 
