@@ -72,7 +72,7 @@
       "+test=directed",
       "+test=sparse",
       "+test=reset_core",
-      "+test=reset_ahb",
+      "+test=reset_ahb,ahb_reset_bus,ahb_reset_cut,ahb_reset_first_read",
       "+test=bist",
       "+test=backpressure",
       "+test=regs,block_done,block_done_pairs,block_done_resets,block_done_irq,sync_bounds,block_done_alive"

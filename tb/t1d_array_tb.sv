@@ -26,6 +26,10 @@ module t1d_array_tb;
   localparam logic [31:0] STATUS_FEEDER_BUSY = 32'h10;
   localparam logic [31:0] STATUS_BIST_BUSY = 32'h20;
 
+  // The interface's count for an access offered through the AHB reset: ahb_hreadyout rises on
+  // the edge before this one after rst_ahb_n rises, and the address phase is taken on it.
+  localparam int AHB_RELEASE_TO_ACCESS = 4;
+
   // March C- on 256 words, one operation a cycle
   localparam int MARCH_CYCLES = 2560;
 
@@ -62,7 +66,8 @@ module t1d_array_tb;
   wire [31:0] ahb_hrdata;
   wire ahb_hresp;
   wire ahb_irq;
-  logic other_slave_wait = 1'b0;
+  logic other_slave_phase = 1'b0;
+  logic other_slave_ready = 1'b1;
 
   // test ports
   logic scan_en = 1'b0;
@@ -70,8 +75,8 @@ module t1d_array_tb;
   logic [20:0] scan_in = '0;
   wire [20:0] scan_out;
 
-  // the bus's ready is this slave's own, unless another slave stretches its data phase
-  assign ahb_hready = ahb_hreadyout & ~other_slave_wait;
+  // the bus's ready comes from the slave whose data phase is in progress, this one or another
+  assign ahb_hready = other_slave_phase ? other_slave_ready : ahb_hreadyout;
 
   t1d_array dut (
     .clk_core(clk_core),
@@ -803,10 +808,10 @@ module t1d_array_tb;
     end else if (ahb_reset_seen) begin
       ahb_edges_in_reset = 0;
       ahb_edges_after_reset++;
-      if (ahb_edges_after_reset <= 2)
+      if (ahb_edges_after_reset <= AHB_RELEASE_TO_ACCESS - 2)
         assert (ahb_hreadyout === 1'b0)
         else fail($sformatf("ahb reset release edge %0d: hreadyout %b", ahb_edges_after_reset, ahb_hreadyout));
-      if (ahb_edges_after_reset >= 4)
+      if (ahb_edges_after_reset >= AHB_RELEASE_TO_ACCESS)
         assert (ahb_hreadyout === 1'b1)
         else fail($sformatf("hreadyout %b out of reset", ahb_hreadyout));
       assert (!$isunknown({ahb_hreadyout, ahb_hresp, ahb_irq}))
@@ -1709,9 +1714,6 @@ module t1d_array_tb;
     note($sformatf("%0d AHB rounds during traffic", ahb_loop_rounds));
   endtask
 
-  // the specification's count for an access offered through the AHB reset
-  localparam int AHB_RELEASE_TO_ACCESS = 4;
-
   // holds rst_ahb_n low for five clk_ahb edges, with hreadyout and the interrupt low on each
   task automatic ahb_reset_pulse();
     #2.7;
@@ -1730,7 +1732,7 @@ module t1d_array_tb;
   endtask
 
   // An access offered at once after the AHB reset waits out the synchronizer and hreadyout's
-  // own flop: hreadyout rises on the third edge and the address phase is taken on the fourth.
+  // own flop, and its address phase is taken on the edge of the interface's count.
   task automatic access_after_ahb_reset(input logic [11:0] address, output logic [31:0] data);
     fork
       ahb_read(address, data);
@@ -2442,11 +2444,13 @@ module t1d_array_tb;
       ahb_write(REG_IRQ_EN, 32'h0);
       begin
         ahb_drive_point();
-        other_slave_wait = 1'b1;
+        other_slave_phase = 1'b1;
+        other_slave_ready = 1'b0;
         ahb_hwdata = 32'hF;
         ahb_cycles(4);
         ahb_drive_point();
-        other_slave_wait = 1'b0;
+        other_slave_phase = 1'b0;
+        other_slave_ready = 1'b1;
       end
     join
     ahb_cycles(4);
@@ -2460,10 +2464,12 @@ module t1d_array_tb;
       ahb_write(REG_IRQ_EN, 32'hB);
       begin
         ahb_drive_point();
-        other_slave_wait = 1'b1;
+        other_slave_phase = 1'b1;
+        other_slave_ready = 1'b0;
         ahb_cycles(3);
         ahb_drive_point();
-        other_slave_wait = 1'b0;
+        other_slave_phase = 1'b0;
+        other_slave_ready = 1'b1;
       end
     join
     ahb_expect(REG_IRQ_EN, 32'hB, 32'hFFFF_FFFF, "IRQ_EN after a second write held by hready");
@@ -3571,6 +3577,495 @@ module t1d_array_tb;
     ahb_expect(REG_BLOCK_COUNT, 32'h1, 32'hFFFF_FFFF, "BLOCK_COUNT after the block after the wrap");
   endtask
 
+  // Transfers across a reset of the AHB domain. Transfer k is offered in an address phase while
+  // transfer k - 1 is in its data phase. A transfer to another slave on the bus has a data
+  // phase of one cycle, in which the bus's ready is that slave's.
+  localparam int XFER_DEPTH = 4;
+  bit xfer_other [XFER_DEPTH];
+  bit xfer_write [XFER_DEPTH];
+  logic [11:0] xfer_address [XFER_DEPTH];
+  logic [31:0] xfer_wdata [XFER_DEPTH];
+  logic [31:0] xfer_rdata [XFER_DEPTH];
+  longint xfer_taken_ps [XFER_DEPTH];
+  longint xfer_end_rises [XFER_DEPTH];
+
+  task automatic ahb_transfers(input int count, input string what);
+    for (int k = 0; k <= count; k++) begin
+      ahb_drive_point();
+      if (k < count) begin
+        ahb_hsel = !xfer_other[k];
+        ahb_htrans = 2'b10;
+        ahb_haddr = xfer_address[k];
+        ahb_hwrite = xfer_write[k];
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      other_slave_phase = k > 0 && xfer_other[k - 1];
+      other_slave_ready = 1'b1;
+      ahb_hwdata = k > 0 && xfer_write[k - 1] ? xfer_wdata[k - 1] : 32'h0;
+      forever begin
+        @(posedge clk_ahb);
+        if (k > 0 && !xfer_other[k - 1] && ahb_hresp !== 1'b0)
+          fail($sformatf("%s: hresp %b in the data phase of transfer %0d", what, ahb_hresp, k - 1));
+        if (ahb_hready === 1'b1)
+          break;
+      end
+      if (k > 0) begin
+        xfer_rdata[k - 1] = ahb_hrdata;
+        xfer_end_rises[k - 1] = ahb_rises;
+      end
+      if (k < count)
+        xfer_taken_ps[k] = ahb_rise_ps;
+    end
+    ahb_drive_point();
+    other_slave_phase = 1'b0;
+  endtask
+
+  // rst_ahb_n low from fall_ps to rise_ps, both away from clk_ahb edges. hreadyout must be 0
+  // from the fall on, and rise on the edge before the interface's count from the rise.
+  longint ahb_rise_rises = 0;
+
+  task automatic ahb_reset_window(input longint fall_ps, input longint rise_ps, input string what);
+    if (fall_ps < longint'($realtime * 1000.0) || rise_ps <= fall_ps) begin
+      fail($sformatf("bench: %s: AHB reset from %0d to %0d ps asked for at %0.3f ns", what, fall_ps, rise_ps, $realtime));
+      return;
+    end
+    #(fall_ps / 1000.0 - $realtime);
+    rst_ahb_n = 1'b0;
+    #0.5;
+    if (ahb_hreadyout !== 1'b0)
+      fail($sformatf("%s: hreadyout %b just after rst_ahb_n fell", what, ahb_hreadyout));
+    fork
+      begin
+        #(rise_ps / 1000.0 - $realtime);
+        rst_ahb_n = 1'b1;
+        ahb_rise_rises = ahb_rises;
+      end
+      begin
+        int after;
+        after = 0;
+        while (after < AHB_RELEASE_TO_ACCESS - 1) begin
+          @(posedge clk_ahb);
+          if (rst_ahb_n === 1'b1)
+            after++;
+          #0.5;
+          if (after == 0 && ahb_hreadyout !== 1'b0)
+            fail($sformatf("%s: hreadyout %b after a clk_ahb edge with rst_ahb_n low", what, ahb_hreadyout));
+          else if (after > 0 && ahb_hreadyout !== (after == AHB_RELEASE_TO_ACCESS - 1))
+            fail($sformatf("%s: hreadyout %b after clk_ahb edge %0d from the rise of rst_ahb_n, expected %b", what,
+                           ahb_hreadyout, after, after == AHB_RELEASE_TO_ACCESS - 1));
+        end
+      end
+    join
+  endtask
+
+  // IRQ_EN and CTRL before each trial, neither at its reset value
+  localparam logic [31:0] IRQ_EN_BEFORE = 32'hA;
+  localparam logic [31:0] CTRL_BEFORE = 32'hE;
+
+  task automatic registers_before(input string what);
+    ahb_write(REG_IRQ_EN, IRQ_EN_BEFORE);
+    ahb_write(REG_CTRL, CTRL_BEFORE);
+    ahb_expect(REG_IRQ_EN, IRQ_EN_BEFORE, 32'hFFFF_FFFF, {what, ": IRQ_EN before"});
+    ahb_expect(REG_CTRL, CTRL_BEFORE, 32'hFFFF_FFFF, {what, ": CTRL before"});
+  endtask
+
+  // A transfer to another slave is taken on an edge, and rst_ahb_n falls fall_ns later in its
+  // data phase. That slave ends it on the next edge with its ready high, so the bus takes this
+  // slave's transfer there with the domain in reset, and a read waits behind it. rst_ahb_n
+  // rises rise_ns after the third edge from there. The transfer must be carried out once the
+  // domain leaves reset, so it sees and leaves the registers' reset values.
+  task automatic reset_taken_trial(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                   input logic [11:0] next_address, input logic [31:0] next_expected,
+                                   input real fall_ns, input real rise_ns);
+    string what;
+    longint first_ps;
+    what = $sformatf("%s %03h taken by the bus in the AHB reset, rst_ahb_n falling %0.1f ns and rising %0.1f ns after an edge",
+                     write ? "write of" : "read of", address, fall_ns, rise_ns);
+    registers_before(what);
+    xfer_other[0] = 1'b1;
+    xfer_write[0] = 1'b0;
+    xfer_address[0] = REG_ID;
+    xfer_other[1] = 1'b0;
+    xfer_write[1] = write;
+    xfer_address[1] = address;
+    xfer_wdata[1] = data;
+    xfer_other[2] = 1'b0;
+    xfer_write[2] = 1'b0;
+    xfer_address[2] = next_address;
+    ahb_drive_point();
+    first_ps = ahb_next_rise_ps;
+    fork
+      ahb_transfers(3, what);
+      ahb_reset_window(first_ps + longint'(fall_ns * 1000.0), first_ps + 6 * AHB_HALF_PS + longint'(rise_ns * 1000.0), what);
+    join
+    if (xfer_taken_ps[0] != first_ps || xfer_taken_ps[1] != first_ps + 2 * AHB_HALF_PS)
+      fail($sformatf("bench: %s: address phases at %0d and %0d ps, expected %0d and %0d ps", what, xfer_taken_ps[0],
+                     xfer_taken_ps[1], first_ps, first_ps + 2 * AHB_HALF_PS));
+    if (xfer_end_rises[1] - ahb_rise_rises != AHB_RELEASE_TO_ACCESS)
+      fail($sformatf("%s: its data phase ended on clk_ahb edge %0d from the rise of rst_ahb_n, expected edge %0d", what,
+                     xfer_end_rises[1] - ahb_rise_rises, AHB_RELEASE_TO_ACCESS));
+    if (!write && xfer_rdata[1] !== data)
+      fail($sformatf("%s: read %08h, expected %08h", what, xfer_rdata[1], data));
+    if (xfer_rdata[2] !== next_expected)
+      fail($sformatf("%s: the read of %03h behind it gave %08h, expected %08h", what, next_address, xfer_rdata[2], next_expected));
+    ahb_cycles(2);
+  endtask
+
+  // AHB transfers taken by the bus while this slave's domain is in reset
+  task automatic test_ahb_reset_bus();
+    real phases [2][2] = '{'{2.0, 5.0}, '{7.5, 2.5}};
+    watchdog_cycles = cycle + 20000;
+    foreach (phases[i]) begin
+      reset_taken_trial(1'b1, REG_IRQ_EN, 32'h15, REG_IRQ_EN, 32'h15, phases[i][0], phases[i][1]);
+      reset_taken_trial(1'b1, REG_CTRL, 32'h5, REG_CTRL, 32'h5, phases[i][0], phases[i][1]);
+      reset_taken_trial(1'b0, REG_ID, ID_VALUE, REG_CTRL, 32'hF, phases[i][0], phases[i][1]);
+      reset_taken_trial(1'b0, REG_CTRL, 32'hF, REG_IRQ_EN, 32'h0, phases[i][0], phases[i][1]);
+    end
+    ahb_write(REG_CTRL, 32'hF);
+  endtask
+
+  // This slave takes a transfer on an edge, and rst_ahb_n falls fall_ns later in its data
+  // phase, which then waits through the reset. A read behind it waits in its address phase.
+  // The transfer must end as if carried out before the reset or after it: a read gives either
+  // value of its register, and a write leaves either the reset value or the written one.
+  task automatic reset_cut_trial(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 input logic [31:0] first_allowed [2], input logic [11:0] next_address,
+                                 input logic [31:0] next_allowed [2], input real fall_ns, input real rise_ns);
+    string what;
+    longint first_ps;
+    what = $sformatf("%s %03h cut by the AHB reset, rst_ahb_n falling %0.1f ns and rising %0.1f ns after an edge",
+                     write ? "write of" : "read of", address, fall_ns, rise_ns);
+    registers_before(what);
+    xfer_other[0] = 1'b0;
+    xfer_write[0] = write;
+    xfer_address[0] = address;
+    xfer_wdata[0] = data;
+    xfer_other[1] = 1'b0;
+    xfer_write[1] = 1'b0;
+    xfer_address[1] = next_address;
+    ahb_drive_point();
+    first_ps = ahb_next_rise_ps;
+    fork
+      ahb_transfers(2, what);
+      ahb_reset_window(first_ps + longint'(fall_ns * 1000.0), first_ps + 6 * AHB_HALF_PS + longint'(rise_ns * 1000.0), what);
+    join
+    if (xfer_taken_ps[0] != first_ps)
+      fail($sformatf("bench: %s: address phase at %0d ps, expected %0d ps", what, xfer_taken_ps[0], first_ps));
+    if (xfer_end_rises[0] - ahb_rise_rises != AHB_RELEASE_TO_ACCESS)
+      fail($sformatf("%s: its data phase ended on clk_ahb edge %0d from the rise of rst_ahb_n, expected edge %0d", what,
+                     xfer_end_rises[0] - ahb_rise_rises, AHB_RELEASE_TO_ACCESS));
+    if (!write && xfer_rdata[0] !== first_allowed[0] && xfer_rdata[0] !== first_allowed[1])
+      fail($sformatf("%s: read %08h, which the register never held (%08h before the reset, %08h after)", what,
+                     xfer_rdata[0], first_allowed[0], first_allowed[1]));
+    if (xfer_rdata[1] !== next_allowed[0] && xfer_rdata[1] !== next_allowed[1])
+      fail($sformatf("%s: the read of %03h behind it gave %08h, expected %08h or %08h", what, next_address, xfer_rdata[1],
+                     next_allowed[0], next_allowed[1]));
+    ahb_cycles(2);
+  endtask
+
+  // AHB transfers whose data phase the assertion of rst_ahb_n cuts
+  task automatic test_ahb_reset_cut();
+    real phases [2][2] = '{'{2.0, 5.0}, '{7.5, 2.5}};
+    watchdog_cycles = cycle + 20000;
+    foreach (phases[i]) begin
+      reset_cut_trial(1'b0, REG_CTRL, 32'h0, '{CTRL_BEFORE, 32'hF}, REG_ID, '{ID_VALUE, ID_VALUE}, phases[i][0], phases[i][1]);
+      reset_cut_trial(1'b0, REG_ID, 32'h0, '{ID_VALUE, ID_VALUE}, REG_CTRL, '{32'hF, 32'hF}, phases[i][0], phases[i][1]);
+      reset_cut_trial(1'b1, REG_IRQ_EN, 32'h15, '{32'h0, 32'h0}, REG_IRQ_EN, '{32'h0, 32'h15}, phases[i][0], phases[i][1]);
+      reset_cut_trial(1'b1, REG_CTRL, 32'h5, '{32'h0, 32'h0}, REG_CTRL, '{32'hF, 32'h5}, phases[i][0], phases[i][1]);
+    end
+    ahb_write(REG_CTRL, 32'hF);
+  endtask
+
+  // the interface's count for a read to show a change in the core domain
+  localparam int CHANGE_TO_READ = 4;
+
+  // Reads of one address offered from the next falling edge of clk_ahb, one taken on every edge
+  // with hready high, until `reads` were taken. Each keeps the count of clk_ahb edges at its
+  // address phase.
+  task automatic offered_reads(input logic [11:0] address, input int reads);
+    bit pending;
+    int taken;
+    stream_rises.delete();
+    stream_ps.delete();
+    stream_address.delete();
+    stream_data.delete();
+    pending = 1'b0;
+    taken = 0;
+    ahb_drive_point();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b0;
+    forever begin
+      @(posedge clk_ahb);
+      if (ahb_hready !== 1'b1)
+        continue;
+      if (pending)
+        stream_data.push_back(ahb_hrdata);
+      if (ahb_hsel !== 1'b1)
+        break;
+      stream_rises.push_back(ahb_rises);
+      stream_ps.push_back(ahb_rise_ps);
+      stream_address.push_back(address);
+      pending = 1'b1;
+      taken++;
+      ahb_drive_point();
+      if (taken >= reads) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+      end else begin
+        ahb_htrans = 2'b11;
+      end
+    end
+  endtask
+
+  // rst_ahb_n low for three clk_ahb cycles from fall_ps, with reads of address offered from
+  // the fall on. The first must be taken on the edge of the interface's count.
+  task automatic reads_through_reset(input longint fall_ps, input logic [11:0] address, input int reads, input string what);
+    fork
+      ahb_reset_window(fall_ps, fall_ps + 6 * AHB_HALF_PS, what);
+      begin
+        wait (rst_ahb_n === 1'b0);
+        offered_reads(address, reads);
+      end
+    join
+    if (stream_rises.size() == 0 || stream_rises[0] - ahb_rise_rises != AHB_RELEASE_TO_ACCESS)
+      fail($sformatf("%s: the first read was taken on clk_ahb edge %0d from the rise of rst_ahb_n, expected edge %0d", what,
+                     stream_rises.size() == 0 ? -1 : stream_rises[0] - ahb_rise_rises, AHB_RELEASE_TO_ACCESS));
+  endtask
+
+  // with the core domain holding still, every read through the reset returns the value held
+  task automatic steady_reads(input logic [11:0] address, input logic [31:0] expected, input real fall_ns, input string what);
+    longint fall_ps;
+    ahb_drive_point();
+    fall_ps = ahb_next_rise_ps + longint'(fall_ns * 1000.0);
+    what = $sformatf("%s, rst_ahb_n falling %0.1f ns after an edge", what, fall_ns);
+    reads_through_reset(fall_ps, address, 3, what);
+    foreach (stream_data[i])
+      if (stream_data[i] !== expected)
+        fail($sformatf("%s: read %0d of %03h, on clk_ahb edge %0d from the rise of rst_ahb_n, gave %08h, expected %08h", what,
+                       i + 1, address, stream_rises[i] - ahb_rise_rises, stream_data[i], expected));
+  endtask
+
+  // Reads of a trial against a change in the core domain: each must give the old or the new
+  // value, the new one on and after the interface's edge from the change, and never the old
+  // one after the new. Gives the first edge that showed the new value.
+  task automatic judge_reads(input logic [31:0] old_value, input logic [31:0] new_value, input logic [31:0] mask,
+                             input longint rises_at_change, input string what, output int first_new);
+    first_new = -1;
+    foreach (stream_data[i]) begin
+      int edges;
+      edges = int'(stream_rises[i] - rises_at_change);
+      if ((stream_data[i] & mask) === (new_value & mask) && edges > 0) begin
+        if (first_new < 0)
+          first_new = edges;
+      end else if ((stream_data[i] & mask) !== (old_value & mask) || first_new >= 0 || edges >= CHANGE_TO_READ) begin
+        fail($sformatf("%s: read on clk_ahb edge %0d from the change gave %08h, expected %08h%s (mask %08h)", what, edges,
+                       stream_data[i], new_value, edges >= CHANGE_TO_READ || first_new >= 0 ? "" :
+                       $sformatf(" or %08h", old_value), mask));
+      end
+    end
+  endtask
+
+  // rst_ahb_n rises so that the clk_ahb edge on a change in the core domain, or a picosecond
+  // after it, is edge edge_index from the rise, or before the rise for 0 and less
+  function automatic longint rise_for_edge(input longint edge_ps, input int edge_index);
+    return edge_ps - 2 * AHB_HALF_PS * edge_index + AHB_HALF_PS;
+  endfunction
+
+  // BLOCK_COUNT advances by one block near the reset, with the count's change on a clk_ahb edge
+  task automatic count_reset_trial(input int edge_index, input bit late, output int first_new);
+    bit aborted;
+    int p;
+    logic [31:0] count_before;
+    longint take_ps;
+    longint change_ps;
+    longint rise_ps;
+    longint rises_at_change;
+    string what;
+    ready_mode = READY_LOW;
+    add_blank_packet(1, 4, 0, p);
+    send_packet(p, 0, 1'b0, aborted);
+    core_cycles(60);
+    ahb_read(REG_BLOCK_COUNT, count_before);
+    what = $sformatf("BLOCK_COUNT from %0d, changing on clk_ahb edge %0d from the rise of rst_ahb_n (%s)", count_before,
+                     edge_index, late ? "late" : "early");
+
+    @(negedge clk_core);
+    take_ps = core_rise_ps + 20 * core_period_ps;
+    change_ps = take_ps + core_period_ps;
+    ahb_edge_at(change_ps + (late ? 0 : 1));
+    rise_ps = rise_for_edge(change_ps + (late ? 0 : 1), edge_index);
+    fork
+      reads_through_reset(rise_ps - 6 * AHB_HALF_PS, REG_BLOCK_COUNT, 10, what);
+      begin
+        while (core_rise_ps != take_ps - 2 * core_period_ps)
+          @(negedge clk_core);
+        ready_mode = READY_HIGH;
+        while (core_rise_ps != change_ps)
+          @(posedge clk_core);
+        rises_at_change = ahb_rises_before_core;
+      end
+    join
+    wait_packet_done(p, 200);
+    if (last_count_ps != take_ps)
+      fail($sformatf("bench: %s: block counted at %0d ps, expected %0d ps", what, last_count_ps, take_ps));
+    judge_reads(count_before, count_before + 1, 32'hFFFF_FFFF, rises_at_change, what, first_new);
+  endtask
+
+  // STATUS.FEEDER_BUSY rises with a header beat near the reset, taken on a clk_ahb edge. The
+  // receiving lane's busy bit is left unchecked, and BIST_BUSY must stay 0.
+  task automatic feeder_reset_trial(input int edge_index, input bit late, output int first_new);
+    bit aborted;
+    int p;
+    longint take_ps;
+    longint rise_ps;
+    string what;
+    what = $sformatf("STATUS.FEEDER_BUSY, rising on clk_ahb edge %0d from the rise of rst_ahb_n (%s)", edge_index,
+                     late ? "late" : "early");
+    add_blank_packet(1, 4, 0, p);
+    in_mem[pkt_first[p]][72] = 1'b0;
+    in_count++;
+    in_mem[in_count] = {7'b0, 1'b1, 8'h00, 64'h0};
+    pkt_beats[p] = 2;
+    drv_hold_packet = p;
+    drv_hold_beat = 0;
+
+    @(negedge clk_core);
+    take_ps = core_rise_ps + 20 * core_period_ps;
+    ahb_edge_at(take_ps + (late ? 0 : 1));
+    rise_ps = rise_for_edge(take_ps + (late ? 0 : 1), edge_index);
+    fork
+      begin
+        while (core_rise_ps != take_ps - IDLE_TAKE_EDGES * core_period_ps)
+          @(negedge clk_core);
+        core_drive_time = $realtime;
+        send_packet(p, 0, 1'b0, aborted);
+      end
+      begin
+        reads_through_reset(rise_ps - 6 * AHB_HALF_PS, REG_STATUS, 10, what);
+        drv_release = 1'b1;
+      end
+    join
+    wait_packet_done(p, 2000);
+    if (last_header_ps != take_ps)
+      fail($sformatf("bench: %s: header taken at %0d ps, expected %0d ps", what, last_header_ps, take_ps));
+    judge_reads(32'h0, STATUS_FEEDER_BUSY, STATUS_FEEDER_BUSY | STATUS_BIST_BUSY, last_header_rises, what, first_new);
+  endtask
+
+  // early and late runs of one change at each edge from before the reset to the first read
+  task automatic reset_sweep(input bit status, input string what);
+    int early;
+    int late;
+    int apart;
+    apart = 0;
+    for (int edge_index = -1; edge_index <= AHB_RELEASE_TO_ACCESS; edge_index++) begin
+      if (status) begin
+        feeder_reset_trial(edge_index, 1'b0, early);
+        feeder_reset_trial(edge_index, 1'b1, late);
+      end else begin
+        count_reset_trial(edge_index, 1'b0, early);
+        count_reset_trial(edge_index, 1'b1, late);
+      end
+      if (late == early + 1)
+        apart++;
+      else if (early >= 0 && late >= 0 && late < early)
+        fail($sformatf("%s changing on edge %0d from the rise of rst_ahb_n: new value first read on edge %0d early and %0d late",
+                       what, edge_index, early, late));
+      note($sformatf("%s changing on edge %0d from the rise of rst_ahb_n: new value first read on edge %0d from the change early, %0d late",
+                     what, edge_index, early, late));
+    end
+    if (apart == 0)
+      fail($sformatf("bench: %s: no late run resolved a cycle after its early run", what));
+  endtask
+
+  // first STATUS and BLOCK_COUNT reads after an AHB reset of three cycles
+  task automatic test_ahb_reset_first_read();
+    bit aborted;
+    int p;
+    int long_blocks [3];
+    int held;
+    logic [31:0] status;
+    logic [31:0] again;
+    watchdog_cycles = cycle + 100000;
+    load_case("isolated");
+    ready_mode = READY_HIGH;
+
+    // two blocks counted, a long block decoding in each of lanes 0 to 2, and a packet held
+    // after its header for lane 3
+    send_counted_block(p);
+    send_counted_block(p);
+    for (int lane = 0; lane < 3; lane++) begin
+      long_blocks[lane] = lane;
+      ahb_write(REG_CTRL, 32'h1 << lane);
+      ahb_cycles(4);
+      send_packet(lane, 0, 1'b0, aborted);
+    end
+    held = 3;
+    ahb_write(REG_CTRL, 32'h8);
+    ahb_cycles(4);
+    drv_hold_packet = held;
+    drv_hold_beat = 0;
+    fork
+      send_packet(held, 0, 1'b0, aborted);
+      begin
+        wait (drv_holding);
+        core_cycles(40);
+        ahb_read(REG_STATUS, status);
+        ahb_read(REG_STATUS, again);
+        if (status !== again || (status & 32'h37) !== 32'h17)
+          fail($sformatf("STATUS %08h then %08h with lanes 0 to 2 decoding and a packet held, expected LANE_BUSY 0 to 2 and FEEDER_BUSY",
+                         status, again));
+        ahb_expect(REG_BLOCK_COUNT, 32'h2, 32'hFFFF_FFFF, "BLOCK_COUNT with lanes decoding");
+        steady_reads(REG_BLOCK_COUNT, 32'h2, 2.7, "BLOCK_COUNT with lanes decoding");
+        steady_reads(REG_STATUS, status, 2.7, "STATUS with lanes decoding");
+        steady_reads(REG_STATUS, status, 7.2, "STATUS with lanes decoding");
+        steady_reads(REG_BLOCK_COUNT, 32'h2, 7.2, "BLOCK_COUNT with lanes decoding");
+        foreach (long_blocks[lane])
+          if (pkt_first_out_cycle[long_blocks[lane]] >= 0)
+            fail($sformatf("bench: block %04h left lane %0d during the AHB resets", pkt_tag[long_blocks[lane]], lane));
+        drv_release = 1'b1;
+      end
+    join
+    wait_all_done(40000, "first reads with lanes decoding");
+    for (int q = 0; q <= held; q++)
+      if (!pkt_done[q])
+        fail($sformatf("first reads with lanes decoding: block %04h never checked", pkt_tag[q]));
+
+    // a change in the core domain on each edge near the reset, early and late
+    reset_sweep(1'b0, "BLOCK_COUNT");
+    reset_sweep(1'b1, "STATUS.FEEDER_BUSY");
+
+    // a BIST run holds the stream, with a packet offered once the request has crossed
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    ahb_cycles(30);
+    add_blank_packet(1, 4, 0, p);
+    fork
+      send_packet(p, 0, 1'b0, aborted);
+      begin
+        core_cycles(20);
+        if (cs_tvalid !== 1'b1 || cs_tready !== 1'b0 || pkt_header_cycle[p] >= 0)
+          fail("bench: no packet held by the BIST run");
+        ahb_read(REG_STATUS, status);
+        ahb_read(REG_STATUS, again);
+        if (status !== again || status !== STATUS_BIST_BUSY)
+          fail($sformatf("STATUS %08h then %08h in a BIST run, expected BIST_BUSY alone", status, again));
+        steady_reads(REG_STATUS, STATUS_BIST_BUSY, 2.7, "STATUS in a BIST run");
+        steady_reads(REG_BLOCK_COUNT, blocks_since_reset, 7.2, "BLOCK_COUNT in a BIST run");
+        steady_reads(REG_STATUS, STATUS_BIST_BUSY, 7.2, "STATUS in a BIST run");
+        do begin
+          ahb_cycles(100);
+          ahb_read(REG_STATUS, status);
+        end while (status[5] === 1'b1 && cycle < watchdog_cycles);
+      end
+    join
+    wait_packet_done(p, 40000);
+    ahb_write(REG_CTRL, 32'hF);
+  endtask
+
   // main
   initial begin
     for (int p = 0; p < PACKET_DEPTH; p++) begin
@@ -3614,6 +4109,9 @@ module t1d_array_tb;
           "directed": test_directed();
           "reset_core": test_reset_core();
           "reset_ahb": test_reset_ahb();
+          "ahb_reset_bus": test_ahb_reset_bus();
+          "ahb_reset_cut": test_ahb_reset_cut();
+          "ahb_reset_first_read": test_ahb_reset_first_read();
           "bist": test_bist();
           "backpressure": test_backpressure();
           "regs": test_regs();
