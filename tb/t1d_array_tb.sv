@@ -4000,6 +4000,7 @@ module t1d_array_tb;
     send_counted_block(p);
     for (int lane = 0; lane < 3; lane++) begin
       long_blocks[lane] = lane;
+      pkt_first_out_cycle[lane] = -1;
       ahb_write(REG_CTRL, 32'h1 << lane);
       ahb_cycles(4);
       send_packet(lane, 0, 1'b0, aborted);
