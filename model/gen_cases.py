@@ -892,6 +892,13 @@ def case_isolated():
         values = placed_values(rng, stripe_places(columns, rows), magnitude_planes)
         packets.append(isolated_packet(tags, values, index % 4, magnitude_planes, note=note))
 
+    # one sample in every stripe column at a random row, in each subband, the kind that
+    # came nearest the budget in a wider search
+    for subband in (LL, HL, LH, HH):
+        values = placed_values(rng, stripe_places(lambda s: range(32), lambda x, s: [rng.randrange(4)]), 11)
+        packets.append(isolated_packet(tags, values, subband, 11,
+                                       note="every column, random rows, subband %d" % subband))
+
     # random masks of full magnitude
     for index, density in enumerate((1 / 2, 1 / 3, 1 / 4, 1 / 6, 1 / 8, 1 / 12)):
         places = [(x, y) for y in range(32) for x in range(32) if rng.random() < density]

@@ -8,7 +8,7 @@ The tests were written from the interface and run on release 2.0's RTL (``e61165
 Testbench
 ---------
 
-The model writes a new case, ``isolated`` (model README, Test cases). Its first block is the 32x32 LH block with 2047 at row 2 of every stripe in every third column, whose 30 passes the model codes to 70 bytes and 10,856 decisions. The other 35 blocks load a pass with about one decision a stripe column in other ways. Both budget runs take the case after their earlier ones, and a block over its budget fails them as before. The array bench runs each block through each lane alone.
+The model writes a new case, ``isolated`` (model README, Test cases). Its first block is the 32x32 LH block with 2047 at row 2 of every stripe in every third column, whose 30 passes the model codes to 70 bytes and 10,856 decisions. The other 39 blocks load a pass with about one decision a stripe column in other ways. Both budget runs take the case after their earlier ones, and a block over its budget fails them as before. The array bench runs each block through each lane alone.
 
 In the array bench the bus's ready now follows the slave whose data phase is open, this one or another, so the bus can take an address phase of this slave while its domain is in reset. The count of ``clk_ahb`` edges from the rise of ``rst_ahb_n`` to an access is the one constant ``AHB_RELEASE_TO_ACCESS``, on which every check of the port's release depends, the reset monitor's included. Three tests join the ``reset_ahb`` run, which becomes ``+test=reset_ahb,ahb_reset_bus,ahb_reset_cut,ahb_reset_first_read``.
 
@@ -18,7 +18,7 @@ In the array bench the bus's ready now follows the slave whose data phase is ope
    * - test
      - what it does
    * - ``ahb_reset_bus``
-     - a transfer to another slave is taken on an edge, ``rst_ahb_n`` falls 2 or 7.5 ns later, and that slave's ready takes this slave's transfer on the next edge, in reset, with a read behind it. ``rst_ahb_n`` rises 5 or 2.5 ns after the third edge from there. A write of 0x15 to ``IRQ_EN`` (0x0A before) or of 0x5 to ``CTRL`` (0xE before) must read back, and a read of ``ID`` or ``CTRL`` must return 0x54314410 or 0xF. The data phase must end on the edge of the constant
+     - a transfer to another slave is taken on an edge, ``rst_ahb_n`` falls 2 or 7.5 ns later, and that slave's ready takes this slave's transfer on the next edge, in reset, with a read behind it. ``rst_ahb_n`` rises 5 or 2.5 ns after the third edge from there. A write of 0x15 to ``IRQ_EN`` (0x0A before) or of 0x5 to ``CTRL`` (0xE before) must read back, and a read of ``ID`` or ``CTRL`` must return the ``ID`` value or 0xF. The data phase must end on the edge of the constant
    * - ``ahb_reset_cut``
      - this slave takes a read of ``CTRL`` or ``ID`` or a write of ``IRQ_EN`` or ``CTRL``, and ``rst_ahb_n`` falls before the next edge. A read must return a value that its register held before or after the reset, and a write must leave the reset value or the written one
    * - ``ahb_reset_first_read``
@@ -74,7 +74,7 @@ With the two mends merged and ``AHB_RELEASE_TO_ACCESS`` at 7, both benches passe
      - 8,398 cycles, 91.7%
      - 16.3 s, 6.7 s
 
-The twelve random blocks of the first block's kind decode in 104.6% to 108.6% of their budgets on release 2.0. The array's budget run now takes 9.9 s of the 40 s that the bench's runs may take together.
+The twelve random blocks of the first block's kind decode in 104.6% to 108.6% of their budgets on release 2.0. A search of about 500 random sparse blocks on the mended lane, outside the repository, came nearest the budget, at 95% to 97.1%, with one sample of full magnitude in every stripe column at a random row, so four such blocks, one in each subband, were added to the case after the runs above (``gen_cases.py``). With them the lane bench's worst block is 96.27% on the RTL of release 3.0. The bench's ``ID`` value follows the interface's, 0x54314420 in release 3.0. The array's budget run now takes 9.9 s of the 40 s that the bench's runs may take together.
 
 Not checked
 -----------

@@ -17,7 +17,7 @@ module t1d_array_tb;
   localparam logic [11:0] REG_BIST_CTRL = 12'h018;
   localparam logic [11:0] REG_BIST_RESULT = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE = 32'h5431_4410;
+  localparam logic [31:0] ID_VALUE = 32'h5431_4420;
   localparam logic [31:0] ERR_HDR = 32'h1;
   localparam logic [31:0] ERR_SEG = 32'h2;
   localparam logic [31:0] ERR_PKT = 32'h4;
@@ -28,7 +28,7 @@ module t1d_array_tb;
 
   // The interface's count for an access offered through the AHB reset: ahb_hreadyout rises on
   // the edge before this one after rst_ahb_n rises, and the address phase is taken on it.
-  localparam int AHB_RELEASE_TO_ACCESS = 4;
+  localparam int AHB_RELEASE_TO_ACCESS = 7;
 
   // March C- on 256 words, one operation a cycle
   localparam int MARCH_CYCLES = 2560;
@@ -1808,7 +1808,7 @@ module t1d_array_tb;
 
     // Two more AHB resets with the core holding still: finished blocks wait behind a stopped
     // port and a packet waits after its header. STATUS and BLOCK_COUNT keep their values, and
-    // only the read in the first cycle of hreadyout may return 0.
+    // the read in the first cycle of hreadyout already returns them.
     ahb_write(REG_CTRL, 32'hF);
     ready_mode = READY_LOW;
     hold_packet = -1;
@@ -1860,10 +1860,8 @@ module t1d_array_tb;
           @(posedge clk_ahb);
           ahb_reset_pulse();
           access_after_ahb_reset(first_address, data);
-          if (data !== first_value && data !== 32'h0)
-            fail($sformatf("read of %03h in the first cycle of hreadyout gave %08h, expected %08h or 0", first_address, data, first_value));
-          else
-            note($sformatf("read of %03h in the first cycle of hreadyout gave %08h, %08h held", first_address, data, first_value));
+          if (data !== first_value)
+            fail($sformatf("read of %03h in the first cycle of hreadyout gave %08h, expected %08h", first_address, data, first_value));
           ahb_expect(second_address, second_value, 32'hFFFF_FFFF, "second read after the AHB reset");
           ahb_expect(first_address, first_value, 32'hFFFF_FFFF, "third read after the AHB reset");
         end
@@ -2624,7 +2622,7 @@ module t1d_array_tb;
     end
 
     // identification and field widths
-    ahb_expect(REG_ID, 32'h5431_4410, 32'hFFFF_FFFF, "ID, revision 0x10");
+    ahb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID, revision 0x20");
     expect_err(32'h0, "ERR reset");
     ahb_write(REG_IRQ_EN, 32'hFFFF_FFFF);
     ahb_expect(REG_IRQ_EN, 32'h1F, 32'hFFFF_FFFF, "IRQ_EN written with ones");
