@@ -12,6 +12,7 @@ foreach pin $sram_bist_enables {
 }
 # A data check is timed against the edge that launches its data. These two
 # move setup to the next edge and hold back to the launching one, which is how
-# a register's own checks are timed, so no path gains or loses a cycle.
+# a register's own checks are timed, so no path gains or loses a cycle. The
+# lane testbench asserts that the enable changes only on a rising clk_core edge.
 set_multicycle_path -setup 1 -through $sram_bist_enables
 set_multicycle_path -hold -1 -through $sram_bist_enables
