@@ -28,7 +28,7 @@ ARRAY_SDC_PIECES := constraints/margins.sdc $(wildcard constraints/t1d_array_*.s
 FLOW_COMMON := flow/load.tcl flow/tracks.tcl
 
 # lane
-LANE_VARS = LEVEL=t1d_lane RESULTS=$(LANE) SDC=$(LANE_SDC) \
+LANE_VARS = LEVEL=t1d_lane RESULTS=$(LANE) SDC=$(LANE_SDC) FROZEN_CORE="$(LANE_FROZEN_CORE)" \
   MACRO_LEF="$(SRAM_LEF)" LIB_slow="$(CELL_LIB_slow) $(SRAM_LIB_slow)" LIB_fast="$(CELL_LIB_fast) $(SRAM_LIB_fast)" \
   LIB_typ="$(CELL_LIB_typ) $(SRAM_LIB_typ)" UTILIZATION=$(LANE_UTILIZATION) ARRAY_SIDES=$(LANE_ARRAY_SIDES) ARRAY_STACK=$(LANE_ARRAY_STACK) CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(LANE_MACRO_HALO) \
   ROUTING=$(LANE_ROUTING) STRAP_PITCH=$(LANE_STRAP_PITCH) STRAP_OFFSET=$(LANE_STRAP_OFFSET) CELL_LIB_slow=$(CELL_LIB_slow) \
@@ -88,8 +88,9 @@ equiv-lane: place-lane
 	$(call run_equiv,t1d_lane,$(LANE)/3_place.v,$(LANE_RTL),$(CELL_LIB_slow) $(SRAM_LIB_slow),,clk_core,rst_core_n)
 
 check-floorplan-lane: place-lane
-	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def
-	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def --bad-pin out_valid
+	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def --start $(LANE)/starting_utilization.txt
+	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def --start $(LANE)/starting_utilization.txt --bad-pin out_valid
+	MACRO_LEF="$(SRAM_LEF)" python3 flow/check_floorplan.py t1d_lane $(LANE)/3_place.def --start $(LANE)/starting_utilization.txt --bad-start
 
 early-lane: place-lane
 	signoff run signoff/t1d_lane.toml --early $(LANE)/3_place.def

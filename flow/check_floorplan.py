@@ -15,6 +15,9 @@ import sys
 import tomllib
 
 UTILIZATION_TOLERANCE = 0.07
+# The lane's outline is kept from RTL freeze, so its starting utilization is held to
+# the target within this, and its placed utilization to the starting one within the above.
+START_TOLERANCE = 0.01
 TARGETS = {
     "t1d_lane": {
         "west": ["in_*", "bist_*", "ctl_*", "clk_core", "rst_core_n", "scan_*", "test_mode"],
@@ -109,7 +112,7 @@ def side(die, x, y):
     return min(distances, key=distances.get)
 
 
-def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane_straps=None):
+def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane_straps=None, start=None):
     misses = []
     target = TARGETS[level]
     die = layout.die
@@ -129,8 +132,15 @@ def check(level, layout, settings, sizes, lef_pins, limits, lane_used=None, lane
     wanted = float(settings[f"{level.split('_')[1].upper()}_UTILIZATION"])
     utilization = used / core_area
     print(f"check_floorplan: utilization of cells and macros over the core {utilization:.1%}")
-    if abs(utilization - wanted) > UTILIZATION_TOLERANCE:
-        misses.append(f"utilization {utilization:.1%} is not within {UTILIZATION_TOLERANCE:.0%} of {wanted:.0%}")
+    if start is None:
+        if abs(utilization - wanted) > UTILIZATION_TOLERANCE:
+            misses.append(f"utilization {utilization:.1%} is not within {UTILIZATION_TOLERANCE:.0%} of {wanted:.0%}")
+    else:
+        print(f"check_floorplan: starting utilization {start:.1%}")
+        if abs(start - wanted) > START_TOLERANCE:
+            misses.append(f"starting utilization {start:.1%} is not within {START_TOLERANCE:.0%} of {wanted:.0%}")
+        if not start <= utilization <= start + UTILIZATION_TOLERANCE:
+            misses.append(f"utilization {utilization:.1%} is not within {UTILIZATION_TOLERANCE:.0%} above the starting {start:.1%}")
 
     # pins on their edges
     for name, (x, y) in layout.pins.items():
@@ -299,6 +309,8 @@ def main():
     parser.add_argument("level", choices=sorted(TARGETS))
     parser.add_argument("layout")
     parser.add_argument("--bad-pin")
+    parser.add_argument("--start", help="the starting utilization that the floorplan stage wrote")
+    parser.add_argument("--bad-start", action="store_true", help="raise the starting utilization by 2% and expect a miss")
     parser.add_argument("--lane-def", help="the placed lane, whose cells and SRAMs count in the array's utilization")
     parser.add_argument("--lane-lef", help="the lane's abstract, whose supply straps the array's straps lie over")
     args = parser.parse_args()
@@ -325,6 +337,19 @@ def main():
                     lane_straps.append((net, float(x1), float(x2)))
         lane_straps = sorted(set(lane_straps))
 
+    start = None
+    if args.start:
+        start = float(open(args.start).read().split()[0])
+
+    if args.bad_start:
+        misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps, start + 0.02)
+        for miss in misses:
+            print(f"check_floorplan (starting utilization raised): {miss}")
+        if not any("starting utilization" in miss for miss in misses):
+            sys.exit("check_floorplan: the raised starting utilization was not found out")
+        print("check_floorplan: the raised starting utilization was found out, as it should be")
+        return
+
     if args.bad_pin:
         layout = Def(text)
         x, y = layout.pins[args.bad_pin]
@@ -335,7 +360,7 @@ def main():
                                    + flipped.get(m.group(4), m.group(4)), text, count=1)
         if count != 1:
             sys.exit(f"check_floorplan: pin {args.bad_pin} not found to move")
-        misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps)
+        misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps, start)
         for miss in misses:
             print(f"check_floorplan (moved {args.bad_pin}): {miss}")
         if not any(args.bad_pin in miss for miss in misses):
@@ -343,7 +368,7 @@ def main():
         print("check_floorplan: the moved pin was found out, as it should be")
         return
 
-    misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps)
+    misses = check(args.level, Def(text), settings, sizes, lef_pins, limits, lane_used, lane_straps, start)
     for miss in misses:
         print(f"check_floorplan: {miss}")
     if misses:

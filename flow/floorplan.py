@@ -90,10 +90,18 @@ def main():
             height = 4 * (rows * ROW_HEIGHT + 2 * margin_y) + stack
             return width / height
 
-        rows = min(range(80, 240), key=lambda rows: abs(array_ratio(rows) - 1.5))
-        core_height = rows * ROW_HEIGHT
-        core_width = snap(core_area / core_height, SITE_WIDTH)
-        print(f"{level}: {rows} rows make the array {array_ratio(rows):.2f}:1")
+        frozen = os.environ.get("FROZEN_CORE", "").split()
+        if frozen:
+            # the core sized at RTL freeze stays as later changes fill it
+            core_width, rows = float(frozen[0]), int(frozen[1])
+            core_height = rows * ROW_HEIGHT
+            print(f"{level}: core {core_width:.2f} um by {rows} rows as sized at RTL freeze, "
+                  f"{(cell_area + macro_area) / (core_width * core_height):.1%} of it in cells and SRAMs")
+        else:
+            rows = min(range(80, 240), key=lambda rows: abs(array_ratio(rows) - 1.5))
+            core_height = rows * ROW_HEIGHT
+            core_width = snap(core_area / core_height, SITE_WIDTH)
+            print(f"{level}: {rows} rows make the array {array_ratio(rows):.2f}:1")
     else:
         # four lanes stacked at one x between a west and an east column, in a 3:2 die
         lane_width, lane_height = sizes["t1d_lane"]
@@ -122,6 +130,9 @@ def main():
     die = (0.0, 0.0, round(core_width + 2 * margin_x, 3), round(core_height + 2 * margin_y, 3))
     core = (margin_x, margin_y, round(margin_x + core_width, 3), round(margin_y + core_height, 3))
 
+    if level == "t1d_lane":
+        with open(f"{results}/starting_utilization.txt", "w") as out:
+            out.write(f"{(cell_area + macro_area) / (core_width * core_height):.4f}\n")
     with open(f"{results}/outline.tcl", "w") as out:
         out.write("# written by flow/floorplan.py from the synthesized netlist\n")
         out.write(f"# cells {cell_area:.0f} um2 with scan twins, macros {macro_area:.0f} um2, "

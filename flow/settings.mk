@@ -28,7 +28,10 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 
 # lane
 LANE_SDC := constraints/t1d_lane_flow.sdc
-LANE_UTILIZATION := 0.55
+LANE_UTILIZATION := 0.53
+# The lane's core as the synthesis of release 2.0's RTL sized it for 53% starting
+# utilization. Later changes to the RTL keep this outline, which the array is built around.
+LANE_FROZEN_CORE := 3066.24 143
 LANE_MACRO_HALO := 10
 LANE_ROUTING := Metal2-TopMetal1
 
@@ -42,7 +45,7 @@ LANE_STRAP_PITCH := 50.4
 LANE_STRAP_OFFSET := 12.0
 CORE_MARGIN := 3.78
 LAYOUT_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-LANE_PLACE_DENSITY := 0.60
+LANE_PLACE_DENSITY := 0.62
 LANE_SCAN_CHAINS := clk_core {0 1 2 3}
 ARRAY_MACRO_HALO := 10
 ARRAY_CHANNEL_MAX := 25

@@ -197,6 +197,9 @@ module lane_ctx
   logic [5:0] r_sig;
   logic [5:0] r_neg;
   logic [3:0] nonzero;
+  logic [3:0] nonzero_ref;
+  logic       l_beside;
+  logic       r_beside;
   logic [3:0] zc [4];
   logic [5:0] sc [4];
   logic [4:0] mr [4];
@@ -220,7 +223,22 @@ module lane_ctx
       zc[r] = zc_label(band_hl, band_hh, h, v, d);
       sc[r] = sc_label({r_sig[r+1], l_sig[r+1]}, {r_neg[r+1], l_neg[r+1]},
                        {c_sig[r+2], c_sig[r]}, {c_neg[r+2], c_neg[r]});
-      mr[r] = win_c.refine[r] ? 5'd16 : (nonzero[r] ? 5'd15 : 5'd14);
+      mr[r] = win_c.refine[r] ? 5'd16 : (nonzero_ref[r] ? 5'd15 : 5'd14);
+    end
+  end
+
+  // The refinement pass leaves out a neighbour column that holds no significant sample, nor
+  // does the column above or below it, so the window's left or right column counts in a first
+  // refinement only when it is the one beside.
+  assign l_beside = win_l.full & ~win_l.pad & (win_l.stripe == win_c.stripe) &
+                    ({1'b0, win_l.column} + 6'd1 == {1'b0, win_c.column});
+  assign r_beside = win_r.full & ~win_r.pad & (win_r.stripe == win_c.stripe) &
+                    ({1'b0, win_c.column} + 6'd1 == {1'b0, win_r.column});
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      nonzero_ref[r] = c_sig[r] | c_sig[r+2] | (l_beside & (l_sig[r +: 3] != 3'd0)) |
+                       (r_beside & (r_sig[r +: 3] != 3'd0));
     end
   end
 

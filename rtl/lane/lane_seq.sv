@@ -85,7 +85,6 @@ module lane_seq
   logic [255:0] any_sig;
   logic [255:0] all_sig;
   logic [255:0] closed;
-  logic [255:0] unrefined;
   logic [15:0]  tag;
   logic [5:0]   width;
   logic [5:0]   height;
@@ -102,22 +101,28 @@ module lane_seq
   logic         fetch_last;
   logic [31:0]  width_mask;
   logic [31:0]  base;
-  logic [31:0]  reach;
+  logic [31:0]  near;
   logic [31:0]  neighbourhood;
   logic [31:0]  needed;
   logic [4:0]   next_column;
 
   // Columns with work in this pass and their neighbours; the rest are never read. A
-  // refinement needs its neighbours only for a sample's first refinement, so in that pass
-  // the neighbours of a column whose samples are all refined are left out.
+  // refinement counts only significant neighbours, so in that pass a neighbour is fetched
+  // only when it or the column above or below it holds a significant sample.
   always_comb begin
     neighbourhood = 32'd0;
     width_mask = (width == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
-    reach = 32'd0;
+    near = 32'hFFFF_FFFF;
     case (pass_kind)
       PASS_REFINEMENT: begin
         base = any_sig[{fetch_stripe, 5'd0} +: 32];
-        reach = unrefined[{fetch_stripe, 5'd0} +: 32];
+        near = base;
+        if (fetch_stripe != 3'd0) begin
+          near = near | any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
+        end
+        if (fetch_stripe != 3'd7) begin
+          near = near | any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
+        end
       end
       PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
       default: begin
@@ -133,8 +138,7 @@ module lane_seq
       end
     endcase
     base = base & width_mask;
-    reach = (pass_kind == PASS_REFINEMENT) ? (base & reach) : base;
-    needed = (base | (reach << 1) | (reach >> 1)) & width_mask;
+    needed = (base | (((base << 1) | (base >> 1)) & near)) & width_mask;
     needed = (fetch_column[5]) ? 32'd0 : (needed & (32'hFFFF_FFFF << fetch_column[4:0]));
     next_column = 5'd0;
     for (int x = 31; x >= 0; x--) begin
@@ -359,12 +363,10 @@ module lane_seq
   logic [3:0] mark_rows;
   logic [3:0] mark_sig;
   logic [3:0] mark_visit;
-  logic [3:0] mark_refine;
 
   assign mark_rows = (mark_addr[7:5] == last_stripe) ? last_rows : 4'hF;
   assign mark_sig = mark_state[ST_SIG +: 4];
   assign mark_visit = mark_state[ST_VISIT +: 4];
-  assign mark_refine = mark_state[ST_REFINE +: 4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,14 +375,12 @@ module lane_seq
       any_sig <= '0;
       all_sig <= '0;
       closed <= '0;
-      unrefined <= '0;
     end else if (block_start) begin
       written <= '0;
       visited <= '0;
       any_sig <= '0;
       all_sig <= '0;
       closed <= '0;
-      unrefined <= '0;
     end else begin
       if (pass_start && pass_kind == PASS_SIGNIFICANCE) begin
         visited <= '0;
@@ -395,10 +395,6 @@ module lane_seq
         any_sig[mark_addr] <= mark_sig != 4'd0;
         all_sig[mark_addr] <= (mark_sig | ~mark_rows) == 4'hF;
         closed[mark_addr] <= (mark_sig | mark_visit | ~mark_rows) == 4'hF;
-        unrefined[mark_addr] <= (mark_sig & ~mark_refine) != 4'd0;
-      end
-      if (sig_new) begin
-        unrefined[{event_stripe, event_column}] <= 1'b1;
       end
     end
   end
