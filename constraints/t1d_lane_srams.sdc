@@ -12,7 +12,8 @@ foreach pin $sram_bist_enables {
 }
 # A data check is timed against the edge that launches its data. These two
 # move setup to the next edge and hold back to the launching one, which is how
-# a register's own checks are timed, so no path gains or loses a cycle. The
-# lane testbench asserts that the enable changes only on a rising clk_core edge.
+# a register's own checks are timed, so no path gains or loses a cycle. Each
+# enable is the output of a register on the SRAM's own clock, which own check
+# bist-enable-timing shows by timing the path from it to every enable pin.
 set_multicycle_path -setup 1 -through $sram_bist_enables
 set_multicycle_path -hold -1 -through $sram_bist_enables

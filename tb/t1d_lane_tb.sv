@@ -153,18 +153,6 @@ module t1d_lane_tb;
       $display("ERROR further messages suppressed");
   endtask
 
-  // Sign-off times the SRAMs' BIST enable as data launched by a clk_core edge and taken
-  // at the next one, by two multicycle settings beside its data check, so it may change
-  // only on a rising edge of clk_core or as the reset asserts.
-  realtime clock_rise = -1.0;
-
-  always @(posedge clk_core)
-    clock_rise = $realtime;
-
-  always @(dut.sram_bist_en)
-    if (rst_core_n === 1'b1 && $realtime != clock_rise)
-      fail($sformatf("sram_bist_en changed at %0.3f ns, off the clk_core edge", $realtime));
-
   task automatic note(input string message);
     $display("[%s] cycle %0d: %s", test_name, cycle, message);
   endtask
