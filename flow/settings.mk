@@ -29,8 +29,10 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
 # lane
 LANE_SDC := constraints/t1d_lane_flow.sdc
 LANE_UTILIZATION := 0.53
-# The lane's core as the synthesis of release 2.0's RTL sized it for 53% starting
-# utilization. Later changes to the RTL keep this outline, which the array is built around.
+# The lane's core: the 143 rows that the synthesis of release 2.0's RTL chose for
+# 53% starting utilization, and the width that brings the die to its outline limit.
+# Later changes to the RTL keep this outline, and the floorplan check holds their
+# starting utilization to 53% within 1%.
 LANE_FROZEN_CORE := 3066.24 143
 LANE_MACRO_HALO := 10
 LANE_ROUTING := Metal2-TopMetal1

@@ -131,5 +131,5 @@ output_ns = [0.0, 5.5]
 # The solver holds a square as wide as the tap at the supply there, the first
 # 12 um of a VDD tap's 14 um lead.
 [power]
-sources.VDD = [["TopMetal2", 576.96, 0.0], ["TopMetal2", 1736.16, 0.0], ["TopMetal2", 2895.36, 0.0], ["TopMetal2", 576.96, 2305.8], ["TopMetal2", 1736.16, 2305.8], ["TopMetal2", 2895.36, 2305.8]]
-sources.VSS = [["TopMetal2", 627.36, 0.0], ["TopMetal2", 1786.56, 0.0], ["TopMetal2", 2945.76, 0.0], ["TopMetal2", 627.36, 2305.8], ["TopMetal2", 1786.56, 2305.8], ["TopMetal2", 2945.76, 2305.8]]
+sources.VDD = [["TopMetal2", 568.32, 0.0], ["TopMetal2", 1727.52, 0.0], ["TopMetal2", 2886.72, 0.0], ["TopMetal2", 568.32, 2305.8], ["TopMetal2", 1727.52, 2305.8], ["TopMetal2", 2886.72, 2305.8]]
+sources.VSS = [["TopMetal2", 618.72, 0.0], ["TopMetal2", 1777.92, 0.0], ["TopMetal2", 2937.12, 0.0], ["TopMetal2", 618.72, 2305.8], ["TopMetal2", 1777.92, 2305.8], ["TopMetal2", 2937.12, 2305.8]]

@@ -116,20 +116,14 @@ module lane_ctx
   logic band_hl;
   logic band_hh;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kind_sig <= 1'b0;
-      kind_ref <= 1'b0;
-      kind_clean <= 1'b1;
-      band_hl <= 1'b0;
-      band_hh <= 1'b0;
-    end else begin
-      kind_sig <= pass_kind == PASS_SIGNIFICANCE;
-      kind_ref <= pass_kind == PASS_REFINEMENT;
-      kind_clean <= pass_kind == PASS_CLEANUP;
-      band_hl <= band == 2'd1;
-      band_hh <= band == 2'd3;
-    end
+  // These follow their sources on every edge and take no reset, since their fanout across
+  // the decode logic places them far from any leaf of the reset tree.
+  always_ff @(posedge clk) begin
+    kind_sig <= pass_kind == PASS_SIGNIFICANCE;
+    kind_ref <= pass_kind == PASS_REFINEMENT;
+    kind_clean <= pass_kind == PASS_CLEANUP;
+    band_hl <= band == 2'd1;
+    band_hh <= band == 2'd3;
   end
 
   // queue head, the column that has just left and the write hold, read ahead of their logic
