@@ -178,11 +178,8 @@ The neighbours in the stripes above and below come from row maps in flip-flops, 
    * - cleanup work
      - at each plane start
      - a sample is left for the cleanup pass
-   * - refinement pending
-     - at block start
-     - some significant sample of the column has not had its first refinement
 
-Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass reads only columns with a significant sample, and fetches their neighbours only where a first refinement is pending, because a refined sample's context does not depend on them. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle. A pass whose columns carry one decision each therefore runs at one decision a cycle, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. The worst block found is 97% of its budget (see the lane's test record). When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
+Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass reads only columns with a significant sample. Its contexts count significant neighbours alone, so it fetches a neighbour column only when that column, or the column above or below it, holds a significant sample, and a first refinement counts the window's left or right column only when it is the one beside. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle. A pass whose columns carry one decision each therefore runs at one decision a cycle, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. The worst block found is 97.7% of its budget (record "Release 2.0: tests of sparse blocks and of the AHB port across its reset"). When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
 
 Memory use
 ~~~~~~~~~~

@@ -80,6 +80,8 @@ module lane_ctx
     logic       up_neg;
     logic       down_sig;
     logic       down_neg;
+    logic [1:0] up_side;
+    logic [1:0] down_side;
     logic       dirty;
   } column_t;
 
@@ -221,9 +223,10 @@ module lane_ctx
     end
   end
 
-  // The refinement pass leaves out a neighbour column that holds no significant sample, nor
-  // does the column above or below it, so the window's left or right column counts in a first
-  // refinement only when it is the one beside.
+  // The refinement pass fetches only columns with a significant sample, so the window's left
+  // or right column counts in a first refinement only when it is the one beside. Otherwise
+  // the neighbour column holds no significant sample in this stripe, and its rows next to
+  // this stripe come from the row maps, read as the column entered the queue.
   assign l_beside = win_l.full & ~win_l.pad & (win_l.stripe == win_c.stripe) &
                     ({1'b0, win_l.column} + 6'd1 == {1'b0, win_c.column});
   assign r_beside = win_r.full & ~win_r.pad & (win_r.stripe == win_c.stripe) &
@@ -231,8 +234,9 @@ module lane_ctx
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      nonzero_ref[r] = c_sig[r] | c_sig[r+2] | (l_beside & (l_sig[r +: 3] != 3'd0)) |
-                       (r_beside & (r_sig[r +: 3] != 3'd0));
+      nonzero_ref[r] = c_sig[r] | c_sig[r+2] |
+                       (l_beside ? (l_sig[r +: 3] != 3'd0) : ((r == 0) & win_c.up_side[0]) | ((r == 3) & win_c.down_side[0])) |
+                       (r_beside ? (r_sig[r +: 3] != 3'd0) : ((r == 0) & win_c.up_side[1]) | ((r == 3) & win_c.down_side[1]));
     end
   end
 
@@ -637,6 +641,23 @@ module lane_ctx
   logic push_up_neg;
   logic push_down_sig;
   logic push_down_neg;
+  logic [1:0] push_up_side;
+  logic [1:0] push_down_side;
+
+  // the last row above and the first row below in the columns on either side, for the
+  // refinement pass, in which no significance changes
+  always_comb begin
+    push_up_side = 2'd0;
+    push_down_side = 2'd0;
+    if (!push_pad && push_stripe != 3'd0) begin
+      push_up_side[0] = (last_sig[{push_stripe - 3'd1, 5'd0} +: 32] & (push_hot >> 1)) != 32'd0;
+      push_up_side[1] = (last_sig[{push_stripe - 3'd1, 5'd0} +: 32] & (push_hot << 1)) != 32'd0;
+    end
+    if (!push_pad && push_stripe != 3'd7) begin
+      push_down_side[0] = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & (push_hot >> 1)) != 32'd0;
+      push_down_side[1] = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & (push_hot << 1)) != 32'd0;
+    end
+  end
 
   always_comb begin
     push_up_sig = 1'b0;
@@ -876,6 +897,8 @@ module lane_ctx
           queue[q].col.up_neg <= push_up_neg;
           queue[q].col.down_sig <= push_down_sig;
           queue[q].col.down_neg <= push_down_neg;
+          queue[q].col.up_side <= push_up_side;
+          queue[q].col.down_side <= push_down_side;
         end
         if (push_two_go && q == int'(ring_step(ring_write, 1))) begin
           queue[q].used <= 1'b1;

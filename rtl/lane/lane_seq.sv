@@ -101,29 +101,18 @@ module lane_seq
   logic         fetch_last;
   logic [31:0]  width_mask;
   logic [31:0]  base;
-  logic [31:0]  near;
   logic [31:0]  neighbourhood;
   logic [31:0]  needed;
   logic [4:0]   next_column;
 
   // Columns with work in this pass and their neighbours; the rest are never read. A
-  // refinement counts only significant neighbours, so in that pass a neighbour is fetched
-  // only when it or the column above or below it holds a significant sample.
+  // refinement counts only significant neighbours, and a neighbour column with a
+  // significant sample has work of its own, so that pass fetches its own columns alone.
   always_comb begin
     neighbourhood = 32'd0;
     width_mask = (width == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
-    near = 32'hFFFF_FFFF;
     case (pass_kind)
-      PASS_REFINEMENT: begin
-        base = any_sig[{fetch_stripe, 5'd0} +: 32];
-        near = base;
-        if (fetch_stripe != 3'd0) begin
-          near = near | any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
-        end
-        if (fetch_stripe != 3'd7) begin
-          near = near | any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
-        end
-      end
+      PASS_REFINEMENT: base = any_sig[{fetch_stripe, 5'd0} +: 32];
       PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
       default: begin
         neighbourhood = any_sig[{fetch_stripe, 5'd0} +: 32];
@@ -138,7 +127,7 @@ module lane_seq
       end
     endcase
     base = base & width_mask;
-    needed = (base | (((base << 1) | (base >> 1)) & near)) & width_mask;
+    needed = (pass_kind == PASS_REFINEMENT) ? base : ((base | (base << 1) | (base >> 1)) & width_mask);
     needed = (fetch_column[5]) ? 32'd0 : (needed & (32'hFFFF_FFFF << fetch_column[4:0]));
     next_column = 5'd0;
     for (int x = 31; x >= 0; x--) begin
