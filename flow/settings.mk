@@ -61,6 +61,10 @@ ARRAY_SCAN_CHAINS := clk_core {16 17 18 19} clk_ahb {20}
 LANE_ARRAY_SIDES := 390
 LANE_ARRAY_STACK := 110
 CLOCK_MAX_SKEW := 0.3
+# The tree builder spends skew on timing up to its bound. The lane's flip-flops must
+# stay within 0.2 ns of one another after routing, and at 0.3 its tree leaned 0.21 ns
+# from the MQ decoder's west end to the readout's east end.
+LANE_CLOCK_MAX_SKEW := 0.15
 HOLD_MARGIN := 0.1
 # flat timing references the array's ports to a lane register, which the
 # array's registers match only to about 0.15 ns at the fast corner
