@@ -130,7 +130,7 @@ The array's clock trees are built inside the macro, so the chip sees their laten
      - 0.270
      - 0.181
 
-The lanes' registers are clocked later than the array's by the lane's own tree (2.34 ns at slow from the lane's clock pin), and their SRAMs at least 0.8 ns ahead of the lane's registers. Paths across the lane ports are closed inside the macro.
+The lanes' registers are clocked later than the array's by the lane's own tree (2.81 ns at slow from the lane's clock pin), and their SRAMs at least 0.8 ns ahead of the lane's registers. Paths across the lane ports are closed inside the macro.
 
 Both resets are asynchronous in assertion, and each domain synchronizes its own release. At power-up the chip should hold ``rst_core_n`` and ``rst_ahb_n`` low together until both clocks run and for at least three rising edges of ``clk_ahb``, and release them together. The same holds after scan. A beat offered through the reset is then taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, and ``ahb_hreadyout`` rises on the sixth rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. Either reset may later be pulsed alone, with the results that the interface describes.
 

@@ -179,7 +179,7 @@ The neighbours in the stripes above and below come from row maps in flip-flops, 
      - at each plane start
      - a sample is left for the cleanup pass
 
-Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass reads only columns with a significant sample. Its contexts count significant neighbours alone, so it fetches a neighbour column only when that column, or the column above or below it, holds a significant sample, and a first refinement counts the window's left or right column only when it is the one beside. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle. A pass whose columns carry one decision each therefore runs at one decision a cycle, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. The worst block found is 97.7% of its budget (record "Release 2.0: tests of sparse blocks and of the AHB port across its reset"). When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
+Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass fetches and reads only the columns with a significant sample, since its contexts count significant neighbours alone and a neighbour column with a significant sample has refinement work of its own. A first refinement counts the window's left or right column only when it is the one beside. Otherwise it takes the last row above and the first row below of the columns on either side from two bits that each column reads from the row maps as it enters the queue, which no refinement changes. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle. A pass whose columns carry one decision each therefore runs at one decision a cycle, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. The worst block found is 97.1% of its budget (record "Release 2.0: tests of sparse blocks and of the AHB port across its reset"). When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
 
 Memory use
 ~~~~~~~~~~
@@ -235,7 +235,7 @@ Scan uses mux-D flip-flops, swapped after the floorplan and stitched by location
 Floorplan
 ---------
 
-The die is a 3:2 landscape rectangle of 3,458.9 by 2,305.8 um. The four lanes are stacked north to south as strips of 3,065.3 by 548.1 um with plain channels of 19.7 um between them, all placed R0 at one x. Each lane is sized from the synthesis of the frozen RTL for 53% starting utilization of its cells and SRAMs over its core (see RTL freeze). The four lanes, their channels and the core margins set the die's height, and the 3:2 ratio its width, so the cells and SRAMs of both levels fill 50.8% of the array's core rather than 53%. Within the core of 3,409.0 um, an east column of 109.9 um (its 100 um minimum and the lanes' 10 um halo) holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it. The west column of 233.8 um between the core edge and the lanes takes the rest and holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. The top has about 3,100 cells of its own, so both columns are lightly filled.
+The die is a 3:2 landscape rectangle of 3,458.9 by 2,305.8 um. The four lanes are stacked north to south as strips of 3,073.9 by 548.1 um with plain channels of 19.7 um between them, all placed R0 at one x. Each lane was sized from the synthesis of the frozen RTL for 53% starting utilization of its cells and SRAMs over its core (see RTL freeze). Release 3.0 keeps its 143 rows and takes the width that brings the die to its outline limit, which the synthesis of release 3.0's RTL fills to 53.8%. The four lanes, their channels and the core margins set the die's height, and the 3:2 ratio its width, so the cells and SRAMs of both levels fill 53.4% of the array's core after placement. Within the core of 3,409.0 um, an east column of 109.9 um (its 100 um minimum and the lanes' 10 um halo) holds the gather beside the coefficient pins, so the four 80-bit buses leave the lanes' east edges straight into it. The west column of 225.1 um between the core edge and the lanes takes the rest and holds the feeder, the registers and the BIST sequencer beside the codestream and AHB pins. The top has about 3,100 cells of its own, so both columns are lightly filled.
 
 Inside a lane the four SRAMs stand in a row along the north edge, pins facing south towards the logic, in data-flow order from west to east: ``u_cw0``, ``u_cw1``, ``u_state``, ``u_mag``. Their widths add up to about 1,850 um. The MQ decoder, the window, the update logic and the row maps sit below ``u_state``, ingest and byte fetch at the west end, and the readout at the east end. The lane's block input, BIST, control, clock, reset and test pins are on its west edge and its coefficient output on the east edge.
 
@@ -524,7 +524,7 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
      - metal revision 0x20, from a ``tie_high`` wrapper on bit 5 and ``tie_low`` wrappers on the rest
      - release 2.0 rebuilds all layers and must read apart from releases 1.2 (0x00) and 1.3 (0x01)
 
-The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 41,600 cells (42,900 with element names). The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
+The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 42,900 cells in release 3.0. The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
 .. list-table::
    :header-rows: 1
@@ -534,12 +534,12 @@ The outlines are derived from the synthesis of the frozen RTL, as the floorplan 
      - core (um)
      - utilization
    * - lane
-     - 3,065.3 x 548.1
-     - 3,057.6 x 540.5
-     - 57.9% of cells and SRAMs over the core after placement
+     - 3,073.9 x 548.1
+     - 3,066.2 x 540.5
+     - 53.8% of cells and SRAMs over the core at the floorplan, 60.5% after placement
    * - array
      - 3,458.9 x 2,305.8 (1.50:1)
      - 3,409.0 x 2,252.9
-     - 50.8% of all levels' cells and SRAMs over the core
+     - 53.4% of all levels' cells and SRAMs over the core after placement
 
-The lane has 143 rows, chosen so that four lanes with their channels and the west and east columns make a 3:2 die. Its length follows from its 41,600 cells. These outlines are the limits on die area at both levels.
+The lane has 143 rows, chosen so that four lanes with their channels and the west and east columns make a 3:2 die. Its length followed from the frozen RTL's cells and is now held at the outline limit. These outlines are the limits on die area at both levels.

@@ -74,7 +74,7 @@ With the two mends merged and ``AHB_RELEASE_TO_ACCESS`` at 7, both benches passe
      - 8,398 cycles, 91.7%
      - 16.3 s, 6.7 s
 
-The twelve random blocks of the first block's kind decode in 104.6% to 108.6% of their budgets on release 2.0. A search of about 500 random sparse blocks on the mended lane, outside the repository, came nearest the budget, at 95% to 97.1%, with one sample of full magnitude in every stripe column at a random row, so four such blocks, one in each subband, were added to the case after the runs above (``gen_cases.py``). With them the lane bench's worst block is 96.27% on the RTL of release 3.0. The bench's ``ID`` value follows the interface's, 0x54314420 in release 3.0. The array's budget run now takes 9.9 s of the 40 s that the bench's runs may take together.
+The twelve random blocks of the first block's kind decode in 104.6% to 108.6% of their budgets on release 2.0. A search of about 500 random sparse blocks on the mended lane, outside the repository, came nearest the budget, at 95% to 97.1%, with one sample of full magnitude in every stripe column at a random row, so four such blocks, one in each subband, were added to the case after the runs above (``gen_cases.py``). The lane's mend then changed: its first form kept a map of columns awaiting a first refinement, whose 256 flip-flops made the lane outgrow its outline, and release 3.0's refinement pass fetches only its own columns instead. On release 3.0's RTL (``a7a9bf4``) block ``00f1`` decodes in 8,268 cycles at the array (90.3%), the worst block of the budget runs is 96.31% at the array and 96.27% in the lane bench, and the worst of the 471 blocks of the wider search is 97.1%. The bench's ``ID`` value follows the interface's, 0x54314420 in release 3.0. The array's budget run now takes 9.9 s of the 40 s that the bench's runs may take together.
 
 Not checked
 -----------
