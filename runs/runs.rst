@@ -706,6 +706,66 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 995,660 and 6,813,201
      - ``release_2_0``
+   * - release 3.0, lane with a map of columns awaiting a first refinement, at 53% (``55287ef``)
+     - lane
+     - floorplan
+     - not read
+     -
+     -
+     -
+     -
+     - die 3,120.0 x 555.7 um, over the outline
+     - ``release_3_0``
+   * - the same at 55% and a placement density of 0.60 (``e003bc4``); CI's floorplan check failed 62.1% against 55%, and the first record run's lane bench failed on an assertion inside the lane
+     - lane and array
+     - repair after routing
+     - +0.047 and +0.103
+     - 0
+     - +0.111 and +0.138
+     - not read
+     - not read
+     - not read
+     - ``release_3_0``
+   * - no map, the lane's outline at its limit (``9a465b3``); the lane's recovery to ``u_ctx/kind_sig`` gave the array a minimum period of 7.42 ns
+     - lane and array
+     - repair after routing
+     - -0.013 and +0.705
+     - -0.042
+     - +0.121 and +0.135
+     - not read
+     - not read
+     - not read
+     - ``release_3_0``
+   * - the pass kind and subband registers without reset (``94aae3e``); 3 of 471 random sparse blocks over their budgets, up to 100.9%
+     - lane and array
+     - repair after routing
+     - +0.100 and +0.514
+     - 0
+     - +0.112 and +0.160
+     - not read
+     - not read
+     - not read
+     - ``release_3_0``
+   * - the refinement pass fetching its own columns alone (``3e3ead0``); lane skew 0.214 ns over its 0.2 ns
+     - lane and array
+     - repair after routing
+     - +0.003 and +0.410
+     - 0
+     - +0.101 and +0.148
+     - not read
+     - not read
+     - not read
+     - ``release_3_0``
+   * - release 3.0 record run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``060ad68``, 2,788 s; the lane's tree built with a skew bound of 0.15 ns; both levels SIGNOFF PASS, every own check passed at both supply corners, lane skew 0.182 ns
+     - lane and array
+     - sign-off
+     - +0.140 and +0.691
+     - 0
+     - +0.108 and +0.139
+     - 0
+     - 0
+     - 1,020,971 and 6,831,341
+     - ``release_3_0``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

@@ -8,50 +8,62 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 2.0, signed off.** Release 2.0 rebuilds every layer of both levels from the RTL with release 1.3's function (`ERR[4]` `BLOCK_DONE` and `IRQ_EN[4]`) and the revision 0x10 (`ID` reads 0x54314410). The lane's clock skew is 0.135 ns over all its flip-flops, the spare flip-flops of both levels sit in the scan chains from the start, 21 spare flip-flops on `clk_ahb` stand near the AHB registers, and power, drop, EM and idle power are judged at the fast and slow corners. In fresh clones of `ebea56e`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 2.0" in `runs/release_2_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone, which the metal stage rebuilds and checks; `eco/revision_11` has been built on it once as a demonstration and is not part of the release.
+**Status: release 3.0, signed off.** Release 3.0 lays out both levels again from the RTL. The lane's scan reads a column only for what each pass needs of it, so a block of isolated significant samples stays within its decode budget; the AHB port carries out a transfer that an AHB reset interrupts and holds `ahb_hreadyout` until its synchronizers hold the core's values; the BIST enable is timed as data in every mode; and `ID` reads 0x54314420. In a fresh clone of `060ad68`, `make signoff SIGNOFF_FLAGS=--record` ends SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 3.0" in `runs/release_3_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `a1866d1` (record "Both levels: release 2.0" in `runs/release_2_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner, and the typical corner of release 1.3 for comparison.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `060ad68` (record "Both levels: release 3.0" in `runs/release_3_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.136 ns, array +0.919 ns (release 1.3: +0.085 and +0.216 ns) | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.109 ns, array +0.171 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.136 ns (slow), hold +0.110 ns (fast) (release 1.3: hold +0.046 ns) | own check `flat-timing` | yes |
-| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.135 ns (gated 0.135, free-running 0.044); sign-off's `clock_skew_ns` 0.158 ns | `make lane-skew`, `runs/lane_clock_skew.rst` | yes |
-| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 89.3%, lane 89.1% | testbench `budget` runs | yes |
-| codestream rate, sustained workload | at least 250 Mbit/s | 415.8 Mbit/s | array testbench `workload` run | yes |
-| outline, lane | at most 1.685e6 um2 | 3,065.3 x 548.1 um, 1.680e6 um2 | sign-off `goals` | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.140 ns, array +0.691 ns (release 2.0: +0.136 and +0.919 ns) | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.108 ns, array +0.139 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.139 ns (slow), hold +0.108 ns (fast) | own check `flat-timing` | yes |
+| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.182 ns (gated 0.182, free-running 0.023); sign-off's `clock_skew_ns` 0.164 ns | `make lane-skew`, `runs/lane_clock_skew.rst` | yes |
+| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 96.31%, lane 96.27%, both on case `isolated`; 97.1% at worst over 471 random sparse blocks run by hand (release 2.0: 108.7% on `isolated`) | testbench `budget` runs, `runs/sparse_and_ahb_reset_tests.rst` | yes |
+| codestream rate, sustained workload | at least 250 Mbit/s | 431.5 Mbit/s | array testbench `workload` run | yes |
+| outline, lane | at most 1.685e6 um2 | 3,073.9 x 548.1 um, 1.68482e6 um2; 53.8% starting utilization, held to 53% within 1% | sign-off `goals`, floorplan check | yes |
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | fast 0.559%, slow 0.557% (worse rail, lane and top added; typical 0.598%) | own check `supply-peak` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.807, slow 0.651 of that bound at worst (a lane strap's south jumper on TopMetal1; typical 0.881); busiest tap fast 0.516, slow 0.416 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
-| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.445% and 0.760, slow 0.441% and 0.613 (typical 0.454% and 0.830) | own checks `ir-total`, `supply-em` | yes |
-| power at the workload | reported | lane 59.50 mW fast, 39.21 mW slow; array 245.8 mW fast, 162.1 mW slow, with each lane at 59.6 and 39.3 mW | sign-off `power`, `make signoff-slow` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | fast 0.576%, slow 0.583% (worse rail, lane and top added) | own check `supply-peak` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.807, slow 0.651 of that bound at worst (a lane strap's south jumper on TopMetal1); busiest tap fast 0.516, slow 0.416 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.436% and 0.760, slow 0.441% and 0.613 | own checks `ir-total`, `supply-em` | yes |
+| power at the workload | reported | lane 58.74 mW fast, 38.77 mW slow; array 245.8 mW fast, with each lane at 59.6 and 39.3 mW | sign-off `power`, `make signoff-slow` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
 | clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
-| idle power | at most 15% of full load | fast 1.22% (2.87 mW), slow 1.28% (1.99 mW); typical 1.67% | own check `idle-power` | yes |
+| idle power | at most 15% of full load | fast 1.23% (2.86 mW), slow 1.30% (2.00 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
 | mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 26 | sign-off `mutants`, `runs/mutants.rst` | yes |
 | mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,881 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,911 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
 | lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
-| array timing model against flat timing | within 25 ps | within 14.2 ps on every arc | own check `views-model` | yes |
-| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 30 groups, array 17, every logic cell within 279.5 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
-| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 21 on `clk_ahb`, at least 17 within 600 um (release 1.3: 5 and 2) | own check `spare-cells` | yes |
-| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 150 of 150 (chains 1,273, 1,273, 1,272, 1,273), array 72 of 72 (chains 139 x 4 and 152) | own checks `spare-cells`, `scan-flush` | yes |
-| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x10: 8 of 8, bit 4 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
-| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7 | metal stage, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes |
+| array timing model against flat timing | within 25 ps | within 13.7 ps on every arc | own check `views-model` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 31 groups, array 16, every logic cell within 275.8 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 17 on `clk_ahb`, at least 13 within 600 um (release 2.0: 21 and 17) | own check `spare-cells` | yes |
+| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 155 of 155 (chains 1,283, 1,284, 1,284, 1,283), array 64 of 64 (chains 138 x 4 and 150) | own checks `spare-cells`, `scan-flush` | yes |
+| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x20: 8 of 8, bit 5 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
+| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7; not built on release 3.0 | metal stage at `e611654`, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes, on release 2.0 |
 | cycle bounds across the crossings with each synchronizer early and late | within the interface's bounds | every pair within its bound, the late run one `clk_ahb` edge behind the early one | testbench `sync_bounds`, `runs/block_done_tests.rst` | yes |
 | `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on a netlist without `BLOCK_DONE` or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
-| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.851 ns, array +4.793 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
+| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +2.421 ns, array +4.286 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
+| BIST enable timed as data at the core clock, at both levels and flat | every path timed, slack >= 0 | every path from the sequencer's register to each lane's `bist_en` and on to the clock gate and every `*_BIST_EN` pin; flat setup +0.277 ns (slow), hold +0.238 ns (fast) at worst | own check `bist-enable-timing`, `runs/bist_enable_timing.rst` | yes |
+| AHB transfers across an AHB reset, and the first read after it | carried out, a read returns a value its register held | tests `ahb_reset_bus`, `ahb_reset_cut` and `ahb_reset_first_read` pass, and failed on release 2.0 | array testbench `reset_ahb` run, `runs/sparse_and_ahb_reset_tests.rst` | yes |
 
 ## Closed and open
+
+Closed for release 3.0, each with its record in `runs/`:
+
+- A lane pass read the state word of every column that held a significant sample or had been visited, with both neighbours of every column with work, one read a cycle, so a 32x32 block with one sample of full magnitude in every third column of each stripe decoded in 108.5% of its budget. The refinement pass now fetches and reads only its own columns, and a first refinement takes the rows beside it from the window or, where the neighbour column holds no significant sample, from two row-map bits that the column carries; the cleanup pass no longer reads a column that it needs only as a neighbour and that holds no significant sample. The report's block decodes in 90.3% of its budget, the worst block of the budget runs, case `isolated` included, in 96.3%, and the worst of 471 random sparse blocks in 97.1% (`sparse_and_ahb_reset_tests.rst`).
+- The AHB port keeps an address phase that the bus takes while the AHB domain is in reset and carries it out when the domain leaves reset, with its data phase held until then. A transfer whose data phase the reset cuts ends as if it had been carried out before the reset (a write, whose value the reset clears) or after it (a read, which returns what its register holds then). `ahb_hreadyout` rises on the sixth `clk_ahb` edge after `rst_ahb_n` rises, once the `STATUS` and `BLOCK_COUNT` synchronizers hold the core's values even when they resolve a cycle late, so the first read after an AHB reset returns them. Tests `ahb_reset_bus`, `ahb_reset_cut` and `ahb_reset_first_read` failed on release 2.0 and pass (`sparse_and_ahb_reset_tests.rst`).
+- The BIST enable is timed as data in every mode at both levels, in flat timing and in the metal stage's timing: no mode holds the lanes' `bist_en` or the SRAMs' `*_BIST_EN` by case analysis, and each `*_BIST_EN` pin, which the SRAMs' Liberty leaves without a check, has a data check of its own. Own check `bist-enable-timing` finds every such path timed in the core clock's modes and failed on release 2.0's constraints (`bist_enable_timing.rst`).
+- The interface and the integration notes state the counts that a reader had to guess, from the RTL: the lane enables' bound, the windows in which an event may be lost, the BIST bound from the later of the `START` write and the last beat waited for, `ahb_irq`'s edge, the edges of `FEEDER_BUSY`, `LANE_BUSY`'s dip, the codestream rate, an empty last beat, and a block whose `R` exceeds `L`.
+- Both levels are laid out again and signed off with the release bars, and `ID` reads 0x54314420 (build 2 of all layers). The lane keeps the outline of its frozen RTL, widened to its outline limit, and the floorplan check holds its starting utilization to 53% within 1% (53.8%).
+
+Nothing is open for release 3.0.
 
 Closed for release 2.0, each with its record in `runs/`:
 
@@ -90,23 +102,31 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- In release 2.0's build the array has 21 spare flip-flops on `clk_ahb`, and at least 17 of them lie within 600 um of every AHB register, against the plan's 12. The array's `clk_core` and its datapath's gated clock have 8 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
-- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. The lane's gated tree still leans about 0.1 ns along the lane, and its decode loop crosses a step between two branches near x = 1,100 um; with 200 um between tree cells that step left the flow's timing of the loop at -0.023 ns and failed the array's minimum period, which 150 um mended (`runs/lane_clock_skew.rst`). The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.325 ns between its two columns, which no limit bounds and which was not reduced.
-- The lane draws 59.50 mW at fast and 39.21 mW at slow, 0.1 mW under the 59.6 and 39.3 mW that the array counts for each lane at those corners. The worst EM at 1.25 times peak is 0.807 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,761.36 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
-- `eco/revision_11` was built on release 2.0's base in a working copy whose build held the release's stamps, not in a fresh clone, and only sign-off's `frozen`, `structure`, `equiv`, `rtl`, `routing`, `antenna`, `bench` and `faults` groups ran on it. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on a change's layout in `build/t1d_array_eco/`. A change that only moves tie cells has no timed patch net, so its detour fault goes on the net into the worst end point.
-- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 2.0's base it reads setup +0.766 ns where sign-off's `slack` check reads +0.919 ns, and on release 1.3's first patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
+- The decode budget is met on every block that was run, not proven for every legal block. Each column with work in a pass takes a read and a write of the lane's state memory, whose two ports bound a pass at one such column a cycle, so a pass whose columns carry one decision each runs at one decision a cycle, and a block stays within its budget only through the other passes of its bit-planes. The worst block of the committed cases is 96.31% of its budget, and the worst of 471 random sparse blocks run by hand outside the repository is 97.1%; the four blocks of case `isolated` with one sample in every stripe column stand for the kind that came nearest (`runs/sparse_and_ahb_reset_tests.rst`). Pairs of decisions are still not formed across a column boundary.
+- The AHB port keeps its captured address phase in flip-flops without the AHB reset. Nothing tells a write waiting through an AHB reset from their unknown state at power-up, so such a write is cleared while the core domain is in reset too: it may be lost if `rst_core_n` is low at any time from five cycles before its address phase until `ahb_hreadyout` rises. Both resets must be held low together for at least three `clk_ahb` edges at power-up and after scan (`doc/integration.rst`). In simulation `ahb_hrdata` may be unknown between the third and seventh `clk_ahb` edge after power-up while no transfer is open, and test `ahb_reset_cut` passes a cut write that was dropped as well as one carried out.
+- The SRAMs' Liberty gives `*_BIST_EN` no check, so each pin's setup (0.974 ns) and hold (1.380 ns) are the largest that the views give any pin it selects, not the maker's figures. Two multicycle settings put that data check on the normal edges; their ground is that each enable is a register output on the SRAM's own clock, which own check `bist-enable-timing` shows by timing every such path (`runs/bist_enable_timing.rst`).
+- The lane's die is 1.68482e6 um2 against its outline limit of 1.685e6 um2, and its placed utilization of 60.5% is 6.7 points above its starting 53.8%, against the floorplan check's 7. A lane that grows by about 0.3% of its cells breaks one or the other. The registers of `lane_ctx`'s pass kind and subband take no reset, because placement puts them 1.5 ns of buffers past their leaf of the reset tree; the lane bench in four states passes with them. The repair after routing runs its setup repair once more with `test_mode` at 1, the only way it sees the resets' port paths of scan shift.
+- In release 3.0's build the array has 17 spare flip-flops on `clk_ahb`, and at least 13 of them lie within 600 um of every AHB register, against the plan's 12. The array's `clk_core` and its datapath's gated clock have 6 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
+- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. The tree builder spends skew on timing up to its bound: at 0.3 ns the lane's tree leaned 0.214 ns from the MQ decoder's west end to the readout's east end, and the lane's tree is built with a bound of 0.15 ns, which leaves 0.182 ns after routing, 18 ps under the 0.2 ns. The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.261 ns between its two columns, which no limit bounds and which was not reduced.
+- The lane draws 58.74 mW at fast and 38.77 mW at slow, under the 59.6 and 39.3 mW that the array counts for each lane at those corners. The worst EM at 1.25 times peak is 0.807 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,752.72 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
+- No change in metal alone has been built on release 3.0's base. `eco/revision_11` and `eco/release_1_3_revision_03` apply to the RTL of releases 2.0 and 1.3 alone and run at `e611654` and `324dbfd`; `make metal-array` now needs `ECO=NAME`. `eco/revision_11` was built on release 2.0's base in a working copy whose build held the release's stamps, not in a fresh clone, and only sign-off's `frozen`, `structure`, `equiv`, `rtl`, `routing`, `antenna`, `bench` and `faults` groups ran on it. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on a change's layout in `build/t1d_array_eco/`. A change that only moves tie cells has no timed patch net, so its detour fault goes on the net into the worst end point.
+- The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 2.0's base it read setup +0.766 ns where sign-off's `slack` check read +0.919 ns, and on release 1.3's first patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; no testbench times the lane enables' bound; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
-- The array's flow from the RTL builds release 2.0 with revision 0x10. The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, but the RTL's `tie_low` and `tie_high` wrappers are set to match it by hand, and a mismatch only stops the placement (`make revision-flow-selftest`).
+- The array's flow from the RTL builds release 3.0 with revision 0x20. The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, but the RTL's `tie_low` and `tie_high` wrappers are set to match it by hand, and a mismatch only stops the placement (`make revision-flow-selftest`).
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
 - The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can fail only in own check `lane-xcheck`, which runs the bench in four states on the RTL and not on the lane's netlist, and its check of unknown beats catches nothing that the data comparison misses (`runs/lane_xchecks.rst`).
 - The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
 - The written two-corner SDC files differ from the files of one corner by up to 157 ps when timed at one corner alone. A session that holds one corner must read the file of that corner (`doc/integration.rst`). Sign-off's extraction and the flow's still differ, by up to 51 ps of port setup slack at slow on the lane (`runs/port_budgets.rst`), which the flow's margins cover and no check bounds.
-- The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`), and pairs of decisions are not formed across a column boundary.
+- The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`).
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
 - Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide runs by hand, outside `make signoff`, and found no marker on release 1.3's array (`runs/release_1_3.rst`).
-- The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 41,600 against 16,000.
+- The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 42,900 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 3.0
+
+Release 3.0 is signed off at `060ad68`, and every mask of both levels is new. From a fresh clone on an empty build folder beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` wrote `runs/signoff.csv` and ended with both levels SIGNOFF PASS and every own check passed at both supply corners (`runs/release_3_0.rst`). The release record gives the SHA-256 of both final DEFs (lane `e38c1e62…`, array `44492770…`), which the metal stage checks before it builds a change in metal alone.
 
 ## Release 2.0
 
@@ -141,9 +161,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make gds` | both levels from the RTL to GDS under `build/`, through the ECO stage (`make eco-lane`, `make eco-array`); it never applies a change in metal |
 | `make signoff-slow` | power and drop of both levels at the slow corner, from each level's `_slow` configuration, which `make signoff` runs after the levels' own runs at the fast corner |
 | `make lane-skew` | the lane's clock skew at slow over its gated and free-running flip-flops and all together, failing above 0.2 ns (`make lane-skew-selftest` gives it three bad inputs); `make array-skew` reads the array's flip-flops the same way, with no bound |
-| `make eco-array` | the array from the RTL through its repair after routing, the path of release 2.0 |
+| `make eco-array` | the array from the RTL through its repair after routing |
 | `make revision-flow-selftest` | the placement of the revision cells on a copy of the placed array with a revision whose bit 0 differs from the netlist's, which must stop it |
-| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_2_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
+| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_3_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
 | `make metal-timing` | the metal stage's last step alone, on the routed change: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array_eco/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net, or on the net into the worst end point if the patch has no timed net, and three inputs that it cannot read, each of which must fail it) |
 | `make block-count-wrap` | `BLOCK_COUNT`'s step from 0xFFFFFFFF to 0 on the RTL, with a module beside the testbench that loads the count (`make block-done-netlist` runs it on the final netlist; `make sims-selftest` runs each simulation check on its bad input) |
 | `make mask-list` | the layers on which the change's final DEF differs from the base's, into `runs/NAME_masks.txt` (`MASK_LIST`) |
