@@ -69,7 +69,7 @@ Closed for release 2.0, each with its record in `runs/`:
 
 - Both levels are built from the RTL through every stage by `make gds`, and every mask is new. Release 2.0 is signed off at both levels with the release bars (`release_2_0.rst`). The array's `[frozen]` table and the committed routed DEFs of release 1.2 are gone; release 1.3 is rebuilt from its own commit (below).
 - Power, drop, EM and idle power are judged at the fast corner, which draws the most current, in each level's own configuration, and at the slow corner in a `_slow` configuration of each level (`make signoff-slow`), with the lanes counted at the array at their own figure at that corner. The own supply checks read one corner at a time, fail on a run taken at another corner, and failed on bad inputs at both corners. Release 1.3's layouts met every supply target at both corners (`supply_corners.rst`). Release 2.0's first build missed EM at 1.25 times peak at fast, 1.025 of the bound at a flip-flop's pin shape that carried both `clk_ahb` port buffers' current to a VSS strap 30 um away; the columns' straps now start at their outer edges (design review row R11, the plan's supply section).
-- `ID` reads 0x54314410. `REVISION[7:4]` counts builds of all layers and `REVISION[3:0]` changes in metal alone on the current build, so software still finds `ERR[4]` by a revision other than 0x00 (`doc/interface.rst`). The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, and both failed on a bit tied the wrong way (`make revision-flow-selftest`, `make revision-ties-selftest`).
+- `ID` read 0x54314410 in release 2.0. `REVISION[7:4]` counts builds of all layers and `REVISION[3:0]` changes in metal alone on the current build, so software still finds `ERR[4]` by a revision other than 0x00 (`doc/interface.rst`). The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, and both failed on a bit tied the wrong way (`make revision-flow-selftest`, `make revision-ties-selftest`).
 - The metal stage starts from make's own rebuild of the released array at eight threads, checked against the release record's SHA-256, and builds each change from a folder of patches in `eco/` applied to a copy of the RTL and testbench, with its own sign-off configuration (`signoff/t1d_array_eco.toml`). `eco/revision_11` was built once on release 2.0's base, and its timing and `frozen` passed (`release_2_0.rst`, section "A change in metal alone on this base"; `metal_stand_in.rst`).
 - The lane's clock skew is 0.135 ns over all its flip-flops after routing at slow, against 0.648 ns. The free-running flip-flops hang on a branch of their own, delayed to the gated flip-flops' mean, and the gated tree is built of inverters of size 4 to 16 with at most 150 um between cells (`lane_clock_skew.rst`). `make lane-skew` measures it and failed on three bad inputs. The array's tree was read the same way (`make array-skew`): its `clk_core` flip-flops spread 0.325 ns between its two columns, `clk_ahb` 0.028 ns.
 - Spare flip-flops sit in the scan chains from the start at both levels, so a change in metal alone keeps every chain's length, and the array's groups hold 8 flip-flops, half of them on `clk_ahb` near the AHB registers: 21 in all and at least 17 within 600 um of every AHB register, against the 12 that the plan's ECO section derives from two changes of release 1.3's size. Own check `spare-cells` holds both and failed on the bad inputs.
