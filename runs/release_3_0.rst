@@ -9,11 +9,20 @@ Runs
 Each run is a fresh clone on an empty build folder beside the locked limits, at eight threads:
 
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``060ad68``, which wrote ``runs/signoff.csv``. It ended with exit 0 after 2,788 s.
+- ``make signoff`` in a clone of ``966f1ec``, which differs from ``060ad68`` only by that file. It ended with exit 0 after 2,922 s.
+- ``make signoff SIGNOFF_FLAGS=--release`` in another clone of ``966f1ec``, run alongside. It ended with exit 0 after 2,922 s.
 
-Both levels end SIGNOFF PASS, ``signoff/pending`` is empty, and every own check passed::
+Both levels end SIGNOFF PASS in all three runs, with the release bars too, ``signoff/pending`` is empty, and every own check passed in each. In the runs of ``966f1ec`` the record check passed on the figures of ``060ad68`` (23 of 23 and 19 of 19)::
+
+    SIGNOFF PASS t1d_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS t1d_array: 32 passed; not applicable: frozen, rebuilt
+
+In the record run, before ``runs/signoff.csv`` held these figures::
 
     SIGNOFF PASS t1d_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS t1d_array: 31 passed; not applicable: frozen, rebuilt, record
+
+All three clones built the same final DEFs (lane ``e38c1e62…``, array ``44492770…``).
 
 ``make signoff-slow`` ran each level's ``_slow`` configuration with ``--only power,ir``, both groups passing. Every own check of ``make signoff`` passed: ``sims`` (scan flush through 21 chains and 3,911 shift edges, BIST done 2,603 core cycles after the request on the final netlist, four-state reset on the RTL and the routed netlist, ``BLOCK_DONE`` and the crossing bounds on the final netlist, the lane bench in four states), ``physical`` (flat timing, ``bist-enable-timing``, the supply checks and idle power at fast and slow, clock trunks and report, revision ties, spare cells), ``supply-peak`` at both corners, ``port-references``, ``views-check`` and both floorplan checks.
 
@@ -120,7 +129,9 @@ The final DEFs of the release are the start of the next change in metal alone, w
    * - ``build/t1d_array/6_final.def``
      - ``4449277026207543a602d5ef35fd36599911bb7898dd23053cfd35aa18229c7a``
 
-``make gds`` rebuilt them byte for byte in a working copy of ``060ad68`` at eight threads. No change in metal alone was built on this base.
+``make gds`` rebuilds them byte for byte from a checkout on an empty build folder, on eight threads (``THREADS`` in ``tools/tools.mk``), as the three runs above did. No change in metal alone was built on this base.
+
+``.ci/run`` passed in fresh clones with an empty ``HOME``: on ``060ad68`` in 969 s and on ``4d1db0e``, whose later commits change documents alone, in 1,059 s, each run beside release runs.
 
 Not checked
 -----------

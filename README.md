@@ -8,7 +8,7 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 3.0, signed off.** Release 3.0 lays out both levels again from the RTL. The lane's scan reads a column only for what each pass needs of it, so a block of isolated significant samples stays within its decode budget; the AHB port carries out a transfer that an AHB reset interrupts and holds `ahb_hreadyout` until its synchronizers hold the core's values; the BIST enable is timed as data in every mode; and `ID` reads 0x54314420. In a fresh clone of `060ad68`, `make signoff SIGNOFF_FLAGS=--record` ends SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 3.0" in `runs/release_3_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
+**Status: release 3.0, signed off.** Release 3.0 lays out both levels again from the RTL. The lane's scan reads a column only for what each pass needs of it, so a block of isolated significant samples stays within its decode budget; the AHB port carries out a transfer that an AHB reset interrupts and holds `ahb_hreadyout` until its synchronizers hold the core's values; the BIST enable is timed as data in every mode; and `ID` reads 0x54314420. In fresh clones of `966f1ec`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 3.0" in `runs/release_3_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
 
 ## Targets and results
 
@@ -126,7 +126,7 @@ Closed for release 1.2:
 
 ## Release 3.0
 
-Release 3.0 is signed off at `060ad68`, and every mask of both levels is new. From a fresh clone on an empty build folder beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` wrote `runs/signoff.csv` and ended with both levels SIGNOFF PASS and every own check passed at both supply corners (`runs/release_3_0.rst`). The release record gives the SHA-256 of both final DEFs (lane `e38c1e62…`, array `44492770…`), which the metal stage checks before it builds a change in metal alone.
+Release 3.0 is signed off at `966f1ec`, and every mask of both levels is new. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `060ad68`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_3_0.rst`. Both levels end SIGNOFF PASS in all three, with the release bars too, `signoff/pending` is empty, every own check passes at both supply corners, and the three clones built the same final DEFs. The release record gives the SHA-256 of both final DEFs (lane `e38c1e62…`, array `44492770…`), which the metal stage checks before it builds a change in metal alone.
 
 ## Release 2.0
 
