@@ -921,6 +921,70 @@ def case_isolated():
     return packets
 
 
+# 32x32 blocks whose significant samples lie in some stripes only, one a column, so that
+# the stripes without them hold few decisions or none
+
+# The first block: 2047 in every column of row 1 of stripes 1, 4 and 7, negative where
+# column plus stripe is odd, subband LH. Its 31 passes code to these 11 bytes with 6,083
+# decisions.
+STRIPES_TAG = 0x0B2E
+STRIPES_SEGMENT = bytes.fromhex("8b f4 d4 65 55 f5 53 2e b2 70 47")
+STRIPES_DECISIONS = 6083
+
+
+def stripes_values(rows, columns=range(32), sign=None, magnitude=lambda: 2047):
+    """A 32x32 block with a sample at each row of rows[s] in stripe s, in the given columns,
+    negative where column plus stripe is odd unless a sign function is given."""
+    values = [[0] * 32 for _ in range(32)]
+    for stripe, stripe_rows in rows.items():
+        for row in stripe_rows:
+            for x in columns:
+                negative = (x + stripe) % 2 == 1 if sign is None else sign()
+                value = magnitude()
+                values[4 * stripe + row][x] = -value if negative else value
+    return values
+
+
+def case_stripes():
+    rng = random.Random(3407)
+    tags = Tags(34)
+    packets = []
+
+    packet = isolated_packet(tags, stripes_values({1: [1], 4: [1], 7: [1]}), LH, 11, 31,
+                             note="every column, row 1 of stripes 1, 4 and 7")
+    packet.tag = STRIPES_TAG
+    if packet.segment != STRIPES_SEGMENT or packet.encoding.decisions[31] != STRIPES_DECISIONS:
+        raise RuntimeError("the first stripes block codes to %d bytes and %d decisions" % (
+            len(packet.segment), packet.encoding.decisions[31]))
+    packets.append(packet)
+    packets.append(isolated_packet(tags, stripes_values({0: [2], 2: [2], 4: [2], 6: [2]}),
+                                   HH, 11, 31, note="every column, row 2 of stripes 0, 2, 4 and 6"))
+
+    # each row of a stripe in sets of stripes that leave one, two or no stripes between them
+    subsets = ((0, 3, 6), (1, 4, 7), (0, 2, 4, 6), (1, 3, 5, 7), (2, 5), (0, 2, 5, 7))
+    index = 0
+    for row in range(4):
+        for subset in subsets:
+            values = stripes_values({stripe: [row] for stripe in subset})
+            packets.append(isolated_packet(tags, values, index % 4, 11, note="every column, row %d of stripes %s" % (
+                row, ", ".join(str(stripe) for stripe in subset))))
+            index += 1
+
+    # a random row in each stripe of a random set, every column or every second or third,
+    # random signs, full or lower magnitudes
+    for index in range(8):
+        subset = sorted(rng.sample(range(8), rng.randint(2, 6)))
+        step = rng.choice((1, 1, 2, 3))
+        lower = index % 4 == 3
+        magnitude = (lambda: rng.randint(1, (1 << rng.randint(1, 11)) - 1)) if lower else (lambda: 2047)
+        values = stripes_values({stripe: [rng.randrange(4)] for stripe in subset},
+                                range(rng.randrange(step), 32, step), lambda: rng.random() < 0.5,
+                                magnitude)
+        packets.append(isolated_packet(tags, values, index % 4, 11, note="random rows of stripes %s%s" % (
+            ", ".join(str(stripe) for stripe in subset), ", lower magnitudes" if lower else "")))
+    return packets
+
+
 CASES = (
     ("workload", case_workload),
     ("random", case_random),
@@ -932,6 +996,7 @@ CASES = (
     ("paths", case_paths),
     ("propagation", case_propagation),
     ("isolated", case_isolated),
+    ("stripes", case_stripes),
 )
 
 
@@ -996,7 +1061,7 @@ def report(name, packets, results):
               " ".join("%02X" % value for value in carry_bytes) or "none", marker))
     if outside:
         print("  C left the interval in %d blocks" % outside)
-    if name in ("workload", "budget", "isolated"):
+    if name in ("workload", "budget", "isolated", "stripes"):
         kinds = {t1.CLEANUP: 0, t1.SIGNIFICANCE: 0, t1.REFINEMENT: 0}
         for _, result in decoded:
             for kind, value in result.decoding.decisions_by_kind.items():

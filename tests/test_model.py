@@ -14,7 +14,7 @@ from model.packet import (Packet, expected_result, header_malformed, input_beats
                           stuffing_pairs, unpack_header)
 
 CASE_NAMES = ("workload", "random", "limits", "errors", "directed", "sparse", "budget", "paths", "propagation",
-              "isolated")
+              "isolated", "stripes")
 
 # ITU-T T.800 Annex H test sequence, one context starting in state 0
 ANNEX_H_DATA = bytes.fromhex(
@@ -317,6 +317,24 @@ class CaseFiles(unittest.TestCase):
                 if y % 4 == 2 and x % 3 == 0:
                     self.assertEqual(decoding.magnitudes[y][x], 2047)
                     self.assertEqual(decoding.negative[y][x], (y // 4 + x // 3) % 2 == 1)
+                else:
+                    self.assertEqual(decoding.magnitudes[y][x], 0)
+
+    def test_stripes_first_block(self):
+        packet = read_case("stripes")[0][0]
+        self.assertEqual(packet.header(), 0x0000B7EC20820B2E)
+        self.assertEqual(packet.segment, bytes.fromhex("8b f4 d4 65 55 f5 53 2e b2 70 47"))
+        decoding = t1.decode_block(packet.segment, 32, 32, packet.subband, 11, 0, 31, trace=True)
+        self.assertEqual(decoding.decisions, 6083)
+        per_pass = [0] * 31
+        for record in decoding.trace:
+            per_pass[record[1]] += 1
+        self.assertEqual(per_pass, [643] + [192, 96, 256] * 10)
+        for y in range(32):
+            for x in range(32):
+                if y % 4 == 1 and y // 4 in (1, 4, 7):
+                    self.assertEqual(decoding.magnitudes[y][x], 2047)
+                    self.assertEqual(decoding.negative[y][x], (x + y // 4) % 2 == 1)
                 else:
                     self.assertEqual(decoding.magnitudes[y][x], 0)
 
