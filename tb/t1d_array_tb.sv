@@ -1245,11 +1245,13 @@ module t1d_array_tb;
     budget_case(name);
 
     // significance passes dense in new significances cost the most beside their decisions,
-    // and sparse blocks cost a cycle for each stripe column that a pass reads
+    // sparse blocks cost a cycle for each stripe column with work in a pass, and blocks with
+    // samples in some stripes only leave stripes with few decisions or none
     if (name == "budget") begin
       budget_case("propagation");
       budget_case("paths");
       budget_case("isolated");
+      budget_case("stripes");
       ahb_write(REG_CTRL, 32'hF);
       ahb_cycles(4);
       blank_latency();

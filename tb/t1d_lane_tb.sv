@@ -846,6 +846,7 @@ module t1d_lane_tb;
     budget_case("paths");
     budget_case("sparse");
     budget_case("isolated");
+    budget_case("stripes");
     if (budget_blocks == 0)
       fail("no block with a coding pass for the budget figure");
     note($sformatf("worst of %0d blocks: %s, %0.2f%%", budget_blocks, budget_worst_block, budget_worst));
