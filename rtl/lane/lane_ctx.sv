@@ -53,6 +53,8 @@ module lane_ctx
   input  logic [5:0]  fetch_column,
   input  logic        fetch_done,
   input  logic [5:0]  width,
+  output logic [31:0] edge_above,
+  output logic [31:0] edge_below,
   output logic        sig_event,
   output logic        sig_new,
   output logic        refetch,
@@ -675,6 +677,28 @@ module lane_ctx
     if (!push_pad && push_stripe != 3'd7) begin
       push_down_sig = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
       push_down_neg = (first_neg[{push_stripe + 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
+    end
+  end
+
+  // The rows next to the fetch's stripe for the scan: the last row of the stripe above and
+  // the first row of the stripe below, the only rows of those stripes that border it. The
+  // stripe above may still be decoding, so its row reaches the scan from the cycle after the
+  // decision that sets it: from win_c, then from leave, then from the map. The stripe below
+  // has not been reached in this pass, so its map is settled.
+  always_comb begin
+    edge_above = 32'd0;
+    edge_below = 32'd0;
+    if (push_stripe != 3'd0) begin
+      edge_above = last_sig[{push_stripe - 3'd1, 5'd0} +: 32];
+      if (win_c.full && !win_c.pad && win_c.sig[3] && win_c.stripe + 3'd1 == push_stripe) begin
+        edge_above[win_c.column] = 1'b1;
+      end
+      if (left_real && leave.sig[3] && leave.stripe + 3'd1 == push_stripe) begin
+        edge_above[leave.column] = 1'b1;
+      end
+    end
+    if (push_stripe != 3'd7) begin
+      edge_below = first_sig[{push_stripe + 3'd1, 5'd0} +: 32];
     end
   end
 

@@ -47,6 +47,8 @@ module lane_seq
   input  logic         refetch_after,
   input  logic [2:0]   event_stripe,
   input  logic [4:0]   event_column,
+  input  logic [31:0]  edge_above,
+  input  logic [31:0]  edge_below,
   output logic [2:0]   fetch_position_stripe,
   output logic [5:0]   fetch_position_column,
   output logic         fetch_done,
@@ -108,6 +110,8 @@ module lane_seq
   // Columns with work in this pass and their neighbours; the rest are never read. A
   // refinement counts only significant neighbours, and a neighbour column with a
   // significant sample has work of its own, so that pass fetches its own columns alone.
+  // A sample's neighbours in the stripes above and below lie only in their rows next to
+  // this stripe, so the significance pass takes those two rows, not the stripes' columns.
   always_comb begin
     neighbourhood = 32'd0;
     width_mask = (width == 6'd32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 32'd1);
@@ -115,13 +119,7 @@ module lane_seq
       PASS_REFINEMENT: base = any_sig[{fetch_stripe, 5'd0} +: 32];
       PASS_CLEANUP: base = ~closed[{fetch_stripe, 5'd0} +: 32];
       default: begin
-        neighbourhood = any_sig[{fetch_stripe, 5'd0} +: 32];
-        if (fetch_stripe != 3'd0) begin
-          neighbourhood = neighbourhood | any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
-        end
-        if (fetch_stripe != 3'd7) begin
-          neighbourhood = neighbourhood | any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
-        end
+        neighbourhood = any_sig[{fetch_stripe, 5'd0} +: 32] | edge_above | edge_below;
         base = ~all_sig[{fetch_stripe, 5'd0} +: 32] &
                (neighbourhood | (neighbourhood << 1) | (neighbourhood >> 1));
       end
@@ -136,13 +134,11 @@ module lane_seq
   end
 
   // A second column goes with the first when neither the state memory nor the row maps
-  // are needed for it: not read, and no significant sample above or below it.
+  // are needed for it: not read, and no significant sample in the row above or below it.
   logic [31:0] row_written;
   logic [31:0] row_visited;
   logic [31:0] row_sig;
   logic [31:0] row_read;
-  logic [31:0] row_above;
-  logic [31:0] row_below;
   logic [31:0] needed_two;
   logic [4:0]  two_column;
   logic        two_pad;
@@ -152,8 +148,6 @@ module lane_seq
   assign row_written = written[{fetch_stripe, 5'd0} +: 32];
   assign row_visited = visited[{fetch_stripe, 5'd0} +: 32];
   assign row_sig = any_sig[{fetch_stripe, 5'd0} +: 32];
-  assign row_above = (fetch_stripe == 3'd0) ? 32'd0 : any_sig[{fetch_stripe - 3'd1, 5'd0} +: 32];
-  assign row_below = (fetch_stripe == 3'd7) ? 32'd0 : any_sig[{fetch_stripe + 3'd1, 5'd0} +: 32];
 
   // A column is read for its significant samples, and for its visits only where the pass
   // can have work in it. An unread column that was visited enters as visited in every row.
@@ -183,7 +177,7 @@ module lane_seq
 
   assign two_pad = needed_two == 32'd0;
   assign two_read = ~two_pad & row_read[two_column];
-  assign two_quiet = two_pad | (~row_above[two_column] & ~row_below[two_column]);
+  assign two_quiet = two_pad | (~edge_above[two_column] & ~edge_below[two_column]);
   assign push_two = push_valid & ~fetch_pad & two_quiet & ~(push_read & two_read) & push_two_ready;
   assign push_two_read = two_read;
   assign push_two_pad = two_pad;

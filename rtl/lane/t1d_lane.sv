@@ -167,6 +167,8 @@ module t1d_lane
   logic [5:0]   block_width;
   logic [2:0]   cur_stripe;
   logic [4:0]   cur_column;
+  logic [31:0]  edge_above;
+  logic [31:0]  edge_below;
 
   lane_seq u_seq (
     .clk(gclk),
@@ -212,6 +214,8 @@ module t1d_lane
     .refetch_after(refetch_after),
     .event_stripe(cur_stripe),
     .event_column(cur_column),
+    .edge_above(edge_above),
+    .edge_below(edge_below),
     .fetch_position_stripe(fetch_position_stripe),
     .fetch_position_column(fetch_position_column),
     .fetch_done(fetch_done),
@@ -355,6 +359,8 @@ module t1d_lane
     .fetch_column(fetch_position_column),
     .fetch_done(fetch_done),
     .width(block_width),
+    .edge_above(edge_above),
+    .edge_below(edge_below),
     .sig_event(sig_event),
     .sig_new(sig_new),
     .refetch(refetch),
