@@ -426,7 +426,7 @@ revision-ties:
 # gives a constant, which synthesis folds into the read logic; the final
 # netlist with the tie cells of bits 2 and 3 exchanged; the final netlist
 # with bit 0 and then bit 5 tied the other way, each cell and its spare
-# swapped (in revision 0x20 one bit of each value); the final array held to
+# swapped (in revision 0x30 one bit of each value); the final array held to
 # a revision whose bit 0 differs; and the layout with the spare of bit 4
 # moved 20 um away
 REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded

@@ -139,5 +139,5 @@ ARRAY_SPARE_CLOCKS := clk_ahb 2 0 clk_core 1 0 u_gate/u_gate/u_cell 1 0
 
 # the metal revision that ID[7:0] reads, one tie cell a bit, and for the
 # selftests a revision whose bit 0 differs
-REVISION := 0x20
+REVISION := 0x30
 REVISION_WRONG = $(shell printf '0x%02x' $$(( $(REVISION) ^ 1 )))
