@@ -60,7 +60,7 @@ cts-lane: place-lane
 
 route-lane: cts-lane
 	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
-	$(LANE_VARS) STAGE=5_route $(call run_stage,t1d_lane,flow/route.tcl,5_route))
+	$(LANE_VARS) ROUTE_SETUP_MARGIN=$(LANE_ROUTE_SETUP_MARGIN) STAGE=5_route $(call run_stage,t1d_lane,flow/route.tcl,5_route))
 
 # repair on the extracted wires of the routed layout, and metal changes later on
 ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)"
@@ -148,7 +148,7 @@ cts-array: place-array
 
 route-array: cts-array
 	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
-	$(ARRAY_VARS) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
+	$(ARRAY_VARS) ROUTE_SETUP_MARGIN=$(ARRAY_ROUTE_SETUP_MARGIN) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
 eco-array: route-array
 	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl,\

@@ -20,7 +20,7 @@ foreach layer [lrange $::env(ROUTING_UPPER) 0 end] {
 global_route -congestion_report_file $results/5_route_congestion.rpt
 estimate_parasitics -global_routing
 port_budgets slow
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_last_gasp
 port_budgets fast
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -84,6 +84,14 @@ LANE_CLOCK_CELLS := sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
 LANE_FREE_CLOCK_LAG := 0.21
 # sign-off extracts the slow corner with 1.12 times the nominal capacitance
 SETUP_MARGIN := 0.1
+# The repair on global routes, before detailed routing. The lane's decode loop
+# read 0.36 to 0.40 ns slower on its extracted routed wires than on the global
+# routes' estimate, in release 3.0's build and in the first build of release
+# 4.0's RTL, and the repair after routing did not win that back (-0.086 ns), so
+# the lane's repair on global routes aims that far ahead. The array keeps the
+# flow's margin.
+LANE_ROUTE_SETUP_MARGIN := 0.4
+ARRAY_ROUTE_SETUP_MARGIN := $(SETUP_MARGIN)
 LANE_ROUTING_UPPER := Metal4 Metal5 TopMetal1
 ARRAY_ROUTING_UPPER := Metal4 Metal5 TopMetal1 TopMetal2
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
