@@ -14,7 +14,7 @@ from model.packet import (Packet, expected_result, header_malformed, input_beats
                           stuffing_pairs, unpack_header)
 
 CASE_NAMES = ("workload", "random", "limits", "errors", "directed", "sparse", "budget", "paths", "propagation",
-              "isolated", "stripes")
+              "isolated", "stripes", "searched")
 
 # ITU-T T.800 Annex H test sequence, one context starting in state 0
 ANNEX_H_DATA = bytes.fromhex(
