@@ -64,9 +64,18 @@ route-lane: cts-lane
 
 # repair on the extracted wires of the routed layout, and metal changes later on
 ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) FILL_CELLS="$(FILL_CELLS)"
+# The repair after routing takes the stray tapers of the clock trunks from the own
+# check clock-trunks run on the routed DEF, and blocks them while it routes those
+# trunks again: $(call trunk_blocks,LEVEL,DIR,MORE_LEFS). The check's verdict must be
+# in its output, whichever it is.
+TRUNK_SCRIPTS := checks/physical/clock_trunks.py checks/physical/common.py checks/physical/defread.py flow/trunk_tapers.py
+trunk_blocks = { python3 checks/physical/clock_trunks.py --clocks clk_core clk_ahb --tech-lef $(TECH_LEF) --libs $(CELL_LIB_typ) \
+  --lefs $(CELL_LEF) $(SRAM_LEF) $(3) --layout $(1) $(2)/5_route.def --report $(2)/5_route_trunks.csv > $(2)/5_route_trunks.txt; true; } && \
+  python3 flow/trunk_tapers.py $(2)/5_route_trunks.txt --half-width $(TRUNK_BLOCK_HALF_WIDTH) > $(2)/trunk_blocks.txt
 eco-lane: route-lane
-	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl,\
-	$(LANE_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_lane,flow/eco.tcl,6_eco) && \
+	$(call stage,$(LANE)/eco.stamp,$(LANE)/5_route.odb $(LANE)/5_route_slow.spef $(LANE)/5_route_fast.spef $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl $(TRUNK_SCRIPTS),\
+	$(call trunk_blocks,t1d_lane,$(LANE),) && \
+	$(LANE_VARS) $(ECO_VARS) TRUNK_BLOCKS=$(LANE)/trunk_blocks.txt STAGE=6_final $(call run_stage,t1d_lane,flow/eco.tcl,6_eco) && \
 	$(LANE_VARS) $(call run_stage,t1d_lane,flow/capture_report.tcl,6_capture))
 
 # the GDS merge is done by KLayout
@@ -151,8 +160,9 @@ route-array: cts-array
 	$(ARRAY_VARS) ROUTE_SETUP_MARGIN=$(ARRAY_ROUTE_SETUP_MARGIN) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
 eco-array: route-array
-	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl,\
-	$(ARRAY_VARS) $(ECO_VARS) STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco) && \
+	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl $(TRUNK_SCRIPTS),\
+	$(call trunk_blocks,t1d_array,$(ARRAY),$(LANE)/views/t1d_lane.lef) && \
+	$(ARRAY_VARS) $(ECO_VARS) TRUNK_BLOCKS=$(ARRAY)/trunk_blocks.txt STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco) && \
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture))
 
 gds-array: eco-array gds-lane

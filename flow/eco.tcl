@@ -123,6 +123,35 @@ port_budgets fast
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 settle $old
 
+# A trunk that the router drew at minimum width away from its pins, which the own
+# check clock-trunks found on the routed layout, is routed again with that stretch
+# of its layer blocked, so that it leaves its pin on another layer. The blockages
+# stay until the last detailed routing and are then taken out.
+set trunk_blocks {}
+if {$::env(TRUNK_BLOCKS) ne ""} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set stream [open $::env(TRUNK_BLOCKS)]
+    foreach line [split [read $stream] "\n"] {
+        if {[llength $line] != 6} {
+            continue
+        }
+        lassign $line name layer x1 y1 x2 y2
+        set net [$block findNet $name]
+        set shape [[ord::get_db_tech] findLayer $layer]
+        if {$net eq "NULL" || $shape eq "NULL"} {
+            error "eco: no net $name or layer $layer for a trunk blockage"
+        }
+        lappend trunk_blocks [odb::dbObstruction_create $block $shape \
+            [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: trunk $name routed again with $layer blocked from ($x1, $y1) to ($x2, $y2)"
+    }
+    close $stream
+}
+
 # fillers go back in before detailed routing, where they route clean
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -142,6 +171,9 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     detailed_route -output_drc $results/6_final_drc.rpt -verbose 1
 }
 
+foreach blockage $trunk_blocks {
+    odb::dbObstruction_destroy $blockage
+}
 check_antennas -report_file $results/6_final_antenna.rpt
 
 # the database and the DEF are written before extraction, which drops the router's patches

@@ -110,6 +110,9 @@ CORNER_CAP_SCALES := slow 1.12 typ 1.0 fast 0.88
 # margins serve.
 ECO_SETUP_MARGIN := 0.05
 ECO_HOLD_MARGIN := 0.05
+# A stray taper of a clock trunk is blocked this far on either side of its
+# centre line while the trunk is routed again, the trunks' wide width.
+TRUNK_BLOCK_HALF_WIDTH := 0.4
 # Spare groups: every logic cell keeps a whole group within 300 um, and
 # insertion works to the reach below to leave room for legalization. The lane
 # starts from columns at the pitch on rows of groups at these heights, the
