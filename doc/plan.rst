@@ -179,7 +179,7 @@ The neighbours in the stripes above and below come from row maps in flip-flops, 
      - at each plane start
      - a sample is left for the cleanup pass
 
-Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that were never written enter the window two a cycle as zeros without a state read, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass fetches and reads only the columns with a significant sample, since its contexts count significant neighbours alone and a neighbour column with a significant sample has refinement work of its own. A first refinement counts the window's left or right column only when it is the one beside. Otherwise it takes the last row above and the first row below of the columns on either side from two bits that each column reads from the row maps as it enters the queue, which no refinement changes. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle. A pass whose columns carry one decision each therefore runs at one decision a cycle, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. The worst block found is 97.1% of its budget (record "Release 2.0: tests of sparse blocks and of the AHB port across its reset"). When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
+Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that are not read enter the window two a cycle, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A second column goes with the first only where neither the last row of the stripe above nor the first row of the stripe below holds a significant sample in its column, since it enters the queue without row-map bits. A sample's neighbours in another stripe lie only in that stripe's row next to the boundary, so the significance pass counts the stripes above and below through those two rows alone, which the context stage gives the scan from its row maps, with a significance just decided in the last row above forwarded from the window and from the leaving column until the map holds it. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass fetches and reads only the columns with a significant sample, since its contexts count significant neighbours alone and a neighbour column with a significant sample has refinement work of its own. A first refinement counts the window's left or right column only when it is the one beside. Otherwise it takes the last row above and the first row below of the columns on either side from two bits that each column reads from the row maps as it enters the queue, which no refinement changes. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle, and so does each column that a pass reads only as the neighbour of one with work. A pass whose columns carry one decision each therefore runs at one decision a cycle or slower, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. That does not hold for every block: four blocks with one sample of full magnitude in nearly every stripe column, found by a search, take 100.4% to 104.1% of their budgets, because their cleanup passes read many columns only as the neighbours of a column with work, and the queue of ``WINDOW_COLS - 3`` columns cannot fetch far enough ahead of three-cycle reads (case ``searched``, ``make budget-searched``, record "Release 4.0: tests of blocks with samples in some stripes only"). The worst block of the committed budget runs takes 96.31%. When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
 
 Memory use
 ~~~~~~~~~~
@@ -430,7 +430,7 @@ Spare gates, delay cells, diodes, their tie cells and the tie nets carry ``dont_
 Metal revision
 ~~~~~~~~~~~~~~
 
-``ID[7:0]`` is the metal revision, numbered as the interface specifies: 0x00 in release 1.2, 0x01 in release 1.3, 0x10 in release 2.0 and 0x20 in release 3.0. Each bit is driven by a tie cell of its own, of the bit's value, behind the ``tie_low`` or ``tie_high`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a cell of the other value abutting it and its output open: ``revision_high_<bit>`` beside a low bit and ``revision_low_<bit>`` beside a high one. Both cells and the bit's net are ``dont_touch``. Changing a bit moves its net to the other cell's output, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. A change in a lane sets the revision in the top's metal as well, so that it can be read.
+``ID[7:0]`` is the metal revision, numbered as the interface specifies: 0x00 in release 1.2, 0x01 in release 1.3, 0x10 in release 2.0, 0x20 in release 3.0 and 0x30 in release 4.0. Each bit is driven by a tie cell of its own, of the bit's value, behind the ``tie_low`` or ``tie_high`` wrapper (``u_regs/u_revision_<bit>/u_cell``), and the read multiplexer takes its output as a signal. The placement stage fixes each of these cells in the free sites nearest its first load, with a cell of the other value abutting it and its output open: ``revision_high_<bit>`` beside a low bit and ``revision_low_<bit>`` beside a high one. Both cells and the bit's net are ``dont_touch``. Changing a bit moves its net to the other cell's output, on Metal1, Via1 and Metal2 alone. Wires of other nets over the two cells are rerouted by the same change if they are in the way. A change in a lane sets the revision in the top's metal as well, so that it can be read.
 
 The revision is set once, as ``REVISION`` in the flow's settings, which the placement stage and ``make revision-ties`` both read, and the RTL's wrappers must match it. The placement stage stops before it places anything when a bit's cell is not of that bit's value. ``make revision-ties`` traces each bit in the final netlist from the cell of the bit's value to the D pin of its own ``ahb_hrdata`` register, and requires the cell of the other value to be fixed, unloaded and within 5 um. Either cell of a pair may drive the bit, so the check holds after a change in metal as well.
 
@@ -521,8 +521,26 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
      - ``ERR[4]`` ``BLOCK_DONE`` and ``IRQ_EN[4]``, and metal revision 0x01 from a ``tie_high`` wrapper on bit 0
      - release 1.3's functional change, made in metal alone on release 1.2's base layers
    * - ``101cd24``
-     - metal revision 0x20, from a ``tie_high`` wrapper on bit 5 and ``tie_low`` wrappers on the rest
+     - metal revision 0x10, from a ``tie_high`` wrapper on bit 4 and ``tie_low`` wrappers on the rest
      - release 2.0 rebuilds all layers and must read apart from releases 1.2 (0x00) and 1.3 (0x01)
+   * - ``531ad9c``
+     - the AHB port keeps an address phase through an AHB reset and holds ``ahb_hreadyout`` until the status synchronizers hold the core's values
+     - release 2.0 dropped a transfer that an AHB reset interrupted and could read 0 from ``STATUS`` and ``BLOCK_COUNT`` after one
+   * - ``3e3ead0``
+     - the lane's scan reads a column only for what each pass needs of it, and the refinement pass takes neighbours outside the window from two row-map bits a column
+     - release 2.0 decoded a block of isolated significant samples in 108.5% of its budget
+   * - ``94aae3e``
+     - the registers of ``lane_ctx``'s pass kind and subband take no reset
+     - placement put them 1.5 ns of buffers past their leaf of the reset tree
+   * - ``5f0a0e8``
+     - metal revision 0x20, from a ``tie_high`` wrapper on bit 5 and ``tie_low`` wrappers on the rest
+     - release 3.0 rebuilds all layers
+   * - ``17b5af0``
+     - the lane's significance pass and the cleanup pass's pairing take the rows of the stripes above and below next to the stripe, not the whole stripes
+     - release 3.0 decoded a block whose significant samples lie in some stripes only in 113.8% of its budget
+   * - ``e0d18ab``
+     - metal revision 0x30, from ``tie_high`` wrappers on bits 4 and 5 and ``tie_low`` wrappers on the rest
+     - release 4.0 rebuilds all layers
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 42,900 cells in release 3.0. The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
