@@ -128,12 +128,16 @@ synth-array:
 	$(call stage,$(ARRAY)/synth.stamp,$(ARRAY_RTL) $(ARRAY_SDC_PIECES) tools/synth.tcl,$(ARRAY_SYNTH_VARS) $(call run_synth,t1d_array))
 	@python3 flow/unit_cells.py $(ARRAY)/synth/synth.v t1d_array $(CELL_LIB_slow) > $(ARRAY)/synth/units.txt; cat $(ARRAY)/synth/units.txt
 
+# Every stage of the array times the lanes by their views, which its database does not
+# hold, so a new view of the lane redoes them.
+ARRAY_LANE_TIMING = $(LANE_VIEWS)/t1d_lane_slow.lib $(LANE_VIEWS)/t1d_lane_fast.lib $(LANE_VIEWS)/t1d_lane_typ.lib
+
 floorplan-array: synth-array abstract-lane
 	$(call stage,$(ARRAY)/floorplan.stamp,$(ARRAY)/synth/synth.v $(LANE_VIEWS)/t1d_lane.lef $(LANE_VIEWS)/t1d_lane_slow.lib $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/floorplan.py flow/floorplan.tcl flow/t1d_array_macros.tcl flow/t1d_array_pins.tcl flow/scan_swap.tcl flow/supply_nets.tcl flow/t1d_array_grid.tcl,\
 	$(ARRAY_VARS) python3 flow/floorplan.py t1d_array $(ARRAY) && $(ARRAY_VARS) $(call run_stage,t1d_array,flow/floorplan.tcl,2_floorplan))
 
 place-array: floorplan-array
-	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/revision_ties.tcl flow/spares.tcl flow/report.tcl flow/checks.tcl,\
+	$(call stage,$(ARRAY)/place.stamp,$(ARRAY)/2_floorplan.odb $(ARRAY_LANE_TIMING) $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/revision_ties.tcl flow/spares.tcl flow/report.tcl flow/checks.tcl,\
 	$(ARRAY_VARS) $(SPARE_VARS) SPARE_YS= SPARE_KEEPOUT= SPARE_ROWS=$(ARRAY_SPARE_ROWS) REVISION=$(REVISION) \
 	  SPARE_MIX="$(ARRAY_SPARE_MIX)" SPARE_FLOPS=$(ARRAY_SPARE_FLOPS) SPARE_CLOCKS="$(ARRAY_SPARE_CLOCKS)" STAGE=3_place $(call run_stage,t1d_array,flow/place.tcl,3_place))
 
@@ -152,15 +156,15 @@ revision-flow-selftest:
 	@echo "$@: revision $(REVISION_WRONG) stopped the placement of the revision cells: PASS"
 
 cts-array: place-array
-	$(call stage,$(ARRAY)/cts.stamp,$(ARRAY)/3_place.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
+	$(call stage,$(ARRAY)/cts.stamp,$(ARRAY)/3_place.odb $(ARRAY_LANE_TIMING) $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
 	$(ARRAY_VARS) STAGE=4_cts $(call run_stage,t1d_array,flow/cts.tcl,4_cts))
 
 route-array: cts-array
-	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
+	$(call stage,$(ARRAY)/route.stamp,$(ARRAY)/4_cts.odb $(ARRAY_LANE_TIMING) $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\
 	$(ARRAY_VARS) ROUTE_SETUP_MARGIN=$(ARRAY_ROUTE_SETUP_MARGIN) STAGE=5_route $(call run_stage,t1d_array,flow/route.tcl,5_route))
 
 eco-array: route-array
-	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl $(TRUNK_SCRIPTS),\
+	$(call stage,$(ARRAY)/eco.stamp,$(ARRAY)/5_route.odb $(ARRAY_LANE_TIMING) $(ARRAY)/5_route_slow.spef $(ARRAY)/5_route_fast.spef $(ARRAY_SDC_PIECES) $(FLOW_COMMON) flow/eco.tcl flow/port_budgets.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl flow/capture_report.tcl $(TRUNK_SCRIPTS),\
 	$(call trunk_blocks,t1d_array,$(ARRAY),$(LANE)/views/t1d_lane.lef) && \
 	$(ARRAY_VARS) $(ECO_VARS) TRUNK_BLOCKS=$(ARRAY)/trunk_blocks.txt STAGE=6_final $(call run_stage,t1d_array,flow/eco.tcl,6_eco) && \
 	$(ARRAY_VARS) $(call run_stage,t1d_array,flow/capture_report.tcl,6_capture))
