@@ -776,6 +776,36 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 1,020,971 and 6,831,341
      - ``release_3_0``
+   * - release 4.0, the scan taking the rows next to the stripe (``e0d18ab``); the array's ``min_period`` at the lanes failed by 0.085 ns, on the lane view's 7.492 ns, and sign-off's lane slack was +0.011 ns
+     - lane and array
+     - repair after routing
+     - -0.086 and +0.147
+     - -1.462
+     - +0.111 and +0.156
+     - not read
+     - not read
+     - not read
+     - ``release_4_0``
+   * - the lane's repair on global routes aiming 0.4 ns ahead (``a0f6187``); sign-off's slack +0.140 and +0.842 ns, own check ``clock-trunks`` failed on a 4.34 um stray taper of one lane trunk
+     - lane and array
+     - repair after routing
+     - +0.051 and +0.699
+     - 0
+     - +0.115 and +0.153
+     - not read
+     - not read
+     - not read
+     - ``release_4_0``
+   * - release 4.0 record run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``e586729``, 2,089 s; stray tapers of the clock trunks routed again beside a blockage; both levels SIGNOFF PASS, every own check passed at both supply corners, lane skew 0.160 ns
+     - lane and array
+     - sign-off
+     - +0.140 and +0.280
+     - 0
+     - +0.115 and +0.150
+     - 0
+     - 0
+     - not read
+     - ``release_4_0``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 
