@@ -12,48 +12,57 @@ Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`)
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `060ad68` (record "Both levels: release 3.0" in `runs/release_3_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e586729` (record "Both levels: release 4.0" in `runs/release_4_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.140 ns, array +0.691 ns (release 2.0: +0.136 and +0.919 ns) | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.108 ns, array +0.139 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.139 ns (slow), hold +0.108 ns (fast) | own check `flat-timing` | yes |
-| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.182 ns (gated 0.182, free-running 0.023); sign-off's `clock_skew_ns` 0.164 ns | `make lane-skew`, `runs/lane_clock_skew.rst` | yes |
-| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 96.31%, lane 96.27%, both on case `isolated`; 97.1% at worst over 471 random sparse blocks run by hand (release 2.0: 108.7% on `isolated`) | testbench `budget` runs, `runs/sparse_and_ahb_reset_tests.rst` | yes |
-| codestream rate, sustained workload | at least 250 Mbit/s | 431.5 Mbit/s | array testbench `workload` run | yes |
-| outline, lane | at most 1.685e6 um2 | 3,073.9 x 548.1 um, 1.68482e6 um2; 53.8% starting utilization, held to 53% within 1% | sign-off `goals`, floorplan check | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.140 ns, array +0.280 ns (release 3.0: +0.140 and +0.691 ns) | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.115 ns, array +0.150 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.140 ns (slow), hold +0.114 ns (fast) | own check `flat-timing` | yes |
+| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.160 ns (gated 0.160, free-running 0.028); sign-off's `clock_skew_ns` 0.150 ns | `make lane-skew`, `runs/lane_clock_skew.rst` | yes |
+| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 96.31%, lane 96.27%, both on case `isolated`; case `stripes` 91.3% at worst (release 3.0: 113.8%); the four blocks of case `searched`, found by a search outside the repository, 100.4% to 104.1% | testbench `budget` runs, `make budget-searched`, `runs/stripes_budget_tests.rst` | no: the blocks of `searched` |
+| codestream rate, sustained workload | at least 250 Mbit/s | 442.4 Mbit/s | array testbench `workload` run | yes |
+| outline, lane | at most 1.685e6 um2 | 3,073.9 x 548.1 um, 1.68482e6 um2; 53.5% starting utilization, held to 53% within 1% | sign-off `goals`, floorplan check | yes |
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | fast 0.576%, slow 0.583% (worse rail, lane and top added) | own check `supply-peak` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.807, slow 0.651 of that bound at worst (a lane strap's south jumper on TopMetal1); busiest tap fast 0.516, slow 0.416 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
-| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.436% and 0.760, slow 0.441% and 0.613 | own checks `ir-total`, `supply-em` | yes |
-| power at the workload | reported | lane 58.74 mW fast, 38.77 mW slow; array 245.8 mW fast, with each lane at 59.6 and 39.3 mW | sign-off `power`, `make signoff-slow` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | fast 0.608%, slow 0.620% (worse rail, lane and top added) | own check `supply-peak` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.807, slow 0.650 of that bound at worst (a lane's TopMetal1 strap); busiest tap fast 0.516, slow 0.416 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.461% and 0.760, slow 0.469% and 0.612 | own checks `ir-total`, `supply-em` | yes |
+| power at the workload | reported | lane 58.96 mW fast, 38.96 mW slow; array 245.6 mW fast and 162.0 mW slow, with each lane at 59.6 and 39.3 mW | sign-off `power`, `make signoff-slow` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
 | clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
-| idle power | at most 15% of full load | fast 1.23% (2.86 mW), slow 1.30% (2.00 mW) | own check `idle-power` | yes |
+| idle power | at most 15% of full load | fast 1.17% (2.73 mW), slow 1.25% (1.94 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
 | mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 26 | sign-off `mutants`, `runs/mutants.rst` | yes |
-| mutants, control | 14 of 20 | lane 16, array 19 | sign-off `mutants` | yes |
+| mutants, control | 14 of 20 | lane 17, array 19 | sign-off `mutants` | yes |
 | coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,911 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,917 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
 | lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
-| array timing model against flat timing | within 25 ps | within 13.7 ps on every arc | own check `views-model` | yes |
-| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 31 groups, array 16, every logic cell within 275.8 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
-| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 17 on `clk_ahb`, at least 13 within 600 um (release 2.0: 21 and 17) | own check `spare-cells` | yes |
-| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 155 of 155 (chains 1,283, 1,284, 1,284, 1,283), array 64 of 64 (chains 138 x 4 and 150) | own checks `spare-cells`, `scan-flush` | yes |
-| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x20: 8 of 8, bit 5 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
-| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7; not built on release 3.0 | metal stage at `e611654`, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes, on release 2.0 |
+| array timing model against flat timing | within 25 ps | within 4.9 ps on every arc | own check `views-model` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 32 groups, array 16, every logic cell within 277 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 16 on `clk_ahb`, at least 12 within 600 um (release 3.0: 17 and 13) | own check `spare-cells` | yes |
+| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 160 of 160 (chains 1,284, 1,285, 1,285, 1,285), array 64 of 64 (chains 138, 138, 138, 139 and 149) | own checks `spare-cells`, `scan-flush` | yes |
+| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x30: 8 of 8, bits 4 and 5 from their high cells, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
+| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7; not built on releases 3.0 and 4.0 | metal stage at `e611654`, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes, on release 2.0 |
 | cycle bounds across the crossings with each synchronizer early and late | within the interface's bounds | every pair within its bound, the late run one `clk_ahb` edge behind the early one | testbench `sync_bounds`, `runs/block_done_tests.rst` | yes |
 | `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on a netlist without `BLOCK_DONE` or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
-| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +2.421 ns, array +4.286 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
-| BIST enable timed as data at the core clock, at both levels and flat | every path timed, slack >= 0 | every path from the sequencer's register to each lane's `bist_en` and on to the clock gate and every `*_BIST_EN` pin; flat setup +0.277 ns (slow), hold +0.238 ns (fast) at worst | own check `bist-enable-timing`, `runs/bist_enable_timing.rst` | yes |
+| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.924 ns, array +4.623 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
+| BIST enable timed as data at the core clock, at both levels and flat | every path timed, slack >= 0 | every path from the sequencer's register to each lane's `bist_en` and on to the clock gate and every `*_BIST_EN` pin; flat setup +0.580 ns (slow), hold +0.182 ns (fast) at worst | own check `bist-enable-timing`, `runs/bist_enable_timing.rst` | yes |
 | AHB transfers across an AHB reset, and the first read after it | carried out, a read returns a value its register held | tests `ahb_reset_bus`, `ahb_reset_cut` and `ahb_reset_first_read` pass, and failed on release 2.0 | array testbench `reset_ahb` run, `runs/sparse_and_ahb_reset_tests.rst` | yes |
 
 ## Closed and open
+
+Closed for release 4.0, each with its record in `runs/`:
+
+- The lane's significance pass fetched every column whose stripe, or the stripe above or below, held a significant sample anywhere, and the cleanup pass sent a second column with the first only where neither stripe beside it held one in that column, so a block whose samples lie in row 1 or 2 of some stripes spent a cycle on every column of the stripes beside them: 113.8% of its budget for the report's block. Both now take the last row of the stripe above and the first row of the stripe below from the row maps, the only rows of those stripes that border the stripe, with a significance just decided forwarded until the map holds it. Case `stripes` (34 blocks, the report's block first) is in both budget runs; on release 3.0 it failed them with 17 blocks over their budget, and now its worst block takes 91.3% and the report's block 76.0% at the array (`stripes_budget_tests.rst`).
+- Both levels are laid out again and signed off with the release bars, and `ID` reads 0x54314430 (build 3 of all layers). The lane's repair on global routes aims 0.4 ns ahead for what the decode loop loses to the routed wires, the repair after routing routes again a clock trunk that the router tapered away from its pins, and the array's stages take the lanes' timing views as inputs (`release_4_0.rst`).
+
+Open for release 4.0:
+
+- The decode budget is not met for every block. The four blocks of case `searched`, found by a search outside the repository, take 100.4% to 104.1% of their budgets; `make budget-searched` runs them and fails (`stripes_budget_tests.rst`, and Known weaknesses below).
 
 Closed for release 3.0, each with its record in `runs/`:
 
@@ -102,17 +111,17 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- The decode budget is met on every block that was run, not proven for every legal block. Each column with work in a pass takes a read and a write of the lane's state memory, whose two ports bound a pass at one such column a cycle, so a pass whose columns carry one decision each runs at one decision a cycle, and a block stays within its budget only through the other passes of its bit-planes. The worst block of the committed cases is 96.31% of its budget, and the worst of 471 random sparse blocks run by hand outside the repository is 97.1%; the four blocks of case `isolated` with one sample in every stripe column stand for the kind that came nearest (`runs/sparse_and_ahb_reset_tests.rst`). Pairs of decisions are still not formed across a column boundary.
+- The decode budget is not met for every legal block. Each column that a pass reads, for its own decisions or as the neighbour of a column with some, takes a read of the lane's state memory, one a cycle, and the prefetch queue of five columns holds reads for three cycles before they return, so a pass whose columns carry one decision each, or that must read columns without decisions beside them, runs at one decision a cycle or slower; a block stays within its budget only through the other passes of its bit-planes. A search run by hand outside the repository scored about 23,000 blocks on this RTL and found blocks with one sample of full magnitude in nearly every stripe column over their budget, the worst four at 100.4% to 104.1%: their cleanup passes spend about two fifths of their cycles waiting for, or holding, columns read only as neighbours. They are case `searched`, which `make budget-searched` runs and which fails; no sign-off run takes it. The worst block of the committed budget runs is 96.31% (`isolated`), and case `stripes` reaches 91.3%. A second read a cycle on the state memory's write port brought the worst block found to 100.5%, still over, and a deeper queue would make the window wider than the eight columns that the requirements accept (`runs/stripes_budget_tests.rst`). Pairs of decisions are still not formed across a column boundary.
 - The AHB port keeps its captured address phase in flip-flops without the AHB reset. Nothing tells a write waiting through an AHB reset from their unknown state at power-up, so such a write is cleared while the core domain is in reset too: it may be lost if `rst_core_n` is low at any time from five cycles before its address phase until `ahb_hreadyout` rises. Both resets must be held low together for at least three `clk_ahb` edges at power-up and after scan (`doc/integration.rst`). In simulation `ahb_hrdata` may be unknown between the third and seventh `clk_ahb` edge after power-up while no transfer is open, and test `ahb_reset_cut` passes a cut write that was dropped as well as one carried out.
 - The SRAMs' Liberty gives `*_BIST_EN` no check, so each pin's setup (0.974 ns) and hold (1.380 ns) are the largest that the views give any pin it selects, not the maker's figures. Two multicycle settings put that data check on the normal edges; their ground is that each enable is a register output on the SRAM's own clock, which own check `bist-enable-timing` shows by timing every such path (`runs/bist_enable_timing.rst`).
-- The lane's die is 1.68482e6 um2 against its outline limit of 1.685e6 um2, and its placed utilization of 60.5% is 6.7 points above its starting 53.8%, against the floorplan check's 7. A lane that grows by about 0.3% of its cells breaks one or the other. The registers of `lane_ctx`'s pass kind and subband take no reset, because placement puts them 1.5 ns of buffers past their leaf of the reset tree; the lane bench in four states passes with them. The repair after routing runs its setup repair once more with `test_mode` at 1, the only way it sees the resets' port paths of scan shift.
-- In release 3.0's build the array has 17 spare flip-flops on `clk_ahb`, and at least 13 of them lie within 600 um of every AHB register, against the plan's 12. The array's `clk_core` and its datapath's gated clock have 6 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
-- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. The tree builder spends skew on timing up to its bound: at 0.3 ns the lane's tree leaned 0.214 ns from the MQ decoder's west end to the readout's east end, and the lane's tree is built with a bound of 0.15 ns, which leaves 0.182 ns after routing, 18 ps under the 0.2 ns. The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.261 ns between its two columns, which no limit bounds and which was not reduced.
-- The lane draws 58.74 mW at fast and 38.77 mW at slow, under the 59.6 and 39.3 mW that the array counts for each lane at those corners. The worst EM at 1.25 times peak is 0.807 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,752.72 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
-- No change in metal alone has been built on release 3.0's base. `eco/revision_11` and `eco/release_1_3_revision_03` apply to the RTL of releases 2.0 and 1.3 alone and run at `e611654` and `324dbfd`; `make metal-array` now needs `ECO=NAME`. `eco/revision_11` was built on release 2.0's base in a working copy whose build held the release's stamps, not in a fresh clone, and only sign-off's `frozen`, `structure`, `equiv`, `rtl`, `routing`, `antenna`, `bench` and `faults` groups ran on it. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on a change's layout in `build/t1d_array_eco/`. A change that only moves tie cells has no timed patch net, so its detour fault goes on the net into the worst end point.
+- The lane's die is 1.68482e6 um2 against its outline limit of 1.685e6 um2, and its placed utilization of 60.2% is 6.7 points above its starting 53.5%, against the floorplan check's 7. A lane that grows by about 0.3% of its cells breaks the second, and one that grows by about 1% breaks the first. The lane's repair on global routes aims 0.4 ns ahead, the loss of its decode loop to the routed wires in two builds, so a build that loses more ends the repair after routing short of the array's period, as the first build of this release did (-0.086 ns in the flow's timing, `runs/release_4_0.rst`). The repair after routing takes the stray tapers of the clock trunks from the own check `clock-trunks` run on the routed layout and routes those trunks again beside a blockage; one trunk needed it in this build. The registers of `lane_ctx`'s pass kind and subband take no reset, because placement puts them 1.5 ns of buffers past their leaf of the reset tree; the lane bench in four states passes with them. The repair after routing runs its setup repair once more with `test_mode` at 1, the only way it sees the resets' port paths of scan shift.
+- In release 4.0's build the array has 16 spare flip-flops on `clk_ahb`, and at least 12 of them lie within 600 um of every AHB register, the plan's 12 with none to spare. The array's `clk_core` and its datapath's gated clock have 6 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
+- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. The tree builder spends skew on timing up to its bound: at 0.3 ns the lane's tree leaned 0.214 ns from the MQ decoder's west end to the readout's east end, and the lane's tree is built with a bound of 0.15 ns, which leaves 0.160 ns after routing in this build (0.182 ns in release 3.0's). The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.161 ns, which no limit bounds (`make array-skew`, run by hand on the record run's layout).
+- The lane draws 58.96 mW at fast and 38.96 mW at slow, under the 59.6 and 39.3 mW that the array counts for each lane at those corners. The worst EM at 1.25 times peak is 0.807 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,752.72 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
+- No change in metal alone has been built on release 3.0's or 4.0's base. `eco/revision_11` and `eco/release_1_3_revision_03` apply to the RTL of releases 2.0 and 1.3 alone and run at `e611654` and `324dbfd`; `make metal-array` now needs `ECO=NAME`. `eco/revision_11` was built on release 2.0's base in a working copy whose build held the release's stamps, not in a fresh clone, and only sign-off's `frozen`, `structure`, `equiv`, `rtl`, `routing`, `antenna`, `bench` and `faults` groups ran on it. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on a change's layout in `build/t1d_array_eco/`. A change that only moves tie cells has no timed patch net, so its detour fault goes on the net into the worst end point.
 - The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 2.0's base it read setup +0.766 ns where sign-off's `slack` check read +0.919 ns, and on release 1.3's first patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; no testbench times the lane enables' bound; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
-- The array's flow from the RTL builds release 3.0 with revision 0x20. The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, but the RTL's `tie_low` and `tie_high` wrappers are set to match it by hand, and a mismatch only stops the placement (`make revision-flow-selftest`).
+- The array's flow from the RTL builds release 4.0 with revision 0x30. The placement stage and own check `revision-ties` take a tie cell of either value for each bit from `REVISION` in `flow/settings.mk`, but the RTL's `tie_low` and `tie_high` wrappers are set to match it by hand, and a mismatch only stops the placement (`make revision-flow-selftest`).
 - In capture mode `clk_ahb` must rise 20 ns after `clk_core`, half the shift period, because some paths between the two domains race when both rise together; that is a requirement on the tester (`doc/integration.rst`, Test). Own check `port-references` leaves out the array's capture mode, in which the two-corner session picks another `clk_ahb` register than a session at one corner, and says so on every run (`checks/physical.mk`).
 - The lane's mutant bar is met with no mutant to spare, and most branches of the MQ decoder's paired look-ahead shift tables have no directed test (`runs/mutants.rst`). The lane testbench's checks of unknown values can fail only in own check `lane-xcheck`, which runs the bench in four states on the RTL and not on the lane's netlist, and its check of unknown beats catches nothing that the data comparison misses (`runs/lane_xchecks.rst`).
 - The chip must feed all twelve supply taps, at both edges. Fed from the south alone, a jumper reaches 1.44 of its EM bound and the drop at the workload exceeds the top's share (`doc/design_review.rst`, supply taps, case 2).
@@ -120,7 +129,7 @@ Closed for release 1.2:
 - The `limits` case kept only 0.1% of margin on the lane's throughput testbench (`tb/lane_tb.sv`) when the window size was chosen (`runs/lane_window_cols.rst`).
 - The proof from synthesis to layout leaves out pulses on clocks and resets, and the proof from the RTL takes the RTL's unknown values as don't-cares, which rests on the ring pointers' wrap at five.
 - Density was not checked and no metal fill was added. The stricter antenna deck of the sign-off guide runs by hand, outside `make signoff`, and found no marker on release 1.3's array (`runs/release_1_3.rst`).
-- The top's west and east columns are lightly filled: the top has about 3,100 cells of its own against the 12,000 first planned, and the lane 42,900 against 16,000.
+- The top's west and east columns are lightly filled: the top has about 3,200 cells of its own against the 12,000 first planned, and the lane 42,600 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
 
@@ -163,8 +172,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-skew` | the lane's clock skew at slow over its gated and free-running flip-flops and all together, failing above 0.2 ns (`make lane-skew-selftest` gives it three bad inputs); `make array-skew` reads the array's flip-flops the same way, with no bound |
 | `make eco-array` | the array from the RTL through its repair after routing |
 | `make revision-flow-selftest` | the placement of the revision cells on a copy of the placed array with a revision whose bit 0 differs from the netlist's, which must stop it |
-| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_3_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
+| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_4_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
 | `make metal-timing` | the metal stage's last step alone, on the routed change: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array_eco/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net, or on the net into the worst end point if the patch has no timed net, and three inputs that it cannot read, each of which must fail it) |
+| `make budget-searched` | the blocks of case `searched`, which a search found over the decode budget, in the lane testbench on the RTL; it fails while any of them is over, a listed miss, and neither `make signoff` nor CI runs it |
 | `make block-count-wrap` | `BLOCK_COUNT`'s step from 0xFFFFFFFF to 0 on the RTL, with a module beside the testbench that loads the count (`make block-done-netlist` runs it on the final netlist; `make sims-selftest` runs each simulation check on its bad input) |
 | `make mask-list` | the layers on which the change's final DEF differs from the base's, into `runs/NAME_masks.txt` (`MASK_LIST`) |
 | `make patch-list` | the change's spares, pins and nets into `doc/metal_patch.inc` (`PATCH_LIST`), which the plan's ECO section includes |
