@@ -9,13 +9,22 @@ Runs
 Each run is a fresh clone on an empty build folder beside the locked limits, at eight threads:
 
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``e586729``, which wrote ``runs/signoff.csv``. It ended with exit 0 after 2,089 s.
+- ``make signoff`` in a clone of ``9ed54e9``, which holds that file and this release's documents and records; its RTL, constraints and layout scripts are ``e586729``'s, and its Makefile adds the lanes' views to the inputs of the array's stages. It ended with exit 0 after 2,667 s.
+- ``make signoff SIGNOFF_FLAGS=--release`` in another clone of ``9ed54e9``, run alongside. It ended with exit 0 after 2,679 s.
 
-Both levels end SIGNOFF PASS, and every own check passed::
+Both levels end SIGNOFF PASS in all three runs, with the release bars too, ``signoff/pending`` is empty, and every own check passed in each. In the runs of ``9ed54e9`` the record check passed on the figures of ``e586729`` (23 of 23 and 19 of 19)::
+
+    SIGNOFF PASS t1d_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS t1d_array: 32 passed; not applicable: frozen, rebuilt
+
+In the record run, before ``runs/signoff.csv`` held these figures::
 
     SIGNOFF PASS t1d_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS t1d_array: 31 passed; not applicable: frozen, rebuilt, record
 
-``make signoff-slow`` ran each level's ``_slow`` configuration with ``--only power,ir``, both groups passing. Every own check of ``make signoff`` passed: ``sims`` (scan flush through 21 chains and 3,917 shift edges, BIST done 2,603 core cycles after the request on the final netlist, four-state reset on the RTL and the routed netlist, ``BLOCK_DONE`` and the crossing bounds on the final netlist, the lane bench in four states), ``physical`` (flat timing, ``bist-enable-timing``, the supply checks and idle power at fast and slow, clock trunks and report, revision ties, spare cells), ``supply-peak`` at both corners, ``port-references``, ``views-check`` and both floorplan checks. ``make lane-skew`` and ``make array-skew`` were run by hand on the record run's layout.
+All three clones built the same final DEFs (lane ``9c2377ae…``, array ``94314435…``).
+
+``make signoff-slow`` ran each level's ``_slow`` configuration with ``--only power,ir``, both groups passing. Every own check of ``make signoff`` passed in each run: ``sims`` (scan flush through 21 chains and 3,917 shift edges, BIST done 2,603 core cycles after the request on the final netlist, four-state reset on the RTL and the routed netlist, ``BLOCK_DONE`` and the crossing bounds on the final netlist, the lane bench in four states), ``physical`` (flat timing, ``bist-enable-timing``, the supply checks and idle power at fast and slow, clock trunks and report, revision ties, spare cells), ``supply-peak`` at both corners, ``port-references``, ``views-check`` and both floorplan checks. ``make lane-skew`` and ``make array-skew`` were run by hand on the record run's layout.
 
 How the layout got there
 ------------------------
@@ -98,7 +107,7 @@ Supply
 Tests
 -----
 
-The array bench's budget run gives 96.31% at worst and the lane bench's 96.27%, both on case ``isolated``; case ``stripes`` reaches 91.3%, and its first block, the report's, decodes in 4,587 cycles at the array, 76.0% of its budget, against 113.8% in release 3.0. The four blocks of case ``searched`` take 100.4% to 104.1% of their budgets in ``make budget-searched``, which no sign-off run takes. The sustained workload runs at 442.4 Mbit/s. Mutants: lane 26 of 30 and 17 of 20, array 26 of 30 and 19 of 20. Coverage: lane 99.8% of lines and 99.3% of branches, array 99.6% and 98.9%. The timing model is within 4.9 ps of flat timing on every arc.
+The array bench's budget run gives 96.31% at worst and the lane bench's 96.27%, both on case ``isolated``; case ``stripes`` reaches 91.3%, and its first block decodes in 4,587 cycles at the array, 76.0% of its budget, against 113.8% in release 3.0. The four blocks of case ``searched`` take 100.4% to 104.1% of their budgets in ``make budget-searched``, which no sign-off run takes. The sustained workload runs at 442.4 Mbit/s. Mutants: lane 26 of 30 and 17 of 20, array 26 of 30 and 19 of 20. Coverage: lane 99.8% of lines and 99.3% of branches, array 99.6% and 98.9%. The timing model is within 4.9 ps of flat timing on every arc.
 
 Final layouts
 -------------

@@ -806,6 +806,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - not read
      - ``release_4_0``
+   * - release 4.0 signed off: ``make signoff`` and ``make signoff --release`` in two fresh clones of ``9ed54e9``, side by side, 2,667 and 2,679 s; both levels SIGNOFF PASS in both, the record run's final DEFs
+     - lane and array
+     - sign-off
+     - +0.140 and +0.280
+     - 0
+     - +0.115 and +0.150
+     - 0
+     - 0
+     - not read
+     - ``release_4_0``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

@@ -8,7 +8,7 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 3.0, signed off.** Release 3.0 lays out both levels again from the RTL. The lane's scan reads a column only for what each pass needs of it, so a block of isolated significant samples stays within its decode budget; the AHB port carries out a transfer that an AHB reset interrupts and holds `ahb_hreadyout` until its synchronizers hold the core's values; the BIST enable is timed as data in every mode; and `ID` reads 0x54314420. In fresh clones of `966f1ec`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 3.0" in `runs/release_3_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
+**Status: release 4.0, signed off, with the decode budget missed on blocks found by a search.** Release 4.0 lays out both levels again from the RTL. The lane's significance pass and the cleanup pass's pairing take the rows of the stripes above and below next to the stripe from the row maps, so a block whose samples lie in some stripes only no longer spends a cycle on every column of the others, and `ID` reads 0x54314430. In fresh clones of `9ed54e9`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 4.0" in `runs/release_4_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone. The requirements' decode budget is not met for every block: four blocks of case `searched` take 100.4% to 104.1% of it (`make budget-searched`, a listed miss, and Known weaknesses).
 
 ## Targets and results
 
@@ -57,7 +57,7 @@ Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e58
 
 Closed for release 4.0, each with its record in `runs/`:
 
-- The lane's significance pass fetched every column whose stripe, or the stripe above or below, held a significant sample anywhere, and the cleanup pass sent a second column with the first only where neither stripe beside it held one in that column, so a block whose samples lie in row 1 or 2 of some stripes spent a cycle on every column of the stripes beside them: 113.8% of its budget for the report's block. Both now take the last row of the stripe above and the first row of the stripe below from the row maps, the only rows of those stripes that border the stripe, with a significance just decided forwarded until the map holds it. Case `stripes` (34 blocks, the report's block first) is in both budget runs; on release 3.0 it failed them with 17 blocks over their budget, and now its worst block takes 91.3% and the report's block 76.0% at the array (`stripes_budget_tests.rst`).
+- The lane's significance pass fetched every column whose stripe, or the stripe above or below, held a significant sample anywhere, and the cleanup pass sent a second column with the first only where neither stripe beside it held one in that column, so a block whose samples lie in row 1 or 2 of some stripes spent a cycle on every column of the stripes beside them: 113.8% of its budget for the LH block with 2047 in every column of row 1 of stripes 1, 4 and 7. Both now take the last row of the stripe above and the first row of the stripe below from the row maps, the only rows of those stripes that border the stripe, with a significance just decided forwarded until the map holds it. Case `stripes` (34 blocks, that block first) is in both budget runs; on release 3.0 it failed them with 17 blocks over their budget, and now its worst block takes 91.3% and its first 76.0% at the array (`stripes_budget_tests.rst`).
 - Both levels are laid out again and signed off with the release bars, and `ID` reads 0x54314430 (build 3 of all layers). The lane's repair on global routes aims 0.4 ns ahead for what the decode loop loses to the routed wires, the repair after routing routes again a clock trunk that the router tapered away from its pins, and the array's stages take the lanes' timing views as inputs (`release_4_0.rst`).
 
 Open for release 4.0:
@@ -132,6 +132,10 @@ Closed for release 1.2:
 - The top's west and east columns are lightly filled: the top has about 3,200 cells of its own against the 12,000 first planned, and the lane 42,600 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 4.0
+
+Release 4.0 is signed off at `9ed54e9`, and every mask of both levels is new. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `e586729`, which wrote `runs/signoff.csv`), `make signoff` and `make signoff SIGNOFF_FLAGS=--release` were run, and their verdicts are in `runs/release_4_0.rst`. Both levels end SIGNOFF PASS in all three, with the release bars too, `signoff/pending` is empty, every own check passes at both supply corners, and the three clones built the same final DEFs. The release record gives the SHA-256 of both final DEFs (lane `9c2377ae…`, array `94314435…`), which the metal stage checks before it builds a change in metal alone. Sign-off's testbench runs pass; the blocks of case `searched`, over their decode budget, are in none of them.
 
 ## Release 3.0
 
