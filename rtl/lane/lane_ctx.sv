@@ -23,9 +23,11 @@ module lane_ctx
   input  logic        push_two_pad,
   input  logic        push_two_last,
   input  logic [4:0]  push_two_column,
+  input  logic [31:0] push_two_hot,
   input  logic        push_two_visited,
   output logic        push_two_ready,
   input  logic [15:0] state_rdata,
+  input  logic [15:0] state_two_rdata,
 
   input  logic        mq_ready,
   output logic        req0,
@@ -105,7 +107,8 @@ module lane_ctx
   column_t win_r;
   column_t leave;
   slot_t   queue [QUEUE];
-  logic [2:0] returned;
+  logic [1:0] returned;
+  logic [1:0] returned_two;
 
   // row maps: last and first row of every stripe
   logic [255:0] last_sig;
@@ -646,19 +649,38 @@ module lane_ctx
   logic [1:0] push_up_side;
   logic [1:0] push_down_side;
 
+  // row maps beside the pushed columns
+  function automatic logic [1:0] side_bits(input logic [31:0] row, input logic [31:0] hot);
+    return {(row & (hot << 1)) != 32'd0, (row & (hot >> 1)) != 32'd0};
+  endfunction
+
+  logic [31:0] map_above_sig;
+  logic [31:0] map_above_neg;
+  logic [31:0] map_below_sig;
+  logic [31:0] map_below_neg;
+  logic        have_above;
+  logic        have_below;
+  logic        two_up_sig;
+  logic        two_up_neg;
+  logic        two_down_sig;
+  logic        two_down_neg;
+  logic [1:0]  two_up_side;
+  logic [1:0]  two_down_side;
+
+  assign have_above = ~push_pad & (push_stripe != 3'd0);
+  assign have_below = ~push_pad & (push_stripe != 3'd7);
+  assign map_above_sig = last_sig[{push_stripe - 3'd1, 5'd0} +: 32];
+  assign map_above_neg = last_neg[{push_stripe - 3'd1, 5'd0} +: 32];
+  assign map_below_sig = first_sig[{push_stripe + 3'd1, 5'd0} +: 32];
+  assign map_below_neg = first_neg[{push_stripe + 3'd1, 5'd0} +: 32];
+
   // the last row above and the first row below in the columns on either side, for the
   // refinement pass, in which no significance changes
   always_comb begin
-    push_up_side = 2'd0;
-    push_down_side = 2'd0;
-    if (!push_pad && push_stripe != 3'd0) begin
-      push_up_side[0] = (last_sig[{push_stripe - 3'd1, 5'd0} +: 32] & (push_hot >> 1)) != 32'd0;
-      push_up_side[1] = (last_sig[{push_stripe - 3'd1, 5'd0} +: 32] & (push_hot << 1)) != 32'd0;
-    end
-    if (!push_pad && push_stripe != 3'd7) begin
-      push_down_side[0] = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & (push_hot >> 1)) != 32'd0;
-      push_down_side[1] = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & (push_hot << 1)) != 32'd0;
-    end
+    push_up_side = have_above ? side_bits(map_above_sig, push_hot) : 2'd0;
+    push_down_side = have_below ? side_bits(map_below_sig, push_hot) : 2'd0;
+    two_up_side = have_above ? side_bits(map_above_sig, push_two_hot) : 2'd0;
+    two_down_side = have_below ? side_bits(map_below_sig, push_two_hot) : 2'd0;
   end
 
   always_comb begin
@@ -666,31 +688,52 @@ module lane_ctx
     push_up_neg = 1'b0;
     push_down_sig = 1'b0;
     push_down_neg = 1'b0;
-    if (!push_pad && push_stripe != 3'd0) begin
-      push_up_sig = (last_sig[{push_stripe - 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
-      push_up_neg = (last_neg[{push_stripe - 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
-      if (left_real && push_hot[leave.column] && leave.stripe + 3'd1 == push_stripe) begin
-        push_up_sig = leave.sig[3];
-        push_up_neg = leave.neg[3];
+    two_up_sig = 1'b0;
+    two_up_neg = 1'b0;
+    two_down_sig = 1'b0;
+    two_down_neg = 1'b0;
+    if (have_above) begin
+      push_up_sig = (map_above_sig & push_hot) != 32'd0;
+      push_up_neg = (map_above_neg & push_hot) != 32'd0;
+      two_up_sig = (map_above_sig & push_two_hot) != 32'd0;
+      two_up_neg = (map_above_neg & push_two_hot) != 32'd0;
+      if (left_real && leave.stripe + 3'd1 == push_stripe) begin
+        if (push_hot[leave.column]) begin
+          push_up_sig = leave.sig[3];
+          push_up_neg = leave.neg[3];
+        end
+        if (push_two_hot[leave.column]) begin
+          two_up_sig = leave.sig[3];
+          two_up_neg = leave.neg[3];
+        end
       end
     end
-    if (!push_pad && push_stripe != 3'd7) begin
-      push_down_sig = (first_sig[{push_stripe + 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
-      push_down_neg = (first_neg[{push_stripe + 3'd1, 5'd0} +: 32] & push_hot) != 32'd0;
+    if (have_below) begin
+      push_down_sig = (map_below_sig & push_hot) != 32'd0;
+      push_down_neg = (map_below_neg & push_hot) != 32'd0;
+      two_down_sig = (map_below_sig & push_two_hot) != 32'd0;
+      two_down_neg = (map_below_neg & push_two_hot) != 32'd0;
     end
   end
 
   // The rows next to the fetch's stripe for the scan: the last row of the stripe above and
   // the first row of the stripe below, the only rows of those stripes that border it. The
-  // stripe above may still be decoding, so its row reaches the scan from the cycle after the
-  // decision that sets it: from win_c, then from leave, then from the map. The stripe below
-  // has not been reached in this pass, so its map is settled.
+  // stripe above may still be decoding, so its row reaches the scan from win_c, then from
+  // leave, then from the map. A last row of win_c that the significance pass may still make
+  // significant counts as significant, because the scan can pass the columns below it in the
+  // very cycle of that decision. The stripe below has not been reached in this pass, so its
+  // map is settled.
+  logic last_row_open;
+
+  assign last_row_open = kind_sig & win_c.rows[3] & ~win_c.sig[3] &
+                         ((phase == PH_SIGN) ? (sign_row == 2'd3) : ~win_c.visit[3]);
+
   always_comb begin
     edge_above = 32'd0;
     edge_below = 32'd0;
     if (push_stripe != 3'd0) begin
       edge_above = last_sig[{push_stripe - 3'd1, 5'd0} +: 32];
-      if (win_c.full && !win_c.pad && win_c.sig[3] && win_c.stripe + 3'd1 == push_stripe) begin
+      if (win_c.full && !win_c.pad && (win_c.sig[3] || last_row_open) && win_c.stripe + 3'd1 == push_stripe) begin
         edge_above[win_c.column] = 1'b1;
       end
       if (left_real && leave.sig[3] && leave.stripe + 3'd1 == push_stripe) begin
@@ -709,6 +752,7 @@ module lane_ctx
   logic [2:0]       queue_used;
   logic [2:0]       ring_second;
   logic [QUEUE-1:0] fill_hit;
+  logic [QUEUE-1:0] fill_two;
   slot_t   second_slot;
   column_t head;
   logic    take_head;
@@ -729,13 +773,23 @@ module lane_ctx
   assign head_slot = queue[ring_read];
   assign second_slot = queue[ring_second];
 
-  // returning words belong to the oldest slot still waiting for one
+  // returning words belong to the oldest slots still waiting for one, port A's first
   always_comb begin
+    logic found;
+    logic found_two;
     fill_hit = '0;
-    for (int k = QUEUE - 1; k >= 0; k--) begin
+    fill_two = '0;
+    found = 1'b0;
+    found_two = 1'b0;
+    for (int k = 0; k < QUEUE; k++) begin
       if (queue[ring_step(ring_read, k)].used && queue[ring_step(ring_read, k)].pending) begin
-        fill_hit = '0;
-        fill_hit[ring_step(ring_read, k)] = returned[2];
+        if (!found) begin
+          fill_hit[ring_step(ring_read, k)] = returned[1];
+          found = 1'b1;
+        end else if (!found_two) begin
+          fill_two[ring_step(ring_read, k)] = returned_two[1];
+          found_two = 1'b1;
+        end
       end
     end
   end
@@ -767,15 +821,17 @@ module lane_ctx
   logic    second_below;
   logic    second_ready;
   logic    take_second;
+  logic [15:0] second_word;
 
   always_comb begin
     second = second_slot.col;
+    second_word = head_slot.pending ? state_two_rdata : state_rdata;
     if (second_slot.pending) begin
-      second.sig = state_rdata[ST_SIG +: 4];
-      second.visit = second_slot.visited ? state_rdata[ST_VISIT +: 4] : 4'd0;
-      second.refine = state_rdata[ST_REFINE +: 4];
-      second.neg = state_rdata[ST_SIGN +: 4];
-      second.orig = state_rdata[ST_SIG +: 4];
+      second.sig = second_word[ST_SIG +: 4];
+      second.visit = second_slot.visited ? second_word[ST_VISIT +: 4] : 4'd0;
+      second.refine = second_word[ST_REFINE +: 4];
+      second.neg = second_word[ST_SIGN +: 4];
+      second.orig = second_word[ST_SIG +: 4];
     end
     second.full = 1'b1;
     if (left_real && !second.pad && leave.column == second.column && leave.stripe + 3'd1 == second.stripe) begin
@@ -784,7 +840,7 @@ module lane_ctx
     end
     second_below = win_c.full & ~win_c.pad & ~second.pad & (win_c.column == second.column) &
                    (win_c.stripe + 3'd1 == second.stripe);
-    second_ready = (queue_used >= 3'd2) & second_slot.used & (~second_slot.pending | fill_hit[ring_second]);
+    second_ready = (queue_used >= 3'd2) & second_slot.used & (~second_slot.pending | fill_hit[ring_second] | fill_two[ring_second]);
   end
 
   assign take_second = shift & jump & head_ready & second_ready;
@@ -835,9 +891,11 @@ module lane_ctx
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      returned <= 3'd0;
+      returned <= 2'd0;
+      returned_two <= 2'd0;
     end else begin
-      returned <= refetch ? 3'd0 : {returned[1:0], push_valid & push_ready & (push_read | (push_two & push_two_read))};
+      returned <= refetch ? 2'd0 : {returned[0], push_valid & push_ready & push_read};
+      returned_two <= refetch ? 2'd0 : {returned_two[0], push_valid & push_ready & push_two & push_two_read};
     end
   end
 
@@ -900,6 +958,14 @@ module lane_ctx
           queue[q].col.neg <= state_rdata[ST_SIGN +: 4];
           queue[q].col.orig <= state_rdata[ST_SIG +: 4];
         end
+        if (fill_two[q]) begin
+          queue[q].pending <= 1'b0;
+          queue[q].col.sig <= state_two_rdata[ST_SIG +: 4];
+          queue[q].col.visit <= queue[q].visited ? state_two_rdata[ST_VISIT +: 4] : 4'd0;
+          queue[q].col.refine <= state_two_rdata[ST_REFINE +: 4];
+          queue[q].col.neg <= state_two_rdata[ST_SIGN +: 4];
+          queue[q].col.orig <= state_two_rdata[ST_SIG +: 4];
+        end
         if (take_head && q == int'(ring_read)) begin
           queue[q].used <= 1'b0;
         end
@@ -935,6 +1001,12 @@ module lane_ctx
           queue[q].col.column <= push_two_column;
           queue[q].col.rows <= push_two_pad ? 4'd0 : push_rows;
           queue[q].col.visit <= {4{push_two_visited}};
+          queue[q].col.up_sig <= two_up_sig;
+          queue[q].col.up_neg <= two_up_neg;
+          queue[q].col.down_sig <= two_down_sig;
+          queue[q].col.down_neg <= two_down_neg;
+          queue[q].col.up_side <= two_up_side;
+          queue[q].col.down_side <= two_down_side;
         end
       end
     end

@@ -38,8 +38,11 @@ module lane_seq
   output logic         push_two_pad,
   output logic         push_two_last,
   output logic [4:0]   push_two_column,
+  output logic [31:0]  push_two_hot,
   output logic         push_two_visited,
   input  logic         push_two_ready,
+  input  logic         write_busy,
+  input  logic         read_busy,
   input  logic         pass_done,
   input  logic         sig_event,
   input  logic         sig_new,
@@ -54,8 +57,8 @@ module lane_seq
   output logic         fetch_done,
   output logic [5:0]   block_width,
 
-  output logic         rd_en,
   output logic [7:0]   rd_addr,
+  output logic [7:0]   rd_two_addr,
 
   input  logic         wb_idle,
   input  logic         mark_valid,
@@ -71,6 +74,7 @@ module lane_seq
   output logic [255:0] readout_written,
 
   output logic         decoding,
+  output logic         fetching,
   output logic         busy
 );
 
@@ -133,8 +137,10 @@ module lane_seq
     end
   end
 
-  // A second column goes with the first when neither the state memory nor the row maps
-  // are needed for it: not read, and no significant sample in the row above or below it.
+  // A second column goes with the first. The first is read through port A of the state
+  // memory, which the readout may hold, and the second through port B, which a write-back
+  // may hold. Port B reads only beside a read on port A, so that the oldest word in flight
+  // always comes through port A.
   logic [31:0] row_written;
   logic [31:0] row_visited;
   logic [31:0] row_sig;
@@ -142,7 +148,6 @@ module lane_seq
   logic [31:0] needed_two;
   logic [4:0]  two_column;
   logic        two_pad;
-  logic        two_quiet;
   logic        two_read;
 
   assign row_written = written[{fetch_stripe, 5'd0} +: 32];
@@ -161,6 +166,7 @@ module lane_seq
 
   // the first column is masked one-hot, not through its encoded number
   logic [31:0] needed_below;
+  logic [31:0] two_below;
 
   always_comb begin
     needed_below[0] = 1'b0;
@@ -169,6 +175,11 @@ module lane_seq
     end
     needed_two = needed & needed_below;
     push_hot = needed & ~needed_below;
+    two_below[0] = 1'b0;
+    for (int x = 1; x < 32; x++) begin
+      two_below[x] = two_below[x-1] | needed_two[x-1];
+    end
+    push_two_hot = needed_two & ~two_below;
     two_column = 5'd0;
     for (int x = 31; x >= 0; x--) begin
       if (needed_two[x]) two_column = 5'(x);
@@ -177,8 +188,7 @@ module lane_seq
 
   assign two_pad = needed_two == 32'd0;
   assign two_read = ~two_pad & row_read[two_column];
-  assign two_quiet = two_pad | (~edge_above[two_column] & ~edge_below[two_column]);
-  assign push_two = push_valid & ~fetch_pad & two_quiet & ~(push_read & two_read) & push_two_ready;
+  assign push_two = push_valid & ~fetch_pad & ~(two_read & (write_busy | ~push_read)) & push_two_ready;
   assign push_two_read = two_read;
   assign push_two_pad = two_pad;
   assign push_two_last = two_pad & (fetch_stripe == last_stripe);
@@ -192,7 +202,7 @@ module lane_seq
   // Column fetch, a pad column after each stripe. A column with no significant sample and
   // no visit in this plane holds only zeros that count, so it is not read.
   always_comb begin
-    push_valid = (state == S_RUN) & ~fetch_end & ~pass_start;
+    push_valid = (state == S_RUN) & ~fetch_end & ~pass_start & ~((push_hot & row_read) != 32'd0 & read_busy);
     push_pad = fetch_pad;
     push_last = fetch_last;
     push_read = (push_hot & row_read) != 32'd0;
@@ -202,19 +212,11 @@ module lane_seq
     push_visited = (push_hot & row_visited) != 32'd0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_en <= 1'b0;
-      rd_addr <= 8'd0;
-    end else begin
-      rd_en <= push_valid & push_ready & (push_read | (push_two & push_two_read));
-      if (push_valid && push_ready && push_read) begin
-        rd_addr <= fetch_addr;
-      end else if (push_valid && push_ready && push_two && push_two_read) begin
-        rd_addr <= {fetch_stripe, two_column};
-      end
-    end
-  end
+  // The read addresses go to the state memory in the cycle that the scan picks them, which
+  // saves a cycle of read latency, and both ports read in every cycle of the fetch. The
+  // memory's clock leads the flops by less than the other memories' for this.
+  assign rd_addr = fetch_addr;
+  assign rd_two_addr = {fetch_stripe, two_column};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -393,6 +395,7 @@ module lane_seq
   assign readout_plane = last_plane;
   assign readout_written = written;
   assign decoding = (state == S_START) | (state == S_SETTLE) | (state == S_RUN);
+  assign fetching = (state == S_RUN) & ~fetch_end & ~pass_start;
   assign busy = state != S_IDLE;
 
 endmodule

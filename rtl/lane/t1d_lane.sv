@@ -139,8 +139,11 @@ module t1d_lane
   logic         push_two_ready;
   logic         sig_new;
   logic         pass_done;
-  logic         state_rd_en;
   logic [7:0]   state_rd_addr;
+  logic [7:0]   state_rd_two_addr;
+  logic [31:0]  push_two_hot;
+  logic         state_fetching;
+  logic         ro_read;
   logic         wb_idle;
   logic         state_wen;
   logic [7:0]   state_waddr;
@@ -205,6 +208,7 @@ module t1d_lane
     .push_two_pad(push_two_pad),
     .push_two_last(push_two_last),
     .push_two_column(push_two_column),
+    .push_two_hot(push_two_hot),
     .push_two_visited(push_two_visited),
     .push_two_ready(push_two_ready),
     .pass_done(pass_done),
@@ -220,8 +224,10 @@ module t1d_lane
     .fetch_position_column(fetch_position_column),
     .fetch_done(fetch_done),
     .block_width(block_width),
-    .rd_en(state_rd_en),
     .rd_addr(state_rd_addr),
+    .rd_two_addr(state_rd_two_addr),
+    .write_busy(state_wen),
+    .read_busy(ro_read),
     .wb_idle(wb_idle),
     .mark_valid(state_wen),
     .mark_addr(state_waddr),
@@ -234,6 +240,7 @@ module t1d_lane
     .readout_plane(readout_plane),
     .readout_written(readout_written),
     .decoding(decoding),
+    .fetching(state_fetching),
     .busy(seq_busy)
   );
 
@@ -331,9 +338,11 @@ module t1d_lane
     .push_two_pad(push_two_pad),
     .push_two_last(push_two_last),
     .push_two_column(push_two_column),
+    .push_two_hot(push_two_hot),
     .push_two_visited(push_two_visited),
     .push_two_ready(push_two_ready),
     .state_rdata(state_a_rdata),
+    .state_two_rdata(state_b_rdata),
     .mq_ready(mq_ready),
     .req0(req0),
     .ctx0(ctx0),
@@ -394,10 +403,10 @@ module t1d_lane
   logic       ro_req_read;
   logic [7:0] ro_req_addr;
   logic       ro_grant;
-  logic       ro_read;
   logic       readout_busy;
 
-  assign ro_grant = ~state_rd_en & ~mag_wen;
+  // the readout goes ahead of the scan on port A, so that no address select waits for the scan
+  assign ro_grant = ~mag_wen;
   assign ro_read = ro_req_valid & ro_req_read & ro_grant;
 
   lane_readout u_readout (
@@ -513,16 +522,16 @@ module t1d_lane
   sram_2p_256x16 u_state (
     .clk(gclk),
     .rst_n(rst_n),
-    .a_men(state_rd_en | ro_read),
+    .a_men(state_fetching | ro_read),
     .a_wen(1'b0),
-    .a_ren(state_rd_en | ro_read),
-    .a_addr(state_rd_en ? state_rd_addr : ro_req_addr),
+    .a_ren(state_fetching | ro_read),
+    .a_addr(ro_read ? ro_req_addr : state_rd_addr),
     .a_din(16'd0),
     .a_bm(16'd0),
-    .b_men(state_wen),
+    .b_men(state_wen | state_fetching),
     .b_wen(state_wen),
-    .b_ren(1'b0),
-    .b_addr(state_waddr),
+    .b_ren(~state_wen & state_fetching),
+    .b_addr(state_wen ? state_waddr : state_rd_two_addr),
     .b_din(state_wdata),
     .b_bm({16{1'b1}}),
     .bist_en(sram_bist_en),
@@ -563,7 +572,7 @@ module t1d_lane
 
   // clock enable and handshakes on the free-running clock
   assign active = ingest_active | ~buf_free[0] | ~buf_free[1] | seq_busy | readout_busy |
-                  bist_busy | bytes_rd_en | state_rd_en | state_wen | mag_wen;
+                  bist_busy | bytes_rd_en | state_wen | mag_wen;
   assign wake = in_valid | bist_en | bist_clear;
   // the clock also runs in reset, so that gated flops reset where a reset held from power-up has no edge
   assign clock_enable = enable_q | ~rst_n;
