@@ -130,6 +130,7 @@ proc clock_arrival {pin {corner slow}} {
 # free-running ones.
 set branches {}
 set roots {}
+set sram_buffers {}
 foreach {iterm net} $sram_pins {
     $iterm connect $net
     dict lappend groups [$net getName] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -145,7 +146,7 @@ if {[info exists groups]} {
         lappend branches [get_full_name $trunk]
         foreach inst [lsort -unique [lmap pin $pins { file dirname $pin }]] {
             set mine [lmap pin $pins { if {[file dirname $pin] eq $inst} { set pin } else { continue } }]
-            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $mine] -load_pins_on_diff_nets -buffer_name sram_clock -net_name sram_clock
+            dict set sram_buffers $inst [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $mine] -load_pins_on_diff_nets -buffer_name sram_clock -net_name sram_clock]
         }
     }
 }
@@ -279,11 +280,27 @@ if {[llength $free_pins]} {
         [llength $free] $count [llength $chain] [join [lmap {master number} $masters { list $master $number }] ", "] \
         [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $free] [mean_arrival $gated] $::env(FREE_CLOCK_LAG)]
 }
+
+# The state memory takes its read addresses from the scan's logic in the cycle
+# that picks them, so its clock leads the flops by SRAM_LATE_LEAD alone. Hold
+# repair buffers its short input paths for the address hold that this costs.
+source flow/clock_report.tcl
+if {[info exists ::env(SRAM_LATE)]} {
+    estimate_parasitics -placement
+    set target [expr {[mean_clock_arrival clk_core slow] - $::env(SRAM_LATE_LEAD)}]
+    foreach inst $::env(SRAM_LATE) {
+        set buffer [dict get $sram_buffers $inst]
+        set pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] -filter "direction == input"] { get_full_name $pin }]
+        set chain [pad $buffer $pins $target]
+        lappend delays {*}[lmap item $chain { lindex $item 0 }]
+        puts [format "cts: %s clocked behind %d more cells, at %.3f ns against %.3f ns" $inst [llength $chain] [mean_arrival $pins] $target]
+    }
+}
+
 foreach cell $delays {
     set_dont_touch $cell
 }
 
-source flow/clock_report.tcl
 set ::clock_tree_built 1
 if {[llength $sram_pins]} {
     estimate_parasitics -placement

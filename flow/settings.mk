@@ -73,6 +73,9 @@ ARRAY_HOLD_MARGIN := 0.2
 # root of the flops' tree
 SRAM_CLOCK_LEAD := 0.8
 SRAM_CLOCK_DELAYS := 2
+# the state memory's address comes straight from the scan's logic
+LANE_SRAM_LATE := u_state/u_sram
+SRAM_LATE_LEAD := 1.0
 # At most this far between two cells of the lane's gated tree, so that no small
 # cell drives a long trunk whose routed capacitance its estimate misses.
 LANE_CLOCK_BUFFER_DISTANCE := 150
@@ -150,5 +153,5 @@ ARRAY_SPARE_CLOCKS := clk_ahb 2 0 clk_core 1 0 u_gate/u_gate/u_cell 1 0
 
 # the metal revision that ID[7:0] reads, one tie cell a bit, and for the
 # selftests a revision whose bit 0 differs
-REVISION := 0x30
+REVISION := 0x40
 REVISION_WRONG = $(shell printf '0x%02x' $$(( $(REVISION) ^ 1 )))
