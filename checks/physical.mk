@@ -425,8 +425,8 @@ revision-ties:
 # bad inputs: the array synthesized from a copy of the RTL whose tie wrapper
 # gives a constant, which synthesis folds into the read logic; the final
 # netlist with the tie cells of bits 2 and 3 exchanged; the final netlist
-# with bit 0 and then bit 5 tied the other way, each cell and its spare
-# swapped (in revision 0x30 one bit of each value); the final array held to
+# with bit 0 and then bit 6 tied the other way, each cell and its spare
+# swapped (in revision 0x40 one bit of each value); the final array held to
 # a revision whose bit 0 differs; and the layout with the spare of bit 4
 # moved 20 um away
 REVISION_FOLDED := $(PHYSICAL)/selftest/revision_folded
@@ -443,7 +443,7 @@ revision-ties-selftest:
 	    $(REVISION_NETLIST) > $(PHYSICAL)/selftest/revision_crossed.v && \
 	  $(revision_ties) --netlist $(PHYSICAL)/selftest/revision_crossed.v --layout $(REVISION_LAYOUT))
 	$(call physical_must_fail,revision-ties-flipped-0,$(call revision_flipped,0))
-	$(call physical_must_fail,revision-ties-flipped-5,$(call revision_flipped,5))
+	$(call physical_must_fail,revision-ties-flipped-6,$(call revision_flipped,6))
 	$(call physical_must_fail,revision-ties-wrong-revision,python3 checks/physical/revision_ties.py --top t1d_array --revision $(REVISION_WRONG) \
 	  --libs $(CELL_LIB_slow) --lefs $(CELL_LEF) --netlist $(REVISION_NETLIST) --layout $(REVISION_LAYOUT))
 	$(call physical_must_fail,revision-ties-spare,mkdir -p $(PHYSICAL)/selftest && \

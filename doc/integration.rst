@@ -188,7 +188,7 @@ Inside the macro the lanes' TopMetal1 straps carry the current that enters them 
 ECO
 ---
 
-The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a revision, 0x00 in release 1.2, 0x01 in release 1.3, 0x10 in release 2.0, 0x20 in release 3.0 and 0x30 in release 4.0, numbered as the interface specifies. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
+The macro is a base for changes in metal alone. Each level carries groups of spare cells, tied off and fixed in its layout, and ``ID[7:0]`` holds a revision, 0x00 in release 1.2, 0x01 in release 1.3, 0x10 in release 2.0, 0x20 in release 3.0, 0x30 in release 4.0 and 0x40 in release 5.0, numbered as the interface specifies. Both are specified in the plan's ECO section, with the sizing case of 8 registers and 40 gates and the limits of what the base supports.
 
 Spare groups
 ~~~~~~~~~~~~

@@ -226,8 +226,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x54314430
-     - [31:8] identification (0x543144), [7:0] ``REVISION`` (0x30), each bit set by a tie cell that a change in metal alone can swap
+     - 0x54314440
+     - [31:8] identification (0x543144), [7:0] ``REVISION`` (0x40), each bit set by a tie cell that a change in metal alone can swap
    * - 0x004
      - ``CTRL``
      - RW
@@ -264,7 +264,7 @@ Registers
      - 0
      - [15:0] ``FAIL``, bit ``4n+k`` for lane ``n`` and memory ``k``
 
-``REVISION[7:4]`` counts the builds of all layers and ``REVISION[3:0]`` the changes in metal alone made on the current build. Releases 1.x share build 0, so release 1.2 reads 0x00 and release 1.3 reads 0x01. Release 2.0 is build 1 and reads 0x10, release 3.0 is build 2 and reads 0x20, and release 4.0 is build 3 and reads 0x30. The next change in metal alone on release 4.0 reads 0x31, the one after it 0x32, and a new build of all layers sets the low half back to 0.
+``REVISION[7:4]`` counts the builds of all layers and ``REVISION[3:0]`` the changes in metal alone made on the current build. Releases 1.x share build 0, so release 1.2 reads 0x00 and release 1.3 reads 0x01. Release 2.0 is build 1 and reads 0x10, release 3.0 is build 2 and reads 0x20, release 4.0 is build 3 and reads 0x30, and release 5.0 is build 4 and reads 0x40. The next change in metal alone on release 5.0 reads 0x41, the one after it 0x42, and a new build of all layers sets the low half back to 0.
 
 ``ahb_irq`` is 1 while some bit is 1 in both ``ERR`` and ``IRQ_EN``. It is registered in the AHB domain and follows ``ERR`` and ``IRQ_EN`` on the ``clk_ahb`` edge at which either of them changes.
 

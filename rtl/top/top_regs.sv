@@ -302,14 +302,14 @@ module top_regs (
 
   // Each revision bit is a tie cell of its own, which the layout keeps beside a
   // spare cell of the other value, so that a change in metal alone can set the bit.
-  // Metal revision 0x30: bits 4 and 5 are high.
+  // Metal revision 0x40: bit 6 is high.
   tie_low u_revision_0 (.low(revision[0]));
   tie_low u_revision_1 (.low(revision[1]));
   tie_low u_revision_2 (.low(revision[2]));
   tie_low u_revision_3 (.low(revision[3]));
-  tie_high u_revision_4 (.high(revision[4]));
-  tie_high u_revision_5 (.high(revision[5]));
-  tie_low u_revision_6 (.low(revision[6]));
+  tie_low u_revision_4 (.low(revision[4]));
+  tie_low u_revision_5 (.low(revision[5]));
+  tie_high u_revision_6 (.high(revision[6]));
   tie_low u_revision_7 (.low(revision[7]));
 
   // a read waiting on the port is read again on each edge until the port is ready
