@@ -1049,6 +1049,88 @@ def case_searched():
     return packets
 
 
+# blocks whose significance passes make a sample of a stripe's last row significant, with
+# candidates in the first row of the stripe below and no other work near them there
+
+# The first block: LH, 32x26, Mb 12, P 0, as (row, column, value). Its 34 passes code to
+# these 44 bytes with 4,931 decisions.
+BOUNDARY_TAG = 0xE0CB
+BOUNDARY_SAMPLES = (
+    (3, 2, -4095), (3, 3, -1023), (3, 11, 2047), (4, 2, 127), (4, 3, 2047), (8, 16, 1023),
+    (10, 1, 4095), (11, 2, -1023), (12, 0, -4095), (12, 2, 127), (12, 3, -511),
+    (15, 8, -4095), (15, 9, 511), (16, 7, 511), (16, 10, -255), (18, 10, -4095),
+    (19, 9, -1023), (20, 8, -255), (20, 9, -127), (20, 20, 1023), (22, 8, -4095),
+    (23, 7, 1023), (23, 15, -1023), (23, 16, 1023), (24, 6, 255), (24, 7, -511),
+    (24, 8, -511), (24, 15, 127), (24, 16, 127), (25, 3, 511))
+BOUNDARY_SEGMENT = bytes.fromhex(
+    "1f c1 5a d6 f7 6a ed 08 83 77 56 c7 1f a7 ea 8f 7b 3a 56 c7 6b 5d 79 74 80 88 ef 70 "
+    "be 62 6f 5d e3 7e 55 b5 67 aa 8c b9 ff 7f ff 7f")
+BOUNDARY_DECISIONS = 4931
+
+
+def boundary_values(rng):
+    """A block with two samples that become significant in significance passes, in the last
+    rows of stripes t and t + 1, each below and left of a sample of full magnitude. The lower
+    one, two columns left of the upper one, becomes significant one or two planes later in
+    the first of the four columns with work in its stripe. The stripe below it is the last of
+    the block, or empty above some sparse rows. Returns the values, Mb and the subband."""
+    magnitude_planes = rng.randint(6, 12)
+    width = rng.choice((32, 32, rng.randint(8, 32)))
+    top = rng.randrange(6)
+    if rng.random() < 0.75:
+        height = 4 * (top + 2) + rng.randint(1, 4)
+    else:
+        height = min(32, 4 * (top + 3) + rng.randint(1, 8))
+    values = [[0] * width for _ in range(height)]
+
+    def place(y, x, low, high):
+        values[y][x] = rng.randint(low, high) * rng.choice((-1, 1))
+
+    full = (1 << (magnitude_planes - 1), (1 << magnitude_planes) - 1)
+    lower = rng.randrange(magnitude_planes - 3)
+    upper = lower + rng.choice((1, 2))
+    x = rng.randrange(4, width - 3)
+    place(4 * top + 2, x + rng.randrange(2), *full)
+    place(4 * top + 3, x, 1 << upper, (1 << (upper + 1)) - 1)
+    place(4 * top + 6, x - 1, *full)
+    place(4 * top + 7, x - 2, 1 << lower, (1 << (lower + 1)) - 1)
+
+    # candidates below the lower one, zero or of lower magnitude
+    chance = rng.choice((0.0, 0.5))
+    for column in (x - 3, x - 2, x - 1):
+        if lower and rng.random() < chance:
+            place(4 * top + 8, column, 1, (1 << lower) - 1)
+
+    # sparse samples above, and below the empty stripe
+    rows = list(range(4 * (top + 3), height))
+    if rng.random() < 0.5:
+        rows += range(4 * top)
+    for y in rows:
+        for column in range(width):
+            if rng.random() < 0.05:
+                place(y, column, 1, full[1])
+    return values, magnitude_planes, rng.randrange(4)
+
+
+def case_boundary():
+    rng = random.Random(3611)
+    tags = Tags(36)
+    values = [[0] * 32 for _ in range(26)]
+    for y, x, value in BOUNDARY_SAMPLES:
+        values[y][x] = value
+    packet = encoded(tags, values, LH, 12, 0, 34, note="first boundary block")
+    packet.tag = BOUNDARY_TAG
+    if packet.segment != BOUNDARY_SEGMENT or packet.encoding.decisions[34] != BOUNDARY_DECISIONS:
+        raise RuntimeError("the first boundary block codes to %d bytes and %d decisions" % (
+            len(packet.segment), packet.encoding.decisions[34]))
+    packets = [packet]
+    for index in range(39):
+        values, magnitude_planes, subband = boundary_values(rng)
+        packets.append(encoded(tags, values, subband, magnitude_planes, 0,
+                               note="boundary %d" % index))
+    return packets
+
+
 CASES = (
     ("workload", case_workload),
     ("random", case_random),
@@ -1062,6 +1144,7 @@ CASES = (
     ("isolated", case_isolated),
     ("stripes", case_stripes),
     ("searched", case_searched),
+    ("boundary", case_boundary),
 )
 
 

@@ -14,7 +14,7 @@ from model.packet import (Packet, expected_result, header_malformed, input_beats
                           stuffing_pairs, unpack_header)
 
 CASE_NAMES = ("workload", "random", "limits", "errors", "directed", "sparse", "budget", "paths", "propagation",
-              "isolated", "stripes", "searched")
+              "isolated", "stripes", "searched", "boundary")
 
 # ITU-T T.800 Annex H test sequence, one context starting in state 0
 ANNEX_H_DATA = bytes.fromhex(
@@ -337,6 +337,26 @@ class CaseFiles(unittest.TestCase):
                     self.assertEqual(decoding.negative[y][x], (x + y // 4) % 2 == 1)
                 else:
                     self.assertEqual(decoding.magnitudes[y][x], 0)
+
+    def test_boundary_first_block(self):
+        packet = read_case("boundary")[0][0]
+        self.assertEqual(packet.header(), 0x0002C8B01A82E0CB)
+        self.assertEqual(len(packet.segment), 44)
+        decoding = t1.decode_block(packet.segment, 32, 26, packet.subband, 12, 0, 34)
+        self.assertEqual(decoding.decisions, 4931)
+        samples = {(3, 2): -4095, (3, 3): -1023, (3, 11): 2047, (4, 2): 127, (4, 3): 2047,
+                   (8, 16): 1023, (10, 1): 4095, (11, 2): -1023, (12, 0): -4095, (12, 2): 127,
+                   (12, 3): -511, (15, 8): -4095, (15, 9): 511, (16, 7): 511, (16, 10): -255,
+                   (18, 10): -4095, (19, 9): -1023, (20, 8): -255, (20, 9): -127,
+                   (20, 20): 1023, (22, 8): -4095, (23, 7): 1023, (23, 15): -1023,
+                   (23, 16): 1023, (24, 6): 255, (24, 7): -511, (24, 8): -511, (24, 15): 127,
+                   (24, 16): 127, (25, 3): 511}
+        for y in range(26):
+            for x in range(32):
+                value = samples.get((y, x), 0)
+                self.assertEqual(decoding.magnitudes[y][x], abs(value))
+                if value:
+                    self.assertEqual(decoding.negative[y][x], value < 0)
 
     def test_limits_catch_a_dropped_carry(self):
         packets, _, _ = read_case("limits")
