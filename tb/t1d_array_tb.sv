@@ -1241,17 +1241,20 @@ module t1d_array_tb;
   endtask
 
   task automatic test_budget(input string name);
-    watchdog_cycles = 4000000;
+    watchdog_cycles = 5000000;
     budget_case(name);
 
     // significance passes dense in new significances cost the most beside their decisions,
-    // sparse blocks cost a cycle for each stripe column with work in a pass, and blocks with
-    // samples in some stripes only leave stripes with few decisions or none
+    // sparse blocks cost a cycle for each stripe column with work in a pass, blocks with
+    // samples in some stripes only leave stripes with few decisions or none, and one sample
+    // in nearly every stripe column makes cleanup passes read columns only as neighbours
     if (name == "budget") begin
       budget_case("propagation");
       budget_case("paths");
       budget_case("isolated");
       budget_case("stripes");
+      budget_case("searched");
+      budget_case("boundary");
       ahb_write(REG_CTRL, 32'hF);
       ahb_cycles(4);
       blank_latency();

@@ -847,17 +847,8 @@ module t1d_lane_tb;
     budget_case("sparse");
     budget_case("isolated");
     budget_case("stripes");
-    if (budget_blocks == 0)
-      fail("no block with a coding pass for the budget figure");
-    note($sformatf("worst of %0d blocks: %s, %0.2f%%", budget_blocks, budget_worst_block, budget_worst));
-    $display("FIGURE block_budget_pct %0.2f", budget_worst);
-  endtask
-
-  // Blocks that a search found over the budget. They are a listed miss, so this run is in
-  // neither the sign-off runs nor CI, and it fails while any of them is over.
-  task automatic test_budget_searched();
-    watchdog_cycles = 1000000;
     budget_case("searched");
+    budget_case("boundary");
     if (budget_blocks == 0)
       fail("no block with a coding pass for the budget figure");
     note($sformatf("worst of %0d blocks: %s, %0.2f%%", budget_blocks, budget_worst_block, budget_worst));
@@ -1521,7 +1512,6 @@ module t1d_lane_tb;
     case (test_name)
       "workload": test_workload();
       "budget": test_budget();
-      "budget_searched": test_budget_searched();
       "random": test_random();
       "limits": test_limits();
       "errors": test_errors();
