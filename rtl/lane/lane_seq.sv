@@ -41,8 +41,7 @@ module lane_seq
   output logic [31:0]  push_two_hot,
   output logic         push_two_visited,
   input  logic         push_two_ready,
-  input  logic         write_busy,
-  input  logic         read_busy,
+  input  logic         port_b_busy,
   input  logic         pass_done,
   input  logic         sig_event,
   input  logic         sig_new,
@@ -138,9 +137,9 @@ module lane_seq
   end
 
   // A second column goes with the first. The first is read through port A of the state
-  // memory, which the readout may hold, and the second through port B, which a write-back
-  // may hold. Port B reads only beside a read on port A, so that the oldest word in flight
-  // always comes through port A.
+  // memory and the second through port B, which a write-back or the readout may hold. Port B
+  // reads only beside a read on port A, so that the oldest word in flight always comes
+  // through port A.
   logic [31:0] row_written;
   logic [31:0] row_visited;
   logic [31:0] row_sig;
@@ -188,7 +187,7 @@ module lane_seq
 
   assign two_pad = needed_two == 32'd0;
   assign two_read = ~two_pad & row_read[two_column];
-  assign push_two = push_valid & ~fetch_pad & ~(two_read & (write_busy | ~push_read)) & push_two_ready;
+  assign push_two = push_valid & ~fetch_pad & ~(two_read & (port_b_busy | ~push_read)) & push_two_ready;
   assign push_two_read = two_read;
   assign push_two_pad = two_pad;
   assign push_two_last = two_pad & (fetch_stripe == last_stripe);
@@ -202,7 +201,7 @@ module lane_seq
   // Column fetch, a pad column after each stripe. A column with no significant sample and
   // no visit in this plane holds only zeros that count, so it is not read.
   always_comb begin
-    push_valid = (state == S_RUN) & ~fetch_end & ~pass_start & ~((push_hot & row_read) != 32'd0 & read_busy);
+    push_valid = (state == S_RUN) & ~fetch_end & ~pass_start;
     push_pad = fetch_pad;
     push_last = fetch_last;
     push_read = (push_hot & row_read) != 32'd0;
@@ -213,8 +212,9 @@ module lane_seq
   end
 
   // The read addresses go to the state memory in the cycle that the scan picks them, which
-  // saves a cycle of read latency, and both ports read in every cycle of the fetch. The
-  // memory's clock leads the flops by less than the other memories' for this.
+  // saves a cycle of read latency, and a port reads in every cycle in which the queue has
+  // room for its word. The memory's clock leads the flops by less than the other memories'
+  // for this.
   assign rd_addr = fetch_addr;
   assign rd_two_addr = {fetch_stripe, two_column};
 

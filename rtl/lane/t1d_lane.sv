@@ -226,8 +226,7 @@ module t1d_lane
     .block_width(block_width),
     .rd_addr(state_rd_addr),
     .rd_two_addr(state_rd_two_addr),
-    .write_busy(state_wen),
-    .read_busy(ro_read),
+    .port_b_busy(state_wen | ro_read),
     .wb_idle(wb_idle),
     .mark_valid(state_wen),
     .mark_addr(state_waddr),
@@ -405,8 +404,8 @@ module t1d_lane
   logic       ro_grant;
   logic       readout_busy;
 
-  // the readout goes ahead of the scan on port A, so that no address select waits for the scan
-  assign ro_grant = ~mag_wen;
+  // the readout reads port B between write-backs, ahead of the scan's second column
+  assign ro_grant = ~mag_wen & ~state_wen;
   assign ro_read = ro_req_valid & ro_req_read & ro_grant;
 
   lane_readout u_readout (
@@ -425,7 +424,7 @@ module t1d_lane
     .req_read(ro_req_read),
     .req_addr(ro_req_addr),
     .grant(ro_grant),
-    .state_rdata(state_a_rdata),
+    .state_rdata(state_b_rdata),
     .mag_rdata(mag_rdata),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -522,16 +521,16 @@ module t1d_lane
   sram_2p_256x16 u_state (
     .clk(gclk),
     .rst_n(rst_n),
-    .a_men(state_fetching | ro_read),
+    .a_men(state_fetching & push_ready),
     .a_wen(1'b0),
-    .a_ren(state_fetching | ro_read),
-    .a_addr(ro_read ? ro_req_addr : state_rd_addr),
+    .a_ren(state_fetching & push_ready),
+    .a_addr(state_rd_addr),
     .a_din(16'd0),
     .a_bm(16'd0),
-    .b_men(state_wen | state_fetching),
+    .b_men(state_wen | ro_read | (state_fetching & push_two_ready)),
     .b_wen(state_wen),
-    .b_ren(~state_wen & state_fetching),
-    .b_addr(state_wen ? state_waddr : state_rd_two_addr),
+    .b_ren(~state_wen & (ro_read | (state_fetching & push_two_ready))),
+    .b_addr(state_wen ? state_waddr : (ro_read ? ro_req_addr : state_rd_two_addr)),
     .b_din(state_wdata),
     .b_bm({16{1'b1}}),
     .bist_en(sram_bist_en),
