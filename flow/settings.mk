@@ -79,9 +79,14 @@ SRAM_LATE_LEAD := 1.0
 # At most this far between two cells of the lane's gated tree, so that no small
 # cell drives a long trunk whose routed capacitance its estimate misses.
 LANE_CLOCK_BUFFER_DISTANCE := 150
+# Leaf clusters of the lane's tree span at most this. Unbounded, one leaf net ran
+# 100 um across the MQ decoder's rows, and routing put its far flip-flops 0.1 ns
+# behind their neighbours.
+LANE_CLOCK_CLUSTER_DIAMETER := 40
 # The lane's tree is built of these cells alone: an inverter of size 2 on a
-# 200 um branch lost up to 0.1 ns more after routing than its estimate gave.
-LANE_CLOCK_CELLS := sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+# 200 um branch lost up to 0.1 ns more after routing than its estimate gave, and
+# each of size 4 on a widened trunk up to 0.04 ns, along chains of 20 and more.
+LANE_CLOCK_CELLS := sg13g2_inv_8 sg13g2_inv_16
 # The lane's free-running flops are set this far behind the gated flops' mean
 # at the clock stage, for what routing adds to the gated tree alone.
 LANE_FREE_CLOCK_LAG := 0.21
