@@ -56,7 +56,7 @@ place-lane: floorplan-lane
 
 cts-lane: place-lane
 	$(call stage,$(LANE)/cts.stamp,$(LANE)/3_place.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/cts.tcl flow/port_budgets.tcl flow/clock_report.tcl flow/report.tcl flow/checks.tcl,\
-	$(LANE_VARS) CLOCK_CELLS="$(LANE_CLOCK_CELLS)" CLOCK_CLUSTER_DIAMETER=$(LANE_CLOCK_CLUSTER_DIAMETER) SRAM_LATE="$(LANE_SRAM_LATE)" SRAM_LATE_LEAD=$(SRAM_LATE_LEAD) STAGE=4_cts $(call run_stage,t1d_lane,flow/cts.tcl,4_cts))
+	$(LANE_VARS) CLOCK_CELLS="$(LANE_CLOCK_CELLS)" CLOCK_CLUSTER_DIAMETER=$(LANE_CLOCK_CLUSTER_DIAMETER) CLOCK_LEAF_CELL=$(LANE_CLOCK_LEAF_CELL) SRAM_LATE="$(LANE_SRAM_LATE)" SRAM_LATE_LEAD=$(SRAM_LATE_LEAD) STAGE=4_cts $(call run_stage,t1d_lane,flow/cts.tcl,4_cts))
 
 route-lane: cts-lane
 	$(call stage,$(LANE)/route.stamp,$(LANE)/4_cts.odb $(LANE_SDC_PIECES) $(FLOW_COMMON) flow/route.tcl flow/port_budgets.tcl flow/port_diodes.tcl flow/extract.tcl flow/clock_report.tcl flow/report.tcl,\

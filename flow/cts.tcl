@@ -76,6 +76,9 @@ set options {}
 if {[info exists ::env(CLOCK_BUFFER_DISTANCE)]} {
     lappend options -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE)
 }
+if {[info exists ::env(CLOCK_LEAF_CELL)]} {
+    lappend options -sink_clustering_buffer $::env(CLOCK_LEAF_CELL)
+}
 if {[info exists ::env(CLOCK_CLUSTER_DIAMETER)]} {
     lappend options -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)
 }

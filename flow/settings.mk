@@ -86,7 +86,10 @@ LANE_CLOCK_CLUSTER_DIAMETER := 40
 # The lane's tree is built of these cells alone: an inverter of size 2 on a
 # 200 um branch lost up to 0.1 ns more after routing than its estimate gave, and
 # each of size 4 on a widened trunk up to 0.04 ns, along chains of 20 and more.
+# The leaf clusters' short nets are not widened, and their drivers are of size 4,
+# which keeps the tree's power down.
 LANE_CLOCK_CELLS := sg13g2_inv_8 sg13g2_inv_16
+LANE_CLOCK_LEAF_CELL := sg13g2_inv_4
 # The lane's free-running flops are set this far behind the gated flops' mean
 # at the clock stage, for what routing adds to the gated tree alone.
 LANE_FREE_CLOCK_LAG := 0.21
