@@ -13,7 +13,7 @@ gds = "build/t1d_array/6_final.gds"
 # run at the corner draws more.
 [power]
 corner = "fast_1p32V_m40C"
-macro_mw.t1d_lane = 59.6
+macro_mw.t1d_lane = 66.9
 
 # a count that reaches the AHB side as core_alive_sync rises after a short core reset is
 # masked by core_alive_seen alone, which block_done_alive must show

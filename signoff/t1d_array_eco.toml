@@ -19,7 +19,7 @@ reason = "a change in metal alone is made on the release's base layers, below th
 # configuration takes them, with each lane at its own power there
 [power]
 corner = "fast_1p32V_m40C"
-macro_mw.t1d_lane = 59.6
+macro_mw.t1d_lane = 66.9
 
 # A route detour of 2 mm on the patch net of the tightest setup path, or on the
 # net into the worst end point where the patch has no timed net, written into

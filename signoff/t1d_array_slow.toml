@@ -10,4 +10,4 @@ gds = "build/t1d_array/6_final.gds"
 # leakage, with each lane at a typed power above its own run at this corner
 [power]
 corner = "slow_1p08V_125C"
-macro_mw.t1d_lane = 39.3
+macro_mw.t1d_lane = 44.1
