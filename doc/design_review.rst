@@ -535,3 +535,55 @@ The plan's changes for release 2.0, which rebuilds every layer of both levels fr
      - Each column's straps start at its outer edge, so the first VSS strap lies 12 um from the west edge.
      - own check ``supply-peak`` at fast and slow
      - worst Metal1 wire of the array's grid 0.565 of its bound at fast; the worst EM figure of both levels is 0.807, a lane strap's jumper
+
+Release 5.0
+-----------
+
+The plan's changes for release 5.0, the scan's reads of both ports of ``u_state`` within the cycle that picks the columns, the last row of the column in decode counted for the scan, and ``u_state``'s clock lead of 1.0 ns, were reviewed against the requirements and the changed plan alone, with cases worked through the text, before the builds from which release 5.0 was signed off. Rows S1 to S5 give the failing case, its severity, the fix or the reason for none, the test or run that covers it, and its result in the release runs of release 5.0 (record "Both levels: release 5.0"). Row S6 is the fault of release 4.0 that the change mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 18 10
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - result
+   * - S1
+     - The readout took port A ahead of the scan, and port B read only beside a read on port A, so a block that starts while the previous block's readout runs got no state read until the readout ended. A two-pass block with one sample in column 0 after a block that wrote all 256 columns then takes about 390 cycles against 306.7. A one-pass block whose only sample lies in column 255 also waits for the readout's 256th read before its write, 258 cycles against 238.7.
+     - major
+     - The readout reads port B between write-backs, and the scan's first column always has port A. The second case has no fix: a pass never writes a column that the previous block's readout has not read, and the interface takes the decode time on an otherwise idle array.
+     - array testbench ``workload`` run (blocks back to back), both ``budget`` runs
+     - 448.6 Mbit/s sustained (release 4.0: 442.4)
+   * - S2
+     - The plan gave the scan's logic 7.407 - 1.0 - 0.22 - 0.40 = 5.79 ns to ``u_state``'s pins, with the launching flip-flop's clock-to-output and the OCV of both clock branches left in it, and 0.40 ns was the enable's setup, not the address's.
+     - minor
+     - The enables and address selects come from registers, the address pins' setup is -0.20 ns at most, and the plan states the budget with the clock-to-output and the branches' OCV taken off.
+     - sign-off ``slack`` of the lane
+     - see the release record
+   * - S3
+     - The plan's hold figures for an early SRAM branch subtracted the hold uncertainty: with 1.08 ns of hold, 0.35 ns of clock-to-output and 0.05 ns of uncertainty a lead of 0.5 ns leaves -0.28 ns, not -0.18 ns, and breaks even at 0.78 ns, not 0.68 ns.
+     - minor
+     - The figures are corrected. ``u_state``'s address and write data hold times of 0.85 and 0.83 ns leave about 0.45 ns at its lead of 1.0 ns, and hold repair buffers any short path that still misses.
+     - sign-off ``slack`` of the lane, hold at fast
+     - see the release record
+   * - S4
+     - The changed plan dropped the figures of the blocks over the budget without a new run, and its argument assumed two reads a cycle, while a write-back or the readout takes port B first.
+     - minor
+     - Case ``searched`` runs in both budget runs with case ``boundary``, the plan states that a pass needs half a cycle for each column that it reads and more while port B is held, and the budget target's row quotes the runs.
+     - both ``budget`` runs
+     - worst block 97.58% (array), 97.54% (lane)
+   * - S5
+     - The plan said that state reaches context formation at most four cycles after its read, but a word in the last queue slot waits four columns of decoding, 16 cycles or more in a cleanup pass whose samples all become significant.
+     - minor
+     - The plan states what holds: a queued column takes every change of the rows next to it and no write to it comes before it leaves the window, so context formation never sees stale significance.
+     - ``random``, ``directed``, ``boundary`` in the budget runs
+     - every block decoded as the model does
+   * - S6
+     - A sample that became significant in the last row of a stripe, in the cycle in which the scan stood at the start of the stripe below with nothing there to fetch, left its neighbours in the stripe below uncoded: the scan sent the pad and ended the pass, and block 0xE0CB decoded its second beat as [-23, 0, -55, -15].
+     - serious
+     - In the significance pass the last row of the column in decode counts as significant for the scan until the pass has coded it.
+     - case ``boundary`` in both ``budget`` runs
+     - 27 of its 40 blocks decode wrong on release 4.0, none on release 5.0

@@ -145,15 +145,15 @@ Decode loop
 
 The decode loop has five stages:
 
-1. S0: the scan issues a state read through port A of ``u_state`` for a column ahead of the decode point.
-2. S1: the word returns 5.1 to 5.6 ns after the SRAM clock at the slow corner, into a register at the SRAM pins.
+1. S0: the scan picks up to two columns ahead of the decode point and sends their addresses to ``u_state`` in the same cycle, the first to port A and the second to port B.
+2. S1: the words return 5.1 to 5.6 ns after the SRAM clock at the slow corner, into registers at the SRAM pins.
 3. S2: the word is merged with updates still in flight and enters the window.
 4. S3: neighbour sums that the pair in flight cannot change are formed from the window.
 5. S4: a single-cycle loop from the window registers back to them selects the contexts of the next one or two decisions with the outcomes of the pair just resolved, resolves them in the MQ decoder, updates the interval and code register, and writes significance, sign and visit bits into the window, the row maps and the column summaries.
 
 In S4 the second decision is resolved for every way the first can end (MPS without renormalization, MPS with a shift of one or two bits, or LPS, each with decision value 0 or 1), and the first decision's compares only select among the results. The window offers two candidate contexts for the second decision, one for each value of the first, so that a zero-coding 1 pairs with its sign, a run-length 1 with the first uniform decision, and the second uniform decision with its sign. Pairs in one context are taken for the refinement and uniform contexts, whose states after one and two updates are looked up early in the cycle. A pair is not formed when it would consume more than 15 code bits, or when the bit after a 0xFF would enter the code register during the first decision. The carry of a byte from 0x80 to 0x8F after 0xFF is added in a cycle of its own.
 
-The loop of S4 is placed between the window and the state SRAM pins. State reaches context formation at most four cycles after its read, because the scan can't run ahead on stale significance. A column leaves the window through port B of ``u_state``, and a read of a column whose write-back is pending takes the forwarded copy.
+The loop of S4 is placed between the window and the state SRAM pins. A word reaches the queue two cycles after the scan asks for it, and a queued column takes every change of the rows next to it from the window and the leaving column while it waits, and no write to it can come before it leaves the window, so context formation never sees stale significance. A column leaves the window through port B of ``u_state``, and a read of a column whose write-back is pending takes the forwarded copy. Port A reads the scan's first column in every cycle of the fetch in which the queue has room, and port B its second, unless a write-back or the readout holds port B, which they take in that order. The scan keeps only the words that it asked for. The enables and address selects of both ports come from registers, so only the address itself waits for the scan's choice, which reaches the pins within the cycle. Port B reads a column only beside a read on port A, so the oldest word in flight always comes through port A. A pass therefore needs at least half a cycle for each column that it reads, and more while write-backs or the readout hold port B.
 
 The neighbours in the stripes above and below come from row maps in flip-flops, which hold the significance and sign of the first and last row of every stripe. Per-column summary bits in flip-flops let ``lane_seq`` skip decode cycles for columns with no work:
 
@@ -179,7 +179,7 @@ The neighbours in the stripes above and below come from row maps in flip-flops, 
      - at each plane start
      - a sample is left for the cleanup pass
 
-Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns that are not read enter the window two a cycle, and the cleanup pass pairs the run-length decisions of two such columns, so that a sparse block is not held to one column a cycle. A second column goes with the first only where neither the last row of the stripe above nor the first row of the stripe below holds a significant sample in its column, since it enters the queue without row-map bits. A sample's neighbours in another stripe lie only in that stripe's row next to the boundary, so the significance pass counts the stripes above and below through those two rows alone, which the context stage gives the scan from its row maps, with a significance just decided in the last row above forwarded from the window and from the leaving column until the map holds it. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass fetches and reads only the columns with a significant sample, since its contexts count significant neighbours alone and a neighbour column with a significant sample has refinement work of its own. A first refinement counts the window's left or right column only when it is the one beside. Otherwise it takes the last row above and the first row below of the columns on either side from two bits that each column reads from the row maps as it enters the queue, which no refinement changes. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a read and a write of ``u_state``, whose two ports bound a pass at one such column a cycle, and so does each column that a pass reads only as the neighbour of one with work. A pass whose columns carry one decision each therefore runs at one decision a cycle or slower, below the budget's 1.5, and the block stays within its budget only through the other passes of its bit-planes. That does not hold for every block: four blocks with one sample of full magnitude in nearly every stripe column, found by a search, take 100.4% to 104.1% of their budgets, because their cleanup passes read many columns only as the neighbours of a column with work, and the queue of ``WINDOW_COLS - 3`` columns cannot fetch far enough ahead of three-cycle reads (case ``searched``, ``make budget-searched``, record "Release 4.0: tests of blocks with samples in some stripes only"). The worst block of the committed budget runs takes 96.31%. When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
+Skipping saves decode cycles and never a read that a busy column needs: the window always holds both horizontal neighbours of the column in decode. In the significance propagation pass, a sample that becomes significant makes its neighbours ahead of the scan busy at once, in its own stripe and in the next one. Columns enter the queue two a cycle, each with its row-map bits, and the cleanup pass pairs the run-length decisions of two columns that are not read, so that a sparse block is not held to one column a cycle. A sample's neighbours in another stripe lie only in that stripe's row next to the boundary, so the significance pass counts the stripes above and below through those two rows alone, which the context stage gives the scan from its row maps, with a significance just decided in the last row above forwarded from the window and from the leaving column until the map holds it. In the significance pass the last row of the column in decode counts as significant for the scan until the pass has coded it, because the scan can pass the columns below it in the very cycle of that decision. A pass reads a column only for what it needs of it: its significant samples, and its visit bits where the pass can have work in the column. The refinement pass fetches and reads only the columns with a significant sample, since its contexts count significant neighbours alone and a neighbour column with a significant sample has refinement work of its own. A first refinement counts the window's left or right column only when it is the one beside. Otherwise it takes the last row above and the first row below of the columns on either side from two bits that each column reads from the row maps as it enters the queue, which no refinement changes. The cleanup pass does not read a column that holds no significant sample and has every row visited, and such a column enters the window as visited in every row. Each column with work takes a decode cycle at least, and in the refinement pass a write of the single-port ``u_mag`` too. A pass whose columns carry one decision each therefore runs at one decision a cycle or slower, below the budget's 1.5, and the block stays within its budget through the other passes of its bit-planes. The cleanup pass reads many columns only as the neighbours of a column with work. Two reads a cycle and words that reach the queue two cycles after the scan picks them let the queue of ``WINDOW_COLS - 3`` columns fetch far enough ahead for such a pass to run near the pace of its decisions. When the column in decode leaves and the next one has no work, the next one passes straight to the left position, so a neighbour-only column costs no decode cycle. The prefetch queue is a ring of ``WINDOW_COLS - 3`` columns, and the row maps are read as a column enters it. A column leaving the window waits one cycle in a register of its own before its write-back, and a read of it in that cycle takes the forwarded copy.
 
 Memory use
 ~~~~~~~~~~
@@ -189,7 +189,7 @@ Neither memory is cleared between blocks. A column not yet written in this block
 Readout
 ~~~~~~~
 
-``lane_readout`` starts a block once the block's last pass has drained. It needs no following block to finish. It reads significance and sign through port A of ``u_state`` and the magnitudes from ``u_mag``, and keeps its own copy of the block's written bits, so that a column that the block never wrote reads as zero. It outputs zero for a sample that is not significant, clears the planes below the last decoded one, and adds the reconstruction offset. The next block's passes may start at once, but a pass never writes a column that the readout has not read, and at most one block per lane waits for its readout.
+``lane_readout`` starts a block once the block's last pass has drained. It needs no following block to finish. It reads significance and sign through port B of ``u_state`` in cycles without a write-back, ahead of the scan's second column, and the magnitudes from ``u_mag``, and keeps its own copy of the block's written bits, so that a column that the block never wrote reads as zero. It outputs zero for a sample that is not significant, clears the planes below the last decoded one, and adds the reconstruction offset. The next block's passes may start at once, but a pass never writes a column that the readout has not read, and at most one block per lane waits for its readout.
 
 Throughput
 ~~~~~~~~~~
@@ -242,9 +242,9 @@ Inside a lane the four SRAMs stand in a row along the north edge, pins facing so
 Clock tree
 ----------
 
-The ``clk_core`` pin is at the middle of the west edge. Every clock port drives one ``sg13g2_buf_16`` placed in the row beside its pin, so that the trunk starts at a cell. Without it the router ran the AHB trunk along the west edge past the AHB pins to the first buffers, at minimum width. The trunks of both levels, from the port to the last buffer level above the leaves, are routed at twice minimum width with the layers' own spacing. A doubled spacing left no room for a full-width step beside the Metal5 pads of the lane's supply vias, so the router drew those steps at minimum width. The SRAM clock pins hang on an early branch at least 0.8 ns ahead of the flip-flops at the slow corner. The read path is up to 5.6 ns, the address hold time 0.85 ns and the ``u_mag`` data and mask hold time 1.08 ns. With a clock-to-output of 0.35 ns, 5% OCV and 0.05 ns of hold uncertainty, an early branch of 0.5 ns leaves -0.18 ns of hold slack and breaks even at 0.68 ns. Hold buffers on the SRAM inputs, which have ample setup slack, make up any shortfall.
+The ``clk_core`` pin is at the middle of the west edge. Every clock port drives one ``sg13g2_buf_16`` placed in the row beside its pin, so that the trunk starts at a cell. Without it the router ran the AHB trunk along the west edge past the AHB pins to the first buffers, at minimum width. The trunks of both levels, from the port to the last buffer level above the leaves, are routed at twice minimum width with the layers' own spacing. A doubled spacing left no room for a full-width step beside the Metal5 pads of the lane's supply vias, so the router drew those steps at minimum width. The SRAM clock pins hang on an early branch at least 0.8 ns ahead of the flip-flops at the slow corner, and ``u_state``'s pins lead by 1.0 ns, behind delay cells of their own. The read path is up to 5.6 ns, the address hold time 0.85 ns and the ``u_mag`` data and mask hold time 1.08 ns. With a clock-to-output of 0.35 ns and 0.05 ns of hold uncertainty, the ``u_mag`` data and mask pins break even at a lead of 0.78 ns (0.80 ns with 5% OCV on the clock-to-output), and an early branch of 0.5 ns leaves them -0.28 ns of hold slack. Hold buffers on the SRAM inputs, which have ample setup slack, make up any shortfall. The lane's gated tree is built of inverters of size 8 and 16 at most 150 um apart, and its leaf clusters span at most 40 um behind inverters of size 4. Routing makes each stage on a widened trunk slower than the tree builder's estimate, and a size-4 stage up to 0.04 ns slower, so that along the chains of 20 to 40 stages of the lane's long tree the flip-flops at its west end lost up to 0.1 ns more than those at its east end.
 
-The SRAM read path then has 7.407 - 0.22 - 5.6 x 1.05 = 1.31 ns for wire and setup, plus the early branch.
+The SRAM read path then has 7.407 - 0.22 - 5.6 x 1.05 = 1.31 ns for wire and setup, plus the early branch. The scan's logic drives ``u_state``'s address pins within the cycle. Their setup time at the slow corner is -0.20 ns at most, so with a lead of 1.0 ns a path from a flip-flop through that logic has 7.407 - 1.0 - 0.22 + 0.20 = 6.39 ns, from which the flip-flop's clock-to-output of about 0.4 ns and 5% OCV on the path and on the two clock branches past their common point come off. A larger lead takes that time away. At 1.0 ns the address hold time of 0.85 ns and the write data and mask hold time of 0.83 ns leave about 0.45 ns of hold slack.
 
 Power grid and IR drop
 ----------------------
@@ -541,6 +541,15 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
    * - ``e0d18ab``
      - metal revision 0x30, from ``tie_high`` wrappers on bits 4 and 5 and ``tie_low`` wrappers on the rest
      - release 4.0 rebuilds all layers
+   * - ``0946805``
+     - the lane's scan counts the last row of the column in decode until the significance pass has coded it, sends its addresses to ``u_state`` within the cycle and reads a second column through port B
+     - release 4.0 missed candidates below a last-row significance and decoded blocks of case ``searched`` in up to 104.1% of their budget
+   * - ``102a2eb``
+     - the readout reads ``u_state`` through port B between write-backs
+     - with the readout on port A a block got no state read while the previous block's readout ran
+   * - ``b08c00c``
+     - metal revision 0x40, from a ``tie_high`` wrapper on bit 6 and ``tie_low`` wrappers on the rest
+     - release 5.0 rebuilds all layers
 
 The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 42,566 cells in release 4.0. The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
