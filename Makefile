@@ -176,7 +176,7 @@ gds-array: eco-array gds-lane
 # release's RTL (BASE_TARGET), and its final DEF must have the SHA-256 that the
 # release record gives. The router gives another layout at another thread
 # count, so the stage refuses to run at any count but METAL_THREADS.
-BASE_RECORD ?= runs/release_4_0.rst
+BASE_RECORD ?= runs/release_5_0.rst
 BASE_TARGET ?= eco-array
 BASE_DEF := $(ARRAY)/6_final.def
 METAL_THREADS := 8

@@ -562,19 +562,19 @@ The plan's changes for release 5.0, the scan's reads of both ports of ``u_state`
      - minor
      - The enables and address selects come from registers, the address pins' setup is -0.20 ns at most, and the plan states the budget with the clock-to-output and the branches' OCV taken off.
      - sign-off ``slack`` of the lane
-     - see the release record
+     - lane setup +0.128 ns at slow; the scan's paths to ``u_state``'s address pins +0.20 ns in the flow's extraction
    * - S3
      - The plan's hold figures for an early SRAM branch subtracted the hold uncertainty: with 1.08 ns of hold, 0.35 ns of clock-to-output and 0.05 ns of uncertainty a lead of 0.5 ns leaves -0.28 ns, not -0.18 ns, and breaks even at 0.78 ns, not 0.68 ns.
      - minor
      - The figures are corrected. ``u_state``'s address and write data hold times of 0.85 and 0.83 ns leave about 0.45 ns at its lead of 1.0 ns, and hold repair buffers any short path that still misses.
      - sign-off ``slack`` of the lane, hold at fast
-     - see the release record
+     - lane hold +0.118 ns at fast
    * - S4
      - The changed plan dropped the figures of the blocks over the budget without a new run, and its argument assumed two reads a cycle, while a write-back or the readout takes port B first.
      - minor
      - Case ``searched`` runs in both budget runs with case ``boundary``, the plan states that a pass needs half a cycle for each column that it reads and more while port B is held, and the budget target's row quotes the runs.
-     - both ``budget`` runs
-     - worst block 97.58% (array), 97.54% (lane)
+     - both ``budget`` runs, and a search of about 57,500 blocks by hand
+     - worst block 97.58% (array), 97.54% (lane); the search found none above 97.7%
    * - S5
      - The plan said that state reaches context formation at most four cycles after its read, but a word in the last queue slot waits four columns of decoding, 16 cycles or more in a cleanup pass whose samples all become significant.
      - minor

@@ -112,7 +112,7 @@ Clocks and resets
 
 ``clk_core`` must be the 135 MHz core clock, five times the 27 MHz video reference, and ``clk_ahb`` the 100 MHz fabric clock. The two are asynchronous and may come from unrelated sources.
 
-The array's clock trees are built inside the macro, so the chip sees their latency in the timing model's arcs and must not balance it again. The mean arrival at the array's own registers, from sign-off's timing of release 4.0's record run, is:
+The array's clock trees are built inside the macro, so the chip sees their latency in the timing model's arcs and must not balance it again. The mean arrival at the array's own registers, taken midway between early and late in a timing session on sign-off's database, parasitics and constraints of release 5.0's record run, is:
 
 .. list-table::
    :header-rows: 1
@@ -122,15 +122,15 @@ The array's clock trees are built inside the macro, so the chip sees their laten
      - typical (ns)
      - fast (ns)
    * - ``clk_core``
-     - 3.413
-     - 2.173
-     - 1.482
+     - 3.810
+     - 2.426
+     - 1.651
    * - ``clk_ahb``
-     - 0.497
-     - 0.317
-     - 0.214
+     - 0.458
+     - 0.291
+     - 0.199
 
-The lanes' registers are clocked later than the array's by the lane's own tree (3.04 ns at slow from the lane's clock pin, ``make lane-skew`` on the same layout), and their SRAMs at least 0.8 ns ahead of the lane's registers. Paths across the lane ports are closed inside the macro.
+The lanes' registers are clocked later than the array's by the lane's own tree (3.28 ns at slow from the lane's clock pin, ``make lane-skew`` on the same layout), and their SRAMs at least 0.8 ns ahead of the lane's registers, ``u_state`` 1.0 ns. Paths across the lane ports are closed inside the macro.
 
 Both resets are asynchronous in assertion, and each domain synchronizes its own release. At power-up the chip should hold ``rst_core_n`` and ``rst_ahb_n`` low together until both clocks run and for at least three rising edges of ``clk_ahb``, and release them together. The same holds after scan. A beat offered through the reset is then taken on the fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, and ``ahb_hreadyout`` rises on the sixth rising edge of ``clk_ahb`` after ``rst_ahb_n`` rises. Either reset may later be pulsed alone, with the results that the interface describes.
 

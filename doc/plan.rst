@@ -551,7 +551,7 @@ The RTL is frozen at the commit that registers the BIST busy level ahead of its 
      - metal revision 0x40, from a ``tie_high`` wrapper on bit 6 and ``tie_low`` wrappers on the rest
      - release 5.0 rebuilds all layers
 
-The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 42,566 cells in release 4.0. The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
+The outlines are derived from the synthesis of the frozen RTL, as the floorplan script sizes them. Synthesis names the bits of unpacked arrays as the sign-off RTL reader does, which leaves the lane at 42,950 cells in release 5.0. The figures are those of the build that the sign-off runs recorded in ``runs/signoff.csv`` were made on:
 
 .. list-table::
    :header-rows: 1
@@ -563,10 +563,10 @@ The outlines are derived from the synthesis of the frozen RTL, as the floorplan 
    * - lane
      - 3,073.9 x 548.1
      - 3,066.2 x 540.5
-     - 53.5% of cells and SRAMs over the core at the floorplan, 60.2% after placement
+     - 53.8% of cells and SRAMs over the core at the floorplan, 60.5% after placement
    * - array
      - 3,458.9 x 2,305.8 (1.50:1)
      - 3,409.0 x 2,252.9
-     - 53.3% of all levels' cells and SRAMs over the core after placement
+     - 53.4% of all levels' cells and SRAMs over the core after placement
 
 The lane has 143 rows, chosen so that four lanes with their channels and the west and east columns make a 3:2 die. Its length followed from the frozen RTL's cells and is now held at the outline limit. These outlines are the limits on die area at both levels.

@@ -816,6 +816,146 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - not read
      - ``release_4_0``
+   * - release 5.0's first trial: the scan's addresses to ``u_state`` within the cycle, with every SRAM clock leading by 1.2 to 1.8 ns; the address and enable paths missed setup
+     - lane
+     - repair after routing
+     - -0.615
+     - -149.875
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - ``u_state``'s clock at a lead of 1.0 ns; the decode loop missed, through a second mux of the queue head's word
+     - lane
+     - repair after routing
+     - -0.317
+     - -65.435
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - the head's mux taken out; the last-row term read the window's neighbour sums
+     - lane
+     - repair after routing
+     - -0.152
+     - -18.815
+     - +0.120
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - the last-row term left out, for comparison
+     - lane
+     - repair after routing
+     - +0.005
+     - 0
+     - +0.106
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - the last-row term from registers alone (``0946805``); ``make lane-skew`` 0.218 ns against 0.2
+     - lane
+     - repair after routing
+     - +0.055
+     - 0
+     - +0.115
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - leaf clusters of 60 um; skew 0.142 ns
+     - lane
+     - repair after routing
+     - +0.052
+     - 0
+     - +0.116
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - leaf clusters of 40 um; skew 0.162 ns
+     - lane
+     - repair after routing
+     - -0.043
+     - -0.671
+     - +0.107
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - the readout on port B (``102a2eb``), leaf clusters of 60 um; skew 0.250 ns
+     - lane
+     - repair after routing
+     - -0.117
+     - -6.406
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - inverters of size 8 and 16 alone, clusters of 60 um; skew 0.165 ns, sign-off's slack +0.008 ns, 64.6 mW
+     - lane
+     - repair after routing
+     - -0.058
+     - -0.772
+     - +0.113
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - inverters of size 4 to 16, clusters of 40 um; skew 0.277 ns
+     - lane
+     - repair after routing
+     - -0.079
+     - -2.381
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - inverters of size 8 and 16 alone, clusters of 40 um (``b3f9c94``); skew 0.136 ns, 71.3 mW at the workload, 24.3 mW of it in the clock tree
+     - lane
+     - repair after routing
+     - +0.032
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - leaf drivers of size 4 (``9524779``), clusters of 40 um; skew 0.126 ns, sign-off's slack +0.128 ns, 66.2 mW
+     - lane
+     - repair after routing
+     - +0.061
+     - 0
+     - +0.120
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - the same with clusters of 60 um; skew 0.161 ns, sign-off's slack -0.001 ns, 61.2 mW
+     - lane
+     - repair after routing
+     - -0.078
+     - -3.858
+     - +0.111
+     - not read
+     - not read
+     - not read
+     - ``boundary_budget_tests``
+   * - release 5.0 record run: ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``c40667f``, 2,886 s; the lane SIGNOFF PASS, the array SIGNOFF FAIL on its mutant check alone (25 of 30), every own check passed at both supply corners, lane skew 0.126 ns
+     - lane and array
+     - sign-off
+     - +0.128 and +0.802
+     - 0
+     - +0.118 and +0.146
+     - 0
+     - 0
+     - 805,514 and 93,075 (cells)
+     - ``release_5_0``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

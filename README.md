@@ -8,61 +8,71 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 4.0, signed off, with the decode budget missed on blocks found by a search.** Release 4.0 lays out both levels again from the RTL. The lane's significance pass and the cleanup pass's pairing take the rows of the stripes above and below next to the stripe from the row maps, so a block whose samples lie in some stripes only no longer spends a cycle on every column of the others, and `ID` reads 0x54314430. In fresh clones of `9ed54e9`, `make signoff` and `make signoff SIGNOFF_FLAGS=--release` end SIGNOFF PASS at both levels, with `signoff/pending` empty and every own check passed at both supply corners (record "Both levels: release 4.0" in `runs/release_4_0.rst`). Every mask is new. The release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone. The requirements' decode budget is not met for every block: four blocks of case `searched` take 100.4% to 104.1% of it (`make budget-searched`, a listed miss, and Known weaknesses).
+**Status: release 5.0, not signed off: the array's mutant bar is one mutant short.** Release 5.0 lays out both levels again from the RTL. The lane's significance pass codes the candidates below a last-row significance in every case, and its scan reads two state words a cycle, two cycles ahead, so every block of the budget runs, case `searched` among them, decodes within the decode budget. `ID` reads 0x54314440. In a fresh clone of `c40667f`, `make signoff SIGNOFF_FLAGS=--record` ends SIGNOFF PASS at the lane and fails the array on its mutant check alone, which catches 25 of 30 against 26, with every own check passed at both supply corners (record "Both levels: release 5.0" in `runs/release_5_0.rst`). The five survivors change no output that a port test of the array can see, and the sign-off's proofs of them give no answer; they stand in `signoff/pending`, so the release bars cannot pass, and `make signoff SIGNOFF_FLAGS=--release` was not run. Every mask is new, and the release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
 
 ## Targets and results
 
-Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `e586729` (record "Both levels: release 4.0" in `runs/release_4_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner.
+Figures come from `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of `c40667f` (record "Both levels: release 5.0" in `runs/release_5_0.rst`), unless the row names another record in `runs/`. The supply rows give the fast and the slow corner.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.140 ns, array +0.280 ns (release 3.0: +0.140 and +0.691 ns) | sign-off `slack` | yes |
-| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.115 ns, array +0.150 ns | sign-off `slack` | yes |
-| timing flat across both levels, every mode | slack >= 0 | setup +0.140 ns (slow), hold +0.114 ns (fast) | own check `flat-timing` | yes |
-| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.160 ns (gated 0.160, free-running 0.028); sign-off's `clock_skew_ns` 0.150 ns | `make lane-skew`, `runs/lane_clock_skew.rst` | yes |
-| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 96.31%, lane 96.27%, both on case `isolated`; case `stripes` 91.3% at worst (release 3.0: 113.8%); the four blocks of case `searched`, found by a search outside the repository, 100.4% to 104.1% | testbench `budget` runs, `make budget-searched`, `runs/stripes_budget_tests.rst` | no: the blocks of `searched` |
-| codestream rate, sustained workload | at least 250 Mbit/s | 442.4 Mbit/s | array testbench `workload` run | yes |
-| outline, lane | at most 1.685e6 um2 | 3,073.9 x 548.1 um, 1.68482e6 um2; 53.5% starting utilization, held to 53% within 1% | sign-off `goals`, floorplan check | yes |
+| core clock, setup at slow 1.08 V 125 C with 5% OCV, every mode | 7.407 ns, slack >= 0 | lane +0.128 ns, array +0.802 ns (release 4.0: +0.140 and +0.280 ns) | sign-off `slack` | yes |
+| hold at slow, typical and fast, every mode | slack >= 0 | lane +0.118 ns, array +0.146 ns | sign-off `slack` | yes |
+| timing flat across both levels, every mode | slack >= 0 | setup +0.128 ns (slow), hold +0.118 ns (fast) | own check `flat-timing` | yes |
+| lane clock skew over all flip-flops, spares included, after routing at slow | at most 0.2 ns | 0.126 ns (mean arrival 3.278 ns); sign-off's `clock_skew_ns` 0.160 ns | `make lane-skew`, `runs/boundary_budget_tests.rst` | yes |
+| block budget, D/1.5 + 64 cycles a pass | at most 100% | array 97.58%, lane 97.54%, both block `abb5` of case `searched` (release 4.0: 104.1%); case `boundary` 77.7% at worst | testbench `budget` runs, `runs/boundary_budget_tests.rst` | yes, on every block run |
+| codestream rate, sustained workload | at least 250 Mbit/s | 448.6 Mbit/s | array testbench `workload` run | yes |
+| outline, lane | at most 1.685e6 um2 | 3,073.9 x 548.1 um, 1.68482e6 um2; 53.8% starting utilization, held to 53% within 1% | sign-off `goals`, floorplan check | yes |
 | outline, array | at most 8.0e6 um2, about 3:2 | 3,458.9 x 2,305.8 um (1.50:1), 7.975e6 um2 | sign-off `goals` | yes |
 | channels between lanes | at most 25 um | 19.7 um | floorplan check | yes |
 | edges, macro order and orientation, scan chains, layers | as planned | as planned | floorplan check | yes |
-| static IR drop per rail at 1.25 times peak | 2% | fast 0.608%, slow 0.620% (worse rail, lane and top added) | own check `supply-peak` | yes |
-| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.807, slow 0.650 of that bound at worst (a lane's TopMetal1 strap); busiest tap fast 0.516, slow 0.416 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
-| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.461% and 0.760, slow 0.469% and 0.612 | own checks `ir-total`, `supply-em` | yes |
-| power at the workload | reported | lane 58.96 mW fast, 38.96 mW slow; array 245.6 mW fast and 162.0 mW slow, with each lane at 59.6 and 39.3 mW | sign-off `power`, `make signoff-slow` | yes |
+| static IR drop per rail at 1.25 times peak | 2% | fast 0.624%, slow 0.626% (worse rail, lane and top added) | own check `supply-peak` | yes |
+| supply EM at 1.25 times peak | 70% of 60% of the LEF's DC figure | fast 0.903, slow 0.728 of that bound at worst (a lane's TopMetal1 strap); busiest tap fast 0.578, slow 0.466 | own checks `supply-peak`, `tap-currents`, `lane-straps` | yes |
+| static IR drop and EM at the workload | 1.6% and 0.336 of the DC figure | fast 0.472% and 0.850, slow 0.474% and 0.685 | own checks `ir-total`, `supply-em` | yes |
+| power at the workload | reported | lane 66.19 mW fast, 43.67 mW slow; array 275.0 mW fast and 181.3 mW slow, with each lane at 66.9 and 44.1 mW | sign-off `power`, `make signoff-slow` | yes |
 | supply taps reachable from outside the outline | every tap | 12 of 12 on TopMetal2, clear to the edge in the abstract | own check `views-taps`, `runs/supply_taps.rst` | yes |
 | clock trunks | twice minimum width from the port, tapered only at pins | every trunk of both levels | own check `clock-trunks`, `runs/clock_trunk_ports.rst` | yes |
-| idle power | at most 15% of full load | fast 1.17% (2.73 mW), slow 1.25% (1.94 mW) | own check `idle-power` | yes |
+| idle power | at most 15% of full load | fast 1.14% (2.93 mW), slow 1.21% (2.06 mW) | own check `idle-power` | yes |
 | DRC and LVS | no marker | clean at both levels | sign-off `drc`, `lvs` | yes |
 | RTL and equivalence | proved | both levels pass sign-off's `rtl` and `equiv` | sign-off | yes |
 | proof in CI | proved | RTL against synthesized and synthesized against placed lane, both proved | `make ci-flow`, `runs/ci_flow.rst` | yes |
-| mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 26 | sign-off `mutants`, `runs/mutants.rst` | yes |
-| mutants, control | 14 of 20 | lane 17, array 19 | sign-off `mutants` | yes |
-| coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 98.9% | sign-off `coverage` | yes |
-| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,917 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
+| mutants, all modules | 26 of 30 | lane 26 (its own testbench), array 25: its five survivors change no output that a port test of the array can see | sign-off `mutants`, `runs/release_5_0.rst`, `signoff/pending` | no: the array |
+| mutants, control | 14 of 20 | lane 17, array 18 | sign-off `mutants` | yes |
+| coverage | 90% of lines and branches | lane 99.8% and 99.3%, array 99.6% and 99.0% | sign-off `coverage` | yes |
+| scan shift through all 21 chains, BIST and four-state reset on the final netlist | pass | pass, 3,899 shift edges; every spare flip-flop in its chain | own checks `scan-flush`, `bist-netlist`, `xcheck` | yes |
 | lane testbench in four states, every run | pass | 12 of 12 runs pass | own check `lane-xcheck`, `runs/lane_xchecks.rst` | yes |
-| array timing model against flat timing | within 25 ps | within 4.9 ps on every arc | own check `views-model` | yes |
-| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 32 groups, array 16, every logic cell within 277 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
-| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 16 on `clk_ahb`, at least 12 within 600 um (release 3.0: 17 and 13) | own check `spare-cells` | yes |
-| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 160 of 160 (chains 1,284, 1,285, 1,285, 1,285), array 64 of 64 (chains 138, 138, 138, 139 and 149) | own checks `spare-cells`, `scan-flush` | yes |
-| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x30: 8 of 8, bits 4 and 5 from their high cells, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
-| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7; not built on releases 3.0 and 4.0 | metal stage at `e611654`, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes, on release 2.0 |
+| array timing model against flat timing | within 25 ps | within 13.6 ps on every arc | own check `views-model` | yes |
+| spare groups for changes in metal alone | a whole group within 300 um of every logic cell, inputs tied, outputs open, places kept from insertion | lane 29 groups, array 16, every logic cell within 280 um of a whole group; all kept | own check `spare-cells`, `runs/spare_cells.rst` | yes |
+| spare flip-flops on `clk_ahb` near the AHB registers | at least 12 within 600 um of every AHB flip-flop (the plan's ECO section) | 16 on `clk_ahb`, at least 12 within 600 um (release 4.0: 16 and 12) | own check `spare-cells` | yes |
+| spare flip-flops in the scan chains from the start | every one, chains of a clock within one flip-flop | lane 145 of 145 (chains of 1,279), array 64 of 64 (chains 138, 138, 138, 139 and 149) | own checks `spare-cells`, `scan-flush` | yes |
+| metal revision in `ID[7:0]` | one tie cell a bit, of the revision's value, driving the `ID` read logic in the final netlist | revision 0x40: 8 of 8, bit 6 from its high cell, each with the cell of the other value 1.92 um away | own check `revision-ties` | yes |
+| a change in metal alone on release 2.0's base | the stage's timing passes and sign-off's `frozen` in the change's own configuration | `eco/revision_11`: 1 net rerouted, Metal1 to Metal3, Via1 and Via2; timing as the base's; `frozen` 7 of 7; not built on releases 3.0, 4.0 and 5.0 | metal stage at `e611654`, `signoff/t1d_array_eco.toml`, `runs/release_2_0.rst` | yes, on release 2.0 |
 | cycle bounds across the crossings with each synchronizer early and late | within the interface's bounds | every pair within its bound, the late run one `clk_ahb` edge behind the early one | testbench `sync_bounds`, `runs/block_done_tests.rst` | yes |
 | `BLOCK_DONE` and crossing-bound tests on the RTL and the final array netlist | pass | pass, and fail on a netlist without `BLOCK_DONE` or with the mask's `core_alive_seen` half removed | sign-off `bench` and `faults`, own checks `block-done-netlist` and `block-count-wrap`, `runs/block_done_tests.rst` | yes |
-| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.924 ns, array +4.623 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
-| BIST enable timed as data at the core clock, at both levels and flat | every path timed, slack >= 0 | every path from the sequencer's register to each lane's `bist_en` and on to the clock gate and every `*_BIST_EN` pin; flat setup +0.580 ns (slow), hold +0.182 ns (fast) at worst | own check `bist-enable-timing`, `runs/bist_enable_timing.rst` | yes |
+| `scan_en` timed as the tester drives it, at both levels | slack >= 0 | capture mode: setup lane +1.580 ns, array +4.142 ns; hold as in the other modes | sign-off `slack`, `runs/scan_enable_timing.rst` | yes |
+| BIST enable timed as data at the core clock, at both levels and flat | every path timed, slack >= 0 | every path from the sequencer's register to each lane's `bist_en` and on to the clock gate and every `*_BIST_EN` pin; flat setup +0.369 ns (slow), hold +0.214 ns (fast) at worst | own check `bist-enable-timing`, `runs/bist_enable_timing.rst` | yes |
 | AHB transfers across an AHB reset, and the first read after it | carried out, a read returns a value its register held | tests `ahb_reset_bus`, `ahb_reset_cut` and `ahb_reset_first_read` pass, and failed on release 2.0 | array testbench `reset_ahb` run, `runs/sparse_and_ahb_reset_tests.rst` | yes |
 
 ## Closed and open
+
+Closed for release 5.0, each with its record in `runs/`:
+
+- A sample that became significant in the last row of a stripe during a significance propagation pass left its neighbours in the first row of the stripe below uncoded when the scan, in the cycle of that decision, stood at the start of the stripe below with nothing there to fetch, and every later decision of the block went wrong: block 0xE0CB decoded its second beat as [-23, 0, -55, -15]. The last row of the column in decode now counts as significant for the scan until the pass has coded it. Case `boundary` (40 blocks, that block first) is in both budget runs; 27 of its blocks decoded wrong on release 4.0 and none does now (`boundary_budget_tests.rst`).
+- The decode budget is met on every block that the budget runs and a search took, case `searched` among them. The scan sends its addresses to the state memory in the cycle that picks the columns and reads a second column through port B, and the readout reads port B between write-backs. Block `abb5` of `searched` takes 97.58% of its budget at the array (was 104.1%), and it is the worst block of both budget runs, which now take `searched` and `boundary` too (`boundary_budget_tests.rst`). The state memory's clock leads the flip-flops by 1.0 ns for the new address path, and the lane's tree, built of inverters of size 8 and 16 with leaf clusters of at most 40 um behind inverters of size 4, keeps its flip-flops within 0.126 ns after routing (`make lane-skew`) and draws 66.19 mW at the workload at fast, against 58.96 mW in release 4.0.
+- Both levels are laid out again, and `ID` reads 0x54314440 (build 4 of all layers, `release_5_0.rst`). A review of the plan's changes found five faults, rows S1 to S5 of `doc/design_review.rst`, each fixed or answered.
+
+Open for release 5.0:
+
+- The array's mutant check catches 25 of 30 mutants over all modules, against the bar of 26. Mutants 16 (a codeword read register's bit set while it holds), 21 (a bit of a refinement context that is always 0) and 26 (a wrap of the context stage's queue pointer that it never reaches) are equivalent, mutant 15 leaves the top datapath's clock running when it could stop, and mutant 19 lets lane 0 leave reset an edge early while every input that it has comes from top logic still in reset. No port test can see them, and the sign-off's proofs of all five gave no answer, also with `patience = 4`. Release 4.0's draw held 15, 16, 19 and 21 too; mutant 26 comes with the new queue fill. The row stands in `signoff/pending`, so the array ends SIGNOFF OPEN and the release bars cannot pass (`release_5_0.rst`, section "Mutants at the array").
 
 Closed for release 4.0, each with its record in `runs/`:
 
 - The lane's significance pass fetched every column whose stripe, or the stripe above or below, held a significant sample anywhere, and the cleanup pass sent a second column with the first only where neither stripe beside it held one in that column, so a block whose samples lie in row 1 or 2 of some stripes spent a cycle on every column of the stripes beside them: 113.8% of its budget for the LH block with 2047 in every column of row 1 of stripes 1, 4 and 7. Both now take the last row of the stripe above and the first row of the stripe below from the row maps, the only rows of those stripes that border the stripe, with a significance just decided forwarded until the map holds it. Case `stripes` (34 blocks, that block first) is in both budget runs; on release 3.0 it failed them with 17 blocks over their budget, and now its worst block takes 91.3% and its first 76.0% at the array (`stripes_budget_tests.rst`).
 - Both levels are laid out again and signed off with the release bars, and `ID` reads 0x54314430 (build 3 of all layers). The lane's repair on global routes aims 0.4 ns ahead for what the decode loop loses to the routed wires, the repair after routing routes again a clock trunk that the router tapered away from its pins, and the array's stages take the lanes' timing views as inputs (`release_4_0.rst`).
 
-Open for release 4.0:
+Open for release 4.0, closed in release 5.0:
 
-- The decode budget is not met for every block. The four blocks of case `searched`, found by a search outside the repository, take 100.4% to 104.1% of their budgets; `make budget-searched` runs them and fails (`stripes_budget_tests.rst`, and Known weaknesses below).
+- The decode budget was not met for every block: the four blocks of case `searched` took 100.4% to 104.1% of their budgets, and no sign-off run took them (`stripes_budget_tests.rst`).
 
 Closed for release 3.0, each with its record in `runs/`:
 
@@ -111,13 +121,13 @@ Closed for release 1.2:
 
 ## Known weaknesses
 
-- The decode budget is not met for every legal block. Each column that a pass reads, for its own decisions or as the neighbour of a column with some, takes a read of the lane's state memory, one a cycle, and the prefetch queue of five columns holds reads for three cycles before they return, so a pass whose columns carry one decision each, or that must read columns without decisions beside them, runs at one decision a cycle or slower; a block stays within its budget only through the other passes of its bit-planes. A search run by hand outside the repository scored about 23,000 blocks on this RTL and found blocks with one sample of full magnitude in nearly every stripe column over their budget, the worst four at 100.4% to 104.1%: their cleanup passes spend about two fifths of their cycles waiting for, or holding, columns read only as neighbours. They are case `searched`, which `make budget-searched` runs and which fails; no sign-off run takes it. The worst block of the committed budget runs is 96.31% (`isolated`), and case `stripes` reaches 91.3%. A second read a cycle on the state memory's write port brought the worst block found to 100.5%, still over, and a deeper queue would make the window wider than the eight columns that the requirements accept (`runs/stripes_budget_tests.rst`). Pairs of decisions are still not formed across a column boundary.
+- The decode budget is met on every block that was run, and not proven for every legal block. A column with work takes a decode cycle at least, and in the refinement pass a write of the single-port `u_mag` too, so a pass whose columns carry one decision each runs at one decision a cycle or slower, and a block stays within its budget through the other passes of its bit-planes. The worst blocks known have one sample of full magnitude in nearly every stripe column: `abb5` of case `searched` takes 97.58% at the array and 97.54% at the lane, and a search of about 57,500 blocks of that kind on the release's RTL found none above 97.7% in the lane testbench (`runs/boundary_budget_tests.rst`). Pairs of decisions are still not formed across a column boundary. A block decoded while the previous block's readout runs waits where it would write a column that the readout has not read, so a one-pass block whose only sample lies in column 255 takes about 108% of its budget behind a block that wrote every column; the interface takes the decode time on an otherwise idle array (`doc/design_review.rst`, row S1).
 - The AHB port keeps its captured address phase in flip-flops without the AHB reset. Nothing tells a write waiting through an AHB reset from their unknown state at power-up, so such a write is cleared while the core domain is in reset too: it may be lost if `rst_core_n` is low at any time from five cycles before its address phase until `ahb_hreadyout` rises. Both resets must be held low together for at least three `clk_ahb` edges at power-up and after scan (`doc/integration.rst`). In simulation `ahb_hrdata` may be unknown between the third and seventh `clk_ahb` edge after power-up while no transfer is open, and test `ahb_reset_cut` passes a cut write that was dropped as well as one carried out.
 - The SRAMs' Liberty gives `*_BIST_EN` no check, so each pin's setup (0.974 ns) and hold (1.380 ns) are the largest that the views give any pin it selects, not the maker's figures. Two multicycle settings put that data check on the normal edges; their ground is that each enable is a register output on the SRAM's own clock, which own check `bist-enable-timing` shows by timing every such path (`runs/bist_enable_timing.rst`).
-- The lane's die is 1.68482e6 um2 against its outline limit of 1.685e6 um2, and its placed utilization of 60.2% is 6.7 points above its starting 53.5%, against the floorplan check's 7. A lane that grows by about 0.3% of its cells breaks the second, and one that grows by about 1% breaks the first. The lane's repair on global routes aims 0.4 ns ahead, the loss of its decode loop to the routed wires in two builds, so a build that loses more ends the repair after routing short of the array's period, as the first build of this release did (-0.086 ns in the flow's timing, `runs/release_4_0.rst`). The repair after routing takes the stray tapers of the clock trunks from the own check `clock-trunks` run on the routed layout and routes those trunks again beside a blockage; one trunk needed it in this build. The registers of `lane_ctx`'s pass kind and subband take no reset, because placement puts them 1.5 ns of buffers past their leaf of the reset tree; the lane bench in four states passes with them. The repair after routing runs its setup repair once more with `test_mode` at 1, the only way it sees the resets' port paths of scan shift.
-- In release 4.0's build the array has 16 spare flip-flops on `clk_ahb`, and at least 12 of them lie within 600 um of every AHB register, the plan's 12 with none to spare. The array's `clk_core` and its datapath's gated clock have 6 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
-- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. The tree builder spends skew on timing up to its bound: at 0.3 ns the lane's tree leaned 0.214 ns from the MQ decoder's west end to the readout's east end, and the lane's tree is built with a bound of 0.15 ns, which leaves 0.160 ns after routing in this build (0.182 ns in release 3.0's). The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.161 ns, which no limit bounds (`make array-skew`, run by hand on the record run's layout).
-- The lane draws 58.96 mW at fast and 38.96 mW at slow, under the 59.6 and 39.3 mW that the array counts for each lane at those corners. The worst EM at 1.25 times peak is 0.807 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,752.72 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
+- The lane's die is 1.68482e6 um2 against its outline limit of 1.685e6 um2, its starting utilization 53.8% against the floorplan check's 54%, and its placed utilization of 60.5% is 6.7 points above the starting one, against the check's 7. A lane that grows by about 0.3% of its cells breaks either. The lane's decode loop sets its setup slack, and builds of the RTL of this release ended the flow's repair after routing between -0.12 and +0.06 ns with the same scripts, by the placement alone (`runs/runs.rst`); sign-off reads +0.128 ns on the released layout. The lane's repair on global routes aims 0.4 ns ahead, and in this build the routed wires took 0.3 to 0.5 ns of it. The repair after routing takes the stray tapers of the clock trunks from the own check `clock-trunks` run on the routed layout and routes those trunks again beside a blockage. The registers of `lane_ctx`'s pass kind and subband take no reset, because placement puts them 1.5 ns of buffers past their leaf of the reset tree; the lane bench in four states passes with them. The repair after routing runs its setup repair once more with `test_mode` at 1, the only way it sees the resets' port paths of scan shift.
+- In release 5.0's build the array has 16 spare flip-flops on `clk_ahb`, and at least 12 of them lie within 600 um of every AHB register, the plan's 12 with none to spare. The array's `clk_core` and its datapath's gated clock have 6 each within 600 um of every one of their flip-flops, which `spare-cells` reports and does not bound. A change inside the lane's decode loop or on an SRAM read path cannot take a spare gate at its present slack, and a change that needs a new signal between the top and the lanes has no spare lane port (`doc/plan.rst`, ECO). A spare flip-flop in a scan chain is shifted in every test, and a change that uses one must keep its scan links, which the metal stage does.
+- The lane's tree sets its free-running flip-flops 0.21 ns behind the gated mean at the clock stage, a lag measured on two builds of one tree; nothing at the clock stage foresees a different shift, and only `make lane-skew` after routing catches it. Routing adds more delay to the lane's long inverter chains than the tree builder's estimate gives, more at the west end than at the east: with inverters of size 4 on the trunks and unbounded leaf clusters, three builds of this release's RTL spread 0.218 to 0.277 ns after routing, and the tree of size-8 and size-16 trunks with leaf clusters of 40 um behind size-4 inverters gives 0.126 ns on the released layout. That tree draws 19.1 mW at the workload at fast, against 13.6 mW in release 4.0 (`runs/boundary_budget_tests.rst`). The bound of 0.2 ns holds at slow alone. The array's `clk_core` flip-flops spread 0.251 ns, which no limit bounds (`make array-skew`, run by hand on the record run's layout).
+- The lane draws 66.19 mW at fast and 43.67 mW at slow, under the 66.9 and 44.1 mW that the array counts for each lane at those corners; release 4.0's lane drew 58.96 and 38.96 mW. Its tree draws 5.6 mW more, and the state memory reads in every fetch cycle with room in the queue, 3.75 mW for all four SRAMs against 2.47. The worst EM at 1.25 times peak is 0.903 of the bound, at fast, on the TopMetal1 jumper of the lane VSS strap at x 1,752.72 um where it meets its south bar. The factors for 1.25 times peak are those measured at the typical corner, and sign-off holds the first 12 um of each VDD tap's lead at the supply, so that piece of drop (0.045% at 1.25 times peak at typical) is added by hand. Sign-off's drop limits at the workload divide by 1.25, while the lane's and the array's peak factors are 1.273 and 1.328, so `supply-peak` alone holds the 2%. The slow corner's run is `--only power,ir`, so it ends SIGNOFF PARTIAL by design.
 - No change in metal alone has been built on release 3.0's or 4.0's base. `eco/revision_11` and `eco/release_1_3_revision_03` apply to the RTL of releases 2.0 and 1.3 alone and run at `e611654` and `324dbfd`; `make metal-array` now needs `ECO=NAME`. `eco/revision_11` was built on release 2.0's base in a working copy whose build held the release's stamps, not in a fresh clone, and only sign-off's `frozen`, `structure`, `equiv`, `rtl`, `routing`, `antenna`, `bench` and `faults` groups ran on it. The own checks of `make signoff` (`spare-cells`, `revision-ties`, `scan-flush` and the rest) read the base's build in `build/t1d_array/`, and none of them runs on a change's layout in `build/t1d_array_eco/`. A change that only moves tie cells has no timed patch net, so its detour fault goes on the net into the worst end point.
 - The metal stage's timing fails on a negative slack, but it times with the flow's extraction and the flow's reading of the port budgets, not sign-off's. On release 2.0's base it read setup +0.766 ns where sign-off's `slack` check read +0.919 ns, and on release 1.3's first patch the flow's report gave -1.214 ns against sign-off's -1.255 ns, so a patch within some tens of picoseconds of zero can pass the stage and still fail in sign-off. Its report gives the worst path to each end point through each patch pin, not every path, and its bad input is a detour written into the extraction, not a routed wire.
 - The step of the count from 0xFFFFFFFF to 0 needs a module beside the testbench that deposits a count inside the design, so `block_count_wrap` runs in `make block-count-wrap` (RTL) and `make block-done-netlist` alone, and not in sign-off's `bench` or `gatesim`. The crossing bounds are simulated with each synchronizer resolving early and late by placing a `clk_ahb` edge on the changing `clk_core` edge or a picosecond after it, which models the late case at an exact coincidence alone. `SEG_ERR`, `PKT_ERR` and the BIST done toggle share `HDR_ERR`'s synchronizer and `LANE_BUSY` shares `FEEDER_BUSY`'s, and they were not timed one by one; no testbench times the lane enables' bound; no run releases a reset on a clock edge, and the counts from a reset's rise assume that the rise meets the synchronizer's recovery time (`runs/block_done_tests.rst`).
@@ -132,6 +142,10 @@ Closed for release 1.2:
 - The top's west and east columns are lightly filled: the top has about 3,200 cells of its own against the 12,000 first planned, and the lane 42,600 against 16,000.
 - The memory fault model plants stuck bits at single addresses only, and the checks at 1.25 times peak take their peak from fixed scale factors measured on quarters of the workload run.
 - The interface's decode-time counts, at the array's ports and at the lane's, pin the lane's present timing.
+
+## Release 5.0
+
+Release 5.0 is not signed off, and every mask of both levels is new. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `c40667f`, which wrote `runs/signoff.csv`) was run, and its verdicts are in `runs/release_5_0.rst`. The lane ends SIGNOFF PASS and the array SIGNOFF FAIL on its mutant check alone, whose row now stands in `signoff/pending`, and every own check passes at both supply corners. The release record gives the SHA-256 of both final DEFs (lane `6fde76af…`, array `813ef40b…`), which the metal stage checks before it builds a change in metal alone.
 
 ## Release 4.0
 
@@ -176,9 +190,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make lane-skew` | the lane's clock skew at slow over its gated and free-running flip-flops and all together, failing above 0.2 ns (`make lane-skew-selftest` gives it three bad inputs); `make array-skew` reads the array's flip-flops the same way, with no bound |
 | `make eco-array` | the array from the RTL through its repair after routing |
 | `make revision-flow-selftest` | the placement of the revision cells on a copy of the placed array with a revision whose bit 0 differs from the netlist's, which must stop it |
-| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_4_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
+| `make metal-array ECO=NAME` | the change in metal alone of `eco/NAME` on the base that `make eco-array` rebuilds at `THREADS=8` (any other count is refused), once the base's final DEF matches the SHA-256 of the release record (`BASE_RECORD`, `runs/release_5_0.rst` by default); the patches are applied to a copy of the RTL and testbench, and every result goes to `build/t1d_array_eco/` (`make gds-metal` adds the GDS, `make signoff-metal` signs it off with `signoff/t1d_array_eco.toml`) |
 | `make metal-timing` | the metal stage's last step alone, on the routed change: every sign-off mode at the slow and fast corners, each corner in a session of its own, into `build/t1d_array_eco/metal/timing.txt`, failing on a negative slack (`make metal-timing-selftest` gives it a 2 mm detour on the tightest patch net, or on the net into the worst end point if the patch has no timed net, and three inputs that it cannot read, each of which must fail it) |
-| `make budget-searched` | the blocks of case `searched`, which a search found over the decode budget, in the lane testbench on the RTL; it fails while any of them is over, a listed miss, and neither `make signoff` nor CI runs it |
 | `make block-count-wrap` | `BLOCK_COUNT`'s step from 0xFFFFFFFF to 0 on the RTL, with a module beside the testbench that loads the count (`make block-done-netlist` runs it on the final netlist; `make sims-selftest` runs each simulation check on its bad input) |
 | `make mask-list` | the layers on which the change's final DEF differs from the base's, into `runs/NAME_masks.txt` (`MASK_LIST`) |
 | `make patch-list` | the change's spares, pins and nets into `doc/metal_patch.inc` (`PATCH_LIST`), which the plan's ECO section includes |
