@@ -9,13 +9,23 @@ Runs
 Each run is a fresh clone on an empty build folder beside the locked limits, at eight threads:
 
 - ``make signoff SIGNOFF_FLAGS=--record`` in a clone of ``c40667f``, which wrote ``runs/signoff.csv``. It ended with exit 2 after 2,886 s, on the array's verdict.
+- ``make signoff`` in a clone of ``21d690f``, which holds that file, the array's row in ``signoff/pending`` and this release's documents and records; its RTL, constraints and layout scripts are ``c40667f``'s. It ended with exit 0 after 2,832 s.
 
-The lane ends SIGNOFF PASS and the array SIGNOFF FAIL on its mutant check alone, with every own check passed::
+``make signoff SIGNOFF_FLAGS=--release`` was not run: with the row in ``signoff/pending`` its bars cannot pass.
+
+In the record run the lane ends SIGNOFF PASS and the array SIGNOFF FAIL on its mutant check alone, with every own check passed::
 
     SIGNOFF PASS t1d_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF FAIL t1d_array (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, record
 
-``make signoff-slow`` ran each level's ``_slow`` configuration with ``--only power,ir``, both groups passing. Every own check of ``make signoff`` passed: ``sims`` (scan flush through 21 chains and 3,899 shift edges, BIST done 2,584 core cycles after the march began, 16 cycles after the request, on the final netlist, four-state reset on the RTL and the routed netlist, ``BLOCK_DONE`` and the crossing bounds on the final netlist, the lane bench in four states), ``physical`` (flat timing, ``bist-enable-timing``, the supply checks and idle power at fast and slow, clock trunks and report, revision ties, spare cells), ``supply-peak`` at both corners, ``port-references``, ``views-check`` and both floorplan checks. ``make lane-skew`` and ``make array-skew`` were run by hand on a working copy's layout, whose final DEFs are the record run's.
+In the run of ``21d690f`` the record check passed on the figures of ``c40667f``, and the array's mutant row is open::
+
+    SIGNOFF PASS t1d_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN t1d_array (not signed off): 31 passed; open: mutants; not applicable: frozen, rebuilt
+
+Both clones built the same final DEFs (lane ``6fde76af…``, array ``813ef40b…``).
+
+``make signoff-slow`` ran each level's ``_slow`` configuration with ``--only power,ir``, both groups passing. Every own check of ``make signoff`` passed in both runs: ``sims`` (scan flush through 21 chains and 3,899 shift edges, BIST done 2,584 core cycles after the march began, 16 cycles after the request, on the final netlist, four-state reset on the RTL and the routed netlist, ``BLOCK_DONE`` and the crossing bounds on the final netlist, the lane bench in four states), ``physical`` (flat timing, ``bist-enable-timing``, the supply checks and idle power at fast and slow, clock trunks and report, revision ties, spare cells), ``supply-peak`` at both corners, ``port-references``, ``views-check`` and both floorplan checks. ``make lane-skew`` and ``make array-skew`` were run by hand on a working copy's layout, whose final DEFs are the record run's.
 
 Mutants at the array
 --------------------

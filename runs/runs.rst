@@ -956,6 +956,16 @@ One row a run, in the order they were made. WNS and TNS are setup at the slow co
      - 0
      - 805,514 and 93,075 (cells)
      - ``release_5_0``
+   * - release 5.0: ``make signoff`` in a fresh clone of ``21d690f``, 2,832 s; the lane SIGNOFF PASS, the array SIGNOFF OPEN on its mutant row, every own check passed, the record run's final DEFs
+     - lane and array
+     - sign-off
+     - +0.128 and +0.802
+     - 0
+     - +0.118 and +0.146
+     - 0
+     - 0
+     - 805,514 and 93,075 (cells)
+     - ``release_5_0``
 
 The lane's RTL moved during these runs (``064981c`` for the first two rows, ``fea7324`` and later for the next, ``46e6aad`` with eight window columns for the last), so rows compare the flow, not one netlist. Sign-off rows give sign-off's own figures, and the row of ``supply_taps`` the ECO stage's report.
 

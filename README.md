@@ -8,7 +8,7 @@ Lachute-T1D is the JPEG 2000 tier-1 (EBCOT) code-block decoder array of a cinema
 
 Both pictures are made by `make picture-array picture-lane` (`flow/picture.tcl`) from the final DEF of each level. In the array the lanes are shown by their abstracts. The lane shows its four SRAMs along the north edge, the logic below them and the TopMetal1 supply straps.
 
-**Status: release 5.0, not signed off: the array's mutant bar is one mutant short.** Release 5.0 lays out both levels again from the RTL. The lane's significance pass codes the candidates below a last-row significance in every case, and its scan reads two state words a cycle, two cycles ahead, so every block of the budget runs, case `searched` among them, decodes within the decode budget. `ID` reads 0x54314440. In a fresh clone of `c40667f`, `make signoff SIGNOFF_FLAGS=--record` ends SIGNOFF PASS at the lane and fails the array on its mutant check alone, which catches 25 of 30 against 26, with every own check passed at both supply corners (record "Both levels: release 5.0" in `runs/release_5_0.rst`). The five survivors change no output that a port test of the array can see, and the sign-off's proofs of them give no answer; they stand in `signoff/pending`, so the release bars cannot pass, and `make signoff SIGNOFF_FLAGS=--release` was not run. Every mask is new, and the release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
+**Status: release 5.0, not signed off: the array's mutant bar is one mutant short.** Release 5.0 lays out both levels again from the RTL. The lane's significance pass codes the candidates below a last-row significance in every case, and its scan reads two state words a cycle, two cycles ahead, so every block of the budget runs, case `searched` among them, decodes within the decode budget. `ID` reads 0x54314440. In a fresh clone of `21d690f`, `make signoff` ends SIGNOFF PASS at the lane and SIGNOFF OPEN at the array, whose mutant check catches 25 of 30 against 26, with every own check passed at both supply corners (record "Both levels: release 5.0" in `runs/release_5_0.rst`). The five survivors change no output that a port test of the array can see, and the sign-off's proofs of them give no answer; they stand in `signoff/pending`, so the release bars cannot pass, and `make signoff SIGNOFF_FLAGS=--release` was not run. Every mask is new, and the release record gives the SHA-256 of both final DEFs, the base of the next change in metal alone.
 
 ## Targets and results
 
@@ -145,7 +145,7 @@ Closed for release 1.2:
 
 ## Release 5.0
 
-Release 5.0 is not signed off, and every mask of both levels is new. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `c40667f`, which wrote `runs/signoff.csv`) was run, and its verdicts are in `runs/release_5_0.rst`. The lane ends SIGNOFF PASS and the array SIGNOFF FAIL on its mutant check alone, whose row now stands in `signoff/pending`, and every own check passes at both supply corners. The release record gives the SHA-256 of both final DEFs (lane `6fde76af…`, array `813ef40b…`), which the metal stage checks before it builds a change in metal alone.
+Release 5.0 is not signed off, and every mask of both levels is new. From fresh clones on empty build folders beside the locked limits, `make signoff SIGNOFF_FLAGS=--record` (of `c40667f`, which wrote `runs/signoff.csv`) and `make signoff` (of `21d690f`) were run, and their verdicts are in `runs/release_5_0.rst`. The lane ends SIGNOFF PASS in both. The array fails on its mutant check alone in the record run and ends SIGNOFF OPEN in the run of `21d690f`, which holds the check's row in `signoff/pending`. Every own check passes at both supply corners, and both clones built the same final DEFs. The release record gives the SHA-256 of both final DEFs (lane `6fde76af…`, array `813ef40b…`), which the metal stage checks before it builds a change in metal alone.
 
 ## Release 4.0
 
